@@ -1,0 +1,295 @@
+Springer-IMC interface
+======================
+
+Top ports (``imc_top``)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - east
+     - processing clock, 136 MHz
+   * - ``bus_clk``
+     - in
+     - 1
+     -
+     - east
+     - bus clock, 68 MHz, rises with every other rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - reset of the ``clk`` domain, active low
+   * - ``bus_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - reset of the ``bus_clk`` domain, active low
+   * - ``rx_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - sample strobe shared by the four channels
+   * - ``rxN_i``, ``rxN_q`` (N = 0 to 3)
+     - in
+     - 16 each
+     - ``clk``
+     - west
+     - channel N sample, two's complement
+   * - ``outN_i``, ``outN_q`` (N = 0 to 3)
+     - out
+     - 16 each
+     - ``clk``
+     - east
+     - channel N canceled sample, two's complement
+   * - ``outN_valid`` (N = 0 to 3)
+     - out
+     - 1
+     - ``clk``
+     - east
+     - output strobe, the same on all four channels
+   * - ``chirp_start``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - chirp start strobe from the radar sequencer
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``bus_clk``
+     - north
+     - AXI4-Lite write address
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+     - ``bus_clk``
+     - north
+     - write address handshake
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``bus_clk``
+     - north
+     - write data
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``bus_clk``
+     - north
+     - write byte strobes
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+     - ``bus_clk``
+     - north
+     - write data handshake
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``bus_clk``
+     - north
+     - write response (OKAY or SLVERR)
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+     - ``bus_clk``
+     - north
+     - write response handshake
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``bus_clk``
+     - north
+     - read address
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1
+     - ``bus_clk``
+     - north
+     - read address handshake
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``bus_clk``
+     - north
+     - read data
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``bus_clk``
+     - north
+     - read response (OKAY or SLVERR)
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1
+     - ``bus_clk``
+     - north
+     - read data handshake
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - scan test mode, bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - south
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 18 each
+     - shift
+     - south
+     - scan chains: bits 4N to 4N + 3 are the chains of partition N, bit 16
+       the top's ``clk`` chain, bit 17 its ``bus_clk`` chain
+
+Partition ports (``imc_chan``)
+------------------------------
+
+Every data and control port is registered inside the partition, and every top
+signal into a partition leaves a register in the top. ``clk``, ``rst_n``,
+``scan_en``, ``test_mode`` and the scan ports are not registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - east
+     - processing clock
+   * - ``rst_n``
+     - in
+     - 1
+     - east
+     - synchronized reset from the top, active low
+   * - ``rx_i``, ``rx_q``
+     - in
+     - 16 each
+     - west
+     - sample from the top's west pins, unregistered in the top
+   * - ``rx_valid``
+     - in
+     - 1
+     - west
+     - sample strobe, unregistered in the top
+   * - ``smp_acc``
+     - in
+     - 1
+     - east
+     - slot accept, at edge c0 + 12n + 2 for slot n
+   * - ``smp_zero``
+     - in
+     - 1
+     - east
+     - with ``smp_acc``: the slot is empty, write a zero sample
+   * - ``frm_start``
+     - in
+     - 1
+     - east
+     - frame start, with the ``smp_acc`` of slot 8f
+   * - ``clr``
+     - in
+     - 1
+     - east
+     - one-cycle pulse or level: clear memories and pipelines; held while
+       ``CTRL.RUN`` is 0
+   * - ``adapt``
+     - in
+     - 1
+     - east
+     - adapt flag, latched with ``frm_start``
+   * - ``tap_clr``
+     - in
+     - 1
+     - east
+     - read taps as zero for this frame, latched with ``frm_start``
+   * - ``coef_ana``
+     - in
+     - 16
+     - east
+     - analysis coefficient of the current phase
+   * - ``coef_syn``
+     - in
+     - 16
+     - east
+     - synthesis coefficient of the current phase
+   * - ``cfg_en``
+     - in
+     - 1
+     - east
+     - canceller enabled; when 0 the error equals the desired sample and no
+       tap is updated
+   * - ``cfg_mu``
+     - in
+     - 4
+     - east
+     - step size, mu = 2 ** -cfg_mu
+   * - ``cfg_delta``
+     - in
+     - 16
+     - east
+     - regularization added to the reference power
+   * - ``out_i``, ``out_q``
+     - out
+     - 16 each
+     - east
+     - canceled sample
+   * - ``out_valid``
+     - out
+     - 1
+     - east
+     - output strobe, 1,020 edges after the slot's ``rx_valid``
+   * - ``nrg_data``
+     - out
+     - 32
+     - east
+     - negative-half energy of the block
+   * - ``nrg_valid``
+     - out
+     - 1
+     - east
+     - ``nrg_data`` is new, once a frame, at phase 88 at the latest
+   * - ``sts_ready``
+     - out
+     - 1
+     - east
+     - memories cleared, partition ready
+   * - ``sts_sat``
+     - out
+     - 1
+     - east
+     - a saturation occurred in this cycle's result
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - east
+     - scan controls, buffered nets timed at 40 ns
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - east
+     - scan chains
+
+.. include:: interface/registers.rst

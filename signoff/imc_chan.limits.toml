@@ -1,0 +1,27 @@
+# Springer-IMC receive-channel partition, placed four times in imc_top.
+# Port budgets of the partition follow from the top's and are the project's own.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 40000                   # twice the estimate of 20,000
+
+[limits]
+ir_drop_pct = 2.0               # the partition's share of the 3% per rail; the top's grid takes 1.0%
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_slew_ns = 0.8               # data nets; clock nets 0.4 ns in the SDC
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "func_aged"]
+period_ns = 7.35
+uncertainty_ns = [0.05, 0.22]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift", "shift_aged"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
