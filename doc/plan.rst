@@ -115,9 +115,11 @@ frame t. Its analysis and forward FFT run in frame t + 1, its eight canceller
 slots in frame t + 2 (slot k in phases 12k to 12k + 11), and its inverse FFT and
 synthesis in frame t + 3.
 
-Per-frame controls. The partition latches ``adapt`` and ``tap_clr`` with
-``frm_start``, and they hold for the whole frame's canceller slots, that is
-for block f - 2 in frame f.
+Per-frame controls. The top changes ``adapt``, ``tap_clr`` and the ``cfg_*``
+ports only at the frame boundary edge c0 + 96f. The partition captures them at
+edge c0 + 96f + 1 and latches them with ``frm_start`` at edge c0 + 96f + 2, so
+they hold for the whole of frame f, which carries the canceller slots of
+block f - 2.
 
 - ``adapt`` for frame f is the detector's decision on the negative-half energy
   of block f - 2, summed over the four channels.
@@ -125,6 +127,11 @@ for block f - 2 in frame f.
   ``chirp_start`` was sampled high at an edge in c0 + 96(f - 1) to
   c0 + 96f - 1. In that frame every slot reads its taps as zero, so the
   filter output is zero and the update starts from zero.
+- ``cfg_en``, ``cfg_mu`` and ``cfg_delta`` take the register values present at
+  the frame boundary.
+
+Before lock every unit runs on cleared memories, so the blocks -2 and -1 that
+the first two frames process are all zero, and so are their errors.
 
 Latency. Slot n's output is presented with ``outN_valid`` sampled high at
 edge c0 + 12n + 1024 by a register outside the block, on all four channels in
