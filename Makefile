@@ -1,0 +1,131 @@
+# Build of the partition imc_chan and the top imc_top.
+# Stages are redone when the content of their inputs changes, not their dates.
+
+CHAN := build/imc_chan
+TOP := build/imc_top
+CHAN_VIEWS := $(CHAN)/views
+RTL = $(sort $(wildcard rtl/*.v))
+INCLUDES = $(wildcard rtl/*.vh)
+FLOW_COMMON := flow/common.tcl
+
+include tools/flow.mk
+-include tools/sim.mk
+
+.PHONY: all ci synth-chan floorplan-chan grid-chan gplace-chan place-chan views-chan report-chan \
+        synth-top floorplan-top grid-top gplace-top place-top report-top \
+        eqcheck-chan floorplan-check early early-chan early-top pictures clean-flow FORCE
+FORCE:
+
+all: place-chan views-chan place-top pictures
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so make sees a new date only then.
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+# PARTITION
+synth-chan: $(CHAN)/synth.v
+floorplan-chan: $(CHAN)/2_floorplan.odb
+grid-chan: $(CHAN)/3_grid.odb
+gplace-chan: $(CHAN)/4_gplace.odb
+place-chan: $(CHAN)/5_place.odb report-chan
+views-chan: $(CHAN_VIEWS)/imc_chan.lef
+
+$(eval $(call stamp,$(CHAN)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl constraints/imc_chan.sdc))
+$(CHAN)/synth.v: $(CHAN)/synth.sha
+	$(call synthesize,imc_chan,)
+
+$(eval $(call stamp,$(CHAN)/2_floorplan.sha,$(CHAN)/synth.v $(FLOW_COMMON) flow/imc_chan.tcl flow/floorplan_chan.tcl flow/scan_swap.tcl constraints/imc_chan.sdc))
+$(CHAN)/2_floorplan.odb: $(CHAN)/2_floorplan.sha
+	$(call layout,imc_chan,flow/floorplan_chan.tcl,$(CHAN)/2_floorplan.log)
+
+$(eval $(call stamp,$(CHAN)/3_grid.sha,$(CHAN)/2_floorplan.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/grid_chan.tcl))
+$(CHAN)/3_grid.odb: $(CHAN)/3_grid.sha
+	$(call layout,imc_chan,flow/grid_chan.tcl,$(CHAN)/3_grid.log)
+
+$(eval $(call stamp,$(CHAN)/4_gplace.sha,$(CHAN)/3_grid.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/place_global.tcl flow/scan_stitch.tcl constraints/imc_chan.sdc))
+$(CHAN)/4_gplace.odb: $(CHAN)/4_gplace.sha
+	$(call layout,imc_chan,flow/place_global.tcl,$(CHAN)/4_gplace.log)
+
+$(eval $(call stamp,$(CHAN)/5_place.sha,$(CHAN)/4_gplace.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/place_detail.tcl constraints/imc_chan.sdc))
+$(CHAN)/5_place.odb: $(CHAN)/5_place.sha
+	$(call layout,imc_chan,flow/place_detail.tcl,$(CHAN)/5_place.log)
+
+report-chan: $(CHAN)/reports/place_func_aged_slow.summary.rpt
+$(CHAN)/reports/place_func_aged_slow.summary.rpt: $(CHAN)/5_place.odb flow/report_place.tcl
+	@mkdir -p $(@D)
+	$(call layout,imc_chan,flow/report_place.tcl,$(CHAN)/reports/func_aged_slow.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
+	$(call layout,imc_chan,flow/report_place.tcl,$(CHAN)/reports/func_aged_fast.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
+
+# Timing views of the placed partition, one corner a session.
+$(CHAN_VIEWS)/imc_chan.lef: $(CHAN)/5_place.odb flow/abstract.tcl constraints/imc_chan.sdc
+	@mkdir -p $(@D)
+	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/slow.log,CORNER=slow)
+	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/fast.log,CORNER=fast)
+	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/typ.log,CORNER=typ)
+
+# TOP
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+grid-top: $(TOP)/3_grid.odb
+gplace-top: $(TOP)/4_gplace.odb
+place-top: $(TOP)/5_place.odb report-top
+
+$(eval $(call stamp,$(TOP)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl constraints/imc_top.sdc))
+$(TOP)/synth.v: $(TOP)/synth.sha
+	$(call synthesize,imc_top,imc_chan)
+
+$(eval $(call stamp,$(TOP)/2_floorplan.sha,$(TOP)/synth.v $(CHAN_VIEWS)/imc_chan.lef $(FLOW_COMMON) flow/imc_top.tcl flow/floorplan_top.tcl flow/scan_swap.tcl constraints/imc_top.sdc))
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
+	$(call layout,imc_top,flow/floorplan_top.tcl,$(TOP)/2_floorplan.log)
+
+$(eval $(call stamp,$(TOP)/3_grid.sha,$(TOP)/2_floorplan.odb $(FLOW_COMMON) flow/imc_top.tcl flow/grid_top.tcl))
+$(TOP)/3_grid.odb: $(TOP)/3_grid.sha
+	$(call layout,imc_top,flow/grid_top.tcl,$(TOP)/3_grid.log)
+
+$(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(FLOW_COMMON) flow/imc_top.tcl flow/place_global.tcl flow/scan_stitch.tcl constraints/imc_top.sdc))
+$(TOP)/4_gplace.odb: $(TOP)/4_gplace.sha
+	$(call layout,imc_top,flow/place_global.tcl,$(TOP)/4_gplace.log)
+
+$(eval $(call stamp,$(TOP)/5_place.sha,$(TOP)/4_gplace.odb $(FLOW_COMMON) flow/imc_top.tcl flow/place_detail.tcl constraints/imc_top.sdc))
+$(TOP)/5_place.odb: $(TOP)/5_place.sha
+	$(call layout,imc_top,flow/place_detail.tcl,$(TOP)/5_place.log)
+
+report-top: $(TOP)/reports/place_func_aged_slow.summary.rpt
+$(TOP)/reports/place_func_aged_slow.summary.rpt: $(TOP)/5_place.odb flow/report_place.tcl
+	@mkdir -p $(@D)
+	$(call layout,imc_top,flow/report_place.tcl,$(TOP)/reports/func_aged_slow.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
+	$(call layout,imc_top,flow/report_place.tcl,$(TOP)/reports/func_aged_fast.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
+
+# PICTURES
+pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png
+doc/img/imc_chan_place.png: $(CHAN)/5_place.odb flow/image.tcl
+	$(call picture,imc_chan,$@,1200)
+doc/img/imc_top_place.png: $(TOP)/5_place.odb flow/image.tcl
+	$(call picture,imc_top,$@,700)
+
+# CHECKS
+eqcheck-chan: $(CHAN)/eq/pass
+$(CHAN)/eq/pass: $(CHAN)/4_gplace.odb $(RTL) $(INCLUDES) flow/eq_netlist.tcl
+	$(call equivalence,imc_chan,$(CHAN)/4_gplace)
+
+floorplan-check: $(CHAN)/4_gplace.odb
+	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=4_gplace)
+	@tail -3 $(CHAN)/floorplan_check.log
+
+early: early-chan early-top
+early-chan: $(CHAN)/4_gplace.odb
+	signoff run signoff/imc_chan.toml --early $(CHAN)/4_gplace.def --out build/signoff/imc_chan.early
+early-top: $(TOP)/synth.v
+	signoff run signoff/imc_top.toml --early $(if $(wildcard $(TOP)/4_gplace.def),$(TOP)/4_gplace.def,$(TOP)/synth.v) --out build/signoff/imc_top.early
+
+# The flow through global placement of the partition, its equivalence, and the checks.
+ci: gplace-chan eqcheck-chan floorplan-check early
+
+clean-flow:
+	rm -rf $(CHAN) $(TOP)

@@ -1,0 +1,119 @@
+set level $::env(LEVEL)
+set out $::env(OUT)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_cell RM_IHPSG13_2P_256x32_c2_bm_bist
+set_thread_count $::env(THREADS)
+source flow/$level.tcl
+
+# LIBRARIES
+# Two corners: slow for setup and fast for hold. The timing views of the
+# partition are written one corner a session, so each file holds one corner.
+proc read_libraries {{corners {slow fast}}} {
+    global platform sram_dir sram_cell level
+    define_corners {*}$corners
+    foreach corner $corners {
+        set stdcell [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
+        set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+        read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$stdcell.lib
+        read_liberty -corner $corner $sram_dir/lib/${sram_cell}_$sram.lib
+        if {$level eq "imc_top"} {
+            read_liberty -corner $corner $::env(CHAN_VIEWS)/imc_chan_$corner.lib
+        }
+    }
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    read_lef $sram_dir/lef/$sram_cell.lef
+    if {$level eq "imc_top"} {
+        read_lef $::env(CHAN_VIEWS)/imc_chan.lef
+    }
+}
+
+proc read_constraints {} {
+    global platform level
+    read_sdc constraints/$level.sdc
+    source $platform/setRC.tcl
+}
+
+# CHECKPOINTS
+proc open_stage {stage {corners {slow fast}}} {
+    global out
+    read_libraries $corners
+    read_db $out/$stage.odb
+    read_constraints
+}
+
+proc save_stage {stage} {
+    global out
+    write_db $out/$stage.odb
+    write_def $out/$stage.def
+}
+
+# CONSTRAINT CHECK
+# Every endpoint must be timed, in the flow's own union of the modes.
+proc require_constrained {} {
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks }
+    if {[string trim $text] ne ""} {
+        puts $text
+        error "unconstrained endpoints or unclocked registers"
+    }
+}
+
+# SUPPLY CHECK
+proc require_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} {
+                puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]"
+                incr open
+            }
+        }
+    }
+    if {$open} { error "$open supply pins are unconnected" }
+}
+
+# MACRO CHECK
+# Macros must lie inside the core, on the placement grid, and apart.
+proc require_legal_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed"
+        }
+        set grid [[$block getTech] getManufacturingGrid]
+        if {[$box xMin] % $grid || [$box yMin] % $grid} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach {other other_box} $boxes {
+            if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&
+                [$box yMin] < [lindex $other_box 3] && [lindex $other_box 1] < [$box yMax]} {
+                error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# The one macro inside a named instance of the RTL.
+proc find_macro {prefix} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && ([$inst getName] eq $prefix || [string first "$prefix." [$inst getName]] == 0)} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} { error "expected one macro in $prefix, found [llength $found]" }
+    return [lindex $found 0]
+}
