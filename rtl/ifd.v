@@ -1,0 +1,86 @@
+// Interference detector: four-channel energy sum against two thresholds.
+module ifd (
+  input              clk,
+  input              rst_n,         // synchronized
+
+  input              grid_on,
+  input              frame_load,
+
+  input      [3:0]   nrg_valid,
+  input      [127:0] nrg_data,      // channel N in bits 32N + 31 to 32N
+
+  input      [31:0]  thr_on,        // bus_clk registers
+  input      [31:0]  thr_off,
+  input      [1:0]   adapt_mode,
+
+  output reg         adapt
+);
+
+  // CAPTURE
+  reg [31:0] energy [0:3];
+
+  integer channel;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      for (channel = 0; channel < 4; channel = channel + 1)
+        energy[channel] <= 32'd0;
+    else
+      for (channel = 0; channel < 4; channel = channel + 1)
+        if (!grid_on)
+          energy[channel] <= 32'd0;
+        else if (nrg_valid[channel])
+          energy[channel] <= nrg_data[32*channel +: 32];
+
+  // SUM
+  reg [32:0] pair_sum [0:1];
+  reg [33:0] total;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pair_sum[0] <= 33'd0;
+      pair_sum[1] <= 33'd0;
+      total <= 34'd0;
+    end else if (!grid_on) begin
+      pair_sum[0] <= 33'd0;
+      pair_sum[1] <= 33'd0;
+      total <= 34'd0;
+    end else begin
+      pair_sum[0] <= energy[0] + energy[1];
+      pair_sum[1] <= energy[2] + energy[3];
+      total <= pair_sum[0] + pair_sum[1];
+    end
+
+  // COMPARE
+  reg reach_on;
+  reg reach_off;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      reach_on <= 1'b0;
+      reach_off <= 1'b0;
+    end else begin
+      reach_on <= total >= {2'd0, thr_on};
+      reach_off <= total >= {2'd0, thr_off};
+    end
+
+  // DECISION
+  // While the grid is off the state counts as cleared, and the decision on
+  // an all-zero block is loaded at every edge, so frame 0 starts from it.
+  reg hit;
+
+  wire hit_next = (hit & grid_on) ? reach_off : reach_on;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      hit <= 1'b0;
+    else if (frame_load)
+      hit <= hit_next;
+
+  always @(posedge clk)
+    if (!rst_n)
+      adapt <= 1'b0;
+    else if (frame_load)
+      adapt <= (adapt_mode == 2'd1) | ((adapt_mode == 2'd0) & hit_next);
+
+endmodule
