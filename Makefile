@@ -4,6 +4,7 @@
 CHAN := build/imc_chan
 TOP := build/imc_top
 CHAN_VIEWS := $(CHAN)/views
+VIEW_FILES := $(CHAN_VIEWS)/imc_chan.lef $(CHAN_VIEWS)/imc_chan_slow.lib $(CHAN_VIEWS)/imc_chan_fast.lib
 RTL = $(sort $(wildcard rtl/*.v))
 INCLUDES = $(wildcard rtl/*.vh)
 FLOW_COMMON := flow/common.tcl
@@ -80,7 +81,7 @@ $(eval $(call stamp,$(TOP)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl constrai
 $(TOP)/synth.v: $(TOP)/synth.sha
 	$(call synthesize,imc_top,imc_chan)
 
-$(eval $(call stamp,$(TOP)/2_floorplan.sha,$(TOP)/synth.v $(CHAN_VIEWS)/imc_chan.lef $(FLOW_COMMON) flow/imc_top.tcl flow/floorplan_top.tcl flow/scan_swap.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/2_floorplan.sha,$(TOP)/synth.v $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/floorplan_top.tcl flow/scan_swap.tcl constraints/imc_top.sdc))
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sha
 	$(call layout,imc_top,flow/floorplan_top.tcl,$(TOP)/2_floorplan.log)
 
@@ -88,16 +89,16 @@ $(eval $(call stamp,$(TOP)/3_grid.sha,$(TOP)/2_floorplan.odb $(FLOW_COMMON) flow
 $(TOP)/3_grid.odb: $(TOP)/3_grid.sha
 	$(call layout,imc_top,flow/grid_top.tcl,$(TOP)/3_grid.log)
 
-$(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(FLOW_COMMON) flow/imc_top.tcl flow/place_global.tcl flow/scan_stitch.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_global.tcl flow/scan_stitch.tcl constraints/imc_top.sdc))
 $(TOP)/4_gplace.odb: $(TOP)/4_gplace.sha
 	$(call layout,imc_top,flow/place_global.tcl,$(TOP)/4_gplace.log)
 
-$(eval $(call stamp,$(TOP)/5_place.sha,$(TOP)/4_gplace.odb $(FLOW_COMMON) flow/imc_top.tcl flow/place_detail.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/5_place.sha,$(TOP)/4_gplace.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_detail.tcl constraints/imc_top.sdc))
 $(TOP)/5_place.odb: $(TOP)/5_place.sha
 	$(call layout,imc_top,flow/place_detail.tcl,$(TOP)/5_place.log)
 
 report-top: $(TOP)/reports/place_func_aged_slow.summary.rpt
-$(TOP)/reports/place_func_aged_slow.summary.rpt: $(TOP)/5_place.odb flow/report_place.tcl
+$(TOP)/reports/place_func_aged_slow.summary.rpt: $(TOP)/5_place.odb $(VIEW_FILES) flow/report_place.tcl
 	@mkdir -p $(@D)
 	$(call layout,imc_top,flow/report_place.tcl,$(TOP)/reports/func_aged_slow.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
 	$(call layout,imc_top,flow/report_place.tcl,$(TOP)/reports/func_aged_fast.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)

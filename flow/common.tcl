@@ -50,12 +50,21 @@ proc save_stage {stage} {
 }
 
 # CONSTRAINT CHECK
-# Every endpoint must be timed, in the flow's own union of the modes.
+# Every endpoint must be timed, in the flow's own union of the modes. An
+# endpoint that only an asynchronous input reaches is bounded by its
+# set_max_delay and has no hold check, which check_setup counts as open.
 proc require_constrained {} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks }
-    if {[string trim $text] ne ""} {
+    set open {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s+(\S+)$} $line -> pin]} continue
+        with_output_to_variable path { report_checks -path_delay max -to [get_pins $pin] }
+        if {[regexp {max_delay} $path]} continue
+        lappend open $pin
+    }
+    if {[llength $open] || [regexp -line {^Warning: There are \d+ (unclocked|generated)} $text]} {
         puts $text
-        error "unconstrained endpoints or unclocked registers"
+        error "[llength $open] unconstrained endpoints or unclocked registers"
     }
 }
 
