@@ -18,6 +18,7 @@ module chan_seq (
   output reg [6:0]  phase,
   output reg [7:0]  write_ptr,      // sample count since the clear, mod 256
   output reg        clearing,
+  output            hold,           // clear seen or running
   output reg [6:0]  clear_addr,
   output reg        ana_wr_en,
   output reg [7:0]  ana_wr_addr,
@@ -112,7 +113,7 @@ module chan_seq (
     end
   end
 
-  wire hold = clearing | clr_q;
+  assign hold = clearing | clr_q;
 
   // FRAME PHASE
   // frm_start is seen in phase 0, so the counter restarts at 1 behind it.

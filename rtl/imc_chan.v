@@ -1,0 +1,427 @@
+// One receive channel of the canceller: analysis, FFT, canceller, synthesis and output delay.
+module imc_chan #(
+  parameter NLMS_LANES = 1
+) (
+  input         clk,
+  input         rst_n,
+  input  [15:0] rx_i,
+  input  [15:0] rx_q,
+  input         rx_valid,
+  input         smp_acc,
+  input         smp_zero,
+  input         frm_start,
+  input         clr,
+  input         adapt,
+  input         tap_clr,
+  input  [15:0] coef_ana,
+  input  [15:0] coef_syn,
+  input         cfg_en,
+  input  [3:0]  cfg_mu,
+  input  [15:0] cfg_delta,
+  output [15:0] out_i,
+  output [15:0] out_q,
+  output        out_valid,
+  output [31:0] nrg_data,
+  output        nrg_valid,
+  output        sts_ready,
+  output        sts_sat,
+  input         scan_en,
+  input         test_mode,
+  input  [3:0]  scan_in,
+  output [3:0]  scan_out
+);
+
+  // SEQUENCER
+  wire        run;
+  wire [6:0]  phase;
+  wire [7:0]  write_ptr;
+  wire        clearing;
+  wire        hold;
+  wire [6:0]  clear_addr;
+  wire        ana_wr_en;
+  wire [7:0]  ana_wr_addr;
+  wire [31:0] ana_wr_data;
+  wire        frm_adapt;
+  wire        frm_tap_clr;
+  wire        frm_en;
+  wire [3:0]  frm_mu;
+  wire [15:0] frm_delta;
+
+  chan_seq u_seq (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .rx_i        (rx_i),
+    .rx_q        (rx_q),
+    .rx_valid    (rx_valid),
+    .smp_acc     (smp_acc),
+    .smp_zero    (smp_zero),
+    .frm_start   (frm_start),
+    .clr         (clr),
+    .adapt       (adapt),
+    .tap_clr     (tap_clr),
+    .cfg_en      (cfg_en),
+    .cfg_mu      (cfg_mu),
+    .cfg_delta   (cfg_delta),
+    .run         (run),
+    .phase       (phase),
+    .write_ptr   (write_ptr),
+    .clearing    (clearing),
+    .hold        (hold),
+    .clear_addr  (clear_addr),
+    .ana_wr_en   (ana_wr_en),
+    .ana_wr_addr (ana_wr_addr),
+    .ana_wr_data (ana_wr_data),
+    .frm_adapt   (frm_adapt),
+    .frm_tap_clr (frm_tap_clr),
+    .frm_en      (frm_en),
+    .frm_mu      (frm_mu),
+    .frm_delta   (frm_delta),
+    .sts_ready   (sts_ready)
+  );
+
+  // ANALYSIS
+  wire        ana_rd_en;
+  wire [7:0]  ana_rd_addr;
+  wire [31:0] ana_rd_data;
+  wire        sum_next;
+  wire [3:0]  sum_next_index;
+  wire [20:0] sum_re;
+  wire [20:0] sum_im;
+
+  mem_2p256x32 u_mem_ana (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .clear      (clearing),
+    .clear_addr (clear_addr),
+    .a_men      (ana_wr_en),
+    .a_wen      (ana_wr_en),
+    .a_ren      (1'b0),
+    .a_addr     (ana_wr_addr),
+    .a_din      (ana_wr_data),
+    .a_dout     (),
+    .b_men      (ana_rd_en),
+    .b_wen      (1'b0),
+    .b_ren      (ana_rd_en),
+    .b_addr     (ana_rd_addr),
+    .b_din      (32'd0),
+    .b_dout     (ana_rd_data)
+  );
+
+  afb u_afb (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (hold),
+    .run            (run),
+    .phase          (phase),
+    .write_ptr      (write_ptr),
+    .coef_ana       (coef_ana),
+    .rd_en          (ana_rd_en),
+    .rd_addr        (ana_rd_addr),
+    .rd_data        (ana_rd_data),
+    .sum_next       (sum_next),
+    .sum_next_index (sum_next_index),
+    .sum_re         (sum_re),
+    .sum_im         (sum_im)
+  );
+
+  // ROTATOR
+  wire        drain_next;
+  wire [3:0]  drain_index;
+  wire [19:0] drain_re;
+  wire [19:0] drain_im;
+  wire        rot_fwd_valid;
+  wire        rot_inv_valid;
+  wire [3:0]  rot_index;
+  wire [19:0] rot_fwd_re;
+  wire [19:0] rot_fwd_im;
+  wire [15:0] rot_inv_re;
+  wire [15:0] rot_inv_im;
+  wire        rot_sat;
+
+  hbrot u_hbrot (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (hold),
+    .fwd_next       (sum_next),
+    .fwd_next_index (sum_next_index),
+    .fwd_re         (sum_re),
+    .fwd_im         (sum_im),
+    .inv_next       (drain_next),
+    .inv_next_index (drain_index),
+    .inv_re         (drain_re),
+    .inv_im         (drain_im),
+    .fwd_valid      (rot_fwd_valid),
+    .inv_valid      (rot_inv_valid),
+    .out_index      (rot_index),
+    .fwd_out_re     (rot_fwd_re),
+    .fwd_out_im     (rot_fwd_im),
+    .inv_out_re     (rot_inv_re),
+    .inv_out_im     (rot_inv_im),
+    .inv_sat        (rot_sat)
+  );
+
+  // FFT ENGINE
+  wire        fft_valid;
+  wire [2:0]  fft_k;
+  wire [15:0] fft_d_i;
+  wire [15:0] fft_d_q;
+  wire [15:0] fft_r_i;
+  wire [15:0] fft_r_q;
+  wire        neg_valid;
+  wire [15:0] neg_re;
+  wire [15:0] neg_im;
+  wire        fft_sat;
+  wire        e_valid;
+  wire [2:0]  e_k;
+  wire [15:0] e_i;
+  wire [15:0] e_q;
+
+  fft16 u_fft16 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (hold),
+    .run         (run),
+    .phase       (phase),
+    .load_valid  (rot_fwd_valid),
+    .load_index  (rot_index),
+    .load_re     (rot_fwd_re),
+    .load_im     (rot_fwd_im),
+    .e_valid     (e_valid),
+    .e_k         (e_k),
+    .e_i         (e_i),
+    .e_q         (e_q),
+    .drain_next  (drain_next),
+    .drain_index (drain_index),
+    .drain_re    (drain_re),
+    .drain_im    (drain_im),
+    .fft_valid   (fft_valid),
+    .fft_k       (fft_k),
+    .fft_d_i     (fft_d_i),
+    .fft_d_q     (fft_d_q),
+    .fft_r_i     (fft_r_i),
+    .fft_r_q     (fft_r_q),
+    .neg_valid   (neg_valid),
+    .neg_re      (neg_re),
+    .neg_im      (neg_im),
+    .sat         (fft_sat)
+  );
+
+  nrg u_nrg (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (hold),
+    .neg_valid (neg_valid),
+    .neg_re    (neg_re),
+    .neg_im    (neg_im),
+    .nrg_data  (nrg_data),
+    .nrg_valid (nrg_valid)
+  );
+
+  // CANCELLER
+  wire        ref_a_men;
+  wire        ref_a_wen;
+  wire        ref_a_ren;
+  wire [7:0]  ref_a_addr;
+  wire [31:0] ref_a_din;
+  wire [31:0] ref_a_dout;
+  wire        ref_b_men;
+  wire        ref_b_wen;
+  wire        ref_b_ren;
+  wire [7:0]  ref_b_addr;
+  wire [31:0] ref_b_din;
+  wire [31:0] ref_b_dout;
+  wire        tap_a_men;
+  wire        tap_a_wen;
+  wire        tap_a_ren;
+  wire [7:0]  tap_a_addr;
+  wire [31:0] tap_a_din;
+  wire [31:0] tap_a_dout;
+  wire        tap_b_men;
+  wire        tap_b_wen;
+  wire        tap_b_ren;
+  wire [7:0]  tap_b_addr;
+  wire [31:0] tap_b_din;
+  wire [31:0] tap_b_dout;
+  wire        nlms_sat;
+
+  nlms #(
+    .NLMS_LANES (NLMS_LANES)
+  ) u_nlms (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .clr         (hold),
+    .run         (run),
+    .phase       (phase),
+    .frm_adapt   (frm_adapt),
+    .frm_tap_clr (frm_tap_clr),
+    .frm_en      (frm_en),
+    .frm_mu      (frm_mu),
+    .frm_delta   (frm_delta),
+    .fft_valid   (fft_valid),
+    .fft_k       (fft_k),
+    .fft_d_i     (fft_d_i),
+    .fft_d_q     (fft_d_q),
+    .fft_r_i     (fft_r_i),
+    .fft_r_q     (fft_r_q),
+    .e_valid     (e_valid),
+    .e_k         (e_k),
+    .e_i         (e_i),
+    .e_q         (e_q),
+    .sat         (nlms_sat),
+    .ref_a_men   (ref_a_men),
+    .ref_a_wen   (ref_a_wen),
+    .ref_a_ren   (ref_a_ren),
+    .ref_a_addr  (ref_a_addr),
+    .ref_a_din   (ref_a_din),
+    .ref_a_dout  (ref_a_dout),
+    .ref_b_men   (ref_b_men),
+    .ref_b_wen   (ref_b_wen),
+    .ref_b_ren   (ref_b_ren),
+    .ref_b_addr  (ref_b_addr),
+    .ref_b_din   (ref_b_din),
+    .ref_b_dout  (ref_b_dout),
+    .tap_a_men   (tap_a_men),
+    .tap_a_wen   (tap_a_wen),
+    .tap_a_ren   (tap_a_ren),
+    .tap_a_addr  (tap_a_addr),
+    .tap_a_din   (tap_a_din),
+    .tap_a_dout  (tap_a_dout),
+    .tap_b_men   (tap_b_men),
+    .tap_b_wen   (tap_b_wen),
+    .tap_b_ren   (tap_b_ren),
+    .tap_b_addr  (tap_b_addr),
+    .tap_b_din   (tap_b_din),
+    .tap_b_dout  (tap_b_dout)
+  );
+
+  mem_2p256x32 u_mem_ref (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .clear      (clearing),
+    .clear_addr (clear_addr),
+    .a_men      (ref_a_men),
+    .a_wen      (ref_a_wen),
+    .a_ren      (ref_a_ren),
+    .a_addr     (ref_a_addr),
+    .a_din      (ref_a_din),
+    .a_dout     (ref_a_dout),
+    .b_men      (ref_b_men),
+    .b_wen      (ref_b_wen),
+    .b_ren      (ref_b_ren),
+    .b_addr     (ref_b_addr),
+    .b_din      (ref_b_din),
+    .b_dout     (ref_b_dout)
+  );
+
+  mem_2p256x32 u_mem_tap (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .clear      (clearing),
+    .clear_addr (clear_addr),
+    .a_men      (tap_a_men),
+    .a_wen      (tap_a_wen),
+    .a_ren      (tap_a_ren),
+    .a_addr     (tap_a_addr),
+    .a_din      (tap_a_din),
+    .a_dout     (tap_a_dout),
+    .b_men      (tap_b_men),
+    .b_wen      (tap_b_wen),
+    .b_ren      (tap_b_ren),
+    .b_addr     (tap_b_addr),
+    .b_din      (tap_b_din),
+    .b_dout     (tap_b_dout)
+  );
+
+  // SYNTHESIS
+  wire [2:0]  syn_block;
+  wire        syn_rd_en;
+  wire [7:0]  syn_rd_addr;
+  wire [31:0] syn_rd_data;
+  wire        z_valid;
+  wire [15:0] z_re;
+  wire [15:0] z_im;
+  wire        z_sat;
+  wire        syn_a_en;
+  wire        syn_a_wr;
+  wire [7:0]  syn_a_addr;
+  wire [31:0] syn_a_wdata;
+  wire [31:0] syn_a_rdata;
+
+  sfb u_sfb (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (hold),
+    .run      (run),
+    .phase    (phase),
+    .coef_syn (coef_syn),
+    .block    (syn_block),
+    .rd_en    (syn_rd_en),
+    .rd_addr  (syn_rd_addr),
+    .rd_data  (syn_rd_data),
+    .z_valid  (z_valid),
+    .z_re     (z_re),
+    .z_im     (z_im),
+    .z_sat    (z_sat)
+  );
+
+  mem_2p256x32 u_mem_syn (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .clear      (clearing),
+    .clear_addr (clear_addr),
+    .a_men      (syn_a_en),
+    .a_wen      (syn_a_wr),
+    .a_ren      (syn_a_en & ~syn_a_wr),
+    .a_addr     (syn_a_addr),
+    .a_din      (syn_a_wdata),
+    .a_dout     (syn_a_rdata),
+    .b_men      (syn_rd_en),
+    .b_wen      (1'b0),
+    .b_ren      (syn_rd_en),
+    .b_addr     (syn_rd_addr),
+    .b_din      (32'd0),
+    .b_dout     (syn_rd_data)
+  );
+
+  chan_odly u_odly (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (hold),
+    .run       (run),
+    .phase     (phase),
+    .block     (syn_block),
+    .inv_valid (rot_inv_valid),
+    .inv_index (rot_index),
+    .inv_re    (rot_inv_re),
+    .inv_im    (rot_inv_im),
+    .z_valid   (z_valid),
+    .z_re      (z_re),
+    .z_im      (z_im),
+    .mem_en    (syn_a_en),
+    .mem_wr    (syn_a_wr),
+    .mem_addr  (syn_a_addr),
+    .mem_wdata (syn_a_wdata),
+    .mem_rdata (syn_a_rdata),
+    .out_valid (out_valid),
+    .out_i     (out_i),
+    .out_q     (out_q)
+  );
+
+  // STATUS
+  reg sat_q;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sat_q <= 1'b0;
+    else
+      sat_q <= fft_sat | rot_sat | z_sat | nlms_sat;
+  end
+
+  assign sts_sat = sat_q;
+
+  // SCAN
+  // The chains are stitched after placement.
+  assign scan_out = 4'b0000;
+
+endmodule

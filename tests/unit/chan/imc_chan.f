@@ -1,0 +1,15 @@
++define+FUNCTIONAL
++incdir+rtl
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+rtl/mem_2p256x32.v
+rtl/chan_seq.v
+rtl/afb.v
+rtl/hbrot.v
+rtl/fft16.v
+rtl/nrg.v
+rtl/nlms.v
+rtl/sfb.v
+rtl/chan_odly.v
+rtl/imc_chan.v
+tests/unit/chan/imc_chan_tb.sv
