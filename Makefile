@@ -115,8 +115,8 @@ eqcheck-chan: $(CHAN)/eq/pass
 $(CHAN)/eq/pass: $(CHAN)/4_gplace.odb $(RTL) $(INCLUDES) flow/eq_netlist.tcl
 	$(call equivalence,imc_chan,$(CHAN)/4_gplace)
 
-floorplan-check: $(CHAN)/4_gplace.odb
-	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=4_gplace)
+floorplan-check: $(CHAN)/5_place.odb
+	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=5_place)
 	@tail -3 $(CHAN)/floorplan_check.log
 
 early: early-chan early-top

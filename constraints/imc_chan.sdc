@@ -51,19 +51,23 @@ set_load 0.010 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set west_inputs [get_ports {rx_i[*] rx_q[*] rx_valid}]
+set sample_inputs [get_ports {rx_i[*] rx_q[*]}]
 set east_inputs [get_ports {rst_n smp_acc smp_zero frm_start clr adapt tap_clr coef_ana[*] coef_syn[*] cfg_*}]
 set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set east_outputs [get_ports {out_i[*] out_q[*] out_valid nrg_data[*] nrg_valid sts_*}]
 set scan_outputs [get_ports {scan_out[*]}]
 if {$sdc_shift} {
-    set_input_delay {*}$outside -max 12.0 [concat $west_inputs $east_inputs $scan_inputs]
-    set_input_delay {*}$outside -min 0.1 [concat $west_inputs $east_inputs $scan_inputs]
+    set_input_delay {*}$outside -max 12.0 [concat $sample_inputs [get_ports rx_valid] $east_inputs $scan_inputs]
+    set_input_delay {*}$outside -min 0.1 [concat $sample_inputs [get_ports rx_valid] $east_inputs $scan_inputs]
     set_output_delay {*}$outside -max 12.0 [concat $east_outputs $scan_outputs]
     set_output_delay {*}$outside -min 0.0 [concat $east_outputs $scan_outputs]
 } else {
-    set_input_delay {*}$outside -max 3.3 $west_inputs
-    set_input_delay {*}$outside -min 0.1 $west_inputs
+    # The strobe is shared by four partitions and the frame counter, so its
+    # wire in the top takes longer than that of the samples.
+    set_input_delay {*}$outside -max 3.3 $sample_inputs
+    set_input_delay {*}$outside -min 0.1 $sample_inputs
+    set_input_delay {*}$outside -max 3.8 [get_ports rx_valid]
+    set_input_delay {*}$outside -min 0.1 [get_ports rx_valid]
     set_input_delay {*}$outside -max 2.2 [concat $east_inputs $scan_inputs]
     set_input_delay {*}$outside -min 0.1 [concat $east_inputs $scan_inputs]
     set_output_delay {*}$outside -max 2.2 [concat $east_outputs $scan_outputs]

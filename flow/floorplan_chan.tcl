@@ -55,7 +55,15 @@ place_macro -macro_name [find_macro u_mem_tap] -location [list $middle $y0] -ori
 require_legal_macros
 
 # KEEP-OUTS
+# Rows are cut around each SRAM, and a placement blockage over the same area
+# keeps the global placer out, which does not look at the rows.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach name {u_mem_ana u_mem_syn u_mem_ref u_mem_tap} {
+    set box [[$block findInst [find_macro $name]] getBBox]
+    create_blockage -region [list \
+        [expr {max($x0, [$box xMin] / $dbu - $macro_halo)}] [expr {max($y0, [$box yMin] / $dbu - $macro_halo)}] \
+        [expr {min($x1, [$box xMax] / $dbu + $macro_halo)}] [expr {min($y1, [$box yMax] / $dbu + $macro_halo)}]]
+}
 
 # PINS
 # The sample enters on the west edge; everything else faces the top logic on

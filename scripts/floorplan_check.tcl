@@ -1,0 +1,248 @@
+# Holds the placed design and the flow's settings to the floorplan and scan
+# targets. Every failed rule is printed and the script ends in an error.
+source flow/common.tcl
+set stage $::env(STAGE)
+read_libraries {slow}
+read_db $out/$stage.odb
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc rule {ok text} {
+    if {$ok} {
+        puts "pass: $text"
+    } else {
+        puts "FAIL: $text"
+        incr ::failures
+    }
+}
+
+proc microns {box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / $::dbu} }
+}
+
+set die [microns [$block getDieArea]]
+set core [microns [$block getCoreArea]]
+
+# UTILIZATION
+# Standard-cell area over the rows, which are the core less the macros and
+# their keep-outs.
+set row_area 0.0
+foreach row [$block getRows] {
+    set row_area [expr {$row_area + [[$row getBBox] getDX] * double([[$row getBBox] getDY]) / $dbu / $dbu}]
+}
+set cell_area 0.0
+set cells {}
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        lappend cells $inst
+    }
+}
+set utilization [expr {$cell_area / $row_area}]
+rule [expr {$utilization >= $target_utilization - 0.03 && $utilization <= $target_utilization + 0.07}] \
+    [format "utilization %.3f against %.2f (-0.03 to +0.07 for repair buffers)" $utilization $target_utilization]
+
+# KEEP-OUTS
+# No row may reach into a keep-out, and no cell centre may lie in one.
+set keepout [expr {$level eq "imc_chan" ? $macro_halo : $macro_clearance}]
+proc in_keepout {x0 y0 x1 y1} {
+    global macros keepout
+    foreach macro $macros {
+        lassign [microns [$macro getBBox]] mx0 my0 mx1 my1
+        if {$x1 > $mx0 - $keepout + 0.001 && $x0 < $mx1 + $keepout - 0.001 &&
+            $y1 > $my0 - $keepout + 0.001 && $y0 < $my1 + $keepout - 0.001} {
+            return 1
+        }
+    }
+    return 0
+}
+set rows_in 0
+foreach row [$block getRows] {
+    if {[in_keepout {*}[microns [$row getBBox]]]} { incr rows_in }
+}
+rule [expr {$rows_in == 0}] "no row within $keepout um of a macro ($rows_in found)"
+set intruders 0
+foreach inst $cells {
+    lassign [microns [$inst getBBox]] cx0 cy0 cx1 cy1
+    set x [expr {($cx0 + $cx1) / 2}]
+    set y [expr {($cy0 + $cy1) / 2}]
+    if {[in_keepout $x $y $x $y]} { incr intruders }
+}
+rule [expr {$intruders == 0}] "no cell centre within $keepout um of a macro ($intruders found)"
+
+# PIN SIDES
+proc pin_side {bterm} {
+    global die dbu
+    set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+    lassign [microns $box] x0 y0 x1 y1
+    if {abs($x0 - [lindex $die 0]) < 0.01} { return west }
+    if {abs($x1 - [lindex $die 2]) < 0.01} { return east }
+    if {abs($y0 - [lindex $die 1]) < 0.01} { return south }
+    if {abs($y1 - [lindex $die 3]) < 0.01} { return north }
+    return inside
+}
+
+proc wanted_side {name} {
+    global level west_ports
+    if {$level eq "imc_chan"} {
+        foreach pattern $west_ports { if {[string match $pattern $name]} { return west } }
+        return east
+    }
+    foreach {pattern side} {rx* west out* east s_axi_* north chirp_start north bus_rst_n north
+                            clk east bus_clk east rst_n south test_mode south scan_* south} {
+        if {[string match $pattern $name]} { return $side }
+    }
+    return unknown
+}
+
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set side [pin_side $bterm]
+    if {$side ne [wanted_side [$bterm getName]]} { lappend misplaced "[$bterm getName]:$side" }
+}
+rule [expr {[llength $misplaced] == 0}] "every pin on its edge ([llength $misplaced] off: [lrange $misplaced 0 5])"
+
+# MACROS
+proc macro_box {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    list [$inst getOrient] {*}[microns [$inst getBBox]]
+}
+
+if {$level eq "imc_chan"} {
+    lassign [macro_box [find_macro u_mem_ana]] orient x0 y0 x1 y1
+    rule [expr {$orient eq "R0" && abs($x0 - [lindex $core 0]) < 0.01 && abs($y1 - [lindex $core 3]) < 0.01}] "u_mem_ana R0 at the north-west corner ($orient)"
+    lassign [macro_box [find_macro u_mem_syn]] orient x0 y0 x1 y1
+    rule [expr {$orient eq "R0" && abs($x1 - [lindex $core 2]) < 0.01 && abs($y1 - [lindex $core 3]) < 0.01}] "u_mem_syn R0 at the north-east corner ($orient)"
+    lassign [macro_box [find_macro u_mem_ref]] orient rx0 ry0 rx1 ry1
+    lassign [macro_box [find_macro u_mem_tap]] orient_tap tx0 ty0 tx1 ty1
+    set middle [expr {([lindex $core 0] + [lindex $core 2]) / 2}]
+    rule [expr {$orient eq "MX" && $orient_tap eq "MX" && abs($ry0 - [lindex $core 1]) < 0.01 && abs($ty0 - [lindex $core 1]) < 0.01}] \
+        "u_mem_ref and u_mem_tap MX on the south edge ($orient, $orient_tap)"
+    rule [expr {abs($rx1 - $tx0) < 0.01 && abs($rx1 - $middle) < 1.0}] "u_mem_ref and u_mem_tap side by side in the middle"
+} else {
+    set previous ""
+    set gaps {}
+    foreach name $partitions {
+        lassign [macro_box $name] orient x0 y0 x1 y1
+        rule [expr {$orient eq "R0"}] "$name in R0 ($orient)"
+        if {$previous ne ""} {
+            rule [expr {$y1 < [lindex $previous 0]}] "$name south of the one before"
+            lappend gaps [expr {[lindex $previous 0] - $y1}]
+        }
+        set previous [list $y0 $y1]
+    }
+    rule [expr {[tcl::mathfunc::max {*}$gaps] <= 60.0}] "channels between partitions at most 60 um ([join [lmap gap $gaps { format %.1f $gap }] {, }])"
+    set aspect [expr {([lindex $die 2] - [lindex $die 0]) / ([lindex $die 3] - [lindex $die 1])}]
+    rule [expr {$aspect >= 1.3 && $aspect <= 1.5}] [format "die aspect %.2f:1 (1.3 to 1.5)" $aspect]
+}
+
+# SCAN CHAINS
+# A chain runs from its scan input through SCD and Q of each flop, past any
+# buffers that repair put in, to its scan output.
+# Loads of a net past buffers and inverter pairs; a load behind an odd number
+# of inverters is not counted.
+proc through_buffers {net {inverted 0}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend loads {*}[through_buffers [[$inst findITerm X] getNet] $inverted]
+        } elseif {[string match sg13g2_inv_* $master]} {
+            lappend loads {*}[through_buffers [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        } elseif {!$inverted} {
+            lappend loads $iterm
+        }
+    }
+    if {!$inverted} {
+        foreach bterm [$net getBTerms] { lappend loads $bterm }
+    }
+    return $loads
+}
+
+set flops {}
+foreach inst $cells {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { dict set flops [$inst getName] 0 }
+}
+if {$level eq "imc_chan"} {
+    set chain_ports {}
+    for {set index 0} {$index < $scan_chains} {incr index} { lappend chain_ports $index }
+} else {
+    set chain_ports [dict values $scan_domains]
+}
+set lengths {}
+foreach index $chain_ports {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set length 0
+    set end ""
+    while {1} {
+        set next {}
+        foreach load [through_buffers $net] {
+            if {[string match *dbBTerm* $load]} {
+                if {[$load getName] eq "scan_out\[$index\]"} { set end [$load getName] }
+            } elseif {[[$load getMTerm] getName] eq "SCD"} {
+                lappend next $load
+            }
+        }
+        if {[llength $next] != 1} break
+        set inst [[lindex $next 0] getInst]
+        if {[dict get $flops [$inst getName]]} { set end "loop"; break }
+        dict set flops [$inst getName] 1
+        incr length
+        set net [[$inst findITerm Q] getNet]
+    }
+    rule [expr {$end eq "scan_out\[$index\]" && $length > 0}] "chain $index: $length flops, ends at '$end'"
+    lappend lengths $length
+}
+set orphans [llength [lsearch -all [dict values $flops] 0]]
+rule [expr {$orphans == 0}] "every scan flop on a chain ($orphans left out)"
+if {$level eq "imc_chan"} {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    rule [expr {$spread <= 1}] "chains balanced within one flop ($lengths)"
+}
+set unenabled 0
+set enabled {}
+foreach load [through_buffers [[$block findBTerm scan_en] getNet]] {
+    if {[string match *dbITerm* $load] && [[$load getMTerm] getName] eq "SCE"} { dict set enabled [[$load getInst] getName] 1 }
+}
+foreach name [dict keys $flops] {
+    if {![dict exists $enabled $name]} { incr unenabled }
+}
+rule [expr {$unenabled == 0}] "every scan flop enabled by scan_en ($unenabled not)"
+
+# ROUTING LAYERS
+set limits [dict create imc_chan {TopMetal1 TopMetal1} imc_top {TopMetal1 TopMetal2}]
+lassign [dict get $limits $level] top_signal top_supply
+set tech [$block getTech]
+set top_signal_level [[$tech findLayer $top_signal] getRoutingLevel]
+set top_supply_level [[$tech findLayer $top_supply] getRoutingLevel]
+lassign [split $signal_layers -] low high
+rule [expr {[[$tech findLayer $high] getRoutingLevel] <= $top_signal_level}] "signal layers $signal_layers end at or below $top_signal"
+set high_supply 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set layer [$sbox getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $high_supply} { set high_supply [$layer getRoutingLevel] }
+        }
+    }
+}
+rule [expr {$high_supply == $top_supply_level}] "supply grid tops out on $top_supply (level $high_supply)"
+set pin_levels {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { lappend pin_levels [[$box getTechLayer] getRoutingLevel] }
+    }
+}
+rule [expr {[tcl::mathfunc::max {*}$pin_levels] <= $top_supply_level}] "no pin above $top_supply"
+
+if {$failures} { error "$failures floorplan rules failed" }
+puts "floorplan check passed"

@@ -1,0 +1,61 @@
+include = "signoff/imc_top.limits.toml"
+design = "designs/imc_top.json"
+related_clocks = [["clk", "bus_clk"]]
+
+[files]
+synth = "build/imc_top/synth.v"
+def = "build/imc_top/final.def"
+gds = "build/imc_top/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "imc_chan"
+lef = "build/imc_chan/views/imc_chan.lef"
+gds = "build/imc_chan/final.gds"
+lib = { slow = "build/imc_chan/views/imc_chan_slow.lib", typical = "build/imc_chan/views/imc_chan_typ.lib", fast = "build/imc_chan/views/imc_chan_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/imc_top.sdc"]
+
+[[mode]]
+name = "func_aged"
+sdc = ["constraints/imc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/imc_top.sdc"]
+
+[[mode]]
+name = "shift_aged"
+sdc = ["constraints/imc_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops after the floorplan and its two chains, one for each clock, are stitched by location after the first global placement"
+
+# Under test_mode the rst_n pin drives every reset of both domains directly,
+# so that shift and capture control them; the synchronizers are bypassed.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "bus_rst_n"]
+modes = ["shift", "shift_aged"]
+reason = "test-mode bypass of the reset synchronizers; rst_n is a timed input at 40 ns in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_rst_sync_clk.*"]
+modes = ["func", "func_aged"]
+reason = "asynchronous reset pin of the clk domain, sampled by its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bus_rst_n"]
+to = ["u_rst_sync_bus.*"]
+modes = ["func", "func_aged"]
+reason = "asynchronous reset pin of the bus_clk domain, sampled by its two-stage synchronizer"
