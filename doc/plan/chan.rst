@@ -1,0 +1,278 @@
+Channel partition
+-----------------
+
+``imc_chan`` holds one receive channel. The sample history, the synthesis
+history and the output delay live in ``u_mem_ana`` and ``u_mem_syn``, the
+canceller's delay lines and taps in ``u_mem_ref`` and ``u_mem_tap``. Every unit
+runs on a fixed schedule over the partition frame phase, so no unit waits on
+another and every memory port has a fixed use in each cycle.
+
+The units are:
+
+- ``chan_seq``: input registers, frame phase, sample accept, per-frame controls
+  and the memory clear
+- ``afb``: the analysis MAC, one complex by real product a cycle
+- ``hbrot``: the half-bin rotator, one complex multiplier
+- ``fft16``: the FFT engine, one complex multiplier and two working sets
+- ``nrg``: the negative-half energy
+- ``nlms``: the canceller, described in its own section
+- ``sfb``: the synthesis MAC
+- ``chan_odly``: the output delay and the output registers
+- ``mem_2p256x32``: the SRAM wrapper, four instances
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+In frame f the partition analyses block f - 1, runs the canceller slots of
+block f - 2 and synthesizes block f - 3. Phases are those of the partition
+frame. A cycle "in phase p" is the cycle in which a register loaded at the
+phase-p edge holds its new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - phases
+     - work
+   * - ``chan_seq``
+     - 12s
+     - sample of slot s written to ``u_mem_ana`` (port access in phase 12s + 1)
+   * - ``afb``
+     - 0 to 47
+     - term p = 3b + r multiplies ``coef_ana`` by the sample of address
+       newest - b - 16r, negated for r = 1; branch sum b complete in phase 3b + 4
+   * - ``hbrot``
+     - 4 + 3b
+     - forward rotation of branch sum b, written to the forward working set
+       in phase 3b + 5
+   * - ``hbrot``
+     - 36 + 3m
+     - inverse rotation of inverse output m, written to ``u_mem_syn`` in phase
+       38 + 3m
+   * - ``fft16``
+     - 94 to 29
+     - inverse FFT of block f - 3 (32 butterflies, one a cycle)
+   * - ``fft16``
+     - 30 to 75
+     - forward FFT of block f - 1
+   * - ``fft16``
+     - 80 to 87
+     - ``fft_valid``, pair k = phase - 80 to the canceller
+   * - ``nrg``
+     - 72 to 82
+     - squares of the eight negative bins as the last stage makes them,
+       ``nrg_valid`` in phase 82
+   * - ``nlms``
+     - 12k to 12k + 11
+     - slot k of block f - 2; each error is buffered in ``fft16``
+   * - ``sfb``
+     - 48 to 95
+     - term i of output j in phase 48 + 6j + i, output j complete in phase
+       56 + 6j
+   * - ``chan_odly``
+     - 58 + 12s, 12s - 38
+     - ``out_valid`` of slots 0 to 3 and 4 to 7 of the frame ten and eleven
+       frames earlier
+
+The rotator takes branch sums in phases 1 mod 3 and inverse outputs in phases
+0 mod 3, so its one multiplier is never asked twice.
+
+FFT engine
+~~~~~~~~~~
+
+The engine is a radix-2 decimation-in-frequency FFT with natural order in and
+bit-reversed order out. A butterfly is read in cycle c and written back at the
+end of cycle c + 3: operand registers, sum and difference, the four products,
+then rounding. A butterfly can therefore use the results of any butterfly
+issued four or more cycles before it.
+
+The forward spectrum must stay in place until phase 86, while the inverse
+transform of the next frame starts in phase 94 and its outputs leave until
+phase 79. The two transforms overlap by about 50 cycles, so the engine keeps
+two working sets of 16 complex 20-bit words, one for each direction, and an
+error buffer of eight complex 16-bit words. One working set would need the
+rotated branch sums held elsewhere from phase 6 until the inverse outputs
+have left, which is as much storage again.
+
+Butterfly i (0 to 7) of stage s pairs positions u and u + 8/2^s, with u the
+4-bit value {0, i} rotated right by s. The twiddle index is
+(u mod 2^(3-s)) 2^s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - stage 0
+     - stage 1
+     - stage 2
+     - stage 3
+   * - inverse, all inputs loaded in phase 93
+     - 94 + i
+     - 102 + i
+     - 110 + i
+     - 118 + i
+   * - forward, input b written in phase 3b + 5
+     - 30 + 3i
+     - 52 + i
+     - 60 + i
+     - 68 + i
+
+Phases above 95 fall in the next frame. Every butterfly finds its inputs
+written at least one cycle before it reads them. The forward pass ends in
+phase 78, and pair k is read from positions bitrev(k) and 15 - bitrev(k) in
+phase 79 + k. The inverse pass ends in phase 33. Its output m is read from
+position bitrev(m) in phase 34 + 3m, so the outputs 1 to 8 that the synthesis
+needs in the same frame reach ``u_mem_syn`` before they are read.
+
+The inverse working set is loaded in phase 93 from the error buffer, with
+zeros in positions 8 to 15. While the partition is not locked, the error buffer
+and the inverse working set are held at zero.
+
+Memories
+~~~~~~~~
+
+A memory word holds a complex value, the real part in bits 15 to 0 and the
+imaginary part in bits 31 to 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - addresses
+     - contents
+   * - ``u_mem_ana``
+     - 0 to 255
+     - sample n (counted from the clear) at address n mod 256
+   * - ``u_mem_syn``
+     - 0 to 127
+     - inverse output m of block t at address 16 (t mod 8) + m
+   * - ``u_mem_syn``
+     - 128 to 255
+     - synthesis output z[i] at address 128 + (i mod 128)
+
+The port use below is per access cycle, the cycle in which address and
+enables stand at the macro's pins. Read data land in a register at the end of
+the following cycle. No port carries two operations in one cycle, and the two
+ports of a memory never meet on one address with a write.
+
+.. list-table:: ``u_mem_ana``
+   :header-rows: 1
+
+   * - port
+     - phases
+     - access
+   * - A
+     - 12s + 1, s = 0 to 7
+     - write sample of slot s
+   * - B
+     - 94, 95, 0 to 45
+     - read term p = 3b + r in phase p - 2
+
+.. list-table:: ``u_mem_syn``
+   :header-rows: 1
+
+   * - port
+     - phases
+     - access
+   * - A
+     - 38 + 3m, m = 0 to 15 (2 mod 3)
+     - write inverse output m of block f - 3
+   * - A
+     - 57 + 6j mod 96, j = 0 to 7 (0 mod 3)
+     - write z[8(f - 3) + j]
+   * - A
+     - 55 + 12s mod 96, s = 0 to 7 (1 mod 3)
+     - read the delayed output of the next output slot
+   * - B
+     - 46 to 93
+     - read term i of output j in phase 46 + 6j + i, block f - 3 - i,
+       element (j + 8i + 1) mod 16
+
+Port A sorts its three kinds of access by phase mod 3. The inverse outputs of
+block f - 3 and the synthesis reads of blocks f - 4 to f - 8 never share an
+address, and the output ring is written about 190 cycles ahead of its read.
+
+Output delay and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slot n presents z[n + 40]. For slot n = 8f + s, that sample belongs to block
+f + 5, which is synthesized in frame f + 8, and it leaves the partition with
+``out_valid`` at edge c0 + 12n + 1020. The table counts edges from c0 + 12n,
+the edge at which the slot's ``rx_valid`` is captured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edges
+     - total
+   * - from slot n to the first slot of block f + 5
+     - 480 - 12s
+     - 480 - 12s
+   * - analysis, canceller and synthesis frames of block f + 5
+     - 288
+     - 768 - 12s
+   * - from the frame start to output s of the synthesis (phase 56 + 6s)
+     - 58 + 6s
+     - 826 - 6s
+   * - write port register and SRAM write
+     - 2
+     - 828 - 6s
+   * - held in the output ring (coarse delay)
+     - 190 + 6s
+     - 1018
+   * - read data landed
+     - 1
+     - 1019
+   * - ``out_i``, ``out_q`` and ``out_valid`` registers
+     - 1
+     - 1020
+
+The coarse delay is between 15.8 and 19.3 samples, so the ring holds at most
+20 samples in flight. The fine delay is the choice of read phase, 55 + 12s, so
+that the read data go from the landing register straight into the output
+registers. ``out_valid`` is set only for reads that belong to a slot at or
+after the lock, that is from frame 10 after the lock for slots 0 to 3 and
+from frame 11 for slots 4 to 7. The longest gap between outputs is 12 cycles.
+
+Accept path and per-frame controls
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_i``, ``rx_q`` and ``rx_valid`` pass through three registers. When
+``smp_acc`` is captured, the third register holds the sample captured at
+edge c0 + 12n, and it is written, or zero when ``smp_zero`` is set or its
+``rx_valid`` was low. The write address is a sample count that restarts at
+zero with each clear.
+
+``adapt``, ``tap_clr`` and ``cfg_*`` are captured every cycle and copied to the
+canceller's frame controls in phase 95, which ends at edge c0 + 96f + 2, and in
+every cycle before lock.
+
+The frame phase restarts at 0 with every captured ``frm_start`` and counts
+freely while locked. ``run`` is high from phase 0 of the first frame.
+
+Clear
+~~~~~
+
+The clear starts when ``rst_n`` is released and in every cycle in which
+``clr`` is captured high, so a held ``clr`` keeps the partition in clear. It
+writes zero to addresses 0 to 127 on port A and 128 to 255 on port B of all
+four memories at once, one address a cycle, for 128 cycles after the last
+captured ``clr``. Meanwhile every unit, the canceller included, is held in
+its reset state, no sample is accepted, and ``sts_ready`` is low. ``sts_ready``
+rises 130 edges after the last edge that captured ``clr`` high, within the
+top's 160-cycle wait.
+
+Under ``test_mode`` the wrapper holds every ``MEN`` low, so the memories stay
+idle during scan test.
+
+Verification
+~~~~~~~~~~~~
+
+The stream testbench in ``tests/unit/chan`` drives one partition with 160
+slots (random and full-scale samples, 5% empty slots) and the frame controller's
+strobes and coefficient broadcast, and compares every output, its edge, and
+every block's energy and its phase with the reference model's segment
+outputs. With a stand-in canceller that returns the desired sample (the model
+with ``cfg_en`` = 0) it passes bit for bit in both simulators. The canceller
+itself is not yet in this run.
