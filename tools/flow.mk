@@ -33,3 +33,36 @@ mkdir -p $(dir $(2))
 QT_QPA_PLATFORM=offscreen LEVEL=$(1) OUT=build/$(1) CHAN_VIEWS=$(CHAN_VIEWS) IMAGE=$(2) IMAGE_WIDTH=$(3) \
   openroad -no_splash -exit flow/image.tcl > build/$(1)/image.log 2>&1 || { tail -20 build/$(1)/image.log; exit 1; }
 endef
+
+# $(call equivalence,LEVEL,STAGE)
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+EQ_DIR = build/$(1)/eq
+define equivalence
+rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) STAGE=$(2) NETLIST=$(EQ_DIR)/in/net.v \
+  laypnr -exit flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+cp $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib $(EQ_DIR)/in/
+gatesyn ref --top $(1) --lib $(EQ_DIR)/in/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(EQ_DIR)/in/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib -I rtl --remove-port scan_out \
+  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
+  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(1)'" \
+  "verilog_design2_top: '$(1)'" \
+  "liberty_files: ['in/sg13g2_stdcell_slow_1p08V_125C.lib', 'in/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib']" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: 3600" \
+  "report_json: report.json" > $(EQ_DIR)/job.yaml
+cd $(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+tail -3 $(EQ_DIR)/eqcheck.log
+touch $(EQ_DIR)/pass
+endef
