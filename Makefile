@@ -113,7 +113,7 @@ doc/img/imc_top_place.png: $(TOP)/5_place.odb flow/image.tcl
 # CHECKS
 eqcheck-chan: $(CHAN)/eq/pass
 $(CHAN)/eq/pass: $(CHAN)/4_gplace.odb $(RTL) $(INCLUDES) flow/eq_netlist.tcl
-	$(call equivalence,imc_chan,$(CHAN)/4_gplace)
+	$(call equivalence,imc_chan,4_gplace)
 
 floorplan-check: $(CHAN)/5_place.odb
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=5_place)
