@@ -215,7 +215,7 @@ def offgrid_case(rng):
     filled[470:473] = False
     strays = set()
     while len(strays) < 30:
-        offset = int(rng.integers(1, slots * SLOT))
+        offset = int(rng.integers(1, (slots - 40) * SLOT))
         if offset % SLOT:
             strays.add(offset)
     return [make_segment(samples, filled, strays=sorted(strays))]
@@ -250,15 +250,18 @@ def relock_case(rng):
     return [make_segment(first, filled), make_segment(stray, stray_filled), make_segment(after)]
 
 
-def reset_case(rng, count, settings_after):
+def reset_case(rng, count, settings_after, delta_step=0):
     segments = [make_segment(radar_channels(rng, 200, 3000, 6000), adapt_mode=1, mu=2, delta=32)]
-    for _ in range(count):
-        segments.append(make_segment(radar_channels(rng, 200, 3000, 6000), **settings_after))
+    for index in range(1, count + 1):
+        settings = dict(settings_after)
+        if delta_step:
+            settings["delta"] = 32 + delta_step * index
+        segments.append(make_segment(radar_channels(rng, 200, 3000, 6000), **settings))
     return segments
 
 
 def axi_case(rng):
-    return [make_segment(radar_channels(rng, 400, 3000, 6000))]
+    return [make_segment(radar_channels(rng, 400, 3000, 6000), adapt_mode=1)]
 
 
 def coef_case(rng):
@@ -294,7 +297,7 @@ if __name__ == "__main__":
         "offgrid": offgrid_case(rng),
         "fullscale": fullscale_case(rng),
         "relock": relock_case(rng),
-        "reset_clk": reset_case(rng, 3, dict(adapt_mode=1, mu=2, delta=32)),
+        "reset_clk": reset_case(rng, 4, dict(adapt_mode=1, mu=2), delta_step=16),
         "reset_bus": reset_case(rng, 2, {}),
         "reset_both": reset_case(rng, 2, {}),
         "axi": axi_case(rng),

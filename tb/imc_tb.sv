@@ -1,0 +1,1002 @@
+`timescale 1ns/1ps
+
+module imc_tb;
+
+  // LIMITS
+  localparam longint LATENCY = 1024;
+  localparam longint SLOT_CYCLES = 12;
+  localparam longint FRAME_CYCLES = 96;
+  localparam longint CLEAR_WAIT = 160;
+  localparam int MAX_SLOTS = 8192;
+  localparam int MAX_EVENTS = 1024;
+  localparam int MAX_SEGMENTS = 16;
+  localparam longint WATCHDOG_EDGES = 60000;
+
+  // CLOCKS
+  real period_ns = 7.35;
+  logic clk = 1'b0;
+  logic bus_clk = 1'b0;
+  longint edge_count = 0;          // rising edges of clk so far
+
+  // bus_clk rises with every odd edge of clk and falls with every even one.
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      edge_count = edge_count + 1;
+      clk = 1'b1;
+      bus_clk = ~bus_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // DUT
+  logic        rst_n = 1'b0;
+  logic        bus_rst_n = 1'b0;
+  logic        rx_valid = 1'b0;
+  logic [15:0] rx_i [4];
+  logic [15:0] rx_q [4];
+  logic        chirp_start = 1'b0;
+  wire  [15:0] out_i [4];
+  wire  [15:0] out_q [4];
+  wire  [3:0]  out_valid;
+
+  logic [11:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  wire         s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_wvalid = 1'b0;
+  wire         s_axi_wready;
+  wire  [1:0]  s_axi_bresp;
+  wire         s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
+  wire         s_axi_arready;
+  wire  [31:0] s_axi_rdata;
+  wire  [1:0]  s_axi_rresp;
+  wire         s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+
+  wire  [17:0] scan_out;
+
+  initial begin
+    for (int n = 0; n < 4; n++) begin
+      rx_i[n] = '0;
+      rx_q[n] = '0;
+    end
+  end
+
+  imc_top dut (
+    .clk           (clk),
+    .bus_clk       (bus_clk),
+    .rst_n         (rst_n),
+    .bus_rst_n     (bus_rst_n),
+    .rx_valid      (rx_valid),
+    .rx0_i         (rx_i[0]),
+    .rx0_q         (rx_q[0]),
+    .rx1_i         (rx_i[1]),
+    .rx1_q         (rx_q[1]),
+    .rx2_i         (rx_i[2]),
+    .rx2_q         (rx_q[2]),
+    .rx3_i         (rx_i[3]),
+    .rx3_q         (rx_q[3]),
+    .out0_i        (out_i[0]),
+    .out0_q        (out_q[0]),
+    .out0_valid    (out_valid[0]),
+    .out1_i        (out_i[1]),
+    .out1_q        (out_q[1]),
+    .out1_valid    (out_valid[1]),
+    .out2_i        (out_i[2]),
+    .out2_q        (out_q[2]),
+    .out2_valid    (out_valid[2]),
+    .out3_i        (out_i[3]),
+    .out3_q        (out_q[3]),
+    .out3_valid    (out_valid[3]),
+    .chirp_start   (chirp_start),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (18'd0),
+    .scan_out      (scan_out)
+  );
+
+  // RUN SELECTION
+  string test_name = "workload";
+  int    seed = 1;
+  int    errors = 0;
+  int    error_lines = 0;
+
+  int    mismatches = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (error_lines < 40) begin
+      error_lines++;
+      $display("ERROR edge %0d: %s", edge_count, text);
+    end
+  endfunction
+
+  // Data mismatches come in runs, so only the first few are printed.
+  function automatic void fail_data(string text);
+    errors++;
+    mismatches++;
+    if (mismatches <= 12)
+      $display("ERROR edge %0d: %s", edge_count, text);
+  endfunction
+
+  // CASE DATA
+  localparam logic [31:0] CASE_MAGIC = 32'h494D4331;
+  localparam int HDR_SEGMENTS = 1;
+  localparam int HDR_SLOTS = 2;
+  localparam int HDR_EVENTS = 3;
+  localparam int HDR_SEGMENT_BASE = 16;
+  localparam int HDR_SEGMENT_WORDS = 16;
+  localparam int SEG_FIRST = 0;
+  localparam int SEG_SLOTS = 1;
+  localparam int SEG_EN = 2;
+  localparam int SEG_MU = 3;
+  localparam int SEG_DELTA = 4;
+  localparam int SEG_THR_ON = 5;
+  localparam int SEG_THR_OFF = 6;
+  localparam int SEG_CHIRP_CLR = 7;
+  localparam int SEG_ADAPT_MODE = 8;
+  localparam int SEG_SAT = 9;
+  localparam int SEG_FIRST_EVENT = 10;
+  localparam int SEG_EVENT_COUNT = 11;
+  localparam int SEG_COEF_SET = 12;
+  localparam int SEG_EMPTY = 13;
+  localparam int SEG_FIRST_SAT_FRAME = 14;
+
+  localparam logic [7:0] EVENT_STRAY = 8'd1;
+  localparam logic [7:0] EVENT_CHIRP = 8'd2;
+
+  logic [131:0] stimulus [MAX_SLOTS];   // {flags, i0, q0, i1, q1, i2, q2, i3, q3}
+  logic [127:0] expected [MAX_SLOTS];   // {i0, q0, i1, q1, i2, q2, i3, q3}
+  logic [31:0]  header [256];
+  logic [63:0]  events [MAX_EVENTS];    // {kind, segment, 16'b0, edge offset from c0}
+  logic [15:0]  coef_new [48];
+
+  function automatic logic [31:0] seg_word(int seg, int field);
+    return header[HDR_SEGMENT_BASE + HDR_SEGMENT_WORDS * seg + field];
+  endfunction
+
+  task automatic load_case(string name);
+    string base;
+    base = {"tests/cases/", name};
+    $readmemh({base, ".hdr.hex"}, header);
+    $readmemh({base, ".in.hex"}, stimulus);
+    $readmemh({base, ".out.hex"}, expected);
+    $readmemh({base, ".evt.hex"}, events);
+    $readmemh({base, ".coef.hex"}, coef_new);
+    if (header[0] !== CASE_MAGIC)
+      fail({"case ", name, " not loaded"});
+  endtask
+
+  // STIMULUS
+  typedef struct {
+    longint due;
+    longint rx_edge;
+    int     index;
+    int     seg;
+    int     slot;
+    bit     optional;
+  } expect_t;
+
+  expect_t pending [$];
+
+  bit     seg_on = 1'b0;
+  int     seg_id = 0;
+  longint seg_c0 = 0;
+  int     seg_first = 0;
+  int     seg_slots = 0;        // slots still to be driven, may be cut short
+  int     seg_event = 0;
+  int     seg_event_end = 0;
+  bit     background_on = 1'b0;
+  longint background_next = 0;
+  longint background_end = 0;
+  longint strays [$];           // single strobes placed by a run, in edge order
+  longint chirps [$];
+  int     drops_driven = 0;     // strobes that the grid must not take
+  int     empties_driven = 0;
+  int     slots_driven = 0;
+
+  function automatic longint event_offset(int index);
+    return longint'($signed(events[index][31:0]));
+  endfunction
+
+  task automatic start_segment(int seg, longint c0, int slots);
+    seg_id = seg;
+    seg_c0 = c0;
+    seg_first = int'(seg_word(seg, SEG_FIRST));
+    seg_slots = slots;
+    seg_event = int'(seg_word(seg, SEG_FIRST_EVENT));
+    seg_event_end = seg_event + int'(seg_word(seg, SEG_EVENT_COUNT));
+    seg_on = 1'b1;
+  endtask
+
+  // Drive on the falling edge for the next rising edge, which samples it.
+  always @(negedge clk) begin
+    automatic longint next_edge = edge_count + 1;
+    automatic logic [131:0] word;
+
+    rx_valid = 1'b0;
+    chirp_start = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      rx_i[n] = 16'($urandom);
+      rx_q[n] = 16'($urandom);
+    end
+
+    if (seg_on && next_edge >= seg_c0 && (next_edge - seg_c0) % SLOT_CYCLES == 0) begin
+      automatic int slot = int'((next_edge - seg_c0) / SLOT_CYCLES);
+      if (slot >= seg_slots) begin
+        seg_on = 1'b0;
+      end else begin
+        automatic expect_t entry;
+        word = stimulus[seg_first + slot];
+        if (word[128]) begin
+          rx_valid = 1'b1;
+          for (int n = 0; n < 4; n++) begin
+            rx_i[n] = word[127 - 32 * n -: 16];
+            rx_q[n] = word[111 - 32 * n -: 16];
+          end
+        end else begin
+          empties_driven++;
+        end
+        slots_driven++;
+        entry.due = next_edge + LATENCY;
+        entry.rx_edge = next_edge;
+        entry.index = seg_first + slot;
+        entry.seg = seg_id;
+        entry.slot = slot;
+        entry.optional = 1'b0;
+        pending.push_back(entry);
+      end
+    end
+
+    while (seg_on && seg_event < seg_event_end && seg_c0 + event_offset(seg_event) <= next_edge) begin
+      if (seg_c0 + event_offset(seg_event) == next_edge) begin
+        if (events[seg_event][63:56] == EVENT_STRAY) begin
+          if (rx_valid)
+            fail("case places a stray strobe on a grid slot");
+          rx_valid = 1'b1;
+          drops_driven++;
+        end else if (events[seg_event][63:56] == EVENT_CHIRP) begin
+          chirp_start = 1'b1;
+        end
+      end
+      seg_event++;
+    end
+
+    if (background_on && next_edge == background_next) begin
+      if (next_edge >= background_end) begin
+        background_on = 1'b0;
+      end else begin
+        if (rx_valid)
+          fail("background strobe meets a grid slot");
+        rx_valid = 1'b1;
+        drops_driven++;
+        background_next = background_next + SLOT_CYCLES;
+      end
+    end
+
+    while (strays.size() > 0 && strays[0] <= next_edge) begin
+      if (strays[0] == next_edge) begin
+        if (rx_valid)
+          fail("stray strobe meets a grid slot");
+        rx_valid = 1'b1;
+        drops_driven++;
+      end
+      void'(strays.pop_front());
+    end
+
+    while (chirps.size() > 0 && chirps[0] <= next_edge) begin
+      if (chirps[0] == next_edge)
+        chirp_start = 1'b1;
+      void'(chirps.pop_front());
+    end
+  end
+
+  // OUTPUT CHECK
+  bit     check_on = 1'b0;
+  longint check_end = 64'h7FFF_FFFF_FFFF_FFFF;
+  int     outputs_checked = 0;
+  longint latency_low = 1 << 30;
+  longint latency_high = -1;
+  longint last_output [4];
+  longint gap_high = 0;
+
+  // Outputs due at or after this edge are in flight at a clear and never appear.
+  task automatic discard_from(longint first_edge);
+    expect_t kept [$];
+    foreach (pending[k])
+      if (pending[k].due < first_edge)
+        kept.push_back(pending[k]);
+    pending = kept;
+  endtask
+
+  // Where the specification leaves an edge or two open, an output may appear or not.
+  task automatic optional_between(longint first_edge, longint last_edge);
+    foreach (pending[k])
+      if (pending[k].due >= first_edge && pending[k].due <= last_edge)
+        pending[k].optional = 1'b1;
+  endtask
+
+  task automatic restart_gaps();
+    for (int n = 0; n < 4; n++)
+      last_output[n] = -1;
+  endtask
+
+  function automatic string slot_text(expect_t entry);
+    return $sformatf("segment %0d slot %0d (rx edge %0d, due %0d)", entry.seg, entry.slot, entry.rx_edge, entry.due);
+  endfunction
+
+  always @(negedge clk) begin
+    automatic longint next_edge = edge_count + 1;
+
+    if (check_on && next_edge < check_end) begin
+      while (pending.size() > 0 && pending[0].due + SLOT_CYCLES <= next_edge) begin
+        if (!pending[0].optional)
+          fail({"missed output of ", slot_text(pending[0])});
+        void'(pending.pop_front());
+      end
+
+      if (out_valid !== 4'b0000 && out_valid !== 4'b1111)
+        fail($sformatf("output valids differ between channels: %b", out_valid));
+
+      if (out_valid !== 4'b0000) begin
+        for (int n = 0; n < 4; n++)
+          if (out_valid[n] === 1'b1) begin
+            if (last_output[n] >= 0 && next_edge - last_output[n] > gap_high)
+              gap_high = next_edge - last_output[n];
+            last_output[n] = next_edge;
+          end
+
+        if (pending.size() == 0 || pending[0].due - next_edge >= SLOT_CYCLES) begin
+          fail("output with no slot due");
+        end else begin
+          automatic expect_t entry = pending.pop_front();
+          automatic longint latency = next_edge - entry.rx_edge;
+          automatic logic [127:0] want = expected[entry.index];
+          if (latency < latency_low)
+            latency_low = latency;
+          if (latency > latency_high)
+            latency_high = latency;
+          if (latency != LATENCY)
+            fail($sformatf("latency %0d for %s", latency, slot_text(entry)));
+          for (int n = 0; n < 4; n++)
+            if ({out_i[n], out_q[n]} !== want[127 - 32 * n -: 32])
+              fail_data($sformatf("channel %0d of %s: expected %h %h, got %h %h", n, slot_text(entry),
+                             want[127 - 32 * n -: 16], want[111 - 32 * n -: 16], out_i[n], out_q[n]));
+          outputs_checked++;
+        end
+      end
+    end
+  end
+
+  // AXI MASTER
+  localparam int AXI_TIMEOUT = 64;        // bus cycles
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // A drive point is the falling edge of clk just after a rising edge of
+  // bus_clk, a sample point the one just before the next.
+  task automatic to_drive_point();
+    @(negedge clk);
+    while (edge_count % 2 == 0)
+      @(negedge clk);
+  endtask
+
+  task automatic to_sample_point();
+    @(negedge clk);
+    while (edge_count % 2 == 1)
+      @(negedge clk);
+  endtask
+
+  longint write_done_edge = 0;
+  longint read_done_edge = 0;
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit response_done = 1'b0;
+    int waited = 0;
+    response = 2'bxx;
+    to_drive_point();
+    s_axi_awaddr = address;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    while (!response_done && waited < AXI_TIMEOUT) begin
+      automatic bit address_fire;
+      automatic bit data_fire;
+      automatic bit response_fire;
+      to_sample_point();
+      address_fire = s_axi_awvalid && s_axi_awready === 1'b1;
+      data_fire = s_axi_wvalid && s_axi_wready === 1'b1;
+      response_fire = s_axi_bvalid === 1'b1;
+      if (response_fire && !(address_done && data_done))
+        fail($sformatf("write response to %h before its request was taken", address));
+      if (response_fire)
+        response = s_axi_bresp;
+      to_drive_point();
+      if (address_fire) begin
+        s_axi_awvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (data_fire) begin
+        s_axi_wvalid = 1'b0;
+        data_done = 1'b1;
+      end
+      if (response_fire) begin
+        s_axi_bready = 1'b0;
+        response_done = 1'b1;
+        write_done_edge = edge_count;
+      end
+      waited++;
+    end
+    if (!response_done) begin
+      fail($sformatf("write to %h not answered in %0d bus cycles", address, AXI_TIMEOUT));
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+    end
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int waited = 0;
+    data = 'x;
+    response = 2'bxx;
+    to_drive_point();
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready = 1'b1;
+    while (!data_done && waited < AXI_TIMEOUT) begin
+      automatic bit address_fire;
+      automatic bit data_fire;
+      to_sample_point();
+      address_fire = s_axi_arvalid && s_axi_arready === 1'b1;
+      data_fire = s_axi_rvalid === 1'b1;
+      if (data_fire && !address_done)
+        fail($sformatf("read data from %h before its address was taken", address));
+      if (data_fire) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+      end
+      to_drive_point();
+      if (address_fire) begin
+        s_axi_arvalid = 1'b0;
+        address_done = 1'b1;
+      end
+      if (data_fire) begin
+        s_axi_rready = 1'b0;
+        data_done = 1'b1;
+        read_done_edge = edge_count;
+      end
+      waited++;
+    end
+    if (!data_done) begin
+      fail($sformatf("read of %h not answered in %0d bus cycles", address, AXI_TIMEOUT));
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+    end
+  endtask
+
+  task automatic write_expect(input logic [11:0] address, input logic [31:0] data, input logic [1:0] want);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response);
+    if (response !== want)
+      fail($sformatf("write of %h to %h: response %b, expected %b", data, address, response, want));
+  endtask
+
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] want, input logic [31:0] mask,
+                             input logic [1:0] want_response);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response !== want_response)
+      fail($sformatf("read of %h: response %b, expected %b", address, response, want_response));
+    else if (want_response == OKAY && (data & mask) !== (want & mask))
+      fail($sformatf("read of %h: %h, expected %h under mask %h", address, data, want, mask));
+  endtask
+
+  // No channel may take a transfer while the bus domain is held in reset.
+  bit bus_reset_window = 1'b0;
+
+  always @(negedge clk)
+    if (bus_reset_window && edge_count % 2 == 0) begin
+      if (s_axi_awvalid && s_axi_awready !== 1'b0)
+        fail("write address taken during bus reset");
+      if (s_axi_wvalid && s_axi_wready !== 1'b0)
+        fail("write data taken during bus reset");
+      if (s_axi_arvalid && s_axi_arready !== 1'b0)
+        fail("read address taken during bus reset");
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail("response during bus reset");
+    end
+
+  // WATCHDOG
+  always @(negedge clk)
+    if (edge_count > WATCHDOG_EDGES) begin
+      $display("ERROR edge %0d: watchdog", edge_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  // FINISH
+  task automatic finish_run();
+    $display("run %s: %0d outputs checked, %0d slots driven, %0d empty, %0d dropped strobes",
+             test_name, outputs_checked, slots_driven, empties_driven, drops_driven);
+    if (outputs_checked == 0)
+      fail("no output was checked");
+    if (latency_high >= 0)
+      $display("FIGURE latency_cycles %0d", latency_high);
+    if (latency_low != latency_high && latency_high >= 0)
+      fail($sformatf("latency varies from %0d to %0d", latency_low, latency_high));
+    $display("FIGURE sample_interval_cycles %0d", gap_high);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors, %0d of them data mismatches", errors, mismatches);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_DELTA = 12'h008;
+  localparam logic [11:0] REG_THR_ON = 12'h00C;
+  localparam logic [11:0] REG_THR_OFF = 12'h010;
+  localparam logic [11:0] REG_STATUS = 12'h014;
+  localparam logic [11:0] REG_EVENTS = 12'h018;
+  localparam logic [11:0] REG_DROP_CNT = 12'h01C;
+  localparam logic [11:0] REG_EMPTY_CNT = 12'h020;
+  localparam logic [11:0] REG_CHIRP_CNT = 12'h024;
+  localparam logic [11:0] REG_RELOCK_CNT = 12'h028;
+  localparam logic [11:0] REG_COEF = 12'h100;
+  localparam logic [11:0] REG_UNMAPPED = 12'hFFC;
+
+  localparam int CTRL_RUN = 0;
+  localparam int CTRL_EN = 1;
+  localparam int CTRL_CHIRP_CLR = 2;
+  localparam int CTRL_ADAPT_MODE = 4;
+  localparam int CTRL_MU = 8;
+
+  localparam int EVENT_SAT = 0;
+  localparam int EVENT_RELOCK = 1;
+
+  localparam int RESET_BUS_CYCLES = 4;
+
+  // SEQUENCE HELPERS
+  function automatic logic [31:0] ctrl_word(int seg, bit run);
+    logic [31:0] word = '0;
+    word[CTRL_RUN] = run;
+    word[CTRL_EN] = seg_word(seg, SEG_EN)[0];
+    word[CTRL_CHIRP_CLR] = seg_word(seg, SEG_CHIRP_CLR)[0];
+    word[CTRL_ADAPT_MODE +: 2] = seg_word(seg, SEG_ADAPT_MODE)[1:0];
+    word[CTRL_MU +: 4] = seg_word(seg, SEG_MU)[3:0];
+    return word;
+  endfunction
+
+  // Return at the falling edge just before edge, where the drive for it is set.
+  task automatic wait_edge(longint target);
+    while (edge_count + 1 < target)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_slot(int slot);
+    wait_edge(seg_c0 + SLOT_CYCLES * slot);
+  endtask
+
+  task automatic power_on();
+    rst_n = 1'b0;
+    bus_rst_n = 1'b0;
+    repeat (2 * RESET_BUS_CYCLES + 2) @(negedge clk);
+    to_drive_point();
+    rst_n = 1'b1;
+    bus_rst_n = 1'b1;
+    check_on = 1'b1;
+    restart_gaps();
+    repeat (4)
+      to_drive_point();
+  endtask
+
+  task automatic configure(int seg);
+    write_expect(REG_CTRL, ctrl_word(seg, 1'b0), OKAY);
+    write_expect(REG_DELTA, seg_word(seg, SEG_DELTA), OKAY);
+    write_expect(REG_THR_ON, seg_word(seg, SEG_THR_ON), OKAY);
+    write_expect(REG_THR_OFF, seg_word(seg, SEG_THR_OFF), OKAY);
+  endtask
+
+  // Start the segment on the first strobe that the clear lets the grid take.
+  task automatic run_segment_after_clear(int seg, longint clear_start, int slots);
+    longint c0 = clear_start + CLEAR_WAIT + 2 * SLOT_CYCLES;
+    start_segment(seg, c0, slots);
+    restart_gaps();
+  endtask
+
+  task automatic start_run(int seg, int slots);
+    write_expect(REG_CTRL, ctrl_word(seg, 1'b1), OKAY);
+    run_segment_after_clear(seg, write_done_edge, slots);
+  endtask
+
+  task automatic wait_segment_end();
+    while (seg_on)
+      @(negedge clk);
+  endtask
+
+  task automatic end_checks_at_segment_end();
+    wait_segment_end();
+    check_end = edge_count + 1;
+  endtask
+
+  function automatic int segment_slots(int seg);
+    return int'(seg_word(seg, SEG_SLOTS));
+  endfunction
+
+  // SAT is checked where the model leaves no doubt, a frame or more from its first flag.
+  task automatic check_sat(int seg);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint frame_now;
+    longint first = longint'(seg_word(seg, SEG_FIRST_SAT_FRAME));
+    axi_read(REG_EVENTS, data, response);
+    frame_now = (read_done_edge - seg_c0) / FRAME_CYCLES;
+    if (response !== OKAY)
+      fail("EVENTS read refused");
+    else if (seg_word(seg, SEG_SAT) != 0 && first + 2 <= frame_now) begin
+      if (data[EVENT_SAT] !== 1'b1)
+        fail($sformatf("EVENTS.SAT clear in frame %0d, model saturates in frame %0d", frame_now, first));
+    end else if (seg_word(seg, SEG_SAT) == 0 || first >= frame_now + 2) begin
+      if (data[EVENT_SAT] !== 1'b0)
+        fail($sformatf("EVENTS.SAT set in frame %0d, model first saturates in frame %0d", frame_now,
+                       seg_word(seg, SEG_SAT) != 0 ? first : -1));
+    end
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    load_case("workload");
+    power_on();
+    configure(0);
+    start_run(0, segment_slots(0));
+    wait_slot(segment_slots(0) - 30);
+    read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
+    read_expect(REG_EMPTY_CNT, 0, 32'hFFFF, OKAY);
+    check_sat(0);
+    end_checks_at_segment_end();
+  endtask
+
+  task automatic run_chirp();
+    load_case("chirp");
+    power_on();
+    configure(0);
+    start_run(0, segment_slots(0));
+    wait_slot(segment_slots(0) - 30);
+    read_expect(REG_CHIRP_CNT, seg_word(0, SEG_EVENT_COUNT), 32'hFFFF, OKAY);
+    end_checks_at_segment_end();
+  endtask
+
+  task automatic run_offgrid();
+    int drops_before;
+    load_case("offgrid");
+    power_on();
+    configure(0);
+    write_expect(REG_CTRL, ctrl_word(0, 1'b1), OKAY);
+    strays.push_back(write_done_edge + 20);
+    strays.push_back(write_done_edge + 101);
+    strays.push_back(write_done_edge + CLEAR_WAIT - 10);
+    run_segment_after_clear(0, write_done_edge, segment_slots(0));
+    wait_slot(segment_slots(0) - 30);
+    read_expect(REG_DROP_CNT, drops_driven, 32'hFFFF, OKAY);
+    read_expect(REG_EMPTY_CNT, seg_word(0, SEG_EMPTY), 32'hFFFF, OKAY);
+    end_checks_at_segment_end();
+  endtask
+
+  task automatic run_fullscale();
+    load_case("fullscale");
+    power_on();
+    configure(0);
+    start_run(0, segment_slots(0));
+    wait_slot(4);
+    check_sat(0);
+    wait_slot(segment_slots(0) - 30);
+    check_sat(0);
+    end_checks_at_segment_end();
+  endtask
+
+  // Relock: the stream moves by 11 cycles, and a stray strobe follows the clear.
+  function automatic longint background_at_or_after(longint first_edge);
+    longint strobe = background_next;
+    while (strobe < first_edge)
+      strobe = strobe + SLOT_CYCLES;
+    return strobe;
+  endfunction
+
+  task automatic relock_clear(longint decision);
+    wait_edge(decision + 1);
+    discard_from(decision + 1);
+  endtask
+
+  task automatic run_relock();
+    longint decision;
+    longint wait_end;
+    longint lock_edge;
+    load_case("relock");
+    power_on();
+    configure(0);
+    start_run(0, segment_slots(0));
+    background_next = seg_c0 + SLOT_CYCLES * (segment_slots(0) - 8) + 11;
+    background_end = 64'h7FFF_FFFF_FFFF_FFFF;
+    background_on = 1'b1;
+
+    decision = seg_c0 + SLOT_CYCLES * (segment_slots(0) - 1);
+    relock_clear(decision);
+    wait_end = decision + 1 + CLEAR_WAIT;
+    lock_edge = wait_end + 5;
+    if (background_at_or_after(wait_end - 3) <= lock_edge)
+      fail("bench timing: a moved strobe falls next to the stray");
+    start_segment(1, lock_edge, segment_slots(1));
+
+    decision = lock_edge + SLOT_CYCLES * (segment_slots(1) - 1);
+    relock_clear(decision);
+    wait_end = decision + 1 + CLEAR_WAIT;
+    lock_edge = background_at_or_after(wait_end);
+    if (lock_edge - wait_end < 4 || lock_edge - wait_end > 8)
+      fail("bench timing: the moved stream meets the end of the clear");
+    background_end = lock_edge;
+    start_segment(2, lock_edge, segment_slots(2));
+    restart_gaps();
+
+    wait_slot(segment_slots(2) - 30);
+    read_expect(REG_EVENTS, 32'd1 << EVENT_RELOCK, 32'd1 << EVENT_RELOCK, OKAY);
+    read_expect(REG_RELOCK_CNT, 2, 32'hFF, OKAY);
+    end_checks_at_segment_end();
+  endtask
+
+  // Resets. The domain enters reset on the second edge after the pin falls,
+  // so an output due within one edge of it may still appear.
+  task automatic cut_stream_before(longint stop_edge);
+    if (seg_on && stop_edge > seg_c0)
+      seg_slots = int'((stop_edge - seg_c0 + SLOT_CYCLES - 1) / SLOT_CYCLES);
+  endtask
+
+  task automatic pulse_clk_reset(longint assert_edge, int bus_cycles);
+    longint release_edge = assert_edge + 2 * bus_cycles;
+    wait_edge(assert_edge);
+    rst_n = 1'b0;
+    optional_between(assert_edge - 1, assert_edge + 1);
+    discard_from(assert_edge + 2);
+    cut_stream_before(release_edge - 2);
+    wait_edge(release_edge);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic run_reset_clk();
+    int last = int'(header[HDR_SEGMENTS]) - 1;
+    load_case("reset_clk");
+    last = int'(header[HDR_SEGMENTS]) - 1;
+    power_on();
+    configure(0);
+    start_run(0, segment_slots(0));
+    for (int seg = 1; seg <= last; seg++) begin
+      longint release_edge;
+      wait_slot(110);
+      write_expect(REG_DELTA, seg_word(seg, SEG_DELTA), OKAY);
+      write_expect(REG_CTRL, ctrl_word(seg, 1'b1), OKAY);
+      pulse_clk_reset(write_done_edge + seg - 1, seg == last ? 4 * RESET_BUS_CYCLES : RESET_BUS_CYCLES);
+      release_edge = edge_count + 1;
+      read_expect(REG_DELTA, seg_word(seg, SEG_DELTA), 32'hFFFF, OKAY);
+      read_expect(REG_CTRL, ctrl_word(seg, 1'b1), 32'hFFFF, OKAY);
+      read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
+      read_expect(REG_EMPTY_CNT, 0, 32'hFFFF, OKAY);
+      run_segment_after_clear(seg, release_edge + 2, segment_slots(seg));
+    end
+    wait_slot(110);
+    check_end = edge_count + 1;
+  endtask
+
+  // Bus reset: configuration returns to its reset values and the partitions
+  // are held in clear until RUN is written again.
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0302;
+  localparam logic [31:0] DELTA_RESET = 32'd64;
+  localparam logic [31:0] THR_ON_RESET = 32'd4096;
+  localparam logic [31:0] THR_OFF_RESET = 32'd1024;
+
+  task automatic check_bus_reset_values();
+    read_expect(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, OKAY);
+    read_expect(REG_DELTA, DELTA_RESET, 32'hFFFF_FFFF, OKAY);
+    read_expect(REG_THR_ON, THR_ON_RESET, 32'hFFFF_FFFF, OKAY);
+    read_expect(REG_THR_OFF, THR_OFF_RESET, 32'hFFFF_FFFF, OKAY);
+  endtask
+
+  // A read waits through the reset and must be taken only after it ends.
+  task automatic pulse_bus_reset(longint assert_edge, int bus_cycles, bit with_clk);
+    longint release_edge = assert_edge + 2 * bus_cycles;
+    logic [31:0] data;
+    logic [1:0] response;
+    wait_edge(assert_edge);
+    bus_rst_n = 1'b0;
+    if (with_clk)
+      rst_n = 1'b0;
+    optional_between(assert_edge - 1, assert_edge + 2 * SLOT_CYCLES);
+    discard_from(assert_edge + 2 * SLOT_CYCLES + 1);
+    cut_stream_before(release_edge - 2);
+    wait_edge(assert_edge + 4);
+    bus_reset_window = 1'b1;
+    fork
+      begin
+        wait_edge(release_edge);
+        bus_rst_n = 1'b1;
+        if (with_clk)
+          rst_n = 1'b1;
+        bus_reset_window = 1'b0;
+      end
+      axi_read(REG_CTRL, data, response);
+    join
+    if (response !== OKAY || data !== CTRL_RESET)
+      fail($sformatf("CTRL read across the bus reset: %h response %b, expected %h", data, response, CTRL_RESET));
+  endtask
+
+  task automatic run_reset_bus_or_both(bit with_clk);
+    int last;
+    load_case(with_clk ? "reset_both" : "reset_bus");
+    last = int'(header[HDR_SEGMENTS]) - 1;
+    power_on();
+    configure(0);
+    start_run(0, segment_slots(0));
+    for (int seg = 1; seg <= last; seg++) begin
+      wait_slot(110);
+      write_expect(REG_THR_ON, seg_word(0, SEG_THR_ON) + seg, OKAY);
+      pulse_bus_reset(write_done_edge + seg - 1, RESET_BUS_CYCLES, with_clk);
+      check_bus_reset_values();
+      if (with_clk) begin
+        read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
+        read_expect(REG_EMPTY_CNT, 0, 32'hFFFF, OKAY);
+      end
+      configure(seg);
+      start_run(seg, segment_slots(seg));
+    end
+    wait_slot(110);
+    check_end = edge_count + 1;
+  endtask
+
+  // Coefficients: refused while running, then a new prototype while stopped.
+  task automatic run_coef();
+    logic [31:0] data;
+    logic [1:0] response;
+    load_case("coef");
+    power_on();
+    configure(0);
+    start_run(0, segment_slots(0));
+    wait_slot(100);
+    axi_read(REG_COEF + 12'd20, data, response);
+    write_expect(REG_COEF + 12'd20, ~data, SLVERR);
+    read_expect(REG_COEF + 12'd20, data, 32'hFFFF, OKAY);
+    wait_slot(segment_slots(0) - 20);
+    write_expect(REG_CTRL, ctrl_word(0, 1'b0), OKAY);
+    optional_between(write_done_edge - 2 * SLOT_CYCLES, write_done_edge + 2 * SLOT_CYCLES);
+    discard_from(write_done_edge + 2 * SLOT_CYCLES + 1);
+    cut_stream_before(write_done_edge);
+    for (int index = 0; index < 48; index++)
+      write_expect(REG_COEF + 12'(4 * index), {16'd0, coef_new[index]}, OKAY);
+    for (int index = 0; index < 48; index++)
+      read_expect(REG_COEF + 12'(4 * index), {16'd0, coef_new[index]}, 32'hFFFF, OKAY);
+    configure(1);
+    start_run(1, segment_slots(1));
+    end_checks_at_segment_end();
+  endtask
+
+  task automatic run_adapt();
+    load_case("adapt");
+    power_on();
+    configure(0);
+    start_run(0, segment_slots(0));
+    end_checks_at_segment_end();
+  endtask
+
+  // AXI: responses, strobes, collisions. The case adapts in every frame, so
+  // the thresholds are free to use as scratch registers.
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] other;
+    logic [1:0] response;
+    logic [1:0] other_response;
+    load_case("axi");
+    power_on();
+    read_expect(REG_ID, 32'h494D_4301, 32'hFFFF_FFFF, OKAY);
+    configure(0);
+    start_run(0, segment_slots(0));
+
+    read_expect(REG_UNMAPPED, 0, 0, SLVERR);
+    write_expect(REG_UNMAPPED, 32'h1234_5678, SLVERR);
+    read_expect(REG_COEF + 12'h0C0, 0, 0, SLVERR);
+    write_expect(REG_COEF + 12'h0C0, 32'h1, SLVERR);
+    write_expect(REG_COEF, 32'h1, SLVERR);
+
+    write_expect(REG_THR_ON, 32'h1122_3344, OKAY);
+    axi_write(REG_THR_ON, 32'hAABB_CCDD, 4'b0101, response);
+    if (response !== OKAY)
+      fail("strobed write refused");
+    read_expect(REG_THR_ON, 32'h11BB_33DD, 32'hFFFF_FFFF, OKAY);
+    axi_write(REG_THR_ON, 32'h5566_7788, 4'b1010, response);
+    read_expect(REG_THR_ON, 32'h5566_7788 & 32'hFF00_FF00 | 32'h11BB_33DD & 32'h00FF_00FF, 32'hFFFF_FFFF, OKAY);
+    axi_write(REG_THR_ON, 32'hFFFF_FFFF, 4'b0000, response);
+    read_expect(REG_THR_ON, 32'h55BB_77DD, 32'hFFFF_FFFF, OKAY);
+
+    for (int round = 0; round < 4; round++) begin
+      write_expect(REG_THR_OFF, 32'h0100_0000 + round, OKAY);
+      read_expect(REG_THR_OFF, 32'h0100_0000 + round, 32'hFFFF_FFFF, OKAY);
+    end
+
+    write_expect(REG_THR_OFF, 32'h0000_1111, OKAY);
+    fork
+      axi_write(REG_THR_OFF, 32'h0000_2222, 4'hF, other_response);
+      axi_read(REG_THR_OFF, data, response);
+    join
+    if (other_response !== OKAY || response !== OKAY)
+      fail("simultaneous read and write refused");
+    if (data !== 32'h0000_1111)
+      fail($sformatf("read meeting a write of THR_OFF returned %h, expected the old value 00001111", data));
+    read_expect(REG_THR_OFF, 32'h0000_2222, 32'hFFFF_FFFF, OKAY);
+
+    fork
+      axi_read(REG_DELTA, data, response);
+      axi_read(REG_CTRL, other, other_response);
+    join
+
+    wait_slot(segment_slots(0) - 30);
+    read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
+    end_checks_at_segment_end();
+  endtask
+
+  task automatic no_test();
+    fail({"no run named ", test_name});
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "workload": run_workload();
+      "chirp": run_chirp();
+      "offgrid": run_offgrid();
+      "fullscale": run_fullscale();
+      "relock": run_relock();
+      "reset_clk": run_reset_clk();
+      "reset_bus": run_reset_bus_or_both(1'b0);
+      "reset_both": run_reset_bus_or_both(1'b1);
+      "axi": run_axi();
+      "coef": run_coef();
+      "adapt": run_adapt();
+      default: no_test();
+    endcase
+    finish_run();
+  end
+endmodule
