@@ -1,0 +1,207 @@
+Registers
+---------
+
+The register bank is an AXI4-Lite slave on ``bus_clk`` with 32-bit data and a
+12-bit byte address. Address bits [1:0] are ignored. Registers marked
+``bus_clk`` live in the bus domain. Registers marked ``clk`` live in the
+processing domain and are read through timed paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``bus_clk``
+     - 0x494D4301
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - ``bus_clk``
+     - 0x00000303
+     - control fields below
+   * - 0x008
+     - ``DELTA``
+     - RW
+     - ``bus_clk``
+     - 64
+     - [15:0] regularization, sent as ``cfg_delta``
+   * - 0x00C
+     - ``THR_ON``
+     - RW
+     - ``bus_clk``
+     - 4096
+     - [31:0] detector threshold while the state is clear
+   * - 0x010
+     - ``THR_OFF``
+     - RW
+     - ``bus_clk``
+     - 1024
+     - [31:0] detector threshold while the state is set
+   * - 0x014
+     - ``STATUS``
+     - RO
+     - ``clk``
+     - 0
+     - [0] ``LOCKED``, [1] ``READY`` (all four ``sts_ready``), [2] ``ADAPT``
+       (flag of the current frame), [3] ``CLEARING``
+   * - 0x018
+     - ``EVENTS``
+     - W1C
+     - ``clk``
+     - 0
+     - [0] ``RELOCK``, [1] ``SAT`` (any ``sts_sat``), [2] ``DROP``,
+       [3] ``EMPTY``
+   * - 0x01C
+     - ``DROP_CNT``
+     - RO
+     - ``clk``
+     - 0
+     - [15:0] dropped ``rx_valid``, saturating
+   * - 0x020
+     - ``EMPTY_CNT``
+     - RO
+     - ``clk``
+     - 0
+     - [15:0] empty slots, saturating
+   * - 0x024
+     - ``CHIRP_CNT``
+     - RO
+     - ``clk``
+     - 0
+     - [15:0] rising edges of ``chirp_start``, wrapping
+   * - 0x028
+     - ``RELOCK_CNT``
+     - RO
+     - ``clk``
+     - 0
+     - [7:0] relocks, saturating
+   * - 0x100 + 4i, i = 0 to 47
+     - ``COEF[i]``
+     - RW
+     - ``bus_clk``
+     - h[i] of the prototype
+     - [15:0] coefficient h[i], two's complement
+
+Bits not listed read 0 and ignore writes. The reset values of ``MU``,
+``DELTA``, ``THR_ON`` and ``THR_OFF`` are those of the arithmetic section.
+
+.. list-table:: ``CTRL`` fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - function
+   * - [0]
+     - ``RUN``
+     - 1
+     - 0 holds the partitions in clear, 0 to 1 starts a clear and a new lock
+   * - [1]
+     - ``CANC_EN``
+     - 1
+     - sent as ``cfg_en``
+   * - [3:2]
+     - ``ADAPT_MODE``
+     - 0
+     - 0 automatic, 1 forced on, 2 and 3 forced off
+   * - [4]
+     - ``CHIRP_CLR``
+     - 0
+     - clear the taps for the frame after a ``chirp_start``
+   * - [11:8]
+     - ``MU``
+     - 3
+     - step size, sent as ``cfg_mu``
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - response
+     - effect
+   * - read of any listed register
+     - OKAY
+     - its value
+   * - write of ``CTRL``, ``DELTA``, ``THR_ON``, ``THR_OFF``
+     - OKAY
+     - bytes with their strobe set are written
+   * - write of ``EVENTS``
+     - OKAY
+     - bits written 1 in byte 0 with its strobe set are cleared
+   * - write of ``COEF[i]`` while ``CTRL.RUN`` is 0
+     - OKAY
+     - bytes 0 and 1 with their strobe set are written
+   * - write of ``COEF[i]`` while ``CTRL.RUN`` is 1
+     - SLVERR
+     - none
+   * - write of ``ID``, ``STATUS`` or a counter
+     - SLVERR
+     - none
+   * - any access to an address not listed
+     - SLVERR
+     - none, read data 0
+   * - access to a ``clk`` register while that domain is in reset
+     - SLVERR
+     - none, read data 0
+
+A write with no strobe set on a writable register answers OKAY and changes
+nothing.
+
+Timing of an access
+~~~~~~~~~~~~~~~~~~~
+
+The slave accepts the write address and the write data independently, and
+holds each until the other has arrived. A write is performed at the first
+``bus_clk`` edge at which both are held and no write response is waiting,
+and its response is valid from that edge. The next write address or data is
+accepted once the held one has been used. A read is decided at the ``bus_clk``
+edge after its address is accepted, and its data is valid from the edge
+after that. Only one read is outstanding at a time.
+
+A ``bus_clk`` register takes its new value at the edge that performs the
+write. ``cfg_*`` follow at the next frame boundary, and the thresholds and
+``ADAPT_MODE`` are used at the boundary decision. A ``CTRL.RUN`` change takes
+effect at the next ``clk`` edge.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read and write of one register accepted at the same edge
+     - The read returns the value before the write. Both are decided at the
+       next edge, and the read takes the value from before it.
+   * - write address and data accepted at different edges
+     - The write is performed at the edge after the later of the two, exactly
+       as if both had come together.
+   * - ``EVENTS`` cleared in the cycle in which the hardware sets the bit
+     - The bit stays set. The clear is applied at the first ``clk`` edge
+       after the edge that performs the write, and a set at that edge wins.
+   * - ``COEF[i]`` written while running
+     - SLVERR and no change, so the coefficients never change within a frame.
+       Stop with ``CTRL.RUN`` = 0, write, then start again, which clears the
+       partitions and locks anew.
+   * - a ``clk`` register accessed while ``rst_n`` is being applied
+     - Decided by the liveness flag at the deciding edge. The flag is low
+       from the second ``clk`` edge after the pin is first sampled low until
+       the first edge at which the synchronized reset is high.
+   * - any access while ``bus_rst_n`` is being applied
+     - No ready is high, so nothing is accepted. A transfer already accepted
+       is dropped without a response, so the master must be reset with the
+       bus domain.
+   * - read of a counter that counts at the same ``clk`` edge
+     - The read returns the value before that edge.

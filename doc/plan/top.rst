@@ -1,0 +1,196 @@
+Top level
+---------
+
+The top holds the logic that the four partitions share. Every signal into a
+partition leaves a register in the top, except ``clk``, ``rst_n``, the scan
+ports and the RX pins, which go straight to the partitions' west ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - contents
+   * - ``rst_sync``
+     - each
+     - two-stage reset synchronizer, bypassed by the ``rst_n`` pin under
+       ``test_mode`` (one for ``clk``, one for ``bus_clk``)
+   * - ``axil_regs``
+     - ``bus_clk``
+     - AXI4-Lite slave, ``CTRL``, ``DELTA``, ``THR_ON``, ``THR_OFF`` and the
+       read path of every register
+   * - ``coef_bank``
+     - both
+     - the 48 coefficients on ``bus_clk``, the broadcast registers on ``clk``
+   * - ``frame_ctrl``
+     - ``clk``
+     - lock, slot grid, accept, clear, chirp window, per-frame controls,
+       events and counters
+   * - ``ifd``
+     - ``clk``
+     - four-channel energy sum, thresholds, ``adapt``
+   * - ``out_align``
+     - ``clk``
+     - four register stages to the output pins
+
+Edge numbers follow the frame schedule: edge X is a rising edge of ``clk``,
+and a register "loaded at X" is captured by the partition's input register at
+X + 1.
+
+Frame control
+~~~~~~~~~~~~~
+
+A clear starts at edge s. We take s as follows:
+
+- after ``rst_n``: the first edge at which the synchronized reset is high,
+  which is two edges after the first edge that samples the pin high;
+- after ``CTRL.RUN`` goes from 0 to 1: the ``clk`` edge after the
+  ``bus_clk`` edge at which the write is performed;
+- after a relock: the edge after the eighth empty slot (below).
+
+``clr`` is loaded at every edge that follows a clear decision, so it is high
+after edge s for a relock or a start of RUN, and stays high from the edge
+after RUN is written 0 until edge s + 1 after RUN is written 1. After
+``rst_n`` there is no pulse on ``clr``, because the partitions clear
+themselves when their reset is released.
+
+Lock. The grid locks at edge c0 when ``rx_valid`` is sampled high at c0,
+c0 >= s + 160, the four ``sts_ready`` are sampled high at c0, and no clear is
+decided in the cycle that follows. ``LOCKED`` is set at c0 + 1.
+
+Accept. For slot n, ``smp_acc`` is loaded at c0 + 12n + 1 and captured by the
+partitions at c0 + 12n + 2. ``smp_zero`` comes with it when ``rx_valid`` was
+low at c0 + 12n, and ``frm_start`` comes with the ``smp_acc`` of slots 8f.
+The grid counters stand at zero while unlocked, so the lock edge is handled
+as slot 0 of frame 0.
+
+Drops and empty slots. Every ``rx_valid`` sampled high that is not taken as a
+filled slot is dropped: off the grid, before lock, during the clear and its
+wait, and at a slot edge at which RUN is seen low. Each empty slot while
+locked is counted, including the one that causes a relock. A sample at edge X
+reaches ``DROP_CNT``, ``EMPTY_CNT`` and ``EVENTS`` at X + 1.
+
+Relock. When the eighth consecutive empty slot falls on edge d = c0 + 12n,
+that slot gets no ``smp_acc``. ``RELOCK`` and ``RELOCK_CNT`` are set at d + 1,
+``clr`` is captured by the partitions at d + 2, and the grid can lock again at
+d + 161 at the earliest.
+
+Per-frame controls. ``tap_clr``, ``cfg_en``, ``cfg_mu``, ``cfg_delta`` and
+``adapt`` are loaded at the boundary edges c0 + 96f (f >= 1). While the grid
+is off they are loaded at every edge, so frame 0 takes the values present at
+edge c0. ``tap_clr`` is set when ``CTRL.CHIRP_CLR`` is 1 at the loading edge
+and ``chirp_start`` was sampled high at one of the 96 edges before it. This
+gives exactly the window c0 + 96(f - 1) to c0 + 96f - 1, for frame 0 as well.
+
+``chirp_start`` is sampled at every edge, and ``CHIRP_CNT`` counts each
+sample that is high after one that was low, one edge later. A pin held high
+through the release of ``rst_n`` counts once.
+
+Status. ``CLEARING`` is high after edges s to s + 159. ``READY`` shows the
+four ``sts_ready`` sampled at the previous edge, and ``ADAPT`` the flag of the
+current frame.
+
+Coefficient broadcast
+~~~~~~~~~~~~~~~~~~~~~
+
+The coefficients are static while RUN is 1, so the broadcast reads them as
+timed paths from the ``bus_clk`` registers. A single 48-way multiplexer per
+bus would not fit the period, so it is split in two stages:
+
+- three analysis prefetch registers hold h[b], h[b + 16] and h[b + 32], and
+  six synthesis prefetch registers hold h[j + 8i] for i = 0 to 5, selected by
+  the block index b or j of the next phase;
+- ``coef_ana`` and ``coef_syn`` pick one prefetch register by r or i.
+
+``coef_ana`` is loaded at c0 + 96f + 1 + p for the phase p of the table, and
+is 0 for p >= 48, while the grid is off and from edge s on. ``coef_syn`` is
+the same for 48 <= p <= 95. The prefetch registers hold b = 0 while unlocked,
+so the first phase after a lock is served without look-ahead.
+
+Interference detector
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition launches ``nrg_valid`` at its phase 88 of frame f at the
+latest, which is edge c0 + 96f + 90. The detector then works as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - c0 + 96f + 91 at the latest
+     - ``nrg_data`` of each partition captured at its own ``nrg_valid``
+   * - every edge
+     - two pair sums, then the 34-bit total, then the comparisons with
+       ``THR_ON`` and ``THR_OFF``, each one edge later
+   * - c0 + 96(f + 1)
+     - new state and ``adapt`` for frame f + 1
+
+The comparisons of the boundary therefore use the energies captured up to
+c0 + 96f + 92 and the thresholds present at the edge before the boundary.
+The state follows the arithmetic section. When clear, it is set once the
+total reaches ``THR_ON``. When set, it stays set while the total reaches
+``THR_OFF``. ``ADAPT_MODE`` then gives ``adapt`` as the state (0), 1 (1) or 0
+(2 and 3), and the state runs on in every mode.
+
+While the grid is off, the captured energies and sums are held at zero and
+the state counts as clear. The decision on that zero total is loaded at every
+edge, so frame 0 carries the decision on block -2 and frame 1 the one on
+block -1, as the model has it.
+
+Output alignment
+~~~~~~~~~~~~~~~~
+
+``out_align`` has exactly four register stages. The partition launches slot
+n's output so that stage 1 captures it at c0 + 12n + 1020, and the pins carry
+it after edge c0 + 12n + 1023, where the range-FFT buffer samples it at
+c0 + 12n + 1024. The valid bit of every stage is dropped whenever the grid is
+off, so no ``outN_valid`` is sampled high from edge s + 1 until the first
+output of the next lock. Data bits are not cleared.
+
+Resets
+~~~~~~
+
+Each reset pin is sampled by its own synchronizer. Registers that are read in
+the other domain (the configuration, the coefficients, ``STATUS``,
+``EVENTS``, the counters and the two liveness flags) reset through D at the
+edge after the synchronizer output falls. All other registers reset on their
+asynchronous pin as soon as it falls. Under ``test_mode`` both synchronizers
+are bypassed by the ``rst_n`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - while asserted
+     - after release
+   * - ``rst_n``
+     - Partitions and ``clk`` logic reset. The liveness flag read by the bus
+       side falls at the second edge after the pin is first sampled low, and
+       from then on ``STATUS``, ``EVENTS`` and the counters answer SLVERR
+       with data 0. Bus registers and coefficients keep their values.
+     - The flag rises at edge s, and the registers answer OKAY again.
+       Partitions clear their memories, and the top waits 160 cycles from s
+       and locks again.
+   * - ``bus_rst_n``
+     - Every ready is low as soon as the synchronizer output falls, one
+       ``bus_clk`` edge after the pin is first sampled low. Transfers in
+       flight are dropped without a response. Configuration and coefficients
+       return to their reset values one ``bus_clk`` edge later, and the
+       ``clk`` domain sees RUN as 0, so the partitions are held in clear.
+     - The first transfer is accepted at the second ``bus_clk`` edge after
+       the synchronizer output rises. RUN is seen rising, so a clear starts
+       and the grid locks again. Counters and events keep their values.
+
+A pending ``EVENTS`` clear is carried by a toggle, so a reset of either
+domain alone can at most repeat the last clear once, on registers that the
+reset has already cleared.
+
+Minimum length. Each reset pin must be held low for at least two ``bus_clk``
+cycles (29.4 ns) with both clocks running. That is one full cycle of its own
+synchronizer's clock with margin for setup and hold, so at least one edge
+samples it low. One such edge is enough, because the synchronizer output then
+stays low for a whole cycle of its clock. The asynchronous registers clear at
+once, the synchronous ones at the next edge, and the AXI channels and both
+crossings (the event toggle and the liveness flags) are cleared within those
+two edges. Nothing in the top needs a longer reset.
