@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+
+import numpy as np
+
+BANDS = 16
+DECIMATION = 8
+LENGTH = 48
+HALF = LENGTH // 2
+SCALE_BITS = 17
+STOP_EDGE = np.pi / 8
+STOP_WEIGHT = 0.03
+FAR_STOP_EDGE = 3 * np.pi / 16
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+INCLUDE = os.path.join(ROOT, "rtl", "coef_proto.vh")
+
+CENTRES = 2 * np.pi * (np.arange(BANDS) + 0.5) / BANDS
+TAP_DELAYS = (LENGTH - 1) / 2 - np.arange(HALF)
+
+
+def amplitude_matrix(omega):
+    """Rows give the real amplitude A(w) of a symmetric h from h[0..23]."""
+    return 2 * np.cos(np.outer(omega, TAP_DELAYS))
+
+
+def start_point():
+    # windowed root raised cosine, roll-off 1, symbol spacing 16
+    t = (np.arange(LENGTH) - (LENGTH - 1) / 2) / BANDS
+    rrc = (4 * t * np.cos(2 * np.pi * t)) / (np.pi * t * (1 - 16 * t * t))
+    window = np.hanning(LENGTH + 2)[1:-1]
+    half = (rrc * window)[:HALF]
+    gain = amplitude_matrix(np.array([0.0]))[0] @ half
+    return half * np.sqrt(8) / gain
+
+
+def levenberg_marquardt(residual, start, iterations):
+    x = start
+    damping = 1e-3
+    for _ in range(iterations):
+        r, jac = residual(x)
+        cost = r @ r
+        normal = jac.T @ jac
+        while damping < 1e8:
+            step = np.linalg.solve(normal + damping * np.diag(np.diag(normal)), -jac.T @ r)
+            trial, _ = residual(x + step)
+            if trial @ trial < cost:
+                x = x + step
+                damping = max(damping / 3, 1e-9)
+                break
+            damping *= 4
+    return x
+
+
+def shifted_rows(grid, shift):
+    return [amplitude_matrix(grid - centre - shift) for centre in CENTRES]
+
+
+def positive_half_terms(half, grid, with_jacobian=True):
+    """Terms of the output over bands 0..7: index 0 is the power sum, 1..7 the aliases."""
+    rows = [[amplitude_matrix(grid - CENTRES[k] - alias * 2 * np.pi / DECIMATION)
+             for k in range(BANDS // 2)] for alias in range(DECIMATION)]
+    base = [m @ half for m in rows[0]]
+    terms = []
+    for alias in range(DECIMATION):
+        total = 0
+        jacobian = 0
+        for k in range(BANDS // 2):
+            moved = rows[alias][k] @ half
+            total = total + base[k] * moved
+            if with_jacobian:
+                jacobian = jacobian + base[k][:, None] * rows[alias][k] + moved[:, None] * rows[0][k]
+        terms.append((total, jacobian))
+    return terms
+
+
+FULL_GRID = np.linspace(0, 2 * np.pi, 512, endpoint=False)
+POSITIVE = (FULL_GRID > np.pi / 8) & (FULL_GRID < 7 * np.pi / 8)
+NEGATIVE = (FULL_GRID > 9 * np.pi / 8) & (FULL_GRID < 15 * np.pi / 8)
+FAR_STOP = amplitude_matrix(np.linspace(FAR_STOP_EDGE, np.pi, 300))
+
+
+def positive_half_residual(half):
+    terms = positive_half_terms(half, FULL_GRID)
+    power, power_jacobian = terms[0]
+    parts = [power[POSITIVE] - 8, power[NEGATIVE]]
+    jacobians = [power_jacobian[POSITIVE], power_jacobian[NEGATIVE]]
+    for total, jacobian in terms[1:]:
+        parts.append(total)
+        jacobians.append(jacobian)
+    parts.append(FAR_STOP @ half)
+    jacobians.append(FAR_STOP)
+    return np.concatenate(parts), np.vstack(jacobians)
+
+
+def fit():
+    # first pass: flat power sum and a stopband beyond pi/8
+    flat_grid = np.linspace(0, 2 * np.pi / BANDS, 129)
+    flat_rows = shifted_rows(flat_grid, 0)
+    stop_rows = np.sqrt(STOP_WEIGHT) * amplitude_matrix(np.linspace(STOP_EDGE, np.pi, 400))
+
+    def flat_residual(half):
+        power = 0
+        jacobian = 0
+        for rows in flat_rows:
+            a = rows @ half
+            power = power + a * a
+            jacobian = jacobian + 2 * a[:, None] * rows
+        r = np.concatenate([power - 8, stop_rows @ half])
+        return r, np.vstack([jacobian, stop_rows])
+
+    half = levenberg_marquardt(flat_residual, start_point(), 60)
+
+    # second pass: the positive half alone rebuilds flat, with its seven alias
+    # terms of decimation 8 small and the negative half suppressed
+    half = levenberg_marquardt(positive_half_residual, half, 100)
+    return np.concatenate([half, half[::-1]])
+
+
+def quantize(h):
+    q = np.round(h * 2**SCALE_BITS).astype(np.int64)
+    assert q.max() < 2**15 and q.min() >= -(2**15)
+    return [int(v) for v in q]
+
+
+def figures(coefs):
+    """Figures of the quantized taps, in dB against the passband."""
+    half = np.array(coefs[:HALF], dtype=float) / 2**SCALE_BITS
+    terms = positive_half_terms(half, FULL_GRID, with_jacobian=False)
+    power = terms[0][0] / 8
+    alias = max(np.abs(total).max() for total, _ in terms[1:]) / 8
+    stop = np.abs(FAR_STOP @ half).max() / np.sqrt(8)
+    return {
+        "ripple_db": 20 * np.log10(np.abs(power[POSITIVE] - 1).max()),
+        "negative_db": 20 * np.log10(np.abs(power[NEGATIVE]).max()),
+        "alias_db": 20 * np.log10(alias),
+        "stop_db": 20 * np.log10(stop),
+    }
+
+
+def write_include(coefs, path=INCLUDE):
+    lines = ["// Generated by model/proto.py; do not edit.",
+             "function [15:0] coef_proto(input [5:0] index);",
+             "    case (index)"]
+    for index, value in enumerate(coefs):
+        lines.append(f"        6'd{index}: coef_proto = 16'h{value & 0xFFFF:04x};")
+    lines += ["        default: coef_proto = 16'h0000;",
+              "    endcase",
+              "endfunction", ""]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="design the prototype and write its include file")
+    parser.add_argument("--out", default=INCLUDE)
+    args = parser.parse_args()
+    coefs = quantize(fit())
+    write_include(coefs, args.out)
+    result = figures(coefs)
+    print(f"wrote {args.out}")
+    print(f"positive half ripple  {result['ripple_db']:6.1f} dB")
+    print(f"negative half         {result['negative_db']:6.1f} dB")
+    print(f"worst alias term      {result['alias_db']:6.1f} dB")
+    print(f"stopband from 3pi/16  {result['stop_db']:6.1f} dB")
+
+if __name__ == "__main__":
+    main()
