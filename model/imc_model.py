@@ -19,7 +19,7 @@ Stage functions (one channel, one block), for unit benches:
 Segment model (four channels, one lock to the next clear):
 
     run_segment(samples, coefs=None, cfg_per_frame=None, tap_clr_frames=(),
-                lanes=1, tap_bits=None, trace=None) -> dict
+                lanes=1, tap_bits=None, trace=None, channels=4) -> dict
 
     samples         list over slots n of four (i, q) tuples; an empty slot
                     is (0, 0) on every channel
@@ -33,6 +33,10 @@ Segment model (four channels, one lock to the next clear):
     tap_bits        tap width (default TAP_BITS[lanes])
     trace           None, or a list that receives one dict per block and
                     channel with every intermediate value (see model/trace.py)
+    channels        number of channels, 4 unless a unit bench wants fewer;
+                    each sample tuple then holds that many (i, q) pairs
+    recip_bits, acc_frac   the study's variants of the reciprocal table and
+                    the filter sum; leave them at their defaults
 
     result["out"]   list over slots n of four (i, q) tuples: the output
                     presented for slot n, out[n] = z[n + 40]

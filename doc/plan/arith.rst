@@ -554,3 +554,46 @@ We draw the following from it:
   misadjustment while this interferer needs a single tap.
 - We did not try a smoothed P. The power of the prefetched delay line serves in
   every case above, so P is neither smoothed nor stored.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/imc_model.py`` holds one function per stage and the four-channel
+segment model ``run_segment``. Its docstring gives the calling convention,
+which the testbench's case generator follows. ``model/trace.py`` writes every
+intermediate value of a seeded segment as hex words per block for the unit
+benches (``python3 model/trace.py --help`` lists the files).
+``model/proto.py`` rebuilds the prototype and its include file.
+
+``python3 model/selfcheck.py`` holds the model to the figures of this section
+and exits with 1 on any miss. Its last run gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+     - result
+   * - positive tones from fs/16 to 7 fs/16, 8,000 LSB, bypass
+     - 32 LSB per part
+     - 26 LSB
+   * - negative tones from -7 fs/16 to -fs/16, bypass
+     - -60 dB
+     - -64.9 dB
+   * - full-scale tone at every subband centre, full-scale real chirp
+     - no saturation of X
+     - none
+   * - worst-case u, u' and inverse-FFT words
+     - below 2^19
+     - 327,690 at most
+   * - steady real interferer of 6,000 LSB, adapt forced on, mu = 1/4
+     - -50 dB
+     - -59.9 dB
+   * - 2,000 slots of four channels
+     - 60 s
+     - 0.2 s
+
+The tone check fails as it should when the output alignment is wrong: with
+``--delay 39`` the worst error is 15,691 LSB and the run ends in
+``SELFCHECK FAIL``. The error of a rebuilt tone is mostly the alias terms of
+the prototype, so it grows with the tone amplitude, at about -50 dB.
