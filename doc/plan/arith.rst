@@ -32,9 +32,10 @@ two's complement values scaled by 2^17. It is fitted by ``model/proto.py``,
 which also writes ``rtl/coef_proto.vh``, the reset value of the coefficient
 bank. The fit asks that the eight positive subbands rebuild the positive half
 flat at unit gain through analysis and synthesis with the same h, that their
-seven alias terms of the decimation by 8 vanish, and that the negative half is
-suppressed. The quantized taps give the following figures, over the positive
-half from fs/16 to 7 fs/16, where no negative subband reaches.
+seven alias terms of the decimation by 8 stay small, and that the negative
+half is suppressed. The quantized taps give the following figures. Ripple and
+suppression are taken from fs/16 to 7 fs/16 and its mirror, where no subband
+of the other half reaches.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +182,7 @@ Negative-half energy
 
    nrg = rnd(sum over k = 8..15 of (Re X_k^2 + Im X_k^2), 3)
 
-The sum is below 2^34 + 1, so ``nrg_data`` (32 bits, unsigned) cannot
+The sum is at most 2^34, so ``nrg_data`` (32 bits, unsigned) cannot
 overflow. A real interferer of amplitude A gives nrg of about A^2/64.
 
 Detector
@@ -207,16 +208,17 @@ Canceller
 
 Slot k of frame t + 2 processes positive subband k of block t. Its desired
 sample is d = X_k[t]. The reference is the conjugate of the mirrored subband,
-c[t] = conj(X_15-k[t]), because the mirrored image of a real-valued interferer
+c[t] = conj(X_(15-k)[t]), because the mirrored image of a real-valued interferer
 is the conjugate of its positive part. The delay line stores s_i =
-X_15-k[t - i] as computed, for i = 0 to N - 1, and the conjugate is taken in
+X_(15-k)[t - i] as computed, for i = 0 to N - 1, and the conjugate is taken in
 the products. N is 4 with one lane and 8 with two lanes. Delay-line entries of
 blocks before lock are zero.
 
 The taps w_i are 16-bit complex words with 14 fraction bits (range -2 to 2,
 one SRAM word each). With ``tap_clr`` set for the frame every tap is read as
 zero, both for the filter and as the base of the update, and the result is
-written back as usual.
+written back as usual. Without an update the taps are therefore left at
+zero.
 
 .. code-block:: text
 
