@@ -54,10 +54,10 @@ module axil_regs (
 );
 
   // Reset values of the arithmetic settings
-  localparam [3:0]  MU_RESET      = 4'd3;
-  localparam [15:0] DELTA_RESET   = 16'd64;
-  localparam [31:0] THR_ON_RESET  = 32'd4096;
-  localparam [31:0] THR_OFF_RESET = 32'd1024;
+  localparam [3:0]  MU_RESET      = 4'd4;
+  localparam [15:0] DELTA_RESET   = 16'd4096;
+  localparam [31:0] THR_ON_RESET  = 32'd65536;
+  localparam [31:0] THR_OFF_RESET = 32'd16384;
 
   localparam [9:0] ADDR_ID         = 10'h000;
   localparam [9:0] ADDR_CTRL       = 10'h001;

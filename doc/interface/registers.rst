@@ -25,25 +25,25 @@ processing domain and are read through timed paths.
      - ``CTRL``
      - RW
      - ``bus_clk``
-     - 0x00000303
+     - 0x00000403
      - control fields below
    * - 0x008
      - ``DELTA``
      - RW
      - ``bus_clk``
-     - 64
+     - 4096
      - [15:0] regularization, sent as ``cfg_delta``
    * - 0x00C
      - ``THR_ON``
      - RW
      - ``bus_clk``
-     - 4096
+     - 65536
      - [31:0] detector threshold while the state is clear
    * - 0x010
      - ``THR_OFF``
      - RW
      - ``bus_clk``
-     - 1024
+     - 16384
      - [31:0] detector threshold while the state is set
    * - 0x014
      - ``STATUS``
@@ -118,7 +118,7 @@ Bits not listed read 0 and ignore writes. The reset values of ``MU``,
      - clear the taps for the frame after a ``chirp_start``
    * - [11:8]
      - ``MU``
-     - 3
+     - 4
      - step size, sent as ``cfg_mu``
 
 Responses

@@ -21,10 +21,10 @@ module axil_regs_tb;
   localparam logic [11:0] COEF = 12'h100;
 
   // Reset values of the arithmetic settings
-  localparam logic [31:0] CTRL_RESET = 32'h0000_0303;
-  localparam logic [31:0] DELTA_RESET = 32'd64;
-  localparam logic [31:0] THR_ON_RESET = 32'd4096;
-  localparam logic [31:0] THR_OFF_RESET = 32'd1024;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0403;
+  localparam logic [31:0] DELTA_RESET = 32'd4096;
+  localparam logic [31:0] THR_ON_RESET = 32'd65536;
+  localparam logic [31:0] THR_OFF_RESET = 32'd16384;
 
   // CLOCKS
   reg clk = 1'b0;
@@ -417,13 +417,13 @@ module axil_regs_tb;
 
     // BYTE STROBES
     write(THR_ON, 32'hAABB_CCDD, 4'b0101, OKAY);
-    read(THR_ON, 32'h00BB_10DD, OKAY);
+    read(THR_ON, 32'h00BB_00DD, OKAY);
     write(THR_ON, 32'h1234_5678, 4'hF, OKAY);
     read(THR_ON, 32'h1234_5678, OKAY);
     write(DELTA, 32'hFFFF_ABCD, 4'b0010, OKAY);
-    read(DELTA, 32'h0000_AB40, OKAY);
+    read(DELTA, 32'h0000_AB00, OKAY);
     write(CTRL, 32'hFFFF_FFFF, 4'b0001, OKAY);
-    read(CTRL, 32'h0000_031F, OKAY);
+    read(CTRL, 32'h0000_041F, OKAY);
     write(CTRL, 32'hFFFF_F5E3, 4'b0010, OKAY);
     read(CTRL, 32'h0000_051F, OKAY);
     write(CTRL, 32'h0000_0303, 4'hF, OKAY);
