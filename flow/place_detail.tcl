@@ -3,8 +3,11 @@ open_stage 4_gplace
 set_routing_layers -signal $signal_layers
 
 # REPAIR
+# Setup is repaired here already so that the placed timing reads within reach
+# of the clock; hold waits for the clock tree.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # LEGALIZE
 detailed_placement

@@ -1,0 +1,216 @@
+Floorplan and physical plan
+---------------------------
+
+The die holds the four partitions in a column on the west side, partition 0
+at the north, and the top logic in a column on the east side. Data enters on
+the west edge, runs west to east through each partition and leaves on the east
+edge, so every partition pin except the sample inputs faces the top column.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Each SRAM is 702.83 x 136.97 um and keeps a 10 um keep-out on the sides that
+face logic. The keep-outs are counted with the macros, so four SRAMs block
+
+   4 x (702.83 + 10) x (136.97 + 10) = 419,060 um2
+
+of core. The flow measures the standard-cell area after the scan flops are
+swapped in, and sizes the core as that area at 53% utilization plus the
+blocked area. Utilization here is standard-cell area over the placement rows,
+which are the core less the macros and their keep-outs.
+
+The core is 5.45 times as wide as it is high. This comes from the die plan
+below: four partitions and three 40 um channels in a column beside a top column
+about 200 um wide give a die of about 1.4:1 only if each partition is about
+5.5:1. The width must also exceed the two south SRAMs side by side with their
+outer keep-outs (1,425.7 um).
+
+.. list-table:: Partition outline, run 3
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis (``NLMS_LANES`` = 1)
+     - 49,207
+   * - standard-cell area with scan flops
+     - 722,980 um2
+   * - core
+     - 3,117.60 x 574.56 um
+   * - die
+     - 3,127.20 x 582.12 um
+
+The SRAMs are placed by name, in these places and orientations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - pins face
+   * - ``u_mem_ana``
+     - north-west corner of the core
+     - R0
+     - south
+   * - ``u_mem_syn``
+     - north-east corner of the core
+     - R0
+     - south
+   * - ``u_mem_ref``
+     - south edge, west of the middle
+     - MX
+     - north
+   * - ``u_mem_tap``
+     - south edge, east of the middle, abutting ``u_mem_ref``
+     - MX
+     - north
+
+Rows are cut 10 um around each SRAM, and a placement blockage covers the same
+area, since the global placer does not look at the rows.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+``rx_i``, ``rx_q`` and ``rx_valid`` are on the west edge, and every other pin
+is on the east edge. Both groups stay below the north SRAMs and their
+keep-outs, where the logic can reach them. Signal pins are on Metal3.
+
+Partition power grid
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width
+     - pitch
+   * - Metal1
+     - rails on every row
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - horizontal straps over each SRAM, crossing its Metal4 supply pins
+     - 2.2 um
+     - 20 um
+   * - TopMetal1
+     - vertical straps over the whole partition; these are the supply pins
+     - 4.0 um
+     - 75.6 um
+
+Metal5 carries no strap over the logic, so that it stays free for signals and
+the clock trunk. The rails reach TopMetal1 through via stacks at every strap.
+``VDD!`` and ``VDDARRAY!`` of the SRAMs both join ``VDD``.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop becomes ``sg13g2_sdfrbpq_1`` right after the floorplan, with its
+name kept, and its scan enable joins ``scan_en``. The chains are stitched by
+location after the first global placement:
+
+- the partition has four chains of equal length (within one flop), in four
+  horizontal bands, chain 0 at the north;
+- each chain leaves its ``scan_in`` pin on the east edge, runs west along one
+  half of its band and comes back east along the other, so that it ends near
+  its ``scan_out`` pin;
+- the top has one chain for each clock, chain 16 on ``clk`` and chain 17 on
+  ``bus_clk``, so no chain needs a lockup latch;
+- a flop whose output feeds only the D pin of one other flop is followed
+  directly by that flop, so no chain ends on or taps the first stage of a
+  synchronizer.
+
+A second, incremental global placement then takes up the new wires.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The partitions stand in one column with 40 um channels between them, all in
+R0, 20 um in from the west edge of the core. The top column starts 40 um east
+of the partitions and is as wide as the top's measured cell area needs at 56%
+utilization over its own rows.
+
+The channels, the 20 um strip along the west edge and the 40 um gap beside the
+partitions keep their rows, under soft placement blockages. The placer leaves
+them to the repeaters of long nets: ``rx_valid`` reaches all four partitions
+on the west and the frame counter in the top column.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - pins
+     - edge
+   * - ``rxN_i``, ``rxN_q``
+     - west, level with partition N
+   * - ``rx_valid``
+     - west, mid-height
+   * - ``outN_i``, ``outN_q``, ``outN_valid``
+     - east, level with partition N
+   * - ``clk``, ``bus_clk``
+     - east, mid-height, side by side
+   * - ``s_axi_*``, ``chirp_start``, ``bus_rst_n``
+     - north, over the top column
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, over the top column
+
+The top grid adds TopMetal2 straps (6.0 um wide, 75.6 um pitch) across the
+whole die as its supply pins. Over each partition they join the partition's
+TopMetal1 pins by vias alone. The top column has its own Metal1 rails and
+TopMetal1 straps.
+
+The top is placed with four copies of the partition's early abstract, a LEF
+and one Liberty view per corner written from the placed partition with the
+clock taken as ideal. Each view is written in a session of its own.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition data and control port is registered inside the partition, and
+every top signal into a partition leaves a register in the top. A budget is
+the share of the period that the top side of the path takes: the top's
+clock-to-output, the wire to the partition pin with its repeaters, and a
+margin for the skew between the top's tree and the partition's. The figures
+below are for the slow corner with the aged derate of 1.092.
+
+- A top register gives about 0.5 ns from clock to a repeater
+  (``sg13g2_dfrbpq_1`` at a clock slew of 0.1 to 0.17 ns and 24 to 39 fF).
+- A repeated wire takes about 0.7 ns per mm.
+- The longest broadcast runs about 1 mm and static configuration up to
+  1.7 mm, so ``cfg_*`` needs 0.5 + 1.2 + 0.3 of skew = 2.0 ns.
+
+The input and output budget on the east edge is therefore 2.2 ns, 30% of the
+period, which leaves 5.15 ns inside the partition for a pin-to-register path.
+``rx_i`` and ``rx_q`` are not registered in the top, so theirs is the top's own
+2.9 ns plus the short wire from the die edge and its buffer: 3.3 ns.
+``rx_valid`` also reaches partitions 0 and 3 from mid-height, about 0.9 mm
+away, so it gets 3.8 ns. In the shift modes the top gives every port 10 ns,
+and the wire from the south edge to partition 0 adds up to 2 ns, so every
+partition port gets 12 ns of the 40 ns period.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - input (min, max)
+     - output (min, max)
+   * - ``rx_i``, ``rx_q``
+     - ``func``, ``func_aged``
+     - 0.1, 3.3 ns
+     -
+   * - ``rx_valid``
+     - ``func``, ``func_aged``
+     - 0.1, 3.8 ns
+     -
+   * - every other port
+     - ``func``, ``func_aged``
+     - 0.1, 2.2 ns
+     - 0.0, 2.2 ns
+   * - every port
+     - ``shift``, ``shift_aged``
+     - 0.1, 12 ns
+     - 0.0, 12 ns
+
+The partition's ``rst_n`` comes from the top's synchronizer, or from the
+top's ``rst_n`` pin under ``test_mode``, so inside the partition it is a timed
+input and its release is checked as recovery and removal.
