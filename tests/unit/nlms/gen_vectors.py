@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+"""Write the canceller unit-test vectors from the reference model's slot function."""
+
+import argparse
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import imc_model  # noqa: E402
+
+ZERO = [(0, 0)] * 16
+HEADER_WORDS = 26
+
+
+def clip(value):
+    return max(-32768, min(32767, int(value)))
+
+
+class Segment:
+    """One lock: frames with their flags and the spectra the FFT delivers."""
+
+    def __init__(self, flags, spectra):
+        self.flags = flags
+        self.spectra = spectra
+
+
+def desired_from_history(history, coupling, k, noise, rng):
+    acc_re = rng.randint(-noise, noise)
+    acc_im = rng.randint(-noise, noise)
+    for i, (c_re, c_im) in enumerate(coupling[k]):
+        if i >= len(history):
+            break
+        s_re, s_im = history[i]
+        acc_re += c_re * s_re + c_im * s_im
+        acc_im += c_im * s_re - c_re * s_im
+    return (clip(acc_re), clip(acc_im))
+
+
+def build_segment(rng, frames, lanes, style):
+    taps = 4 * lanes
+    coupling = [[(rng.uniform(-0.6, 0.6), rng.uniform(-0.6, 0.6)) for _ in range(taps)]
+                for _ in range(8)]
+    history = [[] for _ in range(8)]
+    spectra = [ZERO, ZERO]
+    flags = []
+    for frame in range(frames):
+        flag = {"en": 1, "adapt": 1, "tap_clr": 0, "mu": 3, "delta": 64}
+        if style == "normal":
+            flag["mu"] = rng.choice((1, 2, 3, 4))
+            flag["delta"] = rng.choice((16, 64, 64, 300))
+            if frame % 7 == 5:
+                flag["adapt"] = 0
+            if frame == 9:
+                flag["tap_clr"] = 1
+            if frame == 12:
+                flag["tap_clr"] = 1
+                flag["adapt"] = 0
+            if frame == 15:
+                flag["en"] = 0
+        else:
+            flag["mu"] = rng.choice((0, 0, 1, 7, 15))
+            flag["delta"] = rng.choice((0, 0, 1, 65535, 200))
+            flag["adapt"] = 1 if frame % 5 != 3 else 0
+            if frame == 6:
+                flag["tap_clr"] = 1
+        flags.append(flag)
+        # spectrum delivered in this frame, processed two frames on
+        spectrum = [(0, 0)] * 16
+        for k in range(8):
+            if style == "normal":
+                amplitude = rng.choice((300, 3000, 12000))
+            else:
+                amplitude = rng.choice((0, 2, 3, 32767, 32768))
+            ref = (clip(rng.randint(-amplitude, amplitude)), clip(rng.randint(-amplitude, amplitude)))
+            history[k] = [ref] + history[k]
+            spectrum[15 - k] = ref
+            if style == "normal":
+                spectrum[k] = desired_from_history(history[k], coupling, k, 50, rng)
+            else:
+                spectrum[k] = (clip(rng.choice((-32768, 32767, rng.randint(-40, 40)))),
+                               clip(rng.choice((-32768, 32767, rng.randint(-40, 40)))))
+        spectra.append(spectrum)
+    return Segment(flags, spectra)
+
+
+def word(value):
+    return value & 0xFFFFFFFF
+
+
+def pack(pair):
+    return ((pair[1] & 0xFFFF) << 16) | (pair[0] & 0xFFFF)
+
+
+def run_segment(segment, lanes, first):
+    tap_bits = imc_model.TAP_BITS[lanes]
+    unit = imc_model.Channel(4 * lanes, tap_bits)
+    records = []
+    for frame, flag in enumerate(segment.flags):
+        cfg = {"en": flag["en"], "mu": flag["mu"], "delta": flag["delta"]}
+        record = {}
+        errors, _ = unit.cancel(segment.spectra[frame], cfg, flag["adapt"], flag["tap_clr"], record)
+        header = ((1 << 31) if (first and frame == 0) else 0) | (flag["en"] << 24) \
+            | (flag["adapt"] << 23) | (flag["tap_clr"] << 22) | (flag["mu"] << 16) | flag["delta"]
+        words = [header]
+        delivered = segment.spectra[frame + 1]
+        words += [pack(delivered[k]) for k in range(8)]
+        words += [pack(delivered[15 - k]) for k in range(8)]
+        words += [pack(errors[k]) for k in range(8)]
+        sat_bits = 0
+        for k, slot in enumerate(record["slots"]):
+            if slot["sat"] & imc_model.SAT_E:
+                sat_bits |= 1 << (2 * k)
+            if slot["sat"] & imc_model.SAT_TAP:
+                sat_bits |= 1 << (2 * k + 1)
+        words.append(sat_bits)
+        for k in range(8):
+            for tap_re, tap_im in unit.taps[k]:
+                words += [word(tap_re), word(tap_im)]
+        records.append(words)
+    return records
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seed", type=int, default=7)
+    args = parser.parse_args()
+    for lanes in (1, 2):
+        rng = random.Random(args.seed + lanes)
+        segments = [build_segment(rng, 20, lanes, "normal"),
+                    build_segment(rng, 14, lanes, "stress"),
+                    build_segment(rng, 8, lanes, "normal")]
+        records = []
+        for segment in segments:
+            records += run_segment(segment, lanes, True)
+        length = HEADER_WORDS + 16 * 4 * lanes
+        assert all(len(record) == length for record in records)
+        path = os.path.join(HERE, f"vectors_l{lanes}.hex")
+        with open(path, "w") as handle:
+            handle.write(f"// Generated by tests/unit/nlms/gen_vectors.py --seed {args.seed}"
+                         " from the reference model; do not edit.\n")
+            handle.write(f"{len(records):08x}\n{length:08x}\n")
+            for record in records:
+                handle.write("\n".join(f"{value:08x}" for value in record) + "\n")
+        print(f"{path}: {len(records)} frames of {length} words")
+
+
+if __name__ == "__main__":
+    main()
