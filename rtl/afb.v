@@ -1,8 +1,5 @@
-// Analysis polyphase MAC: 16 branch sums of three taps from the sample history.
-module afb #(
-  parameter SUM_SHIFT = 12,        // product bits dropped from each branch sum
-  parameter SUM_W = 21             // branch sum width, never exceeded
-) (
+// Analysis polyphase terms: history reads and coefficients for 16 branch sums of three taps.
+module afb (
   input                   clk,
   input                   rst_n,
   input                   clear,
@@ -13,13 +10,15 @@ module afb #(
   output reg              rd_en,
   output reg [7:0]        rd_addr,
   input      [31:0]       rd_data,
-  output                  sum_next,       // branch sum completes next cycle
-  output     [3:0]        sum_next_index,
-  output     [SUM_W-1:0]  sum_re,
-  output     [SUM_W-1:0]  sum_im
+  output                  term_en,
+  output                  term_data,      // term was read, else it enters as zero
+  output                  term_first,
+  output                  term_negate,
+  output                  term_last,
+  output     [3:0]        term_index,
+  output     [31:0]       term_sample,
+  output     [15:0]       term_coef
 );
-
-  localparam ACC_W = SUM_SHIFT + SUM_W;
 
   // COEFFICIENT INPUT REGISTER
   reg signed [15:0] coef_q;
@@ -116,78 +115,14 @@ module afb #(
     end
   end
 
-  // PRODUCTS
-  wire signed [15:0] sample_i = sample_q[15:0];
-  wire signed [15:0] sample_q_part = sample_q[31:16];
-  reg  signed [31:0] product_i;
-  reg  signed [31:0] product_q;
-  reg                product_valid;
-  reg                product_first;
-  reg                product_negate;
-  reg                product_last;
-  reg  [3:0]         product_branch;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_i <= 32'sd0;
-      product_q <= 32'sd0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_negate <= 1'b0;
-      product_last <= 1'b0;
-      product_branch <= 4'd0;
-    end else if (clear) begin
-      product_i <= 32'sd0;
-      product_q <= 32'sd0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_negate <= 1'b0;
-      product_last <= 1'b0;
-      product_branch <= 4'd0;
-    end else begin
-      product_valid <= term_phase;
-      product_first <= term_tap == 2'd0;
-      product_negate <= term_tap == 2'd1;
-      product_last <= term_tap == 2'd2;
-      product_branch <= term_branch;
-      if (term_phase && term_valid) begin
-        product_i <= sample_i * coef_q;
-        product_q <= sample_q_part * coef_q;
-      end else begin
-        product_i <= 32'sd0;
-        product_q <= 32'sd0;
-      end
-    end
-  end
-
-  // BRANCH ACCUMULATION
-  reg signed [ACC_W-1:0] acc_i;
-  reg signed [ACC_W-1:0] acc_q;
-  wire signed [ACC_W-1:0] term_i = product_negate ? -{{(ACC_W-32){product_i[31]}}, product_i} : {{(ACC_W-32){product_i[31]}}, product_i};
-  wire signed [ACC_W-1:0] term_q = product_negate ? -{{(ACC_W-32){product_q[31]}}, product_q} : {{(ACC_W-32){product_q[31]}}, product_q};
-  wire signed [ACC_W-1:0] round_bias = {{(ACC_W-SUM_SHIFT){1'b0}}, 1'b1, {(SUM_SHIFT-1){1'b0}}};
-
-  // The rounding bias enters with the first tap, so the sum is rounded by truncation.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_i <= {ACC_W{1'b0}};
-      acc_q <= {ACC_W{1'b0}};
-    end else if (clear) begin
-      acc_i <= {ACC_W{1'b0}};
-      acc_q <= {ACC_W{1'b0}};
-    end else begin
-      if (product_valid) begin
-        acc_i <= (product_first ? round_bias : acc_i) + term_i;
-        acc_q <= (product_first ? round_bias : acc_q) + term_q;
-      end
-    end
-  end
-
-  // ROUNDED SUM
-  // Three products of 16 x 16 bits stay within ACC_W, so no saturation is needed.
-  assign sum_re = acc_i[ACC_W-1:SUM_SHIFT];
-  assign sum_im = acc_q[ACC_W-1:SUM_SHIFT];
-  assign sum_next = product_valid && product_last;
-  assign sum_next_index = product_branch;
+  // TERMS TO THE SHARED MAC
+  assign term_en = term_phase;
+  assign term_data = term_valid;
+  assign term_first = term_tap == 2'd0;
+  assign term_negate = term_tap == 2'd1;
+  assign term_last = term_tap == 2'd2;
+  assign term_index = term_branch;
+  assign term_sample = sample_q;
+  assign term_coef = coef_q;
 
 endmodule

@@ -112,8 +112,7 @@ module fft16 #(
   reg [W-1:0] op_a_im;
   reg [W-1:0] op_b_re;
   reg [W-1:0] op_b_im;
-  reg [15:0]  tw_re;
-  reg [15:0]  tw_im;
+  reg [2:0]   tw_index;
   reg         s1_valid;
   reg         s1_inv;
   reg [1:0]   s1_stage;
@@ -170,7 +169,7 @@ module fft16 #(
     op_a_im <= issue_inv ? inv_im[read_a] : fwd_im[read_a];
     op_b_re <= issue_inv ? inv_re[read_b] : fwd_re[read_b];
     op_b_im <= issue_inv ? inv_im[read_b] : fwd_im[read_b];
-    {tw_im, tw_re} <= twiddle_factor(twiddle);
+    tw_index <= twiddle;
   end
 
   assign fft_d_i = op_a_re[15:0];
@@ -179,12 +178,23 @@ module fft16 #(
   assign fft_r_q = op_b_im[15:0];
 
   // SUM AND DIFFERENCE
-  reg signed [W:0] sum_re;
-  reg signed [W:0] sum_im;
-  reg signed [W:0] diff_re;
-  reg signed [W:0] diff_im;
-  reg signed [15:0] tw2_re;
-  reg signed [15:0] tw2_im;
+  // The twiddle product uses three multipliers, so the difference also
+  // leaves as the sum of its parts, and the twiddle as its real part and
+  // the two sums that the products need.
+  wire        [31:0] tw_factor = twiddle_factor(tw_index);
+  wire signed [15:0] tw_re = tw_factor[15:0];
+  wire signed [15:0] tw_im = tw_factor[31:16];
+  wire signed [W+1:0] op_a_sum = $signed({{2{op_a_re[W-1]}}, op_a_re}) + $signed({{2{op_a_im[W-1]}}, op_a_im});
+  wire signed [W+1:0] op_b_sum = $signed({{2{op_b_re[W-1]}}, op_b_re}) + $signed({{2{op_b_im[W-1]}}, op_b_im});
+
+  reg signed [W:0]   sum_re;
+  reg signed [W:0]   sum_im;
+  reg signed [W:0]   diff_re;
+  reg signed [W:0]   diff_im;
+  reg signed [W+1:0] diff_sum;     // diff_re + diff_im
+  reg signed [15:0]  tw2_re;
+  reg signed [16:0]  tw2_diff;     // im - re
+  reg signed [16:0]  tw2_sum;      // re + im
   reg         s2_valid;
   reg         s2_inv;
   reg [1:0]   s2_stage;
@@ -196,8 +206,10 @@ module fft16 #(
     sum_im <= $signed({op_a_im[W-1], op_a_im}) + $signed({op_b_im[W-1], op_b_im});
     diff_re <= $signed({op_b_re[W-1], op_b_re}) - $signed({op_a_re[W-1], op_a_re});
     diff_im <= $signed({op_b_im[W-1], op_b_im}) - $signed({op_a_im[W-1], op_a_im});
+    diff_sum <= op_b_sum - op_a_sum;
     tw2_re <= tw_re;
-    tw2_im <= tw_im;
+    tw2_diff <= {tw_im[15], tw_im} - {tw_re[15], tw_re};
+    tw2_sum <= {tw_re[15], tw_re} + {tw_im[15], tw_im};
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -223,10 +235,9 @@ module fft16 #(
   end
 
   // PRODUCTS
-  reg signed [W+16:0] prod_rr;
-  reg signed [W+16:0] prod_ii;
-  reg signed [W+16:0] prod_ri;
-  reg signed [W+16:0] prod_ir;
+  reg signed [W+17:0] prod_sum;
+  reg signed [W+17:0] prod_re;
+  reg signed [W+17:0] prod_im;
   reg signed [W:0]    sum2_re;
   reg signed [W:0]    sum2_im;
   reg         s3_valid;
@@ -236,10 +247,9 @@ module fft16 #(
   reg [3:0]   s3_bottom;
 
   always @(posedge clk) begin
-    prod_rr <= diff_re * tw2_re;
-    prod_ii <= diff_im * tw2_im;
-    prod_ri <= diff_re * tw2_im;
-    prod_ir <= diff_im * tw2_re;
+    prod_sum <= diff_sum * tw2_re;
+    prod_re <= diff_re * tw2_diff;
+    prod_im <= diff_im * tw2_sum;
     sum2_re <= sum_re;
     sum2_im <= sum_im;
   end
@@ -271,8 +281,9 @@ module fft16 #(
   // The inverse does not scale.
   wire       last_fwd = !s3_inv && s3_stage == 2'd3;
   wire [2:0] shift = s3_inv ? 3'd0 : (last_fwd ? 3'd4 : 3'd1);
-  wire signed [W+17:0] low_re_full = {prod_rr[W+16], prod_rr} - {prod_ii[W+16], prod_ii};
-  wire signed [W+17:0] low_im_full = {prod_ri[W+16], prod_ri} + {prod_ir[W+16], prod_ir};
+  // The twiddle product stays below 2^36 in magnitude, so these sums are exact.
+  wire signed [W+17:0] low_re_full = prod_sum - prod_im;
+  wire signed [W+17:0] low_im_full = prod_sum + prod_re;
   wire signed [W+17:0] low_bias = 1 <<< (14 + shift);
   wire signed [W+17:0] low_re_round = (low_re_full + low_bias) >>> (15 + shift);
   wire signed [W+17:0] low_im_round = (low_im_full + low_bias) >>> (15 + shift);

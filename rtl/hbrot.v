@@ -49,41 +49,56 @@ module hbrot #(
     endcase
   endfunction
 
-  reg signed [15:0] cos_q;
-  reg signed [15:0] sin_q;
+  // FACTOR REGISTERS
+  // The product uses three multipliers, so the factor is held as its real
+  // part and the two sums that the products need.
+  wire        [3:0]  next_index = inv_next ? inv_next_index : fwd_next_index;
+  wire        [31:0] next_factor = factor(next_index);
+  wire signed [15:0] next_re = next_factor[15:0];
+  wire signed [15:0] next_im = next_factor[31:16];
+
+  reg signed [15:0] factor_re;
+  reg signed [16:0] factor_diff;   // im - re
+  reg signed [16:0] factor_sum;    // re + im
   reg               select_inv;
   reg               take;
   reg [3:0]         take_index;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cos_q <= 16'sd0;
-      sin_q <= 16'sd0;
+      factor_re <= 16'sd0;
+      factor_diff <= 17'sd0;
+      factor_sum <= 17'sd0;
       select_inv <= 1'b0;
       take <= 1'b0;
       take_index <= 4'd0;
     end else if (clear) begin
-      cos_q <= 16'sd0;
-      sin_q <= 16'sd0;
+      factor_re <= 16'sd0;
+      factor_diff <= 17'sd0;
+      factor_sum <= 17'sd0;
       select_inv <= 1'b0;
       take <= 1'b0;
       take_index <= 4'd0;
     end else begin
       take <= fwd_next || inv_next;
       select_inv <= inv_next;
-      take_index <= inv_next ? inv_next_index : fwd_next_index;
-      {sin_q, cos_q} <= factor(inv_next ? inv_next_index : fwd_next_index);
+      take_index <= next_index;
+      factor_re <= next_re;
+      factor_diff <= {next_im[15], next_im} - {next_re[15], next_re};
+      factor_sum <= {next_re[15], next_re} + {next_im[15], next_im};
     end
   end
 
   // PRODUCTS
+  // in * R = (k_sum - k_im, k_sum + k_re) with k_sum = re(R) (in_re + in_im),
+  // k_re = in_re (im(R) - re(R)) and k_im = in_im (re(R) + im(R)), all exact.
   wire signed [U_W-1:0] in_re = select_inv ? {{(U_W-W_W){inv_re[W_W-1]}}, inv_re} : fwd_re;
   wire signed [U_W-1:0] in_im = select_inv ? {{(U_W-W_W){inv_im[W_W-1]}}, inv_im} : fwd_im;
+  wire signed [U_W:0]   in_sum = {in_re[U_W-1], in_re} + {in_im[U_W-1], in_im};
 
-  reg signed [U_W+15:0] prod_rc;
-  reg signed [U_W+15:0] prod_is;
-  reg signed [U_W+15:0] prod_rs;
-  reg signed [U_W+15:0] prod_ic;
+  reg signed [U_W+16:0] prod_sum;
+  reg signed [U_W+16:0] prod_re;
+  reg signed [U_W+16:0] prod_im;
   reg                   prod_valid;
   reg                   prod_inv;
   reg [3:0]             prod_index;
@@ -105,16 +120,15 @@ module hbrot #(
   end
 
   always @(posedge clk) begin
-    prod_rc <= in_re * cos_q;
-    prod_is <= in_im * sin_q;
-    prod_rs <= in_re * sin_q;
-    prod_ic <= in_im * cos_q;
+    prod_sum <= in_sum * factor_re;
+    prod_re <= in_re * factor_diff;
+    prod_im <= in_im * factor_sum;
   end
 
   // SUMS
   // The input is negated through the sums, ahead of the rounding, as the model does.
-  wire signed [U_W+17:0] sum_re = {{2{prod_is[U_W+15]}}, prod_is} - {{2{prod_rc[U_W+15]}}, prod_rc};
-  wire signed [U_W+17:0] sum_im = -{{2{prod_rs[U_W+15]}}, prod_rs} - {{2{prod_ic[U_W+15]}}, prod_ic};
+  wire signed [U_W+17:0] sum_re = {prod_im[U_W+16], prod_im} - {prod_sum[U_W+16], prod_sum};
+  wire signed [U_W+17:0] sum_im = -{prod_sum[U_W+16], prod_sum} - {prod_re[U_W+16], prod_re};
   wire signed [U_W+17:0] fwd_bias = {{(U_W+18-FWD_SHIFT){1'b0}}, 1'b1, {(FWD_SHIFT-1){1'b0}}};
   wire signed [U_W+17:0] inv_bias = {{(U_W+18-INV_SHIFT){1'b0}}, 1'b1, {(INV_SHIFT-1){1'b0}}};
   wire signed [U_W+17:0] fwd_re_full = (sum_re + fwd_bias) >>> FWD_SHIFT;

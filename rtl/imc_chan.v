@@ -83,6 +83,14 @@ module imc_chan #(
   wire        ana_rd_en;
   wire [7:0]  ana_rd_addr;
   wire [31:0] ana_rd_data;
+  wire        ana_term_en;
+  wire        ana_term_data;
+  wire        ana_term_first;
+  wire        ana_term_negate;
+  wire        ana_term_last;
+  wire [3:0]  ana_term_index;
+  wire [31:0] ana_term_sample;
+  wire [15:0] ana_term_coef;
   wire        sum_next;
   wire [3:0]  sum_next_index;
   wire [20:0] sum_re;
@@ -118,10 +126,14 @@ module imc_chan #(
     .rd_en          (ana_rd_en),
     .rd_addr        (ana_rd_addr),
     .rd_data        (ana_rd_data),
-    .sum_next       (sum_next),
-    .sum_next_index (sum_next_index),
-    .sum_re         (sum_re),
-    .sum_im         (sum_im)
+    .term_en        (ana_term_en),
+    .term_data      (ana_term_data),
+    .term_first     (ana_term_first),
+    .term_negate    (ana_term_negate),
+    .term_last      (ana_term_last),
+    .term_index     (ana_term_index),
+    .term_sample    (ana_term_sample),
+    .term_coef      (ana_term_coef)
   );
 
   // ROTATOR
@@ -338,6 +350,16 @@ module imc_chan #(
   wire        syn_rd_en;
   wire [7:0]  syn_rd_addr;
   wire [31:0] syn_rd_data;
+  wire        syn_term_en;
+  wire        syn_term_data;
+  wire        syn_term_first;
+  wire        syn_term_negate;
+  wire        syn_term_last;
+  wire [31:0] syn_term_sample;
+  wire [15:0] syn_term_coef;
+  wire        syn_done;
+  wire [20:0] syn_re;
+  wire [20:0] syn_im;
   wire        z_valid;
   wire [15:0] z_re;
   wire [15:0] z_im;
@@ -349,20 +371,59 @@ module imc_chan #(
   wire [31:0] syn_a_rdata;
 
   sfb u_sfb (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .clear    (hold),
-    .run      (run),
-    .phase    (phase),
-    .coef_syn (coef_syn),
-    .block    (syn_block),
-    .rd_en    (syn_rd_en),
-    .rd_addr  (syn_rd_addr),
-    .rd_data  (syn_rd_data),
-    .z_valid  (z_valid),
-    .z_re     (z_re),
-    .z_im     (z_im),
-    .z_sat    (z_sat)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (hold),
+    .run         (run),
+    .phase       (phase),
+    .coef_syn    (coef_syn),
+    .block       (syn_block),
+    .rd_en       (syn_rd_en),
+    .rd_addr     (syn_rd_addr),
+    .rd_data     (syn_rd_data),
+    .term_en     (syn_term_en),
+    .term_data   (syn_term_data),
+    .term_first  (syn_term_first),
+    .term_negate (syn_term_negate),
+    .term_last   (syn_term_last),
+    .term_sample (syn_term_sample),
+    .term_coef   (syn_term_coef),
+    .acc_done    (syn_done),
+    .acc_re      (syn_re),
+    .acc_im      (syn_im),
+    .z_valid     (z_valid),
+    .z_re        (z_re),
+    .z_im        (z_im),
+    .z_sat       (z_sat)
+  );
+
+  // SHARED POLYPHASE MAC
+  pfb_mac u_mac (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (hold),
+    .ana_en         (ana_term_en),
+    .ana_data       (ana_term_data),
+    .ana_first      (ana_term_first),
+    .ana_negate     (ana_term_negate),
+    .ana_last       (ana_term_last),
+    .ana_index      (ana_term_index),
+    .ana_sample     (ana_term_sample),
+    .ana_coef       (ana_term_coef),
+    .syn_en         (syn_term_en),
+    .syn_data       (syn_term_data),
+    .syn_first      (syn_term_first),
+    .syn_negate     (syn_term_negate),
+    .syn_last       (syn_term_last),
+    .syn_sample     (syn_term_sample),
+    .syn_coef       (syn_term_coef),
+    .sum_next       (sum_next),
+    .sum_next_index (sum_next_index),
+    .sum_re         (sum_re),
+    .sum_im         (sum_im),
+    .syn_done       (syn_done),
+    .syn_re         (syn_re),
+    .syn_im         (syn_im)
   );
 
   mem_2p256x32 u_mem_syn (

@@ -1,4 +1,4 @@
-// Synthesis polyphase MAC: eight output samples from the last six inverse blocks.
+// Synthesis polyphase terms and output rounding: eight samples from the last six inverse blocks.
 module sfb (
   input             clk,
   input             rst_n,
@@ -10,6 +10,16 @@ module sfb (
   output reg        rd_en,
   output reg [7:0]  rd_addr,
   input      [31:0] rd_data,
+  output            term_en,
+  output            term_data,     // term was read, else it enters as zero
+  output            term_first,
+  output            term_negate,
+  output            term_last,
+  output     [31:0] term_sample,
+  output     [15:0] term_coef,
+  input             acc_done,      // sum of output j complete
+  input      [20:0] acc_re,        // sum without its 14 rounded bits
+  input      [20:0] acc_im,
   output reg        z_valid,
   output reg [15:0] z_re,
   output reg [15:0] z_im,
@@ -119,78 +129,18 @@ module sfb (
   // The coefficient is negated while bit 4 of j + 8i + 1 is clear.
   wire [5:0] term_index = {term_i, 3'b000} + {3'b000, term_j} + 6'd1;
 
-  // PRODUCTS
-  wire signed [15:0] sample_re = sample_q[15:0];
-  wire signed [15:0] sample_im = sample_q[31:16];
-  reg  signed [31:0] product_re;
-  reg  signed [31:0] product_im;
-  reg                product_valid;
-  reg                product_first;
-  reg                product_negate;
-  reg                product_last;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_re <= 32'sd0;
-      product_im <= 32'sd0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_negate <= 1'b0;
-      product_last <= 1'b0;
-    end else if (clear) begin
-      product_re <= 32'sd0;
-      product_im <= 32'sd0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_negate <= 1'b0;
-      product_last <= 1'b0;
-    end else begin
-      product_valid <= term_phase;
-      product_first <= term_i == 3'd0;
-      product_negate <= !term_index[4];
-      product_last <= term_i == 3'd5;
-      if (term_phase && term_valid) begin
-        product_re <= sample_re * coef_q;
-        product_im <= sample_im * coef_q;
-      end else begin
-        product_re <= 32'sd0;
-        product_im <= 32'sd0;
-      end
-    end
-  end
-
-  // ACCUMULATION
-  reg signed [34:0] acc_re;
-  reg signed [34:0] acc_im;
-  reg               acc_done;
-  wire signed [34:0] term_re = product_negate ? -{{3{product_re[31]}}, product_re} : {{3{product_re[31]}}, product_re};
-  wire signed [34:0] term_im = product_negate ? -{{3{product_im[31]}}, product_im} : {{3{product_im[31]}}, product_im};
-  wire signed [34:0] round_bias = 35'sd8192;
-
-  // The rounding bias enters with the first term, so the sum is rounded by truncation.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_re <= 35'sd0;
-      acc_im <= 35'sd0;
-      acc_done <= 1'b0;
-    end else if (clear) begin
-      acc_re <= 35'sd0;
-      acc_im <= 35'sd0;
-      acc_done <= 1'b0;
-    end else begin
-      if (product_valid) begin
-        acc_re <= (product_first ? round_bias : acc_re) + term_re;
-        acc_im <= (product_first ? round_bias : acc_im) + term_im;
-      end
-      acc_done <= product_valid && product_last;
-    end
-  end
+  // TERMS TO THE SHARED MAC
+  assign term_en = term_phase;
+  assign term_data = term_valid;
+  assign term_first = term_i == 3'd0;
+  assign term_negate = !term_index[4];
+  assign term_last = term_i == 3'd5;
+  assign term_sample = sample_q;
+  assign term_coef = coef_q;
 
   // OUTPUT SAMPLE
-  wire [20:0] wide_re = acc_re[34:14];
-  wire [20:0] wide_im = acc_im[34:14];
-  wire        over_re = wide_re[20:15] != {6{wide_re[15]}};
-  wire        over_im = wide_im[20:15] != {6{wide_im[15]}};
+  wire        over_re = acc_re[20:15] != {6{acc_re[15]}};
+  wire        over_im = acc_im[20:15] != {6{acc_im[15]}};
   reg         z_hit;
 
   always @(posedge clk or negedge rst_n) begin
@@ -208,8 +158,8 @@ module sfb (
       z_valid <= acc_done;
       z_hit <= acc_done && (over_re || over_im);
       if (acc_done) begin
-        z_re <= over_re ? {wide_re[20], {15{~wide_re[20]}}} : wide_re[15:0];
-        z_im <= over_im ? {wide_im[20], {15{~wide_im[20]}}} : wide_im[15:0];
+        z_re <= over_re ? {acc_re[20], {15{~acc_re[20]}}} : acc_re[15:0];
+        z_im <= over_im ? {acc_im[20], {15{~acc_im[20]}}} : acc_im[15:0];
       end
     end
   end

@@ -5,6 +5,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_
 rtl/mem_2p256x32.v
 rtl/chan_seq.v
 rtl/afb.v
+rtl/pfb_mac.v
 rtl/hbrot.v
 rtl/fft16.v
 rtl/nrg.v
