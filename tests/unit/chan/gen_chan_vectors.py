@@ -21,7 +21,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the vector files")
     parser.add_argument("--frames", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--enable", type=int, default=0, help="canceller enabled (needs the real canceller)")
+    parser.add_argument("--enable", type=int, default=0,
+                        help="1: canceller on, with adapting, forced-off, detector-driven and tap-clear frames")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
@@ -42,9 +43,22 @@ def main():
         samples.append((value,))
 
     coefs = imc_model.load_proto()
-    frames = args.frames + 16
-    cfg = {frame: {"en": args.enable} for frame in range(frames)}
-    result = imc_model.run_segment(samples, coefs=coefs, cfg_per_frame=cfg, channels=1)
+    # PER-FRAME CONTROLS
+    # adapt_mode 1 forces adapting and 2 stops it; 0 lets the detector decide.
+    frames = args.frames + 20
+    cfg = {}
+    tap_clr = []
+    for frame in range(frames):
+        if not args.enable:
+            cfg[frame] = {"en": 0, "mu": 3, "delta": 64}
+            continue
+        mode = 2 if frame < 4 else (1 if frame < 12 else rng.choice((0, 1, 1, 2)))
+        cfg[frame] = {"en": 1, "mu": rng.choice((2, 3, 4, 6)), "delta": rng.choice((0, 16, 64, 4096)),
+                      "adapt_mode": mode, "thr_on": 1 << 22, "thr_off": 1 << 21}
+        if frame in (9, 17):
+            tap_clr.append(frame)
+    result = imc_model.run_segment(samples, coefs=coefs, cfg_per_frame=cfg, tap_clr_frames=tap_clr,
+                                   channels=1)
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "samples.hex"), "w") as handle:
@@ -58,6 +72,13 @@ def main():
     with open(os.path.join(args.out, "nrg.hex"), "w") as handle:
         for values in result["nrg"][:args.frames]:
             handle.write(f"{values[0] & 0xFFFFFFFF:08x}\n")
+    with open(os.path.join(args.out, "ctl.hex"), "w") as handle:
+        for frame in range(frames):
+            step = cfg[frame]
+            adapt = result["adapt"][frame] if frame < len(result["adapt"]) else 0
+            clear = 1 if frame in tap_clr else 0
+            word_value = (clear << 22) | (adapt << 21) | (step["en"] << 20) | (step["mu"] << 16) | step["delta"]
+            handle.write(f"{word_value:06x}\n")
     with open(os.path.join(args.out, "coef.hex"), "w") as handle:
         for value in coefs:
             handle.write(f"{value & 0xFFFF:04x}\n")

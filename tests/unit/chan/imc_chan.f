@@ -2,6 +2,9 @@
 +incdir+rtl
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+rtl/cg.v
 rtl/mem_2p256x32.v
 rtl/chan_seq.v
 rtl/afb.v
@@ -9,6 +12,7 @@ rtl/pfb_mac.v
 rtl/hbrot.v
 rtl/fft16.v
 rtl/nrg.v
+rtl/nlms_recip.v
 rtl/nlms.v
 rtl/sfb.v
 rtl/chan_odly.v

@@ -20,8 +20,8 @@ module imc_chan_tb;
   reg  [15:0] coef_ana = 16'd0;
   reg  [15:0] coef_syn = 16'd0;
   reg         cfg_en = 1'b0;
-  reg  [3:0]  cfg_mu = 4'd3;
-  reg  [15:0] cfg_delta = 16'd64;
+  reg  [3:0]  cfg_mu = 4'd0;
+  reg  [15:0] cfg_delta = 16'd0;
   wire [15:0] out_i;
   wire [15:0] out_q;
   wire        out_valid;
@@ -35,6 +35,7 @@ module imc_chan_tb;
   reg  [31:0] expected [0:SLOTS-1];
   reg  [31:0] energies [0:SLOTS/8-1];
   reg  [15:0] coefs [0:47];
+  reg  [23:0] controls [0:39];     // tap_clr, adapt, cfg_en, cfg_mu, cfg_delta per frame
   reg  [1023:0] folder;
   integer     edge_count = 0;
   integer     errors = 0;
@@ -44,7 +45,7 @@ module imc_chan_tb;
   integer     slot;
   integer     phase;
   integer     frame;
-  integer     enable = 0;
+  integer     control_frame;
 
   always #3.675 clk = ~clk;
 
@@ -82,12 +83,12 @@ module imc_chan_tb;
     #1 rst_n = 1'b0;
     if (!$value$plusargs("vectors=%s", folder))
       folder = "build/chan/vec";
-    if ($value$plusargs("enable=%d", enable))
-      cfg_en = enable[0];
     $readmemh({folder, "/samples.hex"}, samples);
     $readmemh({folder, "/out.hex"}, expected);
     $readmemh({folder, "/nrg.hex"}, energies);
+    $readmemh({folder, "/ctl.hex"}, controls);
     $readmemh({folder, "/coef.hex"}, coefs);
+    {tap_clr, adapt, cfg_en, cfg_mu, cfg_delta} = controls[0][22:0];
   end
 
   // STIMULUS
@@ -127,6 +128,11 @@ module imc_chan_tb;
         coef_ana <= coefs[(phase / 3) + 16 * (phase % 3)];
       else
         coef_syn <= coefs[(phase - 48) / 6 + 8 * ((phase - 48) % 6)];
+    end
+    if (next_edge > START && (next_edge - START - 1) % 96 == 0) begin
+      control_frame = (next_edge - START - 1) / 96;
+      if (control_frame < 40)
+        {tap_clr, adapt, cfg_en, cfg_mu, cfg_delta} <= controls[control_frame][22:0];
     end
   end
 
