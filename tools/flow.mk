@@ -43,6 +43,7 @@ rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) STAGE=$(2) NETLIST=$(EQ_DIR)/in/net.v \
   laypnr -exit flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 cp $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib $(EQ_DIR)/in/
+cp -r build/$(1)/stages $(EQ_DIR)/in/stages
 gatesyn ref --top $(1) --lib $(EQ_DIR)/in/sg13g2_stdcell_slow_1p08V_125C.lib \
   --lib $(EQ_DIR)/in/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib -I rtl --remove-port scan_out \
   --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
@@ -59,6 +60,9 @@ printf '%s\n' \
   "coarse_cells: true" \
   "clock: ['clk']" \
   "constants: {scan_en: 0, test_mode: 0}" \
+  "reset: {rst_n: 0}" \
+  "reset_cycles: 2" \
+  "hints: ['in/stages']" \
   "threads: $(THREADS)" \
   "budget_wall_s: 3600" \
   "report_json: report.json" > $(EQ_DIR)/job.yaml
