@@ -1,0 +1,329 @@
+Canceller
+---------
+
+``nlms`` runs the eight positive subbands of a block one after the other, in
+slots of 12 cycles. Slot k of block t runs in frame t + 2 at phases 12k to
+12k + 11. Cycle c of a slot is phase 12k + c. One complex MAC lane (four real
+24 x 16 multipliers) forms the four filter products in cycles 0 to 3, the
+normalized error in cycle 6 and the four tap updates in cycles 8 to 11. With
+``NLMS_LANES`` = 2 a second lane takes taps 4 to 7 in the same cycles. The
+arithmetic is that of the section on the canceller above, bit for bit.
+
+Everything a slot needs is fetched during the slot before it into the second
+of two register sets: the delay line and desired sample from ``u_mem_ref``,
+the taps from ``u_mem_tap``. The sets alternate, so slot k works from set
+k mod 2. The reference power P of the next slot is summed there too, by two
+squarers per lane, and the reciprocal of P + delta is formed in cycles 0 to 2
+of the slot itself. It cannot be formed earlier, because slot 0 takes
+``frm_delta`` of its own frame, which holds from phase 0 only.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock and the partition's asynchronous reset
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gates
+   * - ``clr``
+     - in
+     - 1
+     - synchronous clear, held during the memory clear
+   * - ``run``, ``phase``
+     - in
+     - 1, 7
+     - partition locked, and the frame phase 0 to 95
+   * - ``frm_adapt``, ``frm_tap_clr``, ``frm_en``, ``frm_mu``, ``frm_delta``
+     - in
+     - 1, 1, 1, 4, 16
+     - controls of the frame, stable from phase 0 to 95
+   * - ``fft_valid``, ``fft_k``
+     - in
+     - 1, 3
+     - FFT pair k in phase 80 + k
+   * - ``fft_d_i``, ``fft_d_q``, ``fft_r_i``, ``fft_r_q``
+     - in
+     - 16 each
+     - X_k and X_(15-k) of the newest block; they must come from registers,
+       because they drive the ``u_mem_ref`` data pins directly
+   * - ``e_valid``, ``e_k``, ``e_i``, ``e_q``
+     - out
+     - 1, 3, 16, 16
+     - error of slot k, in cycle 6 of the slot
+   * - ``sat``
+     - out
+     - 1
+     - one-cycle pulse per saturated error (cycle 6) or tap (cycles 11 to 14)
+   * - ``ref_a_*``, ``ref_b_*``, ``tap_a_*``, ``tap_b_*``
+     - out, in
+     - 
+     - ``men``, ``wen``, ``ren``, ``addr``, ``din`` and ``dout`` of the two
+       SRAM ports, passed to the macro unchanged
+
+Every SRAM control and address pin leaves a register. ``men`` is high exactly
+when ``wen`` or ``ren`` is, and ``wen`` and ``ren`` are never high together,
+so the wrapper needs no more than the bit mask of all ones.
+
+Slot schedule
+~~~~~~~~~~~~~
+
+The table gives one slot with one lane. A product "in cycle c" is computed in
+cycle c from operand registers loaded in cycle c - 1, and is held in the
+product registers in cycle c + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - MAC lane
+     - sum, error, update
+     - power and reciprocal
+   * - 0
+     - filter product w_0 conj(s_0)
+     - shift of tap 3 and round of tap 2 of slot k - 1
+     - Q = P + delta 2^10
+   * - 1
+     - filter product 1
+     - sum starts from d 2^14, less product 0; round of tap 3 of slot k - 1
+     - Q normalized (m, mantissa)
+   * - 2
+     - filter product 2
+     - sum less product 1
+     - table gives r
+   * - 3
+     - filter product 3, the last
+     - sum less product 2
+     -
+   * - 4
+     -
+     - sum less product 3
+     -
+   * - 5
+     - operands e and r
+     - e = sat16(rnd(sum, 14)) into ``e_*``; exponent m + mu
+     -
+   * - 6
+     - ne = e r
+     - ``e_valid``
+     - square of s_0 of slot k + 1
+   * - 7
+     - operands ne and s_0
+     - ne in the product registers
+     - square of s_1, P starts
+   * - 8 to 11
+     - update product ne s_i, i = c - 8
+     - shift of tap c - 9 from cycle 9, round of tap c - 10 from cycle 10
+     - squares of s_2 and s_3, P complete at the end of cycle 10
+
+The update of tap i is shifted in cycle 9 + i, rounded and saturated in
+cycle 10 + i and written in cycle 11 + i, so taps 1 to 3 are written in
+cycles 0 to 2 of the next slot, and slot 7's in phases 0 to 2 of the next
+frame. Each stage carries the frame's flags with it, so those writes follow
+the frame in which the slot ran. A slot writes its taps back when the frame
+has ``frm_en`` and ``frm_adapt`` set, or ``frm_tap_clr``.
+
+With ``frm_tap_clr`` set, or ``frm_en`` clear, the sum takes no products and
+e is d exactly. The update then starts from zero taps.
+
+Two lanes change the schedule only in the memory reads and the squares. The
+eight samples and taps are read in cycles 4 to 7, and each lane squares its
+own four samples in cycles 6 to 9.
+
+The shift applies the step exponent sh = m + 8 + mu - 14 of the arithmetic
+section. The shifter takes the product ne s_i padded by 7 zero bits and
+shifts it right by m + mu, keeps 19 bits with saturation, and the round
+stage forms the new tap as sat16((2 w + t + 1) / 2) with floor division. This
+equals sat16(w + shr(ne s_i, sh)) for every sh from -6 to 43.
+
+Normalized-error budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The last filter product is computed in cycle 3 and ne is in the product
+registers in cycle 7, four cycles later, which is the specification's limit.
+The update needs ne from cycle 7 on, when its operands are loaded. The error
+stage starts from the token that marks the finished sum, so a longer pipeline
+delays ne instead of reading a stale sum.
+
+An assertion in ``nlms`` counts the cycles from the cycle of the last filter
+product and fails when ne is not in its register by the fourth. It is active
+in every simulation while ``run`` is set. A copy with one more register
+between the sum and the error stage failed it in the first slot after lock.
+
+Memory layouts
+~~~~~~~~~~~~~~
+
+A delay line is D = 4 deep with one lane and 8 with two. Block t is written
+at position t mod D, and the frame counter ``head`` (frame number mod 8,
+cleared by ``clr``) gives the position of the newest block.
+
+.. list-table:: ``u_mem_ref``
+   :header-rows: 1
+
+   * - address
+     - word
+   * - 8k + (t mod D), k = 0 to 7
+     - X_(15-k)[t] as the FFT gave it, imaginary part in bits 31 to 16
+   * - 64 + k
+     - X_k of the newest block (the desired sample of slot k)
+
+.. list-table:: ``u_mem_tap``
+   :header-rows: 1
+
+   * - address
+     - word
+   * - 8k + i, i = 0 to 4 NLMS_LANES - 1
+     - tap w_i of subband k, imaginary part in bits 31 to 16
+
+Every other address is unused. P is recomputed in every slot and is not
+stored.
+
+Port use over the frame
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Port operations are named by the phase in which their enables and address are
+on the pins. The macro acts at the edge that ends that phase, and read data
+is captured at the end of the next phase, straight from ``dout`` into the
+register set. The slot in which a prefetch runs is k, and it fetches slot
+k + 1 (mod 8). Slot 7 fetches slot 0 of the next block, which the FFT wrote
+in phases 80 to 87 of the same frame, so its newest position is head - 1
+instead of head - 2. Phases not listed are idle.
+
+.. list-table:: ``u_mem_ref``, one lane
+   :header-rows: 1
+
+   * - phase
+     - port A
+     - port B
+   * - 12k + 4
+     - read line k + 1, age 0
+     - read line k + 1, age 1
+   * - 12k + 5
+     - read line k + 1, age 2
+     - read line k + 1, age 3
+   * - 12k + 6
+     - read 64 + (k + 1)
+     -
+   * - 80 + j, j = 0 to 7
+     - write X_j to 64 + j
+     - write X_(15-j) to 8j + (head - 1)
+
+.. list-table:: ``u_mem_ref``, two lanes
+   :header-rows: 1
+
+   * - phase
+     - port A
+     - port B
+   * - 12k + 3, k = 0 to 6
+     - read 64 + (k + 1)
+     -
+   * - 12k + 4 + j, j = 0 to 3
+     - read line k + 1, age j
+     - read line k + 1, age 4 + j
+   * - 92
+     - read 64 + 0
+     -
+   * - 80 + j, j = 0 to 7
+     - write X_j to 64 + j
+     - write X_(15-j) to 8j + (head - 1)
+
+With two lanes slot 7's desired sample is read in cycle 3 of slot 6, before
+the FFT overwrites it in phase 87, and slot 0's in phase 92, after the FFT
+wrote it in phase 80. Every read of block t - 2 comes before the write of
+block t - 1 that replaces it, because the last one (slot 7's oldest sample)
+is in phase 77 with one lane and 79 with two.
+
+.. list-table:: ``u_mem_tap``
+   :header-rows: 1
+
+   * - phase
+     - port A
+     - port B
+   * - 12k + 4, 12k + 5 (one lane)
+     - read w_0, w_2 of subband k + 1
+     - read w_1, w_3 of subband k + 1
+   * - 12k + 4 + j, j = 0 to 3 (two lanes)
+     - read w_j of subband k + 1
+     - read w_(4+j) of subband k + 1
+   * - 12k + 11 + i mod 96, i = 0 to 3
+     - write w_i of subband k
+     - write w_(4+i) of subband k (two lanes)
+
+The reads and writes of ``u_mem_tap`` never share a phase. In every phase
+in which both ports of a memory are used their addresses differ, so the
+wrapper's collision check holds.
+
+Reciprocal unit
+~~~~~~~~~~~~~~~
+
+``nlms_recip`` has three register stages. In cycle 0 it adds cfg_delta 2^10 to
+P. In cycle 1 it finds the leading one of Q (m, 0 to 35) and shifts Q left so
+that the six bits below the leading one form the table index. A zero Q gives
+m = 0 and index 0, which is the model's Q = 1. In cycle 2 the 64-entry table,
+RECIP[i] = min(255, (2^15 + 64 + i) div (2 (64 + i))), gives r. The table is
+built at elaboration from that formula. r and m hold until cycle 2 of the
+next slot.
+
+Clear and start-up
+~~~~~~~~~~~~~~~~~~
+
+``clr`` clears every register except the two prefetch sets. Their registers
+take ``dout`` with no logic in between, on clocks gated per load group, so a
+synchronous clear cannot reach them. A flag per set records whether the set
+has been filled since the clear, and a set that has not reads as zero taps
+and a zero desired sample. Only slot 0 of frame 0 meets such a set, and its
+error is zero as the model's is. Before lock the operand registers are kept
+loaded for phase 0, so the first slot starts in the first locked cycle.
+
+Clock gates
+~~~~~~~~~~~
+
+The two prefetch sets are loaded through six gated clocks with one lane and
+ten with two, one per set and load cycle, so each of their 576 bits (1,088
+with two lanes) is clocked once per two slots. The update and square
+registers have gates that are open four or five cycles in twelve. The
+operand and product registers of the lane have gates too, but they are busy
+in all but one cycle of the slot, so those two save little.
+
+Unit test
+~~~~~~~~~
+
+``tests/unit/nlms/nlms_tb.sv`` drives ``nlms`` with two ``mem_2p256x32``
+wrappers through 42 frames in three locks, each started by a memory clear.
+The first and last locks carry correlated reference and desired samples with
+changes of mu, delta, adapt, tap clear and enable. The second uses full-scale
+and near-zero samples, mu of 0 and 15 and delta of 0 and 65,535, so errors
+and taps saturate and the update shift goes negative. ``gen_vectors.py``
+writes the expected errors, saturation flags and taps from the model's
+``Channel.cancel``. The bench checks every error and its cycle, every
+saturation pulse, and after each frame every tap word in ``u_mem_tap``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - checks
+     - simulator
+     - Verilator 5.046
+   * - 1
+     - 1,764
+     - pass
+     - pass
+   * - 2
+     - 3,108
+     - pass
+     - pass
+
+Run from the repository root with ``NLMS_LANES`` given as a top parameter,
+for example through the simulator's file list ``tests/unit/nlms/nlms.f``. The
+two-lane vectors never reach a negative update shift, because eight samples
+keep Q above 2^6.
