@@ -135,11 +135,20 @@ module imc_tb;
     end
   endfunction
 
-  // Data mismatches come in runs, so only the first few are printed.
+  int    late_outputs = 0;
+
+  // Data and latency mismatches come in runs, so only the first few are printed.
   function automatic void fail_data(string text);
     errors++;
     mismatches++;
     if (mismatches <= 12)
+      $display("ERROR edge %0d: %s", edge_count, text);
+  endfunction
+
+  function automatic void fail_latency(string text);
+    errors++;
+    late_outputs++;
+    if (late_outputs <= 4)
       $display("ERROR edge %0d: %s", edge_count, text);
   endfunction
 
@@ -217,6 +226,10 @@ module imc_tb;
   longint chirps [$];
   int     drops_driven = 0;     // strobes that the grid must not take
   int     empties_driven = 0;
+  longint drop_edges [$];
+  longint chirp_edges [$];
+  longint empty_edges [$];
+  longint count_from = 0;       // counters hold what is sampled from this edge on
   int     slots_driven = 0;
 
   function automatic longint event_offset(int index);
@@ -260,6 +273,7 @@ module imc_tb;
           end
         end else begin
           empties_driven++;
+          empty_edges.push_back(next_edge);
         end
         slots_driven++;
         entry.due = next_edge + LATENCY;
@@ -279,8 +293,10 @@ module imc_tb;
             fail("case places a stray strobe on a grid slot");
           rx_valid = 1'b1;
           drops_driven++;
+        drop_edges.push_back(next_edge);
         end else if (events[seg_event][63:56] == EVENT_CHIRP) begin
           chirp_start = 1'b1;
+          chirp_edges.push_back(next_edge);
         end
       end
       seg_event++;
@@ -294,6 +310,7 @@ module imc_tb;
           fail("background strobe meets a grid slot");
         rx_valid = 1'b1;
         drops_driven++;
+        drop_edges.push_back(next_edge);
         background_next = background_next + SLOT_CYCLES;
       end
     end
@@ -304,6 +321,7 @@ module imc_tb;
           fail("stray strobe meets a grid slot");
         rx_valid = 1'b1;
         drops_driven++;
+        drop_edges.push_back(next_edge);
       end
       void'(strays.pop_front());
     end
@@ -381,7 +399,7 @@ module imc_tb;
           if (latency > latency_high)
             latency_high = latency;
           if (latency != LATENCY)
-            fail($sformatf("latency %0d for %s", latency, slot_text(entry)));
+            fail_latency($sformatf("latency %0d for %s", latency, slot_text(entry)));
           for (int n = 0; n < 4; n++)
             if ({out_i[n], out_q[n]} !== want[127 - 32 * n -: 32])
               fail_data($sformatf("channel %0d of %s: expected %h %h, got %h %h", n, slot_text(entry),
@@ -411,8 +429,17 @@ module imc_tb;
       @(negedge clk);
   endtask
 
-  longint write_done_edge = 0;
+  longint write_done_edge = 0;       // edge of the response handshake
+  longint write_perform_edge = 0;    // bus_clk edge from which the response is valid
   longint read_done_edge = 0;
+  longint read_accept_edge = 0;      // bus_clk edge that takes the read address
+
+  // Every wait of the bench ends on a falling edge of clk, so a run that is
+  // already at a drive point starts its access there, back to back.
+  task automatic align_drive_point();
+    if (clk !== 1'b0 || edge_count % 2 == 0)
+      to_drive_point();
+  endtask
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response);
@@ -421,7 +448,7 @@ module imc_tb;
     bit response_done = 1'b0;
     int waited = 0;
     response = 2'bxx;
-    to_drive_point();
+    align_drive_point();
     s_axi_awaddr = address;
     s_axi_awvalid = 1'b1;
     s_axi_wdata = data;
@@ -438,8 +465,10 @@ module imc_tb;
       response_fire = s_axi_bvalid === 1'b1;
       if (response_fire && !(address_done && data_done))
         fail($sformatf("write response to %h before its request was taken", address));
-      if (response_fire)
+      if (response_fire) begin
         response = s_axi_bresp;
+        write_perform_edge = edge_count - 1;
+      end
       to_drive_point();
       if (address_fire) begin
         s_axi_awvalid = 1'b0;
@@ -470,7 +499,7 @@ module imc_tb;
     int waited = 0;
     data = 'x;
     response = 2'bxx;
-    to_drive_point();
+    align_drive_point();
     s_axi_araddr = address;
     s_axi_arvalid = 1'b1;
     s_axi_rready = 1'b1;
@@ -480,6 +509,8 @@ module imc_tb;
       to_sample_point();
       address_fire = s_axi_arvalid && s_axi_arready === 1'b1;
       data_fire = s_axi_rvalid === 1'b1;
+      if (address_fire)
+        read_accept_edge = edge_count + 1;
       if (data_fire && !address_done)
         fail($sformatf("read data from %h before its address was taken", address));
       if (data_fire) begin
@@ -560,7 +591,7 @@ module imc_tb;
     if (errors == 0)
       $display("BENCH PASS");
     else begin
-      $display("%0d errors, %0d of them data mismatches", errors, mismatches);
+      $display("%0d errors: %0d data mismatches, %0d outputs off the latency", errors, mismatches, late_outputs);
       $display("BENCH FAIL");
     end
     $finish;
@@ -583,14 +614,22 @@ module imc_tb;
 
   localparam int CTRL_RUN = 0;
   localparam int CTRL_EN = 1;
-  localparam int CTRL_CHIRP_CLR = 2;
-  localparam int CTRL_ADAPT_MODE = 4;
+  localparam int CTRL_ADAPT_MODE = 2;
+  localparam int CTRL_CHIRP_CLR = 4;
   localparam int CTRL_MU = 8;
 
-  localparam int EVENT_SAT = 0;
-  localparam int EVENT_RELOCK = 1;
+  localparam int EVENT_RELOCK = 0;
+  localparam int EVENT_SAT = 1;
+  localparam int EVENT_DROP = 2;
+  localparam int EVENT_EMPTY = 3;
 
-  localparam int RESET_BUS_CYCLES = 4;
+  localparam logic [31:0] ID_VALUE = 32'h494D_4301;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0403;
+  localparam logic [31:0] DELTA_RESET = 32'd4096;
+  localparam logic [31:0] THR_ON_RESET = 32'd65536;
+  localparam logic [31:0] THR_OFF_RESET = 32'd16384;
+
+  localparam int RESET_BUS_CYCLES = 2;            // 29.4 ns, the specification's minimum
 
   // SEQUENCE HELPERS
   function automatic logic [31:0] ctrl_word(int seg, bit run);
@@ -634,15 +673,16 @@ module imc_tb;
   endtask
 
   // Start the segment on the first strobe that the clear lets the grid take.
-  task automatic run_segment_after_clear(int seg, longint clear_start, int slots);
-    longint c0 = clear_start + CLEAR_WAIT + 2 * SLOT_CYCLES;
-    start_segment(seg, c0, slots);
+  // Start the segment on a strobe that many edges after the earliest lock.
+  task automatic run_segment_after_clear(int seg, longint clear_start, int slots, longint margin = 12);
+    start_segment(seg, clear_start + CLEAR_WAIT + margin, slots);
     restart_gaps();
   endtask
 
+  // A clear starts at the clk edge after the bus_clk edge that performs the write.
   task automatic start_run(int seg, int slots);
     write_expect(REG_CTRL, ctrl_word(seg, 1'b1), OKAY);
-    run_segment_after_clear(seg, write_done_edge, slots);
+    run_segment_after_clear(seg, write_perform_edge + 1, slots);
   endtask
 
   task automatic wait_segment_end();
@@ -653,6 +693,29 @@ module imc_tb;
   task automatic end_checks_at_segment_end();
     wait_segment_end();
     check_end = edge_count + 1;
+  endtask
+
+  // A strobe sampled at edge X reaches the counters at X + 1, and a read
+  // decided at edge D returns the value from before D.
+  function automatic int count_until(ref longint edges [$], input longint decide_edge);
+    int count = 0;
+    foreach (edges[k])
+      if (edges[k] >= count_from && edges[k] <= decide_edge - 2)
+        count++;
+    return count > 65535 ? 65535 : count;
+  endfunction
+
+  task automatic check_counter(input logic [11:0] address, input string name, ref longint edges [$]);
+    logic [31:0] data;
+    logic [1:0] response;
+    int want;
+    axi_read(address, data, response);
+    want = count_until(edges, read_accept_edge + 2);
+    if (response !== OKAY)
+      fail({name, " read refused"});
+    else if (data[15:0] !== 16'(want))
+      fail($sformatf("%s reads %0d, expected %0d (read decided at edge %0d)", name, data[15:0], want,
+                     read_accept_edge + 2));
   endtask
 
   function automatic int segment_slots(int seg);
@@ -686,8 +749,9 @@ module imc_tb;
     configure(0);
     start_run(0, segment_slots(0));
     wait_slot(segment_slots(0) - 30);
-    read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
-    read_expect(REG_EMPTY_CNT, 0, 32'hFFFF, OKAY);
+    check_counter(REG_DROP_CNT, "DROP_CNT", drop_edges);
+    check_counter(REG_EMPTY_CNT, "EMPTY_CNT", empty_edges);
+    read_expect(REG_STATUS, 32'h3, 32'hB, OKAY);
     check_sat(0);
     end_checks_at_segment_end();
   endtask
@@ -698,7 +762,7 @@ module imc_tb;
     configure(0);
     start_run(0, segment_slots(0));
     wait_slot(segment_slots(0) - 30);
-    read_expect(REG_CHIRP_CNT, seg_word(0, SEG_EVENT_COUNT), 32'hFFFF, OKAY);
+    check_counter(REG_CHIRP_CNT, "CHIRP_CNT", chirp_edges);
     end_checks_at_segment_end();
   endtask
 
@@ -708,13 +772,14 @@ module imc_tb;
     power_on();
     configure(0);
     write_expect(REG_CTRL, ctrl_word(0, 1'b1), OKAY);
-    strays.push_back(write_done_edge + 20);
-    strays.push_back(write_done_edge + 101);
-    strays.push_back(write_done_edge + CLEAR_WAIT - 10);
-    run_segment_after_clear(0, write_done_edge, segment_slots(0));
+    strays.push_back(write_perform_edge + 1 + 20);
+    strays.push_back(write_perform_edge + 1 + 101);
+    strays.push_back(write_perform_edge + CLEAR_WAIT);
+    run_segment_after_clear(0, write_perform_edge + 1, segment_slots(0), 0);
     wait_slot(segment_slots(0) - 30);
-    read_expect(REG_DROP_CNT, drops_driven, 32'hFFFF, OKAY);
-    read_expect(REG_EMPTY_CNT, seg_word(0, SEG_EMPTY), 32'hFFFF, OKAY);
+    check_counter(REG_DROP_CNT, "DROP_CNT", drop_edges);
+    check_counter(REG_EMPTY_CNT, "EMPTY_CNT", empty_edges);
+    read_expect(REG_EVENTS, 32'hC, 32'hC, OKAY);
     end_checks_at_segment_end();
   endtask
 
@@ -758,17 +823,15 @@ module imc_tb;
     decision = seg_c0 + SLOT_CYCLES * (segment_slots(0) - 1);
     relock_clear(decision);
     wait_end = decision + 1 + CLEAR_WAIT;
-    lock_edge = wait_end + 5;
-    if (background_at_or_after(wait_end - 3) <= lock_edge)
-      fail("bench timing: a moved strobe falls next to the stray");
+    lock_edge = wait_end;
+    if (background_at_or_after(wait_end) == lock_edge)
+      fail("bench timing: a moved strobe falls on the stray");
     start_segment(1, lock_edge, segment_slots(1));
 
     decision = lock_edge + SLOT_CYCLES * (segment_slots(1) - 1);
     relock_clear(decision);
     wait_end = decision + 1 + CLEAR_WAIT;
     lock_edge = background_at_or_after(wait_end);
-    if (lock_edge - wait_end < 4 || lock_edge - wait_end > 8)
-      fail("bench timing: the moved stream meets the end of the clear");
     background_end = lock_edge;
     start_segment(2, lock_edge, segment_slots(2));
     restart_gaps();
@@ -776,57 +839,89 @@ module imc_tb;
     wait_slot(segment_slots(2) - 30);
     read_expect(REG_EVENTS, 32'd1 << EVENT_RELOCK, 32'd1 << EVENT_RELOCK, OKAY);
     read_expect(REG_RELOCK_CNT, 2, 32'hFF, OKAY);
+    check_counter(REG_EMPTY_CNT, "EMPTY_CNT", empty_edges);
     end_checks_at_segment_end();
   endtask
 
-  // Resets. The domain enters reset on the second edge after the pin falls,
-  // so an output due within one edge of it may still appear.
+  // RESETS
   task automatic cut_stream_before(longint stop_edge);
     if (seg_on && stop_edge > seg_c0)
       seg_slots = int'((stop_edge - seg_c0 + SLOT_CYCLES - 1) / SLOT_CYCLES);
   endtask
 
-  task automatic pulse_clk_reset(longint assert_edge, int bus_cycles);
+  // The pin is first sampled low at assert_edge and high at release_edge.
+  // Outputs stop after assert_edge + 1, the liveness flag falls at
+  // assert_edge + 2 and rises at s = release_edge + 2.
+  task automatic pulse_clk_reset(longint assert_edge, int bus_cycles, output longint clear_start);
     longint release_edge = assert_edge + 2 * bus_cycles;
+    cut_stream_before(assert_edge - 2);
     wait_edge(assert_edge);
     rst_n = 1'b0;
-    optional_between(assert_edge - 1, assert_edge + 1);
     discard_from(assert_edge + 2);
-    cut_stream_before(release_edge - 2);
     wait_edge(release_edge);
     rst_n = 1'b1;
+    clear_start = release_edge + 2;
+  endtask
+
+  // Reads of a clk register run back to back across the reset, each judged
+  // by the flag at the edge that decides it.
+  task automatic probe_clk_register(longint assert_edge, longint clear_start, longint until_edge);
+    logic [31:0] data;
+    logic [1:0] response;
+    while (edge_count < until_edge) begin
+      longint decide;
+      axi_read(REG_DROP_CNT, data, response);
+      decide = read_accept_edge + 2;
+      if (decide > assert_edge + 2 && decide <= clear_start) begin
+        if (response !== SLVERR || data !== 32'd0)
+          fail($sformatf("DROP_CNT read decided at edge %0d in rst_n: %h response %b, expected SLVERR and 0",
+                         decide, data, response));
+      end else if (response !== OKAY) begin
+        fail($sformatf("DROP_CNT read decided at edge %0d outside rst_n: response %b", decide, response));
+      end else if (decide > clear_start && data !== 32'd0) begin
+        fail($sformatf("DROP_CNT reads %h after rst_n, expected 0", data));
+      end
+    end
   endtask
 
   task automatic run_reset_clk();
-    int last = int'(header[HDR_SEGMENTS]) - 1;
+    int last;
     load_case("reset_clk");
     last = int'(header[HDR_SEGMENTS]) - 1;
     power_on();
     configure(0);
     start_run(0, segment_slots(0));
     for (int seg = 1; seg <= last; seg++) begin
-      longint release_edge;
+      longint assert_edge;
+      longint clear_start;
+      longint perform;
       wait_slot(110);
-      write_expect(REG_DELTA, seg_word(seg, SEG_DELTA), OKAY);
-      write_expect(REG_CTRL, ctrl_word(seg, 1'b1), OKAY);
-      pulse_clk_reset(write_done_edge + seg - 1, seg == last ? 4 * RESET_BUS_CYCLES : RESET_BUS_CYCLES);
-      release_edge = edge_count + 1;
+      align_drive_point();
+      perform = edge_count + 4;
+      assert_edge = perform - 2 + seg;
+      fork
+        write_expect(REG_DELTA, seg_word(seg, SEG_DELTA), OKAY);
+        pulse_clk_reset(assert_edge, RESET_BUS_CYCLES, clear_start);
+        probe_clk_register(assert_edge, assert_edge + 2 * RESET_BUS_CYCLES + 2, assert_edge + 24);
+      join
+      if (write_perform_edge != perform)
+        fail($sformatf("DELTA write performed at edge %0d, expected %0d", write_perform_edge, perform));
+      count_from = clear_start;
       read_expect(REG_DELTA, seg_word(seg, SEG_DELTA), 32'hFFFF, OKAY);
-      read_expect(REG_CTRL, ctrl_word(seg, 1'b1), 32'hFFFF, OKAY);
-      read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
-      read_expect(REG_EMPTY_CNT, 0, 32'hFFFF, OKAY);
-      run_segment_after_clear(seg, release_edge + 2, segment_slots(seg));
+      read_expect(REG_CTRL, ctrl_word(0, 1'b1), 32'hFFF, OKAY);
+      check_counter(REG_EMPTY_CNT, "EMPTY_CNT", empty_edges);
+      read_expect(REG_RELOCK_CNT, 0, 32'hFF, OKAY);
+      if (seg == 1) begin
+        strays.push_back(clear_start + CLEAR_WAIT - 1);
+        run_segment_after_clear(seg, clear_start, segment_slots(seg), 0);
+      end else begin
+        run_segment_after_clear(seg, clear_start, segment_slots(seg));
+      end
     end
     wait_slot(110);
+    check_counter(REG_DROP_CNT, "DROP_CNT", drop_edges);
     check_end = edge_count + 1;
   endtask
-
-  // Bus reset: configuration returns to its reset values and the partitions
-  // are held in clear until RUN is written again.
-  localparam logic [31:0] CTRL_RESET = 32'h0000_0302;
-  localparam logic [31:0] DELTA_RESET = 32'd64;
-  localparam logic [31:0] THR_ON_RESET = 32'd4096;
-  localparam logic [31:0] THR_OFF_RESET = 32'd1024;
 
   task automatic check_bus_reset_values();
     read_expect(REG_CTRL, CTRL_RESET, 32'hFFFF_FFFF, OKAY);
@@ -835,19 +930,25 @@ module imc_tb;
     read_expect(REG_THR_OFF, THR_OFF_RESET, 32'hFFFF_FFFF, OKAY);
   endtask
 
-  // A read waits through the reset and must be taken only after it ends.
-  task automatic pulse_bus_reset(longint assert_edge, int bus_cycles, bit with_clk);
+  // A read presented during the bus reset is taken exactly at the second
+  // bus_clk edge after the synchronizer output rises.
+  task automatic pulse_bus_reset(longint assert_edge, int bus_cycles, bit with_clk, output longint release_bus_edge);
     longint release_edge = assert_edge + 2 * bus_cycles;
+    longint bus_edge = assert_edge + (assert_edge % 2 == 0 ? 1 : 0);
     logic [31:0] data;
     logic [1:0] response;
+    cut_stream_before(assert_edge - 2);
     wait_edge(assert_edge);
     bus_rst_n = 1'b0;
-    if (with_clk)
+    if (with_clk) begin
       rst_n = 1'b0;
-    optional_between(assert_edge - 1, assert_edge + 2 * SLOT_CYCLES);
-    discard_from(assert_edge + 2 * SLOT_CYCLES + 1);
-    cut_stream_before(release_edge - 2);
-    wait_edge(assert_edge + 4);
+      discard_from(assert_edge + 2);
+    end else begin
+      optional_between(bus_edge, bus_edge + 8);
+      discard_from(bus_edge + 9);
+    end
+    release_bus_edge = release_edge + (release_edge % 2 == 0 ? 1 : 0);
+    wait_edge(bus_edge + 3);
     bus_reset_window = 1'b1;
     fork
       begin
@@ -855,10 +956,14 @@ module imc_tb;
         bus_rst_n = 1'b1;
         if (with_clk)
           rst_n = 1'b1;
+        wait_edge(release_bus_edge + 4);
         bus_reset_window = 1'b0;
       end
       axi_read(REG_CTRL, data, response);
     join
+    if (read_accept_edge != release_bus_edge + 6)
+      fail($sformatf("read held through the bus reset taken at edge %0d, expected %0d", read_accept_edge,
+                     release_bus_edge + 6));
     if (response !== OKAY || data !== CTRL_RESET)
       fail($sformatf("CTRL read across the bus reset: %h response %b, expected %h", data, response, CTRL_RESET));
   endtask
@@ -871,16 +976,21 @@ module imc_tb;
     configure(0);
     start_run(0, segment_slots(0));
     for (int seg = 1; seg <= last; seg++) begin
+      longint release_bus_edge;
+      longint perform;
       wait_slot(110);
-      write_expect(REG_THR_ON, seg_word(0, SEG_THR_ON) + seg, OKAY);
-      pulse_bus_reset(write_done_edge + seg - 1, RESET_BUS_CYCLES, with_clk);
+      align_drive_point();
+      perform = edge_count + 4;
+      fork
+        write_expect(REG_THR_ON, seg_word(0, SEG_THR_ON) + seg, OKAY);
+        pulse_bus_reset(perform + seg, RESET_BUS_CYCLES, with_clk, release_bus_edge);
+      join
+      if (with_clk)
+        count_from = release_bus_edge + 2;
       check_bus_reset_values();
-      if (with_clk) begin
-        read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
-        read_expect(REG_EMPTY_CNT, 0, 32'hFFFF, OKAY);
-      end
-      configure(seg);
-      start_run(seg, segment_slots(seg));
+      check_counter(REG_DROP_CNT, "DROP_CNT", drop_edges);
+      check_counter(REG_EMPTY_CNT, "EMPTY_CNT", empty_edges);
+      run_segment_after_clear(seg, release_bus_edge + 8, segment_slots(seg));
     end
     wait_slot(110);
     check_end = edge_count + 1;
@@ -900,9 +1010,9 @@ module imc_tb;
     read_expect(REG_COEF + 12'd20, data, 32'hFFFF, OKAY);
     wait_slot(segment_slots(0) - 20);
     write_expect(REG_CTRL, ctrl_word(0, 1'b0), OKAY);
-    optional_between(write_done_edge - 2 * SLOT_CYCLES, write_done_edge + 2 * SLOT_CYCLES);
-    discard_from(write_done_edge + 2 * SLOT_CYCLES + 1);
-    cut_stream_before(write_done_edge);
+    optional_between(write_perform_edge, write_perform_edge + 2);
+    discard_from(write_perform_edge + 3);
+    cut_stream_before(write_perform_edge);
     for (int index = 0; index < 48; index++)
       write_expect(REG_COEF + 12'(4 * index), {16'd0, coef_new[index]}, OKAY);
     for (int index = 0; index < 48; index++)
@@ -929,7 +1039,7 @@ module imc_tb;
     logic [1:0] other_response;
     load_case("axi");
     power_on();
-    read_expect(REG_ID, 32'h494D_4301, 32'hFFFF_FFFF, OKAY);
+    read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY);
     configure(0);
     start_run(0, segment_slots(0));
 
@@ -973,6 +1083,64 @@ module imc_tb;
     wait_slot(segment_slots(0) - 30);
     read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
     end_checks_at_segment_end();
+    clear_meets_event();
+    clk_registers_in_reset();
+  endtask
+
+  // A W1C clear of RELOCK is performed from three edges before to three
+  // after the relock decision d. Each trial locks on one strobe and lets eight
+  // slots go empty. The clear acts at the clk edge after the performing edge,
+  // and RELOCK is set at d + 1, where the set wins.
+  task automatic clear_meets_event();
+    longint decision = seg_c0 + SLOT_CYCLES * (segment_slots(0) + 7);
+    longint offsets [$] = '{-3, -2, -1, 0, 1, 2, 3};
+    longint offset;
+    int pick = 0;
+    while ((decision + offsets[pick]) % 2 == 0)
+      pick++;
+    offset = offsets[pick];
+    offsets.delete(pick);
+    forever begin
+      logic [31:0] data;
+      logic [1:0] response;
+      longint perform = decision + offset;
+      longint lock_edge;
+      while (!(edge_count == perform - 4 && clk === 1'b0))
+        @(negedge clk);
+      axi_write(REG_EVENTS, 32'd1 << EVENT_RELOCK, 4'h1, response);
+      if (response !== OKAY || write_perform_edge != perform)
+        fail($sformatf("W1C of EVENTS: response %b performed at edge %0d, expected OKAY at %0d", response,
+                       write_perform_edge, perform));
+      wait_edge(decision + 40);
+      axi_read(REG_EVENTS, data, response);
+      if (data[EVENT_RELOCK] !== (perform <= decision))
+        fail($sformatf("RELOCK reads %b after a clear performed at edge %0d, relock decision at %0d",
+                       data[EVENT_RELOCK], perform, decision));
+      if (offsets.size() == 0)
+        break;
+      offset = offsets.pop_front();
+      lock_edge = decision + 1 + CLEAR_WAIT + 10;
+      if ((lock_edge + 8 * SLOT_CYCLES + offset) % 2 == 0)
+        lock_edge++;
+      strays.push_back(lock_edge);
+      decision = lock_edge + 8 * SLOT_CYCLES;
+    end
+  endtask
+
+  // Registers of the clk domain refuse access while rst_n holds it.
+  task automatic clk_registers_in_reset();
+    wait_edge(edge_count + 3);
+    rst_n = 1'b0;
+    repeat (8)
+      to_drive_point();
+    read_expect(REG_DROP_CNT, 0, 0, SLVERR);
+    write_expect(REG_EVENTS, 32'hFFFF_FFFF, SLVERR);
+    read_expect(REG_DELTA, 32'h0, 0, OKAY);
+    to_drive_point();
+    rst_n = 1'b1;
+    repeat (8)
+      to_drive_point();
+    read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
   endtask
 
   task automatic no_test();
