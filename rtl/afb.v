@@ -2,6 +2,7 @@
 module afb (
   input                   clk,
   input                   rst_n,
+  input                   scan_en,
   input                   clear,
   input                   run,
   input      [6:0]        phase,
@@ -92,7 +93,11 @@ module afb (
     end
   end
 
-  always @(posedge clk)
+  wire landing_clk;
+
+  cg u_cg_landing (.clk(clk), .en(data_pending), .te(scan_en), .gclk(landing_clk));
+
+  always @(posedge landing_clk)
     sample_q <= rd_data;
 
   // TERM COUNT

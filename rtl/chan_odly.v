@@ -2,6 +2,7 @@
 module chan_odly (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             clear,
   input             run,
   input      [6:0]  phase,
@@ -66,8 +67,6 @@ module chan_odly (
     if (!rst_n) begin
       mem_en <= 1'b0;
       mem_wr <= 1'b0;
-      mem_addr <= 8'd0;
-      mem_wdata <= 32'd0;
       read_access <= 1'b0;
       read_data <= 1'b0;
       read_landed <= 1'b0;
@@ -77,8 +76,6 @@ module chan_odly (
     end else if (clear) begin
       mem_en <= 1'b0;
       mem_wr <= 1'b0;
-      mem_addr <= 8'd0;
-      mem_wdata <= 32'd0;
       read_access <= 1'b0;
       read_data <= 1'b0;
       read_landed <= 1'b0;
@@ -88,15 +85,6 @@ module chan_odly (
     end else begin
       mem_en <= inv_valid || z_valid || read_slot;
       mem_wr <= inv_valid || z_valid;
-      if (inv_valid) begin
-        mem_addr <= {1'b0, block, inv_index};
-        mem_wdata <= {inv_im, inv_re};
-      end else if (z_valid) begin
-        mem_addr <= {1'b1, z_write};
-        mem_wdata <= {z_im, z_re};
-      end else if (read_slot) begin
-        mem_addr <= {1'b1, z_read};
-      end
       read_access <= read_slot;
       read_data <= read_access;
       read_landed <= read_data;
@@ -106,27 +94,57 @@ module chan_odly (
     end
   end
 
+  // Address and data are clocked only for an access. A read leaves the
+  // synthesis output on the data pins, where the write enable ignores it.
+  wire port_clk;
+
+  cg u_cg_port (.clk(clk), .en(inv_valid || z_valid || read_slot || clear), .te(scan_en), .gclk(port_clk));
+
+  always @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_addr <= 8'd0;
+      mem_wdata <= 32'd0;
+    end else if (clear) begin
+      mem_addr <= 8'd0;
+      mem_wdata <= 32'd0;
+    end else begin
+      mem_addr <= inv_valid ? {1'b0, block, inv_index} : (z_valid ? {1'b1, z_write} : {1'b1, z_read});
+      mem_wdata <= inv_valid ? {inv_im, inv_re} : {z_im, z_re};
+    end
+  end
+
   // LANDING AND OUTPUT REGISTERS
   reg [31:0] landed;
 
-  always @(posedge clk)
+  wire       landed_clk;
+  wire       out_clk;
+
+  cg u_cg_landed (.clk(clk), .en(read_data), .te(scan_en), .gclk(landed_clk));
+
+  always @(posedge landed_clk)
     landed <= mem_rdata;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       out_valid <= 1'b0;
+    else if (clear)
+      out_valid <= 1'b0;
+    else
+      out_valid <= read_landed && live_landed;
+  end
+
+  cg u_cg_out (.clk(clk), .en(read_landed || clear), .te(scan_en), .gclk(out_clk));
+
+  always @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_i <= 16'd0;
       out_q <= 16'd0;
     end else if (clear) begin
-      out_valid <= 1'b0;
       out_i <= 16'd0;
       out_q <= 16'd0;
     end else begin
-      out_valid <= read_landed && live_landed;
-      if (read_landed) begin
-        out_i <= landed[15:0];
-        out_q <= landed[31:16];
-      end
+      out_i <= landed[15:0];
+      out_q <= landed[31:16];
     end
   end
 

@@ -2,6 +2,7 @@
 module chan_seq (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input      [15:0] rx_i,
   input      [15:0] rx_q,
   input             rx_valid,
@@ -56,11 +57,7 @@ module chan_seq (
       rx_i_s0 <= 16'd0;
       rx_q_s0 <= 16'd0;
       rx_valid_s0 <= 1'b0;
-      rx_i_s1 <= 16'd0;
-      rx_q_s1 <= 16'd0;
       rx_valid_s1 <= 1'b0;
-      rx_i_s2 <= 16'd0;
-      rx_q_s2 <= 16'd0;
       rx_valid_s2 <= 1'b0;
       smp_acc_q <= 1'b0;
       smp_zero_q <= 1'b0;
@@ -75,11 +72,7 @@ module chan_seq (
       rx_i_s0 <= rx_i;
       rx_q_s0 <= rx_q;
       rx_valid_s0 <= rx_valid;
-      rx_i_s1 <= rx_i_s0;
-      rx_q_s1 <= rx_q_s0;
       rx_valid_s1 <= rx_valid_s0;
-      rx_i_s2 <= rx_i_s1;
-      rx_q_s2 <= rx_q_s1;
       rx_valid_s2 <= rx_valid_s1;
       smp_acc_q <= smp_acc;
       smp_zero_q <= smp_zero;
@@ -90,6 +83,34 @@ module chan_seq (
       cfg_en_q <= cfg_en;
       cfg_mu_q <= cfg_mu;
       cfg_delta_q <= cfg_delta;
+    end
+  end
+
+  // The second and third sample registers move only with a valid sample, so
+  // the third still holds the sample that came with rx_valid_s2.
+  wire sample1_clk;
+  wire sample2_clk;
+
+  cg u_cg_sample1 (.clk(clk), .en(rx_valid_s0), .te(scan_en), .gclk(sample1_clk));
+  cg u_cg_sample2 (.clk(clk), .en(rx_valid_s1), .te(scan_en), .gclk(sample2_clk));
+
+  always @(posedge sample1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_i_s1 <= 16'd0;
+      rx_q_s1 <= 16'd0;
+    end else begin
+      rx_i_s1 <= rx_i_s0;
+      rx_q_s1 <= rx_q_s0;
+    end
+  end
+
+  always @(posedge sample2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_i_s2 <= 16'd0;
+      rx_q_s2 <= 16'd0;
+    end else begin
+      rx_i_s2 <= rx_i_s1;
+      rx_q_s2 <= rx_q_s1;
     end
   end
 
@@ -165,15 +186,18 @@ module chan_seq (
   // Loaded in phase 95, which ends at the edge where frm_start is captured, and
   // in every cycle before lock.
   wire frame_edge = !run || phase == 7'd95;
+  wire frame_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  cg u_cg_frame (.clk(clk), .en(frame_edge), .te(scan_en), .gclk(frame_clk));
+
+  always @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frm_adapt <= 1'b0;
       frm_tap_clr <= 1'b0;
       frm_en <= 1'b0;
       frm_mu <= 4'd0;
       frm_delta <= 16'd0;
-    end else if (frame_edge) begin
+    end else begin
       frm_adapt <= adapt_q;
       frm_tap_clr <= tap_clr_q;
       frm_en <= cfg_en_q;

@@ -4,6 +4,7 @@ module fft16 #(
 ) (
   input                clk,
   input                rst_n,
+  input                scan_en,
   input                clear,
   input                run,
   input      [6:0]     phase,
@@ -100,12 +101,12 @@ module fft16 #(
   wire [3:0] drain_position = {drain_m[0], drain_m[1], drain_m[2], drain_m[3]};
 
   // WORKING SETS
-  reg [W-1:0] fwd_re [0:15];
-  reg [W-1:0] fwd_im [0:15];
-  reg [W-1:0] inv_re [0:15];
-  reg [W-1:0] inv_im [0:15];
-  reg [15:0]  err_i [0:7];
-  reg [15:0]  err_q [0:7];
+  wire [W-1:0] fwd_re [0:15];
+  wire [W-1:0] fwd_im [0:15];
+  wire [W-1:0] inv_re [0:15];
+  wire [W-1:0] inv_im [0:15];
+  wire [15:0]  err_i [0:7];
+  wire [15:0]  err_q [0:7];
 
   // OPERAND READ
   reg [W-1:0] op_a_re;
@@ -164,7 +165,14 @@ module fft16 #(
     end
   end
 
-  always @(posedge clk) begin
+  // The operand and product registers are clocked only for a butterfly or a
+  // spectrum read.
+  wire operand_load = issue_inv || issue_fwd || (run && out_window);
+  wire operand_clk;
+
+  cg u_cg_operand (.clk(clk), .en(operand_load), .te(scan_en), .gclk(operand_clk));
+
+  always @(posedge operand_clk) begin
     op_a_re <= issue_inv ? inv_re[read_a] : fwd_re[read_a];
     op_a_im <= issue_inv ? inv_im[read_a] : fwd_im[read_a];
     op_b_re <= issue_inv ? inv_re[read_b] : fwd_re[read_b];
@@ -201,7 +209,11 @@ module fft16 #(
   reg [3:0]   s2_top;
   reg [3:0]   s2_bottom;
 
-  always @(posedge clk) begin
+  wire stage2_clk;
+
+  cg u_cg_stage2 (.clk(clk), .en(s1_valid), .te(scan_en), .gclk(stage2_clk));
+
+  always @(posedge stage2_clk) begin
     sum_re <= $signed({op_a_re[W-1], op_a_re}) + $signed({op_b_re[W-1], op_b_re});
     sum_im <= $signed({op_a_im[W-1], op_a_im}) + $signed({op_b_im[W-1], op_b_im});
     diff_re <= $signed({op_b_re[W-1], op_b_re}) - $signed({op_a_re[W-1], op_a_re});
@@ -246,7 +258,11 @@ module fft16 #(
   reg [3:0]   s3_top;
   reg [3:0]   s3_bottom;
 
-  always @(posedge clk) begin
+  wire stage3_clk;
+
+  cg u_cg_stage3 (.clk(clk), .en(s2_valid), .te(scan_en), .gclk(stage3_clk));
+
+  always @(posedge stage3_clk) begin
     prod_sum <= diff_sum * tw2_re;
     prod_re <= diff_re * tw2_diff;
     prod_im <= diff_im * tw2_sum;
@@ -316,48 +332,74 @@ module fft16 #(
   assign neg_im = low_im[15:0];
 
   // WRITE BACK
-  integer entry;
+  // Every position has its own clock gate, opened only in the cycles that
+  // write it, so the working sets stand still for most of the frame.
+  wire fwd_write = s3_valid && !s3_inv;
+  wire inv_write = s3_valid && s3_inv;
 
-  always @(posedge clk) begin
-    for (entry = 0; entry < 16; entry = entry + 1) begin
-      if (load_valid && load_index == entry[3:0]) begin
-        fwd_re[entry] <= load_re;
-        fwd_im[entry] <= load_im;
-      end else if (s3_valid && !s3_inv && s3_top == entry[3:0]) begin
-        fwd_re[entry] <= up_re;
-        fwd_im[entry] <= up_im;
-      end else if (s3_valid && !s3_inv && s3_bottom == entry[3:0]) begin
-        fwd_re[entry] <= low_re;
-        fwd_im[entry] <= low_im;
+  genvar position;
+
+  generate
+    for (position = 0; position < 16; position = position + 1) begin : g_work
+      wire        fwd_load = load_valid && load_index == position;
+      wire        fwd_top = fwd_write && s3_top == position;
+      wire        fwd_bottom = fwd_write && s3_bottom == position;
+      wire        inv_top = inv_write && s3_top == position;
+      wire        inv_bottom = inv_write && s3_bottom == position;
+      wire        fwd_clk;
+      wire        inv_clk;
+      reg [W-1:0] fwd_re_q;
+      reg [W-1:0] fwd_im_q;
+      reg [W-1:0] inv_re_q;
+      reg [W-1:0] inv_im_q;
+
+      cg u_cg_fwd (.clk(clk), .en(fwd_load || fwd_top || fwd_bottom), .te(scan_en), .gclk(fwd_clk));
+      cg u_cg_inv (.clk(clk), .en(inv_load || inv_top || inv_bottom), .te(scan_en), .gclk(inv_clk));
+
+      always @(posedge fwd_clk) begin
+        fwd_re_q <= fwd_load ? load_re : (fwd_top ? up_re : low_re);
+        fwd_im_q <= fwd_load ? load_im : (fwd_top ? up_im : low_im);
       end
-      if (inv_load) begin
-        inv_re[entry] <= (entry < 8) ? {{(W-16){err_i[entry % 8][15]}}, err_i[entry % 8]} : {W{1'b0}};
-        inv_im[entry] <= (entry < 8) ? {{(W-16){err_q[entry % 8][15]}}, err_q[entry % 8]} : {W{1'b0}};
-      end else if (s3_valid && s3_inv && s3_top == entry[3:0]) begin
-        inv_re[entry] <= up_re;
-        inv_im[entry] <= up_im;
-      end else if (s3_valid && s3_inv && s3_bottom == entry[3:0]) begin
-        inv_re[entry] <= low_re;
-        inv_im[entry] <= low_im;
+
+      if (position < 8) begin : g_error
+        always @(posedge inv_clk) begin
+          inv_re_q <= inv_load ? {{(W-16){err_i[position][15]}}, err_i[position]} : (inv_top ? up_re : low_re);
+          inv_im_q <= inv_load ? {{(W-16){err_q[position][15]}}, err_q[position]} : (inv_top ? up_im : low_im);
+        end
+      end else begin : g_zero
+        always @(posedge inv_clk) begin
+          inv_re_q <= inv_load ? {W{1'b0}} : (inv_top ? up_re : low_re);
+          inv_im_q <= inv_load ? {W{1'b0}} : (inv_top ? up_im : low_im);
+        end
       end
+
+      assign fwd_re[position] = fwd_re_q;
+      assign fwd_im[position] = fwd_im_q;
+      assign inv_re[position] = inv_re_q;
+      assign inv_im[position] = inv_im_q;
     end
-  end
+  endgenerate
 
   // ERROR BUFFER
   // Held at zero until lock, so the first inverse passes after a clear see zero errors.
-  integer slot;
+  generate
+    for (position = 0; position < 8; position = position + 1) begin : g_error_buffer
+      wire        error_write = e_valid && e_k == position;
+      wire        error_clk;
+      reg  [15:0] error_i_q;
+      reg  [15:0] error_q_q;
 
-  always @(posedge clk) begin
-    for (slot = 0; slot < 8; slot = slot + 1) begin
-      if (!run) begin
-        err_i[slot] <= 16'd0;
-        err_q[slot] <= 16'd0;
-      end else if (e_valid && e_k == slot[2:0]) begin
-        err_i[slot] <= e_i;
-        err_q[slot] <= e_q;
+      cg u_cg_error (.clk(clk), .en(!run || error_write), .te(scan_en), .gclk(error_clk));
+
+      always @(posedge error_clk) begin
+        error_i_q <= run ? e_i : 16'd0;
+        error_q_q <= run ? e_q : 16'd0;
       end
+
+      assign err_i[position] = error_i_q;
+      assign err_q[position] = error_q_q;
     end
-  end
+  endgenerate
 
   // INVERSE DRAIN
   always @(posedge clk or negedge rst_n) begin
@@ -377,11 +419,13 @@ module fft16 #(
     end
   end
 
-  always @(posedge clk) begin
-    if (drain_read) begin
-      drain_re <= inv_re[drain_position];
-      drain_im <= inv_im[drain_position];
-    end
+  wire drain_clk;
+
+  cg u_cg_drain (.clk(clk), .en(drain_read), .te(scan_en), .gclk(drain_clk));
+
+  always @(posedge drain_clk) begin
+    drain_re <= inv_re[drain_position];
+    drain_im <= inv_im[drain_position];
   end
 
 endmodule

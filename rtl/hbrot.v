@@ -7,6 +7,7 @@ module hbrot #(
 ) (
   input                 clk,
   input                 rst_n,
+  input                 scan_en,
   input                 clear,
   input                 fwd_next,       // branch sum arrives next cycle
   input      [3:0]      fwd_next_index,
@@ -63,19 +64,14 @@ module hbrot #(
   reg               select_inv;
   reg               take;
   reg [3:0]         take_index;
+  wire              factor_clk;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      factor_re <= 16'sd0;
-      factor_diff <= 17'sd0;
-      factor_sum <= 17'sd0;
       select_inv <= 1'b0;
       take <= 1'b0;
       take_index <= 4'd0;
     end else if (clear) begin
-      factor_re <= 16'sd0;
-      factor_diff <= 17'sd0;
-      factor_sum <= 17'sd0;
       select_inv <= 1'b0;
       take <= 1'b0;
       take_index <= 4'd0;
@@ -83,6 +79,17 @@ module hbrot #(
       take <= fwd_next || inv_next;
       select_inv <= inv_next;
       take_index <= next_index;
+    end
+  end
+
+  cg u_cg_factor (.clk(clk), .en(fwd_next || inv_next), .te(scan_en), .gclk(factor_clk));
+
+  always @(posedge factor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_re <= 16'sd0;
+      factor_diff <= 17'sd0;
+      factor_sum <= 17'sd0;
+    end else begin
       factor_re <= next_re;
       factor_diff <= {next_im[15], next_im} - {next_re[15], next_re};
       factor_sum <= {next_re[15], next_re} + {next_im[15], next_im};
@@ -119,7 +126,11 @@ module hbrot #(
     end
   end
 
-  always @(posedge clk) begin
+  wire product_clk;
+
+  cg u_cg_product (.clk(clk), .en(take), .te(scan_en), .gclk(product_clk));
+
+  always @(posedge product_clk) begin
     prod_sum <= in_sum * factor_re;
     prod_re <= in_re * factor_diff;
     prod_im <= in_im * factor_sum;

@@ -50,6 +50,7 @@ module imc_chan #(
   chan_seq u_seq (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .rx_i        (rx_i),
     .rx_q        (rx_q),
     .rx_valid    (rx_valid),
@@ -118,6 +119,7 @@ module imc_chan #(
   afb u_afb (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (hold),
     .run            (run),
     .phase          (phase),
@@ -153,6 +155,7 @@ module imc_chan #(
   hbrot u_hbrot (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (hold),
     .fwd_next       (sum_next),
     .fwd_next_index (sum_next_index),
@@ -191,6 +194,7 @@ module imc_chan #(
   fft16 u_fft16 (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (hold),
     .run         (run),
     .phase       (phase),
@@ -221,6 +225,7 @@ module imc_chan #(
   nrg u_nrg (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (hold),
     .neg_valid (neg_valid),
     .neg_re    (neg_re),
@@ -373,6 +378,7 @@ module imc_chan #(
   sfb u_sfb (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (hold),
     .run         (run),
     .phase       (phase),
@@ -448,6 +454,7 @@ module imc_chan #(
   chan_odly u_odly (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (hold),
     .run       (run),
     .phase     (phase),

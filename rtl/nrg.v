@@ -2,6 +2,7 @@
 module nrg (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             clear,
   input             neg_valid,
   input      [15:0] neg_re,
@@ -24,7 +25,11 @@ module nrg (
       tap_valid <= neg_valid;
   end
 
-  always @(posedge clk) begin
+  wire tap_clk;
+
+  cg u_cg_tap (.clk(clk), .en(neg_valid), .te(scan_en), .gclk(tap_clk));
+
+  always @(posedge tap_clk) begin
     tap_re <= neg_re;
     tap_im <= neg_im;
   end
@@ -49,7 +54,11 @@ module nrg (
     end
   end
 
-  always @(posedge clk) begin
+  wire square_clk;
+
+  cg u_cg_square (.clk(clk), .en(tap_valid), .te(scan_en), .gclk(square_clk));
+
+  always @(posedge square_clk) begin
     square_re <= tap_re * tap_re;
     square_im <= tap_im * tap_im;
   end
@@ -58,26 +67,43 @@ module nrg (
   reg [34:0] total;
   reg        total_last;
   wire [34:0] total_round = total + 35'd4;
+  wire       total_clk;
+  wire       result_clk;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      total <= 35'd0;
       total_last <= 1'b0;
-      nrg_data <= 32'd0;
       nrg_valid <= 1'b0;
     end else if (clear) begin
-      total <= 35'd0;
       total_last <= 1'b0;
-      nrg_data <= 32'd0;
       nrg_valid <= 1'b0;
     end else begin
-      if (square_valid)
-        total <= (square_count == 3'd0 ? 35'd0 : total) + {3'd0, square_re} + {3'd0, square_im};
       total_last <= square_valid && square_count == 3'd7;
       nrg_valid <= total_last;
-      if (total_last)
-        nrg_data <= total_round[34:3];
     end
+  end
+
+  cg u_cg_total (.clk(clk), .en(square_valid || clear), .te(scan_en), .gclk(total_clk));
+
+  always @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n)
+      total <= 35'd0;
+    else if (clear)
+      total <= 35'd0;
+    else
+      total <= (square_count == 3'd0 ? 35'd0 : total) + {3'd0, square_re} + {3'd0, square_im};
+  end
+
+  // RESULT
+  cg u_cg_result (.clk(clk), .en(total_last || clear), .te(scan_en), .gclk(result_clk));
+
+  always @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n)
+      nrg_data <= 32'd0;
+    else if (clear)
+      nrg_data <= 32'd0;
+    else
+      nrg_data <= total_round[34:3];
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module sfb (
   input             clk,
   input             rst_n,
+  input             scan_en,
   input             clear,
   input             run,
   input      [6:0]  phase,
@@ -104,7 +105,11 @@ module sfb (
     end
   end
 
-  always @(posedge clk)
+  wire landing_clk;
+
+  cg u_cg_landing (.clk(clk), .en(data_pending), .te(scan_en), .gclk(landing_clk));
+
+  always @(posedge landing_clk)
     sample_q <= rd_data;
 
   // TERM COUNT
@@ -142,25 +147,33 @@ module sfb (
   wire        over_re = acc_re[20:15] != {6{acc_re[15]}};
   wire        over_im = acc_im[20:15] != {6{acc_im[15]}};
   reg         z_hit;
+  wire        z_clk;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       z_valid <= 1'b0;
-      z_re <= 16'd0;
-      z_im <= 16'd0;
       z_hit <= 1'b0;
     end else if (clear) begin
       z_valid <= 1'b0;
-      z_re <= 16'd0;
-      z_im <= 16'd0;
       z_hit <= 1'b0;
     end else begin
       z_valid <= acc_done;
       z_hit <= acc_done && (over_re || over_im);
-      if (acc_done) begin
-        z_re <= over_re ? {acc_re[20], {15{~acc_re[20]}}} : acc_re[15:0];
-        z_im <= over_im ? {acc_im[20], {15{~acc_im[20]}}} : acc_im[15:0];
-      end
+    end
+  end
+
+  cg u_cg_z (.clk(clk), .en(acc_done || clear), .te(scan_en), .gclk(z_clk));
+
+  always @(posedge z_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z_re <= 16'd0;
+      z_im <= 16'd0;
+    end else if (clear) begin
+      z_re <= 16'd0;
+      z_im <= 16'd0;
+    end else begin
+      z_re <= over_re ? {acc_re[20], {15{~acc_re[20]}}} : acc_re[15:0];
+      z_im <= over_im ? {acc_im[20], {15{~acc_im[20]}}} : acc_im[15:0];
     end
   end
 
