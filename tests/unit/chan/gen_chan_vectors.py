@@ -21,6 +21,9 @@ def main():
     parser.add_argument("--out", required=True, help="folder for the vector files")
     parser.add_argument("--frames", type=int, default=20)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--branch-sum", type=int, default=0,
+                        help="instead of the prototype, equal coefficients with this sum of magnitudes per "
+                             "branch, and samples that drive block 6 to the largest rotated sums")
     parser.add_argument("--enable", type=int, default=0,
                         help="1: canceller on, with adapting, forced-off, detector-driven and tap-clear frames")
     args = parser.parse_args()
@@ -43,6 +46,15 @@ def main():
         samples.append((value,))
 
     coefs = imc_model.load_proto()
+    if args.branch_sum:
+        third = args.branch_sum // 3
+        coefs = [third] * 32 + [args.branch_sum - 2 * third] * 16
+
+        # Term n of block 6 reads sample 55 - n and is negated for n = 16 to 31.
+        for n in range(48):
+            level = 32767 if 16 <= n < 32 else -32768
+            samples[55 - n] = ((level, level),)
+            empty[55 - n] = 0
     # PER-FRAME CONTROLS
     # adapt_mode 1 forces adapting and 2 stops it; 0 lets the detector decide.
     frames = args.frames + 20
