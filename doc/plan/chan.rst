@@ -11,12 +11,14 @@ The units are:
 
 - ``chan_seq``: input registers, frame phase, sample accept, per-frame controls
   and the memory clear
-- ``afb``: the analysis MAC, one complex by real product a cycle
+- ``afb``: the analysis terms, history reads and coefficients
+- ``sfb``: the synthesis terms and the rounding of each output
+- ``pfb_mac``: one complex by real product a cycle, shared by ``afb`` in
+  phases 0 to 47 and ``sfb`` in phases 48 to 95
 - ``hbrot``: the half-bin rotator, one complex multiplier
 - ``fft16``: the FFT engine, one complex multiplier and two working sets
 - ``nrg``: the negative-half energy
 - ``nlms``: the canceller, described in its own section
-- ``sfb``: the synthesis MAC
 - ``chan_odly``: the output delay and the output registers
 - ``mem_2p256x32``: the SRAM wrapper, four instances
 
@@ -77,6 +79,20 @@ phase-p edge holds its new value.
 The rotator takes branch sums in phases 1 mod 3 and inverse outputs in phases
 0 mod 3, so its one multiplier is never asked twice.
 
+The analysis and synthesis terms never overlap, so ``pfb_mac`` holds the
+only product registers and accumulator of both. A term of phase p is
+multiplied in phase p + 1 and accumulated at the end of that phase. The
+accumulator holds branch sum 15 in phase 49 and the first synthesis term
+from phase 50, and it holds output 7 in phase 1 while the first analysis
+term enters at the end of that phase. Both handovers fall on one edge.
+
+The complex products of ``hbrot`` and ``fft16`` each take three
+multipliers. For a factor R = c + js and an operand a + jb, the products
+c (a + b), a (s - c) and b (c + s) give the real part as the first less the
+third and the imaginary part as the first plus the second. The sums of the
+factor parts come from the tables, so only a + b is added ahead of the
+multiplier. The results are the exact products, so no rounding changes.
+
 FFT engine
 ~~~~~~~~~~
 
@@ -127,6 +143,97 @@ needs in the same frame reach ``u_mem_syn`` before they are read.
 The inverse working set is loaded in phase 93 from the error buffer, with
 zeros in positions 8 to 15. While the partition is not locked, the error buffer
 and the inverse working set are held at zero.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that are idle for much of the frame sit behind ``cg`` gates with
+``scan_en`` as the test enable. Each enable comes from registers through at
+most a 4-bit compare, and it is exactly the register group's load
+condition, so the gated registers have no hold path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group
+     - gates
+     - enable
+   * - ``fft16``
+     - forward working set, one gate per position
+     - 16
+     - load of a rotated sum, or a forward butterfly result to the position
+   * - ``fft16``
+     - inverse working set, one gate per position
+     - 16
+     - inverse load in phase 93 or before lock, or an inverse result to the
+       position
+   * - ``fft16``
+     - error buffer, one gate per subband
+     - 8
+     - ``e_valid`` for the subband, or not locked
+   * - ``fft16``
+     - operand, sum and difference, and product registers
+     - 3
+     - butterfly issue or spectrum read, then the stage's valid bit
+   * - ``fft16``
+     - inverse output register
+     - 1
+     - inverse output read, phases 34 + 3m
+   * - ``hbrot``
+     - factor and product registers
+     - 2
+     - a branch sum or inverse output next, then its valid bit
+   * - ``afb``, ``sfb``
+     - SRAM landing registers
+     - 2
+     - read data on the port
+   * - ``sfb``
+     - output sample
+     - 1
+     - sum complete, or clear
+   * - ``nrg``
+     - input, squares, sum and result
+     - 4
+     - each stage's valid bit, or clear
+   * - ``chan_odly``
+     - port address and data, landing register, output registers
+     - 3
+     - an access, its read data, its landed data, or clear
+   * - ``chan_seq``
+     - second and third sample registers
+     - 2
+     - ``rx_valid`` one stage earlier
+   * - ``chan_seq``
+     - per-frame controls
+     - 1
+     - phase 95, or not locked
+
+The second and third sample registers move only with a valid sample, so the
+third still holds the sample that was captured with its ``rx_valid``. The
+accumulator and product registers of ``pfb_mac`` work in every phase and are
+not gated.
+
+Coefficient range
+~~~~~~~~~~~~~~~~~
+
+The analysis and synthesis accumulators hold any 16-bit coefficient set
+exactly, and every saturation is the model's. The one word that a coefficient
+set can overflow is the 20-bit forward working set, which wraps where the
+model keeps growing. Software must therefore keep every branch within
+
+.. code-block:: text
+
+   |h[b]| + |h[b + 16]| + |h[b + 32]| <= 46,300      for b = 0 to 15
+
+With a branch sum S, each part of u_b is at most 8 S, so
+abs(u_b) <= 8 sqrt(2) S. The rotation and the three butterfly stages that
+shift by one bit keep the magnitude, apart from a gain of at most
+1.000012 in each factor and half a step of rounding in each part. At
+S = 46,300 this gives less than 523,900 against 2^19 = 524,288, and at
+S = 46,400 the bench sees the working set wrap. The designed
+prototype reaches 32,633. The inverse pass and the synthesis do not depend on
+the coefficients.
 
 Memories
 ~~~~~~~~
@@ -270,9 +377,30 @@ Verification
 ~~~~~~~~~~~~
 
 The stream testbench in ``tests/unit/chan`` drives one partition with 160
-slots (random and full-scale samples, 5% empty slots) and the frame controller's
-strobes and coefficient broadcast, and compares every output, its edge, and
-every block's energy and its phase with the reference model's segment
-outputs. With a stand-in canceller that returns the desired sample (the model
-with ``cfg_en`` = 0) it passes bit for bit in both simulators. The canceller
-itself is not yet in this run.
+slots (random and full-scale samples, 5% empty slots), the frame controller's
+strobes and coefficient broadcast, and the per-frame ``adapt``, ``tap_clr``
+and ``cfg_*`` values. It compares every output, its edge, and every block's
+energy and its phase with the reference model's segment outputs. The
+generator writes the vectors from the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - vectors
+     - contents
+     - result
+   * - ``--enable 0``
+     - canceller off
+     - bit-exact in both simulators
+   * - ``--enable 1``, seeds 1 to 4
+     - canceller on, adapt forced off in frames 0 to 3 and on in frames 4
+       to 11, then on, off or from the detector, random ``cfg_mu`` and
+       ``cfg_delta``, tap clear in frames 9 and 17
+     - bit-exact in both simulators
+   * - ``--branch-sum 46300``
+     - coefficients at the limit above, block 6 driven to the largest
+       rotated sums
+     - bit-exact
+
+With ``--branch-sum 46400`` the working set wraps and block 5 onwards differ
+from the model, as expected.
