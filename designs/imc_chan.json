@@ -4,6 +4,7 @@
     "rtl/cg.v",
     "rtl/mem_2p256x32.v",
     "rtl/chan_seq.v",
+    "rtl/pfb_mac.v",
     "rtl/afb.v",
     "rtl/hbrot.v",
     "rtl/fft16.v",
@@ -71,7 +72,9 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/imc_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
   "goal": {
     "figure": null,

@@ -58,10 +58,8 @@ module chan_odly (
   // Inverse writes, delay writes and delay reads fall in phases 2, 0 and 1 mod 3.
   reg read_access;
   reg read_data;
-  reg read_landed;
   reg live_access;
   reg live_data;
-  reg live_landed;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,28 +67,22 @@ module chan_odly (
       mem_wr <= 1'b0;
       read_access <= 1'b0;
       read_data <= 1'b0;
-      read_landed <= 1'b0;
       live_access <= 1'b0;
       live_data <= 1'b0;
-      live_landed <= 1'b0;
     end else if (clear) begin
       mem_en <= 1'b0;
       mem_wr <= 1'b0;
       read_access <= 1'b0;
       read_data <= 1'b0;
-      read_landed <= 1'b0;
       live_access <= 1'b0;
       live_data <= 1'b0;
-      live_landed <= 1'b0;
     end else begin
       mem_en <= inv_valid || z_valid || read_slot;
       mem_wr <= inv_valid || z_valid;
       read_access <= read_slot;
       read_data <= read_access;
-      read_landed <= read_data;
       live_access <= read_slot && read_live;
       live_data <= live_access;
-      live_landed <= live_data;
     end
   end
 
@@ -113,29 +105,14 @@ module chan_odly (
     end
   end
 
-  // LANDING AND OUTPUT REGISTERS
-  reg [31:0] landed;
+  // LANDING REGISTERS
+  // The landing register is the output register, so the read data reach the
+  // east pins from a flop at the macro's pins with no logic between.
+  wire landed_clk;
 
-  wire       landed_clk;
-  wire       out_clk;
+  cg u_cg_landed (.clk(clk), .en(read_data || clear), .te(scan_en), .gclk(landed_clk));
 
-  cg u_cg_landed (.clk(clk), .en(read_data), .te(scan_en), .gclk(landed_clk));
-
-  always @(posedge landed_clk)
-    landed <= mem_rdata;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      out_valid <= 1'b0;
-    else if (clear)
-      out_valid <= 1'b0;
-    else
-      out_valid <= read_landed && live_landed;
-  end
-
-  cg u_cg_out (.clk(clk), .en(read_landed || clear), .te(scan_en), .gclk(out_clk));
-
-  always @(posedge out_clk or negedge rst_n) begin
+  always @(posedge landed_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_i <= 16'd0;
       out_q <= 16'd0;
@@ -143,9 +120,18 @@ module chan_odly (
       out_i <= 16'd0;
       out_q <= 16'd0;
     end else begin
-      out_i <= landed[15:0];
-      out_q <= landed[31:16];
+      out_i <= mem_rdata[15:0];
+      out_q <= mem_rdata[31:16];
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else if (clear)
+      out_valid <= 1'b0;
+    else
+      out_valid <= read_data && live_data;
   end
 
 endmodule

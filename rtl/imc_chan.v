@@ -99,6 +99,7 @@ module imc_chan #(
 
   mem_2p256x32 u_mem_ana (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .clear      (clearing),
     .clear_addr (clear_addr),
@@ -314,6 +315,7 @@ module imc_chan #(
 
   mem_2p256x32 u_mem_ref (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .clear      (clearing),
     .clear_addr (clear_addr),
@@ -333,6 +335,7 @@ module imc_chan #(
 
   mem_2p256x32 u_mem_tap (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .clear      (clearing),
     .clear_addr (clear_addr),
@@ -434,6 +437,7 @@ module imc_chan #(
 
   mem_2p256x32 u_mem_syn (
     .clk        (clk),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .clear      (clearing),
     .clear_addr (clear_addr),

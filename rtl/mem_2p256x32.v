@@ -1,6 +1,7 @@
 // Two-port 256 x 32 SRAM with the clear takeover and the scan-test hold.
 module mem_2p256x32 (
   input         clk,
+  input         rst_n,       // qualifies the access checks only
   input         test_mode,
   input         clear,       // clear engine owns both ports
   input  [6:0]  clear_addr,
@@ -72,7 +73,7 @@ module mem_2p256x32 (
 
   // ACCESS CHECKS
   always @(posedge clk) begin
-    if (!test_mode) begin
+    if (rst_n && !test_mode) begin
       assert (!(a_men && a_wen && a_ren)) else $error("mem_2p256x32: port A read and write in one cycle");
       assert (!(b_men && b_wen && b_ren)) else $error("mem_2p256x32: port B read and write in one cycle");
       assert (!(clear && (a_men || b_men))) else $error("mem_2p256x32: access during the clear");

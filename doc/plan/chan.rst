@@ -197,9 +197,9 @@ condition, so the gated registers have no hold path.
      - 4
      - each stage's valid bit, or clear
    * - ``chan_odly``
-     - port address and data, landing register, output registers
-     - 3
-     - an access, its read data, its landed data, or clear
+     - port address and data, landing and output register
+     - 2
+     - an access, its read data, or clear
    * - ``chan_seq``
      - second and third sample registers
      - 2
@@ -303,9 +303,11 @@ Output delay and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Slot n presents z[n + 40]. For slot n = 8f + s, that sample belongs to block
-f + 5, which is synthesized in frame f + 8, and it leaves the partition with
-``out_valid`` at edge c0 + 12n + 1020. The table counts edges from c0 + 12n,
-the edge at which the slot's ``rx_valid`` is captured.
+f + 5, which is synthesized in frame f + 8. The output registers load it at
+edge c0 + 12n + 1019, so the top's first ``out_align`` register takes it at
+edge c0 + 12n + 1020, which makes the partition's 1,020 edges. The table
+counts edges from c0 + 12n, the edge at which the slot's ``rx_valid`` is
+captured.
 
 .. list-table::
    :header-rows: 1
@@ -328,17 +330,17 @@ the edge at which the slot's ``rx_valid`` is captured.
    * - held in the output ring (coarse delay)
      - 190 + 6s
      - 1018
-   * - read data landed
+   * - read data landed in ``out_i``, ``out_q``, with ``out_valid``
      - 1
      - 1019
-   * - ``out_i``, ``out_q`` and ``out_valid`` registers
+   * - taken by the top's ``out_align``
      - 1
      - 1020
 
 The coarse delay is between 15.8 and 19.3 samples, so the ring holds at most
 20 samples in flight. The fine delay is the choice of read phase, 55 + 12s, so
-that the read data go from the landing register straight into the output
-registers. ``out_valid`` is set only for reads that belong to a slot at or
+that the landing registers are the output registers and the read data reach
+the east pins from a flop at the macro's pins. ``out_valid`` is set only for reads that belong to a slot at or
 after the lock, that is from frame 10 after the lock for slots 0 to 3 and
 from frame 11 for slots 4 to 7. The longest gap between outputs is 12 cycles.
 

@@ -143,11 +143,11 @@ module imc_chan_tb;
       errors = errors + 1;
     end
     if (out_valid) begin
-      if (edge_count < START + LATENCY || (edge_count - START - LATENCY) % 12 != 0) begin
+      if (edge_count + 1 < START + LATENCY || (edge_count + 1 - START - LATENCY) % 12 != 0) begin
         $display("ERROR: out_valid at edge %0d, off the slot grid", edge_count);
         errors = errors + 1;
       end else begin
-        slot = (edge_count - START - LATENCY) / 12;
+        slot = (edge_count + 1 - START - LATENCY) / 12;
         if (slot < SLOTS) begin
           if ({out_q, out_i} !== expected[slot]) begin
             $display("ERROR: slot %0d output %h, expected %h", slot, {out_q, out_i}, expected[slot]);

@@ -25,6 +25,7 @@ module mem_2p256x32_tb;
 
   mem_2p256x32 dut (
     .clk        (clk),
+    .rst_n      (1'b1),
     .test_mode  (test_mode),
     .clear      (clear),
     .clear_addr (clear_addr),
