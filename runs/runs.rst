@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run below was made with ``make`` from the commit named, with 4 threads.
+Until the clock tree the hold figures are with ideal clocks and unrepaired, and
+no run has been routed yet, so the overflow column gives the global placer's
+routing estimate (demand over capacity on the worst 5% of tiles, horizontal
+and vertical) and there is no DRC count. Timing is at the slow corner in
+``func_aged`` (setup) and the fast corner in ``func_aged`` (hold), with the
+SRAMs' own Liberty views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - core area (um2)
+     - cells
+   * - 01
+     - 07e1b9e
+     - stand-in partition
+     - detailed placement
+     - -0.023
+     - -0.023
+     - -0.664
+     - 1.033 / 0.716
+     - not routed
+     - 970,341
+     - 20,223
+   * - 02
+     - 1da03ad
+     - stand-in partition
+     - floorplan check
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 03
+     - 1e961fd
+     - imc_chan
+     - detailed placement
+     - -0.396
+     - -14.101
+     - -0.202
+     - 0.934 / 0.754
+     - not routed
+     - 1,791,248
+     - 49,207
+   * - 04
+     - 233a346
+     - imc_chan
+     - detailed placement
+     - +0.242
+     - 0.000
+     - not read
+     - 0.934 / 0.754
+     - not routed
+     - 1,794,006
+     - 49,418
+   * - 05
+     - 233a346
+     - imc_top
+     - detailed placement
+     - -1.638
+     - -4.943
+     - +0.103
+     - 0.862 / 1.089
+     - not routed
+     - 8,138,411
+     - 6,757
+   * - 06
+     - 233a346
+     - imc_chan
+     - equivalence
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+Cells are counted after synthesis, without the partitions at the top. The
+records that go with the runs are ``NN-*.rst`` in this folder.
