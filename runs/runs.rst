@@ -89,6 +89,17 @@ SRAMs' own Liberty views.
      -
      -
      -
+   * - 07
+     - 0e9e622
+     - imc_chan
+     - detailed placement, floorplan check, early sign-off
+     - +0.445
+     - 0.000
+     - -0.219
+     - 0.983 / 0.795
+     - not routed
+     - 1,603,706
+     - 41,371
 
 Cells are counted after synthesis, without the partitions at the top. The
 records that go with the runs are ``NN-*.rst`` in this folder.
