@@ -98,7 +98,7 @@ SRAMs' own Liberty views.
      - -0.219
      - 0.983 / 0.795
      - not routed
-     - 1,603,706
+     - 1,603,697
      - 41,371
 
 Cells are counted after synthesis, without the partitions at the top. The

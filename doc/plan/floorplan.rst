@@ -25,7 +25,7 @@ about 200 um wide give a die of about 1.4:1 only if each partition is about
 5.5:1. The width must also exceed the two south SRAMs side by side with their
 outer keep-outs (1,425.7 um).
 
-.. list-table:: Partition outline, run 3
+.. list-table:: Partition outline, run 03
    :header-rows: 1
 
    * - figure
