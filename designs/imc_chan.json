@@ -2,6 +2,8 @@
   "top": "imc_chan",
   "files": [
     "rtl/cg.v",
+    "rtl/rst_mux.v",
+    "rtl/rst_sync.v",
     "rtl/mem_2p256x32.v",
     "rtl/chan_seq.v",
     "rtl/pfb_mac.v",
@@ -34,7 +36,6 @@
     "top": "imc_tb",
     "instance": "dut.u_chan0",
     "files": [
-      "rtl/rst_sync.v",
       "rtl/axil_regs.v",
       "rtl/coef_bank.v",
       "rtl/frame_ctrl.v",

@@ -2,6 +2,8 @@
   "top": "imc_top",
   "files": [
     "rtl/cg.v",
+    "rtl/rst_mux.v",
+    "rtl/rst_sync.v",
     "rtl/mem_2p256x32.v",
     "rtl/chan_seq.v",
     "rtl/pfb_mac.v",
@@ -14,7 +16,6 @@
     "rtl/sfb.v",
     "rtl/chan_odly.v",
     "rtl/imc_chan.v",
-    "rtl/rst_sync.v",
     "rtl/axil_regs.v",
     "rtl/coef_bank.v",
     "rtl/frame_ctrl.v",

@@ -183,7 +183,8 @@ signal into a partition leaves a register in the top. ``clk``, ``rst_n``,
      - in
      - 1
      - east
-     - synchronized reset from the top, active low
+     - synchronized reset from the top, active low, taken by a local
+       synchronizer
    * - ``rx_i``, ``rx_q``
      - in
      - 16 each

@@ -48,9 +48,13 @@ two resets.
 Both are active low and asynchronous at the pins. Each is sampled by a
 two-stage synchronizer in the top (``rst_sync``), so that both its assertion
 and its release reach the domain on a clock edge. The clocks must run while
-a reset is asserted. Under ``test_mode`` the synchronized resets are bypassed
-by the ``rst_n`` pin, so that scan shift and capture control every reset pin
-directly.
+a reset is asserted. Each partition takes the top's synchronized ``rst_n``
+through a second two-stage synchronizer at its pin, so that its reset tree,
+which spans the whole partition, starts from a local register and has a full
+cycle. Under ``test_mode`` every synchronizer is bypassed by the ``rst_n``
+pin through a kit multiplexer (``rst_mux``), so that scan shift and capture
+control every reset pin directly and case analysis on ``test_mode`` cuts the
+bypass in the functional modes.
 
 Registers whose outputs cross into the other clock domain are reset through
 their D input (synchronous reset) from the synchronized reset of their own

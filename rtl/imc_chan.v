@@ -31,6 +31,20 @@ module imc_chan #(
   output [3:0]  scan_out
 );
 
+  // PARTITION RESET
+  // The pin carries the top's synchronized reset across the die. A local
+  // synchronizer takes it at the pin, so that the wide reset tree inside the
+  // partition starts from a register and has a whole cycle.
+  wire chan_rst_n;
+
+  rst_sync u_rst_sync (
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_out_n  (chan_rst_n)
+  );
+
   // SEQUENCER
   wire        run;
   wire [6:0]  phase;
@@ -49,7 +63,7 @@ module imc_chan #(
 
   chan_seq u_seq (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (chan_rst_n),
     .scan_en     (scan_en),
     .rx_i        (rx_i),
     .rx_q        (rx_q),
@@ -99,7 +113,7 @@ module imc_chan #(
 
   mem_2p256x32 u_mem_ana (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (chan_rst_n),
     .test_mode  (test_mode),
     .clear      (clearing),
     .clear_addr (clear_addr),
@@ -119,7 +133,7 @@ module imc_chan #(
 
   afb u_afb (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (chan_rst_n),
     .scan_en        (scan_en),
     .clear          (hold),
     .run            (run),
@@ -155,7 +169,7 @@ module imc_chan #(
 
   hbrot u_hbrot (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (chan_rst_n),
     .scan_en        (scan_en),
     .clear          (hold),
     .fwd_next       (sum_next),
@@ -194,7 +208,7 @@ module imc_chan #(
 
   fft16 u_fft16 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (chan_rst_n),
     .scan_en     (scan_en),
     .clear       (hold),
     .run         (run),
@@ -225,7 +239,7 @@ module imc_chan #(
 
   nrg u_nrg (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (chan_rst_n),
     .scan_en   (scan_en),
     .clear     (hold),
     .neg_valid (neg_valid),
@@ -266,7 +280,7 @@ module imc_chan #(
     .NLMS_LANES (NLMS_LANES)
   ) u_nlms (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (chan_rst_n),
     .scan_en     (scan_en),
     .clr         (hold),
     .run         (run),
@@ -315,7 +329,7 @@ module imc_chan #(
 
   mem_2p256x32 u_mem_ref (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (chan_rst_n),
     .test_mode  (test_mode),
     .clear      (clearing),
     .clear_addr (clear_addr),
@@ -335,7 +349,7 @@ module imc_chan #(
 
   mem_2p256x32 u_mem_tap (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (chan_rst_n),
     .test_mode  (test_mode),
     .clear      (clearing),
     .clear_addr (clear_addr),
@@ -380,7 +394,7 @@ module imc_chan #(
 
   sfb u_sfb (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (chan_rst_n),
     .scan_en     (scan_en),
     .clear       (hold),
     .run         (run),
@@ -409,7 +423,7 @@ module imc_chan #(
   // SHARED POLYPHASE MAC
   pfb_mac u_mac (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (chan_rst_n),
     .clear          (hold),
     .ana_en         (ana_term_en),
     .ana_data       (ana_term_data),
@@ -437,7 +451,7 @@ module imc_chan #(
 
   mem_2p256x32 u_mem_syn (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (chan_rst_n),
     .test_mode  (test_mode),
     .clear      (clearing),
     .clear_addr (clear_addr),
@@ -457,7 +471,7 @@ module imc_chan #(
 
   chan_odly u_odly (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (chan_rst_n),
     .scan_en   (scan_en),
     .clear     (hold),
     .run       (run),
@@ -483,8 +497,8 @@ module imc_chan #(
   // STATUS
   reg sat_q;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always @(posedge clk or negedge chan_rst_n) begin
+    if (!chan_rst_n)
       sat_q <= 1'b0;
     else
       sat_q <= fft_sat | rot_sat | z_sat | nlms_sat;

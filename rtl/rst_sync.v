@@ -16,6 +16,11 @@ module rst_sync (
     stage[1] <= stage[0];
   end
 
-  assign rst_out_n = test_mode ? test_rst_n : stage[1];
+  rst_mux u_rst_mux (
+    .functional_rst_n (stage[1]),
+    .test_rst_n       (test_rst_n),
+    .test_mode        (test_mode),
+    .rst_out_n        (rst_out_n)
+  );
 
 endmodule

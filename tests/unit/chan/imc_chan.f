@@ -5,6 +5,8 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 rtl/cg.v
+rtl/rst_mux.v
+rtl/rst_sync.v
 rtl/mem_2p256x32.v
 rtl/chan_seq.v
 rtl/afb.v
