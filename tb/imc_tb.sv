@@ -9,6 +9,7 @@ module imc_tb;
   localparam longint CLEAR_WAIT = 160;
   localparam int MAX_SLOTS = 8192;
   localparam int MAX_EVENTS = 1024;
+  localparam int MAX_FRAMES = 1024;
   localparam int MAX_SEGMENTS = 16;
   localparam longint WATCHDOG_EDGES = 60000;
 
@@ -174,6 +175,7 @@ module imc_tb;
   localparam int SEG_COEF_SET = 12;
   localparam int SEG_EMPTY = 13;
   localparam int SEG_FIRST_SAT_FRAME = 14;
+  localparam int SEG_FIRST_ADAPT = 15;
 
   localparam logic [7:0] EVENT_STRAY = 8'd1;
   localparam logic [7:0] EVENT_CHIRP = 8'd2;
@@ -183,6 +185,7 @@ module imc_tb;
   logic [31:0]  header [256];
   logic [63:0]  events [MAX_EVENTS];    // {kind, segment, 16'b0, edge offset from c0}
   logic [15:0]  coef_new [48];
+  logic [3:0]   adapt_flags [MAX_FRAMES];   // model's flag per frame from lock, segments in turn
 
   function automatic logic [31:0] seg_word(int seg, int field);
     return header[HDR_SEGMENT_BASE + HDR_SEGMENT_WORDS * seg + field];
@@ -196,6 +199,7 @@ module imc_tb;
     $readmemh({base, ".out.hex"}, expected);
     $readmemh({base, ".evt.hex"}, events);
     $readmemh({base, ".coef.hex"}, coef_new);
+    $readmemh({base, ".adapt.hex"}, adapt_flags);
     if (header[0] !== CASE_MAGIC)
       fail({"case ", name, " not loaded"});
   endtask
@@ -430,6 +434,8 @@ module imc_tb;
   endtask
 
   longint write_done_edge = 0;       // edge of the response handshake
+  longint write_address_edge = 0;    // bus_clk edge that takes the write address
+  longint write_data_edge = 0;       // bus_clk edge that takes the write data
   longint write_perform_edge = 0;    // bus_clk edge from which the response is valid
   longint read_done_edge = 0;
   longint read_accept_edge = 0;      // bus_clk edge that takes the read address
@@ -463,6 +469,10 @@ module imc_tb;
       address_fire = s_axi_awvalid && s_axi_awready === 1'b1;
       data_fire = s_axi_wvalid && s_axi_wready === 1'b1;
       response_fire = s_axi_bvalid === 1'b1;
+      if (address_fire)
+        write_address_edge = edge_count + 1;
+      if (data_fire)
+        write_data_edge = edge_count + 1;
       if (response_fire && !(address_done && data_done))
         fail($sformatf("write response to %h before its request was taken", address));
       if (response_fire) begin
@@ -588,6 +598,8 @@ module imc_tb;
     if (latency_low != latency_high && latency_high >= 0)
       fail($sformatf("latency varies from %0d to %0d", latency_low, latency_high));
     $display("FIGURE sample_interval_cycles %0d", gap_high);
+    if (adapt_reads > 0)
+      $display("STATUS.ADAPT checked in %0d reads", adapt_reads);
     if (errors == 0)
       $display("BENCH PASS");
     else begin
@@ -622,6 +634,8 @@ module imc_tb;
   localparam int EVENT_SAT = 1;
   localparam int EVENT_DROP = 2;
   localparam int EVENT_EMPTY = 3;
+
+  localparam int STATUS_ADAPT = 2;
 
   localparam logic [31:0] ID_VALUE = 32'h494D_4301;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0403;
@@ -742,6 +756,80 @@ module imc_tb;
     end
   endtask
 
+  // The first saturation of a segment falls in the partition's frame F, which
+  // runs from edge c0 + 96F + 2. Slot 7's tap writes reach three edges into
+  // the next frame, and one slot is allowed for the registers from sts_sat to
+  // EVENTS, which the specification does not count.
+  localparam longint SAT_MARGIN = 3 + SLOT_CYCLES;
+
+  task automatic check_sat_frame(int seg);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint first = longint'(seg_word(seg, SEG_FIRST_SAT_FRAME));
+    longint frame_start = seg_c0 + FRAME_CYCLES * first + 2;
+    longint decide;
+    if (seg_word(seg, SEG_SAT) == 0) begin
+      fail($sformatf("case segment %0d does not saturate", seg));
+      return;
+    end
+    wait_edge(frame_start - 8);
+    axi_read(REG_EVENTS, data, response);
+    decide = read_accept_edge + 2;
+    if (decide > frame_start)
+      fail($sformatf("bench timing: EVENTS read decided at edge %0d, after frame %0d starts", decide, first));
+    else if (response !== OKAY || data[EVENT_SAT] !== 1'b0)
+      fail($sformatf("EVENTS.SAT reads %b before frame %0d, the model's first saturating frame", data[EVENT_SAT],
+                     first));
+    wait_edge(frame_start + FRAME_CYCLES + SAT_MARGIN - 2);
+    axi_read(REG_EVENTS, data, response);
+    decide = read_accept_edge + 2;
+    if (decide < frame_start + FRAME_CYCLES + SAT_MARGIN)
+      fail($sformatf("bench timing: EVENTS read decided at edge %0d, before frame %0d is over", decide, first));
+    else if (response !== OKAY || data[EVENT_SAT] !== 1'b1)
+      fail($sformatf("EVENTS.SAT still clear after frame %0d, the model's first saturating frame", first));
+  endtask
+
+  // STATUS.ADAPT shows the flag of the current frame, loaded at the
+  // boundary edge c0 + 96f. A read decided at edge D sees it when D - 1 is
+  // at or after that edge.
+  int adapt_reads = 0;
+
+  task automatic check_adapt(int seg);
+    logic [31:0] data;
+    logic [1:0] response;
+    longint decide;
+    longint frame;
+    axi_read(REG_STATUS, data, response);
+    decide = read_accept_edge + 2;
+    if (decide - 1 < seg_c0)
+      return;
+    frame = (decide - 1 - seg_c0) / FRAME_CYCLES;
+    if (response !== OKAY)
+      fail("STATUS read refused");
+    else if (data[STATUS_ADAPT] !== adapt_flags[int'(seg_word(seg, SEG_FIRST_ADAPT)) + int'(frame)][0])
+      fail($sformatf("STATUS.ADAPT reads %b in frame %0d (read decided at edge %0d), model %0d", data[STATUS_ADAPT],
+                     frame, decide, adapt_flags[int'(seg_word(seg, SEG_FIRST_ADAPT)) + int'(frame)][0]));
+    adapt_reads++;
+  endtask
+
+  // One read every 101 edges walks through every phase of the frame.
+  task automatic check_adapt_until(int seg, int last_slot);
+    while (edge_count + 101 < seg_c0 + SLOT_CYCLES * last_slot) begin
+      wait_edge(edge_count + 101);
+      check_adapt(seg);
+    end
+  endtask
+
+  // Stop in mid-frame at the given phase of the top's grid.
+  task automatic stop_run_at_phase(int phase);
+    longint frame_edge = seg_c0 + FRAME_CYCLES * ((edge_count - seg_c0) / FRAME_CYCLES + 1);
+    wait_edge(frame_edge + phase - 4);
+    write_expect(REG_CTRL, ctrl_word(seg_id, 1'b0), OKAY);
+    optional_between(write_perform_edge, write_perform_edge + 2);
+    discard_from(write_perform_edge + 3);
+    cut_stream_before(write_perform_edge);
+  endtask
+
   // RUNS
   task automatic run_workload();
     load_case("workload");
@@ -783,16 +871,27 @@ module imc_tb;
     end_checks_at_segment_end();
   endtask
 
+  // Full-scale samples saturate the synthesis. After a stop in mid-frame the
+  // second segment saturates taps, errors and the inverse rotation, with the
+  // detector turning adaptation on and off.
   task automatic run_fullscale();
     load_case("fullscale");
     power_on();
     configure(0);
     start_run(0, segment_slots(0));
-    wait_slot(4);
-    check_sat(0);
+    check_sat_frame(0);
     wait_slot(segment_slots(0) - 30);
     check_sat(0);
+    stop_run_at_phase(53);
+    write_expect(REG_EVENTS, 32'd1 << EVENT_SAT, OKAY);
+    read_expect(REG_EVENTS, 0, 32'd1 << EVENT_SAT, OKAY);
+    configure(1);
+    start_run(1, segment_slots(1));
+    check_sat_frame(1);
+    check_adapt_until(1, segment_slots(1) - 30);
     end_checks_at_segment_end();
+    if (adapt_reads < 20)
+      fail($sformatf("only %0d STATUS.ADAPT reads", adapt_reads));
   endtask
 
   // Relock: the stream moves by 11 cycles, and a stray strobe follows the clear.
@@ -1027,7 +1126,10 @@ module imc_tb;
     power_on();
     configure(0);
     start_run(0, segment_slots(0));
+    check_adapt_until(0, segment_slots(0) - 30);
     end_checks_at_segment_end();
+    if (adapt_reads < 20)
+      fail($sformatf("only %0d STATUS.ADAPT reads", adapt_reads));
   endtask
 
   // AXI: responses, strobes, collisions. The case adapts in every frame, so
@@ -1071,6 +1173,9 @@ module imc_tb;
     join
     if (other_response !== OKAY || response !== OKAY)
       fail("simultaneous read and write refused");
+    if (write_address_edge != read_accept_edge || write_data_edge != read_accept_edge)
+      fail($sformatf("read taken at edge %0d, write address at %0d and data at %0d, expected one edge",
+                     read_accept_edge, write_address_edge, write_data_edge));
     if (data !== 32'h0000_1111)
       fail($sformatf("read meeting a write of THR_OFF returned %h, expected the old value 00001111", data));
     read_expect(REG_THR_OFF, 32'h0000_2222, 32'hFFFF_FFFF, OKAY);
@@ -1080,11 +1185,98 @@ module imc_tb;
       axi_read(REG_CTRL, other, other_response);
     join
 
+    write_while_response_waits();
+
     wait_slot(segment_slots(0) - 30);
     read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
     end_checks_at_segment_end();
     clear_meets_event();
     clk_registers_in_reset();
+  endtask
+
+  // Three writes while the first response is held by bready low. The second
+  // is taken at once but performed only after the response is taken, and the
+  // third address waits until the second has been used.
+  task automatic write_while_response_waits();
+    longint first_edge;
+    longint response_edge;
+    logic [31:0] data;
+    logic [1:0] response;
+    write_expect(REG_THR_OFF, 32'h0000_0A0A, OKAY);
+    write_expect(REG_THR_ON, 32'h0000_0C0C, OKAY);
+
+    align_drive_point();
+    s_axi_awaddr = REG_THR_OFF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wdata = 32'h0000_0B0B;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    to_sample_point();
+    first_edge = edge_count + 1;
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail("idle slave does not take a write at once");
+    to_drive_point();
+    s_axi_awaddr = REG_THR_OFF;
+    s_axi_wdata = 32'h0000_0D0D;
+
+    // second write, taken while the first is being performed
+    to_sample_point();
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)
+      fail($sformatf("second write taken at edge %0d, before the first was used", edge_count + 1));
+    to_drive_point();
+    to_sample_point();
+    if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY)
+      fail($sformatf("first write response not valid from edge %0d", first_edge + 2));
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail($sformatf("second write not taken at edge %0d, after the first was used", edge_count + 1));
+    to_drive_point();
+    s_axi_awaddr = REG_THR_ON;
+    s_axi_wdata = 32'h0000_0E0E;
+
+    // third write waits while the response is held
+    fork
+      axi_read(REG_THR_OFF, data, response);
+      repeat (6) begin
+        to_sample_point();
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0)
+          fail("third write taken while the second waits for the first response");
+        if (s_axi_bvalid !== 1'b1)
+          fail("first write response dropped while bready is low");
+        to_drive_point();
+      end
+    join
+    if (response !== OKAY || data !== 32'h0000_0B0B)
+      fail($sformatf("THR_OFF reads %h while the second write waits, expected 00000B0B", data));
+
+    // take the first response, then the second, then the third
+    s_axi_bready = 1'b1;
+    to_sample_point();
+    response_edge = edge_count + 1;
+    to_drive_point();
+    to_sample_point();
+    if (s_axi_bvalid !== 1'b0)
+      fail($sformatf("response still valid at edge %0d after its handshake", edge_count + 1));
+    if (s_axi_awready !== 1'b0)
+      fail($sformatf("third address taken at edge %0d, before the second write was used", edge_count + 1));
+    to_drive_point();
+    to_sample_point();
+    if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY)
+      fail($sformatf("second write not performed at edge %0d, the first after its response", response_edge + 2));
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail($sformatf("third write not taken at edge %0d", edge_count + 1));
+    to_drive_point();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    to_sample_point();
+    to_drive_point();
+    to_sample_point();
+    if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY)
+      fail("third write not answered");
+    to_drive_point();
+    s_axi_bready = 1'b0;
+    read_expect(REG_THR_OFF, 32'h0000_0D0D, 32'hFFFF_FFFF, OKAY);
+    read_expect(REG_THR_ON, 32'h0000_0E0E, 32'hFFFF_FFFF, OKAY);
   endtask
 
   // A W1C clear of RELOCK is performed from three edges before to three

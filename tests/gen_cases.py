@@ -27,7 +27,7 @@ HDR_SEGMENT_BASE = 16
 HDR_SEGMENT_WORDS = 16
 SEG_FIELDS = ["first", "slots", "en", "mu", "delta", "thr_on", "thr_off", "chirp_clr",
               "adapt_mode", "sat", "first_event", "event_count", "coef_set", "empty",
-              "first_sat_frame"]
+              "first_sat_frame", "first_adapt"]
 CFG_KEYS = ("en", "mu", "delta", "adapt_mode", "thr_on", "thr_off")
 
 
@@ -127,6 +127,7 @@ def write_case(name, segments):
     expected = []
     events = []
     coefs = [0] * 48
+    adapt = []
     header[0] = MAGIC
     header[HDR_SEGMENTS] = len(segments)
     for index, segment in enumerate(segments):
@@ -137,7 +138,7 @@ def write_case(name, segments):
         fields = dict(segment)
         fields.update(first=len(stimulus), slots=slots, first_event=len(events),
                       sat=int(sat_frame is not None), coef_set=int(segment.get("coefs") is not None),
-                      empty=int((~segment["filled"]).sum()),
+                      empty=int((~segment["filled"]).sum()), first_adapt=len(adapt),
                       first_sat_frame=0xFFFFFFFF if sat_frame is None else sat_frame)
         kinds = [(EVENT_STRAY, offset) for offset in segment["strays"]]
         kinds += [(EVENT_CHIRP, offset) for offset in segment["chirps"]]
@@ -158,6 +159,7 @@ def write_case(name, segments):
             expected.append(word)
         if segment.get("coefs") is not None:
             coefs = list(segment["coefs"])
+        adapt.extend(result["adapt"])
     header[HDR_SLOTS] = len(stimulus)
     header[HDR_EVENTS] = len(events)
     files = {
@@ -166,6 +168,7 @@ def write_case(name, segments):
         "out": expected,
         "evt": [hex_word(word, 16) for word in events] or [hex_word(0, 16)],
         "coef": [hex_word(word, 4) for word in coefs],
+        "adapt": [str(int(flag)) for flag in adapt],
     }
     for suffix, lines in files.items():
         with open(os.path.join(CASES, "{}.{}.hex".format(name, suffix)), "w") as handle:
@@ -238,6 +241,35 @@ def fullscale_case(rng):
     return [make_segment(np.array(channels), adapt_mode=1)]
 
 
+# Group A subbands first see a strong desired tone over a silent reference,
+# so their taps saturate while the loud group B references keep the detector
+# on. Then group A's references turn loud and the energy falls below the
+# threshold, so the saturated taps stop adapting and drive the errors and
+# the inverse rotation into saturation.
+def saturating_channels(rng, slots, desired=8000, loud=8000, reference=5500, period=(5, 5)):
+    n = np.arange(slots)
+    second = (n // 8) % sum(period) >= period[0]
+    channels = []
+    for channel in range(4):
+        x = np.zeros(slots, complex)
+        for k in range(8):
+            centre = (k + 0.5) / 16
+            if k < 4:
+                x += ~second * desired * np.exp(2j * np.pi * (centre * n + rng.uniform()))
+                x += second * reference * np.exp(2j * np.pi * (-centre * n + rng.uniform()))
+            else:
+                x += ~second * loud * np.exp(2j * np.pi * (-centre * n + rng.uniform()))
+        channels.append(quantize(x))
+    return np.array(channels)
+
+
+def fullscale_saturating(rng):
+    samples = saturating_channels(rng, 320)
+    energy = block_energy(samples, mu=0, delta=0)
+    threshold = int(np.sqrt(np.percentile(energy[4:], 25) * np.percentile(energy[4:], 75)))
+    return make_segment(samples, mu=0, delta=0, thr_on=threshold, thr_off=threshold)
+
+
 def relock_case(rng):
     before = 150
     first = radar_channels(rng, before + 8, 3000, 6000)
@@ -304,6 +336,7 @@ if __name__ == "__main__":
         "coef": coef_case(rng),
         "adapt": adapt_case(rng),
     }
+    cases["fullscale"].append(fullscale_saturating(np.random.default_rng(2)))
     for name, segments in cases.items():
         write_case(name, segments)
         print(name, sum(segment["samples"].shape[1] for segment in segments), "slots")
