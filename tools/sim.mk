@@ -1,4 +1,4 @@
-.PHONY: bench bench-verilator bench-files cases
+.PHONY: bench bench-verilator bench-files cases reset-xcheck
 
 SIM_DIR := build/tb
 SIM_RUNS := workload chirp offgrid fullscale relock reset_clk reset_bus reset_both axi coef adapt
@@ -59,3 +59,18 @@ bench-verilator: $(SIM_DIR)/verilator/Vimc_tb
 	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
 	done; \
 	exit $$status
+
+# FOUR-STATE RESET CHECK
+# XCHECK_DESIGN is the design under test: the RTL by default, a netlist of
+# the top later. The kit's models stay in XCHECK_MODELS.
+XCHECK_DIR ?= build/verif/reset_xcheck
+XCHECK_MODELS ?= $(SIM_MODELS)
+XCHECK_DESIGN ?= $(sort $(wildcard rtl/*.v))
+XCHECK_BENCH := tb/reset_xcheck_tb.sv
+
+reset-xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' +define+FUNCTIONAL +incdir+rtl $(XCHECK_MODELS) $(XCHECK_DESIGN) $(XCHECK_BENCH) > $(XCHECK_DIR)/files.f
+	poppy sim -f $(XCHECK_DIR)/files.f --top reset_xcheck_tb --seed $(SIM_SEED) --threads 1 --build-threads 2 \
+	  --cache $(XCHECK_DIR)/cache > $(XCHECK_DIR)/sim.log 2>&1; \
+	  code=$$?; grep -v "^- " $(XCHECK_DIR)/sim.log | tail -n 24; exit $$code
