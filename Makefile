@@ -8,16 +8,28 @@ VIEW_FILES := $(CHAN_VIEWS)/imc_chan.lef $(CHAN_VIEWS)/imc_chan_slow.lib $(CHAN_
 RTL = $(sort $(wildcard rtl/*.v))
 INCLUDES = $(wildcard rtl/*.vh)
 FLOW_COMMON := flow/common.tcl
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
 include tools/flow.mk
 -include tools/sim.mk
 
-.PHONY: all ci synth-chan floorplan-chan grid-chan gplace-chan place-chan views-chan report-chan \
+.PHONY: all ci synth-chan floorplan-chan grid-chan gplace-chan place-chan cts-chan groute-chan route-chan final-chan \
+        views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top report-top \
         eqcheck-chan floorplan-check early early-chan early-top pictures clean-flow FORCE
 FORCE:
 
 all: place-chan views-chan place-top pictures
+
+# GDS
+# $(call stream,FOLDER,LEFS,CELL_GDS): the final DEF with its cells' layouts.
+define stream
+QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py -rd def=$(1)/final.def -rd lefs="$(2)" -rd gds="$(3)" \
+  -rd map=$(PLATFORM)/sg13g2.map -rd out=$(1)/final.gds > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -35,6 +47,10 @@ floorplan-chan: $(CHAN)/2_floorplan.odb
 grid-chan: $(CHAN)/3_grid.odb
 gplace-chan: $(CHAN)/4_gplace.odb
 place-chan: $(CHAN)/5_place.odb report-chan
+cts-chan: $(CHAN)/6_cts.odb
+groute-chan: $(CHAN)/7_groute.odb
+route-chan: $(CHAN)/8_route.odb
+final-chan: $(CHAN)/final.gds report-chan-final
 views-chan: $(CHAN_VIEWS)/imc_chan.lef
 
 $(eval $(call stamp,$(CHAN)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl constraints/imc_chan.sdc))
@@ -57,18 +73,41 @@ $(eval $(call stamp,$(CHAN)/5_place.sha,$(CHAN)/4_gplace.odb $(FLOW_COMMON) flow
 $(CHAN)/5_place.odb: $(CHAN)/5_place.sha
 	$(call layout,imc_chan,flow/place_detail.tcl,$(CHAN)/5_place.log)
 
-report-chan: $(CHAN)/reports/place_func_aged_slow.summary.rpt
-$(CHAN)/reports/place_func_aged_slow.summary.rpt: $(CHAN)/5_place.odb flow/report_place.tcl
-	@mkdir -p $(@D)
-	$(call layout,imc_chan,flow/report_place.tcl,$(CHAN)/reports/func_aged_slow.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
-	$(call layout,imc_chan,flow/report_place.tcl,$(CHAN)/reports/func_aged_fast.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
+$(eval $(call stamp,$(CHAN)/6_cts.sha,$(CHAN)/5_place.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/cts.tcl flow/trunk_imc_chan.tcl constraints/imc_chan.sdc))
+$(CHAN)/6_cts.odb: $(CHAN)/6_cts.sha
+	$(call layout,imc_chan,flow/cts.tcl,$(CHAN)/6_cts.log)
 
-# Timing views of the placed partition, one corner a session.
-$(CHAN_VIEWS)/imc_chan.lef: $(CHAN)/5_place.odb flow/abstract.tcl constraints/imc_chan.sdc
+$(eval $(call stamp,$(CHAN)/7_groute.sha,$(CHAN)/6_cts.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/route_global.tcl constraints/imc_chan.sdc))
+$(CHAN)/7_groute.odb: $(CHAN)/7_groute.sha
+	@mkdir -p $(CHAN)/reports
+	$(call layout,imc_chan,flow/route_global.tcl,$(CHAN)/7_groute.log)
+
+$(eval $(call stamp,$(CHAN)/8_route.sha,$(CHAN)/7_groute.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/route_detail.tcl $(LAYOUT_HOOKS) constraints/imc_chan.sdc))
+$(CHAN)/8_route.odb: $(CHAN)/8_route.sha
+	$(call layout,imc_chan,flow/route_detail.tcl,$(CHAN)/8_route.log)
+
+$(eval $(call stamp,$(CHAN)/9_final.sha,$(CHAN)/8_route.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/finish.tcl $(LAYOUT_HOOKS) constraints/imc_chan.sdc))
+$(CHAN)/9_final.odb: $(CHAN)/9_final.sha
+	$(call layout,imc_chan,flow/finish.tcl,$(CHAN)/9_final.log)
+
+$(eval $(call stamp,$(CHAN)/gds.sha,$(CHAN)/9_final.odb flow/merge_gds.py))
+$(CHAN)/final.gds: $(CHAN)/gds.sha
+	$(call stream,$(CHAN),$(KIT_LEFS),$(KIT_GDS))
+
+report-chan: $(CHAN)/reports/5_place_func_aged_slow.summary.rpt
+report-chan-final: $(CHAN)/reports/9_final_func_aged_slow.summary.rpt
+$(CHAN)/reports/%_func_aged_slow.summary.rpt: $(CHAN)/%.odb flow/report_stage.tcl
 	@mkdir -p $(@D)
+	$(call layout,imc_chan,flow/report_stage.tcl,$(CHAN)/reports/$*_func_aged_slow.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
+	$(call layout,imc_chan,flow/report_stage.tcl,$(CHAN)/reports/$*_func_aged_fast.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
+
+# Timing views and abstract of the routed partition, one corner a session.
+$(eval $(call stamp,$(CHAN_VIEWS)/views.sha,$(CHAN)/9_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/imc_chan.sdc))
+$(CHAN_VIEWS)/imc_chan.lef: $(CHAN_VIEWS)/views.sha
 	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/slow.log,CORNER=slow)
 	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/fast.log,CORNER=fast)
 	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/typ.log,CORNER=typ)
+$(CHAN_VIEWS)/imc_chan_%.lib: $(CHAN_VIEWS)/imc_chan.lef ;
 
 # TOP
 synth-top: $(TOP)/synth.v
@@ -97,11 +136,11 @@ $(eval $(call stamp,$(TOP)/5_place.sha,$(TOP)/4_gplace.odb $(VIEW_FILES) $(FLOW_
 $(TOP)/5_place.odb: $(TOP)/5_place.sha
 	$(call layout,imc_top,flow/place_detail.tcl,$(TOP)/5_place.log)
 
-report-top: $(TOP)/reports/place_func_aged_slow.summary.rpt
-$(TOP)/reports/place_func_aged_slow.summary.rpt: $(TOP)/5_place.odb $(VIEW_FILES) flow/report_place.tcl
+report-top: $(TOP)/reports/5_place_func_aged_slow.summary.rpt
+$(TOP)/reports/%_func_aged_slow.summary.rpt: $(TOP)/%.odb $(VIEW_FILES) flow/report_stage.tcl
 	@mkdir -p $(@D)
-	$(call layout,imc_top,flow/report_place.tcl,$(TOP)/reports/func_aged_slow.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
-	$(call layout,imc_top,flow/report_place.tcl,$(TOP)/reports/func_aged_fast.log,SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
+	$(call layout,imc_top,flow/report_stage.tcl,$(TOP)/reports/$*_func_aged_slow.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
+	$(call layout,imc_top,flow/report_stage.tcl,$(TOP)/reports/$*_func_aged_fast.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
 
 # PICTURES
 pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png

@@ -1,13 +1,13 @@
-# Timing view of the placed partition for one corner, and its LEF abstract.
-# Before the clock tree the view counts the clock as ideal.
+# Timing view of the routed partition for one corner, and its LEF abstract.
 # Each corner gets a session of its own, or the fast view would carry the slow
-# clock-to-output and hide hold misses at the top.
+# clock-to-output and hide hold misses at the top. The view is written without
+# the driving cell on the ports, which would count in every arc.
 source flow/common.tcl
 set corner $::env(CORNER)
 set views $::env(CHAN_VIEWS)
 set sdc_no_driver 1
-open_stage 5_place [list $corner]
-estimate_parasitics -placement
+open_stage 9_final [list $corner]
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
 
 write_timing_model -corner $corner -library_name imc_chan_$corner -cell_name imc_chan $views/imc_chan_$corner.lib
 if {$corner eq "slow"} {

@@ -35,12 +35,25 @@ proc read_constraints {} {
     source $platform/setRC.tcl
 }
 
+# HOOKS
+# Steps that only the layout tool in use offers live beside its make include.
+# A stage runs them where they are given and goes on without them otherwise.
+proc run_hook {name} {
+    if {![info exists ::env(HOOKS)]} return
+    set file $::env(HOOKS)/$name.tcl
+    if {[file exists $file]} { uplevel #0 [list source $file] }
+}
+
 # CHECKPOINTS
+# Behind the clock tree the SDC takes its port delays from the tree's mean
+# arrival, so it must know that the tree is built before it is read.
 proc open_stage {stage {corners {slow fast}}} {
     global out
+    set ::clock_tree_built [expr {$stage ni {2_floorplan 3_grid 4_gplace 5_place}}]
     read_libraries $corners
     read_db $out/$stage.odb
     read_constraints
+    if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 }
 
 proc save_stage {stage} {

@@ -41,7 +41,15 @@ set y1 [expr {$y0 + $core_height}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 [expr {$x1 + $x0}] [expr {$y1 + $y0}]] \
     -core_area [list $x0 $y0 $x1 $y1]
-source $platform/make_tracks.tcl
+
+# TRACKS
+# The platform's tracks miss the cells' grid. These follow the site width in x
+# and a ninth of the row height in y, so that every pin lies on a track.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # MACROS
 # History and synthesis memories sit in the north corners with their pins
@@ -50,8 +58,10 @@ source $platform/make_tracks.tcl
 set middle [expr {$site_width * round(($x0 + $x1) / 2 / $site_width)}]
 place_macro -macro_name [find_macro u_mem_ana] -location [list $x0 [expr {$y1 - $sram_height}]] -orientation R0 -exact
 place_macro -macro_name [find_macro u_mem_syn] -location [list [expr {$x1 - $sram_width}] [expr {$y1 - $sram_height}]] -orientation R0 -exact
-place_macro -macro_name [find_macro u_mem_ref] -location [list [expr {$middle - $sram_width}] $y0] -orientation MX -exact
-place_macro -macro_name [find_macro u_mem_tap] -location [list $middle $y0] -orientation MX -exact
+# The two south memories keep a small gap, since their outer shapes may not abut.
+set half_gap [expr {$site_width * round($sram_gap / 2 / $site_width)}]
+place_macro -macro_name [find_macro u_mem_ref] -location [list [expr {$middle - $half_gap - $sram_width}] $y0] -orientation MX -exact
+place_macro -macro_name [find_macro u_mem_tap] -location [list [expr {$middle + $half_gap}] $y0] -orientation MX -exact
 require_legal_macros
 
 # KEEP-OUTS
@@ -82,5 +92,10 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$y0-$band_top
 set_io_pin_constraint -pin_names $east_ports -region right:$y0-$band_top
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# The clock pin sits on Metal5 at mid-height, where the trunk starts its run
+# west along the middle of the logic band.
+set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $die_right [expr {($y0 + $y1) / 2}]] -pin_size {1.0 0.4} -force_to_die_boundary
 
 save_stage 2_floorplan

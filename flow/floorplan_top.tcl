@@ -39,7 +39,15 @@ set die_height [expr {$y1 + $y0}]
 puts [format "top logic %.0f um2 in a column %.1f um wide; die %.1f x %.1f um (%.2f:1)" \
     $cell_area $logic_width $die_width $die_height [expr {$die_width / $die_height}]]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] -core_area [list $x0 $y0 $x1 $y1]
-source $platform/make_tracks.tcl
+
+# TRACKS
+# The platform's tracks miss the cells' grid. These follow the site width in x
+# and a ninth of the row height in y, so that every pin lies on a track.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # PARTITIONS
 # Partition 0 stands at the north. Each row of the column is snapped to the

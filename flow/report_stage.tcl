@@ -1,9 +1,16 @@
 # One mode and one corner a session, as sign-off times them.
 source flow/common.tcl
+set stage $::env(STAGE)
 set corner $::env(SIGNOFF_ROLE)
-open_stage 5_place [list $corner]
-estimate_parasitics -placement
-set report $out/reports/place_$::env(SIGNOFF_MODE)_$corner
+open_stage $stage [list $corner]
+if {$stage in {7_groute}} {
+    estimate_parasitics -global_routing
+} elseif {$stage in {8_route 9_final}} {
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
+set report $out/reports/${stage}_$::env(SIGNOFF_MODE)_$corner
 
 report_checks -path_delay max -group_path_count 20 -fields {fanout capacitance slew} -digits 3 > $report.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $report.hold.rpt
