@@ -20,9 +20,12 @@ TOP=$(1) OUT=build/$(1) THREADS=$(THREADS) BLACKBOX="$(2)" RTL="$(RTL)" \
 grep FLOW-040 build/$(1)/synth.log
 endef
 
+# Steps of the layout tool's own, which the stages run where they are given.
+LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
+
 # $(call layout,LEVEL,SCRIPT,LOG,EXTRA_ENV)
 define layout
-LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
+LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) HOOKS=tools/hooks $(4) \
   laypnr -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 ! grep -E '$(UNMATCHED)' $(3)
 endef
