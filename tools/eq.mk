@@ -1,0 +1,66 @@
+# Equivalence of the partition's last CI netlist with its RTL.
+
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+RTL ?= $(sort $(wildcard rtl/*.v))
+INCLUDES ?= $(wildcard rtl/*.vh)
+EQ_STAGE ?= 4_gplace
+EQ_BUDGET ?= 600
+EQ_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQ_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: eq-chan eq-chan-bad
+
+# $(call eq_inputs,FOLDER,LEVEL)
+# The netlist and the reference are written in one recipe, from the database
+# and the RTL as they stand, so that no input of another build can slip in.
+define eq_inputs
+rm -rf $(1) && mkdir -p $(1)/in
+LEVEL=$(2) OUT=build/$(2) THREADS=$(THREADS) STAGE=$(EQ_STAGE) NETLIST=$(1)/in/net.v \
+  laypnr -exit flow/eq_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
+cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIB) $(1)/in/
+gatesyn ref --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) --lib $(1)/in/$(notdir $(EQ_SRAM_LIB)) \
+  -I rtl --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1 \
+  || { tail -20 $(1)/ref.log; exit 1; }
+endef
+
+# $(call eq_run,FOLDER,LEVEL)
+# No synthesis stages are given as hints. Stages from another synthesis run
+# than the netlist's sent the search astray (113 s against 8 s), and on the
+# clock-gated partition of run 07 the ladder of stages found no answer.
+define eq_run
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: ['in/$(notdir $(EQ_STDCELL_LIB))', 'in/$(notdir $(EQ_SRAM_LIB))']" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "reset: {rst_n: 0}" \
+  "reset_cycles: 2" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQ_BUDGET)" \
+  "report_json: report.json" > $(1)/job.yaml
+cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  code=$$?; grep -h 'Verdict\|Found difference' eqcheck.log | cut -c1-240; \
+  test $$code -eq 0 || { echo "equivalence: exit $$code, only 0 passes"; exit 1; }
+endef
+
+EQ_CHAN := build/checks/eq_chan
+
+eq-chan: build/imc_chan/$(EQ_STAGE).odb $(RTL) $(INCLUDES) flow/eq_netlist.tcl
+	$(call eq_inputs,$(EQ_CHAN),imc_chan)
+	$(call eq_run,$(EQ_CHAN),imc_chan)
+
+# Failing case: the first NAND gate of the netlist becomes a NOR gate.
+EQ_BAD := build/checks/eq_chan_bad
+eq-chan-bad: build/imc_chan/$(EQ_STAGE).odb $(RTL) $(INCLUDES) flow/eq_netlist.tcl
+	$(call eq_inputs,$(EQ_BAD),imc_chan)
+	sed -i '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQ_BAD)/in/net.v
+	$(call eq_run,$(EQ_BAD),imc_chan)
