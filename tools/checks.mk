@@ -1,0 +1,87 @@
+# The project's own checks: equivalence in CI, scan shift, trunk report, reset
+# crossings, flat timing and the measured figures.
+
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+CHAN ?= build/imc_chan
+TOP ?= build/imc_top
+CHAN_VIEWS ?= $(CHAN)/views
+CHECKS := build/checks
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+include tools/eq.mk
+
+.PHONY: checks scan-shift scan-shift-bad reset-crossing reset-crossing-bad trunk-report trunk-report-chan \
+        trunk-report-top trunk-report-bad flat-timing flat-timing-bad measure
+
+checks: scan-shift trunk-report reset-crossing flat-timing measure
+
+# $(call check_layout,LEVEL,SCRIPT,LOG,EXTRA_ENV)
+define check_layout
+mkdir -p $(dir $(3))
+LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
+  laypnr -exit $(2) > $(3) 2>&1; code=$$?; grep -v '^read \|^\[INFO\|^wrote ' $(3) | tail -n 40; exit $$code
+endef
+
+# The routed netlist of a level, or its placed one until it is routed.
+netlist_of = $(if $(wildcard build/$(1)/final.v),build/$(1)/final.v,$(CHECKS)/netlists/$(1)_5_place.v)
+
+$(CHECKS)/netlists/%_5_place.v: build/%/5_place.odb scripts/stage_netlist.tcl
+	$(call check_layout,$*,scripts/stage_netlist.tcl,$(CHECKS)/netlists/$*_5_place.log,STAGE=5_place NETLIST=$@)
+
+# SCAN SHIFT
+SCAN := $(CHECKS)/scan
+SCAN_MODELS := +define+FUNCTIONAL \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# $(call scan_shift,NAME,TOP,TRACED_NETLISTS,SIMULATED_NETLISTS)
+define scan_shift
+mkdir -p $(SCAN)
+python3 scripts/scan_shift.py --liberty $(STDCELL_LIB) --liberty $(SRAM_LIB) --top $(2) --bench $(SCAN)/$(1)_tb.sv $(3)
+printf '%s\n' $(SCAN_MODELS) $(4) $(SCAN)/$(1)_tb.sv > $(SCAN)/$(1).f
+poppy sim -f $(SCAN)/$(1).f --top scan_shift_tb -nospecify --threads 1 --build-threads 2 \
+  --cache $(SCAN)/cache > $(SCAN)/$(1).log 2>&1; code=$$?; grep -v '^- \|warning' $(SCAN)/$(1).log | tail -n 24; exit $$code
+endef
+
+scan-shift: $(call netlist_of,imc_chan) $(call netlist_of,imc_top)
+	$(call scan_shift,imc_chan,imc_chan,$(call netlist_of,imc_chan),$(call netlist_of,imc_chan))
+	$(call scan_shift,imc_top,imc_top,$(call netlist_of,imc_top) $(call netlist_of,imc_chan),$(call netlist_of,imc_chan) $(call netlist_of,imc_top))
+
+# Failing case: the first scan data pin of the partition is tied low, and the
+# bench from the intact netlist is run on that copy.
+scan-shift-bad: $(call netlist_of,imc_chan)
+	mkdir -p $(SCAN)
+	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $< > $(SCAN)/imc_chan_cut.v
+	$(call scan_shift,imc_chan_cut,imc_chan,$<,$(SCAN)/imc_chan_cut.v)
+
+# TRUNK REPORT
+trunk-report: trunk-report-chan trunk-report-top
+trunk-report-chan: $(CHAN)/final.odb scripts/trunk_report.tcl
+	$(call check_layout,imc_chan,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_chan.log,LAYOUT=$<)
+trunk-report-top: $(TOP)/final.odb scripts/trunk_report.tcl
+	$(call check_layout,imc_top,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_top.log,LAYOUT=$<)
+
+# Failing case: the first trunk net named after the clock loses its rule.
+trunk-report-bad: $(CHAN)/final.def scripts/trunk_report.tcl
+	mkdir -p $(CHECKS)/trunk
+	sed '0,/^\( *- clk[^ ]* .*\) + NONDEFAULTRULE [A-Za-z0-9_]*/s//\1/' $< > $(CHECKS)/trunk/imc_chan_bad.def
+	$(call check_layout,imc_chan,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_chan_bad.log,LAYOUT=$(CHECKS)/trunk/imc_chan_bad.def)
+
+# RESET CROSSINGS
+reset-crossing: $(TOP)/synth.v scripts/reset_crossing.tcl
+	$(call check_layout,imc_top,scripts/reset_crossing.tcl,$(CHECKS)/reset_crossing/imc_top.log,NETLIST=$<)
+
+# Failing case: the run bit of the control register, which the clk domain
+# reads, is cleared on its asynchronous pin by the synchronized bus reset.
+reset-crossing-bad: $(TOP)/synth.v scripts/reset_crossing.tcl
+	mkdir -p $(CHECKS)/reset_crossing
+	bus_reset=$$(sed -n '/u_rst_sync_bus.u_rst_mux.u_mux /,/);/s/.*\.X(\([^)]*\)).*/\1/p' $<); \
+	  test -n "$$bus_reset" && \
+	  sed "/u_axil_regs.ctrl_run_q\\$$/,/);/s/\.RESET_B([^)]*)/.RESET_B($$bus_reset)/" $< > $(CHECKS)/reset_crossing/imc_top_bad.v
+	$(call check_layout,imc_top,scripts/reset_crossing.tcl,$(CHECKS)/reset_crossing/imc_top_bad.log,NETLIST=$(CHECKS)/reset_crossing/imc_top_bad.v)
