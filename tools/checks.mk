@@ -85,3 +85,39 @@ reset-crossing-bad: $(TOP)/synth.v scripts/reset_crossing.tcl
 	  test -n "$$bus_reset" && \
 	  sed "/u_axil_regs.ctrl_run_q\\$$/,/);/s/\.RESET_B([^)]*)/.RESET_B($$bus_reset)/" $< > $(CHECKS)/reset_crossing/imc_top_bad.v
 	$(call check_layout,imc_top,scripts/reset_crossing.tcl,$(CHECKS)/reset_crossing/imc_top_bad.log,NETLIST=$(CHECKS)/reset_crossing/imc_top_bad.v)
+
+# FLAT TIMING
+# Both levels routed: the extracted final layouts with propagated clocks.
+# Until then the placed layouts with the placer's estimate and ideal clocks.
+FLAT := $(CHECKS)/flat
+FLAT_ROUTED := $(if $(and $(wildcard $(CHAN)/final.odb),$(wildcard $(TOP)/final.odb)),1,0)
+FLAT_STAGE := $(if $(filter 1,$(FLAT_ROUTED)),final,5_place)
+FLAT_MODES := func func_aged shift shift_aged
+FLAT_CORNERS := slow fast
+
+$(FLAT)/%_$(FLAT_STAGE).spef: build/%/$(FLAT_STAGE).odb scripts/level_parasitics.tcl
+	$(call check_layout,$*,scripts/level_parasitics.tcl,$(FLAT)/$*_parasitics.log,STAGE=$(FLAT_STAGE) ROUTED=$(FLAT_ROUTED) SPEF=$@ NETLIST=$(FLAT)/$*_$(FLAT_STAGE).v)
+
+# $(call flat_session,KIND,MODE,CORNER,EXTRA_ENV)
+define flat_session
+CORNER=$(3) MODE=$(2) ROUTED=$(FLAT_ROUTED) THREADS=$(THREADS) REPORT_DIR=$(FLAT)/reports \
+  TOP_NETLIST=$(FLAT)/imc_top_$(FLAT_STAGE).v TOP_SPEF=$(FLAT)/imc_top_$(FLAT_STAGE).spef \
+  CHAN_NETLIST=$(FLAT)/imc_chan_$(FLAT_STAGE).v CHAN_SPEF=$(FLAT)/imc_chan_$(FLAT_STAGE).spef $(4) \
+  laypnr -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2)_$(3).log 2>&1 \
+  || { grep -h 'Error' $(FLAT)/$(1)_$(2)_$(3).log; status=1; }; \
+  grep -h '^figure\|^drivers' $(FLAT)/$(1)_$(2)_$(3).log;
+endef
+
+flat-timing: $(FLAT)/imc_chan_$(FLAT_STAGE).spef $(FLAT)/imc_top_$(FLAT_STAGE).spef scripts/flat_timing.tcl scripts/flat_compare.py
+	mkdir -p $(FLAT)/reports
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,flat,$(mode),$(corner)) \
+	  $(call flat_session,views,$(mode),$(corner),VIEWS=$(CHAN_VIEWS)))) \
+	cat $(FLAT)/flat_*.log $(FLAT)/views_*.log | grep '^figure' > $(FLAT)/figures.txt; \
+	python3 scripts/flat_compare.py $(FLAT)/figures.txt build/signoff/imc_top/report.json | tee $(FLAT)/compare.txt; \
+	exit $$status
+
+# Failing case: the top's parasitics are missing.
+flat-timing-bad: $(FLAT)/imc_chan_$(FLAT_STAGE).spef scripts/flat_timing.tcl
+	mkdir -p $(FLAT)/reports
+	@status=0; $(call flat_session,missing,func_aged,fast,TOP_SPEF=$(FLAT)/missing.spef) exit $$status
