@@ -121,3 +121,23 @@ flat-timing: $(FLAT)/imc_chan_$(FLAT_STAGE).spef $(FLAT)/imc_top_$(FLAT_STAGE).s
 flat-timing-bad: $(FLAT)/imc_chan_$(FLAT_STAGE).spef scripts/flat_timing.tcl
 	mkdir -p $(FLAT)/reports
 	@status=0; $(call flat_session,missing,func_aged,fast,TOP_SPEF=$(FLAT)/missing.spef) exit $$status
+
+# MEASURED FIGURES
+MEASURE_STAGE = $(if $(wildcard build/$(1)/final.odb),final,5_place)
+
+measure: scripts/measure.tcl
+	@status=0; \
+	$(foreach level,imc_chan imc_top,$(foreach corner,slow fast, \
+	  LEVEL=$(level) OUT=build/$(level) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=$(call MEASURE_STAGE,$(level)) CORNER=$(corner) \
+	  laypnr -exit scripts/measure.tcl > $(CHECKS)/measure/$(level)_$(corner).log 2>&1 || { tail -n 3 $(CHECKS)/measure/$(level)_$(corner).log; status=1; }; \
+	  sed -n '/^figure  /,$$p' $(CHECKS)/measure/$(level)_$(corner).log;)) \
+	exit $$status
+
+# Failing case: the second partition moved 25 um south, which widens the
+# channel above it past the limit.
+measure-bad: $(TOP)/final.def scripts/measure.tcl
+	mkdir -p $(CHECKS)/measure
+	awk '$$2 == "u_chan1" && $$3 == "imc_chan" { $$8 = $$8 - 25 * 1000 } { print }' $< > $(CHECKS)/measure/imc_top_moved.def
+	LEVEL=imc_top OUT=$(TOP) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=final CORNER=slow LAYOUT=$(CHECKS)/measure/imc_top_moved.def \
+	  laypnr -exit scripts/measure.tcl > $(CHECKS)/measure/imc_top_moved.log 2>&1; code=$$?; \
+	  grep 'channel\|Error' $(CHECKS)/measure/imc_top_moved.log; exit $$code
