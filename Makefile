@@ -16,13 +16,14 @@ KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds 
 include tools/flow.mk
 -include tools/sim.mk
 
-.PHONY: all ci synth-chan floorplan-chan grid-chan gplace-chan place-chan cts-chan groute-chan route-chan final-chan \
+.PHONY: all ci signoff project-checks synth-chan floorplan-chan grid-chan gplace-chan place-chan cts-chan groute-chan route-chan final-chan \
         views-chan report-chan report-chan-final \
-        synth-top floorplan-top grid-top gplace-top place-top report-top \
+        synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
+        report-top report-top-final \
         eqcheck-chan floorplan-check early early-chan early-top pictures clean-flow FORCE
 FORCE:
 
-all: place-chan views-chan place-top pictures
+all: final-chan views-chan final-top pictures
 
 # GDS
 # $(call stream,FOLDER,LEFS,CELL_GDS): the final DEF with its cells' layouts.
@@ -115,6 +116,10 @@ floorplan-top: $(TOP)/2_floorplan.odb
 grid-top: $(TOP)/3_grid.odb
 gplace-top: $(TOP)/4_gplace.odb
 place-top: $(TOP)/5_place.odb report-top
+cts-top: $(TOP)/6_cts.odb
+groute-top: $(TOP)/7_groute.odb
+route-top: $(TOP)/8_route.odb
+final-top: $(TOP)/final.gds report-top-final
 
 $(eval $(call stamp,$(TOP)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl constraints/imc_top.sdc))
 $(TOP)/synth.v: $(TOP)/synth.sha
@@ -136,18 +141,48 @@ $(eval $(call stamp,$(TOP)/5_place.sha,$(TOP)/4_gplace.odb $(VIEW_FILES) $(FLOW_
 $(TOP)/5_place.odb: $(TOP)/5_place.sha
 	$(call layout,imc_top,flow/place_detail.tcl,$(TOP)/5_place.log)
 
+$(eval $(call stamp,$(TOP)/6_cts.sha,$(TOP)/5_place.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/cts.tcl flow/trunk_imc_top.tcl constraints/imc_top.sdc))
+$(TOP)/6_cts.odb: $(TOP)/6_cts.sha
+	$(call layout,imc_top,flow/cts.tcl,$(TOP)/6_cts.log)
+
+$(eval $(call stamp,$(TOP)/7_groute.sha,$(TOP)/6_cts.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/route_global.tcl constraints/imc_top.sdc))
+$(TOP)/7_groute.odb: $(TOP)/7_groute.sha
+	@mkdir -p $(TOP)/reports
+	$(call layout,imc_top,flow/route_global.tcl,$(TOP)/7_groute.log)
+
+$(eval $(call stamp,$(TOP)/8_route.sha,$(TOP)/7_groute.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/route_detail.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(TOP)/8_route.odb: $(TOP)/8_route.sha
+	$(call layout,imc_top,flow/route_detail.tcl,$(TOP)/8_route.log)
+
+$(eval $(call stamp,$(TOP)/9_final.sha,$(TOP)/8_route.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/finish.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(TOP)/9_final.odb: $(TOP)/9_final.sha
+	$(call layout,imc_top,flow/finish.tcl,$(TOP)/9_final.log)
+
+# The partition's own GDS comes first, and the kit's cells then overwrite
+# their equal copies inside it.
+$(eval $(call stamp,$(TOP)/gds.sha,$(TOP)/9_final.odb $(CHAN)/final.gds flow/merge_gds.py))
+$(TOP)/final.gds: $(TOP)/gds.sha
+	$(call stream,$(TOP),$(KIT_LEFS) $(CHAN_VIEWS)/imc_chan.lef,$(CHAN)/final.gds $(KIT_GDS))
+
 report-top: $(TOP)/reports/5_place_func_aged_slow.summary.rpt
+report-top-final: $(TOP)/reports/9_final_func_aged_slow.summary.rpt
 $(TOP)/reports/%_func_aged_slow.summary.rpt: $(TOP)/%.odb $(VIEW_FILES) flow/report_stage.tcl
 	@mkdir -p $(@D)
 	$(call layout,imc_top,flow/report_stage.tcl,$(TOP)/reports/$*_func_aged_slow.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
 	$(call layout,imc_top,flow/report_stage.tcl,$(TOP)/reports/$*_func_aged_fast.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
 
 # PICTURES
-pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png
+PLACE_LAYERS := Metal1 Metal5 TopMetal1 TopMetal2
+ROUTE_LAYERS := Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png
 doc/img/imc_chan_place.png: $(CHAN)/5_place.odb flow/image.tcl
-	$(call picture,imc_chan,$@,1200)
+	$(call picture,imc_chan,$@,1200,5_place,$(PLACE_LAYERS))
 doc/img/imc_top_place.png: $(TOP)/5_place.odb flow/image.tcl
-	$(call picture,imc_top,$@,700)
+	$(call picture,imc_top,$@,700,5_place,$(PLACE_LAYERS))
+doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
+	$(call picture,imc_chan,$@,1200,final,$(ROUTE_LAYERS))
+doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
+	$(call picture,imc_top,$@,700,final,$(ROUTE_LAYERS))
 
 # CHECKS
 eqcheck-chan: $(CHAN)/eq/pass
@@ -163,6 +198,23 @@ early-chan: $(CHAN)/4_gplace.odb
 	signoff run signoff/imc_chan.toml --early $(CHAN)/4_gplace.def --out build/signoff/imc_chan.early
 early-top: $(TOP)/synth.v
 	signoff run signoff/imc_top.toml --early $(if $(wildcard $(TOP)/4_gplace.def),$(TOP)/4_gplace.def,$(TOP)/synth.v) --out build/signoff/imc_top.early
+
+# SIGN-OFF
+# Both levels from a clean tree to GDS, then the sign-off of each, partition
+# first, then the project's own checks. Every step runs, and the target fails
+# if any of them did.
+signoff:
+	rm -rf $(CHAN) $(TOP)
+	$(MAKE) final-chan views-chan final-top pictures
+	status=0; \
+	signoff run signoff/imc_chan.toml --out build/signoff/imc_chan || status=1; \
+	signoff run signoff/imc_top.toml --out build/signoff/imc_top || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status
+
+project-checks:
+	@echo "project checks: the trunk report, flat timing, scan shift simulation and measured figures are not in the build yet"
+	@exit 1
 
 # The flow through global placement of the partition, its equivalence, and the checks.
 ci: gplace-chan eqcheck-chan floorplan-check early

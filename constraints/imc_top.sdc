@@ -46,6 +46,11 @@ if {$sdc_mode in {func func_aged}} {
 } elseif {$sdc_shift} {
     # Shift modes: every flop shifts, and the resets come straight from rst_n.
     set_case_analysis 1 $test_ports
+} else {
+    # The layout flow leaves both free so that repair covers the paths of both
+    # states. test_mode is held in every sign-off mode, so the flow bounds its
+    # own paths by the shift period alone.
+    set_max_delay 40.0 -from [get_ports test_mode]
 }
 
 # PORT ENVIRONMENT

@@ -71,7 +71,11 @@ proc require_constrained {} {
     set open {}
     foreach line [split $text "\n"] {
         if {![regexp {^\s+(\S+)$} $line -> pin]} continue
-        with_output_to_variable path { report_checks -path_delay max -to [get_pins $pin] }
+        set endpoint [get_pins -quiet $pin]
+        if {$endpoint eq ""} { set endpoint [get_ports -quiet $pin] }
+        # An input port that drives nothing (unused address bits) starts no path.
+        if {[get_ports -quiet $pin] ne "" && [get_property $endpoint direction] eq "input"} continue
+        with_output_to_variable path { report_checks -path_delay max -to $endpoint }
         if {[regexp {max_delay} $path]} continue
         lappend open $pin
     }
@@ -79,6 +83,25 @@ proc require_constrained {} {
         puts $text
         error "[llength $open] unconstrained endpoints or unclocked registers"
     }
+}
+
+# CLOCK TRUNK
+# A trunk net is a clock net that drives no register and no macro, so every
+# level of the tree above the leaves.
+proc trunk_nets {} {
+    set leaves {}
+    foreach pin [all_registers -clock_pins] { dict set leaves [[sta::sta_to_db_pin $pin] getName] 1 }
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock] || [dict exists $leaves [$iterm getName]]} { set leaf 1; break }
+        }
+        if {!$leaf} { lappend found $net }
+    }
+    return $found
 }
 
 # SUPPLY CHECK

@@ -11,29 +11,38 @@ source flow/trunk_$level.tcl
 # The builder keeps the trunk's cells and builds a balanced tree below them.
 clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none
 
-# TRUNK RULE
-# Every clock net that drives no register or macro is a trunk net. These keep
-# to Metal4 and Metal5 (the clock layers above) at double width and spacing.
-create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-set leaves {}
-foreach pin [all_registers -clock_pins] { dict set leaves [[sta::sta_to_db_pin $pin] getName] 1 }
-set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[[[$iterm getInst] getMaster] isBlock] || [dict exists $leaves [$iterm getName]]} { set leaf 1; break }
+# CLOCK BALANCE
+# A clock that trades data with another but reaches its registers earlier is
+# held back at its root by a chain of buffers, until the mean arrivals at the
+# slow corner lie within one buffer of each other.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+foreach {early reference} $balanced_clocks {
+    set root [[[$block findBTerm $early] getNet] getName]
+    set chain {}
+    for {set count 0} {$count < 40} {incr count} {
+        estimate_parasitics -placement
+        set gap [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $early slow]}]
+        if {$gap < $balance_step} break
+        lappend chain [get_full_name [insert_buffer -buffer_cell $balance_cell -net $root -buffer_name ${early}_delay -net_name ${early}_delay]]
     }
-    if {$leaf} continue
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
+    puts [format "%s held back by %d buffers, %.3f ns from %s" $early [llength $chain] $gap $reference]
+    if {[llength $chain]} { set_dont_touch [get_cells $chain] }
 }
-puts "trunk nets: $trunk_nets"
+detailed_placement
+
+# TRUNK RULE
+# The trunk keeps to Metal4 and Metal5 (the clock layers above) at double
+# width and spacing.
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set trunk [trunk_nets]
+foreach net $trunk {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "trunk nets: [llength $trunk]"
 
 # TIMING WITH THE TREE
 # The SDC is read again so that the port delays count from the tree's mean arrival.
-set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -44,6 +53,9 @@ repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement
+foreach net [trunk_nets] {
+    if {[$net getNonDefaultRule] eq "NULL"} { assign_ndr -ndr clock_trunk -net [$net getName] }
+}
 report_worst_slack -max
 report_worst_slack -min
 require_constrained

@@ -25,6 +25,7 @@ set scan_side east
 # PLACEMENT
 set place_density 0.62
 set signal_layers Metal2-TopMetal1
+set tie_separation 1.0
 
 # CLOCK TREE
 set clock_layers Metal4-Metal5          ;# trunk nets, every level above the leaves
@@ -32,6 +33,7 @@ set trunk_cell sg13g2_buf_16
 set trunk_repeaters 2                   ;# between the pin and the middle of the band
 set cluster_size 8                      ;# the library's fanout limit
 set max_skew 0.15
+set balanced_clocks {}
 set hold_margin 0.1                     ;# the SRAMs' hold needs it
 
 # ROUTING

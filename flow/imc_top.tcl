@@ -24,3 +24,23 @@ set scan_side south
 # PLACEMENT
 set place_density 0.66
 set signal_layers Metal2-TopMetal1
+set tie_separation 1.0
+
+# CLOCK TREE
+set clock_layers Metal4-Metal5          ;# trunk nets, every level above the leaves
+set trunk_cell sg13g2_buf_16
+set trunk_inset 20.0                    ;# of the H-tree from the west edge of the top column
+set cluster_size 8                      ;# the library's fanout limit
+set max_skew 0.15
+set balanced_clocks {bus_clk clk}        ;# bus_clk held back to clk's arrival
+set balance_cell sg13g2_buf_4
+set balance_step 0.12
+set hold_margin 0.1
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 20
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,6 +3,8 @@ open_stage 7_groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ROUTE
+set trunk [trunk_nets]
+run_hook trunk_layers
 detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer Metal1 \
     -top_routing_layer [lindex [split $signal_layers -] 1]
 

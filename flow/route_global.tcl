@@ -1,6 +1,44 @@
 source flow/common.tcl
 open_stage 6_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# PARTITION ANTENNAS
+# The partition's abstract does not tell the whole antenna story of a net that
+# crosses its edge, so the check can pass here and the GDS still break the
+# rule. A diode goes beside every partition input, and beside every gate that a
+# partition output drives, before any wire is laid.
+if {[info exists partitions]} {
+    set diode [[ord::get_db] findMaster $antenna_cell]
+    set diodes 0
+    foreach name $partitions {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$iterm isInputSignal]} {
+                set targets [list $iterm]
+            } else {
+                set targets [lmap load [$net getITerms] { expr {[$load isInputSignal] && [$load getInst] ne [$iterm getInst] ? $load : [continue]} }]
+            }
+            foreach target $targets {
+                lassign [$target getAvgXY] found x y
+                if {!$found} { lassign [[$target getInst] getLocation] x y }
+                set cell [odb::dbInst_create $block $diode partition_diode_$diodes]
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $net
+                incr diodes
+            }
+        }
+    }
+    puts "partition diodes: $diodes"
+    global_connect
+    detailed_placement
+}
+
+# TRUNK LAYERS
+set trunk [trunk_nets]
+run_hook trunk_layers
 
 # CAPACITY
 # Metal2 and Metal3 carry most pin access, so the global router leaves room
