@@ -30,10 +30,10 @@ LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) HOOKS=tool
 ! grep -E '$(UNMATCHED)' $(3)
 endef
 
-# $(call picture,LEVEL,PNG,WIDTH)
+# $(call picture,LEVEL,PNG,WIDTH,STAGE,LAYERS)
 define picture
 mkdir -p $(dir $(2))
-QT_QPA_PLATFORM=offscreen LEVEL=$(1) OUT=build/$(1) CHAN_VIEWS=$(CHAN_VIEWS) IMAGE=$(2) IMAGE_WIDTH=$(3) \
+QT_QPA_PLATFORM=offscreen LEVEL=$(1) OUT=build/$(1) CHAN_VIEWS=$(CHAN_VIEWS) IMAGE=$(2) IMAGE_WIDTH=$(3) STAGE=$(4) IMAGE_LAYERS="$(5)" \
   openroad -no_splash -exit flow/image.tcl > build/$(1)/image.log 2>&1 || { tail -20 build/$(1)/image.log; exit 1; }
 endef
 
