@@ -73,7 +73,7 @@ if {[info exists partitions]} {
 # and partition clock pin, with the tree propagated and the derates taken off.
 set_propagated_clock [all_clocks]
 unset_timing_derate
-if {$stage eq "final"} {
+if {$::env(ROUTED)} {
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
 } else {
     estimate_parasitics -placement
