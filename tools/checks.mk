@@ -8,9 +8,9 @@ CHAN ?= build/imc_chan
 TOP ?= build/imc_top
 CHAN_VIEWS ?= $(CHAN)/views
 CHECKS := build/checks
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CHECK_SRAM_LIB := $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 include tools/eq.mk
 
@@ -26,51 +26,55 @@ LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
   laypnr -exit $(2) > $(3) 2>&1; code=$$?; grep -v '^read \|^\[INFO\|^wrote ' $(3) | tail -n 40; exit $$code
 endef
 
-# The routed netlist of a level, or its placed one until it is routed.
-netlist_of = $(if $(wildcard build/$(1)/final.v),build/$(1)/final.v,$(CHECKS)/netlists/$(1)_5_place.v)
+# The checks read the finished layouts, or with CHECK_STAGE=5_place the
+# placed ones, with the placer's estimate of the wires and ideal clocks.
+CHECK_STAGE ?= 9_final
+CHECK_ROUTED := $(if $(filter 9_final,$(CHECK_STAGE)),1,0)
+CHECK_LAYOUTS := $(CHAN)/$(CHECK_STAGE).odb $(TOP)/$(CHECK_STAGE).odb
+netlist_of = $(if $(filter 1,$(CHECK_ROUTED)),build/$(1)/final.v,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).v)
 
-$(CHECKS)/netlists/%_5_place.v: build/%/5_place.odb scripts/stage_netlist.tcl
-	$(call check_layout,$*,scripts/stage_netlist.tcl,$(CHECKS)/netlists/$*_5_place.log,STAGE=5_place NETLIST=$@)
+$(CHECKS)/netlists/%_$(CHECK_STAGE).v: build/%/$(CHECK_STAGE).odb scripts/stage_netlist.tcl
+	$(call check_layout,$*,scripts/stage_netlist.tcl,$(CHECKS)/netlists/$*_$(CHECK_STAGE).log,STAGE=$(CHECK_STAGE) NETLIST=$@)
 
 # SCAN SHIFT
 SCAN := $(CHECKS)/scan
 SCAN_MODELS := +define+FUNCTIONAL \
-  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 # $(call scan_shift,NAME,TOP,TRACED_NETLISTS,SIMULATED_NETLISTS)
 define scan_shift
 mkdir -p $(SCAN)
-python3 scripts/scan_shift.py --liberty $(STDCELL_LIB) --liberty $(SRAM_LIB) --top $(2) --bench $(SCAN)/$(1)_tb.sv $(3)
+python3 scripts/scan_shift.py --liberty $(CHECK_STDCELL_LIB) --liberty $(CHECK_SRAM_LIB) --top $(2) --bench $(SCAN)/$(1)_tb.sv $(3)
 printf '%s\n' $(SCAN_MODELS) $(4) $(SCAN)/$(1)_tb.sv > $(SCAN)/$(1).f
 poppy sim -f $(SCAN)/$(1).f --top scan_shift_tb -nospecify --threads 1 --build-threads 2 \
   --cache $(SCAN)/cache > $(SCAN)/$(1).log 2>&1; code=$$?; grep -v '^- \|warning' $(SCAN)/$(1).log | tail -n 24; exit $$code
 endef
 
-scan-shift: $(call netlist_of,imc_chan) $(call netlist_of,imc_top)
+scan-shift: $(CHECK_LAYOUTS) $(if $(filter 0,$(CHECK_ROUTED)),$(call netlist_of,imc_chan) $(call netlist_of,imc_top))
 	$(call scan_shift,imc_chan,imc_chan,$(call netlist_of,imc_chan),$(call netlist_of,imc_chan))
 	$(call scan_shift,imc_top,imc_top,$(call netlist_of,imc_top) $(call netlist_of,imc_chan),$(call netlist_of,imc_chan) $(call netlist_of,imc_top))
 
 # Failing case: the first scan data pin of the partition is tied low, and the
 # bench from the intact netlist is run on that copy.
-scan-shift-bad: $(call netlist_of,imc_chan)
+scan-shift-bad: $(CHAN)/$(CHECK_STAGE).odb $(if $(filter 0,$(CHECK_ROUTED)),$(call netlist_of,imc_chan))
 	mkdir -p $(SCAN)
-	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $< > $(SCAN)/imc_chan_cut.v
-	$(call scan_shift,imc_chan_cut,imc_chan,$<,$(SCAN)/imc_chan_cut.v)
+	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(call netlist_of,imc_chan) > $(SCAN)/imc_chan_cut.v
+	$(call scan_shift,imc_chan_cut,imc_chan,$(call netlist_of,imc_chan),$(SCAN)/imc_chan_cut.v)
 
 # TRUNK REPORT
 trunk-report: trunk-report-chan trunk-report-top
-trunk-report-chan: $(CHAN)/final.odb scripts/trunk_report.tcl
+trunk-report-chan: $(CHAN)/9_final.odb scripts/trunk_report.tcl
 	$(call check_layout,imc_chan,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_chan.log,LAYOUT=$<)
-trunk-report-top: $(TOP)/final.odb scripts/trunk_report.tcl
+trunk-report-top: $(TOP)/9_final.odb scripts/trunk_report.tcl
 	$(call check_layout,imc_top,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_top.log,LAYOUT=$<)
 
 # Failing case: the first trunk net named after the clock loses its rule.
-trunk-report-bad: $(CHAN)/final.def scripts/trunk_report.tcl
+trunk-report-bad: $(CHAN)/9_final.odb scripts/trunk_report.tcl
 	mkdir -p $(CHECKS)/trunk
-	sed '0,/^\( *- clk[^ ]* .*\) + NONDEFAULTRULE [A-Za-z0-9_]*/s//\1/' $< > $(CHECKS)/trunk/imc_chan_bad.def
+	sed '0,/^\( *- clk[^ ]* .*\) + NONDEFAULTRULE [A-Za-z0-9_]*/s//\1/' $(CHAN)/final.def > $(CHECKS)/trunk/imc_chan_bad.def
 	$(call check_layout,imc_chan,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_chan_bad.log,LAYOUT=$(CHECKS)/trunk/imc_chan_bad.def)
 
 # RESET CROSSINGS
@@ -87,11 +91,10 @@ reset-crossing-bad: $(TOP)/synth.v scripts/reset_crossing.tcl
 	$(call check_layout,imc_top,scripts/reset_crossing.tcl,$(CHECKS)/reset_crossing/imc_top_bad.log,NETLIST=$(CHECKS)/reset_crossing/imc_top_bad.v)
 
 # FLAT TIMING
-# Both levels routed: the extracted final layouts with propagated clocks.
-# Until then the placed layouts with the placer's estimate and ideal clocks.
+# The finished layouts are extracted and timed with propagated clocks.
 FLAT := $(CHECKS)/flat
-FLAT_ROUTED := $(if $(and $(wildcard $(CHAN)/final.odb),$(wildcard $(TOP)/final.odb)),1,0)
-FLAT_STAGE := $(if $(filter 1,$(FLAT_ROUTED)),final,5_place)
+FLAT_ROUTED := $(CHECK_ROUTED)
+FLAT_STAGE := $(CHECK_STAGE)
 FLAT_MODES := func func_aged shift shift_aged
 FLAT_CORNERS := slow fast
 
@@ -123,21 +126,20 @@ flat-timing-bad: $(FLAT)/imc_chan_$(FLAT_STAGE).spef scripts/flat_timing.tcl
 	@status=0; $(call flat_session,missing,func_aged,fast,TOP_SPEF=$(FLAT)/missing.spef) exit $$status
 
 # MEASURED FIGURES
-MEASURE_STAGE = $(if $(wildcard build/$(1)/final.odb),final,5_place)
-
-measure: scripts/measure.tcl
+measure: $(CHECK_LAYOUTS) scripts/measure.tcl
+	@mkdir -p $(CHECKS)/measure
 	@status=0; \
 	$(foreach level,imc_chan imc_top,$(foreach corner,slow fast, \
-	  LEVEL=$(level) OUT=build/$(level) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=$(call MEASURE_STAGE,$(level)) CORNER=$(corner) \
+	  LEVEL=$(level) OUT=build/$(level) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=$(CHECK_STAGE) ROUTED=$(CHECK_ROUTED) CORNER=$(corner) \
 	  laypnr -exit scripts/measure.tcl > $(CHECKS)/measure/$(level)_$(corner).log 2>&1 || { tail -n 3 $(CHECKS)/measure/$(level)_$(corner).log; status=1; }; \
 	  sed -n '/^figure  /,$$p' $(CHECKS)/measure/$(level)_$(corner).log;)) \
 	exit $$status
 
 # Failing case: the second partition moved 25 um south, which widens the
 # channel above it past the limit.
-measure-bad: $(TOP)/final.def scripts/measure.tcl
+measure-bad: $(TOP)/9_final.odb scripts/measure.tcl
 	mkdir -p $(CHECKS)/measure
-	awk '$$2 == "u_chan1" && $$3 == "imc_chan" { $$8 = $$8 - 25 * 1000 } { print }' $< > $(CHECKS)/measure/imc_top_moved.def
-	LEVEL=imc_top OUT=$(TOP) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=final CORNER=slow LAYOUT=$(CHECKS)/measure/imc_top_moved.def \
+	awk '$$2 == "u_chan1" && $$3 == "imc_chan" { $$8 = $$8 - 25 * 1000 } { print }' $(TOP)/final.def > $(CHECKS)/measure/imc_top_moved.def
+	LEVEL=imc_top OUT=$(TOP) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=9_final ROUTED=1 CORNER=slow LAYOUT=$(CHECKS)/measure/imc_top_moved.def \
 	  laypnr -exit scripts/measure.tcl > $(CHECKS)/measure/imc_top_moved.log 2>&1; code=$$?; \
 	  grep 'channel\|Error' $(CHECKS)/measure/imc_top_moved.log; exit $$code
