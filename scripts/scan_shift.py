@@ -123,17 +123,40 @@ def chains(modules, top, outputs, repeaters, inner):
                     drivers[net] = (cell, name, pin_bit)
                 else:
                     loads.setdefault(net, []).append((cell, name, pin_bit))
+    assigned = {}
     for left, right in module['assigns']:
         for target, source in zip(bits(left, widths), bits(right, widths)):
             loads.setdefault(source, []).append(('assign', target, 'A'))
+            assigned[target] = source
     outputs_of = {}
     for cell, name, pins in module['instances']:
         outputs_of[name] = pins
+
+    # The clock port that a clock pin reaches back through repeaters and clock gates.
+    def clock_root(instance, pin):
+        net = bits(outputs_of[instance][pin], widths)[0]
+        for _ in range(64):
+            if module['ports'].get(net) == 'input':
+                return net
+            if net in assigned:
+                net = assigned[net]
+                continue
+            if net not in drivers:
+                return None
+            cell, name, driven = drivers[net]
+            if cell in repeaters:
+                net = bits(outputs_of[name]['A'], widths)[0]
+            elif driven == 'GCLK':
+                net = bits(outputs_of[name]['CLK'], widths)[0]
+            else:
+                return None
+        return None
+
     scan_ins = [bit for bit in bits('scan_in', widths)] if 'scan_in' in widths else ['scan_in']
     result = {}
     for start in scan_ins:
         index = int(re.search(r'\[(\d+)\]', start).group(1)) if '[' in start else 0
-        net, length, inverted, seen = start, 0, False, set()
+        net, length, inverted, seen, roots = start, 0, False, set(), set()
         while True:
             end = follow(net, loads, outputs_of, repeaters, widths, seen)
             if end is None:
@@ -146,14 +169,18 @@ def chains(modules, top, outputs, repeaters, inner):
                 break
             if kind == 'flop':
                 length += 1
-                net = value
+                net, flop = value
+                roots.add(clock_root(flop, 'CLK'))
             else:
-                block, box_index, next_net = value
-                box_length, box_inverted = inner[block][box_index]
+                block, box_index, next_net, box = value
+                box_length, box_inverted, _ = inner[block][box_index]
                 length += box_length
                 inverted ^= box_inverted
                 net = next_net
-        result[index] = (length, inverted)
+                roots.add(clock_root(box, 'clk'))
+        if len(roots) != 1 or None in roots:
+            sys.exit(f'scan_shift: chain {index} is clocked from {sorted(map(str, roots))}, not one clock port')
+        result[index] = (length, inverted, roots.pop())
     return result
 
 
@@ -174,11 +201,11 @@ def follow(net, loads, outputs_of, repeaters, widths, seen):
                 output = [connection for key, connection in outputs_of[name].items() if key not in ('A',)]
                 queue.append((bits(output[0], widths)[0], parity ^ repeaters[cell]))
             elif pin == 'SCD':
-                ends.append(('flop', bits(outputs_of[name]['Q'], widths)[0], parity))
+                ends.append(('flop', (bits(outputs_of[name]['Q'], widths)[0], name), parity))
             elif re.fullmatch(r'scan_in\[(\d+)\]', pin) and cell in BLOCKS:
                 box_index = int(re.search(r'\d+', pin).group())
                 out = bits(outputs_of[name]['scan_out'], widths)
-                ends.append(('block', (cell, box_index, out[len(out) - 1 - box_index]), parity))
+                ends.append(('block', (cell, box_index, out[len(out) - 1 - box_index], name), parity))
     if len(ends) != 1:
         if len(ends) > 1:
             sys.exit(f'scan_shift: net {net} feeds {len(ends)} scan elements')
@@ -192,7 +219,7 @@ BLOCKS = set()
 # TESTBENCH
 def bench(path, top, ports, widths, found):
     count = max(found) + 1
-    longest = max(length for length, _ in found.values())
+    longest = max(length for length, _, _ in found.values())
     shifts = 2 * longest + 2
     lines = ['`timescale 1ns/1ps', 'module scan_shift_tb;']
     clocks = [port for port in ('clk', 'bus_clk') if port in ports]
@@ -218,7 +245,7 @@ def bench(path, top, ports, widths, found):
     lines.append('  reg [31:0] lfsr;')
     lines.append('  initial begin')
     for index in range(count):
-        length, inverted = found[index]
+        length, inverted, _ = found[index]
         lines.append(f'    length[{index}] = {length}; inverted[{index}] = {int(inverted)};')
     lines.append('    errors = 0; checked = 0;')
     lines.append(f'    for (chain = 0; chain < {count}; chain = chain + 1) begin')
@@ -246,8 +273,8 @@ def bench(path, top, ports, widths, found):
     lines.extend(f"      {clock} = 1'b0;" for clock in clocks)
     lines.append('    end')
     for index in range(count):
-        length, inverted = found[index]
-        lines.append(f'    $display("chain {index}: {length} flops{", inverted" if inverted else ""}");')
+        length, inverted, root = found[index]
+        lines.append(f'    $display("chain {index}: {length} flops on {root}{", inverted" if inverted else ""}");')
     lines.append('    $display("checked %0d bits, %0d wrong", checked, errors);')
     lines.append('    if (errors == 0 && checked > 0) $display("SCAN SHIFT PASS");')
     lines.append('    else $fatal(1, "SCAN SHIFT FAIL");')
@@ -279,12 +306,12 @@ def main():
         if name != arguments.top:
             BLOCKS.add(name)
             inner[name] = chains(modules, name, outputs, repeaters, {})
-            for index, (length, inverted) in sorted(inner[name].items()):
-                print(f'{name} chain {index}: {length} flops{", inverted" if inverted else ""}')
+            for index, (length, inverted, root) in sorted(inner[name].items()):
+                print(f'{name} chain {index}: {length} flops on {root}{", inverted" if inverted else ""}')
     found = chains(modules, arguments.top, outputs, repeaters, inner)
-    for index, (length, inverted) in sorted(found.items()):
-        print(f'{arguments.top} chain {index}: {length} flops{", inverted" if inverted else ""}')
-    if not found or min(length for length, _ in found.values()) == 0:
+    for index, (length, inverted, root) in sorted(found.items()):
+        print(f'{arguments.top} chain {index}: {length} flops on {root}{", inverted" if inverted else ""}')
+    if not found or min(length for length, _, _ in found.values()) == 0:
         sys.exit('scan_shift: a chain holds no flop')
     module = modules[arguments.top]
     bench(arguments.bench, arguments.top, module['ports'], module['widths'], found)
