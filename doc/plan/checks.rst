@@ -69,8 +69,8 @@ Scan shift
 
 The chains are traced in the netlist itself, from each ``scan_in`` pin through
 buffers, inverters and scan flops to its ``scan_out`` pin, and at the top
-through the partitions' own chains. A chain that forks, ends elsewhere or
-holds no flop stops the check. The testbench then runs both clocks together
+through the partitions' own chains. A chain that forks, ends elsewhere,
+holds no flop or takes flops of two clock ports stops the check. The testbench then runs both clocks together
 at 40 ns with ``test_mode``, ``scan_en`` and ``rst_n`` high, shifts a pattern
 of 2L + 2 bits into each chain of L flops, and compares the last L + 2 bits
 that leave it. The kit's cell models run without timing, so the check proves
@@ -150,7 +150,9 @@ These figures come from the first layouts of both levels routed after commit
 
 In the failing cases the equivalence check found a difference at
 ``u_mem_syn`` ``A_ADDR[7]``, the scan shift read 548 wrong bits on chain 1
-(and the trace alone stops at flop 1,029 of that chain), the trunk report
+(and the trace alone stops at flop 1,029 of that chain), the trace stopped on
+chain 17 of the top when one of its flops was clocked from ``clk``, the trunk
+report
 listed two more segments on the clock net, the reset crossing check listed
 342 endpoints of the run bit, flat timing stopped on the missing file, and
 the measurement read a channel of 66.58 um. Flat timing of the placed
