@@ -14,7 +14,7 @@ CHECK_SRAM_LIB := $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_s
 
 include tools/eq.mk
 
-.PHONY: checks scan-shift scan-shift-bad reset-crossing reset-crossing-bad trunk-report trunk-report-chan \
+.PHONY: checks scan-shift scan-shift-bad scan-shift-mixed reset-crossing reset-crossing-bad trunk-report trunk-report-chan \
         trunk-report-top trunk-report-bad flat-timing flat-timing-bad measure
 
 checks: scan-shift trunk-report reset-crossing flat-timing measure
@@ -63,6 +63,14 @@ scan-shift-bad: $(CHAN)/$(CHECK_STAGE).odb $(if $(filter 0,$(CHECK_ROUTED)),$(ca
 	mkdir -p $(SCAN)
 	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(call netlist_of,imc_chan) > $(SCAN)/imc_chan_cut.v
 	$(call scan_shift,imc_chan_cut,imc_chan,$(call netlist_of,imc_chan),$(SCAN)/imc_chan_cut.v)
+
+# Failing case: one flop of the top's bus_clk chain is clocked from clk.
+scan-shift-mixed: $(CHECK_LAYOUTS) $(if $(filter 0,$(CHECK_ROUTED)),$(call netlist_of,imc_chan) $(call netlist_of,imc_top))
+	mkdir -p $(SCAN)
+	awk '/u_axil_regs.ctrl_run_q\$$/ { found = 1 } found && /\.CLK\(/ { sub(/\.CLK\([^)]*\)/, ".CLK(clk)"); found = 0 } { print }' \
+	  $(call netlist_of,imc_top) > $(SCAN)/imc_top_mixed.v
+	python3 scripts/scan_shift.py --liberty $(CHECK_STDCELL_LIB) --liberty $(CHECK_SRAM_LIB) --top imc_top \
+	  --bench $(SCAN)/imc_top_mixed_tb.sv $(SCAN)/imc_top_mixed.v $(call netlist_of,imc_chan)
 
 # TRUNK REPORT
 trunk-report: trunk-report-chan trunk-report-top
