@@ -151,7 +151,8 @@ These figures come from the first layouts of both levels routed after commit
 In the failing cases the equivalence check found a difference at
 ``u_mem_syn`` ``A_ADDR[7]``, the scan shift read 548 wrong bits on chain 1
 (and the trace alone stops at flop 1,029 of that chain), the trace stopped on
-chain 17 of the top when one of its flops was clocked from ``clk``, the trunk
+chain 17 of the top when one of its flops was clocked from ``clk``
+(``scan-shift-mixed``), the trunk
 report
 listed two more segments on the clock net, the reset crossing check listed
 342 endpoints of the run bit, flat timing stopped on the missing file, and
