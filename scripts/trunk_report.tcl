@@ -93,12 +93,14 @@ if {[llength $trunk] == 0} { error "no trunk net: the root drives the leaves" }
 # router narrows a wire and drops it to lower layers to reach a pin, so a
 # segment up to the access limit long is passed on any layer and width.
 set offenders {}
+set by_layer {}
 set segments 0
 foreach name $trunk {
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         lappend offenders "$name: not routed"
+        dict incr by_layer "not routed"
         continue
     }
     set rule [$net getNonDefaultRule]
@@ -117,6 +119,7 @@ foreach name $trunk {
         if {$length <= $access_limit} continue
         if {$layer_name ni $trunk_layers} {
             lappend offenders [format "%s: %s %s, %.2f um long" $name $layer_name $place $length]
+            dict incr by_layer $layer_name
             continue
         }
         set default_width [expr {[$layer getWidth] / $dbu}]
@@ -128,12 +131,14 @@ foreach name $trunk {
         if {$width < 2 * $default_width - 0.001 || $spacing < 2 * $default_spacing - 0.001} {
             lappend offenders [format "%s: %s %s, width %.3f spacing %.3f against %.3f and %.3f" \
                 $name $layer_name $place $width $spacing [expr {2 * $default_width}] [expr {2 * $default_spacing}]]
+            dict incr by_layer "$layer_name narrow or close"
         }
     }
 }
 
 # REPORT
 foreach line $offenders { puts "off rule: $line" }
+dict for {layer count} $by_layer { puts "off rule on $layer: $count" }
 puts "trunk nets: [llength $trunk], segments: $segments"
 puts "segments off the trunk rule: [llength $offenders]"
 if {[llength $offenders]} { error "[llength $offenders] trunk segments break the trunk rule" }
