@@ -57,9 +57,9 @@ if {$::env(ROUTED)} {
 
 # GROUPS
 # Boundary paths are taken through the partitions' pins, which both the flat
-# design and the views have: top to partition (broadcast, configuration and
-# per-frame controls) and partition to top. The clock crossings are timed in
-# both directions.
+# design and the views have: the broadcast and per-frame controls into the
+# partitions, the static configuration, and the results out of them. The
+# clock crossings are timed in both directions.
 proc worst {delay ports args} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 {*}$args]
     set slacks {}
@@ -74,11 +74,18 @@ proc worst {delay ports args} {
 
 set inputs {}
 set outputs {}
+set configuration {}
 foreach partition $partitions {
     foreach pin [get_pins $partition/*] {
         set name [lindex [split [get_full_name $pin] /] end]
         if {$name in {clk rst_n scan_en test_mode} || [string match scan_* $name]} continue
-        if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
+        if {[get_property $pin direction] ne "input"} {
+            lappend outputs $pin
+        } elseif {[string match cfg_* $name]} {
+            lappend configuration $pin
+        } else {
+            lappend inputs $pin
+        }
     }
 }
 # The port budgets count from the mean clock arrival at the registers, which
@@ -87,7 +94,8 @@ foreach partition $partitions {
 set groups [list \
     all 1 {} \
     registers 0 {} \
-    into_partitions 0 [list -through $inputs] \
+    broadcast 0 [list -through $inputs] \
+    configuration 0 [list -through $configuration] \
     out_of_partitions 0 [list -through $outputs] \
     bus_clk_to_clk 0 [list -from [get_clocks bus_clk] -to [get_clocks clk]] \
     clk_to_bus_clk 0 [list -from [get_clocks clk] -to [get_clocks bus_clk]]]
@@ -106,5 +114,5 @@ foreach {group ports arguments} $groups {
 set report $::env(REPORT_DIR)/${kind}_${mode}_${corner}
 report_checks -path_delay max -group_path_count 5 -digits 3 > $report.setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $report.hold.rpt
-report_checks -path_delay min -group_path_count 5 -through $inputs -digits 3 > $report.boundary_hold.rpt
+report_checks -path_delay min -group_path_count 5 -through [concat $inputs $configuration] -digits 3 > $report.boundary_hold.rpt
 if {$negative && !$views} { error "$negative negative slacks in $mode at the $corner corner" }
