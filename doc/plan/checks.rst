@@ -109,7 +109,9 @@ netlist and parasitics read at its instance path. The same session then runs
 on the top with the partitions' timing views, as the top's own sign-off
 does, and the two are compared group by group: all paths, paths between
 registers, paths into and out of the partitions, and the crossings between
-``clk`` and ``bus_clk``. The routed layouts are extracted with the layout
+``clk`` and ``bus_clk``. Paths into the partitions are split into the
+broadcast with the per-frame controls, and the static configuration
+(``cfg_*``). The routed layouts are extracted with the layout
 tool's rules, which stand between sign-off's RC corners.
 
 The port budgets count from the mean clock arrival at the registers, which
@@ -169,15 +171,23 @@ Cross-boundary timing against the views, worst slack in ns:
      - flat
      - views
    * - ``func_aged``, fast
-     - into the partitions, hold
+     - broadcast and per-frame controls, hold
      - 0.285
      - 0.288
+   * - ``func_aged``, fast
+     - configuration, hold
+     - 0.416
+     - 0.421
    * - ``func``, fast
-     - into the partitions, hold
+     - broadcast and per-frame controls, hold
      - 0.321
      - 0.297
    * - ``func_aged``, slow
-     - into the partitions, setup
+     - broadcast and per-frame controls, setup
+     - 2.705
+     - 2.704
+   * - ``func_aged``, slow
+     - configuration, setup
      - 1.796
      - 1.794
    * - ``func_aged``, slow
@@ -188,9 +198,13 @@ Cross-boundary timing against the views, worst slack in ns:
      - ``bus_clk`` to ``clk``, setup
      - 0.836
      - 0.836
+   * - ``func_aged``, fast
+     - ``bus_clk`` to ``clk``, hold
+     - 0.177
+     - 0.177
 
-The views are 3 ps optimistic for aged hold into the partitions, well inside
-the 50 ps hold uncertainty. With all ports included, flat hold reads
+The views are 3 to 5 ps optimistic for aged hold into the partitions, well
+inside the 50 ps hold uncertainty. With all ports included, flat hold reads
 -0.010 ns in ``func_aged`` and ``shift_aged`` at the fast corner, at the
 output ``out3_q[15]``, because the output delay then counts from a mean
 arrival that takes in the partitions' registers. The top's sign-off judges
