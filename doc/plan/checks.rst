@@ -105,11 +105,12 @@ Flat timing
 
 Each mode and corner is timed in a session of its own: the top's netlist and
 parasitics and, for each of the four partition instances, the partition's
-netlist and parasitics read at its instance path. The same session then runs
-on the top with the partitions' timing views, as the top's own sign-off
-does, and the two are compared group by group: all paths, paths between
-registers, paths into and out of the partitions, and the crossings between
-``clk`` and ``bus_clk``. Paths into the partitions are split into the
+netlist and parasitics read at its instance path. A second session times the
+top with the partitions' timing views, as the top's own sign-off does, and
+the two are compared group by group (all paths, paths between registers,
+paths into and out of the partitions, and the crossings between ``clk`` and
+``bus_clk``). Where the top's sign-off run has left its report, its slack
+figures are printed beside the flat ones. Paths into the partitions are split into the
 broadcast with the per-frame controls, and the static configuration
 (``cfg_*``). The routed layouts are extracted with the layout
 tool's rules, which stand between sign-off's RC corners.
