@@ -1,6 +1,3 @@
-# The project's own checks: equivalence in CI, scan shift, trunk report, reset
-# crossings, flat timing and the measured figures.
-
 THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -15,7 +12,7 @@ CHECK_SRAM_LIB := $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_s
 include tools/eq.mk
 
 .PHONY: checks scan-shift scan-shift-bad scan-shift-mixed reset-crossing reset-crossing-bad trunk-report trunk-report-chan \
-        trunk-report-top trunk-report-bad flat-timing flat-timing-bad measure
+        trunk-report-top trunk-report-bad flat-timing flat-timing-bad measure measure-bad
 
 checks: scan-shift trunk-report reset-crossing flat-timing measure
 

@@ -1,5 +1,3 @@
-# Equivalence of the partition's last CI netlist with its RTL.
-
 THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
