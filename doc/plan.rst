@@ -184,3 +184,5 @@ is:
 .. include:: plan/top.rst
 
 .. include:: plan/floorplan.rst
+
+.. include:: plan/checks.rst
