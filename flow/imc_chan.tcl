@@ -34,6 +34,9 @@ set trunk_repeaters 2                   ;# between the pin and the middle of the
 set cluster_size 8                      ;# the library's fanout limit
 set max_skew 0.15
 set balanced_clocks {}
+# Sign-off extracts the slow corner with 12% more wire capacitance than the
+# flow's rules give, and read 0.18 ns less setup slack on the first layout.
+set setup_margin 0.25
 set hold_margin 0.1                     ;# the SRAMs' hold needs it
 
 # ROUTING

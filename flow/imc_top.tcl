@@ -35,6 +35,9 @@ set max_skew 0.15
 set balanced_clocks {bus_clk clk}        ;# bus_clk held back to clk's arrival
 set balance_cell sg13g2_buf_4
 set balance_step 0.12
+# Sign-off extracts the slow corner with 12% more wire capacitance than the
+# flow's rules give, and read 0.18 ns less setup slack on the first layout.
+set setup_margin 0.25
 set hold_margin 0.1
 
 # ROUTING

@@ -8,6 +8,10 @@ set_routing_layers -signal $signal_layers
 # skips slew on constant nets where sign-off does not.
 repair_tie_fanout -separation $tie_separation
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, which later repairs keep.
+buffer_ports -inputs -outputs
+
 # FIRST PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

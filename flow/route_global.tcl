@@ -57,7 +57,7 @@ report_worst_slack -min
 # REPAIR
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
