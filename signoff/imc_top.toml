@@ -38,11 +38,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and its two chains, one for each clock, are stitched by location after the first global placement"
 
+# In the functional modes the scan ports carry no data. They keep the
+# partition's 2.0 ns, so that every port stays constrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "func_aged"]
+input_ns = [0.1, 2.0]
+output_ns = [0.0, 2.0]
+
+# The register bank decodes word addresses (bits 11:2).
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned offset, so the byte address bits 1:0 are not decoded"
+
 # Under test_mode the rst_n pin drives every reset of both domains directly,
 # so that shift and capture control them; the synchronizers are bypassed.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "bus_rst_n"]
+from = ["rst_n"]
 modes = ["shift", "shift_aged"]
 reason = "test-mode bypass of the reset synchronizers; rst_n is a timed input at 40 ns in shift"
 
