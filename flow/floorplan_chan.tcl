@@ -58,10 +58,8 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set middle [expr {$site_width * round(($x0 + $x1) / 2 / $site_width)}]
 place_macro -macro_name [find_macro u_mem_ana] -location [list $x0 [expr {$y1 - $sram_height}]] -orientation R0 -exact
 place_macro -macro_name [find_macro u_mem_syn] -location [list [expr {$x1 - $sram_width}] [expr {$y1 - $sram_height}]] -orientation R0 -exact
-# The two south memories keep a small gap, since their outer shapes may not abut.
-set half_gap [expr {$site_width * round($sram_gap / 2 / $site_width)}]
-place_macro -macro_name [find_macro u_mem_ref] -location [list [expr {$middle - $half_gap - $sram_width}] $y0] -orientation MX -exact
-place_macro -macro_name [find_macro u_mem_tap] -location [list [expr {$middle + $half_gap}] $y0] -orientation MX -exact
+place_macro -macro_name [find_macro u_mem_ref] -location [list [expr {$middle - $sram_width}] $y0] -orientation MX -exact
+place_macro -macro_name [find_macro u_mem_tap] -location [list $middle $y0] -orientation MX -exact
 require_legal_macros
 
 # KEEP-OUTS

@@ -4,7 +4,6 @@ set core_aspect 5.45                    ;# width over height, from the die plan
 set core_margin_sites 10
 set core_margin_rows 1
 set macro_halo 10.0
-set sram_gap 4.8                         ;# between the two south memories
 set west_ports {rx_i* rx_q* rx_valid}
 set pin_layer Metal3
 set clock_pin_layer Metal5
