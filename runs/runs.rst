@@ -2,12 +2,14 @@ Runs
 ====
 
 Every run below was made with ``make`` from the commit named, with 4 threads.
-Until the clock tree the hold figures are with ideal clocks and unrepaired, and
-no run has been routed yet, so the overflow column gives the global placer's
-routing estimate (demand over capacity on the worst 5% of tiles, horizontal
-and vertical) and there is no DRC count. Timing is at the slow corner in
+Until the clock tree the hold figures are with ideal clocks and unrepaired.
+For placed runs the overflow column gives the global placer's routing
+estimate (demand over capacity on the worst 5% of tiles, horizontal and
+vertical). For routed runs it gives the global router's overflow, and the
+timing and DRC figures are sign-off's. Timing is at the slow corner in
 ``func_aged`` (setup) and the fast corner in ``func_aged`` (hold), with the
-SRAMs' own Liberty views.
+SRAMs' own Liberty views. The top's figures rest on the partition's timing
+views, so they are estimates for paths that cross a partition's edge.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +102,40 @@ SRAMs' own Liberty views.
      - not routed
      - 1,603,697
      - 41,371
+   * - 08
+     - f67e3a9
+     - imc_chan
+     - detailed placement
+     - +0.400
+     - 0.000
+     - -0.556
+     - not read
+     - not routed
+     - 1,603,697
+     - 41,360
+   * - 08
+     - f67e3a9
+     - imc_top
+     - detailed placement
+     - +0.206
+     - 0.000
+     - +0.101
+     - not read
+     - not routed
+     - 7,348,683
+     - 6,724
+   * - 09
+     - 430c73c
+     - imc_chan
+     - GDS, sign-off FAIL (electrical, record)
+     - +0.146
+     - 0.000
+     - +0.068
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
 
 Cells are counted after synthesis, without the partitions at the top. The
+core area is the placer's figure up to run 08 and sign-off's after it. The
 records that go with the runs are ``NN-*.rst`` in this folder.

@@ -25,19 +25,19 @@ about 200 um wide give a die of about 1.4:1 only if each partition is about
 5.5:1. The width must also exceed the two south SRAMs side by side with their
 outer keep-outs (1,425.7 um).
 
-.. list-table:: Partition outline, run 03
+.. list-table:: Partition outline, run 10
    :header-rows: 1
 
    * - figure
      - value
    * - cells after synthesis (``NLMS_LANES`` = 1)
-     - 49,207
-   * - standard-cell area with scan flops
-     - 722,980 um2
+     - 41,356
+   * - standard-cell area with scan flops, before repair
+     - 623,967 um2
    * - core
-     - 3,117.60 x 574.56 um
+     - 2,949.60 x 544.32 um
    * - die
-     - 3,127.20 x 582.12 um
+     - 2,959.20 x 551.88 um
 
 The SRAMs are placed by name, in these places and orientations:
 
@@ -73,7 +73,9 @@ Partition pins
 
 ``rx_i``, ``rx_q`` and ``rx_valid`` are on the west edge, and every other pin
 is on the east edge. Both groups stay below the north SRAMs and their
-keep-outs, where the logic can reach them. Signal pins are on Metal3.
+keep-outs, where the logic can reach them. Signal pins are on Metal3. ``clk``
+is on Metal5 at mid-height of the east edge, where the clock trunk starts.
+Every switching port meets a buffer of its own before the first placement.
 
 Partition power grid
 ~~~~~~~~~~~~~~~~~~~~
@@ -214,3 +216,88 @@ partition port gets 12 ns of the 40 ns period.
 The partition's ``rst_n`` comes from the top's synchronizer, or from the
 top's ``rst_n`` pin under ``test_mode``, so inside the partition it is a timed
 input and its release is checked as recovery and removal.
+
+Clock trees
+~~~~~~~~~~~
+
+In the partition the trunk enters at ``clk`` and runs west along the middle of
+the logic band, at the pin's height, through three ``sg13g2_buf_16`` to the
+centre of the partition. The tree builder keeps these cells and builds a
+balanced tree below the last one, with at most eight sinks on a leaf buffer
+(the library's fanout limit) and a skew limit of 0.15 ns. The SRAMs' clock
+pins are its earliest sinks, which suits their read paths: 1.52 ns at the slow
+corner with the aged derate, against 2.07 ns at the latest flop (run 10).
+
+The top's trunk is an H-tree in the top column. Its root stands 20 um inside
+the column at mid-height, its two branches end level with the channels
+between partitions 0 and 1 and between 2 and 3, and each of these drives two
+leaf buffers in the channel east of the partitions, beside their ``clk`` pins.
+The branches of each level have the same length. The top's own registers hang
+on the ``clk`` pin below the root, and the tree builder balances them to the
+clock insertion that the partition's timing view gives (1.35 to 1.68 ns at
+the slow corner in run 10).
+
+``bus_clk`` gets its own tree from the same place. Its registers trade data
+with those of ``clk`` every cycle, so once both trees stand, a chain of
+``sg13g2_buf_4`` at the ``bus_clk`` root holds it back until the mean arrival
+at its registers is within 0.12 ns of that of ``clk`` at the slow corner. The
+chain has the cells of the tree itself, so the two arrivals track over the
+corners.
+
+Every clock net that drives no register and no macro is a trunk net. These
+nets get a rule of twice the width and twice the spacing on Metal4 and
+Metal5 and are routed on these two layers alone. Only the short way into a
+buffer's pin leaves them.
+
+.. list-table:: Trunk nets, runs 10 and 11
+   :header-rows: 1
+
+   * - level
+     - nets
+     - wire on Metal4 and Metal5
+     - wire on Metal1 to Metal3 (pin access)
+   * - ``imc_chan``
+     - 297
+     - 81.1 mm
+     - 0.18 mm
+   * - ``imc_top``
+     - 202
+     - 22.6 mm
+     - 0.08 mm
+
+After the tree the constraints are read again, so that the port delays count
+from the tree's mean arrival, and setup and hold are repaired. Hold is
+repaired to 0.1 ns because the SRAMs' own hold checks need it. Setup is
+repaired to 0.25 ns because sign-off extracts the slow corner with 12% more
+wire capacitance than the flow's rules, which cost 0.18 ns of slack on the
+first routed partition (run 09). ``scan_en`` and ``test_mode`` are free in
+the flow, so ``scan_en`` gets a buffer tree like any other net and no driver
+exceeds the fanout limit.
+
+Routing and finishing
+~~~~~~~~~~~~~~~~~~~~~
+
+Signals use Metal2 to TopMetal1 on both levels. The tracks follow the site
+width in x (0.48 um) and a ninth of the row height in y (0.42 um), so every
+cell pin lies on a track. The global router leaves 65% of Metal2, 50% of
+Metal3 and 15% of the layers above to the detailed router. Detailed routing
+starts only from a global route without overflow. Timing is repaired at
+global route and again on the extracted routed wires, where the router puts
+no late net on a faster layer, so that trunk nets stay where they are.
+
+Every tied pin has a tie cell of its own beside it from the first placement
+on. Shared tie nets were buffered across the partition in run 09, and the
+flow's timer does not check slew on a constant net, so only sign-off saw
+their 2.5 ns slew.
+
+The partition's abstract holds antenna figures, but a net that crosses its
+edge is judged in two halves. At the top an ``sg13g2_antennanp`` therefore
+stands beside every partition input and beside every gate that a partition
+output drives (689 diodes in run 11), placed before global routing.
+
+The rows are filled with ``sg13g2_fill_*`` cells only, because the kit's decap
+cells break Metal1 spacing. The GDS is written by KLayout from the final DEF,
+with the kit's LEF files given by absolute path so that no via is lost, the
+kit's cell and SRAM layouts, and at the top the partition's own GDS. The
+kit's layer map writes pin shapes on the drawing datatype too, so the top's
+wires join the partition's pins in metal.
