@@ -1052,6 +1052,10 @@ module imc_tb;
     fork
       begin
         wait_edge(release_edge);
+        if (s_axi_rresp !== OKAY || s_axi_bresp !== OKAY || s_axi_rdata !== 32'd0 || s_axi_rvalid !== 1'b0 ||
+            s_axi_bvalid !== 1'b0)
+          fail($sformatf("AXI outputs in the bus reset: rvalid %b rresp %b rdata %h bvalid %b bresp %b",
+                         s_axi_rvalid, s_axi_rresp, s_axi_rdata, s_axi_bvalid, s_axi_bresp));
         bus_rst_n = 1'b1;
         if (with_clk)
           rst_n = 1'b1;
@@ -1077,6 +1081,7 @@ module imc_tb;
     for (int seg = 1; seg <= last; seg++) begin
       longint release_bus_edge;
       longint perform;
+      read_expect(REG_UNMAPPED, 32'd0, 32'hFFFF_FFFF, SLVERR);
       wait_slot(110);
       align_drive_point();
       perform = edge_count + 4;

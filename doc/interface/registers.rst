@@ -121,6 +121,10 @@ Bits not listed read 0 and ignore writes. The reset values of ``MU``,
      - 4
      - step size, sent as ``cfg_mu``
 
+While the bus domain is in reset, every AXI valid and ready output is low,
+``s_axi_bresp`` and ``s_axi_rresp`` are OKAY and ``s_axi_rdata`` is 0. After a
+response, its response code and read data hold until the next response.
+
 Responses
 ~~~~~~~~~
 
