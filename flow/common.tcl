@@ -44,6 +44,17 @@ proc run_hook {name} {
     if {[file exists $file]} { uplevel #0 [list source $file] }
 }
 
+# REPAIR AIM
+# Sign-off extracts the slow corner with 12% more wire capacitance than the
+# flow's rules, and read the worst routed paths of the partition about 6%
+# slower than the flow did (run 11). The repair stages therefore raise the
+# late derates by that much. Reports and timing views keep the SDC's own.
+proc aim_at_signoff {} {
+    global late_cell_derate late_net_derate
+    set_timing_derate -late -cell_delay $late_cell_derate
+    set_timing_derate -late -net_delay $late_net_derate
+}
+
 # CHECKPOINTS
 # Behind the clock tree the SDC takes its port delays from the tree's mean
 # arrival, so it must know that the tree is built before it is read.

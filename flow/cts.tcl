@@ -45,6 +45,7 @@ puts "trunk nets: [llength $trunk]"
 # The SDC is read again so that the port delays count from the tree's mean arrival.
 read_constraints
 set_propagated_clock [all_clocks]
+aim_at_signoff
 estimate_parasitics -placement
 report_clock_skew
 repair_design

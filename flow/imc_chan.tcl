@@ -18,6 +18,7 @@ set strap_tm1_pitch 75.6
 
 # SCAN
 set scan_master sg13g2_sdfrbpq_1
+set scan_port_buffer sg13g2_buf_1
 set scan_chains 4
 set scan_side east
 
@@ -33,9 +34,9 @@ set trunk_repeaters 2                   ;# between the pin and the middle of the
 set cluster_size 8                      ;# the library's fanout limit
 set max_skew 0.15
 set balanced_clocks {}
-# Sign-off extracts the slow corner with 12% more wire capacitance than the
-# flow's rules give, and read 0.18 ns less setup slack on the first layout.
-set setup_margin 0.25
+set late_cell_derate 1.16                ;# the aged 1.092 and 6% towards sign-off
+set late_net_derate 1.12                 ;# 1.05 and 6%
+set setup_margin 0.1
 set hold_margin 0.1                     ;# the SRAMs' hold needs it
 
 # ROUTING

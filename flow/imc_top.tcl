@@ -18,6 +18,7 @@ set strap_tm2_pitch 75.6
 
 # SCAN
 set scan_master sg13g2_sdfrbpq_1
+set scan_port_buffer sg13g2_buf_1
 set scan_domains {clk 16 bus_clk 17}
 set scan_side south
 
@@ -35,9 +36,9 @@ set max_skew 0.15
 set balanced_clocks {bus_clk clk}        ;# bus_clk held back to clk's arrival
 set balance_cell sg13g2_buf_4
 set balance_step 0.12
-# Sign-off extracts the slow corner with 12% more wire capacitance than the
-# flow's rules give, and read 0.18 ns less setup slack on the first layout.
-set setup_margin 0.25
+set late_cell_derate 1.16                ;# the aged 1.092 and 6% towards sign-off
+set late_net_derate 1.12                 ;# 1.05 and 6%
+set setup_margin 0.1
 set hold_margin 0.1
 
 # ROUTING

@@ -1,6 +1,7 @@
 source flow/common.tcl
 open_stage 7_groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
+aim_at_signoff
 
 # ROUTE
 set trunk [trunk_nets]

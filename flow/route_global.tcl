@@ -1,6 +1,7 @@
 source flow/common.tcl
 open_stage 6_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
+aim_at_signoff
 set block [ord::get_db_block]
 
 # PARTITION ANTENNAS

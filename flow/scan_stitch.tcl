@@ -79,12 +79,25 @@ proc keep_pairs {order} {
     return $result
 }
 
+# A buffer between a scan port and its chain, placed at the port, so that
+# every scan port meets a buffer as the other ports do.
+proc port_buffer {bterm from to name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] $name]
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm X] connect $to
+    lassign [$bterm getFirstPinLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # Join a chain between its scan ports. The scan output was tied off in the RTL.
 proc stitch {index order} {
     set block [ord::get_db_block]
-    set input [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set input [$block findBTerm "scan_in\[$index\]"]
     set output [$block findBTerm "scan_out\[$index\]"]
-    set previous $input
+    set previous [odb::dbNet_create $block scan_in_buffered_$index]
+    port_buffer $input [$input getNet] $previous scan_in_buffer_$index
     foreach inst $order {
         set scan_data [$inst findITerm SCD]
         if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
@@ -97,8 +110,10 @@ proc stitch {index order} {
         if {[string match sg13g2_tie* [[$cell getMaster] getName]]} { odb::dbInst_destroy $cell }
     }
     $output disconnect
-    $output connect $previous
     if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+    set port_net [odb::dbNet_create $block scan_out_buffered_$index]
+    $output connect $port_net
+    port_buffer $output $previous $port_net scan_out_buffer_$index
     puts "chain $index: [llength $order] flops"
 }
 

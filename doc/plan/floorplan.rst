@@ -301,3 +301,38 @@ with the kit's LEF files given by absolute path so that no via is lost, the
 kit's cell and SRAM layouts, and at the top the partition's own GDS. The
 kit's layer map writes pin shapes on the drawing datatype too, so the top's
 wires join the partition's pins in metal.
+
+Measured outline
+~~~~~~~~~~~~~~~~
+
+The outlines below come from the flow's own sizing, with the core of each
+partition holding its cell area at 53% utilization beside the SRAMs and their
+keep-outs, and the top column holding the top's cell area at 56%. They are the
+outline goals of both levels.
+
+.. list-table:: Outlines, runs 11 and 12
+   :header-rows: 1
+
+   * - figure
+     - ``imc_chan``
+     - ``imc_top``
+   * - die width
+     - 2,959.20 um
+     - 3,176.16 um
+   * - die height
+     - 551.88 um
+     - 2,351.16 um
+   * - die area
+     - 1.633 mm2
+     - 7.468 mm2
+   * - core
+     - 2,949.60 x 544.32 um
+     - 3,156.00 x 2,328.48 um
+   * - aspect ratio (width over height)
+     - 5.36
+     - 1.35
+
+The partitions stand 30.24 um from the west edge of the die. The channels
+between them are 41.58, 37.80 and 41.58 um from north to south, since each
+partition's origin is snapped to the rows, and the top column east of the
+partitions is 136.6 um wide.
