@@ -176,13 +176,13 @@ PLACE_LAYERS := Metal1 Metal5 TopMetal1 TopMetal2
 ROUTE_LAYERS := Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png
 doc/img/imc_chan_place.png: $(CHAN)/5_place.odb flow/image.tcl
-	$(call picture,imc_chan,$@,1200,5_place,$(PLACE_LAYERS))
+	$(call picture,imc_chan,$@,900,5_place,$(PLACE_LAYERS))
 doc/img/imc_top_place.png: $(TOP)/5_place.odb flow/image.tcl
-	$(call picture,imc_top,$@,700,5_place,$(PLACE_LAYERS))
+	$(call picture,imc_top,$@,600,5_place,$(PLACE_LAYERS))
 doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
-	$(call picture,imc_chan,$@,1200,final,$(ROUTE_LAYERS))
+	$(call picture,imc_chan,$@,900,final,$(ROUTE_LAYERS))
 doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
-	$(call picture,imc_top,$@,700,final,$(ROUTE_LAYERS))
+	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
 
 # CHECKS
 eqcheck-chan: $(CHAN)/eq/pass
