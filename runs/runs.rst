@@ -135,6 +135,39 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 1,605,526
      - 41,356
+   * - 10
+     - f8adfbf
+     - imc_chan
+     - GDS, sign-off PASS (south SRAMs 4.8 um apart)
+     - +0.119
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
+   * - 11
+     - 1b57625
+     - imc_chan
+     - GDS, sign-off FAIL (slack, electrical)
+     - -0.010
+     - -0.010
+     - +0.032
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
+   * - 12
+     - 8ad47e4
+     - imc_chan
+     - GDS, sign-off PASS
+     - +0.383
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The

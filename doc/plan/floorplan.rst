@@ -225,8 +225,8 @@ the logic band, at the pin's height, through three ``sg13g2_buf_16`` to the
 centre of the partition. The tree builder keeps these cells and builds a
 balanced tree below the last one, with at most eight sinks on a leaf buffer
 (the library's fanout limit) and a skew limit of 0.15 ns. The SRAMs' clock
-pins are its earliest sinks, which suits their read paths: 1.52 ns at the slow
-corner with the aged derate, against 2.07 ns at the latest flop (run 10).
+pins are its earliest sinks, which suits their read paths: 1.74 ns at the slow
+corner with the aged derate, against 2.37 ns at the latest flop (run 12).
 
 The top's trunk is an H-tree in the top column. Its root stands 20 um inside
 the column at mid-height, its two branches end level with the channels
@@ -234,8 +234,8 @@ between partitions 0 and 1 and between 2 and 3, and each of these drives two
 leaf buffers in the channel east of the partitions, beside their ``clk`` pins.
 The branches of each level have the same length. The top's own registers hang
 on the ``clk`` pin below the root, and the tree builder balances them to the
-clock insertion that the partition's timing view gives (1.35 to 1.68 ns at
-the slow corner in run 10).
+clock insertion that the partition's timing view gives (1.80 to 2.14 ns at
+the slow corner in run 12).
 
 ``bus_clk`` gets its own tree from the same place. Its registers trade data
 with those of ``clk`` every cycle, so once both trees stand, a chain of
@@ -249,7 +249,7 @@ nets get a rule of twice the width and twice the spacing on Metal4 and
 Metal5 and are routed on these two layers alone. Only the short way into a
 buffer's pin leaves them.
 
-.. list-table:: Trunk nets, runs 10 and 11
+.. list-table:: Trunk nets, runs 12 and 13
    :header-rows: 1
 
    * - level
@@ -257,20 +257,21 @@ buffer's pin leaves them.
      - wire on Metal4 and Metal5
      - wire on Metal1 to Metal3 (pin access)
    * - ``imc_chan``
-     - 297
+     - 313
      - 81.1 mm
      - 0.18 mm
    * - ``imc_top``
      - 202
-     - 22.6 mm
-     - 0.08 mm
+     - 21.9 mm
+     - 0.07 mm
 
 After the tree the constraints are read again, so that the port delays count
 from the tree's mean arrival, and setup and hold are repaired. Hold is
 repaired to 0.1 ns because the SRAMs' own hold checks need it. Setup is
-repaired to 0.25 ns because sign-off extracts the slow corner with 12% more
-wire capacitance than the flow's rules, which cost 0.18 ns of slack on the
-first routed partition (run 09). ``scan_en`` and ``test_mode`` are free in
+repaired to 0.1 ns with the late derates raised by 6% (1.16 on cells, 1.12
+on nets), because sign-off extracts the slow corner with 12% more wire
+capacitance than the flow's rules and read the worst routed paths about 6%
+slower (run 11). Reports and timing views keep the SDC's own derates. ``scan_en`` and ``test_mode`` are free in
 the flow, so ``scan_en`` gets a buffer tree like any other net and no driver
 exceeds the fanout limit.
 
@@ -310,7 +311,7 @@ partition holding its cell area at 53% utilization beside the SRAMs and their
 keep-outs, and the top column holding the top's cell area at 56%. They are the
 outline goals of both levels.
 
-.. list-table:: Outlines, runs 11 and 12
+.. list-table:: Outlines, runs 12 and 13
    :header-rows: 1
 
    * - figure

@@ -1,0 +1,15 @@
+name,figure,value
+imc_chan,bench_latency_cycles,1024
+imc_chan,bench_sample_interval_cycles,12
+imc_chan,cell_area_um2,710087
+imc_chan,core_area_um2,1.60553e+06
+imc_chan,die_area_um2,1.63312e+06
+imc_chan,excepted_endpoints,0
+imc_chan,exceptions,2
+imc_chan,hold_slack_ns,0.048973
+imc_chan,period_ns,7.35
+imc_chan,power_mw,40.8544
+imc_chan,setup_slack_ns,0.383084
+imc_chan,synth_cells,41356
+imc_chan,timed_endpoints,43374
+imc_chan,wire_length_um,2.42879e+06
