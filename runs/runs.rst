@@ -168,6 +168,17 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 1,605,526
      - 41,356
+   * - 13
+     - 8ad47e4
+     - imc_top
+     - GDS, sign-off FAIL (gatesim)
+     - +0.544
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 7,348,683
+     - 6,681
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The

@@ -13,3 +13,18 @@ imc_chan,setup_slack_ns,0.383084
 imc_chan,synth_cells,41356
 imc_chan,timed_endpoints,43374
 imc_chan,wire_length_um,2.42879e+06
+imc_top,bench_latency_cycles,1024
+imc_top,bench_sample_interval_cycles,12
+imc_top,cell_area_um2,230048
+imc_top,core_area_um2,7.34868e+06
+imc_top,die_area_um2,7.46766e+06
+imc_top,excepted_endpoints,16
+imc_top,exceptions,4
+imc_top,hold_slack_ns,0.079802
+imc_top,max_delays_ns,5
+imc_top,period_ns,7.35
+imc_top,power_mw,173.094
+imc_top,setup_slack_ns,0.54392
+imc_top,synth_cells,6681
+imc_top,timed_endpoints,23908
+imc_top,wire_length_um,1.0692e+06

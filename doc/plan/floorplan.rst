@@ -337,3 +337,48 @@ The partitions stand 30.24 um from the west edge of the die. The channels
 between them are 41.58, 37.80 and 41.58 um from north to south, since each
 partition's origin is snapped to the rows, and the top column east of the
 partitions is 136.6 um wide.
+
+Measured results
+~~~~~~~~~~~~~~~~
+
+Sign-off's figures for the partition of run 12 and the top of run 13 follow.
+Setup is worst at the slow corner and hold at the fast corner in every mode.
+The top is timed with the partition's views, so its figures for paths across
+a partition's edge are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``imc_chan``
+     - ``imc_top``
+   * - cells after synthesis (estimate)
+     - 41,356 (20,000)
+     - 6,681 (12,000)
+   * - cells, buffers and ties aside
+     - 39,788
+     - 6,170
+   * - placed cells, fill aside
+     - 51,846
+     - 11,829
+   * - setup, ``func`` / ``func_aged``
+     - +0.644 / +0.383 ns
+     - +0.797 / +0.544 ns
+   * - setup, ``shift`` / ``shift_aged``
+     - +23.770 / +23.560 ns
+     - +23.672 / +23.494 ns
+   * - hold, ``func`` / ``func_aged``
+     - +0.066 / +0.049 ns
+     - +0.127 / +0.118 ns
+   * - hold, ``shift`` / ``shift_aged``
+     - +0.066 / +0.049 ns
+     - +0.126 / +0.080 ns
+   * - static IR drop, VDD / VSS (limit)
+     - 0.049% / 0.050% (2.0%)
+     - 0.055% / 0.039% (1.0%)
+   * - router markers, DRC markers
+     - 0, 0
+     - 0, 0
+
+The partition is twice its estimate, as runs 03 and 07 found, and the top
+about half of its own.
