@@ -160,9 +160,11 @@ whole die as its supply pins. Over each partition they join the partition's
 TopMetal1 pins by vias alone. The top column has its own Metal1 rails and
 TopMetal1 straps.
 
-The top is placed with four copies of the partition's early abstract, a LEF
-and one Liberty view per corner written from the placed partition with the
-clock taken as ideal. Each view is written in a session of its own.
+The top is placed with four copies of the partition's abstract, a LEF and
+one Liberty view per corner written from the routed and extracted partition,
+so the views hold its clock insertion. Each view is written in a session of
+its own and without the driving cell on the ports, which would count in
+every arc. The GDS of the top takes the partition's own GDS.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
