@@ -72,8 +72,16 @@ module mem_2p256x32 (
   );
 
   // ACCESS CHECKS
+  // The checks wait for a first reset, because a random power-up state
+  // reaches the wrapper before the reset does.
+  reg reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (rst_n && !test_mode) begin
+    if (reset_seen && rst_n && !test_mode) begin
       assert (!(a_men && a_wen && a_ren)) else $error("mem_2p256x32: port A read and write in one cycle");
       assert (!(b_men && b_wen && b_ren)) else $error("mem_2p256x32: port B read and write in one cycle");
       assert (!(clear && (a_men || b_men))) else $error("mem_2p256x32: access during the clear");

@@ -833,7 +833,14 @@ module nlms #(
   // CHECKS
   // ne_wait counts the cycles since the cycle of the last filter product; the
   // normalized error must be in its register when the count reaches E_BUDGET.
+  // The checks wait for a first reset, because a random power-up state
+  // reaches the canceller before the reset does.
   reg [2:0] ne_wait;
+  reg       reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -849,7 +856,7 @@ module nlms #(
   end
 
   always @(posedge clk) begin
-    if (run && !clr) begin
+    if (reset_seen && run && !clr) begin
       if (ne_wait != 3'd0)
         assert (mul_kind == OP_NE || ne_wait < E_BUDGET) else $error("nlms: normalized error not ready %0d cycles after the last filter product", E_BUDGET);
       assert (fft_valid == (phase[6:3] == 4'b1010)) else $error("nlms: FFT result outside phases 80 to 87");

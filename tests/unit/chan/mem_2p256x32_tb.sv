@@ -3,6 +3,7 @@
 module mem_2p256x32_tb;
 
   reg         clk = 1'b0;
+  reg         rst_n = 1'b0;
   reg         test_mode = 1'b0;
   reg         clear = 1'b0;
   reg  [6:0]  clear_addr = 7'd0;
@@ -25,7 +26,7 @@ module mem_2p256x32_tb;
 
   mem_2p256x32 dut (
     .clk        (clk),
-    .rst_n      (1'b1),
+    .rst_n      (rst_n),
     .test_mode  (test_mode),
     .clear      (clear),
     .clear_addr (clear_addr),
@@ -64,6 +65,10 @@ module mem_2p256x32_tb;
   endtask
 
   initial begin
+    // RESET
+    @(negedge clk);
+    rst_n = 1'b1;
+
     // FILL THROUGH PORT A
     @(negedge clk);
     for (index = 0; index < 256; index = index + 1) begin
