@@ -14,13 +14,14 @@ KIT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
 include tools/flow.mk
--include tools/sim.mk
+include tools/checks.mk
+include tools/sim.mk
 
-.PHONY: all ci signoff project-checks synth-chan floorplan-chan grid-chan gplace-chan place-chan cts-chan groute-chan route-chan final-chan \
+.PHONY: all ci function function-chan function-top signoff project-checks synth-chan floorplan-chan grid-chan gplace-chan place-chan cts-chan groute-chan route-chan final-chan \
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        eqcheck-chan floorplan-check early early-chan early-top pictures clean-flow FORCE
+        floorplan-check early early-chan early-top pictures clean-flow FORCE
 FORCE:
 
 all: final-chan views-chan final-top pictures
@@ -185,9 +186,6 @@ doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
 
 # CHECKS
-eqcheck-chan: $(CHAN)/eq/pass
-$(CHAN)/eq/pass: $(CHAN)/4_gplace.odb $(RTL) $(INCLUDES) flow/eq_netlist.tcl
-	$(call equivalence,imc_chan,4_gplace)
 
 floorplan-check: $(CHAN)/5_place.odb
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=5_place)
@@ -213,11 +211,20 @@ signoff:
 	exit $$status
 
 project-checks:
-	@echo "project checks: the trunk report, flat timing, scan shift simulation and measured figures are not in the build yet"
-	@exit 1
+	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck
 
-# The flow through global placement of the partition, its equivalence, and the checks.
-ci: gplace-chan eqcheck-chan floorplan-check early
+# SIGN-OFF FUNCTION CHECKS
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+function: function-chan function-top
+function-chan:
+	signoff run signoff/imc_chan.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan.function
+function-top:
+	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
+
+# The sign-off function checks, the flow through global placement of the
+# partition, its equivalence with the RTL, the floorplan check and early
+# sign-off of both levels.
+ci: function gplace-chan eq-chan floorplan-check early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)
