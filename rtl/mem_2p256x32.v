@@ -79,6 +79,8 @@ module mem_2p256x32 (
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
 
   always @(posedge clk) begin
     if (reset_seen && rst_n && !test_mode) begin

@@ -841,6 +841,8 @@ module nlms #(
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
       reset_seen <= 1'b1;
+    else
+      reset_seen <= reset_seen;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
