@@ -4,9 +4,8 @@ Springer-IMC design review
 The plan was reviewed against the requirements before design work began, and
 again after the first specification. Each finding below is a case that fails
 on the plan as it then stood. The fix is the one now in the specification.
-The last column names the testbench run (``+test=NAME``), the assertion or the
-layout run that shows the case, and whether it is in place now or comes with
-the first routed layout.
+The last column names the testbench run (``+test=NAME``), the assertion, the
+project check (a make target) or the layout run that shows the case.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +24,7 @@ the first routed layout.
      - The frame grid runs free from lock. ``chirp_start`` only sets a tap
        clear for the next frame boundary.
      - ``chirp``: chirp starts at random phases on and off the grid, latency
-       1,024 on every sample, gap at most 12. In place now.
+       1,024 on every sample, gap at most 12.
    * - DR-2
      - Per-channel valids 3 or 12 cycles apart gave one channel 1,021 cycles
        of latency or a block shifted by a sample.
@@ -33,7 +32,7 @@ the first routed layout.
      - One shared ``rx_valid``. A strobe off the 12-cycle grid is dropped and
        counted, and the grid does not move.
      - ``offgrid``: off-grid and missing strobes, ``DROP_CNT``, latency on
-       every channel. In place now.
+       every channel.
    * - DR-3
      - Rotating the stored 16-bit sample by 45 degrees overflows it
        (32767 + j32767 becomes j46341).
@@ -41,14 +40,14 @@ the first routed layout.
      - Raw samples are stored. The half-bin rotation acts on the branch sums
        and inverse-FFT outputs at full width.
      - ``fullscale``: full-scale interference at every rotation phase,
-       bit-exact against the model. In place now.
+       bit-exact against the model.
    * - DR-4
      - P updated by new minus dropped sample read a word already overwritten,
        so P stayed at its cleared value and the taps diverged.
      - serious
      - P is the sum of the four squares of the prefetched delay line.
      - ``workload``: bit-exact taps and errors against the model over
-       interference on every subband. In place now.
+       interference on every subband.
    * - DR-5
      - Two lanes needed two reads and two writes of ``u_mem_tap`` in one cycle,
        and two-word taps with two lanes need 34 accesses per slot against 24.
@@ -56,8 +55,7 @@ the first routed layout.
      - Prefetch in cycles 4 to 7 of the previous slot into a second register
        set. Two-word taps with one lane only. Per-cycle port tables.
      - Assertion in ``mem_2p256x32`` against two operations on one port and a
-       write meeting another access of one address, active in every run. In
-       place now.
+       write meeting another access of one address, active in every run.
    * - DR-6
      - An asynchronous ``bus_rst_n`` cleared ``cfg_*`` at an arbitrary instant
        while ``clk`` ran, so two partitions could see different values.
@@ -66,81 +64,82 @@ the first routed layout.
        port accepts a transfer during its reset.
      - ``reset_clk``, ``reset_bus``, ``reset_both``: each reset alone and
        together at minimum length, mid-traffic, at each phase of a bus
-       transfer, an access in the first cycle after. In place now.
+       transfer, an access in the first cycle after.
    * - DR-7
      - Registering ``scan_en``, ``test_mode`` and ``rst_n`` at the partition
        pins put them on the chains or delayed them by two cycles.
      - serious
      - These ports are unregistered buffered nets, and the partition reset is
        bypassed under ``test_mode``.
-     - Scan shift simulation through every chain of both routed netlists.
-       Comes with the first routed layout.
+     - Scan shift simulation through every chain of both routed netlists
+       (``scan-shift``), passing on the layouts of runs 12 and 13.
    * - DR-8
      - The partition outline left out the 10 um halos, so utilization was
        55.9 % and not 53 %.
      - serious
      - Halos are counted in the outline.
      - Floorplan check in CI, utilization measured from the placed database
-       of each level. In place now.
+       of each level.
    * - DR-9
      - The adapt flag of frame t arrived during slot 7 of frame t - 1.
      - lesser
      - The flag is latched with ``frm_start`` and holds for the frame.
-     - ``adapt``: flag changing every frame, bit-exact. In place now.
+     - ``adapt``: flag changing every frame, bit-exact.
    * - DR-10
      - Broadcast paths from the north end of the top column to partition 3
        ran up to 1.9 mm.
      - lesser
      - Coefficient bank, frame control and detector sit at mid-height, and
        both ends of every broadcast are registered.
-     - Flat timing across the hierarchy at every corner. Comes with the first
-       routed layout.
+     - Flat timing across the hierarchy at every corner (``flat-timing``):
+       broadcast setup +2.914 ns in ``func_aged`` at the slow corner, runs 12
+       and 13.
    * - DR-11
      - ``bus_clk`` and ``clk`` entered on different edges with zero skew
        assumed.
      - lesser
      - Both enter side by side at mid-height of the east edge, with trees
        balanced at the crossing registers.
-     - Flat timing of every ``bus_clk`` to ``clk`` path. Comes with the first
-       routed layout.
+     - Flat timing of every ``bus_clk`` to ``clk`` path (``flat-timing``):
+       +0.793 ns setup in ``func_aged`` at the slow corner, runs 12 and 13.
    * - DR-12
      - The latency estimate counted block collection twice.
      - lesser
      - Exact latency table in the specification.
-     - ``workload``: ``FIGURE latency_cycles``, held to 1,024 by the goal. In
-       place now.
+     - ``workload``: ``FIGURE latency_cycles``, held to 1,024 by the goal.
    * - DR-13
      - The FFT drain and ``u_mem_syn`` could put three operations on two
        ports in one cycle.
      - lesser
      - Per-cycle port table for every memory.
-     - The wrapper assertion of DR-5. In place now.
+     - The wrapper assertion of DR-5.
    * - DR-14
      - Output registers balanced to the partitions' latency leave little of
        the 3.7 ns output budget.
      - lesser
      - An early clock branch is allowed for the ``out_align`` registers.
-     - Sign-off slack on ``out*`` ports in every mode and corner. Comes with
-       the first routed layout.
+     - Sign-off slack on ``out*`` ports in every mode and corner, met in
+       run 13.
    * - DR-15
      - SRAM clock-to-output with OCV is 5.59 ns, aged 5.89 ns.
      - lesser
      - Every read port lands in a flip-flop at the macro's pins.
-     - Placed timing at the slow corner in ``func_aged``. In place now.
+     - Placed timing at the slow corner in ``func_aged``.
    * - DR-16
      - One partition view per corner serves both ``func`` and ``func_aged``,
        so aged hold across the partition boundary is 40 to 90 ps optimistic.
      - serious
      - Cross-boundary hold in the aged modes is judged by flat timing.
      - Flat timing in ``func_aged`` and ``shift_aged`` at the fast corner,
-       compared with the top's run. Comes with the first routed layout.
+       compared with the views (``flat-timing``): aged hold across the
+       partition edge differs from the views by 3 to 5 ps, runs 12 and 13.
    * - DR-17
      - A change of sample phase (or a stray ``rx_valid`` at lock) left every
        later strobe off the grid, so all four channels stopped until reset.
      - serious
      - After eight consecutive empty slots the top clears the partitions and
        locks again, with a sticky event and a counter.
-     - ``relock``: phase change and stray strobe after a clear. In place now.
+     - ``relock``: phase change and stray strobe after a clear.
    * - DR-18
      - A partition counting samples from its own ``sts_ready`` could take a
        strobe that the top ignored, one sample ahead of the frame grid.
@@ -148,13 +147,13 @@ the first routed layout.
      - The top alone accepts samples. A partition writes a sample only on a
        registered ``smp_acc`` from the top.
      - ``reset_clk`` and ``relock``: lock at every phase after a clear,
-       bit-exact. In place now.
+       bit-exact.
    * - DR-19
      - An empty grid slot left the history value and the output undefined.
      - lesser
      - An empty slot writes a zero sample, advances every pointer and still
        produces its output 1,024 cycles later, and is counted.
-     - ``offgrid``: missing strobes, ``EMPTY_CNT``, bit-exact. In place now.
+     - ``offgrid``: missing strobes, ``EMPTY_CNT``, bit-exact.
    * - DR-20
      - A reset of one domain alone cleared registers feeding the other domain
        through reset-to-output arcs that STA does not time.
@@ -162,4 +161,4 @@ the first routed layout.
      - Registers that feed the other domain take a synchronous reset through
        D, so every change is a timed path.
      - ``reset_clk`` and ``reset_bus`` in mid-traffic, and the sign-off
-       timing of the crossing paths. In place now.
+       timing of the crossing paths.
