@@ -82,7 +82,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PROTO_INCLUDE = os.path.join(ROOT, "rtl", "coef_proto.vh")
 
 
-# HELPERS
+# COMMON FUNCTIONS
 def rnd(value, shift):
     if shift <= 0:
         return value

@@ -645,7 +645,7 @@ module imc_tb;
 
   localparam int RESET_BUS_CYCLES = 2;            // 29.4 ns, the specification's minimum
 
-  // SEQUENCE HELPERS
+  // SEQUENCE TASKS
   function automatic logic [31:0] ctrl_word(int seg, bit run);
     logic [31:0] word = '0;
     word[CTRL_RUN] = run;

@@ -360,7 +360,7 @@ module frame_ctrl_tb;
     sync_stage = {sync_stage[0], rst_pin};
   end
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   // Inputs change at the falling edge, so "sampled at edge X" is unambiguous.
   task automatic wait_edges(input int count);
     repeat (count)
