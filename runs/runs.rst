@@ -179,6 +179,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 7,348,683
      - 6,681
+   * - 14
+     - caecaf4
+     - imc_chan
+     - sign-off PASS on the frozen RTL, layout of run 12
+     - +0.383
+     - 0.000
+     - +0.049
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
+   * - 14
+     - caecaf4
+     - imc_top
+     - sign-off, gate simulation passes, layout of run 13
+     - +0.544
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 7,348,683
+     - 6,681
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The

@@ -14,9 +14,9 @@ and the output alignment.
 
 ## Targets and results
 
-Figures are sign-off's, from run 12 (`imc_chan`) and run 13 (`imc_top`) in
-`runs/`, made at commit 8ad47e4 with the RTL of commit f67e3a9, unless a row
-names another source. The top is timed through the partition's views, so its
+Figures are sign-off's, from the layouts of run 12 (`imc_chan`) and run 13
+(`imc_top`) in `runs/`, built at commit 8ad47e4 and signed off again in run 14
+with the frozen RTL of commit caecaf4, unless a row names another source. The top is timed through the partition's views, so its
 paths across a partition's edge are estimates until flat timing judges them.
 
 | target | specification | `imc_chan` | `imc_top` |
@@ -34,7 +34,7 @@ paths across a partition's edge are estimates until flat timing judges them.
 | channels between partitions | <= 60 um | | 41.58, 37.80, 41.58 um |
 | static IR drop, VDD / VSS | 2.0% and 1.0% of the 3% | 0.049% / 0.050% | 0.055% / 0.039% |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| sign-off verdict | SIGNOFF PASS | PASS (run 12) | FAIL on gate simulation (run 13), see below |
+| sign-off verdict | SIGNOFF PASS | PASS (run 14, frozen RTL) | every check passed in run 14 but a stale pending row, since removed; see below |
 | clock trunk segments off Metal4/Metal5 or the double rule | 0 | 1 (Metal3, at a buffer pin) | 10 (the H-tree's last wires into the partition clock pins) |
 
 ## Status
@@ -54,7 +54,11 @@ Closed:
   on every sample and at most 12 cycles between outputs. Coverage is 100% of
   lines and 99.6% of branches, and the mutant bars pass at both levels.
 - Both levels are placed, clock-tree built, routed, filled and merged to GDS.
-  `imc_chan` passes the whole sign-off (run 12).
+  `imc_chan` passes the whole sign-off on the frozen RTL (run 14). At the top
+  every check passed in run 14, gate simulation included, and the one failing
+  item was the pending row left from run 13, which no longer matched a
+  failure. The row is removed, and `--only gatesim` then passed, but a whole
+  top run after the removal has not been made.
 - The project's own checks (`make project-checks`, described in the
   specification's section on them) pass on the final layouts: scan shift
   through all 18 chains, flat timing across the hierarchy in every mode at
@@ -68,7 +72,6 @@ Open, each with its figure in `signoff/pending`:
 - The trunk report finds 1 segment in the partition and 10 at the top off
   Metal4 and Metal5 or the double-width rule, against the specification's
   zero.
-- SIGNOFF_TOP_STATUS
 - The partition is twice its planning estimate (41,356 cells against 20,000),
   so the die is 7.47 mm2 instead of the planned 5.3 mm2. One MAC lane is the
   smallest setting; the FFT engine and rotator are the largest units.
