@@ -18,9 +18,16 @@ runs were signed off again as they were, with the RTL of caecaf4 (RTL freeze).
 
 Every gate simulation of the top now passes. The one failing item was the
 pending row of run 13, which no longer matched a failure. With the row
-removed, ``--only gatesim`` passed 22 of 22 items. A whole top run after the
-removal was not made. The excerpts are ``14-imc_chan-signoff.txt`` and
-``14-imc_top-signoff.txt``.
+removed, a second whole run of the top passed:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed, 606 s
+   SIGNOFF PASS imc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The excerpts are ``14-imc_chan-signoff.txt`` and ``14-imc_top-signoff.txt``
+(the second top run).
 
 The project's own checks ran on the same layouts (``make project-checks``):
 

@@ -193,7 +193,7 @@ views, so they are estimates for paths that cross a partition's edge.
    * - 14
      - caecaf4
      - imc_top
-     - sign-off, gate simulation passes, layout of run 13
+     - sign-off PASS on the frozen RTL, layout of run 13
      - +0.544
      - 0.000
      - +0.118

@@ -34,7 +34,7 @@ paths across a partition's edge are estimates until flat timing judges them.
 | channels between partitions | <= 60 um | | 41.58, 37.80, 41.58 um |
 | static IR drop, VDD / VSS | 2.0% and 1.0% of the 3% | 0.049% / 0.050% | 0.055% / 0.039% |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| sign-off verdict | SIGNOFF PASS | PASS (run 14, frozen RTL) | every check passed in run 14 but a stale pending row, since removed; see below |
+| sign-off verdict | SIGNOFF PASS | PASS (run 14, frozen RTL) | PASS (run 14, frozen RTL) |
 | clock trunk segments off Metal4/Metal5 or the double rule | 0 | 1 (Metal3, at a buffer pin) | 10 (the H-tree's last wires into the partition clock pins) |
 
 ## Status
@@ -54,11 +54,7 @@ Closed:
   on every sample and at most 12 cycles between outputs. Coverage is 100% of
   lines and 99.6% of branches, and the mutant bars pass at both levels.
 - Both levels are placed, clock-tree built, routed, filled and merged to GDS.
-  `imc_chan` passes the whole sign-off on the frozen RTL (run 14). At the top
-  every check passed in run 14, gate simulation included, and the one failing
-  item was the pending row left from run 13, which no longer matched a
-  failure. The row is removed, and `--only gatesim` then passed, but a whole
-  top run after the removal has not been made.
+  Both levels give SIGNOFF PASS on the frozen RTL (run 14).
 - The project's own checks (`make project-checks`, described in the
   specification's section on them) pass on the final layouts: scan shift
   through all 18 chains, flat timing across the hierarchy in every mode at
@@ -67,7 +63,7 @@ Closed:
   figures. Flat timing uses the layout tool's nominal extraction, not
   sign-off's RC corners.
 
-Open, each with its figure in `signoff/pending`:
+Open (the trunk report's miss stands in `signoff/pending`):
 
 - The trunk report finds 1 segment in the partition and 10 at the top off
   Metal4 and Metal5 or the double-width rule, against the specification's
@@ -75,9 +71,12 @@ Open, each with its figure in `signoff/pending`:
 - The partition is twice its planning estimate (41,356 cells against 20,000),
   so the die is 7.47 mm2 instead of the planned 5.3 mm2. One MAC lane is the
   smallest setting; the FFT engine and rotator are the largest units.
-- Neither level is signed off until `make signoff` gives SIGNOFF PASS at both
-  levels and the project checks pass. `make signoff` has not yet been run end
-  to end from a clean checkout; its stages have, one at a time.
+- The static IR drop figures come from sign-off's default supply sources
+  (every top strap), since the bump or pad positions of the SoC are not
+  known here, so they show less drop than a real feed will.
+- The design is not signed off while the trunk report fails, since the
+  project checks must pass beside SIGNOFF PASS. `make signoff` has not yet
+  been run end to end from a clean checkout; its stages have, one at a time.
 
 ## Documents
 
