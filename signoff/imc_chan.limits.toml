@@ -25,3 +25,7 @@ name = "clk"
 modes = ["shift", "shift_aged"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+[[goal]]
+figure = "die_area_um2"                 # outline at 53% utilization of the rows: 2,959.20 x 551.88 um
+max = 1.65e6

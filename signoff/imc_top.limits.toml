@@ -71,3 +71,7 @@ max = 1024
 [[goal]]
 figure = "bench_sample_interval_cycles" # FIGURE sample_interval_cycles, longest gap between output samples
 max = 12
+
+[[goal]]
+figure = "die_area_um2"                 # outline at 53% partition and 56% top-logic utilization: 3,176.16 x 2,351.16 um
+max = 7.55e6
