@@ -43,5 +43,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         layout.delete_cell_rec(cell.cell_index())
 
-layout.write(os.path.abspath(out))
+# The library and structure dates are written as zero, so that two builds of
+# one commit give the same bytes.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(os.path.abspath(out), save)
 print("wrote %s" % out)
