@@ -97,22 +97,41 @@ proc require_constrained {} {
 }
 
 # CLOCK TRUNK
-# A trunk net is a clock net that drives no register and no macro, so every
-# level of the tree above the leaves.
+# A trunk net is a clock net that drives no register and no SRAM, so every
+# level of the tree above the leaves. At the top the trunk goes on into the
+# partitions' clock pins, where their own trunks begin.
 proc trunk_nets {} {
     set leaves {}
     foreach pin [all_registers -clock_pins] { dict set leaves [[sta::sta_to_db_pin $pin] getName] 1 }
+    set partition_insts [expr {[info exists ::partitions] ? $::partitions : {}}]
     set found {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set leaf 0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {[[[$iterm getInst] getMaster] isBlock] || [dict exists $leaves [$iterm getName]]} { set leaf 1; break }
+            set inst [$iterm getInst]
+            if {[$inst getName] in $partition_insts} continue
+            if {[[$inst getMaster] isBlock] || [dict exists $leaves [$iterm getName]]} { set leaf 1; break }
         }
         if {!$leaf} { lappend found $net }
     }
     return $found
+}
+
+# The trunk's wires keep twice the spacing, and a cell on the trunk with close
+# neighbours left its router no room for the vias above its pins (a Metal3
+# detour in run 14). Its neighbours are kept a few sites away.
+proc pad_trunk_cells {} {
+    set insts {}
+    foreach net [trunk_nets] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} { dict set insts [$inst getName] [sta::db_inst_to_sta $inst] }
+        }
+    }
+    set_placement_padding -instances [dict values $insts] -left $::trunk_padding -right $::trunk_padding
+    puts "trunk cells padded: [dict size $insts]"
 }
 
 # SUPPLY CHECK

@@ -52,6 +52,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+pad_trunk_cells
 detailed_placement
 check_placement
 foreach net [trunk_nets] {

@@ -30,6 +30,7 @@ set tie_separation 1.0
 # CLOCK TREE
 set clock_layers Metal4-Metal5          ;# trunk nets, every level above the leaves
 set trunk_cell sg13g2_buf_16
+set trunk_padding 2                     ;# sites kept free beside each trunk cell
 set trunk_inset 20.0                    ;# of the H-tree from the west edge of the top column
 set cluster_size 8                      ;# the library's fanout limit
 set max_skew 0.15
