@@ -95,6 +95,8 @@ if {[llength $trunk] == 0} { error "no trunk net: the root drives the leaves" }
 set offenders {}
 set by_layer {}
 set segments 0
+set counts {}
+set lengths {}
 foreach name $trunk {
     set net [$block findNet $name]
     set wire [$net getWire]
@@ -116,6 +118,8 @@ foreach name $trunk {
         set length [expr {max([$shape getDX], [$shape getDY]) / $dbu - $width}]
         set place [format "(%.2f %.2f)-(%.2f %.2f)" [expr {[$shape xMin] / $dbu}] [expr {[$shape yMin] / $dbu}] \
             [expr {[$shape xMax] / $dbu}] [expr {[$shape yMax] / $dbu}]]
+        dict incr counts [list $name $layer_name]
+        dict lappend lengths [list $name $layer_name] $length
         if {$length <= $access_limit} continue
         if {$layer_name ni $trunk_layers} {
             lappend offenders [format "%s: %s %s, %.2f um long" $name $layer_name $place $length]
@@ -137,6 +141,16 @@ foreach name $trunk {
 }
 
 # REPORT
+# One line for each trunk net: its segments and their length on each layer.
+foreach name $trunk {
+    set line ""
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        set key [list $name $layer]
+        if {![dict exists $counts $key]} continue
+        append line [format "  %s %d / %.1f um" $layer [dict get $counts $key] [tcl::mathop::+ {*}[dict get $lengths $key]]]
+    }
+    puts "trunk net: $name$line"
+}
 foreach line $offenders { puts "off rule: $line" }
 dict for {layer count} $by_layer { puts "off rule on $layer: $count" }
 puts "trunk nets: [llength $trunk], segments: $segments"
