@@ -54,6 +54,6 @@ The project's own checks ran on the same layouts (``make project-checks``):
      - fail, 1 segment in the partition and 10 at the top
 
 The trunk report's partition segment is a Metal3 wire at a buffer pin. The
-top's ten are the H-tree's last wires into the partition clock pins, which
-sit on Metal3, on Metal1, Metal3 and default-width Metal4. Both stand in
+top's ten are the H-tree's last wires into the partition clock pins (on
+Metal5), drawn on Metal1, Metal3 and default-width Metal4 and Metal5. Both stand in
 ``signoff/pending``.
