@@ -21,7 +21,7 @@ include tools/sim.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        floorplan-check early early-chan early-top pictures clean-flow FORCE
+        floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad FORCE
 FORCE:
 
 all: final-chan views-chan final-top pictures
@@ -197,6 +197,23 @@ early-chan: $(CHAN)/4_gplace.odb
 early-top: $(TOP)/synth.v
 	signoff run signoff/imc_top.toml --early $(if $(wildcard $(TOP)/4_gplace.def),$(TOP)/4_gplace.def,$(TOP)/synth.v) --out build/signoff/imc_top.early
 
+# SUPPLY FEED
+# Sign-off feeds the top at both ends of each TopMetal2 strap on the block's
+# edge. The committed list is compared with one written from the final layout.
+power-feed: $(TOP)/9_final.odb scripts/power_feed.py
+	python3 scripts/power_feed.py $(TOP)/final.def signoff/imc_top.feed.toml
+power-feed-check: $(TOP)/9_final.odb scripts/power_feed.py
+	@mkdir -p build/checks/feed
+	python3 scripts/power_feed.py $(TOP)/final.def build/checks/feed/imc_top.feed.toml
+	diff signoff/imc_top.feed.toml build/checks/feed/imc_top.feed.toml
+
+# Failing case: the top's first TopMetal2 strap is missing from the layout.
+power-feed-check-bad: $(TOP)/9_final.odb scripts/power_feed.py
+	@mkdir -p build/checks/feed
+	awk '/TopMetal2 [0-9]+ \+ SHAPE STRIPE/ && !done { done = 1; next } { print }' $(TOP)/final.def > build/checks/feed/imc_top_bad.def
+	python3 scripts/power_feed.py build/checks/feed/imc_top_bad.def build/checks/feed/imc_top_bad.feed.toml
+	diff signoff/imc_top.feed.toml build/checks/feed/imc_top_bad.feed.toml
+
 # SIGN-OFF
 # Both levels from a clean tree to GDS, then the sign-off of each, partition
 # first, then the project's own checks. Every step runs, and the target fails
@@ -211,7 +228,7 @@ signoff:
 	exit $$status
 
 project-checks:
-	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck
+	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

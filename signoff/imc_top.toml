@@ -1,4 +1,4 @@
-include = "signoff/imc_top.limits.toml"
+include = ["signoff/imc_top.limits.toml", "signoff/imc_top.feed.toml"]
 design = "designs/imc_top.json"
 related_clocks = [["clk", "bus_clk"]]
 

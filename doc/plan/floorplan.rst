@@ -160,6 +160,15 @@ whole die as its supply pins. Over each partition they join the partition's
 TopMetal1 pins by vias alone. The top column has its own Metal1 rails and
 TopMetal1 straps.
 
+The SoC feeds the block at both ends of every TopMetal2 strap, where the
+straps meet the west and east edges of the die. The three straps that run
+in the channels end at the top column and are fed at the west edge only.
+Sign-off computes the static IR drop from these feed points, which
+``make power-feed`` writes from the final layout into the top's sign-off
+configuration. The 3% per rail is shared out as 1.0% for the top grid, from
+the feed points to the partitions' TopMetal1 pins, and 2.0% inside each
+partition, fed at those pins.
+
 The top is placed with four copies of the partition's abstract, a LEF and
 one Liberty view per corner written from the routed and extracted partition,
 so the views hold its clock insertion. Each view is written in a session of
