@@ -1,0 +1,447 @@
+Springer-IMC integration notes
+==============================
+
+Springer-IMC is the interference canceller of the four receive channels. The
+SoC places one hard block, ``imc_top``, which holds four copies of the channel
+partition ``imc_chan`` (``u_chan0`` at the north to ``u_chan3`` at the south)
+and the top logic in a column on the east side. Samples enter on the west
+edge, canceled samples leave on the east edge 1,024 ``clk`` cycles later, and
+the register bank is an AXI4-Lite slave on ``bus_clk``. The ports and registers
+are specified in the interface document, and the behaviour behind them in the
+specification.
+
+Figures marked "run 14" come from the sign-off of both levels on the frozen
+RTL of commit caecaf4, where both give SIGNOFF PASS, and will be replaced by
+those of the release layout. The other figures are the specification's or
+are marked as estimates.
+
+Outline and pins
+----------------
+
+The block is a rectangle with its origin at the south-west corner. Signals
+use Metal2 to TopMetal1 at both levels, and the top adds its supply straps on
+TopMetal2 over the whole die. We assume that no SoC wiring crosses the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+   * - ``rxN_i``, ``rxN_q``
+     - west, level with partition N
+     - Metal3
+   * - ``rx_valid``
+     - west, mid-height
+     - Metal3
+   * - ``outN_i``, ``outN_q``, ``outN_valid``
+     - east, level with partition N
+     - Metal3
+   * - ``clk``, ``bus_clk``
+     - east, mid-height, side by side
+     - Metal3
+   * - ``s_axi_*``, ``chirp_start``, ``bus_rst_n``
+     - north, over the top column
+     - Metal4
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, over the top column
+     - Metal4
+   * - ``VDD``, ``VSS``
+     - horizontal straps across the die
+     - TopMetal2
+
+The partition's abstract is handed over as well. Its signal pins are on
+Metal3, with ``rx_i``, ``rx_q`` and ``rx_valid`` on the west edge and the rest
+on the east edge. The exception is ``clk``, which is on Metal5 at mid-height
+of the east edge. Its supply pins are vertical TopMetal1 straps (4.0 um wide, 75.6 um pitch), which
+the top joins from TopMetal2 by vias.
+
+.. list-table:: Outline and pins, run 14
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``imc_top`` die
+     - 3,176.16 x 2,351.16 um (1.35:1, 7.47 mm2)
+   * - ``imc_chan`` die
+     - 2,959.20 x 551.88 um
+   * - ``clk`` and ``bus_clk`` pins, east edge
+     - y = 1,165.92 um and 1,185.24 um
+   * - ``VDD`` and ``VSS`` straps
+     - 32 each, 6.0 um wide at 75.6 um pitch, alternating, from x = 10.08 um
+       to 3,166.08 um
+   * - signal ports
+     - 410
+
+Clocks
+------
+
+``clk`` (7.35 ns, 136 MHz) runs all signal processing. ``bus_clk`` (14.7 ns,
+68 MHz) runs the AXI4-Lite slave and the configuration registers. The SoC
+makes ``bus_clk`` as a synchronous divide-by-two of ``clk``. At the block's
+pins, every rising edge of ``bus_clk`` coincides with a rising edge of
+``clk``, and its falling edge with the rising edge of ``clk`` between them.
+Paths between the two clocks are ordinary synchronous paths timed by STA, so
+there is no synchronizer on them and the SoC must keep this phase at every
+corner.
+
+Inside the block, the ``clk`` tree is an H-tree from the pin to the four
+partition clock pins, followed by each partition's own tree. The top's
+registers on ``clk`` are balanced to the partitions' insertion, and the
+``bus_clk`` tree is held back by a buffer chain so that its mean arrival at
+the registers is within 0.12 ns of that of ``clk`` at the slow corner.
+
+The port budgets count from the mean clock arrival at the block's registers,
+not from the clock pin. The SoC must therefore balance its own interface
+registers to that insertion, on ``clk`` and on ``bus_clk`` alike. Any
+difference between the SoC's clock at its interface registers and the block's
+mean arrival comes out of the budgets below.
+
+.. list-table:: Clock insertion, run 14
+   :header-rows: 1
+
+   * - path
+     - slow corner
+     - typical corner
+     - fast corner
+   * - ``clk`` pin to the top's registers, mean, ``func`` / ``func_aged``
+       (1)
+     - 2.895 / 2.952 ns
+     - 1.818 / 1.854 ns
+     - 1.220 / 1.243 ns
+   * - ``bus_clk`` pin to the top's registers, mean, ``func`` /
+       ``func_aged`` (1)
+     - 2.852 / 2.909 ns
+     - 1.805 / 1.840 ns
+     - 1.245 / 1.268 ns
+   * - ``clk`` pin to the top's registers, range and skew (2)
+     - 2.876 to 2.948 ns, 0.072 ns
+     - not measured
+     - 1.216 to 1.242 ns, 0.026 ns
+   * - ``bus_clk`` pin to the top's registers, range and skew (2)
+     - 2.769 to 2.872 ns, 0.103 ns
+     - not measured
+     - 1.179 to 1.218 ns, 0.039 ns
+   * - ``clk`` pin to the four partition clock pins (2)
+     - 0.602 to 0.613 ns
+     - not measured
+     - 0.257 to 0.261 ns
+   * - partition clock pin to its registers, range and skew (2)
+     - 1.891 to 2.173 ns, 0.282 ns
+     - not measured
+     - 0.800 to 0.913 ns, 0.113 ns
+   * - partition view, minimum and maximum clock tree path (3)
+     - 1.859 / 2.199 ns
+     - 1.199 / 1.405 ns
+     - 0.813 / 0.945 ns
+
+- (1) Sign-off's mean arrival, the reference of the port budgets, with the
+  SDC's derates and sign-off's parasitics.
+- (2) The project's measurement (``make measure``), with the tree propagated
+  and no derates, on the layout tool's nominal extraction.
+- (3) Rising ``clk`` at an input slew of 0.1 ns in the partition's Liberty
+  view of each corner, derated as described under corners below.
+
+Skew between the ``clk`` and ``bus_clk`` pins comes straight off the margins
+of the crossing paths. A late ``bus_clk`` eats into the setup of ``bus_clk``
+to ``clk`` paths and the hold of ``clk`` to ``bus_clk`` paths, and an early
+one into the other two.
+
+.. list-table:: Crossing margins of the top, run 14 (worst over ``func`` and ``func_aged``)
+   :header-rows: 1
+
+   * - paths
+     - setup, slow corner
+     - hold, fast corner
+   * - ``bus_clk`` to ``clk``
+     - 0.713 ns
+     - 0.351 ns
+   * - ``clk`` to ``bus_clk``
+     - 3.819 ns
+     - 0.233 ns
+
+These come from the top's routed database of run 14, timed as its sign-off
+times it (partition views, sign-off's parasitics, the SDC of each mode). The
+same session gives sign-off's worst setup and hold. The margins already
+include the clock uncertainty.
+
+In the shift modes both clocks run at 40 ns (25 MHz) with their rising edges
+together, so ``bus_clk`` is not divided during scan shift.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``bus_rst_n`` the ``bus_clk`` domain.
+Both are active low and asynchronous at the pins, and each is sampled by a
+two-stage synchronizer in the top. The SDC bounds the wire from each pin to its
+first synchronizer stage to 5.0 ns and checks no hold on it.
+
+- Each reset pin must be held low for at least two ``bus_clk`` cycles
+  (29.4 ns), with both clocks running.
+- The two resets can be applied alone or together.
+- No port accepts a transfer while the logic behind it is in reset.
+
+A reset of one domain alone works as follows. The specification gives the
+edge-by-edge detail in the top level's section on resets.
+
+- ``rst_n`` alone resets the partitions and the ``clk`` logic. The bus side
+  keeps its registers and coefficients, and a read of a ``clk`` register
+  (``STATUS``, ``EVENTS``, the counters) answers SLVERR with data 0. After
+  release the partitions clear their memories and the top locks again to
+  ``rx_valid`` no earlier than 160 cycles after the synchronized release.
+- ``bus_rst_n`` alone drops every AXI ready one ``bus_clk`` edge after the
+  pin is first sampled low, and a transfer already accepted is dropped
+  without a response, so the AXI master must be reset with the bus domain.
+  The configuration and coefficients return to their reset values, and the
+  partitions are held in clear until release. Counters and events keep their
+  values, and the grid locks again after release.
+
+Under ``test_mode`` both synchronizers are bypassed, and ``rst_n`` alone drives
+every reset of both domains.
+
+Port budgets
+------------
+
+A budget is the share of the period that the SoC's side of the path takes.
+An input delay is the time before the pin, from the launching edge, and an
+output delay the time after the pin up to the capturing edge, both counted
+from the mean clock arrival at the block's registers. The environment is a
+``sg13g2_buf_2`` driving every input and 10 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``, ``func_aged`` (min, max)
+     - ``shift``, ``shift_aged`` (min, max)
+   * - ``rx_valid``, ``rxN_i``, ``rxN_q``
+     - ``clk``
+     - input 0.1, 2.9 ns
+     - input 0.1, 10 ns
+   * - ``chirp_start``
+     - ``clk``
+     - input 0.1, 3.3 ns
+     - input 0.1, 10 ns
+   * - ``outN_i``, ``outN_q``, ``outN_valid``
+     - ``clk``
+     - output 0.0, 3.7 ns
+     - output 0.0, 10 ns
+   * - ``s_axi_*`` inputs
+     - ``bus_clk``
+     - input 0.1, 6.6 ns
+     - input 0.1, 10 ns
+   * - ``s_axi_*`` outputs
+     - ``bus_clk``
+     - output 0.0, 6.6 ns
+     - output 0.0, 10 ns
+   * - ``scan_in[16:0]``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - input 0.1, 2.0 ns
+     - input 0.1, 10 ns
+   * - ``scan_out[16:0]``
+     - ``clk``
+     - output 0.0, 2.0 ns
+     - output 0.0, 10 ns
+   * - ``scan_in[17]``
+     - ``bus_clk``
+     - input 0.1, 2.0 ns
+     - input 0.1, 10 ns
+   * - ``scan_out[17]``
+     - ``bus_clk``
+     - output 0.0, 2.0 ns
+     - output 0.0, 10 ns
+   * - ``rst_n``, ``bus_rst_n``
+     - own clock
+     - asynchronous (see resets)
+     - input 0.1, 10 ns
+
+``scan_en`` and ``test_mode`` are held at 0 in the functional modes, so their
+functional budget only keeps the ports constrained. The partition's own
+budgets are derived in the specification's section on partition port
+budgets.
+
+Scan test
+---------
+
+The block is full scan, with every flop a scan flop. It has 18 chains, and
+each chain shifts on one clock only, so no chain needs a lockup latch.
+
+.. list-table:: Scan chains, run 14
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - contents
+     - flops per chain
+   * - ``scan_in[4N]`` to ``scan_in[4N + 3]``
+     - ``clk``
+     - partition N, in four horizontal bands
+     - 1,069
+   * - ``scan_in[16]``
+     - ``clk``
+     - top registers on ``clk``
+     - 1,060
+   * - ``scan_in[17]``
+     - ``bus_clk``
+     - top registers on ``bus_clk``
+     - 1,015
+
+Each chain leaves on the ``scan_out`` bit of the same index. Both clocks shift
+at 25 MHz as described under clocks, so the longest chain takes 1,069 cycles,
+or 42.8 us, to load.
+
+- ``test_mode`` is static and must be 1 for the whole test session and 0 in
+  function. It bypasses both reset synchronizers with the ``rst_n`` pin and
+  holds every SRAM's enable low, so the arrays are idle during scan.
+- ``scan_en`` is 1 to shift and 0 to capture. It is also the test enable of
+  every clock gate, so the gates are open while it is high.
+- ``rst_n`` must be high while shifting, because under ``test_mode`` it reaches
+  the asynchronous reset of every flop directly.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` (1.2 V nominal, 1.08 V at the
+slow corner). The SRAMs' core and array supplies both join ``VDD``. The
+supply pins are the top's TopMetal2 straps, which run east-west across the
+whole die.
+
+Integration feeds both ends of every TopMetal2 strap at the block's edge. The
+specification allows a static IR drop of 3% per rail, split between the
+levels because their drops add: 1.0% for the top's grid (12 mV at 1.2 V) and
+2.0% for each partition's grid (24 mV). The figures for this feed will be
+taken from the release run. The run-14 figures below were computed with an
+ideal source on the whole of every strap, which shows less drop than the
+edge feed will. In run 14 two ``VDD`` straps (y = 591.0 and 1,163.0 um) end
+at x = 3,036.08 um and one ``VSS`` strap (y = 1,767.0 um) at x = 2,998.28 um,
+short of the east edge.
+
+The power figures are sign-off's, from the activity of the testbench's
+sustained workload (``workload``, 98.6 us in mode ``func``) at the
+typical corner. That activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+.. list-table:: Power and IR drop, run 14
+   :header-rows: 1
+
+   * - figure
+     - ``imc_top``, whole block
+     - ``imc_chan``, each
+   * - power, sustained workload, typical corner
+     - 173.1 mW (about 144 mA at 1.2 V, derived)
+     - 40.85 mW
+   * - of which clock tree, registers, logic, SRAMs
+     - top logic 2.77, 5.99, 0.91 mW
+     - 4.10, 15.43, 17.07, 4.26 mW
+   * - leakage
+     - 0.003 mW in the top logic
+     - 0.010 mW
+   * - static IR drop, VDD / VSS, ideal source on every strap
+     - 0.055% / 0.039% (top grid)
+     - 0.049% / 0.050%
+   * - static IR drop, VDD / VSS, both strap ends fed at the edge
+     - from the release run
+     - from the release run
+
+The block's 173.1 mW is the four partitions' 163.4 mW and the top logic's
+9.7 mW. No power figure was computed at the slow or fast corner.
+
+Corners and derates
+-------------------
+
+Sign-off times every level in four modes (``func``, ``func_aged``, ``shift``,
+``shift_aged``) at three corners. The aged modes carry the end-of-life
+derates of the specification. They are applied by the SDC of each level (its
+section OCV AND AGING) from the mode and the corner's role, on top of the
+kit's Liberty files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cell and SRAM Liberty
+     - parasitics
+     - derates in ``func``, ``shift``
+     - extra derate in ``func_aged``, ``shift_aged``
+   * - slow
+     - ``slow_1p08V_125C``, SRAM ``slow_1p08V_125C``
+     - max RC (nominal capacitance x 1.12)
+     - 0.95 early, 1.05 late, cells and nets
+     - late 1.092 on every cell
+   * - typical
+     - ``typ_1p20V_25C``, SRAM ``typ_1p20V_25C``
+     - nominal RC
+     - as above
+     - late 1.092 on every cell
+   * - fast
+     - ``fast_1p32V_m40C``, SRAM ``fast_1p32V_m55C``
+     - min RC (nominal capacitance x 0.88)
+     - as above
+     - late 1.092 on clock cells only
+
+The late derate of 1.092 is the 4% aging on top of the 5% OCV. At the fast
+corner only the clock network ages, so hold is checked there fresh and with
+an aged clock. Every mode also has 0.22 ns of setup and 50 ps of hold
+uncertainty, and a maximum transition of 0.8 ns on data nets and 0.4 ns on
+clock nets.
+
+The partition's Liberty views (slow, typical, fast) are written from the
+routed partition, one corner to a session, and the top's sign-off times the
+partitions with them. Each view is timed with its corner's Liberty files and
+the layout tool's nominal extraction, and the SDC is read without a mode. The
+view therefore carries the OCV derates and the late 1.092 on every cell, at
+all three corners, leaves ``scan_en`` and ``test_mode`` free, and has no
+driving cell on its ports. One view per corner serves all four modes, so
+aged hold across the partition edge is judged by flat timing of the whole
+block and not by the views.
+
+Known limits
+------------
+
+- The partition is twice its estimate in cells, and the whole block 1.9
+  times (table below). One MAC lane, the smallest setting, is built, and the
+  FFT engine and the rotator are the largest units.
+- The taps adapt over whole frames that the detector flags, so every
+  subband adapts while the chirp crosses only one or two of them, and the
+  beat tones in the desired signal then drive the taps. In the model study
+  (160 chirps, reset values of ``MU`` and ``DELTA``), the residual
+  interference lies 25.9 dB below that of the bypassed canceller with four
+  beat tones present, and 41.2 dB below without them. These are model
+  figures, not measurements. The convergence study in the specification's
+  arithmetic section gives the other settings.
+- The clock trunk report finds 1 segment in the partition and 10 at the top
+  off Metal4 and Metal5 or the double-width rule (run 14), against the
+  specification's zero. The top's ten are the last wires of the H-tree into
+  the partition clock pins.
+- The IR drop of run 14 rests on an ideal source on every strap, and power
+  is known at the typical corner only.
+- The top's sign-off times the partitions through their views, so its
+  figures for paths across a partition edge are estimates until flat timing
+  judges them. Flat timing in run 14 extracted with the layout tool's nominal
+  rules, not with sign-off's RC corners.
+- The project's scan check proves that every chain shifts. Capture is not a
+  sign-off mode of its own and is not exercised, and no test patterns or
+  fault coverage are delivered.
+- The SRAMs' BIST ports are tied off in the memory wrapper, so the 16 SRAMs
+  have no test access of their own.
+
+.. list-table:: Size against the estimate
+   :header-rows: 1
+
+   * - figure
+     - ``imc_chan``
+     - ``imc_top`` logic
+     - whole block
+   * - cells after synthesis, run 14
+     - 41,356
+     - 6,681
+     - 172,105
+   * - first estimate
+     - 20,000
+     - 12,000
+     - 92,000
+   * - cells at sign-off, buffers and ties aside, run 14
+     - 39,788
+     - 6,170
+     - 165,322
