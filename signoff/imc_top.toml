@@ -38,8 +38,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops become scan flops after the floorplan and its two chains, one for each clock, are stitched by location after the first global placement"
 
-# In the functional modes the scan ports carry no data. They keep the
-# partition's 2.0 ns, so that every port stays constrained.
+# In the functional modes the scan ports carry no data. They get a budget of
+# 2.0 ns, so that every port stays constrained.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "func_aged"]
