@@ -1,34 +1,189 @@
 #!/usr/bin/env python3
+import argparse
 import json
-import os
+import re
 import sys
 
-figures, views = {}, {}
-for line in open(sys.argv[1]):
-    fields = line.split()
-    if len(fields) != 7 or fields[0] != 'figure':
-        continue
-    kind, mode, corner, group, check, slack = fields[1:]
-    (figures if kind == 'flat' else views)[(mode, corner, group, check)] = slack
+TOLERANCE = 0.010
+PARTITIONS = ['u_chan0', 'u_chan1', 'u_chan2', 'u_chan3']
+EDGE_GROUPS = ['broadcast', 'configuration', 'reset_and_scan', 'out_of_partitions']
+CROSSING_GROUPS = ['bus_clk_to_clk', 'clk_to_bus_clk']
+SIDES = {'setup': ['setup', 'output_setup', 'recovery'], 'hold': ['hold', 'output_hold', 'removal']}
 
-# FLAT AGAINST VIEWS
-print(f"{'mode':<11} {'corner':<6} {'group':<18} {'check':<6} {'flat':>8} {'views':>8} {'flat - views':>13}")
-for key in sorted(figures):
-    flat, view = figures[key], views.get(key, 'missing')
-    difference = ''
-    if flat not in ('none', 'missing') and view not in ('none', 'missing'):
-        difference = f'{float(flat) - float(view):+.3f}'
-    print(f'{key[0]:<11} {key[1]:<6} {key[2]:<18} {key[3]:<6} {flat:>8} {view:>8} {difference:>13}')
+parser = argparse.ArgumentParser()
+parser.add_argument('figures')
+parser.add_argument('partition_report')
+parser.add_argument('--modes', default='func func_aged shift shift_aged')
+parser.add_argument('--corners', default='slow fast')
+arguments = parser.parse_args()
+modes = arguments.modes.split()
+corners = arguments.corners.split()
 
-# SIGN-OFF RUN OF THE TOP
-report = sys.argv[2]
-if not os.path.exists(report):
-    print(f'no sign-off run of the top at {report}: flat timing is compared with the views alone')
-    sys.exit(0)
-signoff = json.load(open(report)).get('figures', {})
-for name, value in sorted(signoff.items()):
-    if 'slack' in name:
-        print(f'sign-off {name}: {value}')
-for (mode, corner, group, check), flat in sorted(figures.items()):
-    if group == 'all':
-        print(f'flat {check}_slack_{mode}_{corner}: {flat}')
+
+def fail(message):
+    print(f'flat timing cannot be judged: {message}')
+    sys.exit(1)
+
+
+# FIGURES OF THE SESSIONS
+figures, paths = {}, {}
+with open(arguments.figures) as lines:
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if fields[:1] == ['figure'] and len(fields) == 7:
+            value = fields[6]
+            if value != 'none':
+                try:
+                    value = float(value)
+                except ValueError:
+                    fail(f'{arguments.figures}:{number}: no slack in "{line.strip()}"')
+            figures[tuple(fields[1:6])] = value
+        elif fields[:1] == ['path'] and len(fields) == 9:
+            paths[tuple(fields[1:6])] = fields[6:]
+        else:
+            fail(f'{arguments.figures}:{number}: unread line "{line.strip()}"')
+
+
+def figure(kind, mode, corner, group, check):
+    key = (kind, mode, corner, group, check)
+    if key not in figures:
+        fail(f'no {kind} figure for {group} {check} in {mode} at the {corner} corner')
+    return figures[key]
+
+
+def slack_of(key):
+    value = figures[key]
+    return float('inf') if value == 'none' else value
+
+
+def worst(values):
+    slacks = [value for value in values if value != 'none']
+    return min(slacks) if slacks else 'none'
+
+
+# PARTITION SIGN-OFF
+try:
+    report = json.load(open(arguments.partition_report))
+    signoff_figures = report['figures']
+    signoff_items = {item['name']: item['text'] for item in report['checks']['slack']['items']}
+except (OSError, ValueError, KeyError, TypeError) as error:
+    fail(f'partition sign-off report {arguments.partition_report} unread ({error})')
+
+
+def partition_signoff(check, mode, corner):
+    prefix = f'{check}_slack_{mode}_{corner}_'
+    names = [name for name in signoff_figures if name.startswith(prefix) and name.endswith('_ns')]
+    if len(names) != 1:
+        fail(f'{len(names)} sign-off figures named {prefix}*_ns')
+    name = names[0]
+    value = signoff_figures[name]
+    if isinstance(value, dict):
+        value = value.get('value')
+    if not isinstance(value, (int, float)):
+        fail(f'sign-off figure {name} unread: {value}')
+    # The figure is the worst of one side's checks, and its path is that of
+    # the item with the same slack.
+    full_corner = name[len(prefix) - len(corner) - 1:-3]
+    for role in SIDES[check]:
+        text = signoff_items.get(f'{role}/{mode}/{full_corner}', '')
+        match = re.match(r'(\S+) ns \(at least 0\), (\S+) to (\S+)$', text)
+        if match and abs(float(match.group(1)) - value) <= max(1e-5, 1e-4 * abs(value)):
+            return float(value), match.group(2), match.group(3)
+    fail(f'no sign-off item of {mode} {full_corner} gives the figure {name} = {value}')
+
+
+def strip(pin):
+    return pin.split('/', 1)[1] if pin.split('/')[0] in PARTITIONS else pin
+
+
+# INSIDE THE PARTITIONS
+# A row is compared only where the partition's own worst path runs between
+# registers. Where it starts or ends at a port, the partition's figure only
+# bounds its inner paths from below.
+rows = []
+misses = []
+for mode in modes:
+    for corner in corners:
+        for check in ('setup', 'hold'):
+            inside = worst(figure('flat', mode, corner, f'inside_{partition}', check) for partition in PARTITIONS)
+            if inside == 'none':
+                fail(f'no path inside the partitions for {check} in {mode} at the {corner} corner')
+            signoff, start, end = partition_signoff(check, mode, corner)
+            difference = inside - signoff
+            partition = min(PARTITIONS, key=lambda name: slack_of(('flat', mode, corner, f'inside_{name}', check)))
+            flat_path = paths.get(('flat', mode, corner, f'inside_{partition}', check), ['', '', ''])
+            if '/' in start and '/' in end:
+                agreement = 'yes' if abs(difference) <= TOLERANCE + 1e-9 else 'NO'
+                same = 'same path' if [strip(pin) for pin in flat_path[1:]] == [start, end] else 'other path'
+            else:
+                agreement = 'bound' if difference >= -TOLERANCE - 1e-9 else 'NO'
+                same = f'port path ({start if "/" not in start else end})'
+            if agreement == 'NO':
+                misses.append(f'{mode} {corner} {check}: inside {inside:+.4f} against sign-off {signoff:+.4f}')
+            rows.append((mode, corner, check, inside, signoff, difference, agreement, same))
+
+# ACROSS THE EDGE
+edge = {}
+for mode in modes:
+    for corner in corners:
+        for check in ('setup', 'hold'):
+            for kind in ('flat', 'views'):
+                edge[(kind, mode, corner, check)] = worst(figure(kind, mode, corner, group, check) for group in EDGE_GROUPS)
+            if edge[('flat', mode, corner, check)] == 'none':
+                fail(f'no path across the partition edge for {check} in {mode} at the {corner} corner')
+
+
+def text(value, digits=3):
+    return value if isinstance(value, str) else f'{value:+.{digits}f}'
+
+
+print(f'Flat timing against the partition sign-off ({arguments.partition_report}) and the partition views, slack in ns')
+print()
+header = (f"{'mode':<11}{'corner':<7}{'check':<6}{'inside':>9}{'sign-off':>10}{'diff ps':>9}  {'agrees':<7}"
+          f"{'edge flat':>10}{'edge views':>11}{'flat-views':>11}  sign-off's worst path")
+print(header)
+print('-' * len(header))
+for mode, corner, check, inside, signoff, difference, agreement, same in rows:
+    flat_edge = edge[('flat', mode, corner, check)]
+    view_edge = edge[('views', mode, corner, check)]
+    spread = '' if 'none' in (flat_edge, view_edge) else text(flat_edge - view_edge)
+    shown = '' if agreement == 'bound' else f'{difference * 1000:+.1f}'
+    print(f'{mode:<11}{corner:<7}{check:<6}{inside:>+9.4f}{signoff:>+10.4f}{shown:>9}  {agreement:<7}'
+          f'{text(flat_edge):>10}{text(view_edge):>11}{spread:>11}  {same}')
+print()
+print(f'Inside: worst of {", ".join(PARTITIONS)}, start and end in one partition, no port. A row agrees within '
+      f'{TOLERANCE * 1000:.0f} ps, or is a bound where the partition\'s worst path is a port path.')
+print(f'Edge: worst of {", ".join(EDGE_GROUPS)}, between registers.')
+print()
+
+if misses:
+    print('FAIL: flat timing disagrees with the partition sign-off by more than '
+          f'{TOLERANCE * 1000:.0f} ps, so the paths across the edge are not judged:')
+    for miss in misses:
+        print(f'  {miss}')
+    sys.exit(1)
+
+# EDGE GROUPS
+print(f"{'mode':<11}{'corner':<7}{'group':<19}{'check':<6}{'flat':>8}{'views':>8}{'flat-views':>11}  flat worst path")
+failures = []
+for mode in modes:
+    for corner in corners:
+        for group in EDGE_GROUPS + CROSSING_GROUPS:
+            for check in ('setup', 'hold'):
+                flat = figure('flat', mode, corner, group, check)
+                view = figure('views', mode, corner, group, check)
+                spread = '' if 'none' in (flat, view) else text(flat - view)
+                start, end = paths.get(('flat', mode, corner, group, check), ['', '', ''])[1:]
+                route = f'{start} -> {end}' if start else ''
+                print(f'{mode:<11}{corner:<7}{group:<19}{check:<6}{text(flat):>8}{text(view):>8}{spread:>11}  {route}')
+                if flat != 'none' and flat < 0:
+                    failures.append(f'{mode} {corner} {group} {check}: {flat:+.4f} ns ({route})')
+print()
+
+if failures:
+    print('FAIL: negative slack between registers across the edge or between the clocks:')
+    for failure in failures:
+        print(f'  {failure}')
+    sys.exit(1)
+print(f'PASS: inside the partitions flat timing agrees with the partition sign-off within {TOLERANCE * 1000:.0f} ps, '
+      'and every path across the edge and between the clocks has slack >= 0 in every mode and corner.')

@@ -3,6 +3,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set views [expr {[info exists ::env(VIEWS)] && $::env(VIEWS) ne ""}]
+set kind [expr {$views ? "views" : "flat"}]
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
 set_thread_count $::env(THREADS)
 
@@ -19,7 +20,7 @@ if {$views} {
 }
 
 # NETLISTS AND PARASITICS
-# Every input must read, so a missing file stops the session.
+# The SPEF files are those of the RC corner that goes with this corner.
 read_verilog $::env(TOP_NETLIST)
 if {!$views} {
     read_verilog $::env(CHAN_NETLIST)
@@ -31,6 +32,7 @@ if {!$views} {
         read_spef -path $partition $::env(CHAN_SPEF)
     }
 }
+puts "parasitics $::env(TOP_SPEF)[expr {$views ? "" : " $::env(CHAN_SPEF)"}]"
 
 # Tie cells and drivers that nothing reads have no wire to speak of; any other
 # driver without parasitics makes the run incomplete.
@@ -54,65 +56,102 @@ read_sdc constraints/imc_top.sdc
 if {$::env(ROUTED)} {
     set_propagated_clock [all_clocks]
 }
+# The output loads that the SDC sets are timed only once the top's parasitics
+# are read again.
+read_spef $::env(TOP_SPEF)
 
-# GROUPS
-# Boundary paths are taken through the partitions' pins, which both the flat
-# design and the views have: the broadcast and per-frame controls into the
-# partitions, the static configuration, and the results out of them. The
-# clock crossings are timed in both directions.
-proc worst {delay ports args} {
-    set paths [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 {*}$args]
-    set slacks {}
-    foreach path $paths {
-        set ends [list [get_property $path startpoint] [get_property $path endpoint]]
-        if {!$ports && [llength [get_ports -quiet [lmap end $ends { get_full_name $end }]]]} continue
-        lappend slacks [get_property $path slack]
-    }
-    if {[llength $slacks] == 0} { return "" }
-    return [format %.3f [tcl::mathfunc::min {*}$slacks]]
-}
-
+# PATHS
+# Paths start at a register and end at one, so that no port budget enters.
+# With views a partition is a timing model that all_registers does not list,
+# so its clock pin starts paths and its inputs end them.
 set inputs {}
 set outputs {}
-set configuration {}
 foreach partition $partitions {
     foreach pin [get_pins $partition/*] {
-        set name [lindex [split [get_full_name $pin] /] end]
-        if {$name in {clk rst_n scan_en test_mode} || [string match scan_* $name]} continue
-        if {[get_property $pin direction] ne "input"} {
-            lappend outputs $pin
-        } elseif {[string match cfg_* $name]} {
-            lappend configuration $pin
-        } else {
+        if {[get_full_name $pin] eq "$partition/clk"} continue
+        if {[get_property $pin direction] eq "input"} {
             lappend inputs $pin
+        } else {
+            lappend outputs $pin
         }
     }
 }
-# The port budgets count from the mean clock arrival at the registers, which
-# takes in the partitions' registers here and not in the top's own run, so
-# paths to and from ports are shown but judged by the top's sign-off.
-set groups [list \
-    all 1 {} \
-    registers 0 {} \
-    broadcast 0 [list -through $inputs] \
-    configuration 0 [list -through $configuration] \
-    out_of_partitions 0 [list -through $outputs] \
-    bus_clk_to_clk 0 [list -from [get_clocks bus_clk] -to [get_clocks clk]] \
-    clk_to_bus_clk 0 [list -from [get_clocks clk] -to [get_clocks bus_clk]]]
+set starts [all_registers -clock_pins]
+set ends [concat [all_registers -data_pins] [all_registers -async_pins]]
+if {$views} {
+    lappend starts {*}[get_pins u_chan*/clk]
+    lappend ends {*}$inputs
+}
 
-# REPORT
-set kind [expr {$views ? "views" : "flat"}]
-set negative 0
-foreach {group ports arguments} $groups {
-    foreach {check delay} {setup max hold min} {
-        set slack [worst $delay $ports {*}$arguments]
-        if {$slack eq ""} { set slack none }
-        puts "figure $kind $mode $corner $group $check $slack"
-        if {!$ports && $slack ne "none" && $slack < 0} { incr negative }
+# Each path group gives its worst path. Setup stands for every late check
+# (recovery too) and hold for every early one, as in sign-off's figures.
+proc worst {group check args} {
+    global kind mode corner
+    set delay [dict get {setup max hold min} $check]
+    set found ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+        set role [$path check_role]
+        set slack [get_property $path slack]
+        if {$found eq "" || $slack < [lindex $found 0]} {
+            set found [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $role]
+        }
+    }
+    if {$found eq ""} {
+        puts "figure $kind $mode $corner $group $check none"
+        return
+    }
+    lassign $found slack start end role
+    puts "figure $kind $mode $corner $group $check [format %.4f $slack]"
+    puts "path $kind $mode $corner $group $check $role $start $end"
+}
+
+# INSIDE THE PARTITIONS
+if {!$views} {
+    foreach partition $partitions {
+        set cells [get_cells $partition/*]
+        foreach check {setup hold} {
+            worst inside_$partition $check -from $cells -to $cells
+        }
     }
 }
+
+# ACROSS THE PARTITION EDGE
+# Into the partitions: the broadcast with the per-frame controls, the static
+# configuration, and reset and scan. Out of them: results and status.
+set configuration {}
+set controls {}
+set broadcast {}
+foreach pin $inputs {
+    set name [lindex [split [get_full_name $pin] /] end]
+    if {[string match cfg_* $name]} {
+        lappend configuration $pin
+    } elseif {$name in {rst_n scan_en test_mode} || [string match scan_in* $name]} {
+        lappend controls $pin
+    } else {
+        lappend broadcast $pin
+    }
+}
+foreach check {setup hold} {
+    worst broadcast $check -from $starts -through $broadcast -to $ends
+    worst configuration $check -from $starts -through $configuration -to $ends
+    worst reset_and_scan $check -from $starts -through $controls -to $ends
+    worst out_of_partitions $check -from $starts -through $outputs -to $ends
+}
+
+# CLOCK CROSSINGS
+foreach check {setup hold} {
+    worst bus_clk_to_clk $check -from [all_registers -clock bus_clk -clock_pins] -to [all_registers -clock clk -data_pins]
+    worst clk_to_bus_clk $check -from [all_registers -clock clk -clock_pins] -to [all_registers -clock bus_clk -data_pins]
+}
+
+# REPORTS
 set report $::env(REPORT_DIR)/${kind}_${mode}_${corner}
-report_checks -path_delay max -group_path_count 5 -digits 3 > $report.setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $report.hold.rpt
-report_checks -path_delay min -group_path_count 5 -through [concat $inputs $configuration] -digits 3 > $report.boundary_hold.rpt
-if {$negative && !$views} { error "$negative negative slacks in $mode at the $corner corner" }
+foreach {check delay} {setup max hold min} {
+    report_checks -path_delay $delay -group_path_count 3 -from $starts -through [concat $inputs $outputs] -to $ends \
+        -format full_clock_expanded -digits 4 > $report.boundary_$check.rpt
+    if {!$views} {
+        set cells [get_cells u_chan0/*]
+        report_checks -path_delay $delay -group_path_count 3 -from $cells -to $cells \
+            -format full_clock_expanded -digits 4 > $report.inside_$check.rpt
+    }
+}
