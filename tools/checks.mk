@@ -96,39 +96,66 @@ reset-crossing-bad: $(TOP)/synth.v scripts/reset_crossing.tcl
 	$(call check_layout,imc_top,scripts/reset_crossing.tcl,$(CHECKS)/reset_crossing/imc_top_bad.log,NETLIST=$(CHECKS)/reset_crossing/imc_top_bad.v)
 
 # FLAT TIMING
-# The finished layouts are extracted and timed with propagated clocks.
+# Each level is extracted at the RC corner that sign-off pairs with each
+# timing corner, max RC with slow and min RC with fast, and the whole chip is
+# timed with propagated clocks in every mode at both corners.
 FLAT := $(CHECKS)/flat
 FLAT_ROUTED := $(CHECK_ROUTED)
 FLAT_STAGE := $(CHECK_STAGE)
 FLAT_MODES := func func_aged shift shift_aged
 FLAT_CORNERS := slow fast
+FLAT_SIGNOFF := build/signoff/imc_chan/report.json
+flat_rc = $(if $(filter slow,$(1)),max,min)
+flat_spef = $(FLAT)/$(1)_$(FLAT_STAGE)_$(2).spef
+flat_netlist = $(FLAT)/$(1)_$(FLAT_STAGE)_$(2).v
 
-$(FLAT)/%_$(FLAT_STAGE).spef: build/%/$(FLAT_STAGE).odb scripts/level_parasitics.tcl
-	$(call check_layout,$*,scripts/level_parasitics.tcl,$(FLAT)/$*_parasitics.log,STAGE=$(FLAT_STAGE) ROUTED=$(FLAT_ROUTED) SPEF=$@ NETLIST=$(FLAT)/$*_$(FLAT_STAGE).v)
+# laypnr's extract_parasitics reads 4% more wire capacitance than OpenROAD's
+# from the same rules and layout, which cost 56 ps of setup inside the
+# partition against its sign-off. OpenROAD therefore extracts, from the
+# stage's DEF, as sign-off does.
+# $(call level_parasitics,LEVEL,STAGE,ROUTED,RC,SPEF,NETLIST,LOG)
+define level_parasitics
+mkdir -p $(dir $(5)) $(dir $(7))
+LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) STAGE=$(2) ROUTED=$(3) RC=$(4) SPEF=$(5) NETLIST=$(6) \
+  openroad -no_splash -exit scripts/level_parasitics.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
+endef
+
+$(FLAT)/%_$(FLAT_STAGE)_max.spef: build/%/$(FLAT_STAGE).odb scripts/level_parasitics.tcl
+	$(call level_parasitics,$*,$(FLAT_STAGE),$(FLAT_ROUTED),max,$@,$(call flat_netlist,$*,max),$(FLAT)/$*_max.log)
+$(FLAT)/%_$(FLAT_STAGE)_min.spef: build/%/$(FLAT_STAGE).odb scripts/level_parasitics.tcl
+	$(call level_parasitics,$*,$(FLAT_STAGE),$(FLAT_ROUTED),min,$@,$(call flat_netlist,$*,min),$(FLAT)/$*_min.log)
+
+FLAT_PARASITICS := $(foreach level,imc_chan imc_top,$(foreach rc,max min,$(call flat_spef,$(level),$(rc))))
 
 # $(call flat_session,KIND,MODE,CORNER,EXTRA_ENV)
 define flat_session
 CORNER=$(3) MODE=$(2) ROUTED=$(FLAT_ROUTED) THREADS=$(THREADS) REPORT_DIR=$(FLAT)/reports \
-  TOP_NETLIST=$(FLAT)/imc_top_$(FLAT_STAGE).v TOP_SPEF=$(FLAT)/imc_top_$(FLAT_STAGE).spef \
-  CHAN_NETLIST=$(FLAT)/imc_chan_$(FLAT_STAGE).v CHAN_SPEF=$(FLAT)/imc_chan_$(FLAT_STAGE).spef $(4) \
+  TOP_NETLIST=$(call flat_netlist,imc_top,$(call flat_rc,$(3))) TOP_SPEF=$(call flat_spef,imc_top,$(call flat_rc,$(3))) \
+  CHAN_NETLIST=$(call flat_netlist,imc_chan,$(call flat_rc,$(3))) CHAN_SPEF=$(call flat_spef,imc_chan,$(call flat_rc,$(3))) $(4) \
   laypnr -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2)_$(3).log 2>&1 \
-  || { grep -h 'Error' $(FLAT)/$(1)_$(2)_$(3).log; status=1; }; \
-  grep -h '^figure\|^drivers' $(FLAT)/$(1)_$(2)_$(3).log;
+  || { grep -h 'Error' $(FLAT)/$(1)_$(2)_$(3).log; status=1; };
 endef
 
-flat-timing: $(FLAT)/imc_chan_$(FLAT_STAGE).spef $(FLAT)/imc_top_$(FLAT_STAGE).spef scripts/flat_timing.tcl scripts/flat_compare.py
+flat-timing: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare.py
 	mkdir -p $(FLAT)/reports
+	rm -f $(FLAT)/flat_*.log $(FLAT)/views_*.log
 	@status=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,flat,$(mode),$(corner)) \
 	  $(call flat_session,views,$(mode),$(corner),VIEWS=$(CHAN_VIEWS)))) \
-	cat $(FLAT)/flat_*.log $(FLAT)/views_*.log | grep '^figure' > $(FLAT)/figures.txt; \
-	python3 scripts/flat_compare.py $(FLAT)/figures.txt build/signoff/imc_top/report.json | tee $(FLAT)/compare.txt; \
-	exit $$status
+	cat $(FLAT)/flat_*.log $(FLAT)/views_*.log | grep '^figure\|^path' > $(FLAT)/figures.txt; \
+	python3 scripts/flat_compare.py $(FLAT)/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/compare.txt || status=1; \
+	cat $(FLAT)/compare.txt; exit $$status
 
-# Failing case: the top's parasitics are missing.
-flat-timing-bad: $(FLAT)/imc_chan_$(FLAT_STAGE).spef scripts/flat_timing.tcl
-	mkdir -p $(FLAT)/reports
-	@status=0; $(call flat_session,missing,func_aged,fast,TOP_SPEF=$(FLAT)/missing.spef) exit $$status
+# Failing case: the fast corner is timed with the partitions' max-RC
+# parasitics, which sign-off pairs with the slow corner.
+flat-timing-bad: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare.py
+	mkdir -p $(FLAT)/wrong_rc
+	@status=0; \
+	$(call flat_session,wrong_rc,func_aged,fast,REPORT_DIR=$(FLAT)/wrong_rc CHAN_SPEF=$(call flat_spef,imc_chan,max)) \
+	$(call flat_session,wrong_rc_views,func_aged,fast,REPORT_DIR=$(FLAT)/wrong_rc VIEWS=$(CHAN_VIEWS)) \
+	cat $(FLAT)/wrong_rc_func_aged_fast.log $(FLAT)/wrong_rc_views_func_aged_fast.log | grep '^figure\|^path' > $(FLAT)/wrong_rc_figures.txt; \
+	python3 scripts/flat_compare.py --modes func_aged --corners fast $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
+	exit $$status
 
 # MEASURED FIGURES
 measure: $(CHECK_LAYOUTS) scripts/measure.tcl
