@@ -129,10 +129,14 @@ project check (a make target) or the layout run that shows the case.
      - One partition view per corner serves both ``func`` and ``func_aged``,
        so aged hold across the partition boundary is 40 to 90 ps optimistic.
      - serious
-     - Cross-boundary hold in the aged modes is judged by flat timing.
-     - Flat timing in ``func_aged`` and ``shift_aged`` at the fast corner,
-       compared with the views (``flat-timing``): aged hold across the
-       partition edge differs from the views by 3 to 5 ps, runs 12 and 13.
+     - Cross-boundary hold in the aged modes is judged by flat timing at
+       sign-off's RC corners, once it agrees with the partition's sign-off
+       within 10 ps inside the partitions.
+     - Flat timing (``flat-timing``) on the layouts of run 14: inside the
+       partitions within 1.2 ps of the partition's sign-off in every mode and
+       corner whose worst path runs between registers, then aged hold across
+       the partition edge +0.315 ns in ``func_aged`` and ``shift_aged`` at the
+       fast corner, where the views read 56 ps more.
    * - DR-17
      - A change of sample phase (or a stray ``rx_valid`` at lock) left every
        later strobe off the grid, so all four channels stopped until reset.

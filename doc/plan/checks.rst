@@ -35,10 +35,12 @@ that runs it on a broken copy of its input, where it must fail.
      - the run bit of the control register cleared on its asynchronous pin
        (``reset-crossing-bad``)
    * - ``flat-timing``
-     - setup and hold of the whole chip, both netlists with their parasitics,
-       in every mode at the slow and fast corners
-     - no negative slack between registers
-     - the top's parasitics missing (``flat-timing-bad``)
+     - setup and hold of the whole chip, both netlists with their parasitics
+       at sign-off's RC corners, in every mode at the slow and fast corners
+     - inside a partition within 10 ps of the partition's sign-off, then no
+       negative slack between registers across the partition edge
+     - the fast corner timed with the partitions' max-RC parasitics
+       (``flat-timing-bad``)
    * - ``measure``
      - outline, utilization, channel widths, clock insertion and skew
      - channels at most 60 um
@@ -106,19 +108,154 @@ Flat timing
 Each mode and corner is timed in a session of its own: the top's netlist and
 parasitics and, for each of the four partition instances, the partition's
 netlist and parasitics read at its instance path. A second session times the
-top with the partitions' timing views, as the top's own sign-off does, and
-the two are compared group by group (all paths, paths between registers,
-paths into and out of the partitions, and the crossings between ``clk`` and
-``bus_clk``). Where the top's sign-off run has left its report, its slack
-figures are printed beside the flat ones. Paths into the partitions are split into the
-broadcast with the per-frame controls, and the static configuration
-(``cfg_*``). The routed layouts are extracted with the layout
-tool's rules, which stand between sign-off's RC corners.
+top with the partitions' timing views, as the top's own sign-off does.
 
-The port budgets count from the mean clock arrival at the registers, which
-here takes in the partitions' registers. Paths to and from ports are
-therefore listed but left to the top's sign-off, and only paths between
-registers are held to zero slack.
+Both levels are extracted as sign-off extracts them. The kit's extraction
+rules are nominal only, so max RC is their capacitance times 1.12 and min RC
+their capacitance times 0.88, with the resistance unchanged. The slow corner
+is timed with max RC and the fast corner with min RC. The extraction reads
+each level's final DEF over the technology LEF, which gives the kit's via
+resistance (20 ohm a cut on Via1 to Via4). The stage databases hold the wire
+estimate's 2 ohm instead. On the layouts of run 14 the parasitics of both
+levels at both RC corners are equal to sign-off's.
+
+The check has two steps, and the second runs only when the first passes:
+
+- Inside the partitions. The worst path that starts and ends in one partition
+  instance, with no port, must agree with the partition's own sign-off figure
+  within 10 ps in every mode and corner. Where the partition's worst path
+  starts or ends at a port, its figure only bounds the inner paths from
+  below, and flat timing must not read more than 10 ps under it.
+- Across the edge. Paths between registers through a partition pin are
+  grouped as the broadcast with the per-frame controls, the static
+  configuration (``cfg_*``), reset and scan, and the results out of the
+  partitions. Every group must have slack >= 0 in every mode and corner, the
+  aged modes included, and so must the paths between ``clk`` and ``bus_clk``.
+
+Setup stands for every late check, recovery included, and hold for every
+early one, as in sign-off's figures. The port budgets count from the mean
+clock arrival at the registers, which here takes in the partitions'
+registers, so paths to and from ports are left to the top's sign-off. In
+the shift modes the partitions' reset and scan pins are reached only from
+ports, so that group is empty there. The table and every group's worst path
+are written to ``build/checks/flat/compare.txt``.
+
+Results on the layouts of run 14
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The check passes on the final layouts of both levels that run 14 signed
+off. Worst slack in ns, with the partition's sign-off from the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - inside, flat
+     - partition sign-off
+     - across the edge, flat
+     - across the edge, views
+   * - ``func``, slow, setup
+     - +0.6425
+     - +0.6436
+     - +2.103
+     - +0.971
+   * - ``func``, slow, hold
+     - +0.2479
+     - +0.2476
+     - +0.982
+     - +1.000
+   * - ``func``, fast, hold
+     - +0.0661
+     - +0.0660
+     - +0.351
+     - +0.379
+   * - ``func_aged``, slow, setup
+     - +0.3819
+     - +0.3831
+     - +1.832
+     - +0.788
+   * - ``func_aged``, slow, hold
+     - +0.2338
+     - +0.2335
+     - +0.887
+     - +0.975
+   * - ``func_aged``, fast, hold
+     - +0.0492
+     - +0.0490
+     - +0.315
+     - +0.371
+   * - ``shift``, fast, hold
+     - +0.0662
+     - +0.0660
+     - +0.351
+     - +0.379
+   * - ``shift_aged``, fast, hold
+     - +0.0492
+     - +0.0490
+     - +0.315
+     - +0.371
+
+Every row above runs over the same path in the flat chip as in the
+partition's sign-off. In the other eight rows (setup at the fast corner,
+setup and slow-corner hold in the shift modes) the partition's worst path
+starts at a port (``rx_valid``, ``rst_n`` or ``coef_ana[1]``), and flat
+timing reads 15 ps to 11.1 ns above the partition's figure.
+
+Flat setup is 1.1 to 1.2 ps under sign-off's and flat hold 0.1 to 0.3 ps
+over it. The parasitics are the same. The partition timed alone in the
+layout tool with sign-off's own parasitics reads the flat figures of
+``func_aged`` at the slow corner to 0.1 ps, so the rest is the difference
+between the layout tool's timer and sign-off's. Flat timing inside a block
+can read a few ps worse than the block alone, but not here. The top's clock
+tree drives the partition's clock pin in place of the SDC's driving cell,
+which moves mostly the common part of the launch and capture clock paths,
+and the timer removes that part's derates.
+
+Across the edge the worst hold is +0.315 ns in ``func_aged`` and
+``shift_aged`` at the fast corner, on the broadcast from ``coef_syn[9]`` in
+the coefficient bank into ``u_chan2``. The views read that group about
+56 ps higher at the fast corner and 92 ps higher at the slow one in the aged
+modes, and 29 ps higher in ``func`` at the fast corner. Out of the
+partitions they read hold 60 to 95 ps lower than flat timing. The views are
+written from the layout tool's nominal extraction with the database's via
+resistance, not at sign-off's RC corners.
+
+The check of run 14 itself, with the earlier extraction, read +0.513 ns
+setup and +0.109 ns hold between registers, on paths inside the partitions.
+Each step of the method moved those ``func_aged`` figures as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - extraction
+     - setup, slow
+     - hold, fast
+   * - layout tool, database vias (2 ohm), nominal rules at both corners
+     - +0.513
+     - +0.109
+   * - the same, at max and min RC
+     - +0.356
+     - +0.098
+   * - layout tool, kit's vias (20 ohm), max and min RC
+     - +0.327
+     - +0.051
+   * - the open extractor that sign-off runs, from the DEF, max and min RC
+       (the check)
+     - +0.382
+     - +0.049
+   * - partition sign-off
+     - +0.383
+     - +0.049
+
+The database's vias left the wire resistance at a fifth of sign-off's. With
+the kit's vias the layout tool's extraction still reads 4% more wire
+capacitance than sign-off's from the same rules, which costs 56 ps of setup
+against sign-off, so the extraction for this check runs in the open
+extractor that sign-off also runs.
+
+In the failing case, with the partitions' max-RC parasitics at the fast
+corner, hold inside the partitions read +0.0227 ns against the partition's
++0.0490 ns, and the check stopped before judging the edge.
 
 Results on the first routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,7 +284,7 @@ These figures come from the first layouts of both levels routed after commit
        Metal5
    * - reset crossings, top
      - 1,147 sources, none reaching the other clock
-   * - flat timing
+   * - flat timing, with the layout tool's nominal extraction
      - worst slack between registers 0.323 ns setup (``func_aged``, slow)
        and 0.103 ns hold (``func_aged``, fast)
 
@@ -158,58 +295,9 @@ chain 17 of the top when one of its flops was clocked from ``clk``
 (``scan-shift-mixed``), the trunk
 report
 listed two more segments on the clock net, the reset crossing check listed
-342 endpoints of the run bit, flat timing stopped on the missing file, and
-the measurement read a channel of 66.58 um. Flat timing of the placed
+342 endpoints of the run bit, and the measurement read a channel of
+66.58 um. Flat timing of the placed
 layouts, before hold repair, also failed with -0.214 ns of hold.
-
-Cross-boundary timing against the views, worst slack in ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - mode, corner
-     - paths
-     - flat
-     - views
-   * - ``func_aged``, fast
-     - broadcast and per-frame controls, hold
-     - 0.285
-     - 0.288
-   * - ``func_aged``, fast
-     - configuration, hold
-     - 0.416
-     - 0.421
-   * - ``func``, fast
-     - broadcast and per-frame controls, hold
-     - 0.321
-     - 0.297
-   * - ``func_aged``, slow
-     - broadcast and per-frame controls, setup
-     - 2.705
-     - 2.704
-   * - ``func_aged``, slow
-     - configuration, setup
-     - 1.796
-     - 1.794
-   * - ``func_aged``, slow
-     - out of the partitions, setup
-     - 3.682
-     - 2.850
-   * - ``func_aged``, slow
-     - ``bus_clk`` to ``clk``, setup
-     - 0.836
-     - 0.836
-   * - ``func_aged``, fast
-     - ``bus_clk`` to ``clk``, hold
-     - 0.177
-     - 0.177
-
-The views are 3 to 5 ps optimistic for aged hold into the partitions, well
-inside the 50 ps hold uncertainty. With all ports included, flat hold reads
--0.010 ns in ``func_aged`` and ``shift_aged`` at the fast corner, at the
-output ``out3_q[15]``, because the output delay then counts from a mean
-arrival that takes in the partitions' registers. The top's sign-off judges
-that path on its own reference.
 
 Measured figures at the slow corner, without derates:
 
