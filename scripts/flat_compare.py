@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -13,6 +14,7 @@ SIDES = {'setup': ['setup', 'output_setup', 'recovery'], 'hold': ['hold', 'outpu
 parser = argparse.ArgumentParser()
 parser.add_argument('figures')
 parser.add_argument('partition_report')
+parser.add_argument('--layout', required=True, help='the partition DEF that flat timing extracted')
 parser.add_argument('--modes', default='func func_aged shift shift_aged')
 parser.add_argument('--corners', default='slow fast')
 arguments = parser.parse_args()
@@ -66,8 +68,12 @@ try:
     report = json.load(open(arguments.partition_report))
     signoff_figures = report['figures']
     signoff_items = {item['name']: item['text'] for item in report['checks']['slack']['items']}
-except (OSError, ValueError, KeyError, TypeError) as error:
-    fail(f'partition sign-off report {arguments.partition_report} unread ({error})')
+    signoff_layouts = [digest for name, digest in report['inputs'].items() if name.endswith('.def')]
+    layout = hashlib.sha256(open(arguments.layout, 'rb').read()).hexdigest()
+except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+    fail(f'partition sign-off report {arguments.partition_report} or layout {arguments.layout} unread ({error})')
+if signoff_layouts != [layout]:
+    fail(f'the partition sign-off report is not of the layout {arguments.layout}')
 
 
 def partition_signoff(check, mode, corner):

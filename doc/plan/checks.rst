@@ -140,6 +140,10 @@ the shift modes the partitions' reset and scan pins are reached only from
 ports, so that group is empty there. The table and every group's worst path
 are written to ``build/checks/flat/compare.txt``.
 
+The first step reads the partition's sign-off report, which must name the
+checksum of the DEF that the check extracted. On placed layouts, or beside a
+report of another layout, the check therefore fails before it compares.
+
 Results on the layouts of run 14
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
