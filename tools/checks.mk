@@ -143,7 +143,7 @@ flat-timing: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare.py
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,flat,$(mode),$(corner)) \
 	  $(call flat_session,views,$(mode),$(corner),VIEWS=$(CHAN_VIEWS)))) \
 	cat $(FLAT)/flat_*.log $(FLAT)/views_*.log | grep '^figure\|^path' > $(FLAT)/figures.txt; \
-	python3 scripts/flat_compare.py $(FLAT)/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/compare.txt || status=1; \
+	python3 scripts/flat_compare.py --layout $(CHAN)/$(FLAT_STAGE).def $(FLAT)/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/compare.txt || status=1; \
 	cat $(FLAT)/compare.txt; exit $$status
 
 # Failing case: the fast corner is timed with the partitions' max-RC
@@ -154,7 +154,7 @@ flat-timing-bad: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare
 	$(call flat_session,wrong_rc,func_aged,fast,REPORT_DIR=$(FLAT)/wrong_rc CHAN_SPEF=$(call flat_spef,imc_chan,max)) \
 	$(call flat_session,wrong_rc_views,func_aged,fast,REPORT_DIR=$(FLAT)/wrong_rc VIEWS=$(CHAN_VIEWS)) \
 	cat $(FLAT)/wrong_rc_func_aged_fast.log $(FLAT)/wrong_rc_views_func_aged_fast.log | grep '^figure\|^path' > $(FLAT)/wrong_rc_figures.txt; \
-	python3 scripts/flat_compare.py --modes func_aged --corners fast $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
+	python3 scripts/flat_compare.py --modes func_aged --corners fast --layout $(CHAN)/$(FLAT_STAGE).def $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
 	exit $$status
 
 # MEASURED FIGURES
