@@ -16,12 +16,13 @@ KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds 
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
+include scripts/handoff.mk
 
 .PHONY: all ci function function-chan function-top signoff project-checks synth-chan floorplan-chan grid-chan gplace-chan place-chan cts-chan groute-chan route-chan final-chan \
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad FORCE
+        floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff FORCE
 FORCE:
 
 all: final-chan views-chan final-top pictures

@@ -1,0 +1,158 @@
+# HAND-OFF
+# The release folder for chip integration, built from the final layouts and
+# their sign-off runs. Every input must exist: a missing one stops the target.
+
+HANDOFF := build/handoff
+HANDOFF_WORK := $(CHECKS)/handoff
+HANDOFF_LEVELS := imc_chan imc_top
+HANDOFF_MODES := func func_aged shift shift_aged
+HANDOFF_ROLES := slow typ fast
+HANDOFF_AGED_ROLES := slow fast
+HANDOFF_TOLERANCE := 0.010
+
+# Sign-off's corner names and the RC corner that it extracts for each.
+corner_name = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
+corner_rc = $(word 2,$(subst :, ,$(filter $(1):%,slow:max typ:nom fast:min)))
+signoff_parasitics = build/signoff/$(1)/parasitics/$(call corner_name,$(2)).spef
+HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),build/signoff/$(level)/report.json \
+  $(foreach role,$(HANDOFF_ROLES),$(call signoff_parasitics,$(level),$(role))))
+
+HANDOFF_GDS := $(HANDOFF_LEVELS:%=$(HANDOFF)/gds/%.gds)
+HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_lvs.v)
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach role,$(HANDOFF_ROLES),$(HANDOFF)/sdc/$(level)_$(mode)_$(role).sdc)))
+HANDOFF_LEF := $(HANDOFF_LEVELS:%=$(HANDOFF)/lef/%.lef)
+HANDOFF_LIB := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROLES:%=$(HANDOFF)/lib/$(level)_%.lib) $(HANDOFF_AGED_ROLES:%=$(HANDOFF)/lib/$(level)_%_aged.lib))
+HANDOFF_SPEF := $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(HANDOFF)/spef/$(level)_$(call corner_rc,$(role)).spef))
+HANDOFF_PATHS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_AGED_ROLES:%=$(HANDOFF_WORK)/paths/$(level)_func_aged_%.txt))
+HANDOFF_REPORTS := $(HANDOFF)/reports/aged_timing.txt $(HANDOFF_LEVELS:%=$(HANDOFF)/reports/trunk_%.txt)
+HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SDC) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_REPORTS)
+
+.PHONY: handoff handoff-gds handoff-netlists handoff-sdc handoff-views handoff-spef handoff-reports handoff-readback handoff-readback-bad
+
+handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF_WORK)/readback.txt
+handoff-gds: $(HANDOFF_GDS)
+handoff-netlists: $(HANDOFF_NETLISTS)
+handoff-sdc: $(HANDOFF_SDC)
+handoff-views: $(HANDOFF_LEF) $(HANDOFF_LIB)
+handoff-spef: $(HANDOFF_SPEF)
+handoff-reports: $(HANDOFF_REPORTS)
+handoff-readback: $(HANDOFF_WORK)/readback.txt
+
+# SIGN-OFF INPUTS
+$(HANDOFF_SIGNOFF):
+	@echo "$@ is missing: the hand-off needs the sign-off run of that level"; exit 1
+
+# GDS
+$(HANDOFF)/gds/imc_chan.gds: $(CHAN)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF)/gds/imc_top.gds: $(TOP)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# NETLISTS
+$(HANDOFF)/netlist/%.v $(HANDOFF)/netlist/%_lvs.v: build/%/9_final.odb scripts/handoff_netlist.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	$(call layout,$*,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$*.log,TIMING_NETLIST=$(HANDOFF)/netlist/$*.v LVS_NETLIST=$(HANDOFF)/netlist/$*_lvs.v)
+	@grep -h 'instances' $(HANDOFF_WORK)/logs/netlist_$*.log
+
+# CONSTRAINTS
+# $(call handoff_sdc,LEVEL,MODE,ROLE)
+define handoff_sdc
+$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: build/$(1)/9_final.odb constraints/$(1).sdc $(call signoff_parasitics,$(1),$(3)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/raw
+	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log,MODE=$(2) CORNER=$(3) PARASITICS=$(call signoff_parasitics,$(1),$(3)) RAW=$(HANDOFF_WORK)/raw/$(1)_$(2)_$(3).sdc SDC=$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_sdc,$(level),$(mode),$(role))))))
+
+# TIMING VIEWS
+# One corner a session; the slow fresh session also writes the LEF.
+# $(call handoff_view,LEVEL,ROLE,AGED)
+define handoff_view
+$(HANDOFF)/lib/$(1)_$(2)$(if $(filter 1,$(3)),_aged).lib $(if $(filter slow0,$(2)$(3)),$(HANDOFF)/lef/$(1).lef) &: build/$(1)/9_final.odb constraints/$(1).sdc \
+  $(call signoff_parasitics,$(1),$(2)) scripts/handoff_views.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/lef $(HANDOFF_WORK)/logs
+	$$(call layout,$(1),scripts/handoff_views.tcl,$(HANDOFF_WORK)/logs/view_$(1)_$(2)_$(3).log,CORNER=$(2) AGED=$(3) PARASITICS=$(call signoff_parasitics,$(1),$(2)) VIEWS_OUT=$(HANDOFF)/lib $(if $(filter slow0,$(2)$(3)),LEF=$(HANDOFF)/lef/$(1).lef))
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_view,$(level),$(role),0))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_view,$(level),$(role),1))))
+
+# PARASITICS
+# $(call handoff_spef,LEVEL,ROLE)
+define handoff_spef
+$(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef: build/$(1)/9_final.odb scripts/level_parasitics.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/extracted
+	$$(call layout,$(1),scripts/level_parasitics.tcl,$(HANDOFF_WORK)/logs/spef_$(1)_$(2).log,STAGE=9_final ROUTED=1 RC=$(call corner_rc,$(2)) SPEF=$$@ NETLIST=$(HANDOFF_WORK)/extracted/$(1)_$(2).v)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_spef,$(level),$(role)))))
+
+# REPORTS
+# The flat figures and the trunk logs are remade when a layout is newer.
+# The trunk report fails while segments are off the rule, and that outcome
+# is what the hand-off carries, so only a log without its summary stops here.
+$(FLAT)/figures.txt: $(CHAN)/9_final.odb $(TOP)/9_final.odb scripts/flat_timing.tcl scripts/level_parasitics.tcl
+	$(MAKE) flat-timing
+$(CHECKS)/trunk/imc_chan.log: $(CHAN)/9_final.odb scripts/trunk_report.tcl
+	$(MAKE) trunk-report-chan || true
+$(CHECKS)/trunk/imc_top.log: $(TOP)/9_final.odb scripts/trunk_report.tcl
+	$(MAKE) trunk-report-top || true
+
+$(HANDOFF)/reports/trunk_%.txt: $(CHECKS)/trunk/%.log
+	@mkdir -p $(@D)
+	grep -q '^segments off the trunk rule: ' $<
+	{ echo "Clock trunk report of $*, from its final layout (make trunk-report)."; echo; \
+	  grep -E '^(off rule|trunk nets|segments off)' $<; } > $@
+
+# $(call handoff_paths,LEVEL,ROLE)
+define handoff_paths
+$(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: build/$(1)/9_final.odb constraints/$(1).sdc $(call signoff_parasitics,$(1),$(2)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/raw
+	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/paths_$(1)_$(2).log,MODE=func_aged CORNER=$(2) PARASITICS=$(call signoff_parasitics,$(1),$(2)) RAW=$(HANDOFF_WORK)/raw/paths_$(1)_$(2).sdc SDC=$(HANDOFF_WORK)/raw/paths_$(1)_$(2)_resolved.sdc PATHS=$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_paths,$(level),$(role)))))
+
+$(HANDOFF)/reports/aged_timing.txt: $(HANDOFF_LEVELS:%=build/signoff/%/report.json) $(FLAT)/figures.txt $(HANDOFF_PATHS) scripts/handoff_report.py
+	@mkdir -p $(@D)
+	python3 scripts/handoff_report.py --flat $(FLAT)/figures.txt \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) build/signoff/$(level)/report.json $(HANDOFF_WORK)/paths/$(level)_func_aged_slow.txt $(HANDOFF_WORK)/paths/$(level)_func_aged_fast.txt) \
+	  --out $@
+
+# FILE LIST
+# Remade on every call, since the commit can change without any file, and
+# replaced only when its content differs.
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $@.new \
+	  --target handoff-gds $(HANDOFF_GDS) --target handoff-netlists $(HANDOFF_NETLISTS) \
+	  --target handoff-sdc $(HANDOFF_SDC) --target handoff-views $(HANDOFF_LEF) $(HANDOFF_LIB) \
+	  --target handoff-spef $(HANDOFF_SPEF) --target handoff-reports $(HANDOFF_REPORTS)
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# READ-BACK
+# The top's abstract and constraints in a fresh timer session per mode and
+# corner, with an aged view where one is handed over, compared with the top's
+# sign-off figures.
+HANDOFF_READBACK := $(foreach mode,func shift,$(HANDOFF_ROLES:%=$(mode)_%)) $(foreach mode,func_aged shift_aged,$(HANDOFF_AGED_ROLES:%=$(mode)_%))
+
+# $(call handoff_readback,MODE,ROLE,VIEW)
+define handoff_readback
+$(HANDOFF_WORK)/readback/$(1)_$(2).log: $(HANDOFF)/lef/imc_top.lef $(HANDOFF)/lib/$(3).lib $(HANDOFF)/sdc/imc_top_$(1)_$(2).sdc scripts/handoff_readback.tcl
+	@mkdir -p $(HANDOFF_WORK)/readback/board_$(1)_$(2)
+	$$(call layout,imc_top,scripts/handoff_readback.tcl,$$@.new,HANDOFF=$(HANDOFF) MODE=$(1) CORNER=$(2) SDC=$(HANDOFF)/sdc/imc_top_$(1)_$(2).sdc WORK=$(HANDOFF_WORK)/readback/board_$(1)_$(2))
+	grep '^constrained' $$@.new
+	mv $$@.new $$@
+endef
+$(foreach mode,func shift,$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_readback,$(mode),$(role),imc_top_$(role)))))
+$(foreach mode,func_aged shift_aged,$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_readback,$(mode),$(role),imc_top_$(role)_aged))))
+
+$(HANDOFF_WORK)/readback.txt: $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.log) build/signoff/imc_top/report.json scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) build/signoff/imc_top/report.json \
+	  $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.log) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# Failing case: the input delays of rx0_i[0] are taken out of a copy of the
+# functional constraints.
+handoff-readback-bad: $(HANDOFF)/lef/imc_top.lef $(HANDOFF)/lib/imc_top_slow.lib $(HANDOFF)/sdc/imc_top_func_slow.sdc scripts/handoff_readback.tcl
+	mkdir -p $(HANDOFF_WORK)/readback/board_cut
+	grep -v 'set_input_delay .*get_ports {rx0_i\[0\]}' $(HANDOFF)/sdc/imc_top_func_slow.sdc > $(HANDOFF_WORK)/readback/imc_top_func_slow_cut.sdc
+	$(call layout,imc_top,scripts/handoff_readback.tcl,$(HANDOFF_WORK)/readback/cut.log,HANDOFF=$(HANDOFF) MODE=func CORNER=slow SDC=$(HANDOFF_WORK)/readback/imc_top_func_slow_cut.sdc WORK=$(HANDOFF_WORK)/readback/board_cut)
