@@ -5,8 +5,8 @@ The SoC places ``imc_top`` as one hard block, and ``imc_top`` places the
 partition ``imc_chan`` four times. ``make handoff`` builds the release for
 chip integration in ``build/handoff/`` from the final layouts
 (``build/imc_chan/9_final.odb``, ``build/imc_top/9_final.odb``) and the
-sign-off run of each level. It never reruns a layout stage. A missing layout,
-sign-off report or parasitics file stops the target. Nothing in the folder
+sign-off run of each level. It never reruns a layout stage. A missing layout
+or sign-off report stops the target. Nothing in the folder
 is committed, and a clean checkout rebuilds it.
 
 Contents
@@ -42,8 +42,10 @@ Contents
      - timing model of the routed level, one corner a session
    * - ``spef/``
      - ``LEVEL_max.spef``, ``LEVEL_nom.spef``, ``LEVEL_min.spef``
-     - extraction of the final database at sign-off's RC corners (max RC for
-       the slow corner, nominal for typical, min RC for fast)
+     - extraction of the final database's DEF with the kit's rules and via
+       resistances, as sign-off extracts, at its RC corners (max RC for the
+       slow corner, nominal for typical, min RC for fast). The views,
+       constraints and path lists of each corner are made from these files.
    * - ``reports/``
      - ``aged_timing.txt``, ``trunk_imc_chan.txt``, ``trunk_imc_top.txt``
      - below
@@ -60,8 +62,8 @@ clock arrival at the registers, through a helper of the sign-off
 installation that returns a reference register pin. The hand-off copies
 must read on their own, also against the abstract, where no register pin
 exists. Each copy is therefore written in a session of its own level, mode
-and corner role, on the final layout with sign-off's parasitics of that
-corner and propagated clocks. The reference register's arrival is then added
+and corner role, on the final layout with the hand-off's SPEF of that corner
+and propagated clocks. The reference register's arrival is then added
 to every port delay, so the copy names ports and clocks only.
 
 The corner role matters for two reasons:
@@ -107,10 +109,10 @@ Reports
 
 ``aged_timing.txt`` lists the worst setup and hold slack of each mode and
 corner from the sign-off run of each level and from the flat timing of the
-top (``make flat-timing``, slow and fast only, nominal extraction). It then
+top (``make flat-timing``, slow and fast only, at sign-off's RC corners). It then
 lists the ten worst setup endpoints of ``func_aged`` at the slow corner and
 the ten worst hold endpoints at the fast corner of each level, timed with
-sign-off's parasitics, with the fresh slack of the same endpoint beside
+the hand-off's SPEF, with the fresh slack of the same endpoint beside
 each. The trunk reports are the lines of ``make trunk-report`` for each
 level. They are copied whatever their outcome, since the miss is part of
 the release.
@@ -169,8 +171,4 @@ gave sign-off's slack within 0.2 ps at ``scan_out[0]`` and
 Open points
 -----------
 
-- The SPEF files come from ``scripts/level_parasitics.tcl``, which does not
-  yet extract at the RC corners, so the three files of a level are the same
-  nominal extraction until it does. The SDC, views and path lists already
-  use sign-off's own parasitics of each corner.
 - The GDS files are copies and are not opened again here.

@@ -10,12 +10,11 @@ HANDOFF_ROLES := slow typ fast
 HANDOFF_AGED_ROLES := slow fast
 HANDOFF_TOLERANCE := 0.010
 
-# Sign-off's corner names and the RC corner that it extracts for each.
-corner_name = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
+# The RC corner that sign-off extracts for each timing corner. The hand-off's
+# own SPEF of that RC corner serves every view, constraint and path list.
 corner_rc = $(word 2,$(subst :, ,$(filter $(1):%,slow:max typ:nom fast:min)))
-signoff_parasitics = build/signoff/$(1)/parasitics/$(call corner_name,$(2)).spef
-HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),build/signoff/$(level)/report.json \
-  $(foreach role,$(HANDOFF_ROLES),$(call signoff_parasitics,$(level),$(role))))
+handoff_parasitics = $(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef
+HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),build/signoff/$(level)/report.json)
 
 HANDOFF_GDS := $(HANDOFF_LEVELS:%=$(HANDOFF)/gds/%.gds)
 HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_lvs.v)
@@ -59,9 +58,9 @@ $(HANDOFF)/netlist/%.v $(HANDOFF)/netlist/%_lvs.v: build/%/9_final.odb scripts/h
 # CONSTRAINTS
 # $(call handoff_sdc,LEVEL,MODE,ROLE)
 define handoff_sdc
-$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: build/$(1)/9_final.odb constraints/$(1).sdc $(call signoff_parasitics,$(1),$(3)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: build/$(1)/9_final.odb constraints/$(1).sdc $(call handoff_parasitics,$(1),$(3)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/raw
-	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log,MODE=$(2) CORNER=$(3) PARASITICS=$(call signoff_parasitics,$(1),$(3)) RAW=$(HANDOFF_WORK)/raw/$(1)_$(2)_$(3).sdc SDC=$$@)
+	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log,MODE=$(2) CORNER=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(3)) RAW=$(HANDOFF_WORK)/raw/$(1)_$(2)_$(3).sdc SDC=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_sdc,$(level),$(mode),$(role))))))
 
@@ -70,9 +69,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach role
 # $(call handoff_view,LEVEL,ROLE,AGED)
 define handoff_view
 $(HANDOFF)/lib/$(1)_$(2)$(if $(filter 1,$(3)),_aged).lib $(if $(filter slow0,$(2)$(3)),$(HANDOFF)/lef/$(1).lef) &: build/$(1)/9_final.odb constraints/$(1).sdc \
-  $(call signoff_parasitics,$(1),$(2)) scripts/handoff_views.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+  $(call handoff_parasitics,$(1),$(2)) scripts/handoff_views.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
 	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/lef $(HANDOFF_WORK)/logs
-	$$(call layout,$(1),scripts/handoff_views.tcl,$(HANDOFF_WORK)/logs/view_$(1)_$(2)_$(3).log,CORNER=$(2) AGED=$(3) PARASITICS=$(call signoff_parasitics,$(1),$(2)) VIEWS_OUT=$(HANDOFF)/lib $(if $(filter slow0,$(2)$(3)),LEF=$(HANDOFF)/lef/$(1).lef))
+	$$(call layout,$(1),scripts/handoff_views.tcl,$(HANDOFF_WORK)/logs/view_$(1)_$(2)_$(3).log,CORNER=$(2) AGED=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(2)) VIEWS_OUT=$(HANDOFF)/lib $(if $(filter slow0,$(2)$(3)),LEF=$(HANDOFF)/lef/$(1).lef))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_view,$(level),$(role),0))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_view,$(level),$(role),1))))
@@ -82,7 +81,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(
 define handoff_spef
 $(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef: build/$(1)/9_final.odb scripts/level_parasitics.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/extracted
-	$$(call layout,$(1),scripts/level_parasitics.tcl,$(HANDOFF_WORK)/logs/spef_$(1)_$(2).log,STAGE=9_final ROUTED=1 RC=$(call corner_rc,$(2)) SPEF=$$@ NETLIST=$(HANDOFF_WORK)/extracted/$(1)_$(2).v)
+	$$(call level_parasitics,$(1),9_final,1,$(call corner_rc,$(2)),$$@,$(HANDOFF_WORK)/extracted/$(1)_$(2).v,$(HANDOFF_WORK)/logs/spef_$(1)_$(2).log)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_spef,$(level),$(role)))))
 
@@ -105,9 +104,9 @@ $(HANDOFF)/reports/trunk_%.txt: $(CHECKS)/trunk/%.log
 
 # $(call handoff_paths,LEVEL,ROLE)
 define handoff_paths
-$(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: build/$(1)/9_final.odb constraints/$(1).sdc $(call signoff_parasitics,$(1),$(2)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+$(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: build/$(1)/9_final.odb constraints/$(1).sdc $(call handoff_parasitics,$(1),$(2)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/raw
-	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/paths_$(1)_$(2).log,MODE=func_aged CORNER=$(2) PARASITICS=$(call signoff_parasitics,$(1),$(2)) RAW=$(HANDOFF_WORK)/raw/paths_$(1)_$(2).sdc SDC=$(HANDOFF_WORK)/raw/paths_$(1)_$(2)_resolved.sdc PATHS=$$@)
+	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/paths_$(1)_$(2).log,MODE=func_aged CORNER=$(2) PARASITICS=$(call handoff_parasitics,$(1),$(2)) RAW=$(HANDOFF_WORK)/raw/paths_$(1)_$(2).sdc SDC=$(HANDOFF_WORK)/raw/paths_$(1)_$(2)_resolved.sdc PATHS=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_paths,$(level),$(role)))))
 
