@@ -89,7 +89,11 @@ $(eval $(call stamp,$(CHAN)/8_route.sha,$(CHAN)/7_groute.odb $(FLOW_COMMON) flow
 $(CHAN)/8_route.odb: $(CHAN)/8_route.sha
 	$(call layout,imc_chan,flow/route_detail.tcl,$(CHAN)/8_route.log)
 
-$(eval $(call stamp,$(CHAN)/9_final.sha,$(CHAN)/8_route.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/finish.tcl $(LAYOUT_HOOKS) constraints/imc_chan.sdc))
+$(eval $(call stamp,$(CHAN)/8_trunk.sha,$(CHAN)/8_route.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/route_trunk.tcl $(LAYOUT_HOOKS) constraints/imc_chan.sdc))
+$(CHAN)/8_trunk.odb: $(CHAN)/8_trunk.sha
+	$(call layout,imc_chan,flow/route_trunk.tcl,$(CHAN)/8_trunk.log)
+
+$(eval $(call stamp,$(CHAN)/9_final.sha,$(CHAN)/8_trunk.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/finish.tcl $(LAYOUT_HOOKS) constraints/imc_chan.sdc))
 $(CHAN)/9_final.odb: $(CHAN)/9_final.sha
 	$(call layout,imc_chan,flow/finish.tcl,$(CHAN)/9_final.log)
 
@@ -105,11 +109,16 @@ $(CHAN)/reports/%_func_aged_slow.summary.rpt: $(CHAN)/%.odb flow/report_stage.tc
 	$(call layout,imc_chan,flow/report_stage.tcl,$(CHAN)/reports/$*_func_aged_fast.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
 
 # Timing views and abstract of the routed partition, one corner a session.
-$(eval $(call stamp,$(CHAN_VIEWS)/views.sha,$(CHAN)/9_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/imc_chan.sdc))
+# Each corner is timed on the parasitics that sign-off pairs with it: max RC
+# for slow, min RC for fast and nominal for typical.
+$(eval $(call stamp,$(CHAN_VIEWS)/views.sha,$(CHAN)/9_final.odb $(FLOW_COMMON) flow/abstract.tcl scripts/level_parasitics.tcl constraints/imc_chan.sdc))
 $(CHAN_VIEWS)/imc_chan.lef: $(CHAN_VIEWS)/views.sha
-	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/slow.log,CORNER=slow)
-	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/fast.log,CORNER=fast)
-	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/typ.log,CORNER=typ)
+	$(call level_parasitics,imc_chan,9_final,1,max,$(CHAN_VIEWS)/imc_chan_max.spef,$(CHAN_VIEWS)/imc_chan_max.v,$(CHAN_VIEWS)/max.log)
+	$(call level_parasitics,imc_chan,9_final,1,min,$(CHAN_VIEWS)/imc_chan_min.spef,$(CHAN_VIEWS)/imc_chan_min.v,$(CHAN_VIEWS)/min.log)
+	$(call level_parasitics,imc_chan,9_final,1,nom,$(CHAN_VIEWS)/imc_chan_nom.spef,$(CHAN_VIEWS)/imc_chan_nom.v,$(CHAN_VIEWS)/nom.log)
+	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/slow.log,CORNER=slow SPEF=$(CHAN_VIEWS)/imc_chan_max.spef)
+	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/fast.log,CORNER=fast SPEF=$(CHAN_VIEWS)/imc_chan_min.spef)
+	$(call layout,imc_chan,flow/abstract.tcl,$(CHAN_VIEWS)/typ.log,CORNER=typ SPEF=$(CHAN_VIEWS)/imc_chan_nom.spef)
 $(CHAN_VIEWS)/imc_chan_%.lib: $(CHAN_VIEWS)/imc_chan.lef ;
 
 # TOP
@@ -156,7 +165,11 @@ $(eval $(call stamp,$(TOP)/8_route.sha,$(TOP)/7_groute.odb $(VIEW_FILES) $(FLOW_
 $(TOP)/8_route.odb: $(TOP)/8_route.sha
 	$(call layout,imc_top,flow/route_detail.tcl,$(TOP)/8_route.log)
 
-$(eval $(call stamp,$(TOP)/9_final.sha,$(TOP)/8_route.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/finish.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/8_trunk.sha,$(TOP)/8_route.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/route_trunk.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(TOP)/8_trunk.odb: $(TOP)/8_trunk.sha
+	$(call layout,imc_top,flow/route_trunk.tcl,$(TOP)/8_trunk.log)
+
+$(eval $(call stamp,$(TOP)/9_final.sha,$(TOP)/8_trunk.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/finish.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
 $(TOP)/9_final.odb: $(TOP)/9_final.sha
 	$(call layout,imc_top,flow/finish.tcl,$(TOP)/9_final.log)
 

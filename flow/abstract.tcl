@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 set views $::env(CHAN_VIEWS)
 set sdc_no_driver 1
 open_stage 9_final [list $corner]
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+read_spef $::env(SPEF)
 
 write_timing_model -corner $corner -library_name imc_chan_$corner -cell_name imc_chan $views/imc_chan_$corner.lib
 if {$corner eq "slow"} {

@@ -33,6 +33,12 @@ proc read_constraints {} {
     global platform level
     read_sdc constraints/$level.sdc
     source $platform/setRC.tcl
+    # The platform's wire estimate gives each via a tenth of the kit's
+    # resistance, and the database keeps it for every later extraction. The
+    # kit's values are set again, as sign-off extracts with them.
+    foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+    }
 }
 
 # HOOKS
@@ -132,6 +138,44 @@ proc pad_trunk_cells {} {
     }
     set_placement_padding -instances [dict values $insts] -left $::trunk_padding -right $::trunk_padding
     puts "trunk cells padded: [dict size $insts]"
+}
+
+# A routed trunk wire longer than the pin access is off the rule when it is
+# below Metal4 or narrower than twice the layer's width.
+proc off_rule_trunk_wires {nets {access 2.0}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set found {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [$shapes isPatch]} continue
+            set layer [$shape getTechLayer]
+            set width [expr {min([$shape getDX], [$shape getDY])}]
+            set length [expr {(max([$shape getDX], [$shape getDY]) - $width) / double($dbu)}]
+            if {$length <= $access} continue
+            if {[$layer getName] ni {Metal4 Metal5} || $width < 2 * [$layer getWidth]} {
+                lappend found [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $found
+}
+
+proc wire_meets_boxes {wire boxes} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} { return 1 }
+        }
+    }
+    return 0
 }
 
 # SUPPLY CHECK

@@ -48,7 +48,7 @@ set_propagated_clock [all_clocks]
 aim_at_signoff
 estimate_parasitics -placement
 report_clock_skew
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

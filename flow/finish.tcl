@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage 8_route
+open_stage 8_trunk
 
 # FILL
 # Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b).

@@ -39,10 +39,14 @@ set balance_cell sg13g2_buf_4
 set balance_step 0.12
 set late_cell_derate 1.16                ;# the aged 1.092 and 6% towards sign-off
 set late_net_derate 1.12                 ;# 1.05 and 6%
+set design_margin 15                     ;# percent inside the slew and capacitance limits; max RC adds 12%
+set repair_slew_limit 0.68               ;# the SDC's 0.8 ns less the design margin
 set setup_margin 0.1
 set hold_margin 0.1
 
 # ROUTING
+set trunk_repair_rounds 3
+set trunk_clearance 2.0                 ;# um around a narrow trunk wire, times the round
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 20

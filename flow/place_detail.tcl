@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers
 # Setup is repaired here already so that the placed timing reads within reach
 # of the clock; hold waits for the clock tree.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup
 
 # LEGALIZE

@@ -3,6 +3,11 @@ open_stage 7_groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
 aim_at_signoff
 
+# The repair on extracted wires acts only on broken limits, and its nominal
+# extraction reads slews up to 12% below sign-off's max RC. It therefore gets
+# the data slew limit less the design margin.
+set_max_transition $repair_slew_limit [current_design]
+
 # ROUTE
 set trunk [trunk_nets]
 run_hook trunk_layers

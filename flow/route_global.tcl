@@ -57,7 +57,7 @@ report_worst_slack -min
 
 # REPAIR
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 pad_trunk_cells
