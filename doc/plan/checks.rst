@@ -45,6 +45,10 @@ that runs it on a broken copy of its input, where it must fail.
      - outline, utilization, channel widths, clock insertion and skew
      - channels at most 60 um
      - the second partition moved 25 um south (``measure-bad``)
+   * - ``power-feed-check``
+     - the top's feed points for IR drop against its final layout
+     - equal to the committed ones
+     - the first TopMetal2 strap taken out (``power-feed-check-bad``)
 
 Equivalence
 ~~~~~~~~~~~
@@ -89,7 +93,18 @@ width of each routed segment is read from its shape and the spacing from its
 net's rule. The router narrows the wire and drops to a lower layer to reach a
 pin, so a segment of up to 2 um is taken as pin access on any layer and
 width. A longer one that a real trunk needs to reach a Metal3 pin is still
-listed.
+listed. The report gives every trunk net with its segment count and wire
+length on each layer, then every segment off the rule.
+
+Supply feed
+~~~~~~~~~~~
+
+Sign-off computes the top's IR drop from the feed points in
+``signoff/imc_top.feed.toml``: both ends of every TopMetal2 strap on the
+die's west and east edges. ``make power-feed`` writes the file from the final
+DEF, and ``power-feed-check`` writes it again from the layout at hand and
+fails on any difference, so that the feed follows the grid. In its failing
+case (``power-feed-check-bad``) one strap is taken out of the DEF.
 
 Reset crossings
 ~~~~~~~~~~~~~~~

@@ -170,8 +170,11 @@ the feed points to the partitions' TopMetal1 pins, and 2.0% inside each
 partition, fed at those pins.
 
 The top is placed with four copies of the partition's abstract, a LEF and
-one Liberty view per corner written from the routed and extracted partition,
-so the views hold its clock insertion. Each view is written in a session of
+one Liberty view per corner written from the routed partition, so the views
+hold its clock insertion. Each view is timed on the parasitics that sign-off
+pairs with its corner, max RC for slow, min RC for fast and nominal for
+typical, extracted from the partition's DEF with the kit's rules and via
+resistances as sign-off extracts. Each view is written in a session of
 its own and without the driving cell on the ports, which would count in
 every arc. The GDS of the top takes the partition's own GDS.
 
@@ -255,10 +258,20 @@ at its registers is within 0.12 ns of that of ``clk`` at the slow corner. The
 chain has the cells of the tree itself, so the two arrivals track over the
 corners.
 
-Every clock net that drives no register and no macro is a trunk net. These
-nets get a rule of twice the width and twice the spacing on Metal4 and
-Metal5 and are routed on these two layers alone. Only the short way into a
-buffer's pin leaves them.
+Every clock net that drives no register and no SRAM is a trunk net. At the
+top this takes in the H-tree's last nets into the partitions' ``clk`` pins,
+where the partitions' own trunks begin. These nets get a rule of twice the
+width and twice the spacing on Metal4 and Metal5 and are routed on these two
+layers alone. Only the short way into a buffer's pin, at most 2 um, leaves
+them. Every cell on a trunk net keeps two free sites on each side, so that
+the vias above its pins have room at the double spacing.
+
+Where a pin is crowded, the router still writes the trunk's wire at default
+width for a few microns and reports it as taper. A stage of its own after
+routing finds every trunk wire off the rule beyond the 2 um of pin access,
+clears the signal wires within 2 um of it, and routes these nets again,
+over a wider area in each of up to three rounds. It fails if any such wire
+is left.
 
 .. list-table:: Trunk nets, runs 12 and 13
    :header-rows: 1
@@ -282,7 +295,14 @@ repaired to 0.1 ns because the SRAMs' own hold checks need it. Setup is
 repaired to 0.1 ns with the late derates raised by 6% (1.16 on cells, 1.12
 on nets), because sign-off extracts the slow corner with 12% more wire
 capacitance than the flow's rules and read the worst routed paths about 6%
-slower (run 11). Reports and timing views keep the SDC's own derates. ``scan_en`` and ``test_mode`` are free in
+slower (run 11). Slew and capacitance are repaired 15% inside their limits
+for the same reason, and the repair on extracted routed wires gets a data
+slew limit of 0.68 ns, since it acts only on broken limits. The platform's
+wire estimate gives each via a tenth of the kit's resistance. The flow sets
+the kit's values again (20 ohm a cut on Via1 to Via4), because every later
+extraction takes them from the database; with the platform's values the
+first clean sign-off run saw two pins at 0.87 ns of slew. Reports and timing
+views keep the SDC's own derates. ``scan_en`` and ``test_mode`` are free in
 the flow, so ``scan_en`` gets a buffer tree like any other net and no driver
 exceeds the fanout limit.
 
