@@ -20,7 +20,12 @@ HANDOFF_GDS := $(HANDOFF_LEVELS:%=$(HANDOFF)/gds/%.gds)
 HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_lvs.v)
 HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach role,$(HANDOFF_ROLES),$(HANDOFF)/sdc/$(level)_$(mode)_$(role).sdc)))
 HANDOFF_LEF := $(HANDOFF_LEVELS:%=$(HANDOFF)/lef/%.lef)
-HANDOFF_LIB := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_ROLES:%=$(HANDOFF)/lib/$(level)_%.lib) $(HANDOFF_AGED_ROLES:%=$(HANDOFF)/lib/$(level)_%_aged.lib))
+# A timing view for every mode and corner that sign-off times. The typical
+# corner is not aged.
+HANDOFF_VIEWS := $(foreach mode,func shift,$(HANDOFF_ROLES:%=$(mode):%)) $(foreach mode,func_aged shift_aged,$(HANDOFF_AGED_ROLES:%=$(mode):%))
+view_mode = $(word 1,$(subst :, ,$(1)))
+view_role = $(word 2,$(subst :, ,$(1)))
+HANDOFF_LIB := $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/lib/$(level)_$(subst :,_,$(view)).lib))
 HANDOFF_SPEF := $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(HANDOFF)/spef/$(level)_$(call corner_rc,$(role)).spef))
 HANDOFF_PATHS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_AGED_ROLES:%=$(HANDOFF_WORK)/paths/$(level)_func_aged_%.txt))
 HANDOFF_REPORTS := $(HANDOFF)/reports/aged_timing.txt $(HANDOFF_LEVELS:%=$(HANDOFF)/reports/trunk_%.txt)
@@ -65,16 +70,16 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_sdc,$(level),$(mode),$(role))))))
 
 # TIMING VIEWS
-# One corner a session; the slow fresh session also writes the LEF.
-# $(call handoff_view,LEVEL,ROLE,AGED)
+# One mode and corner a session; the functional session at the slow corner
+# also writes the LEF.
+# $(call handoff_view,LEVEL,MODE,ROLE)
 define handoff_view
-$(HANDOFF)/lib/$(1)_$(2)$(if $(filter 1,$(3)),_aged).lib $(if $(filter slow0,$(2)$(3)),$(HANDOFF)/lef/$(1).lef) &: build/$(1)/9_final.odb constraints/$(1).sdc \
-  $(call handoff_parasitics,$(1),$(2)) scripts/handoff_views.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+$(HANDOFF)/lib/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),$(HANDOFF)/lef/$(1).lef) &: build/$(1)/9_final.odb constraints/$(1).sdc \
+  $(call handoff_parasitics,$(1),$(3)) scripts/handoff_views.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
 	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/lef $(HANDOFF_WORK)/logs
-	$$(call layout,$(1),scripts/handoff_views.tcl,$(HANDOFF_WORK)/logs/view_$(1)_$(2)_$(3).log,CORNER=$(2) AGED=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(2)) VIEWS_OUT=$(HANDOFF)/lib $(if $(filter slow0,$(2)$(3)),LEF=$(HANDOFF)/lef/$(1).lef))
+	$$(call layout,$(1),scripts/handoff_views.tcl,$(HANDOFF_WORK)/logs/view_$(1)_$(2)_$(3).log,MODE=$(2) CORNER=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(3)) VIEWS_OUT=$(HANDOFF)/lib $(if $(filter func_slow,$(2)_$(3)),LEF=$(HANDOFF)/lef/$(1).lef))
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_view,$(level),$(role),0))))
-$(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_view,$(level),$(role),1))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_view,$(level),$(call view_mode,$(view)),$(call view_role,$(view))))))
 
 # PARASITICS
 # $(call handoff_spef,LEVEL,ROLE)
@@ -127,21 +132,19 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # READ-BACK
-# The top's abstract and constraints in a fresh timer session per mode and
-# corner, with an aged view where one is handed over, compared with the top's
-# sign-off figures.
-HANDOFF_READBACK := $(foreach mode,func shift,$(HANDOFF_ROLES:%=$(mode)_%)) $(foreach mode,func_aged shift_aged,$(HANDOFF_AGED_ROLES:%=$(mode)_%))
+# The top's abstract and constraints in a fresh timer session for every view,
+# each with its own mode's view, compared with the top's sign-off figures.
+HANDOFF_READBACK := $(subst :,_,$(HANDOFF_VIEWS))
 
-# $(call handoff_readback,MODE,ROLE,VIEW)
+# $(call handoff_readback,MODE,ROLE)
 define handoff_readback
-$(HANDOFF_WORK)/readback/$(1)_$(2).log: $(HANDOFF)/lef/imc_top.lef $(HANDOFF)/lib/$(3).lib $(HANDOFF)/sdc/imc_top_$(1)_$(2).sdc scripts/handoff_readback.tcl
+$(HANDOFF_WORK)/readback/$(1)_$(2).log: $(HANDOFF)/lef/imc_top.lef $(HANDOFF)/lib/imc_top_$(1)_$(2).lib $(HANDOFF)/sdc/imc_top_$(1)_$(2).sdc scripts/handoff_readback.tcl
 	@mkdir -p $(HANDOFF_WORK)/readback/board_$(1)_$(2)
 	$$(call layout,imc_top,scripts/handoff_readback.tcl,$$@.new,HANDOFF=$(HANDOFF) MODE=$(1) CORNER=$(2) SDC=$(HANDOFF)/sdc/imc_top_$(1)_$(2).sdc WORK=$(HANDOFF_WORK)/readback/board_$(1)_$(2))
 	grep '^constrained' $$@.new
 	mv $$@.new $$@
 endef
-$(foreach mode,func shift,$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_readback,$(mode),$(role),imc_top_$(role)))))
-$(foreach mode,func_aged shift_aged,$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_readback,$(mode),$(role),imc_top_$(role)_aged))))
+$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_readback,$(call view_mode,$(view)),$(call view_role,$(view)))))
 
 $(HANDOFF_WORK)/readback.txt: $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.log) build/signoff/imc_top/report.json scripts/handoff_compare.py
 	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) build/signoff/imc_top/report.json \
@@ -151,7 +154,7 @@ $(HANDOFF_WORK)/readback.txt: $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.lo
 
 # Failing case: the input delays of rx0_i[0] are taken out of a copy of the
 # functional constraints.
-handoff-readback-bad: $(HANDOFF)/lef/imc_top.lef $(HANDOFF)/lib/imc_top_slow.lib $(HANDOFF)/sdc/imc_top_func_slow.sdc scripts/handoff_readback.tcl
+handoff-readback-bad: $(HANDOFF)/lef/imc_top.lef $(HANDOFF)/lib/imc_top_func_slow.lib $(HANDOFF)/sdc/imc_top_func_slow.sdc scripts/handoff_readback.tcl
 	mkdir -p $(HANDOFF_WORK)/readback/board_cut
 	grep -v 'set_input_delay .*get_ports {rx0_i\[0\]}' $(HANDOFF)/sdc/imc_top_func_slow.sdc > $(HANDOFF_WORK)/readback/imc_top_func_slow_cut.sdc
 	$(call layout,imc_top,scripts/handoff_readback.tcl,$(HANDOFF_WORK)/readback/cut.log,HANDOFF=$(HANDOFF) MODE=func CORNER=slow SDC=$(HANDOFF_WORK)/readback/imc_top_func_slow_cut.sdc WORK=$(HANDOFF_WORK)/readback/board_cut)

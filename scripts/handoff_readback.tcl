@@ -3,12 +3,11 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set sdc $::env(SDC)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set aged [expr {$mode in {func_aged shift_aged}}]
 
 # KIT AND ABSTRACT
 # Only the hand-off folder and the kit are read, as in the SoC's session.
 set stdcell [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
-set view [expr {$aged ? "imc_top_${corner}_aged" : "imc_top_$corner"}]
+set view imc_top_${mode}_$corner
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $folder/lef/imc_top.lef

@@ -1,7 +1,7 @@
 source flow/common.tcl
+set mode $::env(MODE)
 set corner $::env(CORNER)
-set aged $::env(AGED)
-set name [expr {$aged ? "${level}_${corner}_aged" : "${level}_$corner"}]
+set name ${level}_${mode}_$corner
 
 # LAYOUT AND PARASITICS
 # One corner a session, or a fast view would carry the slow clock-to-output.
@@ -10,19 +10,17 @@ read_libraries [list $corner]
 read_db $out/9_final.odb
 read_spef $::env(PARASITICS)
 
-# CONSTRAINTS
-# The flow's union of the modes keeps the scan arcs in the view, and the
-# ports get no driving cell, which would count in every arc. The aged view
-# takes the SDC's aging for its corner role. The fresh one puts the late cell
-# derate back to the 5% of OCV.
+# CONSTRAINTS OF THE MODE
+# Each view is written in its own mode, as sign-off times it. The shift modes
+# check hold and removal from the resets, which the functional modes cut, and
+# the case analysis of each mode leaves only its own arcs. The ports get no
+# driving cell, which would count in every arc.
 set sdc_no_driver 1
+set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_ROLE $corner
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
-if {!$aged} {
-    set_timing_derate -late -cell_delay 1.05
-}
 
 # VIEWS
 set lib $::env(VIEWS_OUT)/$name.lib
