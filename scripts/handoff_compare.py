@@ -7,6 +7,7 @@ import sys
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 SETUP_KINDS = ("setup", "output_setup", "recovery")
 HOLD_KINDS = ("hold", "output_hold", "removal")
+MERGED = {"setup": ("recovery",), "recovery": ("setup",), "hold": ("removal",), "removal": ("hold",)}
 
 
 def read_logs(paths):
@@ -74,10 +75,19 @@ def main():
             check = "setup" if kind in SETUP_KINDS else "hold"
             if (port, check) not in named or value < named[(port, check)][1]:
                 named[(port, check)] = (kind, value)
+        # The abstract writes recovery and removal checks as setup and hold
+        # arcs, so an input's figure is the worst of both kinds. It equals
+        # the item only where no check of the other kind is worse anywhere.
         for (port, check), (kind, value) in sorted(named.items()):
             measured = ports.get((port, check))
-            good = measured is not None and abs(measured - value) <= args.tolerance
-            rows.append((kind, port, value, measured, "pass" if good else "FAIL"))
+            others = [items[(other, mode, corner_name)][0] for other in MERGED.get(kind, ()) if (other, mode, corner_name) in items]
+            if others and min(others) < value:
+                result = f"FAIL: undecided, {MERGED[kind][0]} and {kind} are one arc in the abstract"
+            elif measured is not None and abs(measured - value) <= args.tolerance:
+                result = "pass"
+            else:
+                result = "FAIL"
+            rows.append((kind, port, value, measured, result))
 
         # Every port: none may be worse than sign-off's worst of its kind.
         for check, kinds in (("setup", SETUP_KINDS), ("hold", HOLD_KINDS)):
