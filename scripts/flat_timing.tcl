@@ -5,7 +5,6 @@ set mode $::env(MODE)
 set views [expr {[info exists ::env(VIEWS)] && $::env(VIEWS) ne ""}]
 set kind [expr {$views ? "views" : "flat"}]
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}
-set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # One corner a session, as sign-off times it. With views the partitions are
@@ -25,7 +24,7 @@ read_verilog $::env(TOP_NETLIST)
 if {!$views} {
     read_verilog $::env(CHAN_NETLIST)
 }
-link_design -hier imc_top
+link_design imc_top
 read_spef $::env(TOP_SPEF)
 if {!$views} {
     foreach partition $partitions {
