@@ -127,34 +127,49 @@ $(FLAT)/%_$(FLAT_STAGE)_min.spef: build/%/$(FLAT_STAGE).odb scripts/level_parasi
 
 FLAT_PARASITICS := $(foreach level,imc_chan imc_top,$(foreach rc,max min,$(call flat_spef,$(level),$(rc))))
 
-# $(call flat_session,KIND,MODE,CORNER,EXTRA_ENV)
+# The layout tool's timer gave an SRAM's output 26% more slew than sign-off's
+# timer on the same parasitics, 13 ps of setup on a path inside a partition
+# (first clean sign-off run after run 14). The sessions therefore run in
+# OpenSTA, single-threaded, eight at a time.
+# $(call flat_session,KIND,MODE,CORNER,EXTRA_ENV): in the background, with its
+# exit code in LOG.status.
 define flat_session
-CORNER=$(3) MODE=$(2) ROUTED=$(FLAT_ROUTED) THREADS=$(THREADS) REPORT_DIR=$(FLAT)/reports \
+( CORNER=$(3) MODE=$(2) ROUTED=$(FLAT_ROUTED) REPORT_DIR=$(FLAT)/reports \
   TOP_NETLIST=$(call flat_netlist,imc_top,$(call flat_rc,$(3))) TOP_SPEF=$(call flat_spef,imc_top,$(call flat_rc,$(3))) \
   CHAN_NETLIST=$(call flat_netlist,imc_chan,$(call flat_rc,$(3))) CHAN_SPEF=$(call flat_spef,imc_chan,$(call flat_rc,$(3))) $(4) \
-  laypnr -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2)_$(3).log 2>&1 \
-  || { grep -h 'Error' $(FLAT)/$(1)_$(2)_$(3).log; status=1; };
+  sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$(1)_$(2)_$(3).log 2>&1; echo $$? > $(FLAT)/$(1)_$(2)_$(3).log.status ) &
 endef
+
+# $(call flat_status,LOG...): fails when a session failed or left no status.
+define flat_status
+for log in $(1); do \
+  if [ "$$(cat $$log.status 2>/dev/null)" != 0 ]; then echo "$$log: session failed"; grep -h 'Error' $$log; status=1; fi; \
+done;
+endef
+
+FLAT_LOGS := $(foreach kind,flat views,$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(kind)_$(mode)_$(corner).log)))
 
 flat-timing: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare.py
 	mkdir -p $(FLAT)/reports
-	rm -f $(FLAT)/flat_*.log $(FLAT)/views_*.log
+	rm -f $(FLAT)/flat_*.log* $(FLAT)/views_*.log*
 	@status=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,flat,$(mode),$(corner)) \
-	  $(call flat_session,views,$(mode),$(corner),VIEWS=$(CHAN_VIEWS)))) \
-	cat $(FLAT)/flat_*.log $(FLAT)/views_*.log | grep '^figure\|^path' > $(FLAT)/figures.txt; \
+	$(foreach modes,func:func_aged shift:shift_aged,$(foreach mode,$(subst :, ,$(modes)),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,flat,$(mode),$(corner)) \
+	  $(call flat_session,views,$(mode),$(corner),VIEWS=$(CHAN_VIEWS)))) wait;) \
+	$(call flat_status,$(FLAT_LOGS)) \
+	cat $(FLAT_LOGS) | grep '^figure\|^path' > $(FLAT)/figures.txt; \
 	python3 scripts/flat_compare.py --layout $(CHAN)/$(FLAT_STAGE).def $(FLAT)/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/compare.txt || status=1; \
 	cat $(FLAT)/compare.txt; exit $$status
 
-# Failing case: the fast corner is timed with the partitions' max-RC
-# parasitics, which sign-off pairs with the slow corner.
+# Failing case: the slow corner is timed with the partitions' min-RC
+# parasitics, which sign-off pairs with the fast corner.
 flat-timing-bad: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare.py
 	mkdir -p $(FLAT)/wrong_rc
 	@status=0; \
-	$(call flat_session,wrong_rc,func_aged,fast,REPORT_DIR=$(FLAT)/wrong_rc CHAN_SPEF=$(call flat_spef,imc_chan,max)) \
-	$(call flat_session,wrong_rc_views,func_aged,fast,REPORT_DIR=$(FLAT)/wrong_rc VIEWS=$(CHAN_VIEWS)) \
-	cat $(FLAT)/wrong_rc_func_aged_fast.log $(FLAT)/wrong_rc_views_func_aged_fast.log | grep '^figure\|^path' > $(FLAT)/wrong_rc_figures.txt; \
-	python3 scripts/flat_compare.py --modes func_aged --corners fast --layout $(CHAN)/$(FLAT_STAGE).def $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
+	$(call flat_session,wrong_rc,func_aged,slow,REPORT_DIR=$(FLAT)/wrong_rc CHAN_SPEF=$(call flat_spef,imc_chan,min)) \
+	$(call flat_session,wrong_rc_views,func_aged,slow,REPORT_DIR=$(FLAT)/wrong_rc VIEWS=$(CHAN_VIEWS)) wait; \
+	$(call flat_status,$(FLAT)/wrong_rc_func_aged_slow.log $(FLAT)/wrong_rc_views_func_aged_slow.log) \
+	cat $(FLAT)/wrong_rc_func_aged_slow.log $(FLAT)/wrong_rc_views_func_aged_slow.log | grep '^figure\|^path' > $(FLAT)/wrong_rc_figures.txt; \
+	python3 scripts/flat_compare.py --modes func_aged --corners slow --layout $(CHAN)/$(FLAT_STAGE).def $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
 	exit $$status
 
 # MEASURED FIGURES
