@@ -120,6 +120,19 @@ LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) STAGE=$(2)
   openroad -no_splash -exit scripts/level_parasitics.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
 endef
 
+# The layout tool's timer reads the reference-pin port budgets of the
+# project's constraints otherwise than sign-off: on the final top it timed
+# outputs up to 0.33 ns and input holds up to 39 ps worse than OpenROAD,
+# sign-off's timer, with the same SPEF. A session that must equal sign-off on
+# those constraints therefore runs in OpenROAD, on the stage's DEF.
+# $(call reference_timing,LEVEL,SCRIPT,LOG,EXTRA_ENV)
+define reference_timing
+mkdir -p $(dir $(3))
+LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
+  openroad -no_splash -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+! grep -E '$(UNMATCHED)' $(3)
+endef
+
 $(FLAT)/%_$(FLAT_STAGE)_max.spef: build/%/$(FLAT_STAGE).odb scripts/level_parasitics.tcl
 	$(call level_parasitics,$*,$(FLAT_STAGE),$(FLAT_ROUTED),max,$@,$(call flat_netlist,$*,max),$(FLAT)/$*_max.log)
 $(FLAT)/%_$(FLAT_STAGE)_min.spef: build/%/$(FLAT_STAGE).odb scripts/level_parasitics.tcl
