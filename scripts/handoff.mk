@@ -9,6 +9,7 @@ HANDOFF_MODES := func func_aged shift shift_aged
 HANDOFF_ROLES := slow typ fast
 HANDOFF_AGED_ROLES := slow fast
 HANDOFF_TOLERANCE := 0.010
+HANDOFF_AGREEMENT := 0.001                 # reference timing against sign-off
 
 # The RC corner that sign-off extracts for each timing corner. The hand-off's
 # own SPEF of that RC corner serves every view, constraint and path list.
@@ -25,13 +26,14 @@ HANDOFF_LEF := $(HANDOFF_LEVELS:%=$(HANDOFF)/lef/%.lef)
 HANDOFF_VIEWS := $(foreach mode,func shift,$(HANDOFF_ROLES:%=$(mode):%)) $(foreach mode,func_aged shift_aged,$(HANDOFF_AGED_ROLES:%=$(mode):%))
 view_mode = $(word 1,$(subst :, ,$(1)))
 view_role = $(word 2,$(subst :, ,$(1)))
+HANDOFF_READBACK := $(subst :,_,$(HANDOFF_VIEWS))
 HANDOFF_LIB := $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/lib/$(level)_$(subst :,_,$(view)).lib))
 HANDOFF_SPEF := $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(HANDOFF)/spef/$(level)_$(call corner_rc,$(role)).spef))
 HANDOFF_PATHS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_AGED_ROLES:%=$(HANDOFF_WORK)/paths/$(level)_func_aged_%.txt))
 HANDOFF_REPORTS := $(HANDOFF)/reports/aged_timing.txt $(HANDOFF_LEVELS:%=$(HANDOFF)/reports/trunk_%.txt)
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SDC) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_REPORTS)
 
-.PHONY: handoff handoff-gds handoff-netlists handoff-sdc handoff-views handoff-spef handoff-reports handoff-readback handoff-readback-bad
+.PHONY: handoff handoff-gds handoff-netlists handoff-sdc handoff-views handoff-spef handoff-reports handoff-reference handoff-readback handoff-readback-bad
 
 handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF_WORK)/readback.txt
 handoff-gds: $(HANDOFF_GDS)
@@ -41,6 +43,7 @@ handoff-views: $(HANDOFF_LEF) $(HANDOFF_LIB)
 handoff-spef: $(HANDOFF_SPEF)
 handoff-reports: $(HANDOFF_REPORTS)
 handoff-readback: $(HANDOFF_WORK)/readback.txt
+handoff-reference: $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/reference/%.log)
 
 # SIGN-OFF INPUTS
 $(HANDOFF_SIGNOFF):
@@ -134,7 +137,6 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 # READ-BACK
 # The top's abstract and constraints in a fresh timer session for every view,
 # each with its own mode's view, compared with the top's sign-off figures.
-HANDOFF_READBACK := $(subst :,_,$(HANDOFF_VIEWS))
 
 # $(call handoff_readback,MODE,ROLE)
 define handoff_readback
@@ -146,9 +148,24 @@ $(HANDOFF_WORK)/readback/$(1)_$(2).log: $(HANDOFF)/lef/imc_top.lef $(HANDOFF)/li
 endef
 $(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_readback,$(call view_mode,$(view)),$(call view_role,$(view)))))
 
-$(HANDOFF_WORK)/readback.txt: $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.log) build/signoff/imc_top/report.json scripts/handoff_compare.py
-	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) build/signoff/imc_top/report.json \
-	  $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.log) > $@.new || { cat $@.new; exit 1; }
+# REFERENCE TIMING
+# Each port's own slack of every kind on the whole final top, with the
+# hand-off's SPEF and the project's constraints read as sign-off reads them.
+# It stands in where sign-off's report names no figure for a port, once it
+# agrees with every figure that the report does name.
+# $(call handoff_reference,MODE,ROLE)
+define handoff_reference
+$(HANDOFF_WORK)/reference/$(1)_$(2).log: $(TOP)/9_final.odb constraints/imc_top.sdc $(call handoff_parasitics,imc_top,$(2)) scripts/handoff_reference.tcl $(VIEW_FILES)
+	$$(call reference_timing,imc_top,scripts/handoff_reference.tcl,$$@.new,MODE=$(1) CORNER=$(2) PARASITICS=$(call handoff_parasitics,imc_top,$(2)))
+	grep -q '^reference ' $$@.new
+	mv $$@.new $$@
+endef
+$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_reference,$(call view_mode,$(view)),$(call view_role,$(view)))))
+
+$(HANDOFF_WORK)/readback.txt: $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.log) $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/reference/%.log) \
+  build/signoff/imc_top/report.json scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --agreement $(HANDOFF_AGREEMENT) build/signoff/imc_top/report.json \
+	  $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.log) $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/reference/%.log) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
