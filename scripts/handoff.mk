@@ -95,10 +95,14 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(eval $(call 
 
 # REPORTS
 # The flat figures and the trunk logs are remade when a layout is newer.
-# The trunk report fails while segments are off the rule, and that outcome
-# is what the hand-off carries, so only a log without its summary stops here.
-$(FLAT)/figures.txt: $(CHAN)/9_final.odb $(TOP)/9_final.odb scripts/flat_timing.tcl scripts/level_parasitics.tcl
-	$(MAKE) flat-timing
+# Flat timing and the trunk report fail while they find a miss, and that
+# outcome is what the hand-off carries, so only a log without its figures or
+# its verdict stops here.
+$(FLAT)/figures.txt $(FLAT)/compare.txt &: $(CHAN)/9_final.odb $(TOP)/9_final.odb scripts/flat_timing.tcl scripts/level_parasitics.tcl \
+  scripts/flat_compare.py build/signoff/imc_chan/report.json
+	$(MAKE) flat-timing || true
+	grep -q '^figure flat ' $(FLAT)/figures.txt
+	grep -q '^PASS: \|^FAIL: ' $(FLAT)/compare.txt
 $(CHECKS)/trunk/imc_chan.log: $(CHAN)/9_final.odb scripts/trunk_report.tcl
 	$(MAKE) trunk-report-chan || true
 $(CHECKS)/trunk/imc_top.log: $(TOP)/9_final.odb scripts/trunk_report.tcl
@@ -118,9 +122,9 @@ $(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: build/$(1)/9_final.odb constraint
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_paths,$(level),$(role)))))
 
-$(HANDOFF)/reports/aged_timing.txt: $(HANDOFF_LEVELS:%=build/signoff/%/report.json) $(FLAT)/figures.txt $(HANDOFF_PATHS) scripts/handoff_report.py
+$(HANDOFF)/reports/aged_timing.txt: $(HANDOFF_LEVELS:%=build/signoff/%/report.json) $(FLAT)/figures.txt $(FLAT)/compare.txt $(HANDOFF_PATHS) scripts/handoff_report.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff_report.py --flat $(FLAT)/figures.txt \
+	python3 scripts/handoff_report.py --flat $(FLAT)/figures.txt --flat-verdict $(FLAT)/compare.txt \
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) build/signoff/$(level)/report.json $(HANDOFF_WORK)/paths/$(level)_func_aged_slow.txt $(HANDOFF_WORK)/paths/$(level)_func_aged_fast.txt) \
 	  --out $@
 

@@ -35,15 +35,33 @@ def read_flat(path):
             if len(fields) != 7 or fields[:2] != ["figure", "flat"]:
                 continue
             _, _, mode, corner, group, check, value = fields
-            flat[(mode, corner, group, check)] = value
+            part = "inside" if group.startswith("inside_") else "edge"
+            if value == "none":
+                continue
+            key = (mode, corner, part, check)
+            flat[key] = min(flat.get(key, float(value)), float(value))
     if not flat:
         sys.exit(f"{path}: no flat figures")
     return flat
 
 
+def read_verdict(path):
+    lines = []
+    with open(path) as source:
+        for line in source:
+            if line.startswith(("PASS:", "FAIL:")) or (lines and line.startswith("  ")):
+                lines.append(line.rstrip())
+            elif lines and not line.strip():
+                lines.append("")
+    if not any(line.startswith(("PASS:", "FAIL:")) for line in lines):
+        sys.exit(f"{path}: no verdict of flat timing")
+    return [line for line in lines if line]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True)
+    parser.add_argument("--flat-verdict", required=True)
     parser.add_argument("--level", nargs=4, action="append", metavar=("NAME", "REPORT", "SLOW_PATHS", "FAST_PATHS"), required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -53,9 +71,9 @@ def main():
         "",
         "Worst slacks in ns. The level figures are sign-off's (report.json of each level's",
         "sign-off run, extracted at max RC for slow, nominal for typical and min RC for fast).",
-        "The flat figures time the top with both partitions' netlists and parasitics from",
-        "the layout tool's nominal extraction (make flat-timing), at the slow and fast",
-        "corners only. Aged modes add 4% late derate on every cell at the slow and typical",
+        "The flat figures time the top with both partitions' netlists and parasitics,",
+        "extracted at max RC for slow and min RC for fast (make flat-timing), at the slow and",
+        "fast corners only. Aged modes add 4% late derate on every cell at the slow and typical",
         "corners and on clock-path cells at the fast corner.",
         "",
         f"{'level':<10}{'corner':<8}{'check':<7}" + "".join(f"{mode:>12}" for mode in MODES),
@@ -72,7 +90,7 @@ def main():
                 lines.append(f"{name:<10}{corner:<8}{check:<7}" + "".join(f"{value:>12.3f}" for value in values))
 
     flat = read_flat(args.flat)
-    for group, label in (("all", "flat"), ("registers", "flat reg")):
+    for group, label in (("inside", "flat in"), ("edge", "flat edge")):
         for corner in ("slow", "fast"):
             for check in ("setup", "hold"):
                 values = []
@@ -81,14 +99,16 @@ def main():
                     if key not in flat:
                         sys.exit(f"{args.flat}: no flat figure for {' '.join(key)}")
                     values.append(flat[key])
-                lines.append(f"{label:<10}{corner:<8}{check:<7}" + "".join(f"{value:>12}" for value in values))
+                lines.append(f"{label:<10}{corner:<8}{check:<7}" + "".join(f"{value:>12.3f}" for value in values))
     lines += [
         "",
-        "'flat' takes every path, ports included, whose budgets count from the top's own",
-        "registers in this session, so the top's sign-off judges the port paths.",
-        "'flat reg' takes the paths between registers only.",
+        "Flat timing takes paths between registers only, so the top's sign-off judges the",
+        "port paths. 'flat in' is the worst path inside one partition, 'flat edge' the worst",
+        "across a partition's edge or between the clocks.",
         "",
+        "Verdict of flat timing on these layouts, as make flat-timing gives it:",
     ]
+    lines += read_verdict(args.flat_verdict) + [""]
 
     for name, report_path, slow_paths, fast_paths in args.level:
         for corner, path in (("slow", slow_paths), ("fast", fast_paths)):
@@ -96,7 +116,7 @@ def main():
             check = rows[0][0]
             lines += [
                 f"Ten worst {check} endpoints of {name} in func_aged at the {corner} corner",
-                f"(sign-off's parasitics; fresh: the same endpoint with the aging derate taken out)",
+                f"(the hand-off's SPEF; fresh: the same endpoint with the aging derate taken out)",
                 "",
                 f"{'aged':>8}{'fresh':>8}  startpoint -> endpoint",
             ]
