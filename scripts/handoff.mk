@@ -33,7 +33,7 @@ HANDOFF_PATHS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_AGED_ROLES:%=$(HAND
 HANDOFF_REPORTS := $(HANDOFF)/reports/aged_timing.txt $(HANDOFF_LEVELS:%=$(HANDOFF)/reports/trunk_%.txt)
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SDC) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_REPORTS)
 
-.PHONY: handoff handoff-gds handoff-netlists handoff-sdc handoff-views handoff-spef handoff-reports handoff-reference handoff-readback handoff-readback-bad
+.PHONY: handoff handoff-gds handoff-netlists handoff-sdc handoff-views handoff-spef handoff-reports handoff-reference handoff-reference-bad handoff-readback handoff-readback-bad
 
 handoff: $(HANDOFF)/MANIFEST.txt $(HANDOFF_WORK)/readback.txt
 handoff-gds: $(HANDOFF_GDS)
@@ -179,3 +179,11 @@ handoff-readback-bad: $(HANDOFF)/lef/imc_top.lef $(HANDOFF)/lib/imc_top_func_slo
 	mkdir -p $(HANDOFF_WORK)/readback/board_cut
 	grep -v 'set_input_delay .*get_ports {rx0_i\[0\]}' $(HANDOFF)/sdc/imc_top_func_slow.sdc > $(HANDOFF_WORK)/readback/imc_top_func_slow_cut.sdc
 	$(call layout,imc_top,scripts/handoff_readback.tcl,$(HANDOFF_WORK)/readback/cut.log,HANDOFF=$(HANDOFF) MODE=func CORNER=slow SDC=$(HANDOFF_WORK)/readback/imc_top_func_slow_cut.sdc WORK=$(HANDOFF_WORK)/readback/board_cut)
+
+# Failing case: the reference of func at the slow corner is timed with the
+# min-RC SPEF, so it no longer agrees with sign-off.
+handoff-reference-bad: $(TOP)/9_final.odb $(call handoff_parasitics,imc_top,fast) scripts/handoff_reference.tcl \
+  $(HANDOFF_WORK)/readback/func_slow.log build/signoff/imc_top/report.json scripts/handoff_compare.py
+	$(call reference_timing,imc_top,scripts/handoff_reference.tcl,$(HANDOFF_WORK)/reference/wrong_rc/func_slow.log,MODE=func CORNER=slow PARASITICS=$(call handoff_parasitics,imc_top,fast))
+	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --agreement $(HANDOFF_AGREEMENT) build/signoff/imc_top/report.json \
+	  $(HANDOFF_WORK)/readback/func_slow.log $(HANDOFF_WORK)/reference/wrong_rc/func_slow.log
