@@ -117,7 +117,60 @@ measured on the top at the slow corner:
 
 The driving cell on the ports makes no difference to the model. The top's
 constraints set it whatever the session, and a view written without it was
-identical byte for byte.
+identical byte for byte. Nor do the loads and slews set on the ports in the
+writing session: with ``set_load 0`` on every output, or an input transition
+of 0 or 0.141 ns on the inputs and ``clk``, the view was the same file. A late
+cell derate of 1.5 set globally, on every instance or on every library cell
+moved the clock-to-output arcs of the top by 2 ps at most.
+
+Writer of the views
+~~~~~~~~~~~~~~~~~~~
+
+The views are written by the layout tool. Since its clock-to-output arcs
+miss sign-off by more than 10 ps in a few cases (below), we also wrote the
+ten views of the top with OpenROAD's ``write_timing_model``. That session
+read the final DEF over the kit's technology and cell LEF and the
+partition's LEF and Liberty views, the hand-off's SPEF of the corner and
+the constraints of the mode as the current views do. Its model differs from
+the layout tool's in three ways:
+
+- No arc carries a derate of the session, the checks included, so each aged
+  view equals the fresh view of its corner apart from the library name.
+- Each output has only the late clock-to-output arc, which a reader also
+  takes for min paths. The layout tool writes an early and a late arc.
+- Its arcs depend on the output load alone, not on the clock slew.
+
+We read both back on the layouts of the release run and held each port
+slack against the timed layout (see the read-back below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - timed layout
+     - layout tool's view
+     - OpenROAD's view
+   * - ``scan_out[0]`` output setup, ``func`` at slow
+     - 2.6301 ns
+     - -12.0 ps
+     - -146.4 ps
+   * - ``out1_i[8]`` output setup, ``func_aged`` at fast
+     - 3.0754 ns
+     - +29.9 ps
+     - -11.5 ps
+   * - ``rst_n`` hold and removal, ``shift`` at slow
+     - 1.1519 ns
+     - -4.6 ps
+     - +99.3 ps
+   * - port slacks within 10 ps, all ten views
+     - 8,030
+     - 7,328
+     - 149
+
+OpenROAD's views closed none of the misses and opened misses at almost
+every other port, for example 114 ps at the ``rx`` inputs in ``func`` at
+slow, where the derates of the paths inside the top are missing. The
+layout tool therefore keeps writing the views.
 
 The top's views time the partitions through ``build/imc_chan/views``, the
 views with which the top was signed off. Those are written without a mode,
@@ -129,7 +182,10 @@ Reports
 
 ``aged_timing.txt`` lists the worst setup and hold slack of each mode and
 corner from the sign-off run of each level and from the flat timing of the
-top (``make flat-timing``, slow and fast only, at sign-off's RC corners). It then
+top (``make flat-timing``, slow and fast only, at sign-off's RC corners),
+inside the partitions and across their edge, with the verdict of flat
+timing on the same layouts. A flat timing that fails is carried, as the
+trunk report is. It then
 lists the ten worst setup endpoints of ``func_aged`` at the slow corner and
 the ten worst hold endpoints at the fast corner of each level, timed with
 the hand-off's SPEF, with the fresh slack of the same endpoint beside
@@ -156,113 +212,107 @@ every pin on a port. It then:
 
 The model writer puts no recovery or removal arcs into a view. It writes
 those checks as setup and hold arcs, so the figure of an input is the worst
-of both kinds. Sign-off reports only the worst item of each kind, so a
-removal item can be compared at its port only where no hold check anywhere
-in the top is worse, and likewise for recovery and setup. Otherwise the row
-fails as undecided.
+of both kinds. Sign-off reports only the worst item of each kind, so where a
+hold check anywhere in the top is worse than the worst removal, its report
+gives no figure for the port of that removal (likewise for recovery and
+setup). In the shift modes that is the case for ``rst_n``.
+
+For those rows the reference is the port's own slack, timed on the whole
+final top (``make handoff-reference``). A session per mode and corner reads
+the final DEF with the partition views of the top's sign-off, the hand-off's
+SPEF of the corner and ``constraints/imc_top.sdc`` with the mode and corner
+role set as sign-off sets them. It lists, for every port, the worst slack of
+each kind of check (setup, hold, recovery, removal, output setup and output
+hold, named from the timer's report of the path). The worst of all kinds on
+one side is the figure that the abstract gives. The session runs in
+OpenROAD, sign-off's timer, because the layout tool's timer reads the port
+budgets of the project's constraints otherwise and timed the top's outputs
+up to 0.33 ns worse.
+
+Before a timed figure stands in, the session must give every sign-off item
+that names a port of the top, of the same kind at the same port, within
+1 ps. A mismatch fails that row and every timed row of its mode and corner.
+The 10 ps tolerance and the ports compared are the same as before.
 
 ``make handoff-readback-bad`` removes the input delays of ``rx0_i[0]`` from
 a copy of the ``func`` constraints at the slow corner, and the read-back
-stops on that port.
+stops on that port. ``make handoff-reference-bad`` times ``func`` at the
+slow corner with the min-RC SPEF, and every agreement row of that view
+fails.
 
-Results on run 14
-~~~~~~~~~~~~~~~~~
+Results on the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layouts are those of run 14. Before the views were written per mode,
-44 comparisons passed and 15 failed. Now 49 pass and 10 fail, so
-``make handoff`` still fails at its last step.
+The layouts are those of the release run. The top's sign-off report of
+that run was not at hand when these figures were taken, so ``make handoff`` was not run to its end
+and no row was yet judged against the report. The table holds the rows
+that run 14's report named, against the timed layout of the release run.
 
 .. list-table::
    :header-rows: 1
 
    * - comparison
      - modes and corners
-     - one view for all modes
-     - a view per mode
+     - before (run 14)
+     - read-back against the timed layout
    * - ``bus_rst_n`` hold
      - ``shift``, ``shift_aged``, every corner
-     - no arc (5 fail)
      - within 0.7 ps (5 pass)
-   * - ``rst_n`` removal
+     - within 0.5 ps
+   * - ``rst_n`` hold and removal
      - ``shift``, ``shift_aged``, every corner
-     - no arc (5 fail)
      - undecided (5 fail)
+     - 4.6 to 5.7 ps worse (within 10 ps)
    * - ``scan_out[0]`` output setup
      - every mode at slow
      - 12 to 22 ps worse (4 fail)
-     - unchanged (4 fail)
+     - 12.0 ps worse in ``func`` and ``shift``, 22.1 ps in the aged modes
    * - ``out1_i[8]`` output setup
      - ``func_aged`` at fast
      - 39 ps better (1 fail)
-     - unchanged (1 fail)
-   * - every other item and the bounds over all ports
-     - every mode and corner
-     - 44 pass
-     - 44 pass
+     - 29.9 ps better
 
-We traced the remaining misses by timing the same paths once on the final
-top layout, with the hand-off's SPEF and the project's constraints, and by
-writing test views with changed derates. These one-off sessions are not a
-make target. Their slacks equal sign-off's within 0.4 ps.
+The remaining misses were traced on the same layouts by timing each path
+once on the final top with the hand-off's SPEF and the project's
+constraints, in a session set up as those of ``make handoff-reference``.
 
-``rst_n`` removal. In ``shift`` at the slow corner the worst check from
-``rst_n`` is the hold check of the first stage of the ``clk`` reset
-synchronizer (1.060 ns in the flat session). The worst removal is at
-``u_coef_bank.syn_prefetch[0][14]`` (1.361 ns, sign-off 1.362 ns). The
-read-back gives 1.055 ns, which is the hold check within 5 ps. Sign-off's
-worst hold of the top is 0.363 ns at ``bus_rst_n``, so its report does not
-tell the hold slack of ``rst_n``, and the row cannot be decided.
+``scan_out[0]`` at slow. The path takes 0.67 ns of clock tree to
+``u_chan0``, the partition's clock-to-output arc and five cells of top logic
+to the port. In ``func`` the read-back arrival is 4.986 ns against 4.974 ns
+timed flat, a miss of the same size as on run 14's layouts, where two causes
+were measured. The view gives the ``clk`` pin the capacitance of the whole
+clock port net (39.2 fF) as one load, so the port's driving cell is slower
+than into the routed net. The late arc also stood about 10 ps above the
+path, while the early arc matched within 1 ps. In the aged modes the reader
+derates the whole arc by the late cell derate of 1.092, top wire included,
+where sign-off derates that wire by 1.05.
 
-``scan_out[0]`` at slow. The path takes 0.22 ns of top wire, in the clock
-tree to ``u_chan0`` and from there to the port, and six cells after the
-partition. In ``func`` the read-back
-arrival is 6.095 ns against 6.082 ns flat:
+``out1_i[8]`` in ``func_aged`` at fast. The arc holds the clock tree from
+``clk`` to ``u_out_align.i_stage[3][24]`` (1.081 ns timed flat), which the
+reader derates as a data cell by 1.05. Sign-off derates those clock cells by
+1.092. The read-back arrival is 1.405 ns against 1.435 ns, so the read-back
+slack is 29.9 ps better.
 
-.. list-table::
-   :header-rows: 1
+We made two attempts at these causes. OpenROAD's writer (above) moved
+``out1_i[8]`` to 11.5 ps but ``scan_out[0]`` to 146 ps and opened misses at
+nearly every port. In the layout tool's writer, neither the loads and slews
+on the ports nor any form of late cell derate in the writing session
+changed the clock-to-output arcs by more than 2 ps. Both misses are
+therefore limits of the model writer: it writes delay arcs without the
+session's derates, folds clock cells, data cells and wire into one arc, and
+lumps the clock net into one pin capacitance. No derate that a reader sets
+can match sign-off on both parts of such an arc. The rows are kept as
+failing comparisons, and the abstract's port slacks in these cases are
+estimates.
 
-   * - part
-     - read-back
-     - flat
-     - difference
-   * - port driver on ``clk`` (``sg13g2_buf_2``)
-     - 0.101 ns
-     - 0.095 ns
-     - +5.5 ps
-   * - clock-to-output arc, derated 1.05
-     - 5.994 ns
-     - 5.987 ns
-     - +7.1 ps
-
-- The view gives the ``clk`` pin the whole capacitance of the clock port's
-  net (40.3 fF) as one load. The driver into that load is slower than into
-  the routed net.
-- The late arc is 9.0 ps (fall) and 10.7 ps (rise) above the flat path at
-  the view's own table points, without derates and without load. Its early
-  arc matches the flat path within 1 ps. At the read-back's input slew and
-  load (0.141 ns and 12.9 fF), interpolation in the table takes back about
-  2 ps.
-- In the aged modes the reader also derates the whole arc by the late cell
-  derate of 1.092. Sign-off derates the top's wire on the path by 1.05, and
-  the difference adds about 9 ps (21.5 ps in all in ``func_aged``).
-
-``out1_i[8]`` in ``func_aged`` at fast. The arc folds the clock tree from
-``clk`` to ``u_out_align.i_stage[3][24]`` (1.089 ns of cell delay without
-derates) into one clock-to-output arc, which the reader derates as a data
-cell by 1.05. Sign-off derates the same clock cells by 1.092. That makes the
-read-back 45.7 ps shorter, and 6.6 ps of the differences above (as in
-``func`` at fast) bring it to 39 ps.
-
-All three are limits of the model writer. It writes delay arcs without the
-session's derates and folds clock and data cells and wires into one arc, so
-no derate that a reader sets can match sign-off on both parts. It lumps the
-clock net into a pin capacitance, and its late arcs stand up to 11 ps above
-the path. Neither the mode of a view nor a driving cell on its ports moved
-these figures. They are
-kept as failing comparisons, and the abstract's port slacks in these cases
-are estimates. The copies of the constraints are not the cause: read on the
-final layout with sign-off's parasitics, ``imc_top_func_aged_slow.sdc`` gave
-sign-off's slack within 0.2 ps at ``scan_out[0]`` and ``s_axi_rresp[0]``.
+Apart from the rows above, which are the ports that sign-off's report names,
+7,328 of the 8,030 port slacks of the ten views lie within 10 ps of the
+timed layout. Most of the others are in the aged modes (622 to 652 of about
+800 ports a view within 10 ps), for the derate causes above. These figures
+are not judged. The ``set_max_delay`` bound of ``rst_n`` and ``bus_rst_n``
+in the functional modes ends at a pin inside the top, which the abstract
+cannot hold, so at the abstract that bound reads 0.9 to 2.2 ns better than
+on the layout.
 
 Open points
 -----------
