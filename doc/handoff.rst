@@ -243,38 +243,55 @@ fails.
 Results on the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layouts are those of the release run. The top's sign-off report of
-that run was not at hand when these figures were taken, so ``make handoff`` was not run to its end
-and no row was yet judged against the report. The table holds the rows
-that run 14's report named, against the timed layout of the release run.
+The layouts are those of the release run, compared with its sign-off
+report of the top. With the rows that the report leaves open now held to
+the timed layout, 104 comparisons pass and 3 fail, against 53 and 8 on the
+same views before. ``make handoff`` therefore still fails at its last step.
+A second ``make handoff`` redid only the file list, which it left as it
+was, and the comparison, which is redone while it fails.
 
 .. list-table::
    :header-rows: 1
 
    * - comparison
      - modes and corners
-     - before (run 14)
-     - read-back against the timed layout
-   * - ``bus_rst_n`` hold
-     - ``shift``, ``shift_aged``, every corner
-     - within 0.7 ps (5 pass)
-     - within 0.5 ps
-   * - ``rst_n`` hold and removal
+     - before
+     - now
+   * - timed layout against each sign-off item that names a port
+     - every mode and corner (46 items)
+     - not made
+     - within 0.5 ps (46 pass)
+   * - ``rst_n`` removal
      - ``shift``, ``shift_aged``, every corner
      - undecided (5 fail)
-     - 4.6 to 5.7 ps worse (within 10 ps)
-   * - ``scan_out[0]`` output setup
-     - every mode at slow
-     - 12 to 22 ps worse (4 fail)
-     - 12.0 ps worse in ``func`` and ``shift``, 22.1 ps in the aged modes
-   * - ``out1_i[8]`` output setup
+     - 4.6 to 5.7 ps worse than the timed layout (5 pass)
+   * - ``out0_i[11]`` output setup
      - ``func_aged`` at fast
-     - 39 ps better (1 fail)
-     - 29.9 ps better
+     - 29.7 ps better (1 fail)
+     - unchanged (1 fail)
+   * - ``out0_i[11]`` output setup
+     - ``func_aged`` at slow
+     - 12.8 ps worse (1 fail)
+     - unchanged (1 fail)
+   * - ``scan_out[4]`` output setup
+     - ``shift_aged`` at slow
+     - 16.5 ps worse (1 fail)
+     - unchanged (1 fail)
+   * - every other item and the bounds over all ports
+     - every mode and corner
+     - 53 pass
+     - 53 pass
 
-The remaining misses were traced on the same layouts by timing each path
-once on the final top with the hand-off's SPEF and the project's
+With OpenROAD's views in place of the layout tool's, 11 of the 61 rows of
+the abstract passed.
+
+The three misses are clock-to-output arcs of the top, and we traced the
+same kind of arc at the ports that run 14's report named, by timing each
+path once on the final top with the hand-off's SPEF and the project's
 constraints, in a session set up as those of ``make handoff-reference``.
+On the release run's layouts ``scan_out[0]`` at slow misses by 12.0 ps in
+``func`` and 22.1 ps in ``func_aged``, and ``out1_i[8]`` in ``func_aged``
+at fast by 29.9 ps.
 
 ``scan_out[0]`` at slow. The path takes 0.67 ns of clock tree to
 ``u_chan0``, the partition's clock-to-output arc and five cells of top logic
@@ -293,11 +310,18 @@ reader derates as a data cell by 1.05. Sign-off derates those clock cells by
 1.092. The read-back arrival is 1.405 ns against 1.435 ns, so the read-back
 slack is 29.9 ps better.
 
+The misses of the release run's report follow the same two patterns.
+``out0_i[11]`` in ``func_aged`` at fast leaves ``u_out_align`` as
+``out1_i[8]`` does and is 29.7 ps better. ``out0_i[11]`` in ``func_aged``
+and ``scan_out[4]`` in ``shift_aged``, both at slow, are 12.8 ps and 16.5 ps
+worse, from the lumped clock pin, the late arc and the aged derate on top
+wire. In ``func`` at slow the same ``out0_i[11]`` arc passes at 9.3 ps.
+
 We made two attempts at these causes. OpenROAD's writer (above) moved
 ``out1_i[8]`` to 11.5 ps but ``scan_out[0]`` to 146 ps and opened misses at
 nearly every port. In the layout tool's writer, neither the loads and slews
 on the ports nor any form of late cell derate in the writing session
-changed the clock-to-output arcs by more than 2 ps. Both misses are
+changed the clock-to-output arcs by more than 2 ps. All three misses are
 therefore limits of the model writer: it writes delay arcs without the
 session's derates, folds clock cells, data cells and wire into one arc, and
 lumps the clock net into one pin capacitance. No derate that a reader sets
