@@ -187,9 +187,11 @@ inside the partitions and across their edge, with the verdict of flat
 timing on the same layouts. A flat timing that fails is carried, as the
 trunk report is. It then
 lists the ten worst setup endpoints of ``func_aged`` at the slow corner and
-the ten worst hold endpoints at the fast corner of each level, timed with
-the hand-off's SPEF, with the fresh slack of the same endpoint beside
-each. The trunk reports are the lines of ``make trunk-report`` for each
+the ten worst hold endpoints at the fast corner of each level, timed in
+OpenROAD on the final DEF with the hand-off's SPEF, with the fresh slack of
+the same endpoint beside each. The layout tool's timer read the
+partition's worst SRAM read 13 ps worse than sign-off's, so it times no
+path of this report. The trunk reports are the lines of ``make trunk-report`` for each
 level. They are copied whatever their outcome, since the miss is part of
 the release.
 

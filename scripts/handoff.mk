@@ -114,11 +114,13 @@ $(HANDOFF)/reports/trunk_%.txt: $(CHECKS)/trunk/%.log
 	{ echo "Clock trunk report of $*, from its final layout (make trunk-report)."; echo; \
 	  grep -E '^(off rule|trunk nets|segments off)' $<; } > $@
 
+# The path lists are timed in sign-off's timer, which the layout tool's
+# differs from by 13 ps on the partition's worst SRAM read.
 # $(call handoff_paths,LEVEL,ROLE)
 define handoff_paths
-$(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: build/$(1)/9_final.odb constraints/$(1).sdc $(call handoff_parasitics,$(1),$(2)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
-	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/raw
-	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/paths_$(1)_$(2).log,MODE=func_aged CORNER=$(2) PARASITICS=$(call handoff_parasitics,$(1),$(2)) RAW=$(HANDOFF_WORK)/raw/paths_$(1)_$(2).sdc SDC=$(HANDOFF_WORK)/raw/paths_$(1)_$(2)_resolved.sdc PATHS=$$@)
+$(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: build/$(1)/9_final.odb constraints/$(1).sdc $(call handoff_parasitics,$(1),$(2)) scripts/handoff_paths.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	$$(call reference_timing,$(1),scripts/handoff_paths.tcl,$(HANDOFF_WORK)/logs/paths_$(1)_$(2).log,MODE=func_aged CORNER=$(2) PARASITICS=$(call handoff_parasitics,$(1),$(2)) PATHS=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_paths,$(level),$(role)))))
 

@@ -81,26 +81,3 @@ set sink [open $::env(SDC).new w]
 puts $sink [join [concat $header $body] "\n"]
 close $sink
 file rename -force $::env(SDC).new $::env(SDC)
-
-# WORST PATHS
-# The ten worst endpoints of the aged mode, and the same endpoints with the
-# aging taken out of the derates.
-if {[info exists ::env(PATHS)] && $::env(PATHS) ne ""} {
-    set delay [expr {$corner eq "fast" ? "min" : "max"}]
-    set ends [find_timing_paths -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
-    set rows {}
-    foreach end $ends {
-        set endpoint [get_property $end endpoint]
-        lappend rows [list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name $endpoint] $endpoint]
-    }
-    set rows [lrange [lsort -real -index 0 $rows] 0 9]
-    set_timing_derate -late -cell_delay 1.05
-    set sink [open $::env(PATHS).new w]
-    foreach row $rows {
-        lassign $row slack start name endpoint
-        set fresh [find_timing_paths -path_delay $delay -to $endpoint -group_path_count 1]
-        puts $sink [format "%s %.4f %.4f %s %s" [expr {$delay eq "max" ? "setup" : "hold"}] $slack [get_property [lindex $fresh 0] slack] $start $name]
-    }
-    close $sink
-    file rename -force $::env(PATHS).new $::env(PATHS)
-}
