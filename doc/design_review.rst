@@ -72,7 +72,8 @@ project check (a make target) or the layout run that shows the case.
      - These ports are unregistered buffered nets, and the partition reset is
        bypassed under ``test_mode``.
      - Scan shift simulation through every chain of both routed netlists
-       (``scan-shift``), passing on the layouts of runs 12 and 13.
+       (``scan-shift``), passing on the layouts of the release run (run
+       15c).
    * - DR-8
      - The partition outline left out the 10 um halos, so utilization was
        55.9 % and not 53 %.
@@ -92,8 +93,8 @@ project check (a make target) or the layout run that shows the case.
      - Coefficient bank, frame control and detector sit at mid-height, and
        both ends of every broadcast are registered.
      - Flat timing across the hierarchy at every corner (``flat-timing``):
-       broadcast setup +2.914 ns in ``func_aged`` at the slow corner, runs 12
-       and 13.
+       broadcast setup +2.879 ns in ``func_aged`` at the slow corner, run
+       15c.
    * - DR-11
      - ``bus_clk`` and ``clk`` entered on different edges with zero skew
        assumed.
@@ -101,7 +102,7 @@ project check (a make target) or the layout run that shows the case.
      - Both enter side by side at mid-height of the east edge, with trees
        balanced at the crossing registers.
      - Flat timing of every ``bus_clk`` to ``clk`` path (``flat-timing``):
-       +0.793 ns setup in ``func_aged`` at the slow corner, runs 12 and 13.
+       +1.055 ns setup in ``func_aged`` at the slow corner, run 15c.
    * - DR-12
      - The latency estimate counted block collection twice.
      - lesser
@@ -119,12 +120,14 @@ project check (a make target) or the layout run that shows the case.
      - lesser
      - An early clock branch is allowed for the ``out_align`` registers.
      - Sign-off slack on ``out*`` ports in every mode and corner, met in
-       run 13.
+       run 15c.
    * - DR-15
      - SRAM clock-to-output with OCV is 5.59 ns, aged 5.89 ns.
      - lesser
      - Every read port lands in a flip-flop at the macro's pins.
-     - Placed timing at the slow corner in ``func_aged``.
+     - Sign-off setup at the slow corner in ``func_aged``: +0.409 ns on the
+       partition's worst path, a ``u_mem_tap`` read into the NLMS taps,
+       run 15c.
    * - DR-16
      - One partition view per corner serves both ``func`` and ``func_aged``,
        so aged hold across the partition boundary is 40 to 90 ps optimistic.
@@ -132,11 +135,12 @@ project check (a make target) or the layout run that shows the case.
      - Cross-boundary hold in the aged modes is judged by flat timing at
        sign-off's RC corners, once it agrees with the partition's sign-off
        within 10 ps inside the partitions.
-     - Flat timing (``flat-timing``) on the layouts of run 14: inside the
-       partitions within 1.2 ps of the partition's sign-off in every mode and
+     - Flat timing (``flat-timing``) on the layouts of run 15c: inside the
+       partitions within 0.1 ps of the partition's sign-off in every mode and
        corner whose worst path runs between registers, then aged hold across
-       the partition edge +0.315 ns in ``func_aged`` and ``shift_aged`` at the
-       fast corner, where the views read 56 ps more.
+       the partition edge +0.211 ns in ``func_aged`` and ``shift_aged`` at the
+       fast corner, where the views, now timed at sign-off's RC corners,
+       read 8 ps more.
    * - DR-17
      - A change of sample phase (or a stray ``rx_valid`` at lock) left every
        later strobe off the grid, so all four channels stopped until reset.

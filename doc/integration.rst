@@ -10,10 +10,10 @@ the register bank is an AXI4-Lite slave on ``bus_clk``. The ports and registers
 are specified in the interface document, and the behaviour behind them in the
 specification.
 
-Figures marked "run 14" come from the sign-off of both levels on the frozen
-RTL of commit caecaf4, where both give SIGNOFF PASS, and will be replaced by
-those of the release layout. The other figures are the specification's or
-are marked as estimates.
+Figures marked "run 15c" come from the release run: ``make signoff`` in a
+fresh clone, on the frozen RTL of commit caecaf4, with the sign-off of both
+levels and the project's checks on the same layouts. The other figures are
+the specification's or are marked as estimates.
 
 Outline and pins
 ----------------
@@ -56,7 +56,7 @@ on the east edge. The exception is ``clk``, which is on Metal5 at mid-height
 of the east edge. Its supply pins are vertical TopMetal1 straps (4.0 um wide, 75.6 um pitch), which
 the top joins from TopMetal2 by vias.
 
-.. list-table:: Outline and pins, run 14
+.. list-table:: Outline and pins, run 15c
    :header-rows: 1
 
    * - figure
@@ -97,7 +97,7 @@ registers to that insertion, on ``clk`` and on ``bus_clk`` alike. Any
 difference between the SoC's clock at its interface registers and the block's
 mean arrival comes out of the budgets below.
 
-.. list-table:: Clock insertion, run 14
+.. list-table:: Clock insertion, run 15c
    :header-rows: 1
 
    * - path
@@ -106,64 +106,64 @@ mean arrival comes out of the budgets below.
      - fast corner
    * - ``clk`` pin to the top's registers, mean, ``func`` / ``func_aged``
        (1)
-     - 2.895 / 2.952 ns
-     - 1.818 / 1.854 ns
-     - 1.220 / 1.243 ns
+     - 2.356 / 2.402 ns
+     - 1.485 / 1.513 ns
+     - 0.993 / 1.012 ns
    * - ``bus_clk`` pin to the top's registers, mean, ``func`` /
        ``func_aged`` (1)
-     - 2.852 / 2.909 ns
-     - 1.805 / 1.840 ns
-     - 1.245 / 1.268 ns
+     - 2.259 / 2.304 ns
+     - 1.432 / 1.459 ns
+     - 0.983 / 1.002 ns
    * - ``clk`` pin to the top's registers, range and skew (2)
-     - 2.876 to 2.948 ns, 0.072 ns
+     - 2.390 to 2.482 ns, 0.093 ns
      - not measured
-     - 1.216 to 1.242 ns, 0.026 ns
+     - 1.031 to 1.074 ns, 0.044 ns
    * - ``bus_clk`` pin to the top's registers, range and skew (2)
-     - 2.769 to 2.872 ns, 0.103 ns
+     - 2.236 to 2.334 ns, 0.099 ns
      - not measured
-     - 1.179 to 1.218 ns, 0.039 ns
+     - 0.991 to 1.031 ns, 0.040 ns
    * - ``clk`` pin to the four partition clock pins (2)
-     - 0.602 to 0.613 ns
+     - 0.632 to 0.637 ns
      - not measured
-     - 0.257 to 0.261 ns
+     - 0.288 to 0.297 ns
    * - partition clock pin to its registers, range and skew (2)
-     - 1.891 to 2.173 ns, 0.282 ns
+     - 1.609 to 1.863 ns, 0.254 ns
      - not measured
-     - 0.800 to 0.913 ns, 0.113 ns
+     - 0.749 to 0.896 ns, 0.148 ns
    * - partition view, minimum and maximum clock tree path (3)
-     - 1.859 / 2.199 ns
-     - 1.199 / 1.405 ns
-     - 0.813 / 0.945 ns
+     - 1.639 / 1.892 ns
+     - 1.066 / 1.252 ns
+     - 0.739 / 0.881 ns
 
 - (1) Sign-off's mean arrival, the reference of the port budgets, with the
   SDC's derates and sign-off's parasitics.
 - (2) The project's measurement (``make measure``), with the tree propagated
   and no derates, on the layout tool's nominal extraction.
 - (3) Rising ``clk`` at an input slew of 0.1 ns in the partition's Liberty
-  view of each corner, derated as described under corners below.
+  view of each corner. The model writer leaves the derates out of these
+  arcs.
 
 Skew between the ``clk`` and ``bus_clk`` pins comes straight off the margins
 of the crossing paths. A late ``bus_clk`` eats into the setup of ``bus_clk``
 to ``clk`` paths and the hold of ``clk`` to ``bus_clk`` paths, and an early
 one into the other two.
 
-.. list-table:: Crossing margins of the top, run 14 (worst over ``func`` and ``func_aged``)
+.. list-table:: Crossing margins of the top, run 15c (worst over ``func`` and ``func_aged``)
    :header-rows: 1
 
    * - paths
      - setup, slow corner
      - hold, fast corner
    * - ``bus_clk`` to ``clk``
-     - 0.713 ns
-     - 0.351 ns
+     - 1.055 ns
+     - 0.272 ns
    * - ``clk`` to ``bus_clk``
-     - 3.819 ns
-     - 0.233 ns
+     - 3.978 ns
+     - 0.263 ns
 
-These come from the top's routed database of run 14, timed as its sign-off
-times it (partition views, sign-off's parasitics, the SDC of each mode). The
-same session gives sign-off's worst setup and hold. The margins already
-include the clock uncertainty.
+These come from flat timing of the whole block (``make flat-timing``), which
+times each mode and corner on sign-off's RC corners in sign-off's timer.
+The margins already include the clock uncertainty.
 
 In the shift modes both clocks run at 40 ns (25 MHz) with their rising edges
 together, so ``bus_clk`` is not divided during scan shift.
@@ -267,7 +267,7 @@ Scan test
 The block is full scan, with every flop a scan flop. It has 18 chains, and
 each chain shifts on one clock only, so no chain needs a lockup latch.
 
-.. list-table:: Scan chains, run 14
+.. list-table:: Scan chains, run 15c
    :header-rows: 1
 
    * - chains
@@ -307,45 +307,45 @@ slow corner). The SRAMs' core and array supplies both join ``VDD``. The
 supply pins are the top's TopMetal2 straps, which run east-west across the
 whole die.
 
-Integration feeds both ends of every TopMetal2 strap at the block's edge. The
-specification allows a static IR drop of 3% per rail, split between the
-levels because their drops add: 1.0% for the top's grid (12 mV at 1.2 V) and
-2.0% for each partition's grid (24 mV). The figures for this feed will be
-taken from the release run. The run-14 figures below were computed with an
-ideal source on the whole of every strap, which shows less drop than the
-edge feed will. In run 14 two ``VDD`` straps (y = 591.0 and 1,163.0 um) end
-at x = 3,036.08 um and one ``VSS`` strap (y = 1,767.0 um) at x = 2,998.28 um,
-short of the east edge.
+Integration feeds both ends of every TopMetal2 strap at the block's west
+and east edges. The three straps that run in the channels end at the top
+column and are fed at the west edge only. The specification allows a static
+IR drop of 3% per rail, split between the levels because their drops add:
+1.0% for the top's grid (12 mV at 1.2 V), from the feed points to the
+partitions' TopMetal1 pins, and 2.0% for each partition's grid (24 mV), fed
+at those pins.
 
 The power figures are sign-off's, from the activity of the testbench's
 sustained workload (``workload``, 98.6 us in mode ``func``) at the
 typical corner. That activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-.. list-table:: Power and IR drop, run 14
+.. list-table:: Power and IR drop, run 15c
    :header-rows: 1
 
    * - figure
      - ``imc_top``, whole block
      - ``imc_chan``, each
    * - power, sustained workload, typical corner
-     - 173.1 mW (about 144 mA at 1.2 V, derived)
-     - 40.85 mW
+     - 171.9 mW (about 143 mA at 1.2 V, derived)
+     - 40.59 mW
    * - of which clock tree, registers, logic, SRAMs
-     - top logic 2.77, 5.99, 0.91 mW
-     - 4.10, 15.43, 17.07, 4.26 mW
+     - top logic 2.68, 6.01, 0.86 mW
+     - 4.05, 15.41, 16.87, 4.26 mW
    * - leakage
      - 0.003 mW in the top logic
      - 0.010 mW
-   * - static IR drop, VDD / VSS, ideal source on every strap
-     - 0.055% / 0.039% (top grid)
-     - 0.049% / 0.050%
-   * - static IR drop, VDD / VSS, both strap ends fed at the edge
-     - from the release run
-     - from the release run
+   * - static IR drop, VDD / VSS
+     - 0.165% / 0.155% (top grid, edge feed)
+     - 0.051% / 0.040% (fed at its TopMetal1 pins)
+   * - both levels added, VDD / VSS
+     - 0.216% / 0.195%, against 3%
+     -
 
-The block's 173.1 mW is the four partitions' 163.4 mW and the top logic's
-9.7 mW. No power figure was computed at the slow or fast corner.
+The block's 171.9 mW is the four partitions' 162.3 mW and the top logic's
+9.6 mW. No power figure was computed at the slow or fast corner. With a
+source on the whole of every strap, as run 14 computed it, the top grid
+read 0.055% on VDD.
 
 Corners and derates
 -------------------
@@ -388,13 +388,16 @@ clock nets.
 
 The partition's Liberty views (slow, typical, fast) are written from the
 routed partition, one corner to a session, and the top's sign-off times the
-partitions with them. Each view is timed with its corner's Liberty files and
-the layout tool's nominal extraction, and the SDC is read without a mode. The
-view therefore carries the OCV derates and the late 1.092 on every cell, at
-all three corners, leaves ``scan_en`` and ``test_mode`` free, and has no
-driving cell on its ports. One view per corner serves all four modes, so
-aged hold across the partition edge is judged by flat timing of the whole
-block and not by the views.
+partitions with them. Each view is timed on the parasitics that sign-off
+pairs with its corner (max RC, nominal, min RC), and the SDC is read without
+a mode, so ``scan_en`` and ``test_mode`` are free and the ports have no
+driving cell. The model writer keeps the derates only in the setup and hold
+checks of the view. Its clock-to-output and clock-tree arcs carry none, and
+the top's SDC then derates each arc as a whole, like a cell. One view per
+corner serves all four modes, so aged hold across the partition edge is
+judged by flat timing of the whole block and not by the views. The hand-off
+views of both levels are written per mode and corner (the hand-off
+document).
 
 Known limits
 ------------
@@ -410,16 +413,20 @@ Known limits
   beat tones present, and 41.2 dB below without them. These are model
   figures, not measurements. The convergence study in the specification's
   arithmetic section gives the other settings.
-- The clock trunk report finds 1 segment in the partition and 10 at the top
-  off Metal4 and Metal5 or the double-width rule (run 14), against the
-  specification's zero. The top's ten are the last wires of the H-tree into
-  the partition clock pins.
-- The IR drop of run 14 rests on an ideal source on every strap, and power
-  is known at the typical corner only.
+- Power is known at the typical corner only, and the IR drop assumes the
+  edge feed above. A bump array over the block would drop less.
 - The top's sign-off times the partitions through their views, so its
-  figures for paths across a partition edge are estimates until flat timing
-  judges them. Flat timing in run 14 extracted with the layout tool's nominal
-  rules, not with sign-off's RC corners.
+  figures for paths across a partition edge are estimates. Flat timing of
+  the whole block judges those paths at sign-off's RC corners, and agrees
+  with the partition's sign-off to 0.1 ps inside the partitions (run 15c).
+- The top's abstract (LEF and Liberty in the hand-off) reproduces the top's
+  sign-off within 10 ps at every port that the read-back compares but
+  three: output setup of ``out0_i[11]`` in ``func_aged`` (29.7 ps optimistic
+  at the fast corner, 12.8 ps pessimistic at the slow one) and of
+  ``scan_out[4]`` in ``shift_aged`` at the slow corner (16.5 ps
+  pessimistic). The model writer folds the clock tree into those arcs
+  without its aging. Where these outputs are critical, the SoC should time
+  across the block with the hand-off netlists and SPEF.
 - The project's scan check proves that every chain shifts. Capture is not a
   sign-off mode of its own and is not exercised, and no test patterns or
   fault coverage are delivered.
@@ -433,7 +440,7 @@ Known limits
      - ``imc_chan``
      - ``imc_top`` logic
      - whole block
-   * - cells after synthesis, run 14
+   * - cells after synthesis, run 15c
      - 41,356
      - 6,681
      - 172,105
@@ -441,7 +448,7 @@ Known limits
      - 20,000
      - 12,000
      - 92,000
-   * - cells at sign-off, buffers and ties aside, run 14
+   * - cells at sign-off, buffers and ties aside, run 15c
      - 39,788
      - 6,170
      - 165,322

@@ -39,7 +39,7 @@ that runs it on a broken copy of its input, where it must fail.
        at sign-off's RC corners, in every mode at the slow and fast corners
      - inside a partition within 10 ps of the partition's sign-off, then no
        negative slack between registers across the partition edge
-     - the fast corner timed with the partitions' max-RC parasitics
+     - the slow corner timed with the partitions' min-RC parasitics
        (``flat-timing-bad``)
    * - ``measure``
      - outline, utilization, channel widths, clock insertion and skew
@@ -159,11 +159,20 @@ The first step reads the partition's sign-off report, which must name the
 checksum of the DEF that the check extracted. On placed layouts, or beside a
 report of another layout, the check therefore fails before it compares.
 
-Results on the layouts of run 14
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Each session runs in OpenSTA, eight at a time. The layout tool's timer,
+which ran the check before, gave an SRAM output 26% more slew than
+sign-off's timer on the same parasitics (0.1202 ns against 0.0951 ns at
+``u_mem_tap`` ``B_DOUT[26]``) and read 13 ps less setup inside the
+partitions in run 15b. In OpenSTA the figures equal the partition's
+sign-off.
 
-The check passes on the final layouts of both levels that run 14 signed
-off. Worst slack in ns, with the partition's sign-off from the same run:
+Results of the release run
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Worst slack in ns on the layouts of run 15c, with the partition's sign-off
+from the same run. A blank inside figure means that the partition's worst
+path starts at a port (``rx_valid`` or ``rst_n``), so its figure only bounds
+the paths inside.
 
 .. list-table::
    :header-rows: 1
@@ -174,107 +183,82 @@ off. Worst slack in ns, with the partition's sign-off from the same run:
      - across the edge, flat
      - across the edge, views
    * - ``func``, slow, setup
-     - +0.6425
-     - +0.6436
-     - +2.103
-     - +0.971
+     - +0.6790
+     - +0.6790
+     - +3.011
+     - +1.320
    * - ``func``, slow, hold
-     - +0.2479
-     - +0.2476
-     - +0.982
-     - +1.000
+     - +0.2346
+     - +0.2346
+     - +0.499
+     - +0.797
+   * - ``func``, fast, setup
+     -
+     - +2.8472
+     - +5.698
+     - +4.845
    * - ``func``, fast, hold
-     - +0.0661
-     - +0.0660
-     - +0.351
-     - +0.379
+     - +0.0947
+     - +0.0947
+     - +0.242
+     - +0.227
    * - ``func_aged``, slow, setup
-     - +0.3819
-     - +0.3831
-     - +1.832
-     - +0.788
+     - +0.4088
+     - +0.4088
+     - +2.788
+     - +1.178
    * - ``func_aged``, slow, hold
-     - +0.2338
-     - +0.2335
-     - +0.887
-     - +0.975
+     - +0.2288
+     - +0.2288
+     - +0.407
+     - +0.705
+   * - ``func_aged``, fast, setup
+     -
+     - +2.8225
+     - +5.661
+     - +4.808
    * - ``func_aged``, fast, hold
-     - +0.0492
-     - +0.0490
-     - +0.315
-     - +0.371
+     - +0.0920
+     - +0.0920
+     - +0.211
+     - +0.219
+   * - ``shift``, slow, hold
+     - +0.4030
+     - +0.4030
+     - +0.499
+     - +0.797
    * - ``shift``, fast, hold
-     - +0.0662
-     - +0.0660
-     - +0.351
-     - +0.379
+     - +0.1238
+     - +0.1238
+     - +0.242
+     - +0.227
+   * - ``shift_aged``, slow, hold
+     - +0.3721
+     - +0.3721
+     - +0.407
+     - +0.705
    * - ``shift_aged``, fast, hold
-     - +0.0492
-     - +0.0490
-     - +0.315
-     - +0.371
+     - +0.1106
+     - +0.1106
+     - +0.211
+     - +0.219
 
-Every row above runs over the same path in the flat chip as in the
-partition's sign-off. In the other eight rows (setup at the fast corner,
-setup and slow-corner hold in the shift modes) the partition's worst path
-starts at a port (``rx_valid``, ``rst_n`` or ``coef_ana[1]``), and flat
-timing reads 15 ps to 11.1 ns above the partition's figure.
+Setup in the shift modes has 23 ns or more everywhere. Across the edge the
+worst hold is +0.211 ns in ``func_aged`` and ``shift_aged`` at the fast
+corner, on the broadcast into the partitions, where the views read 8 ps
+more. Out of the partitions the views read hold up to 0.30 ns higher than
+flat timing at the slow corner, and the flat figure is the one judged.
 
-Flat setup is 1.1 to 1.2 ps under sign-off's and flat hold 0.1 to 0.3 ps
-over it. The parasitics are the same. The partition timed alone in the
-layout tool with sign-off's own parasitics reads the flat figures of
-``func_aged`` at the slow corner to 0.1 ps, so the rest is the difference
-between the layout tool's timer and sign-off's. Flat timing inside a block
-can read a few ps worse than the block alone, but not here. The top's clock
-tree drives the partition's clock pin in place of the SDC's driving cell,
-which moves mostly the common part of the launch and capture clock paths,
-and the timer removes that part's derates.
+In the failing case, with the partitions' min-RC parasitics at the slow
+corner, setup inside read +0.4964 ns against the partition's +0.4088 ns and
+hold +0.2060 against +0.2288, and the check stopped before judging the edge.
 
-Across the edge the worst hold is +0.315 ns in ``func_aged`` and
-``shift_aged`` at the fast corner, on the broadcast from ``coef_syn[9]`` in
-the coefficient bank into ``u_chan2``. The views read that group about
-56 ps higher at the fast corner and 92 ps higher at the slow one in the aged
-modes, and 29 ps higher in ``func`` at the fast corner. Out of the
-partitions they read hold 60 to 95 ps lower than flat timing. The views are
-written from the layout tool's nominal extraction with the database's via
-resistance, not at sign-off's RC corners.
-
-The check of run 14 itself, with the earlier extraction, read +0.513 ns
-setup and +0.109 ns hold between registers, on paths inside the partitions.
-Each step of the method moved those ``func_aged`` figures as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - extraction
-     - setup, slow
-     - hold, fast
-   * - layout tool, database vias (2 ohm), nominal rules at both corners
-     - +0.513
-     - +0.109
-   * - the same, at max and min RC
-     - +0.356
-     - +0.098
-   * - layout tool, kit's vias (20 ohm), max and min RC
-     - +0.327
-     - +0.051
-   * - the open extractor that sign-off runs, from the DEF, max and min RC
-       (the check)
-     - +0.382
-     - +0.049
-   * - partition sign-off
-     - +0.383
-     - +0.049
-
-The database's vias left the wire resistance at a fifth of sign-off's. With
-the kit's vias the layout tool's extraction still reads 4% more wire
-capacitance than sign-off's from the same rules, which costs 56 ps of setup
-against sign-off, so the extraction for this check runs in the open
-extractor that sign-off also runs.
-
-In the failing case, with the partitions' max-RC parasitics at the fast
-corner, hold inside the partitions read +0.0227 ns against the partition's
-+0.0490 ns, and the check stopped before judging the edge.
+On run 14's layouts, before the check moved to sign-off's RC corners and its
+extraction, it read +0.513 ns setup and +0.109 ns hold between registers
+inside the partitions, where the partition's sign-off read +0.383 and
++0.049 ns. The database's via resistance left the wire resistance at a fifth
+of sign-off's, and the layout tool's extraction read 4% more wire
+capacitance than the open extractor from the same rules.
 
 Results on the first routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

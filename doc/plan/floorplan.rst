@@ -273,7 +273,7 @@ clears the signal wires within 2 um of it, and routes these nets again,
 over a wider area in each of up to three rounds. It fails if any such wire
 is left.
 
-.. list-table:: Trunk nets, runs 12 and 13
+.. list-table:: Trunk nets of the trunk report, release run (run 15c)
    :header-rows: 1
 
    * - level
@@ -281,13 +281,13 @@ is left.
      - wire on Metal4 and Metal5
      - wire on Metal1 to Metal3 (pin access)
    * - ``imc_chan``
-     - 313
-     - 81.1 mm
-     - 0.18 mm
+     - 296
+     - 81.6 mm
+     - 0.19 mm
    * - ``imc_top``
-     - 202
-     - 21.9 mm
-     - 0.07 mm
+     - 8
+     - 2.8 mm
+     - 1.5 um
 
 After the tree the constraints are read again, so that the port delays count
 from the tree's mean arrival, and setup and hold are repaired. Hold is
@@ -372,10 +372,10 @@ partitions is 136.6 um wide.
 Measured results
 ~~~~~~~~~~~~~~~~
 
-Sign-off's figures for the partition of run 12 and the top of run 13 follow.
+Sign-off's figures for both levels of the release run (run 15c) follow.
 Setup is worst at the slow corner and hold at the fast corner in every mode.
 The top is timed with the partition's views, so its figures for paths across
-a partition's edge are estimates.
+a partition's edge are estimates; flat timing judges those paths.
 
 .. list-table::
    :header-rows: 1
@@ -390,26 +390,30 @@ a partition's edge are estimates.
      - 39,788
      - 6,170
    * - placed cells, fill aside
-     - 51,846
-     - 11,829
+     - 51,485
+     - 11,934
    * - setup, ``func`` / ``func_aged``
-     - +0.644 / +0.383 ns
-     - +0.797 / +0.544 ns
+     - +0.679 / +0.409 ns
+     - +0.946 / +0.699 ns
    * - setup, ``shift`` / ``shift_aged``
-     - +23.770 / +23.560 ns
-     - +23.672 / +23.494 ns
+     - +23.535 / +23.324 ns
+     - +23.570 / +23.417 ns
    * - hold, ``func`` / ``func_aged``
-     - +0.066 / +0.049 ns
-     - +0.127 / +0.118 ns
+     - +0.095 / +0.092 ns
+     - +0.149 / +0.141 ns
    * - hold, ``shift`` / ``shift_aged``
-     - +0.066 / +0.049 ns
-     - +0.126 / +0.080 ns
-   * - static IR drop, VDD / VSS (limit)
-     - 0.049% / 0.050% (2.0%)
-     - 0.055% / 0.039% (1.0%)
+     - +0.124 / +0.111 ns
+     - +0.149 / +0.141 ns
+   * - static IR drop, VDD / VSS (share of the 3%)
+     - 0.051% / 0.040% (2.0%)
+     - 0.165% / 0.155% (1.0%)
    * - router markers, DRC markers
      - 0, 0
      - 0, 0
+
+The top's drop is computed from the edge feed above, and the partition's
+from its TopMetal1 pins. Their sum is 0.216% on VDD and 0.195% on VSS,
+against 3% per rail.
 
 The partition is twice its estimate, as runs 03 and 07 found, and the top
 about half of its own.
