@@ -201,6 +201,72 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 7,348,683
      - 6,681
+   * - 15a
+     - 09b60f2
+     - imc_chan
+     - clean sign-off run, FAIL (electrical: slew)
+     - +0.269
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
+   * - 15a
+     - 09b60f2
+     - imc_top
+     - clean sign-off run, FAIL (levels)
+     - +0.645
+     - 0.000
+     - +0.033
+     - 0
+     - 0
+     - 7,348,683
+     - 6,681
+   * - 15b
+     - aae215f
+     - imc_chan
+     - clean sign-off run, PASS
+     - +0.409
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
+   * - 15b
+     - aae215f
+     - imc_top
+     - clean sign-off run, FAIL (record)
+     - +0.699
+     - 0.000
+     - +0.141
+     - 0
+     - 0
+     - 7,348,683
+     - 6,681
+   * - 15c
+     - 6651150
+     - imc_chan
+     - clean sign-off run, PASS (release run)
+     - +0.409
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
+   * - 15c
+     - 6651150
+     - imc_top
+     - clean sign-off run, PASS (release run)
+     - +0.699
+     - 0.000
+     - +0.141
+     - 0
+     - 0
+     - 7,348,683
+     - 6,681
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The
