@@ -267,6 +267,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 7,348,683
      - 6,681
+   * - 16
+     - a9d68dd
+     - imc_chan
+     - release bars PASS, layout of run 15c
+     - +0.409
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
+   * - 16
+     - a9d68dd
+     - imc_top
+     - release bars PASS, layout of run 15c
+     - +0.699
+     - 0.000
+     - +0.141
+     - 0
+     - 0
+     - 7,348,683
+     - 6,681
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The

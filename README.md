@@ -10,73 +10,78 @@ times in the top, `imc_top`, which adds the AXI4-Lite register bank, the
 broadcast prototype coefficients, the frame timing, the interference detector
 and the output alignment.
 
-![imc_top, final layout](doc/img/imc_top_final.png)
+<img src="doc/img/imc_top_final.png" alt="imc_top, final layout of the release run" width="360">
 
 ## Targets and results
 
-Figures are sign-off's, from the layouts of run 12 (`imc_chan`) and run 13
-(`imc_top`) in `runs/`, built at commit 8ad47e4 and signed off again in run 14
-with the frozen RTL of commit caecaf4, unless a row names another source. The top is timed through the partition's views, so its
-paths across a partition's edge are estimates until flat timing judges them.
+Figures come from the release run, run 15c in `runs/`: `make signoff` in a
+fresh clone of commit 6651150 with an empty `build/`. Sign-off figures are
+those of `signoff run` on each level, the other rows come from the project's
+own checks of the same layouts. The top is timed through the partition's
+views; flat timing judges the paths across a partition's edge.
 
 | target | specification | `imc_chan` | `imc_top` |
 |---|---|---|---|
-| clock, slow corner, 1.08 V, 125 C | 7.35 ns | met | met |
-| worst setup slack, `func` / `func_aged` | >= 0 | +0.644 / +0.383 ns | +0.797 / +0.544 ns |
-| worst hold slack, `func` / `func_aged` (fast corner) | >= 0 | +0.066 / +0.049 ns | +0.127 / +0.118 ns |
-| worst setup / hold, `shift_aged` (40 ns) | >= 0 | +23.560 / +0.049 ns | +23.494 / +0.080 ns |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 15c) | SIGNOFF PASS (run 15c) |
+| worst setup, `func` / `func_aged`, slow corner (7.35 ns) | >= 0 | +0.679 / +0.409 ns | +0.946 / +0.699 ns |
+| worst hold, `func` / `func_aged`, fast corner | >= 0 | +0.095 / +0.092 ns | +0.149 / +0.141 ns |
+| worst setup / hold, `shift_aged` (40 ns) | >= 0 | +23.324 / +0.111 ns | +23.417 / +0.141 ns |
+| flat timing inside a partition against its sign-off | within 10 ps | 0.0 ps in every mode and corner | |
+| flat timing across the partition edge, worst setup / hold | >= 0 | | +2.788 / +0.211 ns (`func_aged`) |
 | input-to-output latency, every channel | 1,024 cycles | | 1,024 (testbench, `workload`) |
 | longest gap between output samples | 12 cycles | | 12 (testbench, `workload`) |
 | normalized error after the last filter product | <= 4 cycles | 4, held by an assertion in every run | |
-| cells | 20,000 and 12,000 (estimates) | 41,356 after synthesis | 6,681 after synthesis |
+| clock trunk segments off Metal4/Metal5 or the double rule | 0 | 0 of 4,056 | 0 of 69 |
+| static IR drop, VDD / VSS | 2.0% and 1.0% of the 3% | 0.051% / 0.040% | 0.165% / 0.155% (edge feed) |
+| IR drop of both levels added, VDD / VSS | <= 3% | | 0.216% / 0.195% |
 | die | about 1.4:1 | 2,959.20 x 551.88 um | 3,176.16 x 2,351.16 um (1.35:1, 7.47 mm2) |
-| starting utilization | 53% and 56% | 53% at the floorplan | 56% at the floorplan |
+| utilization at the floorplan / final | 53% and 56% | 53% / 59.7% | 56% / 68.1% |
 | channels between partitions | <= 60 um | | 41.58, 37.80, 41.58 um |
-| static IR drop, VDD / VSS | 2.0% and 1.0% of the 3% | 0.049% / 0.050% | 0.055% / 0.039% |
+| cells after synthesis (estimate) | 20,000 and 12,000 | 41,356 | 6,681 (165,322 over all levels) |
 | DRC, LVS, antennas, routing | clean | clean | clean |
-| sign-off verdict | SIGNOFF PASS | PASS (run 14, frozen RTL) | PASS (run 14, frozen RTL) |
-| clock trunk segments off Metal4/Metal5 or the double rule | 0 | 1 (Metal3, at a buffer pin) | 10 (the H-tree's last wires into the partition clock pins) |
 
 ## Status
 
 RTL freeze is declared at commit caecaf4. A later RTL change needs a reason
-from a report, a review finding or a failing test. The last two RTL commits
-only hold two assertions until a first reset; synthesis gives the same
-netlist as for the layouts of runs 12 and 13.
+from a report, a review finding or a failing test.
+
+The design is signed off. Run 15c, the clean `make signoff` of commit
+6651150, gives SIGNOFF PASS at both levels, and every project check passes
+on the same layouts, the trunk report at zero. Two builds of one commit
+give the same GDS bytes.
 
 Closed:
 
 - Full-size RTL of both levels (`NLMS_LANES` = 1), bit-exact against the
-  reference model in `model/`, with every finding of the design review covered
-  by a testbench run, an assertion, a project check or a layout run
+  reference model in `model/`, with every finding of the design review
+  covered by a testbench run, an assertion, a project check or a layout run
   (`doc/design_review.rst`).
-- The eleven testbench runs pass at both levels, with 1,024 cycles of latency
-  on every sample and at most 12 cycles between outputs. Coverage is 100% of
-  lines and 99.6% of branches, and the mutant bars pass at both levels.
-- Both levels are placed, clock-tree built, routed, filled and merged to GDS.
-  Both levels give SIGNOFF PASS on the frozen RTL (run 14).
+- The eleven testbench runs pass at both levels. Coverage is 100% of lines
+  and 99.6% of branches, and the mutant bars pass at both levels.
+- Both levels rebuild from a clean checkout to GDS with the same bytes, and
+  give SIGNOFF PASS in that run.
 - The project's own checks (`make project-checks`, described in the
-  specification's section on them) pass on the final layouts: scan shift
-  through all 18 chains, flat timing across the hierarchy in every mode at
-  both corners (worst +0.513 ns setup in `func_aged`, +0.109 ns hold), the
-  reset crossing check, the four-state reset simulation and the measured
-  figures. Flat timing uses the layout tool's nominal extraction, not
-  sign-off's RC corners.
+  specification's section on them) pass on the same layouts: scan shift
+  through all 18 chains, flat timing at sign-off's RC corners in every mode
+  at both corners, the trunk report, the reset crossing check, the four-state
+  reset simulation, the measured figures and the supply feed.
 
-Open (the trunk report's miss stands in `signoff/pending`):
+Open (listed in `signoff/pending`):
 
-- The trunk report finds 1 segment in the partition and 10 at the top off
-  Metal4 and Metal5 or the double-width rule, against the specification's
-  zero.
-- The partition is twice its planning estimate (41,356 cells against 20,000),
-  so the die is 7.47 mm2 instead of the planned 5.3 mm2. One MAC lane is the
-  smallest setting; the FFT engine and rotator are the largest units.
-- The static IR drop figures come from sign-off's default supply sources
-  (every top strap), since the bump or pad positions of the SoC are not
-  known here, so they show less drop than a real feed will.
-- The design is not signed off while the trunk report fails, since the
-  project checks must pass beside SIGNOFF PASS. `make signoff` has not yet
-  been run end to end from a clean checkout; its stages have, one at a time.
+- The hand-off read-back of the top's abstract misses sign-off by more than
+  10 ps in 3 of 107 comparisons (output setup of `out0_i[11]` and
+  `scan_out[4]`, 12.8 to 29.7 ps). The timing-model writer folds the clock
+  tree into clock-to-output arcs without its derates. Three attempts are
+  described in `doc/handoff.rst`; the SoC should time across the block with
+  its netlist and SPEF where those ports are critical.
+
+Known limits:
+
+- The partition is twice its planning estimate (41,356 cells against
+  20,000), so the die is 7.47 mm2. One MAC lane is the smallest setting; the
+  FFT engine and rotator are the largest units.
+- Frame-level adaptation gives about 26 dB of cancellation in the model
+  study with beat tones present (`doc/integration.rst`).
 
 ## Documents
 
@@ -84,15 +89,18 @@ Open (the trunk report's miss stands in `signoff/pending`):
   port tables, the latency table, the floorplan and clocking, and the
   project's own checks
 - `doc/interface.rst`: ports and registers
+- `doc/integration.rst`: notes for the SoC team
+- `doc/handoff.rst`: the hand-off folder and its read-back
 - `doc/design_review.rst`: the review findings and the test or run that
   covers each
-- `runs/`: the run table and a record of each run that decided something
+- `runs/`: the run table and a record of each run that decided something,
+  with excerpts of the sign-off reports
 - `tools/README.rst`: the tools, their versions and the step each one runs
 
 ## Building and testing
 
 The project needs the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), OpenROAD,
-KLayout, Verilator, Python 3 with NumPy, and the tools listed in
+OpenSTA, KLayout, Verilator, Python 3 with NumPy, and the tools listed in
 `tools/README.rst`. It also needs `signoff`, the sign-off command installed
 on the build machine: a level is signed off only when `signoff run` on its
 configuration in `signoff/` ends with SIGNOFF PASS. Open misses stand in
@@ -100,9 +108,26 @@ configuration in `signoff/` ends with SIGNOFF PASS. Open misses stand in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks at both levels, the flow through global placement of `imc_chan`, equivalence of that netlist with the RTL, the floorplan check and early sign-off of both levels |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow through global placement of `imc_chan`, equivalence of that netlist with the RTL, the floorplan check and early sign-off of both levels |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks |
+| `make handoff` | the hand-off folder `build/handoff/`: GDS, netlists, constraints per mode and corner, LEF and Liberty of both levels, SPEF at each RC corner, the aged timing and trunk reports, a file list, and the read-back of the top's abstract |
 | `make -f tools/sim.mk bench` | the eleven testbench runs in the simulator |
 | `make -f tools/sim.mk cases` | the test vectors, from the reference model in `model/` |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
+
+## Release 1.0
+
+Release 1.0 is commit a9d68dd, built from the layouts of run 15c
+(`runs/16-release.rst`). `signoff run --release` gives SIGNOFF PASS at both
+levels. It contains the GDS of both levels (the top with the four
+partitions merged in), timing and LVS netlists, one SDC per level, mode and
+corner role, LEF and Liberty of both levels (fresh at slow, typical and
+fast, aged at slow and fast, per mode), SPEF at max RC, nominal and min RC,
+the aged timing report, the trunk reports and a file list with checksums,
+all built by `make handoff`.
+
+Release 1.0 is not signed off as a whole: its read-back of the top's
+abstract misses sign-off by 12.8 to 29.7 ps in 3 of 107 comparisons
+(`signoff/pending`, `doc/handoff.rst`). The layouts themselves are signed
+off (run 15c).
