@@ -283,8 +283,8 @@ These figures come from the first layouts of both levels routed after commit
        72 on Metal2, 10 on Metal1 and 5 on TopMetal1), the longest 146 um
    * - trunk report, top
      - 10 of 56 segments on 8 trunk nets fail, in the last 15 to 18 um into
-       each partition's Metal3 clock pin and in 3 um of default width on
-       Metal5
+       each partition's Metal5 clock pin, drawn on Metal1 and Metal3, and in
+       3 um of default width on Metal5
    * - reset crossings, top
      - 1,147 sources, none reaching the other clock
    * - flat timing, with the layout tool's nominal extraction
