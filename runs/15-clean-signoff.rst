@@ -181,7 +181,10 @@ inverter whose input and output were both trunk nets, with a signal wire
 and another trunk between them; every trunk cell now keeps two free sites
 on each side. The top's ten were on the H-tree's leaf nets, which the flow
 took for leaf nets because they drive a hardened block. They now carry the
-trunk rule up to the partition's Metal5 ``clk`` pin. The report lists every
+trunk rule up to the partition's ``clk`` pin. That pin is on Metal5 in the
+layout and in the LEF abstract, 1.0 x 0.4 um at mid-height of the east edge,
+as wide as the trunk rule's Metal5 wire (0.4 um); the record of run 14 had
+named it Metal3. The report lists every
 trunk net with its segments and wire length per layer
 (``15-trunk-report.txt``).
 
