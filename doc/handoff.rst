@@ -59,7 +59,7 @@ Constraints
 -----------
 
 The constraints in ``constraints/`` take their port delays from the mean
-clock arrival at the registers, through a helper of the sign-off
+clock arrival at the registers, through a procedure of the sign-off
 installation that returns a reference register pin. The hand-off copies
 must read on their own, also against the abstract, where no register pin
 exists. Each copy is therefore written in a session of its own level, mode

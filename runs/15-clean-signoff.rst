@@ -93,8 +93,9 @@ excerpts are ``15-imc_chan-signoff.txt`` and ``15-imc_top-signoff.txt``.
    SIGNOFF PASS imc_chan: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    SIGNOFF PASS imc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-The lock check has nothing to compare in a fresh clone; in the working copy
-``signoff lock`` gives LOCK PASS. The die-area goals hold (1.633 mm2 against
+The lock check has nothing to compare in a fresh clone, and its line is
+left out of the excerpts; in the working copy ``signoff lock`` gives LOCK
+PASS. The die-area goals hold (1.633 mm2 against
 1.65 mm2, 7.468 mm2 against 7.55 mm2), and so do the bench goals (latency
 1,024 cycles, gap 12 cycles).
 
