@@ -83,6 +83,13 @@ processing domain and are read through timed paths.
      - ``clk``
      - 0
      - [7:0] relocks, saturating
+   * - 0x02C
+     - ``CH_MASK``
+     - RW
+     - ``bus_clk``
+     - 0x0000000F
+     - [3:0] channels counted by the detector; bit N for channel N
+       (release 1.1)
    * - 0x100 + 4i, i = 0 to 47
      - ``COEF[i]``
      - RW
@@ -92,6 +99,11 @@ processing domain and are read through timed paths.
 
 Bits not listed read 0 and ignore writes. The reset values of ``MU``,
 ``DELTA``, ``THR_ON`` and ``THR_OFF`` are those of the arithmetic section.
+
+``CH_MASK`` is added in release 1.1, as an ECO on the routed release 1.0
+layout. Release 1.0 answers SLVERR with read data 0 at 0x02C, as at any
+address that is not listed. No port, partition or other register differs
+between the two releases.
 
 .. list-table:: ``CTRL`` fields
    :header-rows: 1
@@ -140,6 +152,9 @@ Responses
    * - write of ``CTRL``, ``DELTA``, ``THR_ON``, ``THR_OFF``
      - OKAY
      - bytes with their strobe set are written
+   * - write of ``CH_MASK``
+     - OKAY
+     - bits [3:0] are written when the strobe of byte 0 is set
    * - write of ``EVENTS``
      - OKAY
      - bits written 1 in byte 0 with its strobe set are cleared
@@ -174,9 +189,65 @@ edge after its address is accepted, and its data is valid from the edge
 after that. Only one read is outstanding at a time.
 
 A ``bus_clk`` register takes its new value at the edge that performs the
-write. ``cfg_*`` follow at the next frame boundary, and the thresholds and
-``ADAPT_MODE`` are used at the boundary decision. A ``CTRL.RUN`` change takes
-effect at the next ``clk`` edge.
+write. ``cfg_*`` follow at the next frame boundary, and the thresholds,
+``CH_MASK`` and ``ADAPT_MODE`` are used at the boundary decision. A
+``CTRL.RUN`` change takes effect at the next ``clk`` edge.
+
+The boundary decision at edge B = c0 + 96f (f >= 1) takes each of these
+registers from a fixed edge before B, so a write counts for that decision
+only if the edge that performs it comes early enough:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - sampled for the decision at
+     - a write counts for B if performed at
+   * - ``CH_MASK``
+     - B - 3
+     - B - 4 or earlier
+   * - ``THR_ON``, ``THR_OFF``
+     - B - 1
+     - B - 2 or earlier
+   * - ``CTRL.ADAPT_MODE``
+     - B
+     - B - 1 or earlier
+
+A write performed later counts from the decision at B + 96 on. Between two
+boundaries ``CH_MASK`` changes nothing that can be observed, because the flag
+and ``STATUS.ADAPT`` change only at a boundary.
+
+Channel mask
+~~~~~~~~~~~~
+
+Each partition reports the negative-half energy of its last block once a
+frame. The detector adds the four energies and compares the sum with
+``THR_ON`` (state clear) or ``THR_OFF`` (state set). A channel whose
+``CH_MASK`` bit is 0 is counted with energy 0 in that sum, so a failed or
+saturated receiver can be left out while the other three keep adapting on
+their own interference. The mask acts on the detector's sum alone: the
+partition of a masked channel still cancels, adapts with the common flag,
+and reports ``SAT``.
+
+With every bit of ``CH_MASK`` cleared the sum is 0 at every decision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ADAPT_MODE``
+     - flag with ``CH_MASK`` = 0
+   * - 0 (automatic)
+     - 0 while ``THR_ON`` is not 0. With ``THR_ON`` = 0 the state is set
+       at the next decision and the flag is 1, and it stays 1 only while
+       ``THR_OFF`` is also 0; otherwise it alternates between 1 and 0 from
+       frame to frame.
+   * - 1 (forced on)
+     - 1
+   * - 2, 3 (forced off)
+     - 0
+
+The state runs on in every mode, so returning to ``ADAPT_MODE`` 0 takes the
+state as it stands.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -209,3 +280,20 @@ Requests that meet
        bus domain.
    * - read of a counter that counts at the same ``clk`` edge
      - The read returns the value before that edge.
+   * - ``CH_MASK`` written at an edge from B - 3 to B of a boundary
+       decision B
+     - The decision at B uses the mask from before the write. The new mask
+       counts from the decision at B + 96.
+   * - read and write of ``CH_MASK`` accepted at the same edge
+     - As for any register: the read returns the mask before the write.
+   * - ``bus_rst_n`` applied alone while ``clk`` runs
+     - ``CH_MASK`` returns to 0xF one ``bus_clk`` edge after the
+       synchronizer output falls, with the rest of the configuration. The
+       ``clk`` domain sees RUN as 0, so the partitions are held in clear, the
+       grid is off and the detector's sums are held at zero. After release
+       the grid locks again, and its decisions use the mask 0xF until
+       software writes it again.
+   * - ``rst_n`` applied alone while ``bus_clk`` runs
+     - ``CH_MASK`` keeps its value, and can be read and written, since it
+       is a ``bus_clk`` register. The detector's state is cleared, and the
+       decisions after the next lock use the mask as it stands.

@@ -17,8 +17,8 @@ ports and the RX pins, which go straight to the partitions' west ports.
        ``test_mode`` (one for ``clk``, one for ``bus_clk``)
    * - ``axil_regs``
      - ``bus_clk``
-     - AXI4-Lite slave, ``CTRL``, ``DELTA``, ``THR_ON``, ``THR_OFF`` and the
-       read path of every register
+     - AXI4-Lite slave, ``CTRL``, ``DELTA``, ``THR_ON``, ``THR_OFF``,
+       ``CH_MASK`` (release 1.1) and the read path of every register
    * - ``coef_bank``
      - both
      - the 48 coefficients on ``bus_clk``, the broadcast registers on ``clk``
@@ -28,7 +28,7 @@ ports and the RX pins, which go straight to the partitions' west ports.
        events and counters
    * - ``ifd``
      - ``clk``
-     - four-channel energy sum, thresholds, ``adapt``
+     - four-channel energy sum under the channel mask, thresholds, ``adapt``
    * - ``out_align``
      - ``clk``
      - four register stages to the output pins
@@ -121,13 +121,17 @@ latest, which is edge c0 + 96f + 90. The detector then works as follows:
    * - c0 + 96f + 91 at the latest
      - ``nrg_data`` of each partition captured at its own ``nrg_valid``
    * - every edge
-     - two pair sums, then the 34-bit total, then the comparisons with
-       ``THR_ON`` and ``THR_OFF``, each one edge later
+     - two pair sums of the energies that ``CH_MASK`` counts (release 1.1;
+       a masked channel adds 0), then the 34-bit total, then the
+       comparisons with ``THR_ON`` and ``THR_OFF``, each one edge later
    * - c0 + 96(f + 1)
      - new state and ``adapt`` for frame f + 1
 
 The comparisons of the boundary therefore use the energies captured up to
-c0 + 96f + 92 and the thresholds present at the edge before the boundary.
+c0 + 96f + 92, the mask present at the third edge before the boundary and
+the thresholds present at the edge before the boundary. The mask is applied
+ahead of the pair sums, where it adds one AND gate to each energy bit and no
+register to the ``clk`` domain.
 The state follows the arithmetic section. When clear, it is set once the
 total reaches ``THR_ON``. When set, it stays set while the total reaches
 ``THR_OFF``. ``ADAPT_MODE`` then gives ``adapt`` as the state (0), 1 (1) or 0
