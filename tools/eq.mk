@@ -62,3 +62,70 @@ eq-chan-bad: build/imc_chan/$(EQ_STAGE).odb $(RTL) $(INCLUDES) flow/eq_netlist.t
 	$(call eq_inputs,$(EQ_BAD),imc_chan)
 	sed -i '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQ_BAD)/in/net.v
 	$(call eq_run,$(EQ_BAD),imc_chan)
+
+# ECO CONES
+# $(call cone_check,FOLDER): the cones of the patched netlist against those of
+# the start netlist, each register, block and port input on its own, with the
+# registers as free inputs (in/golden.v and in/candidate.v, written by
+# eco/cones.py). Every point must be compared, and the names of those that
+# differ go to FOLDER/differ.txt.
+define cone_check
+cp $(EQ_STDCELL_LIB) $(1)/in/
+printf '%s\n' \
+  "input_paths: ['in/golden.v', 'in/candidate.v']" \
+  "verilog_design1_top: cones" \
+  "verilog_design2_top: cones" \
+  "liberty_files: ['in/$(notdir $(EQ_STDCELL_LIB))']" \
+  "registers: paired" \
+  "max_reported_differences: 1000000" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQ_BUDGET)" \
+  "report_json: report.json" > $(1)/job.yaml
+cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  code=$$?; test $$code -le 1 || { tail -5 eqcheck.log; echo "cone check: exit $$code, no answer"; exit 1; }
+python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); c = r["comparison"]; \
+  complete = r["verdict"] in ("EQUIVALENT", "NOT-EQUIVALENT") and not c["differences_truncated"] \
+    and c["compare_points_compared"] == c["compare_points_comparable"] > 0; \
+  complete or sys.exit("cone check: not every point was compared"); \
+  print("".join(d["golden"] + "\n" for d in c["differences"]), end="")' $(1)/report.json > $(1)/differ.txt
+echo "cone check: $$(wc -l < $(1)/differ.txt) of the compared points differ"
+endef
+
+# ECO EQUIVALENCE
+# $(call eq_eco_inputs,FOLDER,OUT,STAGE,RTL): the ECO top's netlist and the
+# reference of the patched RTL, with the partitions as boxes.
+define eq_eco_inputs
+rm -rf $(1) && mkdir -p $(1)/in
+LEVEL=imc_top OUT=$(2) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) STAGE=$(3) NETLIST=$(1)/in/net.v \
+  laypnr -exit flow/eq_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
+cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIB) $(1)/in/
+gatesyn ref --top imc_top --blackbox imc_chan --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) --lib $(1)/in/$(notdir $(EQ_SRAM_LIB)) \
+  -I rtl --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 \
+  || { tail -20 $(1)/ref.log; exit 1; }
+endef
+
+# $(call eq_eco_run,FOLDER): two clocks, so the pulse rule is off and
+# crossings are left to the crossing checks.
+define eq_eco_run
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: 'imc_top'" \
+  "verilog_design2_top: 'imc_top'" \
+  "liberty_files: ['in/$(notdir $(EQ_STDCELL_LIB))', 'in/$(notdir $(EQ_SRAM_LIB))']" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk', 'bus_clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "reset: {rst_n: 0, bus_rst_n: 0}" \
+  "reset_cycles: 2" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQ_BUDGET)" \
+  "report_json: report.json" > $(1)/job.yaml
+cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  code=$$?; grep -h 'Verdict\|Found difference\|PASS\|EQUIVALENT' eqcheck.log | tail -n 3 | cut -c1-240; \
+  test $$code -eq 0 || { echo "equivalence: exit $$code, only 0 passes"; exit 1; }
+endef

@@ -20,6 +20,17 @@ TOP=$(1) OUT=build/$(1) THREADS=$(THREADS) BLACKBOX="$(2)" RTL="$(RTL)" \
 grep FLOW-040 build/$(1)/synth.log
 endef
 
+# $(call synthesize_into,LEVEL,BLACKBOXES,OUT,RTL): the same synthesis from
+# another copy of the RTL into another folder.
+define synthesize_into
+mkdir -p $(3)
+TOP=$(1) OUT=$(3) THREADS=$(THREADS) BLACKBOX="$(2)" RTL="$(4)" \
+  gatesyn --run-record $(3)/synth.record.json tools/synth.tcl > $(3)/synth.log 2>&1 \
+  || { tail -20 $(3)/synth.log; exit 1; }
+! grep -E '$(UNMATCHED)' $(3)/synth.log
+grep FLOW-040 $(3)/synth.log
+endef
+
 # Steps of the layout tool's own, which the stages run where they are given.
 LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 
