@@ -22,7 +22,8 @@ include scripts/handoff.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff FORCE
+        floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
+        eco-src synth-eco eco-top report-eco eco-patch-bad eq-eco eco-frozen eco-frozen-check FORCE
 FORCE:
 
 all: final-chan views-chan final-top pictures
@@ -185,6 +186,101 @@ $(TOP)/reports/%_func_aged_slow.summary.rpt: $(TOP)/%.odb $(VIEW_FILES) flow/rep
 	@mkdir -p $(@D)
 	$(call layout,imc_top,flow/report_stage.tcl,$(TOP)/reports/$*_func_aged_slow.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
 	$(call layout,imc_top,flow/report_stage.tcl,$(TOP)/reports/$*_func_aged_fast.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
+
+# ECO 1: CH_MASK (release 1.1)
+# The patch in eco/ is applied to a copy of the frozen RTL and testbench. Its
+# synthesis is compared cone by cone with the release synthesis, and the
+# changed cones are built into the routed release top. The partition and the
+# release databases stay as they are.
+ECO := build/imc_top_eco
+ECO_SRC := build/eco/src
+ECO_PATCH := eco/ch_mask.patch
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_CONES := $(ECO)/cones
+
+eco-src: $(ECO_SRC)/applied
+synth-eco: $(ECO)/synth.v
+eco-top: $(ECO)/final.gds report-eco
+
+# A patch that does not apply exactly stops here.
+$(eval $(call stamp,$(ECO_SRC)/patch.sha,$(RTL) $(INCLUDES) tb/imc_tb.sv $(ECO_PATCH)))
+$(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log 2>&1 \
+	  || { cat $(ECO_SRC)/patch.log; echo "ECO: $(ECO_PATCH) does not apply"; exit 1; }
+	cat $(ECO_SRC)/patch.log
+	touch $@
+
+$(eval $(call stamp,$(ECO)/synth.sha,$(ECO_SRC)/applied $(INCLUDES) tools/synth.tcl constraints/imc_top.sdc))
+$(ECO)/synth.v: $(ECO)/synth.sha
+	$(call synthesize_into,imc_top,imc_chan,$(ECO),$(ECO_RTL))
+
+# Connection lists of the release synthesis, the patched synthesis and the
+# routed release top, the cone comparison and the edits for the layout.
+$(eval $(call stamp,$(ECO)/edits.sha,$(TOP)/synth.v $(ECO)/synth.v $(TOP)/9_final.odb $(CHAN_VIEWS)/imc_chan.lef eco/cones.py eco/netlist_dump.tcl))
+$(ECO)/edits.txt: $(ECO)/edits.sha
+	rm -rf $(ECO_CONES) && mkdir -p $(ECO_CONES)/in
+	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/start.log,NETLIST=$(TOP)/synth.v DUMP=$(ECO_CONES)/start.txt)
+	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/patched.log,NETLIST=$(ECO)/synth.v DUMP=$(ECO_CONES)/patched.txt)
+	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/layout.log,NETLIST=$(TOP)/final.v DUMP=$(ECO_CONES)/layout.txt)
+	python3 eco/cones.py cut $(ECO_CONES)/start.txt $(ECO_CONES)/patched.txt --golden $(ECO_CONES)/in/golden.v \
+	  --candidate $(ECO_CONES)/in/candidate.v --points $(ECO_CONES)/points.tsv
+	$(call cone_check,$(ECO_CONES))
+	python3 eco/cones.py edits $(ECO_CONES)/start.txt $(ECO_CONES)/patched.txt --points $(ECO_CONES)/points.tsv \
+	  --differ $(ECO_CONES)/differ.txt --layout $(ECO_CONES)/layout.txt --out $@
+
+ECO_ENV = OUT=$(ECO) START=$(TOP)/9_final.odb EDITS=$(ECO)/edits.txt
+
+$(eval $(call stamp,$(ECO)/10_eco.sha,$(ECO)/edits.txt $(TOP)/9_final.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_top.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(ECO)/10_eco.odb: $(ECO)/10_eco.sha
+	@mkdir -p $(ECO)/reports
+	$(call layout,imc_top,eco/eco_top.tcl,$(ECO)/10_eco.log,$(ECO_ENV))
+
+$(eval $(call stamp,$(ECO)/11_eco_repair.sha,$(ECO)/10_eco.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_repair.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(ECO)/11_eco_repair.odb: $(ECO)/11_eco_repair.sha
+	$(call layout,imc_top,eco/eco_repair.tcl,$(ECO)/11_eco_repair.log,$(ECO_ENV))
+
+$(eval $(call stamp,$(ECO)/12_eco_final.sha,$(ECO)/11_eco_repair.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_finish.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(ECO)/12_eco_final.odb: $(ECO)/12_eco_final.sha
+	$(call layout,imc_top,eco/eco_finish.tcl,$(ECO)/12_eco_final.log,$(ECO_ENV))
+
+$(eval $(call stamp,$(ECO)/gds.sha,$(ECO)/12_eco_final.odb $(CHAN)/final.gds flow/merge_gds.py))
+$(ECO)/final.gds: $(ECO)/gds.sha
+	$(call stream,$(ECO),$(KIT_LEFS) $(CHAN_VIEWS)/imc_chan.lef,$(CHAN)/final.gds $(KIT_GDS))
+
+# Setup and hold of the ECO top in every mode at both corners, on extracted
+# wires, one session each.
+ECO_REPORT_MODES := func func_aged shift shift_aged
+ECO_REPORTS := $(foreach mode,$(ECO_REPORT_MODES),$(foreach corner,slow fast,$(ECO)/reports/12_eco_final_$(mode)_$(corner).log))
+eco_corner = $(lastword $(subst _, ,$(1)))
+eco_mode = $(patsubst %_$(call eco_corner,$(1)),%,$(1))
+report-eco: $(ECO_REPORTS)
+$(ECO)/reports/12_eco_final_%.log: $(ECO)/12_eco_final.odb eco/report.tcl
+	$(call layout,imc_top,eco/report.tcl,$@,$(ECO_ENV) STAGE=12_eco_final SIGNOFF_MODE=$(call eco_mode,$*) SIGNOFF_ROLE=$(call eco_corner,$*))
+
+# The [frozen] table of the ECO top's sign-off lists the start cells that the
+# ECO removed. The committed table is compared with one written from the
+# ECO's own change list.
+eco-frozen: $(ECO)/12_eco_final.odb eco/frozen_table.py
+	python3 eco/frozen_table.py $(ECO)/eco_changes.tsv signoff/imc_top_eco.frozen.toml
+eco-frozen-check: $(ECO)/12_eco_final.odb eco/frozen_table.py
+	@mkdir -p build/checks/eco
+	python3 eco/frozen_table.py $(ECO)/eco_changes.tsv build/checks/eco/imc_top_eco.frozen.toml
+	diff signoff/imc_top_eco.frozen.toml build/checks/eco/imc_top_eco.frozen.toml
+
+# Failing case: a patch whose context is not in the RTL stops the ECO.
+eco-patch-bad:
+	rm -rf build/eco/bad && mkdir -p build/eco/bad
+	cp -r rtl tb build/eco/bad/
+	sed 's/^ *localparam \[9:0\] ADDR_RELOCK_CNT = 10.h00A;/  localparam [9:0] ADDR_RELOCK_CNT = 10'"'"'h00C;/' $(ECO_PATCH) > build/eco/bad/bad.patch
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d build/eco/bad < build/eco/bad/bad.patch
+
+# Equivalence of the ECO top's netlist with the patched RTL.
+EQ_ECO := build/checks/eq_eco
+eq-eco: $(ECO)/12_eco_final.odb $(ECO_SRC)/applied flow/eq_netlist.tcl
+	$(call eq_eco_inputs,$(EQ_ECO),$(ECO),12_eco_final,$(ECO_RTL))
+	$(call eq_eco_run,$(EQ_ECO))
 
 # PICTURES
 PLACE_LAYERS := Metal1 Metal5 TopMetal1 TopMetal2
