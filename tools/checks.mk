@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 CHAN ?= build/imc_chan
 TOP ?= build/imc_top
 CHAN_VIEWS ?= $(CHAN)/views
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CHECK_SRAM_LIB := $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -16,19 +16,26 @@ include tools/eq.mk
 
 checks: scan-shift trunk-report reset-crossing flat-timing measure
 
+# The top that the checks read: the release top, or with CHECK_TOP and
+# CHECK_TOP_STAGE another layout of it, such as the ECO's.
+CHECK_STAGE ?= 9_final
+CHECK_TOP ?= $(TOP)
+CHECK_TOP_STAGE ?= $(CHECK_STAGE)
+level_dir = $(if $(filter imc_top,$(1)),$(CHECK_TOP),build/$(1))
+level_stage = $(if $(filter imc_top,$(1)),$(CHECK_TOP_STAGE),$(CHECK_STAGE))
+
 # $(call check_layout,LEVEL,SCRIPT,LOG,EXTRA_ENV)
 define check_layout
 mkdir -p $(dir $(3))
-LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
+LEVEL=$(1) OUT=$(call level_dir,$(1)) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
   laypnr -exit $(2) > $(3) 2>&1; code=$$?; grep -v '^read \|^\[INFO\|^wrote ' $(3) | tail -n 40; exit $$code
 endef
 
 # The checks read the finished layouts, or with CHECK_STAGE=5_place the
 # placed ones, with the placer's estimate of the wires and ideal clocks.
-CHECK_STAGE ?= 9_final
 CHECK_ROUTED := $(if $(filter 9_final,$(CHECK_STAGE)),1,0)
-CHECK_LAYOUTS := $(CHAN)/$(CHECK_STAGE).odb $(TOP)/$(CHECK_STAGE).odb
-netlist_of = $(if $(filter 1,$(CHECK_ROUTED)),build/$(1)/final.v,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).v)
+CHECK_LAYOUTS := $(CHAN)/$(CHECK_STAGE).odb $(CHECK_TOP)/$(CHECK_TOP_STAGE).odb
+netlist_of = $(if $(filter 1,$(CHECK_ROUTED)),$(call level_dir,$(1))/final.v,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).v)
 
 $(CHECKS)/netlists/%_$(CHECK_STAGE).v: build/%/$(CHECK_STAGE).odb scripts/stage_netlist.tcl
 	$(call check_layout,$*,scripts/stage_netlist.tcl,$(CHECKS)/netlists/$*_$(CHECK_STAGE).log,STAGE=$(CHECK_STAGE) NETLIST=$@)
@@ -73,7 +80,7 @@ scan-shift-mixed: $(CHECK_LAYOUTS) $(if $(filter 0,$(CHECK_ROUTED)),$(call netli
 trunk-report: trunk-report-chan trunk-report-top
 trunk-report-chan: $(CHAN)/9_final.odb scripts/trunk_report.tcl
 	$(call check_layout,imc_chan,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_chan.log,LAYOUT=$<)
-trunk-report-top: $(TOP)/9_final.odb scripts/trunk_report.tcl
+trunk-report-top: $(CHECK_TOP)/$(CHECK_TOP_STAGE).odb scripts/trunk_report.tcl
 	$(call check_layout,imc_top,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_top.log,LAYOUT=$<)
 
 # Failing case: the first trunk net named after the clock loses its rule.
@@ -83,7 +90,8 @@ trunk-report-bad: $(CHAN)/9_final.odb scripts/trunk_report.tcl
 	$(call check_layout,imc_chan,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_chan_bad.log,LAYOUT=$(CHECKS)/trunk/imc_chan_bad.def)
 
 # RESET CROSSINGS
-reset-crossing: $(TOP)/synth.v scripts/reset_crossing.tcl
+RESET_NETLIST ?= $(CHECK_TOP)/synth.v
+reset-crossing: $(RESET_NETLIST) scripts/reset_crossing.tcl
 	$(call check_layout,imc_top,scripts/reset_crossing.tcl,$(CHECKS)/reset_crossing/imc_top.log,NETLIST=$<)
 
 # Failing case: the run bit of the control register, which the clk domain
@@ -106,8 +114,8 @@ FLAT_MODES := func func_aged shift shift_aged
 FLAT_CORNERS := slow fast
 FLAT_SIGNOFF := build/signoff/imc_chan/report.json
 flat_rc = $(if $(filter slow,$(1)),max,min)
-flat_spef = $(FLAT)/$(1)_$(FLAT_STAGE)_$(2).spef
-flat_netlist = $(FLAT)/$(1)_$(FLAT_STAGE)_$(2).v
+flat_spef = $(FLAT)/$(1)_$(call level_stage,$(1))_$(2).spef
+flat_netlist = $(FLAT)/$(1)_$(call level_stage,$(1))_$(2).v
 
 # laypnr's extract_parasitics reads 4% more wire capacitance than OpenROAD's
 # from the same rules and layout, which cost 56 ps of setup inside the
@@ -116,7 +124,7 @@ flat_netlist = $(FLAT)/$(1)_$(FLAT_STAGE)_$(2).v
 # $(call level_parasitics,LEVEL,STAGE,ROUTED,RC,SPEF,NETLIST,LOG)
 define level_parasitics
 mkdir -p $(dir $(5)) $(dir $(7))
-LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) STAGE=$(2) ROUTED=$(3) RC=$(4) SPEF=$(5) NETLIST=$(6) \
+LEVEL=$(1) OUT=$(call level_dir,$(1)) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) STAGE=$(2) ROUTED=$(3) RC=$(4) SPEF=$(5) NETLIST=$(6) \
   openroad -no_splash -exit scripts/level_parasitics.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
 endef
 
@@ -128,15 +136,16 @@ endef
 # $(call reference_timing,LEVEL,SCRIPT,LOG,EXTRA_ENV)
 define reference_timing
 mkdir -p $(dir $(3))
-LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
+LEVEL=$(1) OUT=$(call level_dir,$(1)) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
   openroad -no_splash -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 ! grep -E '$(UNMATCHED)' $(3)
 endef
 
-$(FLAT)/%_$(FLAT_STAGE)_max.spef: build/%/$(FLAT_STAGE).odb scripts/level_parasitics.tcl
-	$(call level_parasitics,$*,$(FLAT_STAGE),$(FLAT_ROUTED),max,$@,$(call flat_netlist,$*,max),$(FLAT)/$*_max.log)
-$(FLAT)/%_$(FLAT_STAGE)_min.spef: build/%/$(FLAT_STAGE).odb scripts/level_parasitics.tcl
-	$(call level_parasitics,$*,$(FLAT_STAGE),$(FLAT_ROUTED),min,$@,$(call flat_netlist,$*,min),$(FLAT)/$*_min.log)
+define flat_extraction
+$(call flat_spef,$(1),$(2)): $(call level_dir,$(1))/$(call level_stage,$(1)).odb scripts/level_parasitics.tcl
+	$$(call level_parasitics,$(1),$(call level_stage,$(1)),$(FLAT_ROUTED),$(2),$$@,$(call flat_netlist,$(1),$(2)),$(FLAT)/$(1)_$(2).log)
+endef
+$(foreach level,imc_chan imc_top,$(foreach rc,max min,$(eval $(call flat_extraction,$(level),$(rc)))))
 
 FLAT_PARASITICS := $(foreach level,imc_chan imc_top,$(foreach rc,max min,$(call flat_spef,$(level),$(rc))))
 
@@ -190,7 +199,7 @@ measure: $(CHECK_LAYOUTS) scripts/measure.tcl
 	@mkdir -p $(CHECKS)/measure
 	@status=0; \
 	$(foreach level,imc_chan imc_top,$(foreach corner,slow fast, \
-	  LEVEL=$(level) OUT=build/$(level) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=$(CHECK_STAGE) ROUTED=$(CHECK_ROUTED) CORNER=$(corner) \
+	  LEVEL=$(level) OUT=$(call level_dir,$(level)) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=$(call level_stage,$(level)) ROUTED=$(CHECK_ROUTED) CORNER=$(corner) \
 	  laypnr -exit scripts/measure.tcl > $(CHECKS)/measure/$(level)_$(corner).log 2>&1 || { tail -n 3 $(CHECKS)/measure/$(level)_$(corner).log; status=1; }; \
 	  sed -n '/^figure  /,$$p' $(CHECKS)/measure/$(level)_$(corner).log;)) \
 	exit $$status

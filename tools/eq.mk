@@ -92,40 +92,34 @@ echo "cone check: $$(wc -l < $(1)/differ.txt) of the compared points differ"
 endef
 
 # ECO EQUIVALENCE
-# $(call eq_eco_inputs,FOLDER,OUT,STAGE,RTL): the ECO top's netlist and the
-# reference of the patched RTL, with the partitions as boxes.
+# $(call eq_eco_inputs,FOLDER,OUT,STAGE,SYNTH): the ECO top's netlist, and as
+# the golden the patched synthesis, both without the scan outputs.
 define eq_eco_inputs
 rm -rf $(1) && mkdir -p $(1)/in
 LEVEL=imc_top OUT=$(2) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) STAGE=$(3) NETLIST=$(1)/in/net.v \
   laypnr -exit flow/eq_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
-cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIB) $(1)/in/
-gatesyn ref --top imc_top --blackbox imc_chan --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) --lib $(1)/in/$(notdir $(EQ_SRAM_LIB)) \
-  -I rtl --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 \
-  || { tail -20 $(1)/ref.log; exit 1; }
+CHAN_VIEWS=$(CHAN_VIEWS) SYNTH=$(4) NETLIST=$(1)/in/golden.v \
+  laypnr -exit eco/eq_golden.tcl > $(1)/golden.log 2>&1 || { tail -20 $(1)/golden.log; exit 1; }
+cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIB) $(CHAN_VIEWS)/imc_chan_slow.lib $(1)/in/
 endef
 
-# $(call eq_eco_run,FOLDER): two clocks, so the pulse rule is off and
+# $(call eq_eco_run,FOLDER): register by register, with the partitions
+# compared at their pins. With two clocks the pulse rule is off, and the
 # crossings are left to the crossing checks.
 define eq_eco_run
 printf '%s\n' \
-  "input_paths:" \
-  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "input_paths: ['in/golden.v', 'in/net.v']" \
   "verilog_design1_top: 'imc_top'" \
   "verilog_design2_top: 'imc_top'" \
-  "liberty_files: ['in/$(notdir $(EQ_STDCELL_LIB))', 'in/$(notdir $(EQ_SRAM_LIB))']" \
-  "mode: replace" \
-  "golden_x: free" \
-  "coarse_cells: true" \
+  "liberty_files: ['in/$(notdir $(EQ_STDCELL_LIB))', 'in/$(notdir $(EQ_SRAM_LIB))', 'in/imc_chan_slow.lib']" \
+  "registers: paired" \
   "clock: ['clk', 'bus_clk']" \
   "control_rule: off" \
   "constants: {scan_en: 0, test_mode: 0}" \
-  "reset: {rst_n: 0, bus_rst_n: 0}" \
-  "reset_cycles: 2" \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQ_BUDGET)" \
   "report_json: report.json" > $(1)/job.yaml
 cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
-  code=$$?; grep -h 'Verdict\|Found difference\|PASS\|EQUIVALENT' eqcheck.log | tail -n 3 | cut -c1-240; \
+  code=$$?; grep -h 'Verdict\|Found difference' eqcheck.log | cut -c1-240; \
   test $$code -eq 0 || { echo "equivalence: exit $$code, only 0 passes"; exit 1; }
 endef
