@@ -23,7 +23,8 @@ include scripts/handoff.mk
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
         floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
-        eco-src synth-eco eco-top report-eco eco-patch-bad eq-eco eco-frozen eco-frozen-check FORCE
+        eco-src synth-eco eco-top report-eco eco-patch-bad eq-eco eco-frozen eco-frozen-check project-checks-eco \
+        function-eco early-eco eq-eco-bad FORCE
 FORCE:
 
 all: final-chan views-chan final-top pictures
@@ -276,11 +277,19 @@ eco-patch-bad:
 	sed 's/^ *localparam \[9:0\] ADDR_RELOCK_CNT = 10.h00A;/  localparam [9:0] ADDR_RELOCK_CNT = 10'"'"'h00C;/' $(ECO_PATCH) > build/eco/bad/bad.patch
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d build/eco/bad < build/eco/bad/bad.patch
 
-# Equivalence of the ECO top's netlist with the patched RTL.
+# Equivalence of the ECO top's netlist with the patched RTL's synthesis.
 EQ_ECO := build/checks/eq_eco
-eq-eco: $(ECO)/12_eco_final.odb $(ECO_SRC)/applied flow/eq_netlist.tcl
-	$(call eq_eco_inputs,$(EQ_ECO),$(ECO),12_eco_final,$(ECO_RTL))
+eq-eco: $(ECO)/12_eco_final.odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl
+	$(call eq_eco_inputs,$(EQ_ECO),$(ECO),12_eco_final,$(ECO)/synth.v)
 	$(call eq_eco_run,$(EQ_ECO))
+
+# Failing case: one gate of the ECO's new cones changes its function.
+EQ_ECO_BAD := build/checks/eq_eco_bad
+eq-eco-bad: $(ECO)/12_eco_final.odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl
+	$(call eq_eco_inputs,$(EQ_ECO_BAD),$(ECO),12_eco_final,$(ECO)/synth.v)
+	sed -i '0,/^ sg13g2_nand2_1 eco_/s// sg13g2_nor2_1 eco_/' $(EQ_ECO_BAD)/in/net.v
+	! cmp -s $(EQ_ECO_BAD)/in/net.v $(EQ_ECO)/in/net.v
+	$(call eq_eco_run,$(EQ_ECO_BAD))
 
 # PICTURES
 PLACE_LAYERS := Metal1 Metal5 TopMetal1 TopMetal2
@@ -304,6 +313,8 @@ floorplan-check: $(CHAN)/5_place.odb
 early: early-chan early-top
 early-chan: $(CHAN)/4_gplace.odb
 	signoff run signoff/imc_chan.toml --early $(CHAN)/4_gplace.def --out build/signoff/imc_chan.early
+early-eco: $(ECO)/synth.v
+	signoff run signoff/imc_top_eco.toml --early $(ECO)/synth.v --out build/signoff/imc_top_eco.early
 early-top: $(TOP)/synth.v
 	signoff run signoff/imc_top.toml --early $(if $(wildcard $(TOP)/4_gplace.def),$(TOP)/4_gplace.def,$(TOP)/synth.v) --out build/signoff/imc_top.early
 
@@ -312,10 +323,10 @@ early-top: $(TOP)/synth.v
 # edge. The committed list is compared with one written from the final layout.
 power-feed: $(TOP)/9_final.odb scripts/power_feed.py
 	python3 scripts/power_feed.py $(TOP)/final.def signoff/imc_top.feed.toml
-power-feed-check: $(TOP)/9_final.odb scripts/power_feed.py
-	@mkdir -p build/checks/feed
-	python3 scripts/power_feed.py $(TOP)/final.def build/checks/feed/imc_top.feed.toml
-	diff signoff/imc_top.feed.toml build/checks/feed/imc_top.feed.toml
+power-feed-check: $(CHECK_TOP)/$(CHECK_TOP_STAGE).odb scripts/power_feed.py
+	@mkdir -p $(CHECKS)/feed
+	python3 scripts/power_feed.py $(CHECK_TOP)/final.def $(CHECKS)/feed/imc_top.feed.toml
+	diff signoff/imc_top.feed.toml $(CHECKS)/feed/imc_top.feed.toml
 
 # Failing case: the top's first TopMetal2 strap is missing from the layout.
 power-feed-check-bad: $(TOP)/9_final.odb scripts/power_feed.py
@@ -325,33 +336,45 @@ power-feed-check-bad: $(TOP)/9_final.odb scripts/power_feed.py
 	diff signoff/imc_top.feed.toml build/checks/feed/imc_top_bad.feed.toml
 
 # SIGN-OFF
-# Both levels from a clean tree to GDS, then the sign-off of each, partition
-# first, then the project's own checks. Every step runs, and the target fails
-# if any of them did.
+# Both levels from a clean tree to GDS, then the ECO on the release top. The
+# partition and the ECO top are signed off, partition first, and the
+# project's own checks run on the ECO top. Every step runs, and the target
+# fails if any of them did.
 signoff:
-	rm -rf $(CHAN) $(TOP)
-	$(MAKE) final-chan views-chan final-top pictures
+	rm -rf $(CHAN) $(TOP) $(ECO) $(ECO_SRC)
+	$(MAKE) final-chan views-chan final-top eco-top pictures
 	status=0; \
 	signoff run signoff/imc_chan.toml --out build/signoff/imc_chan || status=1; \
-	signoff run signoff/imc_top.toml --out build/signoff/imc_top || status=1; \
-	$(MAKE) project-checks || status=1; \
+	signoff run signoff/imc_top_eco.toml --out build/signoff/imc_top_eco || status=1; \
+	$(MAKE) project-checks-eco || status=1; \
 	exit $$status
 
 project-checks:
 	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check
 
+# The same checks on the ECO top, which is read from its own folder and
+# stage, with its netlist for the reset checks, and the ECO's own checks.
+ECO_CHECKS := CHECK_TOP=$(ECO) CHECK_TOP_STAGE=12_eco_final CHECKS=build/checks/eco RESET_NETLIST=$(ECO)/final.v \
+  XCHECK_DIR=build/checks/eco/reset_xcheck XCHECK_DESIGN="$(ECO_RTL)"
+project-checks-eco:
+	$(MAKE) -k $(ECO_CHECKS) scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check \
+	  eco-frozen-check eq-eco
+
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-function: function-chan function-top
+function: function-chan function-top function-eco
 function-chan:
 	signoff run signoff/imc_chan.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan.function
 function-top:
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
+function-eco: $(ECO_SRC)/applied
+	signoff run signoff/imc_top_eco.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top_eco.function
 
-# The sign-off function checks, the flow through global placement of the
-# partition, its equivalence with the RTL, the floorplan check and early
-# sign-off of both levels.
-ci: function gplace-chan eq-chan floorplan-check early
+# The sign-off function checks of both levels and of the ECO top, the flow
+# through global placement of the partition, its equivalence with the RTL,
+# the floorplan check and early sign-off of both levels and of the ECO's
+# synthesis.
+ci: function gplace-chan eq-chan floorplan-check early early-eco
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)
