@@ -13,7 +13,9 @@ SIM_MODELS := $(SIM_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
               $(SIM_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               $(SIM_CELLS)/sg13g2_stdcell.v \
               $(SIM_CELLS)/sg13g2_udp.v
-SIM_SOURCES := $(SIM_MODELS) $(sort $(wildcard rtl/*.v)) tb/imc_tb.sv
+SIM_RTL ?= $(sort $(wildcard rtl/*.v))
+SIM_BENCH ?= tb/imc_tb.sv
+SIM_SOURCES := $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 
 # CASES
 cases:
