@@ -24,7 +24,7 @@ include scripts/handoff.mk
         report-top report-top-final \
         floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
         eco-src synth-eco eco-top report-eco eco-patch-bad eq-eco eco-frozen eco-frozen-check project-checks-eco \
-        function-eco early-eco eq-eco-bad FORCE
+        function-eco early-eco eq-eco-bad bench-eco FORCE
 FORCE:
 
 all: final-chan views-chan final-top pictures
@@ -203,11 +203,17 @@ eco-src: $(ECO_SRC)/applied
 synth-eco: $(ECO)/synth.v
 eco-top: $(ECO)/final.gds report-eco
 
+# The testbench runs on the patched copy, with its run of the channel mask.
+bench-eco: $(ECO_SRC)/applied
+	$(MAKE) -f tools/sim.mk bench SIM_DIR=build/tb_eco SIM_RTL="$(ECO_RTL)" SIM_BENCH=$(ECO_SRC)/tb/imc_tb.sv RUN="$(SIM_RUNS) mask"
+
 # A patch that does not apply exactly stops here.
-$(eval $(call stamp,$(ECO_SRC)/patch.sha,$(RTL) $(INCLUDES) tb/imc_tb.sv $(ECO_PATCH)))
+ECO_COPIED = $(RTL) $(INCLUDES) tb/imc_tb.sv $(wildcard tests/unit/*/*.sv)
+$(eval $(call stamp,$(ECO_SRC)/patch.sha,$(ECO_COPIED) $(ECO_PATCH)))
 $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC)
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests && mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/unit $(ECO_SRC)/tests/
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log 2>&1 \
 	  || { cat $(ECO_SRC)/patch.log; echo "ECO: $(ECO_PATCH) does not apply"; exit 1; }
 	cat $(ECO_SRC)/patch.log
@@ -274,6 +280,7 @@ eco-frozen-check: $(ECO)/12_eco_final.odb eco/frozen_table.py
 eco-patch-bad:
 	rm -rf build/eco/bad && mkdir -p build/eco/bad
 	cp -r rtl tb build/eco/bad/
+	mkdir -p build/eco/bad/tests && cp -r tests/unit build/eco/bad/tests/
 	sed 's/^ *localparam \[9:0\] ADDR_RELOCK_CNT = 10.h00A;/  localparam [9:0] ADDR_RELOCK_CNT = 10'"'"'h00C;/' $(ECO_PATCH) > build/eco/bad/bad.patch
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d build/eco/bad < build/eco/bad/bad.patch
 

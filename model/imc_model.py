@@ -26,8 +26,8 @@ Segment model (four channels, one lock to the next clear):
     coefs           the 48 prototype values (default: the designed prototype,
                     read from rtl/coef_proto.vh)
     cfg_per_frame   {frame: {"en", "mu", "delta", "adapt_mode", "thr_on",
-                    "thr_off"}}; a frame or key not given takes the reset
-                    value (RESET)
+                    "thr_off", "ch_mask"}}; a frame or key not given takes the
+                    reset value (RESET)
     tap_clr_frames  frames whose slots read their taps as zero
     lanes           1 (four taps) or 2 (eight taps)
     tap_bits        tap width (default TAP_BITS[lanes])
@@ -70,7 +70,7 @@ RECIP_BITS = 7                 # mantissa bits into the reciprocal table
 TAP_BITS = {1: 16, 2: 16}
 
 RESET = {"en": 1, "mu": 4, "delta": 4096, "adapt_mode": 0,
-         "thr_on": 65536, "thr_off": 16384}
+         "thr_on": 65536, "thr_off": 16384, "ch_mask": 0xF}
 
 SAT_X = 1
 SAT_E = 2
@@ -229,7 +229,7 @@ def nrg(spectrum):
 
 # DETECTOR
 def detector(state, total, mode, thr_on, thr_off):
-    """One block: state is the hysteresis state, total the four channels' nrg sum."""
+    """One block: state is the hysteresis state, total the counted channels' nrg sum."""
     threshold = thr_off if state else thr_on
     state = 1 if total >= threshold else 0
     if mode == 1:
@@ -465,7 +465,8 @@ def run_segment(samples, coefs=None, cfg_per_frame=None, tap_clr_frames=(), lane
             flags.append(SAT_X if hit else 0)
         block_nrg = [nrg(s) for s in spectra]
         energies.append(block_nrg)
-        state, flag = detector(state, sum(block_nrg), cfg["adapt_mode"],
+        total = sum(value for ch, value in enumerate(block_nrg) if cfg["ch_mask"] >> ch & 1)
+        state, flag = detector(state, total, cfg["adapt_mode"],
                                cfg["thr_on"], cfg["thr_off"])
         adapt.append(flag)
         clear = 1 if frame in tap_clr_frames else 0

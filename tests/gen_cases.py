@@ -23,12 +23,23 @@ FULL_SCALE = 32767
 HDR_SEGMENTS = 1
 HDR_SLOTS = 2
 HDR_EVENTS = 3
+HDR_WRITES = 4
 HDR_SEGMENT_BASE = 16
 HDR_SEGMENT_WORDS = 16
 SEG_FIELDS = ["first", "slots", "en", "mu", "delta", "thr_on", "thr_off", "chirp_clr",
               "adapt_mode", "sat", "first_event", "event_count", "coef_set", "empty",
               "first_sat_frame", "first_adapt"]
-CFG_KEYS = ("en", "mu", "delta", "adapt_mode", "thr_on", "thr_off")
+CFG_KEYS = ("en", "mu", "delta", "adapt_mode", "thr_on", "thr_off", "ch_mask")
+
+# REGISTER WRITES
+# A write performed at edge c0 + offset counts for the boundary decision at
+# c0 + 96f when offset <= 96f - lead. A negative offset marks a write that the
+# bench performs before the lock.
+REG_CTRL = 0x004
+REG_THR_ON = 0x00C
+REG_THR_OFF = 0x010
+REG_CH_MASK = 0x02C
+WRITE_LEAD = {REG_CTRL: 1, REG_THR_ON: 2, REG_THR_OFF: 2, REG_CH_MASK: 4}
 
 
 # SIGNALS
@@ -86,15 +97,60 @@ def model_segment(segment):
             slots.append(tuple((int(samples[ch, slot].real), int(samples[ch, slot].imag)) for ch in range(4)))
         else:
             slots.append(((0, 0),) * 4)
-    cfg = {key: segment[key] for key in CFG_KEYS}
     frames = samples.shape[1] // 8 + 16
     return imc_model.run_segment(
         slots,
         coefs=segment.get("coefs"),
-        cfg_per_frame={frame: cfg for frame in range(frames)},
+        cfg_per_frame=frame_settings(segment, frames),
         tap_clr_frames=tuple(tap_clr_frames(segment["chirps"], segment["chirp_clr"])),
         lanes=1,
     )
+
+
+def first_frame(offset, address):
+    if offset < 0:
+        return 0
+    return max(1, -(-(offset + WRITE_LEAD[address]) // FRAME))
+
+
+def merge_bytes(old, data, strobe):
+    for byte in range(4):
+        if strobe >> byte & 1:
+            old = old & ~(0xFF << 8 * byte) | data & 0xFF << 8 * byte
+    return old
+
+
+def apply_write(cfg, segment, address, data, strobe):
+    if address == REG_CH_MASK:
+        if strobe & 1:
+            cfg["ch_mask"] = data & 0xF
+    elif address == REG_THR_ON:
+        cfg["thr_on"] = merge_bytes(cfg["thr_on"], data, strobe)
+    elif address == REG_THR_OFF:
+        cfg["thr_off"] = merge_bytes(cfg["thr_off"], data, strobe)
+    elif address == REG_CTRL:
+        # Only ADAPT_MODE may change within a segment.
+        if strobe != 0xF or data != ctrl_word(segment, data >> 2 & 3):
+            raise ValueError("CTRL write {:08x} changes more than ADAPT_MODE".format(data))
+        cfg["adapt_mode"] = data >> 2 & 3
+    else:
+        raise ValueError("no model of a write to {:03x}".format(address))
+
+
+def frame_settings(segment, frames):
+    base = {key: segment[key] for key in CFG_KEYS}
+    table = {}
+    for frame in range(frames):
+        cfg = dict(base)
+        for offset, address, data, strobe in segment["writes"]:
+            if first_frame(offset, address) <= frame:
+                apply_write(cfg, segment, address, data, strobe)
+        table[frame] = cfg
+    return table
+
+
+def ctrl_word(segment, adapt_mode):
+    return 1 | segment["en"] << 1 | adapt_mode << 2 | segment["chirp_clr"] << 4 | segment["mu"] << 8
 
 
 def tap_clr_frames(chirp_offsets, chirp_clr):
@@ -128,6 +184,7 @@ def write_case(name, segments):
     events = []
     coefs = [0] * 48
     adapt = []
+    writes = []
     header[0] = MAGIC
     header[HDR_SEGMENTS] = len(segments)
     for index, segment in enumerate(segments):
@@ -144,6 +201,9 @@ def write_case(name, segments):
         kinds += [(EVENT_CHIRP, offset) for offset in segment["chirps"]]
         for kind, offset in sorted(kinds, key=lambda item: item[1]):
             events.append((kind << 56) | (index << 48) | (offset & 0xFFFFFFFF))
+        for offset, address, data, strobe in segment["writes"]:
+            writes.append("{:02x}{:02x}{:04x}{}{}".format(index, strobe, address, hex_word(offset, 8),
+                                                         hex_word(data, 8)))
         fields["event_count"] = len(events) - fields["first_event"]
         for position, key in enumerate(SEG_FIELDS):
             header[HDR_SEGMENT_BASE + HDR_SEGMENT_WORDS * index + position] = int(fields[key]) & 0xFFFFFFFF
@@ -162,6 +222,7 @@ def write_case(name, segments):
         adapt.extend(result["adapt"])
     header[HDR_SLOTS] = len(stimulus)
     header[HDR_EVENTS] = len(events)
+    header[HDR_WRITES] = len(writes)
     files = {
         "hdr": [hex_word(word, 8) for word in header],
         "in": stimulus,
@@ -170,6 +231,8 @@ def write_case(name, segments):
         "coef": [hex_word(word, 4) for word in coefs],
         "adapt": [str(int(flag)) for flag in adapt],
     }
+    if writes:
+        files["wr"] = writes
     for suffix, lines in files.items():
         with open(os.path.join(CASES, "{}.{}.hex".format(name, suffix)), "w") as handle:
             handle.write(STAMP)
@@ -179,7 +242,7 @@ def write_case(name, segments):
 # CASES
 def make_segment(samples, filled=None, **settings):
     segment = dict(imc_model.RESET)
-    segment.update(samples=samples, chirp_clr=0, chirps=[], strays=[], coefs=None)
+    segment.update(samples=samples, chirp_clr=0, chirps=[], strays=[], coefs=None, writes=[])
     segment["filled"] = np.ones(samples.shape[1], bool) if filled is None else filled
     segment.update(settings)
     return segment
@@ -320,6 +383,72 @@ def adapt_case(rng):
     return [make_segment(samples, thr_on=thr_on, thr_off=thr_off)]
 
 
+# One channel at a time carries a strong real interferer, whose mirrored half
+# alone reaches THR_ON. The other channels carry positive-half tones and noise.
+def one_loud_channel(rng, loud_per_block, level=8000):
+    slots = 8 * len(loud_per_block)
+    loud = np.repeat(loud_per_block, 8)
+    channels = []
+    for channel in range(4):
+        x = tones(rng, slots, 3, 2500)
+        x += rng.normal(0, 40, slots) + 1j * rng.normal(0, 40, slots)
+        x += (loud == channel) * sweep(slots, 0.05, 0.45, level, rng.uniform(0, 2 * np.pi))
+        channels.append(quantize(x))
+    return np.array(channels)
+
+
+def mask_after(segment):
+    cfg = {"ch_mask": segment["ch_mask"]}
+    for offset, address, data, strobe in segment["writes"]:
+        if address == REG_CH_MASK:
+            apply_write(cfg, segment, address, data, strobe)
+    return cfg["ch_mask"]
+
+
+# Each CH_MASK write flips the flag at the first decision that it counts for.
+# Segment 0 locks on an even edge, so its writes fall at B - 5 and B - 3, and
+# segment 1 on an odd edge, with writes at B - 4, B - 2 and B. Segment 2
+# follows a reset of the clk domain and segment 3 a reset of the bus domain.
+def mask_case(rng):
+    loud = [0] * 10 + [1] * 10 + [2] * 10 + [3] * 18
+    first = make_segment(one_loud_channel(rng, loud), writes=[
+        (FRAME * 6 - 3, REG_CH_MASK, 0x0000000E, 0xF),
+        (FRAME * 10 - 5, REG_CH_MASK, 0x0000000F, 0xE),
+        (FRAME * 16 - 5, REG_CH_MASK, 0x5A5A5A5C, 0xF),
+        (FRAME * 26 - 3, REG_CH_MASK, 0xFFFFFFF8, 0xF),
+        (FRAME * 36 - 5, REG_CH_MASK, 0x00000007, 0x1),
+        (FRAME * 38 + 41, REG_CH_MASK, 0x0000000B, 0xF)])
+    loud = [2] * 14 + [1] * 26
+    second = make_segment(one_loud_channel(rng, loud), ch_mask=mask_after(first), writes=[
+        (FRAME * 6 - 4, REG_CH_MASK, 0x00000004, 0xF),
+        (FRAME * 9 - 2, REG_CH_MASK, 0x00000003, 0xF),
+        (FRAME * 12, REG_CH_MASK, 0x0000000F, 0xF),
+        (FRAME * 20 - 4, REG_CH_MASK, 0x0000000D, 0xF),
+        (FRAME * 23 - 2, REG_CH_MASK, 0x00000002, 0xF),
+        (FRAME * 26, REG_CH_MASK, 0x00000005, 0xF)])
+    loud = [2] * 10 + [3] * 20
+    third = make_segment(one_loud_channel(rng, loud), ch_mask=mask_after(second), writes=[
+        (-1, REG_CH_MASK, 0x00000009, 0xF),
+        (FRAME * 6 + 40, REG_CH_MASK, 0x0000000C, 0xF),
+        (FRAME * 16 + 40, REG_CH_MASK, 0x00000007, 0xF)])
+
+    # With every bit cleared the sum is 0, so the flag follows ADAPT_MODE and
+    # the thresholds alone, through every row of the specification's table.
+    fourth = make_segment(one_loud_channel(rng, [3] * 40))
+    fourth["writes"] = [
+        (FRAME * 8 + 40, REG_CH_MASK, 0x00000000, 0xF),
+        (FRAME * 10 + 40, REG_CTRL, ctrl_word(fourth, 1), 0xF),
+        (FRAME * 12 + 40, REG_THR_ON, 0, 0xF),
+        (FRAME * 13 + 40, REG_THR_OFF, 0, 0xF),
+        (FRAME * 15 + 40, REG_CTRL, ctrl_word(fourth, 2), 0xF),
+        (FRAME * 17 + 40, REG_CTRL, ctrl_word(fourth, 3), 0xF),
+        (FRAME * 19 + 40, REG_CTRL, ctrl_word(fourth, 0), 0xF),
+        (FRAME * 22 + 40, REG_THR_OFF, imc_model.RESET["thr_off"], 0xF),
+        (FRAME * 28 + 40, REG_THR_ON, imc_model.RESET["thr_on"], 0xF),
+        (FRAME * 30 + 40, REG_CH_MASK, 0x0000000F, 0xF)]
+    return [first, second, third, fourth]
+
+
 if __name__ == "__main__":
     os.makedirs(CASES, exist_ok=True)
     rng = np.random.default_rng(20261222)
@@ -335,6 +464,7 @@ if __name__ == "__main__":
         "axi": axi_case(rng),
         "coef": coef_case(rng),
         "adapt": adapt_case(rng),
+        "mask": mask_case(np.random.default_rng(3)),
     }
     cases["fullscale"].append(fullscale_saturating(np.random.default_rng(2)))
     for name, segments in cases.items():
