@@ -170,3 +170,110 @@ project check (a make target) or the layout run that shows the case.
        D, so every change is a timed path.
      - ``reset_clk`` and ``reset_bus`` in mid-traffic, and the sign-off
        timing of the crossing paths.
+
+Release 1.1 adds the channel mask of the interference detector (``CH_MASK``)
+as an ECO on the routed release 1.0 layout. The change was reviewed in the
+same way, against the requirements and the changed specification. The rows
+below failed on that specification, and each fix is now in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-21
+     - ``CH_MASK`` is cleared while the detector state is set, with
+       ``THR_ON`` = 65536, ``THR_OFF`` = 0 and ``ADAPT_MODE`` 0. Every
+       decision then compares S = 0 with ``THR_OFF``, and since 0 >= 0 the
+       state and the flag stay 1 for good. The table for a cleared mask gives
+       0. With ``THR_ON`` = 0 and ``THR_OFF`` = 16384 a set state clears at
+       the first decision, so the alternation starts with 0 and not with 1.
+     - lesser
+     - The table gives the flag from the state as it stands. With S = 0 a
+       clear state is set only if ``THR_ON`` is 0, and a set state stays set
+       only if ``THR_OFF`` is 0. The flag is therefore 0 from the first
+       decision when neither threshold is 0, keeps the state when only
+       ``THR_OFF`` is 0, alternates from the state when only ``THR_ON`` is 0,
+       and is 1 when both are 0.
+     - ``mask``: its fourth segment clears the mask and walks through every
+       ``ADAPT_MODE`` and both thresholds at 0 and not 0, with the state set
+       and clear, ``STATUS.ADAPT`` and the outputs checked against the model.
+   * - DR-22
+     - With ``CH_MASK`` = 0x7 and an interferer of 4,000 LSB on channel 3
+       alone, the interface leaves channel 3 out of S. The arithmetic
+       section and the frame schedule still add all four energies and give
+       no edge for the mask. A model that follows them sees nrg of about
+       250,000 against ``THR_ON`` = 65536 and flags every frame, while a
+       correct design flags none, so the bit-exact compare fails.
+     - serious
+     - The detector of the arithmetic section adds the nrg of channel N only
+       where bit N of ``CH_MASK`` is set, taken at the third edge before the
+       boundary, and the frame schedule says the same. The model takes the
+       mask of each decision as an input.
+     - ``mask``: the model takes the mask per decision. Writes at B - 5 and
+       B - 3 with the grid locked on one ``bus_clk`` phase, and at B - 4,
+       B - 2 and B with it locked on the other, every flag and output
+       bit-exact against the model.
+   * - DR-23
+     - The four ``CH_MASK`` flops are the only new registers. The
+       specification makes every flop a scan flop stitched by location after
+       the first global placement, which the ECO does not rerun, and names no
+       chain for them. Placed as plain flops they drop out of full scan, and
+       the scan shift check still passes, because it traces only the flops
+       that are on a chain.
+     - serious
+     - The ECO places the four as ``sg13g2_sdfrbpq_1`` on ``scan_en`` and
+       stitches them into the ``bus_clk`` chain (bit 17) between two
+       neighbouring flops of that chain, which grows by four flops. Every
+       other chain keeps its release 1.0 length.
+     - ``scan-shift`` on the ECO layout (``make project-checks-eco``): chain
+       17 four flops longer (1,015 to 1,019), the other chains unchanged, all
+       18 shifted without error. Sign-off's ``equiv`` and the ECO's own proof
+       (``eq-eco``) hold the four flops to the patched synthesis.
+   * - DR-24
+     - Channel 3 saturates and is masked (``CH_MASK`` = 0x7) with the
+       thresholds at reset. A real interferer of 1,050 LSB on channels 0 to 2
+       gives nrg of about 17,200 on each, so S is about 51,700 against
+       ``THR_ON`` = 65536 and no frame is flagged. On four working channels
+       the same interferer gives about 68,900 and is flagged. The
+       specification says that the other three keep adapting, but not that
+       the thresholds apply to the masked sum.
+     - lesser
+     - The channel mask section states that the thresholds compare with the
+       sum of the counted channels. To keep the detection amplitude, software
+       scales ``THR_ON`` and ``THR_OFF`` by the number of set bits over four.
+     - ``mask``: with channels masked, every flag against the model, which
+       compares the thresholds with the masked sum. The scaling advice is
+       software's and is not tested.
+   * - DR-25
+     - To mask a saturated channel software must know which one it is, but
+       ``EVENTS.SAT`` is the OR of the four ``sts_sat`` and no register names
+       the channel. A masked channel 3 that still saturates sets ``SAT`` again
+       after every clear, so a later saturation of channel 0, which then
+       drives S over ``THR_ON`` in every frame, shows nowhere.
+     - lesser
+     - None in release 1.1, because the ECO adds no other register. The
+       channel mask section states that the channel to mask is found from the
+       receiver's status outside the block, and that ``SAT`` cannot show a
+       second channel while a saturating channel is masked.
+     - None. The limit is stated in the channel mask section of the
+       interface.
+   * - DR-26
+     - Software in ``ADAPT_MODE`` 2 writes ``ADAPT_MODE`` = 0 at B - 2 and
+       ``CH_MASK`` = 0x7 four edges later, at B + 2. The mode counts for B
+       and the mask only for B + 96, so decision B is automatic with the
+       saturated channel 3 still counted. The state is set, and every channel
+       adapts for one frame because of channel 3.
+     - lesser
+     - The channel mask section gives the order. ``CH_MASK`` is written
+       first and ``CTRL`` only after its write response, so the ``CTRL``
+       write is performed at least two ``bus_clk`` edges later. The mask
+       window closes three edges before the mode's, so a mode that counts for
+       B then always finds the new mask.
+     - ``mask``: the two edges of the mask's window (B - 4 and B - 3)
+       against the model. The edges of the ``CTRL`` window are not tested in
+       that run, and the order itself is software's.

@@ -229,7 +229,26 @@ their own interference. The mask acts on the detector's sum alone: the
 partition of a masked channel still cancels, adapts with the common flag,
 and reports ``SAT``.
 
-With every bit of ``CH_MASK`` cleared the sum is 0 at every decision:
+The thresholds compare with the sum of the counted channels only. With one
+channel masked, an interferer of a given amplitude on the other three gives
+three quarters of the sum that four channels give, so software that wants the
+same detection level scales ``THR_ON`` and ``THR_OFF`` by the number of set
+bits over four.
+
+``EVENTS.SAT`` is the OR of the four partitions' saturation flags and does not
+name the channel. The channel to mask is found from the receiver's own status
+outside the block. While a saturating channel is masked it keeps setting
+``SAT``, so ``SAT`` cannot show a second channel that saturates.
+
+To switch ``ADAPT_MODE`` and the mask together, software writes ``CH_MASK``
+first and ``CTRL`` only after the write response of ``CH_MASK``. The ``CTRL``
+write is then performed at least two ``bus_clk`` edges later, and since the
+mask's window closes three edges before the mode's, a mode that counts for a
+decision always finds the new mask there.
+
+With every bit of ``CH_MASK`` cleared the sum is 0 at every decision. A clear
+state is then set only if ``THR_ON`` is 0, and a set state stays set only if
+``THR_OFF`` is 0:
 
 .. list-table::
    :header-rows: 1
@@ -237,10 +256,9 @@ With every bit of ``CH_MASK`` cleared the sum is 0 at every decision:
    * - ``ADAPT_MODE``
      - flag with ``CH_MASK`` = 0
    * - 0 (automatic)
-     - 0 while ``THR_ON`` is not 0. With ``THR_ON`` = 0 the state is set
-       at the next decision and the flag is 1, and it stays 1 only while
-       ``THR_OFF`` is also 0; otherwise it alternates between 1 and 0 from
-       frame to frame.
+     - the new state: 0 from the next decision when neither threshold is 0;
+       the state kept when only ``THR_OFF`` is 0; from the state, alternating
+       between 1 and 0 when only ``THR_ON`` is 0; 1 when both are 0
    * - 1 (forced on)
      - 1
    * - 2, 3 (forced off)

@@ -188,8 +188,10 @@ overflow. A real interferer of amplitude A gives nrg of about A^2/64.
 Detector
 ~~~~~~~~
 
-The top adds the four channels' nrg of block t into a 34-bit sum S and updates
-one state bit. The state is 0 after lock, and the compares are unsigned:
+The top adds the nrg of block t of every channel that ``CH_MASK`` counts into
+a 34-bit sum S and updates one state bit. A channel whose mask bit is 0 adds 0,
+and with the reset mask 0xF all four count (``CH_MASK`` is added in release
+1.1). The state is 0 after lock, and the compares are unsigned:
 
 .. code-block:: text
 
@@ -198,9 +200,10 @@ one state bit. The state is 0 after lock, and the compares are unsigned:
 The state is updated for every block in every mode. The adapt flag is the new
 state for ``ADAPT_MODE`` 0, 1 for mode 1, and 0 for modes 2 and 3. The flag
 computed from block t is ``adapt`` for frame t + 2, which carries the
-canceller slots of that same block. ``ADAPT_MODE``, ``THR_ON`` and ``THR_OFF``
-are taken, like ``cfg_*``, as the values present at the boundary of frame
-t + 2. Frames 0 and 1 take their flags from the zero blocks -2 and -1, with
+canceller slots of that same block. ``ADAPT_MODE``, ``THR_ON``, ``THR_OFF``
+and ``CH_MASK`` are taken, like ``cfg_*``, as the values present at the
+boundary of frame t + 2, each at the edge that the interface's table of
+boundary decisions gives. Frames 0 and 1 take their flags from the zero blocks -2 and -1, with
 S = 0.
 
 Canceller

@@ -331,3 +331,144 @@ Measured figures at the slow corner, without derates:
    * - ``bus_clk`` insertion at the registers
      -
      - 2.034 to 2.156 ns
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The sign-off command's mutant check on the release 1.0 RTL left eight
+survivors among the mutants drawn in ``imc_chan`` and six among those drawn in
+``imc_top``. Three of them change what the ports show, and the testbench now
+catches each of them:
+
+- ``rst_mux`` of the partition's reset synchronizer, with its ``test_mode``
+  input stuck at 0, holds every partition in reset under ``test_mode``. The
+  ``reset_clk`` run now ends with a ``rst_n`` pulse under ``test_mode`` and
+  expects ``DELTA`` at its reset value and ``STATUS.READY`` high in reads
+  180 cycles after the release.
+- ``nlms`` without the positive limit of the error's real part wraps that part
+  instead of saturating it. No case drove the real part past 32,767, so the
+  ``fullscale`` case has a third segment with louder references. Its errors
+  reach both limits of both parts at least eight times each before the last
+  checked output, and the run compares every output with the model.
+- ``nlms`` of ``u_chan3``, with the update decode (``upd_n``) stuck at 1,
+  issues two extra tap updates in every slot. The slot's own updates
+  overwrite both before any read, but an extra update that saturates raises
+  ``sts_sat``. It does so in the first slot after a restart with adaptation
+  forced on, because the register set that the slot has not filled still
+  holds the taps and samples of the last lock and the step exponent is still
+  cleared. The ``coef`` run now reads ``EVENTS.SAT`` late in its second
+  segment, where the model has no saturation.
+
+The other eleven change nothing at any port in any cycle, so no test at the
+ports can catch them. With each of them in place, every port matched the
+design in every cycle of all eleven runs. Each rests on a property of the
+schedule or of the resets that the check's proof does not settle within its
+minute:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - drawn in
+     - module and change
+     - why no port shows it
+   * - ``imc_chan`` (12)
+     - ``imc_chan``: the read enable of ``u_mem_syn`` port A also high during
+       its writes
+     - The macro then also drives the written word on ``A_DOUT``. The output
+       register of ``chan_odly`` loads only in the cycle after a read access,
+       and a write in that cycle changes ``A_DOUT`` only at the edge that
+       ends it. The wrapper's assertion against a read and a write on one
+       port catches the mutant, but the check runs without assertions.
+   * - ``imc_chan`` (22)
+     - ``chan_odly``: ``out_valid`` without its reset
+     - Its inputs are reset, so it loads 0 at the first edge of the
+       partition's reset, which lasts at least one cycle. The top's reset
+       falls two edges earlier, or at the same time under ``test_mode``, and
+       holds the valid bits of ``out_align`` low. The grid then stays off
+       until the next lock.
+   * - ``imc_chan`` (95)
+     - ``chan_seq``: ``tap_clr_q`` without its reset
+     - It follows ``tap_clr`` through the reset, and ``frm_tap_clr`` equals
+       the design's from the second edge after the release. The memory clear
+       holds ``nlms`` cleared for the next 128 cycles.
+   * - ``imc_chan`` (96)
+     - ``sfb``: ``read_i`` set to 4 instead of 0 in a clear and before lock
+     - Only the synthesis reads of the first frame after a lock move. That
+       frame reads inverse blocks -3 to -8, which the clear left at zero, and
+       the count is back at 0 at its end.
+   * - ``imc_chan`` (99)
+     - ``fft16``: the write of a butterfly's bottom result to position 0
+       removed
+     - The bottom position is the top position OR the span, and the span is
+       at least 1, so it is never 0 while the stage's valid bit is set.
+   * - ``imc_chan`` (114)
+     - ``nrg``: bit 1 of ``square_count`` cleared while no square is valid
+     - The eight squares of a block come in eight consecutive cycles, and
+       only a clear, which resets the count, can cut them short. The 3-bit
+       count is therefore 0 whenever ``square_valid`` is low.
+   * - ``imc_top`` (8)
+     - ``chan_seq`` of ``u_chan2``: ``phase`` set to 16 instead of 0 while
+       held
+     - The phase differs only in phase 0 of the first frame after a lock.
+       There ``fft16`` issues a butterfly of stage 2 instead of stage 0 on the
+       inverse set, which is all zero, and ``nlms`` decodes cycle 5 of
+       slot 1. Its extra reads fetch zeros from the cleared memories into the
+       half of set 0 that slot 1 prefetches again. Slot 0 meets that set
+       unfilled, so its error and its updates are zero whatever the set
+       holds. No other decode tells phase 16 from phase 0.
+   * - ``imc_top`` (9)
+     - ``chan_odly`` of ``u_chan0``: ``frames`` no longer cleared while
+       ``run`` is low
+     - ``run`` falls only with a clear, which clears ``frames`` as well, and
+       the phase stays at 0 until the next frame start, so the count cannot
+       move while ``run`` is low.
+   * - ``imc_top`` (19)
+     - ``nlms`` of ``u_chan3``: the clock gate of the desired-sample register
+       of set 1 always open
+     - The register is read only in cycle 1 of an odd slot. Port A of
+       ``u_mem_ref`` read that word in cycle 6 of the slot before, reads
+       nothing else until cycle 4, and its writes leave ``A_DOUT`` as it is.
+       The register therefore holds the same word in cycle 1 whether it loads
+       once or in every cycle.
+   * - ``imc_top`` (109)
+     - ``sfb`` of ``u_chan0``: ``read_last`` never true
+     - The reads go on through phases 93 to 44, which is 48 reads more, so
+       the count is back at output 0, term 0 when the next frame's reads
+       start in phase 45. The extra words land outside phases 48 to 95, where
+       the shared MAC takes the analysis terms, and none of them meets a
+       write of port A on its address.
+   * - ``imc_top`` (112)
+     - ``axil_regs``: ``read_step1`` without its reset
+     - ``s_axi_arready`` is low in reset, so the register loads 0 at the
+       first ``bus_clk`` edge of the reset, while ``read_step2`` and the read
+       response are still held. The synchronized reset is low for at least
+       one whole ``bus_clk`` cycle.
+
+The numbers are those of the check's draw, which does not move with the
+testbench. Mutants caught, against the bars of 26 of 30 over all modules and
+14 of 20 in control logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - release run
+     - with the new checks
+   * - ``imc_chan``
+     - all modules
+     - 26 of 30
+     - 28 of 30
+   * - ``imc_chan``
+     - control logic
+     - 16 of 20
+     - 16 of 20
+   * - ``imc_top``
+     - all modules
+     - 27 of 30
+     - 27 of 30
+   * - ``imc_top``
+     - control logic
+     - 17 of 20
+     - 18 of 20

@@ -124,6 +124,11 @@ location after the first global placement:
 
 A second, incremental global placement then takes up the new wires.
 
+The ECO of release 1.1 does not stitch again. Its four ``CH_MASK`` flops are
+placed as ``sg13g2_sdfrbpq_1`` with their enable on a ``scan_en`` net that has
+room, and each goes into chain 17 behind the nearest flop of that chain, so
+chain 17 grows by four flops and every other chain keeps its length.
+
 Top floorplan
 ~~~~~~~~~~~~~
 
