@@ -48,6 +48,13 @@ QT_QPA_PLATFORM=offscreen LEVEL=$(1) OUT=build/$(1) CHAN_VIEWS=$(CHAN_VIEWS) IMA
   openroad -no_splash -exit flow/image.tcl > build/$(1)/image.log 2>&1 || { tail -20 build/$(1)/image.log; exit 1; }
 endef
 
+# $(call picture_in,LEVEL,FOLDER,PNG,WIDTH,STAGE,LAYERS): the same from another folder.
+define picture_in
+mkdir -p $(dir $(3))
+QT_QPA_PLATFORM=offscreen LEVEL=$(1) OUT=$(2) CHAN_VIEWS=$(CHAN_VIEWS) IMAGE=$(3) IMAGE_WIDTH=$(4) STAGE=$(5) IMAGE_LAYERS="$(6)" \
+  openroad -no_splash -exit flow/image.tcl > $(2)/image.log 2>&1 || { tail -20 $(2)/image.log; exit 1; }
+endef
+
 # $(call equivalence,LEVEL,STAGE)
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
