@@ -135,7 +135,7 @@ diff -ruN a/rtl/imc_top.v b/rtl/imc_top.v
 diff -ruN a/tb/imc_tb.sv b/tb/imc_tb.sv
 --- a/tb/imc_tb.sv
 +++ b/tb/imc_tb.sv
-@@ -621,6 +621,7 @@
+@@ -622,6 +622,7 @@
    localparam logic [11:0] REG_EMPTY_CNT = 12'h020;
    localparam logic [11:0] REG_CHIRP_CNT = 12'h024;
    localparam logic [11:0] REG_RELOCK_CNT = 12'h028;
@@ -143,7 +143,7 @@ diff -ruN a/tb/imc_tb.sv b/tb/imc_tb.sv
    localparam logic [11:0] REG_COEF = 12'h100;
    localparam logic [11:0] REG_UNMAPPED = 12'hFFC;
  
-@@ -642,6 +643,7 @@
+@@ -643,6 +644,7 @@
    localparam logic [31:0] DELTA_RESET = 32'd4096;
    localparam logic [31:0] THR_ON_RESET = 32'd65536;
    localparam logic [31:0] THR_OFF_RESET = 32'd16384;
@@ -151,7 +151,7 @@ diff -ruN a/tb/imc_tb.sv b/tb/imc_tb.sv
  
    localparam int RESET_BUS_CYCLES = 2;            // 29.4 ns, the specification's minimum
  
-@@ -1002,12 +1004,14 @@
+@@ -1019,12 +1021,14 @@
          write_expect(REG_DELTA, seg_word(seg, SEG_DELTA), OKAY);
          pulse_clk_reset(assert_edge, RESET_BUS_CYCLES, clear_start);
          probe_clk_register(assert_edge, assert_edge + 2 * RESET_BUS_CYCLES + 2, assert_edge + 24);
@@ -166,7 +166,7 @@ diff -ruN a/tb/imc_tb.sv b/tb/imc_tb.sv
        check_counter(REG_EMPTY_CNT, "EMPTY_CNT", empty_edges);
        read_expect(REG_RELOCK_CNT, 0, 32'hFF, OKAY);
        if (seg == 1) begin
-@@ -1027,6 +1031,7 @@
+@@ -1061,6 +1065,7 @@
      read_expect(REG_DELTA, DELTA_RESET, 32'hFFFF_FFFF, OKAY);
      read_expect(REG_THR_ON, THR_ON_RESET, 32'hFFFF_FFFF, OKAY);
      read_expect(REG_THR_OFF, THR_OFF_RESET, 32'hFFFF_FFFF, OKAY);
@@ -174,7 +174,7 @@ diff -ruN a/tb/imc_tb.sv b/tb/imc_tb.sv
    endtask
  
    // A read presented during the bus reset is taken exactly at the second
-@@ -1081,6 +1086,7 @@
+@@ -1115,6 +1120,7 @@
      for (int seg = 1; seg <= last; seg++) begin
        longint release_bus_edge;
        longint perform;
@@ -182,7 +182,7 @@ diff -ruN a/tb/imc_tb.sv b/tb/imc_tb.sv
        read_expect(REG_UNMAPPED, 32'd0, 32'hFFFF_FFFF, SLVERR);
        wait_slot(110);
        align_drive_point();
-@@ -1088,6 +1094,7 @@
+@@ -1122,6 +1128,7 @@
        fork
          write_expect(REG_THR_ON, seg_word(0, SEG_THR_ON) + seg, OKAY);
          pulse_bus_reset(perform + seg, RESET_BUS_CYCLES, with_clk, release_bus_edge);
@@ -190,7 +190,7 @@ diff -ruN a/tb/imc_tb.sv b/tb/imc_tb.sv
        join
        if (with_clk)
          count_from = release_bus_edge + 2;
-@@ -1340,6 +1347,269 @@
+@@ -1376,6 +1383,269 @@
      read_expect(REG_DROP_CNT, 0, 32'hFFFF, OKAY);
    endtask
  
@@ -460,7 +460,7 @@ diff -ruN a/tb/imc_tb.sv b/tb/imc_tb.sv
    task automatic no_test();
      fail({"no run named ", test_name});
    endtask
-@@ -1360,6 +1630,7 @@
+@@ -1396,6 +1666,7 @@
        "axi": run_axi();
        "coef": run_coef();
        "adapt": run_adapt();

@@ -39,6 +39,7 @@ module imc_tb;
   logic [15:0] rx_i [4];
   logic [15:0] rx_q [4];
   logic        chirp_start = 1'b0;
+  logic        test_mode = 1'b0;
   wire  [15:0] out_i [4];
   wire  [15:0] out_q [4];
   wire  [3:0]  out_valid;
@@ -114,7 +115,7 @@ module imc_tb;
     .s_axi_rresp   (s_axi_rresp),
     .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (s_axi_rready),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       (18'd0),
     .scan_out      (scan_out)
@@ -873,7 +874,8 @@ module imc_tb;
 
   // Full-scale samples saturate the synthesis. After a stop in mid-frame the
   // second segment saturates taps, errors and the inverse rotation, with the
-  // detector turning adaptation on and off.
+  // detector turning adaptation on and off. The third drives every part of
+  // the error to both of its limits.
   task automatic run_fullscale();
     load_case("fullscale");
     power_on();
@@ -889,9 +891,24 @@ module imc_tb;
     start_run(1, segment_slots(1));
     check_sat_frame(1);
     check_adapt_until(1, segment_slots(1) - 30);
+    wait_segment_end();
+    stop_run();
+    write_expect(REG_EVENTS, 32'd1 << EVENT_SAT, OKAY);
+    configure(2);
+    start_run(2, segment_slots(2));
+    check_sat_frame(2);
     end_checks_at_segment_end();
     if (adapt_reads < 20)
       fail($sformatf("only %0d STATUS.ADAPT reads", adapt_reads));
+  endtask
+
+  // The clear drops outputs in flight, and those due within two edges of the
+  // write may still appear.
+  task automatic stop_run();
+    write_expect(REG_CTRL, ctrl_word(seg_id, 1'b0), OKAY);
+    optional_between(write_perform_edge, write_perform_edge + 2);
+    discard_from(write_perform_edge + 3);
+    cut_stream_before(write_perform_edge);
   endtask
 
   // Relock: the stream moves by 11 cycles, and a stray strobe follows the clear.
@@ -1020,6 +1037,23 @@ module imc_tb;
     wait_slot(110);
     check_counter(REG_DROP_CNT, "DROP_CNT", drop_edges);
     check_end = edge_count + 1;
+    test_mode_reset();
+  endtask
+
+  // Under test_mode the rst_n pin drives every reset of both domains and of
+  // the partitions directly. After a pulse the bus registers read their reset
+  // values and the partitions clear and report ready again.
+  task automatic test_mode_reset();
+    cut_stream_before(edge_count + 2);
+    wait_edge(edge_count + 3);
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    repeat (RESET_BUS_CYCLES)
+      to_drive_point();
+    rst_n = 1'b1;
+    wait_edge(edge_count + CLEAR_WAIT + 20);
+    read_expect(REG_DELTA, DELTA_RESET, 32'hFFFF_FFFF, OKAY);
+    read_expect(REG_STATUS, 32'h2, 32'h2, OKAY);
   endtask
 
   task automatic check_bus_reset_values();
@@ -1123,6 +1157,8 @@ module imc_tb;
       read_expect(REG_COEF + 12'(4 * index), {16'd0, coef_new[index]}, 32'hFFFF, OKAY);
     configure(1);
     start_run(1, segment_slots(1));
+    wait_slot(segment_slots(1) - 30);
+    check_sat(1);
     end_checks_at_segment_end();
   endtask
 

@@ -326,8 +326,8 @@ def saturating_channels(rng, slots, desired=8000, loud=8000, reference=5500, per
     return np.array(channels)
 
 
-def fullscale_saturating(rng):
-    samples = saturating_channels(rng, 320)
+def fullscale_saturating(rng, **levels):
+    samples = saturating_channels(rng, 320, **levels)
     energy = block_energy(samples, mu=0, delta=0)
     threshold = int(np.sqrt(np.percentile(energy[4:], 25) * np.percentile(energy[4:], 75)))
     return make_segment(samples, mu=0, delta=0, thr_on=threshold, thr_off=threshold)
@@ -467,6 +467,8 @@ if __name__ == "__main__":
         "mask": mask_case(np.random.default_rng(3)),
     }
     cases["fullscale"].append(fullscale_saturating(np.random.default_rng(2)))
+    # Louder group A references drive the errors past both limits of each part.
+    cases["fullscale"].append(fullscale_saturating(np.random.default_rng(26), desired=9000, reference=7000))
     for name, segments in cases.items():
         write_case(name, segments)
         print(name, sum(segment["samples"].shape[1] for segment in segments), "slots")
