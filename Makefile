@@ -301,7 +301,8 @@ eq-eco-bad: $(ECO)/12_eco_final.odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_go
 # PICTURES
 PLACE_LAYERS := Metal1 Metal5 TopMetal1 TopMetal2
 ROUTE_LAYERS := Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png
+pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png \
+          doc/img/imc_top_eco_final.png
 doc/img/imc_chan_place.png: $(CHAN)/5_place.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,5_place,$(PLACE_LAYERS))
 doc/img/imc_top_place.png: $(TOP)/5_place.odb flow/image.tcl
@@ -310,6 +311,8 @@ doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,final,$(ROUTE_LAYERS))
 doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
+doc/img/imc_top_eco_final.png: $(ECO)/12_eco_final.odb flow/image.tcl
+	$(call picture_in,imc_top,$(ECO),$@,600,final,$(ROUTE_LAYERS))
 
 # CHECKS
 
@@ -381,7 +384,9 @@ function-eco: $(ECO_SRC)/applied
 # through global placement of the partition, its equivalence with the RTL,
 # the floorplan check and early sign-off of both levels and of the ECO's
 # synthesis.
-ci: function gplace-chan eq-chan floorplan-check early early-eco
+ci:
+	$(MAKE) -j3 function-chan function-top function-eco
+	$(MAKE) gplace-chan eq-chan floorplan-check early early-eco
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)
