@@ -207,7 +207,8 @@ eco-top: $(ECO)/final.gds report-eco
 bench-eco: $(ECO_SRC)/applied
 	$(MAKE) -f tools/sim.mk bench SIM_DIR=build/tb_eco SIM_RTL="$(ECO_RTL)" SIM_BENCH=$(ECO_SRC)/tb/imc_tb.sv RUN="$(SIM_RUNS) mask"
 
-# A patch that does not apply exactly stops here.
+# A patch that does not apply exactly stops here. The list of the patched
+# files' checksums is what later stages depend on.
 ECO_COPIED = $(RTL) $(INCLUDES) tb/imc_tb.sv $(wildcard tests/unit/*/*.sv)
 $(eval $(call stamp,$(ECO_SRC)/patch.sha,$(ECO_COPIED) $(ECO_PATCH)))
 $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
@@ -217,7 +218,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log 2>&1 \
 	  || { cat $(ECO_SRC)/patch.log; echo "ECO: $(ECO_PATCH) does not apply"; exit 1; }
 	cat $(ECO_SRC)/patch.log
-	touch $@
+	cd $(ECO_SRC) && sha256sum rtl/* tb/* > applied
 
 $(eval $(call stamp,$(ECO)/synth.sha,$(ECO_SRC)/applied $(INCLUDES) tools/synth.tcl constraints/imc_top.sdc))
 $(ECO)/synth.v: $(ECO)/synth.sha
