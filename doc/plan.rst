@@ -185,4 +185,6 @@ is:
 
 .. include:: plan/floorplan.rst
 
+.. include:: plan/eco.rst
+
 .. include:: plan/checks.rst
