@@ -3,11 +3,42 @@ Hand-off
 
 The SoC places ``imc_top`` as one hard block, and ``imc_top`` places the
 partition ``imc_chan`` four times. ``make handoff`` builds the release for
-chip integration in ``build/handoff/`` from the final layouts
-(``build/imc_chan/9_final.odb``, ``build/imc_top/9_final.odb``) and the
-sign-off run of each level. It never reruns a layout stage. A missing layout
-or sign-off report stops the target. Nothing in the folder
-is committed, and a clean checkout rebuilds it.
+chip integration in ``build/handoff/``, each level from its layout and its own
+sign-off run. Release 1.1 takes the partition's final layout
+(``build/imc_chan/9_final.odb``), which is unchanged since release 1.0, and
+the layout of ECO 1 on the routed release 1.0 top
+(``build/imc_top_eco/12_eco_final.odb``), which adds ``CH_MASK``. The ECO top
+is still ``imc_top``, so its files keep the names ``imc_top.*``. It never
+reruns a layout stage. A missing layout or sign-off report stops the target.
+Nothing in the folder is committed, and a clean checkout rebuilds it.
+
+The top is chosen by the variables below. The partition always comes from
+``build/imc_chan`` at ``9_final`` with ``build/signoff/imc_chan/report.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``HANDOFF_TOP``
+     - ``build/imc_top_eco``
+     - folder of the top's layout
+   * - ``HANDOFF_TOP_STAGE``
+     - ``12_eco_final``
+     - stage whose database and DEF are read
+   * - ``HANDOFF_TOP_SIGNOFF``
+     - ``build/signoff/imc_top_eco/report.json``
+     - the top's sign-off report
+   * - ``HANDOFF_CHECKS``
+     - ``build/checks/eco``
+     - project checks of that top, whose flat timing and trunk logs are
+       reused while they are newer than both layouts
+
+Release 1.0 is rebuilt with ``HANDOFF_TOP=build/imc_top``,
+``HANDOFF_TOP_STAGE=9_final``,
+``HANDOFF_TOP_SIGNOFF=build/signoff/imc_top/report.json`` and
+``HANDOFF_CHECKS=build/checks``.
 
 Contents
 --------
@@ -51,8 +82,9 @@ Contents
      - ``aged_timing.txt``, ``trunk_imc_chan.txt``, ``trunk_imc_top.txt``
      - below
    * - ``MANIFEST.txt``
-     - every other file with its size, SHA-256, the commit and the make
-       target that built it
+     - the layout, sign-off run and verdict of each level, then every other
+       file with its size, SHA-256, the commit and the make target that
+       built it
      - the file list fails if the folder holds a file that no target built
 
 Constraints
@@ -69,13 +101,14 @@ to every port delay, so the copy names ports and clocks only.
 
 The corner role matters for two reasons:
 
-- The clock arrival differs by corner (about 2.9 ns at slow and 1.2 ns at
-  fast on the top), so one port delay cannot serve every corner.
+- The clock arrival differs by corner, so one port delay cannot serve every
+  corner. On the release 1.1 top the late arrival of ``clk`` at its
+  reference register is 2.48 ns at slow and 1.05 ns at fast.
 - Sign-off's timer counts from the reference register's late arrival on max
   paths and from its early arrival on min paths, for inputs and outputs
   alike. The values follow that rule. The layout tool's own timer takes the
-  early arrival for an output's max path, which would make the output setup
-  slacks about 0.29 ns worse than sign-off's on the top.
+  early arrival for an output's max path, which made the output setup
+  slacks about 0.29 ns worse than sign-off's on the release 1.0 top.
 
 Each file begins with its level, mode and corner role, the reference
 register and its early and late arrival, and how the aged derate applies.
@@ -105,7 +138,7 @@ A view per mode is needed because the modes time different arcs:
   shift views of a level have the same arcs.
 
 The model writer treats the derates of the session in two ways, which we
-measured on the top at the slow corner:
+measured on the release 1.0 top at the slow corner:
 
 - Setup and hold checks and the minimum period carry them. A late cell
   derate of 1.5 moved the setup arc of ``chirp_start`` from -1.823 ns to
@@ -115,7 +148,8 @@ measured on the top at the slow corner:
   1.5. The timer that reads the view applies the derates of its own
   constraints to them, as to any cell.
 
-The driving cell on the ports makes no difference to the model. The top's
+On the release 1.0 top, the driving cell on the ports made no difference to
+the model. The top's
 constraints set it whatever the session, and a view written without it was
 identical byte for byte. Nor do the loads and slews set on the ports in the
 writing session: with ``set_load 0`` on every output, or an input transition
@@ -128,7 +162,7 @@ Writer of the views
 
 The views are written by the layout tool. Since its clock-to-output arcs
 miss sign-off by more than 10 ps in a few cases (below), we also wrote the
-ten views of the top with OpenROAD's ``write_timing_model``. That session
+ten views of the release 1.0 top with OpenROAD's ``write_timing_model``. That session
 read the final DEF over the kit's technology and cell LEF and the
 partition's LEF and Liberty views, the hand-off's SPEF of the corner and
 the constraints of the mode as the current views do. Its model differs from
@@ -140,7 +174,7 @@ the layout tool's in three ways:
   takes for min paths. The layout tool writes an early and a late arc.
 - Its arcs depend on the output load alone, not on the clock slew.
 
-We read both back on the layouts of the release run and held each port
+We read both back on the release 1.0 layouts (run 15c) and held each port
 slack against the timed layout (see the read-back below):
 
 .. list-table::
@@ -180,11 +214,15 @@ their clock-to-output arcs take the top's derates like any other cell.
 Reports
 -------
 
-``aged_timing.txt`` lists the worst setup and hold slack of each mode and
+``aged_timing.txt`` first names the layout and sign-off run of each level.
+It lists the worst setup and hold slack of each mode and
 corner from the sign-off run of each level and from the flat timing of the
 top (``make flat-timing``, slow and fast only, at sign-off's RC corners),
 inside the partitions and across their edge, with the verdict of flat
-timing on the same layouts. A flat timing that fails is carried, as the
+timing on the same layouts. For release 1.1 the flat timing and the trunk
+logs are those of the ECO top's project checks (``make
+project-checks-eco``), and are remade with the same settings only when a
+layout is newer. A flat timing that fails is carried, as the
 trunk report is. It then
 lists the ten worst setup endpoints of ``func_aged`` at the slow corner and
 the ten worst hold endpoints at the fast corner of each level, timed in
@@ -192,8 +230,8 @@ OpenROAD on the final DEF with the hand-off's SPEF, with the fresh slack of
 the same endpoint beside each. The layout tool's timer read the
 partition's worst SRAM read 13 ps worse than sign-off's, so it times no
 path of this report. The trunk reports are the lines of ``make trunk-report`` for each
-level. They are copied whatever their outcome, since the miss is part of
-the release.
+level, headed by the layout that was read. They are copied whatever their
+outcome, since the miss is part of the release.
 
 Read-back
 ---------
@@ -221,7 +259,8 @@ setup). In the shift modes that is the case for ``rst_n``.
 
 For those rows the reference is the port's own slack, timed on the whole
 final top (``make handoff-reference``). A session per mode and corner reads
-the final DEF with the partition views of the top's sign-off, the hand-off's
+the top's final DEF (``12_eco_final`` for release 1.1) with the partition
+views of the top's sign-off, the hand-off's
 SPEF of the corner and ``constraints/imc_top.sdc`` with the mode and corner
 role set as sign-off sets them. It lists, for every port, the worst slack of
 each kind of check (setup, hold, recovery, removal, output setup and output
@@ -240,58 +279,76 @@ The 10 ps tolerance and the ports compared are the same as before.
 a copy of the ``func`` constraints at the slow corner, and the read-back
 stops on that port. ``make handoff-reference-bad`` times ``func`` at the
 slow corner with the min-RC SPEF, and every agreement row of that view
-fails.
+fails. On the ECO layout both fail as they must. The first stops on
+``rx0_i[0]``, and the second fails 2 of its 6 rows, which are its two
+agreement rows.
 
-Results on the release run
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Results on the ECO layout (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layouts are those of the release run, compared with its sign-off
-report of the top. With the rows that the report leaves open now held to
-the timed layout, 104 comparisons pass and 3 fail, against 53 and 8 on the
-same views before. ``make handoff`` therefore still fails at its last step.
-A second ``make handoff`` redid only the file list, which it left as it
-was, and the comparison, which is redone while it fails.
+These figures come from ``make handoff`` on the release 1.0 partition and
+the ECO top, compared with the ECO top's sign-off report of run 17
+(``HANDOFF_TOP_SIGNOFF=build/signoff/imc_top_eco_rec/report.json``). The
+release run's own ``make handoff`` compares with that run's report, the
+default. 92 comparisons pass and 3 fail, so ``make handoff`` still fails
+at its last step. A second ``make handoff`` redid only the file list, which
+it left as it was, and the comparison, which is redone while it fails.
+
+The ECO top's report names a port in 40 slack items, against 46 in release
+1.0. Its worst hold path now runs between two coefficient registers of
+``u_coef_bank`` inside the top in six views where release 1.0's started at
+``chirp_start`` or ``scan_in[14]``, so those items give no port row. The
+release 1.0 column is that release's read-back on run 15c's layouts,
+against its own sign-off report.
 
 .. list-table::
    :header-rows: 1
 
    * - comparison
      - modes and corners
-     - before
-     - now
+     - release 1.0
+     - release 1.1 (ECO)
    * - timed layout against each sign-off item that names a port
-     - every mode and corner (46 items)
-     - not made
+     - every mode and corner
      - within 0.5 ps (46 pass)
+     - within 0.5 ps (40 pass)
    * - ``rst_n`` removal
      - ``shift``, ``shift_aged``, every corner
-     - undecided (5 fail)
      - 4.6 to 5.7 ps worse than the timed layout (5 pass)
+     - 4.4 to 5.4 ps worse than the timed layout (5 pass)
    * - ``out0_i[11]`` output setup
      - ``func_aged`` at fast
      - 29.7 ps better (1 fail)
-     - unchanged (1 fail)
+     - 29.5 ps better (1 fail)
    * - ``out0_i[11]`` output setup
      - ``func_aged`` at slow
      - 12.8 ps worse (1 fail)
-     - unchanged (1 fail)
+     - 12.9 ps worse (1 fail)
    * - ``scan_out[4]`` output setup
      - ``shift_aged`` at slow
      - 16.5 ps worse (1 fail)
-     - unchanged (1 fail)
+     - 16.2 ps worse (1 fail)
    * - every other item and the bounds over all ports
      - every mode and corner
      - 53 pass
-     - 53 pass
+     - 47 pass
+   * - total
+     -
+     - 104 pass, 3 fail
+     - 92 pass, 3 fail
 
-With OpenROAD's views in place of the layout tool's, 11 of the 61 rows of
-the abstract passed.
+The three misses are the same ports, modes and corners as in release 1.0,
+and each figure lies within 0.3 ps of release 1.0's. In ``func`` at slow the
+same ``out0_i[11]`` arc passes at 9.2 ps (9.3 ps in release 1.0).
 
-The three misses are clock-to-output arcs of the top, and we traced the
-same kind of arc at the ports that run 14's report named, by timing each
-path once on the final top with the hand-off's SPEF and the project's
-constraints, in a session set up as those of ``make handoff-reference``.
-On the release run's layouts ``scan_out[0]`` at slow misses by 12.0 ps in
+Cause of the misses
+~~~~~~~~~~~~~~~~~~~
+
+The three misses are clock-to-output arcs of the top. We traced the same
+kind of arc on the release 1.0 layouts (run 15c) at the ports that run 14's
+report named, by timing each path once on the final top with the hand-off's
+SPEF and the project's constraints, in a session set up as those of ``make
+handoff-reference``. There ``scan_out[0]`` at slow misses by 12.0 ps in
 ``func`` and 22.1 ps in ``func_aged``, and ``out1_i[8]`` in ``func_aged``
 at fast by 29.9 ps.
 
@@ -312,33 +369,33 @@ reader derates as a data cell by 1.05. Sign-off derates those clock cells by
 1.092. The read-back arrival is 1.405 ns against 1.435 ns, so the read-back
 slack is 29.9 ps better.
 
-The misses of the release run's report follow the same two patterns.
+The misses in both releases follow the same two patterns.
 ``out0_i[11]`` in ``func_aged`` at fast leaves ``u_out_align`` as
-``out1_i[8]`` does and is 29.7 ps better. ``out0_i[11]`` in ``func_aged``
-and ``scan_out[4]`` in ``shift_aged``, both at slow, are 12.8 ps and 16.5 ps
-worse, from the lumped clock pin, the late arc and the aged derate on top
-wire. In ``func`` at slow the same ``out0_i[11]`` arc passes at 9.3 ps.
+``out1_i[8]`` does and reads better. ``out0_i[11]`` in ``func_aged`` and
+``scan_out[4]`` in ``shift_aged``, both at slow, read worse, from the
+lumped clock pin, the late arc and the aged derate on top wire.
 
-We made two attempts at these causes. OpenROAD's writer (above) moved
-``out1_i[8]`` to 11.5 ps but ``scan_out[0]`` to 146 ps and opened misses at
-nearly every port. In the layout tool's writer, neither the loads and slews
-on the ports nor any form of late cell derate in the writing session
-changed the clock-to-output arcs by more than 2 ps. All three misses are
-therefore limits of the model writer: it writes delay arcs without the
+We made two attempts at these causes on release 1.0. OpenROAD's writer
+(above) moved ``out1_i[8]`` to 11.5 ps but ``scan_out[0]`` to 146 ps and
+opened misses at nearly every port, so that 11 of the 61 rows of the
+abstract passed. In the layout tool's writer, neither the
+loads and slews on the ports nor any form of late cell derate in the writing
+session changed the clock-to-output arcs by more than 2 ps. All three misses
+are therefore limits of the model writer: it writes delay arcs without the
 session's derates, folds clock cells, data cells and wire into one arc, and
 lumps the clock net into one pin capacitance. No derate that a reader sets
-can match sign-off on both parts of such an arc. The rows are kept as
-failing comparisons, and the abstract's port slacks in these cases are
-estimates.
+can match sign-off on both parts of such an arc. No new attempt was made on
+the ECO layout. The rows are kept as failing comparisons, and the
+abstract's port slacks in these cases are estimates.
 
 Apart from the rows above, which are the ports that sign-off's report names,
-7,328 of the 8,030 port slacks of the ten views lie within 10 ps of the
-timed layout. Most of the others are in the aged modes (622 to 652 of about
-800 ports a view within 10 ps), for the derate causes above. These figures
-are not judged. The ``set_max_delay`` bound of ``rst_n`` and ``bus_rst_n``
-in the functional modes ends at a pin inside the top, which the abstract
-cannot hold, so at the abstract that bound reads 0.9 to 2.2 ns better than
-on the layout.
+7,330 of the 8,030 port slacks of the ten views of the ECO top lie within
+10 ps of the timed layout (7,328 in release 1.0). Most of the others are in
+the aged modes (622 to 652 of about 800 ports a view within 10 ps), for the
+derate causes above. These figures are not judged. The ``set_max_delay``
+bound of ``rst_n`` and ``bus_rst_n`` in the functional modes ends at a pin
+inside the top, which the abstract cannot hold, so at the abstract that
+bound reads 0.9 to 2.2 ns better than on the layout.
 
 Open points
 -----------

@@ -3,7 +3,7 @@
 # their sign-off runs. Every input must exist: a missing one stops the target.
 
 HANDOFF := build/handoff
-HANDOFF_WORK := $(CHECKS)/handoff
+HANDOFF_WORK := build/checks/handoff
 HANDOFF_LEVELS := imc_chan imc_top
 HANDOFF_MODES := func func_aged shift shift_aged
 HANDOFF_ROLES := slow typ fast
@@ -11,11 +11,30 @@ HANDOFF_AGED_ROLES := slow fast
 HANDOFF_TOLERANCE := 0.010
 HANDOFF_AGREEMENT := 0.001                 # reference timing against sign-off
 
+# LAYOUTS
+# Release 1.1 hands off the ECO's layout of the top, with its own sign-off
+# run, and the release 1.0 partition. Another layout of imc_top (release 1.0
+# is build/imc_top at 9_final) can be set with the four variables below. Flat
+# timing and the trunk reports are those of the project checks of that top.
+HANDOFF_TOP ?= build/imc_top_eco
+HANDOFF_TOP_STAGE ?= 12_eco_final
+HANDOFF_TOP_SIGNOFF ?= build/signoff/imc_top_eco/report.json
+HANDOFF_CHECKS ?= build/checks/eco
+handoff_dir = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP),build/$(1))
+handoff_stage = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP_STAGE),9_final)
+handoff_layout = $(call handoff_dir,$(1))/$(call handoff_stage,$(1)).odb
+handoff_signoff = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP_SIGNOFF),build/signoff/$(1)/report.json)
+# The sessions' own OUT comes after the one that the layout and timing
+# functions set, so the later assignment names the hand-off's folder.
+handoff_env = OUT=$(call handoff_dir,$(1)) STAGE=$(call handoff_stage,$(1))
+HANDOFF_CHECK_VARS := CHECK_TOP=$(HANDOFF_TOP) CHECK_TOP_STAGE=$(HANDOFF_TOP_STAGE) CHECKS=$(HANDOFF_CHECKS)
+HANDOFF_FLAT := $(HANDOFF_CHECKS)/flat
+
 # The RC corner that sign-off extracts for each timing corner. The hand-off's
 # own SPEF of that RC corner serves every view, constraint and path list.
 corner_rc = $(word 2,$(subst :, ,$(filter $(1):%,slow:max typ:nom fast:min)))
 handoff_parasitics = $(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef
-HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),build/signoff/$(level)/report.json)
+HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_signoff,$(level)))
 
 HANDOFF_GDS := $(HANDOFF_LEVELS:%=$(HANDOFF)/gds/%.gds)
 HANDOFF_NETLISTS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level)_lvs.v)
@@ -53,22 +72,26 @@ $(HANDOFF_SIGNOFF):
 $(HANDOFF)/gds/imc_chan.gds: $(CHAN)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(HANDOFF)/gds/imc_top.gds: $(TOP)/final.gds
+$(HANDOFF)/gds/imc_top.gds: $(HANDOFF_TOP)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # NETLISTS
-$(HANDOFF)/netlist/%.v $(HANDOFF)/netlist/%_lvs.v: build/%/9_final.odb scripts/handoff_netlist.tcl
-	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	$(call layout,$*,scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$*.log,TIMING_NETLIST=$(HANDOFF)/netlist/$*.v LVS_NETLIST=$(HANDOFF)/netlist/$*_lvs.v)
-	@grep -h 'instances' $(HANDOFF_WORK)/logs/netlist_$*.log
+# $(call handoff_netlist,LEVEL)
+define handoff_netlist
+$(HANDOFF)/netlist/$(1).v $(HANDOFF)/netlist/$(1)_lvs.v &: $(call handoff_layout,$(1)) scripts/handoff_netlist.tcl
+	@mkdir -p $(HANDOFF)/netlist $(HANDOFF_WORK)/logs
+	$$(call layout,$(1),scripts/handoff_netlist.tcl,$(HANDOFF_WORK)/logs/netlist_$(1).log,$(call handoff_env,$(1)) TIMING_NETLIST=$(HANDOFF)/netlist/$(1).v LVS_NETLIST=$(HANDOFF)/netlist/$(1)_lvs.v)
+	@grep -h 'instances' $(HANDOFF_WORK)/logs/netlist_$(1).log
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlist,$(level))))
 
 # CONSTRAINTS
 # $(call handoff_sdc,LEVEL,MODE,ROLE)
 define handoff_sdc
-$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: build/$(1)/9_final.odb constraints/$(1).sdc $(call handoff_parasitics,$(1),$(3)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: $(call handoff_layout,$(1)) constraints/$(1).sdc $(call handoff_parasitics,$(1),$(3)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/raw
-	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log,MODE=$(2) CORNER=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(3)) RAW=$(HANDOFF_WORK)/raw/$(1)_$(2)_$(3).sdc SDC=$$@)
+	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log,$(call handoff_env,$(1)) MODE=$(2) CORNER=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(3)) RAW=$(HANDOFF_WORK)/raw/$(1)_$(2)_$(3).sdc SDC=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_sdc,$(level),$(mode),$(role))))))
 
@@ -77,64 +100,69 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach role
 # also writes the LEF.
 # $(call handoff_view,LEVEL,MODE,ROLE)
 define handoff_view
-$(HANDOFF)/lib/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),$(HANDOFF)/lef/$(1).lef) &: build/$(1)/9_final.odb constraints/$(1).sdc \
+$(HANDOFF)/lib/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),$(HANDOFF)/lef/$(1).lef) &: $(call handoff_layout,$(1)) constraints/$(1).sdc \
   $(call handoff_parasitics,$(1),$(3)) scripts/handoff_views.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
 	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/lef $(HANDOFF_WORK)/logs
-	$$(call layout,$(1),scripts/handoff_views.tcl,$(HANDOFF_WORK)/logs/view_$(1)_$(2)_$(3).log,MODE=$(2) CORNER=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(3)) VIEWS_OUT=$(HANDOFF)/lib $(if $(filter func_slow,$(2)_$(3)),LEF=$(HANDOFF)/lef/$(1).lef))
+	$$(call layout,$(1),scripts/handoff_views.tcl,$(HANDOFF_WORK)/logs/view_$(1)_$(2)_$(3).log,$(call handoff_env,$(1)) MODE=$(2) CORNER=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(3)) VIEWS_OUT=$(HANDOFF)/lib $(if $(filter func_slow,$(2)_$(3)),LEF=$(HANDOFF)/lef/$(1).lef))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_view,$(level),$(call view_mode,$(view)),$(call view_role,$(view))))))
 
 # PARASITICS
+# The extraction function takes the top's folder from CHECK_TOP, which is set
+# here to the hand-off's top.
 # $(call handoff_spef,LEVEL,ROLE)
 define handoff_spef
-$(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef: build/$(1)/9_final.odb scripts/level_parasitics.tcl
+$(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef: CHECK_TOP = $(HANDOFF_TOP)
+$(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef: $(call handoff_layout,$(1)) scripts/level_parasitics.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/extracted
-	$$(call level_parasitics,$(1),9_final,1,$(call corner_rc,$(2)),$$@,$(HANDOFF_WORK)/extracted/$(1)_$(2).v,$(HANDOFF_WORK)/logs/spef_$(1)_$(2).log)
+	$$(call level_parasitics,$(1),$(call handoff_stage,$(1)),1,$(call corner_rc,$(2)),$$@,$(HANDOFF_WORK)/extracted/$(1)_$(2).v,$(HANDOFF_WORK)/logs/spef_$(1)_$(2).log)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_spef,$(level),$(role)))))
 
 # REPORTS
-# The flat figures and the trunk logs are remade when a layout is newer.
-# Flat timing and the trunk report fail while they find a miss, and that
-# outcome is what the hand-off carries, so only a log without its figures or
-# its verdict stops here.
-$(FLAT)/figures.txt $(FLAT)/compare.txt &: $(CHAN)/9_final.odb $(TOP)/9_final.odb scripts/flat_timing.tcl scripts/level_parasitics.tcl \
-  scripts/flat_compare.py build/signoff/imc_chan/report.json
-	$(MAKE) flat-timing || true
-	grep -q '^figure flat ' $(FLAT)/figures.txt
-	grep -q '^PASS: \|^FAIL: ' $(FLAT)/compare.txt
-$(CHECKS)/trunk/imc_chan.log: $(CHAN)/9_final.odb scripts/trunk_report.tcl
-	$(MAKE) trunk-report-chan || true
-$(CHECKS)/trunk/imc_top.log: $(TOP)/9_final.odb scripts/trunk_report.tcl
-	$(MAKE) trunk-report-top || true
+# The flat figures and the trunk logs are remade, with the checks read from
+# the hand-off's top, when a layout is newer. Flat timing and the trunk report
+# fail while they find a miss, and that outcome is what the hand-off carries,
+# so only a log without its figures or its verdict stops here.
+$(HANDOFF_FLAT)/figures.txt $(HANDOFF_FLAT)/compare.txt &: $(CHAN)/9_final.odb $(call handoff_layout,imc_top) scripts/flat_timing.tcl \
+  scripts/level_parasitics.tcl scripts/flat_compare.py build/signoff/imc_chan/report.json
+	$(MAKE) $(HANDOFF_CHECK_VARS) flat-timing || true
+	grep -q '^figure flat ' $(HANDOFF_FLAT)/figures.txt
+	grep -q '^PASS: \|^FAIL: ' $(HANDOFF_FLAT)/compare.txt
+$(HANDOFF_CHECKS)/trunk/imc_chan.log: $(CHAN)/9_final.odb scripts/trunk_report.tcl
+	$(MAKE) $(HANDOFF_CHECK_VARS) trunk-report-chan || true
+$(HANDOFF_CHECKS)/trunk/imc_top.log: $(call handoff_layout,imc_top) scripts/trunk_report.tcl
+	$(MAKE) $(HANDOFF_CHECK_VARS) trunk-report-top || true
 
-$(HANDOFF)/reports/trunk_%.txt: $(CHECKS)/trunk/%.log
+$(HANDOFF)/reports/trunk_%.txt: $(HANDOFF_CHECKS)/trunk/%.log
 	@mkdir -p $(@D)
 	grep -q '^segments off the trunk rule: ' $<
-	{ echo "Clock trunk report of $*, from its final layout (make trunk-report)."; echo; \
+	{ echo "Clock trunk report of $*, from $(call handoff_layout,$*) (make trunk-report)."; echo; \
 	  grep -E '^(off rule|trunk nets|segments off)' $<; } > $@
 
 # The path lists are timed in sign-off's timer, which the layout tool's
 # differs from by 13 ps on the partition's worst SRAM read.
 # $(call handoff_paths,LEVEL,ROLE)
 define handoff_paths
-$(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: build/$(1)/9_final.odb constraints/$(1).sdc $(call handoff_parasitics,$(1),$(2)) scripts/handoff_paths.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+$(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: $(call handoff_layout,$(1)) constraints/$(1).sdc $(call handoff_parasitics,$(1),$(2)) scripts/handoff_paths.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
-	$$(call reference_timing,$(1),scripts/handoff_paths.tcl,$(HANDOFF_WORK)/logs/paths_$(1)_$(2).log,MODE=func_aged CORNER=$(2) PARASITICS=$(call handoff_parasitics,$(1),$(2)) PATHS=$$@)
+	$$(call reference_timing,$(1),scripts/handoff_paths.tcl,$(HANDOFF_WORK)/logs/paths_$(1)_$(2).log,$(call handoff_env,$(1)) MODE=func_aged CORNER=$(2) PARASITICS=$(call handoff_parasitics,$(1),$(2)) PATHS=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_AGED_ROLES),$(eval $(call handoff_paths,$(level),$(role)))))
 
-$(HANDOFF)/reports/aged_timing.txt: $(HANDOFF_LEVELS:%=build/signoff/%/report.json) $(FLAT)/figures.txt $(FLAT)/compare.txt $(HANDOFF_PATHS) scripts/handoff_report.py
+$(HANDOFF)/reports/aged_timing.txt: $(HANDOFF_SIGNOFF) $(HANDOFF_FLAT)/figures.txt $(HANDOFF_FLAT)/compare.txt $(HANDOFF_PATHS) scripts/handoff_report.py
 	@mkdir -p $(@D)
-	python3 scripts/handoff_report.py --flat $(FLAT)/figures.txt --flat-verdict $(FLAT)/compare.txt \
-	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) build/signoff/$(level)/report.json $(HANDOFF_WORK)/paths/$(level)_func_aged_slow.txt $(HANDOFF_WORK)/paths/$(level)_func_aged_fast.txt) \
+	python3 scripts/handoff_report.py --flat $(HANDOFF_FLAT)/figures.txt --flat-verdict $(HANDOFF_FLAT)/compare.txt \
+	  $(foreach level,$(HANDOFF_LEVELS),--level $(level) $(call handoff_layout,$(level)) $(call handoff_signoff,$(level)) \
+	    $(HANDOFF_WORK)/paths/$(level)_func_aged_slow.txt $(HANDOFF_WORK)/paths/$(level)_func_aged_fast.txt) \
 	  --out $@
 
 # FILE LIST
 # Remade on every call, since the commit can change without any file, and
 # replaced only when its content differs.
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) $(HANDOFF_SIGNOFF) scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $@.new \
+	  $(foreach level,$(HANDOFF_LEVELS),--source $(level) $(call handoff_layout,$(level)) $(call handoff_signoff,$(level))) \
 	  --target handoff-gds $(HANDOFF_GDS) --target handoff-netlists $(HANDOFF_NETLISTS) \
 	  --target handoff-sdc $(HANDOFF_SDC) --target handoff-views $(HANDOFF_LEF) $(HANDOFF_LIB) \
 	  --target handoff-spef $(HANDOFF_SPEF) --target handoff-reports $(HANDOFF_REPORTS)
@@ -161,16 +189,16 @@ $(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_readback,$(call view_mode,
 # agrees with every figure that the report does name.
 # $(call handoff_reference,MODE,ROLE)
 define handoff_reference
-$(HANDOFF_WORK)/reference/$(1)_$(2).log: $(TOP)/9_final.odb constraints/imc_top.sdc $(call handoff_parasitics,imc_top,$(2)) scripts/handoff_reference.tcl $(VIEW_FILES)
-	$$(call reference_timing,imc_top,scripts/handoff_reference.tcl,$$@.new,MODE=$(1) CORNER=$(2) PARASITICS=$(call handoff_parasitics,imc_top,$(2)))
+$(HANDOFF_WORK)/reference/$(1)_$(2).log: $(call handoff_layout,imc_top) constraints/imc_top.sdc $(call handoff_parasitics,imc_top,$(2)) scripts/handoff_reference.tcl $(VIEW_FILES)
+	$$(call reference_timing,imc_top,scripts/handoff_reference.tcl,$$@.new,$(call handoff_env,imc_top) MODE=$(1) CORNER=$(2) PARASITICS=$(call handoff_parasitics,imc_top,$(2)))
 	grep -q '^reference ' $$@.new
 	mv $$@.new $$@
 endef
 $(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_reference,$(call view_mode,$(view)),$(call view_role,$(view)))))
 
 $(HANDOFF_WORK)/readback.txt: $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.log) $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/reference/%.log) \
-  build/signoff/imc_top/report.json scripts/handoff_compare.py
-	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --agreement $(HANDOFF_AGREEMENT) build/signoff/imc_top/report.json \
+  $(HANDOFF_TOP_SIGNOFF) scripts/handoff_compare.py
+	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --agreement $(HANDOFF_AGREEMENT) $(HANDOFF_TOP_SIGNOFF) \
 	  $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/readback/%.log) $(HANDOFF_READBACK:%=$(HANDOFF_WORK)/reference/%.log) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -184,8 +212,8 @@ handoff-readback-bad: $(HANDOFF)/lef/imc_top.lef $(HANDOFF)/lib/imc_top_func_slo
 
 # Failing case: the reference of func at the slow corner is timed with the
 # min-RC SPEF, so it no longer agrees with sign-off.
-handoff-reference-bad: $(TOP)/9_final.odb $(call handoff_parasitics,imc_top,fast) scripts/handoff_reference.tcl \
-  $(HANDOFF_WORK)/readback/func_slow.log build/signoff/imc_top/report.json scripts/handoff_compare.py
-	$(call reference_timing,imc_top,scripts/handoff_reference.tcl,$(HANDOFF_WORK)/reference/wrong_rc/func_slow.log,MODE=func CORNER=slow PARASITICS=$(call handoff_parasitics,imc_top,fast))
-	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --agreement $(HANDOFF_AGREEMENT) build/signoff/imc_top/report.json \
+handoff-reference-bad: $(call handoff_layout,imc_top) $(call handoff_parasitics,imc_top,fast) scripts/handoff_reference.tcl \
+  $(HANDOFF_WORK)/readback/func_slow.log $(HANDOFF_TOP_SIGNOFF) scripts/handoff_compare.py
+	$(call reference_timing,imc_top,scripts/handoff_reference.tcl,$(HANDOFF_WORK)/reference/wrong_rc/func_slow.log,$(call handoff_env,imc_top) MODE=func CORNER=slow PARASITICS=$(call handoff_parasitics,imc_top,fast))
+	python3 scripts/handoff_compare.py --tolerance $(HANDOFF_TOLERANCE) --agreement $(HANDOFF_AGREEMENT) $(HANDOFF_TOP_SIGNOFF) \
 	  $(HANDOFF_WORK)/readback/func_slow.log $(HANDOFF_WORK)/reference/wrong_rc/func_slow.log

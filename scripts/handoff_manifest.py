@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import json
 import os
 import subprocess
 import sys
@@ -24,8 +25,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", nargs=3, action="append", required=True, metavar=("LEVEL", "LAYOUT", "REPORT"))
     parser.add_argument("--target", nargs="+", action="append", required=True, metavar=("TARGET", "FILE"))
     args = parser.parse_args()
+
+    sources = [f"{'level':<10}{'layout':<40}{'sign-off run':<16}{'verdict':<9}report"]
+    for level, layout, report_path in args.source:
+        with open(report_path) as source:
+            report = json.load(source)
+        if report.get("verdict") is None:
+            print(f"{report_path}: no verdict")
+            return 1
+        sources.append(f"{level:<10}{layout:<40}{report.get('name', level):<16}{report['verdict']:<9}{report_path}")
 
     targets = {}
     for target, *files in args.target:
@@ -54,7 +65,7 @@ def main():
         full = os.path.join(args.folder, path)
         rows.append(f"{path:<40}{os.path.getsize(full):>12}  {checksum(full)}  {revision}  {targets[path]}")
     with open(args.out, "w") as sink:
-        sink.write("\n".join(rows) + "\n")
+        sink.write("\n".join(sources + [""] + rows) + "\n")
     print(f"{len(found)} files listed in {args.out}")
     return 0
 

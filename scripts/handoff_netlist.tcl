@@ -1,6 +1,7 @@
 source flow/common.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_final"}]
 read_libraries {slow}
-read_db $out/9_final.odb
+read_db $out/$stage.odb
 set block [ord::get_db_block]
 
 # PHYSICAL-ONLY CELLS

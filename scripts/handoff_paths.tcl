@@ -1,10 +1,11 @@
 source flow/common.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_final"}]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
 # LAYOUT AND PARASITICS
 read_libraries [list $corner]
-read_def $out/9_final.def
+read_def $out/$stage.def
 read_spef $::env(PARASITICS)
 
 # CONSTRAINTS AS SIGN-OFF READS THEM

@@ -1,4 +1,5 @@
 source flow/common.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_final"}]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
@@ -6,7 +7,7 @@ set corner $::env(CORNER)
 # The whole final top with the hand-off's SPEF of the corner, timed through
 # the partition views of its sign-off.
 read_libraries [list $corner]
-read_def $out/9_final.def
+read_def $out/$stage.def
 read_spef $::env(PARASITICS)
 
 # CONSTRAINTS AS SIGN-OFF READS THEM

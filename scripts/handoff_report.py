@@ -62,7 +62,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flat", required=True)
     parser.add_argument("--flat-verdict", required=True)
-    parser.add_argument("--level", nargs=4, action="append", metavar=("NAME", "REPORT", "SLOW_PATHS", "FAST_PATHS"), required=True)
+    parser.add_argument("--level", nargs=5, action="append", metavar=("NAME", "LAYOUT", "REPORT", "SLOW_PATHS", "FAST_PATHS"), required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -76,14 +76,18 @@ def main():
         "fast corners only. Aged modes add 4% late derate on every cell at the slow and typical",
         "corners and on clock-path cells at the fast corner.",
         "",
-        f"{'level':<10}{'corner':<8}{'check':<7}" + "".join(f"{mode:>12}" for mode in MODES),
     ]
-    for name, report_path, _, _ in args.level:
+    reports = {}
+    for name, layout, report_path, _, _ in args.level:
         with open(report_path) as source:
             report = json.load(source)
         if report.get("verdict") is None:
             sys.exit(f"{report_path}: no verdict")
-        figures = report["figures"]
+        reports[name] = report
+        lines.append(f"{name:<10}layout {layout}, sign-off run {report.get('name', name)} ({report_path}, {report['verdict']})")
+    lines += ["", f"{'level':<10}{'corner':<8}{'check':<7}" + "".join(f"{mode:>12}" for mode in MODES)]
+    for name, _, report_path, _, _ in args.level:
+        figures = reports[name]["figures"]
         for corner, corner_name in CORNERS:
             for check in ("setup", "hold"):
                 values = [figure(figures, f"{check}_slack_{mode}_{corner_name}_ns", report_path) for mode in MODES]
@@ -110,7 +114,7 @@ def main():
     ]
     lines += read_verdict(args.flat_verdict) + [""]
 
-    for name, report_path, slow_paths, fast_paths in args.level:
+    for name, _, _, slow_paths, fast_paths in args.level:
         for corner, path in (("slow", slow_paths), ("fast", fast_paths)):
             rows = read_paths(path)
             check = rows[0][0]

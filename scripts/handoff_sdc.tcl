@@ -1,4 +1,5 @@
 source flow/common.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_final"}]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set aged [expr {$mode in {func_aged shift_aged}}]
@@ -6,7 +7,7 @@ set aged [expr {$mode in {func_aged shift_aged}}]
 # LAYOUT AND PARASITICS
 # One corner a session, with sign-off's own extraction of that corner.
 read_libraries [list $corner]
-read_db $out/9_final.odb
+read_db $out/$stage.odb
 read_spef $::env(PARASITICS)
 
 # CONSTRAINTS AS SIGN-OFF READS THEM

@@ -1,4 +1,5 @@
 source flow/common.tcl
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "9_final"}]
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set name ${level}_${mode}_$corner
@@ -7,7 +8,7 @@ set name ${level}_${mode}_$corner
 # One corner a session, or a fast view would carry the slow clock-to-output.
 # The top reads the partition views that its own sign-off timed.
 read_libraries [list $corner]
-read_db $out/9_final.odb
+read_db $out/$stage.odb
 read_spef $::env(PARASITICS)
 
 # CONSTRAINTS OF THE MODE
