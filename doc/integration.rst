@@ -15,6 +15,38 @@ fresh clone, on the frozen RTL of commit caecaf4, with the sign-off of both
 levels and the project's checks on the same layouts. The other figures are
 the specification's or are marked as estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register, ``CH_MASK`` at 0x02C (reset 0xF), which
+leaves a failed or saturated channel out of the interference detector's sum.
+It is specified in the interface document, with the edge at which a write
+counts for a frame's decision. Software detects release 1.0 by its SLVERR at
+0x02C. Two notes for the driver:
+
+- The thresholds compare with the sum of the counted channels, so with one
+  channel masked they detect a weaker interferer only if ``THR_ON`` and
+  ``THR_OFF`` are scaled by three quarters.
+- To change ``ADAPT_MODE`` and the mask for the same frame, write
+  ``CH_MASK`` first and ``CTRL`` after its write response.
+
+The register was added as an ECO on the routed release 1.0 top (run 17). For
+the SoC:
+
+- Ports, pins, outline, supply straps and feed points are those of release
+  1.0, and the partition's GDS, LEF and views are unchanged.
+- The top's GDS, netlists, views and SPEF are new and come from the ECO top,
+  in the hand-off as before.
+- Chain 17 (``bus_clk``) has 1,019 flops, four more than in release 1.0,
+  because the four mask flops were stitched into it. Test patterns made for
+  release 1.0 do not fit it. The other chains are unchanged.
+- The worst setup of the top in ``func_aged`` at the slow corner is +0.581 ns
+  (+0.699 ns in release 1.0), on the path from the mask through the
+  detector's pair adders. Hold at the fast corner is +0.139 ns.
+
+Figures below that are marked run 15c are release 1.0's, and the layouts of
+the partition and of every start cell of the top are unchanged by the ECO.
+
 Outline and pins
 ----------------
 
@@ -285,7 +317,7 @@ each chain shifts on one clock only, so no chain needs a lockup latch.
    * - ``scan_in[17]``
      - ``bus_clk``
      - top registers on ``bus_clk``
-     - 1,015
+     - 1,015 (1,019 in release 1.1)
 
 Each chain leaves on the ``scan_out`` bit of the same index. Both clocks shift
 at 25 MHz as described under clocks, so the longest chain takes 1,069 cycles,

@@ -289,6 +289,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 7,348,683
      - 6,681
+   * - 17
+     - 0f137e0
+     - imc_chan
+     - sign-off PASS in a clean run, layout of run 15c's flow
+     - +0.409
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
+   * - 17
+     - 0f137e0
+     - imc_top ECO
+     - sign-off PASS in a clean run, the ECO on the release top
+     - +0.581
+     - 0.000
+     - +0.139
+     - 0
+     - 0
+     - 7,348,683
+     - 6,873
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The
