@@ -311,6 +311,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 7,348,683
      - 6,873
+   * - 18
+     - 3390904
+     - imc_chan
+     - release bars PASS, layout of run 17
+     - +0.409
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 1,605,526
+     - 41,356
+   * - 18
+     - 3390904
+     - imc_top ECO
+     - release bars PASS, layout of run 17
+     - +0.581
+     - 0.000
+     - +0.139
+     - 0
+     - 0
+     - 7,348,683
+     - 6,873
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The

@@ -123,6 +123,20 @@ configuration in `signoff/` ends with SIGNOFF PASS. Open misses stand in
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 
+## Release 1.1
+
+Release 1.1 is commit 3390904, built from the layouts of run 17
+(`runs/18-release.rst`). `signoff run --release` gives SIGNOFF PASS for the
+partition and the ECO top. It adds `CH_MASK` at 0x02C and changes no port,
+pin, partition or other register. `make handoff` builds the same set of files
+as for release 1.0, the top's from the ECO top and the partition's unchanged
+(its GDS has release 1.0's checksum).
+
+Release 1.1 is not signed off as a whole: its read-back of the top's
+abstract misses sign-off by 12.9 to 29.5 ps in 3 of 95 comparisons, the same
+three as in release 1.0 (`signoff/pending`, `doc/handoff.rst`). The layouts
+themselves are signed off (run 17).
+
 ## Release 1.0
 
 Release 1.0 is commit a9d68dd, built from the layouts of run 15c
@@ -137,4 +151,6 @@ all built by `make handoff`.
 Release 1.0 is not signed off as a whole: its read-back of the top's
 abstract misses sign-off by 12.8 to 29.7 ps in 3 of 107 comparisons
 (`signoff/pending`, `doc/handoff.rst`). The layouts themselves are signed
-off (run 15c).
+off (run 15c). `make signoff` at that commit still rebuilds it, since the
+release 1.0 RTL, constraints and layout scripts are those of this
+repository, unchanged.
