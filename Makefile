@@ -17,14 +17,14 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 .PHONY: all ci function function-chan function-top signoff project-checks synth-chan floorplan-chan grid-chan gplace-chan place-chan cts-chan groute-chan route-chan final-chan \
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
         floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
-        eco-src synth-eco eco-top report-eco eco-patch-bad eq-eco eco-frozen eco-frozen-check project-checks-eco \
-        function-eco early-eco eq-eco-bad bench-eco FORCE
+        FORCE
 FORCE:
 
 all: final-chan views-chan final-top pictures
@@ -188,122 +188,10 @@ $(TOP)/reports/%_func_aged_slow.summary.rpt: $(TOP)/%.odb $(VIEW_FILES) flow/rep
 	$(call layout,imc_top,flow/report_stage.tcl,$(TOP)/reports/$*_func_aged_slow.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=slow)
 	$(call layout,imc_top,flow/report_stage.tcl,$(TOP)/reports/$*_func_aged_fast.log,STAGE=$* SIGNOFF_MODE=func_aged SIGNOFF_ROLE=fast)
 
-# ECO 1: CH_MASK (release 1.1)
-# The patch in eco/ is applied to a copy of the frozen RTL and testbench. Its
-# synthesis is compared cone by cone with the release synthesis, and the
-# changed cones are built into the routed release top. The partition and the
-# release databases stay as they are.
-ECO := build/imc_top_eco
-ECO_SRC := build/eco/src
-ECO_PATCH := eco/ch_mask.patch
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_CONES := $(ECO)/cones
-
-eco-src: $(ECO_SRC)/applied
-synth-eco: $(ECO)/synth.v
-eco-top: $(ECO)/final.gds report-eco
-
-# The testbench runs on the patched copy, with its run of the channel mask.
-bench-eco: $(ECO_SRC)/applied
-	$(MAKE) -f tools/sim.mk bench SIM_DIR=build/tb_eco SIM_RTL="$(ECO_RTL)" SIM_BENCH=$(ECO_SRC)/tb/imc_tb.sv RUN="$(SIM_RUNS) mask"
-
-# A patch that does not apply exactly stops here. The list of the patched
-# files' checksums is what later stages depend on.
-ECO_COPIED = $(RTL) $(INCLUDES) tb/imc_tb.sv $(wildcard tests/unit/*/*.sv)
-$(eval $(call stamp,$(ECO_SRC)/patch.sha,$(ECO_COPIED) $(ECO_PATCH)))
-$(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/unit $(ECO_SRC)/tests/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log 2>&1 \
-	  || { cat $(ECO_SRC)/patch.log; echo "ECO: $(ECO_PATCH) does not apply"; exit 1; }
-	cat $(ECO_SRC)/patch.log
-	cd $(ECO_SRC) && sha256sum rtl/* tb/* > applied
-
-$(eval $(call stamp,$(ECO)/synth.sha,$(ECO_SRC)/applied $(INCLUDES) tools/synth.tcl constraints/imc_top.sdc))
-$(ECO)/synth.v: $(ECO)/synth.sha
-	$(call synthesize_into,imc_top,imc_chan,$(ECO),$(ECO_RTL))
-
-# Connection lists of the release synthesis, the patched synthesis and the
-# routed release top, the cone comparison and the edits for the layout.
-$(eval $(call stamp,$(ECO)/edits.sha,$(TOP)/synth.v $(ECO)/synth.v $(TOP)/9_final.odb $(CHAN_VIEWS)/imc_chan.lef eco/cones.py eco/netlist_dump.tcl))
-$(ECO)/edits.txt: $(ECO)/edits.sha
-	rm -rf $(ECO_CONES) && mkdir -p $(ECO_CONES)/in
-	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/start.log,NETLIST=$(TOP)/synth.v DUMP=$(ECO_CONES)/start.txt)
-	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/patched.log,NETLIST=$(ECO)/synth.v DUMP=$(ECO_CONES)/patched.txt)
-	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/layout.log,NETLIST=$(TOP)/final.v DUMP=$(ECO_CONES)/layout.txt)
-	python3 eco/cones.py cut $(ECO_CONES)/start.txt $(ECO_CONES)/patched.txt --golden $(ECO_CONES)/in/golden.v \
-	  --candidate $(ECO_CONES)/in/candidate.v --points $(ECO_CONES)/points.tsv
-	$(call cone_check,$(ECO_CONES))
-	python3 eco/cones.py edits $(ECO_CONES)/start.txt $(ECO_CONES)/patched.txt --points $(ECO_CONES)/points.tsv \
-	  --differ $(ECO_CONES)/differ.txt --layout $(ECO_CONES)/layout.txt --out $@
-
-ECO_ENV = OUT=$(ECO) START=$(TOP)/9_final.odb EDITS=$(ECO)/edits.txt
-
-$(eval $(call stamp,$(ECO)/10_eco.sha,$(ECO)/edits.txt $(TOP)/9_final.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_top.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
-$(ECO)/10_eco.odb: $(ECO)/10_eco.sha
-	@mkdir -p $(ECO)/reports
-	$(call layout,imc_top,eco/eco_top.tcl,$(ECO)/10_eco.log,$(ECO_ENV))
-
-$(eval $(call stamp,$(ECO)/11_eco_repair.sha,$(ECO)/10_eco.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_repair.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
-$(ECO)/11_eco_repair.odb: $(ECO)/11_eco_repair.sha
-	$(call layout,imc_top,eco/eco_repair.tcl,$(ECO)/11_eco_repair.log,$(ECO_ENV))
-
-$(eval $(call stamp,$(ECO)/12_eco_final.sha,$(ECO)/11_eco_repair.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_finish.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
-$(ECO)/12_eco_final.odb: $(ECO)/12_eco_final.sha
-	$(call layout,imc_top,eco/eco_finish.tcl,$(ECO)/12_eco_final.log,$(ECO_ENV))
-
-$(eval $(call stamp,$(ECO)/gds.sha,$(ECO)/12_eco_final.odb $(CHAN)/final.gds flow/merge_gds.py))
-$(ECO)/final.gds: $(ECO)/gds.sha
-	$(call stream,$(ECO),$(KIT_LEFS) $(CHAN_VIEWS)/imc_chan.lef,$(CHAN)/final.gds $(KIT_GDS))
-
-# Setup and hold of the ECO top in every mode at both corners, on extracted
-# wires, one session each.
-ECO_REPORT_MODES := func func_aged shift shift_aged
-ECO_REPORTS := $(foreach mode,$(ECO_REPORT_MODES),$(foreach corner,slow fast,$(ECO)/reports/12_eco_final_$(mode)_$(corner).log))
-eco_corner = $(lastword $(subst _, ,$(1)))
-eco_mode = $(patsubst %_$(call eco_corner,$(1)),%,$(1))
-report-eco: $(ECO_REPORTS)
-$(ECO)/reports/12_eco_final_%.log: $(ECO)/12_eco_final.odb eco/report.tcl
-	$(call layout,imc_top,eco/report.tcl,$@,$(ECO_ENV) STAGE=12_eco_final SIGNOFF_MODE=$(call eco_mode,$*) SIGNOFF_ROLE=$(call eco_corner,$*))
-
-# The [frozen] table of the ECO top's sign-off lists the start cells that the
-# ECO removed. The committed table is compared with one written from the
-# ECO's own change list.
-eco-frozen: $(ECO)/12_eco_final.odb eco/frozen_table.py
-	python3 eco/frozen_table.py $(ECO)/eco_changes.tsv signoff/imc_top_eco.frozen.toml
-eco-frozen-check: $(ECO)/12_eco_final.odb eco/frozen_table.py
-	@mkdir -p build/checks/eco
-	python3 eco/frozen_table.py $(ECO)/eco_changes.tsv build/checks/eco/imc_top_eco.frozen.toml
-	diff signoff/imc_top_eco.frozen.toml build/checks/eco/imc_top_eco.frozen.toml
-
-# Failing case: a patch whose context is not in the RTL stops the ECO.
-eco-patch-bad:
-	rm -rf build/eco/bad && mkdir -p build/eco/bad
-	cp -r rtl tb build/eco/bad/
-	mkdir -p build/eco/bad/tests && cp -r tests/unit build/eco/bad/tests/
-	sed 's/^ *localparam \[9:0\] ADDR_RELOCK_CNT = 10.h00A;/  localparam [9:0] ADDR_RELOCK_CNT = 10'"'"'h00C;/' $(ECO_PATCH) > build/eco/bad/bad.patch
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -d build/eco/bad < build/eco/bad/bad.patch
-
-# Equivalence of the ECO top's netlist with the patched RTL's synthesis.
-EQ_ECO := build/checks/eq_eco
-eq-eco: $(ECO)/12_eco_final.odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl
-	$(call eq_eco_inputs,$(EQ_ECO),$(ECO),12_eco_final,$(ECO)/synth.v)
-	$(call eq_eco_run,$(EQ_ECO))
-
-# Failing case: one gate of the ECO's new cones changes its function.
-EQ_ECO_BAD := build/checks/eq_eco_bad
-eq-eco-bad: $(ECO)/12_eco_final.odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl
-	$(call eq_eco_inputs,$(EQ_ECO_BAD),$(ECO),12_eco_final,$(ECO)/synth.v)
-	sed -i '0,/^ sg13g2_nand2_1 eco_/s// sg13g2_nor2_1 eco_/' $(EQ_ECO_BAD)/in/net.v
-	! cmp -s $(EQ_ECO_BAD)/in/net.v $(EQ_ECO)/in/net.v
-	$(call eq_eco_run,$(EQ_ECO_BAD))
-
 # PICTURES
 PLACE_LAYERS := Metal1 Metal5 TopMetal1 TopMetal2
 ROUTE_LAYERS := Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png \
-          doc/img/imc_top_eco_final.png
+pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png
 doc/img/imc_chan_place.png: $(CHAN)/5_place.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,5_place,$(PLACE_LAYERS))
 doc/img/imc_top_place.png: $(TOP)/5_place.odb flow/image.tcl
@@ -312,8 +200,6 @@ doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,final,$(ROUTE_LAYERS))
 doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
-doc/img/imc_top_eco_final.png: $(ECO)/12_eco_final.odb flow/image.tcl
-	$(call picture_in,imc_top,$(ECO),$@,600,final,$(ROUTE_LAYERS))
 
 # CHECKS
 
@@ -324,8 +210,6 @@ floorplan-check: $(CHAN)/5_place.odb
 early: early-chan early-top
 early-chan: $(CHAN)/4_gplace.odb
 	signoff run signoff/imc_chan.toml --early $(CHAN)/4_gplace.def --out build/signoff/imc_chan.early
-early-eco: $(ECO)/synth.v
-	signoff run signoff/imc_top_eco.toml --early $(ECO)/synth.v --out build/signoff/imc_top_eco.early
 early-top: $(TOP)/synth.v
 	signoff run signoff/imc_top.toml --early $(if $(wildcard $(TOP)/4_gplace.def),$(TOP)/4_gplace.def,$(TOP)/synth.v) --out build/signoff/imc_top.early
 
@@ -347,47 +231,35 @@ power-feed-check-bad: $(TOP)/9_final.odb scripts/power_feed.py
 	diff signoff/imc_top.feed.toml build/checks/feed/imc_top_bad.feed.toml
 
 # SIGN-OFF
-# Both levels from a clean tree to GDS, then the ECO on the release top. The
-# partition and the ECO top are signed off, partition first, and the
-# project's own checks run on the ECO top. Every step runs, and the target
-# fails if any of them did.
+# Both levels from a clean tree to GDS, signed off partition first, and the
+# project's own checks on the top. Every step runs, and the target fails if
+# any of them did.
 signoff:
-	rm -rf $(CHAN) $(TOP) $(ECO) $(ECO_SRC)
-	$(MAKE) final-chan views-chan final-top eco-top pictures
+	rm -rf $(CHAN) $(TOP)
+	$(MAKE) final-chan views-chan final-top pictures
 	status=0; \
 	signoff run signoff/imc_chan.toml --out build/signoff/imc_chan || status=1; \
-	signoff run signoff/imc_top_eco.toml --out build/signoff/imc_top_eco || status=1; \
-	$(MAKE) project-checks-eco || status=1; \
+	signoff run signoff/imc_top.toml --out build/signoff/imc_top || status=1; \
+	$(MAKE) project-checks || status=1; \
 	exit $$status
 
 project-checks:
 	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check
 
-# The same checks on the ECO top, which is read from its own folder and
-# stage, with its netlist for the reset checks, and the ECO's own checks.
-ECO_CHECKS := CHECK_TOP=$(ECO) CHECK_TOP_STAGE=12_eco_final CHECKS=build/checks/eco RESET_NETLIST=$(ECO)/final.v \
-  XCHECK_DIR=build/checks/eco/reset_xcheck XCHECK_DESIGN="$(ECO_RTL)"
-project-checks-eco:
-	$(MAKE) -k $(ECO_CHECKS) scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check \
-	  eco-frozen-check eq-eco
-
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-function: function-chan function-top function-eco
+function: function-chan function-top
 function-chan:
 	signoff run signoff/imc_chan.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan.function
 function-top:
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
-function-eco: $(ECO_SRC)/applied
-	signoff run signoff/imc_top_eco.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top_eco.function
 
-# The sign-off function checks of both levels and of the ECO top, the flow
-# through global placement of the partition, its equivalence with the RTL,
-# the floorplan check and early sign-off of both levels and of the ECO's
-# synthesis.
+# The sign-off function checks of both levels, the flow through global
+# placement of the partition, its equivalence with the RTL, the floorplan
+# check and early sign-off of both levels.
 ci:
-	$(MAKE) -j3 function-chan function-top function-eco
-	$(MAKE) gplace-chan eq-chan floorplan-check early early-eco
+	$(MAKE) -j2 function-chan function-top
+	$(MAKE) gplace-chan eq-chan floorplan-check early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)

@@ -62,7 +62,8 @@
       "+test=reset_both",
       "+test=axi",
       "+test=coef",
-      "+test=adapt"
+      "+test=adapt",
+      "+test=mask"
     ]
   },
   "flow": {

@@ -73,7 +73,8 @@
       "+test=reset_both",
       "+test=axi",
       "+test=coef",
-      "+test=adapt"
+      "+test=adapt",
+      "+test=mask"
     ]
   },
   "flow": {

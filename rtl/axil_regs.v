@@ -32,6 +32,7 @@ module axil_regs (
   output     [15:0] delta,
   output     [31:0] thr_on,
   output     [31:0] thr_off,
+  output reg [3:0]  ch_mask,
   output reg        event_clear_toggle,
   output reg [3:0]  event_clear_mask,
 
@@ -58,6 +59,7 @@ module axil_regs (
   localparam [15:0] DELTA_RESET   = 16'd4096;
   localparam [31:0] THR_ON_RESET  = 32'd65536;
   localparam [31:0] THR_OFF_RESET = 32'd16384;
+  localparam [3:0]  CH_MASK_RESET = 4'hF;
 
   localparam [9:0] ADDR_ID         = 10'h000;
   localparam [9:0] ADDR_CTRL       = 10'h001;
@@ -70,6 +72,7 @@ module axil_regs (
   localparam [9:0] ADDR_EMPTY_CNT  = 10'h008;
   localparam [9:0] ADDR_CHIRP_CNT  = 10'h009;
   localparam [9:0] ADDR_RELOCK_CNT = 10'h00A;
+  localparam [9:0] ADDR_CH_MASK    = 10'h00B;
 
   localparam [31:0] ID_VALUE = 32'h494D_4301;
 
@@ -138,6 +141,7 @@ module axil_regs (
   wire write_delta = write_fire & (write_addr == ADDR_DELTA);
   wire write_thr_on = write_fire & (write_addr == ADDR_THR_ON);
   wire write_thr_off = write_fire & (write_addr == ADDR_THR_OFF);
+  wire write_ch_mask = write_fire & (write_addr == ADDR_CH_MASK);
   wire write_events = write_fire & (write_addr == ADDR_EVENTS) & clk_live;
 
   wire ctrl_run;
@@ -146,7 +150,7 @@ module axil_regs (
   assign coef_write_strobe = write_strobe[1:0];
   assign coef_write_data = write_data[15:0];
 
-  wire write_ok = write_ctrl | write_delta | write_thr_on | write_thr_off | write_events | coef_write;
+  wire write_ok = write_ctrl | write_delta | write_thr_on | write_thr_off | write_ch_mask | write_events | coef_write;
 
   // WRITE RESPONSE
   always @(posedge bus_clk or negedge bus_rst_n)
@@ -184,6 +188,13 @@ module axil_regs (
       mu <= MU_RESET;
     else if (write_ctrl && write_strobe[1])
       mu <= write_data[11:8];
+
+  // CHANNEL MASK
+  always @(posedge bus_clk)
+    if (!bus_rst_n)
+      ch_mask <= CH_MASK_RESET;
+    else if (write_ch_mask && write_strobe[0])
+      ch_mask <= write_data[3:0];
 
   // DELTA AND THRESHOLDS
   // One clock gate per byte. The gates stay open during reset so that the
@@ -308,6 +319,8 @@ module axil_regs (
         read_word = thr_on;
       ADDR_THR_OFF:
         read_word = thr_off;
+      ADDR_CH_MASK:
+        read_word = {28'd0, ch_mask};
       ADDR_STATUS: begin
         read_word = {28'd0, status};
         read_clk_domain = 1'b1;

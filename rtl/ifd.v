@@ -11,6 +11,7 @@ module ifd (
 
   input      [31:0]  thr_on,        // bus_clk registers
   input      [31:0]  thr_off,
+  input      [3:0]   ch_mask,
   input      [1:0]   adapt_mode,
 
   output reg         adapt
@@ -33,6 +34,17 @@ module ifd (
           energy[channel] <= nrg_data[32*channel +: 32];
 
   // SUM
+  // A channel left out of the mask counts as zero energy.
+  wire [31:0] counted [0:3];
+
+  genvar mask_index;
+
+  generate
+    for (mask_index = 0; mask_index < 4; mask_index = mask_index + 1) begin : g_mask
+      assign counted[mask_index] = ch_mask[mask_index] ? energy[mask_index] : 32'd0;
+    end
+  endgenerate
+
   reg [32:0] pair_sum [0:1];
   reg [33:0] total;
 
@@ -46,8 +58,8 @@ module ifd (
       pair_sum[1] <= 33'd0;
       total <= 34'd0;
     end else begin
-      pair_sum[0] <= energy[0] + energy[1];
-      pair_sum[1] <= energy[2] + energy[3];
+      pair_sum[0] <= counted[0] + counted[1];
+      pair_sum[1] <= counted[2] + counted[3];
       total <= pair_sum[0] + pair_sum[1];
     end
 

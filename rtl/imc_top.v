@@ -86,6 +86,7 @@ module imc_top (
   wire [15:0] delta;
   wire [31:0] thr_on;
   wire [31:0] thr_off;
+  wire [3:0]  ch_mask;
   wire        event_clear_toggle;
   wire [3:0]  event_clear_mask;
   wire        clk_live;
@@ -134,6 +135,7 @@ module imc_top (
     .delta              (delta),
     .thr_on             (thr_on),
     .thr_off            (thr_off),
+    .ch_mask            (ch_mask),
     .event_clear_toggle (event_clear_toggle),
     .event_clear_mask   (event_clear_mask),
     .clk_live           (clk_live),
@@ -240,6 +242,7 @@ module imc_top (
     .nrg_data   (nrg_data),
     .thr_on     (thr_on),
     .thr_off    (thr_off),
+    .ch_mask    (ch_mask),
     .adapt_mode (adapt_mode),
     .adapt      (adapt)
   );

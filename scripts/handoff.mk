@@ -12,14 +12,14 @@ HANDOFF_TOLERANCE := 0.010
 HANDOFF_AGREEMENT := 0.001                 # reference timing against sign-off
 
 # LAYOUTS
-# Release 1.1 hands off the ECO's layout of the top, with its own sign-off
-# run, and the release 1.0 partition. Another layout of imc_top (release 1.0
-# is build/imc_top at 9_final) can be set with the four variables below. Flat
-# timing and the trunk reports are those of the project checks of that top.
-HANDOFF_TOP ?= build/imc_top_eco
-HANDOFF_TOP_STAGE ?= 12_eco_final
-HANDOFF_TOP_SIGNOFF ?= build/signoff/imc_top_eco/report.json
-HANDOFF_CHECKS ?= build/checks/eco
+# The final layouts of both levels and their sign-off runs. Another layout of
+# imc_top, such as an ECO top (build/imc_top_eco at 12_eco_final), can be set
+# with the four variables below. Flat timing and the trunk reports are those
+# of the project checks of that top.
+HANDOFF_TOP ?= build/imc_top
+HANDOFF_TOP_STAGE ?= 9_final
+HANDOFF_TOP_SIGNOFF ?= build/signoff/imc_top/report.json
+HANDOFF_CHECKS ?= build/checks
 handoff_dir = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP),build/$(1))
 handoff_stage = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP_STAGE),9_final)
 handoff_layout = $(call handoff_dir,$(1))/$(call handoff_stage,$(1)).odb

@@ -375,7 +375,7 @@ module axil_regs_tb;
   endtask
 
   // SCENARIOS
-  logic [11:0] unmapped [8] = '{12'h02C, 12'h030, 12'h0FC, 12'h1C0, 12'h1FC, 12'h200, 12'h800, 12'hFFC};
+  logic [11:0] unmapped [8] = '{12'h034, 12'h030, 12'h0FC, 12'h1C0, 12'h1FC, 12'h200, 12'h800, 12'hFFC};
   logic [31:0] data;
   logic [1:0]  response;
   int          release_edge;
