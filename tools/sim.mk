@@ -1,7 +1,7 @@
 .PHONY: bench bench-verilator bench-files cases reset-xcheck
 
 SIM_DIR := build/tb
-SIM_RUNS := workload chirp offgrid fullscale relock reset_clk reset_bus reset_both axi coef adapt
+SIM_RUNS := workload chirp offgrid fullscale relock reset_clk reset_bus reset_both axi coef adapt mask
 RUN ?= $(SIM_RUNS)
 SIM_SEED ?= 1
 PERIOD_NS ?= 7.35
