@@ -29,6 +29,13 @@ set_design_rules -same_polarity
 # DESIGN
 set blackboxes {}
 if {[info exists ::env(BLACKBOX)]} { set blackboxes $::env(BLACKBOX) }
+# UNITS
+# A breakdown run keeps the named units apart, so that cells and area can be
+# read per unit. The sign-off netlists are flat.
+if {[info exists ::env(KEEP_UNITS)]} {
+    set_keep_hierarchy -in_place {*}$::env(KEEP_UNITS)
+}
+
 set rtl_options [list -top $top -include rtl]
 foreach box $blackboxes { lappend rtl_options -blackbox $box }
 read_rtl {*}$rtl_options {*}$::env(RTL)
@@ -38,5 +45,8 @@ read_sdc -read_dir /opt/signoff constraints/$top.sdc
 synthesize -stages $out/stages
 report_results
 report_cell_usage -flat > $out/cells.rpt
+if {[info exists ::env(KEEP_UNITS)]} {
+    report_cell_usage > $out/units.rpt
+}
 report_checks -path_count 20 > $out/paths.rpt
 write_netlist $out/synth.v
