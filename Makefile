@@ -23,7 +23,7 @@ include eco/eco.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
+        floorplan-check early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad handoff \
         FORCE
 FORCE:
 
@@ -212,6 +212,17 @@ early-chan: $(CHAN)/4_gplace.odb
 	signoff run signoff/imc_chan.toml --early $(CHAN)/4_gplace.def --out build/signoff/imc_chan.early
 early-top: $(TOP)/synth.v
 	signoff run signoff/imc_top.toml --early $(if $(wildcard $(TOP)/4_gplace.def),$(TOP)/4_gplace.def,$(TOP)/synth.v) --out build/signoff/imc_top.early
+
+# AREA BREAKDOWN
+# The partition synthesized with its units kept apart, and the cells of its
+# final layout by origin.
+BREAKDOWN := build/breakdown
+BREAKDOWN_UNITS := chan_seq pfb_mac afb hbrot fft16 nrg nlms nlms_recip sfb chan_odly
+breakdown: export KEEP_UNITS := $(BREAKDOWN_UNITS)
+breakdown:
+	$(call synthesize_into,imc_chan,,$(BREAKDOWN),$(RTL))
+	python3 scripts/area_breakdown.py $(BREAKDOWN)/units.rpt $(CHECK_STDCELL_LIB) \
+	  $(if $(wildcard $(CHAN)/final.def),--def $(CHAN)/final.def) | tee $(BREAKDOWN)/breakdown.txt
 
 # SUPPLY FEED
 # Sign-off feeds the top at both ends of each TopMetal2 strap on the block's

@@ -187,4 +187,6 @@ is:
 
 .. include:: plan/eco.rst
 
+.. include:: plan/area.rst
+
 .. include:: plan/checks.rst
