@@ -333,6 +333,17 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 7,348,683
      - 6,873
+   * - 19
+     - f450f58
+     - imc_chan
+     - area breakdown, synthesis with units kept apart
+     -
+     -
+     -
+     -
+     -
+     -
+     - 41,568
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The
