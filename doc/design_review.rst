@@ -1,8 +1,9 @@
 Springer-IMC design review
 ==========================
 
-The plan was reviewed against the requirements before design work began, and
-again after the first specification. Each finding below is a case that fails
+The plan was reviewed against the requirements before design work began,
+again after the first specification, for the channel mask of release 1.1 and
+for the area recovery of release 2.0. Each finding below is a case that fails
 on the plan as it then stood. The fix is the one now in the specification.
 The last column names the testbench run (``+test=NAME``), the assertion, the
 project check (a make target) or the layout run that shows the case.
@@ -277,3 +278,91 @@ below failed on that specification, and each fix is now in it.
      - ``mask``: the two edges of the mask's window (B - 4 and B - 3)
        against the model. The edges of the ``CTRL`` window are not tested in
        that run, and the order itself is software's.
+   * - DR-27
+     - The area recovery plan of release 2.0 summed to 91,000 um2 (14.6%),
+       or 107,500 with its reserves, against the 124,967 um2 that a 20% cut
+       of 623,967 um2 needs. With the corrections below it fell to about
+       70,000 um2.
+     - serious
+     - The plan lists the exact changes with corrected savings (about
+       77,000 um2, 12%), states the gap and why the FFT's working sets stay,
+       and the measured figure goes into the run records and, if short, into
+       the pending list.
+     - ``make breakdown`` and the flat synthesis of each attempt, in the run
+       records of release 2.0.
+   * - DR-28
+     - Merging the FFT's operand and sum-and-difference stages multiplies at
+       c + 1. Forward stage 0 butterfly i then multiplies in phase 31 + 3i,
+       the rotation of branch i + 9 (clashes at 34, 37, 40, 46 and 49, and no
+       order of stage 0 is valid), and ``nrg_valid`` moves from phase 82 to
+       81 at the partition's port.
+     - serious
+     - The merge is dropped.
+     - All twelve testbench runs compare ``nrg_data`` and ``nrg_valid``
+       through the detector's flags, and the schedule check of the shared
+       multiplier.
+   * - DR-29
+     - Writing the squares that ``nrg`` forms into ``u_mem_tap``: in phases
+       76 and 77 both ports read slot 7's taps, and the oldest square of
+       subband 7 must be read in phase 72 or 73 before the write of phase
+       74 replaces it, or slot 7's P, r and the tap update differ. Buffering
+       the squares costs 4,400 to 10,000 um2 against 9,000 saved. The change
+       also clashed with removing port B's write register, did not fit two
+       lanes and left the memory table stating that P is not stored.
+     - serious
+     - The change is dropped. The canceller keeps its squarers, and
+       ``u_mem_tap`` holds the taps alone, as before.
+     - None needed: the memory map and port table are those of release 1.1.
+   * - DR-30
+     - Letting synthesis remove constant and equal registers saves 68 flops,
+       4,318 um2 with scan, not 10,000.
+     - lesser
+     - Dropped, also because the sign-off comparison with the RTL could no
+       longer pair those registers.
+     - None needed.
+   * - DR-31
+     - The three-multiplier canceller product needs 25 x 16 and two 24 x 17
+       products (ne is 24 bits) and three pre-adders, so it saves about
+       14,500 um2, not 18,000, and a pre-add, a product and a 42-bit sum in
+       one cycle against release 1.1's +0.409 ns of aged setup slack.
+     - lesser
+     - Saving restated. The pre-sums or the product sums are registered
+       where placed timing needs it.
+     - The twelve testbench runs and the normalized-error assertion; placed
+       and signed-off timing of the partition.
+   * - DR-32
+     - FFT stages 2 and 3 run one trivial butterfly a cycle in phases 16 to
+       31 and 62 to 77, while non-trivial rotations hold the shared product
+       registers in 16, 19, 22, 25, 63, 66, 69, 72 and 75. The rotator's
+       trivial product of branch 0 needs its operand, which is valid only in
+       phase 4.
+     - lesser
+     - Trivial products keep registers of their own, counted against the
+       saving.
+     - The twelve testbench runs and the schedule check.
+   * - DR-33
+     - The top column at 56% is about 148 um wide, so with a partition aspect
+       of 5.45 the die is 2,961 x 2,171.5 um, 1.364:1, not 1.39:1, 0.014
+       from the lower limit.
+     - lesser
+     - The partition's aspect becomes 5.6, which gives about 1.40:1 at any
+       area near the target.
+     - The die's aspect in the top's sign-off figures and the die-area goals
+       in the configurations.
+   * - DR-34
+     - The spare cells had no count, tolerance or order against the scan
+       stitch, and the clock of the top's spare flops was open, so a spare
+       flop on the wrong clock could stop the scan shift check.
+     - lesser
+     - 1% of the level's cells in whole groups, at least 0.8%, inserted after
+       the first global placement and before the stitch, flops on ``clk`` in
+       the top.
+     - ``make floorplan-check`` with its failing case, and the scan shift
+       check through every chain.
+   * - DR-35
+     - The plan's breakdown table gave 51,946 um2 for the small units, whose
+       figures add to 50,946, and the release 2.0 section named two trunk
+       repeaters where the floorplan section names three buffers.
+     - lesser
+     - Corrected.
+     - None needed.

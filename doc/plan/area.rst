@@ -59,7 +59,7 @@ RTL and layout:
      - 568
      - 27,826
      - 14,877
-     - 51,946
+     - 50,946
    * - total
      - 41,568
      - 4,280
@@ -107,40 +107,52 @@ their instances, words and widths.
        units; products by the trivial factors -1 and -j are formed by shift
        and negation; the butterfly order within FFT stages 0 and 1 is chosen
        so that no two other products fall in one cycle
-     - 45,000
+     - 42,000
    * - ``nlms``
-     - the complex product takes three multipliers, with the conjugate of the
-       filter folded into the operand's sign, and the real and imaginary
-       sums are registered in place of four products
-     - 18,000
-   * - ``nlms``, ``nrg``
-     - the reference power P is the sum of four squares that ``nrg`` has
-       already formed, stored in ``u_mem_tap`` beside the taps at the
-       sample's delay-line position, so the canceller's squarers go
-     - 9,000
+     - the complex product takes three multipliers (25 x 16 and two
+       24 x 17), with the conjugate of the filter folded into the operand's
+       sign, and fewer product registers
+     - 14,500
    * - ``nlms``
      - the port-B write data register of ``u_mem_tap``, which one lane never
-       writes, goes
+       writes, is driven from the port-A register
      - 2,000
+   * - ``nlms``
+     - one tap register set in place of two: each tap of the next slot lands
+       in its register in the cycle after the update has read it
+     - 8,000
    * - ``fft16``
-     - the operand and sum-and-difference stages merge, so a butterfly is
-       written back one cycle earlier
-     - 7,000
-   * - synthesis
-     - registers that are constant or equal from reset on may go, as
-       synthesis finds them (68 flops in release 1.1)
-     - 10,000
+     - errors of subbands 3 to 7 are written into inverse working-set
+       positions that have already drained, so the error buffer keeps three
+       words
+     - 8,500
+   * - ``chan_seq``
+     - the third sample register goes if the accept timing allows it
+     - 2,000
 
-The sum is about 91,000 um2, 15% of release 1.1. Three smaller changes are
-held in reserve: one canceller tap register set in place of two, with the
-update reading its tap again from ``u_mem_tap`` into one landing register
-(about 8,000 um2); errors of subbands 4 to 7 written straight into the
-inverse working set once their positions have drained, which halves the
-error buffer (about 6,500 um2); and the third sample register of
-``chan_seq`` (about 2,000 um2). With them the estimate is about 107,000 um2,
-17%, so the 20% rests on the measured results being better than these
-estimates. The area figure that counts is the flat synthesis with scan flops,
-before repair, measured as for release 1.1.
+The sum is about 77,000 um2, 12% of release 1.1 on the flat basis
+(623,967 um2), against the 124,967 um2 that 20% needs. No change that this
+plan can show to be exact closes the gap: the two FFT working sets and the
+error buffer (1,536 flops) are the largest block, and the frame schedule keeps
+them live together (at phase 50 the forward set holds 16 words, the inverse
+set 10 and the error buffer 4). The figure that counts is the flat synthesis
+with scan flops, before repair, as for release 1.1. What the measured results
+give, and the attempts behind them, go into the run records, and a missed
+target stays listed with its best figure.
+
+Two candidates were dropped after the review:
+
+- Merging the FFT's operand and sum-and-difference stages moves every
+  butterfly's product one cycle earlier, onto the rotator's phases
+  (forward stage 0 at 31 + 3i meets the rotation of branch i + 9), and moves
+  ``nrg_valid`` and the saturation flag one cycle earlier at the ports.
+- Storing the squares that ``nrg`` forms in ``u_mem_tap`` needs port cycles
+  that slot 6 uses for the tap prefetch (phases 76 and 77), and a read of the
+  oldest square before it is overwritten, so buffers cost more than the
+  squarers.
+- Letting synthesis remove constant and equal registers saves 68 flops
+  (about 4,300 um2), and the sign-off comparison of the RTL could then no
+  longer pair them.
 
 Shared complex multiplier
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -162,47 +174,39 @@ phase 78, and the inverse outputs are written before they drain.
 
 The operands reach the multiplier through a two-way selection by phase, so
 the multiplier path grows by one multiplexer. The product registers and the
-factor registers are shared.
-
-Reference power from the energy unit
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``nrg`` squares each negative bin X_(15-k) of block f - 1 as the last FFT stage
-forms it, and the FFT writes the same 16-bit values into ``u_mem_ref`` as the
-newest delay-line entry of subband k. The square Re^2 + Im^2 is at most
-2^31, so it fits one 32-bit word. It is written into ``u_mem_tap`` at the
-delay-line position of its sample, and the canceller adds the four stored
-squares of slot k + 1 in slot k, exactly as it now adds the four squares it
-forms. The clear after reset zeroes both memories, so squares and samples
-agree from the first frame. The requirements give ``u_mem_tap`` the taps
-with their per-subband power, which this fills in. The change needs free
-cycles of ``u_mem_tap``'s port B, and the port table in the channel section
-is amended with it.
+factor registers are shared. Trivial products of FFT stages 2 and 3 fall on
+cycles with rotations (16 to 31 and 62 to 77), so they keep registers of
+their own, and so does the rotator's trivial product of branch 0.
 
 Geometry
 ~~~~~~~~
 
 The partition keeps its arrangement (two SRAMs on the north edge at the
 corners, pins facing south, two side by side in the middle of the south edge,
-pins facing north) and its aspect of 5.45, which the top's column needs for a
-die of about 1.4:1. At the target of 499,000 um2 the core is
+pins facing north). Its core becomes 5.6 times as wide as high, against 5.45,
+because the top column narrows with the die height. At the target of
+499,000 um2 the core is
 
-   499,000 / 0.53 + 419,060 = 1,360,570 um2, 2,723 x 500 um
+   499,000 / 0.53 + 419,060 = 1,360,570 um2, 2,760 x 493 um
 
-and the die 2,733 x 507 um (1.386 mm2). The north and south SRAMs then
-overlap by about 80 um in x at each end of the south pair, with a logic band
-of about 200 um between them, so the south pair (1,425.7 um with its
-keep-outs) still fits and every SRAM pin faces the logic.
+and the die 2,770 x 500 um (1.385 mm2). The logic band between the north and
+south keep-outs is about 200 um high, the south pair (1,425.7 um with its
+keep-outs) fits between the north SRAMs' keep-outs in x, and every SRAM pin
+faces the logic.
 
-The top stacks four such partitions with three 40 um channels, 2,148 um plus
-its margins, and the top column keeps its width from the top's cell area at
-56%. The die comes to about 3,010 x 2,170 um (1.39:1, 6.5 mm2). Both
+The top stacks four such partitions with three 40 um channels, 2,120 um plus
+its margins. The top column takes the top's cell area at 56%, about 150 um
+at the release 1.1 top's area (136.64 x 2,328.48 um today). The die comes to
+about 3,000 x 2,145 um (1.40:1, 6.4 mm2). At 600,000 um2 in the partition the
+core is 2,926 x 523 um and the die about 3,160 x 2,250 um, still 1.40:1,
+because the top column is narrow and both sides scale together. Both
 outlines are derived by the floorplan scripts from the measured areas, and
-the configurations carry the die areas of the release as goals.
+the configurations carry the release's die areas as goals.
 
 The clock trunks keep their structure: in the partition a Metal4/Metal5
 trunk at double width and spacing runs west along the middle of the logic
-band, with two repeaters, and is 8% shorter; in the top the H-tree's branches
+band, with its repeaters as the floorplan section gives them, and is about
+7% shorter; in the top the H-tree's branches
 to the partition pins shorten with the column. The power grid keeps its
 straps (Metal5 over the SRAMs at 20 um pitch, TopMetal1 at 75.6 um in the
 partition, TopMetal2 at 75.6 um over the die). The partition's static drop
@@ -213,15 +217,20 @@ both shares hold.
 Spare cells
 ~~~~~~~~~~~
 
-Both levels carry spare cells for metal-only changes, about 1% of their
-cells, spread evenly over the rows after global placement, inputs tied,
+Both levels carry spare cells for metal-only changes, 1% of the level's
+cells after synthesis rounded up to whole groups (at least 0.8%, which the
+floorplan check holds), inserted after the first global placement and before
+the scan stitch, on a regular grid of places over the rows, inputs tied,
 named ``spare_*``. Groups of 16 follow the gates that the release 1.1 ECO's
 cones used (217 two-input NANDs, 82 inverters and 72 NORs of its 778 cells):
 five ``sg13g2_nand2_1``, two ``sg13g2_inv_1``, two ``sg13g2_nor2_1``, one
 each of ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``,
 ``sg13g2_xnor2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_2``, and one
 ``sg13g2_sdfrbpq_1``, which is clocked and stitched into a scan chain so
-that the design stays full scan. The floorplan check counts them.
+that the design stays full scan (the top's spare flops on ``clk``, in its
+clock's chain). The floorplan check counts them by kind, and fails below
+0.8% or on an input that is not tied. CI runs it at global placement of the
+partition, after the spares are in.
 
 Register names
 ~~~~~~~~~~~~~~

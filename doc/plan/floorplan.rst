@@ -19,10 +19,10 @@ swapped in, and sizes the core as that area at 53% utilization plus the
 blocked area. Utilization here is standard-cell area over the placement rows,
 which are the core less the macros and their keep-outs.
 
-The core is 5.45 times as wide as it is high. This comes from the die plan
+The core is 5.6 times as wide as it is high. This comes from the die plan
 below: four partitions and three 40 um channels in a column beside a top column
-about 200 um wide give a die of about 1.4:1 only if each partition is about
-5.5:1. The width must also exceed the two south SRAMs side by side with their
+about 150 um wide give a die of about 1.4:1 only if each partition is about
+5.6:1 (release 1.1 used 5.45, which gave 1.35:1). The width must also exceed the two south SRAMs side by side with their
 outer keep-outs (1,425.7 um).
 
 .. list-table:: Partition outline, run 10
