@@ -8,14 +8,14 @@ EQ_BUDGET ?= 600
 EQ_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eq-chan eq-chan-bad
+.PHONY: eq-chan eq-chan-bad eq-chan-final
 
-# $(call eq_inputs,FOLDER,LEVEL)
+# $(call eq_inputs,FOLDER,LEVEL[,STAGE])
 # The netlist and the reference are written in one recipe, from the database
 # and the RTL as they stand, so that no input of another build can slip in.
 define eq_inputs
 rm -rf $(1) && mkdir -p $(1)/in
-LEVEL=$(2) OUT=build/$(2) THREADS=$(THREADS) STAGE=$(EQ_STAGE) NETLIST=$(1)/in/net.v \
+LEVEL=$(2) OUT=build/$(2) THREADS=$(THREADS) STAGE=$(or $(3),$(EQ_STAGE)) NETLIST=$(1)/in/net.v \
   laypnr -exit flow/eq_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
 cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIB) $(1)/in/
 gatesyn ref --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) --lib $(1)/in/$(notdir $(EQ_SRAM_LIB)) \
@@ -62,6 +62,16 @@ eq-chan-bad: build/imc_chan/$(EQ_STAGE).odb $(RTL) $(INCLUDES) flow/eq_netlist.t
 	$(call eq_inputs,$(EQ_BAD),imc_chan)
 	sed -i '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQ_BAD)/in/net.v
 	$(call eq_run,$(EQ_BAD),imc_chan)
+
+# FINAL NETLIST
+# The partition's final netlist against the RTL, with every compare point
+# proven. Sign-off's own comparison leaves some of the FFT's sums to random
+# cycles.
+EQ_CHAN_FINAL := build/checks/eq_chan_final
+
+eq-chan-final: build/imc_chan/9_final.odb $(RTL) $(INCLUDES) flow/eq_netlist.tcl
+	$(call eq_inputs,$(EQ_CHAN_FINAL),imc_chan,9_final)
+	$(call eq_run,$(EQ_CHAN_FINAL),imc_chan)
 
 # ECO CONES
 # $(call cone_check,FOLDER): the cones of the patched netlist against those of
