@@ -255,7 +255,7 @@ signoff:
 	exit $$status
 
 project-checks:
-	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check
+	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check eq-chan-final
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
