@@ -1,4 +1,4 @@
-// Shared 16-point radix-2 FFT engine with one complex multiplier and two working sets.
+// Shared 16-point radix-2 FFT engine with two working sets, using the rotator's complex multiplier.
 module fft16 #(
   parameter W = 20                 // working set width
 ) (
@@ -33,7 +33,15 @@ module fft16 #(
   output               neg_valid,
   output     [15:0]    neg_re,
   output     [15:0]    neg_im,
-  output               sat
+  output               sat,
+  // non-trivial twiddle products on the rotator's multiplier
+  output               mul_next,
+  output     [2:0]     mul_twiddle,
+  output     [W:0]     mul_re,
+  output     [W:0]     mul_im,
+  input      [W+17:0]  prod_sum,
+  input      [W+17:0]  prod_re,
+  input      [W+17:0]  prod_im
 );
 
   // SCHEDULE
@@ -70,7 +78,43 @@ module fft16 #(
   wire       issue_fwd = run && ((first_window && third == 2'd0) || late_window);
   wire [4:0] step = issue_inv ? inv_step_wide[4:0] : (late_window ? late_step_wide[4:0] : {2'b00, first_count});
   wire [1:0] stage = step[4:3];
-  wire [2:0] index = step[2:0];
+  wire [2:0] slot = step[2:0];
+
+  // BUTTERFLY ORDER
+  // Stages 0 and 1 of the inverse pass and stage 1 of the forward pass run out
+  // of index order. A butterfly with a twiddle other than -1 or -j then never
+  // needs the multiplier in a cycle in which the rotator multiplies.
+  function [2:0] butterfly(input inverse, input [1:0] stage_number, input [2:0] position);
+    case ({inverse, stage_number, position})
+      6'b1_00_000: butterfly = 3'd1;
+      6'b1_00_001: butterfly = 3'd5;
+      6'b1_00_010: butterfly = 3'd3;
+      6'b1_00_011: butterfly = 3'd7;
+      6'b1_00_100: butterfly = 3'd0;
+      6'b1_00_101: butterfly = 3'd2;
+      6'b1_00_110: butterfly = 3'd6;
+      6'b1_00_111: butterfly = 3'd4;
+      6'b1_01_000: butterfly = 3'd2;
+      6'b1_01_001: butterfly = 3'd6;
+      6'b1_01_010: butterfly = 3'd4;
+      6'b1_01_011: butterfly = 3'd0;
+      6'b1_01_100: butterfly = 3'd3;
+      6'b1_01_101: butterfly = 3'd1;
+      6'b1_01_110: butterfly = 3'd5;
+      6'b1_01_111: butterfly = 3'd7;
+      6'b0_01_000: butterfly = 3'd0;
+      6'b0_01_001: butterfly = 3'd2;
+      6'b0_01_010: butterfly = 3'd4;
+      6'b0_01_011: butterfly = 3'd1;
+      6'b0_01_100: butterfly = 3'd3;
+      6'b0_01_101: butterfly = 3'd6;
+      6'b0_01_110: butterfly = 3'd5;
+      6'b0_01_111: butterfly = 3'd7;
+      default:     butterfly = position;
+    endcase
+  endfunction
+
+  wire [2:0] index = butterfly(issue_inv, stage, slot);
 
   // Lower index of the pair: {0, index} rotated right by the stage.
   reg [3:0] top;
@@ -123,20 +167,6 @@ module fft16 #(
   wire [3:0] read_a = out_window ? out_top : top;
   wire [3:0] read_b = out_window ? out_bottom : bottom;
 
-  // Twiddles T[p] = -exp(+j 2 pi p / 16) in Q1.15, conjugate-free in both directions.
-  function [31:0] twiddle_factor(input [2:0] p);
-    case (p)
-      3'd0:    twiddle_factor = {16'sd0,      -16'sd32768};
-      3'd1:    twiddle_factor = {-16'sd12540, -16'sd30274};
-      3'd2:    twiddle_factor = {-16'sd23170, -16'sd23170};
-      3'd3:    twiddle_factor = {-16'sd30274, -16'sd12540};
-      3'd4:    twiddle_factor = {-16'sd32768, 16'sd0};
-      3'd5:    twiddle_factor = {-16'sd30274, 16'sd12540};
-      3'd6:    twiddle_factor = {-16'sd23170, 16'sd23170};
-      default: twiddle_factor = {-16'sd12540, 16'sd30274};
-    endcase
-  endfunction
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -186,28 +216,25 @@ module fft16 #(
   assign fft_r_q = op_b_im[15:0];
 
   // SUM AND DIFFERENCE
-  // The twiddle product uses three multipliers, so the difference also
-  // leaves as the sum of its parts, and the twiddle as its real part and
-  // the two sums that the products need.
-  wire        [31:0] tw_factor = twiddle_factor(tw_index);
-  wire signed [15:0] tw_re = tw_factor[15:0];
-  wire signed [15:0] tw_im = tw_factor[31:16];
-  wire signed [W+1:0] op_a_sum = $signed({{2{op_a_re[W-1]}}, op_a_re}) + $signed({{2{op_a_im[W-1]}}, op_a_im});
-  wire signed [W+1:0] op_b_sum = $signed({{2{op_b_re[W-1]}}, op_b_re}) + $signed({{2{op_b_im[W-1]}}, op_b_im});
+  // Twiddles 0 and 4 are -1 and -j, whose products are the difference negated
+  // or turned by a quarter. Every other twiddle goes to the rotator's
+  // multiplier in the next cycle.
+  wire trivial = tw_index[1:0] == 2'b00;
 
-  reg signed [W:0]   sum_re;
-  reg signed [W:0]   sum_im;
-  reg signed [W:0]   diff_re;
-  reg signed [W:0]   diff_im;
-  reg signed [W+1:0] diff_sum;     // diff_re + diff_im
-  reg signed [15:0]  tw2_re;
-  reg signed [16:0]  tw2_diff;     // im - re
-  reg signed [16:0]  tw2_sum;      // re + im
-  reg         s2_valid;
-  reg         s2_inv;
-  reg [1:0]   s2_stage;
-  reg [3:0]   s2_top;
-  reg [3:0]   s2_bottom;
+  assign mul_next = s1_valid && !trivial;
+  assign mul_twiddle = tw_index;
+
+  reg signed [W:0] sum_re;
+  reg signed [W:0] sum_im;
+  reg signed [W:0] diff_re;
+  reg signed [W:0] diff_im;
+  reg              s2_trivial;
+  reg              s2_quarter;     // twiddle 4, -j
+  reg              s2_valid;
+  reg              s2_inv;
+  reg [1:0]        s2_stage;
+  reg [3:0]        s2_top;
+  reg [3:0]        s2_bottom;
 
   wire stage2_clk;
 
@@ -218,11 +245,12 @@ module fft16 #(
     sum_im <= $signed({op_a_im[W-1], op_a_im}) + $signed({op_b_im[W-1], op_b_im});
     diff_re <= $signed({op_b_re[W-1], op_b_re}) - $signed({op_a_re[W-1], op_a_re});
     diff_im <= $signed({op_b_im[W-1], op_b_im}) - $signed({op_a_im[W-1], op_a_im});
-    diff_sum <= op_b_sum - op_a_sum;
-    tw2_re <= tw_re;
-    tw2_diff <= {tw_im[15], tw_im} - {tw_re[15], tw_re};
-    tw2_sum <= {tw_re[15], tw_re} + {tw_im[15], tw_im};
+    s2_trivial <= trivial;
+    s2_quarter <= tw_index[2];
   end
+
+  assign mul_re = diff_re;
+  assign mul_im = diff_im;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,27 +275,32 @@ module fft16 #(
   end
 
   // PRODUCTS
-  reg signed [W+17:0] prod_sum;
-  reg signed [W+17:0] prod_re;
-  reg signed [W+17:0] prod_im;
-  reg signed [W:0]    sum2_re;
-  reg signed [W:0]    sum2_im;
-  reg         s3_valid;
-  reg         s3_inv;
-  reg [1:0]   s3_stage;
-  reg [3:0]   s3_top;
-  reg [3:0]   s3_bottom;
+  // A trivial product is held as its exact value over 2^15. The negation of
+  // -2^20 needs the extra bit.
+  wire signed [W+1:0] diff_re_wide = {diff_re[W], diff_re};
+  wire signed [W+1:0] diff_im_wide = {diff_im[W], diff_im};
+
+  reg signed [W:0]   sum2_re;
+  reg signed [W:0]   sum2_im;
+  reg signed [W+1:0] trivial_re;
+  reg signed [W+1:0] trivial_im;
+  reg                s3_trivial;
+  reg                s3_valid;
+  reg                s3_inv;
+  reg [1:0]          s3_stage;
+  reg [3:0]          s3_top;
+  reg [3:0]          s3_bottom;
 
   wire stage3_clk;
 
   cg u_cg_stage3 (.clk(clk), .en(s2_valid), .te(scan_en), .gclk(stage3_clk));
 
   always @(posedge stage3_clk) begin
-    prod_sum <= diff_sum * tw2_re;
-    prod_re <= diff_re * tw2_diff;
-    prod_im <= diff_im * tw2_sum;
     sum2_re <= sum_re;
     sum2_im <= sum_im;
+    trivial_re <= s2_quarter ? diff_im_wide : -diff_re_wide;
+    trivial_im <= s2_quarter ? -diff_re_wide : -diff_im_wide;
+    s3_trivial <= s2_trivial;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -298,8 +331,10 @@ module fft16 #(
   wire       last_fwd = !s3_inv && s3_stage == 2'd3;
   wire [2:0] shift = s3_inv ? 3'd0 : (last_fwd ? 3'd4 : 3'd1);
   // The twiddle product stays below 2^36 in magnitude, so these sums are exact.
-  wire signed [W+17:0] low_re_full = prod_sum - prod_im;
-  wire signed [W+17:0] low_im_full = prod_sum + prod_re;
+  wire signed [W+17:0] product_re = $signed(prod_sum) - $signed(prod_im);
+  wire signed [W+17:0] product_im = $signed(prod_sum) + $signed(prod_re);
+  wire signed [W+17:0] low_re_full = s3_trivial ? {trivial_re[W+1], trivial_re, 15'd0} : product_re;
+  wire signed [W+17:0] low_im_full = s3_trivial ? {trivial_im[W+1], trivial_im, 15'd0} : product_im;
   wire signed [W+17:0] low_bias = 1 <<< (14 + shift);
   wire signed [W+17:0] low_re_round = (low_re_full + low_bias) >>> (15 + shift);
   wire signed [W+17:0] low_im_round = (low_im_full + low_bias) >>> (15 + shift);

@@ -1,4 +1,4 @@
-// Half-bin rotator: one complex multiplier shared by the branch sums and the inverse FFT outputs.
+// Half-bin rotator, whose complex multiplier also forms the FFT's non-trivial twiddle products.
 module hbrot #(
   parameter U_W = 21,              // branch sum width
   parameter W_W = 20,              // FFT working set width
@@ -17,6 +17,10 @@ module hbrot #(
   input      [3:0]      inv_next_index,
   input      [W_W-1:0]  inv_re,
   input      [W_W-1:0]  inv_im,
+  input                 fft_next,       // FFT difference arrives next cycle
+  input      [2:0]      fft_twiddle,
+  input      [U_W-1:0]  fft_re,
+  input      [U_W-1:0]  fft_im,
   output                fwd_valid,
   output                inv_valid,
   output     [3:0]      out_index,
@@ -24,7 +28,10 @@ module hbrot #(
   output     [W_W-1:0]  fwd_out_im,
   output     [15:0]     inv_out_re,
   output     [15:0]     inv_out_im,
-  output                inv_sat
+  output                inv_sat,
+  output reg signed [U_W+16:0] prod_sum,
+  output reg signed [U_W+16:0] prod_re,
+  output reg signed [U_W+16:0] prod_im
 );
 
   // ROTATION FACTORS
@@ -52,8 +59,9 @@ module hbrot #(
 
   // FACTOR REGISTERS
   // The product uses three multipliers, so the factor is held as its real
-  // part and the two sums that the products need.
-  wire        [3:0]  next_index = inv_next ? inv_next_index : fwd_next_index;
+  // part and the two sums that the products need. FFT twiddle p is factor 2p.
+  wire        [3:0]  rotate_index = inv_next ? inv_next_index : fwd_next_index;
+  wire        [3:0]  next_index = fft_next ? {fft_twiddle, 1'b0} : rotate_index;
   wire        [31:0] next_factor = factor(next_index);
   wire signed [15:0] next_re = next_factor[15:0];
   wire signed [15:0] next_im = next_factor[31:16];
@@ -62,6 +70,7 @@ module hbrot #(
   reg signed [16:0] factor_diff;   // im - re
   reg signed [16:0] factor_sum;    // re + im
   reg               select_inv;
+  reg               select_fft;
   reg               take;
   reg [3:0]         take_index;
   wire              factor_clk;
@@ -69,20 +78,23 @@ module hbrot #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_inv <= 1'b0;
+      select_fft <= 1'b0;
       take <= 1'b0;
       take_index <= 4'd0;
     end else if (clear) begin
       select_inv <= 1'b0;
+      select_fft <= 1'b0;
       take <= 1'b0;
       take_index <= 4'd0;
     end else begin
       take <= fwd_next || inv_next;
       select_inv <= inv_next;
-      take_index <= next_index;
+      select_fft <= fft_next;
+      take_index <= rotate_index;
     end
   end
 
-  cg u_cg_factor (.clk(clk), .en(fwd_next || inv_next), .te(scan_en), .gclk(factor_clk));
+  cg u_cg_factor (.clk(clk), .en(fwd_next || inv_next || fft_next), .te(scan_en), .gclk(factor_clk));
 
   always @(posedge factor_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,13 +111,14 @@ module hbrot #(
   // PRODUCTS
   // in * R = (k_sum - k_im, k_sum + k_re) with k_sum = re(R) (in_re + in_im),
   // k_re = in_re (im(R) - re(R)) and k_im = in_im (re(R) + im(R)), all exact.
-  wire signed [U_W-1:0] in_re = select_inv ? {{(U_W-W_W){inv_re[W_W-1]}}, inv_re} : fwd_re;
-  wire signed [U_W-1:0] in_im = select_inv ? {{(U_W-W_W){inv_im[W_W-1]}}, inv_im} : fwd_im;
+  // The FFT's twiddle products pass through the same registers and are
+  // rounded in the FFT engine.
+  wire signed [U_W-1:0] rotate_re = select_inv ? {{(U_W-W_W){inv_re[W_W-1]}}, inv_re} : fwd_re;
+  wire signed [U_W-1:0] rotate_im = select_inv ? {{(U_W-W_W){inv_im[W_W-1]}}, inv_im} : fwd_im;
+  wire signed [U_W-1:0] in_re = select_fft ? fft_re : rotate_re;
+  wire signed [U_W-1:0] in_im = select_fft ? fft_im : rotate_im;
   wire signed [U_W:0]   in_sum = {in_re[U_W-1], in_re} + {in_im[U_W-1], in_im};
 
-  reg signed [U_W+16:0] prod_sum;
-  reg signed [U_W+16:0] prod_re;
-  reg signed [U_W+16:0] prod_im;
   reg                   prod_valid;
   reg                   prod_inv;
   reg [3:0]             prod_index;
@@ -128,7 +141,7 @@ module hbrot #(
 
   wire product_clk;
 
-  cg u_cg_product (.clk(clk), .en(take), .te(scan_en), .gclk(product_clk));
+  cg u_cg_product (.clk(clk), .en(take || select_fft), .te(scan_en), .gclk(product_clk));
 
   always @(posedge product_clk) begin
     prod_sum <= in_sum * factor_re;

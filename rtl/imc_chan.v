@@ -166,6 +166,13 @@ module imc_chan #(
   wire [15:0] rot_inv_re;
   wire [15:0] rot_inv_im;
   wire        rot_sat;
+  wire        mul_next;
+  wire [2:0]  mul_twiddle;
+  wire [20:0] mul_re;
+  wire [20:0] mul_im;
+  wire [37:0] prod_sum;
+  wire [37:0] prod_re;
+  wire [37:0] prod_im;
 
   hbrot u_hbrot (
     .clk            (clk),
@@ -180,6 +187,10 @@ module imc_chan #(
     .inv_next_index (drain_index),
     .inv_re         (drain_re),
     .inv_im         (drain_im),
+    .fft_next       (mul_next),
+    .fft_twiddle    (mul_twiddle),
+    .fft_re         (mul_re),
+    .fft_im         (mul_im),
     .fwd_valid      (rot_fwd_valid),
     .inv_valid      (rot_inv_valid),
     .out_index      (rot_index),
@@ -187,7 +198,10 @@ module imc_chan #(
     .fwd_out_im     (rot_fwd_im),
     .inv_out_re     (rot_inv_re),
     .inv_out_im     (rot_inv_im),
-    .inv_sat        (rot_sat)
+    .inv_sat        (rot_sat),
+    .prod_sum       (prod_sum),
+    .prod_re        (prod_re),
+    .prod_im        (prod_im)
   );
 
   // FFT ENGINE
@@ -234,7 +248,14 @@ module imc_chan #(
     .neg_valid   (neg_valid),
     .neg_re      (neg_re),
     .neg_im      (neg_im),
-    .sat         (fft_sat)
+    .sat         (fft_sat),
+    .mul_next    (mul_next),
+    .mul_twiddle (mul_twiddle),
+    .mul_re      (mul_re),
+    .mul_im      (mul_im),
+    .prod_sum    (prod_sum),
+    .prod_re     (prod_re),
+    .prod_im     (prod_im)
   );
 
   nrg u_nrg (
