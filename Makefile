@@ -23,7 +23,7 @@ include eco/eco.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
+        floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         FORCE
 FORCE:
 
@@ -213,6 +213,17 @@ early-chan: $(CHAN)/4_gplace.odb
 early-top: $(TOP)/synth.v
 	signoff run signoff/imc_top.toml --early $(if $(wildcard $(TOP)/4_gplace.def),$(TOP)/4_gplace.def,$(TOP)/synth.v) --out build/signoff/imc_top.early
 
+# FFT SCHEDULE
+# The butterfly order in the FFT engine against the frame schedule: operands,
+# drain and spectrum read, the shared multiplier and the energy unit's bins.
+fft-schedule: rtl/fft16.v scripts/fft_schedule.py
+	python3 scripts/fft_schedule.py rtl/fft16.v
+
+# Failing case: every stage in index order, which asks the multiplier twice
+# in four phases.
+fft-schedule-bad: scripts/fft_schedule.py
+	python3 scripts/fft_schedule.py rtl/fft16.v --index-order
+
 # SUPPLY FEED
 # Sign-off feeds the top at both ends of each TopMetal2 strap on the block's
 # edge. The committed list is compared with one written from the final layout.
@@ -258,6 +269,7 @@ function-top:
 # placement of the partition, its equivalence with the RTL, the floorplan
 # check and early sign-off of both levels.
 ci:
+	$(MAKE) fft-schedule
 	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan floorplan-check early
 
