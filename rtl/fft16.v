@@ -51,9 +51,7 @@ module fft16 #(
   reg [1:0] third;                 // phase mod 3
   reg [2:0] first_count;
 
-  wire inv_window = phase >= 7'd94 || phase <= 7'd29;
   wire first_window = phase >= 7'd30 && phase <= 7'd51;
-  wire late_window = phase >= 7'd52 && phase <= 7'd75;
   wire out_window = phase >= 7'd79 && phase <= 7'd86;
   wire drain_window = phase >= 7'd34 && phase <= 7'd79;
   wire inv_load = !run || phase == 7'd93;
@@ -72,12 +70,23 @@ module fft16 #(
     end
   end
 
-  wire [6:0] inv_step_wide = (phase >= 7'd94) ? phase - 7'd94 : phase + 7'd2;
-  wire [6:0] late_step_wide = phase - 7'd44;
-  wire       issue_inv = run && inv_window;
-  wire       issue_fwd = run && ((first_window && third == 2'd0) || late_window);
-  wire [4:0] step = issue_inv ? inv_step_wide[4:0] : (late_window ? late_step_wide[4:0] : {2'b00, first_count});
-  wire [1:0] stage = step[4:3];
+  // ISSUE DECODE
+  // The butterfly and the spectrum read of the next cycle are decoded from
+  // the next phase and registered, so that the operand multiplexers have the
+  // whole cycle. The next phase is the phase plus one while running. In the
+  // first cycle after lock the decode has seen run low and issues nothing,
+  // where the butterfly due would only have read the all-zero inverse set.
+  wire [6:0] next_phase = (phase == 7'd95) ? 7'd0 : phase + 7'd1;
+  wire       next_inv_window = next_phase >= 7'd94 || next_phase <= 7'd29;
+  wire       next_first = next_phase >= 7'd30 && next_phase <= 7'd51 && third == 2'd2;
+  wire       next_late_window = next_phase >= 7'd52 && next_phase <= 7'd75;
+  wire       next_out_window = next_phase >= 7'd79 && next_phase <= 7'd86;
+  wire [6:0] inv_step_wide = (next_phase >= 7'd94) ? next_phase - 7'd94 : next_phase + 7'd2;
+  wire [6:0] late_step_wide = next_phase - 7'd44;
+  wire       next_issue_inv = run && next_inv_window;
+  wire       next_issue_fwd = run && (next_first || next_late_window);
+  wire [4:0] step = next_inv_window ? inv_step_wide[4:0] : (next_late_window ? late_step_wide[4:0] : {2'b00, first_count});
+  wire [1:0] next_stage = step[4:3];
   wire [2:0] slot = step[2:0];
 
   // BUTTERFLY ORDER
@@ -114,30 +123,65 @@ module fft16 #(
     endcase
   endfunction
 
-  wire [2:0] index = butterfly(issue_inv, stage, slot);
+  wire [2:0] index = butterfly(next_inv_window, next_stage, slot);
 
   // Lower index of the pair: {0, index} rotated right by the stage.
   reg [3:0] top;
   reg [3:0] span;
 
   always @(*) begin
-    case (stage)
+    case (next_stage)
       2'd0:    top = {1'b0, index};
       2'd1:    top = {index[0], 1'b0, index[2:1]};
       2'd2:    top = {index[1:0], 1'b0, index[2]};
       default: top = {index, 1'b0};
     endcase
-    span = 4'd8 >> stage;
+    span = 4'd8 >> next_stage;
   end
 
   wire [3:0] bottom = top | span;
-  wire [3:0] twiddle_wide = (top & (span - 4'd1)) << stage;
-  wire [2:0] twiddle = twiddle_wide[2:0];
+  wire [3:0] twiddle_wide = (top & (span - 4'd1)) << next_stage;
 
   // Spectrum pair k reads X_k and X_(15-k), stored at bit-reversed positions.
   wire [2:0] out_k = phase[2:0] - 3'd7;
-  wire [3:0] out_top = {out_k[0], out_k[1], out_k[2], 1'b0};
-  wire [3:0] out_bottom = ~out_top;
+  wire [2:0] next_k = phase[2:0] - 3'd6;
+  wire [3:0] next_out_top = {next_k[0], next_k[1], next_k[2], 1'b0};
+
+  reg       issue_inv;
+  reg       issue_fwd;
+  reg       out_read;
+  reg [1:0] stage;
+  reg [2:0] twiddle;
+  reg [3:0] read_a;
+  reg [3:0] read_b;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_inv <= 1'b0;
+      issue_fwd <= 1'b0;
+      out_read <= 1'b0;
+      stage <= 2'd0;
+      twiddle <= 3'd0;
+      read_a <= 4'd0;
+      read_b <= 4'd0;
+    end else if (clear) begin
+      issue_inv <= 1'b0;
+      issue_fwd <= 1'b0;
+      out_read <= 1'b0;
+      stage <= 2'd0;
+      twiddle <= 3'd0;
+      read_a <= 4'd0;
+      read_b <= 4'd0;
+    end else begin
+      issue_inv <= next_issue_inv;
+      issue_fwd <= next_issue_fwd;
+      out_read <= run && next_out_window;
+      stage <= next_stage;
+      twiddle <= twiddle_wide[2:0];
+      read_a <= next_out_window ? next_out_top : top;
+      read_b <= next_out_window ? ~next_out_top : bottom;
+    end
+  end
 
   // Inverse output m is read in phase 34 + 3m, two cycles ahead of its rotation.
   reg  [3:0] drain_m;
@@ -164,9 +208,6 @@ module fft16 #(
   reg [3:0]   s1_top;
   reg [3:0]   s1_bottom;
 
-  wire [3:0] read_a = out_window ? out_top : top;
-  wire [3:0] read_b = out_window ? out_bottom : bottom;
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -188,8 +229,8 @@ module fft16 #(
       s1_valid <= issue_inv || issue_fwd;
       s1_inv <= issue_inv;
       s1_stage <= stage;
-      s1_top <= top;
-      s1_bottom <= bottom;
+      s1_top <= read_a;
+      s1_bottom <= read_b;
       fft_valid <= run && out_window;
       fft_k <= out_k;
     end
@@ -197,7 +238,7 @@ module fft16 #(
 
   // The operand and product registers are clocked only for a butterfly or a
   // spectrum read.
-  wire operand_load = issue_inv || issue_fwd || (run && out_window);
+  wire operand_load = issue_inv || issue_fwd || out_read;
   wire operand_clk;
 
   cg u_cg_operand (.clk(clk), .en(operand_load), .te(scan_en), .gclk(operand_clk));
