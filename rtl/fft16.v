@@ -52,7 +52,6 @@ module fft16 #(
   reg [2:0] first_count;
 
   wire first_window = phase >= 7'd30 && phase <= 7'd51;
-  wire out_window = phase >= 7'd79 && phase <= 7'd86;
   wire drain_window = phase >= 7'd34 && phase <= 7'd79;
   wire inv_load = !run || phase == 7'd93;
 
@@ -70,23 +69,21 @@ module fft16 #(
     end
   end
 
-  // ISSUE DECODE
-  // The butterfly and the spectrum read of the next cycle are decoded from
-  // the next phase and registered, so that the operand multiplexers have the
-  // whole cycle. The next phase is the phase plus one while running. In the
-  // first cycle after lock the decode has seen run low and issues nothing,
-  // where the butterfly due would only have read the all-zero inverse set.
-  wire [6:0] next_phase = (phase == 7'd95) ? 7'd0 : phase + 7'd1;
-  wire       next_inv_window = next_phase >= 7'd94 || next_phase <= 7'd29;
-  wire       next_first = next_phase >= 7'd30 && next_phase <= 7'd51 && third == 2'd2;
-  wire       next_late_window = next_phase >= 7'd52 && next_phase <= 7'd75;
-  wire       next_out_window = next_phase >= 7'd79 && next_phase <= 7'd86;
-  wire [6:0] inv_step_wide = (next_phase >= 7'd94) ? next_phase - 7'd94 : next_phase + 7'd2;
-  wire [6:0] late_step_wide = next_phase - 7'd44;
-  wire       next_issue_inv = run && next_inv_window;
-  wire       next_issue_fwd = run && (next_first || next_late_window);
-  wire [4:0] step = next_inv_window ? inv_step_wide[4:0] : (next_late_window ? late_step_wide[4:0] : {2'b00, first_count});
-  wire [1:0] next_stage = step[4:3];
+  // ISSUE
+  // A butterfly issued in cycle c is decoded in c, reads the working set
+  // straight into the sum and difference registers in c + 1 and is written
+  // back at the end of c + 3. The spectrum read is decoded one cycle ahead
+  // of the read in phases 79 to 86.
+  wire inv_window = phase >= 7'd94 || phase <= 7'd29;
+  wire late_window = phase >= 7'd52 && phase <= 7'd75;
+  wire read_window = phase >= 7'd78 && phase <= 7'd85;
+
+  wire [6:0] inv_step_wide = (phase >= 7'd94) ? phase - 7'd94 : phase + 7'd2;
+  wire [6:0] late_step_wide = phase - 7'd44;
+  wire       issue_inv = run && inv_window;
+  wire       issue_fwd = run && ((first_window && third == 2'd0) || late_window);
+  wire [4:0] step = issue_inv ? inv_step_wide[4:0] : (late_window ? late_step_wide[4:0] : {2'b00, first_count});
+  wire [1:0] stage = step[4:3];
   wire [2:0] slot = step[2:0];
 
   // BUTTERFLY ORDER
@@ -123,65 +120,31 @@ module fft16 #(
     endcase
   endfunction
 
-  wire [2:0] index = butterfly(next_inv_window, next_stage, slot);
+  wire [2:0] index = butterfly(issue_inv, stage, slot);
 
   // Lower index of the pair: {0, index} rotated right by the stage.
   reg [3:0] top;
   reg [3:0] span;
 
   always @(*) begin
-    case (next_stage)
+    case (stage)
       2'd0:    top = {1'b0, index};
       2'd1:    top = {index[0], 1'b0, index[2:1]};
       2'd2:    top = {index[1:0], 1'b0, index[2]};
       default: top = {index, 1'b0};
     endcase
-    span = 4'd8 >> next_stage;
+    span = 4'd8 >> stage;
   end
 
   wire [3:0] bottom = top | span;
-  wire [3:0] twiddle_wide = (top & (span - 4'd1)) << next_stage;
+  wire [3:0] twiddle_wide = (top & (span - 4'd1)) << stage;
+  wire [2:0] twiddle = twiddle_wide[2:0];
 
   // Spectrum pair k reads X_k and X_(15-k), stored at bit-reversed positions.
   wire [2:0] out_k = phase[2:0] - 3'd7;
-  wire [2:0] next_k = phase[2:0] - 3'd6;
-  wire [3:0] next_out_top = {next_k[0], next_k[1], next_k[2], 1'b0};
-
-  reg       issue_inv;
-  reg       issue_fwd;
-  reg       out_read;
-  reg [1:0] stage;
-  reg [2:0] twiddle;
-  reg [3:0] read_a;
-  reg [3:0] read_b;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      issue_inv <= 1'b0;
-      issue_fwd <= 1'b0;
-      out_read <= 1'b0;
-      stage <= 2'd0;
-      twiddle <= 3'd0;
-      read_a <= 4'd0;
-      read_b <= 4'd0;
-    end else if (clear) begin
-      issue_inv <= 1'b0;
-      issue_fwd <= 1'b0;
-      out_read <= 1'b0;
-      stage <= 2'd0;
-      twiddle <= 3'd0;
-      read_a <= 4'd0;
-      read_b <= 4'd0;
-    end else begin
-      issue_inv <= next_issue_inv;
-      issue_fwd <= next_issue_fwd;
-      out_read <= run && next_out_window;
-      stage <= next_stage;
-      twiddle <= twiddle_wide[2:0];
-      read_a <= next_out_window ? next_out_top : top;
-      read_b <= next_out_window ? ~next_out_top : bottom;
-    end
-  end
+  wire [2:0] read_k = phase[2:0] - 3'd6;
+  wire [3:0] out_top = {read_k[0], read_k[1], read_k[2], 1'b0};
+  wire [3:0] out_bottom = ~out_top;
 
   // Inverse output m is read in phase 34 + 3m, two cycles ahead of its rotation.
   reg  [3:0] drain_m;
@@ -196,65 +159,76 @@ module fft16 #(
   wire [15:0]  err_i [0:7];
   wire [15:0]  err_q [0:7];
 
-  // OPERAND READ
-  reg [W-1:0] op_a_re;
-  reg [W-1:0] op_a_im;
-  reg [W-1:0] op_b_re;
-  reg [W-1:0] op_b_im;
-  reg [2:0]   tw_index;
-  reg         s1_valid;
-  reg         s1_inv;
-  reg [1:0]   s1_stage;
-  reg [3:0]   s1_top;
-  reg [3:0]   s1_bottom;
+  // DECODE REGISTERS
+  reg [2:0] tw_index;
+  reg       s1_valid;
+  reg       s1_inv;
+  reg       s1_read;               // spectrum read
+  reg [1:0] s1_stage;
+  reg [3:0] s1_top;
+  reg [3:0] s1_bottom;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tw_index <= 3'd0;
       s1_valid <= 1'b0;
       s1_inv <= 1'b0;
+      s1_read <= 1'b0;
       s1_stage <= 2'd0;
       s1_top <= 4'd0;
       s1_bottom <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else if (clear) begin
+      tw_index <= 3'd0;
       s1_valid <= 1'b0;
       s1_inv <= 1'b0;
+      s1_read <= 1'b0;
       s1_stage <= 2'd0;
       s1_top <= 4'd0;
       s1_bottom <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else begin
+      tw_index <= twiddle;
       s1_valid <= issue_inv || issue_fwd;
       s1_inv <= issue_inv;
+      s1_read <= run && read_window;
       s1_stage <= stage;
-      s1_top <= read_a;
-      s1_bottom <= read_b;
-      fft_valid <= run && out_window;
+      s1_top <= read_window ? out_top : top;
+      s1_bottom <= read_window ? out_bottom : bottom;
+      fft_valid <= s1_read;
       fft_k <= out_k;
     end
   end
 
-  // The operand and product registers are clocked only for a butterfly or a
-  // spectrum read.
-  wire operand_load = issue_inv || issue_fwd || out_read;
-  wire operand_clk;
+  // OPERAND READ
+  wire [W-1:0] op_a_re = s1_inv ? inv_re[s1_top] : fwd_re[s1_top];
+  wire [W-1:0] op_a_im = s1_inv ? inv_im[s1_top] : fwd_im[s1_top];
+  wire [W-1:0] op_b_re = s1_inv ? inv_re[s1_bottom] : fwd_re[s1_bottom];
+  wire [W-1:0] op_b_im = s1_inv ? inv_im[s1_bottom] : fwd_im[s1_bottom];
 
-  cg u_cg_operand (.clk(clk), .en(operand_load), .te(scan_en), .gclk(operand_clk));
+  // The spectrum pair keeps its own registers, which hold it for the
+  // canceller. X_k is saturated to 16 bits, so the upper bits are not kept.
+  reg [15:0] spectrum_d_i;
+  reg [15:0] spectrum_d_q;
+  reg [15:0] spectrum_r_i;
+  reg [15:0] spectrum_r_q;
+  wire       spectrum_clk;
 
-  always @(posedge operand_clk) begin
-    op_a_re <= issue_inv ? inv_re[read_a] : fwd_re[read_a];
-    op_a_im <= issue_inv ? inv_im[read_a] : fwd_im[read_a];
-    op_b_re <= issue_inv ? inv_re[read_b] : fwd_re[read_b];
-    op_b_im <= issue_inv ? inv_im[read_b] : fwd_im[read_b];
-    tw_index <= twiddle;
+  cg u_cg_spectrum (.clk(clk), .en(s1_read), .te(scan_en), .gclk(spectrum_clk));
+
+  always @(posedge spectrum_clk) begin
+    spectrum_d_i <= op_a_re[15:0];
+    spectrum_d_q <= op_a_im[15:0];
+    spectrum_r_i <= op_b_re[15:0];
+    spectrum_r_q <= op_b_im[15:0];
   end
 
-  assign fft_d_i = op_a_re[15:0];
-  assign fft_d_q = op_a_im[15:0];
-  assign fft_r_i = op_b_re[15:0];
-  assign fft_r_q = op_b_im[15:0];
+  assign fft_d_i = spectrum_d_i;
+  assign fft_d_q = spectrum_d_q;
+  assign fft_r_i = spectrum_r_i;
+  assign fft_r_q = spectrum_r_q;
 
   // SUM AND DIFFERENCE
   // Twiddles 0 and 4 are -1 and -j, whose products are the difference negated

@@ -14,6 +14,7 @@ TRIVIAL = (0, 4)                  # twiddles -1 and -j
 INVERSE_LOAD = 93 - FRAME         # written at the end of this phase
 INVERSE_ISSUE = [-2, 6, 14, 22]   # stage s, slot j at INVERSE_ISSUE[s] + j
 FORWARD_ISSUE = [None, 52, 60, 68]
+READ_AFTER = 1                    # issue to the working set read
 MULTIPLY_AFTER = 2                # issue to product
 WRITE_AFTER = 3                   # issue to the end of the write-back cycle
 FORWARD_END = 78
@@ -86,7 +87,7 @@ def check(order):
                 top, bottom, twiddle = pair(stage, index)
                 rows.append((inverse, stage, slot, index, issue, top, bottom, twiddle))
                 for position in (top, bottom):
-                    reads.append((issue, inverse, position, stage - 1,
+                    reads.append((issue + READ_AFTER, inverse, position, stage - 1,
                                   "%s stage %d butterfly %d" % ("inverse" if inverse else "forward", stage, index)))
                     writes[inverse].append((issue + WRITE_AFTER, position, stage))
 
