@@ -156,8 +156,8 @@ module fft16 #(
   wire [W-1:0] fwd_im [0:15];
   wire [W-1:0] inv_re [0:15];
   wire [W-1:0] inv_im [0:15];
-  wire [15:0]  err_i [0:7];
-  wire [15:0]  err_q [0:7];
+  wire [15:0]  err_i [0:3];
+  wire [15:0]  err_q [0:3];
 
   // DECODE REGISTERS
   reg [2:0] tw_index;
@@ -397,6 +397,7 @@ module fft16 #(
       wire        inv_top = inv_write && s3_top == position;
       wire        inv_bottom = inv_write && s3_bottom == position;
       wire        fwd_clk;
+      wire        inv_enable;
       wire        inv_clk;
       reg [W-1:0] fwd_re_q;
       reg [W-1:0] fwd_im_q;
@@ -404,19 +405,35 @@ module fft16 #(
       reg [W-1:0] inv_im_q;
 
       cg u_cg_fwd (.clk(clk), .en(fwd_load || fwd_top || fwd_bottom), .te(scan_en), .gclk(fwd_clk));
-      cg u_cg_inv (.clk(clk), .en(inv_load || inv_top || inv_bottom), .te(scan_en), .gclk(inv_clk));
+      cg u_cg_inv (.clk(clk), .en(inv_enable), .te(scan_en), .gclk(inv_clk));
 
       always @(posedge fwd_clk) begin
         fwd_re_q <= fwd_load ? load_re : (fwd_top ? up_re : low_re);
         fwd_im_q <= fwd_load ? load_im : (fwd_top ? up_im : low_im);
       end
 
-      if (position < 8) begin : g_error
+      if (position < 4) begin : g_error
+        assign inv_enable = inv_load || inv_top || inv_bottom;
+
         always @(posedge inv_clk) begin
           inv_re_q <= inv_load ? {{(W-16){err_i[position][15]}}, err_i[position]} : (inv_top ? up_re : low_re);
           inv_im_q <= inv_load ? {{(W-16){err_q[position][15]}}, err_q[position]} : (inv_top ? up_im : low_im);
         end
+      end else if (position < 8) begin : g_direct
+        // The errors of subbands 4 to 7 arrive in phases 54, 66, 78 and 90,
+        // after their positions have drained (phases 40, 64, 52 and 76), so
+        // they are written straight into the inverse set and kept at the load.
+        wire error_write = e_valid && e_k == position;
+
+        assign inv_enable = !run || error_write || inv_top || inv_bottom;
+
+        always @(posedge inv_clk) begin
+          inv_re_q <= !run ? {W{1'b0}} : (error_write ? {{(W-16){e_i[15]}}, e_i} : (inv_top ? up_re : low_re));
+          inv_im_q <= !run ? {W{1'b0}} : (error_write ? {{(W-16){e_q[15]}}, e_q} : (inv_top ? up_im : low_im));
+        end
       end else begin : g_zero
+        assign inv_enable = inv_load || inv_top || inv_bottom;
+
         always @(posedge inv_clk) begin
           inv_re_q <= inv_load ? {W{1'b0}} : (inv_top ? up_re : low_re);
           inv_im_q <= inv_load ? {W{1'b0}} : (inv_top ? up_im : low_im);
@@ -431,9 +448,10 @@ module fft16 #(
   endgenerate
 
   // ERROR BUFFER
-  // Held at zero until lock, so the first inverse passes after a clear see zero errors.
+  // Subbands 0 to 3 only. Held at zero until lock, so the first inverse passes
+  // after a clear see zero errors.
   generate
-    for (position = 0; position < 8; position = position + 1) begin : g_error_buffer
+    for (position = 0; position < 4; position = position + 1) begin : g_error_buffer
       wire        error_write = e_valid && e_k == position;
       wire        error_clk;
       reg  [15:0] error_i_q;

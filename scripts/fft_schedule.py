@@ -19,6 +19,7 @@ MULTIPLY_AFTER = 2                # issue to product
 WRITE_AFTER = 3                   # issue to the end of the write-back cycle
 FORWARD_END = 78
 NEG_VALID = list(range(71, 79))   # bottom results of forward stage 3 to the energy unit
+DIRECT = range(4, 8)              # inverse positions that take their subband's error straight
 
 
 def forward_issue(stage, slot):
@@ -65,7 +66,7 @@ def read_order(path, index_order):
     return order, []
 
 
-def check(order):
+def check(order, error_cycle):
     failures = []
     rows = []
     reads = []
@@ -73,7 +74,11 @@ def check(order):
 
     # Inputs of both passes
     for position in range(16):
-        writes[1].append((INVERSE_LOAD, position, -1))
+        if position in DIRECT:
+            for frame in (-1, 0):
+                writes[1].append((12 * position + error_cycle + FRAME * frame, position, -1))
+        else:
+            writes[1].append((INVERSE_LOAD, position, -1))
         writes[0].append((5 + 3 * position, position, -1))
 
     for inverse in (1, 0):
@@ -103,8 +108,22 @@ def check(order):
         earlier = [w for w in writes[working_set] if w[1] == position and w[0] < time]
         last = max(earlier, key=lambda w: w[0]) if earlier else None
         if last is None or last[2] != stage:
-            found = "nothing" if last is None else "stage %d of phase %d" % (last[2], last[0])
+            if last is None:
+                found = "nothing"
+            elif last[2] < 0:
+                found = "the input of phase %d" % last[0]
+            else:
+                found = "stage %d of phase %d" % (last[2], last[0])
             failures.append("%s reads position %d in phase %d and finds %s" % (name, position, time, found))
+
+    # One write a cycle to each position
+    for working_set in (0, 1):
+        seen = set()
+        for time, position, stage in sorted({(w[0] % FRAME, w[1], w[2]) for w in writes[working_set]}):
+            if (time, position) in seen:
+                failures.append("%s position %d written twice in phase %d"
+                                % ("inverse" if working_set else "forward", position, time))
+            seen.add((time, position))
 
     forward_end = max(w[0] for w in writes[0] if w[2] >= 0)
     if forward_end > FORWARD_END:
@@ -137,11 +156,13 @@ def main():
     parser.add_argument("rtl", nargs="?", default=os.path.join(ROOT, "rtl", "fft16.v"))
     parser.add_argument("--index-order", action="store_true",
                         help="ignore the order table and issue every stage in index order")
+    parser.add_argument("--error-cycle", type=int, default=6,
+                        help="cycle of the canceller's slot in which its error arrives")
     parser.add_argument("--table", action="store_true", help="print the schedule")
     arguments = parser.parse_args()
 
     order, failures = read_order(arguments.rtl, arguments.index_order)
-    rows, problems = check(order)
+    rows, problems = check(order, arguments.error_cycle)
     failures += problems
 
     if arguments.table:
