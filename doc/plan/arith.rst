@@ -75,8 +75,9 @@ needs 31 bits per part, and u_b fits 19 bits. It is carried at 20 bits.
 Half-bin rotation
 ~~~~~~~~~~~~~~~~~
 
-The rotator and the FFT share one table of 16 complex Q1.15 factors. The table
-holds the negated factors, because -1 is exact in Q1.15 and +1 is not:
+The rotator and the FFT share one table of 16 complex Q1.15 factors and one
+complex multiplier. The table holds the negated factors, because -1 is exact
+in Q1.15 and +1 is not:
 
 .. code-block:: text
 
@@ -152,6 +153,9 @@ p = (a mod h_s) * 2^s and the factor T_p = R_2p:
 
 The 32 butterflies of a stage read only results of the stage before, and the
 order within a stage is free. The two passes differ only in their shifts.
+T_0 = -1 and T_4 = -j, so a butterfly with p = 0 or 4 needs no multiplier,
+and stages 2 and 3 use no other factors. The product by -1 or -j of a 21-bit
+difference needs 22 bits, since -(-2^20) = 2^20.
 
 .. list-table::
    :header-rows: 1

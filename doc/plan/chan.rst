@@ -15,8 +15,9 @@ The units are:
 - ``sfb``: the synthesis terms and the rounding of each output
 - ``pfb_mac``: one complex by real product a cycle, shared by ``afb`` in
   phases 0 to 47 and ``sfb`` in phases 48 to 95
-- ``hbrot``: the half-bin rotator, one complex multiplier
-- ``fft16``: the FFT engine, one complex multiplier and two working sets
+- ``hbrot``: the half-bin rotator and the complex multiplier, which also
+  forms the FFT's twiddle products
+- ``fft16``: the FFT engine, two working sets and the error buffer
 - ``nrg``: the negative-half energy
 - ``nlms``: the canceller, described in its own section
 - ``chan_odly``: the output delay and the output registers
@@ -51,6 +52,10 @@ phase-p edge holds its new value.
      - 36 + 3m
      - inverse rotation of inverse output m, written to ``u_mem_syn`` in phase
        38 + 3m
+   * - ``hbrot``
+     - 0 to 15, 35 to 61
+     - twiddle products of the FFT butterflies whose twiddle is neither -1
+       nor -j, in the phases of the FFT engine's table
    * - ``fft16``
      - 94 to 29
      - inverse FFT of block f - 3 (32 butterflies, one a cycle)
@@ -66,7 +71,7 @@ phase-p edge holds its new value.
        ``nrg_valid`` in phase 82
    * - ``nlms``
      - 12k to 12k + 11
-     - slot k of block f - 2; each error is buffered in ``fft16``
+     - slot k of block f - 2; each error goes to ``fft16``
    * - ``sfb``
      - 48 to 95
      - term i of output j in phase 48 + 6j + i, output j complete in phase
@@ -77,7 +82,8 @@ phase-p edge holds its new value.
        frames earlier
 
 The rotator takes branch sums in phases 1 mod 3 and inverse outputs in phases
-0 mod 3, so its one multiplier is never asked twice.
+0 mod 3. The FFT engine's twiddle products fill cycles between them, so the
+multiplier is never asked twice.
 
 The analysis and synthesis terms never overlap, so ``pfb_mac`` holds the
 only product registers and accumulator of both. A term of phase p is
@@ -86,33 +92,55 @@ accumulator holds branch sum 15 in phase 49 and the first synthesis term
 from phase 50, and it holds output 7 in phase 1 while the first analysis
 term enters at the end of that phase. Both handovers fall on one edge.
 
-The complex products of ``hbrot`` and ``fft16`` each take three
+The partition has one complex multiplier, in ``hbrot``, built from three
 multipliers. For a factor R = c + js and an operand a + jb, the products
 c (a + b), a (s - c) and b (c + s) give the real part as the first less the
 third and the imaginary part as the first plus the second. The sums of the
-factor parts come from the tables, so only a + b is added ahead of the
+factor parts come from the table, so only a + b is added ahead of the
 multiplier. The results are the exact products, so no rounding changes.
+
+The multiplier serves three sources, each announced one cycle ahead so that
+the factor registers load in time:
+
+- a branch sum from ``pfb_mac``
+- an inverse output from ``fft16``
+- the difference of an FFT butterfly whose twiddle is neither -1 nor -j
+
+Twiddle p is the rotator's factor 2p. The FFT engine takes the three
+product registers back and forms, rounds and saturates its result itself.
+The rotator's own factors -1 and -j (b = 0 and 8) also go through the
+multiplier, since no butterfly needs it in those phases.
 
 FFT engine
 ~~~~~~~~~~
 
 The engine is a radix-2 decimation-in-frequency FFT with natural order in and
-bit-reversed order out. A butterfly is read in cycle c and written back at the
-end of cycle c + 3: operand registers, sum and difference, the four products,
-then rounding. A butterfly can therefore use the results of any butterfly
-issued four or more cycles before it.
+bit-reversed order out. A butterfly issued in cycle c is decoded into
+registers in c. In c + 1 the working set is read straight into the sum and
+difference registers, in c + 2 the products are formed, and the result is
+rounded and written back at the end of c + 3. A butterfly can therefore use
+the results of any butterfly issued three or more cycles before it.
+
+Twiddles 0 and 4 are -1 and -j. For these the engine forms the product itself
+as the difference negated, or as (Im d, -Re d) for a difference d, and holds
+it over 2^15 in a 22-bit register, since the negation of -2^20 needs one bit
+more. Any other twiddle goes to the rotator's multiplier in cycle c + 2, and
+its products land in the rotator's product registers at the end of that cycle.
+Stages 2 and 3 use only twiddles 0 and 4. Each pass has 10 butterflies that
+need the multiplier, six in stage 0 and four in stage 1.
 
 The forward spectrum must stay in place until phase 86, while the inverse
 transform of the next frame starts in phase 94 and its outputs leave until
 phase 79. The two transforms overlap by about 50 cycles, so the engine keeps
 two working sets of 16 complex 20-bit words, one for each direction, and an
-error buffer of eight complex 16-bit words. One working set would need the
+error buffer of four complex 16-bit words. One working set would need the
 rotated branch sums held elsewhere from phase 6 until the inverse outputs
 have left, which is as much storage again.
 
 Butterfly i (0 to 7) of stage s pairs positions u and u + 8/2^s, with u the
 4-bit value {0, i} rotated right by s. The twiddle index is
-(u mod 2^(3-s)) 2^s.
+(u mod 2^(3-s)) 2^s. Each stage issues its eight butterflies in eight slots,
+and slot j issues in the phase below.
 
 .. list-table::
    :header-rows: 1
@@ -123,26 +151,111 @@ Butterfly i (0 to 7) of stage s pairs positions u and u + 8/2^s, with u the
      - stage 2
      - stage 3
    * - inverse, all inputs loaded in phase 93
-     - 94 + i
-     - 102 + i
-     - 110 + i
-     - 118 + i
+     - 94 + j
+     - 102 + j
+     - 110 + j
+     - 118 + j
    * - forward, input b written in phase 3b + 5
-     - 30 + 3i
-     - 52 + i
-     - 60 + i
-     - 68 + i
+     - 30 + 3j
+     - 52 + j
+     - 60 + j
+     - 68 + j
 
-Phases above 95 fall in the next frame. Every butterfly finds its inputs
-written at least one cycle before it reads them. The forward pass ends in
-phase 78, and pair k is read from positions bitrev(k) and 15 - bitrev(k) in
-phase 79 + k. The inverse pass ends in phase 33. Its output m is read from
+Phases above 95 fall in the next frame. The butterfly in each slot is given
+by the following table. A butterfly whose twiddle is neither 0 nor 4 is
+marked with an asterisk, and it multiplies in the phase of its slot plus 2.
+
+.. list-table:: Butterfly index by slot
+   :header-rows: 1
+
+   * - pass, stage
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - inverse, 0
+     - 1*
+     - 5*
+     - 3*
+     - 7*
+     - 0
+     - 2*
+     - 6*
+     - 4
+   * - inverse, 1
+     - 2*
+     - 6*
+     - 4
+     - 0
+     - 3*
+     - 1
+     - 5
+     - 7*
+   * - forward, 0
+     - 0
+     - 1*
+     - 2*
+     - 3*
+     - 4
+     - 5*
+     - 6*
+     - 7*
+   * - forward, 1
+     - 0
+     - 2*
+     - 4
+     - 1
+     - 3*
+     - 6*
+     - 5
+     - 7*
+   * - both, 2 and 3
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+
+The order follows from these rules:
+
+- A marked butterfly never multiplies in a rotation phase (4 + 3b or
+  36 + 3m). Inverse stage 0 slots 4 and 7 (phases 4 and 7), inverse stage 1
+  slots 2 and 5 (phases 10 and 13) and forward stage 1 slots 0, 3 and 6
+  (phases 54, 57 and 60) therefore hold a butterfly with twiddle 0 or 4.
+  Forward stage 0 multiplies in phases 2 mod 3, which no rotation uses.
+- Every butterfly is issued at least three cycles after the two butterflies
+  of the stage before that wrote its inputs.
+- Forward stage 0 takes the rotated sums in index order, as they arrive.
+- Stages 2 and 3 keep index order, so the energy unit and ``sts_sat`` see
+  the eight negative bins in phases 71 to 78, bin bitrev(2i + 1) in phase
+  71 + i.
+
+The forward pass ends in phase 78, and pair k is read from positions
+bitrev(k) and 15 - bitrev(k) in phase 79 + k, into registers of its own.
+X_k is saturated to 16 bits, so these registers keep only the lower 16 bits
+of each part. The inverse pass ends in phase 33. Its output m is read from
 position bitrev(m) in phase 34 + 3m, so the outputs 1 to 8 that the synthesis
 needs in the same frame reach ``u_mem_syn`` before they are read.
 
-The inverse working set is loaded in phase 93 from the error buffer, with
-zeros in positions 8 to 15. While the partition is not locked, the error buffer
-and the inverse working set are held at zero.
+The canceller delivers the error of subband k in cycle 6 of slot k. The
+errors of subbands 0 to 3 wait in the error buffer, and positions 0 to 3 of
+the inverse working set are loaded from it in phase 93, when positions 8 to
+15 are loaded with zeros. Positions 4 to 7 take the errors of subbands 4 to 7
+straight away (phases 54, 66, 78 and 90) and keep them through phase 93.
+By then each of them has drained (phases 40, 64, 52 and 76). Subband 5 has
+the least margin, so the canceller must not deliver an error earlier than
+cycle 4 of its slot. While the partition is not locked, the error buffer and
+the inverse working set are held at zero.
+
+``make fft-schedule`` reads the order table from ``fft16`` and checks it
+against the rules above, the drain, the spectrum read and the error writes.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -166,16 +279,16 @@ condition, so the gated registers have no hold path.
    * - ``fft16``
      - inverse working set, one gate per position
      - 16
-     - inverse load in phase 93 or before lock, or an inverse result to the
-       position
+     - inverse load in phase 93 (positions 4 to 7: ``e_valid`` for the
+       subband instead) or before lock, or an inverse result to the position
    * - ``fft16``
-     - error buffer, one gate per subband
-     - 8
+     - error buffer, one gate per subband 0 to 3
+     - 4
      - ``e_valid`` for the subband, or not locked
    * - ``fft16``
-     - operand, sum and difference, and product registers
+     - spectrum pair, sum and difference, delayed sum and trivial product
      - 3
-     - butterfly issue or spectrum read, then the stage's valid bit
+     - spectrum read, butterfly issue, then the stage's valid bit
    * - ``fft16``
      - inverse output register
      - 1
@@ -183,7 +296,8 @@ condition, so the gated registers have no hold path.
    * - ``hbrot``
      - factor and product registers
      - 2
-     - a branch sum or inverse output next, then its valid bit
+     - a branch sum, an inverse output or a twiddle product next, then its
+       valid bit
    * - ``afb``, ``sfb``
      - SRAM landing registers
      - 2

@@ -49,6 +49,11 @@ that runs it on a broken copy of its input, where it must fail.
      - the top's feed points for IR drop against its final layout
      - equal to the committed ones
      - the first TopMetal2 strap taken out (``power-feed-check-bad``)
+   * - ``fft-schedule``
+     - the FFT engine's butterfly order against the frame schedule
+     - every read finds the result it needs, one use of the shared
+       multiplier a cycle, the energy unit's bins in phases 71 to 78
+     - every stage in index order (``fft-schedule-bad``)
 
 Equivalence
 ~~~~~~~~~~~
@@ -105,6 +110,23 @@ die's west and east edges. ``make power-feed`` writes the file from the final
 DEF, and ``power-feed-check`` writes it again from the layout at hand and
 fails on any difference, so that the feed follows the grid. In its failing
 case (``power-feed-check-bad``) one strap is taken out of the DEF.
+
+FFT schedule
+~~~~~~~~~~~~
+
+The check reads the butterfly order from the table in ``fft16`` and lays
+both passes of one frame out by phase: the inputs, the decode, read and
+write-back of every butterfly, the drain of the inverse outputs, the
+spectrum read and the errors of subbands 4 to 7. Every read of a working
+set position must find the result of the stage before, or the input for
+stage 0, and nothing newer. No position may be written twice in one cycle.
+The multiplier may take one product a cycle, counting all 32 rotations and
+every butterfly whose twiddle is neither 0 nor 4. The forward pass must end
+by phase 78 and give the energy unit its eight bins in phases 71 to 78. In
+index order, as in its failing case, four butterflies meet a rotation on the
+multiplier (phases 7, 10, 57 and 60). With the errors delivered in cycle 3
+of a slot (``--error-cycle 3``), the error of subband 5 overwrites position 5
+before it drains, and the check fails too.
 
 Reset crossings
 ~~~~~~~~~~~~~~~
