@@ -402,34 +402,29 @@ minute:
        and a write in that cycle changes ``A_DOUT`` only at the edge that
        ends it. The wrapper's assertion against a read and a write on one
        port catches the mutant, but the check runs without assertions.
-   * - ``imc_chan`` (22)
+   * - ``imc_chan`` (23)
      - ``chan_odly``: ``out_valid`` without its reset
      - Its inputs are reset, so it loads 0 at the first edge of the
        partition's reset, which lasts at least one cycle. The top's reset
        falls two edges earlier, or at the same time under ``test_mode``, and
        holds the valid bits of ``out_align`` low. The grid then stays off
        until the next lock.
-   * - ``imc_chan`` (95)
+   * - ``imc_chan`` (94)
      - ``chan_seq``: ``tap_clr_q`` without its reset
      - It follows ``tap_clr`` through the reset, and ``frm_tap_clr`` equals
        the design's from the second edge after the release. The memory clear
        holds ``nlms`` cleared for the next 128 cycles.
-   * - ``imc_chan`` (96)
+   * - ``imc_chan`` (95)
      - ``sfb``: ``read_i`` set to 4 instead of 0 in a clear and before lock
      - Only the synthesis reads of the first frame after a lock move. That
        frame reads inverse blocks -3 to -8, which the clear left at zero, and
        the count is back at 0 at its end.
-   * - ``imc_chan`` (99)
-     - ``fft16``: the write of a butterfly's bottom result to position 0
-       removed
-     - The bottom position is the top position OR the span, and the span is
-       at least 1, so it is never 0 while the stage's valid bit is set.
-   * - ``imc_chan`` (114)
+   * - ``imc_chan`` (113)
      - ``nrg``: bit 1 of ``square_count`` cleared while no square is valid
      - The eight squares of a block come in eight consecutive cycles, and
        only a clear, which resets the count, can cut them short. The 3-bit
        count is therefore 0 whenever ``square_valid`` is low.
-   * - ``imc_top`` (8)
+   * - ``imc_top`` (9)
      - ``chan_seq`` of ``u_chan2``: ``phase`` set to 16 instead of 0 while
        held
      - The phase differs only in phase 0 of the first frame after a lock.
@@ -439,7 +434,7 @@ minute:
        half of set 0 that slot 1 prefetches again. Slot 0 meets that set
        unfilled, so its error and its updates are zero whatever the set
        holds. No other decode tells phase 16 from phase 0.
-   * - ``imc_top`` (9)
+   * - ``imc_top`` (10)
      - ``chan_odly`` of ``u_chan0``: ``frames`` no longer cleared while
        ``run`` is low
      - ``run`` falls only with a clear, which clears ``frames`` as well, and
@@ -467,9 +462,12 @@ minute:
        response are still held. The synchronized reset is low for at least
        one whole ``bus_clk`` cycle.
 
-The numbers are those of the check's draw, which does not move with the
-testbench. Mutants caught, against the bars of 26 of 30 over all modules and
-14 of 20 in control logic:
+The numbers are those of the check's draw on the release 2.0 RTL, which
+does not move with the testbench but does with the RTL. In release 1.0 the
+list also held the ``fft16`` mutant that removes the write of a butterfly's
+bottom result to position 0. The check now proves that mutant equivalent
+(``imc_chan`` 98). Mutants caught, against the bars of 26 of 30 over all
+modules and 14 of 20 in control logic:
 
 .. list-table::
    :header-rows: 1
@@ -478,19 +476,24 @@ testbench. Mutants caught, against the bars of 26 of 30 over all modules and
      - draw
      - release run
      - with the new checks
+     - release 2.0 RTL
    * - ``imc_chan``
      - all modules
      - 26 of 30
+     - 28 of 30
      - 28 of 30
    * - ``imc_chan``
      - control logic
      - 16 of 20
      - 16 of 20
+     - 17 of 20
    * - ``imc_top``
      - all modules
+     - 27 of 30
      - 27 of 30
      - 27 of 30
    * - ``imc_top``
      - control logic
      - 17 of 20
+     - 18 of 20
      - 18 of 20
