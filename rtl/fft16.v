@@ -52,7 +52,7 @@ module fft16 #(
   reg [2:0] first_count;
 
   wire first_window = phase >= 7'd30 && phase <= 7'd51;
-  wire drain_window = phase >= 7'd34 && phase <= 7'd79;
+  wire drain_window = phase >= 7'd33 && phase <= 7'd78;
   wire inv_load = !run || phase == 7'd93;
 
   always @(posedge clk or negedge rst_n) begin
@@ -146,9 +146,12 @@ module fft16 #(
   wire [3:0] out_top = {read_k[0], read_k[1], read_k[2], 1'b0};
   wire [3:0] out_bottom = ~out_top;
 
-  // Inverse output m is read in phase 34 + 3m, two cycles ahead of its rotation.
+  // Inverse output m is read in phase 34 + 3m, two cycles ahead of its
+  // rotation. The read goes through the inverse set's operand multiplexer,
+  // which no butterfly needs then, so it is decoded one cycle ahead too.
   reg  [3:0] drain_m;
-  wire       drain_read = run && drain_window && third == 2'd1;
+  reg        drain_read;
+  wire       drain_decode = run && drain_window && third == 2'd0;
   wire [3:0] drain_position = {drain_m[0], drain_m[1], drain_m[2], drain_m[3]};
 
   // WORKING SETS
@@ -167,6 +170,7 @@ module fft16 #(
   reg [1:0] s1_stage;
   reg [3:0] s1_top;
   reg [3:0] s1_bottom;
+  reg [3:0] inv_select;            // inverse operand or drain position
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,6 +181,7 @@ module fft16 #(
       s1_stage <= 2'd0;
       s1_top <= 4'd0;
       s1_bottom <= 4'd0;
+      inv_select <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else if (clear) begin
@@ -187,6 +192,7 @@ module fft16 #(
       s1_stage <= 2'd0;
       s1_top <= 4'd0;
       s1_bottom <= 4'd0;
+      inv_select <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else begin
@@ -197,14 +203,17 @@ module fft16 #(
       s1_stage <= stage;
       s1_top <= read_window ? out_top : top;
       s1_bottom <= read_window ? out_bottom : bottom;
+      inv_select <= drain_decode ? drain_position : top;
       fft_valid <= s1_read;
       fft_k <= out_k;
     end
   end
 
   // OPERAND READ
-  wire [W-1:0] op_a_re = s1_inv ? inv_re[s1_top] : fwd_re[s1_top];
-  wire [W-1:0] op_a_im = s1_inv ? inv_im[s1_top] : fwd_im[s1_top];
+  wire [W-1:0] inv_a_re = inv_re[inv_select];
+  wire [W-1:0] inv_a_im = inv_im[inv_select];
+  wire [W-1:0] op_a_re = s1_inv ? inv_a_re : fwd_re[s1_top];
+  wire [W-1:0] op_a_im = s1_inv ? inv_a_im : fwd_im[s1_top];
   wire [W-1:0] op_b_re = s1_inv ? inv_re[s1_bottom] : fwd_re[s1_bottom];
   wire [W-1:0] op_b_im = s1_inv ? inv_im[s1_bottom] : fwd_im[s1_bottom];
 
@@ -473,13 +482,16 @@ module fft16 #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_m <= 4'd0;
+      drain_read <= 1'b0;
       drain_next <= 1'b0;
       drain_index <= 4'd0;
     end else if (clear || !run) begin
       drain_m <= 4'd0;
+      drain_read <= 1'b0;
       drain_next <= 1'b0;
       drain_index <= 4'd0;
     end else begin
+      drain_read <= drain_decode;
       drain_next <= drain_read;
       drain_index <= drain_m;
       if (drain_read)
@@ -492,8 +504,8 @@ module fft16 #(
   cg u_cg_drain (.clk(clk), .en(drain_read), .te(scan_en), .gclk(drain_clk));
 
   always @(posedge drain_clk) begin
-    drain_re <= inv_re[drain_position];
-    drain_im <= inv_im[drain_position];
+    drain_re <= inv_a_re;
+    drain_im <= inv_a_im;
   end
 
 endmodule

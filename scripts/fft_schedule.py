@@ -66,7 +66,7 @@ def read_order(path, index_order):
     return order, []
 
 
-def check(order, error_cycle):
+def check(order, error_cycle, drain_phase):
     failures = []
     rows = []
     reads = []
@@ -98,7 +98,7 @@ def check(order, error_cycle):
 
     # Drain and spectrum read
     for m in range(16):
-        reads.append((34 + 3 * m, 1, bitrev(m), 3, "inverse output %d" % m))
+        reads.append((drain_phase + 3 * m, 1, bitrev(m), 3, "inverse output %d" % m))
     for k in range(8):
         for position in (bitrev(k), 15 - bitrev(k)):
             reads.append((79 + k, 0, position, 3, "spectrum pair %d" % k))
@@ -129,6 +129,17 @@ def check(order, error_cycle):
     if forward_end > FORWARD_END:
         failures.append("forward pass ends in phase %d, after %d" % (forward_end, FORWARD_END))
 
+    # The drain shares the inverse set's operand multiplexer with the butterflies.
+    port = {}
+    for inverse, stage, slot, index, issue, top, bottom, twiddle in rows:
+        if inverse:
+            port.setdefault((issue + READ_AFTER) % FRAME, []).append("inverse stage %d butterfly %d" % (stage, index))
+    for m in range(16):
+        port.setdefault((drain_phase + 3 * m) % FRAME, []).append("inverse output %d" % m)
+    for phase in sorted(port):
+        if len(port[phase]) > 1:
+            failures.append("inverse operand multiplexer asked twice in phase %d: %s" % (phase, ", ".join(port[phase])))
+
     # Shared multiplier, every rotation included
     uses = {}
     for phase, name in rotation_phases():
@@ -158,11 +169,12 @@ def main():
                         help="ignore the order table and issue every stage in index order")
     parser.add_argument("--error-cycle", type=int, default=6,
                         help="cycle of the canceller's slot in which its error arrives")
+    parser.add_argument("--drain-phase", type=int, default=34, help="phase in which inverse output 0 is read")
     parser.add_argument("--table", action="store_true", help="print the schedule")
     arguments = parser.parse_args()
 
     order, failures = read_order(arguments.rtl, arguments.index_order)
-    rows, problems = check(order, arguments.error_cycle)
+    rows, problems = check(order, arguments.error_cycle, arguments.drain_phase)
     failures += problems
 
     if arguments.table:
