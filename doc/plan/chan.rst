@@ -242,7 +242,10 @@ bitrev(k) and 15 - bitrev(k) in phase 79 + k, into registers of its own.
 X_k is saturated to 16 bits, so these registers keep only the lower 16 bits
 of each part. The inverse pass ends in phase 33. Its output m is read from
 position bitrev(m) in phase 34 + 3m, so the outputs 1 to 8 that the synthesis
-needs in the same frame reach ``u_mem_syn`` before they are read.
+needs in the same frame reach ``u_mem_syn`` before they are read. The drain
+reads through the inverse set's multiplexer for the lower operand, which the
+butterflies use only in phases 95 to 30, and is decoded one cycle ahead like
+a butterfly.
 
 The canceller delivers the error of subband k in cycle 6 of slot k. The
 errors of subbands 0 to 3 wait in the error buffer, and positions 0 to 3 of

@@ -120,13 +120,16 @@ write-back of every butterfly, the drain of the inverse outputs, the
 spectrum read and the errors of subbands 4 to 7. Every read of a working
 set position must find the result of the stage before, or the input for
 stage 0, and nothing newer. No position may be written twice in one cycle.
-The multiplier may take one product a cycle, counting all 32 rotations and
-every butterfly whose twiddle is neither 0 nor 4. The forward pass must end
+The inverse set's operand multiplexer may serve one butterfly or one drain
+read a cycle. The multiplier may take one product a cycle, counting all 32
+rotations and every butterfly whose twiddle is neither 0 nor 4. The forward pass must end
 by phase 78 and give the energy unit its eight bins in phases 71 to 78. In
 index order, as in its failing case, four butterflies meet a rotation on the
 multiplier (phases 7, 10, 57 and 60). With the errors delivered in cycle 3
 of a slot (``--error-cycle 3``), the error of subband 5 overwrites position 5
-before it drains, and the check fails too.
+before it drains, and the check fails too. So it does with the drain
+moved to phase 30 (``--drain-phase 30``), where output 0 meets the last
+butterfly of the inverse pass on the multiplexer.
 
 Reset crossings
 ~~~~~~~~~~~~~~~
