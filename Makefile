@@ -23,7 +23,7 @@ include eco/eco.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        floorplan-check early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad handoff \
+        floorplan-check early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         FORCE
 FORCE:
 
@@ -224,6 +224,17 @@ breakdown:
 	python3 scripts/area_breakdown.py $(BREAKDOWN)/units.rpt $(CHECK_STDCELL_LIB) \
 	  $(if $(wildcard $(CHAN)/final.def),--def $(CHAN)/final.def) | tee $(BREAKDOWN)/breakdown.txt
 
+# FFT SCHEDULE
+# The butterfly order in the FFT engine against the frame schedule: operands,
+# drain and spectrum read, the shared multiplier and the energy unit's bins.
+fft-schedule: rtl/fft16.v scripts/fft_schedule.py
+	python3 scripts/fft_schedule.py rtl/fft16.v
+
+# Failing case: every stage in index order, which asks the multiplier twice
+# in four phases.
+fft-schedule-bad: scripts/fft_schedule.py
+	python3 scripts/fft_schedule.py rtl/fft16.v --index-order
+
 # SUPPLY FEED
 # Sign-off feeds the top at both ends of each TopMetal2 strap on the block's
 # edge. The committed list is compared with one written from the final layout.
@@ -269,6 +280,7 @@ function-top:
 # placement of the partition, its equivalence with the RTL, the floorplan
 # check and early sign-off of both levels.
 ci:
+	$(MAKE) fft-schedule
 	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan floorplan-check early
 

@@ -1,4 +1,4 @@
-// Shared 16-point radix-2 FFT engine with one complex multiplier and two working sets.
+// Shared 16-point radix-2 FFT engine with two working sets, using the rotator's complex multiplier.
 module fft16 #(
   parameter W = 20                 // working set width
 ) (
@@ -33,7 +33,15 @@ module fft16 #(
   output               neg_valid,
   output     [15:0]    neg_re,
   output     [15:0]    neg_im,
-  output               sat
+  output               sat,
+  // non-trivial twiddle products on the rotator's multiplier
+  output               mul_next,
+  output     [2:0]     mul_twiddle,
+  output     [W:0]     mul_re,
+  output     [W:0]     mul_im,
+  input      [W+17:0]  prod_sum,
+  input      [W+17:0]  prod_re,
+  input      [W+17:0]  prod_im
 );
 
   // SCHEDULE
@@ -43,11 +51,8 @@ module fft16 #(
   reg [1:0] third;                 // phase mod 3
   reg [2:0] first_count;
 
-  wire inv_window = phase >= 7'd94 || phase <= 7'd29;
   wire first_window = phase >= 7'd30 && phase <= 7'd51;
-  wire late_window = phase >= 7'd52 && phase <= 7'd75;
-  wire out_window = phase >= 7'd79 && phase <= 7'd86;
-  wire drain_window = phase >= 7'd34 && phase <= 7'd79;
+  wire drain_window = phase >= 7'd33 && phase <= 7'd78;
   wire inv_load = !run || phase == 7'd93;
 
   always @(posedge clk or negedge rst_n) begin
@@ -64,13 +69,58 @@ module fft16 #(
     end
   end
 
+  // ISSUE
+  // A butterfly issued in cycle c is decoded in c, reads the working set
+  // straight into the sum and difference registers in c + 1 and is written
+  // back at the end of c + 3. The spectrum read is decoded one cycle ahead
+  // of the read in phases 79 to 86.
+  wire inv_window = phase >= 7'd94 || phase <= 7'd29;
+  wire late_window = phase >= 7'd52 && phase <= 7'd75;
+  wire read_window = phase >= 7'd78 && phase <= 7'd85;
+
   wire [6:0] inv_step_wide = (phase >= 7'd94) ? phase - 7'd94 : phase + 7'd2;
   wire [6:0] late_step_wide = phase - 7'd44;
   wire       issue_inv = run && inv_window;
   wire       issue_fwd = run && ((first_window && third == 2'd0) || late_window);
   wire [4:0] step = issue_inv ? inv_step_wide[4:0] : (late_window ? late_step_wide[4:0] : {2'b00, first_count});
   wire [1:0] stage = step[4:3];
-  wire [2:0] index = step[2:0];
+  wire [2:0] slot = step[2:0];
+
+  // BUTTERFLY ORDER
+  // Stages 0 and 1 of the inverse pass and stage 1 of the forward pass run out
+  // of index order. A butterfly with a twiddle other than -1 or -j then never
+  // needs the multiplier in a cycle in which the rotator multiplies.
+  function [2:0] butterfly(input inverse, input [1:0] stage_number, input [2:0] position);
+    case ({inverse, stage_number, position})
+      6'b1_00_000: butterfly = 3'd1;
+      6'b1_00_001: butterfly = 3'd5;
+      6'b1_00_010: butterfly = 3'd3;
+      6'b1_00_011: butterfly = 3'd7;
+      6'b1_00_100: butterfly = 3'd0;
+      6'b1_00_101: butterfly = 3'd2;
+      6'b1_00_110: butterfly = 3'd6;
+      6'b1_00_111: butterfly = 3'd4;
+      6'b1_01_000: butterfly = 3'd2;
+      6'b1_01_001: butterfly = 3'd6;
+      6'b1_01_010: butterfly = 3'd4;
+      6'b1_01_011: butterfly = 3'd0;
+      6'b1_01_100: butterfly = 3'd3;
+      6'b1_01_101: butterfly = 3'd1;
+      6'b1_01_110: butterfly = 3'd5;
+      6'b1_01_111: butterfly = 3'd7;
+      6'b0_01_000: butterfly = 3'd0;
+      6'b0_01_001: butterfly = 3'd2;
+      6'b0_01_010: butterfly = 3'd4;
+      6'b0_01_011: butterfly = 3'd1;
+      6'b0_01_100: butterfly = 3'd3;
+      6'b0_01_101: butterfly = 3'd6;
+      6'b0_01_110: butterfly = 3'd5;
+      6'b0_01_111: butterfly = 3'd7;
+      default:     butterfly = position;
+    endcase
+  endfunction
+
+  wire [2:0] index = butterfly(issue_inv, stage, slot);
 
   // Lower index of the pair: {0, index} rotated right by the stage.
   reg [3:0] top;
@@ -92,12 +142,16 @@ module fft16 #(
 
   // Spectrum pair k reads X_k and X_(15-k), stored at bit-reversed positions.
   wire [2:0] out_k = phase[2:0] - 3'd7;
-  wire [3:0] out_top = {out_k[0], out_k[1], out_k[2], 1'b0};
+  wire [2:0] read_k = phase[2:0] - 3'd6;
+  wire [3:0] out_top = {read_k[0], read_k[1], read_k[2], 1'b0};
   wire [3:0] out_bottom = ~out_top;
 
-  // Inverse output m is read in phase 34 + 3m, two cycles ahead of its rotation.
+  // Inverse output m is read in phase 34 + 3m, two cycles ahead of its
+  // rotation. The read goes through the inverse set's operand multiplexer,
+  // which no butterfly needs then, so it is decoded one cycle ahead too.
   reg  [3:0] drain_m;
-  wire       drain_read = run && drain_window && third == 2'd1;
+  reg        drain_read;
+  wire       drain_decode = run && drain_window && third == 2'd0;
   wire [3:0] drain_position = {drain_m[0], drain_m[1], drain_m[2], drain_m[3]};
 
   // WORKING SETS
@@ -105,109 +159,106 @@ module fft16 #(
   wire [W-1:0] fwd_im [0:15];
   wire [W-1:0] inv_re [0:15];
   wire [W-1:0] inv_im [0:15];
-  wire [15:0]  err_i [0:7];
-  wire [15:0]  err_q [0:7];
+  wire [15:0]  err_i [0:3];
+  wire [15:0]  err_q [0:3];
 
-  // OPERAND READ
-  reg [W-1:0] op_a_re;
-  reg [W-1:0] op_a_im;
-  reg [W-1:0] op_b_re;
-  reg [W-1:0] op_b_im;
-  reg [2:0]   tw_index;
-  reg         s1_valid;
-  reg         s1_inv;
-  reg [1:0]   s1_stage;
-  reg [3:0]   s1_top;
-  reg [3:0]   s1_bottom;
-
-  wire [3:0] read_a = out_window ? out_top : top;
-  wire [3:0] read_b = out_window ? out_bottom : bottom;
-
-  // Twiddles T[p] = -exp(+j 2 pi p / 16) in Q1.15, conjugate-free in both directions.
-  function [31:0] twiddle_factor(input [2:0] p);
-    case (p)
-      3'd0:    twiddle_factor = {16'sd0,      -16'sd32768};
-      3'd1:    twiddle_factor = {-16'sd12540, -16'sd30274};
-      3'd2:    twiddle_factor = {-16'sd23170, -16'sd23170};
-      3'd3:    twiddle_factor = {-16'sd30274, -16'sd12540};
-      3'd4:    twiddle_factor = {-16'sd32768, 16'sd0};
-      3'd5:    twiddle_factor = {-16'sd30274, 16'sd12540};
-      3'd6:    twiddle_factor = {-16'sd23170, 16'sd23170};
-      default: twiddle_factor = {-16'sd12540, 16'sd30274};
-    endcase
-  endfunction
+  // DECODE REGISTERS
+  reg [2:0] tw_index;
+  reg       s1_valid;
+  reg       s1_inv;
+  reg       s1_read;               // spectrum read
+  reg [1:0] s1_stage;
+  reg [3:0] s1_top;
+  reg [3:0] s1_bottom;
+  reg [3:0] inv_select;            // inverse operand or drain position
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tw_index <= 3'd0;
       s1_valid <= 1'b0;
       s1_inv <= 1'b0;
+      s1_read <= 1'b0;
       s1_stage <= 2'd0;
       s1_top <= 4'd0;
       s1_bottom <= 4'd0;
+      inv_select <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else if (clear) begin
+      tw_index <= 3'd0;
       s1_valid <= 1'b0;
       s1_inv <= 1'b0;
+      s1_read <= 1'b0;
       s1_stage <= 2'd0;
       s1_top <= 4'd0;
       s1_bottom <= 4'd0;
+      inv_select <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else begin
+      tw_index <= twiddle;
       s1_valid <= issue_inv || issue_fwd;
       s1_inv <= issue_inv;
+      s1_read <= run && read_window;
       s1_stage <= stage;
-      s1_top <= top;
-      s1_bottom <= bottom;
-      fft_valid <= run && out_window;
+      s1_top <= read_window ? out_top : top;
+      s1_bottom <= read_window ? out_bottom : bottom;
+      inv_select <= drain_decode ? drain_position : top;
+      fft_valid <= s1_read;
       fft_k <= out_k;
     end
   end
 
-  // The operand and product registers are clocked only for a butterfly or a
-  // spectrum read.
-  wire operand_load = issue_inv || issue_fwd || (run && out_window);
-  wire operand_clk;
+  // OPERAND READ
+  wire [W-1:0] inv_a_re = inv_re[inv_select];
+  wire [W-1:0] inv_a_im = inv_im[inv_select];
+  wire [W-1:0] op_a_re = s1_inv ? inv_a_re : fwd_re[s1_top];
+  wire [W-1:0] op_a_im = s1_inv ? inv_a_im : fwd_im[s1_top];
+  wire [W-1:0] op_b_re = s1_inv ? inv_re[s1_bottom] : fwd_re[s1_bottom];
+  wire [W-1:0] op_b_im = s1_inv ? inv_im[s1_bottom] : fwd_im[s1_bottom];
 
-  cg u_cg_operand (.clk(clk), .en(operand_load), .te(scan_en), .gclk(operand_clk));
+  // The spectrum pair keeps its own registers, which hold it for the
+  // canceller. X_k is saturated to 16 bits, so the upper bits are not kept.
+  reg [15:0] spectrum_d_i;
+  reg [15:0] spectrum_d_q;
+  reg [15:0] spectrum_r_i;
+  reg [15:0] spectrum_r_q;
+  wire       spectrum_clk;
 
-  always @(posedge operand_clk) begin
-    op_a_re <= issue_inv ? inv_re[read_a] : fwd_re[read_a];
-    op_a_im <= issue_inv ? inv_im[read_a] : fwd_im[read_a];
-    op_b_re <= issue_inv ? inv_re[read_b] : fwd_re[read_b];
-    op_b_im <= issue_inv ? inv_im[read_b] : fwd_im[read_b];
-    tw_index <= twiddle;
+  cg u_cg_spectrum (.clk(clk), .en(s1_read), .te(scan_en), .gclk(spectrum_clk));
+
+  always @(posedge spectrum_clk) begin
+    spectrum_d_i <= op_a_re[15:0];
+    spectrum_d_q <= op_a_im[15:0];
+    spectrum_r_i <= op_b_re[15:0];
+    spectrum_r_q <= op_b_im[15:0];
   end
 
-  assign fft_d_i = op_a_re[15:0];
-  assign fft_d_q = op_a_im[15:0];
-  assign fft_r_i = op_b_re[15:0];
-  assign fft_r_q = op_b_im[15:0];
+  assign fft_d_i = spectrum_d_i;
+  assign fft_d_q = spectrum_d_q;
+  assign fft_r_i = spectrum_r_i;
+  assign fft_r_q = spectrum_r_q;
 
   // SUM AND DIFFERENCE
-  // The twiddle product uses three multipliers, so the difference also
-  // leaves as the sum of its parts, and the twiddle as its real part and
-  // the two sums that the products need.
-  wire        [31:0] tw_factor = twiddle_factor(tw_index);
-  wire signed [15:0] tw_re = tw_factor[15:0];
-  wire signed [15:0] tw_im = tw_factor[31:16];
-  wire signed [W+1:0] op_a_sum = $signed({{2{op_a_re[W-1]}}, op_a_re}) + $signed({{2{op_a_im[W-1]}}, op_a_im});
-  wire signed [W+1:0] op_b_sum = $signed({{2{op_b_re[W-1]}}, op_b_re}) + $signed({{2{op_b_im[W-1]}}, op_b_im});
+  // Twiddles 0 and 4 are -1 and -j, whose products are the difference negated
+  // or turned by a quarter. Every other twiddle goes to the rotator's
+  // multiplier in the next cycle.
+  wire trivial = tw_index[1:0] == 2'b00;
 
-  reg signed [W:0]   sum_re;
-  reg signed [W:0]   sum_im;
-  reg signed [W:0]   diff_re;
-  reg signed [W:0]   diff_im;
-  reg signed [W+1:0] diff_sum;     // diff_re + diff_im
-  reg signed [15:0]  tw2_re;
-  reg signed [16:0]  tw2_diff;     // im - re
-  reg signed [16:0]  tw2_sum;      // re + im
-  reg         s2_valid;
-  reg         s2_inv;
-  reg [1:0]   s2_stage;
-  reg [3:0]   s2_top;
-  reg [3:0]   s2_bottom;
+  assign mul_next = s1_valid && !trivial;
+  assign mul_twiddle = tw_index;
+
+  reg signed [W:0] sum_re;
+  reg signed [W:0] sum_im;
+  reg signed [W:0] diff_re;
+  reg signed [W:0] diff_im;
+  reg              s2_trivial;
+  reg              s2_quarter;     // twiddle 4, -j
+  reg              s2_valid;
+  reg              s2_inv;
+  reg [1:0]        s2_stage;
+  reg [3:0]        s2_top;
+  reg [3:0]        s2_bottom;
 
   wire stage2_clk;
 
@@ -218,11 +269,12 @@ module fft16 #(
     sum_im <= $signed({op_a_im[W-1], op_a_im}) + $signed({op_b_im[W-1], op_b_im});
     diff_re <= $signed({op_b_re[W-1], op_b_re}) - $signed({op_a_re[W-1], op_a_re});
     diff_im <= $signed({op_b_im[W-1], op_b_im}) - $signed({op_a_im[W-1], op_a_im});
-    diff_sum <= op_b_sum - op_a_sum;
-    tw2_re <= tw_re;
-    tw2_diff <= {tw_im[15], tw_im} - {tw_re[15], tw_re};
-    tw2_sum <= {tw_re[15], tw_re} + {tw_im[15], tw_im};
+    s2_trivial <= trivial;
+    s2_quarter <= tw_index[2];
   end
+
+  assign mul_re = diff_re;
+  assign mul_im = diff_im;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,27 +299,32 @@ module fft16 #(
   end
 
   // PRODUCTS
-  reg signed [W+17:0] prod_sum;
-  reg signed [W+17:0] prod_re;
-  reg signed [W+17:0] prod_im;
-  reg signed [W:0]    sum2_re;
-  reg signed [W:0]    sum2_im;
-  reg         s3_valid;
-  reg         s3_inv;
-  reg [1:0]   s3_stage;
-  reg [3:0]   s3_top;
-  reg [3:0]   s3_bottom;
+  // A trivial product is held as its exact value over 2^15. The negation of
+  // -2^20 needs the extra bit.
+  wire signed [W+1:0] diff_re_wide = {diff_re[W], diff_re};
+  wire signed [W+1:0] diff_im_wide = {diff_im[W], diff_im};
+
+  reg signed [W:0]   sum2_re;
+  reg signed [W:0]   sum2_im;
+  reg signed [W+1:0] trivial_re;
+  reg signed [W+1:0] trivial_im;
+  reg                s3_trivial;
+  reg                s3_valid;
+  reg                s3_inv;
+  reg [1:0]          s3_stage;
+  reg [3:0]          s3_top;
+  reg [3:0]          s3_bottom;
 
   wire stage3_clk;
 
   cg u_cg_stage3 (.clk(clk), .en(s2_valid), .te(scan_en), .gclk(stage3_clk));
 
   always @(posedge stage3_clk) begin
-    prod_sum <= diff_sum * tw2_re;
-    prod_re <= diff_re * tw2_diff;
-    prod_im <= diff_im * tw2_sum;
     sum2_re <= sum_re;
     sum2_im <= sum_im;
+    trivial_re <= s2_quarter ? diff_im_wide : -diff_re_wide;
+    trivial_im <= s2_quarter ? -diff_re_wide : -diff_im_wide;
+    s3_trivial <= s2_trivial;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -298,8 +355,10 @@ module fft16 #(
   wire       last_fwd = !s3_inv && s3_stage == 2'd3;
   wire [2:0] shift = s3_inv ? 3'd0 : (last_fwd ? 3'd4 : 3'd1);
   // The twiddle product stays below 2^36 in magnitude, so these sums are exact.
-  wire signed [W+17:0] low_re_full = prod_sum - prod_im;
-  wire signed [W+17:0] low_im_full = prod_sum + prod_re;
+  wire signed [W+17:0] product_re = $signed(prod_sum) - $signed(prod_im);
+  wire signed [W+17:0] product_im = $signed(prod_sum) + $signed(prod_re);
+  wire signed [W+17:0] low_re_full = s3_trivial ? {trivial_re[W+1], trivial_re, 15'd0} : product_re;
+  wire signed [W+17:0] low_im_full = s3_trivial ? {trivial_im[W+1], trivial_im, 15'd0} : product_im;
   wire signed [W+17:0] low_bias = 1 <<< (14 + shift);
   wire signed [W+17:0] low_re_round = (low_re_full + low_bias) >>> (15 + shift);
   wire signed [W+17:0] low_im_round = (low_im_full + low_bias) >>> (15 + shift);
@@ -347,6 +406,7 @@ module fft16 #(
       wire        inv_top = inv_write && s3_top == position;
       wire        inv_bottom = inv_write && s3_bottom == position;
       wire        fwd_clk;
+      wire        inv_enable;
       wire        inv_clk;
       reg [W-1:0] fwd_re_q;
       reg [W-1:0] fwd_im_q;
@@ -354,19 +414,35 @@ module fft16 #(
       reg [W-1:0] inv_im_q;
 
       cg u_cg_fwd (.clk(clk), .en(fwd_load || fwd_top || fwd_bottom), .te(scan_en), .gclk(fwd_clk));
-      cg u_cg_inv (.clk(clk), .en(inv_load || inv_top || inv_bottom), .te(scan_en), .gclk(inv_clk));
+      cg u_cg_inv (.clk(clk), .en(inv_enable), .te(scan_en), .gclk(inv_clk));
 
       always @(posedge fwd_clk) begin
         fwd_re_q <= fwd_load ? load_re : (fwd_top ? up_re : low_re);
         fwd_im_q <= fwd_load ? load_im : (fwd_top ? up_im : low_im);
       end
 
-      if (position < 8) begin : g_error
+      if (position < 4) begin : g_error
+        assign inv_enable = inv_load || inv_top || inv_bottom;
+
         always @(posedge inv_clk) begin
           inv_re_q <= inv_load ? {{(W-16){err_i[position][15]}}, err_i[position]} : (inv_top ? up_re : low_re);
           inv_im_q <= inv_load ? {{(W-16){err_q[position][15]}}, err_q[position]} : (inv_top ? up_im : low_im);
         end
+      end else if (position < 8) begin : g_direct
+        // The errors of subbands 4 to 7 arrive in phases 54, 66, 78 and 90,
+        // after their positions have drained (phases 40, 64, 52 and 76), so
+        // they are written straight into the inverse set and kept at the load.
+        wire error_write = e_valid && e_k == position;
+
+        assign inv_enable = !run || error_write || inv_top || inv_bottom;
+
+        always @(posedge inv_clk) begin
+          inv_re_q <= !run ? {W{1'b0}} : (error_write ? {{(W-16){e_i[15]}}, e_i} : (inv_top ? up_re : low_re));
+          inv_im_q <= !run ? {W{1'b0}} : (error_write ? {{(W-16){e_q[15]}}, e_q} : (inv_top ? up_im : low_im));
+        end
       end else begin : g_zero
+        assign inv_enable = inv_load || inv_top || inv_bottom;
+
         always @(posedge inv_clk) begin
           inv_re_q <= inv_load ? {W{1'b0}} : (inv_top ? up_re : low_re);
           inv_im_q <= inv_load ? {W{1'b0}} : (inv_top ? up_im : low_im);
@@ -381,9 +457,10 @@ module fft16 #(
   endgenerate
 
   // ERROR BUFFER
-  // Held at zero until lock, so the first inverse passes after a clear see zero errors.
+  // Subbands 0 to 3 only. Held at zero until lock, so the first inverse passes
+  // after a clear see zero errors.
   generate
-    for (position = 0; position < 8; position = position + 1) begin : g_error_buffer
+    for (position = 0; position < 4; position = position + 1) begin : g_error_buffer
       wire        error_write = e_valid && e_k == position;
       wire        error_clk;
       reg  [15:0] error_i_q;
@@ -405,13 +482,16 @@ module fft16 #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_m <= 4'd0;
+      drain_read <= 1'b0;
       drain_next <= 1'b0;
       drain_index <= 4'd0;
     end else if (clear || !run) begin
       drain_m <= 4'd0;
+      drain_read <= 1'b0;
       drain_next <= 1'b0;
       drain_index <= 4'd0;
     end else begin
+      drain_read <= drain_decode;
       drain_next <= drain_read;
       drain_index <= drain_m;
       if (drain_read)
@@ -424,8 +504,8 @@ module fft16 #(
   cg u_cg_drain (.clk(clk), .en(drain_read), .te(scan_en), .gclk(drain_clk));
 
   always @(posedge drain_clk) begin
-    drain_re <= inv_re[drain_position];
-    drain_im <= inv_im[drain_position];
+    drain_re <= inv_a_re;
+    drain_im <= inv_a_im;
   end
 
 endmodule

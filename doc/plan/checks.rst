@@ -49,6 +49,11 @@ that runs it on a broken copy of its input, where it must fail.
      - the top's feed points for IR drop against its final layout
      - equal to the committed ones
      - the first TopMetal2 strap taken out (``power-feed-check-bad``)
+   * - ``fft-schedule``
+     - the FFT engine's butterfly order against the frame schedule
+     - every read finds the result it needs, one use of the shared
+       multiplier a cycle, the energy unit's bins in phases 71 to 78
+     - every stage in index order (``fft-schedule-bad``)
 
 Equivalence
 ~~~~~~~~~~~
@@ -105,6 +110,26 @@ die's west and east edges. ``make power-feed`` writes the file from the final
 DEF, and ``power-feed-check`` writes it again from the layout at hand and
 fails on any difference, so that the feed follows the grid. In its failing
 case (``power-feed-check-bad``) one strap is taken out of the DEF.
+
+FFT schedule
+~~~~~~~~~~~~
+
+The check reads the butterfly order from the table in ``fft16`` and lays
+both passes of one frame out by phase: the inputs, the decode, read and
+write-back of every butterfly, the drain of the inverse outputs, the
+spectrum read and the errors of subbands 4 to 7. Every read of a working
+set position must find the result of the stage before, or the input for
+stage 0, and nothing newer. No position may be written twice in one cycle.
+The inverse set's operand multiplexer may serve one butterfly or one drain
+read a cycle. The multiplier may take one product a cycle, counting all 32
+rotations and every butterfly whose twiddle is neither 0 nor 4. The forward pass must end
+by phase 78 and give the energy unit its eight bins in phases 71 to 78. In
+index order, as in its failing case, four butterflies meet a rotation on the
+multiplier (phases 7, 10, 57 and 60). With the errors delivered in cycle 3
+of a slot (``--error-cycle 3``), the error of subband 5 overwrites position 5
+before it drains, and the check fails too. So it does with the drain
+moved to phase 30 (``--drain-phase 30``), where output 0 meets the last
+butterfly of the inverse pass on the multiplexer.
 
 Reset crossings
 ~~~~~~~~~~~~~~~
@@ -380,34 +405,29 @@ minute:
        and a write in that cycle changes ``A_DOUT`` only at the edge that
        ends it. The wrapper's assertion against a read and a write on one
        port catches the mutant, but the check runs without assertions.
-   * - ``imc_chan`` (22)
+   * - ``imc_chan`` (23)
      - ``chan_odly``: ``out_valid`` without its reset
      - Its inputs are reset, so it loads 0 at the first edge of the
        partition's reset, which lasts at least one cycle. The top's reset
        falls two edges earlier, or at the same time under ``test_mode``, and
        holds the valid bits of ``out_align`` low. The grid then stays off
        until the next lock.
-   * - ``imc_chan`` (95)
+   * - ``imc_chan`` (94)
      - ``chan_seq``: ``tap_clr_q`` without its reset
      - It follows ``tap_clr`` through the reset, and ``frm_tap_clr`` equals
        the design's from the second edge after the release. The memory clear
        holds ``nlms`` cleared for the next 128 cycles.
-   * - ``imc_chan`` (96)
+   * - ``imc_chan`` (95)
      - ``sfb``: ``read_i`` set to 4 instead of 0 in a clear and before lock
      - Only the synthesis reads of the first frame after a lock move. That
        frame reads inverse blocks -3 to -8, which the clear left at zero, and
        the count is back at 0 at its end.
-   * - ``imc_chan`` (99)
-     - ``fft16``: the write of a butterfly's bottom result to position 0
-       removed
-     - The bottom position is the top position OR the span, and the span is
-       at least 1, so it is never 0 while the stage's valid bit is set.
-   * - ``imc_chan`` (114)
+   * - ``imc_chan`` (113)
      - ``nrg``: bit 1 of ``square_count`` cleared while no square is valid
      - The eight squares of a block come in eight consecutive cycles, and
        only a clear, which resets the count, can cut them short. The 3-bit
        count is therefore 0 whenever ``square_valid`` is low.
-   * - ``imc_top`` (8)
+   * - ``imc_top`` (9)
      - ``chan_seq`` of ``u_chan2``: ``phase`` set to 16 instead of 0 while
        held
      - The phase differs only in phase 0 of the first frame after a lock.
@@ -417,7 +437,7 @@ minute:
        half of set 0 that slot 1 prefetches again. Slot 0 meets that set
        unfilled, so its error and its updates are zero whatever the set
        holds. No other decode tells phase 16 from phase 0.
-   * - ``imc_top`` (9)
+   * - ``imc_top`` (10)
      - ``chan_odly`` of ``u_chan0``: ``frames`` no longer cleared while
        ``run`` is low
      - ``run`` falls only with a clear, which clears ``frames`` as well, and
@@ -445,9 +465,12 @@ minute:
        response are still held. The synchronized reset is low for at least
        one whole ``bus_clk`` cycle.
 
-The numbers are those of the check's draw, which does not move with the
-testbench. Mutants caught, against the bars of 26 of 30 over all modules and
-14 of 20 in control logic:
+The numbers are those of the check's draw on the release 2.0 RTL, which
+does not move with the testbench but does with the RTL. In release 1.0 the
+list also held the ``fft16`` mutant that removes the write of a butterfly's
+bottom result to position 0. The check now proves that mutant equivalent
+(``imc_chan`` 98). Mutants caught, against the bars of 26 of 30 over all
+modules and 14 of 20 in control logic:
 
 .. list-table::
    :header-rows: 1
@@ -456,19 +479,24 @@ testbench. Mutants caught, against the bars of 26 of 30 over all modules and
      - draw
      - release run
      - with the new checks
+     - release 2.0 RTL
    * - ``imc_chan``
      - all modules
      - 26 of 30
+     - 28 of 30
      - 28 of 30
    * - ``imc_chan``
      - control logic
      - 16 of 20
      - 16 of 20
+     - 17 of 20
    * - ``imc_top``
      - all modules
+     - 27 of 30
      - 27 of 30
      - 27 of 30
    * - ``imc_top``
      - control logic
      - 17 of 20
+     - 18 of 20
      - 18 of 20
