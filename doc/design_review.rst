@@ -297,7 +297,10 @@ below failed on that specification, and each fix is now in it.
        order of stage 0 is valid), and ``nrg_valid`` moves from phase 82 to
        81 at the partition's port.
      - serious
-     - The merge is dropped.
+     - The merge is made without moving a phase: the decode is registered in
+       the issue cycle and the working set is read straight into the sum and
+       difference registers, so the product and the write-back stay at
+       c + 2 and c + 3.
      - All twelve testbench runs compare ``nrg_data`` and ``nrg_valid``
        through the detector's flags, and the schedule check of the shared
        multiplier.

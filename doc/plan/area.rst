@@ -122,9 +122,9 @@ their instances, words and widths.
        in its register in the cycle after the update has read it
      - 8,000
    * - ``fft16``
-     - errors of subbands 3 to 7 are written into inverse working-set
-       positions that have already drained, so the error buffer keeps three
-       words
+     - errors of subbands 4 to 7 are written into inverse working-set
+       positions 4 to 7 after they have drained, so the error buffer keeps
+       four words
      - 8,500
    * - ``chan_seq``
      - the third sample register goes if the accept timing allows it
@@ -140,12 +140,17 @@ with scan flops, before repair, as for release 1.1. What the measured results
 give, and the attempts behind them, go into the run records, and a missed
 target stays listed with its best figure.
 
-Two candidates were dropped after the review:
+Three candidates were dropped or changed after the review:
 
-- Merging the FFT's operand and sum-and-difference stages moves every
-  butterfly's product one cycle earlier, onto the rotator's phases
+- Merging the FFT's operand and sum-and-difference stages as planned moves
+  every butterfly's product one cycle earlier, onto the rotator's phases
   (forward stage 0 at 31 + 3i meets the rotation of branch i + 9), and moves
-  ``nrg_valid`` and the saturation flag one cycle earlier at the ports.
+  ``nrg_valid`` and the saturation flag one cycle earlier at the ports. It is
+  kept only in a form that moves no phase: the butterfly's decode is
+  registered in its issue cycle c, the working set is read straight into the
+  sum and difference registers in c + 1, and the product (c + 2) and the
+  write-back (end of c + 3) stay. The spectrum pair gets 16-bit registers of
+  its own.
 - Storing the squares that ``nrg`` forms in ``u_mem_tap`` needs port cycles
   that slot 6 uses for the tap prefetch (phases 76 and 77), and a read of the
   oldest square before it is overwritten, so buffers cost more than the
@@ -174,9 +179,11 @@ phase 78, and the inverse outputs are written before they drain.
 
 The operands reach the multiplier through a two-way selection by phase, so
 the multiplier path grows by one multiplexer. The product registers and the
-factor registers are shared. Trivial products of FFT stages 2 and 3 fall on
-cycles with rotations (16 to 31 and 62 to 77), so they keep registers of
-their own, and so does the rotator's trivial product of branch 0.
+factor registers are shared. Trivial products of the FFT fall on cycles with
+rotations (stages 2 and 3 in 16 to 31 and 62 to 77), so they keep a 22-bit
+register of their own. The rotator's factors -1 and -j still go through the
+multiplier, which is free in those phases, so no FFT product may fall in
+any of the 32 rotation phases.
 
 Geometry
 ~~~~~~~~
