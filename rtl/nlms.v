@@ -56,7 +56,7 @@ module nlms #(
   localparam TAP_W = 16;
   localparam FRAC = TAP_W - 2;
   localparam A_W = 24;              // tap or normalized error
-  localparam PROD_W = A_W + 16;
+  localparam PROD_W = A_W + 16;     // one part of a lane result
   localparam ACC_W = 34 + LANES;
   localparam T_W = TAP_W + 3;       // update term before its last rounding bit
   localparam PRE = 7;               // left shift that covers the lowest step exponent
@@ -321,10 +321,12 @@ module nlms #(
   reg         op_upd_en;
   reg         op_wzero;
   reg         op_wr;
-  reg  [A_W*LANES-1:0] op_a_re;
-  reg  [A_W*LANES-1:0] op_a_im;
-  reg  [16*LANES-1:0]  op_b_re;
-  reg  [16*LANES-1:0]  op_b_im;
+  reg  [A_W*LANES-1:0]     op_a_re;
+  reg  [(A_W+1)*LANES-1:0] op_a_sum;    // a_re + a_im
+  reg  [(A_W+1)*LANES-1:0] op_a_dif;    // a_im - a_re
+  reg  [16*LANES-1:0]      op_b_re;
+  reg  [16*LANES-1:0]      op_b_im;
+  reg  [17*LANES-1:0]      op_b_sum;    // b_re + b_im
 
   reg  [1:0]  mul_kind;
   reg  [1:0]  mul_tap;
@@ -333,10 +335,12 @@ module nlms #(
   reg         mul_upd_en;
   reg         mul_wzero;
   reg         mul_wr;
-  reg  [PROD_W*LANES-1:0] pp0;
-  reg  [PROD_W*LANES-1:0] pp1;
-  reg  [PROD_W*LANES-1:0] pp2;
-  reg  [PROD_W*LANES-1:0] pp3;
+  reg  [PROD_W*LANES-1:0] mul_k1;
+  reg  [PROD_W*LANES-1:0] mul_k2;
+  reg  [PROD_W*LANES-1:0] mul_k3;
+
+  wire [PROD_W*LANES-1:0] lane_re;
+  wire [PROD_W*LANES-1:0] lane_im;
 
   reg  [ACC_W-1:0] acc_re;
   reg  [ACC_W-1:0] acc_im;
@@ -393,46 +397,65 @@ module nlms #(
     end
   end
 
+  // The filter loads conj(w), so every lane operation is the plain product
+  // a b. The pre-adds of the three-multiplier form are made here, a cycle
+  // ahead of the multipliers.
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_op
       wire [31:0] sel = TAPS * slot_n[0] + 4 * lane + {30'd0, j_n};
       wire [TAP_W-1:0] w_re = tap_re_all[TAP_W*sel +: TAP_W];
       wire [TAP_W-1:0] w_im = tap_im_all[TAP_W*sel +: TAP_W];
+      wire [15:0]      s_re = smp_re_all[16*sel +: 16];
+      wire [15:0]      s_im = smp_im_all[16*sel +: 16];
+
+      // conj(w)
+      wire [A_W:0] fil_re = {{(A_W+1-TAP_W){w_re[TAP_W-1]}}, w_re};
+      wire [A_W:0] fil_im = {(A_W+1){1'b0}} - {{(A_W+1-TAP_W){w_im[TAP_W-1]}}, w_im};
+
+      // ne from the product registers
+      wire [A_W:0] ne_re = {lane_re[PROD_W*lane+A_W-1], lane_re[PROD_W*lane +: A_W]};
+      wire [A_W:0] ne_im = {lane_im[PROD_W*lane+A_W-1], lane_im[PROD_W*lane +: A_W]};
+
+      wire         a_load = acc_done || fil_n || cyc_n == 4'd8;
+      wire [A_W:0] a_re = acc_done ? {{(A_W-7){1'b0}}, recip_r} : fil_n ? fil_re : ne_re;
+      wire [A_W:0] a_im = acc_done ? {(A_W+1){1'b0}} : fil_n ? fil_im : ne_im;
+      wire [15:0]  b_re = acc_done ? err_re : s_re;
+      wire [15:0]  b_im = acc_done ? err_im : s_im;
 
       always @(posedge op_clk or negedge rst_n) begin
         if (!rst_n) begin
           op_a_re[A_W*lane +: A_W] <= {A_W{1'b0}};
-          op_a_im[A_W*lane +: A_W] <= {A_W{1'b0}};
+          op_a_sum[(A_W+1)*lane +: A_W+1] <= {(A_W+1){1'b0}};
+          op_a_dif[(A_W+1)*lane +: A_W+1] <= {(A_W+1){1'b0}};
           op_b_re[16*lane +: 16] <= 16'd0;
           op_b_im[16*lane +: 16] <= 16'd0;
+          op_b_sum[17*lane +: 17] <= 17'd0;
         end else if (clr) begin
           op_a_re[A_W*lane +: A_W] <= {A_W{1'b0}};
-          op_a_im[A_W*lane +: A_W] <= {A_W{1'b0}};
+          op_a_sum[(A_W+1)*lane +: A_W+1] <= {(A_W+1){1'b0}};
+          op_a_dif[(A_W+1)*lane +: A_W+1] <= {(A_W+1){1'b0}};
           op_b_re[16*lane +: 16] <= 16'd0;
           op_b_im[16*lane +: 16] <= 16'd0;
-        end else if (acc_done) begin
-          op_a_re[A_W*lane +: A_W] <= {{(A_W-8){1'b0}}, recip_r};
-          op_a_im[A_W*lane +: A_W] <= {A_W{1'b0}};
-          op_b_re[16*lane +: 16] <= err_re;
-          op_b_im[16*lane +: 16] <= err_im;
+          op_b_sum[17*lane +: 17] <= 17'd0;
         end else begin
-          if (fil_n) begin
-            op_a_re[A_W*lane +: A_W] <= {{(A_W-TAP_W){w_re[TAP_W-1]}}, w_re};
-            op_a_im[A_W*lane +: A_W] <= {{(A_W-TAP_W){w_im[TAP_W-1]}}, w_im};
-          end else if (cyc_n == 4'd8) begin
-            op_a_re[A_W*lane +: A_W] <= pp0[A_W-1:0];
-            op_a_im[A_W*lane +: A_W] <= pp3[A_W-1:0];
+          if (a_load) begin
+            op_a_re[A_W*lane +: A_W] <= a_re[A_W-1:0];
+            op_a_sum[(A_W+1)*lane +: A_W+1] <= a_re + a_im;
+            op_a_dif[(A_W+1)*lane +: A_W+1] <= a_im - a_re;
           end
-          op_b_re[16*lane +: 16] <= smp_re_all[16*sel +: 16];
-          op_b_im[16*lane +: 16] <= smp_im_all[16*sel +: 16];
+          op_b_re[16*lane +: 16] <= b_re;
+          op_b_im[16*lane +: 16] <= b_im;
+          op_b_sum[17*lane +: 17] <= {b_re[15], b_re} + {b_im[15], b_im};
         end
       end
     end
   endgenerate
 
   // MAC LANES
-  // Four real products a lane. The filter takes w conj(s), the normalized
-  // error e r, and the update ne s.
+  // Three real multipliers a lane form the complex product a b, as conj(w) s
+  // for the filter, r e for the normalized error and ne s for the update.
+  // Both parts of a b fit PROD_W bits, so the products and their sums can be
+  // kept modulo 2^PROD_W and the result is still exact.
   wire mul_load = (op_kind != OP_NONE) || (mul_kind != OP_NONE) || clr;
   wire mul_clk;
 
@@ -469,63 +492,43 @@ module nlms #(
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_mul
       wire signed [A_W-1:0] a_re = op_a_re[A_W*lane +: A_W];
-      wire signed [A_W-1:0] a_im = op_a_im[A_W*lane +: A_W];
+      wire signed [A_W:0]   a_sum = op_a_sum[(A_W+1)*lane +: A_W+1];
+      wire signed [A_W:0]   a_dif = op_a_dif[(A_W+1)*lane +: A_W+1];
       wire signed [15:0]    b_re = op_b_re[16*lane +: 16];
       wire signed [15:0]    b_im = op_b_im[16*lane +: 16];
+      wire signed [16:0]    b_sum = op_b_sum[17*lane +: 17];
+
+      wire signed [PROD_W-1:0] k1 = a_re * b_sum;
+      wire signed [PROD_W-1:0] k2 = b_im * a_sum;
+      wire signed [PROD_W-1:0] k3 = b_re * a_dif;
 
       always @(posedge mul_clk or negedge rst_n) begin
         if (!rst_n) begin
-          pp0[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
-          pp1[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
-          pp2[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
-          pp3[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
+          mul_k1[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
+          mul_k2[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
+          mul_k3[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
         end else if (clr) begin
-          pp0[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
-          pp1[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
-          pp2[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
-          pp3[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
+          mul_k1[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
+          mul_k2[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
+          mul_k3[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
         end else if (op_kind != OP_NONE) begin
-          pp0[PROD_W*lane +: PROD_W] <= a_re * b_re;
-          pp1[PROD_W*lane +: PROD_W] <= a_im * b_im;
-          pp2[PROD_W*lane +: PROD_W] <= a_im * b_re;
-          pp3[PROD_W*lane +: PROD_W] <= a_re * b_im;
+          mul_k1[PROD_W*lane +: PROD_W] <= k1;
+          mul_k2[PROD_W*lane +: PROD_W] <= k2;
+          mul_k3[PROD_W*lane +: PROD_W] <= k3;
         end
       end
+
+      // re = k1 - k2, im = k1 + k3
+      assign lane_re[PROD_W*lane +: PROD_W] = mul_k1[PROD_W*lane +: PROD_W] - mul_k2[PROD_W*lane +: PROD_W];
+      assign lane_im[PROD_W*lane +: PROD_W] = mul_k1[PROD_W*lane +: PROD_W] + mul_k3[PROD_W*lane +: PROD_W];
     end
   endgenerate
 
   // FILTER SUM AND ERROR
   // The sum starts from d, scaled to the tap fraction, and takes off one
-  // product a cycle. A cleared or disabled frame, or a set not yet filled,
-  // adds no products, so e is d exactly.
-  wire [ACC_W*LANES-1:0] lane_re;
-  wire [ACC_W*LANES-1:0] lane_im;
-
-  generate
-    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_fil
-      wire [ACC_W-1:0] p0;
-      wire [ACC_W-1:0] p1;
-      wire [ACC_W-1:0] p2;
-      wire [ACC_W-1:0] p3;
-
-      if (ACC_W > PROD_W) begin : g_extend
-        assign p0 = {{(ACC_W-PROD_W){pp0[PROD_W*lane+PROD_W-1]}}, pp0[PROD_W*lane +: PROD_W]};
-        assign p1 = {{(ACC_W-PROD_W){pp1[PROD_W*lane+PROD_W-1]}}, pp1[PROD_W*lane +: PROD_W]};
-        assign p2 = {{(ACC_W-PROD_W){pp2[PROD_W*lane+PROD_W-1]}}, pp2[PROD_W*lane +: PROD_W]};
-        assign p3 = {{(ACC_W-PROD_W){pp3[PROD_W*lane+PROD_W-1]}}, pp3[PROD_W*lane +: PROD_W]};
-      end else begin : g_narrow
-        // 16-bit taps keep every filter product within ACC_W bits
-        assign p0 = pp0[PROD_W*lane +: ACC_W];
-        assign p1 = pp1[PROD_W*lane +: ACC_W];
-        assign p2 = pp2[PROD_W*lane +: ACC_W];
-        assign p3 = pp3[PROD_W*lane +: ACC_W];
-      end
-
-      assign lane_re[ACC_W*lane +: ACC_W] = p0 + p1;
-      assign lane_im[ACC_W*lane +: ACC_W] = p2 - p3;
-    end
-  endgenerate
-
+  // product a cycle. The lane gives conj(w) s, whose imaginary part is that
+  // of w conj(s) negated, so it is added. A cleared or disabled frame, or a
+  // set not yet filled, adds no products, so e is d exactly.
   reg [ACC_W-1:0] prod_re;
   reg [ACC_W-1:0] prod_im;
   integer sum_lane;
@@ -534,8 +537,8 @@ module nlms #(
     prod_re = {ACC_W{1'b0}};
     prod_im = {ACC_W{1'b0}};
     for (sum_lane = 0; sum_lane < LANES; sum_lane = sum_lane + 1) begin
-      prod_re = prod_re + lane_re[ACC_W*sum_lane +: ACC_W];
-      prod_im = prod_im + lane_im[ACC_W*sum_lane +: ACC_W];
+      prod_re = prod_re + lane_re[PROD_W*sum_lane +: ACC_W];
+      prod_im = prod_im + lane_im[PROD_W*sum_lane +: ACC_W];
     end
   end
 
@@ -562,7 +565,7 @@ module nlms #(
       acc_done <= mul_kind == OP_FIL && mul_tap == 2'd3;
       if (mul_kind == OP_FIL) begin
         acc_re <= skip ? base_re : base_re - prod_re;
-        acc_im <= skip ? base_im : base_im - prod_im;
+        acc_im <= skip ? base_im : base_im + prod_im;
         acc_slot <= mul_slot;
       end
     end
@@ -646,8 +649,8 @@ module nlms #(
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_sft
-      wire signed [PROD_W:0] v_re = $signed(pp0[PROD_W*lane +: PROD_W]) - $signed(pp1[PROD_W*lane +: PROD_W]);
-      wire signed [PROD_W:0] v_im = $signed(pp3[PROD_W*lane +: PROD_W]) + $signed(pp2[PROD_W*lane +: PROD_W]);
+      wire signed [PROD_W:0] v_re = {lane_re[PROD_W*lane+PROD_W-1], lane_re[PROD_W*lane +: PROD_W]};
+      wire signed [PROD_W:0] v_im = {lane_im[PROD_W*lane+PROD_W-1], lane_im[PROD_W*lane +: PROD_W]};
       wire signed [PROD_W+PRE:0] x_re = {v_re, {PRE{1'b0}}};
       wire signed [PROD_W+PRE:0] x_im = {v_im, {PRE{1'b0}}};
       wire signed [PROD_W+PRE:0] y_re = x_re >>> shift;

@@ -240,8 +240,10 @@ zero.
    shr(v, sh) = rnd(v, sh) for sh > 0, v * 2^(-sh) for sh <= 0
 
 In parts, y = (sum Re w Re s + Im w Im s, sum Im w Re s - Re w Im s), and the
-update term ne * s_i equals ne * conj(c_i). The filter accumulator needs 35
-bits per part with four taps and 36 with eight.
+update term ne * s_i equals ne * conj(c_i). The products are exact, so the
+RTL may form them in any exact way. It uses three real multiplications per
+complex product. The filter accumulator needs 35 bits per part with four taps
+and 36 with eight.
 
 The reciprocal unit normalizes Q by its leading one and looks up a 64-entry
 table of 8-bit values:

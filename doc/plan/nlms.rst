@@ -3,8 +3,8 @@ Canceller
 
 ``nlms`` runs the eight positive subbands of a block one after the other, in
 slots of 12 cycles. Slot k of block t runs in frame t + 2 at phases 12k to
-12k + 11. Cycle c of a slot is phase 12k + c. One complex MAC lane (four real
-24 x 16 multipliers) forms the four filter products in cycles 0 to 3, the
+12k + 11. Cycle c of a slot is phase 12k + c. One complex MAC lane (three
+real multipliers) forms the four filter products in cycles 0 to 3, the
 normalized error in cycle 6 and the four tap updates in cycles 8 to 11. With
 ``NLMS_LANES`` = 2 a second lane takes taps 4 to 7 in the same cycles. The
 arithmetic is that of the section on the canceller above, bit for bit.
@@ -73,6 +73,76 @@ Ports
 Every SRAM control and address pin leaves a register. ``men`` is high exactly
 when ``wen`` or ``ren`` is, and ``wen`` and ``ren`` are never high together,
 so the wrapper needs no more than the bit mask of all ones.
+
+MAC lane
+~~~~~~~~
+
+The lane forms one complex product a b per cycle with three real
+multiplications:
+
+.. code-block:: text
+
+   k1 = Re a (Re b + Im b)
+   k2 = Im b (Re a + Im a)
+   k3 = Re b (Im a - Re a)
+   Re(a b) = k1 - k2,   Im(a b) = k1 + k3
+
+The pre-adds are made when the operand registers are loaded, so a product
+cycle holds one multiplier and no adder. The two sums of the products are
+formed behind the product registers, where the filter sum and the update
+shifter take them. Both parts of a b fit 40 bits (|ne| is below 2^23), so
+k1 to k3 and their sums are kept modulo 2^40 and the results are exact.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - a
+     - b
+     - result
+   * - filter, cycles 0 to 3
+     - conj(w_i)
+     - s_i
+     - conj(w_i) s_i = conj(w_i conj(s_i))
+   * - normalized error, cycle 6
+     - r
+     - e
+     - ne = e r
+   * - update, cycles 8 to 11
+     - ne
+     - s_i
+     - ne s_i
+
+The filter loads the conjugate of the tap instead of conjugating the sample.
+Its product is then the conjugate of the filter term, so the sum takes the
+real part off and adds the imaginary part. The update loads ne from the low
+24 bits of the two sums in cycle 7.
+
+.. list-table:: Registers of one lane
+   :header-rows: 1
+
+   * - register
+     - width
+     - content
+   * - ``op_a_re``
+     - 24
+     - Re a
+   * - ``op_a_sum``, ``op_a_dif``
+     - 25 each
+     - Re a + Im a, Im a - Re a
+   * - ``op_b_re``, ``op_b_im``
+     - 16 each
+     - Re b, Im b
+   * - ``op_b_sum``
+     - 17
+     - Re b + Im b
+   * - ``mul_k1``, ``mul_k2``, ``mul_k3``
+     - 40 each
+     - k1, k2, k3 modulo 2^40
+
+The products stay in registers of their own because the multiplier and one
+adder in a single cycle needed faster and larger multipliers in synthesis,
+which took back most of the saving of the fourth one.
 
 Slot schedule
 ~~~~~~~~~~~~~
