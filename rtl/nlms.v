@@ -46,7 +46,7 @@ module nlms #(
   output reg        tap_b_wen,
   output reg        tap_b_ren,
   output reg [7:0]  tap_b_addr,
-  output reg [31:0] tap_b_din,
+  output     [31:0] tap_b_din,
   input      [31:0] tap_b_dout
 );
 
@@ -708,7 +708,6 @@ module nlms #(
   // goes to port A.
   wire       wr_go = sft_valid && sft_wr;
   wire [31:0] wr_word_a = {new_im[15:0], new_re[15:0]};
-  wire [31:0] wr_word_b = {new_im[TAP_W*LANES-1 -: 16], new_re[TAP_W*LANES-1 -: 16]};
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -721,7 +720,6 @@ module nlms #(
       tap_b_wen <= 1'b0;
       tap_b_ren <= 1'b0;
       tap_b_addr <= 8'd0;
-      tap_b_din <= 32'd0;
     end else if (clr) begin
       tap_a_men <= 1'b0;
       tap_a_wen <= 1'b0;
@@ -732,7 +730,6 @@ module nlms #(
       tap_b_wen <= 1'b0;
       tap_b_ren <= 1'b0;
       tap_b_addr <= 8'd0;
-      tap_b_din <= 32'd0;
     end else begin
       tap_a_men <= wr_go || (run && rd_n);
       tap_a_wen <= wr_go;
@@ -742,12 +739,32 @@ module nlms #(
       tap_b_wen <= wr_go && LANES == 2;
       tap_b_ren <= !wr_go && run && rd_n;
       tap_b_addr <= wr_go ? {2'b00, sft_slot, 1'b1, sft_tap} : {2'b00, slot_p, index_b};
-      if (wr_go) begin
+      if (wr_go)
         tap_a_din <= wr_word_a;
-        tap_b_din <= wr_word_b;
-      end
     end
   end
+
+  // Port B writes only with two lanes. With one its data pins take port A's
+  // register, to avoid a second data register that no write would use.
+  generate
+    if (LANES == 1) begin : g_din_shared
+      assign tap_b_din = tap_a_din;
+    end else begin : g_din_own
+      wire [31:0] wr_word_b = {new_im[TAP_W*LANES-1 -: 16], new_re[TAP_W*LANES-1 -: 16]};
+      reg  [31:0] tap_b_word;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+          tap_b_word <= 32'd0;
+        else if (clr)
+          tap_b_word <= 32'd0;
+        else if (wr_go)
+          tap_b_word <= wr_word_b;
+      end
+
+      assign tap_b_din = tap_b_word;
+    end
+  endgenerate
 
   // REFERENCE POWER
   // Two squarers a lane take one prefetched sample each in cycles 6 to 9.

@@ -73,6 +73,8 @@ Ports
 Every SRAM control and address pin leaves a register. ``men`` is high exactly
 when ``wen`` or ``ren`` is, and ``wen`` and ``ren`` are never high together,
 so the wrapper needs no more than the bit mask of all ones.
+With one lane port B of ``u_mem_tap`` never writes, so ``tap_b_din`` is
+driven by the data register of port A and has no register of its own.
 
 MAC lane
 ~~~~~~~~
