@@ -88,6 +88,14 @@ module imc_chan_tb;
     $readmemh({folder, "/nrg.hex"}, energies);
     $readmemh({folder, "/ctl.hex"}, controls);
     $readmemh({folder, "/coef.hex"}, coefs);
+
+    // Unknown vectors would match the unknown outputs they produce.
+    if ((^samples[SLOTS-1]) === 1'bx || (^expected[SLOTS-1]) === 1'bx || (^energies[SLOTS/8-1]) === 1'bx ||
+        (^controls[39]) === 1'bx || (^coefs[47]) === 1'bx) begin
+      $display("ERROR: vectors in %0s incomplete", folder);
+      $display("BENCH FAIL");
+      $finish;
+    end
     {tap_clr, adapt, cfg_en, cfg_mu, cfg_delta} = controls[0][22:0];
   end
 
