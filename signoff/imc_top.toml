@@ -73,3 +73,11 @@ from = ["bus_rst_n"]
 to = ["u_rst_sync_bus.*"]
 modes = ["func", "func_aged"]
 reason = "asynchronous reset pin of the bus_clk domain, sampled by its two-stage synchronizer"
+
+# Register writes at the edges of the boundary decision's windows, with the
+# channel mask set, on both bus_clk phases of the frame grid.
+[[extra_bench]]
+top = "decision_window_tb"
+files = ["tests/bench/decision_window_tb.sv"]
+inc = ["rtl"]
+plusargs = ["+boundary=bus", "+boundary=between"]
