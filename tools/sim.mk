@@ -1,4 +1,5 @@
-.PHONY: bench bench-verilator bench-files cases reset-xcheck
+.PHONY: bench bench-verilator bench-files cases reset-xcheck unit unit-vectors bench-window bench-window-bad bench-window-late \
+        bench-window-early
 
 SIM_DIR := build/tb
 SIM_RUNS := workload chirp offgrid fullscale relock reset_clk reset_bus reset_both axi coef adapt mask
@@ -76,3 +77,66 @@ reset-xcheck:
 	poppy sim -f $(XCHECK_DIR)/files.f --top reset_xcheck_tb --seed $(SIM_SEED) --threads 1 --build-threads 2 \
 	  --cache $(XCHECK_DIR)/cache > $(XCHECK_DIR)/sim.log 2>&1; \
 	  code=$$?; grep -v "^- " $(XCHECK_DIR)/sim.log | tail -n 24; exit $$code
+
+# UNIT TESTBENCHES
+# The runs, their file lists and vectors are listed in the Makefile. A run
+# passes when the simulator exits 0 and the last line of the bench is
+# BENCH PASS, so a bench that does not build or start fails too.
+define unit_sim
+log=$(UNIT)/$(1).log; \
+PDK_ROOT=$(PDK_ROOT) poppy sim -f $(unit_list.$(1)) --top $(unit_top.$(1)) $(addprefix -G ,$(unit_parameters.$(1))) \
+  --seed 1 --threads 1 --build-threads 2 --cache $(UNIT)/cache $(unit_plusargs.$(1)) > $$log 2>&1; \
+code=$$?; \
+last=$$(grep -v "^- " $$log | tail -n 1); \
+if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+  passed=$$((passed + 1)); verdict=pass; \
+else \
+  failed=$$((failed + 1)); verdict=MISS; misses="$$misses $(1)"; \
+fi; \
+printf '%-22s %-4s  exit %s  %s\n' $(1) $$verdict $$code "$$last";
+endef
+
+unit: unit-vectors
+	@mkdir -p $(UNIT)
+	@passed=0; failed=0; misses=""; \
+	$(foreach run,$(UNIT_RUNS),$(call unit_sim,$(run))) \
+	[ -z "$$misses" ] || echo "unit misses:$$misses"; \
+	echo "unit: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# DECISION WINDOW TESTBENCH
+WINDOW_DIR := build/verif/decision_window
+WINDOW_RUNS := bus between
+WINDOW_BENCH := tests/bench/decision_window_tb.sv
+
+# $(call window_runs,FOLDER,DEFINES)
+define window_runs
+@mkdir -p $(1)
+@printf '%s\n' +define+FUNCTIONAL $(2) +incdir+rtl $(SIM_MODELS) $(SIM_RTL) $(WINDOW_BENCH) > $(1)/files.f
+@status=0; \
+for run in $(WINDOW_RUNS); do \
+  log=$(1)/$$run.log; \
+  poppy sim -f $(1)/files.f --top decision_window_tb --seed $(SIM_SEED) --threads 1 --build-threads 2 \
+    --cache $(1)/cache +boundary=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+  code=$$?; \
+  last=$$(grep -v "^- " $$log | tail -n 1); \
+  grep "^ERROR" $$log | head -n 6; \
+  printf '%-8s exit %s  %s  %s\n' $$run $$code "$$(grep '^boundary ' $$log)" "$$last"; \
+  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+done; \
+exit $$status
+endef
+
+bench-window:
+	$(call window_runs,$(WINDOW_DIR),)
+
+# Failing cases: the bench's decision model samples every register one edge
+# late, then one edge early. Both must fail.
+bench-window-bad:
+	$(MAKE) --no-print-directory -k bench-window-late bench-window-early
+
+bench-window-late:
+	$(call window_runs,$(WINDOW_DIR)/late,+define+WINDOW_SHIFT=1)
+
+bench-window-early:
+	$(call window_runs,$(WINDOW_DIR)/early,+define+WINDOW_SHIFT=-1)
