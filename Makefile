@@ -24,6 +24,7 @@ include eco/eco.mk
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
         floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
+        unit-bad \
         FORCE
 FORCE:
 
@@ -230,6 +231,60 @@ power-feed-check-bad: $(TOP)/9_final.odb scripts/power_feed.py
 	python3 scripts/power_feed.py build/checks/feed/imc_top_bad.def build/checks/feed/imc_top_bad.feed.toml
 	diff signoff/imc_top.feed.toml build/checks/feed/imc_top_bad.feed.toml
 
+# UNIT TESTBENCHES
+# $(call unit_bench,RUN,FILE_LIST,TOP,PLUSARGS,PARAMETERS)
+UNIT := build/unit
+define unit_bench
+unit_list.$(1) := $(2)
+unit_top.$(1) := $(3)
+unit_plusargs.$(1) := $(4)
+unit_parameters.$(1) := $(5)
+endef
+
+$(eval $(call unit_bench,memory,tests/unit/chan/mem_2p256x32.f,mem_2p256x32_tb,,))
+$(eval $(call unit_bench,nlms_1_lane,tests/unit/nlms/nlms.f,nlms_tb,,NLMS_LANES=1))
+$(eval $(call unit_bench,nlms_2_lanes,tests/unit/nlms/nlms.f,nlms_tb,,NLMS_LANES=2))
+$(eval $(call unit_bench,axil_regs_seed_1,tests/unit/top/axil_regs.f,axil_regs_tb,+seed=1,))
+$(eval $(call unit_bench,axil_regs_seed_2,tests/unit/top/axil_regs.f,axil_regs_tb,+seed=2,))
+$(eval $(call unit_bench,frame_ctrl_seed_1,tests/unit/top/frame_ctrl.f,frame_ctrl_tb,+seed=1,))
+$(eval $(call unit_bench,frame_ctrl_seed_2,tests/unit/top/frame_ctrl.f,frame_ctrl_tb,+seed=2,))
+$(eval $(call unit_bench,chan_bypass,tests/unit/chan/imc_chan.f,imc_chan_tb,+vectors=$(UNIT)/vectors/bypass,))
+$(foreach seed,1 2 3 4,$(eval $(call unit_bench,chan_seed_$(seed),tests/unit/chan/imc_chan.f,imc_chan_tb,+vectors=$(UNIT)/vectors/seed_$(seed),)))
+$(eval $(call unit_bench,chan_branch_sum,tests/unit/chan/imc_chan.f,imc_chan_tb,+vectors=$(UNIT)/vectors/branch_sum,))
+
+UNIT_RUNS := memory nlms_1_lane nlms_2_lanes axil_regs_seed_1 axil_regs_seed_2 frame_ctrl_seed_1 frame_ctrl_seed_2 \
+             chan_bypass chan_seed_1 chan_seed_2 chan_seed_3 chan_seed_4 chan_branch_sum
+
+# The partition's stream runs take vectors from the reference model: the
+# canceller bypassed, four seeds with adapting and tap-clear frames, and the
+# largest branch sum of the specification (46,300).
+VECTOR_SOURCES := tests/unit/chan/gen_chan_vectors.py $(wildcard model/*.py) rtl/coef_proto.vh
+UNIT_VECTORS := $(UNIT)/vectors/bypass/out.hex $(foreach seed,1 2 3 4,$(UNIT)/vectors/seed_$(seed)/out.hex) \
+                $(UNIT)/vectors/branch_sum/out.hex
+unit-vectors: $(UNIT_VECTORS)
+
+$(UNIT)/vectors/bypass/out.hex: $(VECTOR_SOURCES)
+	python3 tests/unit/chan/gen_chan_vectors.py --out $(@D) --enable 0
+$(UNIT)/vectors/seed_%/out.hex: $(VECTOR_SOURCES)
+	python3 tests/unit/chan/gen_chan_vectors.py --out $(@D) --enable 1 --seed $*
+$(UNIT)/vectors/branch_sum/out.hex: $(VECTOR_SOURCES)
+	python3 tests/unit/chan/gen_chan_vectors.py --out $(@D) --branch-sum 46300
+
+# Failing case: the first seed's vectors with one expected output changed,
+# the memory run with its port collision, and a run whose file list is
+# missing. All three must be listed as misses.
+$(eval $(call unit_bench,chan_wrong_output,tests/unit/chan/imc_chan.f,imc_chan_tb,+vectors=$(UNIT)/vectors/wrong_output,))
+$(eval $(call unit_bench,memory_collision,tests/unit/chan/mem_2p256x32.f,mem_2p256x32_tb,+collide,))
+$(eval $(call unit_bench,missing_list,tests/unit/chan/missing.f,imc_chan_tb,,))
+
+$(UNIT)/vectors/wrong_output/out.hex: $(UNIT)/vectors/seed_1/out.hex
+	rm -rf $(@D)
+	cp -r $(<D) $(@D)
+	sed -i '100{s/0$$/x/;s/[1-9a-f]$$/0/;s/x$$/1/}' $@
+
+unit-bad: $(UNIT)/vectors/wrong_output/out.hex
+	$(MAKE) --no-print-directory unit UNIT_RUNS="chan_wrong_output memory_collision missing_list"
+
 # SIGN-OFF
 # Both levels from a clean tree to GDS, signed off partition first, and the
 # project's own checks on the top. Every step runs, and the target fails if
@@ -254,10 +309,12 @@ function-chan:
 function-top:
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
 
-# The sign-off function checks of both levels, the flow through global
-# placement of the partition, its equivalence with the RTL, the floorplan
-# check and early sign-off of both levels.
+# The unit testbenches and the decision window testbench, the sign-off
+# function checks of both levels, the flow through global placement of the
+# partition, its equivalence with the RTL, the floorplan check and early
+# sign-off of both levels.
 ci:
+	$(MAKE) unit bench-window
 	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan floorplan-check early
 
