@@ -274,6 +274,9 @@ below failed on that specification, and each fix is now in it.
        write is performed at least two ``bus_clk`` edges later. The mask
        window closes three edges before the mode's, so a mode that counts for
        B then always finds the new mask.
-     - ``mask``: the two edges of the mask's window (B - 4 and B - 3)
-       against the model. The edges of the ``CTRL`` window are not tested in
-       that run, and the order itself is software's.
+     - ``bench-window``: with a mask set, ``CTRL`` written at B - 1 and B,
+       the thresholds at B - 2 and B - 1 and ``CH_MASK`` at B - 4 and B - 3,
+       the mask first and ``CTRL`` after its response (both count for B),
+       and this case's order (the mode counts, the mask only for B + 96),
+       ``STATUS.ADAPT`` of every frame against the decision. ``mask``: the
+       mask's own edges against the model. The order itself is software's.

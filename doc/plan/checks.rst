@@ -50,6 +50,171 @@ that runs it on a broken copy of its input, where it must fail.
      - equal to the committed ones
      - the first TopMetal2 strap taken out (``power-feed-check-bad``)
 
+Two more targets run testbenches in the simulator, outside the sign-off
+command, and both are part of ``make ci``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 22 28
+
+   * - target
+     - what it runs
+     - limit
+     - failing case
+   * - ``unit``
+     - the 13 runs of the unit testbenches below
+     - every run exits 0 and ends with ``BENCH PASS``
+     - a changed expected output, the memory's port collision and a missing
+       file list (``unit-bad``)
+   * - ``bench-window``
+     - the decision window testbench on both ``bus_clk`` phases of the grid
+     - ``STATUS.ADAPT`` of every frame as the bench's decision model gives it
+     - the model's sample edges one edge late and one edge early
+       (``bench-window-bad``)
+
+Unit testbenches
+~~~~~~~~~~~~~~~~
+
+Each unit testbench drives one unit or the partition on its own and prints
+``BENCH PASS`` as its last line only when every check passed. ``make unit``
+runs them all, prints one line for each run, lists the runs that failed as
+misses and ends with the counts. A run that does not build or start counts
+as failed. The partition's stream runs take their vectors from the
+reference model, which ``make unit`` writes into ``build/unit/vectors``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - testbench
+     - stimulus
+     - result
+   * - ``memory``
+     - ``mem_2p256x32``
+     - writes and reads on both ports, the clear
+     - pass
+   * - ``nlms_1_lane``, ``nlms_2_lanes``
+     - ``nlms``
+     - 42 frames in three locks (canceller section), one and two MAC lanes
+     - pass, 1,764 and 3,108 checks
+   * - ``axil_regs_seed_1``, ``axil_regs_seed_2``
+     - ``axil_regs`` with ``frame_ctrl`` and ``coef_bank``
+     - random accesses, seeds 1 and 2
+     - pass
+   * - ``frame_ctrl_seed_1``, ``frame_ctrl_seed_2``
+     - ``frame_ctrl`` with ``coef_bank``
+     - random strobes, seeds 1 and 2
+     - pass
+   * - ``chan_bypass``
+     - ``imc_chan``
+     - 160 slots, canceller off
+     - pass, bit-exact
+   * - ``chan_seed_1`` to ``chan_seed_4``
+     - ``imc_chan``
+     - 160 slots, canceller on, adapting and tap-clear frames
+     - pass, bit-exact
+   * - ``chan_branch_sum``
+     - ``imc_chan``
+     - coefficients at the branch sum limit of 46,300
+     - pass, bit-exact
+
+All 13 runs pass on the RTL of this release, so no unit run is a miss. The
+whole target takes about 2 s. Before the target existed the partition's
+stream testbench passed with its vector files missing, because unknown
+expected words matched the unknown outputs that they caused. It now fails
+when any vector file is short or missing.
+
+In the failing case the changed output word of ``chan_wrong_output`` fails
+its run with one error at slot 99, ``memory_collision`` exits 1 on
+the wrapper's assertion although its last line is ``BENCH PASS``, and the
+missing file list stops the simulator. The target lists all three as misses
+and fails.
+
+Decision windows
+~~~~~~~~~~~~~~~~
+
+The boundary decision at edge B takes ``CH_MASK`` at B - 3, ``THR_ON`` and
+``THR_OFF`` at B - 1 and ``CTRL.ADAPT_MODE`` at B (the interface's edge
+table). The ``mask`` run of the top's testbench tests only the edges of the
+mask's window. The decision window testbench
+(``tests/bench/decision_window_tb.sv``) writes each of these registers
+exactly at the last edge that counts for B and at the first that does not,
+with a channel mask set, and reads ``STATUS.ADAPT`` in every frame.
+
+Only channel 3 carries a signal, a tone at -fs/4 of 8,000 LSB, whose block
+energy the reference model puts at 2,104,394 in the third block after lock
+and about 3.8e6 to 4.0e6 from then on. The other channels are silent and
+report 0. The counted sum is therefore 0 or above 2,000,000, and the
+thresholds are 16,384, 65,536 or 0xFFFFFFFF, so the bench's model of
+the decision needs no energies: it takes the mask, thresholds and mode of
+each boundary from the edges at which the writes were performed and applies
+the hysteresis and the mode. Channel 3 is left out of the sum in frames 2
+and 3, while its energy builds up.
+
+A ``bus_clk`` edge falls on every other ``clk`` edge, so one grid phase
+reaches only half of the window edges. The ``bus`` run locks the grid on an
+odd edge, which puts B on a ``bus_clk`` edge, and the ``between`` run on an
+even one. Every case has its own boundary, three frames after the last, and
+sets its registers in the frame before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - write at
+     - counts for B
+   * - ``bus``
+     - ``CTRL`` at B - 2, and at B twice (mode 1 to 0 and 0 to 3)
+     - B - 2 only
+   * - ``bus``
+     - ``THR_ON`` at B - 2, ``THR_OFF`` at B
+     - B - 2 only
+   * - ``bus``
+     - ``CH_MASK`` at B - 4 and B - 2
+     - B - 4 only
+   * - ``bus``
+     - ``CH_MASK`` at B - 6, then ``CTRL`` at B - 2 after its response
+     - both
+   * - ``bus``
+     - ``CH_MASK`` at B - 4, then ``CTRL`` at B after its response
+     - the mask only
+   * - ``bus``
+     - ``CTRL`` at B - 2, then ``CH_MASK`` at B + 2 (the order of DR-26)
+     - the mode only
+   * - ``between``
+     - ``CTRL`` at B - 1 twice (mode 2 to 0 and 1 to 3), and at B + 1
+     - B - 1 only
+   * - ``between``
+     - ``THR_OFF`` at B - 3, ``THR_ON`` at B - 1
+     - B - 3 only
+   * - ``between``
+     - ``CH_MASK`` at B - 5 and B - 3
+     - B - 5 only
+   * - ``between``
+     - ``CH_MASK`` at B - 5, then ``CTRL`` at B - 1 after its response
+     - both
+   * - ``between``
+     - ``CTRL`` at B - 3, then ``CH_MASK`` at B + 1
+     - the mode only
+
+Each case is chosen so that the flag of B differs between a write that
+counts and one that does not. The bench also checks that every write is
+performed exactly at the edge it aims at, that a second write sent as soon
+as the first one's response is seen is performed four ``clk`` edges after
+it, and that ``LOCKED`` and ``READY`` stay set. Both runs pass in the
+simulator and in Verilator, 38 frames each. The testbench is an extra bench
+of the top's sign-off configuration, so the sign-off coverage and mutant
+checks run it too. The sign-off bench check runs only the design's own
+testbench. ``CTRL.CANC_EN`` and ``MU`` are not tested at their window edges.
+
+In the failing case the model samples every register one edge late, or one
+edge early. The late model fails the ``bus`` run on both ``CTRL`` writes at
+B and on the pair with ``CTRL`` at B, and the ``between`` run on ``THR_ON``
+at B - 1 and ``CH_MASK`` at B - 3. The early model fails the ``bus`` run on
+``THR_ON`` at B - 2, ``CH_MASK`` at B - 4 and the same pair, and the
+``between`` run on both ``CTRL`` writes at B - 1. Every window edge is
+therefore caught by one of the two.
+
 Equivalence
 ~~~~~~~~~~~
 
