@@ -229,7 +229,8 @@ edge-by-edge detail in the top level's section on resets.
   values, and the grid locks again after release.
 
 Under ``test_mode`` both synchronizers are bypassed, and ``rst_n`` alone drives
-every reset of both domains.
+every reset of both domains. ``test_mode`` changes only in reset, as given
+under scan test below.
 
 Port budgets
 ------------
@@ -323,9 +324,16 @@ Each chain leaves on the ``scan_out`` bit of the same index. Both clocks shift
 at 25 MHz as described under clocks, so the longest chain takes 1,069 cycles,
 or 42.8 us, to load.
 
-- ``test_mode`` is static and must be 1 for the whole test session and 0 in
-  function. It bypasses both reset synchronizers with the ``rst_n`` pin and
-  holds every SRAM's enable low, so the arrays are idle during scan.
+- ``test_mode`` is 1 for the whole test session and 0 in function. It
+  bypasses both reset synchronizers with the ``rst_n`` pin and holds every
+  SRAM's enable low, so the arrays are idle during scan. ``bus_rst_n`` has
+  no effect while it is 1.
+- ``test_mode`` may rise only while ``rst_n`` is low or together with its
+  falling edge, and fall only while ``rst_n`` and ``bus_rst_n`` have both been
+  low for at least two ``bus_clk`` cycles. A test session therefore starts
+  and ends in reset. Leaving it costs a full reset of both domains, after
+  which the configuration and coefficients must be written again and the
+  grid locks no earlier than 160 ``clk`` cycles after the release.
 - ``scan_en`` is 1 to shift and 0 to capture. It is also the test enable of
   every clock gate, so the gates are open while it is high.
 - ``rst_n`` must be high while shifting, because under ``test_mode`` it reaches

@@ -144,7 +144,8 @@ Top ports (``imc_top``)
      - 1
      - static
      - south
-     - scan test mode, bypasses the reset synchronizers
+     - scan test mode, bypasses the reset synchronizers and changes
+       only in reset (see test mode)
    * - ``scan_en``
      - in
      - 1
@@ -158,6 +159,48 @@ Top ports (``imc_top``)
      - south
      - scan chains: bits 4N to 4N + 3 are the chains of partition N, bit 16
        the top's ``clk`` chain, bit 17 its ``bus_clk`` chain
+
+Test mode
+~~~~~~~~~
+
+``test_mode`` is 0 in function and 1 for a whole scan test session. While it
+is 1, the ``rst_n`` pin drives the reset of both clock domains and of every
+partition directly, past all three reset synchronizers, and ``bus_rst_n``
+has no effect. The SRAMs are held idle, so the block does not cancel.
+
+The synchronizers keep sampling their own pins while ``test_mode`` is 1, and
+the switch between a synchronizer and the pin is not timed. A change of
+``test_mode`` is therefore allowed only where it cannot release a reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - allowed
+     - effect
+   * - 0 to 1
+     - while ``rst_n`` is low, or together with its falling edge
+     - Every reset is asserted from the change on. The functional state and
+       the samples in flight are lost.
+   * - 1 to 0
+     - while ``rst_n`` and ``bus_rst_n`` are both low and have been low for
+       at least two ``bus_clk`` cycles, with both clocks running
+     - No reset changes. When the pins rise, both domains leave reset through
+       their synchronizers as after power-on.
+
+A test session therefore begins and ends in reset, and leaving it costs a
+full reset of both domains. The configuration and coefficients return to
+their reset values and must be written again, the partitions clear their
+memories, and the grid locks again no earlier than 160 ``clk`` cycles after
+the ``clk`` domain's release. A change of ``test_mode`` while ``rst_n`` is high
+is not supported. It switches the SRAM enables in the middle of an access and
+the bus domain's reset from ``bus_rst_n`` to ``rst_n``, and a fall of
+``test_mode`` with ``bus_rst_n`` high releases the bus domain between two of
+its clock edges.
+
+While ``test_mode`` is 1 the release of ``rst_n`` reaches every register
+without a synchronizer, and it is timed only with both clocks at the shift
+rate of 40 ns.
 
 Partition ports (``imc_chan``)
 ------------------------------

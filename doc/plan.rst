@@ -54,7 +54,10 @@ which spans the whole partition, starts from a local register and has a full
 cycle. Under ``test_mode`` every synchronizer is bypassed by the ``rst_n``
 pin through a kit multiplexer (``rst_mux``), so that scan shift and capture
 control every reset pin directly and case analysis on ``test_mode`` cuts the
-bypass in the functional modes.
+bypass in the functional modes. The multiplexer's select is timed in no mode,
+so a change of ``test_mode`` must never release a reset. It rises only while
+``rst_n`` is low and falls only while both reset pins have been low for their
+minimum length, as the interface document gives in its section on test mode.
 
 Registers whose outputs cross into the other clock domain are reset through
 their D input (synchronous reset) from the synchronized reset of their own

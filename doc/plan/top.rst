@@ -162,6 +162,23 @@ edge after the synchronizer output falls. All other registers reset on their
 asynchronous pin as soon as it falls. Under ``test_mode`` both synchronizers
 are bypassed by the ``rst_n`` pin.
 
+The synchronizer stages have no reset and keep sampling their own pins under
+``test_mode``, so the multiplexer of each domain chooses between two resets
+that can differ. A rise of ``test_mode`` while ``rst_n`` is low can only
+assert resets. A fall while both pins have been low for their minimum length
+finds every synchronizer output low as well, including the partitions', whose
+input is ``rst_n`` itself under ``test_mode``, so nothing changes until the
+pins rise. Any other change can release a domain between two of its clock
+edges, and since the constraints hold ``test_mode`` constant in every mode,
+such a release is timed nowhere. Under ``test_mode`` the release of ``rst_n``
+reaches every register directly and is timed as recovery only in the shift
+modes, with both clocks at 40 ns.
+
+The ``reset_clk`` run of the top's testbench raises ``test_mode`` together
+with the fall of ``rst_n``, which the interface allows, and releases ``rst_n``
+with the clocks at their functional rate. It checks the bypass's function at
+the ports, not its timing.
+
 .. list-table::
    :header-rows: 1
 
