@@ -113,11 +113,13 @@ configuration in `signoff/` ends with SIGNOFF PASS. Open misses stand in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels and on the ECO's configuration, the flow through global placement of `imc_chan`, equivalence of that netlist with the RTL, the floorplan check and early sign-off of both levels and of the ECO's synthesis |
+| `make ci` | the test command: the unit testbenches and the decision window testbench in the simulator, sign-off's lock, design, bench, coverage and mutant checks at both levels and on the ECO's configuration, the flow through global placement of `imc_chan`, equivalence of that netlist with the RTL, the floorplan check and early sign-off of both levels and of the ECO's synthesis |
 | `make signoff` | both levels and the ECO top from a clean checkout to GDS, `signoff run` on the partition and on the ECO top, and the project's own checks on the ECO top |
 | `make eco-top` | the ECO alone: the patched copy, its synthesis, the cone comparison and the ECO stages on the release top, to GDS |
 | `make bench-eco` | the twelve testbench runs on the patched copy |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, netlists, constraints per mode and corner, LEF and Liberty of both levels, SPEF at each RC corner, the aged timing and trunk reports, a file list, and the read-back of the top's abstract |
+| `make unit` | the 13 runs of the unit testbenches in `tests/unit/`, with their misses listed |
+| `make bench-window` | the decision window testbench in `tests/bench/` on both `bus_clk` phases of the frame grid |
 | `make -f tools/sim.mk bench` | the eleven testbench runs of the frozen RTL in the simulator |
 | `make -f tools/sim.mk cases` | the test vectors, from the reference model in `model/` |
 
