@@ -637,3 +637,13 @@ testbench. Mutants caught, against the bars of 26 of 30 over all modules and
      - control logic
      - 17 of 20
      - 18 of 20
+
+On the release 1.1 RTL, with the decision window testbench as an extra
+bench of the top, the check gives the same figures and the same survivors.
+The draw of ``imc_chan`` is unchanged (12, 22, 95, 96, 99 and 114). In
+``imc_top`` the draw of all modules is unchanged (8, 9 and 19), while the
+two survivors in control logic now carry the numbers 110 (``read_last`` of
+``u_chan0``, 109 above) and 113 (``read_step1``, 112 above), and 99 and 109
+are set aside by the check's rule for idle RAM pins, unused reads and scan
+mode. The window testbench catches no further mutant, since the survivors of
+the top lie outside the boundary decision.
