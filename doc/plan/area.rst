@@ -110,25 +110,23 @@ their instances, words and widths.
      - 42,000
    * - ``nlms``
      - the complex product takes three multipliers (25 x 16 and two
-       24 x 17), with the conjugate of the filter folded into the operand's
-       sign, and fewer product registers
+       24 x 17): the filter loads conj(w), the pre-adds are registered with
+       the operands, and three 40-bit product registers replace four
      - 14,500
    * - ``nlms``
-     - the port-B write data register of ``u_mem_tap``, which one lane never
-       writes, is driven from the port-A register
+     - the port-B write data pins of ``u_mem_tap``, which one lane never
+       writes, are driven from the port-A register
      - 2,000
    * - ``nlms``
      - one tap register set in place of two: each tap of the next slot lands
-       in its register in the cycle after the update has read it
-     - 8,000
+       in its register in the cycle after the update has read it, and one
+       desired-sample register in place of two
+     - 10,000
    * - ``fft16``
      - errors of subbands 4 to 7 are written into inverse working-set
        positions 4 to 7 after they have drained, so the error buffer keeps
        four words
-     - 8,500
-   * - ``chan_seq``
-     - the third sample register goes if the accept timing allows it
-     - 2,000
+     - 8,000
 
 The sum is about 77,000 um2, 12% of release 1.1 on the flat basis
 (623,967 um2), against the 124,967 um2 that 20% needs. No change that this
@@ -140,7 +138,7 @@ with scan flops, before repair, as for release 1.1. What the measured results
 give, and the attempts behind them, go into the run records, and a missed
 target stays listed with its best figure.
 
-Three candidates were dropped or changed after the review:
+Four candidates were dropped or changed after the review:
 
 - Merging the FFT's operand and sum-and-difference stages as planned moves
   every butterfly's product one cycle earlier, onto the rotator's phases
@@ -153,8 +151,14 @@ Three candidates were dropped or changed after the review:
   its own.
 - Storing the squares that ``nrg`` forms in ``u_mem_tap`` needs port cycles
   that slot 6 uses for the tap prefetch (phases 76 and 77), and a read of the
-  oldest square before it is overwritten, so buffers cost more than the
-  squarers.
+  oldest square before it is overwritten. A version with a holding register
+  and the oldest square read first passed the twelve runs and saved about
+  5,000 um2 net (run 20). It is not taken, because it changes the tap
+  memory's contents and port table and ties the canceller to the order in
+  which the last FFT stage forms the bins.
+- The third sample register of ``chan_seq`` is not redundant: an off-grid
+  ``rx_valid`` in either of the two cycles after a grid sample would
+  overwrite that sample, and the ``offgrid`` run fails without it.
 - Letting synthesis remove constant and equal registers saves 68 flops
   (about 4,300 um2), and the sign-off comparison of the RTL could then no
   longer pair them.
