@@ -64,6 +64,7 @@ module nlms #(
   localparam E_BUDGET = 4;          // cycles from the last filter product to the normalized error
   localparam [2:0] POS_MASK = (LANES == 1) ? 3'd3 : 3'd7;
   localparam [3:0] GROUPS = (LANES == 1) ? 4'd2 : 4'd4;
+  localparam TAP_SETS = (LANES == 1) ? 1 : 2;
 
   localparam [1:0] OP_NONE = 2'd0;
   localparam [1:0] OP_FIL = 2'd1;
@@ -113,6 +114,16 @@ module nlms #(
   // prefetched, so with two lanes its read moves from cycle 3 to cycle 8.
   wire d_rd_n = (LANES == 1) ? (cyc_n == 4'd6) :
                 (slot_n == 3'd7) ? (cyc_n == 4'd8) : (cyc_n == 4'd3);
+
+  // With one lane each tap has a single register, which the next slot's tap
+  // may take only at the end of the cycle in which the update rounds this
+  // slot's tap. Tap j is therefore read on port B in cycle 9 + j, and tap 3
+  // in cycle 0 of its own slot.
+  wire       tap_rd_n = (LANES == 1) && (cyc_n >= 4'd9 || cyc_n == 4'd0);
+  wire [3:0] tap_cyc_n = cyc_n - 4'd9;
+  wire [1:0] tap_j_n = tap_cyc_n[1:0];
+  wire [2:0] tap_slot_n = (cyc_n == 4'd0) ? slot_n : slot_p;
+  wire       pair_rd_n = (LANES == 2) && rd_n;
 
   // DELAY-LINE POSITION
   // Block f - 1 arrives in frame f and is written at position head - 1. The
@@ -188,6 +199,8 @@ module nlms #(
   reg       land_d;
   reg       land_set;
   reg [1:0] set_ok;                // set has been filled since the clear
+  reg [3:0] read_tap;
+  reg [3:0] land_tap;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,6 +211,8 @@ module nlms #(
       land_d <= 1'b0;
       land_set <= 1'b0;
       set_ok <= 2'b00;
+      read_tap <= 4'd0;
+      land_tap <= 4'd0;
     end else if (clr) begin
       read_group <= 4'd0;
       read_d <= 1'b0;
@@ -206,6 +221,8 @@ module nlms #(
       land_d <= 1'b0;
       land_set <= 1'b0;
       set_ok <= 2'b00;
+      read_tap <= 4'd0;
+      land_tap <= 4'd0;
     end else begin
       read_group <= (run && rd_n) ? (4'd1 << j_n) : 4'd0;
       read_d <= run && d_rd_n;
@@ -213,21 +230,25 @@ module nlms #(
       land_group <= read_group;
       land_d <= read_d;
       land_set <= read_set;
+      read_tap <= (run && tap_rd_n) ? (4'd1 << tap_j_n) : 4'd0;
+      land_tap <= read_tap;
       if (land_group[0])
         set_ok[land_set] <= 1'b1;
     end
   end
 
-  // PREFETCH REGISTER SETS
+  // PREFETCH REGISTERS
   // Each group is a gated register loaded straight from DOUT. A clear leaves
   // them as they are, and set_ok makes a set read as zero until it is filled.
-  wire [16*2*TAPS-1:0]    smp_re_all;
-  wire [16*2*TAPS-1:0]    smp_im_all;
-  wire [TAP_W*2*TAPS-1:0] tap_re_all;
-  wire [TAP_W*2*TAPS-1:0] tap_im_all;
-  wire [32*2-1:0]         d_all;
+  // The samples keep two sets, because the squares of the next slot overlap
+  // the update of this one. With one lane the taps need one.
+  wire [16*2*TAPS-1:0]           smp_re_all;
+  wire [16*2*TAPS-1:0]           smp_im_all;
+  wire [TAP_W*TAP_SETS*TAPS-1:0] tap_re_all;
+  wire [TAP_W*TAP_SETS*TAPS-1:0] tap_im_all;
+  wire [32*2-1:0]                d_all;
 
-  genvar set, group, lane;
+  genvar set, group, lane, tap;
   generate
     for (set = 0; set < 2; set = set + 1) begin : g_set
       wire d_clk;
@@ -252,33 +273,65 @@ module nlms #(
 
         cg u_cg_land (.clk(clk), .en(land_group[group] && land_set == set), .te(scan_en), .gclk(land_clk));
 
-        reg [31:0] tap_low;
-        reg [31:0] tap_high;
         reg [31:0] smp_low;
         reg [31:0] smp_high;
 
         always @(posedge land_clk or negedge rst_n) begin
           if (!rst_n) begin
-            tap_low <= 32'd0;
-            tap_high <= 32'd0;
             smp_low <= 32'd0;
             smp_high <= 32'd0;
           end else begin
-            tap_low <= tap_a_dout;
-            tap_high <= tap_b_dout;
             smp_low <= ref_a_dout;
             smp_high <= ref_b_dout;
           end
         end
 
-        assign tap_re_all[TAP_W*(set*TAPS+LOW) +: TAP_W] = tap_low[15:0];
-        assign tap_im_all[TAP_W*(set*TAPS+LOW) +: TAP_W] = tap_low[31:16];
-        assign tap_re_all[TAP_W*(set*TAPS+HIGH) +: TAP_W] = tap_high[15:0];
-        assign tap_im_all[TAP_W*(set*TAPS+HIGH) +: TAP_W] = tap_high[31:16];
         assign smp_re_all[16*(set*TAPS+LOW) +: 16] = smp_low[15:0];
         assign smp_im_all[16*(set*TAPS+LOW) +: 16] = smp_low[31:16];
         assign smp_re_all[16*(set*TAPS+HIGH) +: 16] = smp_high[15:0];
         assign smp_im_all[16*(set*TAPS+HIGH) +: 16] = smp_high[31:16];
+
+        // taps with two lanes
+        if (LANES == 2) begin : g_tap_pair
+          reg [31:0] tap_low;
+          reg [31:0] tap_high;
+
+          always @(posedge land_clk or negedge rst_n) begin
+            if (!rst_n) begin
+              tap_low <= 32'd0;
+              tap_high <= 32'd0;
+            end else begin
+              tap_low <= tap_a_dout;
+              tap_high <= tap_b_dout;
+            end
+          end
+
+          assign tap_re_all[TAP_W*(set*TAPS+LOW) +: TAP_W] = tap_low[15:0];
+          assign tap_im_all[TAP_W*(set*TAPS+LOW) +: TAP_W] = tap_low[31:16];
+          assign tap_re_all[TAP_W*(set*TAPS+HIGH) +: TAP_W] = tap_high[15:0];
+          assign tap_im_all[TAP_W*(set*TAPS+HIGH) +: TAP_W] = tap_high[31:16];
+        end
+      end
+    end
+
+    // taps with one lane
+    if (LANES == 1) begin : g_tap
+      for (tap = 0; tap < TAPS; tap = tap + 1) begin : g_word
+        wire tap_clk;
+
+        cg u_cg_tap (.clk(clk), .en(land_tap[tap]), .te(scan_en), .gclk(tap_clk));
+
+        reg [31:0] tap_word;
+
+        always @(posedge tap_clk or negedge rst_n) begin
+          if (!rst_n)
+            tap_word <= 32'd0;
+          else
+            tap_word <= tap_b_dout;
+        end
+
+        assign tap_re_all[TAP_W*tap +: TAP_W] = tap_word[15:0];
+        assign tap_im_all[TAP_W*tap +: TAP_W] = tap_word[31:16];
       end
     end
   endgenerate
@@ -403,8 +456,9 @@ module nlms #(
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_op
       wire [31:0] sel = TAPS * slot_n[0] + 4 * lane + {30'd0, j_n};
-      wire [TAP_W-1:0] w_re = tap_re_all[TAP_W*sel +: TAP_W];
-      wire [TAP_W-1:0] w_im = tap_im_all[TAP_W*sel +: TAP_W];
+      wire [31:0] tap_sel = (TAP_SETS == 1) ? 4 * lane + {30'd0, j_n} : sel;
+      wire [TAP_W-1:0] w_re = tap_re_all[TAP_W*tap_sel +: TAP_W];
+      wire [TAP_W-1:0] w_im = tap_im_all[TAP_W*tap_sel +: TAP_W];
       wire [15:0]      s_re = smp_re_all[16*sel +: 16];
       wire [15:0]      s_im = smp_im_all[16*sel +: 16];
 
@@ -682,7 +736,7 @@ module nlms #(
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_rnd
-      wire [31:0] sel = TAPS * sft_set + 4 * lane + {30'd0, sft_tap};
+      wire [31:0] sel = TAPS * (TAP_SETS - 1) * sft_set + 4 * lane + {30'd0, sft_tap};
       wire [TAP_W-1:0] w_re = sft_wzero ? {TAP_W{1'b0}} : tap_re_all[TAP_W*sel +: TAP_W];
       wire [TAP_W-1:0] w_im = sft_wzero ? {TAP_W{1'b0}} : tap_im_all[TAP_W*sel +: TAP_W];
       wire [T_W-1:0]   t_re = sft_upd_en ? term_re[T_W*lane +: T_W] : {T_W{1'b0}};
@@ -703,9 +757,8 @@ module nlms #(
   endgenerate
 
   // TAP MEMORY PORTS
-  // Reads prefetch from cycle 4, and the updated taps are written in cycles
-  // 11 to 14, so the two never meet on a port. With one lane every write
-  // goes to port A.
+  // With one lane port A only writes and port B only reads. With two lanes
+  // both ports read in cycles 4 to 7 and write in cycles 11 to 14.
   wire       wr_go = sft_valid && sft_wr;
   wire [31:0] wr_word_a = {new_im[15:0], new_re[15:0]};
 
@@ -731,14 +784,20 @@ module nlms #(
       tap_b_ren <= 1'b0;
       tap_b_addr <= 8'd0;
     end else begin
-      tap_a_men <= wr_go || (run && rd_n);
+      tap_a_men <= wr_go || (run && pair_rd_n);
       tap_a_wen <= wr_go;
-      tap_a_ren <= !wr_go && run && rd_n;
-      tap_a_addr <= wr_go ? {2'b00, sft_slot, 1'b0, sft_tap} : {2'b00, slot_p, index_a};
-      tap_b_men <= (wr_go && LANES == 2) || (run && rd_n);
+      tap_a_ren <= !wr_go && run && pair_rd_n;
+      if (wr_go)
+        tap_a_addr <= {2'b00, sft_slot, 1'b0, sft_tap};
+      else if (LANES == 2)
+        tap_a_addr <= {2'b00, slot_p, index_a};
+      tap_b_men <= (wr_go && LANES == 2) || (run && (pair_rd_n || tap_rd_n));
       tap_b_wen <= wr_go && LANES == 2;
-      tap_b_ren <= !wr_go && run && rd_n;
-      tap_b_addr <= wr_go ? {2'b00, sft_slot, 1'b1, sft_tap} : {2'b00, slot_p, index_b};
+      tap_b_ren <= (!wr_go && run && pair_rd_n) || (run && tap_rd_n);
+      if (LANES == 1)
+        tap_b_addr <= {2'b00, tap_slot_n, 1'b0, tap_j_n};
+      else
+        tap_b_addr <= wr_go ? {2'b00, sft_slot, 1'b1, sft_tap} : {2'b00, slot_p, index_b};
       if (wr_go)
         tap_a_din <= wr_word_a;
     end
