@@ -241,31 +241,26 @@ module nlms #(
   // Each group is a gated register loaded straight from DOUT. A clear leaves
   // them as they are, and set_ok makes a set read as zero until it is filled.
   // The samples keep two sets, because the squares of the next slot overlap
-  // the update of this one. With one lane the taps need one.
+  // the update of this one. The taps and the desired sample need one.
   wire [16*2*TAPS-1:0]           smp_re_all;
   wire [16*2*TAPS-1:0]           smp_im_all;
   wire [TAP_W*TAP_SETS*TAPS-1:0] tap_re_all;
   wire [TAP_W*TAP_SETS*TAPS-1:0] tap_im_all;
-  wire [32*2-1:0]                d_all;
+  wire                           d_clk;
+  reg  [31:0]                    desired;
+
+  cg u_cg_d (.clk(clk), .en(land_d), .te(scan_en), .gclk(d_clk));
+
+  always @(posedge d_clk or negedge rst_n) begin
+    if (!rst_n)
+      desired <= 32'd0;
+    else
+      desired <= ref_a_dout;
+  end
 
   genvar set, group, lane, tap;
   generate
     for (set = 0; set < 2; set = set + 1) begin : g_set
-      wire d_clk;
-
-      cg u_cg_d (.clk(clk), .en(land_d && land_set == set), .te(scan_en), .gclk(d_clk));
-
-      reg [31:0] d_word;
-
-      always @(posedge d_clk or negedge rst_n) begin
-        if (!rst_n)
-          d_word <= 32'd0;
-        else
-          d_word <= ref_a_dout;
-      end
-
-      assign d_all[32*set +: 32] = d_word;
-
       for (group = 0; group < GROUPS; group = group + 1) begin : g_group
         localparam LOW = (LANES == 1) ? 2 * group : group;
         localparam HIGH = (LANES == 1) ? 2 * group + 1 : group + 4;
@@ -598,7 +593,7 @@ module nlms #(
 
   wire        filled = set_ok[mul_set];
   wire        skip = frm_tap_clr || !frm_en || !filled;
-  wire [31:0] d_word = filled ? d_all[32*mul_set +: 32] : 32'd0;
+  wire [31:0] d_word = filled ? desired : 32'd0;
   wire [ACC_W-1:0] d_re = {{(ACC_W-16-FRAC){d_word[15]}}, d_word[15:0], {FRAC{1'b0}}};
   wire [ACC_W-1:0] d_im = {{(ACC_W-16-FRAC){d_word[31]}}, d_word[31:16], {FRAC{1'b0}}};
   wire [ACC_W-1:0] base_re = (mul_tap == 2'd0) ? d_re : acc_re;
