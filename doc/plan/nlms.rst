@@ -9,12 +9,16 @@ normalized error in cycle 6 and the four tap updates in cycles 8 to 11. With
 ``NLMS_LANES`` = 2 a second lane takes taps 4 to 7 in the same cycles. The
 arithmetic is that of the section on the canceller above, bit for bit.
 
-Everything a slot needs is fetched during the slot before it into the second
-of two register sets: the delay line and desired sample from ``u_mem_ref``,
-the taps from ``u_mem_tap``. The sets alternate, so slot k works from set
-k mod 2. The reference power P of the next slot is summed there too, by two
-squarers per lane, and the reciprocal of P + delta is formed in cycles 0 to 2
-of the slot itself. It cannot be formed earlier, because slot 0 takes
+Everything a slot needs is fetched during the slot before it. The delay line
+from ``u_mem_ref`` goes into the second of two sample sets, which alternate,
+so slot k works from set k mod 2. The desired sample goes into a single
+register, because slot k has read its own in cycle 1 before the next one
+lands. With one lane the taps from ``u_mem_tap`` have one register each, and
+each tap of slot k + 1 lands just after the update of slot k has read the
+same tap. With two lanes the taps land with the samples, in two sets. The
+reference power P of the next slot is summed during the slot before too, by
+two squarers per lane, and the reciprocal of P + delta is formed in cycles 0
+to 2 of the slot itself. It cannot be formed earlier, because slot 0 takes
 ``frm_delta`` of its own frame, which holds from phase 0 only.
 
 Ports
@@ -73,8 +77,9 @@ Ports
 Every SRAM control and address pin leaves a register. ``men`` is high exactly
 when ``wen`` or ``ren`` is, and ``wen`` and ``ren`` are never high together,
 so the wrapper needs no more than the bit mask of all ones.
-With one lane port B of ``u_mem_tap`` never writes, so ``tap_b_din`` is
-driven by the data register of port A and has no register of its own.
+With one lane port A of ``u_mem_tap`` only writes and port B only reads, so
+``tap_b_din`` is driven by the data register of port A and has no register
+of its own.
 
 MAC lane
 ~~~~~~~~
@@ -208,8 +213,47 @@ With ``frm_tap_clr`` set, or ``frm_en`` clear, the sum takes no products and
 e is d exactly. The update then starts from zero taps.
 
 Two lanes change the schedule only in the memory reads and the squares. The
-eight samples and taps are read in cycles 4 to 7, and each lane squares its
-own four samples in cycles 6 to 9.
+eight samples and taps are read in cycles 4 to 7 into two sets, and each
+lane squares its own four samples in cycles 6 to 9.
+
+Prefetch registers
+~~~~~~~~~~~~~~~~~~
+
+Each prefetch register is loaded straight from the ``dout`` pins of its
+memory. The table gives the cycles of one lane, counted in the slot that
+uses the register (a negative cycle belongs to the slot before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - read on the pins
+     - loaded at the end of
+     - last read
+   * - ``smp_low``, ``smp_high``, two groups in each of two sets
+     - 8 x 32
+     - cycles -8, -7
+     - cycles -7, -6
+     - cycle 10, update operand s_3
+   * - ``desired``
+     - 32
+     - cycle -6
+     - cycle -5
+     - cycle 1, start of the filter sum
+   * - ``tap_word`` of tap j = 0 to 3
+     - 4 x 32
+     - cycle j - 3
+     - cycle j - 2
+     - cycle 10 + j, rounding of the update
+
+Tap j of slot k + 1 is loaded at the end of cycle 10 + j of slot k, the
+cycle in which the update of slot k rounds tap j, and the filter of slot
+k + 1 loads it into the operand registers in the next cycle. The reads can
+therefore move by no cycle either way. With two lanes the taps land in
+``tap_low`` and ``tap_high`` of two sets (16 x 32 bits) with the samples of
+the same group, and the desired sample lands at the end of cycle -8, or of
+phase 93 for slot 0.
 
 The shift applies the step exponent sh = m + 8 + mu - 14 of the arithmetic
 section. The shifter takes the product ne s_i padded by 7 zero bits and
@@ -320,9 +364,12 @@ is in phase 77 with one lane and 79 with two.
    * - phase
      - port A
      - port B
-   * - 12k + 4, 12k + 5 (one lane)
-     - read w_0, w_2 of subband k + 1
-     - read w_1, w_3 of subband k + 1
+   * - 12k + 9 + j, j = 0 to 2 (one lane)
+     -
+     - read w_j of subband k + 1
+   * - 12k + 12 mod 96 (one lane)
+     -
+     - read w_3 of subband k + 1
    * - 12k + 4 + j, j = 0 to 3 (two lanes)
      - read w_j of subband k + 1
      - read w_(4+j) of subband k + 1
@@ -330,9 +377,11 @@ is in phase 77 with one lane and 79 with two.
      - write w_i of subband k
      - write w_(4+i) of subband k (two lanes)
 
-The reads and writes of ``u_mem_tap`` never share a phase. In every phase
-in which both ports of a memory are used their addresses differ, so the
-wrapper's collision check holds.
+With one lane port B reads subband k + 1 in phases 12k + 11 and 12k + 12
+while port A writes subband k, so the two ports never meet on an address.
+With two lanes the reads and writes of ``u_mem_tap`` never share a phase. In
+every phase in which both ports of a memory are used their addresses differ,
+so the wrapper's collision check holds.
 
 Reciprocal unit
 ~~~~~~~~~~~~~~~
@@ -348,20 +397,25 @@ next slot.
 Clear and start-up
 ~~~~~~~~~~~~~~~~~~
 
-``clr`` clears every register except the two prefetch sets. Their registers
-take ``dout`` with no logic in between, on clocks gated per load group, so a
-synchronous clear cannot reach them. A flag per set records whether the set
-has been filled since the clear, and a set that has not reads as zero taps
-and a zero desired sample. Only slot 0 of frame 0 meets such a set, and its
-error is zero as the model's is. Before lock the operand registers are kept
+``clr`` clears every register except the prefetch registers. They take
+``dout`` with no logic in between, on clocks gated per load group, so a
+synchronous clear cannot reach them. A flag per sample set records whether
+the set has been filled since the clear. A slot whose set has not been
+filled reads zero taps and a zero desired sample, whatever the tap and
+desired registers hold. Only slot 0 of frame 0 meets such a set, and its
+error is zero as the model's is. Its tap reads would fall in the cycles
+before the lock and in its first cycle, which was decoded before the lock,
+so none of them is made. Before lock the operand registers are kept
 loaded for phase 0, so the first slot starts in the first locked cycle.
 
 Clock gates
 ~~~~~~~~~~~
 
-The two prefetch sets are loaded through six gated clocks with one lane and
-ten with two, one per set and load cycle, so each of their 576 bits (1,088
-with two lanes) is clocked once per two slots. The update and square
+The prefetch registers are loaded through nine gated clocks with either
+number of lanes: one for the desired sample, one per sample set and load
+cycle, and with one lane one per tap. The 256 sample bits (1,024 sample and
+tap bits with two lanes) are clocked once per two slots, and the 128 tap
+bits and the 32 of the desired sample once per slot. The update and square
 registers have gates that are open four or five cycles in twelve. The
 operand and product registers of the lane have gates too, but they are busy
 in all but one cycle of the slot, so those two save little.
