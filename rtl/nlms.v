@@ -36,14 +36,14 @@ module nlms #(
   output reg [7:0]  ref_b_addr,
   output     [31:0] ref_b_din,
   input      [31:0] ref_b_dout,
-  output reg        tap_a_men,
+  output            tap_a_men,
   output reg        tap_a_wen,
-  output reg        tap_a_ren,
+  output            tap_a_ren,
   output reg [7:0]  tap_a_addr,
   output reg [31:0] tap_a_din,
   input      [31:0] tap_a_dout,
-  output reg        tap_b_men,
-  output reg        tap_b_wen,
+  output            tap_b_men,
+  output            tap_b_wen,
   output reg        tap_b_ren,
   output reg [7:0]  tap_b_addr,
   output     [31:0] tap_b_din,
@@ -759,35 +759,23 @@ module nlms #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_a_men <= 1'b0;
       tap_a_wen <= 1'b0;
-      tap_a_ren <= 1'b0;
       tap_a_addr <= 8'd0;
       tap_a_din <= 32'd0;
-      tap_b_men <= 1'b0;
-      tap_b_wen <= 1'b0;
       tap_b_ren <= 1'b0;
       tap_b_addr <= 8'd0;
     end else if (clr) begin
-      tap_a_men <= 1'b0;
       tap_a_wen <= 1'b0;
-      tap_a_ren <= 1'b0;
       tap_a_addr <= 8'd0;
       tap_a_din <= 32'd0;
-      tap_b_men <= 1'b0;
-      tap_b_wen <= 1'b0;
       tap_b_ren <= 1'b0;
       tap_b_addr <= 8'd0;
     end else begin
-      tap_a_men <= wr_go || (run && pair_rd_n);
       tap_a_wen <= wr_go;
-      tap_a_ren <= !wr_go && run && pair_rd_n;
       if (wr_go)
         tap_a_addr <= {2'b00, sft_slot, 1'b0, sft_tap};
       else if (LANES == 2)
         tap_a_addr <= {2'b00, slot_p, index_a};
-      tap_b_men <= (wr_go && LANES == 2) || (run && (pair_rd_n || tap_rd_n));
-      tap_b_wen <= wr_go && LANES == 2;
       tap_b_ren <= (!wr_go && run && pair_rd_n) || (run && tap_rd_n);
       if (LANES == 1)
         tap_b_addr <= {2'b00, tap_slot_n, 1'b0, tap_j_n};
@@ -798,24 +786,40 @@ module nlms #(
     end
   end
 
-  // Port B writes only with two lanes. With one its data pins take port A's
-  // register, to avoid a second data register that no write would use.
+  // Port A writes and port B reads in their own registers. With one lane
+  // that is all either port does, so the enables need no more registers and
+  // port B's data pins take port A's data register. With two lanes both
+  // ports do both, in the same cycles.
   generate
-    if (LANES == 1) begin : g_din_shared
+    if (LANES == 1) begin : g_one_lane
+      assign tap_a_men = tap_a_wen;
+      assign tap_a_ren = 1'b0;
+      assign tap_b_men = tap_b_ren;
+      assign tap_b_wen = 1'b0;
       assign tap_b_din = tap_a_din;
-    end else begin : g_din_own
+    end else begin : g_two_lanes
       wire [31:0] wr_word_b = {new_im[TAP_W*LANES-1 -: 16], new_re[TAP_W*LANES-1 -: 16]};
+      reg         access;
       reg  [31:0] tap_b_word;
 
       always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+          access <= 1'b0;
           tap_b_word <= 32'd0;
-        else if (clr)
+        end else if (clr) begin
+          access <= 1'b0;
           tap_b_word <= 32'd0;
-        else if (wr_go)
-          tap_b_word <= wr_word_b;
+        end else begin
+          access <= wr_go || (run && pair_rd_n);
+          if (wr_go)
+            tap_b_word <= wr_word_b;
+        end
       end
 
+      assign tap_a_men = access;
+      assign tap_a_ren = tap_b_ren;
+      assign tap_b_men = access;
+      assign tap_b_wen = tap_a_wen;
       assign tap_b_din = tap_b_word;
     end
   endgenerate

@@ -77,9 +77,9 @@ Ports
 Every SRAM control and address pin leaves a register. ``men`` is high exactly
 when ``wen`` or ``ren`` is, and ``wen`` and ``ren`` are never high together,
 so the wrapper needs no more than the bit mask of all ones.
-With one lane port A of ``u_mem_tap`` only writes and port B only reads, so
-``tap_b_din`` is driven by the data register of port A and has no register
-of its own.
+With one lane port A of ``u_mem_tap`` only writes and port B only reads.
+Each port's ``men`` is then its ``wen`` or ``ren`` register, the other enable
+is tied low, and ``tap_b_din`` is driven by the data register of port A.
 
 MAC lane
 ~~~~~~~~
