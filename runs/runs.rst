@@ -344,6 +344,17 @@ views, so they are estimates for paths that cross a partition's edge.
      -
      -
      - 41,568
+   * - 20
+     - c720feb
+     - imc_chan
+     - area attempts 1 to 3, synthesis and placement
+     - +0.399
+     - 0.000
+     -
+     -
+     -
+     -
+     - 35,238
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The
