@@ -94,4 +94,11 @@ set_io_pin_constraint -pin_names [get_ports {s_axi_* chirp_start bus_rst_n}] -re
 set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_en scan_in* scan_out*}] -region bottom:$logic_x-$x1
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 
+# CLOCK PIN ACCESS
+# The clock pins sit between the output pins of partitions 1 and 2, whose port
+# buffers gather at the edge. A hard blockage in front of the clock pins keeps
+# them off, so that the root nets can rise to the trunk layers at the pin.
+create_blockage -region [list [expr {$x1 - $clock_pin_keepout}] [expr {$middle - $clock_pin_keepout}] \
+    $x1 [expr {$middle + $clock_pin_keepout}]]
+
 save_stage 2_floorplan

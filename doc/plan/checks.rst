@@ -570,7 +570,7 @@ minute:
        and a write in that cycle changes ``A_DOUT`` only at the edge that
        ends it. The wrapper's assertion against a read and a write on one
        port catches the mutant, but the check runs without assertions.
-   * - ``imc_chan`` (23)
+   * - ``imc_chan`` (22)
      - ``chan_odly``: ``out_valid`` without its reset
      - Its inputs are reset, so it loads 0 at the first edge of the
        partition's reset, which lasts at least one cycle. The top's reset
@@ -587,7 +587,7 @@ minute:
      - Only the synthesis reads of the first frame after a lock move. That
        frame reads inverse blocks -3 to -8, which the clear left at zero, and
        the count is back at 0 at its end.
-   * - ``imc_chan`` (113)
+   * - ``imc_chan`` (112)
      - ``nrg``: bit 1 of ``square_count`` cleared while no square is valid
      - The eight squares of a block come in eight consecutive cycles, and
        only a clear, which resets the count, can cut them short. The 3-bit
@@ -608,42 +608,35 @@ minute:
      - ``run`` falls only with a clear, which clears ``frames`` as well, and
        the phase stays at 0 until the next frame start, so the count cannot
        move while ``run`` is low.
-   * - ``imc_top`` (19)
-     - ``nlms`` of ``u_chan3``: the clock gate of the desired-sample register
-       of set 1 always open
-     - The register is read only in cycle 1 of an odd slot. Port A of
-       ``u_mem_ref`` read that word in cycle 6 of the slot before, reads
-       nothing else until cycle 4, and its writes leave ``A_DOUT`` as it is.
-       The register therefore holds the same word in cycle 1 whether it loads
-       once or in every cycle.
-   * - ``imc_top`` (109)
+   * - ``imc_top`` (106)
      - ``sfb`` of ``u_chan0``: ``read_last`` never true
      - The reads go on through phases 93 to 44, which is 48 reads more, so
        the count is back at output 0, term 0 when the next frame's reads
        start in phase 45. The extra words land outside phases 48 to 95, where
        the shared MAC takes the analysis terms, and none of them meets a
        write of port A on its address.
-   * - ``imc_top`` (112)
+   * - ``imc_top`` (109)
      - ``axil_regs``: ``read_step1`` without its reset
      - ``s_axi_arready`` is low in reset, so the register loads 0 at the
        first ``bus_clk`` edge of the reset, while ``read_step2`` and the read
        response are still held. The synchronized reset is low for at least
        one whole ``bus_clk`` cycle.
 
-The numbers are those of the check's draw on the release 2.0 RTL, which
-does not move with the testbench but does with the RTL. In release 1.0 the
-list also held the ``fft16`` mutant that removes the write of a butterfly's
-bottom result to position 0. The check now proves that mutant equivalent
-(``imc_chan`` 98). Mutants caught, against the bars of 26 of 30 over all
-modules and 14 of 20 in control logic:
+The numbers are those of the check's draw on the release 2.0 RTL at its
+freeze (commit f87ac3c), which does not move with the testbench but does with
+the RTL. In release 1.0 the list also held the ``fft16`` mutant that removes
+the write of a butterfly's bottom result to position 0, which the check now
+proves equivalent, and the clock gate of the canceller's second
+desired-sample register, which release 2.0 no longer has. Mutants caught,
+against the bars of 26 of 30 over all modules and 14 of 20 in control logic:
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - draw
-     - release run
-     - with the new checks
+     - release 1.0 run
+     - release 1.1 RTL, new checks
      - release 2.0 RTL
    * - ``imc_chan``
      - all modules
@@ -659,19 +652,13 @@ modules and 14 of 20 in control logic:
      - all modules
      - 27 of 30
      - 27 of 30
-     - 27 of 30
+     - 28 of 30
    * - ``imc_top``
      - control logic
      - 17 of 20
      - 18 of 20
      - 18 of 20
 
-On the release 1.1 RTL, with the decision window testbench as an extra
-bench of the top, the check gives the same figures and the same survivors.
-The draw of ``imc_chan`` is unchanged (12, 22, 95, 96, 99 and 114). In
-``imc_top`` the draw of all modules is unchanged (8, 9 and 19), while the
-two survivors in control logic now carry the numbers 110 (``read_last`` of
-``u_chan0``, 109 above) and 113 (``read_step1``, 112 above), and 99 and 109
-are set aside by the check's rule for idle RAM pins, unused reads and scan
-mode. The window testbench catches no further mutant, since the survivors of
-the top lie outside the boundary decision.
+The top's draw includes the decision window testbench as an extra bench,
+which catches no further mutant, since the survivors of the top lie outside
+the boundary decision.
