@@ -549,9 +549,10 @@ catches each of them:
   cleared. The ``coef`` run now reads ``EVENTS.SAT`` late in its second
   segment, where the model has no saturation.
 
-The other eleven change nothing at any port in any cycle, so no test at the
-ports can catch them. With each of them in place, every port matched the
-design in every cycle of all eleven runs. Each rests on a property of the
+The survivors of the release 2.0 RTL, nine in all, change nothing at any
+port in any cycle, so no test at the ports can catch them. With each of the
+release 1.0 survivors in place, every port matched the design in every cycle
+of all eleven runs. Each rests on a property of the
 schedule or of the resets that the check's proof does not settle within its
 minute:
 
