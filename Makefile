@@ -23,7 +23,7 @@ include eco/eco.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
+        register-names register-names-tag register-names-clash floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
         FORCE
 FORCE:
 
@@ -58,7 +58,7 @@ route-chan: $(CHAN)/8_route.odb
 final-chan: $(CHAN)/final.gds report-chan-final
 views-chan: $(CHAN_VIEWS)/imc_chan.lef
 
-$(eval $(call stamp,$(CHAN)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl constraints/imc_chan.sdc))
+$(eval $(call stamp,$(CHAN)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl scripts/register_names.py constraints/imc_chan.sdc))
 $(CHAN)/synth.v: $(CHAN)/synth.sha
 	$(call synthesize,imc_chan,)
 
@@ -134,7 +134,7 @@ groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
 final-top: $(TOP)/final.gds report-top-final
 
-$(eval $(call stamp,$(TOP)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl scripts/register_names.py constraints/imc_top.sdc))
 $(TOP)/synth.v: $(TOP)/synth.sha
 	$(call synthesize,imc_top,imc_chan)
 
@@ -203,6 +203,27 @@ doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 
 # CHECKS
 
+# Every register instance of both synthesized netlists bears its RTL name,
+# and no name stands for two objects.
+register-names: $(CHAN)/synth.v $(TOP)/synth.v scripts/register_names.py
+	python3 scripts/register_names.py --check $(CHAN)/synth.v
+	python3 scripts/register_names.py --check $(TOP)/synth.v
+
+# Failing case: the first register of the partition keeps its tag.
+register-names-tag: $(CHAN)/synth.v scripts/register_names.py
+	@mkdir -p build/checks/names
+	sed '0,/^\(  sg13g2_[a-z0-9_]*df[a-z0-9_]* \\[^ ]*\) /s//\1$$_DFF_PN0_ /' $(CHAN)/synth.v > build/checks/names/imc_chan_tag.v
+	python3 scripts/register_names.py --check build/checks/names/imc_chan_tag.v
+
+# Failing case: a wire of the partition bears the name of its first register.
+register-names-clash: $(CHAN)/synth.v scripts/register_names.py
+	@mkdir -p build/checks/names
+	register=$$(sed -n '0,/^  sg13g2_[a-z0-9_]*df[a-z0-9_]* \(\\[^ ]*\) .*/s//\1/p' $(CHAN)/synth.v); \
+	  test -n "$$register" && \
+	  REGISTER="$$register" awk '!done && /^  wire / { print "  wire " ENVIRON["REGISTER"] " ;"; done = 1 } { print }' \
+	  $(CHAN)/synth.v > build/checks/names/imc_chan_clash.v
+	python3 scripts/register_names.py --check build/checks/names/imc_chan_clash.v
+
 floorplan-check: $(CHAN)/5_place.odb
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=5_place)
 	@tail -3 $(CHAN)/floorplan_check.log
@@ -255,11 +276,11 @@ function-top:
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
 
 # The sign-off function checks of both levels, the flow through global
-# placement of the partition, its equivalence with the RTL, the floorplan
-# check and early sign-off of both levels.
+# placement of the partition, its equivalence with the RTL, the register
+# names, the floorplan check and early sign-off of both levels.
 ci:
 	$(MAKE) -j2 function-chan function-top
-	$(MAKE) gplace-chan eq-chan floorplan-check early
+	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)

@@ -37,7 +37,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
 	cat $(ECO_SRC)/patch.log
 	cd $(ECO_SRC) && sha256sum rtl/* tb/* > applied
 
-$(eval $(call stamp,$(ECO)/synth.sha,$(ECO_SRC)/applied $(INCLUDES) tools/synth.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(ECO)/synth.sha,$(ECO_SRC)/applied $(INCLUDES) tools/synth.tcl scripts/register_names.py constraints/imc_top.sdc))
 $(ECO)/synth.v: $(ECO)/synth.sha
 	$(call synthesize_into,imc_top,imc_chan,$(ECO),$(ECO_RTL))
 
