@@ -71,7 +71,7 @@ scan-shift-bad: $(CHAN)/$(CHECK_STAGE).odb $(if $(filter 0,$(CHECK_ROUTED)),$(ca
 # Failing case: one flop of the top's bus_clk chain is clocked from clk.
 scan-shift-mixed: $(CHECK_LAYOUTS) $(if $(filter 0,$(CHECK_ROUTED)),$(call netlist_of,imc_chan) $(call netlist_of,imc_top))
 	mkdir -p $(SCAN)
-	awk '/u_axil_regs.ctrl_run_q\$$/ { found = 1 } found && /\.CLK\(/ { sub(/\.CLK\([^)]*\)/, ".CLK(clk)"); found = 0 } { print }' \
+	awk '/\\u_axil_regs\.ctrl_run_q +\(/ { found = 1 } found && /\.CLK\(/ { sub(/\.CLK\([^)]*\)/, ".CLK(clk)"); found = 0 } { print }' \
 	  $(call netlist_of,imc_top) > $(SCAN)/imc_top_mixed.v
 	python3 scripts/scan_shift.py --liberty $(CHECK_STDCELL_LIB) --liberty $(CHECK_SRAM_LIB) --top imc_top \
 	  --bench $(SCAN)/imc_top_mixed_tb.sv $(SCAN)/imc_top_mixed.v $(call netlist_of,imc_chan)
@@ -100,7 +100,7 @@ reset-crossing-bad: $(TOP)/synth.v scripts/reset_crossing.tcl
 	mkdir -p $(CHECKS)/reset_crossing
 	bus_reset=$$(sed -n '/u_rst_sync_bus.u_rst_mux.u_mux /,/);/s/.*\.X(\([^)]*\)).*/\1/p' $<); \
 	  test -n "$$bus_reset" && \
-	  sed "/u_axil_regs.ctrl_run_q\\$$/,/);/s/\.RESET_B([^)]*)/.RESET_B($$bus_reset)/" $< > $(CHECKS)/reset_crossing/imc_top_bad.v
+	  sed "/\\\\u_axil_regs\\.ctrl_run_q *(/,/);/s/\.RESET_B([^)]*)/.RESET_B($$bus_reset)/" $< > $(CHECKS)/reset_crossing/imc_top_bad.v
 	$(call check_layout,imc_top,scripts/reset_crossing.tcl,$(CHECKS)/reset_crossing/imc_top_bad.log,NETLIST=$(CHECKS)/reset_crossing/imc_top_bad.v)
 
 # FLAT TIMING

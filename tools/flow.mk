@@ -11,6 +11,8 @@ SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32
 UNMATCHED := STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471|SDC-002
 
 # $(call synthesize,LEVEL,BLACKBOXES)
+# Synthesis writes synth_raw.v, and synth.v is that netlist with the registers
+# under their RTL names.
 define synthesize
 mkdir -p build/$(1)
 TOP=$(1) OUT=build/$(1) THREADS=$(THREADS) BLACKBOX="$(2)" RTL="$(RTL)" \
@@ -18,6 +20,7 @@ TOP=$(1) OUT=build/$(1) THREADS=$(THREADS) BLACKBOX="$(2)" RTL="$(RTL)" \
   || { tail -20 build/$(1)/synth.log; exit 1; }
 ! grep -E '$(UNMATCHED)' build/$(1)/synth.log
 grep FLOW-040 build/$(1)/synth.log
+python3 scripts/register_names.py build/$(1)/synth_raw.v build/$(1)/synth.v
 endef
 
 # $(call synthesize_into,LEVEL,BLACKBOXES,OUT,RTL): the same synthesis from
@@ -29,6 +32,7 @@ TOP=$(1) OUT=$(3) THREADS=$(THREADS) BLACKBOX="$(2)" RTL="$(4)" \
   || { tail -20 $(3)/synth.log; exit 1; }
 ! grep -E '$(UNMATCHED)' $(3)/synth.log
 grep FLOW-040 $(3)/synth.log
+python3 scripts/register_names.py $(3)/synth_raw.v $(3)/synth.v
 endef
 
 # Steps of the layout tool's own, which the stages run where they are given.

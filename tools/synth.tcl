@@ -39,4 +39,4 @@ synthesize -stages $out/stages
 report_results
 report_cell_usage -flat > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
-write_netlist $out/synth.v
+write_netlist $out/synth_raw.v
