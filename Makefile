@@ -23,7 +23,7 @@ include eco/eco.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        register-names register-names-tag register-names-clash floorplan-check early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
+        register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad early early-chan early-top pictures clean-flow power-feed power-feed-check power-feed-check-bad handoff \
         FORCE
 FORCE:
 
@@ -70,7 +70,7 @@ $(eval $(call stamp,$(CHAN)/3_grid.sha,$(CHAN)/2_floorplan.odb $(FLOW_COMMON) fl
 $(CHAN)/3_grid.odb: $(CHAN)/3_grid.sha
 	$(call layout,imc_chan,flow/grid_chan.tcl,$(CHAN)/3_grid.log)
 
-$(eval $(call stamp,$(CHAN)/4_gplace.sha,$(CHAN)/3_grid.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/place_global.tcl flow/scan_stitch.tcl constraints/imc_chan.sdc))
+$(eval $(call stamp,$(CHAN)/4_gplace.sha,$(CHAN)/3_grid.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/place_global.tcl flow/spare_cells.tcl flow/scan_stitch.tcl constraints/imc_chan.sdc))
 $(CHAN)/4_gplace.odb: $(CHAN)/4_gplace.sha
 	$(call layout,imc_chan,flow/place_global.tcl,$(CHAN)/4_gplace.log)
 
@@ -146,7 +146,7 @@ $(eval $(call stamp,$(TOP)/3_grid.sha,$(TOP)/2_floorplan.odb $(FLOW_COMMON) flow
 $(TOP)/3_grid.odb: $(TOP)/3_grid.sha
 	$(call layout,imc_top,flow/grid_top.tcl,$(TOP)/3_grid.log)
 
-$(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_global.tcl flow/scan_stitch.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_global.tcl flow/spare_cells.tcl flow/scan_stitch.tcl constraints/imc_top.sdc))
 $(TOP)/4_gplace.odb: $(TOP)/4_gplace.sha
 	$(call layout,imc_top,flow/place_global.tcl,$(TOP)/4_gplace.log)
 
@@ -226,7 +226,18 @@ register-names-clash: $(CHAN)/synth.v scripts/register_names.py
 
 floorplan-check: $(CHAN)/5_place.odb
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=5_place)
-	@tail -3 $(CHAN)/floorplan_check.log
+	@grep '^spare\|^FAIL\|spare' $(CHAN)/floorplan_check.log; tail -1 $(CHAN)/floorplan_check.log
+
+# The top needs the routed partition, so it is not part of make ci.
+floorplan-check-top: $(TOP)/5_place.odb
+	$(call layout,imc_top,scripts/floorplan_check.tcl,$(TOP)/floorplan_check.log,STAGE=5_place)
+	@grep '^spare\|^FAIL\|spare' $(TOP)/floorplan_check.log; tail -1 $(TOP)/floorplan_check.log
+
+# Failing case: one input of the first spare NAND gate loses its tie net.
+floorplan-check-bad: $(CHAN)/5_place.odb
+	@mkdir -p build/checks/floorplan
+	sed '0,/ ( spare_0_nand2_1_0 A )/s///' $(CHAN)/5_place.def > build/checks/floorplan/imc_chan_untied.def
+	$(call layout,imc_chan,scripts/floorplan_check.tcl,build/checks/floorplan/imc_chan_untied.log,LAYOUT=build/checks/floorplan/imc_chan_untied.def)
 
 early: early-chan early-top
 early-chan: $(CHAN)/4_gplace.odb

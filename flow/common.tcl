@@ -178,6 +178,29 @@ proc wire_meets_boxes {wire boxes} {
     return 0
 }
 
+# CLOCK ROOT
+# The clock port of a flop, through buffers, inverters and clock gates to a port.
+proc clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set input ""
+        foreach pin {CLK A} {
+            set iterm [$cell findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set input $iterm; break }
+        }
+        if {$input eq ""} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
 # SUPPLY CHECK
 proc require_supplies {} {
     set block [ord::get_db_block]

@@ -27,6 +27,18 @@ set place_density 0.62
 set signal_layers Metal2-TopMetal1
 set tie_separation 1.0
 
+# SPARE CELLS
+set spare_share 0.01                    ;# of the level's cells, in whole groups
+set spare_mix {
+    sg13g2_nand2_1 5 sg13g2_inv_1 2 sg13g2_nor2_1 2 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_a21oi_1 1
+    sg13g2_xnor2_1 1 sg13g2_xor2_1 1 sg13g2_buf_2 1 sg13g2_sdfrbpq_1 1
+}
+set spare_flop_pins {CLK RESET_B SCD SCE}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 4                  ;# half the library's limit, for the slew of the tie net
+set spare_clocks {clk}
+set spare_trunk_clearance 10.0          ;# um from the trunk's path
+
 # CLOCK TREE
 set clock_layers Metal4-Metal5          ;# trunk nets, every level above the leaves
 set trunk_cell sg13g2_buf_16

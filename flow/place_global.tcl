@@ -12,6 +12,9 @@ repair_tie_fanout -separation $tie_separation
 # Every port that switches meets a buffer of its own, which later repairs keep.
 buffer_ports -inputs -outputs
 
+# SPARE CELLS
+source flow/spare_cells.tcl
+
 # FIRST PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 

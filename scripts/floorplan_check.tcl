@@ -1,9 +1,12 @@
 # Holds the placed design and the flow's settings to the floorplan and scan
 # targets. Every failed rule is printed and the script ends in an error.
 source flow/common.tcl
-set stage $::env(STAGE)
 read_libraries {slow}
-read_db $out/$stage.odb
+if {[info exists ::env(LAYOUT)]} {
+    read_def $::env(LAYOUT)
+} else {
+    read_db $out/$::env(STAGE).odb
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
@@ -216,6 +219,62 @@ foreach name [dict keys $flops] {
     if {![dict exists $enabled $name]} { incr unenabled }
 }
 rule [expr {$unenabled == 0}] "every scan flop enabled by scan_en ($unenabled not)"
+
+# SPARE CELLS
+# Spare cells bear the prefix spare_, and their tie cells are counted apart.
+# Every group holds the whole mix. The share is taken of the level's other
+# cells, tie cells aside, and must be at least 0.8%. Every input of a spare
+# but a flop's clock, reset and scan pins must be on a tie cell's net.
+set least_spare_share 0.008
+set kinds {}
+set spare_ties 0
+set others 0
+set untied {}
+foreach inst $cells {
+    set master [$inst getMaster]
+    set cell [$master getName]
+    if {![string match spare_* [$inst getName]]} {
+        if {![string match sg13g2_tie* $cell]} { incr others }
+        continue
+    }
+    if {[string match sg13g2_tie* $cell]} {
+        incr spare_ties
+        continue
+    }
+    dict incr kinds $cell
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            if {[$mterm getName] in $spare_flop_pins} {
+                set tied 1
+            } else {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+                }
+            }
+        }
+        if {!$tied} { lappend untied "[$inst getName]/[$mterm getName]" }
+    }
+}
+set spares [tcl::mathop::+ 0 {*}[dict values $kinds]]
+set groups [expr {[dict exists $kinds $scan_master] ? [dict get $kinds $scan_master] : 0}]
+set counts {}
+set short {}
+foreach {cell count} $spare_mix {
+    set found [expr {[dict exists $kinds $cell] ? [dict get $kinds $cell] : 0}]
+    lappend counts "[string map {sg13g2_ {}} $cell] $found"
+    if {$found != $groups * $count} { lappend short $cell }
+}
+set share [expr {double($spares) / max($others, 1)}]
+puts "spare cells: [join $counts {, }]; $spare_ties tie cells"
+rule [expr {$groups > 0 && [llength $short] == 0 && [dict size $kinds] == [llength $spare_mix] / 2}] \
+    "$groups whole spare groups ([llength $short] kinds off the mix: $short)"
+rule [expr {$share >= $least_spare_share}] \
+    [format "spare cells %d, %.2f%% of %d cells (at least %.1f%%)" $spares [expr {100 * $share}] $others [expr {100 * $least_spare_share}]]
+rule [expr {[llength $untied] == 0}] "every spare input tied ([llength $untied] not: [lrange $untied 0 5])"
 
 # ROUTING LAYERS
 set limits [dict create imc_chan {TopMetal1 TopMetal1} imc_top {TopMetal1 TopMetal2}]
