@@ -29,10 +29,40 @@ set core [microns [$block getCoreArea]]
 
 # UTILIZATION
 # Standard-cell area over the rows, which are the core less the macros and
-# their keep-outs.
+# their keep-outs. Rows under a placement blockage do not count, nor do the
+# cells in them: at the top these are the channels and strips that are kept
+# for repeaters. Spare cells are left out too, since the outline is sized
+# before they go in.
 set row_area 0.0
 foreach row [$block getRows] {
-    set row_area [expr {$row_area + [[$row getBBox] getDX] * double([[$row getBBox] getDY]) / $dbu / $dbu}]
+    set box [$row getBBox]
+    set spans {}
+    foreach blockage [$block getBlockages] {
+        set blocked [$blockage getBBox]
+        if {[$blocked yMax] <= [$box yMin] || [$blocked yMin] >= [$box yMax]} continue
+        set from [expr {max([$blocked xMin], [$box xMin])}]
+        set to [expr {min([$blocked xMax], [$box xMax])}]
+        if {$from < $to} { lappend spans [list $from $to] }
+    }
+    set free [$box getDX]
+    set end [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span from to
+        if {$to <= $end} continue
+        set free [expr {$free - ($to - max($from, $end))}]
+        set end $to
+    }
+    set row_area [expr {$row_area + $free * double([$box getDY]) / $dbu / $dbu}]
+}
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+proc blocked {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach blocked $::blockages {
+        if {$x > [$blocked xMin] && $x < [$blocked xMax] && $y > [$blocked yMin] && $y < [$blocked yMax]} { return 1 }
+    }
+    return 0
 }
 set cell_area 0.0
 set cells {}
@@ -42,7 +72,9 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {![$master isFiller]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        if {![blocked $inst] && ![string match spare_* [$inst getName]]} {
+            set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        }
         lappend cells $inst
     }
 }
