@@ -52,7 +52,7 @@ foreach member [lsort -integer -decreasing -index 1 $members] {
 }
 
 # KEEP-OUTS
-# Every placement blockage, hard or soft, and a band along the path of the
+# Every placement blockage, hard or soft, and bands along the path of the
 # clock trunk, whose cells come with the clock tree.
 set keepouts {}
 foreach blockage [$block getBlockages] {
@@ -61,7 +61,7 @@ foreach blockage [$block getBlockages] {
 }
 set clearance [expr {round($spare_trunk_clearance * $dbu)}]
 if {$level eq "imc_chan"} {
-    set pin_y [lindex [[$block findBTerm clk] getFirstPinLocation] 1]
+    set pin_y [lindex [[$block findBTerm clk] getFirstPinLocation] 2]
     set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
     lappend keepouts [list [expr {$middle_x - $clearance}] [expr {$pin_y - $clearance}] [$core xMax] [expr {$pin_y + $clearance}]]
 } else {
@@ -71,6 +71,12 @@ if {$level eq "imc_chan"} {
     }
     set column_x [expr {$column_x + round(($channel + $trunk_inset) * $dbu)}]
     lappend keepouts [list [expr {$column_x - $clearance}] [$core yMin] [expr {$column_x + $clearance}] [$core yMax]]
+
+    # The root nets run west from the clock pins to the H-tree's root, and
+    # the delay chain of bus_clk stands at its pin.
+    set pin_ys [lmap clock {clk bus_clk} { lindex [[$block findBTerm $clock] getFirstPinLocation] 2 }]
+    lappend keepouts [list [expr {$column_x - $clearance}] [expr {[tcl::mathfunc::min {*}$pin_ys] - $clearance}] \
+        [$core xMax] [expr {[tcl::mathfunc::max {*}$pin_ys] + $clearance}]]
 }
 
 proc overlaps {x0 y0 x1 y1 boxes} {
