@@ -331,6 +331,54 @@ or 42.8 us, to load.
 - ``rst_n`` must be high while shifting, because under ``test_mode`` it reaches
   the asynchronous reset of every flop directly.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for later metal-only changes. They
+come in groups of 16 cells: five ``sg13g2_nand2_1``, two each of
+``sg13g2_inv_1`` and ``sg13g2_nor2_1``, one each of ``sg13g2_a22oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``, ``sg13g2_xnor2_1``,
+``sg13g2_xor2_1`` and ``sg13g2_buf_2``, and one scan flop,
+``sg13g2_sdfrbpq_1``. Each level gets 1% of its cells in whole groups, on a
+regular grid over its free rows, and the cells are fixed in place.
+
+.. list-table:: Spare cells, run 19
+   :header-rows: 1
+
+   * - level
+     - cells counted
+     - groups
+     - spare cells
+     - tie cells
+   * - ``imc_chan`` (each of the four)
+     - 41,513
+     - 26
+     - 416
+     - 208
+   * - ``imc_top``
+     - 7,270
+     - 5
+     - 80
+     - 40
+
+Every instance and net of a spare begins with ``spare_`` and its group
+number (``spare_3_nand2_1_4``, ``spare_3_tie_0``). Every input is tied low by
+an ``sg13g2_tielo`` of its own group, at most four pins to a tie cell, and the
+outputs of the logic spares are open. The spare flop's data input is tied low
+too. Its clock, reset and scan pins are those of an ordinary flop of its
+domain:
+
+- in the partition it runs on ``clk`` and joins the chain of its horizontal
+  band, so the four chains hold 1,075 or 1,076 flops (run 19);
+- at the top the groups take ``clk`` and ``bus_clk`` in turn, and each spare
+  flop joins the chain of its clock, chain 16 or 17 (1,063 and 1,021 flops in
+  run 19);
+- its reset is the synchronized reset of its clock, so after a reset every
+  spare flop holds 0 and the chains unload no unknown bit.
+
+A change that uses a spare disconnects its inputs from the tie net and its
+flop from the chain, and stitches the chain again past the flop.
+
 Power
 -----
 

@@ -19,6 +19,17 @@ that runs it on a broken copy of its input, where it must fail.
      - the netlist of the globally placed partition against its RTL
      - equivalence proved (exit 0) within 600 s
      - one NAND gate turned into a NOR gate (``eq-chan-bad``)
+   * - ``register-names``
+     - register instances of both synthesized netlists against their RTL
+       names, and every name of a module against all its other objects
+     - no tag left, no name for two objects
+     - a tag put back on one register (``register-names-tag``), a wire
+       declared under a register's name (``register-names-clash``)
+   * - ``floorplan-check``
+     - the placed partition against the floorplan, scan and spare-cell rules
+       (``floorplan-check-top`` for the top)
+     - every rule of the floorplan section
+     - one spare input taken off its tie net (``floorplan-check-bad``)
    * - ``scan-shift``
      - a pattern shifted through every chain of both levels and unloaded
      - every unloaded bit as loaded, no X

@@ -104,6 +104,23 @@ Metal5 carries no strap over the logic, so that it stays free for signals and
 the clock trunk. The rails reach TopMetal1 through via stacks at every strap.
 ``VDD!`` and ``VDDARRAY!`` of the SRAMs both join ``VDD``.
 
+Register names
+~~~~~~~~~~~~~~
+
+Synthesis names each register bit after the RTL and appends the kind of cell
+it mapped, as in ``u_nrg.total[0]$_DFF_PN0_``. Right after synthesis a
+project script cuts these tags, so every register instance in the netlists,
+the scan chains and the hand-off bears its RTL name (``u_nrg.total[0]``).
+Verilog gives instances and nets one name space, and the output net of a
+register mostly bears the register's name already, so such a net takes the
+ending ``_q`` (``u_nrg.total[0]_q``). The script stops on any other clash: two
+registers that differ only in their tags, a register named like a port, a bus
+or another instance, or a renamed net whose new name is taken.
+``make register-names`` checks both synthesized netlists for a leftover tag
+and for a name that stands for two objects. Its failing cases put the tag
+back on one register (``register-names-tag``) and declare a wire under a
+register's name (``register-names-clash``).
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -122,12 +139,93 @@ location after the first global placement:
   directly by that flop, so no chain ends on or taps the first stage of a
   synchronizer.
 
-A second, incremental global placement then takes up the new wires.
+A second, incremental global placement then takes up the new wires. The
+spare flops below are scan flops too and are stitched with the others.
 
 The ECO of release 1.1 does not stitch again. Its four ``CH_MASK`` flops are
 placed as ``sg13g2_sdfrbpq_1`` with their enable on a ``scan_en`` net that has
 room, and each goes into chain 17 behind the nearest flop of that chain, so
 chain 17 grows by four flops and every other chain keeps its length.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for later metal-only changes. They come in
+groups of 16 cells, whose mix follows the gates that the cones of the release
+1.1 change used: of its 778 cells, 28% were two-input NAND gates, 11%
+inverters, 9% two-input NOR gates, 6% ``a22oi``, 4% each ``o21ai`` and
+``a21oi``, 4% ``xnor2`` and 2% ``xor2``, with buffers and four flops.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - cell
+     - per group
+   * - ``sg13g2_nand2_1``
+     - 5
+   * - ``sg13g2_inv_1``
+     - 2
+   * - ``sg13g2_nor2_1``
+     - 2
+   * - ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``
+     - 1 each
+   * - ``sg13g2_xnor2_1``, ``sg13g2_xor2_1``
+     - 1 each
+   * - ``sg13g2_buf_2``
+     - 1
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - ``sg13g2_tielo`` (ties of the group)
+     - 8
+
+A level gets 1% of its cells in spares, rounded up to whole groups. The cells
+are counted as the spares go in, at the start of global placement, without
+the tie cells, because the flow gives every tied pin a tie cell of its own.
+The count follows the netlist, so the number of groups changes with the RTL.
+
+The groups stand on a regular grid over the free rows. Free means clear of
+every placement blockage (the SRAM keep-outs in the partition, the channels
+and the west strip at the top) and at least 10 um from the path of the clock
+trunk. In the partition that path is the band at the ``clk`` pin's height
+from the middle to the east edge. At the top it is the H-tree's column, 20 um
+inside the top column, and the band from there to the ``clk`` and ``bus_clk``
+pins, where the ``bus_clk`` delay chain stands.
+
+The grid pitch starts from an even share of the free row area for each group
+and shrinks in steps of 5% until every group has a point. A blocked point
+moves up or down by whole rows, by up to a quarter of the pitch, and surplus
+points are dropped evenly. Each group stands on two adjacent rows, with one free site
+between cells so that the router reaches every pin. The spares go in fixed,
+before the first global placement, so the placer spreads the logic around
+them and no later stage moves them.
+
+Every input is tied low by a ``sg13g2_tielo`` of the same group, with at most
+four pins on one tie cell. That is half the library's fanout limit, so the
+short tie nets keep a small slew, which the flow's timer does not check on
+constant nets. The exceptions are the pins of the spare flop:
+
+- ``CLK`` is on the ``clk`` port in the partition. At the top the groups take
+  ``clk`` and ``bus_clk`` in turn, from group 0 on.
+- ``RESET_B`` is on the reset net that most flops of the same clock use, the
+  synchronized reset of that domain, so the spare resets like the other flops.
+- ``SCE`` is on ``scan_en``, and ``SCD`` is stitched by location like every
+  other scan flop. The spare flop joins the partition chain of its band, or
+  chain 16 (``clk``) or 17 (``bus_clk``) at the top.
+
+The outputs of the logic spares are left open. Names begin with ``spare_``
+and the group number: ``spare_3_nand2_1_4`` is the fifth NAND gate of group 3,
+``spare_3_tie_0`` a tie cell, ``spare_3_low_0`` a tie net, and
+``spare_3_sdfrbpq_1_0_q`` the output net of the group's flop.
+
+The floorplan check counts the spares by kind. It fails unless every group
+holds the whole mix, the spares are at least 0.8% of the level's other cells
+(tie cells aside) at the stage checked, and every input but the flop's clock,
+reset and scan pins lies on a tie cell's net. Its failing case
+(``floorplan-check-bad``) takes one input of a spare NAND gate off its tie
+net. The utilization that the check holds to the floorplan's target leaves
+the spares out, since the outline is sized before they go in, and at the top
+it is taken over the rows outside the channels and strips, which are kept for
+repeaters.
 
 Top floorplan
 ~~~~~~~~~~~~~

@@ -113,7 +113,7 @@ configuration in `signoff/` ends with SIGNOFF PASS. Open misses stand in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels and on the ECO's configuration, the flow through global placement of `imc_chan`, equivalence of that netlist with the RTL, the floorplan check and early sign-off of both levels and of the ECO's synthesis |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks at both levels and on the ECO's configuration, the flow through global placement of `imc_chan`, equivalence of that netlist with the RTL, the register names of both synthesized netlists, the floorplan check and early sign-off of both levels and of the ECO's synthesis |
 | `make signoff` | both levels and the ECO top from a clean checkout to GDS, `signoff run` on the partition and on the ECO top, and the project's own checks on the ECO top |
 | `make eco-top` | the ECO alone: the patched copy, its synthesis, the cone comparison and the ECO stages on the release top, to GDS |
 | `make bench-eco` | the twelve testbench runs on the patched copy |
