@@ -333,6 +333,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 7,348,683
      - 6,873
+   * - 19
+     - f2cca5d
+     - imc_chan
+     - final, past a failed trunk repair (flow's figures)
+     - +0.438
+     - 0.000
+     - +0.106
+     -
+     -
+     - 1,605,526
+     - 41,360
+   * - 19
+     - f2cca5d
+     - imc_top
+     - final, past a failed trunk repair (flow's figures)
+     - +0.323
+     - 0.000
+     - +0.079
+     -
+     -
+     -
+     - 6,877
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The
