@@ -144,12 +144,14 @@ wire, and the failure stands in the pending list:
 
 In the partition the net joins two inverters of the tree 12 um apart, and the
 router keeps it at default width on Metal4 and Metal5 through all three
-rounds. No spare group is within 30 um. At the top the wire is the ``clk``
-pin's own, and a top built without its own spares fails on it too, so the
-cause is the changed netlist of both levels and not a spare group. Three
-repairs were tried on the partition without success: one more site of trunk
-padding (another net failed instead), other router seeds, and rerouting the
-clock nets near the wire as well.
+rounds. No spare group is within 30 um, but the same renamed netlist without
+spares passed the trunk stage with no wire off the rule, so the
+spares change the placement and the tree enough to bring the miss. At the
+top the wire is the ``clk`` pin's own, and a top built without its own spares
+fails on it too, on the partition views of this run. Three repairs were tried
+on the partition without success: one more site of trunk padding (another
+net failed instead), other router seeds, and rerouting the clock nets near
+the wire as well.
 
 To reach the later checks, both levels were finished from a trunk stage that
 reported the wire and went on. The sign-off groups above and the figures of
