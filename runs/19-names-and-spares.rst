@@ -101,6 +101,8 @@ Results
      - design 14/14
    * - ``signoff run --only structure,placement,electrical``, routed partition
      - 6/6, 3/3, 37/37
+   * - ``signoff run --only equiv,rtl``, routed partition
+     - 6/6, 7/7; 501 of 14,128 points rest on random cycles (500 in run 17)
    * - ``make scan-shift`` on both routed levels
      - SCAN SHIFT PASS, 4,310 and 19,328 bits checked, 0 wrong
 
@@ -155,8 +157,8 @@ the wire as well.
 
 To reach the later checks, both levels were finished from a trunk stage that
 reported the wire and went on. The sign-off groups above and the figures of
-the routed layouts rest on that. The whole sign-off, the trunk report and
-the hand-off were not run.
+the routed layouts rest on that. The whole sign-off, sign-off's groups on the
+routed top, the trunk report and the hand-off were not run.
 
 Two reads of a pin's location take the second field as its height, where
 the first field is a flag: the partition's trunk buffers stand near the
