@@ -23,7 +23,7 @@ include eco/eco.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        floorplan-check early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
+        register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         unit-bad \
         FORCE
 FORCE:
@@ -59,7 +59,7 @@ route-chan: $(CHAN)/8_route.odb
 final-chan: $(CHAN)/final.gds report-chan-final
 views-chan: $(CHAN_VIEWS)/imc_chan.lef
 
-$(eval $(call stamp,$(CHAN)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl constraints/imc_chan.sdc))
+$(eval $(call stamp,$(CHAN)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl scripts/register_names.py constraints/imc_chan.sdc))
 $(CHAN)/synth.v: $(CHAN)/synth.sha
 	$(call synthesize,imc_chan,)
 
@@ -71,7 +71,7 @@ $(eval $(call stamp,$(CHAN)/3_grid.sha,$(CHAN)/2_floorplan.odb $(FLOW_COMMON) fl
 $(CHAN)/3_grid.odb: $(CHAN)/3_grid.sha
 	$(call layout,imc_chan,flow/grid_chan.tcl,$(CHAN)/3_grid.log)
 
-$(eval $(call stamp,$(CHAN)/4_gplace.sha,$(CHAN)/3_grid.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/place_global.tcl flow/scan_stitch.tcl constraints/imc_chan.sdc))
+$(eval $(call stamp,$(CHAN)/4_gplace.sha,$(CHAN)/3_grid.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/place_global.tcl flow/spare_cells.tcl flow/scan_stitch.tcl constraints/imc_chan.sdc))
 $(CHAN)/4_gplace.odb: $(CHAN)/4_gplace.sha
 	$(call layout,imc_chan,flow/place_global.tcl,$(CHAN)/4_gplace.log)
 
@@ -135,7 +135,7 @@ groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
 final-top: $(TOP)/final.gds report-top-final
 
-$(eval $(call stamp,$(TOP)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/synth.sha,$(RTL) $(INCLUDES) tools/synth.tcl scripts/register_names.py constraints/imc_top.sdc))
 $(TOP)/synth.v: $(TOP)/synth.sha
 	$(call synthesize,imc_top,imc_chan)
 
@@ -147,7 +147,7 @@ $(eval $(call stamp,$(TOP)/3_grid.sha,$(TOP)/2_floorplan.odb $(FLOW_COMMON) flow
 $(TOP)/3_grid.odb: $(TOP)/3_grid.sha
 	$(call layout,imc_top,flow/grid_top.tcl,$(TOP)/3_grid.log)
 
-$(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_global.tcl flow/scan_stitch.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_global.tcl flow/spare_cells.tcl flow/scan_stitch.tcl constraints/imc_top.sdc))
 $(TOP)/4_gplace.odb: $(TOP)/4_gplace.sha
 	$(call layout,imc_top,flow/place_global.tcl,$(TOP)/4_gplace.log)
 
@@ -204,9 +204,41 @@ doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 
 # CHECKS
 
+# Every register instance of both synthesized netlists bears its RTL name,
+# and no name stands for two objects.
+register-names: $(CHAN)/synth.v $(TOP)/synth.v scripts/register_names.py
+	python3 scripts/register_names.py --check $(CHAN)/synth.v
+	python3 scripts/register_names.py --check $(TOP)/synth.v
+
+# Failing case: the first register of the partition keeps its tag.
+register-names-tag: $(CHAN)/synth.v scripts/register_names.py
+	@mkdir -p build/checks/names
+	sed '0,/^\(  sg13g2_[a-z0-9_]*df[a-z0-9_]* \\[^ ]*\) /s//\1$$_DFF_PN0_ /' $(CHAN)/synth.v > build/checks/names/imc_chan_tag.v
+	python3 scripts/register_names.py --check build/checks/names/imc_chan_tag.v
+
+# Failing case: a wire of the partition bears the name of its first register.
+register-names-clash: $(CHAN)/synth.v scripts/register_names.py
+	@mkdir -p build/checks/names
+	register=$$(sed -n '0,/^  sg13g2_[a-z0-9_]*df[a-z0-9_]* \(\\[^ ]*\) .*/s//\1/p' $(CHAN)/synth.v); \
+	  test -n "$$register" && \
+	  REGISTER="$$register" awk '!done && /^  wire / { print "  wire " ENVIRON["REGISTER"] " ;"; done = 1 } { print }' \
+	  $(CHAN)/synth.v > build/checks/names/imc_chan_clash.v
+	python3 scripts/register_names.py --check build/checks/names/imc_chan_clash.v
+
 floorplan-check: $(CHAN)/5_place.odb
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=5_place)
-	@tail -3 $(CHAN)/floorplan_check.log
+	@grep '^spare\|^FAIL\|spare' $(CHAN)/floorplan_check.log; tail -1 $(CHAN)/floorplan_check.log
+
+# The top needs the routed partition, so it is not part of make ci.
+floorplan-check-top: $(TOP)/5_place.odb
+	$(call layout,imc_top,scripts/floorplan_check.tcl,$(TOP)/floorplan_check.log,STAGE=5_place)
+	@grep '^spare\|^FAIL\|spare' $(TOP)/floorplan_check.log; tail -1 $(TOP)/floorplan_check.log
+
+# Failing case: one input of the first spare NAND gate loses its tie net.
+floorplan-check-bad: $(CHAN)/5_place.odb
+	@mkdir -p build/checks/floorplan
+	sed '0,/ ( spare_0_nand2_1_0 A )/s///' $(CHAN)/5_place.def > build/checks/floorplan/imc_chan_untied.def
+	$(call layout,imc_chan,scripts/floorplan_check.tcl,build/checks/floorplan/imc_chan_untied.log,LAYOUT=build/checks/floorplan/imc_chan_untied.def)
 
 early: early-chan early-top
 early-chan: $(CHAN)/4_gplace.odb
@@ -331,14 +363,14 @@ function-chan:
 function-top:
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
 
-# The unit testbenches and the decision window testbench, the sign-off
-# function checks of both levels, the flow through global placement of the
-# partition, its equivalence with the RTL, the floorplan check and early
-# sign-off of both levels.
+# The FFT schedule check, the unit testbenches and the decision window
+# testbench, the sign-off function checks of both levels, the flow through
+# global placement of the partition, its equivalence with the RTL, the
+# register names, the floorplan check and early sign-off of both levels.
 ci:
 	$(MAKE) fft-schedule unit bench-window
 	$(MAKE) -j2 function-chan function-top
-	$(MAKE) gplace-chan eq-chan floorplan-check early
+	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)

@@ -49,4 +49,4 @@ if {[info exists ::env(KEEP_UNITS)]} {
     report_cell_usage > $out/units.rpt
 }
 report_checks -path_count 20 > $out/paths.rpt
-write_netlist $out/synth.v
+write_netlist $out/synth_raw.v
