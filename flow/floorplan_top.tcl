@@ -94,6 +94,14 @@ set_io_pin_constraint -pin_names [get_ports {s_axi_* chirp_start bus_rst_n}] -re
 set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_en scan_in* scan_out*}] -region bottom:$logic_x-$x1
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 
+# The clock pins move to Metal5, the trunk's own layer, so that the root nets
+# leave them at the trunk rule without a climb from the pin layer.
+foreach clock {clk bus_clk} {
+    lassign [[$block findBTerm $clock] getFirstPinLocation] placed pin_x pin_y
+    place_pin -pin_name $clock -layer $clock_pin_layer -location [list $die_width [expr {double($pin_y) / $dbu}]] \
+        -pin_size {1.0 0.4} -force_to_die_boundary
+}
+
 # CLOCK PIN ACCESS
 # The clock pins sit between the output pins of partitions 1 and 2, whose port
 # buffers gather at the edge. A hard blockage in front of the clock pins keeps

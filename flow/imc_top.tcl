@@ -8,6 +8,7 @@ set core_margin_sites 21
 set core_margin_rows 3
 set pin_layer_h Metal3
 set pin_layer_v Metal4
+set clock_pin_layer Metal5
 set clock_pin_keepout 25.0              ;# um around the clock pins, free of cells
 
 # POWER GRID

@@ -64,7 +64,7 @@ proc port_buffer {bterm from to name} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer] $name]
     [$buffer findITerm A] connect $from
     [$buffer findITerm X] connect $to
-    lassign [$bterm getFirstPinLocation] x y
+    lassign [$bterm getFirstPinLocation] placed x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
 }

@@ -3,7 +3,7 @@
 set core [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set pin_x [expr {[$core xMax] / double($dbu)}]
-set pin_y [expr {[lindex [[$block findBTerm clk] getFirstPinLocation] 1] / double($dbu)}]
+set pin_y [expr {[lindex [[$block findBTerm clk] getFirstPinLocation] 2] / double($dbu)}]
 set root_net [[[$block findBTerm clk] getNet] getName]
 
 set spine [insert_buffer -buffer_cell $trunk_cell -net $root_net -location [list $middle_x $pin_y] \
