@@ -377,6 +377,28 @@ views, so they are estimates for paths that cross a partition's edge.
      -
      -
      - 6,877
+   * - 22
+     - aab251a
+     - imc_chan
+     - final, flow's figures
+     - +0.499
+     - 0.000
+     - +0.108
+     - 0
+     -
+     - 1,440,716
+     - 35,238
+   * - 22
+     - aab251a
+     - imc_top
+     - final, flow's figures
+     - +0.676
+     - 0.000
+     - +0.130
+     - 0
+     -
+     -
+     - 6,877
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The

@@ -258,6 +258,11 @@ on the west and the frame counter in the top column.
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south, over the top column
 
+The clock pins are on Metal5, the trunk's layer, and the others on Metal3
+and Metal4. A hard placement blockage of 25 um around the clock pins keeps
+the output port buffers and the ``bus_clk`` delay cells off them, so the root
+nets leave the pins at the trunk rule (run 22).
+
 The top grid adds TopMetal2 straps (6.0 um wide, 75.6 um pitch) across the
 whole die as its supply pins. Over each partition they join the partition's
 TopMetal1 pins by vias alone. The top column has its own Metal1 rails and
