@@ -386,7 +386,7 @@ views, so they are estimates for paths that cross a partition's edge.
      - +0.108
      - 0
      -
-     - 1,440,716
+     - 1,435,680
      - 35,238
    * - 22
      - aab251a
