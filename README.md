@@ -8,83 +8,112 @@ with a 4-tap complex NLMS filter fed by the mirrored negative subband, and
 rebuilds the positive half. The partition is hardened once and placed four
 times in the top, `imc_top`, which adds the AXI4-Lite register bank, the
 broadcast prototype coefficients, the frame timing, the interference detector
-and the output alignment. Release 1.1 adds a channel mask for the detector
-(`CH_MASK`), made as an ECO on the routed release 1.0 top.
+with its channel mask (`CH_MASK`, added in release 1.1) and the output
+alignment. Release 2.0 takes 13.8% of the partition's standard-cell area out
+without a change at any port or register, shrinks both outlines with it, and
+adds spare cells to both levels.
 
-<img src="doc/img/imc_top_eco_final.png" alt="imc_top, final layout of release 1.1 (the ECO top)" width="360">
+<img src="doc/img/imc_top_final.png" alt="imc_top, final layout of release 2.0" width="360">
 
 ## Targets and results
 
-Figures come from run 17 in `runs/`: `make signoff` in a fresh clone of
-commit 0f137e0 with an empty `build/`, which rebuilt both levels and the ECO
-top. Sign-off figures are those of `signoff run` on the partition and on the
-ECO top, the other rows come from the project's own checks of the same
-layouts. The top is timed through the partition's views; flat timing judges
-the paths across a partition's edge.
+Figures come from run 23 in `runs/`: `make THREADS=8 signoff` in a fresh
+clone of commit aab251a with an empty `build/`, which rebuilt both levels.
+Sign-off figures are those of `signoff run` on each level, the other rows
+come from the project's own checks of the same layouts. The top is timed
+through the partition's views; flat timing judges the paths across a
+partition's edge. The release run (run 24) recorded the same figures.
 
-| target | specification | `imc_chan` | `imc_top` (ECO) |
+| target | specification | `imc_chan` | `imc_top` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 17) | SIGNOFF PASS (run 17) |
-| worst setup, `func` / `func_aged`, slow corner (7.35 ns) | >= 0 | +0.679 / +0.409 ns | +0.896 / +0.581 ns |
-| worst hold, `func` / `func_aged`, fast corner | >= 0 | +0.095 / +0.092 ns | +0.148 / +0.139 ns |
-| worst setup / hold, `shift_aged` (40 ns) | >= 0 | +23.324 / +0.111 ns | +23.342 / +0.139 ns |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 24) | SIGNOFF PASS (run 24) |
+| worst setup, `func` / `func_aged`, slow corner (7.35 ns) | >= 0 | +0.624 / +0.349 ns | +0.849 / +0.679 ns |
+| worst hold, `func` / `func_aged`, fast corner | >= 0 | +0.088 / +0.086 ns | +0.139 / +0.132 ns |
+| worst setup / hold, `shift_aged` (40 ns) | >= 0 | +23.801 / +0.116 ns | +23.571 / +0.132 ns |
 | flat timing inside a partition against its sign-off | within 10 ps | 0.0 ps in every mode and corner | |
-| flat timing across the partition edge, worst setup / hold | >= 0 | | +2.749 / +0.212 ns (`func_aged`) |
+| flat timing across the partition edge, worst setup / hold | >= 0 | | +2.631 / +0.215 ns (`func_aged`) |
 | input-to-output latency, every channel | 1,024 cycles | | 1,024 (testbench, `workload`) |
 | longest gap between output samples | 12 cycles | | 12 (testbench, `workload`) |
 | normalized error after the last filter product | <= 4 cycles | 4, held by an assertion in every run | |
-| clock trunk segments off Metal4/Metal5 or the double rule | 0 | 0 of 4,056 | 0 of 69 |
-| static IR drop, VDD / VSS | 2.0% and 1.0% of the 3% | 0.051% / 0.040% | 0.165% / 0.155% (edge feed) |
-| IR drop of both levels added, VDD / VSS | <= 3% | | 0.216% / 0.195% |
-| die | about 1.4:1 | 2,959.20 x 551.88 um | 3,176.16 x 2,351.16 um (1.35:1, 7.47 mm2) |
-| utilization at the floorplan / final | 53% and 56% | 53% / 59.7% | 56% / 68.9% |
+| clock trunk segments off Metal4/Metal5 or the double rule | 0 | 0 of 3,244 | 0 of 57 |
+| static IR drop, VDD / VSS | 2.0% and 1.0% of the 3% | 0.044% / 0.063% | 0.179% / 0.168% (edge feed) |
+| IR drop of both levels added, VDD / VSS | <= 3% | | 0.223% / 0.231% |
+| die | about 1.4:1 | 2,844.00 x 514.08 um | 3,071.52 x 2,199.96 um (1.40:1, 6.76 mm2) |
+| utilization at the floorplan / final | 53% and 56% | 53% / 61.3% | 56% / 68.4% |
 | channels between partitions | <= 60 um | | 41.58, 37.80, 41.58 um |
-| cells after synthesis (estimate) | 20,000 and 12,000 | 41,356 | 6,873 (165,546 over all levels) |
-| ECO: start cells moved / removed, cells added | none moved | | 0 / 460 / 778 |
+| cells after synthesis (estimate) | 20,000 and 12,000 | 35,234 | 6,873 (147,809 over all levels) |
 | DRC, LVS, antennas, routing | clean | clean | clean |
+
+### Release 2.0 targets
+
+| figure | release 1.1 | release 2.0 target | release 2.0 |
+|---|---|---|---|
+| partition standard-cell area with scan flops, before repair | 623,967 um2 | at most 499,000 um2 | 538,115 um2 (-13.8%, missed) |
+| partition die, top die | 1.6331e6, 7.4677e6 um2 | the plan's outline | 1.4620e6, 6.7572e6 um2 (goals 1.47e6 and 6.8e6 met) |
+| outline | 1.35:1 | 1.35 to 1.45:1 | 1.40:1 |
+| spare cells, partition / top | none | about 1% | 368 (1.04%) / 80 (1.16%) |
+
+Release 1.1 and 2.0 side by side (runs 17 and 23):
+
+| figure | `imc_chan` 1.1 | `imc_chan` 2.0 | `imc_top` 1.1 | `imc_top` 2.0 |
+|---|---|---|---|---|
+| cells after synthesis | 41,356 | 35,234 | 6,873 | 6,873 |
+| standard-cell area before repair | 623,967 um2 | 538,115 um2 | | |
+| final cell area | 707,248 um2 | 622,415 um2 | 227,215 um2 | 226,297 um2 |
+| die | 1.633 mm2 | 1.462 mm2 | 7.468 mm2 | 6.757 mm2 |
+| wire length | 2.435 m | 2.149 m | 1.121 m | 1.025 m |
+| power at the workload | 40.59 mW | 39.08 mW | 171.94 mW | 165.88 mW |
+| setup `func` / `func_aged` | +0.679 / +0.409 ns | +0.624 / +0.349 ns | +0.896 / +0.581 ns | +0.849 / +0.679 ns |
+| hold `func` / `func_aged` | +0.095 / +0.092 ns | +0.088 / +0.086 ns | +0.148 / +0.139 ns | +0.139 / +0.132 ns |
+| setup `shift` / `shift_aged` | +23.535 / +23.324 ns | +23.978 / +23.801 ns | +23.496 / +23.342 ns | +23.729 / +23.571 ns |
+| hold `shift` / `shift_aged` | +0.124 / +0.111 ns | +0.125 / +0.116 ns | +0.148 / +0.139 ns | +0.139 / +0.132 ns |
 
 ## Status
 
-RTL freeze is declared at commit caecaf4, and `rtl/` holds the frozen
-release 1.0 RTL. Release 1.1's change is the patch `eco/ch_mask.patch`, which
-make applies to a copy, and the ECO stages in `eco/`, which build it into the
-routed release 1.0 top (the specification's section on the ECO).
+The layouts of release 2.0 are signed off: run 24 gives SIGNOFF PASS at both
+levels, and every project check passes on them (scan shift through every
+chain, the trunk report, the reset crossings, flat timing, the measured
+figures, the four-state reset simulation, the supply feed, the floorplan
+check with the spare cells and the proof of the partition's final netlist
+against the RTL). Release 2.0 as a whole is not signed off, because two items
+stay open in `signoff/pending`:
 
-The design is signed off at release 1.1. Run 17 gives SIGNOFF PASS for the
-partition and the ECO top, and every project check passes on the ECO top:
-scan shift through all 18 chains (chain 17 now 1,019 flops), the trunk
-report, the reset crossings, flat timing, the measured figures, the
-four-state reset simulation, the supply feed, the frozen table and the
-equivalence of the ECO netlist with the patched synthesis.
-
-Closed:
-
-- `CH_MASK` at 0x02C, specified in the interface document and reviewed
-  (DR-21 to DR-26 in `doc/design_review.rst`), with the `mask` run and
-  `CH_MASK` accesses around each reset in the patched testbench. The twelve
-  runs pass on the patched copy, the eleven release runs on the frozen RTL.
-- Coverage is 100% of lines and 99.6% of branches, and the mutant bars pass
-  at all three configurations. The release run's survivors got three better
-  tests; the other eleven change nothing at any port, for the reasons in the
-  specification's section on verification.
-- The ECO moves no start cell. It removes the 460 cells of the old cones,
-  which the `[frozen]` table of `signoff/imc_top_eco.toml` lists.
-
-Open (listed in `signoff/pending`):
-
+- The area target is missed. After three attempts (run 20) the partition
+  holds 538,115 um2 of standard cells with scan flops before repair, 13.8%
+  below release 1.1 against the 20% asked. The FFT engine's two working sets
+  and its error buffer (1,408 flops) stay live together by the frame
+  schedule, and the SRAMs keep their stated contents.
 - The hand-off read-back of the top's abstract misses sign-off by more than
-  10 ps in 3 of 95 comparisons on the ECO top (output setup of `out0_i[11]`
-  and `scan_out[4]`, 12.9 to 29.5 ps), the same three as in release 1.0. The
-  timing-model writer folds the clock tree into clock-to-output arcs without
-  its derates. The attempts are described in `doc/handoff.rst`; the SoC
-  should time across the block with its netlist and SPEF where those ports
-  are critical.
+  10 ps in some comparisons, as in releases 1.0 and 1.1 (`doc/handoff.rst`).
+  The timing-model writer folds the clock tree into clock-to-output arcs
+  without its derates; the SoC should time across the block with its netlist
+  and SPEF where those ports are critical.
+
+RTL freeze for release 2.0 is declared at commit f87ac3c, after the planned
+changes passed the locked testbench. Closed in release 2.0:
+
+- The area changes (the specification's section on area recovery, reviewed
+  as DR-27 to DR-35): one complex multiplier shared by the rotator and the
+  FFT engine, the FFT's read straight into its sum and difference, the errors
+  of subbands 4 to 7 in the inverse working set, the canceller's product with
+  three multipliers and one tap register set. A schedule check
+  (`make fft-schedule`) holds the FFT's butterfly order against the frame.
+- Spare cells in both levels (23 groups of 16 in the partition, 5 at the
+  top, with tie cells), counted by the floorplan check, and register
+  instances under their RTL names in every netlist.
+- The unit testbenches run in `make ci`, and the decision window testbench
+  covers the `CTRL` window edges with a mask set (DR-26).
+- Equivalence: `make eq-chan-final` proves the partition's final netlist
+  equal to the RTL at every compare point. Sign-off's own `rtl` comparison
+  still leaves 343 of 12,742 points (products of the shared multiplier) to
+  random cycles, which is noted in its report.
+- Coverage is 100% of lines and branches in the partition and 100% / 99.9%
+  at the top; the mutant bars pass, and the nine survivors change nothing at
+  any port (the specification's section on verification).
+- `test_mode` may change only in reset, as the interface document says.
 
 Known limits:
 
-- The partition is twice its planning estimate (41,356 cells against
-  20,000), so the die is 7.47 mm2. One MAC lane is the smallest setting; the
-  FFT engine and rotator are the largest units.
 - Frame-level adaptation gives about 26 dB of cancellation in the model
   study with beat tones present (`doc/integration.rst`).
 
@@ -92,7 +121,7 @@ Known limits:
 
 - `doc/plan.rst`: the specification, with the arithmetic, the schedules and
   port tables, the latency table, the floorplan and clocking, the ECO on the
-  routed top, and the project's own checks
+  routed top, the area recovery of release 2.0, and the project's own checks
 - `doc/interface.rst`: ports and registers
 - `doc/integration.rst`: notes for the SoC team
 - `doc/handoff.rst`: the hand-off folder and its read-back
@@ -113,46 +142,46 @@ configuration in `signoff/` ends with SIGNOFF PASS. Open misses stand in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the unit testbenches and the decision window testbench in the simulator, sign-off's lock, design, bench, coverage and mutant checks at both levels and on the ECO's configuration, the flow through global placement of `imc_chan`, equivalence of that netlist with the RTL, the floorplan check and early sign-off of both levels and of the ECO's synthesis |
-| `make signoff` | both levels and the ECO top from a clean checkout to GDS, `signoff run` on the partition and on the ECO top, and the project's own checks on the ECO top |
-| `make eco-top` | the ECO alone: the patched copy, its synthesis, the cone comparison and the ECO stages on the release top, to GDS |
-| `make bench-eco` | the twelve testbench runs on the patched copy |
+| `make ci` | the test command: the FFT schedule check, the unit testbenches and the decision window testbench in the simulator, sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow through global placement of `imc_chan` with its spare cells, equivalence of that netlist with the RTL, the register names of both synthesized netlists, the floorplan check and early sign-off of both levels |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks on the top and its partitions |
+| `make eco-top ECO_PATCH=FILE` | an ECO on the routed top: the patched copy, its synthesis, the cone comparison and the ECO stages, to GDS (the specification's section on the ECO) |
 | `make handoff` | the hand-off folder `build/handoff/`: GDS, netlists, constraints per mode and corner, LEF and Liberty of both levels, SPEF at each RC corner, the aged timing and trunk reports, a file list, and the read-back of the top's abstract |
 | `make unit` | the 13 runs of the unit testbenches in `tests/unit/`, with their misses listed |
 | `make bench-window` | the decision window testbench in `tests/bench/` on both `bus_clk` phases of the frame grid |
-| `make -f tools/sim.mk bench` | the eleven testbench runs of the frozen RTL in the simulator |
+| `make -f tools/sim.mk bench` | the twelve testbench runs in the simulator |
+| `make breakdown` | the partition's cells and area per unit, and the final layout's cells by origin |
+| `make eq-chan-final` | the partition's final netlist proven equal to the RTL |
 | `make -f tools/sim.mk cases` | the test vectors, from the reference model in `model/` |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 
+## Release 2.0
+
+Release 2.0 is commit RELCOMMIT, built from the layouts of run 23
+(`runs/24-release.rst`). `signoff run --release` gives SIGNOFF PASS at both
+levels, and `make handoff` builds every view from these layouts. It changes
+no port, pin, register or function of release 1.1. Its layouts are signed
+off; the area target and the read-back stay open, as the status says.
+
 ## Release 1.1
 
 Release 1.1 is commit 3390904, built from the layouts of run 17
-(`runs/18-release.rst`). `signoff run --release` gives SIGNOFF PASS for the
-partition and the ECO top. It adds `CH_MASK` at 0x02C and changes no port,
-pin, partition or other register. `make handoff` builds the same set of files
-as for release 1.0, the top's from the ECO top and the partition's unchanged
-(its GDS has release 1.0's checksum).
-
-Release 1.1 is not signed off as a whole: its read-back of the top's
-abstract misses sign-off by 12.9 to 29.5 ps in 3 of 95 comparisons, the same
-three as in release 1.0 (`signoff/pending`, `doc/handoff.rst`). The layouts
-themselves are signed off (run 17).
+(`runs/18-release.rst`); `make signoff` at that commit rebuilds it. It added
+`CH_MASK` at 0x02C as an ECO on the routed release 1.0 top and changed no
+port, pin, partition or other register. Its layouts are signed off
+(`signoff run --release` gives SIGNOFF PASS for the partition and the ECO
+top); its read-back of the top's abstract stayed open, with 3 of 95
+comparisons 12.9 to 29.5 ps off (`doc/handoff.rst`).
 
 ## Release 1.0
 
 Release 1.0 is commit a9d68dd, built from the layouts of run 15c
-(`runs/16-release.rst`). `signoff run --release` gives SIGNOFF PASS at both
-levels. It contains the GDS of both levels (the top with the four
-partitions merged in), timing and LVS netlists, one SDC per level, mode and
-corner role, LEF and Liberty of both levels (fresh at slow, typical and
-fast, aged at slow and fast, per mode), SPEF at max RC, nominal and min RC,
-the aged timing report, the trunk reports and a file list with checksums,
-all built by `make handoff`.
-
-Release 1.0 is not signed off as a whole: its read-back of the top's
-abstract misses sign-off by 12.8 to 29.7 ps in 3 of 107 comparisons
-(`signoff/pending`, `doc/handoff.rst`). The layouts themselves are signed
-off (run 15c). `make signoff` at that commit still rebuilds it, since the
-release 1.0 RTL, constraints and layout scripts are those of this
-repository, unchanged.
+(`runs/16-release.rst`); `make signoff` at that commit rebuilds it. It
+contains the GDS of both levels (the top with the four partitions merged
+in), timing and LVS netlists, one SDC per level, mode and corner role, LEF
+and Liberty of both levels (fresh at slow, typical and fast, aged at slow and
+fast, per mode), SPEF at max RC, nominal and min RC, the aged timing report,
+the trunk reports and a file list with checksums, all built by `make
+handoff`. Its layouts are signed off (`signoff run --release` gives SIGNOFF
+PASS at both levels); its read-back stayed open, with 3 of 107 comparisons
+12.8 to 29.7 ps off.
