@@ -249,3 +249,15 @@ Register names
 Register instances in every netlist carry the RTL's names without the cell
 type that synthesis appends, so the scan chain report, the hand-off netlists
 and a later change list read as the RTL does.
+
+Result
+~~~~~~
+
+The three attempts of run 20 took the flat synthesis with scan flops from
+623,726 to 537,917 um2, and the floorplan measured 538,115 um2 against
+623,967 in release 1.1 (run 23), 13.8% less. The 20% target is missed by
+about 39,000 um2 and stays in the pending list with its cause. The outlines
+follow the plan: the partition is 2,844.00 x 514.08 um (1.462 mm2) and the
+die 3,071.52 x 2,199.96 um (1.40:1, 6.757 mm2). The final cell area of the
+partition, repair included, fell from 707,248 to 622,415 um2, and the
+partition's wire length from 2.435 to 2.149 m.
