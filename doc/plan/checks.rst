@@ -367,13 +367,13 @@ sign-off's timer on the same parasitics (0.1202 ns against 0.0951 ns at
 partitions in run 15b. In OpenSTA the figures equal the partition's
 sign-off.
 
-Results of the release run
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+Results of release 2.0
+^^^^^^^^^^^^^^^^^^^^^^
 
-Worst slack in ns on the layouts of run 15c, with the partition's sign-off
-from the same run. A blank inside figure means that the partition's worst
-path starts at a port (``rx_valid`` or ``rst_n``), so its figure only bounds
-the paths inside.
+Worst slack in ns on the release 2.0 layouts of run 23, with the partition's
+sign-off from the same run. A blank inside figure means that the partition's
+worst path starts at a port (``rx_valid`` or ``rx_q``), so its figure only
+bounds the paths inside.
 
 .. list-table::
    :header-rows: 1
@@ -384,75 +384,77 @@ the paths inside.
      - across the edge, flat
      - across the edge, views
    * - ``func``, slow, setup
-     - +0.6790
-     - +0.6790
-     - +3.011
-     - +1.320
+     - +0.6241
+     - +0.6241
+     - +2.842
+     - +0.849
    * - ``func``, slow, hold
-     - +0.2346
-     - +0.2346
-     - +0.499
-     - +0.797
+     - +0.2508
+     - +0.2508
+     - +0.523
+     - +0.864
    * - ``func``, fast, setup
      -
-     - +2.8472
-     - +5.698
-     - +4.845
+     - +3.0208
+     - +5.414
+     - +4.548
    * - ``func``, fast, hold
-     - +0.0947
-     - +0.0947
-     - +0.242
-     - +0.227
+     - +0.0877
+     - +0.0877
+     - +0.249
+     - +0.310
    * - ``func_aged``, slow, setup
-     - +0.4088
-     - +0.4088
-     - +2.788
-     - +1.178
+     - +0.3492
+     - +0.3492
+     - +2.631
+     - +0.679
    * - ``func_aged``, slow, hold
-     - +0.2288
-     - +0.2288
-     - +0.407
-     - +0.705
+     - +0.2377
+     - +0.2377
+     - +0.439
+     - +0.782
    * - ``func_aged``, fast, setup
      -
-     - +2.8225
-     - +5.661
-     - +4.808
+     - +3.0003
+     - +5.380
+     - +4.514
    * - ``func_aged``, fast, hold
-     - +0.0920
-     - +0.0920
-     - +0.211
-     - +0.219
+     - +0.0855
+     - +0.0855
+     - +0.215
+     - +0.289
    * - ``shift``, slow, hold
-     - +0.4030
-     - +0.4030
-     - +0.499
-     - +0.797
+     -
+     - +0.3710
+     - +0.523
+     - +0.864
    * - ``shift``, fast, hold
-     - +0.1238
-     - +0.1238
-     - +0.242
-     - +0.227
+     - +0.1254
+     - +0.1254
+     - +0.249
+     - +0.310
    * - ``shift_aged``, slow, hold
-     - +0.3721
-     - +0.3721
-     - +0.407
-     - +0.705
+     -
+     - +0.3220
+     - +0.439
+     - +0.782
    * - ``shift_aged``, fast, hold
-     - +0.1106
-     - +0.1106
-     - +0.211
-     - +0.219
+     - +0.1161
+     - +0.1161
+     - +0.215
+     - +0.289
 
 Setup in the shift modes has 23 ns or more everywhere. Across the edge the
-worst hold is +0.211 ns in ``func_aged`` and ``shift_aged`` at the fast
-corner, on the broadcast into the partitions, where the views read 8 ps
-more. Out of the partitions the views read hold up to 0.30 ns higher than
-flat timing at the slow corner, and the flat figure is the one judged.
+worst hold is +0.215 ns in ``func_aged`` and ``shift_aged`` at the fast
+corner, on the results out of the partitions (``u_chan1/u_odly.out_q[11]``
+into ``u_out_align``), where the views read 74 ps more. Out of the partitions
+the views read hold up to 0.34 ns higher than flat timing at the slow corner,
+and the flat figure is the one judged.
 
-In the failing case, with the partitions' min-RC parasitics at the slow
-corner, setup inside read +0.4964 ns against the partition's +0.4088 ns and
-hold +0.2060 against +0.2288, and the check stopped before judging the edge.
+The figures of the failing case are those of the release 1.0 layouts
+(run 15c). With the partitions' min-RC parasitics at the slow corner, setup
+inside read +0.4964 ns against the partition's +0.4088 ns and hold +0.2060
+against +0.2288, and the check stopped before judging the edge.
 
 On run 14's layouts, before the check moved to sign-off's RC corners and its
 extraction, it read +0.513 ns setup and +0.109 ns hold between registers
@@ -460,6 +462,71 @@ inside the partitions, where the partition's sign-off read +0.383 and
 +0.049 ns. The database's via resistance left the wire resistance at a fifth
 of sign-off's, and the layout tool's extraction read 4% more wire
 capacitance than the open extractor from the same rules.
+
+Results on the release 2.0 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every project check passed on the final layouts of the clean sign-off run of
+release 2.0 (run 23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - equivalence, final partition netlist
+     - proved (exit 0)
+   * - scan shift, partition
+     - 4 chains of 959, 959, 959 and 960 flops, 3,845 bits compared, none
+       wrong
+   * - scan shift, top
+     - 16 partition chains as above, 1,063 flops on ``clk`` and 1,021 on
+       ``bus_clk``, 17,468 bits compared, none wrong
+   * - trunk report, partition
+     - 0 of 3,244 segments on 281 trunk nets off the rule
+   * - trunk report, top
+     - 0 of 57 segments on 8 trunk nets off the rule
+   * - reset crossings, top
+     - 1,147 sources, none reaching the other clock
+   * - flat timing
+     - inside within 0.1 ps of the partition's sign-off, worst across the
+       edge +2.631 ns setup and +0.215 ns hold (``func_aged``)
+   * - supply feed
+     - 58 feed points on ``VDD`` and 59 on ``VSS``, equal to the committed
+       ones
+
+Measured figures at the slow corner, without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - top
+   * - die
+     - 2,844.00 x 514.08 um (5.53:1)
+     - 3,071.52 x 2,199.96 um (1.40:1)
+   * - core
+     - 2,834.40 x 506.52 um
+     - 3,051.36 x 2,177.28 um
+   * - utilization
+     - 0.613 of the rows
+     - 0.684 of the rows in the 147.20 um top column
+   * - channels between partitions
+     -
+     - 41.58, 37.80 and 41.58 um
+   * - ``clk`` insertion at the registers (skew)
+     - 1.478 to 1.684 ns (0.206 ns)
+     - 2.163 to 2.243 ns (0.079 ns)
+   * - ``clk`` insertion at the SRAMs or partition pins (skew)
+     - 1.459 to 1.552 ns (0.093 ns)
+     - 0.626 to 0.638 ns (0.012 ns)
+   * - ``bus_clk`` insertion at the registers (skew)
+     -
+     - 2.144 to 2.238 ns (0.094 ns)
+
+At the fast corner the partition's registers see 0.685 to 0.782 ns, and the
+top's ``clk`` registers 0.931 to 0.980 ns.
 
 Results on the first routed layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,7 +570,8 @@ listed two more segments on the clock net, the reset crossing check listed
 66.58 um. Flat timing of the placed
 layouts, before hold repair, also failed with -0.214 ns of hold.
 
-Measured figures at the slow corner, without derates:
+Measured figures of these release 1.0 layouts at the slow corner, without
+derates:
 
 .. list-table::
    :header-rows: 1

@@ -25,19 +25,23 @@ about 150 um wide give a die of about 1.4:1 only if each partition is about
 5.6:1 (release 1.1 used 5.45, which gave 1.35:1). The width must also exceed the two south SRAMs side by side with their
 outer keep-outs (1,425.7 um).
 
-.. list-table:: Partition outline, run 10
+.. list-table:: Partition outline of release 2.0, run 23
    :header-rows: 1
 
    * - figure
      - value
    * - cells after synthesis (``NLMS_LANES`` = 1)
-     - 41,356
+     - 35,234
    * - standard-cell area with scan flops, before repair
-     - 623,967 um2
+     - 538,115 um2
    * - core
-     - 2,949.60 x 544.32 um
+     - 2,834.40 x 506.52 um (5.60:1)
    * - die
-     - 2,959.20 x 551.88 um
+     - 2,844.00 x 514.08 um
+
+The partition of releases 1.0 and 1.1 had 41,356 cells and 623,967 um2 in a
+core of 2,949.60 x 544.32 um (run 10). The section on area recovery gives the
+changes between the two.
 
 The SRAMs are placed by name, in these places and orientations:
 
@@ -74,7 +78,8 @@ Partition pins
 ``rx_i``, ``rx_q`` and ``rx_valid`` are on the west edge, and every other pin
 is on the east edge. Both groups stay below the north SRAMs and their
 keep-outs, where the logic can reach them. Signal pins are on Metal3. ``clk``
-is on Metal5 at mid-height of the east edge, where the clock trunk starts.
+is on Metal5 at mid-height of the east edge (y = 257.04 um in run 23), where
+the clock trunk starts.
 Every switching port meets a buffer of its own before the first placement.
 
 Partition power grid
@@ -259,9 +264,11 @@ on the west and the frame counter in the top column.
      - south, over the top column
 
 The clock pins are on Metal5, the trunk's layer, and the others on Metal3
-and Metal4. A hard placement blockage of 25 um around the clock pins keeps
-the output port buffers and the ``bus_clk`` delay cells off them, so the root
-nets leave the pins at the trunk rule (run 22).
+and Metal4. In run 23 ``clk`` stands at y = 1,090.32 um and ``bus_clk`` at
+y = 1,109.64 um, either side of the die's mid-height. A hard placement
+blockage of 25 um around the clock pins keeps the output port buffers and the
+``bus_clk`` delay cells off them, so the root nets leave the pins at the trunk
+rule (run 22).
 
 The top grid adds TopMetal2 straps (6.0 um wide, 75.6 um pitch) across the
 whole die as its supply pins. Over each partition they join the partition's
@@ -347,8 +354,9 @@ the logic band, at the pin's height, through three ``sg13g2_buf_16`` to the
 centre of the partition. The tree builder keeps these cells and builds a
 balanced tree below the last one, with at most eight sinks on a leaf buffer
 (the library's fanout limit) and a skew limit of 0.15 ns. The SRAMs' clock
-pins are its earliest sinks, which suits their read paths: 1.74 ns at the slow
-corner with the aged derate, against 2.37 ns at the latest flop (run 12).
+pins are its earliest sinks, which suits their read paths: 1.459 to 1.552 ns
+at the slow corner without derates, against 1.478 to 1.684 ns at the flops
+(run 23).
 
 The top's trunk is an H-tree in the top column. Its root stands 20 um inside
 the column at mid-height, its two branches end level with the channels
@@ -356,8 +364,10 @@ between partitions 0 and 1 and between 2 and 3, and each of these drives two
 leaf buffers in the channel east of the partitions, beside their ``clk`` pins.
 The branches of each level have the same length. The top's own registers hang
 on the ``clk`` pin below the root, and the tree builder balances them to the
-clock insertion that the partition's timing view gives (1.80 to 2.14 ns at
-the slow corner in run 12).
+clock insertion that the partition's timing view gives. In run 23 they are
+reached in 2.163 to 2.243 ns at the slow corner without derates, against
+0.626 to 0.638 ns to the partition pins and 1.478 to 1.684 ns from there to
+the partitions' flops.
 
 ``bus_clk`` gets its own tree from the same place. Its registers trade data
 with those of ``clk`` every cycle, so once both trees stand, a chain of
@@ -381,21 +391,31 @@ clears the signal wires within 2 um of it, and routes these nets again,
 over a wider area in each of up to three rounds. It fails if any such wire
 is left.
 
-.. list-table:: Trunk nets of the trunk report, release run (run 15c)
+.. list-table:: Trunk nets of the trunk report, run 23
    :header-rows: 1
 
    * - level
      - nets
+     - segments
+     - off the rule
      - wire on Metal4 and Metal5
      - wire on Metal1 to Metal3 (pin access)
    * - ``imc_chan``
-     - 296
-     - 81.6 mm
-     - 0.19 mm
+     - 281
+     - 3,244
+     - 0
+     -
+     -
    * - ``imc_top``
      - 8
-     - 2.8 mm
-     - 1.5 um
+     - 57
+     - 0
+     - 2.62 mm
+     - 1.8 um
+
+The partition's wire by layer was not totalled for run 23. In release 1.0
+(run 15c) its 296 trunk nets held 81.6 mm on Metal4 and Metal5 and 0.19 mm of
+pin access.
 
 After the tree the constraints are read again, so that the port delays count
 from the tree's mean arrival, and setup and hold are repaired. Hold is
@@ -433,7 +453,7 @@ their 2.5 ns slew.
 The partition's abstract holds antenna figures, but a net that crosses its
 edge is judged in two halves. At the top an ``sg13g2_antennanp`` therefore
 stands beside every partition input and beside every gate that a partition
-output drives (689 diodes in run 11), placed before global routing.
+output drives (689 diodes in run 23), placed before global routing.
 
 The rows are filled with ``sg13g2_fill_*`` cells only, because the kit's decap
 cells break Metal1 spacing. The GDS is written by KLayout from the final DEF,
@@ -450,37 +470,46 @@ partition holding its cell area at 53% utilization beside the SRAMs and their
 keep-outs, and the top column holding the top's cell area at 56%. They are the
 outline goals of both levels.
 
-.. list-table:: Outlines, runs 12 and 13
+.. list-table:: Outlines of release 2.0, run 23
    :header-rows: 1
 
    * - figure
      - ``imc_chan``
      - ``imc_top``
    * - die width
-     - 2,959.20 um
-     - 3,176.16 um
+     - 2,844.00 um
+     - 3,071.52 um
    * - die height
-     - 551.88 um
-     - 2,351.16 um
+     - 514.08 um
+     - 2,199.96 um
    * - die area
-     - 1.633 mm2
-     - 7.468 mm2
+     - 1.462 mm2
+     - 6.757 mm2
    * - core
-     - 2,949.60 x 544.32 um
-     - 3,156.00 x 2,328.48 um
+     - 2,834.40 x 506.52 um
+     - 3,051.36 x 2,177.28 um
    * - aspect ratio (width over height)
-     - 5.36
-     - 1.35
+     - 5.53
+     - 1.40
+   * - utilization of the rows
+     - 0.613
+     - 0.684 in the top column
 
 The partitions stand 30.24 um from the west edge of the die. The channels
 between them are 41.58, 37.80 and 41.58 um from north to south, since each
 partition's origin is snapped to the rows, and the top column east of the
-partitions is 136.6 um wide.
+partitions is 147.2 um wide. The utilization counts every cell of the final
+layout, repair buffers and spares included, so it is above the 53% and 56% at
+which the outlines are sized.
+
+Release 1.1 kept the outlines of runs 12 and 13: a partition die of
+2,959.20 x 551.88 um (1.633 mm2) and a top die of 3,176.16 x 2,351.16 um
+(7.468 mm2, 1.35:1) with a top column 136.6 um wide.
 
 Measured results
 ~~~~~~~~~~~~~~~~
 
-Sign-off's figures for both levels of the release run (run 15c) follow.
+Sign-off's figures for both levels of release 2.0 (run 23) follow.
 Setup is worst at the slow corner and hold at the fast corner in every mode.
 The top is timed with the partition's views, so its figures for paths across
 a partition's edge are estimates; flat timing judges those paths.
@@ -492,36 +521,36 @@ a partition's edge are estimates; flat timing judges those paths.
      - ``imc_chan``
      - ``imc_top``
    * - cells after synthesis (estimate)
-     - 41,356 (20,000)
-     - 6,681 (12,000)
+     - 35,234 (20,000)
+     - 6,873 (12,000)
    * - cells, buffers and ties aside
-     - 39,788
-     - 6,170
+     - 33,954
+     - 6,394
    * - placed cells, fill aside
-     - 51,485
-     - 11,934
+     - 45,025
+     - 12,010
    * - setup, ``func`` / ``func_aged``
-     - +0.679 / +0.409 ns
-     - +0.946 / +0.699 ns
+     - +0.624 / +0.349 ns
+     - +0.849 / +0.679 ns
    * - setup, ``shift`` / ``shift_aged``
-     - +23.535 / +23.324 ns
-     - +23.570 / +23.417 ns
+     - +23.978 / +23.801 ns
+     - +23.729 / +23.571 ns
    * - hold, ``func`` / ``func_aged``
-     - +0.095 / +0.092 ns
-     - +0.149 / +0.141 ns
+     - +0.088 / +0.085 ns
+     - +0.139 / +0.132 ns
    * - hold, ``shift`` / ``shift_aged``
-     - +0.124 / +0.111 ns
-     - +0.149 / +0.141 ns
+     - +0.125 / +0.116 ns
+     - +0.139 / +0.132 ns
    * - static IR drop, VDD / VSS (share of the 3%)
-     - 0.051% / 0.040% (2.0%)
-     - 0.165% / 0.155% (1.0%)
+     - 0.044% / 0.063% (2.0%)
+     - 0.179% / 0.168% (1.0%)
    * - router markers, DRC markers
      - 0, 0
      - 0, 0
 
 The top's drop is computed from the edge feed above, and the partition's
-from its TopMetal1 pins. Their sum is 0.216% on VDD and 0.195% on VSS,
+from its TopMetal1 pins. Their sum is 0.223% on VDD and 0.231% on VSS,
 against 3% per rail.
 
-The partition is twice its estimate, as runs 03 and 07 found, and the top
-about half of its own.
+The partition is 1.8 times its estimate after the area recovery (twice in
+release 1.x, as runs 03 and 07 found), and the top about half of its own.
