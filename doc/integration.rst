@@ -10,10 +10,11 @@ the register bank is an AXI4-Lite slave on ``bus_clk``. The ports and registers
 are specified in the interface document, and the behaviour behind them in the
 specification.
 
-Figures marked "run 15c" come from the release run: ``make signoff`` in a
-fresh clone, on the frozen RTL of commit caecaf4, with the sign-off of both
-levels and the project's checks on the same layouts. The other figures are
-the specification's or are marked as estimates.
+Figures marked "run 23" come from the clean sign-off run of release 2.0:
+``make signoff`` in a fresh clone of commit aab251a, with the sign-off of both
+levels and the project's checks on the same layouts. Figures of release 1.0
+or 1.1 are marked with their release. The other figures are the
+specification's or are marked as estimates.
 
 Release 1.1
 -----------
@@ -44,8 +45,27 @@ the SoC:
   (+0.699 ns in release 1.0), on the path from the mask through the
   detector's pair adders. Hold at the fast corner is +0.139 ns.
 
-Figures below that are marked run 15c are release 1.0's, and the layouts of
-the partition and of every start cell of the top are unchanged by the ECO.
+The layouts of the partition and of every start cell of the top were
+unchanged by the ECO.
+
+Release 2.0
+-----------
+
+Release 2.0 takes area out of the partition without changing what any port
+or register shows, lays out both levels again on smaller outlines, and adds
+spare cells for metal-only changes. For the SoC:
+
+- The die is 3,071.52 x 2,199.96 um, against 3,176.16 x 2,351.16 um in
+  release 1.x. Every pin keeps its edge, but the positions move with the
+  outline.
+- ``clk`` and ``bus_clk`` are on Metal5 (Metal3 in release 1.x). Every other
+  pin keeps its layer.
+- The partition chains hold 959 or 960 flops (1,069 in release 1.x), and the
+  spare flops add three to chain 16 and two to chain 17. Test patterns made
+  for release 1.x do not fit.
+- Every hand-off view of both levels is new.
+- The worst setup of the top in ``func_aged`` at the slow corner is
+  +0.679 ns, and hold at the fast corner +0.132 ns (run 23).
 
 Outline and pins
 ----------------
@@ -71,7 +91,7 @@ TopMetal2 over the whole die. We assume that no SoC wiring crosses the block.
      - Metal3
    * - ``clk``, ``bus_clk``
      - east, mid-height, side by side
-     - Metal3
+     - Metal5
    * - ``s_axi_*``, ``chirp_start``, ``bus_rst_n``
      - north, over the top column
      - Metal4
@@ -88,20 +108,22 @@ on the east edge. The exception is ``clk``, which is on Metal5 at mid-height
 of the east edge. Its supply pins are vertical TopMetal1 straps (4.0 um wide, 75.6 um pitch), which
 the top joins from TopMetal2 by vias.
 
-.. list-table:: Outline and pins, run 15c
+.. list-table:: Outline and pins, run 23
    :header-rows: 1
 
    * - figure
      - value
    * - ``imc_top`` die
-     - 3,176.16 x 2,351.16 um (1.35:1, 7.47 mm2)
+     - 3,071.52 x 2,199.96 um (1.40:1, 6.76 mm2)
    * - ``imc_chan`` die
-     - 2,959.20 x 551.88 um
+     - 2,844.00 x 514.08 um
    * - ``clk`` and ``bus_clk`` pins, east edge
-     - y = 1,165.92 um and 1,185.24 um
-   * - ``VDD`` and ``VSS`` straps
-     - 32 each, 6.0 um wide at 75.6 um pitch, alternating, from x = 10.08 um
-       to 3,166.08 um
+     - y = 1,090.32 um and 1,109.64 um
+   * - ``VDD`` and ``VSS`` straps across the die
+     - 28 and 29, 6.0 um wide at 75.6 um pitch, alternating, from x = 10.08 um
+       to 3,061.44 um
+   * - ``VDD`` and ``VSS`` straps in the channels
+     - 2 and 1, 6.0 um wide, from x = 10.08 um to the top column
    * - signal ports
      - 410
 
@@ -129,7 +151,7 @@ registers to that insertion, on ``clk`` and on ``bus_clk`` alike. Any
 difference between the SoC's clock at its interface registers and the block's
 mean arrival comes out of the budgets below.
 
-.. list-table:: Clock insertion, run 15c
+.. list-table:: Clock insertion, run 23
    :header-rows: 1
 
    * - path
@@ -138,30 +160,30 @@ mean arrival comes out of the budgets below.
      - fast corner
    * - ``clk`` pin to the top's registers, mean, ``func`` / ``func_aged``
        (1)
-     - 2.356 / 2.402 ns
-     - 1.485 / 1.513 ns
-     - 0.993 / 1.012 ns
+     - 2.166 / 2.208 ns
+     - 1.364 / 1.389 ns
+     - 0.910 / 0.927 ns
    * - ``bus_clk`` pin to the top's registers, mean, ``func`` /
        ``func_aged`` (1)
-     - 2.259 / 2.304 ns
-     - 1.432 / 1.459 ns
-     - 0.983 / 1.002 ns
+     - 2.166 / 2.208 ns
+     - 1.383 / 1.409 ns
+     - 0.959 / 0.976 ns
    * - ``clk`` pin to the top's registers, range and skew (2)
-     - 2.390 to 2.482 ns, 0.093 ns
+     - 2.163 to 2.243 ns, 0.079 ns
      - not measured
-     - 1.031 to 1.074 ns, 0.044 ns
+     - 0.931 to 0.980 ns, 0.049 ns
    * - ``bus_clk`` pin to the top's registers, range and skew (2)
-     - 2.236 to 2.334 ns, 0.099 ns
+     - 2.144 to 2.238 ns, 0.094 ns
      - not measured
-     - 0.991 to 1.031 ns, 0.040 ns
+     - 0.969 to 1.015 ns, 0.046 ns
    * - ``clk`` pin to the four partition clock pins (2)
-     - 0.632 to 0.637 ns
+     - 0.626 to 0.638 ns
      - not measured
-     - 0.288 to 0.297 ns
+     - 0.282 to 0.295 ns
    * - partition clock pin to its registers, range and skew (2)
-     - 1.609 to 1.863 ns, 0.254 ns
+     - 1.478 to 1.684 ns, 0.206 ns
      - not measured
-     - 0.749 to 0.896 ns, 0.148 ns
+     - 0.685 to 0.782 ns, 0.097 ns
    * - partition view, minimum and maximum clock tree path (3)
      - 1.639 / 1.892 ns
      - 1.066 / 1.252 ns
@@ -173,25 +195,26 @@ mean arrival comes out of the budgets below.
   and no derates, on the layout tool's nominal extraction.
 - (3) Rising ``clk`` at an input slew of 0.1 ns in the partition's Liberty
   view of each corner. The model writer leaves the derates out of these
-  arcs.
+  arcs. These are the views of release 1.0 (run 15c), since the release 2.0
+  views have not been read for this figure.
 
 Skew between the ``clk`` and ``bus_clk`` pins comes straight off the margins
 of the crossing paths. A late ``bus_clk`` eats into the setup of ``bus_clk``
 to ``clk`` paths and the hold of ``clk`` to ``bus_clk`` paths, and an early
 one into the other two.
 
-.. list-table:: Crossing margins of the top, run 15c (worst over ``func`` and ``func_aged``)
+.. list-table:: Crossing margins of the top, run 23 (worst over ``func`` and ``func_aged``)
    :header-rows: 1
 
    * - paths
      - setup, slow corner
      - hold, fast corner
    * - ``bus_clk`` to ``clk``
-     - 1.055 ns
-     - 0.272 ns
+     - 0.878 ns
+     - 0.284 ns
    * - ``clk`` to ``bus_clk``
-     - 3.978 ns
-     - 0.263 ns
+     - 3.428 ns
+     - 0.200 ns
 
 These come from flat timing of the whole block (``make flat-timing``), which
 times each mode and corner on sign-off's RC corners in sign-off's timer.
@@ -300,7 +323,7 @@ Scan test
 The block is full scan, with every flop a scan flop. It has 18 chains, and
 each chain shifts on one clock only, so no chain needs a lockup latch.
 
-.. list-table:: Scan chains, run 15c
+.. list-table:: Scan chains, run 23
    :header-rows: 1
 
    * - chains
@@ -310,19 +333,19 @@ each chain shifts on one clock only, so no chain needs a lockup latch.
    * - ``scan_in[4N]`` to ``scan_in[4N + 3]``
      - ``clk``
      - partition N, in four horizontal bands
-     - 1,069
+     - 959, 959, 959 and 960 (1,069 in release 1.x)
    * - ``scan_in[16]``
      - ``clk``
      - top registers on ``clk``
-     - 1,060
+     - 1,063 (1,060 in release 1.x)
    * - ``scan_in[17]``
      - ``bus_clk``
      - top registers on ``bus_clk``
-     - 1,015 (1,019 in release 1.1)
+     - 1,021 (1,015 in release 1.0, 1,019 in release 1.1)
 
 Each chain leaves on the ``scan_out`` bit of the same index. Both clocks shift
-at 25 MHz as described under clocks, so the longest chain takes 1,069 cycles,
-or 42.8 us, to load.
+at 25 MHz as described under clocks, so the longest chain takes 1,063 cycles,
+or 42.5 us, to load.
 
 - ``test_mode`` is 1 for the whole test session and 0 in function. It
   bypasses both reset synchronizers with the ``rst_n`` pin and holds every
@@ -350,7 +373,7 @@ come in groups of 16 cells: five ``sg13g2_nand2_1``, two each of
 ``sg13g2_sdfrbpq_1``. Each level gets 1% of its cells in whole groups, on a
 regular grid over its free rows, and the cells are fixed in place.
 
-.. list-table:: Spare cells, run 21
+.. list-table:: Spare cells, run 23
    :header-rows: 1
 
    * - level
@@ -359,10 +382,10 @@ regular grid over its free rows, and the cells are fixed in place.
      - spare cells
      - tie cells
    * - ``imc_chan`` (each of the four)
-     - 41,513
-     - 26
-     - 416
-     - 208
+     - 35,391
+     - 23
+     - 368
+     - 184
    * - ``imc_top``
      - 7,270
      - 5
@@ -377,10 +400,10 @@ too. Its clock, reset and scan pins are those of an ordinary flop of its
 domain:
 
 - in the partition it runs on ``clk`` and joins the chain of its horizontal
-  band, so the four chains hold 1,075 or 1,076 flops (run 21);
+  band, so the four chains hold 959 or 960 flops (run 23);
 - at the top the groups take ``clk`` and ``bus_clk`` in turn, and each spare
   flop joins the chain of its clock, chain 16 or 17 (1,063 and 1,021 flops in
-  run 21);
+  run 23);
 - its reset is the synchronized reset of its clock, so after a reset every
   spare flop holds 0 and the chains unload no unknown bit.
 
@@ -408,32 +431,32 @@ sustained workload (``workload``, 98.6 us in mode ``func``) at the
 typical corner. That activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-.. list-table:: Power and IR drop, run 15c
+.. list-table:: Power and IR drop, run 23
    :header-rows: 1
 
    * - figure
      - ``imc_top``, whole block
      - ``imc_chan``, each
    * - power, sustained workload, typical corner
-     - 171.9 mW (about 143 mA at 1.2 V, derived)
-     - 40.59 mW
+     - 165.9 mW (about 138 mA at 1.2 V, derived)
+     - 39.08 mW
    * - of which clock tree, registers, logic, SRAMs
-     - top logic 2.68, 6.01, 0.86 mW
-     - 4.05, 15.41, 16.87, 4.26 mW
+     - top logic 2.67, 6.02, 0.87 mW
+     - 3.71, 14.86, 16.53, 3.97 mW
    * - leakage
      - 0.003 mW in the top logic
-     - 0.010 mW
+     - 0.009 mW
    * - static IR drop, VDD / VSS
-     - 0.165% / 0.155% (top grid, edge feed)
-     - 0.051% / 0.040% (fed at its TopMetal1 pins)
+     - 0.179% / 0.168% (top grid, edge feed)
+     - 0.044% / 0.063% (fed at its TopMetal1 pins)
    * - both levels added, VDD / VSS
-     - 0.216% / 0.195%, against 3%
+     - 0.223% / 0.231%, against 3%
      -
 
-The block's 171.9 mW is the four partitions' 162.3 mW and the top logic's
+The block's 165.9 mW is the four partitions' 156.3 mW and the top logic's
 9.6 mW. No power figure was computed at the slow or fast corner. With a
-source on the whole of every strap, as run 14 computed it, the top grid
-read 0.055% on VDD.
+source on the whole of every strap, as run 14 computed it on the release 1.0
+layout, the top grid read 0.055% on VDD.
 
 Corners and derates
 -------------------
@@ -490,7 +513,7 @@ document).
 Known limits
 ------------
 
-- The partition is twice its estimate in cells, and the whole block 1.9
+- The partition is 1.8 times its estimate in cells, and the whole block 1.6
   times (table below). One MAC lane, the smallest setting, is built, and the
   FFT engine and the rotator are the largest units.
 - The taps adapt over whole frames that the detector flags, so every
@@ -506,11 +529,12 @@ Known limits
 - The top's sign-off times the partitions through their views, so its
   figures for paths across a partition edge are estimates. Flat timing of
   the whole block judges those paths at sign-off's RC corners, and agrees
-  with the partition's sign-off to 0.1 ps inside the partitions (run 15c).
-- The top's abstract (LEF and Liberty in the hand-off) reproduces the top's
-  sign-off within 10 ps at every port that the read-back compares but
-  three: output setup of ``out0_i[11]`` in ``func_aged`` (29.7 ps optimistic
-  at the fast corner, 12.8 ps pessimistic at the slow one) and of
+  with the partition's sign-off to 0.1 ps inside the partitions (run 23).
+- The top's abstract (LEF and Liberty in the hand-off) of release 1.0
+  (run 16) reproduced the top's sign-off within 10 ps at every port that the
+  read-back compares but three: output setup of ``out0_i[11]`` in
+  ``func_aged`` (29.7 ps optimistic at the fast corner, 12.8 ps pessimistic
+  at the slow one) and of
   ``scan_out[4]`` in ``shift_aged`` at the slow corner (16.5 ps
   pessimistic). The model writer folds the clock tree into those arcs
   without its aging. Where these outputs are critical, the SoC should time
@@ -528,15 +552,15 @@ Known limits
      - ``imc_chan``
      - ``imc_top`` logic
      - whole block
-   * - cells after synthesis, run 15c
-     - 41,356
-     - 6,681
-     - 172,105
+   * - cells after synthesis, run 23
+     - 35,234
+     - 6,873
+     - 147,809
    * - first estimate
      - 20,000
      - 12,000
      - 92,000
-   * - cells at sign-off, buffers and ties aside, run 15c
-     - 39,788
-     - 6,170
-     - 165,322
+   * - cells at sign-off, buffers and ties aside, run 23
+     - 33,954
+     - 6,394
+     - 142,210
