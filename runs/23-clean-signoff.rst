@@ -92,7 +92,7 @@ Before and after
      - +0.849 / +0.679
    * - hold ``func`` / ``func_aged``, fast (ns)
      - +0.095 / +0.092
-     - +0.088 / +0.086
+     - +0.088 / +0.085
      - +0.148 / +0.139
      - +0.139 / +0.132
    * - setup ``shift`` / ``shift_aged``, slow (ns)

@@ -28,7 +28,7 @@ partition's edge. The release run (run 24) recorded the same figures.
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 24) | SIGNOFF PASS (run 24) |
 | worst setup, `func` / `func_aged`, slow corner (7.35 ns) | >= 0 | +0.624 / +0.349 ns | +0.849 / +0.679 ns |
-| worst hold, `func` / `func_aged`, fast corner | >= 0 | +0.088 / +0.086 ns | +0.139 / +0.132 ns |
+| worst hold, `func` / `func_aged`, fast corner | >= 0 | +0.088 / +0.085 ns | +0.139 / +0.132 ns |
 | worst setup / hold, `shift_aged` (40 ns) | >= 0 | +23.801 / +0.116 ns | +23.571 / +0.132 ns |
 | flat timing inside a partition against its sign-off | within 10 ps | 0.0 ps in every mode and corner | |
 | flat timing across the partition edge, worst setup / hold | >= 0 | | +2.631 / +0.215 ns (`func_aged`) |
@@ -64,7 +64,7 @@ Release 1.1 and 2.0 side by side (runs 17 and 23):
 | wire length | 2.435 m | 2.149 m | 1.121 m | 1.025 m |
 | power at the workload | 40.59 mW | 39.08 mW | 171.94 mW | 165.88 mW |
 | setup `func` / `func_aged` | +0.679 / +0.409 ns | +0.624 / +0.349 ns | +0.896 / +0.581 ns | +0.849 / +0.679 ns |
-| hold `func` / `func_aged` | +0.095 / +0.092 ns | +0.088 / +0.086 ns | +0.148 / +0.139 ns | +0.139 / +0.132 ns |
+| hold `func` / `func_aged` | +0.095 / +0.092 ns | +0.088 / +0.085 ns | +0.148 / +0.139 ns | +0.139 / +0.132 ns |
 | setup `shift` / `shift_aged` | +23.535 / +23.324 ns | +23.978 / +23.801 ns | +23.496 / +23.342 ns | +23.729 / +23.571 ns |
 | hold `shift` / `shift_aged` | +0.124 / +0.111 ns | +0.125 / +0.116 ns | +0.148 / +0.139 ns | +0.139 / +0.132 ns |
 
