@@ -4,11 +4,11 @@ Hand-off
 The SoC places ``imc_top`` as one hard block, and ``imc_top`` places the
 partition ``imc_chan`` four times. ``make handoff`` builds the release for
 chip integration in ``build/handoff/``, each level from its layout and its own
-sign-off run. Release 1.1 takes the partition's final layout
-(``build/imc_chan/9_final.odb``), which is unchanged since release 1.0, and
-the layout of ECO 1 on the routed release 1.0 top
-(``build/imc_top_eco/12_eco_final.odb``), which adds ``CH_MASK``. The ECO top
-is still ``imc_top``, so its files keep the names ``imc_top.*``. It never
+sign-off run. Release 2.0 takes the final layouts of both levels
+(``build/imc_chan/9_final.odb`` and ``build/imc_top/9_final.odb``). Release
+1.1 took the release 1.0 partition and the layout of ECO 1 on the routed
+release 1.0 top (``build/imc_top_eco/12_eco_final.odb``), whose files kept
+the names ``imc_top.*``. It never
 reruns a layout stage. A missing layout or sign-off report stops the target.
 Nothing in the folder is committed, and a clean checkout rebuilds it.
 
@@ -340,6 +340,29 @@ against its own sign-off report.
 The three misses are the same ports, modes and corners as in release 1.0,
 and each figure lies within 0.3 ps of release 1.0's. In ``func`` at slow the
 same ``out0_i[11]`` arc passes at 9.2 ps (9.3 ps in release 1.0).
+
+Results on the release 2.0 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in the clone of the release run (run 24), at commit
+5302caf, built 65 files and the file list (320 MB) from run 23's layouts and
+the release run's reports. The timed layout agrees with every sign-off item
+that names a port within 1 ps, and the read-back gives 96 passes and 3
+misses, so ``make handoff`` still fails at its last step:
+
+.. code-block:: text
+
+   mode       corner check         port               reference  from      read-back  result
+   func_aged  fast   output_setup  out0_valid            2.8385  sign-off     2.8735  FAIL
+   func_aged  slow   output_setup  out0_valid            1.7727  sign-off     1.7610  FAIL
+   shift_aged slow   output_setup  scan_out[0]          27.3580  sign-off    27.3445  FAIL
+
+The ports moved with the new layout (``out0_valid`` in place of
+``out0_i[11]``, ``scan_out[0]`` in place of ``scan_out[4]``), but the three
+misses are of the same two kinds as before: a clock-to-output arc at fast
+that reads 35.0 ps better, and two at slow that read 11.7 and 13.5 ps worse.
+7,600 of the 8,030 port slacks of the ten views lie within 10 ps of the
+timed layout. No new attempt was made; the causes below still hold.
 
 Cause of the misses
 ~~~~~~~~~~~~~~~~~~~

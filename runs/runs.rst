@@ -399,6 +399,50 @@ views, so they are estimates for paths that cross a partition's edge.
      -
      -
      - 6,877
+   * - 23
+     - aab251a
+     - imc_chan
+     - sign-off in a clean run, FAIL on the old record alone
+     - +0.349
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 1,435,680
+     - 35,234
+   * - 23
+     - aab251a
+     - imc_top
+     - sign-off in a clean run, FAIL on the old record alone
+     - +0.679
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 6,643,665
+     - 6,873
+   * - 24
+     - 5302caf
+     - imc_chan
+     - release bars PASS, layout of run 23
+     - +0.349
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 1,435,680
+     - 35,234
+   * - 24
+     - 5302caf
+     - imc_top
+     - release bars PASS, layout of run 23
+     - +0.679
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 6,643,665
+     - 6,873
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The

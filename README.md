@@ -84,7 +84,9 @@ stay open in `signoff/pending`:
   and its error buffer (1,408 flops) stay live together by the frame
   schedule, and the SRAMs keep their stated contents.
 - The hand-off read-back of the top's abstract misses sign-off by more than
-  10 ps in some comparisons, as in releases 1.0 and 1.1 (`doc/handoff.rst`).
+  10 ps in 3 of 99 comparisons (output setup of `out0_valid` and
+  `scan_out[0]`, 11.7 to 35.0 ps), the same two kinds of miss as in releases
+  1.0 and 1.1 (`doc/handoff.rst`).
   The timing-model writer folds the clock tree into clock-to-output arcs
   without its derates; the SoC should time across the block with its netlist
   and SPEF where those ports are critical.
@@ -159,7 +161,8 @@ CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 
 Release 2.0 is commit RELCOMMIT, built from the layouts of run 23
 (`runs/24-release.rst`). `signoff run --release` gives SIGNOFF PASS at both
-levels, and `make handoff` builds every view from these layouts. It changes
+levels, and `make handoff` builds every view from these layouts (65 files
+and the file list, 320 MB; run 24). It changes
 no port, pin, register or function of release 1.1. Its layouts are signed
 off; the area target and the read-back stay open, as the status says.
 
