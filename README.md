@@ -159,7 +159,7 @@ CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 
 ## Release 2.0
 
-Release 2.0 is commit RELCOMMIT, built from the layouts of run 23
+Release 2.0 is commit 5302caf, built from the layouts of run 23
 (`runs/24-release.rst`). `signoff run --release` gives SIGNOFF PASS at both
 levels, and `make handoff` builds every view from these layouts (65 files
 and the file list, 320 MB; run 24). It changes
