@@ -360,9 +360,10 @@ below failed on that specification, and each fix is now in it.
        stitch, and the clock of the top's spare flops was open, so a spare
        flop on the wrong clock could stop the scan shift check.
      - lesser
-     - 1% of the level's cells in whole groups, at least 0.8%, inserted after
-       the first global placement and before the stitch, flops on ``clk`` in
-       the top.
+     - 1% of the level's cells in whole groups, at least 0.8%, fixed before
+       the first global placement, so that the stitch after it takes the
+       spare flops in; each spare flop of the top on the clock and reset of
+       its group's domain, in that domain's chain.
      - ``make floorplan-check`` with its failing case, and the scan shift
        check through every chain.
    * - DR-35

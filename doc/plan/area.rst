@@ -230,16 +230,16 @@ Spare cells
 
 Both levels carry spare cells for metal-only changes, 1% of the level's
 cells after synthesis rounded up to whole groups (at least 0.8%, which the
-floorplan check holds), inserted after the first global placement and before
-the scan stitch, on a regular grid of places over the rows, inputs tied,
-named ``spare_*``. Groups of 16 follow the gates that the release 1.1 ECO's
+floorplan check holds), fixed on a regular grid of places over the free rows
+before the first global placement, so that the scan stitch after it takes
+their flops in, inputs tied low within the group, named ``spare_*``. Groups of 16 follow the gates that the release 1.1 ECO's
 cones used (217 two-input NANDs, 82 inverters and 72 NORs of its 778 cells):
 five ``sg13g2_nand2_1``, two ``sg13g2_inv_1``, two ``sg13g2_nor2_1``, one
 each of ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``,
 ``sg13g2_xnor2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_2``, and one
 ``sg13g2_sdfrbpq_1``, which is clocked and stitched into a scan chain so
-that the design stays full scan (the top's spare flops on ``clk``, in its
-clock's chain). The floorplan check counts them by kind, and fails below
+that the design stays full scan (the top's spare flops alternate between
+``clk`` and ``bus_clk`` by group, each in its own clock's chain). The floorplan check counts them by kind, and fails below
 0.8% or on an input that is not tied. CI runs it at global placement of the
 partition, after the spares are in.
 
