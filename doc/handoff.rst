@@ -22,16 +22,16 @@ The top is chosen by the variables below. The partition always comes from
      - default
      - meaning
    * - ``HANDOFF_TOP``
-     - ``build/imc_top_eco``
+     - ``build/imc_top``
      - folder of the top's layout
    * - ``HANDOFF_TOP_STAGE``
-     - ``12_eco_final``
+     - ``9_final``
      - stage whose database and DEF are read
    * - ``HANDOFF_TOP_SIGNOFF``
-     - ``build/signoff/imc_top_eco/report.json``
+     - ``build/signoff/imc_top/report.json``
      - the top's sign-off report
    * - ``HANDOFF_CHECKS``
-     - ``build/checks/eco``
+     - ``build/checks``
      - project checks of that top, whose flat timing and trunk logs are
        reused while they are newer than both layouts
 
@@ -219,9 +219,9 @@ It lists the worst setup and hold slack of each mode and
 corner from the sign-off run of each level and from the flat timing of the
 top (``make flat-timing``, slow and fast only, at sign-off's RC corners),
 inside the partitions and across their edge, with the verdict of flat
-timing on the same layouts. For release 1.1 the flat timing and the trunk
-logs are those of the ECO top's project checks (``make
-project-checks-eco``), and are remade with the same settings only when a
+timing on the same layouts. For release 2.0 the flat timing and the trunk
+logs are those of the project checks (``make project-checks``; release 1.1
+took the ECO top's), and are remade with the same settings only when a
 layout is newer. A flat timing that fails is carried, as the
 trunk report is. It then
 lists the ten worst setup endpoints of ``func_aged`` at the slow corner and

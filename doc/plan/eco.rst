@@ -1,12 +1,16 @@
 ECO on the routed top
 ---------------------
 
-Release 1.1 adds ``CH_MASK`` to the top without touching the partition or
-the release 1.0 scripts. The RTL and testbench change is the patch
-``eco/ch_mask.patch``, which make applies to a copy of the frozen files
-(``make eco-src``). The release 1.0 top is rebuilt from its own scripts, and
-the ECO stages then edit its routed database (``make eco-top``, folder
-``build/imc_top_eco``).
+Release 1.1 added ``CH_MASK`` to the top without touching the partition or
+the release 1.0 scripts. The RTL and testbench change was a patch in
+``eco/``, which make applied to a copy of the frozen files (``make
+eco-src``). The release 1.0 top was rebuilt from its own scripts, and the ECO
+stages then edited its routed database (``make eco-top``, folder
+``build/imc_top_eco``). Release 2.0 folded the change into the RTL and
+retired the ECO top's configuration. The stages stay in ``eco/`` as the
+block's ECO flow: the next change names its patch with ``ECO_PATCH`` and
+brings its own configuration, with the ``[frozen]`` table that ``make
+eco-frozen`` writes. This section describes them as release 1.1 used them.
 
 Finding the change
 ~~~~~~~~~~~~~~~~~~
