@@ -443,6 +443,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,643,665
      - 6,873
+   * - 25
+     - 5302caf
+     - imc_chan
+     - sign-off PASS in a clean run
+     - +0.349
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 1,435,680
+     - 35,234
+   * - 25
+     - 5302caf
+     - imc_top
+     - sign-off PASS in a clean run
+     - +0.679
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 6,643,665
+     - 6,873
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The

@@ -70,13 +70,14 @@ Release 1.1 and 2.0 side by side (runs 17 and 23):
 
 ## Status
 
-The layouts of release 2.0 are signed off: run 24 gives SIGNOFF PASS at both
-levels, and every project check passes on them (scan shift through every
-chain, the trunk report, the reset crossings, flat timing, the measured
-figures, the four-state reset simulation, the supply feed, the floorplan
-check with the spare cells and the proof of the partition's final netlist
-against the RTL). Release 2.0 as a whole is not signed off, because two items
-stay open in `signoff/pending`:
+The layouts of release 2.0 are signed off: the release run (run 24) and a
+clean `make signoff` of the release commit (run 25) give SIGNOFF PASS at both
+levels, and every project check of that target passes on them (scan shift
+through every chain, the trunk report, the reset crossings, flat timing, the
+measured figures, the four-state reset simulation, the supply feed and the
+proof of the partition's final netlist against the RTL), as does the
+partition's floorplan check with its spare cells. Release 2.0 as a whole is
+not signed off, because three items stay open in `signoff/pending`:
 
 - The area target is missed. After three attempts (run 20) the partition
   holds 538,115 um2 of standard cells with scan flops before repair, 13.8%
@@ -87,6 +88,9 @@ stay open in `signoff/pending`:
   10 ps in 3 of 99 comparisons (output setup of `out0_valid` and
   `scan_out[0]`, 11.7 to 35.0 ps), the same two kinds of miss as in releases
   1.0 and 1.1 (`doc/handoff.rst`).
+- The top's floorplan check reads a utilization of 0.632 at global
+  placement against its band of 0.53 to 0.63, 0.002 over (run 25). Its other
+  rules pass.
   The timing-model writer folds the clock tree into clock-to-output arcs
   without its derates; the SoC should time across the block with its netlist
   and SPEF where those ports are critical.
