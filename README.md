@@ -87,13 +87,12 @@ not signed off, because three items stay open in `signoff/pending`:
 - The hand-off read-back of the top's abstract misses sign-off by more than
   10 ps in 3 of 99 comparisons (output setup of `out0_valid` and
   `scan_out[0]`, 11.7 to 35.0 ps), the same two kinds of miss as in releases
-  1.0 and 1.1 (`doc/handoff.rst`).
+  1.0 and 1.1 (`doc/handoff.rst`). The timing-model writer folds the clock
+  tree into clock-to-output arcs without its derates; the SoC should time
+  across the block with its netlist and SPEF where those ports are critical.
 - The top's floorplan check reads a utilization of 0.632 at global
   placement against its band of 0.53 to 0.63, 0.002 over (run 25). Its other
   rules pass.
-  The timing-model writer folds the clock tree into clock-to-output arcs
-  without its derates; the SoC should time across the block with its netlist
-  and SPEF where those ports are critical.
 
 RTL freeze for release 2.0 is declared at commit f87ac3c, after the planned
 changes passed the locked testbench. Closed in release 2.0:
