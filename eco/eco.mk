@@ -10,7 +10,7 @@
 # made CH_MASK with it; that change is now part of rtl/.
 ECO := build/imc_top_eco
 ECO_SRC := build/eco/src
-ECO_PATCH ?=
+ECO_PATCH ?= eco/release_2_1.patch
 eco_need_patch = $(if $(ECO_PATCH),,$(error ECO: name the change with ECO_PATCH=FILE))
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_CONES := $(ECO)/cones
