@@ -13,6 +13,16 @@ SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM_VIEWS)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 KIT_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and is rewritten only when
+# they change, so make sees a new date only then.
+define stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
@@ -35,16 +45,6 @@ all: final-chan views-chan final-top pictures
 define stream
 QT_QPA_PLATFORM=offscreen klayout -zz -r flow/merge_gds.py -rd def=$(1)/final.def -rd lefs="$(2)" -rd gds="$(3)" \
   -rd map=$(PLATFORM)/sg13g2.map -rd out=$(1)/final.gds > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
-endef
-
-# CONTENT STAMPS
-# A stamp holds the checksums of a stage's inputs and is rewritten only when
-# they change, so make sees a new date only then.
-define stamp
-$(1): $(2) FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
 # PARTITION
