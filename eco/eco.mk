@@ -1,13 +1,13 @@
 # Included by the Makefile: the ECO stages on the routed top.
-.PHONY: eco-src synth-eco eco-top report-eco eq-eco eq-eco-bad eco-frozen bench-eco
+.PHONY: eco-src synth-eco eco-cones eco-top report-eco eq-eco eq-eco-bad bench-eco project-checks-eco function-eco \
+        early-eco eco-map-bad eco-top-cells eco-frozen-cells
 
 # ECO ON THE ROUTED TOP
-# The block's metal-and-cell ECO flow (the specification's section on the
-# ECO). A change is a patch of rtl/, tb/ and tests/unit/, named by ECO_PATCH.
-# It is applied to a copy, its synthesis is compared cone by cone with the
-# release synthesis, and the changed cones are built into the routed release
-# top. The partition and the release databases stay as they are. Release 1.1
-# made CH_MASK with it; that change is now part of rtl/.
+# A change is a patch of rtl/, tb/ and tests/unit/, named by ECO_PATCH. It is
+# applied to a copy, and its synthesis is compared cone by cone with the
+# release synthesis. The partition and the release databases stay as they
+# are. Release 2.1 is built from the top's spare cells by the metal-only
+# stage; the cell stages below it built release 1.1 (CH_MASK, now in rtl/).
 ECO := build/imc_top_eco
 ECO_SRC := build/eco/src
 ECO_PATCH ?= eco/release_2_1.patch
@@ -41,64 +41,112 @@ $(eval $(call stamp,$(ECO)/synth.sha,$(ECO_SRC)/applied $(INCLUDES) tools/synth.
 $(ECO)/synth.v: $(ECO)/synth.sha
 	$(call synthesize_into,imc_top,imc_chan,$(ECO),$(ECO_RTL))
 
+# CONE COMPARISON
 # Connection lists of the release synthesis, the patched synthesis and the
-# routed release top, the cone comparison and the edits for the layout.
-$(eval $(call stamp,$(ECO)/edits.sha,$(TOP)/synth.v $(ECO)/synth.v $(TOP)/9_final.odb $(CHAN_VIEWS)/imc_chan.lef eco/cones.py eco/netlist_dump.tcl))
-$(ECO)/edits.txt: $(ECO)/edits.sha
-	rm -rf $(ECO_CONES) && mkdir -p $(ECO_CONES)/in
+# routed release top. The points whose function differs are the change's
+# endpoints.
+eco-cones: $(ECO_CONES)/endpoints.txt
+$(eval $(call stamp,$(ECO_CONES)/cones.sha,$(TOP)/synth.v $(ECO)/synth.v $(TOP)/9_final.odb $(CHAN_VIEWS)/imc_chan.lef eco/cones.py eco/netlist_dump.tcl))
+$(ECO_CONES)/endpoints.txt: $(ECO_CONES)/cones.sha
+	rm -rf $(ECO_CONES)/in && mkdir -p $(ECO_CONES)/in
 	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/start.log,NETLIST=$(TOP)/synth.v DUMP=$(ECO_CONES)/start.txt)
 	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/patched.log,NETLIST=$(ECO)/synth.v DUMP=$(ECO_CONES)/patched.txt)
 	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/layout.log,NETLIST=$(TOP)/final.v DUMP=$(ECO_CONES)/layout.txt)
 	python3 eco/cones.py cut $(ECO_CONES)/start.txt $(ECO_CONES)/patched.txt --golden $(ECO_CONES)/in/golden.v \
 	  --candidate $(ECO_CONES)/in/candidate.v --points $(ECO_CONES)/points.tsv
 	$(call cone_check,$(ECO_CONES))
-	python3 eco/cones.py edits $(ECO_CONES)/start.txt $(ECO_CONES)/patched.txt --points $(ECO_CONES)/points.tsv \
-	  --differ $(ECO_CONES)/differ.txt --layout $(ECO_CONES)/layout.txt --out $@
+	awk -F'\t' 'NR == FNR { differ[$$1] = 1; next } ($$1 in differ) && $$3 == "pin" { gsub(/\\/, "", $$4); print $$4 "\t" $$5 }' \
+	  $(ECO_CONES)/differ.txt $(ECO_CONES)/points.tsv > $@.new
+	test -s $@.new || { echo "cone check: no endpoint found"; exit 1; }
+	test $$(wc -l < $@.new) -eq $$(wc -l < $(ECO_CONES)/differ.txt) || { echo "cone check: a differing point is not a register pin"; exit 1; }
+	mv $@.new $@
+	cat $@
 
-ECO_ENV = OUT=$(ECO) START=$(TOP)/9_final.odb EDITS=$(ECO)/edits.txt
-
-$(eval $(call stamp,$(ECO)/10_eco.sha,$(ECO)/edits.txt $(TOP)/9_final.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_top.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
-$(ECO)/10_eco.odb: $(ECO)/10_eco.sha
+# METAL-ONLY CHANGE FROM THE SPARE CELLS
+# The map in eco/ names each spare cell pin and the net that it joins. The
+# stage checks that the mapped cones reach every endpoint of the cone
+# comparison and nothing else, reroutes the touched nets alone, and fails on
+# any cell that was added, removed, resized or moved.
+ECO_MAP ?= eco/release_2_1.map
+ECO_STAGE := 10_spare
+eco-top: $(ECO)/final.gds report-eco
+$(eval $(call stamp,$(ECO)/10_spare.sha,$(ECO_MAP) $(ECO_CONES)/endpoints.txt $(TOP)/9_final.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/spare_eco.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(ECO)/10_spare.odb: $(ECO)/10_spare.sha
 	@mkdir -p $(ECO)/reports
-	$(call layout,imc_top,eco/eco_top.tcl,$(ECO)/10_eco.log,$(ECO_ENV))
+	$(call layout,imc_top,eco/spare_eco.tcl,$(ECO)/10_spare.log,OUT=$(ECO) START=$(TOP)/9_final.odb MAP=$(ECO_MAP) ENDPOINTS=$(ECO_CONES)/endpoints.txt)
 
-$(eval $(call stamp,$(ECO)/11_eco_repair.sha,$(ECO)/10_eco.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_repair.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
-$(ECO)/11_eco_repair.odb: $(ECO)/11_eco_repair.sha
-	$(call layout,imc_top,eco/eco_repair.tcl,$(ECO)/11_eco_repair.log,$(ECO_ENV))
-
-$(eval $(call stamp,$(ECO)/12_eco_final.sha,$(ECO)/11_eco_repair.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_finish.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
-$(ECO)/12_eco_final.odb: $(ECO)/12_eco_final.sha
-	$(call layout,imc_top,eco/eco_finish.tcl,$(ECO)/12_eco_final.log,$(ECO_ENV))
-
-$(eval $(call stamp,$(ECO)/gds.sha,$(ECO)/12_eco_final.odb $(CHAN)/final.gds flow/merge_gds.py))
+$(eval $(call stamp,$(ECO)/gds.sha,$(ECO)/10_spare.odb $(CHAN)/final.gds flow/merge_gds.py))
 $(ECO)/final.gds: $(ECO)/gds.sha
 	$(call stream,$(ECO),$(KIT_LEFS) $(CHAN_VIEWS)/imc_chan.lef,$(CHAN)/final.gds $(KIT_GDS))
+
+# Failing case: a map whose cone misses an endpoint of the comparison stops
+# the stage before any routing.
+ECO_MAP_BAD := build/checks/eco_map_bad
+eco-map-bad: $(ECO_CONES)/endpoints.txt $(TOP)/9_final.odb
+	@mkdir -p $(ECO_MAP_BAD)/reports
+	grep -v 'u_axil_regs.read_hold\[0\]' $(ECO_MAP) > $(ECO_MAP_BAD)/bad.map
+	! cmp -s $(ECO_MAP_BAD)/bad.map $(ECO_MAP)
+	! $(call layout,imc_top,eco/spare_eco.tcl,$(ECO_MAP_BAD)/stage.log,OUT=$(ECO_MAP_BAD) START=$(TOP)/9_final.odb MAP=$(ECO_MAP_BAD)/bad.map ENDPOINTS=$(ECO_CONES)/endpoints.txt)
+	grep -q 'ECO cannot be applied: endpoint u_axil_regs.read_hold\[0\]/D' $(ECO_MAP_BAD)/stage.log
 
 # Setup and hold of the ECO top in every mode at both corners, on extracted
 # wires, one session each.
 ECO_REPORT_MODES := func func_aged shift shift_aged
-ECO_REPORTS := $(foreach mode,$(ECO_REPORT_MODES),$(foreach corner,slow fast,$(ECO)/reports/12_eco_final_$(mode)_$(corner).log))
+ECO_REPORTS := $(foreach mode,$(ECO_REPORT_MODES),$(foreach corner,slow fast,$(ECO)/reports/$(ECO_STAGE)_$(mode)_$(corner).log))
 eco_corner = $(lastword $(subst _, ,$(1)))
 eco_mode = $(patsubst %_$(call eco_corner,$(1)),%,$(1))
 report-eco: $(ECO_REPORTS)
-$(ECO)/reports/12_eco_final_%.log: $(ECO)/12_eco_final.odb eco/report.tcl
-	$(call layout,imc_top,eco/report.tcl,$@,$(ECO_ENV) STAGE=12_eco_final SIGNOFF_MODE=$(call eco_mode,$*) SIGNOFF_ROLE=$(call eco_corner,$*))
+$(ECO)/reports/$(ECO_STAGE)_%.log: $(ECO)/$(ECO_STAGE).odb eco/report.tcl
+	$(call layout,imc_top,eco/report.tcl,$@,OUT=$(ECO) STAGE=$(ECO_STAGE) SIGNOFF_MODE=$(call eco_mode,$*) SIGNOFF_ROLE=$(call eco_corner,$*))
 
-# The [frozen] table for the ECO top's sign-off configuration lists the start
-# cells that the ECO removed, written from the ECO's own change list.
-eco-frozen: $(ECO)/12_eco_final.odb eco/frozen_table.py
-	python3 eco/frozen_table.py $(ECO)/eco_changes.tsv $(ECO)/imc_top_eco.frozen.toml
-
-# Equivalence of the ECO top's netlist with the patched RTL's synthesis.
+# Equivalence of the ECO top's netlist with the patched RTL's synthesis,
+# register by register. The unused spare flops are only links of their scan
+# chains and have no partner, so they are bypassed in the compared copy.
 EQ_ECO := build/checks/eq_eco
-eq-eco: $(ECO)/12_eco_final.odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl
-	$(call eq_eco_inputs,$(EQ_ECO),$(ECO),12_eco_final,$(ECO)/synth.v)
+eq-eco: $(ECO)/$(ECO_STAGE).odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl eco/eq_spares.py
+	$(call eq_eco_inputs,$(EQ_ECO),$(ECO),$(ECO_STAGE),$(ECO)/synth.v)
+	python3 eco/eq_spares.py $(EQ_ECO)/in/net.v $(EQ_ECO)/in/net.v
 	$(call eq_eco_run,$(EQ_ECO))
 
-# Failing case: one gate of the ECO's new cones changes its function.
+# Failing case: one used spare NAND becomes a NOR in the compared netlist.
 EQ_ECO_BAD := build/checks/eq_eco_bad
-eq-eco-bad: $(ECO)/12_eco_final.odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl
-	$(call eq_eco_inputs,$(EQ_ECO_BAD),$(ECO),12_eco_final,$(ECO)/synth.v)
-	sed -i '0,/^ sg13g2_nand2_1 eco_/s// sg13g2_nor2_1 eco_/' $(EQ_ECO_BAD)/in/net.v
+eq-eco-bad: $(ECO)/$(ECO_STAGE).odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl eco/eq_spares.py
+	$(call eq_eco_inputs,$(EQ_ECO_BAD),$(ECO),$(ECO_STAGE),$(ECO)/synth.v)
+	python3 eco/eq_spares.py $(EQ_ECO_BAD)/in/net.v $(EQ_ECO_BAD)/in/net.v
+	sed -i '0,/^ sg13g2_nand2_1 spare_1_nand2_1_1 /s// sg13g2_nor2_1 spare_1_nand2_1_1 /' $(EQ_ECO_BAD)/in/net.v
 	! cmp -s $(EQ_ECO_BAD)/in/net.v $(EQ_ECO)/in/net.v
 	$(call eq_eco_run,$(EQ_ECO_BAD))
+
+# CELL ECO (RELEASE 1.1)
+# The patched netlist's cones copied into the layout as new cells, in a
+# folder of their own.
+ECO_CELLS := build/imc_top_eco_cells
+eco-top-cells: $(ECO_CELLS)/final.gds
+$(eval $(call stamp,$(ECO_CELLS)/edits.sha,$(ECO_CONES)/endpoints.txt eco/cones.py))
+$(ECO_CELLS)/edits.txt: $(ECO_CELLS)/edits.sha
+	python3 eco/cones.py edits $(ECO_CONES)/start.txt $(ECO_CONES)/patched.txt --points $(ECO_CONES)/points.tsv \
+	  --differ $(ECO_CONES)/differ.txt --layout $(ECO_CONES)/layout.txt --out $@
+
+ECO_ENV = OUT=$(ECO_CELLS) START=$(TOP)/9_final.odb EDITS=$(ECO_CELLS)/edits.txt
+
+$(eval $(call stamp,$(ECO_CELLS)/10_eco.sha,$(ECO_CELLS)/edits.txt $(TOP)/9_final.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_top.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(ECO_CELLS)/10_eco.odb: $(ECO_CELLS)/10_eco.sha
+	@mkdir -p $(ECO_CELLS)/reports
+	$(call layout,imc_top,eco/eco_top.tcl,$(ECO_CELLS)/10_eco.log,$(ECO_ENV))
+
+$(eval $(call stamp,$(ECO_CELLS)/11_eco_repair.sha,$(ECO_CELLS)/10_eco.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_repair.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(ECO_CELLS)/11_eco_repair.odb: $(ECO_CELLS)/11_eco_repair.sha
+	$(call layout,imc_top,eco/eco_repair.tcl,$(ECO_CELLS)/11_eco_repair.log,$(ECO_ENV))
+
+$(eval $(call stamp,$(ECO_CELLS)/12_eco_final.sha,$(ECO_CELLS)/11_eco_repair.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/eco_finish.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+$(ECO_CELLS)/12_eco_final.odb: $(ECO_CELLS)/12_eco_final.sha
+	$(call layout,imc_top,eco/eco_finish.tcl,$(ECO_CELLS)/12_eco_final.log,$(ECO_ENV))
+
+$(eval $(call stamp,$(ECO_CELLS)/gds.sha,$(ECO_CELLS)/12_eco_final.odb $(CHAN)/final.gds flow/merge_gds.py))
+$(ECO_CELLS)/final.gds: $(ECO_CELLS)/gds.sha
+	$(call stream,$(ECO_CELLS),$(KIT_LEFS) $(CHAN_VIEWS)/imc_chan.lef,$(CHAN)/final.gds $(KIT_GDS))
+
+# The [frozen] table of a cell ECO's sign-off lists the start cells that it
+# removed, written from the stage's own change list.
+eco-frozen-cells: $(ECO_CELLS)/12_eco_final.odb eco/frozen_table.py
+	python3 eco/frozen_table.py $(ECO_CELLS)/eco_changes.tsv $(ECO_CELLS)/imc_top_eco.frozen.toml
