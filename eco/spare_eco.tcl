@@ -122,19 +122,6 @@ foreach connection $connections {
     puts $report "connected\t[$inst getName]/[[$iterm getMTerm] getName]\t[$net getName]\t[expr {$old eq "NULL" ? "-" : [$old getName]}]"
 }
 
-# A start net left with its driver alone is taken off that driver, so that
-# no wire stays behind on a pin that it no longer joins.
-dict for {name net} $touched {
-    set loads [llength [$net getBTerms]]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
-    }
-    if {$loads == 0 && $driver ne "" && ![dict exists $new_nets $name]} {
-        puts $report "unloaded\t[[$driver getInst] getName]/[[$driver getMTerm] getName]\t$name"
-        $driver disconnect
-    }
-}
 foreach name [dict keys $used_spares] { puts $report "spare\t$name\t[dict get $used_spares $name]" }
 
 # ENDPOINTS
