@@ -1,6 +1,6 @@
 # Included by the Makefile: the ECO stages on the routed top.
 .PHONY: eco-src synth-eco eco-cones eco-top report-eco eq-eco eq-eco-bad bench-eco project-checks-eco function-eco \
-        early-eco eco-map-bad eco-top-cells eco-frozen-cells
+        early-eco eco-map-bad eco-top-cells eco-frozen-cells mask-diff mask-diff-bad
 
 # ECO ON THE ROUTED TOP
 # A change is a patch of rtl/, tb/ and tests/unit/, named by ECO_PATCH. It is
@@ -78,6 +78,25 @@ $(ECO)/10_spare.odb: $(ECO)/10_spare.sha
 $(eval $(call stamp,$(ECO)/gds.sha,$(ECO)/10_spare.odb $(CHAN)/final.gds flow/merge_gds.py))
 $(ECO)/final.gds: $(ECO)/gds.sha
 	$(call stream,$(ECO),$(KIT_LEFS) $(CHAN_VIEWS)/imc_chan.lef,$(CHAN)/final.gds $(KIT_GDS))
+
+# MASK COMPARISON
+# The release 2.0 top's GDS against the ECO top's, layer by layer. Only metal
+# and via masks may differ, and no cell or instance may change.
+MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_DIFF := build/checks/eco/mask_diff
+mask-diff: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py
+	@mkdir -p $(MASK_DIFF)
+	$(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(ECO)/final.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/report.tsv
+
+# Failing case: one poly rectangle added to the ECO top's own cell.
+mask-diff-bad: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py
+	@mkdir -p $(MASK_DIFF)
+	$(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(5, 0)).insert(db.Box(3000000, 1000000, 3000130, 1002000)); layout.write(sys.argv[2])' \
+	  $(ECO)/final.gds $(MASK_DIFF)/poly_added.gds
+	! $(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(MASK_DIFF)/poly_added.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/bad.tsv
+	grep -q '^fault.*GatPoly' $(MASK_DIFF)/bad.tsv
 
 # Failing case: a map whose cone misses an endpoint of the comparison stops
 # the stage before any routing.
