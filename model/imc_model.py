@@ -19,7 +19,8 @@ Stage functions (one channel, one block), for unit benches:
 Segment model (four channels, one lock to the next clear):
 
     run_segment(samples, coefs=None, cfg_per_frame=None, tap_clr_frames=(),
-                lanes=1, tap_bits=None, trace=None, channels=4) -> dict
+                lanes=1, tap_bits=None, trace=None, channels=4,
+                resume_clear=False, en_before=None) -> dict
 
     samples         list over slots n of four (i, q) tuples; an empty slot
                     is (0, 0) on every channel
@@ -37,6 +38,11 @@ Segment model (four channels, one lock to the next clear):
                     each sample tuple then holds that many (i, q) pairs
     recip_bits, acc_frac   the study's variants of the reciprocal table and
                     the filter sum; leave them at their defaults
+    resume_clear    release 2.1: a frame whose "en" is 1 after a frame whose
+                    "en" is 0 also reads its taps as zero
+    en_before       release 2.1: CANC_EN as loaded at the last edge before
+                    the lock, the "en" that frame 0 follows (default: frame
+                    0's own, so frame 0 gets no clear from resume_clear)
 
     result["out"]   list over slots n of four (i, q) tuples: the output
                     presented for slot n, out[n] = z[n + 40]
@@ -47,6 +53,8 @@ Segment model (four channels, one lock to the next clear):
                     frame t + 1, its e and taps in frame t + 2, and its v and
                     the z of synthesis block t in frame t + 3
     result["frames"] number of frames modelled
+    result["tap_clr"] list over frames f of the tap clear of frame f
+    result["en"]    list over frames f of cfg_en
 
 Blocks -2 and -1 are all zero.  The output of the last 86 slots of a segment
 is never presented in hardware, because the clear comes first; the model
@@ -421,9 +429,43 @@ def frame_cfg(cfg_per_frame, frame):
     return cfg
 
 
+def resume_frames(cfg_per_frame, frames, en_before=None):
+    """Frames in which CANC_EN turns the canceller back on (release 2.1)."""
+    previous = frame_cfg(cfg_per_frame, 0)["en"] if en_before is None else en_before
+    found = []
+    for frame in range(frames):
+        en = frame_cfg(cfg_per_frame, frame)["en"]
+        if en and not previous:
+            found.append(frame)
+        previous = en
+    return found
+
+
+def sat_frames(result, channels=4):
+    """Channels whose partition raises sts_sat in each frame, as a bit mask.
+
+    Block t's X saturates in frame t + 1, its e and taps in t + 2, and its v
+    and z in t + 3.
+    """
+    masks = [0] * (len(result["sat"]) + 3)
+    for block, flags in enumerate(result["sat"]):
+        for ch in range(channels):
+            for bits, frame in ((SAT_X, block + 1), (SAT_E | SAT_TAP, block + 2),
+                                (SAT_V | SAT_Z, block + 3)):
+                if flags[ch] & bits:
+                    masks[frame] |= 1 << ch
+    return masks
+
+
+def sat_event(frame_mask, ch_mask, gated=True):
+    """EVENTS.SAT from the channels that saturate: release 2.1 counts only
+    those whose CH_MASK bit is 1, release 2.0 every channel."""
+    return int(bool(frame_mask & (ch_mask if gated else 0xF)))
+
+
 def run_segment(samples, coefs=None, cfg_per_frame=None, tap_clr_frames=(), lanes=1,
                 tap_bits=None, trace=None, recip_bits=RECIP_BITS, acc_frac=None,
-                channels=4):
+                channels=4, resume_clear=False, en_before=None):
     if coefs is None:
         coefs = load_proto()
     if lanes not in (1, 2):
@@ -433,6 +475,8 @@ def run_segment(samples, coefs=None, cfg_per_frame=None, tap_clr_frames=(), lane
     count = len(samples)
     blocks = (count - 1 + DELAY) // 8 + 1 if count else 0
     tap_clr_frames = set(tap_clr_frames)
+    if resume_clear:
+        tap_clr_frames |= set(resume_frames(cfg_per_frame, blocks + 2, en_before))
     units = [Channel(4 * lanes, tap_bits, recip_bits, acc_frac) for _ in range(channels)]
 
     def sample(n, ch):
@@ -482,5 +526,8 @@ def run_segment(samples, coefs=None, cfg_per_frame=None, tap_clr_frames=(), lane
         saturation.append(flags)
 
     out = [tuple(z[ch][n + DELAY] for ch in range(channels)) for n in range(count)]
+    frames = len(adapt)
     return {"out": out, "adapt": adapt, "nrg": energies, "sat": saturation,
-            "frames": len(adapt)}
+            "frames": frames,
+            "tap_clr": [int(frame in tap_clr_frames) for frame in range(frames)],
+            "en": [frame_cfg(cfg_per_frame, frame)["en"] for frame in range(frames)]}
