@@ -59,7 +59,7 @@
       "rtl"
     ],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -1,5 +1,5 @@
 # Included by the Makefile: the ECO stages on the routed top.
-.PHONY: eco-src synth-eco eco-cones eco-top report-eco eq-eco eq-eco-bad bench-eco project-checks-eco function-eco \
+.PHONY: eco-src synth-eco eco-cones eco-top report-eco eq-eco eq-eco-bad bench-eco unit-eco project-checks-eco function-eco \
         early-eco eco-map-bad eco-top-cells eco-frozen-cells
 
 # ECO ON THE ROUTED TOP
@@ -19,13 +19,31 @@ eco-src: $(ECO_SRC)/applied
 synth-eco: $(ECO)/synth.v
 eco-top: $(ECO)/final.gds report-eco
 
-# The testbench runs on the patched copy.
+# The testbench runs on the patched copy. RTL_PROBES adds the checks on the
+# top's own nets, which only the RTL has, so sign-off builds the bench
+# without them. The mask run goes on into sat_mask and the chirp run into
+# resume, which can also be run alone (ECO_RUNS="sat_mask resume").
+ECO_RUNS ?= $(SIM_RUNS)
 bench-eco: $(ECO_SRC)/applied
-	$(MAKE) -f tools/sim.mk bench SIM_DIR=build/tb_eco SIM_RTL="$(ECO_RTL)" SIM_BENCH=$(ECO_SRC)/tb/imc_tb.sv RUN="$(SIM_RUNS)"
+	$(MAKE) -f tools/sim.mk bench SIM_DIR=build/tb_eco SIM_RTL="$(ECO_RTL)" \
+	  SIM_BENCH="+define+RTL_PROBES $(ECO_SRC)/tb/imc_tb.sv" RUN="$(ECO_RUNS)"
+
+# The copy's unit testbenches on the copy's RTL, with the file lists moved
+# into the copy. Misses are listed as for make unit.
+ECO_UNIT := build/eco/unit
+unit-eco: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_UNIT)/lists
+	@for list in $(ECO_SRC)/tests/unit/*/*.f; do \
+	  sed -e 's#^+incdir+rtl$$#+incdir+$(ECO_SRC)/rtl#' -e 's#^rtl/#$(ECO_SRC)/rtl/#' \
+	    -e 's#^tests/unit/#$(ECO_SRC)/tests/unit/#' $$list > $(ECO_UNIT)/lists/$$(basename $$list); \
+	done
+	@$(MAKE) --no-print-directory unit UNIT=$(ECO_UNIT) \
+	  $(foreach run,$(UNIT_RUNS),unit_list.$(run)=$(ECO_UNIT)/lists/$(notdir $(unit_list.$(run))))
 
 # A patch that does not apply exactly stops here. The list of the patched
-# files' checksums is what later stages depend on.
-ECO_COPIED = $(RTL) $(INCLUDES) tb/imc_tb.sv $(wildcard tests/unit/*/*.sv)
+# files' checksums is what later stages depend on. The release 2.1 cases
+# are written into the copy by the model with its release 2.1 option.
+ECO_COPIED = $(RTL) $(INCLUDES) tb/imc_tb.sv $(wildcard tests/unit/*/*.sv) tests/gen_cases.py $(wildcard model/*.py)
 $(eval $(call stamp,$(ECO_SRC)/patch.sha,$(ECO_COPIED) $(ECO_PATCH)))
 $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
 	$(eco_need_patch)
@@ -35,6 +53,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
 	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log 2>&1 \
 	  || { cat $(ECO_SRC)/patch.log; echo "ECO: $(ECO_PATCH) does not apply"; exit 1; }
 	cat $(ECO_SRC)/patch.log
+	python3 tests/gen_cases.py --release 2.1 --out $(ECO_SRC)/tests/cases > $(ECO_SRC)/cases.log
 	cd $(ECO_SRC) && sha256sum rtl/* tb/* > applied
 
 $(eval $(call stamp,$(ECO)/synth.sha,$(ECO_SRC)/applied $(INCLUDES) tools/synth.tcl scripts/register_names.py constraints/imc_top.sdc))

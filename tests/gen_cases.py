@@ -500,14 +500,14 @@ def saturation_pattern(rng, sets, frames_per_set):
 # CH_MASK writes at every edge around one saturation pulse. Segment 2 steps
 # through the sets of saturating channels, adapting in every frame.
 SAT_CHANNEL = 1
-SAT_SETS = [(0,), (1,), (2,), (3,), (0, 1, 2, 3), ()]
-SAT_SET_FRAMES = 14
+SAT_SETS = [(0,), (1,), (2,), (3,), (0, 1, 2, 3), (), ()]
+SAT_SET_FRAMES = 16
 
 
 def sat_mask_case(rng):
     segments = []
     for _ in range(2):
-        slots = 8 * 56
+        slots = 8 * 72
         samples = np.array([saturating_tone(slots) if channel == SAT_CHANNEL else quiet_channel(rng, slots)
                             for channel in range(4)])
         segments.append(make_segment(samples, adapt_mode=2))
@@ -523,9 +523,11 @@ def ctrl_write(offset, segment, en, adapt_mode=None):
 
 # CANC_EN turned off and on again across boundaries, with adaptation forced
 # on (segment 0) and forced off (segment 1). A write counts for the boundary
-# B = c0 + 96f when performed at B - 1 or earlier. Segments 2 and 3 follow a
-# RUN restart with CANC_EN 0 and set it at c0 - 1, the last loading edge
-# before the lock, and at c0, the first that no longer loads.
+# B = c0 + 96f when performed at B - 1 or earlier, so segment 0 (odd
+# offsets) has writes at B - 1 and segment 1 (even offsets) one at B.
+# Segments 2 and 3 follow a RUN restart with CANC_EN 0 and set it at c0 - 1,
+# the last loading edge before the lock, and at c0, the first that no longer
+# loads.
 def resume_case(rng):
     segments = []
 
@@ -538,17 +540,17 @@ def resume_case(rng):
         ctrl_write(FRAME * 25 + 21, first, 0),
         ctrl_write(FRAME * 25 + 61, first, 1),
         ctrl_write(FRAME * 30 - 1, first, 0),
-        ctrl_write(FRAME * 34, first, 1),
+        ctrl_write(FRAME * 35 - 41, first, 1),
         ctrl_write(FRAME * 40 + 9, first, 0)]
     segments.append(first)
 
     second = make_segment(radar_channels(rng, 8 * 40, 3000, 6000, on_frames=36, period_frames=40),
                           adapt_mode=1)
     second["writes"] = [
-        ctrl_write(FRAME * 12 - 13, second, 1, adapt_mode=2),
-        ctrl_write(FRAME * 16 - 13, second, 0, adapt_mode=2),
-        ctrl_write(FRAME * 20 - 13, second, 1, adapt_mode=2),
-        ctrl_write(FRAME * 28 - 13, second, 1, adapt_mode=1)]
+        ctrl_write(FRAME * 12 - 12, second, 1, adapt_mode=2),
+        ctrl_write(FRAME * 16 - 2, second, 0, adapt_mode=2),
+        ctrl_write(FRAME * 20, second, 1, adapt_mode=2),
+        ctrl_write(FRAME * 28 - 12, second, 1, adapt_mode=1)]
     segments.append(second)
 
     for offset in (-1, 0):
