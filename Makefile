@@ -379,12 +379,13 @@ function-eco: $(ECO_SRC)/applied
 	signoff run signoff/imc_top_eco.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top_eco.function
 
 # The FFT schedule check, the unit testbenches and the decision window
-# testbench, the sign-off function checks of both levels and of the ECO top,
+# testbench, the ECO copy's unit testbenches and its testbench with the RTL
+# probes, the sign-off function checks of both levels and of the ECO top,
 # the flow through global placement of the partition, its equivalence with
 # the RTL, the register names, the floorplan check and early sign-off of both
 # levels and of the ECO's synthesis.
 ci:
-	$(MAKE) fft-schedule unit bench-window
+	$(MAKE) fft-schedule unit bench-window unit-eco bench-eco
 	$(MAKE) -j3 function-chan function-top function-eco
 	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
 
