@@ -407,8 +407,11 @@ domain:
 - its reset is the synchronized reset of its clock, so after a reset every
   spare flop holds 0 and the chains unload no unknown bit.
 
-A change that uses a spare disconnects its inputs from the tie net and its
-flop from the chain, and stitches the chain again past the flop.
+A change that uses a spare disconnects its inputs from the tie net. A used
+spare flop stays in its scan chain with its clock, reset and scan pins as
+they are, and only its data input and its output's loads change, so the
+design stays full scan and the chains keep their lengths. Release 2.1 used
+14 logic spares of the top and no flop (the specification's ECO section).
 
 Power
 -----

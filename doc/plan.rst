@@ -134,6 +134,10 @@ block f - 2.
   ``chirp_start`` was sampled high at an edge in c0 + 96(f - 1) to
   c0 + 96f - 1. In that frame every slot reads its taps as zero, so the
   filter output is zero and the update starts from zero.
+  From release 2.1 it is also set for frame f when ``cfg_en`` is set for
+  frame f and was clear for frame f - 1, so the canceller does not resume
+  with taps adapted to an earlier scene. The slots then write their taps
+  back from zero whether the frame adapts or not.
 - ``cfg_en``, ``cfg_mu`` and ``cfg_delta`` take the register values present at
   the frame boundary.
 

@@ -19,8 +19,9 @@ processing domain and are read through timed paths.
      - ``ID``
      - RO
      - ``bus_clk``
-     - 0x494D4301
-     - identification
+     - 0x494D4302
+     - identification; the low byte is the revision, 0x02 from release
+       2.1 (0x01 before)
    * - 0x004
      - ``CTRL``
      - RW
@@ -57,8 +58,8 @@ processing domain and are read through timed paths.
      - W1C
      - ``clk``
      - 0
-     - [0] ``RELOCK``, [1] ``SAT`` (any ``sts_sat``), [2] ``DROP``,
-       [3] ``EMPTY``
+     - [0] ``RELOCK``, [1] ``SAT`` (``sts_sat`` of a channel whose
+       ``CH_MASK`` bit is 1), [2] ``DROP``, [3] ``EMPTY``
    * - 0x01C
      - ``DROP_CNT``
      - RO
@@ -88,8 +89,8 @@ processing domain and are read through timed paths.
      - RW
      - ``bus_clk``
      - 0x0000000F
-     - [3:0] channels counted by the detector; bit N for channel N
-       (release 1.1)
+     - [3:0] channels counted by the detector and by ``EVENTS.SAT``; bit
+       N for channel N (release 1.1, ``SAT`` from release 2.1)
    * - 0x100 + 4i, i = 0 to 47
      - ``COEF[i]``
      - RW
@@ -105,6 +106,13 @@ layout. Release 1.0 answers SLVERR with read data 0 at 0x02C, as at any
 address that is not listed. No port, partition or other register differs
 between the two releases.
 
+Release 2.1 is a metal-only ECO of the release 2.0 top and changes three
+things at the registers: ``EVENTS.SAT`` counts only the channels that
+``CH_MASK`` counts, setting ``CTRL.CANC_EN`` again clears the taps for the
+first frame that runs with it, and ``ID`` reads 0x494D4302. Software tells
+the releases apart by the low byte of ``ID``. No port, partition, address or
+other register changes.
+
 .. list-table:: ``CTRL`` fields
    :header-rows: 1
 
@@ -119,7 +127,8 @@ between the two releases.
    * - [1]
      - ``CANC_EN``
      - 1
-     - sent as ``cfg_en``
+     - sent as ``cfg_en``; from release 2.1 the first frame with ``cfg_en``
+       set after a frame with it clear also gets ``tap_clr``
    * - [3:2]
      - ``ADAPT_MODE``
      - 0
@@ -235,10 +244,20 @@ three quarters of the sum that four channels give, so software that wants the
 same detection level scales ``THR_ON`` and ``THR_OFF`` by the number of set
 bits over four.
 
-``EVENTS.SAT`` is the OR of the four partitions' saturation flags and does not
-name the channel. The channel to mask is found from the receiver's own status
-outside the block. While a saturating channel is masked it keeps setting
-``SAT``, so ``SAT`` cannot show a second channel that saturates.
+``EVENTS.SAT`` is the OR of the saturation flags of the channels whose
+``CH_MASK`` bit is 1, and does not name the channel. The channel to mask is
+found from the receiver's own status outside the block. Once it is masked,
+``SAT`` shows only the other three, so software can clear ``SAT`` and see a
+second channel that saturates. With every bit cleared, ``SAT`` is never set.
+Release 2.0 and earlier set ``SAT`` from all four channels whatever the
+mask.
+
+``frame_ctrl`` samples the flags and the ``bus_clk`` register ``CH_MASK``
+itself at every ``clk`` edge E, and sets ``SAT`` at E + 1. A ``CH_MASK``
+write performed at edge W changes the register at W, so a flag sampled at W
+is still gated by the old mask and a flag sampled at W + 1 or later by the
+new one. The mask gates only the event: a masked partition still
+saturates, cancels and adapts with the common flag.
 
 To switch ``ADAPT_MODE`` and the mask together, software writes ``CH_MASK``
 first and ``CTRL`` only after the write response of ``CH_MASK``. The ``CTRL``
@@ -284,6 +303,23 @@ Requests that meet
    * - ``EVENTS`` cleared in the cycle in which the hardware sets the bit
      - The bit stays set. The clear is applied at the first ``clk`` edge
        after the edge that performs the write, and a set at that edge wins.
+   * - a saturation flag sampled in the cycle of a ``CH_MASK`` write
+       (release 2.1)
+     - A flag sampled at the edge W that performs the write is gated by the
+       old mask, one sampled at W + 1 or later by the new mask. Clearing a
+       bit therefore still lets a flag at W set ``SAT`` at W + 1, and setting
+       a bit counts the flag from W + 1 on.
+   * - a saturation flag, a ``CH_MASK`` write and a clear of ``SAT`` meeting
+       (release 2.1)
+     - The two writes are performed at different ``bus_clk`` edges, since
+       the slave performs one write at a time. The flag is gated by the mask
+       as it stands at the sampling edge, and a set of ``SAT`` wins over a
+       clear applied at the same ``clk`` edge, so ``SAT`` stays set whenever
+       the mask counted the flag.
+   * - ``CTRL.CANC_EN`` cleared and set again between two frame boundaries
+       (release 2.1)
+     - Nothing happens. ``cfg_en`` is loaded only at the boundaries, stays 1
+       and no ``tap_clr`` is sent.
    * - ``COEF[i]`` written while running
      - SLVERR and no change, so the coefficients never change within a frame.
        Stop with ``CTRL.RUN`` = 0, write, then start again, which clears the

@@ -217,6 +217,10 @@ constant nets. The exceptions are the pins of the spare flop:
   other scan flop. The spare flop joins the partition chain of its band, or
   chain 16 (``clk``) or 17 (``bus_clk``) at the top.
 
+A change that uses the spare flop keeps it in its chain with these pins as
+they are, so the design stays full scan. Only its data input leaves the tie
+net and its output takes new loads.
+
 The outputs of the logic spares are left open. Names begin with ``spare_``
 and the group number: ``spare_3_nand2_1_4`` is the fifth NAND gate of group 3,
 ``spare_3_tie_0`` a tie cell, ``spare_3_low_0`` a tie net, and

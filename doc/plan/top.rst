@@ -82,9 +82,35 @@ edge c0. ``tap_clr`` is set when ``CTRL.CHIRP_CLR`` is 1 at the loading edge
 and ``chirp_start`` was sampled high at one of the 96 edges before it. This
 gives exactly the window c0 + 96(f - 1) to c0 + 96f - 1, for frame 0 as well.
 
+From release 2.1 ``tap_clr`` also takes ``CTRL.CANC_EN & ~cfg_en`` at each
+loading edge, where ``cfg_en`` still holds the value of the previous load.
+The cases that follow from it:
+
+- ``CANC_EN`` written from 0 to 1 while locked: the boundary that first loads
+  the 1 into ``cfg_en`` sets ``tap_clr`` for the same frame, once. A write
+  counts for boundary B if it is performed at B - 1 or earlier.
+- ``CANC_EN`` cleared and set again between two boundaries: ``cfg_en`` stays
+  1 and no ``tap_clr`` follows.
+- With ``CHIRP_CLR`` and a chirp start in the resume frame, ``tap_clr`` is
+  set once, as for either alone.
+- After reset and after a ``CTRL.RUN`` restart, the grid is off through the
+  clear and its 160-cycle wait, so ``cfg_en`` follows ``CANC_EN`` at every
+  edge and the one-cycle ``tap_clr`` that a rise gives there reaches no
+  partition, which latches the per-frame controls only with ``frm_start``.
+  Frame 0 gets ``tap_clr`` from this rule only for a ``CANC_EN`` write from 0
+  to 1 performed at edge c0 - 1. A write performed at c0 leaves frame 0 with
+  ``cfg_en`` clear, and frame 1 gets ``tap_clr``. The memory clear ahead of
+  every lock has zeroed the taps in any case.
+
 ``chirp_start`` is sampled at every edge, and ``CHIRP_CNT`` counts each
 sample that is high after one that was low, one edge later. A pin held high
 through the release of ``rst_n`` counts once.
+
+Saturation event. ``sat_q`` samples ``|(sts_sat & ch_mask)`` at every edge,
+with the ``bus_clk`` register ``CH_MASK`` as it stands before that edge, and
+sets ``EVENTS.SAT`` one edge later (release 2.1; before it the mask was not
+applied). The path from ``CH_MASK`` is a ``bus_clk`` to ``clk`` transfer of
+one ``clk`` period, like the detector's.
 
 Status. ``CLEARING`` is high after edges s to s + 159. ``READY`` shows the
 four ``sts_ready`` sampled at the previous edge, and ``ADAPT`` the flag of the
