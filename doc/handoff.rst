@@ -4,8 +4,10 @@ Hand-off
 The SoC places ``imc_top`` as one hard block, and ``imc_top`` places the
 partition ``imc_chan`` four times. ``make handoff`` builds the release for
 chip integration in ``build/handoff/``, each level from its layout and its own
-sign-off run. Release 2.0 takes the final layouts of both levels
-(``build/imc_chan/9_final.odb`` and ``build/imc_top/9_final.odb``). Release
+sign-off run. Release 2.1 takes the release 2.0 partition
+(``build/imc_chan/9_final.odb``) and the metal-only ECO of the release 2.0
+top (``build/imc_top_eco/10_spare.odb``), whose files keep the names
+``imc_top.*``. Release 2.0 took the final layouts of both levels. Release
 1.1 took the release 1.0 partition and the layout of ECO 1 on the routed
 release 1.0 top (``build/imc_top_eco/12_eco_final.odb``), whose files kept
 the names ``imc_top.*``. It never
@@ -22,20 +24,20 @@ The top is chosen by the variables below. The partition always comes from
      - default
      - meaning
    * - ``HANDOFF_TOP``
-     - ``build/imc_top``
+     - ``build/imc_top_eco``
      - folder of the top's layout
    * - ``HANDOFF_TOP_STAGE``
-     - ``9_final``
+     - ``10_spare``
      - stage whose database and DEF are read
    * - ``HANDOFF_TOP_SIGNOFF``
-     - ``build/signoff/imc_top/report.json``
+     - ``build/signoff/imc_top_eco/report.json``
      - the top's sign-off report
    * - ``HANDOFF_CHECKS``
-     - ``build/checks``
+     - ``build/checks/eco``
      - project checks of that top, whose flat timing and trunk logs are
        reused while they are newer than both layouts
 
-Release 1.0 is rebuilt with ``HANDOFF_TOP=build/imc_top``,
+Release 2.0 and release 1.0 are rebuilt with ``HANDOFF_TOP=build/imc_top``,
 ``HANDOFF_TOP_STAGE=9_final``,
 ``HANDOFF_TOP_SIGNOFF=build/signoff/imc_top/report.json`` and
 ``HANDOFF_CHECKS=build/checks``.
@@ -79,13 +81,27 @@ Contents
        slow corner, nominal for typical, min RC for fast). The views,
        constraints and path lists of each corner are made from these files.
    * - ``reports/``
-     - ``aged_timing.txt``, ``trunk_imc_chan.txt``, ``trunk_imc_top.txt``
+     - ``aged_timing.txt``, ``trunk_imc_chan.txt``, ``trunk_imc_top.txt``,
+       ``mask_changes.txt``
      - below
    * - ``MANIFEST.txt``
      - the layout, sign-off run and verdict of each level, then every other
        file with its size, SHA-256, the commit and the make target that
        built it
      - the file list fails if the folder holds a file that no target built
+
+Changed masks
+-------------
+
+``mask_changes.txt`` compares the GDS of the release 2.0 top
+(``build/imc_top/final.gds``) with the hand-off's top, layer by layer and
+cell by cell (``scripts/mask_diff.py``, the same comparison as ``make
+mask-diff``). Each layer of the kit's layer table is marked ``same`` or
+``differs``, the latter with the cells and the number of shapes that
+changed, and a ``fault`` line stands for every difference outside the metal
+and via masks and for any cell or instance that differs. A mask set for
+release 2.1 is made of the release 2.0 masks with only the layers marked
+``differs`` replaced.
 
 Constraints
 -----------
@@ -219,9 +235,9 @@ It lists the worst setup and hold slack of each mode and
 corner from the sign-off run of each level and from the flat timing of the
 top (``make flat-timing``, slow and fast only, at sign-off's RC corners),
 inside the partitions and across their edge, with the verdict of flat
-timing on the same layouts. For release 2.0 the flat timing and the trunk
-logs are those of the project checks (``make project-checks``; release 1.1
-took the ECO top's), and are remade with the same settings only when a
+timing on the same layouts. For release 2.1 the flat timing and the trunk
+logs are those of the ECO top's project checks (``make
+project-checks-eco``; release 2.0 took the release top's), and are remade with the same settings only when a
 layout is newer. A flat timing that fails is carried, as the
 trunk report is. It then
 lists the ten worst setup endpoints of ``func_aged`` at the slow corner and
