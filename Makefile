@@ -192,7 +192,7 @@ $(TOP)/reports/%_func_aged_slow.summary.rpt: $(TOP)/%.odb $(VIEW_FILES) flow/rep
 # PICTURES
 PLACE_LAYERS := Metal1 Metal5 TopMetal1 TopMetal2
 ROUTE_LAYERS := Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png
+pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png doc/img/imc_top_eco_final.png
 doc/img/imc_chan_place.png: $(CHAN)/5_place.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,5_place,$(PLACE_LAYERS))
 doc/img/imc_top_place.png: $(TOP)/5_place.odb flow/image.tcl
@@ -201,6 +201,8 @@ doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,final,$(ROUTE_LAYERS))
 doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
+doc/img/imc_top_eco_final.png: $(ECO)/10_spare.odb flow/image.tcl
+	$(call picture_in,imc_top,$(ECO),$@,600,final,$(ROUTE_LAYERS))
 
 # CHECKS
 
