@@ -1,6 +1,6 @@
 # Included by the Makefile: the ECO stages on the routed top.
 .PHONY: eco-src synth-eco eco-cones eco-top report-eco eq-eco eq-eco-bad bench-eco unit-eco project-checks-eco function-eco \
-        early-eco eco-map-bad eco-top-cells eco-frozen-cells mask-diff mask-diff-bad
+        early-eco eco-map-bad eco-top-cells eco-frozen-cells mask-diff mask-diff-bad start-check start-check-bad
 
 # ECO ON THE ROUTED TOP
 # A change is a patch of rtl/, tb/ and tests/unit/, named by ECO_PATCH. It is
@@ -94,8 +94,23 @@ $(ECO)/10_spare.odb: $(ECO)/10_spare.sha
 	@mkdir -p $(ECO)/reports
 	$(call layout,imc_top,eco/spare_eco.tcl,$(ECO)/10_spare.log,OUT=$(ECO) START=$(TOP)/9_final.odb MAP=$(ECO_MAP) ENDPOINTS=$(ECO_CONES)/endpoints.txt)
 
+# The change is made on the release top as make rebuilds it. Its GDS must
+# match the fingerprint of the released top's GDS, partitions, cells and
+# SRAMs included, or no ECO GDS is written.
+START_FINGERPRINT := eco/release_2_0_top.fingerprint
+start-check: $(TOP)/final.gds $(START_FINGERPRINT) scripts/gds_fingerprint.py scripts/mask_diff.py
+	$(MASK_PYTHON) scripts/gds_fingerprint.py $(TOP)/final.gds $(LAYER_PROPERTIES) --check $(START_FINGERPRINT)
+
+# Failing case: one shape count of the stored fingerprint changed.
+start-check-bad: $(TOP)/final.gds $(START_FINGERPRINT) scripts/gds_fingerprint.py scripts/mask_diff.py
+	@mkdir -p $(MASK_DIFF)
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "imc_top" && $$2 == "8/0" { $$3 = $$3 + 1 } { print }' $(START_FINGERPRINT) > $(MASK_DIFF)/start_bad.fingerprint
+	! cmp -s $(MASK_DIFF)/start_bad.fingerprint $(START_FINGERPRINT)
+	! $(MASK_PYTHON) scripts/gds_fingerprint.py $(TOP)/final.gds $(LAYER_PROPERTIES) --check $(MASK_DIFF)/start_bad.fingerprint
+
 $(eval $(call stamp,$(ECO)/gds.sha,$(ECO)/10_spare.odb $(CHAN)/final.gds flow/merge_gds.py))
 $(ECO)/final.gds: $(ECO)/gds.sha
+	$(MAKE) start-check
 	$(call stream,$(ECO),$(KIT_LEFS) $(CHAN_VIEWS)/imc_chan.lef,$(CHAN)/final.gds $(KIT_GDS))
 
 # MASK COMPARISON
@@ -104,7 +119,7 @@ $(ECO)/final.gds: $(ECO)/gds.sha
 MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MASK_DIFF := build/checks/eco/mask_diff
-mask-diff: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py
+mask-diff: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py start-check
 	@mkdir -p $(MASK_DIFF)
 	$(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(ECO)/final.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/report.tsv
 

@@ -138,6 +138,7 @@ $(HANDOFF_CHECKS)/trunk/imc_top.log: $(call handoff_layout,imc_top) scripts/trun
 # top, from the layer-by-layer comparison of their GDS files.
 $(HANDOFF)/reports/mask_changes.txt: $(TOP)/final.gds $(HANDOFF_TOP)/final.gds scripts/mask_diff.py
 	@mkdir -p $(@D)
+	$(MAKE) start-check
 	$(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(HANDOFF_TOP)/final.gds $(LAYER_PROPERTIES) $@.new
 	mv $@.new $@
 

@@ -13,15 +13,16 @@ import sys
 
 import klayout.db as db
 
-before_path, after_path, lyp_path, report_path = sys.argv[1:5]
-
 # Mask layers that a metal-only change may touch, by the kit's layer names.
 ROUTING = re.compile(r"^(Metal[1-5]|Via[1-4]|TopMetal[12]|TopVia[12])\.")
 
 names = {}
-lyp = open(lyp_path).read()
-for name, source in re.findall(r"<name>([^<]+)</name>\s*<source>(\d+/\d+)", lyp):
-    names[tuple(int(part) for part in source.split("/"))] = name
+
+
+def read_layer_names(lyp_path):
+    lyp = open(lyp_path).read()
+    for name, source in re.findall(r"<name>([^<]+)</name>\s*<source>(\d+/\d+)", lyp):
+        names[tuple(int(part) for part in source.split("/"))] = name
 
 
 def load(path):
@@ -76,53 +77,60 @@ def contents(layout, cell, vias):
     return {key: sorted(items) for key, items in shapes.items()}, sorted(instances)
 
 
-before = load(before_path)
-after = load(after_path)
-faults = []
-changed = {}
+def main():
+    before_path, after_path, lyp_path, report_path = sys.argv[1:5]
+    read_layer_names(lyp_path)
+    before = load(before_path)
+    after = load(after_path)
+    faults = []
+    changed = {}
 
-before_cells = {cell.name: cell for cell in before.each_cell()}
-after_cells = {cell.name: cell for cell in after.each_cell()}
-for name in sorted(set(before_cells) ^ set(after_cells)):
-    faults.append(f"cell {name} is only in {'the start' if name in before_cells else 'the change'}")
+    before_cells = {cell.name: cell for cell in before.each_cell()}
+    after_cells = {cell.name: cell for cell in after.each_cell()}
+    for name in sorted(set(before_cells) ^ set(after_cells)):
+        faults.append(f"cell {name} is only in {'the start' if name in before_cells else 'the change'}")
 
-before_vias = via_shapes(before)
-after_vias = via_shapes(after)
-layers = set()
-for layout in (before, after):
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        layers.add((info.layer, info.datatype))
+    before_vias = via_shapes(before)
+    after_vias = via_shapes(after)
+    layers = set()
+    for layout in (before, after):
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            layers.add((info.layer, info.datatype))
 
-for name in sorted(set(before_cells) & set(after_cells)):
-    if before_cells[name].cell_index() in before_vias:
-        continue
-    old_shapes, old_instances = contents(before, before_cells[name], before_vias)
-    new_shapes, new_instances = contents(after, after_cells[name], after_vias)
-    if old_instances != new_instances:
-        faults.append(f"cell {name}: its instances differ")
-    for key in layers:
-        old = old_shapes.get(key, [])
-        new = new_shapes.get(key, [])
-        if old != new:
-            changed.setdefault(key, {})[name] = len(set(old) ^ set(new))
-
-with open(report_path, "w") as report:
-    report.write(f"start\t{before_path}\nchange\t{after_path}\n")
-    for key in sorted(layers):
-        name = names.get(key, f"{key[0]}/{key[1]}")
-        if key not in changed:
-            report.write(f"same\t{key[0]}/{key[1]}\t{name}\n")
+    for name in sorted(set(before_cells) & set(after_cells)):
+        if before_cells[name].cell_index() in before_vias:
             continue
-        cells = ", ".join(f"{cell} {count}" for cell, count in sorted(changed[key].items()))
-        report.write(f"differs\t{key[0]}/{key[1]}\t{name}\t{cells}\n")
-        if not ROUTING.match(name):
-            faults.append(f"layer {name} ({key[0]}/{key[1]}) differs, which is not a metal or via mask")
-    for fault in faults:
-        report.write(f"fault\t{fault}\n")
+        old_shapes, old_instances = contents(before, before_cells[name], before_vias)
+        new_shapes, new_instances = contents(after, after_cells[name], after_vias)
+        if old_instances != new_instances:
+            faults.append(f"cell {name}: its instances differ")
+        for key in layers:
+            old = old_shapes.get(key, [])
+            new = new_shapes.get(key, [])
+            if old != new:
+                changed.setdefault(key, {})[name] = len(set(old) ^ set(new))
 
-differing = [names.get(key, f"{key[0]}/{key[1]}") for key in sorted(changed)]
-print(f"mask diff: {len(layers)} layers compared, {len(differing)} differ: {', '.join(differing) or 'none'}")
-for fault in faults:
-    print(f"mask diff: {fault}")
-sys.exit(1 if faults else 0)
+    with open(report_path, "w") as report:
+        report.write(f"start\t{before_path}\nchange\t{after_path}\n")
+        for key in sorted(layers):
+            name = names.get(key, f"{key[0]}/{key[1]}")
+            if key not in changed:
+                report.write(f"same\t{key[0]}/{key[1]}\t{name}\n")
+                continue
+            cells = ", ".join(f"{cell} {count}" for cell, count in sorted(changed[key].items()))
+            report.write(f"differs\t{key[0]}/{key[1]}\t{name}\t{cells}\n")
+            if not ROUTING.match(name):
+                faults.append(f"layer {name} ({key[0]}/{key[1]}) differs, which is not a metal or via mask")
+        for fault in faults:
+            report.write(f"fault\t{fault}\n")
+
+    differing = [names.get(key, f"{key[0]}/{key[1]}") for key in sorted(changed)]
+    print(f"mask diff: {len(layers)} layers compared, {len(differing)} differ: {', '.join(differing) or 'none'}")
+    for fault in faults:
+        print(f"mask diff: {fault}")
+    sys.exit(1 if faults else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -221,6 +221,9 @@ only if the edge that performs it comes early enough:
    * - ``CTRL.ADAPT_MODE``
      - B
      - B - 1 or earlier
+   * - ``CTRL.CANC_EN``, ``CTRL.CHIRP_CLR``, ``CTRL.MU``, ``DELTA``
+     - B
+     - B - 1 or earlier (loaded as ``cfg_*`` and ``tap_clr`` at B)
 
 A write performed later counts from the decision at B + 96 on. Between two
 boundaries ``CH_MASK`` changes nothing that can be observed, because the flag
@@ -234,9 +237,9 @@ frame. The detector adds the four energies and compares the sum with
 ``THR_ON`` (state clear) or ``THR_OFF`` (state set). A channel whose
 ``CH_MASK`` bit is 0 is counted with energy 0 in that sum, so a failed or
 saturated receiver can be left out while the other three keep adapting on
-their own interference. The mask acts on the detector's sum alone: the
-partition of a masked channel still cancels, adapts with the common flag,
-and reports ``SAT``.
+their own interference. The partition of a masked channel still cancels and
+adapts with the common flag. From release 2.1 its saturation no longer sets
+``EVENTS.SAT``, as described below.
 
 The thresholds compare with the sum of the counted channels only. With one
 channel masked, an interferer of a given amplitude on the other three gives
@@ -312,14 +315,28 @@ Requests that meet
    * - a saturation flag, a ``CH_MASK`` write and a clear of ``SAT`` meeting
        (release 2.1)
      - The two writes are performed at different ``bus_clk`` edges, since
-       the slave performs one write at a time. The flag is gated by the mask
-       as it stands at the sampling edge, and a set of ``SAT`` wins over a
-       clear applied at the same ``clk`` edge, so ``SAT`` stays set whenever
-       the mask counted the flag.
-   * - ``CTRL.CANC_EN`` cleared and set again between two frame boundaries
-       (release 2.1)
+       the slave performs one write at a time. After a clear of ``SAT``
+       performed at edge C, ``SAT`` holds exactly the flags sampled at C or
+       later, each gated by the mask in force before its own sampling edge.
+       A flag that the old mask counted before a later clear is therefore
+       cleared, and a set and a clear at the same ``clk`` edge leave the bit
+       set.
+   * - ``bus_rst_n`` applied alone (release 2.1)
+     - ``CH_MASK`` returns to 0xF, so ``SAT`` counts all four channels until
+       software writes the mask again.
+   * - ``CTRL.CANC_EN`` cleared and set again by writes performed within one
+       frame window, B - 96 to B - 1 (release 2.1)
      - Nothing happens. ``cfg_en`` is loaded only at the boundaries, stays 1
-       and no ``tap_clr`` is sent.
+       and no ``tap_clr`` is sent. A clear that counts for B and a set that
+       counts for B + 96 turn the canceller off for frame B and clear the
+       taps in frame B + 96.
+   * - ``CTRL.CANC_EN`` set again while ``ADAPT_MODE`` forces adaptation off
+       (release 2.1)
+     - The resume frame clears the taps as always, and with adaptation off
+       they stay zero, so nothing is cancelled until adaptation runs again.
+       Release 2.0 kept the frozen taps in this case. Software that freezes
+       the taps and wants to keep them must not clear ``CANC_EN`` while
+       adaptation is forced off.
    * - ``COEF[i]`` written while running
      - SLVERR and no change, so the coefficients never change within a frame.
        Stop with ``CTRL.RUN`` = 0, write, then start again, which clears the

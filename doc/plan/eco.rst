@@ -118,9 +118,13 @@ A first map took ``cfg_en`` from its own flop to group 4 and ``CANC_EN``
 through both buffers. The ``cfg_en`` net then carried 324 fF against 300 fF
 and 2.16 ns of slew, which is why the resume condition is formed in group 1.
 
-The old drivers that lose their loads (the OR's output net and the two
-inverters ahead of ``read_hold``) keep their cells and their input pins, and
-their output nets lose their wires.
+The two inverters ahead of ``read_hold`` (``_06529_``, ``_06542_``) lose
+their only load. They keep their cells and input pins, and their output nets
+lose their wires. The OR's output net moves from ``sat_q`` to the spare
+``a21oi`` in group 1. The OR with all four inputs on one flag makes stuck-at
+faults on three of its inputs untestable, and the two inverters drive
+nothing, so the top's stuck-at coverage drops by those faults. Full scan and
+the chain lengths are unchanged.
 
 The stage
 ~~~~~~~~~
@@ -138,7 +142,11 @@ The stage ``10_spare`` (``eco/spare_eco.tcl``) works on the release top's
    cones. A map that misses an endpoint stops here (``eco-map-bad``).
 4. Only the touched nets lose their wires. The incremental global route and
    the detailed router wire them again, with the trunk nets held to their
-   layers.
+   layers. The detailed router also moves wires of neighbouring nets where
+   it needs their tracks: in release 2.1, 40 nets beside the 44 touched
+   ones, among them the gated ``bus_clk`` leaf ``clknet_0__00384_`` (a
+   ``THR_OFF`` byte). No trunk net is rerouted. Sign-off's ``clock_tree``
+   item compares the tree's cells, places and sinks, which are unchanged.
 5. The stage fails on any cell added, removed, resized or moved. It writes
    ``eco_changes.tsv`` with every connection, spare, rerouted net and trunk
    net with a new wire, and the wire length added.
@@ -146,7 +154,21 @@ The stage ``10_spare`` (``eco/spare_eco.tcl``) works on the release top's
    constrained endpoints), and the database, DEF and netlist are written.
 
 Fill cells stay where they are, since no cell moves. The layout carries no
-metal fill, so no fill is redone. The GDS is merged as for the release top.
+metal fill, so no fill is redone. The GDS is merged as for the release top,
+and only after the rebuilt release top's GDS has matched the fingerprint of
+the released one (``make start-check``, ``eco/release_2_0_top.fingerprint``,
+written by ``scripts/gds_fingerprint.py`` from the GDS of run 25, the clean
+sign-off of release 2.0). The fingerprint holds every cell of the merged
+GDS, partition, standard cells and SRAM included, layer by layer, so a
+rebuild that differs from the released masks stops the ECO before its GDS
+and before the mask comparison. Failing case: ``start-check-bad``, one shape
+count of the fingerprint changed.
+
+The change touches 11 masks, Metal1 to TopMetal1 and the vias between them
+(``make mask-diff``). TopMetal1 and TopVia1 change by three and two shapes,
+on nets that the detailed router moved. The ECO's routing is not capped
+below TopMetal1, since lowering the top layer on a routed database stops at
+the old guides.
 
 A used spare flop keeps its place in its scan chain with its scan pins as
 they are. Only its data input leaves the tie net and its output gains loads,

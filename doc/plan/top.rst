@@ -95,8 +95,9 @@ The cases that follow from it:
   set once, as for either alone.
 - After reset and after a ``CTRL.RUN`` restart, the grid is off through the
   clear and its 160-cycle wait, so ``cfg_en`` follows ``CANC_EN`` at every
-  edge and the one-cycle ``tap_clr`` that a rise gives there reaches no
-  partition, which latches the per-frame controls only with ``frm_start``.
+  edge. The one-cycle ``tap_clr`` that a rise gives there is copied by the
+  partitions, which copy the per-frame controls in every cycle before lock,
+  and is overwritten at the next edge while the canceller does not run.
   Frame 0 gets ``tap_clr`` from this rule only for a ``CANC_EN`` write from 0
   to 1 performed at edge c0 - 1. A write performed at c0 leaves frame 0 with
   ``cfg_en`` clear, and frame 1 gets ``tap_clr``. The memory clear ahead of
