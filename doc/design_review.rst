@@ -2,8 +2,9 @@ Springer-IMC design review
 ==========================
 
 The plan was reviewed against the requirements before design work began,
-again after the first specification, for the channel mask of release 1.1 and
-for the area recovery of release 2.0. Each finding below is a case that fails
+again after the first specification, for the channel mask of release 1.1,
+for the area recovery of release 2.0 and for the metal-only ECO of release
+2.1. Each finding below is a case that fails
 on the plan as it then stood. The fix is the one now in the specification.
 The last column names the testbench run (``+test=NAME``), the assertion, the
 project check (a make target) or the layout run that shows the case.
@@ -373,3 +374,85 @@ below failed on that specification, and each fix is now in it.
      - lesser
      - Corrected.
      - None needed.
+   * - DR-36
+     - The metal-only checks (the ``[frozen]`` table, the mask comparison)
+       start from the release top as make rebuilds it. A rebuild that came
+       out differently, after a tool change for example, would pass them,
+       and masks would be swapped onto wafers whose base layers differ.
+     - serious
+     - The rebuilt release top's GDS must match a committed fingerprint of
+       the released GDS, every cell and layer, before the ECO GDS and the
+       mask comparison are made.
+     - ``make start-check`` with ``start-check-bad``.
+   * - DR-37
+     - With ``ADAPT_MODE`` forcing adaptation off, ``CANC_EN`` set again
+       clears the taps, which then stay zero, so nothing is cancelled.
+       Release 2.0 kept the frozen taps, and no document said so.
+     - serious
+     - Kept as the change asks (the resume frame writes its taps from zero
+       whether it adapts or not). The interface document states the case and
+       what software must not do.
+     - ``resume`` with adaptation forced off.
+   * - DR-38
+     - The new ``CH_MASK[0]`` to ``sat_q`` path has 0.263 ns of hold slack in
+       ``func_aged`` at the fast corner, below the 0.284 ns ``bus_clk`` to
+       ``clk`` margin published for release 2.0, and the ECO top's flat
+       timing had not been run.
+     - serious
+     - Flat timing runs on the ECO top in its project checks, and the
+       integration notes give release 2.1's margins.
+     - ``make project-checks-eco`` (``flat-timing``), run 27.
+   * - DR-39
+     - The hand-off folder could be built from ECO results that predate the
+       ECO stage, since old check folders were reused.
+     - lesser
+     - The release's hand-off is built only after a clean ``make signoff``,
+       whose project checks rewrite the ECO's check folders.
+     - Run 28.
+   * - DR-40
+     - ``CH_MASK`` cleared at W, a flag sampled at W and a clear of ``SAT``
+       at W + 4: ``SAT`` reads 0, while the specification said it stays set
+       whenever the mask counted the flag.
+     - lesser
+     - The outcome is stated as the flags sampled at or after the clear,
+       each gated by the mask in force before its edge, and the mask after
+       ``bus_rst_n`` is given.
+     - ``sat_mask`` (pulse, mask write and clear trials).
+   * - DR-41
+     - The channel mask section still said that the mask acts on the
+       detector's sum alone and that a masked partition reports ``SAT``.
+     - lesser
+     - Rewritten.
+     - None needed.
+   * - DR-42
+     - The ``CANC_EN`` write window was given only in the top's section, and
+       "cleared and set again between two boundaries" was ambiguous for
+       writes that straddle a boundary.
+     - lesser
+     - ``CTRL`` fields and ``DELTA`` join the interface's window table, and
+       the toggle case is defined by the frame window B - 96 to B - 1.
+     - ``resume`` (writes at B - 1 and at B, toggle within one frame).
+   * - DR-43
+     - The top's section said the one-cycle ``tap_clr`` before lock reaches no
+       partition, while the partition copies the per-frame controls in every
+       cycle before lock.
+     - lesser
+     - Corrected: the pulse is copied and overwritten at the next edge while
+       the canceller does not run.
+     - ``resume`` (frames after reset and after a ``RUN`` restart).
+   * - DR-44
+     - The ECO section said only the touched nets are rewired, while the
+       router moved 40 neighbouring nets, one of them a gated ``bus_clk``
+       leaf, and the change touches 11 masks up to TopMetal1.
+     - lesser
+     - The section and the run record name the neighbours, the clock net and
+       the masks.
+     - ``make mask-diff``, run 26.
+   * - DR-45
+     - The old OR reused as channel 2's buffer, with all four inputs on one
+       net, and the two inverters that drive nothing leave stuck-at faults
+       that no pattern can test.
+     - lesser
+     - Noted in the ECO section. Full scan and the chain lengths are
+       unchanged.
+     - ``scan-shift`` through every chain.
