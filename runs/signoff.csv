@@ -30,16 +30,16 @@ imc_top,timed_endpoints,23980
 imc_top,wire_length_um,1.02473e+06
 imc_top_eco,bench_latency_cycles,1024
 imc_top_eco,bench_sample_interval_cycles,12
-imc_top_eco,cell_area_um2,227215
-imc_top_eco,core_area_um2,7.34868e+06
-imc_top_eco,die_area_um2,7.46766e+06
+imc_top_eco,cell_area_um2,226297
+imc_top_eco,core_area_um2,6.64367e+06
+imc_top_eco,die_area_um2,6.75722e+06
 imc_top_eco,excepted_endpoints,16
 imc_top_eco,exceptions,4
-imc_top_eco,hold_slack_ns,0.139058
+imc_top_eco,hold_slack_ns,0.131712
 imc_top_eco,max_delays_ns,5
 imc_top_eco,period_ns,7.35
-imc_top_eco,power_mw,171.936
-imc_top_eco,setup_slack_ns,0.581243
-imc_top_eco,synth_cells,6873
-imc_top_eco,timed_endpoints,23940
-imc_top_eco,wire_length_um,1.12118e+06
+imc_top_eco,power_mw,165.88
+imc_top_eco,setup_slack_ns,0.679369
+imc_top_eco,synth_cells,6890
+imc_top_eco,timed_endpoints,23980
+imc_top_eco,wire_length_um,1.02834e+06
