@@ -357,6 +357,27 @@ The three misses are the same ports, modes and corners as in release 1.0,
 and each figure lies within 0.3 ps of release 1.0's. In ``func`` at slow the
 same ``out0_i[11]`` arc passes at 9.2 ps (9.3 ps in release 1.0).
 
+Results on the release 2.1 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in the working folder of the release run (run 28) built 62
+files and the file list (320 MB) from the partition of release 2.0 and the
+ECO top, with the release run's reports. ``mask_changes.txt`` lists 11
+changed layers, Metal1 to TopMetal1 and Via1 to TopVia1, all in the top's
+own cell, and no other difference. The read-back gives 96 passes and the
+same 3 misses as release 2.0, so ``make handoff`` still fails at its last
+step:
+
+.. code-block:: text
+
+   mode       corner check         port               reference  from      read-back  result
+   func_aged  fast   output_setup  out0_valid            2.8386  sign-off     2.8736  FAIL
+   func_aged  slow   output_setup  out0_valid            1.7735  sign-off     1.7603  FAIL
+   shift_aged slow   output_setup  scan_out[0]          27.3370  sign-off    27.3217  FAIL
+
+The fast arc reads 35.0 ps better and the two slow arcs 13.2 and 15.3 ps
+worse, against 11.7 and 13.5 ps in release 2.0. No new attempt was made.
+
 Results on the release 2.0 layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

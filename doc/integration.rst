@@ -12,7 +12,9 @@ specification.
 
 Figures marked "run 23" come from the clean sign-off run of release 2.0:
 ``make signoff`` in a fresh clone of commit aab251a, with the sign-off of both
-levels and the project's checks on the same layouts. Figures of release 1.0
+levels and the project's checks on the same layouts. Figures marked "run 27"
+come from the clean sign-off run of release 2.1, whose partition and top
+layouts other than the ECO's wires equal those of run 23. Figures of release 1.0
 or 1.1 are marked with their release. The other figures are the
 specification's or are marked as estimates.
 
@@ -66,6 +68,37 @@ spare cells for metal-only changes. For the SoC:
 - Every hand-off view of both levels is new.
 - The worst setup of the top in ``func_aged`` at the slow corner is
   +0.679 ns, and hold at the fast corner +0.132 ns (run 23).
+
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only change of the release 2.0 top, built from 14 of
+its 80 spare cells. Only the metal and via masks of the top's own cell change
+(Metal1 to TopMetal1, the list is ``reports/mask_changes.txt`` in the
+hand-off); the base layers, every cell and its place, the partition and its
+views are those of release 2.0. For the driver:
+
+- ``ID`` reads 0x494D4302, so software tells release 2.1 from 2.0
+  (0x494D4301) by its low byte.
+- ``EVENTS.SAT`` counts only the channels that ``CH_MASK`` counts. Once a
+  saturating receiver is masked, software can clear ``SAT`` and see a second
+  channel that saturates.
+- Setting ``CTRL.CANC_EN`` again clears the taps for the first frame that
+  runs with it. With adaptation forced off the taps then stay zero, so a
+  driver that freezes the taps must not clear ``CANC_EN`` meanwhile.
+
+For the SoC:
+
+- Ports, pins, outline, supply straps, feed points and scan chains are those
+  of release 2.0. Test patterns made for release 2.0 fit, but their expected
+  responses change where they pass through the new logic.
+- The top's GDS, netlists, views and SPEF come from the ECO top. The
+  partition's files are those of release 2.0.
+- The worst setup and hold of the top are unchanged (+0.679 ns ``func_aged``
+  at the slow corner, +0.132 ns hold at the fast corner, run 27). The
+  ``bus_clk`` to ``clk`` margins shrink, because the mask bits now also feed
+  ``sat_q``: setup 0.789 ns (0.878 in release 2.0) and hold 0.263 ns
+  (0.284), on the paths from ``CH_MASK`` to the detector and to ``sat_q``.
 
 Outline and pins
 ----------------
@@ -203,18 +236,18 @@ of the crossing paths. A late ``bus_clk`` eats into the setup of ``bus_clk``
 to ``clk`` paths and the hold of ``clk`` to ``bus_clk`` paths, and an early
 one into the other two.
 
-.. list-table:: Crossing margins of the top, run 23 (worst over ``func`` and ``func_aged``)
+.. list-table:: Crossing margins of the top, release 2.1 (run 27) and 2.0 (run 23), worst over ``func`` and ``func_aged``
    :header-rows: 1
 
    * - paths
      - setup, slow corner
      - hold, fast corner
    * - ``bus_clk`` to ``clk``
-     - 0.878 ns
-     - 0.284 ns
+     - 0.789 ns (2.0: 0.878 ns)
+     - 0.263 ns (2.0: 0.284 ns)
    * - ``clk`` to ``bus_clk``
-     - 3.428 ns
-     - 0.200 ns
+     - 3.419 ns (2.0: 3.428 ns)
+     - 0.200 ns (2.0: 0.200 ns)
 
 These come from flat timing of the whole block (``make flat-timing``), which
 times each mode and corner on sign-off's RC corners in sign-off's timer.

@@ -153,21 +153,22 @@ beside them, 84 in all, the figure that sign-off's ``frozen`` check gives as
 ``nets_rerouted``. The moved neighbours include one clock net, the gated
 ``bus_clk`` leaf ``clknet_0__00384_``; no trunk net changed. The total wire
 length grew by 3,616.6 um, of which the two legs across the column are
-1,553.5 um. ``make mask-diff`` finds 11 changed layers, Metal1 to TopMetal1
+1,553.5 um. ``make mask-diff`` on the final map (the same in run 27 and in
+the hand-off of run 28) finds 11 changed layers, Metal1 to TopMetal1
 and Via1 to TopVia1, all in the top's own cell, and no change in any other
 layer, cell or instance:
 
 .. code-block:: text
 
-   differs  8/0    Metal1.drawing     imc_top 237
-   differs  10/0   Metal2.drawing     imc_top 1102
-   differs  19/0   Via1.drawing       imc_top 121
-   differs  29/0   Via2.drawing       imc_top 409
-   differs  30/0   Metal3.drawing     imc_top 972
-   differs  49/0   Via3.drawing       imc_top 178
-   differs  50/0   Metal4.drawing     imc_top 417
-   differs  66/0   Via4.drawing       imc_top 56
-   differs  67/0   Metal5.drawing     imc_top 92
+   differs  8/0    Metal1.drawing     imc_top 223
+   differs  10/0   Metal2.drawing     imc_top 961
+   differs  19/0   Via1.drawing       imc_top 117
+   differs  29/0   Via2.drawing       imc_top 344
+   differs  30/0   Metal3.drawing     imc_top 795
+   differs  49/0   Via3.drawing       imc_top 131
+   differs  50/0   Metal4.drawing     imc_top 326
+   differs  66/0   Via4.drawing       imc_top 60
+   differs  67/0   Metal5.drawing     imc_top 100
    differs  125/0  TopVia1.drawing    imc_top 2
    differs  126/0  TopMetal1.drawing  imc_top 3
 
