@@ -62,6 +62,5 @@ Release 2.0 against release 2.1 of the top (sign-off of runs 25 and 28):
      - 80
      - 66
 
-The power figure is the same because the workload's activity does not reach
-the new logic in a way that moves the total at two decimals: the changed
-nets are control nets that toggle a few times a frame at most.
+The power at the workload is equal to 0.01 mW. The share of the 14 spares
+and their 3.6 mm of wire was not looked up in the power report.

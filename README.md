@@ -9,27 +9,31 @@ rebuilds the positive half. The partition is hardened once and placed four
 times in the top, `imc_top`, which adds the AXI4-Lite register bank, the
 broadcast prototype coefficients, the frame timing, the interference detector
 with its channel mask (`CH_MASK`, added in release 1.1) and the output
-alignment. Release 2.0 takes 13.8% of the partition's standard-cell area out
-without a change at any port or register, shrinks both outlines with it, and
-adds spare cells to both levels.
+alignment. Release 2.0 took 13.8% of the partition's standard-cell area out,
+shrank both outlines and added spare cells to both levels. Release 2.1 is a
+metal-only change of the release 2.0 top, built from 14 of its spare cells:
+`EVENTS.SAT` counts only the channels that `CH_MASK` counts, setting
+`CTRL.CANC_EN` again clears the taps for the first frame that runs with it,
+and `ID` reads 0x494D4302.
 
-<img src="doc/img/imc_top_final.png" alt="imc_top, final layout of release 2.0" width="360">
+<img src="doc/img/imc_top_eco_final.png" alt="imc_top, final layout of release 2.1" width="360">
 
 ## Targets and results
 
-Figures come from run 23 in `runs/`: `make THREADS=8 signoff` in a fresh
-clone of commit aab251a with an empty `build/`, which rebuilt both levels.
+Figures come from run 27 in `runs/`: `make THREADS=8 signoff` in a fresh
+clone with an empty `build/`, which rebuilt the partition, the release 2.0
+top and the release 2.1 ECO top. The `imc_top` column is the ECO top.
 Sign-off figures are those of `signoff run` on each level, the other rows
 come from the project's own checks of the same layouts. The top is timed
 through the partition's views; flat timing judges the paths across a
-partition's edge. The release run (run 24) recorded the same figures.
+partition's edge. The release run (run 28) recorded the same figures.
 
 | target | specification | `imc_chan` | `imc_top` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (run 24) | SIGNOFF PASS (run 24) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (runs 27, 28) | SIGNOFF PASS (runs 27, 28) |
 | worst setup, `func` / `func_aged`, slow corner (7.35 ns) | >= 0 | +0.624 / +0.349 ns | +0.849 / +0.679 ns |
 | worst hold, `func` / `func_aged`, fast corner | >= 0 | +0.088 / +0.085 ns | +0.139 / +0.132 ns |
-| worst setup / hold, `shift_aged` (40 ns) | >= 0 | +23.801 / +0.116 ns | +23.571 / +0.132 ns |
+| worst setup / hold, `shift_aged` (40 ns) | >= 0 | +23.801 / +0.116 ns | +23.570 / +0.132 ns |
 | flat timing inside a partition against its sign-off | within 10 ps | 0.0 ps in every mode and corner | |
 | flat timing across the partition edge, worst setup / hold | >= 0 | | +2.631 / +0.215 ns (`func_aged`) |
 | input-to-output latency, every channel | 1,024 cycles | | 1,024 (testbench, `workload`) |
@@ -41,32 +45,32 @@ partition's edge. The release run (run 24) recorded the same figures.
 | die | about 1.4:1 | 2,844.00 x 514.08 um | 3,071.52 x 2,199.96 um (1.40:1, 6.76 mm2) |
 | utilization at the floorplan / final | 53% and 56% | 53% / 61.3% | 56% / 68.4% |
 | channels between partitions | <= 60 um | | 41.58, 37.80, 41.58 um |
-| cells after synthesis (estimate) | 20,000 and 12,000 | 35,234 | 6,873 (147,809 over all levels) |
+| cells after synthesis (estimate) | 20,000 and 12,000 | 35,234 | 6,890 (147,826 over all levels) |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 
-### Release 2.0 targets
+### Release 2.1 targets
 
-| figure | release 1.1 | release 2.0 target | release 2.0 |
-|---|---|---|---|
-| partition standard-cell area with scan flops, before repair | 623,967 um2 | at most 499,000 um2 | 538,115 um2 (-13.8%, missed) |
-| partition die, top die | 1.6331e6, 7.4677e6 um2 | the plan's outline | 1.4620e6, 6.7572e6 um2 (goals 1.47e6 and 6.8e6 met) |
-| outline | 1.35:1 | 1.35 to 1.45:1 | 1.40:1 |
-| spare cells, partition / top | none | about 1% | 368 (1.04%) / 80 (1.16%) |
+| figure | target | release 2.1 |
+|---|---|---|
+| the three register-bank changes | built from the top's spares alone | 14 spares of 80 (5 `nand2`, 3 `inv`, 2 `nor2`, 2 `buf_2`, `a22oi`, `a21oi`), no new cell |
+| cells added, removed, resized, moved | 0 each (sign-off goals) | 0, 0, 0, 0 |
+| base layers against release 2.0 | unchanged | unchanged (`make mask-diff`); 11 metal and via masks differ, Metal1 to TopMetal1 |
+| partition | release 2.0 as it is | unchanged, the same layout and views |
+| scan | full scan, every chain | unchanged chains, no spare flop used |
+| wire added, nets rerouted | | 3,617 um, 84 nets |
 
-Release 1.1 and 2.0 side by side (runs 17 and 23):
+Release 2.0 and 2.1 of the top side by side (runs 25 and 27):
 
-| figure | `imc_chan` 1.1 | `imc_chan` 2.0 | `imc_top` 1.1 | `imc_top` 2.0 |
-|---|---|---|---|---|
-| cells after synthesis | 41,356 | 35,234 | 6,873 | 6,873 |
-| standard-cell area before repair | 623,967 um2 | 538,115 um2 | | |
-| final cell area | 707,248 um2 | 622,415 um2 | 227,215 um2 | 226,297 um2 |
-| die | 1.633 mm2 | 1.462 mm2 | 7.468 mm2 | 6.757 mm2 |
-| wire length | 2.435 m | 2.149 m | 1.121 m | 1.025 m |
-| power at the workload | 40.59 mW | 39.08 mW | 171.94 mW | 165.88 mW |
-| setup `func` / `func_aged` | +0.679 / +0.409 ns | +0.624 / +0.349 ns | +0.896 / +0.581 ns | +0.849 / +0.679 ns |
-| hold `func` / `func_aged` | +0.095 / +0.092 ns | +0.088 / +0.085 ns | +0.148 / +0.139 ns | +0.139 / +0.132 ns |
-| setup `shift` / `shift_aged` | +23.535 / +23.324 ns | +23.978 / +23.801 ns | +23.496 / +23.342 ns | +23.729 / +23.571 ns |
-| hold `shift` / `shift_aged` | +0.124 / +0.111 ns | +0.125 / +0.116 ns | +0.148 / +0.139 ns | +0.139 / +0.132 ns |
+| figure | `imc_top` 2.0 | `imc_top` 2.1 |
+|---|---|---|
+| setup `func` / `func_aged` | +0.849 / +0.679 ns | +0.849 / +0.679 ns |
+| hold `func` / `func_aged` | +0.139 / +0.132 ns | +0.139 / +0.132 ns |
+| setup `shift` / `shift_aged` | +23.729 / +23.571 ns | +23.729 / +23.570 ns |
+| hold `shift` / `shift_aged` | +0.139 / +0.132 ns | +0.139 / +0.132 ns |
+| power at the workload | 165.88 mW | 165.88 mW |
+| static IR drop, VDD / VSS | 0.179% / 0.168% | 0.179% / 0.168% |
+| wire length | 1,024,730 um | 1,028,339 um |
+| spare cells left | 80 | 66 |
 
 ## Status
 
