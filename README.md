@@ -74,57 +74,67 @@ Release 2.0 and 2.1 of the top side by side (runs 25 and 27):
 
 ## Status
 
-The layouts of release 2.0 are signed off: the release run (run 24) and a
-clean `make signoff` of the release commit (run 25) give SIGNOFF PASS at both
-levels, and every project check of that target passes on them (scan shift
-through every chain, the trunk report, the reset crossings, flat timing, the
-measured figures, the four-state reset simulation, the supply feed and the
-proof of the partition's final netlist against the RTL), as does the
-partition's floorplan check with its spare cells. Release 2.0 as a whole is
-not signed off, because three items stay open in `signoff/pending`:
+The layouts of release 2.1 are signed off. The release run (run 28) gives
+SIGNOFF PASS for `imc_chan` and the ECO top `imc_top_eco`, and a clean `make
+signoff` of the release commit (run 29) gives SIGNOFF PASS for `imc_chan`,
+the release 2.0 top `imc_top` and `imc_top_eco`. Every project check passes
+on the ECO top: scan shift through every chain, the trunk report, the reset
+crossings, flat timing, the measured figures, the four-state reset
+simulation of the patched RTL, the supply feed, the proofs of the
+partition's final netlist against the RTL and of the ECO netlist against the
+patched synthesis, and the mask comparison against release 2.0. Release 2.1
+as a whole is not signed off, because three items stay open in
+`signoff/pending`:
 
-- The area target is missed. After three attempts (run 20) the partition
-  holds 538,115 um2 of standard cells with scan flops before repair, 13.8%
-  below release 1.1 against the 20% asked. The FFT engine's two working sets
-  and its error buffer (1,408 flops) stay live together by the frame
-  schedule, and the SRAMs keep their stated contents.
+- The area target of release 2.0 is missed. After three attempts (run 20)
+  the partition holds 538,115 um2 of standard cells with scan flops before
+  repair, 13.8% below release 1.1 against the 20% asked. The FFT engine's
+  two working sets and its error buffer (1,408 flops) stay live together by
+  the frame schedule, and the SRAMs keep their stated contents.
 - The hand-off read-back of the top's abstract misses sign-off by more than
   10 ps in 3 of 99 comparisons (output setup of `out0_valid` and
-  `scan_out[0]`, 11.7 to 35.0 ps), the same two kinds of miss as in releases
-  1.0 and 1.1 (`doc/handoff.rst`). The timing-model writer folds the clock
+  `scan_out[0]`, 13.2 to 35.0 ps, run 28), the same two kinds of miss as in
+  every release (`doc/handoff.rst`). The timing-model writer folds the clock
   tree into clock-to-output arcs without its derates; the SoC should time
   across the block with its netlist and SPEF where those ports are critical.
 - The top's floorplan check reads a utilization of 0.632 at global
-  placement against its band of 0.53 to 0.63, 0.002 over (run 25). Its other
-  rules pass.
+  placement against its band of 0.53 to 0.63, 0.002 over (run 25). A
+  metal-only release cannot move the column; the next release that lays the
+  top out again sizes it with the port buffers counted.
 
-RTL freeze for release 2.0 is declared at commit f87ac3c, after the planned
-changes passed the locked testbench. Closed in release 2.0:
+Closed in release 2.1:
 
-- The area changes (the specification's section on area recovery, reviewed
-  as DR-27 to DR-35): one complex multiplier shared by the rotator and the
-  FFT engine, the FFT's read straight into its sum and difference, the errors
-  of subbands 4 to 7 in the inverse working set, the canceller's product with
-  three multipliers and one tap register set. A schedule check
-  (`make fft-schedule`) holds the FFT's butterfly order against the frame.
-- Spare cells in both levels (23 groups of 16 in the partition, 5 at the
-  top, with tie cells), counted by the floorplan check, and register
-  instances under their RTL names in every netlist.
-- The unit testbenches run in `make ci`, and the decision window testbench
-  covers the `CTRL` window edges with a mask set (DR-26).
-- Equivalence: `make eq-chan-final` proves the partition's final netlist
-  equal to the RTL at every compare point. Sign-off's own `rtl` comparison
-  still leaves 343 of 12,742 points (products of the shared multiplier) to
-  random cycles, which is noted in its report.
-- Coverage is 100% of lines and branches in the partition and 100% / 99.9%
-  at the top; the mutant bars pass, and the nine survivors change nothing at
-  any port (the specification's section on verification).
-- `test_mode` may change only in reset, as the interface document says.
+- The three register-bank changes (the interface document and the
+  specification say what changed and from which release): `EVENTS.SAT`
+  gated by `CH_MASK`, the tap clear when `CTRL.CANC_EN` is set again, and
+  `ID` 0x494D4302. The patch `eco/release_2_1.patch` holds the RTL, the
+  testbench's new runs (`sat_mask` after `mask`, `resume` after `chirp`) and
+  the unit tests; the model writes the ECO's cases with the new rules.
+- The plan, in the specification's ECO section: the cone comparison (4 of
+  9,838 points differ), each cone mapped onto the spares by group and
+  distance, reviewed as DR-36 to DR-45.
+- The metal-only stage on the rebuilt release 2.0 top, held to a fingerprint
+  of the released GDS (`make start-check`): 14 spares, two start cells
+  reconnected, 84 nets rerouted, 3,617 um of wire added, no cell added,
+  removed, resized or moved (runs 26 to 28).
+- The ECO top's own sign-off configuration with the metal-only `[frozen]`
+  table and goals, in `make signoff`, and the same function checks as the
+  top in CI (bench, coverage, mutants; 100% lines and 99.9% branches at the
+  top, four survivors that change nothing at any port).
+- A used spare flop now stays in its scan chain (the floorplan section and
+  the integration notes).
 
 Known limits:
 
 - Frame-level adaptation gives about 26 dB of cancellation in the model
   study with beat tones present (`doc/integration.rst`).
+- With adaptation forced off, setting `CANC_EN` again leaves the taps at
+  zero until adaptation runs (the interface document).
+- The ECO narrowed the `bus_clk` to `clk` margins to 0.789 ns setup and
+  0.263 ns hold (0.878 and 0.284 ns in release 2.0).
+- Sign-off's own `rtl` comparison leaves 343 of 12,742 points of the
+  partition (products of the shared multiplier) to random cycles; `make
+  eq-chan-final` proves them.
 
 ## Documents
 
@@ -151,27 +161,42 @@ configuration in `signoff/` ends with SIGNOFF PASS. Open misses stand in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the FFT schedule check, the unit testbenches and the decision window testbench in the simulator, sign-off's lock, design, bench, coverage and mutant checks at both levels, the flow through global placement of `imc_chan` with its spare cells, equivalence of that netlist with the RTL, the register names of both synthesized netlists, the floorplan check and early sign-off of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks on the top and its partitions |
-| `make eco-top ECO_PATCH=FILE` | an ECO on the routed top: the patched copy, its synthesis, the cone comparison and the ECO stages, to GDS (the specification's section on the ECO) |
-| `make handoff` | the hand-off folder `build/handoff/`: GDS, netlists, constraints per mode and corner, LEF and Liberty of both levels, SPEF at each RC corner, the aged timing and trunk reports, a file list, and the read-back of the top's abstract |
-| `make unit` | the 13 runs of the unit testbenches in `tests/unit/`, with their misses listed |
+| `make ci` | the test command: the FFT schedule check, the unit testbenches and the decision window testbench, the release 2.1 copy's unit testbenches and testbench runs, sign-off's lock, design, bench, coverage and mutant checks of the partition, the top and the ECO top, the flow through global placement of `imc_chan` with its spare cells, equivalence of that netlist with the RTL, the register names of both synthesized netlists, the floorplan check and early sign-off of both levels and of the ECO's synthesis |
+| `make signoff` | the partition, the release 2.0 top and the release 2.1 ECO top from a clean checkout to GDS, `signoff run` on each, and the project's own checks on the ECO top and its partitions (`project-checks-eco`) |
+| `make eco-top` | the release 2.1 ECO on the routed release 2.0 top: the patched copy, its synthesis, the cone comparison and the metal-only stage from the map `eco/release_2_1.map`, to GDS after `make start-check` (the specification's section on the ECO) |
+| `make mask-diff` | the release 2.0 and 2.1 tops' GDS compared layer by layer; fails on any change outside the metal and via masks |
+| `make eq-eco` | the ECO top's netlist proven equal to the patched synthesis, register by register |
+| `make handoff` | the hand-off folder `build/handoff/` from the partition and the ECO top: GDS, netlists, constraints per mode and corner, LEF and Liberty of both levels, SPEF at each RC corner, the aged timing, trunk and changed-mask reports, a file list, and the read-back of the top's abstract |
+| `make unit`, `make unit-eco` | the 13 runs of the unit testbenches in `tests/unit/`, and the same on the release 2.1 copy, with their misses listed |
 | `make bench-window` | the decision window testbench in `tests/bench/` on both `bus_clk` phases of the frame grid |
-| `make -f tools/sim.mk bench` | the twelve testbench runs in the simulator |
+| `make -f tools/sim.mk bench`, `make bench-eco` | the twelve testbench runs in the simulator, on the release 2.0 RTL and on the release 2.1 copy |
 | `make breakdown` | the partition's cells and area per unit, and the final layout's cells by origin |
 | `make eq-chan-final` | the partition's final netlist proven equal to the RTL |
 | `make -f tools/sim.mk cases` | the test vectors, from the reference model in `model/` |
 
 CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 
+## Release 2.1
+
+Release 2.1 is commit 13910e9, built from the layouts of run 28
+(`runs/28-release.rst`); run 29 is a clean `make signoff` of it. It is a
+metal-only ECO of the release 2.0 top from its spare cells, with the release
+2.0 partition as it is. `signoff run --release` gives SIGNOFF PASS for
+`imc_chan` and `imc_top_eco`, and `make handoff` builds every view from the
+ECO top (62 files and the file list, 320 MB), with the list of the 11 metal
+and via masks that differ from release 2.0. The read-back stays open, as the
+status says.
+
 ## Release 2.0
 
 Release 2.0 is commit 5302caf, built from the layouts of run 23
-(`runs/24-release.rst`). `signoff run --release` gives SIGNOFF PASS at both
-levels, and `make handoff` builds every view from these layouts (65 files
-and the file list, 320 MB; run 24). It changes
-no port, pin, register or function of release 1.1. Its layouts are signed
-off; the area target and the read-back stay open, as the status says.
+(`runs/24-release.rst`); `make signoff` at that commit rebuilds it. It took
+13.8% of the partition's standard-cell area out (538,115 um2 against 623,967
+in release 1.1, the 20% target missed), moved both levels to smaller
+outlines (dies of 1.462 and 6.757 mm2) and added spare cells to both levels,
+and changed no port, pin, register or function of release 1.1.
+`signoff run --release` gives SIGNOFF PASS at both levels; its read-back
+stayed open with 3 of 99 comparisons 11.7 to 35.0 ps off.
 
 ## Release 1.1
 
