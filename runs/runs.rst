@@ -465,6 +465,72 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,643,665
      - 6,873
+   * - 26
+     - 6ea0baa
+     - imc_top_eco
+     - metal-only stage, sign-off timing, electrical, frozen and equivalence PASS
+     - +0.679
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 6,643,665
+     - 6,890
+   * - 27
+     - 736567a
+     - imc_chan
+     - sign-off PASS in a clean run
+     - +0.349
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 1,435,680
+     - 35,234
+   * - 27
+     - 736567a
+     - imc_top
+     - sign-off PASS in a clean run (release 2.0 top)
+     - +0.679
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 6,643,665
+     - 6,873
+   * - 27
+     - 736567a
+     - imc_top_eco
+     - sign-off FAIL on the stale record alone, project checks PASS
+     - +0.679
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 6,643,665
+     - 6,890
+   * - 28
+     - 13910e9
+     - imc_chan
+     - release bars PASS
+     - +0.349
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 1,435,680
+     - 35,234
+   * - 28
+     - 13910e9
+     - imc_top_eco
+     - record, then release bars PASS
+     - +0.679
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 6,643,665
+     - 6,890
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The
