@@ -151,55 +151,42 @@ The stage touched 44 nets (the 14 new ones, the start nets that gained or
 lost pins, and 11 spare tie nets) and the detailed router moved 40 more
 beside them, 84 in all, the figure that sign-off's ``frozen`` check gives as
 ``nets_rerouted``. The moved neighbours include one clock net, the gated
-``bus_clk`` leaf ``clknet_0__00384_``; no trunk net changed. The total wire
-length grew by 3,616.6 um, of which the two legs across the column are
-1,553.5 um. ``make mask-diff`` on the final map (the same in run 27 and in
-the hand-off of run 28) finds 11 changed layers, Metal1 to TopMetal1
-and Via1 to TopVia1, all in the top's own cell, and no change in any other
-layer, cell or instance:
-
-.. code-block:: text
-
-   differs  8/0    Metal1.drawing     imc_top 223
-   differs  10/0   Metal2.drawing     imc_top 961
-   differs  19/0   Via1.drawing       imc_top 117
-   differs  29/0   Via2.drawing       imc_top 344
-   differs  30/0   Metal3.drawing     imc_top 795
-   differs  49/0   Via3.drawing       imc_top 131
-   differs  50/0   Metal4.drawing     imc_top 326
-   differs  66/0   Via4.drawing       imc_top 60
-   differs  67/0   Metal5.drawing     imc_top 100
-   differs  125/0  TopVia1.drawing    imc_top 2
-   differs  126/0  TopMetal1.drawing  imc_top 3
-
-Timing of the changed endpoints
--------------------------------
-
-The flow's timer on extracted wires (``func`` and ``func_aged``, the SDC's
-own derates), slack in ns:
-
-.. list-table::
-   :header-rows: 1
-
-   * - endpoint
-     - setup slow, ``func`` / ``func_aged``
-     - hold fast, ``func`` / ``func_aged``
-   * - ``u_frame_ctrl.sat_q/D``
-     - 4.012 / 3.832
-     - 0.291 / 0.255
-   * - ``u_frame_ctrl.tap_clr/D``
-     - 2.444 / 2.244
-     - 0.278 / 0.278
-   * - ``u_axil_regs.read_hold[0]/D``
-     - 4.397 / 4.229
-     - 0.464 / 0.464
-   * - ``u_axil_regs.read_hold[1]/D``
-     - 4.551 / 4.389
-     - 0.451 / 0.451
-
-The worst path of the top is unchanged (``func_aged`` +0.676 ns in the
-stage's report, +0.679 ns at sign-off). The sign-off figures of the whole
-top, before and after, are in run 27.
+``bus_clk`` leaf ``clknet_0__00384_``; no trunk net changed. The 40
+neighbours are ``_00261_``, ``_00754_``, ``_00965_``, ``_01021_``,
+``_02186_``, ``_02414_``, ``_02666_``, ``_02923_``, ``_03175_``,
+``_03176_``, ``_03242_``, ``_03273_``, ``clknet_0__00384_``, ``net1338``,
+``net151``, ``net2025``, ``net2452``, ``net2844``, ``net3500``, ``net3882``,
+``net3900``, ``net3929``, ``net4015``, ``net4069``, ``net4177``,
+``net4271``, ``net4428``, ``net4575``, ``net4676``, ``net4725``,
+``net4998``, ``net5016``, ``net5132``, ``net5431``,
+``u_coef_bank.g_coef[28].g_byte[0].value[7]_q``,
+``u_coef_bank.g_coef[34].g_byte[1].value[5]_q``,
+``u_coef_bank.g_coef[41].g_byte[0].value[7]_q``,
+``u_coef_bank.g_coef[5].g_byte[0].value[3]_q``,
+``u_coef_bank.syn_prefetch[4][10]_q``, ``u_out_align.i_stage[2][21]_q``.
+The
+total wire length grew by 3,616.6 um, of which the two legs across the
+column are 1,553.5 um. ``make mask-diff`` on the final map (the same in run
+27 and in the hand-off of run 28) finds 11 changed layers, Metal1 to
+TopMetal1 and Via1 to TopVia1, all in the top's own cell, and no change in
+any other layer, cell or instance: .. code-block:: text differs 8/0
+Metal1.drawing imc_top 223 differs 10/0 Metal2.drawing imc_top 961 differs
+19/0 Via1.drawing imc_top 117 differs 29/0 Via2.drawing imc_top 344 differs
+30/0 Metal3.drawing imc_top 795 differs 49/0 Via3.drawing imc_top 131
+differs 50/0 Metal4.drawing imc_top 326 differs 66/0 Via4.drawing imc_top 60
+differs 67/0 Metal5.drawing imc_top 100 differs 125/0 TopVia1.drawing
+imc_top 2 differs 126/0 TopMetal1.drawing imc_top 3 Timing of the changed
+endpoints ------------------------------- The flow's timer on extracted
+wires (``func`` and ``func_aged``, the SDC's own derates), slack in ns: ..
+list-table:: :header-rows: 1 * - endpoint - setup slow, ``func`` /
+``func_aged`` - hold fast, ``func`` / ``func_aged`` * -
+``u_frame_ctrl.sat_q/D`` - 4.012 / 3.832 - 0.291 / 0.255 * -
+``u_frame_ctrl.tap_clr/D`` - 2.444 / 2.244 - 0.278 / 0.278 * -
+``u_axil_regs.read_hold[0]/D`` - 4.397 / 4.229 - 0.464 / 0.464 * -
+``u_axil_regs.read_hold[1]/D`` - 4.551 / 4.389 - 0.451 / 0.451 The worst
+path of the top is unchanged (``func_aged`` +0.676 ns in the stage's report,
++0.679 ns at sign-off). The sign-off figures of the whole top, before and
+after, are in run 27.
 
 Not checked here
 ----------------
