@@ -164,8 +164,8 @@ neighbours are ``_00261_``, ``_00754_``, ``_00965_``, ``_01021_``,
 ``u_coef_bank.g_coef[41].g_byte[0].value[7]_q``,
 ``u_coef_bank.g_coef[5].g_byte[0].value[3]_q``,
 ``u_coef_bank.syn_prefetch[4][10]_q``, ``u_out_align.i_stage[2][21]_q``.
-The
-total wire length grew by 3,616.6 um, of which the two legs across the
+
+The total wire length grew by 3,616.6 um, of which the two legs across the
 column are 1,553.5 um. ``make mask-diff`` on the final map (the same in run
 27 and in the hand-off of run 28) finds 11 changed layers, Metal1 to
 TopMetal1 and Via1 to TopVia1, all in the top's own cell, and no change in
