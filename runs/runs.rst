@@ -531,6 +531,39 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,643,665
      - 6,890
+   * - 29
+     - 13910e9
+     - imc_chan
+     - sign-off PASS in a clean run
+     - +0.349
+     - 0.000
+     - +0.085
+     - 0
+     - 0
+     - 1,435,680
+     - 35,234
+   * - 29
+     - 13910e9
+     - imc_top
+     - sign-off PASS in a clean run (release 2.0 top)
+     - +0.679
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 6,643,665
+     - 6,873
+   * - 29
+     - 13910e9
+     - imc_top_eco
+     - sign-off PASS in a clean run, project checks PASS
+     - +0.679
+     - 0.000
+     - +0.132
+     - 0
+     - 0
+     - 6,643,665
+     - 6,890
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. The

@@ -20,9 +20,9 @@ and `ID` reads 0x494D4302.
 
 ## Targets and results
 
-Figures come from run 27 in `runs/`: `make THREADS=8 signoff` in a fresh
-clone with an empty `build/`, which rebuilt the partition, the release 2.0
-top and the release 2.1 ECO top. The `imc_top` column is the ECO top.
+Figures come from run 29 in `runs/`: `make THREADS=8 signoff` in a fresh
+clone of the release commit 13910e9 with an empty `build/`, which rebuilt
+the partition, the release 2.0 top and the release 2.1 ECO top. The `imc_top` column is the ECO top.
 Sign-off figures are those of `signoff run` on each level, the other rows
 come from the project's own checks of the same layouts. The top is timed
 through the partition's views; flat timing judges the paths across a
@@ -30,7 +30,7 @@ partition's edge. The release run (run 28) recorded the same figures.
 
 | target | specification | `imc_chan` | `imc_top` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (runs 27, 28) | SIGNOFF PASS (runs 27, 28) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (runs 28, 29) | SIGNOFF PASS (runs 28, 29) |
 | worst setup, `func` / `func_aged`, slow corner (7.35 ns) | >= 0 | +0.624 / +0.349 ns | +0.849 / +0.679 ns |
 | worst hold, `func` / `func_aged`, fast corner | >= 0 | +0.088 / +0.085 ns | +0.139 / +0.132 ns |
 | worst setup / hold, `shift_aged` (40 ns) | >= 0 | +23.801 / +0.116 ns | +23.570 / +0.132 ns |
@@ -59,7 +59,7 @@ partition's edge. The release run (run 28) recorded the same figures.
 | scan | full scan, every chain | unchanged chains, no spare flop used |
 | wire added, nets rerouted | | 3,617 um, 84 nets |
 
-Release 2.0 and 2.1 of the top side by side (runs 25 and 27):
+Release 2.0 and 2.1 of the top side by side (runs 25 and 29):
 
 | figure | `imc_top` 2.0 | `imc_top` 2.1 |
 |---|---|---|
