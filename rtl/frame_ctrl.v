@@ -7,6 +7,7 @@ module frame_ctrl (
   input             chirp_start,    // pin
   input      [3:0]  sts_ready,
   input      [3:0]  sts_sat,
+  input      [3:0]  ch_mask,        // bus_clk register
 
   // CONFIGURATION (BUS_CLK REGISTERS)
   input             run,
@@ -64,7 +65,7 @@ module frame_ctrl (
       rx_valid_q <= rx_valid;
       chirp_q <= chirp_start;
       chirp_prev <= chirp_q;
-      sat_q <= |sts_sat;
+      sat_q <= |(sts_sat & ch_mask);
     end
 
   always @(posedge clk)
@@ -175,6 +176,11 @@ module frame_ctrl (
       chirp_age <= chirp_age + 7'd1;
 
   // PER-FRAME CONTROLS
+  // A frame that turns the canceller back on starts from zero taps, since
+  // the taps were adapted to an earlier scene. cfg_en still holds the last
+  // frame's value at the loading edge.
+  wire canc_resume = canc_en & ~cfg_en;
+
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       tap_clr <= 1'b0;
@@ -182,7 +188,7 @@ module frame_ctrl (
       cfg_mu <= 4'd0;
       cfg_delta <= 16'd0;
     end else if (frame_load) begin
-      tap_clr <= chirp_clr & chirp_recent;
+      tap_clr <= (chirp_clr & chirp_recent) | canc_resume;
       cfg_en <= canc_en;
       cfg_mu <= mu;
       cfg_delta <= delta;

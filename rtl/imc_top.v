@@ -176,6 +176,7 @@ module imc_top (
     .chirp_start        (chirp_start),
     .sts_ready          (sts_ready),
     .sts_sat            (sts_sat),
+    .ch_mask            (ch_mask),
     .run                (run),
     .chirp_clr          (chirp_clr),
     .canc_en            (canc_en),

@@ -1,5 +1,7 @@
 # Springer-IMC receive-channel partition, placed four times in imc_top.
 # Port budgets of the partition follow from the top's and are the project's own.
+# Release 3.0 is the 150 MHz grade, which also covers the 136 MHz grade (7.35 ns)
+# of release 2.1: setup gains period there, and hold does not depend on it.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 40000                   # twice the estimate of 20,000
@@ -17,7 +19,7 @@ max_slew_ns = 0.8               # data nets; clock nets 0.4 ns in the SDC
 [[timing.clock]]
 name = "clk"
 modes = ["func", "func_aged"]
-period_ns = 7.35
+period_ns = 6.667                # 150 MHz speed grade
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]

@@ -1,4 +1,6 @@
 # Springer-IMC top level: four imc_chan partitions and the top logic.
+# Release 3.0 is the 150 MHz grade. The SoC side of each port keeps the delay
+# in ns that it has at 136 MHz, so the block keeps less of each period.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 24000                   # top logic alone; twice the estimate of 12,000
@@ -16,13 +18,13 @@ max_slew_ns = 0.8               # data nets; clock nets 0.4 ns in the SDC
 [[timing.clock]]
 name = "clk"
 modes = ["func", "func_aged"]
-period_ns = 7.35
+period_ns = 6.667                # 150 MHz speed grade
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
 name = "bus_clk"
 modes = ["func", "func_aged"]
-period_ns = 14.7
+period_ns = 13.334               # clk divided by two
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]

@@ -1,4 +1,4 @@
-// Register bank testbench: map, strobes, W1C, coefficient lock, ordering and both resets.
+// Register bank testbench: map, strobes, W1C, coefficient lock, ordering, both resets and SAT under CH_MASK.
 `timescale 1ns/1ps
 module axil_regs_tb;
 
@@ -18,7 +18,10 @@ module axil_regs_tb;
   localparam logic [11:0] EMPTY_CNT = 12'h020;
   localparam logic [11:0] CHIRP_CNT = 12'h024;
   localparam logic [11:0] RELOCK_CNT = 12'h028;
+  localparam logic [11:0] CH_MASK = 12'h02C;
   localparam logic [11:0] COEF = 12'h100;
+
+  localparam logic [31:0] ID_VALUE = 32'h494D_4302;
 
   // Reset values of the arithmetic settings
   localparam logic [31:0] CTRL_RESET = 32'h0000_0403;
@@ -49,6 +52,8 @@ module axil_regs_tb;
   reg         rst_pin = 1'b0;
   reg         bus_rst_pin = 1'b0;
   reg         rx_valid = 1'b0;
+  reg  [3:0]  sts_sat = 4'd0;
+  wire [3:0]  ch_mask;
   reg  [11:0] awaddr = 12'd0;
   reg         awvalid = 1'b0;
   wire        awready;
@@ -140,6 +145,7 @@ module axil_regs_tb;
     .delta              (delta),
     .thr_on             (thr_on),
     .thr_off            (thr_off),
+    .ch_mask            (ch_mask),
     .event_clear_toggle (event_clear_toggle),
     .event_clear_mask   (event_clear_mask),
     .clk_live           (clk_live),
@@ -178,7 +184,8 @@ module axil_regs_tb;
     .rx_valid           (rx_valid),
     .chirp_start        (1'b0),
     .sts_ready          (4'hF),
-    .sts_sat            (4'h0),
+    .sts_sat            (sts_sat),
+    .ch_mask            (ch_mask),
     .run                (run),
     .chirp_clr          (chirp_clr),
     .canc_en            (canc_en),
@@ -358,6 +365,14 @@ module axil_regs_tb;
     end
   endtask
 
+  task automatic pulse_sat(input logic [3:0] channels);
+    @(negedge clk);
+    sts_sat = channels;
+    @(negedge clk);
+    sts_sat = 4'd0;
+    bus_cycles(2);
+  endtask
+
   task automatic bus_cycles(input int count);
     repeat (count)
       @(posedge bus_clk);
@@ -365,7 +380,7 @@ module axil_regs_tb;
   endtask
 
   task automatic check_reset_values();
-    read(ID, 32'h494D_4301, OKAY);
+    read(ID, ID_VALUE, OKAY);
     read(CTRL, CTRL_RESET, OKAY);
     read(DELTA, DELTA_RESET, OKAY);
     read(THR_ON, THR_ON_RESET, OKAY);
@@ -378,6 +393,7 @@ module axil_regs_tb;
   logic [11:0] unmapped [8] = '{12'h034, 12'h030, 12'h0FC, 12'h1C0, 12'h1FC, 12'h200, 12'h800, 12'hFFC};
   logic [31:0] data;
   logic [1:0]  response;
+  logic [7:0]  sat_trials [10] = '{8'hD2, 8'hD1, 8'hDF, 8'hED, 8'h0F, 8'hF8, 8'h88, 8'h87, 8'h70, 8'h7F};   // {mask, pulses}
   int          release_edge;
   int          drops;
 
@@ -413,7 +429,7 @@ module axil_regs_tb;
     write(STATUS, 32'd0, 4'hF, SLVERR);
     write(DROP_CNT, 32'd0, 4'hF, SLVERR);
     write(RELOCK_CNT, 32'd0, 4'hF, SLVERR);
-    read(ID, 32'h494D_4301, OKAY);
+    read(ID, ID_VALUE, OKAY);
 
     // BYTE STROBES
     write(THR_ON, 32'hAABB_CCDD, 4'b0101, OKAY);
@@ -493,6 +509,41 @@ module axil_regs_tb;
       read(EVENTS, (offset == 0) ? 32'h0000_0004 : 32'h0000_0000, OKAY);
     end
     read(DROP_CNT, drops, OKAY);
+
+    // SAT COUNTS ONLY THE CHANNELS THAT CH_MASK KEEPS
+    write(EVENTS, 32'h0000_000F, 4'h1, OKAY);
+    foreach (sat_trials[k]) begin
+      write(CH_MASK, {28'd0, sat_trials[k][7:4]}, 4'h1, OKAY);
+      write(EVENTS, 32'h0000_0002, 4'h1, OKAY);
+      pulse_sat(sat_trials[k][3:0]);
+      read_raw(EVENTS, data, response);
+      expect_value($sformatf("SAT, CH_MASK %b, pulses %b", sat_trials[k][7:4], sat_trials[k][3:0]), data[1],
+                   |(sat_trials[k][7:4] & sat_trials[k][3:0]));
+    end
+
+    // A pulse sampled at the edge that performs the CH_MASK write still uses
+    // the old mask, one sampled an edge later the new one.
+    for (int offset = 0; offset < 2; offset++) begin
+      write(CH_MASK, 32'h0000_000F, 4'h1, OKAY);
+      write(EVENTS, 32'h0000_0002, 4'h1, OKAY);
+      fork
+        write(CH_MASK, 32'h0000_000D, 4'h1, OKAY);
+        begin
+          @(posedge bus_clk iff (awvalid && awready));
+          repeat (2 + offset)
+            @(negedge clk);
+          sts_sat = 4'b0010;
+          @(negedge clk);
+          sts_sat = 4'd0;
+        end
+      join
+      bus_cycles(2);
+      read_raw(EVENTS, data, response);
+      expect_value($sformatf("SAT, channel 1 masked by a write performed %0d edges before its pulse", offset),
+                   data[1], offset == 0);
+    end
+    read(CH_MASK, 32'h0000_000D, OKAY);
+    write(CH_MASK, 32'h0000_000F, 4'h1, OKAY);
 
     // CLK DOMAIN IN RESET: its registers refuse, the bus registers work
     @(negedge clk);

@@ -1,4 +1,4 @@
-// Frame control testbench: lock, slots, drops, relock, chirp window, RUN, reset and broadcast.
+// Frame control testbench: lock, slots, drops, relock, chirp window, RUN, reset, broadcast and release 2.1.
 `timescale 1ns/1ps
 module frame_ctrl_tb;
 
@@ -28,6 +28,9 @@ module frame_ctrl_tb;
   reg        chirp_start = 1'b0;
   reg [3:0]  sts_ready = 4'd0;
   reg [3:0]  sts_sat = 4'd0;
+  reg [3:0]  ch_mask = 4'hF;           // bus_clk register, changed on bus_clk edges
+  reg        event_clear_toggle = 1'b0;
+  reg [3:0]  event_clear_mask = 4'd0;
   reg        run = 1'b1;
   reg        chirp_clr = 1'b0;
   reg        canc_en = 1'b1;
@@ -85,13 +88,14 @@ module frame_ctrl_tb;
     .chirp_start        (chirp_start),
     .sts_ready          (sts_ready),
     .sts_sat            (sts_sat),
+    .ch_mask            (ch_mask),
     .run                (run),
     .chirp_clr          (chirp_clr),
     .canc_en            (canc_en),
     .mu                 (mu),
     .delta              (delta),
-    .event_clear_toggle (1'b0),
-    .event_clear_mask   (4'd0),
+    .event_clear_toggle (event_clear_toggle),
+    .event_clear_mask   (event_clear_mask),
     .smp_acc            (smp_acc),
     .smp_zero           (smp_zero),
     .frm_start          (frm_start),
@@ -156,6 +160,7 @@ module frame_ctrl_tb;
   int        m_empty_run;
   bit        m_started;
   bit        m_run_prev;
+  bit        m_clear_seen;
   int        m_chirp_last;
   bit        e_smp_acc;
   bit        e_smp_zero;
@@ -179,6 +184,7 @@ module frame_ctrl_tb;
   int acc_edges [$];
   int clr_edges [$];
   int tap_clr_frames [$];
+  int captured_tap_clr [$];            // frames whose frm_start capture finds tap_clr high
 
   task automatic model_reset();
     m_locked = 1'b0;
@@ -187,6 +193,7 @@ module frame_ctrl_tb;
     m_empty_run = 0;
     m_started = 1'b0;
     m_run_prev = 1'b1;
+    m_clear_seen = 1'b0;
     m_chirp_last = NONE;
     e_smp_acc = 1'b0;
     e_smp_zero = 1'b0;
@@ -241,6 +248,7 @@ module frame_ctrl_tb;
     bit drop;
     bit boundary_or_off;
     bit recent;
+    bit [3:0] clear_events;
     int phase;
 
     edge_count++;
@@ -277,11 +285,13 @@ module frame_ctrl_tb;
       acc_edges.push_back(edge_count);
     if (clr === 1'b1)
       clr_edges.push_back(edge_count);
+    if (frm_start === 1'b1 && tap_clr === 1'b1 && m_locked)
+      captured_tap_clr.push_back((edge_count - 2 - m_c0) / 96);
 
     // Input registers of the device sample at this edge, held while in reset
     rx_sample[edge_count] = rst_low ? 1'b0 : rx_valid;
     chirp_sample[edge_count] = rst_low ? 1'b0 : chirp_start;
-    sat_sample[edge_count] = rst_low ? 1'b0 : |sts_sat;
+    sat_sample[edge_count] = rst_low ? 1'b0 : |(sts_sat & ch_mask);
     ready_sample[edge_count] = rst_low ? 1'b0 : &sts_ready;
 
     if (rst_low) begin
@@ -315,8 +325,11 @@ module frame_ctrl_tb;
       e_smp_zero = take && !rx;
       e_frm_start = take && modulo(edge_count - 1 - m_c0, 96) == 0;
       e_clr = clear;
+      // Frame 0 keeps what the last loading edge, c0, gave it
+      if (lock && e_tap_clr)
+        tap_clr_frames.push_back(0);
       if (boundary_or_off) begin
-        e_tap_clr = chirp_clr && recent;
+        e_tap_clr = (chirp_clr && recent) || (canc_en && !e_cfg_en);
         e_cfg_en = canc_en;
         e_cfg_mu = mu;
         e_cfg_delta = delta;
@@ -343,7 +356,8 @@ module frame_ctrl_tb;
         e_relock++;
       if (chirp_sample[edge_count - 1] && !chirp_sample[edge_count - 2])
         e_chirp = (e_chirp + 1) % 65536;
-      e_events = e_events | {empty, drop, sat_sample[edge_count - 1], relock};
+      clear_events = (event_clear_toggle != m_clear_seen) ? event_clear_mask : 4'd0;
+      e_events = (e_events & ~clear_events) | {empty, drop, sat_sample[edge_count - 1], relock};
 
       if (!grid || fill)
         m_empty_run = 0;
@@ -354,6 +368,7 @@ module frame_ctrl_tb;
       e_clearing = edge_count < m_start + 160;
       m_started = 1'b1;
       m_run_prev = run;
+      m_clear_seen = event_clear_toggle;
     end
 
     rst_low_prev = rst_low;
@@ -419,6 +434,65 @@ module frame_ctrl_tb;
   task automatic set_run(input bit value);
     @(posedge bus_clk);
     run <= value;
+  endtask
+
+  // RELEASE 2.1 STIMULUS
+  // Bus registers change with the bus_clk edge that performs their write.
+  function automatic int next_bus_edge(input int after);
+    return after + 1 - (after % 2);
+  endfunction
+
+  task automatic at_bus_edge(input int target);
+    if (target % 2 == 0 || edge_count >= target) begin
+      errors++;
+      $display("EXPECT bench timing: bus_clk edge %0d, now %0d", target, edge_count);
+    end
+    wait_until_edge(target - 1);
+    @(posedge clk);
+  endtask
+
+  task automatic mask_at(input int target, input logic [3:0] value);
+    at_bus_edge(target);
+    ch_mask <= value;
+  endtask
+
+  task automatic en_at(input int target, input bit value);
+    at_bus_edge(target);
+    canc_en <= value;
+  endtask
+
+  task automatic clear_events_at(input int target, input logic [3:0] bits);
+    at_bus_edge(target);
+    event_clear_mask <= bits;
+    event_clear_toggle <= ~event_clear_toggle;
+  endtask
+
+  // sts_sat high for the one cycle sampled at edge X
+  task automatic sat_pulse_at(input int target, input logic [3:0] channels);
+    wait_until_edge(target - 1);
+    sts_sat = channels;
+    @(negedge clk);
+    sts_sat = 4'd0;
+  endtask
+
+  task automatic chirp_at(input int target);
+    wait_until_edge(target - 1);
+    chirp_start = 1'b1;
+    @(negedge clk);
+    chirp_start = 1'b0;
+  endtask
+
+  // Both the device, as the partitions capture it, and the reference model
+  task automatic expect_frames(input string name, input int want [$]);
+    checks += 2;
+    if (captured_tap_clr != want) begin
+      errors++;
+      $display("EXPECT %s: tap_clr captured in frames %p, expected %p", name, captured_tap_clr, want);
+    end
+    if (tap_clr_frames != want) begin
+      errors++;
+      $display("EXPECT %s: model sets tap_clr in frames %p, expected %p", name, tap_clr_frames, want);
+    end
   endtask
 
   // SCENARIOS
@@ -535,6 +609,140 @@ module frame_ctrl_tb;
     expect_equal("counters after reset", relock_count, 0);
     wait_edges(200);
 
+    // RELEASE 2.1: SAT FROM MASKED CHANNELS
+    // Bus-side writes take effect at a bus_clk edge W: sat_q at W still uses
+    // the old mask. A W1C performed at C is applied at C + 1, where a set from
+    // the pulse sampled at C wins.
+    wait_edges(20);
+    for (int setting = 0; setting < 2; setting++)
+      for (int offset = -1; offset <= 2; offset++) begin
+        automatic int channel = (offset + 1 + 2 * setting) % 4;
+        automatic int write_edge = next_bus_edge(edge_count + 12);
+        automatic bit want = setting ? (offset >= 1) : (offset <= 0);
+        clear_events_at(write_edge - 8, 4'b0010);
+        mask_at(write_edge - 6, setting ? ~(4'd1 << channel) : 4'hF);
+        fork
+          mask_at(write_edge, setting ? 4'hF : ~(4'd1 << channel));
+          sat_pulse_at(write_edge + offset, 4'd1 << channel);
+        join
+        wait_until_edge(write_edge + 6);
+        expect_equal($sformatf("SAT, bit %0d %s at %0d, pulse at W %s %0d", channel, setting ? "set" : "cleared",
+                               write_edge, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset),
+                     events[1], want);
+      end
+
+    // Pulse, CH_MASK write and W1C at one bus_clk edge P: the pulse uses the
+    // old mask and its set wins over the clear. A pulse at P + 1 uses the new
+    // mask and comes after the clear.
+    for (int kind = 0; kind < 4; kind++) begin
+      automatic bit setting = kind % 2;
+      automatic int late = kind / 2;
+      automatic int meet_edge = next_bus_edge(edge_count + 12);
+      automatic bit want = setting ? late : !late;
+      mask_at(meet_edge - 6, setting ? 4'b1011 : 4'hF);
+      fork
+        mask_at(meet_edge, setting ? 4'hF : 4'b1011);
+        clear_events_at(meet_edge, 4'b0010);
+        sat_pulse_at(meet_edge + late, 4'b0100);
+      join
+      wait_until_edge(meet_edge + 6);
+      expect_equal($sformatf("SAT, pulse at P + %0d, W1C and CH_MASK bit 2 %s at P", late, setting ? "set" : "cleared"),
+                   events[1], want);
+    end
+
+    // Every single channel masked, the others saturating or not, and all four
+    for (int channel = 0; channel < 4; channel++)
+      for (int others = 0; others < 2; others++) begin
+        automatic int write_edge = next_bus_edge(edge_count + 12);
+        automatic bit [3:0] pulses = others ? 4'hF : 4'd1 << channel;
+        clear_events_at(write_edge, 4'b0010);
+        mask_at(write_edge + 2, ~(4'd1 << channel));
+        sat_pulse_at(write_edge + 6, pulses);
+        wait_until_edge(write_edge + 10);
+        expect_equal($sformatf("SAT with channel %0d masked, pulses %b", channel, pulses), events[1], others);
+      end
+    clear_events_at(next_bus_edge(edge_count + 4), 4'b0010);
+    mask_at(next_bus_edge(edge_count + 4), 4'h0);
+    repeat (8) begin
+      sat_pulse_at(edge_count + 3, 4'($urandom_range(1, 15)));
+      wait_edges(2);
+    end
+    expect_equal("SAT with every channel masked", events[1], 0);
+    mask_at(next_bus_edge(edge_count + 4), 4'hF);
+
+    // RELEASE 2.1: TAP CLEAR WHEN THE CANCELLER IS TURNED BACK ON
+    // A CANC_EN write performed at B - 1 counts for the boundary B, one at B
+    // for B + 96. The first lock has c0 even, so B - 1 is a bus_clk edge.
+    chirp_clr <= 1'b1;
+    set_run(1'b0);
+    wait_edges(4);
+    set_run(1'b1);
+    run_edge = edge_count;
+    c0 = run_edge + 200 + (run_edge % 2);
+    tap_clr_frames.delete();
+    captured_tap_clr.delete();
+    fork
+      stream(c0, 8 * 13, 0, 0);
+      begin
+        en_at(c0 + 96 * 3 - 1, 1'b0);
+        en_at(c0 + 96 * 5 - 1, 1'b1);
+        en_at(c0 + 96 * 6 - 1, 1'b0);
+        chirp_at(c0 + 96 * 7 - 20);
+        en_at(c0 + 96 * 7 - 1, 1'b1);
+        en_at(c0 + 96 * 9 + 11, 1'b0);
+        en_at(c0 + 96 * 9 + 51, 1'b1);
+        chirp_at(c0 + 96 * 10 + 30);
+        en_at(c0 + 96 * 12 - 1, 1'b0);
+      end
+    join
+    expect_equal("lock edge, resume run", m_c0, c0);
+    expect_frames("resume at B - 1, chirp and resume, toggle within a frame, chirp alone", '{5, 7, 11});
+
+    // RUN restart with CANC_EN set while stopped: no tap clear in frame 0.
+    // The second lock has c0 odd, so B is a bus_clk edge.
+    set_run(1'b0);
+    wait_edges(6);
+    @(posedge bus_clk);
+    canc_en <= 1'b1;
+    set_run(1'b1);
+    run_edge = edge_count;
+    c0 = run_edge + 201 - (run_edge % 2);
+    tap_clr_frames.delete();
+    captured_tap_clr.delete();
+    fork
+      stream(c0, 8 * 7, 0, 0);
+      begin
+        en_at(c0 + 96 * 2, 1'b0);
+        en_at(c0 + 96 * 4, 1'b1);
+      end
+    join
+    expect_equal("lock edge, restart", m_c0, c0);
+    expect_frames("CANC_EN set while stopped, then writes at B", '{5});
+
+    // CANC_EN set at c0 - 1, the last loading edge, and at c0
+    for (int late = 0; late < 2; late++) begin
+      en_at(next_bus_edge(edge_count + 4), 1'b0);
+      set_run(1'b0);
+      wait_edges(6);
+      set_run(1'b1);
+      run_edge = edge_count;
+      c0 = run_edge + 200 + (run_edge + late) % 2;
+      tap_clr_frames.delete();
+      captured_tap_clr.delete();
+    captured_tap_clr.delete();
+      fork
+        stream(c0, 8 * 3, 0, 0);
+        en_at(c0 - 1 + late, 1'b1);
+      join
+      expect_equal("lock edge, CANC_EN at the lock", m_c0, c0);
+      if (late)
+        expect_frames("CANC_EN set at c0", '{1});
+      else
+        expect_frames("CANC_EN set at c0 - 1", '{0});
+    end
+    chirp_clr <= 1'b0;
+    wait_edges(200);
+
     // RANDOM TRAFFIC: grid with gaps and jitter, chirps, RUN pulses
     for (int block = 0; block < 12; block++) begin
       int phase;
@@ -547,7 +755,7 @@ module frame_ctrl_tb;
       canc_en <= $urandom_range(0, 1);
       mu <= 4'($urandom);
       delta <= 16'($urandom);
-      sts_sat <= ($urandom_range(0, 9) == 0) ? 4'b0100 : 4'b0000;
+      sts_sat <= ($urandom_range(0, 4) == 0) ? 4'($urandom) : 4'b0000;
       fork
         for (int n = 0; n < length; n++) begin
           automatic int jitter = ($urandom_range(0, 7) == 0) ? $urandom_range(1, 11) : 0;
@@ -561,6 +769,13 @@ module frame_ctrl_tb;
             wait_edges($urandom_range(1, 4));
             chirp_start = 1'b0;
           end
+        end
+        repeat ($urandom_range(2, 6)) begin
+          wait_edges($urandom_range(10, 100));
+          if ($urandom_range(0, 1))
+            mask_at(next_bus_edge(edge_count + 2), 4'($urandom));
+          else
+            clear_events_at(next_bus_edge(edge_count + 2), 4'($urandom));
         end
       join
       if ($urandom_range(0, 3) == 0) begin
