@@ -11,7 +11,7 @@ set sdc_shift [expr {$sdc_mode in {shift shift_aged}}]
 set sdc_aged [expr {$sdc_mode in {func_aged shift_aged ""}}]
 
 # CLOCK clk
-set clk_period [expr {$sdc_shift ? 40.0 : 7.35}]
+set clk_period [expr {$sdc_shift ? 40.0 : 6.667}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.35,
-      "target_ns": 7.35
+      "period_ns": 6.667,
+      "target_ns": 6.667
     }
   ],
   "reset": {

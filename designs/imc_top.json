@@ -29,13 +29,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.35,
-      "target_ns": 7.35
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "bus_clk",
-      "period_ns": 14.7,
-      "target_ns": 14.7
+      "period_ns": 13.334,
+      "target_ns": 13.334
     }
   ],
   "reset": {
