@@ -5,7 +5,7 @@ SIM_DIR := build/tb
 SIM_RUNS := workload chirp offgrid fullscale relock reset_clk reset_bus reset_both axi coef adapt mask
 RUN ?= $(SIM_RUNS)
 SIM_SEED ?= 1
-PERIOD_NS ?= 7.35
+PERIOD_NS ?= 6.667
 
 # SOURCES
 SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
