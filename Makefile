@@ -75,15 +75,15 @@ $(eval $(call stamp,$(CHAN)/4_gplace.sha,$(CHAN)/3_grid.odb $(FLOW_COMMON) flow/
 $(CHAN)/4_gplace.odb: $(CHAN)/4_gplace.sha
 	$(call layout,imc_chan,flow/place_global.tcl,$(CHAN)/4_gplace.log)
 
-$(eval $(call stamp,$(CHAN)/5_place.sha,$(CHAN)/4_gplace.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/place_detail.tcl constraints/imc_chan.sdc))
+$(eval $(call stamp,$(CHAN)/5_place.sha,$(CHAN)/4_gplace.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/place_detail.tcl constraints/imc_chan.sdc $(LAYOUT_HOOKS)))
 $(CHAN)/5_place.odb: $(CHAN)/5_place.sha
 	$(call layout,imc_chan,flow/place_detail.tcl,$(CHAN)/5_place.log)
 
-$(eval $(call stamp,$(CHAN)/6_cts.sha,$(CHAN)/5_place.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/cts.tcl flow/trunk_imc_chan.tcl constraints/imc_chan.sdc))
+$(eval $(call stamp,$(CHAN)/6_cts.sha,$(CHAN)/5_place.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/cts.tcl flow/macro_skew.tcl flow/trunk_imc_chan.tcl constraints/imc_chan.sdc $(LAYOUT_HOOKS)))
 $(CHAN)/6_cts.odb: $(CHAN)/6_cts.sha
 	$(call layout,imc_chan,flow/cts.tcl,$(CHAN)/6_cts.log)
 
-$(eval $(call stamp,$(CHAN)/7_groute.sha,$(CHAN)/6_cts.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/route_global.tcl constraints/imc_chan.sdc))
+$(eval $(call stamp,$(CHAN)/7_groute.sha,$(CHAN)/6_cts.odb $(FLOW_COMMON) flow/imc_chan.tcl flow/route_global.tcl constraints/imc_chan.sdc $(LAYOUT_HOOKS)))
 $(CHAN)/7_groute.odb: $(CHAN)/7_groute.sha
 	@mkdir -p $(CHAN)/reports
 	$(call layout,imc_chan,flow/route_global.tcl,$(CHAN)/7_groute.log)
@@ -151,15 +151,15 @@ $(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(VIEW_FILES) $(FLOW_C
 $(TOP)/4_gplace.odb: $(TOP)/4_gplace.sha
 	$(call layout,imc_top,flow/place_global.tcl,$(TOP)/4_gplace.log)
 
-$(eval $(call stamp,$(TOP)/5_place.sha,$(TOP)/4_gplace.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_detail.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/5_place.sha,$(TOP)/4_gplace.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_detail.tcl constraints/imc_top.sdc $(LAYOUT_HOOKS)))
 $(TOP)/5_place.odb: $(TOP)/5_place.sha
 	$(call layout,imc_top,flow/place_detail.tcl,$(TOP)/5_place.log)
 
-$(eval $(call stamp,$(TOP)/6_cts.sha,$(TOP)/5_place.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/cts.tcl flow/trunk_imc_top.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/6_cts.sha,$(TOP)/5_place.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/cts.tcl flow/trunk_imc_top.tcl constraints/imc_top.sdc $(LAYOUT_HOOKS)))
 $(TOP)/6_cts.odb: $(TOP)/6_cts.sha
 	$(call layout,imc_top,flow/cts.tcl,$(TOP)/6_cts.log)
 
-$(eval $(call stamp,$(TOP)/7_groute.sha,$(TOP)/6_cts.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/route_global.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/7_groute.sha,$(TOP)/6_cts.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/route_global.tcl constraints/imc_top.sdc $(LAYOUT_HOOKS)))
 $(TOP)/7_groute.odb: $(TOP)/7_groute.sha
 	@mkdir -p $(TOP)/reports
 	$(call layout,imc_top,flow/route_global.tcl,$(TOP)/7_groute.log)

@@ -29,6 +29,7 @@ foreach {early reference} $balanced_clocks {
     puts [format "%s held back by %d buffers, %.3f ns from %s" $early [llength $chain] $gap $reference]
     if {[llength $chain]} { set_dont_touch [get_cells $chain] }
 }
+if {[info exists macro_skew_max]} { source flow/macro_skew.tcl }
 detailed_placement
 
 # TRUNK RULE
@@ -45,6 +46,7 @@ puts "trunk nets: [llength $trunk]"
 # The SDC is read again so that the port delays count from the tree's mean arrival.
 read_constraints
 set_propagated_clock [all_clocks]
+run_hook repair_options
 aim_at_signoff
 estimate_parasitics -placement
 report_clock_skew

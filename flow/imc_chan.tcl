@@ -63,3 +63,11 @@ set antenna_margin 20
 
 # FINISH
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# SRAM CLOCK ADVANCE
+set macro_skew_max 0.6                  ;# ns, at most about two tree levels
+set macro_hold_margin 0.3               ;# ns of read hold kept at the fast corner
+set macro_skew_cell sg13g2_buf_8
+set macro_skew_buffers sg13g2_buf_*
+set macro_skew_inverters sg13g2_inv_*
+set macro_skew_inverter sg13g2_inv_8

@@ -56,6 +56,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
+run_hook repair_options
 global_route -start_incremental
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
