@@ -18,13 +18,13 @@ Top ports (``imc_top``)
      - 1
      -
      - east
-     - processing clock, 136 MHz
+     - processing clock, 150 MHz (136 MHz in releases 1.0 to 2.1)
    * - ``bus_clk``
      - in
      - 1
      -
      - east
-     - bus clock, 68 MHz, rises with every other rising edge of ``clk``
+     - bus clock, 75 MHz, rises with every other rising edge of ``clk``
    * - ``rst_n``
      - in
      - 1

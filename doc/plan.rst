@@ -32,10 +32,10 @@ Clocks and resets
      - period
      - use
    * - ``clk``
-     - 7.35 ns (136 MHz)
+     - 6.667 ns (150 MHz)
      - all signal processing, partitions and top
    * - ``bus_clk``
-     - 14.7 ns (68 MHz)
+     - 13.334 ns (75 MHz)
      - AXI4-Lite slave and the configuration registers
 
 ``bus_clk`` is a synchronous divide-by-two of ``clk`` made outside the block:
@@ -191,6 +191,8 @@ is:
 .. include:: plan/top.rst
 
 .. include:: plan/floorplan.rst
+
+.. include:: plan/timing.rst
 
 .. include:: plan/eco.rst
 

@@ -1,0 +1,199 @@
+Timing at 150 MHz
+-----------------
+
+Release 3.0 is the 150 MHz grade of the block. ``clk`` runs at 6.667 ns and
+``bus_clk`` at 13.334 ns, still a synchronous divide-by-two of ``clk``.
+Setup is signed off at the slow corner with 5% OCV, the aging derate of
+1.092 and 0.22 ns of uncertainty, in ``func`` and ``func_aged``, and hold at
+the fast corner, fresh and with the aged clock network, with 0.05 ns. Scan
+shift stays at 25 MHz. The port delays keep their values in ns, because the
+SoC side of each path is a flop and a wire. The grade covers the 136 MHz grade
+of release 2.1: a setup path there has 0.683 ns more period, and hold does not
+depend on the period.
+
+Every figure given in cycles stands: 12 cycles per sample (12.5 MSPS per
+channel at 150 MHz), 1,024 cycles from input to output on all four channels,
+and the normalized error no more than 4 cycles after a subband's last filter
+product. The schedule has no stage to spare, so we first look for the time in
+the clock tree and the layout, and cut a path in the RTL only where the
+schedule has a free cycle.
+
+Period budget
+~~~~~~~~~~~~~
+
+A path between registers of ``clk`` has 6.667 - 0.22 = 6.447 ns at the slow
+corner in ``func_aged`` for clock-to-output, logic, wire, setup and the skew
+between its launching and capturing clocks. Any path that had less than
++0.683 ns at 7.35 ns fails at 6.667 ns unless it gains the difference.
+
+The release 2.0 layouts (unchanged in release 2.1) give the starting point.
+Sign-off read +0.349 ns for the partition and +0.679 ns for the top in
+``func_aged`` (run 29). Sign-off reads the slow corner on max RC, so the
+layout flow's own timer, which extracts with the kit's nominal rules, reads
+the same partition about 0.15 ns better (+0.499 ns for the same worst path,
+run 30). We sort every endpoint below +1.2 ns by the unit of its start and
+end point with the flow's timer on the rebuilt release 2.0 layouts, and
+count 0.15 ns on top of the 0.683 ns as the gain that each class needs.
+
+.. list-table:: Path classes at 6.667 ns, ``func_aged``, slow corner
+   :header-rows: 1
+
+   * - class
+     - worst at 7.35 ns (run 30)
+     - gain needed
+     - fix
+   * - SRAM reads into their landing flops: taps (``u_mem_tap``), synthesis
+       history (``u_mem_syn``), reference lines (``u_mem_ref``), analysis
+       history (``u_mem_ana``)
+     - +0.499, +0.553, +0.589, +0.671 ns
+     - 0.334, 0.280, 0.244, 0.162 ns
+     - clock advance of the SRAM's clock pin
+   * - paths into the SRAMs (address, data, enables)
+     - above +1.2 ns
+     - none
+     - they pay for the advance
+   * - FFT multiplier in ``hbrot`` (set select into the product registers)
+     - +0.552 ns
+     - 0.281 ns
+     - repair at every stage, see below
+   * - FFT butterfly, set select into the difference register
+       (``u_fft16.inv_select`` to ``diff_*``), release 2.0's worst path in
+       sign-off (+0.349 ns)
+     - +0.604 ns
+     - 0.229 ns
+     - repair
+   * - polyphase MACs (``u_seq.phase`` and ``u_afb.sample_q`` to
+       ``u_mac.product_*``)
+     - +0.583 ns
+     - 0.250 ns
+     - repair
+   * - NLMS lane: operand select into the multipliers, squares, terms
+     - +0.567 ns (``sq_index`` to ``square``)
+     - 0.266 ns
+     - repair
+   * - error-to-update turn (four stages, one cycle each)
+     - above +0.75 ns for every stage
+     - up to 0.08 ns
+     - repair
+   * - top: ``rst_n`` synchronizer into the partitions' ``rst_n`` pins
+     - +0.676 ns
+     - 0.157 ns
+     - repair on the top
+   * - top: detector sums (``u_ifd``)
+     - +0.880 ns
+     - none
+     -
+   * - top: ``bus_clk`` to ``clk`` crossings (``u_axil_regs`` to ``u_ifd``)
+     - +0.912 ns (sign-off, flat: +0.789 ns)
+     - none, +0.106 ns left before repair
+     - ``bus_clk`` balance as before, see below
+   * - top: coefficient broadcast and configuration (up to about 1.7 mm)
+     - +1.337 ns (``slot_phase`` to the prefetch registers)
+     - none
+     -
+   * - top: output registers to the east pins
+     - +1.843 ns (``out0_valid``)
+     - none
+     -
+
+SRAM read paths
+~~~~~~~~~~~~~~~
+
+An SRAM read is the tightest class. The read port's clock-to-output in the
+kit's slow view is 5.836 ns with the aging derate and OCV at a clock slew of
+0.09 ns and 23 fF of load. With the scan flop's setup of 0.343 ns and the
+0.22 ns of uncertainty, 6.399 ns of the period are gone, which leaves
+0.268 ns for the buffers on the data net and for the skew between the SRAM's
+clock pin and its landing flops. In release 2.0 the tap read's buffers and wire took
+0.339 ns, and its clock pin was reached 0.203 ns after the landing flop's
+clock with OCV on the tree, 0.113 ns after the credit for the common part
+of the tree. The read therefore needs its clock pin clocked
+early by about 0.3 to 0.5 ns.
+
+The inputs of a macro can take that. The macro's own setup is negative in the
+kit's slow view (-1.27 to -0.07 ns on the address pins over its table),
+and the paths into each port had between +1.1 and +3.8 ns of slack at
+6.667 ns before the advance (run 31). The advance is planned per clock pin in
+the clock-tree stage, after the tree is built and before timing repair:
+
+- Every clock pin of every SRAM is found by query (``A_CLK`` and ``B_CLK``,
+  which the kit times on their own, with no check between the two).
+- For each pin we take the worst setup slack of the paths from the pin (the
+  read), of the paths into its port, and the worst hold slack of the read at
+  the fast corner. The wanted advance is half the gap between the two setup
+  slacks, so that the two sides end equal. It is bounded by 0.6 ns, about
+  two levels of the tree, and by the read hold less 0.3 ns.
+- The pin gets a ``sg13g2_buf_8`` of its own beside it, hung on the tree net
+  whose arrival gives the largest advance within the wanted one. A net at the
+  library's fanout limit of 8 gives way to the nearest net of the same parent.
+  An inverted net of the tree takes an ``sg13g2_inv_8`` instead. The trunk
+  is never used.
+
+The flow's SDC applies the aged derate to the clock cells at the fast corner
+too, so the hold bound holds for the aged clock network as well as the fresh
+one. The read hold at the fast corner was +1.76 to +1.89 ns before the
+advance, so the hold bound does not bind, and the 0.6 ns limit and the
+paths into the macro do.
+
+Logic paths
+~~~~~~~~~~~
+
+The other classes of the partition need 0.23 to 0.28 ns. They are all
+single-cycle paths in the frame schedule, which has no free cycle around
+them: the FFT's multiplier is shared by the butterflies and the half-bin
+rotation, the MACs take one product per cycle, and the error-to-update turn
+has exactly the four cycles that the specification allows. A register added
+to any of them moves the schedule.
+
+Run 30 placed and routed the release 2.0 RTL at 6.667 ns with the release 2.0
+flow. Placement left 169 endpoints below zero, all but two on SRAM reads.
+The repair after the clock tree then stopped early: it judged the clock out
+of reach because of the SRAM reads and left 785 endpoints failing, and the
+routed layout read -0.117 ns (TNS -9.1 ns) on the flow's timer, with every
+logic class between -0.11 and +0.30 ns. Run 31 added the SRAM clock advance
+and set the repair to carry on to every endpoint within reach when the worst
+stays missed, with its longer rounds. The same RTL then routed at +0.439 ns on
+the flow's timer, and sign-off's timing read +0.386 ns setup and +0.081 ns
+hold in every mode. The RTL therefore keeps its schedule, and no path is cut.
+
+Top level
+~~~~~~~~~
+
+The top's paths of run 30 all have more than the 0.683 ns, but for the
+reset into the partitions (+0.676 ns), which the top's repair buffers. The
+broadcast and configuration nets, up to about 1.7 mm, start from registers
+and keep their 2.2 ns partition budget, which was derived in ns (0.5 ns clock
+to output, 1.2 ns of repeated wire and 0.3 ns of skew). At 6.667 ns that is
+33% of the period and leaves 4.25 ns inside the partition.
+
+Crossings between ``clk`` and ``bus_clk`` keep one ``clk`` period in each
+direction, since a ``bus_clk`` edge always coincides with a ``clk`` edge. In
+release 2.1 the worst ``bus_clk`` to ``clk`` setup margin was 0.789 ns and
+the hold margin 0.263 ns. The setup margin drops by 0.683 ns to 0.106 ns
+before repair, and the hold margin does not change. The ``bus_clk`` tree is
+still held back to the mean arrival of ``clk`` within one buffer (0.12 ns),
+so the skew between the two trees stays within that step.
+
+The outputs keep 6.667 - 3.7 = 2.967 ns of the period, less the 0.22 ns of
+uncertainty, from the mean clock arrival at the port registers. The output
+registers are on the same tree as the rest of the top, within 0.3 ns of its
+mean arrival as sign-off requires, and the path from ``out_align`` to the
+east pins had +1.843 ns at 7.35 ns, so it keeps +1.16 ns without an early
+branch. An early branch could give the output registers at most the 0.3 ns
+that the port-register rule allows, and it is not needed. The RX inputs keep
+6.667 - 2.9 - 0.22 = 3.547 ns for the wire to the partition and the
+partition's input register, whose own budget at its pin (3.3 ns outside)
+leaves it 3.147 ns. The AXI ports keep 6.734 ns of the bus period less the
+uncertainty, as the ``s_axi`` paths did at 7.35 ns with 8.1 ns.
+
+Outlines
+~~~~~~~~
+
+Synthesis at 6.667 ns gives the partition 548,631 um2 of standard cells with
+scan flops before repair, 2.0% more than at 7.35 ns (538,115 um2). The
+partition keeps its release 2.0 core of 2,834.40 x 506.52 um, which puts the
+starting utilization at 54.0% of the rows, inside the floorplan check's band
+of 50% to 60%. The top is laid out again, and its logic column is now sized
+at 56% with the port buffers, scan port buffers and tie cells counted, which
+placement adds (404 ports and 938 tied pins in run 31), so that the top's
+floorplan check meets its band of 53% to 63%.
