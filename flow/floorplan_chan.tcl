@@ -32,7 +32,14 @@ set row_height 3.78
 set site_width 0.48
 set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
 set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
-puts [format "cell area %.0f um2, keep-outs %.0f um2, core %.2f x %.2f um" $cell_area $keepout_area $core_width $core_height]
+puts [format "cell area %.0f um2, keep-outs %.0f um2, core at the target %.2f x %.2f um" $cell_area $keepout_area $core_width $core_height]
+
+# A fixed core, where one is given, stands in for the derived one.
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+    puts [format "core %.2f x %.2f um, utilization %.3f" $core_width $core_height \
+        [expr {$cell_area / ($core_width * $core_height - $keepout_area)}]]
+}
 
 set x0 [expr {$site_width * $core_margin_sites}]
 set y0 [expr {$row_height * $core_margin_rows}]

@@ -20,6 +20,28 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+# Placement adds a buffer at every switching port and a tie cell at every
+# tied pin, so the column is sized with these counted.
+set ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL}} continue
+    if {[$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]]} { incr ports }
+}
+set tied_pins 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr tied_pins [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+    }
+}
+foreach {count cell} [list $ports $port_buffer_cell $tied_pins $tie_cell] {
+    set master [[ord::get_db] findMaster $cell]
+    set cell_area [expr {$cell_area + $count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts "port buffers $ports, tie cells $tied_pins"
+
 set partition [[ord::get_db] findMaster imc_chan]
 set partition_width [expr {double([$partition getWidth]) / $dbu}]
 set partition_height [expr {double([$partition getHeight]) / $dbu}]

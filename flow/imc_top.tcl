@@ -10,6 +10,8 @@ set pin_layer_h Metal3
 set pin_layer_v Metal4
 set clock_pin_layer Metal5
 set clock_pin_keepout 25.0              ;# um around the clock pins, free of cells
+set port_buffer_cell sg13g2_buf_1       ;# as placement's port buffers
+set tie_cell sg13g2_tielo
 
 # POWER GRID
 set rail_width 0.44

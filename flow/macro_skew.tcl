@@ -18,6 +18,36 @@ proc sink_count {net} {
     llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 }
 
+# A full net gives way to the nearest net driven by a buffer of the same
+# parent, which the tree builder balanced to the same arrival.
+proc sibling_with_room {net pin_iterm} {
+    set driver [driver_iterm $net]
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set inverting [string match $::macro_skew_inverters [[[$driver getInst] getMaster] getName]]
+    lassign [$pin_iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach iterm [$parent getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [string match $::macro_skew_inverters $name] != $inverting} continue
+        if {!$inverting && ![string match $::macro_skew_buffers $name]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set sibling [$output getNet]
+            if {[sink_count $sibling] >= $::cluster_size} continue
+            lassign [$output getAvgXY] found sx sy
+            set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $sibling
+                set best_distance $distance
+            }
+        }
+    }
+    return $best
+}
+
 proc driver_iterm {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -66,8 +96,13 @@ foreach inst [[ord::get_db_block] getInsts] {
         for {set k 1} {$k < [llength $levels]} {incr k} {
             set step [expr {[lindex $levels 1 1] - [lindex $levels $k 1]}]
             if {$step > $wanted} break
-            if {[sink_count [lindex $levels $k 0]] >= $cluster_size} continue
-            lassign [lindex $levels $k] chosen - chosen_inverted
+            lassign [lindex $levels $k] candidate - candidate_inverted
+            if {[sink_count $candidate] >= $cluster_size} {
+                set candidate [sibling_with_room $candidate $clock_iterm]
+                if {$candidate eq ""} continue
+            }
+            set chosen $candidate
+            set chosen_inverted $candidate_inverted
             set advance $step
         }
         puts "[$inst getName]/${port}_CLK arrivals up the tree: [lmap entry $levels {format %.3f%s [lindex $entry 1] [expr {[lindex $entry 2] ? "i" : ""}]}]"
