@@ -3,8 +3,8 @@ Springer-IMC design review
 
 The plan was reviewed against the requirements before design work began,
 again after the first specification, for the channel mask of release 1.1,
-for the area recovery of release 2.0 and for the metal-only ECO of release
-2.1. Each finding below is a case that fails
+for the area recovery of release 2.0, for the metal-only ECO of release
+2.1 and for the 150 MHz timing plan of release 3.0. Each finding below is a case that fails
 on the plan as it then stood. The fix is the one now in the specification.
 The last column names the testbench run (``+test=NAME``), the assertion, the
 project check (a make target) or the layout run that shows the case.
@@ -456,3 +456,59 @@ below failed on that specification, and each fix is now in it.
      - Noted in the ECO section. Full scan and the chain lengths are
        unchanged.
      - ``scan-shift`` through every chain.
+   * - DR-46
+     - The timing plan took the flow-to-sign-off offset from the tap read
+       (0.15 ns), while sign-off's worst path, the FFT butterfly, reads
+       +0.604 ns in the flow against +0.349 ns in sign-off (0.255 ns), so
+       every gain needed was about 0.1 ns short. Run 30's 6.667 ns figures
+       were read as the 7.35 ns ones less 0.683 ns.
+     - lesser
+     - The plan counts 0.255 ns, recomputes each class, and says that a
+       layout built at 6.667 ns is not the 7.35 ns one less the period.
+     - Run 30 (both layouts timed by class), sign-off of the release layouts.
+   * - DR-47
+     - ``bus_clk`` paths and the AXI ports lose 1.366 ns, not 0.683 ns, and
+       were sorted only up to +1.2 ns in the partition's bound.
+     - lesser
+     - A class for every ``bus_clk`` endpoint; the top's endpoints were
+       listed up to +2.0 ns, and none of ``bus_clk`` was below it.
+     - Run 30, sign-off of the top at 6.667 ns.
+   * - DR-48
+     - The ``bus_clk`` to ``clk`` setup margin falls to 0.106 ns, less than
+       the 0.12 ns step of the ``bus_clk`` balance, and any skew between the
+       two clock pins in the SoC comes off it. ``clk`` to ``bus_clk`` had no
+       figure.
+     - serious
+     - The crossing is a class of the top's repair, aiming at 0.25 ns. The
+       integration notes give both directions and bound the pin skew by the
+       margins.
+     - ``make flat-timing`` on the release layouts.
+   * - DR-49
+     - The plan kept the release 2.0 core, but the floorplan script sized the
+       core from the cell area at 53%, which at 6.667 ns gives
+       2,853.60 x 510.30 um.
+     - lesser
+     - The partition's settings fix release 2.0's core (2,834.40 x 506.52 um,
+       54.0% of the rows).
+     - ``make floorplan-check``, run 32.
+   * - DR-50
+     - A tree net at the fanout limit made the SRAM clock advance skip to the
+       next level, and where that level overshot the wanted advance the pin
+       got none, silently. Run 31 also broke the fanout limit of 8 on two
+       tree buffers.
+     - serious
+     - A full net gives way to the nearest net of the same parent. The stage
+       fails when a pin's read misses the setup margin, an advance was wanted
+       and no net gives one.
+     - Run 32 (sign-off's electrical check); the stage seen to fail on run
+       30a's tree with the bound set to 0.05 ns.
+   * - DR-51
+     - ``chirp_start`` and ``rx_valid`` had no budget at 6.667 ns; the
+       floorplan section still gave the 7.35 ns share of the east budget;
+       the reset minimum was stated only at 68 MHz; the plan quoted the
+       port-register rule without macros (0.3 ns), where both levels hold
+       macros (3% or 0.5 ns).
+     - lesser
+     - Corrected in the timing plan, the floorplan section, the top's reset
+       section and the integration notes.
+     - Sign-off's clocks check on both levels.

@@ -265,7 +265,8 @@ two-stage synchronizer in the top. The SDC bounds the wire from each pin to its
 first synchronizer stage to 5.0 ns and checks no hold on it.
 
 - Each reset pin must be held low for at least two ``bus_clk`` cycles
-  (29.4 ns), with both clocks running.
+  (26.7 ns at 75 MHz, 29.4 ns at the 68 MHz of the 136 MHz grade), with
+  both clocks running.
 - The two resets can be applied alone or together.
 - No port accepts a transfer while the logic behind it is in reset.
 

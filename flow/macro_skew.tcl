@@ -107,7 +107,10 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
         puts "[$inst getName]/${port}_CLK arrivals up the tree: [lmap entry $levels {format %.3f%s [lindex $entry 1] [expr {[lindex $entry 2] ? "i" : ""}]}]"
         lappend skew_rows [list [$inst getName]/${port}_CLK $read_slack $write_slack $hold_slack $wanted $advance]
-        if {$chosen eq "" || $advance <= 0.0} continue
+        if {$chosen eq "" || $advance <= 0.0} {
+            if {$wanted > 0.0 && $read_slack < $setup_margin} { error "[$inst getName]/${port}_CLK: read at $read_slack ns and no tree net gives an advance" }
+            continue
+        }
 
         # The new cell stands beside the pin, an inverter where the chosen
         # net is inverted.

@@ -313,8 +313,9 @@ below are for the slow corner with the aged derate of 1.092.
 - The longest broadcast runs about 1 mm and static configuration up to
   1.7 mm, so ``cfg_*`` needs 0.5 + 1.2 + 0.3 of skew = 2.0 ns.
 
-The input and output budget on the east edge is therefore 2.2 ns, 30% of the
-period, which leaves 5.15 ns inside the partition for a pin-to-register path.
+The input and output budget on the east edge is therefore 2.2 ns, 33% of the
+period at 150 MHz, which leaves 4.25 ns inside the partition for a
+pin-to-register path.
 ``rx_i`` and ``rx_q`` are not registered in the top, so theirs is the top's own
 2.9 ns plus the short wire from the die edge and its buffer: 3.3 ns.
 ``rx_valid`` also reaches partitions 0 and 3 from mid-height, about 0.9 mm

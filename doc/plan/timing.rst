@@ -26,14 +26,23 @@ corner in ``func_aged`` for clock-to-output, logic, wire, setup and the skew
 between its launching and capturing clocks. Any path that had less than
 +0.683 ns at 7.35 ns fails at 6.667 ns unless it gains the difference.
 
+Paths between registers of ``bus_clk``, and the AXI ports, lose twice as
+much, 1.366 ns, because the bus period goes from 14.7 to 13.334 ns.
+
 The release 2.0 layouts (unchanged in release 2.1) give the starting point.
 Sign-off read +0.349 ns for the partition and +0.679 ns for the top in
-``func_aged`` (run 29). Sign-off reads the slow corner on max RC, so the
-layout flow's own timer, which extracts with the kit's nominal rules, reads
-the same partition about 0.15 ns better (+0.499 ns for the same worst path,
-run 30). We sort every endpoint below +1.2 ns by the unit of its start and
-end point with the flow's timer on the rebuilt release 2.0 layouts, and
-count 0.15 ns on top of the 0.683 ns as the gain that each class needs.
+``func_aged`` (run 29). We list every endpoint below +1.2 ns in the partition
+and below +2.0 ns in the top with the layout flow's own timer on the rebuilt
+release 2.0 layouts (run 30), sorted by the units of its start and end
+points. The flow extracts with the kit's nominal rules and sign-off with
+max RC, so the flow reads paths better than sign-off by an amount that
+differs from path to path. Sign-off's worst path of the partition, the
+FFT butterfly's set select into the difference register, reads +0.604 ns in
+the flow against +0.349 ns in sign-off, and the tap read +0.499 ns, which is
+also the flow's worst. We therefore count 0.255 ns, the larger offset, on top
+of the 0.683 ns as the gain that each class needs. These are figures of the
+7.35 ns layouts; a layout built at 6.667 ns is synthesized, placed and
+repaired anew, so its figures are not those less 0.683 ns.
 
 .. list-table:: Path classes at 6.667 ns, ``func_aged``, slow corner
    :header-rows: 1
@@ -46,7 +55,7 @@ count 0.15 ns on top of the 0.683 ns as the gain that each class needs.
        history (``u_mem_syn``), reference lines (``u_mem_ref``), analysis
        history (``u_mem_ana``)
      - +0.499, +0.553, +0.589, +0.671 ns
-     - 0.334, 0.280, 0.244, 0.162 ns
+     - 0.439, 0.385, 0.349, 0.267 ns
      - clock advance of the SRAM's clock pin
    * - paths into the SRAMs (address, data, enables)
      - above +1.2 ns
@@ -54,39 +63,51 @@ count 0.15 ns on top of the 0.683 ns as the gain that each class needs.
      - they pay for the advance
    * - FFT multiplier in ``hbrot`` (set select into the product registers)
      - +0.552 ns
-     - 0.281 ns
+     - 0.386 ns
      - repair at every stage, see below
    * - FFT butterfly, set select into the difference register
        (``u_fft16.inv_select`` to ``diff_*``), release 2.0's worst path in
        sign-off (+0.349 ns)
      - +0.604 ns
-     - 0.229 ns
+     - 0.334 ns
      - repair
    * - polyphase MACs (``u_seq.phase`` and ``u_afb.sample_q`` to
        ``u_mac.product_*``)
      - +0.583 ns
-     - 0.250 ns
+     - 0.355 ns
      - repair
    * - NLMS lane: operand select into the multipliers, squares, terms
      - +0.567 ns (``sq_index`` to ``square``)
-     - 0.266 ns
+     - 0.371 ns
      - repair
-   * - error-to-update turn (four stages, one cycle each)
-     - above +0.75 ns for every stage
-     - up to 0.08 ns
+   * - error-to-update turn, one cycle a stage: the last product into the
+       filter sum, the sum into the error register, the error into the
+       operand registers, and the product r e
+     - +0.759 ns into the sum, above +1.2 ns into the error and operand
+       registers, +0.662 ns into the product (the lane's multiplier)
+     - 0.179 and 0.276 ns
+     - repair
+   * - energy squares (``u_nrg``), FFT stage 3 into its working set, and
+       the rotator into the output delay line and the working set
+     - +0.683, +0.700, +0.805 ns
+     - 0.255, 0.238, 0.133 ns
      - repair
    * - top: ``rst_n`` synchronizer into the partitions' ``rst_n`` pins
      - +0.676 ns
-     - 0.157 ns
+     - 0.262 ns
      - repair on the top
    * - top: detector sums (``u_ifd``)
      - +0.880 ns
-     - none
-     -
+     - 0.058 ns
+     - repair on the top
    * - top: ``bus_clk`` to ``clk`` crossings (``u_axil_regs`` to ``u_ifd``)
-     - +0.912 ns (sign-off, flat: +0.789 ns)
-     - none, +0.106 ns left before repair
-     - ``bus_clk`` balance as before, see below
+     - +0.912 ns (flat timing in sign-off's timer, run 27: +0.789 ns)
+     - 0.144 ns for a margin of 0.25 ns
+     - repair on the top, ``bus_clk`` balance as before, see below
+   * - top: every endpoint of ``bus_clk``, the AXI ports among them
+     - above +2.0 ns
+     - none (1.366 ns lost)
+     -
    * - top: coefficient broadcast and configuration (up to about 1.7 mm)
      - +1.337 ns (``slot_phase`` to the prefetch registers)
      - none
@@ -138,7 +159,7 @@ paths into the macro do.
 Logic paths
 ~~~~~~~~~~~
 
-The other classes of the partition need 0.23 to 0.28 ns. They are all
+The other classes of the partition need 0.13 to 0.39 ns. They are all
 single-cycle paths in the frame schedule, which has no free cycle around
 them: the FFT's multiplier is shared by the butterflies and the half-bin
 rotation, the MACs take one product per cycle, and the error-to-update turn
@@ -159,32 +180,66 @@ hold in every mode. The RTL therefore keeps its schedule, and no path is cut.
 Top level
 ~~~~~~~~~
 
-The top's paths of run 30 all have more than the 0.683 ns, but for the
-reset into the partitions (+0.676 ns), which the top's repair buffers. The
-broadcast and configuration nets, up to about 1.7 mm, start from registers
-and keep their 2.2 ns partition budget, which was derived in ns (0.5 ns clock
-to output, 1.2 ns of repeated wire and 0.3 ns of skew). At 6.667 ns that is
-33% of the period and leaves 4.25 ns inside the partition.
+The top's paths of run 30 all have more than the 0.683 ns but the reset into
+the partitions (+0.676 ns), and the detector's sums come within 0.06 ns of
+the offset. The top's repair buffers both. The broadcast and configuration
+nets, up to about 1.7 mm, start from registers and keep their 2.2 ns
+partition budget. That budget was derived in ns (0.5 ns clock to output,
+1.2 ns of repeated wire and 0.3 ns of skew, 2.0 ns with 0.2 ns to spare), so
+it stands at 6.667 ns, where it is 33% of the period and leaves 4.25 ns
+inside the partition.
 
 Crossings between ``clk`` and ``bus_clk`` keep one ``clk`` period in each
-direction, since a ``bus_clk`` edge always coincides with a ``clk`` edge. In
-release 2.1 the worst ``bus_clk`` to ``clk`` setup margin was 0.789 ns and
-the hold margin 0.263 ns. The setup margin drops by 0.683 ns to 0.106 ns
-before repair, and the hold margin does not change. The ``bus_clk`` tree is
-still held back to the mean arrival of ``clk`` within one buffer (0.12 ns),
-so the skew between the two trees stays within that step.
+direction, since every ``bus_clk`` edge coincides with a ``clk`` edge. Both
+directions have 6.667 - 0.22 = 6.447 ns for setup, and hold does not depend
+on the period. In release 2.1 the worst ``bus_clk`` to ``clk`` setup margin
+was 0.789 ns and its hold margin 0.263 ns, and ``clk`` to ``bus_clk`` had
+3.419 ns and 0.200 ns (flat timing, run 27). At 6.667 ns the first setup
+margin drops to 0.106 ns before repair, which is less than the 0.12 ns step
+of the ``bus_clk`` balance, so we treat the crossing as a class for the top's
+repair, with 0.25 ns as the margin to reach. The SoC must keep the skew
+between its ``clk`` and ``bus_clk`` pins below the margins that flat timing
+gives for the release, because that skew comes straight off them. The
+integration notes give both directions.
 
 The outputs keep 6.667 - 3.7 = 2.967 ns of the period, less the 0.22 ns of
 uncertainty, from the mean clock arrival at the port registers. The output
-registers are on the same tree as the rest of the top, within 0.3 ns of its
-mean arrival as sign-off requires, and the path from ``out_align`` to the
-east pins had +1.843 ns at 7.35 ns, so it keeps +1.16 ns without an early
-branch. An early branch could give the output registers at most the 0.3 ns
-that the port-register rule allows, and it is not needed. The RX inputs keep
-6.667 - 2.9 - 0.22 = 3.547 ns for the wire to the partition and the
-partition's input register, whose own budget at its pin (3.3 ns outside)
-leaves it 3.147 ns. The AXI ports keep 6.734 ns of the bus period less the
-uncertainty, as the ``s_axi`` paths did at 7.35 ns with 8.1 ns.
+registers hang on the same tree as the rest of the top. Sign-off holds the
+registers on port paths to the mean arrival within 3% of the period or
+0.5 ns, whichever is larger, in a level that holds macros, as both levels
+do. The path from ``out_align`` to the east pins had +1.843 ns at 7.35 ns,
+so it keeps +1.16 ns, and an early branch for the output registers, which
+could give them at most that 0.5 ns, is not needed.
+
+The inputs keep, of their period less the uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - outside
+     - kept by the block
+     - inside the partition
+   * - ``rx*_i``, ``rx*_q``
+     - 2.9 ns
+     - 3.547 ns
+     - 3.147 ns (3.3 ns at the partition pin)
+   * - ``rx_valid``
+     - 2.9 ns
+     - 3.547 ns, to the partitions and ``frame_ctrl``
+     - 2.647 ns (3.8 ns at the partition pin)
+   * - ``chirp_start``
+     - 3.3 ns
+     - 3.147 ns, to ``frame_ctrl``
+     -
+   * - ``s_axi_*`` inputs and outputs
+     - 6.6 ns
+     - 6.514 ns of the 13.334 ns bus period
+     -
+
+``rx_valid`` runs from the west pin to all four partitions and to
+``frame_ctrl`` in the top column, about 2.9 mm in all. It was above +2.0 ns
+at 7.35 ns (run 30), so it keeps more than 0.6 ns at 6.667 ns.
 
 Outlines
 ~~~~~~~~

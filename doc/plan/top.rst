@@ -235,7 +235,8 @@ domain alone can at most repeat the last clear once, on registers that the
 reset has already cleared.
 
 Minimum length. Each reset pin must be held low for at least two ``bus_clk``
-cycles (29.4 ns) with both clocks running. That is one full cycle of its own
+cycles (26.7 ns at 75 MHz, 29.4 ns at the 68 MHz of the 136 MHz grade)
+with both clocks running. That is one full cycle of its own
 synchronizer's clock with margin for setup and hold, so at least one edge
 samples it low. One such edge is enough, because the synchronizer output then
 stays low for a whole cycle of its clock. The asynchronous registers clear at
