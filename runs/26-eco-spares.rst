@@ -169,24 +169,50 @@ The total wire length grew by 3,616.6 um, of which the two legs across the
 column are 1,553.5 um. ``make mask-diff`` on the final map (the same in run
 27 and in the hand-off of run 28) finds 11 changed layers, Metal1 to
 TopMetal1 and Via1 to TopVia1, all in the top's own cell, and no change in
-any other layer, cell or instance: .. code-block:: text differs 8/0
-Metal1.drawing imc_top 223 differs 10/0 Metal2.drawing imc_top 961 differs
-19/0 Via1.drawing imc_top 117 differs 29/0 Via2.drawing imc_top 344 differs
-30/0 Metal3.drawing imc_top 795 differs 49/0 Via3.drawing imc_top 131
-differs 50/0 Metal4.drawing imc_top 326 differs 66/0 Via4.drawing imc_top 60
-differs 67/0 Metal5.drawing imc_top 100 differs 125/0 TopVia1.drawing
-imc_top 2 differs 126/0 TopMetal1.drawing imc_top 3 Timing of the changed
-endpoints ------------------------------- The flow's timer on extracted
-wires (``func`` and ``func_aged``, the SDC's own derates), slack in ns: ..
-list-table:: :header-rows: 1 * - endpoint - setup slow, ``func`` /
-``func_aged`` - hold fast, ``func`` / ``func_aged`` * -
-``u_frame_ctrl.sat_q/D`` - 4.012 / 3.832 - 0.291 / 0.255 * -
-``u_frame_ctrl.tap_clr/D`` - 2.444 / 2.244 - 0.278 / 0.278 * -
-``u_axil_regs.read_hold[0]/D`` - 4.397 / 4.229 - 0.464 / 0.464 * -
-``u_axil_regs.read_hold[1]/D`` - 4.551 / 4.389 - 0.451 / 0.451 The worst
-path of the top is unchanged (``func_aged`` +0.676 ns in the stage's report,
-+0.679 ns at sign-off). The sign-off figures of the whole top, before and
-after, are in run 27.
+any other layer, cell or instance:
+
+.. code-block:: text
+
+   differs  8/0    Metal1.drawing     imc_top 223
+   differs  10/0   Metal2.drawing     imc_top 961
+   differs  19/0   Via1.drawing       imc_top 117
+   differs  29/0   Via2.drawing       imc_top 344
+   differs  30/0   Metal3.drawing     imc_top 795
+   differs  49/0   Via3.drawing       imc_top 131
+   differs  50/0   Metal4.drawing     imc_top 326
+   differs  66/0   Via4.drawing       imc_top 60
+   differs  67/0   Metal5.drawing     imc_top 100
+   differs  125/0  TopVia1.drawing    imc_top 2
+   differs  126/0  TopMetal1.drawing  imc_top 3
+
+Timing of the changed endpoints
+-------------------------------
+
+The flow's timer on extracted wires (``func`` and ``func_aged``, the SDC's
+own derates), slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup slow, ``func`` / ``func_aged``
+     - hold fast, ``func`` / ``func_aged``
+   * - ``u_frame_ctrl.sat_q/D``
+     - 4.012 / 3.832
+     - 0.291 / 0.255
+   * - ``u_frame_ctrl.tap_clr/D``
+     - 2.444 / 2.244
+     - 0.278 / 0.278
+   * - ``u_axil_regs.read_hold[0]/D``
+     - 4.397 / 4.229
+     - 0.464 / 0.464
+   * - ``u_axil_regs.read_hold[1]/D``
+     - 4.551 / 4.389
+     - 0.451 / 0.451
+
+The worst path of the top is unchanged (``func_aged`` +0.676 ns in the
+stage's report, +0.679 ns at sign-off). The sign-off figures of the whole
+top, before and after, are in run 27.
 
 Not checked here
 ----------------
