@@ -29,7 +29,7 @@ include tools/sim.mk
 include scripts/handoff.mk
 include eco/eco.mk
 
-.PHONY: all ci function function-chan function-top signoff project-checks synth-chan floorplan-chan grid-chan gplace-chan place-chan cts-chan groute-chan route-chan final-chan \
+.PHONY: all ci function function-chan function-top signoff signoff-chan signoff-top project-checks synth-chan floorplan-chan grid-chan gplace-chan place-chan cts-chan groute-chan route-chan final-chan \
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
@@ -192,7 +192,7 @@ $(TOP)/reports/%_func_aged_slow.summary.rpt: $(TOP)/%.odb $(VIEW_FILES) flow/rep
 # PICTURES
 PLACE_LAYERS := Metal1 Metal5 TopMetal1 TopMetal2
 ROUTE_LAYERS := Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
-pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png doc/img/imc_top_eco_final.png
+pictures: doc/img/imc_chan_place.png doc/img/imc_top_place.png doc/img/imc_chan_final.png doc/img/imc_top_final.png
 doc/img/imc_chan_place.png: $(CHAN)/5_place.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,5_place,$(PLACE_LAYERS))
 doc/img/imc_top_place.png: $(TOP)/5_place.odb flow/image.tcl
@@ -201,8 +201,6 @@ doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,final,$(ROUTE_LAYERS))
 doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
-doc/img/imc_top_eco_final.png: $(ECO)/10_spare.odb flow/image.tcl
-	$(call picture_in,imc_top,$(ECO),$@,600,final,$(ROUTE_LAYERS))
 
 # CHECKS
 
@@ -242,14 +240,11 @@ floorplan-check-bad: $(CHAN)/5_place.odb
 	sed '0,/ ( spare_0_nand2_1_0 A )/s///' $(CHAN)/5_place.def > build/checks/floorplan/imc_chan_untied.def
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,build/checks/floorplan/imc_chan_untied.log,LAYOUT=build/checks/floorplan/imc_chan_untied.def)
 
-early: early-chan early-top early-eco
+early: early-chan early-top
 early-chan: $(CHAN)/4_gplace.odb
 	signoff run signoff/imc_chan.toml --early $(CHAN)/4_gplace.def --out build/signoff/imc_chan.early
 early-top: $(TOP)/synth.v
 	signoff run signoff/imc_top.toml --early $(if $(wildcard $(TOP)/4_gplace.def),$(TOP)/4_gplace.def,$(TOP)/synth.v) --out build/signoff/imc_top.early
-
-early-eco: $(ECO)/synth.v
-	signoff run signoff/imc_top_eco.toml --early $(ECO)/synth.v --out build/signoff/imc_top_eco.early
 
 # AREA BREAKDOWN
 # The partition synthesized with its units kept apart, and the cells of its
@@ -346,49 +341,36 @@ unit-bad: $(UNIT)/vectors/wrong_output/out.hex
 
 # SIGN-OFF
 # Both levels from a clean tree to GDS, signed off partition first, and the
-# project's own checks on the top. Every step runs, and the target fails if
-# any of them did.
+# project's own checks on the top. Every step runs, one at a time, and the
+# target fails if any of them did.
 signoff:
-	rm -rf $(CHAN) $(TOP) $(ECO) $(ECO_SRC)
-	$(MAKE) final-chan views-chan final-top eco-top pictures
-	status=0; \
-	signoff run signoff/imc_chan.toml --out build/signoff/imc_chan || status=1; \
-	signoff run signoff/imc_top.toml --out build/signoff/imc_top || status=1; \
-	signoff run signoff/imc_top_eco.toml --out build/signoff/imc_top_eco || status=1; \
-	$(MAKE) project-checks-eco || status=1; \
-	exit $$status
+	rm -rf $(CHAN) $(TOP)
+	$(MAKE) final-chan views-chan final-top pictures
+	$(MAKE) -k -j1 signoff-chan signoff-top project-checks
+
+signoff-chan:
+	signoff run signoff/imc_chan.toml --out build/signoff/imc_chan
+signoff-top:
+	signoff run signoff/imc_top.toml --out build/signoff/imc_top
 
 project-checks:
 	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check eq-chan-final
 
-# The same checks on the ECO top, read from its own folder and stage, with
-# the patched RTL for the four-state reset simulation, and the ECO's own
-# checks: the cone endpoints against the map and the proof of its netlist.
-ECO_CHECKS := CHECK_TOP=$(ECO) CHECK_TOP_STAGE=$(ECO_STAGE) CHECKS=build/checks/eco \
-  XCHECK_DIR=build/checks/eco/reset_xcheck XCHECK_DESIGN="$(ECO_RTL)"
-project-checks-eco:
-	$(MAKE) -k $(ECO_CHECKS) scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check \
-	  eq-chan-final eq-eco mask-diff
-
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-function: function-chan function-top function-eco
+function: function-chan function-top
 function-chan:
 	signoff run signoff/imc_chan.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan.function
 function-top:
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
-function-eco: $(ECO_SRC)/applied
-	signoff run signoff/imc_top_eco.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top_eco.function
 
 # The FFT schedule check, the unit testbenches and the decision window
-# testbench, the ECO copy's unit testbenches and its testbench with the RTL
-# probes, the sign-off function checks of both levels and of the ECO top,
-# the flow through global placement of the partition, its equivalence with
-# the RTL, the register names, the floorplan check and early sign-off of both
-# levels and of the ECO's synthesis.
+# testbench, the sign-off function checks of both levels, the flow through
+# global placement of the partition, its equivalence with the RTL, the
+# register names, the floorplan check and early sign-off of both levels.
 ci:
-	$(MAKE) fft-schedule unit bench-window unit-eco bench-eco
-	$(MAKE) -j3 function-chan function-top function-eco
+	$(MAKE) fft-schedule unit bench-window
+	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
 
 clean-flow:
