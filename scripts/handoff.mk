@@ -12,14 +12,13 @@ HANDOFF_TOLERANCE := 0.010
 HANDOFF_AGREEMENT := 0.001                 # reference timing against sign-off
 
 # LAYOUTS
-# Release 2.1 hands off the metal-only ECO of the top, with its own sign-off
-# run, and the release 2.0 partition. Another layout of imc_top (release 2.0
-# is build/imc_top at 9_final) can be set with the four variables below. Flat
-# timing and the trunk reports are those of the project checks of that top.
-HANDOFF_TOP ?= build/imc_top_eco
-HANDOFF_TOP_STAGE ?= 10_spare
-HANDOFF_TOP_SIGNOFF ?= build/signoff/imc_top_eco/report.json
-HANDOFF_CHECKS ?= build/checks/eco
+# The final layouts of both levels. Another layout of imc_top, such as an
+# ECO top, can be set with the four variables below. Flat timing and the
+# trunk reports are those of the project checks of that top.
+HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP_STAGE ?= 9_final
+HANDOFF_TOP_SIGNOFF ?= build/signoff/imc_top/report.json
+HANDOFF_CHECKS ?= build/checks
 handoff_dir = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP),build/$(1))
 handoff_stage = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP_STAGE),9_final)
 handoff_layout = $(call handoff_dir,$(1))/$(call handoff_stage,$(1)).odb
@@ -49,7 +48,7 @@ HANDOFF_READBACK := $(subst :,_,$(HANDOFF_VIEWS))
 HANDOFF_LIB := $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/lib/$(level)_$(subst :,_,$(view)).lib))
 HANDOFF_SPEF := $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(HANDOFF)/spef/$(level)_$(call corner_rc,$(role)).spef))
 HANDOFF_PATHS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_AGED_ROLES:%=$(HANDOFF_WORK)/paths/$(level)_func_aged_%.txt))
-HANDOFF_REPORTS := $(HANDOFF)/reports/aged_timing.txt $(HANDOFF_LEVELS:%=$(HANDOFF)/reports/trunk_%.txt) $(HANDOFF)/reports/mask_changes.txt
+HANDOFF_REPORTS := $(HANDOFF)/reports/aged_timing.txt $(HANDOFF_LEVELS:%=$(HANDOFF)/reports/trunk_%.txt)
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SDC) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_REPORTS)
 
 .PHONY: handoff handoff-gds handoff-netlists handoff-sdc handoff-views handoff-spef handoff-reports handoff-reference handoff-reference-bad handoff-readback handoff-readback-bad
@@ -133,14 +132,6 @@ $(HANDOFF_CHECKS)/trunk/imc_chan.log: $(CHAN)/9_final.odb scripts/trunk_report.t
 	$(MAKE) $(HANDOFF_CHECK_VARS) trunk-report-chan || true
 $(HANDOFF_CHECKS)/trunk/imc_top.log: $(call handoff_layout,imc_top) scripts/trunk_report.tcl
 	$(MAKE) $(HANDOFF_CHECK_VARS) trunk-report-top || true
-
-# The mask layers that differ between the released top and the hand-off's
-# top, from the layer-by-layer comparison of their GDS files.
-$(HANDOFF)/reports/mask_changes.txt: $(TOP)/final.gds $(HANDOFF_TOP)/final.gds scripts/mask_diff.py
-	@mkdir -p $(@D)
-	$(MAKE) start-check
-	$(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(HANDOFF_TOP)/final.gds $(LAYER_PROPERTIES) $@.new
-	mv $@.new $@
 
 $(HANDOFF)/reports/trunk_%.txt: $(HANDOFF_CHECKS)/trunk/%.log
 	@mkdir -p $(@D)
