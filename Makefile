@@ -345,7 +345,7 @@ unit-bad: $(UNIT)/vectors/wrong_output/out.hex
 # target fails if any of them did.
 signoff:
 	rm -rf $(CHAN) $(TOP)
-	$(MAKE) final-chan views-chan final-top pictures
+	$(MAKE) final-chan views-chan final-top pictures bench-cases
 	$(MAKE) -k -j1 signoff-chan signoff-top project-checks
 
 signoff-chan:
@@ -356,12 +356,26 @@ signoff-top:
 project-checks:
 	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check eq-chan-final
 
+# CASES OF THE TESTBENCH
+# The testbench reads its cases from the folder where the release 2.1 copy
+# wrote them, and it is locked, so the committed cases are copied there for
+# every run of it. An ECO's patched copy writes its own cases into the same
+# folder.
+BENCH_CASE_DIR := build/eco/src/tests/cases
+BENCH_CASES := $(patsubst tests/cases/%,$(BENCH_CASE_DIR)/%,$(wildcard tests/cases/*.hex))
+.PHONY: bench-cases
+bench-cases: $(BENCH_CASES)
+$(BENCH_CASE_DIR)/%.hex: tests/cases/%.hex
+	@mkdir -p $(@D)
+	@cp $< $@
+bench bench-verilator: bench-cases
+
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function: function-chan function-top
-function-chan:
+function-chan: bench-cases
 	signoff run signoff/imc_chan.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan.function
-function-top:
+function-top: bench-cases
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
 
 # The FFT schedule check, the unit testbenches and the decision window
