@@ -65,25 +65,16 @@ that runs it on a broken copy of its input, where it must fail.
      - every read finds the result it needs, one use of the shared
        multiplier a cycle, the energy unit's bins in phases 71 to 78
      - every stage in index order (``fft-schedule-bad``)
-   * - ``start-check``
-     - the rebuilt release 2.0 top's GDS against the committed fingerprint
-       of the released one, every cell and layer
-     - no line differs
-     - one shape count of the fingerprint changed (``start-check-bad``)
-   * - ``mask-diff``
-     - the release 2.0 and ECO tops' GDS, layer by layer and cell by cell
-     - only metal and via layers differ, no cell or instance
-     - one poly rectangle added (``mask-diff-bad``)
-   * - ``eq-eco``
-     - the ECO top's netlist against the patched synthesis, register by
-       register
-     - equivalence proved (exit 0)
-     - one used spare NAND gate turned into a NOR gate (``eq-eco-bad``)
-   * - the ECO stage itself
-     - the map's cones against the endpoints of the cone comparison
-     - every endpoint's cone holds a used spare, every mapped cell lies in
-       an endpoint's cone
-     - the map without ``read_hold[0]``'s connection (``eco-map-bad``)
+
+Release 2.1's ECO top had four more checks of its own, which ``make
+signoff`` ran with the others: the start check of the rebuilt release 2.0
+top's GDS against the released one's fingerprint, the mask comparison of the
+two tops, the equivalence of the ECO netlist with the patched synthesis, and
+the ECO stage's check of the map against the cone endpoints. Its patched
+copy also ran the unit testbenches, the testbench with the RTL probes, the
+sign-off function checks and early sign-off in ``make ci``. These targets
+stay in the ECO include for the next change and fail while none is defined
+(the specification's ECO section).
 
 Two more targets run testbenches in the simulator, outside the sign-off
 command, and both are part of ``make ci``:
