@@ -3,19 +3,15 @@ Hand-off
 
 The SoC places ``imc_top`` as one hard block, and ``imc_top`` places the
 partition ``imc_chan`` four times. ``make handoff`` builds the release for
-chip integration in ``build/handoff/``, each level from its layout and its own
-sign-off run. Release 2.1 takes the release 2.0 partition
-(``build/imc_chan/9_final.odb``) and the metal-only ECO of the release 2.0
-top (``build/imc_top_eco/10_spare.odb``), whose files keep the names
-``imc_top.*``. Release 2.0 took the final layouts of both levels. Release
-1.1 took the release 1.0 partition and the layout of ECO 1 on the routed
-release 1.0 top (``build/imc_top_eco/12_eco_final.odb``), whose files kept
-the names ``imc_top.*``. It never
-reruns a layout stage. A missing layout or sign-off report stops the target.
-Nothing in the folder is committed, and a clean checkout rebuilds it.
+chip integration in ``build/handoff/``, each level from its final layout
+(``build/imc_chan/9_final.odb`` and ``build/imc_top/9_final.odb``) and its
+own sign-off run. It never reruns a layout stage. A missing layout or
+sign-off report stops the target. Nothing in the folder is committed, and a
+clean checkout rebuilds it.
 
-The top is chosen by the variables below. The partition always comes from
-``build/imc_chan`` at ``9_final`` with ``build/signoff/imc_chan/report.json``.
+The top can be another layout, chosen by the variables below. The partition
+always comes from ``build/imc_chan`` at ``9_final`` with
+``build/signoff/imc_chan/report.json``.
 
 .. list-table::
    :header-rows: 1
@@ -24,23 +20,28 @@ The top is chosen by the variables below. The partition always comes from
      - default
      - meaning
    * - ``HANDOFF_TOP``
-     - ``build/imc_top_eco``
+     - ``build/imc_top``
      - folder of the top's layout
    * - ``HANDOFF_TOP_STAGE``
-     - ``10_spare``
+     - ``9_final``
      - stage whose database and DEF are read
    * - ``HANDOFF_TOP_SIGNOFF``
-     - ``build/signoff/imc_top_eco/report.json``
+     - ``build/signoff/imc_top/report.json``
      - the top's sign-off report
    * - ``HANDOFF_CHECKS``
-     - ``build/checks/eco``
+     - ``build/checks``
      - project checks of that top, whose flat timing and trunk logs are
        reused while they are newer than both layouts
 
-Release 2.0 and release 1.0 are rebuilt with ``HANDOFF_TOP=build/imc_top``,
-``HANDOFF_TOP_STAGE=9_final``,
-``HANDOFF_TOP_SIGNOFF=build/signoff/imc_top/report.json`` and
-``HANDOFF_CHECKS=build/checks``.
+Releases 1.1 and 2.1 handed off an ECO top with the release partition below
+it: ``HANDOFF_TOP=build/imc_top_eco``, ``HANDOFF_TOP_STAGE=12_eco_final``
+(release 1.1) or ``10_spare`` (release 2.1),
+``HANDOFF_TOP_SIGNOFF=build/signoff/imc_top_eco/report.json`` and
+``HANDOFF_CHECKS=build/checks/eco``. The files kept the names ``imc_top.*``.
+Release 2.1's hand-off also held ``reports/mask_changes.txt``, the
+layer-by-layer comparison of the release 2.0 top's GDS with the ECO top's,
+and its mask set was made of the release 2.0 masks with only the changed
+layers replaced.
 
 Contents
 --------
@@ -81,8 +82,7 @@ Contents
        slow corner, nominal for typical, min RC for fast). The views,
        constraints and path lists of each corner are made from these files.
    * - ``reports/``
-     - ``aged_timing.txt``, ``trunk_imc_chan.txt``, ``trunk_imc_top.txt``,
-       ``mask_changes.txt``
+     - ``aged_timing.txt``, ``trunk_imc_chan.txt``, ``trunk_imc_top.txt``
      - below
    * - ``MANIFEST.txt``
      - the layout, sign-off run and verdict of each level, then every other
@@ -90,18 +90,14 @@ Contents
        built it
      - the file list fails if the folder holds a file that no target built
 
-Changed masks
--------------
+Metal fill and density
+----------------------
 
-``mask_changes.txt`` compares the GDS of the release 2.0 top
-(``build/imc_top/final.gds``) with the hand-off's top, layer by layer and
-cell by cell (``scripts/mask_diff.py``, the same comparison as ``make
-mask-diff``). Each layer of the kit's layer table is marked ``same`` or
-``differs``, the latter with the cells and the number of shapes that
-changed, and a ``fault`` line stands for every difference outside the metal
-and via masks and for any cell or instance that differs. A mask set for
-release 2.1 is made of the release 2.0 masks with only the layers marked
-``differs`` replaced.
+Both levels are delivered without metal fill. Their GDS holds filler cells
+in the standard-cell rows, but no fill shapes on any metal layer, and the
+density rules were not checked (sign-off's DRC of each level notes "density
+was not checked"). The SoC's metal fill must therefore cover the block's
+whole area, and the SoC's density check must include it.
 
 Constraints
 -----------
@@ -235,10 +231,10 @@ It lists the worst setup and hold slack of each mode and
 corner from the sign-off run of each level and from the flat timing of the
 top (``make flat-timing``, slow and fast only, at sign-off's RC corners),
 inside the partitions and across their edge, with the verdict of flat
-timing on the same layouts. For release 2.1 the flat timing and the trunk
-logs are those of the ECO top's project checks (``make
-project-checks-eco``; release 2.0 took the release top's), and are remade with the same settings only when a
-layout is newer. A flat timing that fails is carried, as the
+timing on the same layouts. The flat timing and the trunk logs are those of
+the project checks of the hand-off's top (``make project-checks``, or the
+ECO top's project checks in release 2.1), and are remade with the same
+settings only when a layout is newer. A flat timing that fails is carried, as the
 trunk report is. It then
 lists the ten worst setup endpoints of ``func_aged`` at the slow corner and
 the ten worst hold endpoints at the fast corner of each level, timed in
@@ -362,7 +358,7 @@ Results on the release 2.1 layouts
 
 ``make handoff`` in the working folder of the release run (run 28) built 62
 files and the file list (320 MB) from the partition of release 2.0 and the
-ECO top, with the release run's reports. ``mask_changes.txt`` lists 11
+ECO top, with the release run's reports. Its ``mask_changes.txt`` listed 11
 changed layers, Metal1 to TopMetal1 and Via1 to TopVia1, all in the top's
 own cell, and no other difference. The read-back gives 96 passes and the
 same 3 misses as release 2.0, so ``make handoff`` still fails at its last
