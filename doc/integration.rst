@@ -73,10 +73,12 @@ Release 2.1
 -----------
 
 Release 2.1 is a metal-only change of the release 2.0 top, built from 14 of
-its 80 spare cells. Only the metal and via masks of the top's own cell change
-(Metal1 to TopMetal1, the list is ``reports/mask_changes.txt`` in the
-hand-off); the base layers, every cell and its place, the partition and its
-views are those of release 2.0. For the driver:
+its 80 spare cells. Only the metal and via masks of the top's own cell
+changed, Metal1 to TopMetal1, as listed in ``reports/mask_changes.txt`` of
+that release's hand-off. The base layers, every cell and its place, the
+partition and its views are those of release 2.0. Release 2.1 is rebuilt
+from its own commit (13910e9), and its register changes are part of the RTL
+from release 3.0 on. For the driver:
 
 - ``ID`` reads 0x494D4302, so software tells release 2.1 from 2.0
   (0x494D4301) by its low byte.
@@ -493,6 +495,15 @@ The block's 165.9 mW is the four partitions' 156.3 mW and the top logic's
 9.6 mW. No power figure was computed at the slow or fast corner. With a
 source on the whole of every strap, as run 14 computed it on the release 1.0
 layout, the top grid read 0.055% on VDD.
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill. Its GDS holds filler cells in the
+standard-cell rows of both levels, but no fill shapes on any metal layer,
+and sign-off's DRC of each level did not check the density rules. The SoC's
+metal fill must cover the block's whole area, and the SoC's density check
+must include it.
 
 Corners and derates
 -------------------
