@@ -116,12 +116,12 @@ foreach inst [[ord::get_db_block] getInsts] {
         # net is inverted.
         set block [ord::get_db_block]
         set cell [expr {$chosen_inverted ? $macro_skew_inverter : $macro_skew_cell}]
-        set name [string map {. _} [$inst getName]]_${port}_clock
-        set early [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+        set name [string map {. _} [$inst getName]]_${port}
+        set early [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_early_$name]
         lassign [$clock_iterm getAvgXY] found x y
         $early setLocation $x $y
         $early setPlacementStatus PLACED
-        set early_net [odb::dbNet_create $block $name]
+        set early_net [odb::dbNet_create $block clknet_early_$name]
         $early_net setSigType CLOCK
         $clock_iterm disconnect
         $clock_iterm connect $early_net
