@@ -354,7 +354,8 @@ signoff-top:
 	signoff run signoff/imc_top.toml --out build/signoff/imc_top
 
 project-checks:
-	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check eq-chan-final
+	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check eq-chan-final \
+	  floorplan-check floorplan-check-top
 
 # CASES OF THE TESTBENCH
 # The testbench reads its cases from the folder where the release 2.1 copy
