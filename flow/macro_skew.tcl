@@ -123,6 +123,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         $early setPlacementStatus PLACED
         set early_net [odb::dbNet_create $block clknet_early_$name]
         $early_net setSigType CLOCK
+        set leaf_net [$clock_iterm getNet]
         $clock_iterm disconnect
         $clock_iterm connect $early_net
         foreach iterm [$early getITerms] {
@@ -130,6 +131,13 @@ foreach inst [[ord::get_db_block] getInsts] {
             if {[$iterm isInputSignal]} { $iterm connect $chosen }
         }
         $early setDoNotTouch 1
+
+        # A leaf buffer that drove the pin alone now drives nothing and goes.
+        if {[sink_count $leaf_net] == 0} {
+            set leaf_driver [[driver_iterm $leaf_net] getInst]
+            odb::dbInst_destroy $leaf_driver
+            odb::dbNet_destroy $leaf_net
+        }
     }
 }
 
