@@ -6,6 +6,7 @@
 # read paths at the fast corner less macro_hold_margin.
 estimate_parasitics -placement
 set skew_rows {}
+set left_nets {}
 
 proc pin_slack {delay args} {
     set paths [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args]
@@ -131,13 +132,15 @@ foreach inst [[ord::get_db_block] getInsts] {
             if {[$iterm isInputSignal]} { $iterm connect $chosen }
         }
         $early setDoNotTouch 1
+        lappend left_nets $leaf_net
+    }
+}
 
-        # A leaf buffer that drove the pin alone now drives nothing and goes.
-        if {[sink_count $leaf_net] == 0} {
-            set leaf_driver [[driver_iterm $leaf_net] getInst]
-            odb::dbInst_destroy $leaf_driver
-            odb::dbNet_destroy $leaf_net
-        }
+# A leaf buffer that drove the moved pins alone now drives nothing and goes.
+foreach leaf_net [lsort -unique $left_nets] {
+    if {[sink_count $leaf_net] == 0} {
+        odb::dbInst_destroy [[driver_iterm $leaf_net] getInst]
+        odb::dbNet_destroy $leaf_net
     }
 }
 
