@@ -22,6 +22,15 @@ for {set round 1} {$round <= $trunk_repair_rounds} {incr round} {
         lassign $offender net x0 y0 x1 y1
         dict set reroute [$net getName] $net
         lappend boxes [list [expr {$x0 - $clearance}] [expr {$y0 - $clearance}] [expr {$x1 + $clearance}] [expr {$y1 + $clearance}]]
+
+        # From the second round on, a trunk net that starts at a port gets the
+        # whole corridor from its pin to its cells cleared, since the way out of
+        # the pin may be blocked beyond the narrow wire itself.
+        if {$round > 1 && [llength [$net getBTerms]]} {
+            set box [$net getTermBBox]
+            lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+        }
     }
     foreach net [$block getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
