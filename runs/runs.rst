@@ -564,7 +564,86 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,643,665
      - 6,890
+   * - 30
+     - dc3057f
+     - imc_chan
+     - routed at 7.35 ns, flow's timer by class
+     - +0.499
+     - 0.000
+     - +0.108
+     - 0
+     -
+     - 1,435,680
+     - 35,234
+   * - 30
+     - dc3057f
+     - imc_top
+     - routed at 7.35 ns, flow's timer by class
+     - +0.676
+     - 0.000
+     -
+     - 0
+     -
+     -
+     - 6,873
+   * - 30
+     - f35951f
+     - imc_chan
+     - placed at 6.667 ns, ideal clocks
+     - -0.219
+     - -13.035
+     - -0.567
+     -
+     -
+     - 1,435,680
+     - 36,099
+   * - 30
+     - f35951f
+     - imc_chan
+     - routed at 6.667 ns, flow's timer
+     - -0.117
+     - -9.133
+     - +0.106
+     - 0
+     - 0
+     - 1,456,192
+     - 36,099
+   * - 31
+     - 887a5f4
+     - imc_chan
+     - routed, sign-off slack PASS, electrical FAIL (fanout)
+     - +0.386
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 1,456,192
+     - 36,099
+   * - 32
+     - 54ef178
+     - imc_chan
+     - sign-off, every check PASS but the record
+     - +0.437 (flow)
+     - 0.000
+     - +0.104 (flow)
+     - 0
+     - 0
+     - 1,435,680
+     - 36,099
+   * - 32
+     - 54ef178
+     - imc_top
+     - sign-off slack PASS, LVS before the partition's run
+     - +0.583
+     - 0.000
+     - +0.092
+     - 0
+     -
+     -
+     - 6,896
 
 Cells are counted after synthesis, without the partitions at the top. The
-core area is the placer's figure up to run 08 and sign-off's after it. The
+core area is the placer's figure up to run 08 and sign-off's after it. Runs
+30 and 32 give the layout flow's own timer where marked; it reads the
+partition up to 0.255 ns better than sign-off. The
 records that go with the runs are ``NN-*.rst`` in this folder.
