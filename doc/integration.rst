@@ -165,9 +165,12 @@ the top joins from TopMetal2 by vias.
 Clocks
 ------
 
-``clk`` (7.35 ns, 136 MHz) runs all signal processing. ``bus_clk`` (14.7 ns,
-68 MHz) runs the AXI4-Lite slave and the configuration registers. The SoC
-makes ``bus_clk`` as a synchronous divide-by-two of ``clk``. At the block's
+``clk`` (6.667 ns, 150 MHz) runs all signal processing. ``bus_clk``
+(13.334 ns, 75 MHz) runs the AXI4-Lite slave and the configuration registers.
+The SoC makes ``bus_clk`` as a synchronous divide-by-two of ``clk``. The block
+also serves the 136 MHz grade of release 2.1 (7.35 and 14.7 ns), where every
+setup path has 0.683 ns more (1.366 ns on ``bus_clk`` paths) and hold is the
+same, because hold does not depend on the period. At the block's
 pins, every rising edge of ``bus_clk`` coincides with a rising edge of
 ``clk``, and its falling edge with the rising edge of ``clk`` between them.
 Paths between the two clocks are ordinary synchronous paths timed by STA, so
@@ -349,9 +352,41 @@ from the mean clock arrival at the block's registers. The environment is a
      - input 0.1, 10 ns
 
 ``scan_en`` and ``test_mode`` are held at 0 in the functional modes, so their
-functional budget only keeps the ports constrained. The partition's own
-budgets are derived in the specification's section on partition port
-budgets.
+functional budget only keeps the ports constrained.
+
+The block keeps the period less the SoC's share and the 0.22 ns of setup
+uncertainty. At 150 MHz that leaves it the following time from the mean
+clock arrival at its registers:
+
+.. list-table:: Share of the block, ``func`` and ``func_aged``, 150 MHz
+   :header-rows: 1
+
+   * - ports
+     - period
+     - SoC
+     - block
+   * - ``rx_valid``, ``rxN_i``, ``rxN_q``
+     - 6.667 ns
+     - 2.9 ns
+     - 3.547 ns
+   * - ``chirp_start``
+     - 6.667 ns
+     - 3.3 ns
+     - 3.147 ns
+   * - ``outN_i``, ``outN_q``, ``outN_valid``
+     - 6.667 ns
+     - 3.7 ns
+     - 2.747 ns
+   * - ``s_axi_*`` inputs and outputs
+     - 13.334 ns
+     - 6.6 ns
+     - 6.514 ns
+
+The SoC's shares are the same in ns for both grades, so at 136 MHz the block
+keeps 0.683 ns more at the ``clk`` ports and 1.366 ns more at the AXI ports.
+In the shift modes the block keeps 29.78 ns of the 40 ns period at every
+port. The partition's own budgets are derived in the specification's section
+on partition port budgets.
 
 Scan test
 ---------
@@ -510,7 +545,10 @@ Corners and derates
 -------------------
 
 Sign-off times every level in four modes (``func``, ``func_aged``, ``shift``,
-``shift_aged``) at three corners. The aged modes carry the end-of-life
+``shift_aged``) at three corners. ``clk`` has 6.667 ns and ``bus_clk``
+13.334 ns in the functional modes, and both have 40 ns in the shift modes. The
+release is signed off at 150 MHz only, and the 136 MHz grade follows from it
+as given under clocks. The aged modes carry the end-of-life
 derates of the specification. They are applied by the SDC of each level (its
 section OCV AND AGING) from the mode and the corner's role, on top of the
 kit's Liberty files.
