@@ -25,19 +25,24 @@ about 150 um wide give a die of about 1.4:1 only if each partition is about
 5.6:1 (release 1.1 used 5.45, which gave 1.35:1). The width must also exceed the two south SRAMs side by side with their
 outer keep-outs (1,425.7 um).
 
-.. list-table:: Partition outline of release 2.0, run 23
+.. list-table:: Partition outline of release 3.0, run 33
    :header-rows: 1
 
    * - figure
      - value
    * - cells after synthesis (``NLMS_LANES`` = 1)
-     - 35,234
+     - 36,099
    * - standard-cell area with scan flops, before repair
-     - 538,115 um2
+     - 548,631 um2
    * - core
      - 2,834.40 x 506.52 um (5.60:1)
    * - die
      - 2,844.00 x 514.08 um
+
+Release 3.0 keeps the core of release 2.0. Synthesis at 6.667 ns gives
+548,631 um2 (538,115 um2 at 7.35 ns in release 2.0, run 23), which fills its
+rows to 54.0%, inside the floorplan check's band of 50% to 60%. Sized at 53%,
+the core would have been 2,853.60 x 510.30 um (run 33).
 
 The partition of releases 1.0 and 1.1 had 41,356 cells and 623,967 um2 in a
 core of 2,949.60 x 544.32 um (run 10). The section on area recovery gives the
@@ -78,7 +83,7 @@ Partition pins
 ``rx_i``, ``rx_q`` and ``rx_valid`` are on the west edge, and every other pin
 is on the east edge. Both groups stay below the north SRAMs and their
 keep-outs, where the logic can reach them. Signal pins are on Metal3. ``clk``
-is on Metal5 at mid-height of the east edge (y = 257.04 um in run 23), where
+is on Metal5 at mid-height of the east edge (y = 257.04 um in run 33), where
 the clock trunk starts.
 Every switching port meets a buffer of its own before the first placement.
 
@@ -396,7 +401,7 @@ clears the signal wires within 2 um of it, and routes these nets again,
 over a wider area in each of up to three rounds. It fails if any such wire
 is left.
 
-.. list-table:: Trunk nets of the trunk report, run 23
+.. list-table:: Trunk nets of the trunk report, run 33
    :header-rows: 1
 
    * - level
@@ -406,20 +411,22 @@ is left.
      - wire on Metal4 and Metal5
      - wire on Metal1 to Metal3 (pin access)
    * - ``imc_chan``
-     - 281
-     - 3,244
+     - 278
+     - 3,362
      - 0
-     -
-     -
+     - 66.0 mm
+     - 0.16 mm
    * - ``imc_top``
      - 8
-     - 57
+     - 54
      - 0
-     - 2.62 mm
-     - 1.8 um
+     - 2.81 mm
+     - none
 
-The partition's wire by layer was not totalled for run 23. In release 1.0
-(run 15c) its 296 trunk nets held 81.6 mm on Metal4 and Metal5 and 0.19 mm of
+The wire figures are the sums of the report's lines per net. Release 2.0
+(run 23) had 281 nets and 3,244 segments in the partition and 8 nets and 57
+segments at the top, all on the rule. In release 1.0 (run 15c) the
+partition's 296 trunk nets held 81.6 mm on Metal4 and Metal5 and 0.19 mm of
 pin access.
 
 After the tree the constraints are read again, so that the port delays count
