@@ -10,13 +10,15 @@ the register bank is an AXI4-Lite slave on ``bus_clk``. The ports and registers
 are specified in the interface document, and the behaviour behind them in the
 specification.
 
-Figures marked "run 23" come from the clean sign-off run of release 2.0:
-``make signoff`` in a fresh clone of commit aab251a, with the sign-off of both
-levels and the project's checks on the same layouts. Figures marked "run 27"
-come from the clean sign-off run of release 2.1, whose partition and top
-layouts other than the ECO's wires equal those of run 23. Figures of release 1.0
-or 1.1 are marked with their release. The other figures are the
-specification's or are marked as estimates.
+Figures marked "run 33" come from the sign-off run of release 3.0: the
+layouts of both levels at 150 MHz, with the sign-off of both levels and the
+project's checks on the same layouts. Figures marked "run 23" come from the
+clean sign-off run of release 2.0: ``make signoff`` in a fresh clone of commit
+aab251a, with the sign-off of both levels and the project's checks on the same
+layouts. Figures marked "run 27" come from the clean sign-off run of release
+2.1, whose partition and top layouts other than the ECO's wires equal those of
+run 23. Figures of release 1.0 or 1.1 are marked with their release. The other
+figures are the specification's or are marked as estimates.
 
 Release 1.1
 -----------
@@ -102,6 +104,44 @@ For the SoC:
   ``sat_q``: setup 0.789 ns (0.878 in release 2.0) and hold 0.263 ns
   (0.284), on the paths from ``CH_MASK`` to the detector and to ``sat_q``.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 150 MHz grade of the block. Both levels were synthesized
+and laid out again at 6.667 ns, and what the ports and registers show is that
+of release 2.1. For the driver:
+
+- The register changes of release 2.1 are now part of the RTL. ``EVENTS.SAT``
+  counts only the channels that ``CH_MASK`` counts, and setting
+  ``CTRL.CANC_EN`` again clears the taps for the first frame that runs with
+  it, as described above.
+- ``ID`` still reads 0x494D4302, so software cannot tell release 3.0 from 2.1
+  by ``ID``. It does not need to, because their registers behave alike.
+
+For the SoC:
+
+- ``clk`` runs at 6.667 ns (150 MHz) and ``bus_clk`` at 13.334 ns (75 MHz),
+  still a synchronous divide-by-two of ``clk``. Scan shift stays at 25 MHz.
+  The block also serves the 136 MHz grade of release 2.1, as given under
+  clocks. The SoC's port budgets keep their values in ns.
+- The partition keeps the outline of release 2.0 (2,844.00 x 514.08 um). The
+  top was laid out again, with its column sized for its port buffers and tie
+  cells, and the die is now 3,080.16 x 2,199.96 um, 8.64 um wider than in
+  release 2.x. Every pin keeps its edge and layer. ``clk`` and ``bus_clk``
+  stay at y = 1,090.32 um and 1,109.64 um on the east edge, which moved east
+  with the outline. The north and south pins are spread over the top column,
+  now 155.84 um wide (run 33, against 147.2 um in release 2.0), so their
+  positions must be taken from the new LEF.
+- Every hand-off view of both levels is new.
+- The chains keep their lengths: 959 or 960 flops in the partition chains,
+  1,063 in chain 16 and 1,021 in chain 17 (run 33). Both levels were placed
+  and stitched again, so the order of the flops in each chain is that of the
+  new layouts, and test patterns must be made from the release 3.0 netlists.
+- The worst setup in ``func_aged`` at the slow corner is +0.351 ns in the
+  partition and +0.470 ns in the top, and the worst hold at the fast corner
+  is +0.079 ns and +0.108 ns (run 33). The top's worst setup path is a
+  ``bus_clk`` to ``clk`` crossing, whose margins are given under clocks.
+
 Outline and pins
 ----------------
 
@@ -143,20 +183,22 @@ on the east edge. The exception is ``clk``, which is on Metal5 at mid-height
 of the east edge. Its supply pins are vertical TopMetal1 straps (4.0 um wide, 75.6 um pitch), which
 the top joins from TopMetal2 by vias.
 
-.. list-table:: Outline and pins, run 23
+.. list-table:: Outline and pins, run 33
    :header-rows: 1
 
    * - figure
      - value
    * - ``imc_top`` die
-     - 3,071.52 x 2,199.96 um (1.40:1, 6.76 mm2)
+     - 3,080.16 x 2,199.96 um (1.40:1, 6.78 mm2)
    * - ``imc_chan`` die
      - 2,844.00 x 514.08 um
+   * - top column, east of the partitions
+     - 155.84 um wide
    * - ``clk`` and ``bus_clk`` pins, east edge
      - y = 1,090.32 um and 1,109.64 um
    * - ``VDD`` and ``VSS`` straps across the die
      - 28 and 29, 6.0 um wide at 75.6 um pitch, alternating, from x = 10.08 um
-       to 3,061.44 um
+       to 3,070.08 um
    * - ``VDD`` and ``VSS`` straps in the channels
      - 2 and 1, 6.0 um wide, from x = 10.08 um to the top column
    * - signal ports
