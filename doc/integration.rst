@@ -209,21 +209,25 @@ Clocks
 
 ``clk`` (6.667 ns, 150 MHz) runs all signal processing. ``bus_clk``
 (13.334 ns, 75 MHz) runs the AXI4-Lite slave and the configuration registers.
-The SoC makes ``bus_clk`` as a synchronous divide-by-two of ``clk``. The block
-also serves the 136 MHz grade of release 2.1 (7.35 and 14.7 ns), where every
-setup path has 0.683 ns more (1.366 ns on ``bus_clk`` paths) and hold is the
-same, because hold does not depend on the period. At the block's
-pins, every rising edge of ``bus_clk`` coincides with a rising edge of
+The SoC makes ``bus_clk`` as a synchronous divide-by-two of ``clk``. At the
+block's pins, every rising edge of ``bus_clk`` coincides with a rising edge of
 ``clk``, and its falling edge with the rising edge of ``clk`` between them.
 Paths between the two clocks are ordinary synchronous paths timed by STA, so
 there is no synchronizer on them and the SoC must keep this phase at every
 corner.
 
+The block also serves the 136 MHz grade of release 2.1 (7.35 and 14.7 ns).
+There every setup path has 0.683 ns more than at 150 MHz (1.366 ns on
+``bus_clk`` paths), and hold is the same, because hold does not depend on the
+period.
+
 Inside the block, the ``clk`` tree is an H-tree from the pin to the four
-partition clock pins, followed by each partition's own tree. The top's
-registers on ``clk`` are balanced to the partitions' insertion, and the
-``bus_clk`` tree is held back by a buffer chain so that its mean arrival at
-the registers is within 0.12 ns of that of ``clk`` at the slow corner.
+partition clock pins, followed by each partition's own tree. In the partition
+every SRAM clock pin that starts a read path is clocked early by a buffer of
+its own on a higher net of the tree, so that the SRAM reads fit the period.
+The top's registers on ``clk`` are balanced to the partitions' insertion, and
+the ``bus_clk`` tree is held back by a buffer chain so that its mean arrival
+at the registers is within 0.12 ns of that of ``clk`` at the slow corner.
 
 The port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The SoC must therefore balance its own interface
@@ -231,7 +235,7 @@ registers to that insertion, on ``clk`` and on ``bus_clk`` alike. Any
 difference between the SoC's clock at its interface registers and the block's
 mean arrival comes out of the budgets below.
 
-.. list-table:: Clock insertion, run 23
+.. list-table:: Clock insertion, run 33
    :header-rows: 1
 
    * - path
@@ -240,65 +244,73 @@ mean arrival comes out of the budgets below.
      - fast corner
    * - ``clk`` pin to the top's registers, mean, ``func`` / ``func_aged``
        (1)
-     - 2.166 / 2.208 ns
-     - 1.364 / 1.389 ns
-     - 0.910 / 0.927 ns
+     - 2.003 / 2.042 ns
+     - 1.262 / 1.286 ns
+     - 0.840 / 0.855 ns
    * - ``bus_clk`` pin to the top's registers, mean, ``func`` /
        ``func_aged`` (1)
-     - 2.166 / 2.208 ns
-     - 1.383 / 1.409 ns
-     - 0.959 / 0.976 ns
+     - 1.947 / 1.986 ns
+     - 1.230 / 1.254 ns
+     - 0.843 / 0.858 ns
    * - ``clk`` pin to the top's registers, range and skew (2)
-     - 2.163 to 2.243 ns, 0.079 ns
+     - 2.008 to 2.114 ns, 0.106 ns
      - not measured
-     - 0.931 to 0.980 ns, 0.049 ns
+     - 0.858 to 0.917 ns, 0.060 ns
    * - ``bus_clk`` pin to the top's registers, range and skew (2)
-     - 2.144 to 2.238 ns, 0.094 ns
+     - 1.936 to 2.016 ns, 0.081 ns
      - not measured
-     - 0.969 to 1.015 ns, 0.046 ns
+     - 0.838 to 0.900 ns, 0.062 ns
    * - ``clk`` pin to the four partition clock pins (2)
-     - 0.626 to 0.638 ns
+     - 0.635 to 0.647 ns
      - not measured
-     - 0.282 to 0.295 ns
+     - 0.291 to 0.303 ns
    * - partition clock pin to its registers, range and skew (2)
-     - 1.478 to 1.684 ns, 0.206 ns
+     - 1.581 to 1.749 ns, 0.168 ns
      - not measured
-     - 0.685 to 0.782 ns, 0.097 ns
+     - 0.711 to 0.809 ns, 0.098 ns
+   * - partition clock pin to its eight SRAM clock pins (2)
+     - 1.068 to 1.646 ns
+     - not measured
+     - 0.486 to 0.750 ns
    * - partition view, minimum and maximum clock tree path (3)
-     - 1.639 / 1.892 ns
-     - 1.066 / 1.252 ns
-     - 0.739 / 0.881 ns
+     - 0.871 / 1.535 ns
+     - 0.582 / 1.008 ns
+     - 0.413 / 0.706 ns
 
 - (1) Sign-off's mean arrival, the reference of the port budgets, with the
   SDC's derates and sign-off's parasitics.
 - (2) The project's measurement (``make measure``), with the tree propagated
   and no derates, on the layout tool's nominal extraction.
-- (3) Rising ``clk`` at an input slew of 0.1 ns in the partition's Liberty
-  view of each corner. The model writer leaves the derates out of these
-  arcs. These are the views of release 1.0 (run 15c), since the release 2.0
-  views have not been read for this figure.
+- (3) Rising ``clk`` at an input slew of 0.097 ns, the point of the table
+  next to 0.1 ns, in the partition's Liberty view of each corner. The model
+  writer leaves the derates out of these arcs.
 
 Skew between the ``clk`` and ``bus_clk`` pins comes straight off the margins
 of the crossing paths. A late ``bus_clk`` eats into the setup of ``bus_clk``
 to ``clk`` paths and the hold of ``clk`` to ``bus_clk`` paths, and an early
 one into the other two.
 
-.. list-table:: Crossing margins of the top, release 2.1 (run 27) and 2.0 (run 23), worst over ``func`` and ``func_aged``
+.. list-table:: Crossing margins of the top, run 33, worst over ``func`` and ``func_aged``
    :header-rows: 1
 
    * - paths
      - setup, slow corner
      - hold, fast corner
    * - ``bus_clk`` to ``clk``
-     - 0.789 ns (2.0: 0.878 ns)
-     - 0.263 ns (2.0: 0.284 ns)
+     - 0.470 ns
+     - 0.234 ns
    * - ``clk`` to ``bus_clk``
-     - 3.419 ns (2.0: 3.428 ns)
-     - 0.200 ns (2.0: 0.200 ns)
+     - 2.579 ns
+     - 0.270 ns
 
 These come from flat timing of the whole block (``make flat-timing``), which
 times each mode and corner on sign-off's RC corners in sign-off's timer.
-The margins already include the clock uncertainty.
+The margins already include the clock uncertainty, and every one of them is
+set in ``func_aged``. The SoC must keep the skew between its ``clk`` and
+``bus_clk`` pins below these margins: ``bus_clk`` may arrive at most
+0.270 ns after ``clk`` (hold of ``clk`` to ``bus_clk``) and at most 0.234 ns
+before it (hold of ``bus_clk`` to ``clk``). At 136 MHz the setup margins grow
+by 0.683 ns and the hold margins stay, so the same limits apply.
 
 In the shift modes both clocks run at 40 ns (25 MHz) with their rising edges
 together, so ``bus_clk`` is not divided during scan shift.
@@ -436,7 +448,7 @@ Scan test
 The block is full scan, with every flop a scan flop. It has 18 chains, and
 each chain shifts on one clock only, so no chain needs a lockup latch.
 
-.. list-table:: Scan chains, run 23
+.. list-table:: Scan chains, run 33
    :header-rows: 1
 
    * - chains
@@ -486,7 +498,7 @@ come in groups of 16 cells: five ``sg13g2_nand2_1``, two each of
 ``sg13g2_sdfrbpq_1``. Each level gets 1% of its cells in whole groups, on a
 regular grid over its free rows, and the cells are fixed in place.
 
-.. list-table:: Spare cells, run 23
+.. list-table:: Spare cells, run 33
    :header-rows: 1
 
    * - level
@@ -495,12 +507,12 @@ regular grid over its free rows, and the cells are fixed in place.
      - spare cells
      - tie cells
    * - ``imc_chan`` (each of the four)
-     - 35,391
+     - 36,252
      - 23
      - 368
      - 184
    * - ``imc_top``
-     - 7,270
+     - 7,289
      - 5
      - 80
      - 40
@@ -513,10 +525,10 @@ too. Its clock, reset and scan pins are those of an ordinary flop of its
 domain:
 
 - in the partition it runs on ``clk`` and joins the chain of its horizontal
-  band, so the four chains hold 959 or 960 flops (run 23);
+  band, so the four chains hold 959 or 960 flops (run 33);
 - at the top the groups take ``clk`` and ``bus_clk`` in turn, and each spare
   flop joins the chain of its clock, chain 16 or 17 (1,063 and 1,021 flops in
-  run 23);
+  run 33);
 - its reset is the synchronized reset of its clock, so after a reset every
   spare flop holds 0 and the chains unload no unknown bit.
 
@@ -543,36 +555,36 @@ partitions' TopMetal1 pins, and 2.0% for each partition's grid (24 mV), fed
 at those pins.
 
 The power figures are sign-off's, from the activity of the testbench's
-sustained workload (``workload``, 98.6 us in mode ``func``) at the
+sustained workload (``workload``, 89.5 us in mode ``func``) at the
 typical corner. That activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-.. list-table:: Power and IR drop, run 23
+.. list-table:: Power and IR drop at 150 MHz, run 33
    :header-rows: 1
 
    * - figure
      - ``imc_top``, whole block
      - ``imc_chan``, each
    * - power, sustained workload, typical corner
-     - 165.9 mW (about 138 mA at 1.2 V, derived)
-     - 39.08 mW
+     - 186.3 mW (about 155 mA at 1.2 V, derived)
+     - 43.98 mW
    * - of which clock tree, registers, logic, SRAMs
-     - top logic 2.67, 6.02, 0.87 mW
-     - 3.71, 14.86, 16.53, 3.97 mW
+     - top logic 2.82, 6.63, 0.92 mW
+     - 4.36, 16.40, 18.84, 4.38 mW
    * - leakage
      - 0.003 mW in the top logic
      - 0.009 mW
    * - static IR drop, VDD / VSS
-     - 0.179% / 0.168% (top grid, edge feed)
-     - 0.044% / 0.063% (fed at its TopMetal1 pins)
+     - 0.204% / 0.191% (top grid, edge feed)
+     - 0.061% / 0.116% (fed at its TopMetal1 pins)
    * - both levels added, VDD / VSS
-     - 0.223% / 0.231%, against 3%
+     - 0.265% / 0.307%, against 3%
      -
 
-The block's 165.9 mW is the four partitions' 156.3 mW and the top logic's
-9.6 mW. No power figure was computed at the slow or fast corner. With a
-source on the whole of every strap, as run 14 computed it on the release 1.0
-layout, the top grid read 0.055% on VDD.
+The block's 186.3 mW is the four partitions' 175.9 mW and the top logic's
+10.4 mW. No power figure was computed for the 136 MHz grade, nor at the slow
+or fast corner. With a source on the whole of every strap, as run 14 computed
+it on the release 1.0 layout, the top grid read 0.055% on VDD.
 
 Metal fill and density
 ----------------------
@@ -589,11 +601,10 @@ Corners and derates
 Sign-off times every level in four modes (``func``, ``func_aged``, ``shift``,
 ``shift_aged``) at three corners. ``clk`` has 6.667 ns and ``bus_clk``
 13.334 ns in the functional modes, and both have 40 ns in the shift modes. The
-release is signed off at 150 MHz only, and the 136 MHz grade follows from it
-as given under clocks. The aged modes carry the end-of-life
-derates of the specification. They are applied by the SDC of each level (its
-section OCV AND AGING) from the mode and the corner's role, on top of the
-kit's Liberty files.
+release is signed off at 150 MHz, and the 136 MHz grade follows from it as
+given under clocks. The aged modes carry the end-of-life derates of the
+specification. They are applied by the SDC of each level (its section OCV AND
+AGING) from the mode and the corner's role, on top of the kit's Liberty files.
 
 .. list-table::
    :header-rows: 1
@@ -652,12 +663,15 @@ Known limits
   beat tones present, and 41.2 dB below without them. These are model
   figures, not measurements. The convergence study in the specification's
   arithmetic section gives the other settings.
-- Power is known at the typical corner only, and the IR drop assumes the
-  edge feed above. A bump array over the block would drop less.
+- The 136 MHz grade is covered by the 150 MHz sign-off, because every setup
+  path gains at the longer period and hold does not depend on it. No
+  sign-off run at 7.35 ns is part of release 3.0.
+- Power is known at the typical corner and at 150 MHz only, and the IR drop
+  assumes the edge feed above. A bump array over the block would drop less.
 - The top's sign-off times the partitions through their views, so its
   figures for paths across a partition edge are estimates. Flat timing of
   the whole block judges those paths at sign-off's RC corners, and agrees
-  with the partition's sign-off to 0.1 ps inside the partitions (run 23).
+  with the partition's sign-off to 0.1 ps inside the partitions (run 33).
 - The top's abstract (LEF and Liberty in the hand-off) of release 1.0
   (run 16) reproduced the top's sign-off within 10 ps at every port that the
   read-back compares but three: output setup of ``out0_i[11]`` in
@@ -680,15 +694,15 @@ Known limits
      - ``imc_chan``
      - ``imc_top`` logic
      - whole block
-   * - cells after synthesis, run 23
-     - 35,234
-     - 6,873
-     - 147,809
+   * - cells after synthesis, run 33
+     - 36,099
+     - 6,896
+     - 151,292
    * - first estimate
      - 20,000
      - 12,000
      - 92,000
-   * - cells at sign-off, buffers and ties aside, run 23
-     - 33,954
-     - 6,394
-     - 142,210
+   * - cells at sign-off, buffers and ties aside, run 33
+     - 35,094
+     - 6,399
+     - 146,775
