@@ -273,7 +273,7 @@ on the west and the frame counter in the top column.
      - south, over the top column
 
 The clock pins are on Metal5, the trunk's layer, and the others on Metal3
-and Metal4. In run 23 ``clk`` stands at y = 1,090.32 um and ``bus_clk`` at
+and Metal4. In run 33 ``clk`` stands at y = 1,090.32 um and ``bus_clk`` at
 y = 1,109.64 um, either side of the die's mid-height. A hard placement
 blockage of 25 um around the clock pins keeps the output port buffers and the
 ``bus_clk`` delay cells off them, so the root nets leave the pins at the trunk
@@ -363,10 +363,21 @@ In the partition the trunk enters at ``clk`` and runs west along the middle of
 the logic band, at the pin's height, through three ``sg13g2_buf_16`` to the
 centre of the partition. The tree builder keeps these cells and builds a
 balanced tree below the last one, with at most eight sinks on a leaf buffer
-(the library's fanout limit) and a skew limit of 0.15 ns. The SRAMs' clock
-pins are its earliest sinks, which suits their read paths: 1.459 to 1.552 ns
-at the slow corner without derates, against 1.478 to 1.684 ns at the flops
-(run 23).
+(the library's fanout limit) and a skew limit of 0.15 ns.
+
+The SRAM reads need their clock early, as the specification's timing section
+plans. Once the tree stands, every SRAM clock pin that starts a read path
+leaves its leaf net for an ``sg13g2_buf_8`` of its own beside the pin, hung on
+a higher net of the tree (an ``sg13g2_inv_8`` on an inverted net). The
+advance is half the gap between the setup slack of the read and that of the
+paths into the port, at most 0.6 ns and at most the read's hold slack at the
+fast corner less 0.3 ns. A tree net at the fanout limit hands the buffer to
+the nearest net of the same parent, and a leaf buffer left without a load is
+removed with its net. In run 33 six of the eight pins moved, by 0.521 to
+0.536 ns on the flow's timer at the slow corner. The ``A_CLK`` pins of
+``u_mem_ana`` and ``u_mem_tap`` start no read path and stay on their leaf
+nets. Without derates the SRAM clock pins are reached in 1.068 to 1.646 ns
+at the slow corner, against 1.581 to 1.749 ns at the flops (run 33).
 
 The top's trunk is an H-tree in the top column. Its root stands 20 um inside
 the column at mid-height, its two branches end level with the channels
@@ -374,9 +385,9 @@ between partitions 0 and 1 and between 2 and 3, and each of these drives two
 leaf buffers in the channel east of the partitions, beside their ``clk`` pins.
 The branches of each level have the same length. The top's own registers hang
 on the ``clk`` pin below the root, and the tree builder balances them to the
-clock insertion that the partition's timing view gives. In run 23 they are
-reached in 2.163 to 2.243 ns at the slow corner without derates, against
-0.626 to 0.638 ns to the partition pins and 1.478 to 1.684 ns from there to
+clock insertion that the partition's timing view gives. In run 33 they are
+reached in 2.008 to 2.114 ns at the slow corner without derates, against
+0.635 to 0.647 ns to the partition pins and 1.581 to 1.749 ns from there to
 the partitions' flops.
 
 ``bus_clk`` gets its own tree from the same place. Its registers trade data
@@ -465,7 +476,7 @@ their 2.5 ns slew.
 The partition's abstract holds antenna figures, but a net that crosses its
 edge is judged in two halves. At the top an ``sg13g2_antennanp`` therefore
 stands beside every partition input and beside every gate that a partition
-output drives (689 diodes in run 23), placed before global routing.
+output drives (689 diodes in run 33), placed before global routing.
 
 The rows are filled with ``sg13g2_fill_*`` cells only, because the kit's decap
 cells break Metal1 spacing. The GDS is written by KLayout from the final DEF,
@@ -477,12 +488,12 @@ wires join the partition's pins in metal.
 Measured outline
 ~~~~~~~~~~~~~~~~
 
-The outlines below come from the flow's own sizing, with the core of each
-partition holding its cell area at 53% utilization beside the SRAMs and their
-keep-outs, and the top column holding the top's cell area at 56%. They are the
-outline goals of both levels.
+The partition keeps the core of release 2.0, which its cell area at 6.667 ns
+fills to 54.0% of the rows beside the SRAMs and their keep-outs. The top
+column holds the top's cell area at 56%, with the port buffers and tie cells
+that placement adds counted. These are the outline goals of both levels.
 
-.. list-table:: Outlines of release 2.0, run 23
+.. list-table:: Outlines of release 3.0, run 33
    :header-rows: 1
 
    * - figure
@@ -490,41 +501,45 @@ outline goals of both levels.
      - ``imc_top``
    * - die width
      - 2,844.00 um
-     - 3,071.52 um
+     - 3,080.16 um
    * - die height
      - 514.08 um
      - 2,199.96 um
    * - die area
      - 1.462 mm2
-     - 6.757 mm2
+     - 6.776 mm2
    * - core
      - 2,834.40 x 506.52 um
-     - 3,051.36 x 2,177.28 um
+     - 3,060.00 x 2,177.28 um
    * - aspect ratio (width over height)
      - 5.53
      - 1.40
    * - utilization of the rows
-     - 0.613
-     - 0.684 in the top column
+     - 0.621
+     - 0.637 in the top column
 
 The partitions stand 30.24 um from the west edge of the die. The channels
 between them are 41.58, 37.80 and 41.58 um from north to south, since each
 partition's origin is snapped to the rows, and the top column east of the
-partitions is 147.2 um wide. The utilization counts every cell of the final
-layout, repair buffers and spares included, so it is above the 53% and 56% at
-which the outlines are sized.
+partitions is 155.84 um wide. The top's floorplan counted 404 port buffers
+and 938 tie cells, and sized the column for 189,454 um2 of top logic. The
+utilization counts every cell of the final layout, repair buffers and spares
+included, so it is above the 54.0% and 56% at which the outlines are sized.
 
-Release 1.1 kept the outlines of runs 12 and 13: a partition die of
-2,959.20 x 551.88 um (1.633 mm2) and a top die of 3,176.16 x 2,351.16 um
-(7.468 mm2, 1.35:1) with a top column 136.6 um wide.
+Release 2.0 (run 23) had the same partition die, with its rows filled to
+0.613, and a top die of 3,071.52 x 2,199.96 um (6.757 mm2) with a top column
+147.2 um wide, filled to 0.684. Release 1.1 kept the outlines of runs 12 and
+13: a partition die of 2,959.20 x 551.88 um (1.633 mm2) and a top die of
+3,176.16 x 2,351.16 um (7.468 mm2, 1.35:1) with a top column 136.6 um wide.
 
 Measured results
 ~~~~~~~~~~~~~~~~
 
-Sign-off's figures for both levels of release 2.0 (run 23) follow.
-Setup is worst at the slow corner and hold at the fast corner in every mode.
-The top is timed with the partition's views, so its figures for paths across
-a partition's edge are estimates; flat timing judges those paths.
+Sign-off's figures for both levels of release 3.0 (run 33) follow. Both
+levels gave SIGNOFF PASS. Setup is worst at the slow corner and hold at the
+fast corner in every mode. The top is timed with the partition's views, so
+its figures for paths across a partition's edge are estimates; flat timing
+judges those paths.
 
 .. list-table::
    :header-rows: 1
@@ -533,35 +548,41 @@ a partition's edge are estimates; flat timing judges those paths.
      - ``imc_chan``
      - ``imc_top``
    * - cells after synthesis (estimate)
-     - 35,234 (20,000)
-     - 6,873 (12,000)
+     - 36,099 (20,000)
+     - 6,896 (12,000)
    * - cells, buffers and ties aside
-     - 33,954
-     - 6,394
+     - 35,094
+     - 6,399
    * - placed cells, fill aside
-     - 45,025
-     - 12,010
+     - 46,115
+     - 12,110
    * - setup, ``func`` / ``func_aged``
-     - +0.624 / +0.349 ns
-     - +0.849 / +0.679 ns
+     - +0.592 / +0.351 ns
+     - +0.722 / +0.470 ns
    * - setup, ``shift`` / ``shift_aged``
-     - +23.978 / +23.801 ns
-     - +23.729 / +23.571 ns
+     - +24.588 / +24.428 ns
+     - +24.812 / +24.670 ns
    * - hold, ``func`` / ``func_aged``
-     - +0.088 / +0.085 ns
-     - +0.139 / +0.132 ns
+     - +0.082 / +0.079 ns
+     - +0.116 / +0.108 ns
    * - hold, ``shift`` / ``shift_aged``
-     - +0.125 / +0.116 ns
-     - +0.139 / +0.132 ns
+     - +0.126 / +0.117 ns
+     - +0.116 / +0.108 ns
    * - static IR drop, VDD / VSS (share of the 3%)
-     - 0.044% / 0.063% (2.0%)
-     - 0.179% / 0.168% (1.0%)
+     - 0.061% / 0.116% (2.0%)
+     - 0.204% / 0.191% (1.0%)
    * - router markers, DRC markers
      - 0, 0
      - 0, 0
 
+The partition's worst setup path in ``func_aged`` runs into the FFT
+butterfly's difference register, as in release 2.0, here from
+``u_fft16.s1_bottom[2]`` to ``u_fft16.diff_im[17]``. The top's is a
+``bus_clk`` to ``clk`` crossing, from ``u_axil_regs.g_thr[0].value_off[1]``
+to ``u_ifd.reach_off``.
+
 The top's drop is computed from the edge feed above, and the partition's
-from its TopMetal1 pins. Their sum is 0.223% on VDD and 0.231% on VSS,
+from its TopMetal1 pins. Their sum is 0.265% on VDD and 0.307% on VSS,
 against 3% per rail.
 
 The partition is 1.8 times its estimate after the area recovery (twice in
