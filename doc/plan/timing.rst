@@ -176,6 +176,10 @@ and set the repair to carry on to every endpoint within reach when the worst
 stays missed, with its longer rounds. The same RTL then routed at +0.439 ns on
 the flow's timer, and sign-off's timing read +0.386 ns setup and +0.081 ns
 hold in every mode. The RTL therefore keeps its schedule, and no path is cut.
+The release layouts (run 33), with the fanout limit kept and the leaf
+buffers left without load removed, sign off at +0.351 ns setup and
++0.079 ns hold in ``func_aged``, and their SRAM clock pins run 0.52 to
+0.54 ns ahead of their place in the tree.
 
 Top level
 ~~~~~~~~~
