@@ -353,6 +353,31 @@ The three misses are the same ports, modes and corners as in release 1.0,
 and each figure lies within 0.3 ps of release 1.0's. In ``func`` at slow the
 same ``out0_i[11]`` arc passes at 9.2 ps (9.3 ps in release 1.0).
 
+Results on the release 3.0 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in the working folder of the release run (run 33) built 62
+files and the file list (326 MB) from the 150 MHz partition and top, with
+the release run's reports. The read-back gives 103 passes and 5 misses, so
+``make handoff`` still fails at its last step:
+
+.. code-block:: text
+
+   mode       corner check         port               reference  from      read-back  result
+   func       fast   setup         chirp_start           2.6178  sign-off     2.6026  FAIL
+   func       typ    setup         chirp_start           2.3515  sign-off     2.3353  FAIL
+   func_aged  fast   setup         chirp_start           2.5867  sign-off     2.5715  FAIL
+   func_aged  fast   output_setup  out0_valid            2.2792  sign-off     2.3062  FAIL
+   shift_aged slow   output_setup  scan_out[0]          27.0220  sign-off    27.0068  FAIL
+
+``out0_valid`` at fast reads 27.0 ps worse and ``scan_out[0]`` at slow
+15.2 ps better, the two kinds of miss of every release. ``chirp_start``'s
+input setup at fast and typical reads 15.2 to 16.2 ps better; it is the
+input side of the same cause, the clock insertion of its register in the
+top folded into the arc without sign-off's derates. 7,608 of the 8,030 port
+slacks of the abstract lie within 10 ps of the timed layout. No new attempt
+was made.
+
 Results on the release 2.1 layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
