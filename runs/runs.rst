@@ -663,6 +663,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,662,477
      - 6,892
+   * - 34
+     - 1d64ee8
+     - imc_chan
+     - sign-off PASS in a clean run, project checks PASS
+     - +0.351
+     - 0.000
+     - +0.079
+     - 0
+     - 0
+     - 1,435,680
+     - 36,095
+   * - 34
+     - 1d64ee8
+     - imc_top
+     - sign-off PASS in a clean run, project checks PASS
+     - +0.470
+     - 0.000
+     - +0.108
+     - 0
+     - 0
+     - 6,662,477
+     - 6,892
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

@@ -23,7 +23,9 @@ tap clear when `CTRL.CANC_EN` is set again, `ID` 0x494D4302) in the RTL.
 Figures come from run 33 in `runs/`: the release layouts of release 3.0,
 built with `make THREADS=8` and signed off with `signoff run --record` on
 each level, then the project's own checks (`make project-checks`) on the
-same layouts. Sign-off figures are those of `signoff run`; the other rows
+same layouts. Run 34, a clean `make THREADS=8 signoff` in a fresh clone of
+the release commit 1d64ee8, rebuilt the same layouts and gave the same
+figures. Sign-off figures are those of `signoff run`; the other rows
 come from the project's own checks. The top is timed through the
 partition's views, and flat timing judges the paths across a partition's
 edge.
@@ -71,7 +73,7 @@ is sized at 56% with its port buffers and tie cells counted.
 ## Status
 
 Both levels of release 3.0 are signed off at 150 MHz: `signoff run` gives
-SIGNOFF PASS for `imc_chan` and `imc_top` (run 33), and every project check
+SIGNOFF PASS for `imc_chan` and `imc_top` (runs 33 and 34), and every project check
 passes on the same layouts: scan shift through every chain, the trunk
 report, the reset crossings, flat timing, the measured figures, the
 four-state reset simulation, the supply feed, the proof of the partition's
@@ -175,8 +177,8 @@ CI runs `.ci/run`, which installs what the checks use and calls `make ci`.
 
 ## Release 3.0
 
-Release 3.0 is the 150 MHz grade, built from the layouts of run 33
-(`runs/33-release.rst`). `signoff run --release` gives SIGNOFF PASS for
+Release 3.0 is commit 1d64ee8, the 150 MHz grade, built from the layouts
+of run 33 (`runs/33-release.rst`); run 34 is a clean `make signoff` of it. `signoff run --release` gives SIGNOFF PASS for
 `imc_chan` and `imc_top`, and `make handoff` builds every view of both
 levels. The read-back and the area target stay open, as the status says.
 
