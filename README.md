@@ -20,8 +20,7 @@ tap clear when `CTRL.CANC_EN` is set again, `ID` 0x494D4302) in the RTL.
 
 ## Targets and results
 
-Figures come from run 33 in `runs/`: the release layouts of release 3.0,
-built with `make THREADS=8` and signed off with `signoff run --record` on
+Figures come from run 33 in `runs/`: the layouts of release 3.0, built with `make THREADS=8` and signed off with `signoff run --record` on
 each level, then the project's own checks (`make project-checks`) on the
 same layouts. Run 34, a clean `make THREADS=8 signoff` in a fresh clone of
 the release commit 1d64ee8, rebuilt the same layouts and gave the same
@@ -73,14 +72,15 @@ is sized at 56% with its port buffers and tie cells counted.
 ## Status
 
 Both levels of release 3.0 are signed off at 150 MHz: `signoff run` gives
-SIGNOFF PASS for `imc_chan` and `imc_top` (runs 33 and 34), and every project check
-passes on the same layouts: scan shift through every chain, the trunk
+SIGNOFF PASS for `imc_chan` and `imc_top` (runs 33 and 34), and every
+project check passes on the same layouts: scan shift through every chain, the trunk
 report, the reset crossings, flat timing, the measured figures, the
 four-state reset simulation, the supply feed, the proof of the partition's
 final netlist against the RTL, and both floorplan checks.
 `signoff run --release` gives SIGNOFF PASS at both levels, and `make
 handoff` builds every view of release 3.0 (62 files and the file list,
 326 MB).
+
 Release 3.0 as a whole is not signed off, because two items stay open in
 `signoff/pending`:
 
