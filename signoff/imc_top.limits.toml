@@ -1,6 +1,7 @@
 # Springer-IMC top level: four imc_chan partitions and the top logic.
 # Release 3.0 is the 150 MHz grade. The SoC side of each port keeps the delay
 # in ns that it has at 136 MHz, so the block keeps less of each period.
+# Release 4.0 keeps that grade within release 2.1's power at 136 MHz.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 24000                   # top logic alone; twice the estimate of 12,000
@@ -77,3 +78,7 @@ max = 12
 [[goal]]
 figure = "die_area_um2"                 # outline at 53% partition and 56% top-logic utilization: 3,176.16 x 2,351.16 um
 max = 7.55e6
+
+[[goal]]
+figure = "power_mw"                     # whole block with its four partitions, sustained workload at 150 MHz, typical corner; 165.88 mW at 136 MHz in release 2.1
+max = 165.8
