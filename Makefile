@@ -371,6 +371,27 @@ $(BENCH_CASE_DIR)/%.hex: tests/cases/%.hex
 	@cp $< $@
 bench bench-verilator: bench-cases
 
+# RTL PROBES
+# The testbench checks cfg_en and tap_clr on the top's own nets only when
+# RTL_PROBES is defined, since the netlist runs of sign-off do not have those
+# nets. The bad run leaves frame_ctrl's tap_clr output open and must fail.
+PROBES := build/tb_probes
+PROBES_BAD := build/tb_probes_bad
+.PHONY: bench-probes bench-probes-bad
+bench-probes: bench-cases
+	$(MAKE) --no-print-directory bench SIM_DIR=$(PROBES) SIM_BENCH="+define+RTL_PROBES tb/imc_tb.sv"
+	grep -h "checked at the partition ports" $(PROBES)/poppy-*.log
+
+bench-probes-bad: bench-cases
+	@mkdir -p $(PROBES_BAD)
+	rm -f $(PROBES_BAD)/poppy-chirp.log
+	sed 's/^\(    \.tap_clr  *\)(tap_clr),/\1(),/' rtl/imc_top.v > $(PROBES_BAD)/imc_top.v
+	! cmp -s rtl/imc_top.v $(PROBES_BAD)/imc_top.v
+	-$(MAKE) --no-print-directory bench SIM_DIR=$(PROBES_BAD) RUN=chirp SIM_BENCH="+define+RTL_PROBES tb/imc_tb.sv" \
+	  SIM_RTL="$(filter-out rtl/imc_top.v,$(RTL)) $(PROBES_BAD)/imc_top.v"
+	grep -m 3 -h "tap_clr .* at the partitions" $(PROBES_BAD)/poppy-chirp.log
+	! grep -q "BENCH PASS" $(PROBES_BAD)/poppy-chirp.log
+
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function: function-chan function-top
@@ -379,12 +400,13 @@ function-chan: bench-cases
 function-top: bench-cases
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
 
-# The FFT schedule check, the unit testbenches and the decision window
-# testbench, the sign-off function checks of both levels, the flow through
-# global placement of the partition, its equivalence with the RTL, the
-# register names, the floorplan check and early sign-off of both levels.
+# The FFT schedule check, the unit testbenches, the decision window
+# testbench, the testbench with its RTL probes and their bad run, the
+# sign-off function checks of both levels, the flow through global placement
+# of the partition, its equivalence with the RTL, the register names, the
+# floorplan check and early sign-off of both levels.
 ci:
-	$(MAKE) fft-schedule unit bench-window
+	$(MAKE) fft-schedule unit bench-window bench-probes bench-probes-bad
 	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
 
