@@ -194,6 +194,8 @@ is:
 
 .. include:: plan/timing.rst
 
+.. include:: plan/power.rst
+
 .. include:: plan/eco.rst
 
 .. include:: plan/area.rst

@@ -1,0 +1,199 @@
+Power at 150 MHz
+----------------
+
+Release 3.0 draws 43.98 mW in each partition and 186.3 mW for the whole
+block on the sustained workload at 150 MHz (run 34, sign-off's power at the
+typical corner). The SoC's budget for the canceller stays release 2.1's
+figure at 136 MHz, so release 4.0 must fit these goals at 150 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - release 3.0 (run 34)
+     - goal
+   * - ``imc_chan``, each partition
+     - 43.98 mW
+     - at most 39.0 mW
+   * - ``imc_top``, the block with its four partitions
+     - 186.30 mW
+     - at most 165.8 mW
+
+Function, ports, registers (``ID`` included), the frame schedule, the
+1,024-cycle latency, the 4-cycle error budget, full scan and the 150 MHz
+timing stay as release 3.0 has them. The locked testbench, its reset check
+and its cases are unchanged, so the workload, its activity and the period
+are those of release 3.0. Sign-off simulates the final netlist on that
+workload and counts every transition once per cycle, without glitches, so we
+plan only from cycle-level toggles and claim no glitch saving.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's per-instance table of run 34, split by unit and class with
+``make power-breakdown``, gives for one partition (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - clock gates
+     - logic
+     - SRAMs
+     - total
+   * - ``u_nlms``
+     - 5.17
+     - 0.05
+     - 6.30
+     -
+     - 11.51
+   * - ``u_fft16``
+     - 5.62
+     - 0.12
+     - 4.71
+     -
+     - 10.45
+   * - ``u_hbrot``
+     - 1.25
+     - 0.01
+     - 3.94
+     -
+     - 5.20
+   * - ``u_mac``
+     - 1.44
+     -
+     - 2.94
+     -
+     - 4.38
+   * - ``u_seq``, ``u_afb``, ``u_sfb``, ``u_odly``, ``u_nrg``, own
+     - 2.93
+     - 0.04
+     - 0.94
+     -
+     - 3.92
+   * - clock tree buffers and inverters
+     -
+     -
+     - 3.98
+     -
+     - 3.98
+   * - four SRAMs
+     -
+     -
+     - 0.16
+     - 4.38
+     - 4.54
+   * - partition
+     - 16.40
+     - 0.23
+     - 22.98
+     - 4.38
+     - 43.98
+
+Logic here holds every combinational cell, the repair buffers among them.
+About 5,500 of the partition's buffers and inverters were inserted by the
+timing repair, and they draw about 4.7 mW.
+
+A scan flop (``sg13g2_sdfrbpq_1``) draws about 0.044 pJ in each cycle that
+its clock ticks with no data change: the sixteen flops of
+``u_seq.cfg_delta_q``, clocked in every cycle with D held, read 6.56 uW each.
+A toggle of its D pin costs about 0.041 pJ more, even in a cycle in which
+its clock is gated, because the pin drives the scan mux and the master latch.
+Of the partition's 16.40 mW of flop power, about 9.3 mW come from clock
+edges and 7.1 mW from data.
+
+Causes
+~~~~~~
+
+The workload keeps every unit busy on the frame schedule, so there are few
+idle cycles to gate. The waste lies in four places (run 34, one partition
+unless stated).
+
+- D pins that follow a shared bus while their clock is gated. The FFT
+  engine's working sets (``g_work``, 1,280 flops) load in 5% to 7% of cycles,
+  but each D pin takes the butterfly bus through a 3:1 select and toggles
+  0.38 times a cycle. They draw 3.49 mW, about 3.0 of it from D. The same
+  holds, on a smaller scale, for the butterfly's sum and difference
+  registers, the drain and spectrum registers, the energy unit's taps, the
+  synthesis bank's outputs, the rotator's products, the second input stage
+  and the canceller's sample and tap words (together about 0.8 mW of D
+  toggles beyond the data they load).
+- Registers clocked in every cycle that hold their value for a slot or a
+  frame: 2.75 mW in the partition (the reciprocal's quotient, the canceller's
+  power, accumulators, error and din registers, configuration copies,
+  addresses and counters), and 5.3 mW of the top's 6.63 mW of flop power
+  (the output alignment stages, 2.69 mW; the detector's energy, pair sums and
+  total, 1.26 mW; the coefficient prefetch, 1.16 mW; the frame counters and
+  configuration copies, the bus registers).
+- Repair cells. The layout flow times the partition with raised late
+  derates and a setup margin, because its own extraction reads paths up to
+  0.255 ns better than sign-off, and its repair runs at high effort over every
+  reachable endpoint. Sign-off then reads +0.351 ns of setup slack in
+  ``func_aged``, so much of that buffering buys no needed slack.
+- The clock tree, 3.98 mW of buffers and inverters, with leaf clusters of
+  eight flops under trunk cells of ``sg13g2_buf_16``.
+
+Changes
+~~~~~~~
+
+Each change sits at its cause and leaves the value of every register that is
+read unchanged in every cycle.
+
+- Hold the D input of a gated register: the select into it becomes AND-OR,
+  so that the pin sees a source only in the cycles that load it and stays at
+  zero otherwise. For the working sets this costs no cells, since the 3:1
+  select is replaced by an AND-OR of the same size.
+- Gate the registers that hold their value, from the schedule: sample valid,
+  slot and phase strobes, the frame strobe, the adaptation flags and the
+  bus handshake. A register with a load enable loses its feedback select to
+  the gate, which saves area.
+- Hold the operands of a shared multiplier in the cycles whose products are
+  discarded, and enable each SRAM port only on a real access.
+- Time and repair in the layout flow at the corners and RC that sign-off
+  pairs, with the SDC's own derates, so that the repair fixes what sign-off
+  would miss and no more. The flow's offset from sign-off is then given per
+  path class in the run record.
+- Place each clock gate near its registers and build the tree under it with
+  as few buffers as the clock slew of 0.4 ns allows.
+
+Every new gate is a ``cg`` with its test enable on ``scan_en``, every flop
+stays a scan flop in one of the four chains, and the chain lengths are given
+in the scan section of the integration notes.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+From the toggle counts of run 34 and the two energies above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - partition (mW)
+     - top's own (mW)
+   * - D held on the FFT working sets
+     - 2.5
+     -
+   * - D held on the other gated registers
+     - 0.6
+     -
+   * - registers that hold their value gated
+     - 1.5
+     - 4.6
+   * - repair aimed at sign-off
+     - 1.5
+     -
+   * - clock tree
+     - 0.3
+     -
+   * - sum
+     - 6.4
+     - 4.6
+
+The partition would then draw about 37.6 mW against 39.0, and the block
+about 4 x 37.6 + 5.8 = 156.2 mW against 165.8. The repair's share is the least
+certain, because it depends on how many of the repair cells sign-off's
+timing needs, so the RTL changes alone must bring the partition close to the
+goal. Each change is judged at placement with the flow's power report on the
+workload's activity and confirmed at sign-off.
