@@ -133,3 +133,58 @@ cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
   code=$$?; grep -h 'Verdict\|Found difference' eqcheck.log | cut -c1-240; \
   test $$code -eq 0 || { echo "equivalence: exit $$code, only 0 passes"; exit 1; }
 endef
+
+# RTL AGAINST A RELEASE
+# The RTL, synthesized, against the RTL of a signed-off release: a power change
+# that gates a clock or holds a data input must leave every output as it was,
+# cycle by cycle from reset. The top is compared with its partitions as boxes.
+EQ_RELEASE ?= 1d64ee8
+comma := ,
+
+# $(call eq_release,FOLDER,LEVEL,CLOCKS,RESETS,BOXES)
+define eq_release
+rm -rf $(1) && mkdir -p $(1)/in $(1)/release
+git archive $(EQ_RELEASE) rtl | tar -x -C $(1)/release
+$(EQ_RELEASE_EDIT)
+cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIB) $(1)/in/
+gatesyn ref --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) --lib $(1)/in/$(notdir $(EQ_SRAM_LIB)) \
+  $(addprefix --blackbox ,$(5)) -I $(1)/release/rtl --findings $(1)/in/release_findings.txt \
+  -o $(1)/in/ref.v $(1)/release/rtl/*.v > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+$(call synthesize_into,$(2),$(5),$(1)/synth,$(RTL))
+cp $(1)/synth/synth.v $(1)/in/net.v
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: ['in/$(notdir $(EQ_STDCELL_LIB))', 'in/$(notdir $(EQ_SRAM_LIB))']" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(3)]" \
+  "control_rule: off" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "reset: {$(4)}" \
+  "reset_cycles: 2" \
+  "max_reported_differences: 1000" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQ_BUDGET)" \
+  "report_json: report.json" > $(1)/job.yaml
+cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  code=$$?; grep -h 'Verdict\|Found difference' eqcheck.log | cut -c1-240; \
+  test $$code -eq 0 || { echo "equivalence with release $(EQ_RELEASE): exit $$code, only 0 passes"; exit 1; }
+endef
+
+.PHONY: eq-release eq-release-chan eq-release-top eq-release-chan-bad
+eq-release: eq-release-chan eq-release-top
+eq-release-chan: $(RTL) $(INCLUDES)
+	$(call eq_release,build/checks/eq_release_chan,imc_chan,'clk',rst_n: 0)
+eq-release-top: $(RTL) $(INCLUDES)
+	$(call eq_release,build/checks/eq_release_top,imc_top,'clk'$(comma) 'bus_clk',rst_n: 0$(comma) bus_rst_n: 0,imc_chan)
+
+# Failing case: the release's energy unit takes the imaginary part of each
+# tap as its real part.
+eq-release-chan-bad: EQ_RELEASE_EDIT = sed -i 's/^    tap_re <= neg_re;/    tap_re <= neg_im;/' build/checks/eq_release_chan_bad/release/rtl/nrg.v
+eq-release-chan-bad: $(RTL) $(INCLUDES)
+	$(call eq_release,build/checks/eq_release_chan_bad,imc_chan,'clk',rst_n: 0)
