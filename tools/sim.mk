@@ -140,3 +140,25 @@ bench-window-late:
 
 bench-window-early:
 	$(call window_runs,$(WINDOW_DIR)/early,+define+WINDOW_SHIFT=-1)
+
+# ACTIVITY DUMP
+# The workload run with a second top that dumps partition 0 and the top's own
+# units. The run's end time, read from the simulator's status file, goes to
+# workload.end, against which the analysis checks that the dump is whole.
+POWER_DIR ?= build/power
+POWER_DUMP_SOURCES := $(SIM_SOURCES) tests/power/activity_dump.sv
+
+$(POWER_DIR)/workload.vcd: $(POWER_DUMP_SOURCES) $(wildcard tests/cases/*.hex) | bench-cases
+	@mkdir -p $(POWER_DIR)
+	@rm -f $@ $(POWER_DIR)/workload.end $(POWER_DIR)/status.txt
+	@printf '%s\n' +define+FUNCTIONAL +incdir+rtl $(POWER_DUMP_SOURCES) > $(POWER_DIR)/files.f
+	@poppy sim -f $(POWER_DIR)/files.f --top imc_tb --top activity_dump --seed $(SIM_SEED) --threads 1 --build-threads 2 \
+	  --cache $(POWER_DIR)/cache --status $(POWER_DIR)/status.txt --status-ended +test=workload +period_ns=$(PERIOD_NS) \
+	  +vcd_arrays +activity_vcd=$@.part > $(POWER_DIR)/workload.log 2>&1; \
+	code=$$?; \
+	last=$$(grep -v "^- " $(POWER_DIR)/workload.log | tail -n 1); \
+	printf 'workload with dump  exit %s  %s\n' $$code "$$last"; \
+	[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { tail -n 20 $(POWER_DIR)/workload.log; exit 1; }
+	@sed -n 's/^finish \([0-9][0-9]*\)$$/\1/p' $(POWER_DIR)/status.txt > $(POWER_DIR)/workload.end
+	@test -s $(POWER_DIR)/workload.end || { echo "no end time in $(POWER_DIR)/status.txt"; exit 1; }
+	@mv $@.part $@
