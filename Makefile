@@ -34,6 +34,7 @@ include eco/eco.mk
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
         register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
+        power-activity power-activity-bad \
         unit-bad \
         FORCE
 FORCE:
@@ -267,6 +268,23 @@ fft-schedule: rtl/fft16.v scripts/fft_schedule.py
 # in four phases.
 fft-schedule-bad: scripts/fft_schedule.py
 	python3 scripts/fft_schedule.py rtl/fft16.v --index-order
+
+# POWER ACTIVITY
+# Where the workload's activity goes in RTL: clock gates, register edges,
+# shared arithmetic and SRAM ports of partition 0 and the top's own logic.
+POWER_ACTIVITY = python3 scripts/power_activity.py --partition $(CHAN)/synth.v --top $(TOP)/synth.v \
+  --period-ns $(PERIOD_NS) --end-ps $$(cat $(POWER_DIR)/workload.end)
+
+power-activity: $(POWER_DIR)/activity.txt
+$(POWER_DIR)/activity.txt: $(POWER_DIR)/workload.vcd $(CHAN)/synth.v $(TOP)/synth.v scripts/power_activity.py
+	$(POWER_ACTIVITY) --vcd $< --out $@
+
+# Failing case: the dump cut after half of its lines, so that it stops before
+# the run's end.
+power-activity-bad: $(POWER_DIR)/workload.vcd $(CHAN)/synth.v $(TOP)/synth.v
+	@mkdir -p build/checks/power
+	head -n $$(( $$(wc -l < $<) / 2 )) $< > build/checks/power/workload_cut.vcd
+	$(POWER_ACTIVITY) --vcd build/checks/power/workload_cut.vcd --out build/checks/power/activity_cut.txt
 
 # SUPPLY FEED
 # Sign-off feeds the top at both ends of each TopMetal2 strap on the block's

@@ -317,6 +317,64 @@ before it drains, and the check fails too. So it does with the drain
 moved to phase 30 (``--drain-phase 30``), where output 0 meets the last
 butterfly of the inverse pass on the multiplexer.
 
+Power activity
+~~~~~~~~~~~~~~
+
+``make power-activity`` shows where the activity of the testbench's
+sustained workload (``+test=workload`` at 6.667 ns) goes in the RTL, and
+writes its tables to ``build/power/activity.txt``. The simulator runs the
+testbench with a second top (``tests/power/activity_dump.sv``) that dumps
+partition ``u_chan0`` and the top's own units, so the testbench stays as it
+is. The four partitions run one schedule, and ``u_chan0`` stands for all of
+them. The window runs from the release of ``rst_n`` to the end of the run.
+Registers and clock gates are taken from both synthesized netlists, and
+every register bit is found in the dump under its RTL name.
+
+The tables give:
+
+- every clock gate, with its clock, the flops that it clocks and its enable
+  duty (``en`` high and ``scan_en`` low at the gate's clock edges)
+- for each unit, the register clock edges per ``clk`` cycle and the share of
+  them at which D equals Q, for free-running and gated registers apart, and
+  the register groups with most such unchanged loads
+- for each shared multiplier and adder, the operand toggles per cycle and
+  the share of them in cycles whose result the result register does not
+  load, or loads and later drops (each row states its definition)
+- for each SRAM port, the cycles with ``MEN`` high against writes and reads
+  whose data lands in its register in the next cycle and is used
+
+In the RTL an edge at which D equals Q is one that leaves the register as
+it was. Operand toggles are counted between the settled values of
+consecutive cycles, so glitches are not counted. A ``bus_clk`` register
+gives at most half an edge per ``clk`` cycle.
+
+The script fails on a missing input or a line that it cannot parse, on a
+register or clock gate of either netlist that is not in the dump, on a dump
+that ends before the run's end time from the simulator, on a register that
+changes away from a clock edge and on a gate whose pulses differ from the
+edges at which its enable was high. In its failing case
+(``power-activity-bad``) the dump is cut after half of its lines, and the
+script stops at the end check.
+
+On the RTL of release 3.0 the window holds 13,409 ``clk`` cycles, and the
+target takes 25 s from an empty build folder, both syntheses included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``u_chan0``
+     - top's own logic
+   * - registers, clock gates
+     - 3,814, 67
+     - 2,079, 106
+   * - register clock edges per cycle, free-running / gated
+     - 787.0 / 658.2
+     - 1,145.5 / 0.1
+   * - edges with D equal to Q, free-running / gated
+     - 81.7% / 58.9%
+     - 95.9% / 99.0%
+
 Reset crossings
 ~~~~~~~~~~~~~~~
 
