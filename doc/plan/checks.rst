@@ -325,8 +325,12 @@ sustained workload (``+test=workload`` at 6.667 ns) goes in the RTL, and
 writes its tables to ``build/power/activity.txt``. The simulator runs the
 testbench with a second top (``tests/power/activity_dump.sv``) that dumps
 partition ``u_chan0`` and the top's own units, so the testbench stays as it
-is. The four partitions run one schedule, and ``u_chan0`` stands for all of
-them. The window runs from the release of ``rst_n`` to the end of the run.
+is. The four partitions run one schedule, so their clock gates and register
+edges are equal, while their data differ by channel. With the dump moved to
+``u_chan1``, ``u_chan2`` and ``u_chan3`` in turn, the share of edges with D
+equal to Q stayed within 0.4 points of that of ``u_chan0`` (71.2% to 71.6%
+against 71.3%). The window runs from the release of ``rst_n`` to the end of
+the run.
 Registers and clock gates are taken from both synthesized netlists, and
 every register bit is found in the dump under its RTL name.
 
