@@ -383,15 +383,18 @@ module imc_top (
   wire [3:0]  out_valid;
 
   out_align u_out_align (
-    .clk       (clk),
-    .rst_n     (clk_rst_n),
-    .grid_on   (grid_on),
-    .in_valid  (chan_out_valid),
-    .in_i      (chan_out_i),
-    .in_q      (chan_out_q),
-    .out_valid (out_valid),
-    .out_i     (out_i),
-    .out_q     (out_q)
+    .clk        (clk),
+    .rst_n      (clk_rst_n),
+    .scan_en    (scan_en),
+    .grid_on    (grid_on),
+    .locked     (locked),
+    .slot_phase (slot_phase),
+    .in_valid   (chan_out_valid),
+    .in_i       (chan_out_i),
+    .in_q       (chan_out_q),
+    .out_valid  (out_valid),
+    .out_i      (out_i),
+    .out_q      (out_q)
   );
 
   assign out0_i = out_i[15:0];
