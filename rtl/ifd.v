@@ -2,9 +2,12 @@
 module ifd (
   input              clk,
   input              rst_n,         // synchronized
+  input              scan_en,
 
   input              grid_on,
   input              frame_load,
+  input      [2:0]   slot,
+  input      [3:0]   slot_phase,
 
   input      [3:0]   nrg_valid,
   input      [127:0] nrg_data,      // channel N in bits 32N + 31 to 32N
@@ -18,20 +21,33 @@ module ifd (
 );
 
   // CAPTURE
-  reg [31:0] energy [0:3];
+  // Each energy is clocked only when its partition delivers one and while
+  // the grid is off, when it is cleared.
+  wire [31:0] energy [0:3];
 
-  integer channel;
+  genvar channel;
 
-  always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      for (channel = 0; channel < 4; channel = channel + 1)
-        energy[channel] <= 32'd0;
-    else
-      for (channel = 0; channel < 4; channel = channel + 1)
-        if (!grid_on)
-          energy[channel] <= 32'd0;
-        else if (nrg_valid[channel])
-          energy[channel] <= nrg_data[32*channel +: 32];
+  generate
+    for (channel = 0; channel < 4; channel = channel + 1) begin : g_capture
+      wire       gclk;
+      reg [31:0] value;
+
+      cg u_cg_energy (
+        .clk  (clk),
+        .en   (~grid_on | nrg_valid[channel]),
+        .te   (scan_en),
+        .gclk (gclk)
+      );
+
+      always @(posedge gclk or negedge rst_n)
+        if (!rst_n)
+          value <= 32'd0;
+        else
+          value <= {32{grid_on}} & nrg_data[32*channel +: 32];
+
+      assign energy[channel] = value;
+    end
+  endgenerate
 
   // SUM
   // A channel left out of the mask counts as zero energy.
@@ -45,23 +61,46 @@ module ifd (
     end
   endgenerate
 
+  // The comparisons are read only at a frame boundary, so the sums are
+  // clocked only at the third and second edge before it, as the window of
+  // CH_MASK and the energies requires, and at every edge while the grid is
+  // off, when they are cleared.
+  wire sum_load = ~grid_on | ((slot == 3'd7) & (slot_phase == 4'd8));
+  wire total_load = ~grid_on | ((slot == 3'd7) & (slot_phase == 4'd9));
+  wire sum_clk;
+  wire total_clk;
+
+  cg u_cg_sum (
+    .clk  (clk),
+    .en   (sum_load),
+    .te   (scan_en),
+    .gclk (sum_clk)
+  );
+
+  cg u_cg_total (
+    .clk  (clk),
+    .en   (total_load),
+    .te   (scan_en),
+    .gclk (total_clk)
+  );
+
   reg [32:0] pair_sum [0:1];
   reg [33:0] total;
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge sum_clk or negedge rst_n)
     if (!rst_n) begin
       pair_sum[0] <= 33'd0;
       pair_sum[1] <= 33'd0;
-      total <= 34'd0;
-    end else if (!grid_on) begin
-      pair_sum[0] <= 33'd0;
-      pair_sum[1] <= 33'd0;
-      total <= 34'd0;
     end else begin
-      pair_sum[0] <= counted[0] + counted[1];
-      pair_sum[1] <= counted[2] + counted[3];
-      total <= pair_sum[0] + pair_sum[1];
+      pair_sum[0] <= {33{grid_on}} & (counted[0] + counted[1]);
+      pair_sum[1] <= {33{grid_on}} & (counted[2] + counted[3]);
     end
+
+  always @(posedge total_clk or negedge rst_n)
+    if (!rst_n)
+      total <= 34'd0;
+    else
+      total <= {34{grid_on}} & (pair_sum[0] + pair_sum[1]);
 
   // COMPARE
   reg reach_on;

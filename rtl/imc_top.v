@@ -237,8 +237,11 @@ module imc_top (
   ifd u_ifd (
     .clk        (clk),
     .rst_n      (clk_rst_n),
+    .scan_en    (scan_en),
     .grid_on    (grid_on),
     .frame_load (frame_load),
+    .slot       (slot),
+    .slot_phase (slot_phase),
     .nrg_valid  (nrg_valid),
     .nrg_data   (nrg_data),
     .thr_on     (thr_on),
