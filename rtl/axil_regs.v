@@ -51,6 +51,7 @@ module axil_regs (
   output     [1:0]  coef_write_strobe,
   output     [15:0] coef_write_data,
   output     [5:0]  coef_read_index,
+  output            coef_read,
   input      [15:0] coef_read_data   // registered in coef_bank
 );
 
@@ -279,6 +280,7 @@ module axil_regs (
 
   assign s_axi_arready = bus_up & ~read_busy;
   assign coef_read_index = read_addr[5:0];
+  assign coef_read = read_step1;
 
   always @(posedge bus_clk or negedge bus_rst_n)
     if (!bus_rst_n) begin

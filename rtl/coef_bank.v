@@ -12,6 +12,7 @@ module coef_bank (
   input      [1:0]  write_strobe,
   input      [15:0] write_data,
   input      [5:0]  read_index,
+  input             read_enable,     // read pipeline step 1
   output reg [15:0] read_data,
 
   // FRAME POSITION (CLK)
@@ -59,7 +60,18 @@ module coef_bank (
   endgenerate
 
   // AXI READ
-  always @(posedge bus_clk or negedge bus_rst_n)
+  // The register bank takes read_data only in the cycle after step 1, so it
+  // is clocked only in step 1.
+  wire read_clk;
+
+  cg u_cg_read (
+    .clk  (bus_clk),
+    .en   (read_enable),
+    .te   (scan_en),
+    .gclk (read_clk)
+  );
+
+  always @(posedge read_clk or negedge bus_rst_n)
     if (!bus_rst_n)
       read_data <= 16'd0;
     else if (read_index < 6'd48)
@@ -92,12 +104,34 @@ module coef_bank (
   wire [3:0] ana_block = {next_slot[1:0], next_third};
   wire [2:0] syn_block = {next_slot[1:0], next_phase >= 4'd6};
 
+  // A prefetch register is clocked when its block index moves on (analysis
+  // at phases 2, 5, 8 and 11, synthesis at 5 and 11) and at every edge while
+  // the grid is off. The store can change only while the grid is off.
+  wire ana_load = ~grid_on | (slot_phase == 4'd2) | (slot_phase == 4'd5) | (slot_phase == 4'd8) | (slot_phase == 4'd11);
+  wire syn_load = ~grid_on | (slot_phase == 4'd5) | (slot_phase == 4'd11);
+  wire ana_prefetch_clk;
+  wire syn_prefetch_clk;
+
+  cg u_cg_ana_prefetch (
+    .clk  (clk),
+    .en   (ana_load),
+    .te   (scan_en),
+    .gclk (ana_prefetch_clk)
+  );
+
+  cg u_cg_syn_prefetch (
+    .clk  (clk),
+    .en   (syn_load),
+    .te   (scan_en),
+    .gclk (syn_prefetch_clk)
+  );
+
   reg [15:0] ana_prefetch [0:2];
   reg [15:0] syn_prefetch [0:5];
 
   integer lane;
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge ana_prefetch_clk or negedge rst_n)
     if (!rst_n)
       for (lane = 0; lane < 3; lane = lane + 1)
         ana_prefetch[lane] <= 16'd0;
@@ -105,7 +139,7 @@ module coef_bank (
       for (lane = 0; lane < 3; lane = lane + 1)
         ana_prefetch[lane] <= store[{lane[1:0], ana_block}];
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge syn_prefetch_clk or negedge rst_n)
     if (!rst_n)
       for (lane = 0; lane < 6; lane = lane + 1)
         syn_prefetch[lane] <= 16'd0;
@@ -133,7 +167,28 @@ module coef_bank (
     else
       syn_lane = slot_phase[2:0];
 
-  always @(posedge clk or negedge rst_n)
+  // Each output is 0 through the other half of the frame, so it is clocked
+  // in its own half, at the first edge of the other half and while the grid
+  // is off.
+  wire half_start = (slot_phase == 4'd0) & (slot[1:0] == 2'd0);
+  wire ana_clk;
+  wire syn_clk;
+
+  cg u_cg_ana (
+    .clk  (clk),
+    .en   (~grid_on | ~slot[2] | half_start),
+    .te   (scan_en),
+    .gclk (ana_clk)
+  );
+
+  cg u_cg_syn (
+    .clk  (clk),
+    .en   (~grid_on | slot[2] | half_start),
+    .te   (scan_en),
+    .gclk (syn_clk)
+  );
+
+  always @(posedge ana_clk or negedge rst_n)
     if (!rst_n)
       coef_ana <= 16'd0;
     else if (grid_on && !slot[2])
@@ -141,7 +196,7 @@ module coef_bank (
     else
       coef_ana <= 16'd0;
 
-  always @(posedge clk or negedge rst_n)
+  always @(posedge syn_clk or negedge rst_n)
     if (!rst_n)
       coef_syn <= 16'd0;
     else if (grid_on && slot[2])

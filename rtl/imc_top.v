@@ -104,6 +104,7 @@ module imc_top (
   wire [1:0]  coef_write_strobe;
   wire [15:0] coef_write_data;
   wire [5:0]  coef_read_index;
+  wire        coef_read;
   wire [15:0] coef_read_data;
 
   axil_regs u_axil_regs (
@@ -150,6 +151,7 @@ module imc_top (
     .coef_write_strobe  (coef_write_strobe),
     .coef_write_data    (coef_write_data),
     .coef_read_index    (coef_read_index),
+    .coef_read          (coef_read),
     .coef_read_data     (coef_read_data)
   );
 
@@ -222,6 +224,7 @@ module imc_top (
     .write_strobe (coef_write_strobe),
     .write_data   (coef_write_data),
     .read_index   (coef_read_index),
+    .read_enable  (coef_read),
     .read_data    (coef_read_data),
     .grid_on      (grid_on),
     .slot         (slot),

@@ -98,6 +98,7 @@ module axil_regs_tb;
   wire [1:0]  coef_write_strobe;
   wire [15:0] coef_write_data;
   wire [5:0]  coef_read_index;
+  wire        coef_read;
   wire [15:0] coef_read_data;
 
   rst_sync u_rst_sync_clk (
@@ -160,6 +161,7 @@ module axil_regs_tb;
     .coef_write_strobe  (coef_write_strobe),
     .coef_write_data    (coef_write_data),
     .coef_read_index    (coef_read_index),
+    .coef_read          (coef_read),
     .coef_read_data     (coef_read_data)
   );
 
@@ -227,6 +229,7 @@ module axil_regs_tb;
     .write_strobe (coef_write_strobe),
     .write_data   (coef_write_data),
     .read_index   (coef_read_index),
+    .read_enable  (coef_read),
     .read_data    (coef_read_data),
     .grid_on      (grid_on),
     .slot         (slot),

@@ -130,6 +130,7 @@ module frame_ctrl_tb;
     .write_strobe (2'd0),
     .write_data   (16'd0),
     .read_index   (6'd0),
+    .read_enable  (1'b0),
     .read_data    (coef_read_data),
     .grid_on      (grid_on),
     .slot         (slot),
