@@ -2,6 +2,7 @@
 module frame_ctrl (
   input             clk,
   input             rst_n,          // synchronized
+  input             scan_en,
 
   input             rx_valid,       // pin
   input             chirp_start,    // pin
@@ -101,15 +102,29 @@ module frame_ctrl (
     if (!rst_n) begin
       started <= 1'b0;
       run_prev <= 1'b1;
-      wait_count <= CLEAR_WAIT;
     end else begin
       started <= 1'b1;
       run_prev <= run;
-      if (clear_now || !started)
-        wait_count <= CLEAR_WAIT;
-      else if (!wait_done)
-        wait_count <= wait_count - 8'd1;
     end
+
+  // The wait counter is clocked only while it restarts or counts down.
+  wire wait_restart = clear_now | ~started;
+  wire wait_clk;
+
+  cg u_cg_wait (
+    .clk  (clk),
+    .en   (wait_restart | ~wait_done),
+    .te   (scan_en),
+    .gclk (wait_clk)
+  );
+
+  always @(posedge wait_clk or negedge rst_n)
+    if (!rst_n)
+      wait_count <= CLEAR_WAIT;
+    else if (wait_restart)
+      wait_count <= CLEAR_WAIT;
+    else
+      wait_count <= wait_count - 8'd1;
 
   always @(posedge clk)
     if (!rst_n)
@@ -167,12 +182,21 @@ module frame_ctrl (
 
   wire chirp_recent = chirp_q | (chirp_age <= 7'd95);
 
-  always @(posedge clk or negedge rst_n)
+  wire chirp_age_clk;
+
+  cg u_cg_chirp_age (
+    .clk  (clk),
+    .en   (chirp_q | (chirp_age != CHIRP_NONE)),
+    .te   (scan_en),
+    .gclk (chirp_age_clk)
+  );
+
+  always @(posedge chirp_age_clk or negedge rst_n)
     if (!rst_n)
       chirp_age <= CHIRP_NONE;
     else if (chirp_q)
       chirp_age <= 7'd1;
-    else if (chirp_age != CHIRP_NONE)
+    else
       chirp_age <= chirp_age + 7'd1;
 
   // PER-FRAME CONTROLS
@@ -181,13 +205,22 @@ module frame_ctrl (
   // frame's value at the loading edge.
   wire canc_resume = canc_en & ~cfg_en;
 
-  always @(posedge clk or negedge rst_n)
+  wire frame_clk;
+
+  cg u_cg_frame (
+    .clk  (clk),
+    .en   (frame_load),
+    .te   (scan_en),
+    .gclk (frame_clk)
+  );
+
+  always @(posedge frame_clk or negedge rst_n)
     if (!rst_n) begin
       tap_clr <= 1'b0;
       cfg_en <= 1'b0;
       cfg_mu <= 4'd0;
       cfg_delta <= 16'd0;
-    end else if (frame_load) begin
+    end else begin
       tap_clr <= (chirp_clr & chirp_recent) | canc_resume;
       cfg_en <= canc_en;
       cfg_mu <= mu;
@@ -213,23 +246,73 @@ module frame_ctrl (
       events <= (events & ~event_clear) | event_set;
 
   // COUNTERS
+  // Each counter is clocked only when it counts and during reset, which
+  // reaches it through D. A saturated counter is not clocked.
+  wire count_drop = drop_now & (drop_count != 16'hFFFF);
+  wire count_empty = empty_now & (empty_count != 16'hFFFF);
+  wire count_chirp = chirp_q & ~chirp_prev;
+  wire count_relock = relock_now & (relock_count != 8'hFF);
+  wire drop_clk;
+  wire empty_clk;
+  wire chirp_clk;
+  wire relock_clk;
+
+  cg u_cg_drop (
+    .clk  (clk),
+    .en   (~rst_n | count_drop),
+    .te   (scan_en),
+    .gclk (drop_clk)
+  );
+
+  cg u_cg_empty (
+    .clk  (clk),
+    .en   (~rst_n | count_empty),
+    .te   (scan_en),
+    .gclk (empty_clk)
+  );
+
+  cg u_cg_chirp (
+    .clk  (clk),
+    .en   (~rst_n | count_chirp),
+    .te   (scan_en),
+    .gclk (chirp_clk)
+  );
+
+  cg u_cg_relock (
+    .clk  (clk),
+    .en   (~rst_n | count_relock),
+    .te   (scan_en),
+    .gclk (relock_clk)
+  );
+
   always @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n)
       clk_live <= 1'b0;
-      drop_count <= 16'd0;
-      empty_count <= 16'd0;
-      chirp_count <= 16'd0;
-      relock_count <= 8'd0;
-    end else begin
+    else
       clk_live <= 1'b1;
-      if (drop_now && drop_count != 16'hFFFF)
-        drop_count <= drop_count + 16'd1;
-      if (empty_now && empty_count != 16'hFFFF)
-        empty_count <= empty_count + 16'd1;
-      if (chirp_q && !chirp_prev)
-        chirp_count <= chirp_count + 16'd1;
-      if (relock_now && relock_count != 8'hFF)
-        relock_count <= relock_count + 8'd1;
-    end
+
+  always @(posedge drop_clk)
+    if (!rst_n)
+      drop_count <= 16'd0;
+    else
+      drop_count <= drop_count + 16'd1;
+
+  always @(posedge empty_clk)
+    if (!rst_n)
+      empty_count <= 16'd0;
+    else
+      empty_count <= empty_count + 16'd1;
+
+  always @(posedge chirp_clk)
+    if (!rst_n)
+      chirp_count <= 16'd0;
+    else
+      chirp_count <= chirp_count + 16'd1;
+
+  always @(posedge relock_clk)
+    if (!rst_n)
+      relock_count <= 8'd0;
+    else
+      relock_count <= relock_count + 8'd1;
 
 endmodule

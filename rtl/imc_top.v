@@ -174,6 +174,7 @@ module imc_top (
   frame_ctrl u_frame_ctrl (
     .clk                (clk),
     .rst_n              (clk_rst_n),
+    .scan_en            (scan_en),
     .rx_valid           (rx_valid),
     .chirp_start        (chirp_start),
     .sts_ready          (sts_ready),

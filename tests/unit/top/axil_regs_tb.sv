@@ -183,6 +183,7 @@ module axil_regs_tb;
   frame_ctrl u_frame_ctrl (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .rx_valid           (rx_valid),
     .chirp_start        (1'b0),
     .sts_ready          (4'hF),

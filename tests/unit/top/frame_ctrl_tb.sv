@@ -84,6 +84,7 @@ module frame_ctrl_tb;
   frame_ctrl dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .rx_valid           (rx_valid),
     .chirp_start        (chirp_start),
     .sts_ready          (sts_ready),
