@@ -112,28 +112,56 @@ module axil_regs (
   assign s_axi_awready = bus_up & ~write_addr_full;
   assign s_axi_wready = bus_up & ~write_data_full;
 
-  always @(posedge bus_clk or negedge bus_rst_n)
-    if (!bus_rst_n) begin
-      write_addr_full <= 1'b0;
-      write_addr <= 10'd0;
-    end else if (s_axi_awvalid && s_axi_awready) begin
-      write_addr_full <= 1'b1;
-      write_addr <= s_axi_awaddr[11:2];
-    end else if (write_fire) begin
-      write_addr_full <= 1'b0;
-    end
+  wire write_addr_take = s_axi_awvalid & s_axi_awready;
+  wire write_data_take = s_axi_wvalid & s_axi_wready;
 
   always @(posedge bus_clk or negedge bus_rst_n)
-    if (!bus_rst_n) begin
+    if (!bus_rst_n)
+      write_addr_full <= 1'b0;
+    else if (write_addr_take)
+      write_addr_full <= 1'b1;
+    else if (write_fire)
+      write_addr_full <= 1'b0;
+
+  always @(posedge bus_clk or negedge bus_rst_n)
+    if (!bus_rst_n)
       write_data_full <= 1'b0;
+    else if (write_data_take)
+      write_data_full <= 1'b1;
+    else if (write_fire)
+      write_data_full <= 1'b0;
+
+  // Address and data registers are clocked only by their handshakes.
+  wire write_addr_clk;
+  wire write_data_clk;
+
+  cg u_cg_write_addr (
+    .clk  (bus_clk),
+    .en   (write_addr_take),
+    .te   (scan_en),
+    .gclk (write_addr_clk)
+  );
+
+  cg u_cg_write_data (
+    .clk  (bus_clk),
+    .en   (write_data_take),
+    .te   (scan_en),
+    .gclk (write_data_clk)
+  );
+
+  always @(posedge write_addr_clk or negedge bus_rst_n)
+    if (!bus_rst_n)
+      write_addr <= 10'd0;
+    else
+      write_addr <= s_axi_awaddr[11:2];
+
+  always @(posedge write_data_clk or negedge bus_rst_n)
+    if (!bus_rst_n) begin
       write_data <= 32'd0;
       write_strobe <= 4'd0;
-    end else if (s_axi_wvalid && s_axi_wready) begin
-      write_data_full <= 1'b1;
+    end else begin
       write_data <= s_axi_wdata;
       write_strobe <= s_axi_wstrb;
-    end else if (write_fire) begin
-      write_data_full <= 1'b0;
     end
 
   // WRITE DECODE
@@ -282,22 +310,36 @@ module axil_regs (
   assign coef_read_index = read_addr[5:0];
   assign coef_read = read_step1;
 
+  wire read_take = s_axi_arvalid & s_axi_arready;
+
   always @(posedge bus_clk or negedge bus_rst_n)
     if (!bus_rst_n) begin
       read_busy <= 1'b0;
       read_step1 <= 1'b0;
       read_step2 <= 1'b0;
-      read_addr <= 10'd0;
     end else begin
-      read_step1 <= s_axi_arvalid & s_axi_arready;
+      read_step1 <= read_take;
       read_step2 <= read_step1;
-      if (s_axi_arvalid && s_axi_arready) begin
+      if (read_take)
         read_busy <= 1'b1;
-        read_addr <= s_axi_araddr[11:2];
-      end else if (s_axi_rvalid && s_axi_rready) begin
+      else if (s_axi_rvalid && s_axi_rready)
         read_busy <= 1'b0;
-      end
     end
+
+  wire read_addr_clk;
+
+  cg u_cg_read_addr (
+    .clk  (bus_clk),
+    .en   (read_take),
+    .te   (scan_en),
+    .gclk (read_addr_clk)
+  );
+
+  always @(posedge read_addr_clk or negedge bus_rst_n)
+    if (!bus_rst_n)
+      read_addr <= 10'd0;
+    else
+      read_addr <= s_axi_araddr[11:2];
 
   // Step 1 selects among the plain registers and decides the response, while
   // coef_bank registers the coefficient.
@@ -358,12 +400,21 @@ module axil_regs (
   reg        read_is_coef;
   reg        read_error;
 
-  always @(posedge bus_clk or negedge bus_rst_n)
+  wire read_step1_clk;
+
+  cg u_cg_read_step1 (
+    .clk  (bus_clk),
+    .en   (read_step1),
+    .te   (scan_en),
+    .gclk (read_step1_clk)
+  );
+
+  always @(posedge read_step1_clk or negedge bus_rst_n)
     if (!bus_rst_n) begin
       read_hold <= 32'd0;
       read_is_coef <= 1'b0;
       read_error <= 1'b0;
-    end else if (read_step1) begin
+    end else begin
       read_hold <= read_ok ? read_word : 32'd0;
       read_is_coef <= read_coef_range;
       read_error <= ~read_ok;
@@ -371,16 +422,29 @@ module axil_regs (
 
   // Step 2 drives the read data channel.
   always @(posedge bus_clk or negedge bus_rst_n)
-    if (!bus_rst_n) begin
+    if (!bus_rst_n)
       s_axi_rvalid <= 1'b0;
+    else if (read_step2)
+      s_axi_rvalid <= 1'b1;
+    else if (s_axi_rready)
+      s_axi_rvalid <= 1'b0;
+
+  wire read_step2_clk;
+
+  cg u_cg_read_step2 (
+    .clk  (bus_clk),
+    .en   (read_step2),
+    .te   (scan_en),
+    .gclk (read_step2_clk)
+  );
+
+  always @(posedge read_step2_clk or negedge bus_rst_n)
+    if (!bus_rst_n) begin
       s_axi_rdata <= 32'd0;
       s_axi_rresp <= RESP_OKAY;
-    end else if (read_step2) begin
-      s_axi_rvalid <= 1'b1;
+    end else begin
       s_axi_rdata <= read_is_coef ? {16'd0, coef_read_data} : read_hold;
       s_axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
-    end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
     end
 
 endmodule
