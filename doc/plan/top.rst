@@ -147,10 +147,13 @@ latest, which is edge c0 + 96f + 90. The detector then works as follows:
      - step
    * - c0 + 96f + 91 at the latest
      - ``nrg_data`` of each partition captured at its own ``nrg_valid``
-   * - every edge
+   * - c0 + 96f + 93
      - two pair sums of the energies that ``CH_MASK`` counts (release 1.1;
-       a masked channel adds 0), then the 34-bit total, then the
-       comparisons with ``THR_ON`` and ``THR_OFF``, each one edge later
+       a masked channel adds 0)
+   * - c0 + 96f + 94
+     - the 34-bit total
+   * - every edge
+     - comparisons of the total with ``THR_ON`` and ``THR_OFF``
    * - c0 + 96(f + 1)
      - new state and ``adapt`` for frame f + 1
 
@@ -164,6 +167,9 @@ total reaches ``THR_ON``. When set, it stays set while the total reaches
 ``THR_OFF``. ``ADAPT_MODE`` then gives ``adapt`` as the state (0), 1 (1) or 0
 (2 and 3), and the state runs on in every mode.
 
+From release 4.0 the sums and the total are clocked only at those two edges
+(slot 7, phases 8 and 9) and at every edge while the grid is off, so between
+boundaries they and the comparisons hold values that nothing reads.
 While the grid is off, the captured energies and sums are held at zero and
 the state counts as clear. The decision on that zero total is loaded at every
 edge, so frame 0 carries the decision on block -2 and frame 1 the one on
@@ -178,6 +184,73 @@ it after edge c0 + 12n + 1023, where the range-FFT buffer samples it at
 c0 + 12n + 1024. The valid bit of every stage is dropped whenever the grid is
 off, so no ``outN_valid`` is sampled high from edge s + 1 until the first
 output of the next lock. Data bits are not cleared.
+
+While locked, the partitions change their output registers only at edges
+c0 + 12n + 11 (``slot_phase`` 11), so the first data stage is clocked at
+those edges and at every edge while unlocked, and each later stage one edge
+after the stage ahead of it. A stage that is not clocked already holds the
+value it would load, so the pins carry the same data in every cycle as with
+free-running stages.
+
+Clock gates
+~~~~~~~~~~~
+
+Release 4.0 clocks the top's registers only where their value can change or
+is read. Every gate is a ``cg`` with ``te`` tied to ``scan_en``, so scan
+shift and capture clock every flop. The values at the pins, at the partition
+inputs and in every register that the bus reads are the same in every cycle
+as in release 3.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clock
+     - clocked at
+   * - ``out_align`` data stages, one gate per stage and channel
+     - ``clk``
+     - stage 1 at ``slot_phase`` 11 and while unlocked, later stages one edge
+       after the stage ahead
+   * - ``ifd`` energies, one gate per channel
+     - ``clk``
+     - the channel's ``nrg_valid``, and while the grid is off
+   * - ``ifd`` pair sums and total
+     - ``clk``
+     - slot 7 phase 8 and phase 9, and while the grid is off
+   * - analysis and synthesis prefetch
+     - ``clk``
+     - phases 2, 5, 8 and 11 (analysis) or 5 and 11 (synthesis), and while
+       the grid is off
+   * - ``coef_ana`` and ``coef_syn``
+     - ``clk``
+     - their own half of the frame, the first edge of the other half, and
+       while the grid is off
+   * - per-frame controls (``tap_clr``, ``cfg_en``, ``cfg_mu``,
+       ``cfg_delta``)
+     - ``clk``
+     - ``frame_load``
+   * - ``wait_count`` and ``chirp_age``
+     - ``clk``
+     - while restarting or counting
+   * - ``DROP_CNT``, ``EMPTY_CNT``, ``CHIRP_CNT``, ``RELOCK_CNT``
+     - ``clk``
+     - their count condition below saturation, and during reset
+   * - coefficient read register
+     - ``bus_clk``
+     - read step 1
+   * - write address, write data and strobes, read address
+     - ``bus_clk``
+     - their AW, W and AR handshakes
+   * - read hold and ``s_axi_rdata`` with their responses
+     - ``bus_clk``
+     - read steps 1 and 2
+
+The store changes only at a ``bus_clk`` edge after which the ``clk`` domain
+sees RUN at 0, because a coefficient write needs RUN at 0 and a
+``bus_rst_n`` clears the liveness flag at the edge that reloads the
+prototype. The grid is then off from the next ``clk`` edge, and the prefetch
+registers are clocked at every edge while it is off, so they never hold a
+stale coefficient.
 
 Resets
 ~~~~~~
