@@ -104,6 +104,7 @@ module imc_top (
   wire [1:0]  coef_write_strobe;
   wire [15:0] coef_write_data;
   wire [5:0]  coef_read_index;
+  wire        coef_read;
   wire [15:0] coef_read_data;
 
   axil_regs u_axil_regs (
@@ -150,6 +151,7 @@ module imc_top (
     .coef_write_strobe  (coef_write_strobe),
     .coef_write_data    (coef_write_data),
     .coef_read_index    (coef_read_index),
+    .coef_read          (coef_read),
     .coef_read_data     (coef_read_data)
   );
 
@@ -172,6 +174,7 @@ module imc_top (
   frame_ctrl u_frame_ctrl (
     .clk                (clk),
     .rst_n              (clk_rst_n),
+    .scan_en            (scan_en),
     .rx_valid           (rx_valid),
     .chirp_start        (chirp_start),
     .sts_ready          (sts_ready),
@@ -222,6 +225,7 @@ module imc_top (
     .write_strobe (coef_write_strobe),
     .write_data   (coef_write_data),
     .read_index   (coef_read_index),
+    .read_enable  (coef_read),
     .read_data    (coef_read_data),
     .grid_on      (grid_on),
     .slot         (slot),
@@ -237,8 +241,11 @@ module imc_top (
   ifd u_ifd (
     .clk        (clk),
     .rst_n      (clk_rst_n),
+    .scan_en    (scan_en),
     .grid_on    (grid_on),
     .frame_load (frame_load),
+    .slot       (slot),
+    .slot_phase (slot_phase),
     .nrg_valid  (nrg_valid),
     .nrg_data   (nrg_data),
     .thr_on     (thr_on),
@@ -383,15 +390,18 @@ module imc_top (
   wire [3:0]  out_valid;
 
   out_align u_out_align (
-    .clk       (clk),
-    .rst_n     (clk_rst_n),
-    .grid_on   (grid_on),
-    .in_valid  (chan_out_valid),
-    .in_i      (chan_out_i),
-    .in_q      (chan_out_q),
-    .out_valid (out_valid),
-    .out_i     (out_i),
-    .out_q     (out_q)
+    .clk        (clk),
+    .rst_n      (clk_rst_n),
+    .scan_en    (scan_en),
+    .grid_on    (grid_on),
+    .locked     (locked),
+    .slot_phase (slot_phase),
+    .in_valid   (chan_out_valid),
+    .in_i       (chan_out_i),
+    .in_q       (chan_out_q),
+    .out_valid  (out_valid),
+    .out_i      (out_i),
+    .out_q      (out_q)
   );
 
   assign out0_i = out_i[15:0];

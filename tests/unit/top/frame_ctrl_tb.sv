@@ -84,6 +84,7 @@ module frame_ctrl_tb;
   frame_ctrl dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .rx_valid           (rx_valid),
     .chirp_start        (chirp_start),
     .sts_ready          (sts_ready),
@@ -130,6 +131,7 @@ module frame_ctrl_tb;
     .write_strobe (2'd0),
     .write_data   (16'd0),
     .read_index   (6'd0),
+    .read_enable  (1'b0),
     .read_data    (coef_read_data),
     .grid_on      (grid_on),
     .slot         (slot),
