@@ -162,3 +162,22 @@ $(POWER_DIR)/workload.vcd: $(POWER_DUMP_SOURCES) $(wildcard tests/cases/*.hex) |
 	@sed -n 's/^finish \([0-9][0-9]*\)$$/\1/p' $(POWER_DIR)/status.txt > $(POWER_DIR)/workload.end
 	@test -s $(POWER_DIR)/workload.end || { echo "no end time in $(POWER_DIR)/status.txt"; exit 1; }
 	@mv $@.part $@
+
+# RELEASE TRACE
+# $(call trace_sim,FOLDER,RTL_FOLDER): every run in RUN with the trace top
+# beside the testbench, on the RTL in RTL_FOLDER. Each run leaves its trace
+# (RUN.txt), its log and RUN.end, which holds the exit code and the last line
+# of the testbench.
+TRACE_TOP := tests/trace/release_trace.sv
+
+define trace_sim
+rm -rf $(1); \
+mkdir -p $(1); \
+printf '%s\n' +define+FUNCTIONAL +incdir+$(2) $(SIM_MODELS) $$(ls $(2)/*.v) $(SIM_BENCH) $(TRACE_TOP) > $(1)/files.f; \
+for run in $(RUN); do \
+  poppy sim -f $(1)/files.f --top imc_tb --top release_trace --seed $(SIM_SEED) --threads 1 --build-threads 1 \
+    --cache $(1)/cache +test=$$run +period_ns=$(PERIOD_NS) +trace=$(1)/$$run.txt > $(1)/$$run.log 2>&1; \
+  code=$$?; \
+  printf '%s %s\n' $$code "$$(grep -v '^- ' $(1)/$$run.log | tail -n 1)" > $(1)/$$run.end; \
+done
+endef
