@@ -34,7 +34,7 @@ include eco/eco.mk
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
         register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
-        power-activity power-activity-bad \
+        power-activity power-activity-bad trace-release trace-release-bad \
         unit-bad \
         FORCE
 FORCE:
@@ -285,6 +285,41 @@ power-activity-bad: $(POWER_DIR)/workload.vcd $(CHAN)/synth.v $(TOP)/synth.v
 	@mkdir -p build/checks/power
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > build/checks/power/workload_cut.vcd
 	$(POWER_ACTIVITY) --vcd build/checks/power/workload_cut.vcd --out build/checks/power/activity_cut.txt
+
+# RELEASE TRACE
+# Every testbench run on the release's RTL and on the current one, each with
+# the trace top beside the testbench, compared at every clk and bus_clk edge
+# from the release of both resets to the end of the run.
+TRACE := build/trace
+TRACE_RELEASE ?= 1d64ee8
+TRACE_ALLOWED := tests/trace/allowed_differences.txt
+TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" --allow $(TRACE_ALLOWED)
+
+$(TRACE)/release_src/rtl: FORCE
+	rm -rf $(TRACE)/release_src
+	mkdir -p $(TRACE)/release_src
+	git archive $(TRACE_RELEASE) rtl | tar -x -C $(TRACE)/release_src
+
+# Both RTLs are simulated side by side, and the comparison judges their runs.
+trace-release: bench-cases $(TRACE)/release_src/rtl
+	@($(call trace_sim,$(TRACE)/release,$(TRACE)/release_src/rtl)) & \
+	($(call trace_sim,$(TRACE)/current,rtl)) & \
+	wait
+	$(call TRACE_COMPARE,$(TRACE)/current)
+
+# Failing case: channel 0's first valid stage set instead of cleared while the
+# grid is off, which puts one extra pulse on out0_valid after each lock.
+trace-release-bad: bench-cases $(TRACE)/release_src/rtl
+	rm -rf $(TRACE)/bad_src
+	mkdir -p $(TRACE)/bad_src
+	cp rtl/*.v rtl/*.vh $(TRACE)/bad_src
+	sed -i "s/valid_stage\[0\] <= grid_on ? in_valid : 4'd0;/valid_stage[0] <= grid_on ? in_valid : 4'd1;/" \
+	  $(TRACE)/bad_src/out_align.v
+	! cmp -s rtl/out_align.v $(TRACE)/bad_src/out_align.v
+	@($(call trace_sim,$(TRACE)/release,$(TRACE)/release_src/rtl)) & \
+	($(call trace_sim,$(TRACE)/bad,$(TRACE)/bad_src)) & \
+	wait
+	$(call TRACE_COMPARE,$(TRACE)/bad)
 
 # SUPPLY FEED
 # Sign-off feeds the top at both ends of each TopMetal2 strap on the block's

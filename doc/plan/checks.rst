@@ -379,6 +379,120 @@ target takes 25 s from an empty build folder, both syntheses included:
      - 81.7% / 58.9%
      - 95.9% / 99.0%
 
+Release trace
+~~~~~~~~~~~~~
+
+Release 4.0 changes how registers are clocked, not what the block does.
+``make trace-release`` checks that the RTL behaves exactly as the RTL of the
+signed-off release 3.0 (``TRACE_RELEASE``, commit 1d64ee8, taken from the
+repository with ``git archive``) at the pins and at every register that the
+bus can read. Each of the testbench's 12 runs is simulated on both RTLs at
+6.667 ns with the unchanged testbench and a second top
+(``tests/trace/release_trace.sv``), which writes one line of text at every
+``clk`` edge and one at every ``bus_clk`` edge. A line is taken a quarter
+period after its edge and holds these values in hexadecimal, with ``x`` for
+a wholly unknown digit and ``X`` for a partly unknown one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - signals
+   * - ``clk``
+     - the output pins ``out0_i`` to ``out3_valid`` and ``scan_out``, every
+       port of ``u_chan0`` to ``u_chan3`` except ``clk``, and the registers
+       of ``STATUS``, ``EVENTS``, ``DROP_CNT``, ``EMPTY_CNT``, ``CHIRP_CNT``
+       and ``RELOCK_CNT`` with ``clk_live``, taken at the register bank's
+       inputs
+   * - ``bus_clk``
+     - the AXI4-Lite output pins, ``ID``, the fields of ``CTRL``, ``DELTA``,
+       ``THR_ON``, ``THR_OFF``, ``CH_MASK`` and the 48 coefficients of the
+       store
+
+Tracing starts at the first edge with both ``rst_n`` and ``bus_rst_n``
+released and goes on through later resets to the end of the run, which the
+last line records. ``scripts/trace_compare.py`` then compares the two traces
+line by line. The check fails on any differing value, an unknown in one RTL
+against a value in the other included, on a trace that is missing, cut short
+or of another length, and on a run of either RTL that does not end with
+``BENCH PASS``. It prints the first ten differences of each run with the
+edge and the signal.
+
+Registers of the read and write pipelines (``read_hold``, ``write_data``,
+``coef_bank.read_data`` and others) are not traced. The bus sees them only
+through ``s_axi_rdata`` and ``s_axi_rresp``, and release 4.0 loads several of
+them only in the cycle that uses them, so their values between accesses
+differ by design. A difference that is expected at the traced signals goes in
+``tests/trace/allowed_differences.txt``, one line each: the signal, the
+condition (``always`` or ``NAME=VALUE`` pairs read from the release's line of
+the same edge) and the reason. The list is empty.
+
+In the failing case (``trace-release-bad``) channel 0's first valid stage in
+``out_align`` is set instead of cleared while the grid is off. This puts one
+extra pulse on ``out0_valid`` after each lock. The check reports
+41 differences, all on ``out0_valid`` (the first at edge 219 of ``workload``),
+and every run also ends with ``BENCH FAIL``.
+
+On the RTL of main at commit 80034cc, with the new clock gates of
+``out_align``, ``ifd``, ``coef_bank``, ``frame_ctrl`` and ``axil_regs``,
+every run is equal at every edge, and the target takes 23 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``clk`` edges
+     - ``bus_clk`` edges
+     - differences
+   * - ``workload``
+     - 13,409
+     - 6,704
+     - 0
+   * - ``chirp``
+     - 20,210
+     - 10,105
+     - 0
+   * - ``offgrid``
+     - 7,397
+     - 3,698
+     - 0
+   * - ``fullscale``
+     - 14,997
+     - 7,498
+     - 0
+   * - ``relock``
+     - 4,912
+     - 2,456
+     - 0
+   * - ``reset_clk``
+     - 7,734
+     - 3,867
+     - 0
+   * - ``reset_bus``
+     - 4,547
+     - 2,273
+     - 0
+   * - ``reset_both``
+     - 4,547
+     - 2,273
+     - 0
+   * - ``axi``
+     - 6,816
+     - 3,408
+     - 0
+   * - ``coef``
+     - 5,047
+     - 2,523
+     - 0
+   * - ``adapt``
+     - 6,209
+     - 3,104
+     - 0
+   * - ``mask``
+     - 40,503
+     - 20,251
+     - 0
+
 Reset crossings
 ~~~~~~~~~~~~~~~
 
