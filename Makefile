@@ -454,12 +454,13 @@ function-top: bench-cases
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
 
 # The FFT schedule check, the unit testbenches, the decision window
-# testbench, the testbench with its RTL probes and their bad run, the
-# sign-off function checks of both levels, the flow through global placement
-# of the partition, its equivalence with the RTL, the register names, the
-# floorplan check and early sign-off of both levels.
+# testbench, the testbench with its RTL probes and their bad run, the trace
+# of the pins against release 3.0, the RTL's equivalence with release 3.0's,
+# the sign-off function checks of both levels, the flow through global
+# placement of the partition, its equivalence with the RTL, the register
+# names, the floorplan check and early sign-off of both levels.
 ci:
-	$(MAKE) fft-schedule unit bench-window bench-probes bench-probes-bad
+	$(MAKE) fft-schedule unit bench-window bench-probes bench-probes-bad trace-release eq-release-chan
 	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
 
