@@ -34,7 +34,7 @@ include eco/eco.mk
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
         register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
-        unit-bad \
+        unit-bad power-breakdown power-breakdown-bad power-breakdown-cut power-breakdown-changed \
         FORCE
 FORCE:
 
@@ -356,6 +356,40 @@ signoff-top:
 project-checks:
 	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check eq-chan-final \
 	  floorplan-check floorplan-check-top
+
+# POWER
+# Sign-off's power of each level by unit and class. POWER_SIGNOFF names
+# another set of sign-off folders.
+POWER := build/power
+POWER_SIGNOFF ?= build/signoff
+POWER_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+# $(call power_breakdown,FOLDER,LEVEL,OUT,OPTIONS)
+power_breakdown = python3 scripts/power_breakdown.py $(1) --level $(2) $(addprefix --liberty ,$(POWER_LIBERTY)) --out $(3) $(4)
+
+power-breakdown:
+	$(call power_breakdown,$(POWER_SIGNOFF)/imc_chan,imc_chan,$(POWER)/imc_chan.breakdown.txt,--clock clk)
+	$(call power_breakdown,$(POWER_SIGNOFF)/imc_top,imc_top,$(POWER)/imc_top.breakdown.txt,\
+	  --clock clk --clock bus_clk --partition imc_chan=$(POWER_SIGNOFF)/imc_chan)
+
+# Failing cases: the partition's instance table cut after 60,000 rows, and
+# the same table with the power of one SRAM doubled. Both must fail.
+power-breakdown-bad:
+	$(MAKE) --no-print-directory -k power-breakdown-cut power-breakdown-changed
+
+power-breakdown-cut:
+	mkdir -p $(POWER)/bad
+	head -n 60000 $(POWER_SIGNOFF)/imc_chan/power/instances.tsv > $(POWER)/bad/cut.tsv
+	$(call power_breakdown,$(POWER_SIGNOFF)/imc_chan,imc_chan,$(POWER)/bad/cut.breakdown.txt,\
+	  --clock clk --instances $(POWER)/bad/cut.tsv)
+
+power-breakdown-changed:
+	mkdir -p $(POWER)/bad
+	awk -F '\t' -v OFS='\t' -v CONVFMT=%.17g '$$1 == "u_mem_syn.u_sram" { $$3 = $$3 + $$6; $$6 = 2 * $$6 } { print }' \
+	  $(POWER_SIGNOFF)/imc_chan/power/instances.tsv > $(POWER)/bad/changed.tsv
+	$(call power_breakdown,$(POWER_SIGNOFF)/imc_chan,imc_chan,$(POWER)/bad/changed.breakdown.txt,\
+	  --clock clk --instances $(POWER)/bad/changed.tsv)
 
 # CASES OF THE TESTBENCH
 # The testbench reads its cases from the folder where the release 2.1 copy
