@@ -26,6 +26,7 @@ endef
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
+include tools/power.mk
 include scripts/handoff.mk
 include eco/eco.mk
 
@@ -35,6 +36,7 @@ include eco/eco.mk
         report-top report-top-final \
         register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         unit-bad power-breakdown power-breakdown-bad power-breakdown-cut power-breakdown-changed \
+        power-place power-place-top \
         FORCE
 FORCE:
 
@@ -358,15 +360,27 @@ project-checks:
 	  floorplan-check floorplan-check-top
 
 # POWER
-# Sign-off's power of each level by unit and class. POWER_SIGNOFF names
-# another set of sign-off folders.
+# Sign-off's power of each level by unit and class, and the same table from
+# the flow's own power session on the workload's activity at a layout stage
+# (STAGE, default 5_place). POWER_SIGNOFF names another set of sign-off
+# folders.
 POWER := build/power
 POWER_SIGNOFF ?= build/signoff
+POWER_STAGE := $(or $(STAGE),5_place)
+POWER_ROUTED := $(filter 9_final final,$(POWER_STAGE))
+# The partition instance whose activity sign-off's power of imc_chan takes.
+POWER_INSTANCE := dut.u_chan0
 POWER_LIBERTY := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+POWER_CHAN := $(POWER)/imc_chan_$(POWER_STAGE)
+POWER_TOP := $(POWER)/imc_top_$(POWER_STAGE)
 
 # $(call power_breakdown,FOLDER,LEVEL,OUT,OPTIONS)
 power_breakdown = python3 scripts/power_breakdown.py $(1) --level $(2) $(addprefix --liberty ,$(POWER_LIBERTY)) --out $(3) $(4)
+# $(call power_files,FOLDER): the tables of a power session instead of sign-off's.
+power_files = --instances $(1)/$(POWER_TIMER)/instances.tsv --totals $(1)/$(POWER_TIMER)/totals.json \
+  --netlist $(1)/netlist.v --activity $(1)/nets.tsv \
+  --input-energy $(POWER_INPUT_ENERGY) --source "$(POWER_STAGE) on the workload, $(POWER_TIMER) timer"
 
 power-breakdown:
 	$(call power_breakdown,$(POWER_SIGNOFF)/imc_chan,imc_chan,$(POWER)/imc_chan.breakdown.txt,--clock clk)
@@ -390,6 +404,33 @@ power-breakdown-changed:
 	  $(POWER_SIGNOFF)/imc_chan/power/instances.tsv > $(POWER)/bad/changed.tsv
 	$(call power_breakdown,$(POWER_SIGNOFF)/imc_chan,imc_chan,$(POWER)/bad/changed.breakdown.txt,\
 	  --clock clk --instances $(POWER)/bad/changed.tsv)
+
+power-place: $(POWER_CHAN)/$(POWER_TIMER).breakdown.txt
+power-place-top: $(POWER_TOP)/$(POWER_TIMER).breakdown.txt
+
+$(POWER_CHAN)/netlist.v: $(CHAN)/$(POWER_STAGE).odb scripts/stage_netlist.tcl
+	$(call power_netlist,imc_chan,$(POWER_STAGE),$@)
+$(POWER_CHAN)/nets.tsv: $(POWER_CHAN)/netlist.v $(POWER_SIM_TOP_RTL) $(SIM_BENCH) scripts/power_activity.py | bench-cases
+	$(call power_activity,$(POWER_CHAN),$(POWER_INSTANCE),$<)
+$(POWER_CHAN)/$(POWER_TIMER)/instances.tsv: $(POWER_CHAN)/nets.tsv scripts/power_report.tcl $(if $(POWER_ROUTED),$(CHAN_VIEWS)/imc_chan.lef)
+	$(call power_session,imc_chan,$(POWER_STAGE),$(POWER_CHAN),$(if $(POWER_ROUTED),SPEF=$(CHAN_VIEWS)/imc_chan_nom.spef))
+$(POWER_CHAN)/$(POWER_TIMER).breakdown.txt: $(POWER_CHAN)/$(POWER_TIMER)/instances.tsv scripts/power_breakdown.py
+	$(call power_breakdown,$(POWER_CHAN),imc_chan,$@,--clock clk $(call power_files,$(POWER_CHAN)))
+
+# The top's own cells, with each partition at the figure of its sign-off.
+$(POWER_TOP)/netlist.v: $(TOP)/$(POWER_STAGE).odb $(VIEW_FILES) scripts/stage_netlist.tcl
+	$(call power_netlist,imc_top,$(POWER_STAGE),$@)
+$(POWER_TOP)/nets.tsv: $(POWER_TOP)/netlist.v $(CHAN)/final.v $(POWER_SIM_TOP_RTL) $(SIM_BENCH) scripts/power_activity.py | bench-cases
+	$(call power_activity,$(POWER_TOP),dut,$< $(CHAN)/final.v)
+$(POWER_TOP)/nominal.spef: $(TOP)/$(POWER_STAGE).odb scripts/level_parasitics.tcl
+	$(call level_parasitics,imc_top,$(POWER_STAGE),1,nom,$@,$(POWER_TOP)/nominal.v,$(POWER_TOP)/nominal.log)
+$(POWER_TOP)/$(POWER_TIMER)/instances.tsv: $(POWER_TOP)/nets.tsv scripts/power_report.tcl $(POWER_SIGNOFF)/imc_chan/report.json \
+                            $(if $(POWER_ROUTED),$(POWER_TOP)/nominal.spef)
+	$(call power_session,imc_top,$(POWER_STAGE),$(POWER_TOP),PARTITION_REPORT=$(POWER_SIGNOFF)/imc_chan/report.json \
+	  $(if $(POWER_ROUTED),SPEF=$(POWER_TOP)/nominal.spef))
+$(POWER_TOP)/$(POWER_TIMER).breakdown.txt: $(POWER_TOP)/$(POWER_TIMER)/instances.tsv scripts/power_breakdown.py
+	$(call power_breakdown,$(POWER_TOP),imc_top,$@,--clock clk --clock bus_clk \
+	  --partition imc_chan=$(POWER_SIGNOFF)/imc_chan $(call power_files,$(POWER_TOP)))
 
 # CASES OF THE TESTBENCH
 # The testbench reads its cases from the folder where the release 2.1 copy
