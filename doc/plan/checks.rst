@@ -60,6 +60,11 @@ that runs it on a broken copy of its input, where it must fail.
      - the top's feed points for IR drop against its final layout
      - equal to the committed ones
      - the first TopMetal2 strap taken out (``power-feed-check-bad``)
+   * - ``power-breakdown``
+     - sign-off's power of each level by unit and class
+     - every sign-off group and the total within 0.01 mW of the report
+     - the partition's instance table cut after 60,000 rows, and the power
+       of one SRAM doubled (``power-breakdown-bad``)
    * - ``fft-schedule``
      - the FFT engine's butterfly order against the frame schedule
      - every read finds the result it needs, one use of the shared
@@ -327,6 +332,112 @@ whose registers reset on their asynchronous pins. Its domain is the clock
 port that its clock pin reaches back through buffers and clock gates. Scan
 data and scan enable pins are left out, since they only shift, with both
 clocks alike.
+
+Power reports
+~~~~~~~~~~~~~
+
+``make power-breakdown`` splits sign-off's power of the partition and of the
+top into units and classes. It reads each level's sign-off folder: the
+instance table, the final netlist, the pin activity and the report. A cell
+with a hierarchical name belongs to its first unit (``u_fft16``). A cell that
+the tools named goes to the unit of most of its loads, or to that of its
+drivers where it drives only ports and partitions. The classes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - sign-off group
+   * - flop clock
+     - each flop's clock pin transitions times the clock pin energy of the
+       typical Liberty at 0.2 ns slew
+     - sequential
+   * - flop data
+     - the rest of each flop's power
+     - sequential
+   * - clock gates
+     - integrated clock gates that drive a clock
+     - clock
+   * - clock tree
+     - every other cell whose outputs are all clocks
+     - clock
+   * - repair
+     - the buffers of timing and electrical repair (``rebuffer``, ``split``,
+       ``fanout``, ``wire``, ``load_slew``, ``max_length``, ``max_cap`` and
+       ``hold`` cells)
+     - combinational
+   * - other logic
+     - every other cell
+     - combinational
+   * - SRAMs, partitions
+     - the SRAMs, and each partition at the power of its own sign-off
+     - macro
+
+Each group and the total must equal the report within 0.01 mW. A missing
+file, a line that does not parse, a netlist cell missing from the table or a
+group off the report fails the target, and no table is written then. Sign-off
+charges a clock pin the sum of its rise and fall energy on every transition.
+The 74 flops whose data never changes in run 34 draw 0.0212 to 0.0215 pJ per
+clock transition, which the Liberty gives at about 0.2 ns of slew.
+
+``make power-place`` gives the same table for a layout stage of the
+partition (``STAGE``, default ``5_place``), so that a change can be judged
+before routing. The stage's netlist replaces all four partitions in the
+testbench, which runs the ``workload`` case at 6.667 ns with the top's RTL.
+The nets of ``u_chan0`` are counted from the partition's reset release to the
+end of the run, the window of sign-off's power. The power session then reads
+the stage at the typical corner, with the placement's wire estimate or, at
+``9_final``, the nominal extraction, gives each pin its net's activity, and
+writes an instance table in sign-off's form. ``make power-place-top`` does the
+same for the top's own cells, with each partition at its sign-off figure.
+
+The session runs in OpenROAD from the stage's DEF. The layout tool charges an
+input pin only the mean of its rise and fall energy (``POWER_TIMER=layout``),
+so its clock pins cost half of sign-off's. OpenROAD gives no power to the 242
+cells that an SRAM output drives alone, 0.307 mW at sign-off. We calibrated
+both on the layouts of run 33 against sign-off's figures of run 34:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - OpenROAD, mW
+     - layout tool, mW
+     - sign-off, mW
+   * - ``imc_chan``, ``5_place``
+     - 39.877
+     - 34.978
+     - 43.981
+   * - ``imc_chan``, ``6_cts``
+     - 44.133
+     - 39.090
+     - 43.981
+   * - ``imc_chan``, ``7_groute``
+     - 44.315
+     - 38.080
+     - 43.981
+   * - ``imc_chan``, ``9_final``
+     - 43.266
+     - 38.393
+     - 43.981
+   * - ``imc_top`` own cells, ``5_place``
+     - 7.671
+     - 5.171
+     - 10.373
+   * - ``imc_top`` own cells, ``9_final``
+     - 10.323
+     - 7.895
+     - 10.373
+
+At ``5_place`` the partition reads 4.10 mW under sign-off, and 3.72 mW of it
+is in the clock group, whose tree is not yet built. At ``9_final`` it reads
+0.72 mW under, 0.31 mW of it in the cells behind the SRAM outputs. The top's
+own cells read 2.70 mW under at ``5_place``, where its clock tree draws
+2.82 mW at sign-off. OpenROAD estimates ``7_groute`` from the placement,
+since a DEF holds no global route. From a clean build folder a partition run
+takes 78 to 97 s, and the top's 85 s at ``5_place`` and 122 s at
+``9_final`` with its extraction.
 
 Flat timing
 ~~~~~~~~~~~

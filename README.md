@@ -165,6 +165,8 @@ configuration in `signoff/` ends with SIGNOFF PASS. Open misses stand in
 | `make bench-window` | the decision window testbench in `tests/bench/` on both `bus_clk` phases of the frame grid |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make breakdown` | the partition's cells and area per unit, and the final layout's cells by origin |
+| `make power-breakdown` | sign-off's power of the partition and the top by unit and class, from `build/signoff` |
+| `make power-place` | the same table for a layout stage of the partition on the workload's activity (`STAGE`, default `5_place`); `power-place-top` for the top's own cells |
 | `make eq-chan-final` | the partition's final netlist proven equal to the RTL |
 | `make -f tools/sim.mk cases` | the test vectors, from the reference model in `model/` |
 | `make eco-top` and the other ECO targets | a metal-only change on the routed top from its spare cells (the specification's ECO section); they stop with a message while no change is named |
