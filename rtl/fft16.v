@@ -400,53 +400,69 @@ module fft16 #(
 
   generate
     for (position = 0; position < 16; position = position + 1) begin : g_work
-      wire        fwd_load = load_valid && load_index == position;
-      wire        fwd_top = fwd_write && s3_top == position;
-      wire        fwd_bottom = fwd_write && s3_bottom == position;
-      wire        inv_top = inv_write && s3_top == position;
-      wire        inv_bottom = inv_write && s3_bottom == position;
-      wire        fwd_clk;
-      wire        inv_enable;
-      wire        inv_clk;
-      reg [W-1:0] fwd_re_q;
-      reg [W-1:0] fwd_im_q;
-      reg [W-1:0] inv_re_q;
-      reg [W-1:0] inv_im_q;
+      wire         fwd_load = load_valid && load_index == position;
+      wire         fwd_top = fwd_write && s3_top == position;
+      wire         fwd_bottom = fwd_write && s3_bottom == position;
+      wire         inv_top = inv_write && s3_top == position;
+      wire         inv_bottom = inv_write && s3_bottom == position;
+      wire [W-1:0] fwd_re_d;
+      wire [W-1:0] fwd_im_d;
+      wire [W-1:0] inv_re_d;
+      wire [W-1:0] inv_im_d;
+      wire         fwd_clk;
+      wire         inv_enable;
+      wire         inv_clk;
+      reg  [W-1:0] fwd_re_q;
+      reg  [W-1:0] fwd_im_q;
+      reg  [W-1:0] inv_re_q;
+      reg  [W-1:0] inv_im_q;
 
       cg u_cg_fwd (.clk(clk), .en(fwd_load || fwd_top || fwd_bottom), .te(scan_en), .gclk(fwd_clk));
       cg u_cg_inv (.clk(clk), .en(inv_enable), .te(scan_en), .gclk(inv_clk));
 
+      // The data inputs are AND-OR terms, true only in a cycle that writes the
+      // position, so they stay at zero while the shared result bus moves. A
+      // rotated sum (phase 3b + 5) never lands on a position in the cycle that
+      // a forward result does, so the forward terms need no priority.
+      assign fwd_re_d = ({W{fwd_load}} & load_re) | ({W{fwd_top}} & up_re) | ({W{fwd_bottom}} & low_re);
+      assign fwd_im_d = ({W{fwd_load}} & load_im) | ({W{fwd_top}} & up_im) | ({W{fwd_bottom}} & low_im);
+
       always @(posedge fwd_clk) begin
-        fwd_re_q <= fwd_load ? load_re : (fwd_top ? up_re : low_re);
-        fwd_im_q <= fwd_load ? load_im : (fwd_top ? up_im : low_im);
+        fwd_re_q <= fwd_re_d;
+        fwd_im_q <= fwd_im_d;
       end
 
       if (position < 4) begin : g_error
-        assign inv_enable = inv_load || inv_top || inv_bottom;
+        wire inv_take_top = inv_top && !inv_load;
+        wire inv_take_bottom = inv_bottom && !inv_load;
 
-        always @(posedge inv_clk) begin
-          inv_re_q <= inv_load ? {{(W-16){err_i[position][15]}}, err_i[position]} : (inv_top ? up_re : low_re);
-          inv_im_q <= inv_load ? {{(W-16){err_q[position][15]}}, err_q[position]} : (inv_top ? up_im : low_im);
-        end
+        assign inv_enable = inv_load || inv_top || inv_bottom;
+        assign inv_re_d = ({W{inv_load}} & {{(W-16){err_i[position][15]}}, err_i[position]}) | ({W{inv_take_top}} & up_re) | ({W{inv_take_bottom}} & low_re);
+        assign inv_im_d = ({W{inv_load}} & {{(W-16){err_q[position][15]}}, err_q[position]}) | ({W{inv_take_top}} & up_im) | ({W{inv_take_bottom}} & low_im);
       end else if (position < 8) begin : g_direct
         // The errors of subbands 4 to 7 arrive in phases 54, 66, 78 and 90,
         // after their positions have drained (phases 40, 64, 52 and 76), so
         // they are written straight into the inverse set and kept at the load.
         wire error_write = e_valid && e_k == position;
+        wire inv_take_error = run && error_write;
+        wire inv_take_top = run && !error_write && inv_top;
+        wire inv_take_bottom = run && !error_write && inv_bottom;
 
         assign inv_enable = !run || error_write || inv_top || inv_bottom;
-
-        always @(posedge inv_clk) begin
-          inv_re_q <= !run ? {W{1'b0}} : (error_write ? {{(W-16){e_i[15]}}, e_i} : (inv_top ? up_re : low_re));
-          inv_im_q <= !run ? {W{1'b0}} : (error_write ? {{(W-16){e_q[15]}}, e_q} : (inv_top ? up_im : low_im));
-        end
+        assign inv_re_d = ({W{inv_take_error}} & {{(W-16){e_i[15]}}, e_i}) | ({W{inv_take_top}} & up_re) | ({W{inv_take_bottom}} & low_re);
+        assign inv_im_d = ({W{inv_take_error}} & {{(W-16){e_q[15]}}, e_q}) | ({W{inv_take_top}} & up_im) | ({W{inv_take_bottom}} & low_im);
       end else begin : g_zero
-        assign inv_enable = inv_load || inv_top || inv_bottom;
+        wire inv_take_top = inv_top && !inv_load;
+        wire inv_take_bottom = inv_bottom && !inv_load;
 
-        always @(posedge inv_clk) begin
-          inv_re_q <= inv_load ? {W{1'b0}} : (inv_top ? up_re : low_re);
-          inv_im_q <= inv_load ? {W{1'b0}} : (inv_top ? up_im : low_im);
-        end
+        assign inv_enable = inv_load || inv_top || inv_bottom;
+        assign inv_re_d = ({W{inv_take_top}} & up_re) | ({W{inv_take_bottom}} & low_re);
+        assign inv_im_d = ({W{inv_take_top}} & up_im) | ({W{inv_take_bottom}} & low_im);
+      end
+
+      always @(posedge inv_clk) begin
+        inv_re_q <= inv_re_d;
+        inv_im_q <= inv_im_d;
       end
 
       assign fwd_re[position] = fwd_re_q;
