@@ -170,7 +170,6 @@ module fft16 #(
   reg [1:0] s1_stage;
   reg [3:0] s1_top;
   reg [3:0] s1_bottom;
-  reg [3:0] inv_select;            // inverse operand or drain position
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,7 +180,6 @@ module fft16 #(
       s1_stage <= 2'd0;
       s1_top <= 4'd0;
       s1_bottom <= 4'd0;
-      inv_select <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else if (clear) begin
@@ -192,7 +190,6 @@ module fft16 #(
       s1_stage <= 2'd0;
       s1_top <= 4'd0;
       s1_bottom <= 4'd0;
-      inv_select <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else begin
@@ -203,10 +200,27 @@ module fft16 #(
       s1_stage <= stage;
       s1_top <= read_window ? out_top : top;
       s1_bottom <= read_window ? out_bottom : bottom;
-      inv_select <= drain_decode ? drain_position : top;
       fft_valid <= s1_read;
       fft_k <= out_k;
     end
+  end
+
+  // The inverse operand select moves only for an inverse butterfly or a
+  // drain read, so the inverse set's multiplexer and the drain register stay
+  // still through the forward pass.
+  reg  [3:0] inv_select;           // inverse operand or drain position
+  wire [3:0] inv_select_d = drain_decode ? drain_position : top;
+  wire       select_clk;
+
+  cg u_cg_select (.clk(clk), .en(issue_inv || drain_decode || clear), .te(scan_en), .gclk(select_clk));
+
+  always @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n)
+      inv_select <= 4'd0;
+    else if (clear)
+      inv_select <= 4'd0;
+    else
+      inv_select <= inv_select_d;
   end
 
   // OPERAND READ
