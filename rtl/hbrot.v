@@ -69,7 +69,7 @@ module hbrot #(
   reg signed [15:0] factor_re;
   reg signed [16:0] factor_diff;   // im - re
   reg signed [16:0] factor_sum;    // re + im
-  reg               select_inv;
+  reg               select_fwd;
   reg               select_fft;
   reg               take;
   reg [3:0]         take_index;
@@ -77,18 +77,18 @@ module hbrot #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_inv <= 1'b0;
+      select_fwd <= 1'b0;
       select_fft <= 1'b0;
       take <= 1'b0;
       take_index <= 4'd0;
     end else if (clear) begin
-      select_inv <= 1'b0;
+      select_fwd <= 1'b0;
       select_fft <= 1'b0;
       take <= 1'b0;
       take_index <= 4'd0;
     end else begin
       take <= fwd_next || inv_next;
-      select_inv <= inv_next;
+      select_fwd <= fwd_next && !inv_next;
       select_fft <= fft_next;
       take_index <= rotate_index;
     end
@@ -112,9 +112,11 @@ module hbrot #(
   // in * R = (k_sum - k_im, k_sum + k_re) with k_sum = re(R) (in_re + in_im),
   // k_re = in_re (im(R) - re(R)) and k_im = in_im (re(R) + im(R)), all exact.
   // The FFT's twiddle products pass through the same registers and are
-  // rounded in the FFT engine.
-  wire signed [U_W-1:0] rotate_re = select_inv ? {{(U_W-W_W){inv_re[W_W-1]}}, inv_re} : fwd_re;
-  wire signed [U_W-1:0] rotate_im = select_inv ? {{(U_W-W_W){inv_im[W_W-1]}}, inv_im} : fwd_im;
+  // rounded in the FFT engine. A cycle that takes no product selects the
+  // inverse output, which moves only with the drain, so the multipliers'
+  // inputs do not follow the MAC's accumulator between branch sums.
+  wire signed [U_W-1:0] rotate_re = select_fwd ? fwd_re : {{(U_W-W_W){inv_re[W_W-1]}}, inv_re};
+  wire signed [U_W-1:0] rotate_im = select_fwd ? fwd_im : {{(U_W-W_W){inv_im[W_W-1]}}, inv_im};
   wire signed [U_W-1:0] in_re = select_fft ? fft_re : rotate_re;
   wire signed [U_W-1:0] in_im = select_fft ? fft_im : rotate_im;
   wire signed [U_W:0]   in_sum = {in_re[U_W-1], in_re} + {in_im[U_W-1], in_im};
@@ -134,7 +136,7 @@ module hbrot #(
       prod_index <= 4'd0;
     end else begin
       prod_valid <= take;
-      prod_inv <= select_inv;
+      prod_inv <= take && !select_fwd;
       prod_index <= take_index;
     end
   end
