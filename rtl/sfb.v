@@ -28,9 +28,15 @@ module sfb (
 );
 
   // COEFFICIENT INPUT REGISTER
+  // Loaded only for the synthesis terms of phases 48 to 95. The phase counts
+  // up through 47 into that range, so every term still sees the coefficient
+  // of the cycle before it.
   reg signed [15:0] coef_q;
+  wire              coef_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  cg u_cg_coef (.clk(clk), .en(phase >= 7'd47 && phase != 7'd95), .te(scan_en), .gclk(coef_clk));
+
+  always @(posedge coef_clk or negedge rst_n) begin
     if (!rst_n)
       coef_q <= 16'sd0;
     else
@@ -39,12 +45,16 @@ module sfb (
 
   // BLOCK COUNT
   // Frame 0 after a clear synthesizes block -3.
-  always @(posedge clk or negedge rst_n) begin
+  wire block_clk;
+
+  cg u_cg_block (.clk(clk), .en(clear || !run || phase == 7'd95), .te(scan_en), .gclk(block_clk));
+
+  always @(posedge block_clk or negedge rst_n) begin
     if (!rst_n)
       block <= 3'd5;
     else if (clear || !run)
       block <= 3'd5;
-    else if (phase == 7'd95)
+    else
       block <= block + 3'd1;
   end
 
@@ -162,18 +172,21 @@ module sfb (
     end
   end
 
+  // The clear's zero also covers every cycle without a sum, so the data
+  // inputs do not follow the accumulator.
+  wire        z_take = acc_done && !clear;
+  wire [15:0] z_re_d = {16{z_take}} & (over_re ? {acc_re[20], {15{~acc_re[20]}}} : acc_re[15:0]);
+  wire [15:0] z_im_d = {16{z_take}} & (over_im ? {acc_im[20], {15{~acc_im[20]}}} : acc_im[15:0]);
+
   cg u_cg_z (.clk(clk), .en(acc_done || clear), .te(scan_en), .gclk(z_clk));
 
   always @(posedge z_clk or negedge rst_n) begin
     if (!rst_n) begin
       z_re <= 16'd0;
       z_im <= 16'd0;
-    end else if (clear) begin
-      z_re <= 16'd0;
-      z_im <= 16'd0;
     end else begin
-      z_re <= over_re ? {acc_re[20], {15{~acc_re[20]}}} : acc_re[15:0];
-      z_im <= over_im ? {acc_im[20], {15{~acc_im[20]}}} : acc_im[15:0];
+      z_re <= z_re_d;
+      z_im <= z_im_d;
     end
   end
 
