@@ -22,9 +22,15 @@ module afb (
 );
 
   // COEFFICIENT INPUT REGISTER
+  // Loaded only for the analysis terms of phases 0 to 47. The phase reaches
+  // that range from 95, or from 0 at lock, so every term still sees the
+  // coefficient of the cycle before it.
   reg signed [15:0] coef_q;
+  wire              coef_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  cg u_cg_coef (.clk(clk), .en(phase <= 7'd46 || phase == 7'd95), .te(scan_en), .gclk(coef_clk));
+
+  always @(posedge coef_clk or negedge rst_n) begin
     if (!rst_n)
       coef_q <= 16'sd0;
     else
@@ -35,6 +41,7 @@ module afb (
   // Term p is addressed in cycle p - 3, so the first three reads of a frame are
   // issued in phases 93 to 95 of the frame before.
   reg [7:0] newest;                // address of the newest sample of the block
+  wire      newest_clk;
   reg       reading;
   reg [3:0] read_branch;
   reg [1:0] read_tap;
@@ -43,24 +50,31 @@ module afb (
   wire read_last = read_branch == 4'd15 && read_tap == 2'd2;
   wire [7:0] tap_offset = {2'b00, read_tap, 4'b0000};
 
+  cg u_cg_newest (.clk(clk), .en(clear || read_start), .te(scan_en), .gclk(newest_clk));
+
+  always @(posedge newest_clk or negedge rst_n) begin
+    if (!rst_n)
+      newest <= 8'hff;
+    else if (clear)
+      newest <= 8'hff;
+    else
+      newest <= write_ptr - 8'd1;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      newest <= 8'hff;
       reading <= 1'b0;
       read_branch <= 4'd0;
       read_tap <= 2'd0;
       rd_en <= 1'b0;
       rd_addr <= 8'd0;
     end else if (clear) begin
-      newest <= 8'hff;
       reading <= 1'b0;
       read_branch <= 4'd0;
       read_tap <= 2'd0;
       rd_en <= 1'b0;
       rd_addr <= 8'd0;
     end else begin
-      if (run && phase == 7'd92)
-        newest <= write_ptr - 8'd1;
       if (read_start)
         reading <= 1'b1;
       else if (read_last)
