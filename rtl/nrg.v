@@ -25,13 +25,17 @@ module nrg (
       tap_valid <= neg_valid;
   end
 
-  wire tap_clk;
+  // The FFT's result bus moves in every butterfly, so the data inputs are
+  // held at zero outside the eight bins.
+  wire        tap_clk;
+  wire [15:0] tap_re_d = {16{neg_valid}} & neg_re;
+  wire [15:0] tap_im_d = {16{neg_valid}} & neg_im;
 
   cg u_cg_tap (.clk(clk), .en(neg_valid), .te(scan_en), .gclk(tap_clk));
 
   always @(posedge tap_clk) begin
-    tap_re <= neg_re;
-    tap_im <= neg_im;
+    tap_re <= tap_re_d;
+    tap_im <= tap_im_d;
   end
 
   // SQUARES
