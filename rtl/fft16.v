@@ -291,20 +291,23 @@ module fft16 #(
   assign mul_im = diff_im;
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s2_valid <= 1'b0;
+    else if (clear)
+      s2_valid <= 1'b0;
+    else
+      s2_valid <= s1_valid;
+  end
+
+  // A butterfly's tags move with it, and every use of them is qualified by
+  // its valid bit, so they need no clear.
+  always @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
-      s2_inv <= 1'b0;
-      s2_stage <= 2'd0;
-      s2_top <= 4'd0;
-      s2_bottom <= 4'd0;
-    end else if (clear) begin
-      s2_valid <= 1'b0;
       s2_inv <= 1'b0;
       s2_stage <= 2'd0;
       s2_top <= 4'd0;
       s2_bottom <= 4'd0;
     end else begin
-      s2_valid <= s1_valid;
       s2_inv <= s1_inv;
       s2_stage <= s1_stage;
       s2_top <= s1_top;
@@ -342,20 +345,21 @@ module fft16 #(
   end
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s3_valid <= 1'b0;
+    else if (clear)
+      s3_valid <= 1'b0;
+    else
+      s3_valid <= s2_valid;
+  end
+
+  always @(posedge stage3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
-      s3_inv <= 1'b0;
-      s3_stage <= 2'd0;
-      s3_top <= 4'd0;
-      s3_bottom <= 4'd0;
-    end else if (clear) begin
-      s3_valid <= 1'b0;
       s3_inv <= 1'b0;
       s3_stage <= 2'd0;
       s3_top <= 4'd0;
       s3_bottom <= 4'd0;
     end else begin
-      s3_valid <= s2_valid;
       s3_inv <= s2_inv;
       s3_stage <= s2_stage;
       s3_top <= s2_top;
