@@ -60,7 +60,10 @@ module hbrot #(
   // FACTOR REGISTERS
   // The product uses three multipliers, so the factor is held as its real
   // part and the two sums that the products need. FFT twiddle p is factor 2p.
-  wire        [3:0]  rotate_index = inv_next ? inv_next_index : fwd_next_index;
+  // Without a request the index follows the drain, which moves far less
+  // often than the MAC's branch count.
+  wire               rotate_fwd = fwd_next && !inv_next;
+  wire        [3:0]  rotate_index = rotate_fwd ? fwd_next_index : inv_next_index;
   wire        [3:0]  next_index = fft_next ? {fft_twiddle, 1'b0} : rotate_index;
   wire        [31:0] next_factor = factor(next_index);
   wire signed [15:0] next_re = next_factor[15:0];
@@ -72,7 +75,7 @@ module hbrot #(
   reg               select_fwd;
   reg               select_fft;
   reg               take;
-  reg [3:0]         take_index;
+  reg [3:0]         take_index;    // read only with take
   wire              factor_clk;
 
   always @(posedge clk or negedge rst_n) begin
@@ -80,17 +83,14 @@ module hbrot #(
       select_fwd <= 1'b0;
       select_fft <= 1'b0;
       take <= 1'b0;
-      take_index <= 4'd0;
     end else if (clear) begin
       select_fwd <= 1'b0;
       select_fft <= 1'b0;
       take <= 1'b0;
-      take_index <= 4'd0;
     end else begin
       take <= fwd_next || inv_next;
-      select_fwd <= fwd_next && !inv_next;
+      select_fwd <= rotate_fwd;
       select_fft <= fft_next;
-      take_index <= rotate_index;
     end
   end
 
@@ -98,10 +98,12 @@ module hbrot #(
 
   always @(posedge factor_clk or negedge rst_n) begin
     if (!rst_n) begin
+      take_index <= 4'd0;
       factor_re <= 16'sd0;
       factor_diff <= 17'sd0;
       factor_sum <= 17'sd0;
     end else begin
+      take_index <= rotate_index;
       factor_re <= next_re;
       factor_diff <= {next_im[15], next_im} - {next_re[15], next_re};
       factor_sum <= {next_re[15], next_re} + {next_im[15], next_im};
@@ -122,28 +124,31 @@ module hbrot #(
   wire signed [U_W:0]   in_sum = {in_re[U_W-1], in_re} + {in_im[U_W-1], in_im};
 
   reg                   prod_valid;
-  reg                   prod_inv;
-  reg [3:0]             prod_index;
+  reg                   prod_inv;      // read only with prod_valid
+  reg [3:0]             prod_index;    // read only with prod_valid
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       prod_valid <= 1'b0;
-      prod_inv <= 1'b0;
-      prod_index <= 4'd0;
-    end else if (clear) begin
+    else if (clear)
       prod_valid <= 1'b0;
-      prod_inv <= 1'b0;
-      prod_index <= 4'd0;
-    end else begin
+    else
       prod_valid <= take;
-      prod_inv <= take && !select_fwd;
-      prod_index <= take_index;
-    end
   end
 
   wire product_clk;
 
   cg u_cg_product (.clk(clk), .en(take || select_fft), .te(scan_en), .gclk(product_clk));
+
+  always @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_inv <= 1'b0;
+      prod_index <= 4'd0;
+    end else begin
+      prod_inv <= take && !select_fwd;
+      prod_index <= take_index;
+    end
+  end
 
   always @(posedge product_clk) begin
     prod_sum <= in_sum * factor_re;
