@@ -72,27 +72,38 @@ module sfb (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      read_j <= 3'd0;
-      read_i <= 3'd0;
       rd_en <= 1'b0;
-      rd_addr <= 8'd0;
     end else if (clear || !run) begin
       reading <= 1'b0;
-      read_j <= 3'd0;
-      read_i <= 3'd0;
       rd_en <= 1'b0;
-      rd_addr <= 8'd0;
     end else begin
       if (phase == 7'd44)
         reading <= 1'b1;
       else if (read_last)
         reading <= 1'b0;
-      if (reading) begin
-        read_i <= (read_i == 3'd5) ? 3'd0 : read_i + 3'd1;
-        if (read_i == 3'd5)
-          read_j <= read_j + 3'd1;
-      end
       rd_en <= reading;
+    end
+  end
+
+  // The address is loaded only for a read, so it stands still at the
+  // memory's pins between the frame's 48 reads.
+  wire read_clk;
+
+  cg u_cg_read (.clk(clk), .en(reading || clear || !run), .te(scan_en), .gclk(read_clk));
+
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_j <= 3'd0;
+      read_i <= 3'd0;
+      rd_addr <= 8'd0;
+    end else if (clear || !run) begin
+      read_j <= 3'd0;
+      read_i <= 3'd0;
+      rd_addr <= 8'd0;
+    end else begin
+      read_i <= (read_i == 3'd5) ? 3'd0 : read_i + 3'd1;
+      if (read_i == 3'd5)
+        read_j <= read_j + 3'd1;
       rd_addr <= {1'b0, read_block, read_element};
     end
   end
