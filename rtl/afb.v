@@ -64,27 +64,38 @@ module afb (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      read_branch <= 4'd0;
-      read_tap <= 2'd0;
       rd_en <= 1'b0;
-      rd_addr <= 8'd0;
     end else if (clear) begin
       reading <= 1'b0;
-      read_branch <= 4'd0;
-      read_tap <= 2'd0;
       rd_en <= 1'b0;
-      rd_addr <= 8'd0;
     end else begin
       if (read_start)
         reading <= 1'b1;
       else if (read_last)
         reading <= 1'b0;
-      if (reading) begin
-        read_tap <= (read_tap == 2'd2) ? 2'd0 : read_tap + 2'd1;
-        if (read_tap == 2'd2)
-          read_branch <= read_branch + 4'd1;
-      end
       rd_en <= reading;
+    end
+  end
+
+  // The address is loaded only for a read, so it stands still at the
+  // memory's pins between the frame's 48 reads.
+  wire read_clk;
+
+  cg u_cg_read (.clk(clk), .en(reading || clear), .te(scan_en), .gclk(read_clk));
+
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_branch <= 4'd0;
+      read_tap <= 2'd0;
+      rd_addr <= 8'd0;
+    end else if (clear) begin
+      read_branch <= 4'd0;
+      read_tap <= 2'd0;
+      rd_addr <= 8'd0;
+    end else begin
+      read_tap <= (read_tap == 2'd2) ? 2'd0 : read_tap + 2'd1;
+      if (read_tap == 2'd2)
+        read_branch <= read_branch + 4'd1;
       rd_addr <= newest - tap_offset - {4'd0, read_branch};
     end
   end
