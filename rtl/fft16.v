@@ -515,21 +515,33 @@ module fft16 #(
   // INVERSE DRAIN
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_m <= 4'd0;
       drain_read <= 1'b0;
       drain_next <= 1'b0;
-      drain_index <= 4'd0;
     end else if (clear || !run) begin
-      drain_m <= 4'd0;
       drain_read <= 1'b0;
       drain_next <= 1'b0;
-      drain_index <= 4'd0;
     end else begin
       drain_read <= drain_decode;
       drain_next <= drain_read;
+    end
+  end
+
+  // The output count and its index move only with a drain read. drain_index
+  // then holds output m until the next read, and it is read with drain_next.
+  wire count_clk;
+
+  cg u_cg_count (.clk(clk), .en(drain_read || clear || !run), .te(scan_en), .gclk(count_clk));
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_m <= 4'd0;
+      drain_index <= 4'd0;
+    end else if (clear || !run) begin
+      drain_m <= 4'd0;
+      drain_index <= 4'd0;
+    end else begin
+      drain_m <= drain_m + 4'd1;
       drain_index <= drain_m;
-      if (drain_read)
-        drain_m <= drain_m + 4'd1;
     end
   end
 
