@@ -45,17 +45,25 @@ module nrg (
   reg [31:0] square_im;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       square_valid <= 1'b0;
-      square_count <= 3'd0;
-    end else if (clear) begin
+    else if (clear)
       square_valid <= 1'b0;
-      square_count <= 3'd0;
-    end else begin
+    else
       square_valid <= tap_valid;
-      if (square_valid)
-        square_count <= square_count + 3'd1;
-    end
+  end
+
+  wire count_clk;
+
+  cg u_cg_count (.clk(clk), .en(square_valid || clear), .te(scan_en), .gclk(count_clk));
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      square_count <= 3'd0;
+    else if (clear)
+      square_count <= 3'd0;
+    else
+      square_count <= square_count + 3'd1;
   end
 
   wire square_clk;
