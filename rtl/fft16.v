@@ -339,9 +339,18 @@ module fft16 #(
   always @(posedge stage3_clk) begin
     sum2_re <= sum_re;
     sum2_im <= sum_im;
+    s3_trivial <= s2_trivial;
+  end
+
+  // Only a butterfly with twiddle 0 or 4 reads the trivial product, so the
+  // other 20 of a frame's 63 leave it alone.
+  wire trivial_clk;
+
+  cg u_cg_trivial (.clk(clk), .en(s2_valid && s2_trivial), .te(scan_en), .gclk(trivial_clk));
+
+  always @(posedge trivial_clk) begin
     trivial_re <= s2_quarter ? diff_im_wide : -diff_re_wide;
     trivial_im <= s2_quarter ? -diff_re_wide : -diff_im_wide;
-    s3_trivial <= s2_trivial;
   end
 
   always @(posedge clk or negedge rst_n) begin
