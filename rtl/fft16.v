@@ -173,35 +173,48 @@ module fft16 #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tw_index <= 3'd0;
       s1_valid <= 1'b0;
-      s1_inv <= 1'b0;
       s1_read <= 1'b0;
-      s1_stage <= 2'd0;
-      s1_top <= 4'd0;
-      s1_bottom <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else if (clear) begin
-      tw_index <= 3'd0;
       s1_valid <= 1'b0;
-      s1_inv <= 1'b0;
       s1_read <= 1'b0;
-      s1_stage <= 2'd0;
-      s1_top <= 4'd0;
-      s1_bottom <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else begin
-      tw_index <= twiddle;
       s1_valid <= issue_inv || issue_fwd;
-      s1_inv <= issue_inv;
       s1_read <= run && read_window;
+      fft_valid <= s1_read;
+      fft_k <= out_k;
+    end
+  end
+
+  // The operand positions and the twiddle load only for a butterfly or a
+  // spectrum read, so the working sets' multiplexers hold in between.
+  wire decode_clk;
+
+  cg u_cg_decode (.clk(clk), .en(issue_inv || issue_fwd || (run && read_window) || clear), .te(scan_en), .gclk(decode_clk));
+
+  always @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tw_index <= 3'd0;
+      s1_inv <= 1'b0;
+      s1_stage <= 2'd0;
+      s1_top <= 4'd0;
+      s1_bottom <= 4'd0;
+    end else if (clear) begin
+      tw_index <= 3'd0;
+      s1_inv <= 1'b0;
+      s1_stage <= 2'd0;
+      s1_top <= 4'd0;
+      s1_bottom <= 4'd0;
+    end else begin
+      tw_index <= twiddle;
+      s1_inv <= issue_inv;
       s1_stage <= stage;
       s1_top <= read_window ? out_top : top;
       s1_bottom <= read_window ? out_bottom : bottom;
-      fft_valid <= s1_read;
-      fft_k <= out_k;
     end
   end
 
