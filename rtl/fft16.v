@@ -254,11 +254,15 @@ module fft16 #(
 
   cg u_cg_spectrum (.clk(clk), .en(s1_read), .te(scan_en), .gclk(spectrum_clk));
 
+  // The operands follow every butterfly, so the data inputs are held at zero
+  // outside the read.
+  wire [63:0] spectrum_d = {64{s1_read}} & {op_a_re[15:0], op_a_im[15:0], op_b_re[15:0], op_b_im[15:0]};
+
   always @(posedge spectrum_clk) begin
-    spectrum_d_i <= op_a_re[15:0];
-    spectrum_d_q <= op_a_im[15:0];
-    spectrum_r_i <= op_b_re[15:0];
-    spectrum_r_q <= op_b_im[15:0];
+    spectrum_d_i <= spectrum_d[63:48];
+    spectrum_d_q <= spectrum_d[47:32];
+    spectrum_r_i <= spectrum_d[31:16];
+    spectrum_r_q <= spectrum_d[15:0];
   end
 
   assign fft_d_i = spectrum_d_i;
