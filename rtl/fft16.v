@@ -170,43 +170,70 @@ module fft16 #(
   reg [1:0] s1_stage;
   reg [3:0] s1_top;
   reg [3:0] s1_bottom;
-  reg [3:0] inv_select;            // inverse operand or drain position
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tw_index <= 3'd0;
       s1_valid <= 1'b0;
-      s1_inv <= 1'b0;
       s1_read <= 1'b0;
-      s1_stage <= 2'd0;
-      s1_top <= 4'd0;
-      s1_bottom <= 4'd0;
-      inv_select <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else if (clear) begin
-      tw_index <= 3'd0;
       s1_valid <= 1'b0;
-      s1_inv <= 1'b0;
       s1_read <= 1'b0;
-      s1_stage <= 2'd0;
-      s1_top <= 4'd0;
-      s1_bottom <= 4'd0;
-      inv_select <= 4'd0;
       fft_valid <= 1'b0;
       fft_k <= 3'd0;
     end else begin
-      tw_index <= twiddle;
       s1_valid <= issue_inv || issue_fwd;
-      s1_inv <= issue_inv;
       s1_read <= run && read_window;
-      s1_stage <= stage;
-      s1_top <= read_window ? out_top : top;
-      s1_bottom <= read_window ? out_bottom : bottom;
-      inv_select <= drain_decode ? drain_position : top;
       fft_valid <= s1_read;
       fft_k <= out_k;
     end
+  end
+
+  // The operand positions and the twiddle load only for a butterfly or a
+  // spectrum read, so the working sets' multiplexers hold in between.
+  wire decode_clk;
+
+  cg u_cg_decode (.clk(clk), .en(issue_inv || issue_fwd || (run && read_window) || clear), .te(scan_en), .gclk(decode_clk));
+
+  always @(posedge decode_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tw_index <= 3'd0;
+      s1_inv <= 1'b0;
+      s1_stage <= 2'd0;
+      s1_top <= 4'd0;
+      s1_bottom <= 4'd0;
+    end else if (clear) begin
+      tw_index <= 3'd0;
+      s1_inv <= 1'b0;
+      s1_stage <= 2'd0;
+      s1_top <= 4'd0;
+      s1_bottom <= 4'd0;
+    end else begin
+      tw_index <= twiddle;
+      s1_inv <= issue_inv;
+      s1_stage <= stage;
+      s1_top <= read_window ? out_top : top;
+      s1_bottom <= read_window ? out_bottom : bottom;
+    end
+  end
+
+  // The inverse operand select moves only for an inverse butterfly or a
+  // drain read, so the inverse set's multiplexer and the drain register stay
+  // still through the forward pass.
+  reg  [3:0] inv_select;           // inverse operand or drain position
+  wire [3:0] inv_select_d = drain_decode ? drain_position : top;
+  wire       select_clk;
+
+  cg u_cg_select (.clk(clk), .en(issue_inv || drain_decode || clear), .te(scan_en), .gclk(select_clk));
+
+  always @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n)
+      inv_select <= 4'd0;
+    else if (clear)
+      inv_select <= 4'd0;
+    else
+      inv_select <= inv_select_d;
   end
 
   // OPERAND READ
@@ -227,11 +254,15 @@ module fft16 #(
 
   cg u_cg_spectrum (.clk(clk), .en(s1_read), .te(scan_en), .gclk(spectrum_clk));
 
+  // The operands follow every butterfly, so the data inputs are held at zero
+  // outside the read.
+  wire [63:0] spectrum_d = {64{s1_read}} & {op_a_re[15:0], op_a_im[15:0], op_b_re[15:0], op_b_im[15:0]};
+
   always @(posedge spectrum_clk) begin
-    spectrum_d_i <= op_a_re[15:0];
-    spectrum_d_q <= op_a_im[15:0];
-    spectrum_r_i <= op_b_re[15:0];
-    spectrum_r_q <= op_b_im[15:0];
+    spectrum_d_i <= spectrum_d[63:48];
+    spectrum_d_q <= spectrum_d[47:32];
+    spectrum_r_i <= spectrum_d[31:16];
+    spectrum_r_q <= spectrum_d[15:0];
   end
 
   assign fft_d_i = spectrum_d_i;
@@ -277,20 +308,23 @@ module fft16 #(
   assign mul_im = diff_im;
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s2_valid <= 1'b0;
+    else if (clear)
+      s2_valid <= 1'b0;
+    else
+      s2_valid <= s1_valid;
+  end
+
+  // A butterfly's tags move with it, and every use of them is qualified by
+  // its valid bit, so they need no clear.
+  always @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_valid <= 1'b0;
-      s2_inv <= 1'b0;
-      s2_stage <= 2'd0;
-      s2_top <= 4'd0;
-      s2_bottom <= 4'd0;
-    end else if (clear) begin
-      s2_valid <= 1'b0;
       s2_inv <= 1'b0;
       s2_stage <= 2'd0;
       s2_top <= 4'd0;
       s2_bottom <= 4'd0;
     end else begin
-      s2_valid <= s1_valid;
       s2_inv <= s1_inv;
       s2_stage <= s1_stage;
       s2_top <= s1_top;
@@ -322,26 +356,36 @@ module fft16 #(
   always @(posedge stage3_clk) begin
     sum2_re <= sum_re;
     sum2_im <= sum_im;
-    trivial_re <= s2_quarter ? diff_im_wide : -diff_re_wide;
-    trivial_im <= s2_quarter ? -diff_re_wide : -diff_im_wide;
     s3_trivial <= s2_trivial;
   end
 
+  // Only a butterfly with twiddle 0 or 4 reads the trivial product, so the
+  // other 20 of a frame's 63 leave it alone.
+  wire trivial_clk;
+
+  cg u_cg_trivial (.clk(clk), .en(s2_valid && s2_trivial), .te(scan_en), .gclk(trivial_clk));
+
+  always @(posedge trivial_clk) begin
+    trivial_re <= s2_quarter ? diff_im_wide : -diff_re_wide;
+    trivial_im <= s2_quarter ? -diff_re_wide : -diff_im_wide;
+  end
+
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      s3_valid <= 1'b0;
+    else if (clear)
+      s3_valid <= 1'b0;
+    else
+      s3_valid <= s2_valid;
+  end
+
+  always @(posedge stage3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
-      s3_inv <= 1'b0;
-      s3_stage <= 2'd0;
-      s3_top <= 4'd0;
-      s3_bottom <= 4'd0;
-    end else if (clear) begin
-      s3_valid <= 1'b0;
       s3_inv <= 1'b0;
       s3_stage <= 2'd0;
       s3_top <= 4'd0;
       s3_bottom <= 4'd0;
     end else begin
-      s3_valid <= s2_valid;
       s3_inv <= s2_inv;
       s3_stage <= s2_stage;
       s3_top <= s2_top;
@@ -400,53 +444,69 @@ module fft16 #(
 
   generate
     for (position = 0; position < 16; position = position + 1) begin : g_work
-      wire        fwd_load = load_valid && load_index == position;
-      wire        fwd_top = fwd_write && s3_top == position;
-      wire        fwd_bottom = fwd_write && s3_bottom == position;
-      wire        inv_top = inv_write && s3_top == position;
-      wire        inv_bottom = inv_write && s3_bottom == position;
-      wire        fwd_clk;
-      wire        inv_enable;
-      wire        inv_clk;
-      reg [W-1:0] fwd_re_q;
-      reg [W-1:0] fwd_im_q;
-      reg [W-1:0] inv_re_q;
-      reg [W-1:0] inv_im_q;
+      wire         fwd_load = load_valid && load_index == position;
+      wire         fwd_top = fwd_write && s3_top == position;
+      wire         fwd_bottom = fwd_write && s3_bottom == position;
+      wire         inv_top = inv_write && s3_top == position;
+      wire         inv_bottom = inv_write && s3_bottom == position;
+      wire [W-1:0] fwd_re_d;
+      wire [W-1:0] fwd_im_d;
+      wire [W-1:0] inv_re_d;
+      wire [W-1:0] inv_im_d;
+      wire         fwd_clk;
+      wire         inv_enable;
+      wire         inv_clk;
+      reg  [W-1:0] fwd_re_q;
+      reg  [W-1:0] fwd_im_q;
+      reg  [W-1:0] inv_re_q;
+      reg  [W-1:0] inv_im_q;
 
       cg u_cg_fwd (.clk(clk), .en(fwd_load || fwd_top || fwd_bottom), .te(scan_en), .gclk(fwd_clk));
       cg u_cg_inv (.clk(clk), .en(inv_enable), .te(scan_en), .gclk(inv_clk));
 
+      // The data inputs are AND-OR terms, true only in a cycle that writes the
+      // position, so they stay at zero while the shared result bus moves. A
+      // rotated sum (phase 3b + 5) never lands on a position in the cycle that
+      // a forward result does, so the forward terms need no priority.
+      assign fwd_re_d = ({W{fwd_load}} & load_re) | ({W{fwd_top}} & up_re) | ({W{fwd_bottom}} & low_re);
+      assign fwd_im_d = ({W{fwd_load}} & load_im) | ({W{fwd_top}} & up_im) | ({W{fwd_bottom}} & low_im);
+
       always @(posedge fwd_clk) begin
-        fwd_re_q <= fwd_load ? load_re : (fwd_top ? up_re : low_re);
-        fwd_im_q <= fwd_load ? load_im : (fwd_top ? up_im : low_im);
+        fwd_re_q <= fwd_re_d;
+        fwd_im_q <= fwd_im_d;
       end
 
       if (position < 4) begin : g_error
-        assign inv_enable = inv_load || inv_top || inv_bottom;
+        wire inv_take_top = inv_top && !inv_load;
+        wire inv_take_bottom = inv_bottom && !inv_load;
 
-        always @(posedge inv_clk) begin
-          inv_re_q <= inv_load ? {{(W-16){err_i[position][15]}}, err_i[position]} : (inv_top ? up_re : low_re);
-          inv_im_q <= inv_load ? {{(W-16){err_q[position][15]}}, err_q[position]} : (inv_top ? up_im : low_im);
-        end
+        assign inv_enable = inv_load || inv_top || inv_bottom;
+        assign inv_re_d = ({W{inv_load}} & {{(W-16){err_i[position][15]}}, err_i[position]}) | ({W{inv_take_top}} & up_re) | ({W{inv_take_bottom}} & low_re);
+        assign inv_im_d = ({W{inv_load}} & {{(W-16){err_q[position][15]}}, err_q[position]}) | ({W{inv_take_top}} & up_im) | ({W{inv_take_bottom}} & low_im);
       end else if (position < 8) begin : g_direct
         // The errors of subbands 4 to 7 arrive in phases 54, 66, 78 and 90,
         // after their positions have drained (phases 40, 64, 52 and 76), so
         // they are written straight into the inverse set and kept at the load.
         wire error_write = e_valid && e_k == position;
+        wire inv_take_error = run && error_write;
+        wire inv_take_top = run && !error_write && inv_top;
+        wire inv_take_bottom = run && !error_write && inv_bottom;
 
         assign inv_enable = !run || error_write || inv_top || inv_bottom;
-
-        always @(posedge inv_clk) begin
-          inv_re_q <= !run ? {W{1'b0}} : (error_write ? {{(W-16){e_i[15]}}, e_i} : (inv_top ? up_re : low_re));
-          inv_im_q <= !run ? {W{1'b0}} : (error_write ? {{(W-16){e_q[15]}}, e_q} : (inv_top ? up_im : low_im));
-        end
+        assign inv_re_d = ({W{inv_take_error}} & {{(W-16){e_i[15]}}, e_i}) | ({W{inv_take_top}} & up_re) | ({W{inv_take_bottom}} & low_re);
+        assign inv_im_d = ({W{inv_take_error}} & {{(W-16){e_q[15]}}, e_q}) | ({W{inv_take_top}} & up_im) | ({W{inv_take_bottom}} & low_im);
       end else begin : g_zero
-        assign inv_enable = inv_load || inv_top || inv_bottom;
+        wire inv_take_top = inv_top && !inv_load;
+        wire inv_take_bottom = inv_bottom && !inv_load;
 
-        always @(posedge inv_clk) begin
-          inv_re_q <= inv_load ? {W{1'b0}} : (inv_top ? up_re : low_re);
-          inv_im_q <= inv_load ? {W{1'b0}} : (inv_top ? up_im : low_im);
-        end
+        assign inv_enable = inv_load || inv_top || inv_bottom;
+        assign inv_re_d = ({W{inv_take_top}} & up_re) | ({W{inv_take_bottom}} & low_re);
+        assign inv_im_d = ({W{inv_take_top}} & up_im) | ({W{inv_take_bottom}} & low_im);
+      end
+
+      always @(posedge inv_clk) begin
+        inv_re_q <= inv_re_d;
+        inv_im_q <= inv_im_d;
       end
 
       assign fwd_re[position] = fwd_re_q;
@@ -481,21 +541,33 @@ module fft16 #(
   // INVERSE DRAIN
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_m <= 4'd0;
       drain_read <= 1'b0;
       drain_next <= 1'b0;
-      drain_index <= 4'd0;
     end else if (clear || !run) begin
-      drain_m <= 4'd0;
       drain_read <= 1'b0;
       drain_next <= 1'b0;
-      drain_index <= 4'd0;
     end else begin
       drain_read <= drain_decode;
       drain_next <= drain_read;
+    end
+  end
+
+  // The output count and its index move only with a drain read. drain_index
+  // then holds output m until the next read, and it is read with drain_next.
+  wire count_clk;
+
+  cg u_cg_count (.clk(clk), .en(drain_read || clear || !run), .te(scan_en), .gclk(count_clk));
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_m <= 4'd0;
+      drain_index <= 4'd0;
+    end else if (clear || !run) begin
+      drain_m <= 4'd0;
+      drain_index <= 4'd0;
+    end else begin
+      drain_m <= drain_m + 4'd1;
       drain_index <= drain_m;
-      if (drain_read)
-        drain_m <= drain_m + 4'd1;
     end
   end
 

@@ -60,7 +60,10 @@ module hbrot #(
   // FACTOR REGISTERS
   // The product uses three multipliers, so the factor is held as its real
   // part and the two sums that the products need. FFT twiddle p is factor 2p.
-  wire        [3:0]  rotate_index = inv_next ? inv_next_index : fwd_next_index;
+  // Without a request the index follows the drain, which moves far less
+  // often than the MAC's branch count.
+  wire               rotate_fwd = fwd_next && !inv_next;
+  wire        [3:0]  rotate_index = rotate_fwd ? fwd_next_index : inv_next_index;
   wire        [3:0]  next_index = fft_next ? {fft_twiddle, 1'b0} : rotate_index;
   wire        [31:0] next_factor = factor(next_index);
   wire signed [15:0] next_re = next_factor[15:0];
@@ -69,28 +72,25 @@ module hbrot #(
   reg signed [15:0] factor_re;
   reg signed [16:0] factor_diff;   // im - re
   reg signed [16:0] factor_sum;    // re + im
-  reg               select_inv;
+  reg               select_fwd;
   reg               select_fft;
   reg               take;
-  reg [3:0]         take_index;
+  reg [3:0]         take_index;    // read only with take
   wire              factor_clk;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_inv <= 1'b0;
+      select_fwd <= 1'b0;
       select_fft <= 1'b0;
       take <= 1'b0;
-      take_index <= 4'd0;
     end else if (clear) begin
-      select_inv <= 1'b0;
+      select_fwd <= 1'b0;
       select_fft <= 1'b0;
       take <= 1'b0;
-      take_index <= 4'd0;
     end else begin
       take <= fwd_next || inv_next;
-      select_inv <= inv_next;
+      select_fwd <= rotate_fwd;
       select_fft <= fft_next;
-      take_index <= rotate_index;
     end
   end
 
@@ -98,10 +98,12 @@ module hbrot #(
 
   always @(posedge factor_clk or negedge rst_n) begin
     if (!rst_n) begin
+      take_index <= 4'd0;
       factor_re <= 16'sd0;
       factor_diff <= 17'sd0;
       factor_sum <= 17'sd0;
     end else begin
+      take_index <= rotate_index;
       factor_re <= next_re;
       factor_diff <= {next_im[15], next_im} - {next_re[15], next_re};
       factor_sum <= {next_re[15], next_re} + {next_im[15], next_im};
@@ -112,36 +114,41 @@ module hbrot #(
   // in * R = (k_sum - k_im, k_sum + k_re) with k_sum = re(R) (in_re + in_im),
   // k_re = in_re (im(R) - re(R)) and k_im = in_im (re(R) + im(R)), all exact.
   // The FFT's twiddle products pass through the same registers and are
-  // rounded in the FFT engine.
-  wire signed [U_W-1:0] rotate_re = select_inv ? {{(U_W-W_W){inv_re[W_W-1]}}, inv_re} : fwd_re;
-  wire signed [U_W-1:0] rotate_im = select_inv ? {{(U_W-W_W){inv_im[W_W-1]}}, inv_im} : fwd_im;
+  // rounded in the FFT engine. A cycle that takes no product selects the
+  // inverse output, which moves only with the drain, so the multipliers'
+  // inputs do not follow the MAC's accumulator between branch sums.
+  wire signed [U_W-1:0] rotate_re = select_fwd ? fwd_re : {{(U_W-W_W){inv_re[W_W-1]}}, inv_re};
+  wire signed [U_W-1:0] rotate_im = select_fwd ? fwd_im : {{(U_W-W_W){inv_im[W_W-1]}}, inv_im};
   wire signed [U_W-1:0] in_re = select_fft ? fft_re : rotate_re;
   wire signed [U_W-1:0] in_im = select_fft ? fft_im : rotate_im;
   wire signed [U_W:0]   in_sum = {in_re[U_W-1], in_re} + {in_im[U_W-1], in_im};
 
   reg                   prod_valid;
-  reg                   prod_inv;
-  reg [3:0]             prod_index;
+  reg                   prod_inv;      // read only with prod_valid
+  reg [3:0]             prod_index;    // read only with prod_valid
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       prod_valid <= 1'b0;
-      prod_inv <= 1'b0;
-      prod_index <= 4'd0;
-    end else if (clear) begin
+    else if (clear)
       prod_valid <= 1'b0;
-      prod_inv <= 1'b0;
-      prod_index <= 4'd0;
-    end else begin
+    else
       prod_valid <= take;
-      prod_inv <= select_inv;
-      prod_index <= take_index;
-    end
   end
 
   wire product_clk;
 
   cg u_cg_product (.clk(clk), .en(take || select_fft), .te(scan_en), .gclk(product_clk));
+
+  always @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prod_inv <= 1'b0;
+      prod_index <= 4'd0;
+    end else begin
+      prod_inv <= take && !select_fwd;
+      prod_index <= take_index;
+    end
+  end
 
   always @(posedge product_clk) begin
     prod_sum <= in_sum * factor_re;

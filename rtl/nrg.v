@@ -25,13 +25,17 @@ module nrg (
       tap_valid <= neg_valid;
   end
 
-  wire tap_clk;
+  // The FFT's result bus moves in every butterfly, so the data inputs are
+  // held at zero outside the eight bins.
+  wire        tap_clk;
+  wire [15:0] tap_re_d = {16{neg_valid}} & neg_re;
+  wire [15:0] tap_im_d = {16{neg_valid}} & neg_im;
 
   cg u_cg_tap (.clk(clk), .en(neg_valid), .te(scan_en), .gclk(tap_clk));
 
   always @(posedge tap_clk) begin
-    tap_re <= neg_re;
-    tap_im <= neg_im;
+    tap_re <= tap_re_d;
+    tap_im <= tap_im_d;
   end
 
   // SQUARES
@@ -41,17 +45,25 @@ module nrg (
   reg [31:0] square_im;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       square_valid <= 1'b0;
-      square_count <= 3'd0;
-    end else if (clear) begin
+    else if (clear)
       square_valid <= 1'b0;
-      square_count <= 3'd0;
-    end else begin
+    else
       square_valid <= tap_valid;
-      if (square_valid)
-        square_count <= square_count + 3'd1;
-    end
+  end
+
+  wire count_clk;
+
+  cg u_cg_count (.clk(clk), .en(square_valid || clear), .te(scan_en), .gclk(count_clk));
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      square_count <= 3'd0;
+    else if (clear)
+      square_count <= 3'd0;
+    else
+      square_count <= square_count + 3'd1;
   end
 
   wire square_clk;

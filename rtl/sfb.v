@@ -28,9 +28,15 @@ module sfb (
 );
 
   // COEFFICIENT INPUT REGISTER
+  // Loaded only for the synthesis terms of phases 48 to 95. The phase counts
+  // up through 47 into that range, so every term still sees the coefficient
+  // of the cycle before it.
   reg signed [15:0] coef_q;
+  wire              coef_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  cg u_cg_coef (.clk(clk), .en(phase >= 7'd47 && phase != 7'd95), .te(scan_en), .gclk(coef_clk));
+
+  always @(posedge coef_clk or negedge rst_n) begin
     if (!rst_n)
       coef_q <= 16'sd0;
     else
@@ -39,12 +45,16 @@ module sfb (
 
   // BLOCK COUNT
   // Frame 0 after a clear synthesizes block -3.
-  always @(posedge clk or negedge rst_n) begin
+  wire block_clk;
+
+  cg u_cg_block (.clk(clk), .en(clear || !run || phase == 7'd95), .te(scan_en), .gclk(block_clk));
+
+  always @(posedge block_clk or negedge rst_n) begin
     if (!rst_n)
       block <= 3'd5;
     else if (clear || !run)
       block <= 3'd5;
-    else if (phase == 7'd95)
+    else
       block <= block + 3'd1;
   end
 
@@ -62,27 +72,38 @@ module sfb (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
-      read_j <= 3'd0;
-      read_i <= 3'd0;
       rd_en <= 1'b0;
-      rd_addr <= 8'd0;
     end else if (clear || !run) begin
       reading <= 1'b0;
-      read_j <= 3'd0;
-      read_i <= 3'd0;
       rd_en <= 1'b0;
-      rd_addr <= 8'd0;
     end else begin
       if (phase == 7'd44)
         reading <= 1'b1;
       else if (read_last)
         reading <= 1'b0;
-      if (reading) begin
-        read_i <= (read_i == 3'd5) ? 3'd0 : read_i + 3'd1;
-        if (read_i == 3'd5)
-          read_j <= read_j + 3'd1;
-      end
       rd_en <= reading;
+    end
+  end
+
+  // The address is loaded only for a read, so it stands still at the
+  // memory's pins between the frame's 48 reads.
+  wire read_clk;
+
+  cg u_cg_read (.clk(clk), .en(reading || clear || !run), .te(scan_en), .gclk(read_clk));
+
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_j <= 3'd0;
+      read_i <= 3'd0;
+      rd_addr <= 8'd0;
+    end else if (clear || !run) begin
+      read_j <= 3'd0;
+      read_i <= 3'd0;
+      rd_addr <= 8'd0;
+    end else begin
+      read_i <= (read_i == 3'd5) ? 3'd0 : read_i + 3'd1;
+      if (read_i == 3'd5)
+        read_j <= read_j + 3'd1;
       rd_addr <= {1'b0, read_block, read_element};
     end
   end
@@ -162,18 +183,21 @@ module sfb (
     end
   end
 
+  // The clear's zero also covers every cycle without a sum, so the data
+  // inputs do not follow the accumulator.
+  wire        z_take = acc_done && !clear;
+  wire [15:0] z_re_d = {16{z_take}} & (over_re ? {acc_re[20], {15{~acc_re[20]}}} : acc_re[15:0]);
+  wire [15:0] z_im_d = {16{z_take}} & (over_im ? {acc_im[20], {15{~acc_im[20]}}} : acc_im[15:0]);
+
   cg u_cg_z (.clk(clk), .en(acc_done || clear), .te(scan_en), .gclk(z_clk));
 
   always @(posedge z_clk or negedge rst_n) begin
     if (!rst_n) begin
       z_re <= 16'd0;
       z_im <= 16'd0;
-    end else if (clear) begin
-      z_re <= 16'd0;
-      z_im <= 16'd0;
     end else begin
-      z_re <= over_re ? {acc_re[20], {15{~acc_re[20]}}} : acc_re[15:0];
-      z_im <= over_im ? {acc_im[20], {15{~acc_im[20]}}} : acc_im[15:0];
+      z_re <= z_re_d;
+      z_im <= z_im_d;
     end
   end
 
