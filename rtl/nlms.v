@@ -351,14 +351,15 @@ module nlms #(
   nlms_recip #(
     .P_W (P_W)
   ) u_recip (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .clr   (clr),
-    .start (recip_go && run),
-    .power (power),
-    .delta (frm_delta),
-    .r     (recip_r),
-    .m     (recip_m)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .clr     (clr),
+    .start   (recip_go && run),
+    .power   (power),
+    .delta   (frm_delta),
+    .r       (recip_r),
+    .m       (recip_m)
   );
 
   // OPERAND SELECTION

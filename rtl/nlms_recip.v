@@ -4,6 +4,7 @@ module nlms_recip #(
 ) (
   input                clk,
   input                rst_n,
+  input                scan_en,
   input                clr,
   input                start,
   input      [P_W-1:0] power,
@@ -36,21 +37,30 @@ module nlms_recip #(
   endgenerate
 
   // REGULARIZED POWER
-  reg [Q_W-1:0] q;
-  reg           q_valid;
+  // Each stage is clocked only in the cycle that loads it, once a slot.
+  wire [Q_W-1:0] q_next = {1'b0, power} + {{(Q_W-26){1'b0}}, delta, 10'd0};
+  wire           q_clk;
+  reg  [Q_W-1:0] q;
+  reg            q_valid;
+
+  cg u_cg_q (.clk(clk), .en(start || clr), .te(scan_en), .gclk(q_clk));
+
+  always @(posedge q_clk or negedge rst_n) begin
+    if (!rst_n)
+      q <= {Q_W{1'b0}};
+    else if (clr)
+      q <= {Q_W{1'b0}};
+    else
+      q <= q_next;
+  end
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      q <= {Q_W{1'b0}};
+    if (!rst_n)
       q_valid <= 1'b0;
-    end else if (clr) begin
-      q <= {Q_W{1'b0}};
+    else if (clr)
       q_valid <= 1'b0;
-    end else begin
+    else
       q_valid <= start;
-      if (start)
-        q <= {1'b0, power} + {{(Q_W-26){1'b0}}, delta, 10'd0};
-    end
   end
 
   // NORMALIZATION
@@ -71,34 +81,45 @@ module nlms_recip #(
   reg [5:0] index_q;
   reg [5:0] lead_q;
   reg       norm_valid;
+  wire      norm_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  cg u_cg_norm (.clk(clk), .en(q_valid || clr), .te(scan_en), .gclk(norm_clk));
+
+  always @(posedge norm_clk or negedge rst_n) begin
     if (!rst_n) begin
       index_q <= 6'd0;
       lead_q <= 6'd0;
-      norm_valid <= 1'b0;
     end else if (clr) begin
       index_q <= 6'd0;
       lead_q <= 6'd0;
-      norm_valid <= 1'b0;
     end else begin
-      norm_valid <= q_valid;
-      if (q_valid) begin
-        index_q <= q_norm[Q_W-2:Q_W-7];
-        lead_q <= lead;
-      end
+      index_q <= q_norm[Q_W-2:Q_W-7];
+      lead_q <= lead;
     end
   end
 
-  // LOOKUP
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      norm_valid <= 1'b0;
+    else if (clr)
+      norm_valid <= 1'b0;
+    else
+      norm_valid <= q_valid;
+  end
+
+  // LOOKUP
+  wire lookup_clk;
+
+  cg u_cg_lookup (.clk(clk), .en(norm_valid || clr), .te(scan_en), .gclk(lookup_clk));
+
+  always @(posedge lookup_clk or negedge rst_n) begin
     if (!rst_n) begin
       r <= 8'd0;
       m <= 6'd0;
     end else if (clr) begin
       r <= 8'd0;
       m <= 6'd0;
-    end else if (norm_valid) begin
+    end else begin
       r <= table_bits[8*index_q +: 8];
       m <= lead_q;
     end
