@@ -600,54 +600,69 @@ module nlms #(
   wire [ACC_W-1:0] base_re = (mul_tap == 2'd0) ? d_re : acc_re;
   wire [ACC_W-1:0] base_im = (mul_tap == 2'd0) ? d_im : acc_im;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire acc_clk;
+
+  cg u_cg_acc (.clk(clk), .en(clr || mul_kind == OP_FIL), .te(scan_en), .gclk(acc_clk));
+
+  always @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= {ACC_W{1'b0}};
       acc_im <= {ACC_W{1'b0}};
-      acc_done <= 1'b0;
       acc_slot <= 3'd0;
     end else if (clr) begin
       acc_re <= {ACC_W{1'b0}};
       acc_im <= {ACC_W{1'b0}};
-      acc_done <= 1'b0;
       acc_slot <= 3'd0;
     end else begin
-      acc_done <= mul_kind == OP_FIL && mul_tap == 2'd3;
-      if (mul_kind == OP_FIL) begin
-        acc_re <= skip ? base_re : base_re - prod_re;
-        acc_im <= skip ? base_im : base_im + prod_im;
-        acc_slot <= mul_slot;
-      end
+      acc_re <= skip ? base_re : base_re - prod_re;
+      acc_im <= skip ? base_im : base_im + prod_im;
+      acc_slot <= mul_slot;
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      acc_done <= 1'b0;
+    else if (clr)
+      acc_done <= 1'b0;
+    else
+      acc_done <= mul_kind == OP_FIL && mul_tap == 2'd3;
   end
 
   // ERROR OUTPUT AND STEP EXPONENT
   // The normalized error is held as the product e r and the step exponent
   // sh = m + 8 + mu - FRAC. The shifter takes sh + PRE - 1, which is m + mu.
   reg [5:0] shift;
+  wire      error_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  cg u_cg_error (.clk(clk), .en(clr || acc_done), .te(scan_en), .gclk(error_clk));
+
+  always @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
-      e_valid <= 1'b0;
       e_k <= 3'd0;
       e_i <= 16'd0;
       e_q <= 16'd0;
       shift <= 6'd0;
     end else if (clr) begin
-      e_valid <= 1'b0;
       e_k <= 3'd0;
       e_i <= 16'd0;
       e_q <= 16'd0;
       shift <= 6'd0;
     end else begin
-      e_valid <= acc_done;
-      if (acc_done) begin
-        e_k <= acc_slot;
-        e_i <= err_re;
-        e_q <= err_im;
-        shift <= recip_m + {2'b00, frm_mu};
-      end
+      e_k <= acc_slot;
+      e_i <= err_re;
+      e_q <= err_im;
+      shift <= recip_m + {2'b00, frm_mu};
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      e_valid <= 1'b0;
+    else if (clr)
+      e_valid <= 1'b0;
+    else
+      e_valid <= acc_done;
   end
 
   // TAP UPDATE
@@ -762,13 +777,11 @@ module nlms #(
     if (!rst_n) begin
       tap_a_wen <= 1'b0;
       tap_a_addr <= 8'd0;
-      tap_a_din <= 32'd0;
       tap_b_ren <= 1'b0;
       tap_b_addr <= 8'd0;
     end else if (clr) begin
       tap_a_wen <= 1'b0;
       tap_a_addr <= 8'd0;
-      tap_a_din <= 32'd0;
       tap_b_ren <= 1'b0;
       tap_b_addr <= 8'd0;
     end else begin
@@ -782,9 +795,21 @@ module nlms #(
         tap_b_addr <= {2'b00, tap_slot_n, 1'b0, tap_j_n};
       else
         tap_b_addr <= wr_go ? {2'b00, sft_slot, 1'b1, sft_tap} : {2'b00, slot_p, index_b};
-      if (wr_go)
-        tap_a_din <= wr_word_a;
     end
+  end
+
+  // The write word is clocked only for a write.
+  wire tap_din_clk;
+
+  cg u_cg_tap_din (.clk(clk), .en(clr || wr_go), .te(scan_en), .gclk(tap_din_clk));
+
+  always @(posedge tap_din_clk or negedge rst_n) begin
+    if (!rst_n)
+      tap_a_din <= 32'd0;
+    else if (clr)
+      tap_a_din <= 32'd0;
+    else
+      tap_a_din <= wr_word_a;
   end
 
   // Port A writes and port B reads in their own registers. With one lane
@@ -847,8 +872,10 @@ module nlms #(
       sq_set <= 1'b0;
     end else begin
       sq_go <= run && sq_n;
-      sq_index <= cyc_n[1:0] - 2'd2;
-      sq_set <= set_p;
+      if (run && sq_n) begin
+        sq_index <= cyc_n[1:0] - 2'd2;
+        sq_set <= set_p;
+      end
     end
   end
 
@@ -882,20 +909,29 @@ module nlms #(
       square_sum = square_sum + {{(P_W-32){1'b0}}, square[32*sq_lane +: 32]};
   end
 
+  wire power_clk;
+
+  cg u_cg_power (.clk(clk), .en(clr || sq_valid), .te(scan_en), .gclk(power_clk));
+
+  always @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n)
+      power <= {P_W{1'b0}};
+    else if (clr)
+      power <= {P_W{1'b0}};
+    else
+      power <= (sq_first ? {P_W{1'b0}} : power) + square_sum;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sq_valid <= 1'b0;
       sq_first <= 1'b0;
-      power <= {P_W{1'b0}};
     end else if (clr) begin
       sq_valid <= 1'b0;
       sq_first <= 1'b0;
-      power <= {P_W{1'b0}};
     end else begin
       sq_valid <= sq_go;
       sq_first <= sq_index == 2'd0;
-      if (sq_valid)
-        power <= (sq_first ? {P_W{1'b0}} : power) + square_sum;
     end
   end
 
