@@ -410,6 +410,7 @@ module nlms #(
   wire [15:0] err_im = high_im ? 16'h7fff : low_im ? 16'h8000 : wide_im[15:0];
   wire        err_sat = high_re || low_re || high_im || low_im;
 
+  wire adapt_now = frm_en && frm_adapt;
   wire op_load = acc_done || fil_n || upd_n || (op_kind != OP_NONE) || clr;
   wire op_clk;
 
@@ -440,15 +441,22 @@ module nlms #(
       op_tap <= j_n;
       op_set <= slot_n[0];
       op_slot <= slot_n;
-      op_upd_en <= frm_en && frm_adapt;
+      op_upd_en <= adapt_now;
       op_wzero <= frm_tap_clr || !set_ok[slot_n[0]];
-      op_wr <= (frm_en && frm_adapt) || frm_tap_clr;
+      op_wr <= adapt_now || frm_tap_clr;
     end
   end
 
   // The filter loads conj(w), so every lane operation is the plain product
   // a b. The pre-adds of the three-multiplier form are made here, a cycle
   // ahead of the multipliers.
+  // The operands load only for an operation whose product is used: every
+  // filter product, and the normalized error and update products of a frame
+  // that adapts. Otherwise they hold, so the multipliers stay still.
+  wire operand_clk;
+
+  cg u_cg_operand (.clk(clk), .en(clr || fil_n || ((acc_done || upd_n) && adapt_now)), .te(scan_en), .gclk(operand_clk));
+
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_op
       wire [31:0] sel = TAPS * slot_n[0] + 4 * lane + {30'd0, j_n};
@@ -472,7 +480,7 @@ module nlms #(
       wire [15:0]  b_re = acc_done ? err_re : s_re;
       wire [15:0]  b_im = acc_done ? err_im : s_im;
 
-      always @(posedge op_clk or negedge rst_n) begin
+      always @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
           op_a_re[A_W*lane +: A_W] <= {A_W{1'b0}};
           op_a_sum[(A_W+1)*lane +: A_W+1] <= {(A_W+1){1'b0}};
@@ -510,6 +518,11 @@ module nlms #(
   wire mul_clk;
 
   cg u_cg_mul (.clk(clk), .en(mul_load), .te(scan_en), .gclk(mul_clk));
+
+  // Products are registered only where they are used, as for the operands.
+  wire product_clk;
+
+  cg u_cg_product (.clk(clk), .en(clr || op_kind == OP_FIL || (op_kind != OP_NONE && op_upd_en)), .te(scan_en), .gclk(product_clk));
 
   always @(posedge mul_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -552,7 +565,7 @@ module nlms #(
       wire signed [PROD_W-1:0] k2 = b_im * a_sum;
       wire signed [PROD_W-1:0] k3 = b_re * a_dif;
 
-      always @(posedge mul_clk or negedge rst_n) begin
+      always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
           mul_k1[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
           mul_k2[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
@@ -561,7 +574,7 @@ module nlms #(
           mul_k1[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
           mul_k2[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
           mul_k3[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
-        end else if (op_kind != OP_NONE) begin
+        end else begin
           mul_k1[PROD_W*lane +: PROD_W] <= k1;
           mul_k2[PROD_W*lane +: PROD_W] <= k2;
           mul_k3[PROD_W*lane +: PROD_W] <= k3;
@@ -684,6 +697,11 @@ module nlms #(
 
   cg u_cg_sft (.clk(clk), .en(sft_load), .te(scan_en), .gclk(sft_clk));
 
+  // A frame that does not adapt adds no term, so the term is not loaded.
+  wire term_clk;
+
+  cg u_cg_term (.clk(clk), .en(clr || (mul_kind == OP_UPD && mul_upd_en)), .te(scan_en), .gclk(term_clk));
+
   always @(posedge sft_clk or negedge rst_n) begin
     if (!rst_n) begin
       sft_valid <= 1'b0;
@@ -725,14 +743,14 @@ module nlms #(
       wire over_im = !y_im[PROD_W+PRE] && (y_im[PROD_W+PRE-1:T_W-1] != 0);
       wire under_im = y_im[PROD_W+PRE] && (y_im[PROD_W+PRE-1:T_W-1] != {(PROD_W+PRE-T_W+1){1'b1}});
 
-      always @(posedge sft_clk or negedge rst_n) begin
+      always @(posedge term_clk or negedge rst_n) begin
         if (!rst_n) begin
           term_re[T_W*lane +: T_W] <= {T_W{1'b0}};
           term_im[T_W*lane +: T_W] <= {T_W{1'b0}};
         end else if (clr) begin
           term_re[T_W*lane +: T_W] <= {T_W{1'b0}};
           term_im[T_W*lane +: T_W] <= {T_W{1'b0}};
-        end else if (mul_kind == OP_UPD) begin
+        end else begin
           term_re[T_W*lane +: T_W] <= over_re ? {1'b0, {(T_W-1){1'b1}}} : under_re ? {1'b1, {(T_W-1){1'b0}}} : y_re[T_W-1:0];
           term_im[T_W*lane +: T_W] <= over_im ? {1'b0, {(T_W-1){1'b1}}} : under_im ? {1'b1, {(T_W-1){1'b0}}} : y_im[T_W-1:0];
         end
