@@ -54,8 +54,6 @@ module chan_seq (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_i_s0 <= 16'd0;
-      rx_q_s0 <= 16'd0;
       rx_valid_s0 <= 1'b0;
       rx_valid_s1 <= 1'b0;
       rx_valid_s2 <= 1'b0;
@@ -63,14 +61,7 @@ module chan_seq (
       smp_zero_q <= 1'b0;
       frm_start_q <= 1'b0;
       clr_q <= 1'b0;
-      adapt_q <= 1'b0;
-      tap_clr_q <= 1'b0;
-      cfg_en_q <= 1'b0;
-      cfg_mu_q <= 4'd0;
-      cfg_delta_q <= 16'd0;
     end else begin
-      rx_i_s0 <= rx_i;
-      rx_q_s0 <= rx_q;
       rx_valid_s0 <= rx_valid;
       rx_valid_s1 <= rx_valid_s0;
       rx_valid_s2 <= rx_valid_s1;
@@ -78,11 +69,23 @@ module chan_seq (
       smp_zero_q <= smp_zero;
       frm_start_q <= frm_start;
       clr_q <= clr;
-      adapt_q <= adapt;
-      tap_clr_q <= tap_clr;
-      cfg_en_q <= cfg_en;
-      cfg_mu_q <= cfg_mu;
-      cfg_delta_q <= cfg_delta;
+    end
+  end
+
+  // The first sample register loads only with rx_valid, since the next one
+  // reads it only behind rx_valid_s0. The gate's enable comes straight from
+  // the rx_valid pin, so its setup is met inside that pin's input budget.
+  wire sample0_clk;
+
+  cg u_cg_sample0 (.clk(clk), .en(rx_valid), .te(scan_en), .gclk(sample0_clk));
+
+  always @(posedge sample0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_i_s0 <= 16'd0;
+      rx_q_s0 <= 16'd0;
+    end else begin
+      rx_i_s0 <= rx_i;
+      rx_q_s0 <= rx_q;
     end
   end
 
@@ -117,19 +120,28 @@ module chan_seq (
   // MEMORY CLEAR
   // The clear runs from reset and restarts on every cycle in which clr is seen,
   // so a held clr keeps the partition in clear.
+  wire clear_clk;
+
+  cg u_cg_clear (.clk(clk), .en(clr_q || clearing), .te(scan_en), .gclk(clear_clk));
+
+  always @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n)
+      clear_addr <= 7'd0;
+    else if (clr_q)
+      clear_addr <= 7'd0;
+    else
+      clear_addr <= clear_addr + 7'd1;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clearing <= 1'b1;
-      clear_addr <= 7'd0;
       sts_ready <= 1'b0;
     end else begin
-      if (clr_q) begin
+      if (clr_q)
         clearing <= 1'b1;
-        clear_addr <= 7'd0;
-      end else if (clearing) begin
+      else if (clearing)
         clearing <= (clear_addr != 7'd127);
-        clear_addr <= clear_addr + 7'd1;
-      end
       sts_ready <= !clearing && !clr_q;
     end
   end
@@ -160,29 +172,56 @@ module chan_seq (
   // SAMPLE ACCEPT
   wire accept = smp_acc_q && !hold;
   wire write_zero = smp_zero_q || !rx_valid_s2;
+  wire write_clk;
+
+  cg u_cg_write (.clk(clk), .en(hold || smp_acc_q), .te(scan_en), .gclk(write_clk));
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ana_wr_en <= 1'b0;
+    else
+      ana_wr_en <= accept;
+  end
+
+  always @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= 8'd0;
-      ana_wr_en <= 1'b0;
       ana_wr_addr <= 8'd0;
       ana_wr_data <= 32'd0;
     end else if (hold) begin
       write_ptr <= 8'd0;
-      ana_wr_en <= 1'b0;
       ana_wr_addr <= 8'd0;
       ana_wr_data <= 32'd0;
     end else begin
-      ana_wr_en <= accept;
-      if (accept) begin
-        write_ptr <= write_ptr + 8'd1;
-        ana_wr_addr <= write_ptr;
-        ana_wr_data <= write_zero ? 32'd0 : {rx_q_s2, rx_i_s2};
-      end
+      write_ptr <= write_ptr + 8'd1;
+      ana_wr_addr <= write_ptr;
+      ana_wr_data <= write_zero ? 32'd0 : {rx_q_s2, rx_i_s2};
     end
   end
 
   // PER-FRAME CONTROLS
+  // The controls are taken from the pins in phase 94, or in any cycle before
+  // lock or in a clear, since the frame registers load them one cycle later.
+  wire control_clk;
+
+  cg u_cg_control (.clk(clk), .en(hold || !run || phase == 7'd94), .te(scan_en), .gclk(control_clk));
+
+  always @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adapt_q <= 1'b0;
+      tap_clr_q <= 1'b0;
+      cfg_en_q <= 1'b0;
+      cfg_mu_q <= 4'd0;
+      cfg_delta_q <= 16'd0;
+    end else begin
+      adapt_q <= adapt;
+      tap_clr_q <= tap_clr;
+      cfg_en_q <= cfg_en;
+      cfg_mu_q <= cfg_mu;
+      cfg_delta_q <= cfg_delta;
+    end
+  end
+
   // Loaded in phase 95, which ends at the edge where frm_start is captured, and
   // in every cycle before lock.
   wire frame_edge = !run || phase == 7'd95;
