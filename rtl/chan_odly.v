@@ -35,23 +35,39 @@ module chan_odly (
   wire read_late = phase >= 7'd54;
   wire read_live = read_late ? frames >= 4'd10 : frames >= 4'd11;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  wire write_clk;
+  wire read_clk;
+  wire frames_clk;
+
+  cg u_cg_write (.clk(clk), .en(clear || !run || z_valid), .te(scan_en), .gclk(write_clk));
+  cg u_cg_read (.clk(clk), .en(clear || !run || read_slot), .te(scan_en), .gclk(read_clk));
+  cg u_cg_frames (.clk(clk), .en(clear || !run || (phase == 7'd95 && frames != 4'd11)), .te(scan_en), .gclk(frames_clk));
+
+  always @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n)
       z_write <= 7'd104;
-      z_read <= 7'd84;
-      frames <= 4'd0;
-    end else if (clear || !run) begin
+    else if (clear || !run)
       z_write <= 7'd104;
+    else
+      z_write <= z_write + 7'd1;
+  end
+
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n)
       z_read <= 7'd84;
+    else if (clear || !run)
+      z_read <= 7'd84;
+    else
+      z_read <= z_read + 7'd1;
+  end
+
+  always @(posedge frames_clk or negedge rst_n) begin
+    if (!rst_n)
       frames <= 4'd0;
-    end else begin
-      if (z_valid)
-        z_write <= z_write + 7'd1;
-      if (read_slot)
-        z_read <= z_read + 7'd1;
-      if (phase == 7'd95 && frames != 4'd11)
-        frames <= frames + 4'd1;
-    end
+    else if (clear || !run)
+      frames <= 4'd0;
+    else
+      frames <= frames + 4'd1;
   end
 
   // PORT A
@@ -86,23 +102,30 @@ module chan_odly (
     end
   end
 
-  // Address and data are clocked only for an access. A read leaves the
-  // synthesis output on the data pins, where the write enable ignores it.
+  // The address is clocked only for an access and the data only for a
+  // write, so the data pins hold through a read.
   wire port_clk;
+  wire data_clk;
 
   cg u_cg_port (.clk(clk), .en(inv_valid || z_valid || read_slot || clear), .te(scan_en), .gclk(port_clk));
+  cg u_cg_data (.clk(clk), .en(inv_valid || z_valid || clear), .te(scan_en), .gclk(data_clk));
 
   always @(posedge port_clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       mem_addr <= 8'd0;
-      mem_wdata <= 32'd0;
-    end else if (clear) begin
+    else if (clear)
       mem_addr <= 8'd0;
-      mem_wdata <= 32'd0;
-    end else begin
+    else
       mem_addr <= inv_valid ? {1'b0, block, inv_index} : (z_valid ? {1'b1, z_write} : {1'b1, z_read});
+  end
+
+  always @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n)
+      mem_wdata <= 32'd0;
+    else if (clear)
+      mem_wdata <= 32'd0;
+    else
       mem_wdata <= inv_valid ? {inv_im, inv_re} : {z_im, z_re};
-    end
   end
 
   // LANDING REGISTERS
