@@ -832,15 +832,15 @@ module nlms #(
 
   // Port A writes and port B reads in their own registers. With one lane
   // that is all either port does, so the enables need no more registers and
-  // port B's data pins take port A's data register. With two lanes both
-  // ports do both, in the same cycles.
+  // port B's data pins are tied low, which keeps the write word's toggles
+  // off them. With two lanes both ports do both, in the same cycles.
   generate
     if (LANES == 1) begin : g_one_lane
       assign tap_a_men = tap_a_wen;
       assign tap_a_ren = 1'b0;
       assign tap_b_men = tap_b_ren;
       assign tap_b_wen = 1'b0;
-      assign tap_b_din = tap_a_din;
+      assign tap_b_din = 32'd0;
     end else begin : g_two_lanes
       wire [31:0] wr_word_b = {new_im[TAP_W*LANES-1 -: 16], new_re[TAP_W*LANES-1 -: 16]};
       reg         access;
