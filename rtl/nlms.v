@@ -156,33 +156,45 @@ module nlms #(
       ref_a_men <= 1'b0;
       ref_a_wen <= 1'b0;
       ref_a_ren <= 1'b0;
-      ref_a_addr <= 8'd0;
       ref_b_men <= 1'b0;
       ref_b_wen <= 1'b0;
       ref_b_ren <= 1'b0;
-      ref_b_addr <= 8'd0;
     end else if (clr || !run) begin
       ref_a_men <= 1'b0;
       ref_a_wen <= 1'b0;
       ref_a_ren <= 1'b0;
-      ref_a_addr <= 8'd0;
       ref_b_men <= 1'b0;
       ref_b_wen <= 1'b0;
       ref_b_ren <= 1'b0;
-      ref_b_addr <= 8'd0;
     end else begin
       ref_a_men <= fft_wr_n || rd_n || d_rd_n;
       ref_a_wen <= fft_wr_n;
       ref_a_ren <= rd_n || d_rd_n;
+      ref_b_men <= fft_wr_n || rd_n;
+      ref_b_wen <= fft_wr_n;
+      ref_b_ren <= rd_n;
+    end
+  end
+
+  // The addresses are clocked only for an access of either port.
+  wire ref_addr_clk;
+
+  cg u_cg_ref_addr (.clk(clk), .en(clr || !run || fft_wr_n || rd_n || d_rd_n), .te(scan_en), .gclk(ref_addr_clk));
+
+  always @(posedge ref_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_a_addr <= 8'd0;
+      ref_b_addr <= 8'd0;
+    end else if (clr || !run) begin
+      ref_a_addr <= 8'd0;
+      ref_b_addr <= 8'd0;
+    end else begin
       if (fft_wr_n)
         ref_a_addr <= {5'b01000, phase_next[2:0]};
       else if (d_rd_n)
         ref_a_addr <= {5'b01000, slot_p};
       else
         ref_a_addr <= {2'b00, slot_p, pos_a};
-      ref_b_men <= fft_wr_n || rd_n;
-      ref_b_wen <= fft_wr_n;
-      ref_b_ren <= rd_n;
       if (fft_wr_n)
         ref_b_addr <= {2'b00, phase_next[2:0], pos_w};
       else
@@ -794,21 +806,34 @@ module nlms #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_a_wen <= 1'b0;
-      tap_a_addr <= 8'd0;
       tap_b_ren <= 1'b0;
-      tap_b_addr <= 8'd0;
     end else if (clr) begin
       tap_a_wen <= 1'b0;
-      tap_a_addr <= 8'd0;
       tap_b_ren <= 1'b0;
-      tap_b_addr <= 8'd0;
     end else begin
       tap_a_wen <= wr_go;
+      tap_b_ren <= (!wr_go && run && pair_rd_n) || (run && tap_rd_n);
+    end
+  end
+
+  // With one lane the addresses are clocked only for a tap access. With two
+  // lanes they move every cycle.
+  wire tap_addr_clk;
+
+  cg u_cg_tap_addr (.clk(clk), .en(clr || wr_go || (run && tap_rd_n) || LANES == 2), .te(scan_en), .gclk(tap_addr_clk));
+
+  always @(posedge tap_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_a_addr <= 8'd0;
+      tap_b_addr <= 8'd0;
+    end else if (clr) begin
+      tap_a_addr <= 8'd0;
+      tap_b_addr <= 8'd0;
+    end else begin
       if (wr_go)
         tap_a_addr <= {2'b00, sft_slot, 1'b0, sft_tap};
       else if (LANES == 2)
         tap_a_addr <= {2'b00, slot_p, index_a};
-      tap_b_ren <= (!wr_go && run && pair_rd_n) || (run && tap_rd_n);
       if (LANES == 1)
         tap_b_addr <= {2'b00, tap_slot_n, 1'b0, tap_j_n};
       else
