@@ -156,33 +156,45 @@ module nlms #(
       ref_a_men <= 1'b0;
       ref_a_wen <= 1'b0;
       ref_a_ren <= 1'b0;
-      ref_a_addr <= 8'd0;
       ref_b_men <= 1'b0;
       ref_b_wen <= 1'b0;
       ref_b_ren <= 1'b0;
-      ref_b_addr <= 8'd0;
     end else if (clr || !run) begin
       ref_a_men <= 1'b0;
       ref_a_wen <= 1'b0;
       ref_a_ren <= 1'b0;
-      ref_a_addr <= 8'd0;
       ref_b_men <= 1'b0;
       ref_b_wen <= 1'b0;
       ref_b_ren <= 1'b0;
-      ref_b_addr <= 8'd0;
     end else begin
       ref_a_men <= fft_wr_n || rd_n || d_rd_n;
       ref_a_wen <= fft_wr_n;
       ref_a_ren <= rd_n || d_rd_n;
+      ref_b_men <= fft_wr_n || rd_n;
+      ref_b_wen <= fft_wr_n;
+      ref_b_ren <= rd_n;
+    end
+  end
+
+  // The addresses are clocked only for an access of either port.
+  wire ref_addr_clk;
+
+  cg u_cg_ref_addr (.clk(clk), .en(clr || !run || fft_wr_n || rd_n || d_rd_n), .te(scan_en), .gclk(ref_addr_clk));
+
+  always @(posedge ref_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ref_a_addr <= 8'd0;
+      ref_b_addr <= 8'd0;
+    end else if (clr || !run) begin
+      ref_a_addr <= 8'd0;
+      ref_b_addr <= 8'd0;
+    end else begin
       if (fft_wr_n)
         ref_a_addr <= {5'b01000, phase_next[2:0]};
       else if (d_rd_n)
         ref_a_addr <= {5'b01000, slot_p};
       else
         ref_a_addr <= {2'b00, slot_p, pos_a};
-      ref_b_men <= fft_wr_n || rd_n;
-      ref_b_wen <= fft_wr_n;
-      ref_b_ren <= rd_n;
       if (fft_wr_n)
         ref_b_addr <= {2'b00, phase_next[2:0], pos_w};
       else
@@ -351,14 +363,15 @@ module nlms #(
   nlms_recip #(
     .P_W (P_W)
   ) u_recip (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .clr   (clr),
-    .start (recip_go && run),
-    .power (power),
-    .delta (frm_delta),
-    .r     (recip_r),
-    .m     (recip_m)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .clr     (clr),
+    .start   (recip_go && run),
+    .power   (power),
+    .delta   (frm_delta),
+    .r       (recip_r),
+    .m       (recip_m)
   );
 
   // OPERAND SELECTION
@@ -409,6 +422,7 @@ module nlms #(
   wire [15:0] err_im = high_im ? 16'h7fff : low_im ? 16'h8000 : wide_im[15:0];
   wire        err_sat = high_re || low_re || high_im || low_im;
 
+  wire adapt_now = frm_en && frm_adapt;
   wire op_load = acc_done || fil_n || upd_n || (op_kind != OP_NONE) || clr;
   wire op_clk;
 
@@ -439,15 +453,22 @@ module nlms #(
       op_tap <= j_n;
       op_set <= slot_n[0];
       op_slot <= slot_n;
-      op_upd_en <= frm_en && frm_adapt;
+      op_upd_en <= adapt_now;
       op_wzero <= frm_tap_clr || !set_ok[slot_n[0]];
-      op_wr <= (frm_en && frm_adapt) || frm_tap_clr;
+      op_wr <= adapt_now || frm_tap_clr;
     end
   end
 
   // The filter loads conj(w), so every lane operation is the plain product
   // a b. The pre-adds of the three-multiplier form are made here, a cycle
   // ahead of the multipliers.
+  // The operands load only for an operation whose product is used: every
+  // filter product, and the normalized error and update products of a frame
+  // that adapts. Otherwise they hold, so the multipliers stay still.
+  wire operand_clk;
+
+  cg u_cg_operand (.clk(clk), .en(clr || fil_n || ((acc_done || upd_n) && adapt_now)), .te(scan_en), .gclk(operand_clk));
+
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_op
       wire [31:0] sel = TAPS * slot_n[0] + 4 * lane + {30'd0, j_n};
@@ -471,7 +492,7 @@ module nlms #(
       wire [15:0]  b_re = acc_done ? err_re : s_re;
       wire [15:0]  b_im = acc_done ? err_im : s_im;
 
-      always @(posedge op_clk or negedge rst_n) begin
+      always @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
           op_a_re[A_W*lane +: A_W] <= {A_W{1'b0}};
           op_a_sum[(A_W+1)*lane +: A_W+1] <= {(A_W+1){1'b0}};
@@ -509,6 +530,11 @@ module nlms #(
   wire mul_clk;
 
   cg u_cg_mul (.clk(clk), .en(mul_load), .te(scan_en), .gclk(mul_clk));
+
+  // Products are registered only where they are used, as for the operands.
+  wire product_clk;
+
+  cg u_cg_product (.clk(clk), .en(clr || op_kind == OP_FIL || (op_kind != OP_NONE && op_upd_en)), .te(scan_en), .gclk(product_clk));
 
   always @(posedge mul_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -551,7 +577,7 @@ module nlms #(
       wire signed [PROD_W-1:0] k2 = b_im * a_sum;
       wire signed [PROD_W-1:0] k3 = b_re * a_dif;
 
-      always @(posedge mul_clk or negedge rst_n) begin
+      always @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
           mul_k1[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
           mul_k2[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
@@ -560,7 +586,7 @@ module nlms #(
           mul_k1[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
           mul_k2[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
           mul_k3[PROD_W*lane +: PROD_W] <= {PROD_W{1'b0}};
-        end else if (op_kind != OP_NONE) begin
+        end else begin
           mul_k1[PROD_W*lane +: PROD_W] <= k1;
           mul_k2[PROD_W*lane +: PROD_W] <= k2;
           mul_k3[PROD_W*lane +: PROD_W] <= k3;
@@ -599,54 +625,69 @@ module nlms #(
   wire [ACC_W-1:0] base_re = (mul_tap == 2'd0) ? d_re : acc_re;
   wire [ACC_W-1:0] base_im = (mul_tap == 2'd0) ? d_im : acc_im;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire acc_clk;
+
+  cg u_cg_acc (.clk(clk), .en(clr || mul_kind == OP_FIL), .te(scan_en), .gclk(acc_clk));
+
+  always @(posedge acc_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= {ACC_W{1'b0}};
       acc_im <= {ACC_W{1'b0}};
-      acc_done <= 1'b0;
       acc_slot <= 3'd0;
     end else if (clr) begin
       acc_re <= {ACC_W{1'b0}};
       acc_im <= {ACC_W{1'b0}};
-      acc_done <= 1'b0;
       acc_slot <= 3'd0;
     end else begin
-      acc_done <= mul_kind == OP_FIL && mul_tap == 2'd3;
-      if (mul_kind == OP_FIL) begin
-        acc_re <= skip ? base_re : base_re - prod_re;
-        acc_im <= skip ? base_im : base_im + prod_im;
-        acc_slot <= mul_slot;
-      end
+      acc_re <= skip ? base_re : base_re - prod_re;
+      acc_im <= skip ? base_im : base_im + prod_im;
+      acc_slot <= mul_slot;
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      acc_done <= 1'b0;
+    else if (clr)
+      acc_done <= 1'b0;
+    else
+      acc_done <= mul_kind == OP_FIL && mul_tap == 2'd3;
   end
 
   // ERROR OUTPUT AND STEP EXPONENT
   // The normalized error is held as the product e r and the step exponent
   // sh = m + 8 + mu - FRAC. The shifter takes sh + PRE - 1, which is m + mu.
   reg [5:0] shift;
+  wire      error_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  cg u_cg_error (.clk(clk), .en(clr || acc_done), .te(scan_en), .gclk(error_clk));
+
+  always @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
-      e_valid <= 1'b0;
       e_k <= 3'd0;
       e_i <= 16'd0;
       e_q <= 16'd0;
       shift <= 6'd0;
     end else if (clr) begin
-      e_valid <= 1'b0;
       e_k <= 3'd0;
       e_i <= 16'd0;
       e_q <= 16'd0;
       shift <= 6'd0;
     end else begin
-      e_valid <= acc_done;
-      if (acc_done) begin
-        e_k <= acc_slot;
-        e_i <= err_re;
-        e_q <= err_im;
-        shift <= recip_m + {2'b00, frm_mu};
-      end
+      e_k <= acc_slot;
+      e_i <= err_re;
+      e_q <= err_im;
+      shift <= recip_m + {2'b00, frm_mu};
     end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      e_valid <= 1'b0;
+    else if (clr)
+      e_valid <= 1'b0;
+    else
+      e_valid <= acc_done;
   end
 
   // TAP UPDATE
@@ -667,6 +708,11 @@ module nlms #(
   wire sft_clk;
 
   cg u_cg_sft (.clk(clk), .en(sft_load), .te(scan_en), .gclk(sft_clk));
+
+  // A frame that does not adapt adds no term, so the term is not loaded.
+  wire term_clk;
+
+  cg u_cg_term (.clk(clk), .en(clr || (mul_kind == OP_UPD && mul_upd_en)), .te(scan_en), .gclk(term_clk));
 
   always @(posedge sft_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -709,14 +755,14 @@ module nlms #(
       wire over_im = !y_im[PROD_W+PRE] && (y_im[PROD_W+PRE-1:T_W-1] != 0);
       wire under_im = y_im[PROD_W+PRE] && (y_im[PROD_W+PRE-1:T_W-1] != {(PROD_W+PRE-T_W+1){1'b1}});
 
-      always @(posedge sft_clk or negedge rst_n) begin
+      always @(posedge term_clk or negedge rst_n) begin
         if (!rst_n) begin
           term_re[T_W*lane +: T_W] <= {T_W{1'b0}};
           term_im[T_W*lane +: T_W] <= {T_W{1'b0}};
         end else if (clr) begin
           term_re[T_W*lane +: T_W] <= {T_W{1'b0}};
           term_im[T_W*lane +: T_W] <= {T_W{1'b0}};
-        end else if (mul_kind == OP_UPD) begin
+        end else begin
           term_re[T_W*lane +: T_W] <= over_re ? {1'b0, {(T_W-1){1'b1}}} : under_re ? {1'b1, {(T_W-1){1'b0}}} : y_re[T_W-1:0];
           term_im[T_W*lane +: T_W] <= over_im ? {1'b0, {(T_W-1){1'b1}}} : under_im ? {1'b1, {(T_W-1){1'b0}}} : y_im[T_W-1:0];
         end
@@ -760,43 +806,66 @@ module nlms #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_a_wen <= 1'b0;
-      tap_a_addr <= 8'd0;
-      tap_a_din <= 32'd0;
       tap_b_ren <= 1'b0;
-      tap_b_addr <= 8'd0;
     end else if (clr) begin
       tap_a_wen <= 1'b0;
-      tap_a_addr <= 8'd0;
-      tap_a_din <= 32'd0;
       tap_b_ren <= 1'b0;
-      tap_b_addr <= 8'd0;
     end else begin
       tap_a_wen <= wr_go;
+      tap_b_ren <= (!wr_go && run && pair_rd_n) || (run && tap_rd_n);
+    end
+  end
+
+  // With one lane the addresses are clocked only for a tap access. With two
+  // lanes they move every cycle.
+  wire tap_addr_clk;
+
+  cg u_cg_tap_addr (.clk(clk), .en(clr || wr_go || (run && tap_rd_n) || LANES == 2), .te(scan_en), .gclk(tap_addr_clk));
+
+  always @(posedge tap_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_a_addr <= 8'd0;
+      tap_b_addr <= 8'd0;
+    end else if (clr) begin
+      tap_a_addr <= 8'd0;
+      tap_b_addr <= 8'd0;
+    end else begin
       if (wr_go)
         tap_a_addr <= {2'b00, sft_slot, 1'b0, sft_tap};
       else if (LANES == 2)
         tap_a_addr <= {2'b00, slot_p, index_a};
-      tap_b_ren <= (!wr_go && run && pair_rd_n) || (run && tap_rd_n);
       if (LANES == 1)
         tap_b_addr <= {2'b00, tap_slot_n, 1'b0, tap_j_n};
       else
         tap_b_addr <= wr_go ? {2'b00, sft_slot, 1'b1, sft_tap} : {2'b00, slot_p, index_b};
-      if (wr_go)
-        tap_a_din <= wr_word_a;
     end
+  end
+
+  // The write word is clocked only for a write.
+  wire tap_din_clk;
+
+  cg u_cg_tap_din (.clk(clk), .en(clr || wr_go), .te(scan_en), .gclk(tap_din_clk));
+
+  always @(posedge tap_din_clk or negedge rst_n) begin
+    if (!rst_n)
+      tap_a_din <= 32'd0;
+    else if (clr)
+      tap_a_din <= 32'd0;
+    else
+      tap_a_din <= wr_word_a;
   end
 
   // Port A writes and port B reads in their own registers. With one lane
   // that is all either port does, so the enables need no more registers and
-  // port B's data pins take port A's data register. With two lanes both
-  // ports do both, in the same cycles.
+  // port B's data pins are tied low, which keeps the write word's toggles
+  // off them. With two lanes both ports do both, in the same cycles.
   generate
     if (LANES == 1) begin : g_one_lane
       assign tap_a_men = tap_a_wen;
       assign tap_a_ren = 1'b0;
       assign tap_b_men = tap_b_ren;
       assign tap_b_wen = 1'b0;
-      assign tap_b_din = tap_a_din;
+      assign tap_b_din = 32'd0;
     end else begin : g_two_lanes
       wire [31:0] wr_word_b = {new_im[TAP_W*LANES-1 -: 16], new_re[TAP_W*LANES-1 -: 16]};
       reg         access;
@@ -846,8 +915,10 @@ module nlms #(
       sq_set <= 1'b0;
     end else begin
       sq_go <= run && sq_n;
-      sq_index <= cyc_n[1:0] - 2'd2;
-      sq_set <= set_p;
+      if (run && sq_n) begin
+        sq_index <= cyc_n[1:0] - 2'd2;
+        sq_set <= set_p;
+      end
     end
   end
 
@@ -881,20 +952,29 @@ module nlms #(
       square_sum = square_sum + {{(P_W-32){1'b0}}, square[32*sq_lane +: 32]};
   end
 
+  wire power_clk;
+
+  cg u_cg_power (.clk(clk), .en(clr || sq_valid), .te(scan_en), .gclk(power_clk));
+
+  always @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n)
+      power <= {P_W{1'b0}};
+    else if (clr)
+      power <= {P_W{1'b0}};
+    else
+      power <= (sq_first ? {P_W{1'b0}} : power) + square_sum;
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sq_valid <= 1'b0;
       sq_first <= 1'b0;
-      power <= {P_W{1'b0}};
     end else if (clr) begin
       sq_valid <= 1'b0;
       sq_first <= 1'b0;
-      power <= {P_W{1'b0}};
     end else begin
       sq_valid <= sq_go;
       sq_first <= sq_index == 2'd0;
-      if (sq_valid)
-        power <= (sq_first ? {P_W{1'b0}} : power) + square_sum;
     end
   end
 
