@@ -138,6 +138,10 @@ endef
 # The RTL, synthesized, against the RTL of a signed-off release: a power change
 # that gates a clock or holds a data input must leave every output as it was,
 # cycle by cycle from reset. The top is compared with its partitions as boxes.
+# The SRAMs are boxes too, compared at their pins, so both designs take a copy
+# of the unchanged wrapper in which each pin counts only where the macro reads
+# it: address, write and read enable with the port enabled, data in with a
+# write. A held address of an idle port is then no difference.
 EQ_RELEASE ?= 1d64ee8
 comma := ,
 
@@ -146,11 +150,18 @@ define eq_release
 rm -rf $(1) && mkdir -p $(1)/in $(1)/release
 git archive $(EQ_RELEASE) rtl | tar -x -C $(1)/release
 $(EQ_RELEASE_EDIT)
+cmp rtl/mem_2p256x32.v $(1)/release/rtl/mem_2p256x32.v
+mkdir -p $(1)/current/rtl && cp $(RTL) $(INCLUDES) $(1)/current/rtl/
+sed -i -E -e 's/\((port_[ab])_(wen|ren)\),/(\1_\2 \& \1_men),/' \
+  -e 's/\((port_[ab])_addr\),/(\1_addr \& {8{\1_men}}),/' \
+  -e 's/\((port_[ab])_din\),/(\1_din \& {32{\1_men \& \1_wen}}),/' \
+  $(1)/release/rtl/mem_2p256x32.v $(1)/current/rtl/mem_2p256x32.v
+test $$(grep -c '_men' $(1)/current/rtl/mem_2p256x32.v) -ge 10
 cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIB) $(1)/in/
 gatesyn ref --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) --lib $(1)/in/$(notdir $(EQ_SRAM_LIB)) \
   $(addprefix --blackbox ,$(5)) -I $(1)/release/rtl --findings $(1)/in/release_findings.txt \
   -o $(1)/in/ref.v $(1)/release/rtl/*.v > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-$(call synthesize_into,$(2),$(5),$(1)/synth,$(RTL))
+$(call synthesize_into,$(2),$(5),$(1)/synth,$(addprefix $(1)/current/,$(RTL)))
 cp $(1)/synth/synth.v $(1)/in/net.v
 printf '%s\n' \
   "input_paths:" \
