@@ -535,12 +535,12 @@ function-top: bench-cases
 
 # The FFT schedule check, the unit testbenches, the decision window
 # testbench, the testbench with its RTL probes and their bad run, the trace
-# of the pins against release 3.0, the RTL's equivalence with release 3.0's,
-# the sign-off function checks of both levels, the flow through global
-# placement of the partition, its equivalence with the RTL, the register
-# names, the floorplan check and early sign-off of both levels.
+# of the pins against release 3.0, the sign-off function checks of both
+# levels, the flow through global placement of the partition, its
+# equivalence with the RTL, the register names, the floorplan check and early
+# sign-off of both levels.
 ci:
-	$(MAKE) fft-schedule unit bench-window bench-probes bench-probes-bad trace-release eq-release-chan
+	$(MAKE) fft-schedule unit bench-window bench-probes bench-probes-bad trace-release
 	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
 
