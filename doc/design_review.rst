@@ -4,8 +4,9 @@ Springer-IMC design review
 The plan was reviewed against the requirements before design work began,
 again after the first specification, for the channel mask of release 1.1,
 for the area recovery of release 2.0, for the metal-only ECO of release
-2.1 and for the 150 MHz timing plan of release 3.0. Each finding below is a case that fails
-on the plan as it then stood. The fix is the one now in the specification.
+2.1, for the 150 MHz timing plan of release 3.0 and for the power plan of
+release 4.0. Each finding below is a case that fails on the plan as it then
+stood. The fix is the one now in the specification.
 The last column names the testbench run (``+test=NAME``), the assertion, the
 project check (a make target) or the layout run that shows the case.
 
@@ -512,3 +513,110 @@ below failed on that specification, and each fix is now in it.
      - Corrected in the timing plan, the floorplan section, the top's reset
        section and the integration notes.
      - Sign-off's clocks check on both levels.
+   * - DR-52
+     - New clock-gate enables taken only from the schedule miss the loads
+       that release 3.0 makes outside it: a clear, the grid off, reset
+       through D and a tap clear. Examples: the output delay's frame count
+       not cleared by a relock, configuration copies keeping the previous
+       lock's values in frame 0, a tap-clear frame writing stale words.
+     - serious
+     - Every gate's enable holds each condition under which release 3.0
+       loaded a value that is read later (load in phase 94, before lock or in
+       a clear for the configuration copies; load or clear for the
+       reciprocal and the canceller's registers; every edge while unlocked
+       for the output stages). SRAM enables are unchanged.
+     - ``make trace-release``: pins, partition ports and bus-readable
+       registers equal to release 3.0 at every edge of all twelve runs
+       (``relock``, ``reset_*``, ``coef``, ``adapt``, ``chirp`` among them).
+       ``make eq-release-chan`` cannot prove it, because the partition's
+       inputs are free there and the gating rests on the top's frame and
+       sample protocol.
+   * - DR-53
+     - Gating the detector's sums on new energies moves the decision window:
+       a ``CH_MASK`` write at B - 4 would no longer count, and a relock
+       during interference would leave a stale total.
+     - serious
+     - The pair sums load in slot 7 phase 8 and the total in phase 9, the
+       edges that the window of ``CH_MASK`` and the energies gives, and at
+       every edge while the grid is off, where they clear. The comparisons
+       stay ungated.
+     - ``make bench-window`` (``bus`` and ``between`` runs),
+       ``make trace-release`` (``STATUS``).
+   * - DR-54
+     - The partition goal rested on the repair row: without its 1.5 mW the
+       plan gave 39.08 mW against 39.0.
+     - serious
+     - More RTL savings measured before any flow change: the canceller's
+       operands, products and update terms held where the product is
+       discarded, the sequencer's input and configuration registers, the
+       output delay's pointers, and the FFT engine's decode and drain
+       registers.
+     - Sign-off's power of the partition with the release 3.0 flow.
+   * - DR-55
+     - A gated subtree built to the clock slew limit reads above 0.4 ns at
+       sign-off, and unbalanced gated subtrees shift the SRAM clock advance
+       and the worst paths between gated FFT groups.
+     - serious
+     - The tree keeps its 0.15 ns skew bound and the repair's slew margin,
+       and the SRAM advance is placed after the tree as before.
+     - Sign-off's clocks and electrical checks; the SRAM advance in the
+       clock-tree log.
+   * - DR-56
+     - Holding D on registers fed straight by an SRAM output adds a gate to
+       the tightest read paths (tap memory into ``tap_word``).
+     - lesser
+     - No D hold on a register that an SRAM output feeds. The sample and tap
+       words keep their plain load.
+     - Sign-off's setup slack of the SRAM read class.
+   * - DR-57
+     - An enable from the other clock domain into a clock gate puts a
+       crossing onto a pin that is timed before the flops.
+     - lesser
+     - Every enable comes from registers or pins of the gate's own clock:
+       the register bank's gates from the ``bus_clk`` handshake, the others
+       from ``clk`` registers. ``rx_valid`` enables its input gate inside
+       the pin's budget.
+     - Sign-off's crossings and gating checks.
+   * - DR-58
+     - Savings were overstated: the new gates draw power of their own, and a
+       D held at zero toggles twice for every load.
+     - lesser
+     - Figures are taken from sign-off's power on the workload, not from
+       the estimates.
+     - ``make power-breakdown`` on the release layouts.
+   * - DR-59
+     - Judging each change at placement cannot see the clock tree or the
+       repair after routing, and RTL activity leaves the new AND-OR nets to
+       default propagation.
+     - lesser
+     - The flow's power report simulates the stage's netlist on the
+       workload and can run after the tree and after routing.
+     - ``make power-place`` with ``STAGE=6_cts`` and ``9_final``.
+   * - DR-60
+     - A repair that aims at sign-off and no more could remove the top's
+       margin on the ``bus_clk`` to ``clk`` crossing, which the SoC's skew
+       between the two clock pins comes off.
+     - lesser
+     - The crossing stays a repair class of the top with its own target.
+     - ``make flat-timing``.
+   * - DR-61
+     - A mutant with a power-only enable stuck at one changes no port, so it
+       would survive.
+     - lesser
+     - Sign-off replaces a mutant that a proof shows changes no output. New
+       unit testbenches for the rotator and the synthesis bank catch the
+       mutants that the changes there exposed.
+     - ``make function-chan`` and ``make function-top``.
+   * - DR-62
+     - Gating the output stages on valid would change the data pins while
+       ``outN_valid`` is low.
+     - minor
+     - The first stage loads at every edge while unlocked and in phase 11
+       while locked, when the partitions change their outputs, and each
+       later stage one edge after it.
+     - ``make trace-release`` on ``outN_i`` and ``outN_q``.
+   * - DR-63
+     - The plan stated the scan chains of the partition only.
+     - minor
+     - The integration notes give the length of every chain at both levels.
+     - ``make scan-shift``.

@@ -31,84 +31,120 @@ Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's per-instance table of run 34, split by unit and class with
-``make power-breakdown``, gives for one partition (mW):
+``make power-breakdown``, gives for one partition (mW). Flop clock is each
+flop's clock-pin transitions times the pin's energy in the typical Liberty,
+flop data is the rest of the flop's power, and repair holds the buffers and
+inverters that the timing and electrical repair inserted.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - flops
-     - clock gates
-     - logic
+     - flop clock
+     - flop data
+     - clock gates and tree
+     - repair
+     - other logic
      - SRAMs
      - total
    * - ``u_nlms``
-     - 5.17
-     - 0.05
-     - 6.30
+     - 3.81
+     - 1.36
+     - 1.63
+     - 1.23
+     - 5.07
      -
-     - 11.51
+     - 13.09
    * - ``u_fft16``
-     - 5.62
-     - 0.12
-     - 4.71
-     -
-     - 10.45
-   * - ``u_hbrot``
-     - 1.25
-     - 0.01
+     - 1.68
      - 3.94
+     - 1.28
+     - 1.92
+     - 2.89
      -
-     - 5.20
+     - 11.70
+   * - ``u_hbrot``
+     - 0.64
+     - 0.60
+     - 0.19
+     - 0.86
+     - 3.08
+     -
+     - 5.38
    * - ``u_mac``
-     - 1.44
+     - 0.92
+     - 0.52
+     - 0.31
+     - 0.71
+     - 2.22
      -
-     - 2.94
-     -
-     - 4.38
-   * - ``u_seq``, ``u_afb``, ``u_sfb``, ``u_odly``, ``u_nrg``, own
-     - 2.93
+     - 4.69
+   * - ``u_seq``
+     - 0.80
+     - 0.26
+     - 0.26
      - 0.04
-     - 0.94
+     - 0.04
      -
-     - 3.92
-   * - clock tree buffers and inverters
+     - 1.40
+   * - ``u_afb``, ``u_sfb``, ``u_odly``, ``u_nrg``
+     - 1.16
+     - 0.54
+     - 0.51
+     - 0.22
+     - 0.25
+     -
+     - 2.68
+   * - four SRAMs with their pins
      -
      -
-     - 3.98
-     -
-     - 3.98
-   * - four SRAMs
-     -
-     -
-     - 0.16
+     - 0.13
+     - 0.21
+     - 0.11
      - 4.38
-     - 4.54
+     - 4.82
+   * - spare cells, reset synchronizer, own
+     - 0.17
+     - 0.01
+     - 0.05
+     - 0.01
+     -
+     -
+     - 0.24
    * - partition
-     - 16.40
-     - 0.23
-     - 22.98
+     - 9.18
+     - 7.22
+     - 4.36
+     - 5.18
+     - 13.66
      - 4.38
      - 43.98
 
-Logic here holds every combinational cell, the repair buffers among them.
-About 5,500 of the partition's buffers and inverters were inserted by the
-timing repair, and they draw about 4.7 mW.
+The top's own cells draw 10.37 mW of the block's 186.30: flop clock 6.52,
+flop data 0.11, clock gates and tree 2.82, repair 0.66 and other logic 0.26.
+The output alignment (3.85 mW), the coefficient bank (2.32), the detector
+(1.66), the frame control (1.01) and the register bank (0.69) hold most of it.
 
 A scan flop (``sg13g2_sdfrbpq_1``) draws about 0.044 pJ in each cycle that
 its clock ticks with no data change: the sixteen flops of
 ``u_seq.cfg_delta_q``, clocked in every cycle with D held, read 6.56 uW each.
 A toggle of its D pin costs about 0.041 pJ more, even in a cycle in which
 its clock is gated, because the pin drives the scan mux and the master latch.
-Of the partition's 16.40 mW of flop power, about 9.3 mW come from clock
-edges and 7.1 mW from data.
+Of the partition's 16.40 mW of flop power, 9.18 mW come from clock edges and
+7.22 mW from data.
 
 Causes
 ~~~~~~
 
 The workload keeps every unit busy on the frame schedule, so there are few
-idle cycles to gate. The waste lies in four places (run 34, one partition
-unless stated).
+idle cycles to gate. ``make power-activity`` counts the register clock edges
+of the workload in the RTL: partition 0 takes 1,445 edges a cycle, 787 on
+free-running registers and 658 behind the 67 clock gates, and 71.3% of them
+load the value that the register already holds (81.7% of the free-running
+edges). The top's own registers take 1,146 edges a cycle, 95.9% of them
+unchanged. Every SRAM port is enabled only in cycles that read or write, and
+the MAC loads its products in 98% of cycles, so neither is a cause. The waste
+lies in four places (run 34, one partition unless stated).
 
 - D pins that follow a shared bus while their clock is gated. The FFT
   engine's working sets (``g_work``, 1,280 flops) load in 5% to 7% of cycles,
@@ -122,17 +158,18 @@ unless stated).
 - Registers clocked in every cycle that hold their value for a slot or a
   frame: 2.75 mW in the partition (the reciprocal's quotient, the canceller's
   power, accumulators, error and din registers, configuration copies,
-  addresses and counters), and 5.3 mW of the top's 6.63 mW of flop power
-  (the output alignment stages, 2.69 mW; the detector's energy, pair sums and
-  total, 1.26 mW; the coefficient prefetch, 1.16 mW; the frame counters and
-  configuration copies, the bus registers).
+  addresses and counters), and most of the top's 6.52 mW of flop clock power
+  (the output alignment stages, 2.80 mW; the detector's energy, pair sums and
+  total, 1.28 mW; the coefficient bank, 1.14 mW; the frame counters and
+  configuration copies, 0.78 mW; the bus registers, 0.49 mW).
 - Repair cells. The layout flow times the partition with raised late
   derates and a setup margin, because its own extraction reads paths up to
   0.255 ns better than sign-off, and its repair runs at high effort over every
   reachable endpoint. Sign-off then reads +0.351 ns of setup slack in
   ``func_aged``, so much of that buffering buys no needed slack.
-- The clock tree, 3.98 mW of buffers and inverters, with leaf clusters of
-  eight flops under trunk cells of ``sg13g2_buf_16``.
+- The clock tree, 4.13 mW of buffers and inverters, with leaf clusters of
+  eight flops under trunk cells of ``sg13g2_buf_16``. Repair cells draw
+  5.18 mW.
 
 Changes
 ~~~~~~~
