@@ -264,72 +264,298 @@ Clock gating
 ~~~~~~~~~~~~
 
 Registers that are idle for much of the frame sit behind ``cg`` gates with
-``scan_en`` as the test enable. Each enable comes from registers through at
-most a 4-bit compare, and it is exactly the register group's load
-condition, so the gated registers have no hold path.
+``scan_en`` as the test enable, so scan shift and capture clock every flop.
+Release 4.0 gates most of the registers that release 3.0 clocked in every
+cycle and held through a feedback multiplexer. The synthesized partition
+(``make synth-chan`` on commit 4a5e0dd) contains 98 gates and 3,814 flops,
+3,561 of them on gated clocks. The 253 flops on the free clock are the
+product and accumulator registers of ``pfb_mac`` (144), which work in every
+phase, and the valid bits, phase and slot counters, memory enables and
+handshake flags of the other units.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - group
+     - registers
      - gates
+     - flops
      - enable
+   * - ``chan_seq``
+     - ``rx_i_s0``, ``rx_q_s0``
+     - 1
+     - 32
+     - ``rx_valid`` at the pin
+   * - ``chan_seq``
+     - ``rx_*_s1``, ``rx_*_s2``
+     - 2
+     - 64
+     - ``rx_valid_s0``, ``rx_valid_s1``
+   * - ``chan_seq``
+     - ``clear_addr``
+     - 1
+     - 7
+     - ``clr_q``, or the clear running
+   * - ``chan_seq``
+     - ``write_ptr``, ``ana_wr_addr``, ``ana_wr_data``
+     - 1
+     - 48
+     - ``smp_acc_q``, or a clear
+   * - ``chan_seq``
+     - ``adapt_q``, ``tap_clr_q``, ``cfg_*_q``
+     - 1
+     - 23
+     - phase 94, not locked, or a clear
+   * - ``chan_seq``
+     - per-frame controls ``frm_*``
+     - 1
+     - 23
+     - phase 95, or not locked
+   * - ``afb``
+     - ``coef_q``
+     - 1
+     - 16
+     - phases 95 and 0 to 46
+   * - ``afb``
+     - ``newest``
+     - 1
+     - 8
+     - read start (phase 92), or clear
+   * - ``afb``
+     - ``read_branch``, ``read_tap``, ``rd_addr``
+     - 1
+     - 14
+     - reading, or clear
+   * - ``afb``, ``sfb``
+     - SRAM landing registers
+     - 2
+     - 64
+     - read data on the port
+   * - ``sfb``
+     - ``coef_q``
+     - 1
+     - 16
+     - phases 47 to 94
+   * - ``sfb``
+     - ``block``
+     - 1
+     - 3
+     - phase 95, clear, or not locked
+   * - ``sfb``
+     - ``read_i``, ``read_j``, ``rd_addr``
+     - 1
+     - 14
+     - reading, clear, or not locked
+   * - ``sfb``
+     - output sample ``z_re``, ``z_im``
+     - 1
+     - 32
+     - sum complete, or clear
+   * - ``hbrot``
+     - ``take_index`` and the factor registers
+     - 1
+     - 54
+     - a branch sum, an inverse output or a twiddle product next
+   * - ``hbrot``
+     - ``prod_inv``, ``prod_index`` and the product registers
+     - 1
+     - 119
+     - a product taken, rotation or twiddle
    * - ``fft16``
      - forward working set, one gate per position
      - 16
+     - 640
      - load of a rotated sum, or a forward butterfly result to the position
    * - ``fft16``
      - inverse working set, one gate per position
      - 16
-     - inverse load in phase 93 (positions 4 to 7: ``e_valid`` for the
-       subband instead) or before lock, or an inverse result to the position
+     - 640
+     - inverse load in phase 93 or before lock (positions 4 to 7:
+       ``e_valid`` for the subband instead), or an inverse result to the
+       position
    * - ``fft16``
      - error buffer, one gate per subband 0 to 3
      - 4
+     - 128
      - ``e_valid`` for the subband, or not locked
    * - ``fft16``
-     - spectrum pair, sum and difference, delayed sum and trivial product
-     - 3
-     - spectrum read, butterfly issue, then the stage's valid bit
+     - butterfly decode (``tw_index``, ``s1_inv``, ``s1_stage``,
+       ``s1_top``, ``s1_bottom``)
+     - 1
+     - 14
+     - butterfly issue, spectrum read decode, or clear
    * - ``fft16``
-     - inverse output register
+     - ``inv_select``
      - 1
-     - inverse output read, phases 34 + 3m
-   * - ``hbrot``
-     - factor and product registers
-     - 2
-     - a branch sum, an inverse output or a twiddle product next, then its
-       valid bit
-   * - ``afb``, ``sfb``
-     - SRAM landing registers
-     - 2
-     - read data on the port
-   * - ``sfb``
-     - output sample
-     - 1
-     - sum complete, or clear
-   * - ``nrg``
-     - input, squares, sum and result
      - 4
-     - each stage's valid bit, or clear
-   * - ``chan_odly``
-     - port address and data, landing and output register
-     - 2
-     - an access, its read data, or clear
-   * - ``chan_seq``
-     - second and third sample registers
-     - 2
-     - ``rx_valid`` one stage earlier
-   * - ``chan_seq``
-     - per-frame controls
+     - inverse butterfly issue, drain decode, or clear
+   * - ``fft16``
+     - spectrum pair
      - 1
-     - phase 95, or not locked
+     - 64
+     - ``s1_read``
+   * - ``fft16``
+     - sum, difference and the stage 2 tags
+     - 1
+     - 97
+     - ``s1_valid``
+   * - ``fft16``
+     - delayed sum and the stage 3 tags
+     - 1
+     - 54
+     - ``s2_valid``
+   * - ``fft16``
+     - trivial product
+     - 1
+     - 44
+     - ``s2_valid`` with twiddle 0 or 4
+   * - ``fft16``
+     - ``drain_m``, ``drain_index``
+     - 1
+     - 8
+     - drain read, clear, or not locked
+   * - ``fft16``
+     - inverse output register (``drain_re``, ``drain_im``)
+     - 1
+     - 40
+     - drain read, phases 34 + 3m
+   * - ``nrg``
+     - input, squares, count, sum and result
+     - 5
+     - 166
+     - each stage's valid bit, or clear (the input and the squares have no
+       clear)
+   * - ``nlms``
+     - desired sample, sample sets (one per set and group), tap words (one
+       per tap with one lane)
+     - 9
+     - 416
+     - the load of the register in the prefetch
+   * - ``nlms``
+     - operation tags of the operand, product and shift stages
+     - 3
+     - 31
+     - an operation in the stage or entering it, or clear
+   * - ``nlms``
+     - operand registers
+     - 1
+     - 123
+     - a filter product next, the normalized error or an update next in an
+       adapting frame, or clear
+   * - ``nlms``
+     - ``mul_k1`` to ``mul_k3``
+     - 1
+     - 120
+     - a filter operation or one with ``op_upd_en``, or clear
+   * - ``nlms``
+     - ``acc_re``, ``acc_im``, ``acc_slot``
+     - 1
+     - 73
+     - a filter product, or clear
+   * - ``nlms``
+     - ``e_k``, ``e_i``, ``e_q``, ``shift``
+     - 1
+     - 41
+     - ``acc_done``, or clear
+   * - ``nlms``
+     - ``term_re``, ``term_im``
+     - 1
+     - 38
+     - an update of an adapting frame, or clear
+   * - ``nlms``
+     - ``ref_a_addr``, ``ref_b_addr``
+     - 1
+     - 16
+     - a reference port access next, clear, or not locked
+   * - ``nlms``
+     - ``tap_a_addr``, ``tap_b_addr``
+     - 1
+     - 16
+     - a tap write or read next, or clear (every cycle with two lanes)
+   * - ``nlms``
+     - ``tap_a_din``
+     - 1
+     - 32
+     - a tap write, or clear
+   * - ``nlms``
+     - ``square``, ``power``
+     - 2
+     - 67
+     - ``sq_go`` and ``sq_valid``, or clear
+   * - ``nlms_recip``
+     - ``q``, then ``index_q`` and ``lead_q``, then ``r`` and ``m``
+     - 3
+     - 62
+     - ``start``, ``q_valid`` and ``norm_valid``, or ``clr``
+   * - ``chan_odly``
+     - ``z_write``, ``z_read``, ``frames``
+     - 3
+     - 18
+     - its own step (``z_valid``, a read slot, phase 95 with the count below
+       11), clear, or not locked
+   * - ``chan_odly``
+     - ``mem_addr``
+     - 1
+     - 8
+     - an access, or clear
+   * - ``chan_odly``
+     - ``mem_wdata``
+     - 1
+     - 32
+     - a write, or clear
+   * - ``chan_odly``
+     - output register
+     - 1
+     - 32
+     - its read data, or clear
 
-The second and third sample registers move only with a valid sample, so the
-third still holds the sample that was captured with its ``rx_valid``. The
-accumulator and product registers of ``pfb_mac`` work in every phase and are
-not gated.
+Each enable holds every condition under which release 3.0 loaded a value
+that is read later. Between those loads a gated register now holds where
+release 3.0 reloaded it, so a few registers hold other values than in
+release 3.0 in cycles in which nothing reads them: the butterfly tags of
+stages 2 and 3, ``drain_index``, the rotator's indices, ``mul_k*``,
+``term_*``, ``mem_wdata`` and the memory address registers of ``nlms``.
+Most enables are the valid bit of the stage or the load condition of the
+group. Two rest on the frame schedule instead, and hold only while the
+partition runs on the top's frame grid:
+
+- The forward working set takes a rotated sum and a forward butterfly result
+  through one AND-OR term with no priority between them. A rotated sum lands
+  in phase 3b + 5, and the schedule never writes a forward result to the same
+  position in that cycle. The inverse set keeps the priority of its load.
+- ``afb`` clocks ``coef_q`` only in phases 95 and 0 to 46. The phase enters
+  that range from 95, or from 0 at lock, so every analysis term sees the
+  coefficient of the cycle before it. A frame start that broke into a running
+  frame in phases 47 to 94 would leave a stale coefficient for the terms of
+  phase 1.
+
+The enables of the other gates come from registers of the partition, except
+that of ``rx_i_s0`` and ``rx_q_s0``, which comes straight from the
+``rx_valid`` pin, so it is timed within that pin's input budget. The
+next stage reads these registers only behind ``rx_valid_s0``, so they
+hold exactly the sample that arrived with the strobe. The second and third
+sample registers move only with a valid sample, so the third still holds the
+sample that was captured with its ``rx_valid``.
+
+Some gated registers take their data through an AND with their load
+condition, so that the D pins stay at zero between loads. A D toggle costs
+about as much as a clock edge even while the clock is gated (see Power at
+150 MHz, section Where the power goes), and these inputs would otherwise
+follow a shared bus through every butterfly or sum. The groups are:
+
+- both working sets of ``fft16`` (1,280 flops), through the AND-OR terms of
+  their write decode
+- the spectrum pair of ``fft16`` (64), with ``s1_read``
+- the input register of ``nrg`` (32), with ``neg_valid``
+- the output sample of ``sfb`` (32), with a finished sum outside a clear
+
+The rotator's multiplier inputs rest on the inverse output between products,
+and the canceller's operands and square index hold outside their loads, for
+the same reason.
+
+The partition has four scan chains, stitched by location after the first
+global placement. On commit 4a5e0dd (``make place-chan``) they hold 959,
+959, 959 and 960 flops: the 3,814 flops of the design and 23 spare flops.
 
 Coefficient range
 ~~~~~~~~~~~~~~~~~
