@@ -207,7 +207,10 @@ Partition ports (``imc_chan``)
 
 Every data and control port is registered inside the partition, and every top
 signal into a partition leaves a register in the top. ``clk``, ``rst_n``,
-``scan_en``, ``test_mode`` and the scan ports are not registered.
+``scan_en``, ``test_mode`` and the scan ports are not registered. From
+release 4.0 ``rx_valid`` also drives the enable of the clock gate of the
+first sample register, which loads ``rx_i`` and ``rx_q`` only with the
+strobe.
 
 .. list-table::
    :header-rows: 1

@@ -79,7 +79,11 @@ when ``wen`` or ``ren`` is, and ``wen`` and ``ren`` are never high together,
 so the wrapper needs no more than the bit mask of all ones.
 With one lane port A of ``u_mem_tap`` only writes and port B only reads.
 Each port's ``men`` is then its ``wen`` or ``ren`` register, the other enable
-is tied low, and ``tap_b_din`` is driven by the data register of port A.
+is tied low, and ``tap_b_din`` is tied low, so that the write word does not
+reach a port that never writes. The address registers are clocked only for
+an access of their memory and hold between accesses, where release 3.0 let
+them follow the slot decode. Every value that the macro takes with its port
+enabled is unchanged.
 
 MAC lane
 ~~~~~~~~
@@ -211,6 +215,14 @@ has ``frm_en`` and ``frm_adapt`` set, or ``frm_tap_clr``.
 
 With ``frm_tap_clr`` set, or ``frm_en`` clear, the sum takes no products and
 e is d exactly. The update then starts from zero taps.
+
+In a frame without both ``frm_en`` and ``frm_adapt`` the normalized error and
+the update products are discarded, so they are not formed. The operand
+registers load in cycle 5 and cycles 7 to 10 only in an adapting frame, the
+product registers only for an operation whose ``op_upd_en`` is set, and
+``term_re`` and ``term_im`` only for such an update. The multipliers' inputs
+then hold through the rest of the slot. The filter products, e and every
+written tap are the same in either case.
 
 Two lanes change the schedule only in the memory reads and the squares. The
 eight samples and taps are read in cycles 4 to 7 into two sets, and each
@@ -392,7 +404,9 @@ that the six bits below the leading one form the table index. A zero Q gives
 m = 0 and index 0, which is the model's Q = 1. In cycle 2 the 64-entry table,
 RECIP[i] = min(255, (2^15 + 64 + i) div (2 (64 + i))), gives r. The table is
 built at elaboration from that formula. r and m hold until cycle 2 of the
-next slot.
+next slot. Each stage has its own clock gate, opened by ``start``,
+``q_valid`` and ``norm_valid`` in turn, or by ``clr``, and only the three
+valid bits are clocked in every cycle.
 
 Clear and start-up
 ~~~~~~~~~~~~~~~~~~
@@ -415,10 +429,47 @@ The prefetch registers are loaded through nine gated clocks with either
 number of lanes: one for the desired sample, one per sample set and load
 cycle, and with one lane one per tap. The 256 sample bits (1,024 sample and
 tap bits with two lanes) are clocked once per two slots, and the 128 tap
-bits and the 32 of the desired sample once per slot. The update and square
-registers have gates that are open four or five cycles in twelve. The
-operand and product registers of the lane have gates too, but they are busy
-in all but one cycle of the slot, so those two save little.
+bits and the 32 of the desired sample once per slot.
+
+From release 4.0 every other register group of the canceller that holds a
+value for part of the slot is gated too. Only the valid bits and read
+strobes, the memory enables, ``head``, the set flags, ``sat`` and the square
+control (40 flops with one lane) run on the free clock. Each gate is also
+opened by ``clr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - clocked in
+   * - operation tags of the operand, product and shift stages
+     - cycles with an operation in the stage or entering it
+   * - operand registers
+     - filter cycles, and the normalized error and update in an adapting
+       frame
+   * - ``mul_k1`` to ``mul_k3``
+     - cycles after a filter operation, or after one with ``op_upd_en``
+   * - ``acc_re``, ``acc_im``, ``acc_slot``
+     - the four filter products
+   * - ``e_k``, ``e_i``, ``e_q``, ``shift``
+     - ``acc_done``
+   * - ``term_re``, ``term_im``
+     - the updates of an adapting frame
+   * - ``square``, ``power``
+     - the four squares (``sq_go``, ``sq_valid``)
+   * - ``tap_a_din``
+     - a tap write
+   * - ``ref_a_addr``, ``ref_b_addr``
+     - an access of either port of ``u_mem_ref``, and while not locked
+   * - ``tap_a_addr``, ``tap_b_addr``
+     - a tap write or read with one lane, every cycle with two
+   * - ``q``, ``index_q`` and ``lead_q``, ``r`` and ``m``
+     - their own stage of the reciprocal
+
+``sq_index`` and ``sq_set`` load only in the square cycles, so the squarers'
+inputs hold outside them. Every register keeps the value of release 3.0 in
+every cycle in which it is read. ``mul_k*``, ``term_*`` and the address
+registers differ only in cycles in which nothing reads them.
 
 Unit test
 ~~~~~~~~~
