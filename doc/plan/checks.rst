@@ -925,87 +925,97 @@ catches each of them:
   cleared. The ``coef`` run now reads ``EVENTS.SAT`` late in its second
   segment, where the model has no saturation.
 
-The survivors of the release 2.0 RTL, nine in all, change nothing at any
-port in any cycle, so no test at the ports can catch them. With each of the
-release 1.0 survivors in place, every port matched the design in every cycle
-of all eleven runs. Each rests on a property of the
-schedule or of the resets that the check's proof does not settle within its
-minute:
+The survivors of releases 2.0 to 4.0 change nothing at any port in any
+cycle, so no test at the ports can catch them. Each rests on a property of
+the schedule or of the resets that the check's proof does not settle within
+its minute. Release 2.0 and release 3.0 (run 34) left the same nine. The
+release 4.0 list comes from ``make function-chan`` and ``make function-top``
+on commit 4a5e0dd, where both levels pass:
 
 .. list-table::
    :header-rows: 1
    :widths: 12 30 58
 
    * - drawn in
-     - module and change
+     - place and change
      - why no port shows it
    * - ``imc_chan`` (12)
-     - ``imc_chan``: the read enable of ``u_mem_syn`` port A also high during
-       its writes
+     - ``imc_chan.v`` line 481: the read enable of ``u_mem_syn`` port A also
+       high during its writes
      - The macro then also drives the written word on ``A_DOUT``. The output
        register of ``chan_odly`` loads only in the cycle after a read access,
        and a write in that cycle changes ``A_DOUT`` only at the edge that
        ends it. The wrapper's assertion against a read and a write on one
        port catches the mutant, but the check runs without assertions.
-   * - ``imc_chan`` (22)
-     - ``chan_odly``: ``out_valid`` without its reset
+   * - ``imc_chan`` (20)
+     - ``chan_odly.v`` line 151: ``out_valid`` without its reset
      - Its inputs are reset, so it loads 0 at the first edge of the
        partition's reset, which lasts at least one cycle. The top's reset
        falls two edges earlier, or at the same time under ``test_mode``, and
        holds the valid bits of ``out_align`` low. The grid then stays off
        until the next lock.
-   * - ``imc_chan`` (94)
-     - ``chan_seq``: ``tap_clr_q`` without its reset
-     - It follows ``tap_clr`` through the reset, and ``frm_tap_clr`` equals
-       the design's from the second edge after the release. The memory clear
-       holds ``nlms`` cleared for the next 128 cycles.
    * - ``imc_chan`` (95)
-     - ``sfb``: ``read_i`` set to 4 instead of 0 in a clear and before lock
+     - ``sfb.v`` line 99: ``read_i`` set to 4 instead of 0 in a clear and
+       before lock
      - Only the synthesis reads of the first frame after a lock move. That
        frame reads inverse blocks -3 to -8, which the clear left at zero, and
        the count is back at 0 at its end.
-   * - ``imc_chan`` (112)
-     - ``nrg``: bit 1 of ``square_count`` cleared while no square is valid
-     - The eight squares of a block come in eight consecutive cycles, and
-       only a clear, which resets the count, can cut them short. The 3-bit
-       count is therefore 0 whenever ``square_valid`` is low.
-   * - ``imc_top`` (9)
-     - ``chan_seq`` of ``u_chan2``: ``phase`` set to 16 instead of 0 while
-       held
+   * - ``imc_chan`` (98)
+     - ``fft16.v`` line 449: position 0 of the forward working set never
+       takes a bottom result (``s3_bottom == position`` stuck at 0)
+     - Butterfly i of stage s pairs u with u + 8/2^s, so position 0 is only
+       ever the top of a butterfly and no forward bottom result is written
+       to it. Run 34 drew the same change (its mutant 97) and proved it
+       equivalent. Release 4.0 moves the stage 3 tags onto the stage gate
+       without their clear, which probably keeps the proof from ending
+       within its minute.
+   * - ``imc_top`` (10)
+     - ``chan_seq.v`` line 161, ``u_chan2``: ``phase`` set to 16 instead of
+       0 while held
      - The phase differs only in phase 0 of the first frame after a lock.
        There ``fft16`` issues a butterfly of stage 2 instead of stage 0 on the
        inverse set, which is all zero, and ``nlms`` decodes cycle 5 of
        slot 1. Its extra reads fetch zeros from the cleared memories into the
        half of set 0 that slot 1 prefetches again. Slot 0 meets that set
        unfilled, so its error and its updates are zero whatever the set
-       holds. No other decode tells phase 16 from phase 0.
-   * - ``imc_top`` (10)
-     - ``chan_odly`` of ``u_chan0``: ``frames`` no longer cleared while
-       ``run`` is low
-     - ``run`` falls only with a clear, which clears ``frames`` as well, and
-       the phase stays at 0 until the next frame start, so the count cannot
-       move while ``run`` is low.
-   * - ``imc_top`` (106)
-     - ``sfb`` of ``u_chan0``: ``read_last`` never true
+       holds. The coefficient gates of ``afb`` and ``sfb`` treat phases 0
+       and 16 alike, and no other decode tells them apart.
+   * - ``imc_top`` (101)
+     - ``afb.v`` line 86, ``u_chan0``: ``read_branch`` without its reset
+     - The partition leaves reset into its memory clear, which opens the
+       read gate and loads 0 at the first edge after the release, before any
+       read.
+   * - ``imc_top`` (110)
+     - ``sfb.v`` line 68, ``u_chan0``: ``read_last`` never true
      - The reads go on through phases 93 to 44, which is 48 reads more, so
        the count is back at output 0, term 0 when the next frame's reads
        start in phase 45. The extra words land outside phases 48 to 95, where
        the shared MAC takes the analysis terms, and none of them meets a
        write of port A on its address.
-   * - ``imc_top`` (109)
-     - ``axil_regs``: ``read_step1`` without its reset
+   * - ``imc_top`` (113)
+     - ``axil_regs.v`` line 315: ``read_step1`` without its reset
      - ``s_axi_arready`` is low in reset, so the register loads 0 at the
        first ``bus_clk`` edge of the reset, while ``read_step2`` and the read
-       response are still held. The synchronized reset is low for at least
-       one whole ``bus_clk`` cycle.
+       response are still held. The coefficient bank's read register, which
+       ``read_step1`` clocks from release 4.0, is read only in step 2. The
+       synchronized reset is low for at least one whole ``bus_clk`` cycle.
 
-The numbers are those of the check's draw on the release 2.0 RTL at its
-freeze (commit f87ac3c), which does not move with the testbench but does with
-the RTL. In release 1.0 the list also held the ``fft16`` mutant that removes
-the write of a butterfly's bottom result to position 0, which the check now
-proves equivalent, and the clock gate of the canceller's second
-desired-sample register, which release 2.0 no longer has. Mutants caught,
-against the bars of 26 of 30 over all modules and 14 of 20 in control logic:
+Against release 3.0, three survivors are gone and two are new:
+
+- ``chan_seq``: ``tap_clr_q`` without its reset is no longer drawn.
+- ``nrg``: the stuck bit of ``square_count`` sat in the hold multiplexer,
+  which the count's own clock gate replaced.
+- ``chan_odly`` of ``u_chan0``: ``frames`` no longer cleared while ``run``
+  is low is now caught by the ``reset_bus`` run (mutant 9). The count is
+  clocked at every edge while not locked, so the mutant makes it count.
+- The ``fft16`` and ``afb`` survivors above are new.
+
+The numbers are those of each draw, which does not move with the testbench
+but does with the RTL. In release 1.0 the list also held the ``fft16``
+mutant that removes the write of a butterfly's bottom result to position 0,
+and the clock gate of the canceller's second desired-sample register, which
+release 2.0 no longer has. Mutants caught, against the bars of 26 of 30 over
+all modules and 14 of 20 in control logic:
 
 .. list-table::
    :header-rows: 1
@@ -1015,26 +1025,43 @@ against the bars of 26 of 30 over all modules and 14 of 20 in control logic:
      - release 1.0 run
      - release 1.1 RTL, new checks
      - release 2.0 RTL
+     - release 3.0, run 34
+     - release 4.0 RTL
    * - ``imc_chan``
      - all modules
      - 26 of 30
      - 28 of 30
      - 28 of 30
+     - 28 of 30
+     - 28 of 30
    * - ``imc_chan``
      - control logic
      - 16 of 20
      - 16 of 20
      - 17 of 20
+     - 17 of 20
+     - 18 of 20
    * - ``imc_top``
      - all modules
      - 27 of 30
      - 27 of 30
      - 28 of 30
+     - 28 of 30
+     - 29 of 30
    * - ``imc_top``
      - control logic
      - 17 of 20
      - 18 of 20
      - 18 of 20
+     - 18 of 20
+     - 17 of 20
+
+The release 4.0 draws set aside eight mutants by the check's rule, without
+proof, and replaced them. In ``imc_chan`` they are a clock gate's test pin
+and two clears in the canceller (the value of ``shift`` and the condition of
+``op_tap``). In ``imc_top`` they are a test pin, the ``run`` term of the
+reference address gate, the port A enable of the reference memory in two
+partitions and the clear term of the energy result's gate.
 
 The top's draw includes the decision window testbench as an extra bench,
 which catches no further mutant, since the survivors of the top lie outside
