@@ -101,7 +101,7 @@ multiplications:
 The pre-adds are made when the operand registers are loaded, so a product
 cycle holds one multiplier and no adder. The two sums of the products are
 formed behind the product registers, where the filter sum and the update
-shifter take them. Both parts of a b fit 40 bits (|ne| is below 2^23), so
+shifter take them. Both parts of a b fit 40 bits (the magnitude of ne is below 2^23), so
 k1 to k3 and their sums are kept modulo 2^40 and the results are exact.
 
 .. list-table::
