@@ -103,6 +103,18 @@ module ifd (
       total <= {34{grid_on}} & (pair_sum[0] + pair_sum[1]);
 
   // COMPARE
+  // Each compare is split into a high and a low half, so synthesis builds two
+  // short carry chains side by side. The thresholds come from bus_clk
+  // registers, and one chain of 34 bits missed the crossing's setup.
+  wire [33:0] limit_on = {2'd0, thr_on};
+  wire [33:0] limit_off = {2'd0, thr_off};
+  wire        on_high_above = total[33:17] > limit_on[33:17];
+  wire        on_high_equal = total[33:17] == limit_on[33:17];
+  wire        on_low_reach = total[16:0] >= limit_on[16:0];
+  wire        off_high_above = total[33:17] > limit_off[33:17];
+  wire        off_high_equal = total[33:17] == limit_off[33:17];
+  wire        off_low_reach = total[16:0] >= limit_off[16:0];
+
   reg reach_on;
   reg reach_off;
 
@@ -111,8 +123,8 @@ module ifd (
       reach_on <= 1'b0;
       reach_off <= 1'b0;
     end else begin
-      reach_on <= total >= {2'd0, thr_on};
-      reach_off <= total >= {2'd0, thr_off};
+      reach_on <= on_high_above | (on_high_equal & on_low_reach);
+      reach_off <= off_high_above | (off_high_equal & off_low_reach);
     end
 
   // DECISION
