@@ -12,6 +12,7 @@ source flow/$level.tcl
 proc read_libraries {{corners {slow fast}}} {
     global platform sram_dir sram_cell level
     define_corners {*}$corners
+    set ::loaded_corners $corners
     foreach corner $corners {
         set stdcell [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
         set sram [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
@@ -39,6 +40,62 @@ proc read_constraints {} {
     foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
         set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
     }
+    if {[info exists ::rc_corners]} { scale_wire_capacitance }
+}
+
+# RC CORNERS
+# Sign-off times the slow corner with max RC and the fast one with min RC: the
+# kit's nominal capacitance times 1.12 and 0.88, with the resistance unchanged.
+# The wire estimates of each corner take the same factor.
+proc scale_wire_capacitance {} {
+    global platform rc_corners loaded_corners
+    set file [open $platform/setRC.tcl]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach {corner factor} $rc_corners {
+        if {$corner ni $loaded_corners} continue
+        foreach line $lines {
+            if {![regexp {^(set_layer_rc -layer|set_wire_rc) .*-capacitance (\S+)} $line -> - capacitance]} continue
+            regsub -- "-capacitance $capacitance" $line "-capacitance [expr {$capacitance * $factor}] -corner $corner" command
+            eval $command
+        }
+    }
+}
+
+# The extraction rules hold one nominal model. A corner's copy scales the
+# coupling and fringe columns of every table row (distance, coupling, fringe,
+# resistance) by the corner's factor and keeps the resistance.
+proc corner_rules {corner} {
+    global platform rc_corners out
+    set rules $platform/IHP_rcx_patterns.rules
+    if {![info exists rc_corners] || ![dict exists $rc_corners $corner]} { return $rules }
+    set factor [dict get $rc_corners $corner]
+    set copy $out/rules_$corner.rules
+    set source [open $rules]
+    set target [open $copy w]
+    while {[gets $source line] >= 0} {
+        if {[llength $line] == 4 && [string is double -strict [lindex $line 0]] && [string is double -strict [lindex $line 3]]} {
+            lassign $line distance coupling fringe resistance
+            set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $resistance]
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    return $copy
+}
+
+# SRAM CLOCK ADVANCE BEFORE THE TREE
+# The clock-tree stage clocks every SRAM read port early (macro_skew.tcl).
+# Until then its clock pin gets the advance as a latency, so that placement
+# and its repairs leave the read to the tree instead of buffering for it.
+proc plan_sram_advance {} {
+    global sram_cell sram_advance
+    if {![info exists sram_advance] || $::clock_tree_built} return
+    set pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $sram_cell" *] -filter "name == A_CLK || name == B_CLK"]
+    set read_pins [lmap pin $pins { expr {[llength [find_timing_paths -path_delay max -from $pin]] ? $pin : [continue]} }]
+    if {[llength $read_pins]} { set_clock_latency [expr {-$sram_advance}] $read_pins }
+    puts "SRAM read clock pins given the planned advance of $sram_advance ns: [llength $read_pins]"
 }
 
 # HOOKS
@@ -51,12 +108,13 @@ proc run_hook {name} {
 }
 
 # REPAIR AIM
-# Sign-off extracts the slow corner with 12% more wire capacitance than the
-# flow's rules, and read the worst routed paths of the partition about 6%
-# slower than the flow did (run 11). The repair stages therefore raise the
-# late derates by that much. Reports and timing views keep the SDC's own.
+# A level that times at sign-off's RC corners (rc_corners) repairs with the
+# SDC's own derates. A level without them raises the late derates instead,
+# by the 6% that sign-off read the routed paths slower than the flow (run 11).
+# Reports and timing views keep the SDC's own.
 proc aim_at_signoff {} {
     global late_cell_derate late_net_derate
+    if {![info exists late_cell_derate]} return
     set_timing_derate -late -cell_delay $late_cell_derate
     set_timing_derate -late -net_delay $late_net_derate
 }

@@ -1,3 +1,6 @@
+# RC CORNERS
+set rc_corners {slow 1.12 fast 0.88}    ;# wire capacitance of sign-off's max and min RC
+
 # FLOORPLAN
 set target_utilization 0.53
 set core_aspect 5.6                     ;# width over height, from the die plan
@@ -25,6 +28,7 @@ set scan_side east
 
 # PLACEMENT
 set place_density 0.62
+set sram_advance 0.4                    ;# ns, of each read port's clock pin until the tree gives it (0.43 to 0.60 in run 36)
 set signal_layers Metal2-TopMetal1
 set tie_separation 1.0
 
@@ -48,11 +52,9 @@ set trunk_repeaters 2                   ;# between the pin and the middle of the
 set cluster_size 8                      ;# the library's fanout limit
 set max_skew 0.15
 set balanced_clocks {}
-set late_cell_derate 1.16                ;# the aged 1.092 and 6% towards sign-off
-set late_net_derate 1.12                 ;# 1.05 and 6%
-set design_margin 15                     ;# percent inside the slew and capacitance limits; max RC adds 12%
-set repair_slew_limit 0.68               ;# the SDC's 0.8 ns less the design margin
-set setup_margin 0.1
+set design_margin 5                      ;# percent inside the slew and capacitance limits
+set repair_slew_limit 0.68               ;# the SDC's 0.8 ns less 15%, for the routed repair
+set setup_margin 0.05
 set hold_margin 0.1                     ;# the SRAMs' hold needs it
 
 # ROUTING

@@ -1,5 +1,6 @@
 source flow/common.tcl
 open_stage 4_gplace
+plan_sram_advance
 set_routing_layers -signal $signal_layers
 
 # REPAIR

@@ -1,5 +1,6 @@
 source flow/common.tcl
 open_stage 3_grid
+plan_sram_advance
 set_routing_layers -signal $signal_layers
 
 # TIE CELLS
@@ -16,7 +17,10 @@ buffer_ports -inputs -outputs
 source flow/spare_cells.tcl
 
 # FIRST PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# Timing weights the nets, but the buffers that its repair puts in while the
+# cells still lie rough are not kept: the repair after legalization buffers
+# the placed wires instead.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

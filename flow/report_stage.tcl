@@ -3,10 +3,11 @@ source flow/common.tcl
 set stage $::env(STAGE)
 set corner $::env(SIGNOFF_ROLE)
 open_stage $stage [list $corner]
+plan_sram_advance
 if {$stage in {7_groute}} {
     estimate_parasitics -global_routing
 } elseif {$stage in {8_route 9_final}} {
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file [corner_rules $corner] -for_timing
 } else {
     estimate_parasitics -placement
 }

@@ -16,6 +16,9 @@ detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer Meta
 
 # REPAIR
 # Timing is repaired on extracted wires, which routes the changed nets again.
+# The extraction takes the slow corner's max RC for both corners, since it
+# holds one model, which leaves the fast corner's hold a little optimistic.
+set routed_rules [corner_rules slow]
 run_hook route_repair
 
 # CHECKS

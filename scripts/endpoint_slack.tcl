@@ -1,5 +1,6 @@
-# Worst setup path of every endpoint below a slack bound, as start, end and
-# slack in a table, in one mode and corner as sign-off times them.
+# Worst setup path (hold with PATH_DELAY=min) of every endpoint below a slack
+# bound, as start, end and slack in a table, in one mode and corner as
+# sign-off times them.
 source flow/common.tcl
 set stage $::env(STAGE)
 set corner $::env(SIGNOFF_ROLE)
@@ -7,12 +8,14 @@ open_stage $stage [list $corner]
 if {$stage in {7_groute}} {
     estimate_parasitics -global_routing
 } elseif {$stage in {8_route 9_final}} {
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file [corner_rules $corner] -for_timing
 } else {
     estimate_parasitics -placement
 }
 
-set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $::env(SLACK_BOUND)]
+set delay max
+if {[info exists ::env(PATH_DELAY)]} { set delay $::env(PATH_DELAY) }
+set paths [find_timing_paths -path_delay $delay -group_path_count 200000 -endpoint_path_count 1 -slack_max $::env(SLACK_BOUND)]
 set file [open $::env(TABLE) w]
 puts $file "slack\tstart\tend"
 foreach path $paths {
