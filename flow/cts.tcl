@@ -9,7 +9,9 @@ source flow/trunk_$level.tcl
 
 # TREE
 # The builder keeps the trunk's cells and builds a balanced tree below them.
-clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none
+set tree_options {}
+run_hook tree_options
+clock_tree_synthesis -sink_clustering_size $cluster_size -max_skew $max_skew -apply_ndr none {*}$tree_options
 
 # CLOCK BALANCE
 # A clock that trades data with another but reaches its registers earlier is

@@ -50,6 +50,7 @@ set trunk_cell sg13g2_buf_16
 set trunk_padding 2                     ;# sites kept free beside each trunk cell
 set trunk_repeaters 2                   ;# between the pin and the middle of the band
 set cluster_size 8                      ;# the library's fanout limit
+set leaf_slew 0.22                      ;# ns at the registers, slow corner with max RC
 set max_skew 0.15
 set balanced_clocks {}
 set design_margin 5                      ;# percent inside the slew and capacitance limits
