@@ -54,11 +54,13 @@ set leaf_slew 0.22                      ;# ns at the registers, slow corner with
 set max_skew 0.15
 set balanced_clocks {}
 set design_margin 5                      ;# percent inside the slew and capacitance limits
-set repair_slew_limit 0.68               ;# the SDC's 0.8 ns less 15%, for the routed repair
+set repair_slew_limit 0.76               ;# the SDC's 0.8 ns less the design margin, for the routed repair
 set setup_margin 0.05
 set hold_margin 0.1                     ;# the SRAMs' hold needs it
 
 # ROUTING
+set routed_setup_margin 0.1
+set routed_hold_margin 0.15
 set trunk_repair_rounds 3
 set trunk_clearance 2.0                 ;# um around a narrow trunk wire, times the round
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
