@@ -60,7 +60,6 @@ set hold_margin 0.1                     ;# the SRAMs' hold needs it
 
 # ROUTING
 set routed_setup_margin 0.1
-set routed_hold_margin 0.15
 set trunk_repair_rounds 3
 set trunk_clearance 2.0                 ;# um around a narrow trunk wire, times the round
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}

@@ -15,16 +15,13 @@ detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer Meta
 
 # REPAIR
 # Timing is repaired on extracted wires, which routes the changed nets again.
-# The extraction holds one model, so both corners take the slow corner's max
-# RC. With it the SRAM write holds read about 0.05 ns better at the fast
-# corner than sign-off's min RC, and the layout tool's extraction reads the
-# SRAM reads up to 0.06 ns better than sign-off (run 36). The routed repair
-# keeps larger margins for both.
-set routed_rules [corner_rules slow]
-if {[info exists routed_setup_margin]} {
-    set setup_margin $routed_setup_margin
-    set hold_margin $routed_hold_margin
-}
+# The extraction holds one model, so the repair runs twice: with max RC for
+# setup and the slow corner, then with min RC, where the fast corner's hold
+# reads as sign-off reads it and setup is met by far. The layout tool's
+# extraction reads the SRAM reads up to 0.06 ns better than sign-off (run 36),
+# so the routed repair keeps a larger setup margin.
+set routed_rules [list [corner_rules slow] [corner_rules fast]]
+if {[info exists routed_setup_margin]} { set setup_margin $routed_setup_margin }
 run_hook route_repair
 
 # CHECKS
