@@ -54,6 +54,7 @@ estimate_parasitics -placement
 report_clock_skew
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists recover_power]} { repair_timing -recover_power $recover_power -setup_margin $setup_margin }
 repair_timing -hold -hold_margin $hold_margin
 
 pad_trunk_cells

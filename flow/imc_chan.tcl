@@ -28,6 +28,7 @@ set scan_side east
 
 # PLACEMENT
 set place_density 0.62
+set rough_buffers 0                     ;# overflow below which timing-driven placement keeps its buffers
 set sram_advance 0.4                    ;# ns, of each read port's clock pin until the tree gives it (0.43 to 0.60 in run 36)
 set signal_layers Metal2-TopMetal1
 set tie_separation 1.0
@@ -50,13 +51,14 @@ set trunk_cell sg13g2_buf_16
 set trunk_padding 2                     ;# sites kept free beside each trunk cell
 set trunk_repeaters 2                   ;# between the pin and the middle of the band
 set cluster_size 8                      ;# the library's fanout limit
-set leaf_slew 0.22                      ;# ns at the registers, slow corner with max RC
+set leaf_slew 0.20                      ;# ns at the registers, slow corner with max RC
 set max_skew 0.15
 set balanced_clocks {}
 set design_margin 5                      ;# percent inside the slew and capacitance limits
 set repair_slew_limit 0.76               ;# the SDC's 0.8 ns less the design margin, for the routed repair
 set setup_margin 0.05
 set hold_margin 0.1                     ;# the SRAMs' hold needs it
+set recover_power 100                   ;# percent of the paths with slack that give it back, after setup repair
 
 # ROUTING
 set routed_setup_margin 0.1

@@ -1,4 +1,11 @@
 source flow/common.tcl
+
+# RC CORNERS
+# Placement times on the kit's nominal wires. At max RC its repair filled the
+# rows past the floorplan's band (0.606 against 0.60, run 36); the tree stage
+# and later ones repair at sign-off's corners.
+unset -nocomplain rc_corners
+
 open_stage 4_gplace
 plan_sram_advance
 set_routing_layers -signal $signal_layers

@@ -1,4 +1,11 @@
 source flow/common.tcl
+
+# RC CORNERS
+# Placement times on the kit's nominal wires. At max RC its repair filled the
+# rows past the floorplan's band (0.606 against 0.60, run 36); the tree stage
+# and later ones repair at sign-off's corners.
+unset -nocomplain rc_corners
+
 open_stage 3_grid
 plan_sram_advance
 set_routing_layers -signal $signal_layers
@@ -17,10 +24,13 @@ buffer_ports -inputs -outputs
 source flow/spare_cells.tcl
 
 # FIRST PLACEMENT
-# Timing weights the nets, but the buffers that its repair puts in while the
-# cells still lie rough are not kept: the repair after legalization buffers
-# the placed wires instead.
-global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
+# Timing weights the nets. Where the level sets rough_buffers, the buffers
+# that its repair puts in while the cells still lie rough are kept only below
+# that overflow (0 keeps none), and the repair after legalization buffers the
+# placed wires instead.
+set placement_options {}
+if {[info exists rough_buffers]} { lappend placement_options -keep_resize_below_overflow $rough_buffers }
+global_placement -timing_driven -routability_driven -density $place_density {*}$placement_options
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl

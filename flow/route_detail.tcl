@@ -20,8 +20,10 @@ detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer Meta
 # reads as sign-off reads it and setup is met by far. The layout tool's
 # extraction reads the SRAM reads up to 0.06 ns better than sign-off (run 36),
 # so the routed repair keeps a larger setup margin.
-set routed_rules [list [corner_rules slow] [corner_rules fast]]
-if {[info exists routed_setup_margin]} { set setup_margin $routed_setup_margin }
+if {[info exists rc_corners]} {
+    set routed_rules [list [corner_rules slow] [corner_rules fast]]
+    set setup_margin $routed_setup_margin
+}
 run_hook route_repair
 
 # CHECKS

@@ -69,6 +69,7 @@ run_hook repair_options
 global_route -start_incremental
 repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists recover_power]} { repair_timing -recover_power $recover_power -setup_margin $setup_margin }
 repair_timing -hold -hold_margin $hold_margin
 pad_trunk_cells
 detailed_placement
