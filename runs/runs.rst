@@ -685,9 +685,21 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,662,477
      - 6,892
+   * - 36
+     - bcf9e75
+     - imc_chan
+     - sign-off timing, electrical and power PASS (42.73 mW); rest not run
+     - +0.111
+     - 0.000
+     - +0.075
+     - 0
+     - not run
+     - 1,435,680
+     - 36,095
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs
 30 and 32 give the layout flow's own timer where marked; it reads the
-partition up to 0.255 ns better than sign-off. The
+partition up to 0.255 ns better than sign-off. From run 36 on the partition's
+flow times at sign-off's RC corners. The
 records that go with the runs are ``NN-*.rst`` in this folder.

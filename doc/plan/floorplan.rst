@@ -363,7 +363,10 @@ In the partition the trunk enters at ``clk`` and runs west along the middle of
 the logic band, at the pin's height, through three ``sg13g2_buf_16`` to the
 centre of the partition. The tree builder keeps these cells and builds a
 balanced tree below the last one, with at most eight sinks on a leaf buffer
-(the library's fanout limit) and a skew limit of 0.15 ns.
+(the library's fanout limit) and a skew limit of 0.15 ns. Its leaves aim at
+a clock slew of 0.20 ns at the slow corner with max RC, which fills more of
+them to the fanout limit than the builder's own aim of 0.167 ns and reads
+about 0.10 ns at typical, where sign-off allows 0.15 ns (run 36).
 
 The SRAM reads need their clock early, as the specification's timing section
 plans. Once the tree stands, every SRAM clock pin that starts a read path
@@ -442,15 +445,18 @@ pin access.
 
 After the tree the constraints are read again, so that the port delays count
 from the tree's mean arrival, and setup and hold are repaired. Hold is
-repaired to 0.1 ns because the SRAMs' own hold checks need it. Setup is
-repaired to 0.1 ns with the late derates raised by 6% (1.16 on cells, 1.12
-on nets), because sign-off extracts the slow corner with 12% more wire
-capacitance than the flow's rules and read the worst routed paths about 6%
-slower (run 11). Slew and capacitance are repaired 15% inside their limits
-for the same reason, and the repair on extracted routed wires gets a data
-slew limit of 0.68 ns, since it acts only on broken limits. The platform's
-wire estimate gives each via a tenth of the kit's resistance. The flow sets
-the kit's values again (20 ohm a cut on Via1 to Via4), because every later
+repaired to 0.1 ns because the SRAMs' own hold checks need it. In the
+partition every stage from the tree on times the wires at sign-off's RC
+corners with the SDC's own derates, as the timing section's flow aim
+describes, and slew and capacitance are repaired 5% inside their limits. The
+top still repairs setup to 0.1 ns with the late derates raised by 6% (1.16
+on cells, 1.12 on nets), because sign-off read the worst routed paths about
+6% slower than the flow's nominal wires (run 11), and slew and capacitance
+15% inside their limits, with a data slew limit of 0.68 ns for the repair on
+extracted routed wires.
+
+The platform's wire estimate gives each via a tenth of the kit's
+resistance. The flow sets the kit's values again (20 ohm a cut on Via1 to Via4), because every later
 extraction takes them from the database; with the platform's values the
 first clean sign-off run saw two pins at 0.87 ns of slew. Reports and timing
 views keep the SDC's own derates. ``scan_en`` and ``test_mode`` are free in

@@ -245,6 +245,73 @@ The inputs keep, of their period less the uncertainty:
 ``frame_ctrl`` in the top column, about 2.9 mm in all. It was above +2.0 ns
 at 7.35 ns (run 30), so it keeps more than 0.6 ns at 6.667 ns.
 
+Flow aim
+~~~~~~~~
+
+Sign-off extracts the routed partition with the kit's nominal rules and
+times the slow corner with their capacitance times 1.12 (max RC) and the
+fast corner times 0.88 (min RC), the resistance unchanged, with the SDC's
+own derates. From release 4.0 on the partition's flow aims at the same
+figures, so that its repairs fix what sign-off would miss and no more:
+
+- Placement times on the nominal wire estimate. Every stage from the clock
+  tree on estimates each corner's wires with sign-off's factor, and the
+  routed repair and the routed stage reports extract with a copy of the rules
+  scaled by it. The late derates stay the SDC's.
+- Before the tree, each SRAM read clock pin carries 0.4 ns of the advance
+  that the tree stage will give it (0.51 to 0.55 ns in run 36), so that
+  placement leaves those reads to the tree.
+- The global-route estimate of the layout tool reads both corners far too
+  slow once their wire values differ, so that stage takes max RC at both.
+- The layout tool's extraction holds one model, so the routed repair runs
+  twice: at max RC, then at min RC for the fast corner's hold.
+- Setup is repaired to 0.05 ns after the tree and at global route and to
+  0.1 ns on routed wires, hold to 0.1 ns, and slew and capacitance 5%
+  inside their limits. After each setup repair the slack beyond the margin
+  is given back for power.
+
+The top keeps the release 3.0 aim (late derates raised to 1.16 on cells and
+1.12 on nets, margins of 0.1 ns) until it is laid out again.
+
+The offset that remains is that of the layout tool's extraction against
+sign-off's on the same rules: it reads 3.9% more wire capacitance in all,
+and less on the nets along the SRAMs. With sign-off's own parasitics its
+timer reads exactly sign-off's slack (run 36 on run 33's layout). On the
+routed partition of run 36 the flow reads, against sign-off
+(``func_aged``, flow slack less sign-off's, per endpoint):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup, slow corner
+     - hold, fast corner
+   * - SRAM reads
+     - -0.016 to +0.049 ns (median +0.026)
+     - above 1.5 ns in both
+   * - SRAM writes
+     - -0.097 to +0.038 ns
+     - -0.004 to +0.035 ns
+   * - logic in ``clk``
+     - -0.138 to +0.016 ns (median -0.049)
+     - -0.041 to +0.024 ns
+   * - input ports
+     - -0.100 to +0.024 ns
+     - -0.015 to +0.006 ns
+   * - output ports
+     - -0.180 to -0.148 ns
+     - -0.049 to -0.022 ns
+   * - resets (recovery and removal)
+     - -0.032 to +0.020 ns
+     - +0.001 to +0.004 ns
+
+The partition has no ``bus_clk`` path and no crossing. The output ports read
+worse in the flow because its timer takes the reference-pin port budgets
+otherwise than sign-off (see the tools notes). The SRAM reads are the one
+class that the flow reads better than sign-off, by up to 0.05 ns, which the
+routed repair's margin of 0.1 ns covers. With the release 3.0 aim the
+routed flow had read the logic up to 0.219 ns better than sign-off.
+
 Outlines
 ~~~~~~~~
 
