@@ -1,3 +1,6 @@
+# RC CORNERS
+set rc_corners {slow 1.12 fast 0.88}    ;# wire capacitance of sign-off's max and min RC
+
 # FLOORPLAN
 set target_utilization 0.53
 set core_aspect 5.6                     ;# width over height, from the die plan
@@ -25,6 +28,8 @@ set scan_side east
 
 # PLACEMENT
 set place_density 0.62
+set rough_buffers 0                     ;# overflow below which timing-driven placement keeps its buffers
+set sram_advance 0.4                    ;# ns, of each read port's clock pin until the tree gives it (0.43 to 0.60 in run 36)
 set signal_layers Metal2-TopMetal1
 set tie_separation 1.0
 
@@ -46,16 +51,17 @@ set trunk_cell sg13g2_buf_16
 set trunk_padding 2                     ;# sites kept free beside each trunk cell
 set trunk_repeaters 2                   ;# between the pin and the middle of the band
 set cluster_size 8                      ;# the library's fanout limit
+set leaf_slew 0.20                      ;# ns at the registers, slow corner with max RC
 set max_skew 0.15
 set balanced_clocks {}
-set late_cell_derate 1.16                ;# the aged 1.092 and 6% towards sign-off
-set late_net_derate 1.12                 ;# 1.05 and 6%
-set design_margin 15                     ;# percent inside the slew and capacitance limits; max RC adds 12%
-set repair_slew_limit 0.68               ;# the SDC's 0.8 ns less the design margin
-set setup_margin 0.1
+set design_margin 5                      ;# percent inside the slew and capacitance limits
+set repair_slew_limit 0.76               ;# the SDC's 0.8 ns less the design margin, for the routed repair
+set setup_margin 0.05
 set hold_margin 0.1                     ;# the SRAMs' hold needs it
+set recover_power 100                   ;# percent of the paths with slack that give it back, after setup repair
 
 # ROUTING
+set routed_setup_margin 0.1
 set trunk_repair_rounds 3
 set trunk_clearance 2.0                 ;# um around a narrow trunk wire, times the round
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}

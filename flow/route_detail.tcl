@@ -3,9 +3,8 @@ open_stage 7_groute
 set_routing_layers -signal $signal_layers -clock $clock_layers
 aim_at_signoff
 
-# The repair on extracted wires acts only on broken limits, and its nominal
-# extraction reads slews up to 12% below sign-off's max RC. It therefore gets
-# the data slew limit less the design margin.
+# The repair on extracted wires acts only on broken limits, so it gets the
+# data slew limit less the design margin.
 set_max_transition $repair_slew_limit [current_design]
 
 # ROUTE
@@ -16,6 +15,15 @@ detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer Meta
 
 # REPAIR
 # Timing is repaired on extracted wires, which routes the changed nets again.
+# The extraction holds one model, so the repair runs twice: with max RC for
+# setup and the slow corner, then with min RC, where the fast corner's hold
+# reads as sign-off reads it and setup is met by far. The layout tool's
+# extraction reads the SRAM reads up to 0.06 ns better than sign-off (run 36),
+# so the routed repair keeps a larger setup margin.
+if {[info exists rc_corners]} {
+    set routed_rules [list [corner_rules slow] [corner_rules fast]]
+    set setup_margin $routed_setup_margin
+}
 run_hook route_repair
 
 # CHECKS
