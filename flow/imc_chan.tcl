@@ -28,9 +28,11 @@ set scan_side east
 
 # PLACEMENT
 set place_density 0.62
-set rough_buffers 0                     ;# overflow below which timing-driven placement keeps its buffers
 set sram_advance 0.4                    ;# ns, of each read port's clock pin until the tree gives it (0.43 to 0.60 in run 36)
 set signal_layers Metal2-TopMetal1
+# No rough_buffers: the placer keeps the buffers of its timing-driven pass,
+# since without them the release 4.0 partition filled its rows to 0.605
+# against 0.60 (run 37).
 set tie_separation 1.0
 
 # SPARE CELLS
