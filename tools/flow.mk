@@ -36,6 +36,18 @@ grep FLOW-040 $(3)/synth.log
 python3 scripts/register_names.py $(3)/synth_raw.v $(3)/synth.v
 endef
 
+# $(call synthesize_units,TOP,FOLDER,FILES): synthesis with the units kept
+# apart, for their areas alone. Its netlist keeps the names as synthesized,
+# since a unit's register may carry the name of its own output port.
+define synthesize_units
+mkdir -p $(2)
+TOP=$(1) OUT=$(2) THREADS=$(THREADS) BLACKBOX="" RTL="$(3)" \
+  gatesyn --run-record $(2)/synth.record.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
+! grep -E '$(UNMATCHED)' $(2)/synth.log
+grep FLOW-040 $(2)/synth.log
+endef
+
 # Steps of the layout tool's own, which the stages run where they are given.
 LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
 
