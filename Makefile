@@ -256,7 +256,7 @@ BREAKDOWN := build/breakdown
 BREAKDOWN_UNITS := chan_seq pfb_mac afb hbrot fft16 nrg nlms nlms_recip sfb chan_odly
 breakdown: export KEEP_UNITS := $(BREAKDOWN_UNITS)
 breakdown:
-	$(call synthesize_into,imc_chan,,$(BREAKDOWN),$(RTL))
+	$(call synthesize_units,imc_chan,$(BREAKDOWN),$(RTL))
 	python3 scripts/area_breakdown.py $(BREAKDOWN)/units.rpt $(CHECK_STDCELL_LIB) \
 	  $(if $(wildcard $(CHAN)/final.def),--def $(CHAN)/final.def) | tee $(BREAKDOWN)/breakdown.txt
 
