@@ -415,7 +415,7 @@ signoff-top:
 
 project-checks:
 	$(MAKE) -k scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check eq-chan-final \
-	  floorplan-check floorplan-check-top
+	  floorplan-check floorplan-check-top trace-release
 
 # POWER
 # Sign-off's power of each level by unit and class, and the same table from
@@ -535,12 +535,14 @@ function-top: bench-cases
 
 # The FFT schedule check, the unit testbenches, the decision window
 # testbench, the testbench with its RTL probes and their bad run, the trace
-# of the pins against release 3.0, the sign-off function checks of both
-# levels, the flow through global placement of the partition, its
-# equivalence with the RTL, the register names, the floorplan check and early
-# sign-off of both levels.
+# of the pins against release 3.0 where the checkout holds that commit, the
+# sign-off function checks of both levels, the flow through global placement
+# of the partition, its equivalence with the RTL, the register names, the
+# floorplan check and early sign-off of both levels.
 ci:
-	$(MAKE) fft-schedule unit bench-window bench-probes bench-probes-bad trace-release
+	$(MAKE) fft-schedule unit bench-window bench-probes bench-probes-bad
+	@if git cat-file -e $(TRACE_RELEASE)^{commit} 2>/dev/null; then $(MAKE) trace-release; \
+	else echo "CI: trace-release skipped, release commit $(TRACE_RELEASE) is not in this checkout (make signoff runs it)"; fi
 	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
 
