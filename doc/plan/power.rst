@@ -174,63 +174,118 @@ lies in four places (run 34, one partition unless stated).
 Changes
 ~~~~~~~
 
-Each change sits at its cause and leaves the value of every register that is
-read unchanged in every cycle.
+Each change sits at its cause. Every register keeps release 3.0's value in
+every cycle where it is read, and every pin shows release 3.0's value in
+every cycle of every testbench run.
 
 - Hold the D input of a gated register: the select into it becomes AND-OR,
   so that the pin sees a source only in the cycles that load it and stays at
   zero otherwise. For the working sets this costs no cells, since the 3:1
-  select is replaced by an AND-OR of the same size.
+  select is replaced by an AND-OR of the same size. No register fed straight
+  by an SRAM output is held, because its read path is the tightest.
 - Gate the registers that hold their value, from the schedule: sample valid,
   slot and phase strobes, the frame strobe, the adaptation flags and the
-  bus handshake. A register with a load enable loses its feedback select to
-  the gate, which saves area.
-- Hold the operands of a shared multiplier in the cycles whose products are
-  discarded, and enable each SRAM port only on a real access.
+  bus handshake. Each enable also holds the clear, the grid being off and
+  every other condition under which release 3.0 loaded a value that is read
+  later. A register with a load enable loses its feedback select to the
+  gate, which saves area.
+- Hold the operands of the canceller's multipliers in frames that do not
+  adapt, and park the rotator's multiplier inputs between products. The
+  SRAM ports are enabled only on real accesses already, so they are left as
+  they are.
 - Time and repair in the layout flow at the corners and RC that sign-off
   pairs, with the SDC's own derates, so that the repair fixes what sign-off
-  would miss and no more. The flow's offset from sign-off is then given per
-  path class in the run record.
-- Place each clock gate near its registers and build the tree under it with
-  as few buffers as the clock slew of 0.4 ns allows.
+  would miss and no more. The flow's offset from sign-off is given per path
+  class in the flow aim section above.
+- Build the clock tree to a leaf slew of 0.20 ns at the slow corner.
 
-Every new gate is a ``cg`` with its test enable on ``scan_en``, every flop
-stays a scan flop in one of the four chains, and the chain lengths are given
-in the scan section of the integration notes.
+The partition now has 98 clock gates (67 in release 3.0) and the top 145
+(106). Every new gate is a ``cg`` with its test enable on ``scan_en``, and
+every flop stays a scan flop in its chain.
 
 Expected saving
 ~~~~~~~~~~~~~~~
 
-From the toggle counts of run 34 and the two energies above:
+The plan counted on these savings, from the toggle counts of run 34 and the
+two energies above. Run 35 placed the partition after each line of RTL work
+and estimated its power with ``make power-place``, and run 38 signed off the
+release layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - change
-     - partition (mW)
-     - top's own (mW)
+     - planned, partition (mW)
+     - planned, top's own (mW)
+     - at placement, partition (run 35, mW)
    * - D held on the FFT working sets
      - 2.5
      -
-   * - D held on the other gated registers
+     - 3.38
+   * - D held on the other gated registers, operands held
      - 0.6
      -
+     - 2.05 (datapath, with its gates)
    * - registers that hold their value gated
      - 1.5
      - 4.6
+     - 3.29 (canceller, sequencer, output delay)
    * - repair aimed at sign-off
      - 1.5
      -
+     - none on the release 4.0 RTL (run 38)
    * - clock tree
      - 0.3
      -
+     - included above
    * - sum
      - 6.4
      - 4.6
+     - 8.72
 
-The partition would then draw about 37.6 mW against 39.0, and the block
-about 4 x 37.6 + 5.8 = 156.2 mW against 165.8. The repair's share is the least
-certain, because it depends on how many of the repair cells sign-off's
-timing needs, so the RTL changes alone must bring the partition close to the
-goal. Each change is judged at placement with the flow's power report on the
-workload's activity and confirmed at sign-off.
+Results
+~~~~~~~
+
+Run 38 signed off the release layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (run 34)
+     - release 4.0 (run 38)
+     - goal
+   * - ``imc_chan``, each partition
+     - 43.98 mW
+     - 34.07 mW
+     - at most 39.0 mW
+   * - clock tree and gates, registers, logic, SRAMs
+     - 4.36, 16.40, 18.84, 4.38
+     - 3.95, 10.72, 15.08, 4.32
+     -
+   * - ``imc_top``, the whole block
+     - 186.30 mW
+     - 141.03 mW
+     - at most 165.8 mW
+   * - the top's own cells
+     - 10.37 mW
+     - 4.74 mW
+     -
+
+The RTL changes gave nearly all of the saving. Laid out with release 3.0's
+flow, the release 4.0 RTL read 33.94 mW at sign-off (run 37), and with the
+flow's new aim 34.07 mW. On release 3.0's RTL the aim saved 1.25 mW
+(run 36), but on the release 4.0 RTL its repair cells draw 4.51 mW against
+4.28 mW with the old flow, and the partition's setup margin falls from
++0.342 to +0.083 ns in ``func_aged``. We keep it because the flow's timing
+now matches sign-off's class by class, and we claim no saving for it. The partition's breakdown of run 38 (mW):
+
+.. code-block:: text
+
+   unit           flop clock    flop data  clock gates   clock tree       repair  other logic        SRAMs     total
+   u_nlms              2.077        1.527        0.102        0.998        0.871        3.591        0.000     9.165
+   u_fft16             1.504        1.279        0.144        1.161        1.867        2.003        0.000     7.958
+   u_hbrot             0.617        0.521        0.012        0.212        0.751        2.447        0.000     4.560
+   u_mac               0.920        0.468        0.000        0.390        0.352        1.967        0.000     4.098
+   four SRAMs          0.000        0.000        0.000        0.090        0.205        0.087        4.319     4.703
+   total               6.274        4.447        0.349        3.601        4.506       10.575        4.319    34.073
