@@ -136,11 +136,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# A leaf buffer that drove the moved pins alone now drives nothing and goes.
+# A leaf buffer that drove the moved pins alone now drives nothing and goes,
+# and so does each buffer above it that is left with no load.
 foreach leaf_net [lsort -unique $left_nets] {
-    if {[sink_count $leaf_net] == 0} {
-        odb::dbInst_destroy [[driver_iterm $leaf_net] getInst]
-        odb::dbNet_destroy $leaf_net
+    set net $leaf_net
+    while {[sink_count $net] == 0} {
+        set driver [driver_iterm $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set parent [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        if {$parent eq "NULL"} break
+        set net $parent
     }
 }
 
