@@ -10,7 +10,10 @@ the register bank is an AXI4-Lite slave on ``bus_clk``. The ports and registers
 are specified in the interface document, and the behaviour behind them in the
 specification.
 
-Figures marked "run 33" come from the sign-off run of release 3.0: the
+Figures marked "run 38" come from the sign-off run of release 4.0: the
+layouts of both levels with the sign-off of both levels and the project's
+checks on the same layouts. Figures marked "run 33" come from the sign-off
+run of release 3.0: the
 layouts of both levels at 150 MHz, with the sign-off of both levels and the
 project's checks on the same layouts. Figures marked "run 23" come from the
 clean sign-off run of release 2.0: ``make signoff`` in a fresh clone of commit
@@ -103,6 +106,81 @@ For the SoC:
   ``bus_clk`` to ``clk`` margins shrink, because the mask bits now also feed
   ``sat_q``: setup 0.789 ns (0.878 in release 2.0) and hold 0.263 ns
   (0.284), on the paths from ``CH_MASK`` to the detector and to ``sat_q``.
+
+Release 4.0
+-----------
+
+Release 4.0 is the 150 MHz grade of release 3.0 with its power brought back
+under release 2.1's budget. The RTL gates the clocks of registers that hold
+their value for a slot or a frame, holds the data inputs of gated registers
+at zero outside their loads, and holds the canceller's operands in frames
+that do not adapt. What the ports and registers show is that of release 3.0
+in every cycle: the project's trace check compares every pin, every
+partition port and every register that the bus reads with release 3.0's RTL
+at every edge of the twelve testbench runs, and finds no difference.
+
+For the driver:
+
+- ``ID`` still reads 0x494D4302, so software cannot tell releases 2.1, 3.0
+  and 4.0 apart by ``ID``. The three are register-compatible: every register
+  behaves alike in all of them.
+
+For the SoC's power team (run 38, sustained workload at 150 MHz, typical
+corner):
+
+.. list-table:: Power of release 4.0 against release 3.0
+   :header-rows: 1
+
+   * - figure
+     - release 3.0 (run 33)
+     - release 4.0 (run 38)
+   * - whole block
+     - 186.3 mW
+     - 141.03 mW
+   * - each partition
+     - 43.98 mW
+     - 34.07 mW
+   * - partition: clock tree and gates, registers, logic, SRAMs
+     - 4.36, 16.40, 18.84, 4.38 mW
+     - 3.95, 10.72, 15.08, 4.32 mW
+   * - top's own cells: clock tree and gates, registers, logic
+     - 2.82, 6.63, 0.92 mW
+     - 1.85, 1.62, 1.28 mW
+   * - static IR drop, top grid, VDD / VSS
+     - 0.204% / 0.191%
+     - 0.156% / 0.148% (both levels added: 0.205% / 0.223%)
+   * - static IR drop, partition grid, VDD / VSS
+     - 0.061% / 0.116%
+     - 0.049% / 0.075%
+
+The power now depends more on the activity than before, because most
+registers are clocked only when their data moves. The figures hold for the
+sustained workload. No figure was computed for an idle block, at other
+corners or at 136 MHz. ``make power-breakdown`` splits each level's power by
+unit and class, as the specification's power section shows.
+
+For the SoC's test team:
+
+- Each partition has 98 clock gates (67 in release 3.0) and the top 145
+  (106). Every gate is the kit's ``sg13g2_slgcp_1`` with its test enable on
+  ``scan_en``, so every gated clock runs while shifting. In capture the gates
+  follow their functional enables, which come from scan flops and, for the
+  first sample register of each partition, from the ``rx_valid`` pin.
+- Every flop is still a scan flop in one of the 18 chains. The partition
+  chains keep 959, 959, 959 and 960 flops, chain 16 holds 1,066 (three load
+  flags of the output stages added) and chain 17 keeps 1,021 (run 38). Both
+  levels were placed and stitched again, so test patterns must be made from
+  the release 4.0 netlists.
+- ``test_mode``, ``scan_en`` and the reset rules of the scan section are
+  unchanged.
+
+For the SoC's layout:
+
+- The partition keeps its outline. The top's column holds fewer cells, so
+  the die is now 3,078.24 x 2,199.96 um, 1.92 um narrower than in release
+  3.0. The pins keep their edges and layers, and the east edge with its pins
+  moves west by 1.92 um, so their positions must be taken from the new LEF.
+  Every hand-off view of both levels is new.
 
 Release 3.0
 -----------
@@ -448,7 +526,7 @@ Scan test
 The block is full scan, with every flop a scan flop. It has 18 chains, and
 each chain shifts on one clock only, so no chain needs a lockup latch.
 
-.. list-table:: Scan chains, run 33
+.. list-table:: Scan chains, run 38
    :header-rows: 1
 
    * - chains
@@ -462,15 +540,15 @@ each chain shifts on one clock only, so no chain needs a lockup latch.
    * - ``scan_in[16]``
      - ``clk``
      - top registers on ``clk``
-     - 1,063 (1,060 in release 1.x)
+     - 1,066 (1,063 in release 3.0, 1,060 in release 1.x)
    * - ``scan_in[17]``
      - ``bus_clk``
      - top registers on ``bus_clk``
      - 1,021 (1,015 in release 1.0, 1,019 in release 1.1)
 
 Each chain leaves on the ``scan_out`` bit of the same index. Both clocks shift
-at 25 MHz as described under clocks, so the longest chain takes 1,063 cycles,
-or 42.5 us, to load.
+at 25 MHz as described under clocks, so the longest chain takes 1,066 cycles,
+or 42.6 us, to load.
 
 - ``test_mode`` is 1 for the whole test session and 0 in function. It
   bypasses both reset synchronizers with the ``rst_n`` pin and holds every

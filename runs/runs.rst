@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the commit named, with 4 threads.
+Every run below was made with ``make`` from the commit named, with 4 threads
+(8 threads in runs 33, 34 and 37 on).
 Until the clock tree the hold figures are with ideal clocks and unrepaired.
 For placed runs the overflow column gives the global placer's routing
 estimate (demand over capacity on the worst 5% of tiles, horizontal and
@@ -685,6 +686,17 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,662,477
      - 6,892
+   * - 35
+     - 35020e7
+     - imc_chan
+     - placement at four RTL states, power estimate 39.88 to 31.16 mW
+     - -0.172
+     - not run
+     - -0.227
+     - not run
+     - not routed
+     - 1,435,680
+     - 35,620
    * - 36
      - bcf9e75
      - imc_chan
@@ -696,6 +708,50 @@ views, so they are estimates for paths that cross a partition's edge.
      - not run
      - 1,435,680
      - 36,095
+   * - 37
+     - 4fe25b0
+     - imc_chan
+     - sign-off PASS but the record (33.94 mW); release 3.0's flow
+     - +0.342
+     - 0.000
+     - +0.080
+     - 0
+     - 0
+     - 1,435,680
+     - 35,620
+   * - 37
+     - 4fe25b0
+     - imc_top
+     - sign-off FAIL: one crossing path, record (140.25 mW)
+     - -0.016
+     - -0.016
+     - not read
+     - 0
+     - 0
+     - 6,658,296
+     - 6,482
+   * - 38
+     - 4b56ef3
+     - imc_chan
+     - sign-off PASS (34.07 mW); trunk report 2 nets without load
+     - +0.083
+     - 0.000
+     - +0.070
+     - 0
+     - 0
+     - 1,435,680
+     - 35,620
+   * - 38
+     - 4b56ef3
+     - imc_top
+     - sign-off PASS (141.03 mW), project checks but the trunk report PASS
+     - +0.435
+     - 0.000
+     - +0.116
+     - 0
+     - 0
+     - 6,658,296
+     - 6,539
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

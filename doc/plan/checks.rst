@@ -81,8 +81,8 @@ sign-off function checks and early sign-off in ``make ci``. These targets
 stay in the ECO include for the next change and fail while none is defined
 (the specification's ECO section).
 
-Two more targets run testbenches in the simulator, outside the sign-off
-command, and both are part of ``make ci``:
+Three more targets run testbenches in the simulator, outside the sign-off
+command, and all are part of ``make ci``:
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,12 @@ command, and both are part of ``make ci``:
      - ``STATUS.ADAPT`` of every frame as the bench's decision model gives it
      - the model's sample edges one edge late and one edge early
        (``bench-window-bad``)
+   * - ``bench-probes``
+     - the twelve testbench runs with ``RTL_PROBES``, which adds the checks
+       of ``cfg_en`` and ``tap_clr`` on the top's own nets at the partition
+       ports (199 frames in the ``chirp`` run)
+     - every run ends with ``BENCH PASS`` and the probes report frames
+     - ``tap_clr`` of ``frame_ctrl`` left open (``bench-probes-bad``)
 
 Unit testbenches
 ~~~~~~~~~~~~~~~~
@@ -265,6 +271,28 @@ in 8 s without hints and in 12 s with the stages of its own synthesis. Stages
 from another synthesis run than the netlist's stalled the ladder and took
 113 s, and that can happen whenever the flow is rebuilt in part. So the job
 writes the netlist and the reference in one recipe and runs without hints.
+
+Equivalence with a release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eq-release-chan`` and ``make eq-release-top`` compare the RTL,
+synthesized, with the RTL of release 3.0 (``git archive`` of commit
+1d64ee8), from reset, with every output compared in every cycle. The SRAMs
+are boxes compared at their pins, and both designs take a copy of the
+unchanged SRAM wrapper in which each pin counts only where the macro reads
+it. The partition of release 3.0 proves equal to itself in 27 s, and the
+failing case (``eq-release-chan-bad``, the release's energy unit taking
+``tap_im`` for ``tap_re``) ends NOT-EQUIVALENT.
+
+On release 4.0 neither proves, and neither is part of ``make ci`` or
+``make signoff``. The partition's inputs are free in the job, and the gating
+of release 4.0 rests on the top's frame and sample protocol: the
+counterexample drives ``smp_acc`` together with ``smp_zero`` and
+``frm_start`` off the 96-cycle grid, which the top never does. The top with
+its partitions as boxes differs at ``out0_i`` for the same reason, since its
+output stages load only when the partitions can change their outputs. The
+trace against release 3.0 (below) stands in for a proof on the twelve
+testbench runs.
 
 Scan shift
 ~~~~~~~~~~
