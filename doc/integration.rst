@@ -10,7 +10,7 @@ the register bank is an AXI4-Lite slave on ``bus_clk``. The ports and registers
 are specified in the interface document, and the behaviour behind them in the
 specification.
 
-Figures marked "run 38" come from the sign-off run of release 4.0: the
+Figures marked "run 39" come from the sign-off run of release 4.0: the
 layouts of both levels with the sign-off of both levels and the project's
 checks on the same layouts. Figures marked "run 33" come from the sign-off
 run of release 3.0: the
@@ -125,7 +125,7 @@ For the driver:
   and 4.0 apart by ``ID``. The three are register-compatible: every register
   behaves alike in all of them.
 
-For the SoC's power team (run 38, sustained workload at 150 MHz, typical
+For the SoC's power team (run 39, sustained workload at 150 MHz, typical
 corner):
 
 .. list-table:: Power of release 4.0 against release 3.0
@@ -133,25 +133,25 @@ corner):
 
    * - figure
      - release 3.0 (run 33)
-     - release 4.0 (run 38)
+     - release 4.0 (run 39)
    * - whole block
      - 186.3 mW
-     - 141.03 mW
+     - 141.26 mW
    * - each partition
      - 43.98 mW
-     - 34.07 mW
+     - 34.14 mW
    * - partition: clock tree and gates, registers, logic, SRAMs
      - 4.36, 16.40, 18.84, 4.38 mW
-     - 3.95, 10.72, 15.08, 4.32 mW
+     - 3.95, 10.71, 15.16, 4.32 mW
    * - top's own cells: clock tree and gates, registers, logic
      - 2.82, 6.63, 0.92 mW
-     - 1.85, 1.62, 1.28 mW
+     - 1.88, 1.60, 1.23 mW
    * - static IR drop, top grid, VDD / VSS
      - 0.204% / 0.191%
-     - 0.156% / 0.148% (both levels added: 0.205% / 0.223%)
+     - 0.156% / 0.148% (both levels added: 0.207% / 0.217%)
    * - static IR drop, partition grid, VDD / VSS
      - 0.061% / 0.116%
-     - 0.049% / 0.075%
+     - 0.051% / 0.069%
 
 The power now depends more on the activity than before, because most
 registers are clocked only when their data moves. The figures hold for the
@@ -168,7 +168,7 @@ For the SoC's test team:
   first sample register of each partition, from the ``rx_valid`` pin.
 - Every flop is still a scan flop in one of the 18 chains. The partition
   chains keep 959, 959, 959 and 960 flops, chain 16 holds 1,066 (three load
-  flags of the output stages added) and chain 17 keeps 1,021 (run 38). Both
+  flags of the output stages added) and chain 17 keeps 1,021 (run 39). Both
   levels were placed and stitched again, so test patterns must be made from
   the release 4.0 netlists.
 - ``test_mode``, ``scan_en`` and the reset rules of the scan section are
@@ -526,7 +526,7 @@ Scan test
 The block is full scan, with every flop a scan flop. It has 18 chains, and
 each chain shifts on one clock only, so no chain needs a lockup latch.
 
-.. list-table:: Scan chains, run 38
+.. list-table:: Scan chains, run 39
    :header-rows: 1
 
    * - chains
@@ -637,32 +637,33 @@ sustained workload (``workload``, 89.5 us in mode ``func``) at the
 typical corner. That activity comes from a simulation without cell delays, so
 glitch power is left out.
 
-.. list-table:: Power and IR drop at 150 MHz, run 33
+.. list-table:: Power and IR drop at 150 MHz, run 39
    :header-rows: 1
 
    * - figure
      - ``imc_top``, whole block
      - ``imc_chan``, each
    * - power, sustained workload, typical corner
-     - 186.3 mW (about 155 mA at 1.2 V, derived)
-     - 43.98 mW
+     - 141.26 mW (about 118 mA at 1.2 V, derived)
+     - 34.14 mW
    * - of which clock tree, registers, logic, SRAMs
-     - top logic 2.82, 6.63, 0.92 mW
-     - 4.36, 16.40, 18.84, 4.38 mW
+     - top logic 1.88, 1.60, 1.23 mW
+     - 3.95, 10.71, 15.16, 4.32 mW
    * - leakage
      - 0.003 mW in the top logic
-     - 0.009 mW
+     - 0.008 mW
    * - static IR drop, VDD / VSS
-     - 0.204% / 0.191% (top grid, edge feed)
-     - 0.061% / 0.116% (fed at its TopMetal1 pins)
+     - 0.156% / 0.148% (top grid, edge feed)
+     - 0.051% / 0.069% (fed at its TopMetal1 pins)
    * - both levels added, VDD / VSS
-     - 0.265% / 0.307%, against 3%
+     - 0.207% / 0.217%, against 3%
      -
 
-The block's 186.3 mW is the four partitions' 175.9 mW and the top logic's
-10.4 mW. No power figure was computed for the 136 MHz grade, nor at the slow
-or fast corner. With a source on the whole of every strap, as run 14 computed
-it on the release 1.0 layout, the top grid read 0.055% on VDD.
+The block's 141.26 mW is the four partitions' 136.55 mW and the top logic's
+4.71 mW. Release 3.0 drew 186.3 mW (run 33). No power figure was computed
+for the 136 MHz grade, nor at the slow or fast corner. With a source on the
+whole of every strap, as run 14 computed it on the release 1.0 layout, the
+top grid read 0.055% on VDD.
 
 Metal fill and density
 ----------------------

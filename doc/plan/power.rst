@@ -208,7 +208,7 @@ Expected saving
 
 The plan counted on these savings, from the toggle counts of run 34 and the
 two energies above. Run 35 placed the partition after each line of RTL work
-and estimated its power with ``make power-place``, and run 38 signed off the
+and estimated its power with ``make power-place``, and run 39 signed off the
 release layouts.
 
 .. list-table::
@@ -233,7 +233,7 @@ release layouts.
    * - repair aimed at sign-off
      - 1.5
      -
-     - none on the release 4.0 RTL (run 38)
+     - none on the release 4.0 RTL (runs 37 to 39)
    * - clock tree
      - 0.3
      -
@@ -246,46 +246,47 @@ release layouts.
 Results
 ~~~~~~~
 
-Run 38 signed off the release layouts:
+Run 39 signed off the release layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 3.0 (run 34)
-     - release 4.0 (run 38)
+     - release 4.0 (run 39)
      - goal
    * - ``imc_chan``, each partition
      - 43.98 mW
-     - 34.07 mW
+     - 34.14 mW
      - at most 39.0 mW
    * - clock tree and gates, registers, logic, SRAMs
      - 4.36, 16.40, 18.84, 4.38
-     - 3.95, 10.72, 15.08, 4.32
+     - 3.95, 10.71, 15.16, 4.32
      -
    * - ``imc_top``, the whole block
      - 186.30 mW
-     - 141.03 mW
+     - 141.26 mW
      - at most 165.8 mW
    * - the top's own cells
      - 10.37 mW
-     - 4.74 mW
+     - 4.71 mW
      -
 
 The RTL changes gave nearly all of the saving. Laid out with release 3.0's
 flow, the release 4.0 RTL read 33.94 mW at sign-off (run 37), and with the
-flow's new aim 34.07 mW. On release 3.0's RTL the aim saved 1.25 mW
-(run 36), but on the release 4.0 RTL its repair cells draw 4.51 mW against
-4.28 mW with the old flow, and the partition's setup margin falls from
-+0.342 to +0.083 ns in ``func_aged``. We keep it because the flow's timing
-now matches sign-off's class by class, and we claim no saving for it. The partition's breakdown of run 38 (mW):
+flow's new aim 34.07 mW (run 38) and 34.14 mW (run 39). On release 3.0's RTL
+the aim saved 1.25 mW (run 36), but on the release 4.0 RTL its repair cells
+draw 4.73 mW against 4.28 mW with the old flow, and the partition's setup
+margin falls from +0.342 to +0.088 ns in ``func_aged``. We keep the aim
+because the flow's timing now matches sign-off's class by class, and we
+claim no saving for it. The partition's breakdown of run 39 (mW):
 
 .. code-block:: text
 
    unit           flop clock    flop data  clock gates   clock tree       repair  other logic        SRAMs     total
-   u_nlms              2.077        1.527        0.102        0.998        0.871        3.591        0.000     9.165
-   u_fft16             1.504        1.279        0.144        1.161        1.867        2.003        0.000     7.958
-   u_hbrot             0.617        0.521        0.012        0.212        0.751        2.447        0.000     4.560
-   u_mac               0.920        0.468        0.000        0.390        0.352        1.967        0.000     4.098
-   four SRAMs          0.000        0.000        0.000        0.090        0.205        0.087        4.319     4.703
-   total               6.274        4.447        0.349        3.601        4.506       10.575        4.319    34.073
+   u_nlms              2.077        1.529        0.102        0.999        0.916        3.551        0.000     9.174
+   u_fft16             1.504        1.277        0.144        1.163        1.944        1.909        0.000     7.940
+   u_hbrot             0.617        0.523        0.012        0.213        0.817        2.443        0.000     4.624
+   u_mac               0.920        0.459        0.000        0.391        0.369        1.955        0.000     4.095
+   four SRAMs          0.000        0.000        0.000        0.090        0.217        0.081        4.322     4.711
+   total               6.274        4.435        0.349        3.600        4.734       10.424        4.322    34.138
