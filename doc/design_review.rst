@@ -557,10 +557,11 @@ below failed on that specification, and each fix is now in it.
        sign-off, and unbalanced gated subtrees shift the SRAM clock advance
        and the worst paths between gated FFT groups.
      - serious
-     - The tree keeps its 0.15 ns skew bound and the repair's slew margin,
-       and the SRAM advance is placed after the tree as before.
-     - Sign-off's clocks and electrical checks; the SRAM advance in the
-       clock-tree log.
+     - The tree keeps its 0.15 ns skew bound and is built to a leaf slew of
+       0.20 ns at the slow corner with max RC, half the limit. The SRAM
+       advance is planned before the tree and placed after it, as before.
+     - Sign-off's clocks and electrical checks (runs 36 and 39); the SRAM
+       advance in the clock-tree log.
    * - DR-56
      - Holding D on registers fed straight by an SRAM output adds a gate to
        the tightest read paths (tap memory into ``tap_word``).
