@@ -353,6 +353,30 @@ The three misses are the same ports, modes and corners as in release 1.0,
 and each figure lies within 0.3 ps of release 1.0's. In ``func`` at slow the
 same ``out0_i[11]`` arc passes at 9.2 ps (9.3 ps in release 1.0).
 
+Results on the release 4.0 layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` in the working folder of the release run (run 39) built 62
+files and the file list (324 MB) from the partition and top of release 4.0,
+with the release run's reports. The read-back gives 91 passes and 4 misses,
+so ``make handoff`` still fails at its last step:
+
+.. code-block:: text
+
+   mode       corner check         port               reference  from      read-back  result
+   func       typ    setup         chirp_start           2.1494  sign-off     2.1378  FAIL
+   func_aged  fast   output_setup  out0_valid            2.2039  sign-off     2.2383  FAIL
+   func_aged  slow   output_setup  out0_valid            1.4096  sign-off     1.3908  FAIL
+   shift_aged slow   output_setup  scan_out[14]         26.7730  sign-off    26.7596  FAIL
+
+The misses are the kinds of every release: ``out0_valid`` reads 34.4 ps
+worse at fast and 18.8 ps better at slow, ``scan_out[14]`` 13.4 ps better,
+and ``chirp_start``'s input setup 11.6 ps better. The output stages of
+release 4.0 sit behind clock gates, so the clock insertion that the model
+writer folds into ``out0_valid``'s arc now holds a gate as well. 7,409 of the
+8,030 port slacks of the abstract lie within 10 ps of the timed layout. No
+new attempt was made.
+
 Results on the release 3.0 layouts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -752,6 +752,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,658,296
      - 6,539
+   * - 39
+     - c38ae37
+     - imc_chan
+     - release layouts: sign-off PASS (34.14 mW), --release PASS
+     - +0.088
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 1,435,680
+     - 35,620
+   * - 39
+     - c38ae37
+     - imc_top
+     - sign-off PASS (141.26 mW), --release PASS, project checks PASS
+     - +0.258
+     - 0.000
+     - +0.115
+     - 0
+     - 0
+     - 6,658,296
+     - 6,539
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs
