@@ -774,6 +774,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,658,296
      - 6,539
+   * - 40
+     - fc3ff16
+     - imc_chan
+     - sign-off PASS in a clean run (34.14 mW)
+     - +0.088
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 1,435,680
+     - 35,620
+   * - 40
+     - fc3ff16
+     - imc_top
+     - sign-off PASS in a clean run (141.26 mW), project checks PASS
+     - +0.258
+     - 0.000
+     - +0.115
+     - 0
+     - 0
+     - 6,658,296
+     - 6,539
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs
