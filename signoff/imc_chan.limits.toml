@@ -4,6 +4,7 @@
 # of release 2.1: setup gains period there, and hold does not depend on it.
 # Release 4.0 keeps that grade within release 2.1's power at 136 MHz.
 # Release 5.0 is release 4.0 with three of the four SRAMs single-port, about 5% smaller.
+# Release 5.1 is release 5.0 with ECO 3, a metal-only change at both levels, under these limits.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 40000                   # twice the estimate of 20,000

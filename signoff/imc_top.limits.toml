@@ -3,6 +3,7 @@
 # in ns that it has at 136 MHz, so the block keeps less of each period.
 # Release 4.0 keeps that grade within release 2.1's power at 136 MHz.
 # Release 5.0 is release 4.0 with three of the four SRAMs single-port, about 5% smaller.
+# Release 5.1 is release 5.0 with ECO 3, a metal-only change at both levels, under these limits.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 24000                   # top logic alone; twice the estimate of 12,000
