@@ -24,6 +24,17 @@ $(1): $(2) FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
+# RELEASE 5.1
+# ECO 3 of the release 5.0 layouts at both levels, from their spare cells,
+# with only Metal1 to Metal3 and their vias changed.
+ECO_PATCH := eco/release_5_1.patch
+ECO_CHAN_MAP := eco/release_5_1_chan.map
+ECO_MAP := eco/release_5_1_top.map
+CHAN_START_FINGERPRINT := eco/release_5_0_chan.fingerprint
+START_FINGERPRINT := eco/release_5_0_top.fingerprint
+ECO_LAYERS := Metal2-Metal3
+ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
+
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
@@ -205,6 +216,21 @@ doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,final,$(ROUTE_LAYERS))
 doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
+
+# The ECO levels whole, and the rerouted nets of each framed around them.
+ECO_PICTURES := doc/img/imc_chan_eco_final.png doc/img/imc_top_eco_final.png doc/img/imc_chan_eco_nets.png doc/img/imc_top_eco_nets.png
+ECO_NET_LAYERS := Metal1 Metal2 Metal3
+pictures: $(ECO_PICTURES)
+doc/img/imc_chan_eco_final.png: $(ECO_CHAN)/10_spare.odb flow/image.tcl
+	$(call picture_in,imc_chan,$(ECO_CHAN),$@,900,final,$(ROUTE_LAYERS))
+doc/img/imc_top_eco_final.png: $(ECO)/10_spare.odb flow/image.tcl
+	$(call picture_in,imc_top,$(ECO),$@,600,final,$(ROUTE_LAYERS))
+doc/img/imc_chan_eco_nets.png: $(ECO_CHAN)/10_spare.odb eco/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=imc_chan OUT=$(ECO_CHAN) IMAGE=$@ IMAGE_WIDTH=900 STAGE=final IMAGE_LAYERS="$(ECO_NET_LAYERS)" \
+	  openroad -no_splash -exit eco/image.tcl > $(ECO_CHAN)/nets_image.log 2>&1 || { tail -20 $(ECO_CHAN)/nets_image.log; exit 1; }
+doc/img/imc_top_eco_nets.png: $(ECO)/10_spare.odb eco/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=imc_top OUT=$(ECO) CHAN_VIEWS=$(ECO_TOP_VIEWS) IMAGE=$@ IMAGE_WIDTH=900 STAGE=final IMAGE_LAYERS="$(ECO_NET_LAYERS)" \
+	  openroad -no_splash -exit eco/image.tcl > $(ECO)/nets_image.log 2>&1 || { tail -20 $(ECO)/nets_image.log; exit 1; }
 
 # CHECKS
 
@@ -461,13 +487,14 @@ bench-protocol-bad:
 	[ -z "$$silent" ] || { echo "not caught as expected:$$silent"; exit 1; }
 
 # SIGN-OFF
-# Both levels from a clean tree to GDS, signed off partition first, and the
-# project's own checks on the top. Every step runs, one at a time, and the
+# Release 5.0's layouts of both levels from a clean tree, the ECO of each on
+# them, and sign-off of the ECO levels, partition first, with the project's
+# own checks on the ECO layouts. Every step runs, one at a time, and the
 # target fails if any of them did.
 signoff:
-	rm -rf $(CHAN) $(TOP)
-	$(MAKE) final-chan views-chan final-top pictures bench-cases
-	$(MAKE) -k -j1 signoff-chan signoff-top project-checks
+	rm -rf $(CHAN) $(TOP) $(ECO_CHAN) $(ECO) build/eco
+	$(MAKE) final-chan views-chan final-top eco-src eco-chan eco-views-chan eco-top pictures
+	$(MAKE) -k -j1 signoff-eco-chan signoff-eco-top project-checks-eco floorplan-check floorplan-check-top
 
 signoff-chan:
 	signoff run signoff/imc_chan.toml --out build/signoff/imc_chan
@@ -590,16 +617,19 @@ leakage-cut:
 
 # CASES OF THE TESTBENCH
 # The testbench reads its cases from the folder where the release 2.1 copy
-# wrote them, and it is locked, so the committed cases are copied there for
-# every run of it. An ECO's patched copy writes its own cases into the same
-# folder.
+# wrote them, and it is locked. While an ECO is open its patched copy writes
+# them there, else the committed cases are copied there for every run.
 BENCH_CASE_DIR := build/eco/src/tests/cases
-BENCH_CASES := $(patsubst tests/cases/%,$(BENCH_CASE_DIR)/%,$(wildcard tests/cases/*.hex))
 .PHONY: bench-cases
+ifeq ($(strip $(ECO_PATCH)),)
+BENCH_CASES := $(patsubst tests/cases/%,$(BENCH_CASE_DIR)/%,$(wildcard tests/cases/*.hex))
 bench-cases: $(BENCH_CASES)
 $(BENCH_CASE_DIR)/%.hex: tests/cases/%.hex
 	@mkdir -p $(@D)
 	@cp $< $@
+else
+bench-cases: $(ECO_SRC)/applied
+endif
 bench bench-verilator: bench-cases
 
 # RTL PROBES

@@ -1,24 +1,40 @@
-# Included by the Makefile: the ECO stages on the routed top.
-ECO_TARGETS := eco-src synth-eco eco-cones eco-top report-eco eq-eco eq-eco-bad bench-eco unit-eco project-checks-eco \
-               function-eco early-eco eco-map-bad eco-top-cells eco-frozen-cells mask-diff mask-diff-bad start-check \
-               start-check-bad
+# Included by the Makefile: the ECO stages on the routed partition and top.
+ECO_TARGETS := eco-src synth-eco synth-eco-chan eco-cones eco-cones-chan eco-chan eco-views-chan eco-top report-eco report-eco-chan \
+               eq-eco eq-eco-bad eq-eco-chan bench-eco unit-eco project-checks-eco function-eco function-eco-chan early-eco \
+               eco-map-bad eco-map-bad-chan eco-top-cells eco-frozen-cells mask-diff mask-diff-chan mask-diff-bad start-check \
+               start-check-chan start-check-bad signoff-eco-chan signoff-eco-top
 .PHONY: $(ECO_TARGETS)
 
 # THE CHANGE
-# A change to a released top names its patch of rtl/, tb/, tests/ and model/
-# (ECO_PATCH). A metal-only change from the spare cells also names its map
-# (ECO_MAP) and the fingerprint of the released top's GDS (START_FINGERPRINT).
-# The ECO top has its own sign-off configuration (ECO_SIGNOFF).
+# A change to a released design names its patch of rtl/, tb/, tests/ and
+# model/ (ECO_PATCH). A metal-only change from the spare cells also names the
+# map of each level that it touches (ECO_CHAN_MAP, ECO_MAP) and the
+# fingerprint of each released GDS (CHAN_START_FINGERPRINT,
+# START_FINGERPRINT). With ECO_LAYERS the rerouted nets keep to those routing
+# layers and every other wire is held. Each ECO level has its own sign-off
+# configuration.
 ECO_PATCH ?=
 ECO_MAP ?=
+ECO_CHAN_MAP ?=
 START_FINGERPRINT ?=
+CHAN_START_FINGERPRINT ?=
+ECO_LAYERS ?=
+ECO_MASKS ?=
 ECO_SIGNOFF ?= signoff/imc_top_eco.toml
+ECO_CHAN_SIGNOFF ?= signoff/imc_chan_eco.toml
 
 ECO := build/imc_top_eco
+ECO_CHAN := build/imc_chan_eco
+ECO_CHAN_VIEWS := $(ECO_CHAN)/views
 ECO_SRC := build/eco/src
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_CONES := $(ECO)/cones
+ECO_CHAN_CONES := $(ECO_CHAN)/cones
 ECO_STAGE := 10_spare
+# The partition that the ECO top holds: the ECO partition where the change
+# has one, else the release partition.
+ECO_TOP_CHAN := $(if $(strip $(ECO_CHAN_MAP)),$(ECO_CHAN),$(CHAN))
+ECO_TOP_VIEWS := $(ECO_TOP_CHAN)/views
 
 ifeq ($(strip $(ECO_PATCH)),)
 
@@ -34,6 +50,9 @@ eco_need = @test -n "$(2)" || { echo "ECO: $@ needs $(1), which is empty"; exit 
 
 eco-src: $(ECO_SRC)/applied
 synth-eco: $(ECO)/synth.v
+synth-eco-chan: $(ECO_CHAN)/synth.v
+eco-chan: $(ECO_CHAN)/final.gds report-eco-chan
+eco-views-chan: $(ECO_CHAN_VIEWS)/imc_chan.lef
 eco-top: $(ECO)/final.gds report-eco
 
 # PATCHED COPY
@@ -51,6 +70,11 @@ $(ECO_SRC)/applied: $(ECO_SRC)/patch.sha
 	cat $(ECO_SRC)/patch.log
 	python3 $(ECO_SRC)/tests/gen_cases.py > $(ECO_SRC)/cases.log
 	cd $(ECO_SRC) && sha256sum rtl/* tb/* > applied
+
+# SYNTHESIS OF THE COPY
+$(eval $(call stamp,$(ECO_CHAN)/synth.sha,$(ECO_SRC)/applied $(INCLUDES) tools/synth.tcl scripts/register_names.py constraints/imc_chan.sdc))
+$(ECO_CHAN)/synth.v: $(ECO_CHAN)/synth.sha
+	$(call synthesize_into,imc_chan,,$(ECO_CHAN),$(ECO_RTL))
 
 $(eval $(call stamp,$(ECO)/synth.sha,$(ECO_SRC)/applied $(INCLUDES) tools/synth.tcl scripts/register_names.py constraints/imc_top.sdc))
 $(ECO)/synth.v: $(ECO)/synth.sha
@@ -75,59 +99,107 @@ unit-eco: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory unit UNIT=$(ECO_UNIT) \
 	  $(foreach run,$(UNIT_RUNS),unit_list.$(run)=$(ECO_UNIT)/lists/$(notdir $(unit_list.$(run))))
 
-# SIGN-OFF OF THE ECO TOP
+# SIGN-OFF OF THE ECO LEVELS
 function-eco: $(ECO_SRC)/applied
 	signoff run $(ECO_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/imc_top_eco.function
+function-eco-chan: $(ECO_SRC)/applied
+	signoff run $(ECO_CHAN_SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan_eco.function
 
 early-eco: $(ECO)/synth.v
 	signoff run $(ECO_SIGNOFF) --early $(ECO)/synth.v --out build/signoff/imc_top_eco.early
 
-# The project checks read from the ECO top's folder and stage, with the
+signoff-eco-chan:
+	signoff run $(ECO_CHAN_SIGNOFF) --out build/signoff/imc_chan_eco
+signoff-eco-top:
+	signoff run $(ECO_SIGNOFF) --out build/signoff/imc_top_eco
+
+# The project checks read from the ECO levels' folders and stages, with the
 # patched RTL for the four-state reset simulation, and the ECO's own checks.
 ECO_CHECKS := CHECK_TOP=$(ECO) CHECK_TOP_STAGE=$(ECO_STAGE) CHECKS=build/checks/eco \
-  XCHECK_DIR=build/checks/eco/reset_xcheck XCHECK_DESIGN="$(ECO_RTL)"
+  XCHECK_DIR=build/checks/eco/reset_xcheck XCHECK_DESIGN="$(ECO_RTL)" CHAN_VIEWS=$(ECO_TOP_VIEWS) \
+  $(if $(strip $(ECO_CHAN_MAP)),CHECK_CHAN=$(ECO_CHAN) CHECK_CHAN_STAGE=$(ECO_STAGE) FLAT_SIGNOFF=build/signoff/imc_chan_eco/report.json)
 project-checks-eco:
 	$(MAKE) -k $(ECO_CHECKS) scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check \
-	  eq-chan-final eq-eco mask-diff
+	  $(if $(strip $(ECO_CHAN_MAP)),eq-eco-chan mask-diff-chan,eq-chan-final) eq-eco mask-diff trace-release
 
 # CONE COMPARISON
-# Connection lists of the release synthesis, the patched synthesis and the
-# routed release top. The points whose function differs are the change's
-# endpoints.
+# Connection lists of the release synthesis and the patched synthesis of a
+# level, cut at every register, clock gate, block and port. The points whose
+# function differs are the change's endpoints.
+# $(call eco_cones,LEVEL,FOLDER,START_SYNTH,PATCHED_SYNTH)
+define eco_cones
+rm -rf $(2)/in && mkdir -p $(2)/in
+$(call layout,$(1),eco/netlist_dump.tcl,$(2)/start.log,DUMP_LEVEL=$(1) NETLIST=$(3) DUMP=$(2)/start.txt)
+$(call layout,$(1),eco/netlist_dump.tcl,$(2)/patched.log,DUMP_LEVEL=$(1) NETLIST=$(4) DUMP=$(2)/patched.txt)
+python3 eco/cones.py cut $(2)/start.txt $(2)/patched.txt --golden $(2)/in/golden.v \
+  --candidate $(2)/in/candidate.v --points $(2)/points.tsv
+$(call cone_check,$(2))
+awk -F'\t' 'NR == FNR { differ[$$1] = 1; next } ($$1 in differ) && $$3 == "pin" { gsub(/\\/, "", $$4); print $$4 "\t" $$5 }' \
+  $(2)/differ.txt $(2)/points.tsv > $(2)/endpoints.txt.new
+test -s $(2)/endpoints.txt.new || { echo "cone check: no endpoint found"; exit 1; }
+test $$(wc -l < $(2)/endpoints.txt.new) -eq $$(wc -l < $(2)/differ.txt) || { echo "cone check: a differing point is not a register pin"; exit 1; }
+mv $(2)/endpoints.txt.new $(2)/endpoints.txt
+cat $(2)/endpoints.txt
+endef
+
 eco-cones: $(ECO_CONES)/endpoints.txt
 $(eval $(call stamp,$(ECO_CONES)/cones.sha,$(TOP)/synth.v $(ECO)/synth.v $(TOP)/9_final.odb $(CHAN_VIEWS)/imc_chan.lef eco/cones.py eco/netlist_dump.tcl))
 $(ECO_CONES)/endpoints.txt: $(ECO_CONES)/cones.sha
-	rm -rf $(ECO_CONES)/in && mkdir -p $(ECO_CONES)/in
-	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/start.log,NETLIST=$(TOP)/synth.v DUMP=$(ECO_CONES)/start.txt)
-	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/patched.log,NETLIST=$(ECO)/synth.v DUMP=$(ECO_CONES)/patched.txt)
+	$(call eco_cones,imc_top,$(ECO_CONES),$(TOP)/synth.v,$(ECO)/synth.v)
 	$(call layout,imc_top,eco/netlist_dump.tcl,$(ECO_CONES)/layout.log,NETLIST=$(TOP)/final.v DUMP=$(ECO_CONES)/layout.txt)
-	python3 eco/cones.py cut $(ECO_CONES)/start.txt $(ECO_CONES)/patched.txt --golden $(ECO_CONES)/in/golden.v \
-	  --candidate $(ECO_CONES)/in/candidate.v --points $(ECO_CONES)/points.tsv
-	$(call cone_check,$(ECO_CONES))
-	awk -F'\t' 'NR == FNR { differ[$$1] = 1; next } ($$1 in differ) && $$3 == "pin" { gsub(/\\/, "", $$4); print $$4 "\t" $$5 }' \
-	  $(ECO_CONES)/differ.txt $(ECO_CONES)/points.tsv > $@.new
-	test -s $@.new || { echo "cone check: no endpoint found"; exit 1; }
-	test $$(wc -l < $@.new) -eq $$(wc -l < $(ECO_CONES)/differ.txt) || { echo "cone check: a differing point is not a register pin"; exit 1; }
-	mv $@.new $@
-	cat $@
+
+eco-cones-chan: $(ECO_CHAN_CONES)/endpoints.txt
+$(eval $(call stamp,$(ECO_CHAN_CONES)/cones.sha,$(CHAN)/synth.v $(ECO_CHAN)/synth.v eco/cones.py eco/netlist_dump.tcl))
+$(ECO_CHAN_CONES)/endpoints.txt: $(ECO_CHAN_CONES)/cones.sha
+	$(call eco_cones,imc_chan,$(ECO_CHAN_CONES),$(CHAN)/synth.v,$(ECO_CHAN)/synth.v)
 
 # METAL-ONLY CHANGE FROM THE SPARE CELLS
 # The map names each spare cell pin and the net that it joins. The stage
 # checks that the mapped cones reach every endpoint of the cone comparison
 # and nothing else, reroutes the touched nets alone, and fails on any cell
-# that was added, removed, resized or moved.
-$(eval $(call stamp,$(ECO)/10_spare.sha,$(ECO_MAP) $(ECO_CONES)/endpoints.txt $(TOP)/9_final.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl eco/spare_eco.tcl $(LAYOUT_HOOKS) constraints/imc_top.sdc))
+# that was added, removed, resized or moved, and on any held wire that moved.
+ECO_SPARE_INPUTS := $(FLOW_COMMON) eco/spare_eco.tcl $(LAYOUT_HOOKS)
+$(eval $(call stamp,$(ECO_CHAN)/10_spare.sha,$(ECO_CHAN_MAP) $(ECO_CHAN_CONES)/endpoints.txt $(CHAN)/9_final.odb $(ECO_SPARE_INPUTS) flow/imc_chan.tcl constraints/imc_chan.sdc))
+$(ECO_CHAN)/10_spare.odb: $(ECO_CHAN)/10_spare.sha
+	$(call eco_need,ECO_CHAN_MAP,$(ECO_CHAN_MAP))
+	@mkdir -p $(ECO_CHAN)/reports
+	$(call layout,imc_chan,eco/spare_eco.tcl,$(ECO_CHAN)/10_spare.log,OUT=$(ECO_CHAN) START=$(CHAN)/9_final.odb MAP=$(ECO_CHAN_MAP) \
+	  ENDPOINTS=$(ECO_CHAN_CONES)/endpoints.txt ECO_LAYERS=$(ECO_LAYERS))
+
+$(eval $(call stamp,$(ECO)/10_spare.sha,$(ECO_MAP) $(ECO_CONES)/endpoints.txt $(TOP)/9_final.odb $(ECO_TOP_VIEWS)/imc_chan.lef $(ECO_TOP_VIEWS)/imc_chan_slow.lib $(ECO_TOP_VIEWS)/imc_chan_fast.lib $(ECO_SPARE_INPUTS) flow/imc_top.tcl constraints/imc_top.sdc))
 $(ECO)/10_spare.odb: $(ECO)/10_spare.sha
 	$(call eco_need,ECO_MAP,$(ECO_MAP))
 	@mkdir -p $(ECO)/reports
-	$(call layout,imc_top,eco/spare_eco.tcl,$(ECO)/10_spare.log,OUT=$(ECO) START=$(TOP)/9_final.odb MAP=$(ECO_MAP) ENDPOINTS=$(ECO_CONES)/endpoints.txt)
+	$(call layout,imc_top,eco/spare_eco.tcl,$(ECO)/10_spare.log,OUT=$(ECO) START=$(TOP)/9_final.odb MAP=$(ECO_MAP) \
+	  ENDPOINTS=$(ECO_CONES)/endpoints.txt ECO_LAYERS=$(ECO_LAYERS) CHAN_VIEWS=$(ECO_TOP_VIEWS))
 
-# The change is made on the release top as make rebuilds it. Its GDS must
-# match the fingerprint of the released top's GDS, partitions, cells and
-# SRAMs included, or no ECO GDS is written.
+# TIMING VIEWS OF THE ECO PARTITION
+# Extracted as the release partition's are, and written one corner a session.
+$(ECO_CHAN_VIEWS)/imc_chan.lef: CHECK_CHAN := $(ECO_CHAN)
+$(eval $(call stamp,$(ECO_CHAN_VIEWS)/views.sha,$(ECO_CHAN)/10_spare.odb $(FLOW_COMMON) eco/abstract.tcl scripts/level_parasitics.tcl constraints/imc_chan.sdc))
+$(ECO_CHAN_VIEWS)/imc_chan.lef: $(ECO_CHAN_VIEWS)/views.sha
+	$(call level_parasitics,imc_chan,$(ECO_STAGE),1,max,$(ECO_CHAN_VIEWS)/imc_chan_max.spef,$(ECO_CHAN_VIEWS)/imc_chan_max.v,$(ECO_CHAN_VIEWS)/max.log)
+	$(call level_parasitics,imc_chan,$(ECO_STAGE),1,min,$(ECO_CHAN_VIEWS)/imc_chan_min.spef,$(ECO_CHAN_VIEWS)/imc_chan_min.v,$(ECO_CHAN_VIEWS)/min.log)
+	$(call level_parasitics,imc_chan,$(ECO_STAGE),1,nom,$(ECO_CHAN_VIEWS)/imc_chan_nom.spef,$(ECO_CHAN_VIEWS)/imc_chan_nom.v,$(ECO_CHAN_VIEWS)/nom.log)
+	$(call layout,imc_chan,eco/abstract.tcl,$(ECO_CHAN_VIEWS)/slow.log,OUT=$(ECO_CHAN) STAGE=$(ECO_STAGE) CHAN_VIEWS=$(ECO_CHAN_VIEWS) CORNER=slow SPEF=$(ECO_CHAN_VIEWS)/imc_chan_max.spef)
+	$(call layout,imc_chan,eco/abstract.tcl,$(ECO_CHAN_VIEWS)/fast.log,OUT=$(ECO_CHAN) STAGE=$(ECO_STAGE) CHAN_VIEWS=$(ECO_CHAN_VIEWS) CORNER=fast SPEF=$(ECO_CHAN_VIEWS)/imc_chan_min.spef)
+	$(call layout,imc_chan,eco/abstract.tcl,$(ECO_CHAN_VIEWS)/typ.log,OUT=$(ECO_CHAN) STAGE=$(ECO_STAGE) CHAN_VIEWS=$(ECO_CHAN_VIEWS) CORNER=typ SPEF=$(ECO_CHAN_VIEWS)/imc_chan_nom.spef)
+	cmp -s $(CHAN_VIEWS)/imc_chan.lef $(ECO_CHAN_VIEWS)/imc_chan.lef || { echo "ECO: the partition's abstract differs from the release's"; exit 1; }
+$(ECO_CHAN_VIEWS)/imc_chan_%.lib: $(ECO_CHAN_VIEWS)/imc_chan.lef ;
+
+# RELEASE GDS
+# A change is made on the release layouts as make rebuilds them. Their GDS
+# must match the fingerprints of the released GDS, cells and SRAMs included,
+# or no ECO GDS is written.
+MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+MASK_DIFF := build/checks/eco/mask_diff
 start-check: $(TOP)/final.gds $(START_FINGERPRINT) scripts/gds_fingerprint.py scripts/mask_diff.py
 	$(call eco_need,START_FINGERPRINT,$(START_FINGERPRINT))
 	$(MASK_PYTHON) scripts/gds_fingerprint.py $(TOP)/final.gds $(LAYER_PROPERTIES) --check $(START_FINGERPRINT)
+start-check-chan: $(CHAN)/final.gds $(CHAN_START_FINGERPRINT) scripts/gds_fingerprint.py scripts/mask_diff.py
+	$(call eco_need,CHAN_START_FINGERPRINT,$(CHAN_START_FINGERPRINT))
+	$(MASK_PYTHON) scripts/gds_fingerprint.py $(CHAN)/final.gds $(LAYER_PROPERTIES) --check $(CHAN_START_FINGERPRINT)
 
 # Failing case: one shape count of the stored fingerprint changed.
 start-check-bad: $(TOP)/final.gds $(START_FINGERPRINT) scripts/gds_fingerprint.py scripts/mask_diff.py
@@ -137,57 +209,78 @@ start-check-bad: $(TOP)/final.gds $(START_FINGERPRINT) scripts/gds_fingerprint.p
 	! cmp -s $(MASK_DIFF)/start_bad.fingerprint $(START_FINGERPRINT)
 	! $(MASK_PYTHON) scripts/gds_fingerprint.py $(TOP)/final.gds $(LAYER_PROPERTIES) --check $(MASK_DIFF)/start_bad.fingerprint
 
-$(eval $(call stamp,$(ECO)/gds.sha,$(ECO)/10_spare.odb $(CHAN)/final.gds flow/merge_gds.py))
+$(eval $(call stamp,$(ECO_CHAN)/gds.sha,$(ECO_CHAN)/10_spare.odb flow/merge_gds.py))
+$(ECO_CHAN)/final.gds: $(ECO_CHAN)/gds.sha
+	$(MAKE) start-check-chan
+	$(call stream,$(ECO_CHAN),$(KIT_LEFS),$(KIT_GDS))
+
+$(eval $(call stamp,$(ECO)/gds.sha,$(ECO)/10_spare.odb $(ECO_TOP_CHAN)/final.gds flow/merge_gds.py))
 $(ECO)/final.gds: $(ECO)/gds.sha
 	$(MAKE) start-check
-	$(call stream,$(ECO),$(KIT_LEFS) $(CHAN_VIEWS)/imc_chan.lef,$(CHAN)/final.gds $(KIT_GDS))
+	$(call stream,$(ECO),$(KIT_LEFS) $(ECO_TOP_VIEWS)/imc_chan.lef,$(ECO_TOP_CHAN)/final.gds $(KIT_GDS))
 
 # MASK COMPARISON
-# The release top's GDS against the ECO top's, layer by layer. Only metal and
-# via masks may differ, and no cell or instance may change.
-MASK_PYTHON ?= $(or $(PYTHON_EXE),python3)
-LAYER_PROPERTIES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-MASK_DIFF := build/checks/eco/mask_diff
+# The release GDS of a level against the ECO's, layer by layer. Only the
+# masks of ECO_MASKS (default every metal and via mask) may differ, and no
+# cell or instance may change.
 mask-diff: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py start-check
 	@mkdir -p $(MASK_DIFF)
-	$(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(ECO)/final.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/report.tsv
+	$(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(ECO)/final.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/report.tsv $(ECO_MASKS)
+mask-diff-chan: $(CHAN)/final.gds $(ECO_CHAN)/final.gds scripts/mask_diff.py start-check-chan
+	@mkdir -p $(MASK_DIFF)
+	$(MASK_PYTHON) scripts/mask_diff.py $(CHAN)/final.gds $(ECO_CHAN)/final.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/report_chan.tsv $(ECO_MASKS)
 
-# Failing case: one poly rectangle added at the centre of the ECO top's own
-# cell.
+# Failing cases: one poly rectangle added at the centre of the ECO top's own
+# cell, and one Metal4 rectangle, which only a change beyond ECO_MASKS makes.
 mask-diff-bad: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py
 	@mkdir -p $(MASK_DIFF)
 	$(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
-	  centre = top.bbox().center(); top.shapes(layout.layer(5, 0)).insert(db.Box(centre.x, centre.y, centre.x + 130, centre.y + 2000)); \
-	  layout.write(sys.argv[2])' $(ECO)/final.gds $(MASK_DIFF)/poly_added.gds
-	! $(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(MASK_DIFF)/poly_added.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/bad.tsv
+	  centre = top.bbox().center(); top.shapes(layout.layer(int(sys.argv[3]), 0)).insert(db.Box(centre.x, centre.y, centre.x + 130, centre.y + 2000)); \
+	  layout.write(sys.argv[2])' $(ECO)/final.gds $(MASK_DIFF)/poly_added.gds 5
+	! $(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(MASK_DIFF)/poly_added.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/bad.tsv $(ECO_MASKS)
 	grep -q '^fault.*GatPoly' $(MASK_DIFF)/bad.tsv
+	$(if $(strip $(ECO_MASKS)),$(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	  centre = top.bbox().center(); top.shapes(layout.layer(int(sys.argv[3]), 0)).insert(db.Box(centre.x, centre.y, centre.x + 200, centre.y + 2000)); \
+	  layout.write(sys.argv[2])' $(ECO)/final.gds $(MASK_DIFF)/metal4_added.gds 50)
+	$(if $(strip $(ECO_MASKS)),! $(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(MASK_DIFF)/metal4_added.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/bad_metal4.tsv $(ECO_MASKS))
+	$(if $(strip $(ECO_MASKS)),grep -q '^fault.*Metal4' $(MASK_DIFF)/bad_metal4.tsv)
 
 # Failing case: the map without the connection of the first endpoint of the
 # cone comparison stops the stage before any routing.
 ECO_MAP_BAD := build/checks/eco_map_bad
+# $(call eco_map_bad,LEVEL,FOLDER,MAP,ENDPOINTS,START)
+define eco_map_bad
+@mkdir -p $(2)/reports
+head -n 1 $(4) > $(2)/endpoint.txt
+awk -F'\t' 'NR == FNR { instance = $$1; pin = $$2; next } !($$1 == instance && $$2 == pin)' $(2)/endpoint.txt $(3) > $(2)/bad.map
+! cmp -s $(2)/bad.map $(3)
+! $(call layout,$(1),eco/spare_eco.tcl,$(2)/stage.log,OUT=$(2) START=$(5) MAP=$(2)/bad.map ENDPOINTS=$(4) CHAN_VIEWS=$(ECO_TOP_VIEWS))
+grep -qF "ECO cannot be applied: endpoint $$(tr '\t' / < $(2)/endpoint.txt)" $(2)/stage.log
+endef
 eco-map-bad: $(ECO_CONES)/endpoints.txt $(TOP)/9_final.odb
 	$(call eco_need,ECO_MAP,$(ECO_MAP))
-	@mkdir -p $(ECO_MAP_BAD)/reports
-	head -n 1 $(ECO_CONES)/endpoints.txt > $(ECO_MAP_BAD)/endpoint.txt
-	awk -F'\t' 'NR == FNR { instance = $$1; pin = $$2; next } !($$1 == instance && $$2 == pin)' \
-	  $(ECO_MAP_BAD)/endpoint.txt $(ECO_MAP) > $(ECO_MAP_BAD)/bad.map
-	! cmp -s $(ECO_MAP_BAD)/bad.map $(ECO_MAP)
-	! $(call layout,imc_top,eco/spare_eco.tcl,$(ECO_MAP_BAD)/stage.log,OUT=$(ECO_MAP_BAD) START=$(TOP)/9_final.odb MAP=$(ECO_MAP_BAD)/bad.map ENDPOINTS=$(ECO_CONES)/endpoints.txt)
-	grep -qF "ECO cannot be applied: endpoint $$(tr '\t' / < $(ECO_MAP_BAD)/endpoint.txt)" $(ECO_MAP_BAD)/stage.log
+	$(call eco_map_bad,imc_top,$(ECO_MAP_BAD)/imc_top,$(ECO_MAP),$(ECO_CONES)/endpoints.txt,$(TOP)/9_final.odb)
+eco-map-bad-chan: $(ECO_CHAN_CONES)/endpoints.txt $(CHAN)/9_final.odb
+	$(call eco_need,ECO_CHAN_MAP,$(ECO_CHAN_MAP))
+	$(call eco_map_bad,imc_chan,$(ECO_MAP_BAD)/imc_chan,$(ECO_CHAN_MAP),$(ECO_CHAN_CONES)/endpoints.txt,$(CHAN)/9_final.odb)
 
-# Setup and hold of the ECO top in every mode at both corners, on extracted
-# wires, one session each.
+# Setup and hold of each ECO level in every mode at both corners, on
+# extracted wires, one session each.
 ECO_REPORT_MODES := func func_aged shift shift_aged
-ECO_REPORTS := $(foreach mode,$(ECO_REPORT_MODES),$(foreach corner,slow fast,$(ECO)/reports/$(ECO_STAGE)_$(mode)_$(corner).log))
+eco_reports = $(foreach mode,$(ECO_REPORT_MODES),$(foreach corner,slow fast,$(1)/reports/$(ECO_STAGE)_$(mode)_$(corner).log))
 eco_corner = $(lastword $(subst _, ,$(1)))
 eco_mode = $(patsubst %_$(call eco_corner,$(1)),%,$(1))
-report-eco: $(ECO_REPORTS)
+report-eco: $(call eco_reports,$(ECO))
+report-eco-chan: $(call eco_reports,$(ECO_CHAN))
 $(ECO)/reports/$(ECO_STAGE)_%.log: $(ECO)/$(ECO_STAGE).odb eco/report.tcl
-	$(call layout,imc_top,eco/report.tcl,$@,OUT=$(ECO) STAGE=$(ECO_STAGE) SIGNOFF_MODE=$(call eco_mode,$*) SIGNOFF_ROLE=$(call eco_corner,$*))
+	$(call layout,imc_top,eco/report.tcl,$@,OUT=$(ECO) STAGE=$(ECO_STAGE) SIGNOFF_MODE=$(call eco_mode,$*) SIGNOFF_ROLE=$(call eco_corner,$*) CHAN_VIEWS=$(ECO_TOP_VIEWS))
+$(ECO_CHAN)/reports/$(ECO_STAGE)_%.log: $(ECO_CHAN)/$(ECO_STAGE).odb eco/report.tcl
+	$(call layout,imc_chan,eco/report.tcl,$@,OUT=$(ECO_CHAN) STAGE=$(ECO_STAGE) SIGNOFF_MODE=$(call eco_mode,$*) SIGNOFF_ROLE=$(call eco_corner,$*))
 
-# Equivalence of the ECO top's netlist with the patched RTL's synthesis,
-# register by register. The unused spare flops are only links of their scan
-# chains and have no partner, so they are bypassed in the compared copy.
+# EQUIVALENCE
+# The ECO top's netlist against the patched RTL's synthesis, register by
+# register. The unused spare flops are only links of their scan chains and
+# have no partner, so they are bypassed in the compared copy.
 EQ_ECO := build/checks/eq_eco
 eq-eco: $(ECO)/$(ECO_STAGE).odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl eco/eq_spares.py
 	$(call eq_eco_inputs,$(EQ_ECO),$(ECO),$(ECO_STAGE),$(ECO)/synth.v)
@@ -203,10 +296,17 @@ eq-eco-bad: $(ECO)/$(ECO_STAGE).odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_go
 	cp $(EQ_ECO_BAD)/in/net.v $(EQ_ECO_BAD)/net_unchanged.v
 	spare=$$(awk -F'\t' '$$1 == "spare" && $$2 ~ /_n(and|or)2_1_/ { print $$2; exit }' $(ECO)/eco_changes.tsv); \
 	  test -n "$$spare" || { echo "eq-eco-bad: the change uses no NAND or NOR spare"; exit 1; }; \
-	  sed -i -e "s/^ sg13g2_nand2_1 $$spare / sg13g2_nor2_1 $$spare /;t" -e "s/^ sg13g2_nor2_1 $$spare / sg13g2_nand2_1 $$spare /" \
+	  sed -i -e "s/^ sg13g2_nand2_1 $$spare /ECO_SWAP_NOR/;t" -e "s/^ sg13g2_nor2_1 $$spare / sg13g2_nand2_1 $$spare /" -e "s/^ECO_SWAP_NOR/ sg13g2_nor2_1 $$spare /" \
 	    $(EQ_ECO_BAD)/in/net.v
 	! cmp -s $(EQ_ECO_BAD)/in/net.v $(EQ_ECO_BAD)/net_unchanged.v
 	$(call eq_eco_run,$(EQ_ECO_BAD))
+
+# The ECO partition's final netlist against the patched RTL, with every
+# compare point proven, as eq-chan-final does for the release partition.
+EQ_ECO_CHAN := build/checks/eq_eco_chan
+eq-eco-chan: $(ECO_CHAN)/$(ECO_STAGE).odb $(ECO_SRC)/applied $(INCLUDES) flow/eq_netlist.tcl
+	$(call eq_inputs,$(EQ_ECO_CHAN),imc_chan,$(ECO_STAGE),$(ECO_CHAN),$(ECO_RTL))
+	$(call eq_run,$(EQ_ECO_CHAN),imc_chan)
 
 # CELL ECO (RELEASE 1.1)
 # The patched netlist's cones copied into the layout as new cells, in a

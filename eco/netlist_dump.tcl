@@ -5,9 +5,10 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach cell {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
     read_lef $sram_dir/lef/$cell.lef
 }
-read_lef $::env(CHAN_VIEWS)/imc_chan.lef
+set level [expr {[info exists ::env(DUMP_LEVEL)] ? $::env(DUMP_LEVEL) : "imc_top"}]
+if {$level eq "imc_top"} { read_lef $::env(CHAN_VIEWS)/imc_chan.lef }
 read_verilog $::env(NETLIST)
-link_design imc_top
+link_design $level
 
 set block [ord::get_db_block]
 set out [open $::env(DUMP) w]

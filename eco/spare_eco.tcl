@@ -51,6 +51,8 @@ proc cannot_apply {text} {
     error "ECO cannot be applied: $text"
 }
 set connections {}
+set stand_ins {}
+set used_spares {}
 set file [open $::env(MAP)]
 while {[gets $file line] >= 0} {
     if {[regexp {^\s*(#|$)} $line]} continue
@@ -58,11 +60,18 @@ while {[gets $file line] >= 0} {
     lassign $fields name pin kind
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { cannot_apply "no cell $name" }
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { cannot_apply "no pin $name/$pin" }
+    set iterm [expr {$kind eq "register" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm eq "NULL" && $kind ne "register"} { cannot_apply "no pin $name/$pin" }
     switch $kind {
         new {
             set target [list new [lindex $fields 3]]
+        }
+        register {
+            # A spare flop that stands for a register of the patched RTL.
+            if {![string match spare_*_sdfrbpq_* $name]} { cannot_apply "$name is no spare flop" }
+            dict set stand_ins [lindex $fields 3] $name
+            dict set used_spares $name [[$inst getMaster] getName]
+            continue
         }
         pin {
             lassign [lrange $fields 3 4] source_name source_pin
@@ -80,7 +89,6 @@ close $file
 
 # A spare pin may only leave its tie net or take an unconnected output. Any
 # other pin is an endpoint of the change and must be a start cell's input.
-set used_spares {}
 set touched {}
 foreach connection $connections {
     lassign $connection inst iterm target
@@ -100,6 +108,7 @@ foreach connection $connections {
 
 # EDITS
 set new_nets {}
+set lost_pins {}
 foreach connection $connections {
     lassign $connection inst iterm target
     lassign $target kind value
@@ -116,6 +125,7 @@ foreach connection $connections {
     if {$old ne "NULL"} {
         $iterm disconnect
         dict set touched [$old getName] $old
+        dict set lost_pins [$old getName] 1
     }
     $iterm connect $net
     dict set touched [$net getName] $net
@@ -136,6 +146,18 @@ set cone_cells {}
 set file [open $::env(ENDPOINTS)]
 while {[gets $file line] >= 0} {
     lassign [split $line \t] name pin
+    if {[dict exists $stand_ins $name]} {
+        puts "eco: register $name is [dict get $stand_ins $name]"
+        set name [dict get $stand_ins $name]
+        # The spare flop has its clock and reset from the start.
+        if {$pin in {CLK RESET_B}} {
+            set net [[[$block findInst $name] findITerm $pin] getNet]
+            if {$net eq "NULL" || [string match spare_*_low_* [$net getName]]} { cannot_apply "$name/$pin is not connected" }
+            puts "eco: endpoint $name/$pin on [$net getName] from the start"
+            dict set cone_cells $name 1
+            continue
+        }
+    }
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} { cannot_apply "endpoint $name/$pin is not in the layout" }
     set cone {}
@@ -170,17 +192,80 @@ puts "eco: [llength $connections] connections, [dict size $used_spares] spare ce
 
 # ROUTE
 # Only the touched nets lose their wires. The trunk nets keep their layers.
+# With ECO_LAYERS the touched nets keep to those layers, and every other net
+# is held as it is, so that no other mask changes.
+set eco_layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : ""}]
+set allowed {}
+if {$eco_layers ne ""} {
+    lassign [split $eco_layers -] low high
+    set tech [[ord::get_db] getTech]
+    set inside 0
+    foreach layer [$tech getLayers] {
+        if {[$layer getName] eq $low || [$layer getName] eq "Metal1"} { set inside 1 }
+        if {$inside && [$layer getType] in {ROUTING CUT}} { lappend allowed [$layer getName] }
+        if {[$layer getName] eq $high} break
+    }
+    set allowed [lsort -unique [concat Metal1 $allowed]]
+    puts "eco: layers that may change: $allowed"
+}
+proc wire_layers {net} {
+    set wire [$net getWire]
+    set found {}
+    if {$wire eq "NULL"} { return $found }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            foreach layer [list [$via getBottomLayer] [$via getTopLayer]] { dict set found [$layer getName] 1 }
+            foreach box [$via getBoxes] { dict set found [[$box getTechLayer] getName] 1 }
+        } else {
+            dict set found [[$shape getTechLayer] getName] 1
+        }
+    }
+    return [dict keys $found]
+}
+
+# A touched net with wire on a held layer keeps that wire and gains only a
+# branch, so it may only have gained pins.
+set extended {}
 dict for {name net} $touched {
+    if {$eco_layers ne ""} {
+        set above [lmap layer [wire_layers $net] { expr {$layer in $allowed ? [continue] : $layer} }]
+        if {[llength $above]} {
+            if {[dict exists $lost_pins $name]} { cannot_apply "$name lost a pin and has wire on [join $above {, }]" }
+            dict set extended $name [wire_signature $net]
+            puts "eco: $name keeps its wire on [join [lsort $above] {, }] and gains a branch"
+            continue
+        }
+    }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         dict unset touched $name
         odb::dbNet_destroy $net
     }
 }
-run_hook trunk_layers
+if {$eco_layers eq ""} { run_hook trunk_layers }
+if {$eco_layers ne ""} {
+    set held {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL"} { lappend held [$net getName] }
+    }
+    # The router moves dont_touch wires to make way, but routes no special
+    # net, so the held nets are special while the touched nets route.
+    foreach name $held { [$block findNet $name] setSpecial }
+    set_routing_layers -signal $eco_layers
+    puts "eco: [llength $held] nets held, [dict size $touched] routed on $eco_layers"
+}
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-detailed_route -output_drc $out/reports/eco_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer [lindex [split $signal_layers -] 1]
+if {$eco_layers ne ""} {
+    detailed_route -output_drc $out/reports/eco_drc.rpt
+    foreach name $held { [$block findNet $name] clearSpecial }
+} else {
+    detailed_route -output_drc $out/reports/eco_drc.rpt -bottom_routing_layer Metal1 \
+        -top_routing_layer [lindex [split $signal_layers -] 1]
+}
 
 # CHANGES
 # A metal-only change adds, removes, resizes and moves nothing.
@@ -205,6 +290,17 @@ foreach name [dict keys $start_cells] {
 }
 set final_length 0
 set rerouted 0
+set held_rerouted 0
+set off_layer 0
+proc shape_layers {name} {
+    set tech [[ord::get_db] getTech]
+    set layer [$tech findLayer $name]
+    if {$layer ne "NULL"} { return [list $name] }
+    set via [$tech findVia $name]
+    if {$via eq "NULL"} { error "shape on $name, which is no layer or via of the technology" }
+    return [lsort -unique [lmap box [$via getBoxes] { [$box getTechLayer] getName }]]
+}
+set layers_used {}
 set trunk_rerouted 0
 set trunk_names [lmap net $trunk { $net getName }]
 foreach net [$block getNets] {
@@ -212,8 +308,32 @@ foreach net [$block getNets] {
     incr final_length [wire_length $net]
     set name [$net getName]
     set before [expr {[dict exists $start_signatures $name] ? [dict get $start_signatures $name] : ""}]
-    if {[wire_signature $net] ne $before} {
+    set after [wire_signature $net]
+    if {$after ne $before && $eco_layers ne ""} {
+        # Every shape that came or went must lie on a layer that may change.
+        set old_shapes [lsort -unique [split [string trimright $before ";"] ";"]]
+        set new_shapes [lsort -unique [split [string trimright $after ";"] ";"]]
+        foreach entry [concat [lmap e $old_shapes { expr {$e in $new_shapes ? [continue] : $e} }] \
+                              [lmap e $new_shapes { expr {$e in $old_shapes ? [continue] : $e} }]] {
+            foreach layer [shape_layers [lindex $entry 0]] {
+                if {$layer ni $allowed} {
+                    incr off_layer
+                    puts $report "off_layer\t$name\t$entry"
+                }
+            }
+        }
+    }
+    if {$after ne $before} {
         incr rerouted
+        if {![dict exists $touched $name]} {
+            incr held_rerouted
+            puts $report "held_rerouted\t$name"
+        }
+        foreach layer [lsort -unique [regexp -all -inline {(?:^|;)(\S+) } $after]] {
+            set layer [string trimleft $layer ";"]
+            set layer [string trim $layer]
+            dict incr layers_used $layer
+        }
         puts $report "rerouted\t$name\t[format %.1f [expr {[wire_length $net] / double($dbu)}]]"
         if {$name in $trunk_names} {
             incr trunk_rerouted
@@ -225,7 +345,10 @@ set added [expr {($final_length - $start_length) / double($dbu)}]
 puts $report "wire_added_um\t[format %.1f $added]"
 close $report
 puts "eco: $rerouted nets rerouted, $trunk_rerouted of them trunk nets, [format %.1f $added] um of wire added"
+puts "eco: layers and vias of the rerouted wires: [lsort [dict keys $layers_used]]"
 if {$cell_changes} { error "$cell_changes cells added, removed, resized or moved" }
+if {$eco_layers ne "" && $held_rerouted} { error "$held_rerouted held nets have new wires" }
+if {$off_layer} { error "$off_layer shapes came or went on layers outside $allowed" }
 
 # CHECKS
 check_antennas -report_file $out/reports/eco_antenna.rpt

@@ -6,7 +6,9 @@ cells and the count of shapes that changed. The comparison fails when a
 layer outside the metal and via masks differs, or when a cell or an
 instance is added, removed or moved.
 
-    python3 scripts/mask_diff.py BEFORE.gds AFTER.gds LAYERS.lyp REPORT
+    python3 scripts/mask_diff.py BEFORE.gds AFTER.gds LAYERS.lyp REPORT [MASK ...]
+
+Given mask names (such as Metal1 Via1 Metal2), only those may differ.
 """
 import re
 import sys
@@ -79,6 +81,7 @@ def contents(layout, cell, vias):
 
 def main():
     before_path, after_path, lyp_path, report_path = sys.argv[1:5]
+    allowed = sys.argv[5:]
     read_layer_names(lyp_path)
     before = load(before_path)
     after = load(after_path)
@@ -122,6 +125,8 @@ def main():
             report.write(f"differs\t{key[0]}/{key[1]}\t{name}\t{cells}\n")
             if not ROUTING.match(name):
                 faults.append(f"layer {name} ({key[0]}/{key[1]}) differs, which is not a metal or via mask")
+            elif allowed and name.split(".")[0] not in allowed:
+                faults.append(f"layer {name} ({key[0]}/{key[1]}) differs, which is not one of {' '.join(allowed)}")
         for fault in faults:
             report.write(f"fault\t{fault}\n")
 

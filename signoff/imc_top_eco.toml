@@ -18,6 +18,7 @@ name = "imc_chan"
 lef = "build/imc_chan_eco/views/imc_chan.lef"
 gds = "build/imc_chan_eco/final.gds"
 lib = { slow = "build/imc_chan_eco/views/imc_chan_slow.lib", typical = "build/imc_chan_eco/views/imc_chan_typ.lib", fast = "build/imc_chan_eco/views/imc_chan_fast.lib" }
+report = "build/signoff/imc_chan_eco/report.json"
 
 [[mode]]
 name = "func"

@@ -4,9 +4,9 @@ ECO on the routed top
 A change to a released top is made on its routed database, so that the
 partition and everything the change does not need stay as they were signed
 off. The release top is rebuilt from its own scripts, and an ECO stage edits
-its routed database in a folder of its own (``build/imc_top_eco``). No change
-is open on release 3.0. The stages and checks stay in ``eco/`` for the next
-one, which names its inputs in these make variables:
+its routed database in a folder of its own (``build/imc_top_eco``, and
+``build/imc_chan_eco`` for a partition). Release 5.1 is such a change at
+both levels (below). A change names its inputs in these make variables:
 
 .. list-table::
    :header-rows: 1
@@ -15,14 +15,18 @@ one, which names its inputs in these make variables:
      - names
    * - ``ECO_PATCH``
      - the patch of ``rtl/``, ``tb/``, ``tests/`` and ``model/``
-   * - ``ECO_MAP``
+   * - ``ECO_MAP``, ``ECO_CHAN_MAP``
      - the spare cell pins and the nets that they join, for a metal-only
-       change
-   * - ``START_FINGERPRINT``
-     - the fingerprint of the released top's GDS, written by
+       change of the top or the partition
+   * - ``START_FINGERPRINT``, ``CHAN_START_FINGERPRINT``
+     - the fingerprint of the released top's or partition's GDS, written by
        ``scripts/gds_fingerprint.py``
-   * - ``ECO_SIGNOFF``
-     - the ECO top's sign-off configuration (``signoff/imc_top_eco.toml``)
+   * - ``ECO_LAYERS``, ``ECO_MASKS``
+     - the routing layers of the rerouted nets, with every other wire held,
+       and the masks that may differ from the release
+   * - ``ECO_SIGNOFF``, ``ECO_CHAN_SIGNOFF``
+     - the sign-off configurations of the ECO levels
+       (``signoff/imc_top_eco.toml``, ``signoff/imc_chan_eco.toml``)
 
 While ``ECO_PATCH`` is empty, every ECO target stops with "no ECO is
 defined" and fails. A stage that needs the map or the fingerprint fails in
@@ -120,3 +124,142 @@ spare cells (run 26): ``EVENTS.SAT`` gated by ``CH_MASK``, the tap clear on a
 RTL, testbench and unit tests. The patch, map, start fingerprint and sign-off
 configuration of release 2.1 stand in its own commit (13910e9), from which
 that release is rebuilt.
+
+Release 5.1: ECO 3
+~~~~~~~~~~~~~~~~~~
+
+Release 5.1 is release 5.0 with one change of function, made from the spare
+cells of release 5.0's routed partition and top. Every base layer and every
+layer above Metal3 stays as released. Release 5.0 is rebuilt from its own
+commit (e8ad8fd) by the locked scripts, and the change is applied to that
+rebuild.
+
+Function
+^^^^^^^^
+
+In the model's terms (``nlms_slot``), a slot whose error saturates
+(``SAT_E``, the ``sat`` pulse of cycle 6) no longer updates its taps: the
+subband's taps keep their values exactly, as in a frame that does not adapt.
+A saturated error carries the wrong magnitude into the normalized update,
+and a burst beyond full scale would otherwise pull every tap of the
+subband at once. The error, ``e_valid``, ``e_k``, ``e_i``, ``e_q`` and the
+error's ``sat`` pulse are unchanged. The change holds for ``NLMS_LANES`` = 2.
+
+The canceller gains one register, ``upd_skip``. It is loaded at the end of
+cycle 5 of each slot, the cycle of ``acc_done``, with the value that ``sat``
+takes in cycle 6, and holds until cycle 5 of the next slot. A clear
+(``clr``) neither loads nor clears it, and the partition's reset clears it.
+The round stage's enable becomes ``sft_upd_en <= mul_upd_en && !upd_skip``.
+With the enable low the update term is zero, so the round stage writes back
+``sat((2 w + 1) / 2)``, which is ``w`` exactly, and raises no tap
+saturation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - one lane
+     - two lanes
+   * - error and ``sat`` of slot k
+     - cycle 6
+     - cycle 6
+   * - ``upd_skip`` loaded
+     - end of cycle 5
+     - end of cycle 5
+   * - round stage (``sft_upd_en`` loaded at the end of cycles 9 to 12)
+     - cycles 10 to 13
+     - cycles 10 to 13
+   * - tap writes at the memory pins
+     - cycles 13 to 16
+     - cycles 11 to 14
+   * - ``upd_skip`` replaced
+     - end of cycle 17 (cycle 5 of slot k + 1)
+     - end of cycle 17
+
+- Slot 7's round stage runs in phases 94, 95, 0 and 1 and its writes land
+  in phases 1 to 4 of the next frame. Its flag was loaded in phase 89 and
+  holds until the end of phase 5, so the skip reaches every one of them.
+- Every update of a slot follows that slot's own ``acc_done``: ops are
+  decoded from the phase, the filter of a slot runs in cycles 0 to 3 and
+  its update in cycles 8 to 11. After a clear or a reset the phase restarts
+  at 0 from ``frm_start``. A relock in mid-slot moves the phase, so the
+  update of the slot that was cut off is never issued, and the new slot
+  loads its own flag before its update.
+- In a frame with ``frm_tap_clr``, with ``frm_en`` low, or in a slot whose
+  delay-line set is not yet filled, the filter adds no product and the
+  error is the desired sample exactly, which cannot saturate. Such a slot
+  is never skipped, and the tap clear still writes zeros.
+- In a frame that does not adapt ``mul_upd_en`` is low, so the flag changes
+  nothing.
+
+What changes at the pins and registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- ``ID`` reads 0x494D4303 (release 5.0: 0x494D4302).
+- ``EVENTS.SAT`` and ``sts_sat`` no longer count a tap saturation of a
+  skipped slot. In runs whose errors saturate in adapting frames the counts
+  can differ from release 5.0's.
+- From the first skipped slot of a channel on, that channel's taps, and so
+  its outputs, differ from release 5.0's.
+- No other register, address, port, pin or timing view port changes.
+
+Layout change
+^^^^^^^^^^^^^
+
+The cone comparison of the patched synthesis with release 5.0's gives
+exactly the intended endpoints: ``u_nlms.sft_upd_en`` (D) and the new
+register ``u_nlms.upd_skip`` in the partition, and
+``u_axil_regs.read_hold[0]`` (D) in the top. Each is built from spare cells
+of one group beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - function
+     - spare cells
+   * - ``imc_chan``, group 18
+     - ``upd_skip`` = a spare ``sdfrbpq_1`` whose D is
+       nand(nand(ev, s), nand(!ev, q)), with ev and s the next-state nets of
+       ``e_valid`` and ``sat``
+     - ``sdfrbpq_1``, ``inv_1``, three ``nand2_1``
+   * - ``imc_chan``, group 18
+     - ``sft_upd_en`` D = nor(!x, q), with x release 5.0's D net of
+       ``sft_upd_en``
+     - ``nand2_1`` as inverter, ``nor2_1``
+   * - ``imc_top``, groups 2 and 1
+     - ``read_hold[0]`` D = old D or (``read_addr`` = 0), the address
+       decode taken at its AND gate beside group 2
+     - ``buf_2``, ``nor2_1``, ``inv_1``
+
+The next-state nets are used because the flops' outputs of ``e_valid`` and
+``sat`` reach Metal4 and Metal5, and a branch on such a net would reroute
+it whole. The spare flop hangs on the same clock leaf and reset net as
+``e_valid``, and it keeps its place in its scan chain, so the chains keep
+their lengths and every flop stays scannable. The partition uses 7 of its
+368 spare cells and the top 3 of its 80.
+
+The stage ``10_spare`` connects the spares on release 5.0's ``9_final``
+database, removes the wires of the touched nets and routes them on Metal2
+and Metal3 (pin access on Metal1). Every other signal net is made special
+for the route, so the router treats its wires as fixed, and it checks
+afterwards that no other net's wire changed and that every shape that came
+or went lies on Metal1, Via1, Metal2, Via2 or Metal3. A touched net with
+wire above Metal3 stops the stage. The partition's views are written again
+from the ECO partition, one corner a session, and its abstract must equal
+release 5.0's. The ECO top takes the ECO partition in all four places.
+
+Checks
+^^^^^^
+
+- ``signoff/imc_chan_eco.toml`` and ``signoff/imc_top_eco.toml`` hold the
+  locked limits and a ``[frozen]`` table against release 5.0's final DEF:
+  ports, pins, pin order, outline, placement, base layers and clock tree
+  kept, and only Metal1, Via1, Metal2, Via2 and Metal3 may change.
+- ``make mask-diff`` and ``make mask-diff-chan`` compare the GDS of each
+  level with release 5.0's and fail on any other mask.
+- ``make eq-eco-chan`` proves the ECO partition equal to the patched RTL,
+  and ``make eq-eco`` the ECO top to the patched synthesis.
+- ``make trace-release`` compares the pins and bus-readable registers of
+  every testbench run against release 5.0 and allows only the differences
+  listed above.
