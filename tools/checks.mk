@@ -22,8 +22,10 @@ checks: scan-shift trunk-report reset-crossing flat-timing measure
 CHECK_STAGE ?= 9_final
 CHECK_TOP ?= $(TOP)
 CHECK_TOP_STAGE ?= $(CHECK_STAGE)
-level_dir = $(if $(filter imc_top,$(1)),$(CHECK_TOP),build/$(1))
-level_stage = $(if $(filter imc_top,$(1)),$(CHECK_TOP_STAGE),$(CHECK_STAGE))
+CHECK_CHAN ?= $(CHAN)
+CHECK_CHAN_STAGE ?= $(CHECK_STAGE)
+level_dir = $(if $(filter imc_top,$(1)),$(CHECK_TOP),$(CHECK_CHAN))
+level_stage = $(if $(filter imc_top,$(1)),$(CHECK_TOP_STAGE),$(CHECK_CHAN_STAGE))
 
 # $(call check_layout,LEVEL,SCRIPT,LOG,EXTRA_ENV)
 define check_layout
@@ -34,8 +36,8 @@ endef
 
 # The checks read the finished layouts, or with CHECK_STAGE=5_place the
 # placed ones, with the placer's estimate of the wires and ideal clocks.
-CHECK_ROUTED := $(if $(filter 9_final,$(CHECK_STAGE)),1,0)
-CHECK_LAYOUTS := $(CHAN)/$(CHECK_STAGE).odb $(CHECK_TOP)/$(CHECK_TOP_STAGE).odb
+CHECK_ROUTED := $(if $(filter 4_gplace 5_place,$(CHECK_STAGE)),0,1)
+CHECK_LAYOUTS := $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).odb $(CHECK_TOP)/$(CHECK_TOP_STAGE).odb
 netlist_of = $(if $(filter 1,$(CHECK_ROUTED)),$(call level_dir,$(1))/final.v,$(CHECKS)/netlists/$(1)_$(CHECK_STAGE).v)
 
 $(CHECKS)/netlists/%_$(CHECK_STAGE).v: build/%/$(CHECK_STAGE).odb scripts/stage_netlist.tcl
@@ -66,7 +68,7 @@ scan-shift: $(CHECK_LAYOUTS) $(if $(filter 0,$(CHECK_ROUTED)),$(call netlist_of,
 
 # Failing case: the first scan data pin of the partition is tied low, and the
 # bench from the intact netlist is run on that copy.
-scan-shift-bad: $(CHAN)/$(CHECK_STAGE).odb $(if $(filter 0,$(CHECK_ROUTED)),$(call netlist_of,imc_chan))
+scan-shift-bad: $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).odb $(if $(filter 0,$(CHECK_ROUTED)),$(call netlist_of,imc_chan))
 	mkdir -p $(SCAN)
 	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(call netlist_of,imc_chan) > $(SCAN)/imc_chan_cut.v
 	$(call scan_shift,imc_chan_cut,imc_chan,$(call netlist_of,imc_chan),$(SCAN)/imc_chan_cut.v)
@@ -81,15 +83,15 @@ scan-shift-mixed: $(CHECK_LAYOUTS) $(if $(filter 0,$(CHECK_ROUTED)),$(call netli
 
 # TRUNK REPORT
 trunk-report: trunk-report-chan trunk-report-top
-trunk-report-chan: $(CHAN)/9_final.odb scripts/trunk_report.tcl
+trunk-report-chan: $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).odb scripts/trunk_report.tcl
 	$(call check_layout,imc_chan,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_chan.log,LAYOUT=$<)
 trunk-report-top: $(CHECK_TOP)/$(CHECK_TOP_STAGE).odb scripts/trunk_report.tcl
 	$(call check_layout,imc_top,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_top.log,LAYOUT=$<)
 
 # Failing case: the first trunk net named after the clock loses its rule.
-trunk-report-bad: $(CHAN)/9_final.odb scripts/trunk_report.tcl
+trunk-report-bad: $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).odb scripts/trunk_report.tcl
 	mkdir -p $(CHECKS)/trunk
-	sed '0,/^\( *- clk[^ ]* .*\) + NONDEFAULTRULE [A-Za-z0-9_]*/s//\1/' $(CHAN)/final.def > $(CHECKS)/trunk/imc_chan_bad.def
+	sed '0,/^\( *- clk[^ ]* .*\) + NONDEFAULTRULE [A-Za-z0-9_]*/s//\1/' $(CHECK_CHAN)/final.def > $(CHECKS)/trunk/imc_chan_bad.def
 	$(call check_layout,imc_chan,scripts/trunk_report.tcl,$(CHECKS)/trunk/imc_chan_bad.log,LAYOUT=$(CHECKS)/trunk/imc_chan_bad.def)
 
 # RESET CROSSINGS
@@ -115,7 +117,7 @@ FLAT_ROUTED := $(CHECK_ROUTED)
 FLAT_STAGE := $(CHECK_STAGE)
 FLAT_MODES := func func_aged shift shift_aged
 FLAT_CORNERS := slow fast
-FLAT_SIGNOFF := build/signoff/imc_chan/report.json
+FLAT_SIGNOFF ?= build/signoff/imc_chan/report.json
 flat_rc = $(if $(filter slow,$(1)),max,min)
 flat_spef = $(FLAT)/$(1)_$(call level_stage,$(1))_$(2).spef
 flat_netlist = $(FLAT)/$(1)_$(call level_stage,$(1))_$(2).v
@@ -182,7 +184,7 @@ flat-timing: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare.py
 	  $(call flat_session,views,$(mode),$(corner),VIEWS=$(CHAN_VIEWS)))) wait;) \
 	$(call flat_status,$(FLAT_LOGS)) \
 	cat $(FLAT_LOGS) | grep '^figure\|^path' > $(FLAT)/figures.txt; \
-	python3 scripts/flat_compare.py --layout $(CHAN)/$(FLAT_STAGE).def $(FLAT)/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/compare.txt || status=1; \
+	python3 scripts/flat_compare.py --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(FLAT)/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/compare.txt || status=1; \
 	cat $(FLAT)/compare.txt; exit $$status
 
 # Failing case: the slow corner is timed with the partitions' min-RC
@@ -194,7 +196,7 @@ flat-timing-bad: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare
 	$(call flat_session,wrong_rc_views,func_aged,slow,REPORT_DIR=$(FLAT)/wrong_rc VIEWS=$(CHAN_VIEWS)) wait; \
 	$(call flat_status,$(FLAT)/wrong_rc_func_aged_slow.log $(FLAT)/wrong_rc_views_func_aged_slow.log) \
 	cat $(FLAT)/wrong_rc_func_aged_slow.log $(FLAT)/wrong_rc_views_func_aged_slow.log | grep '^figure\|^path' > $(FLAT)/wrong_rc_figures.txt; \
-	python3 scripts/flat_compare.py --modes func_aged --corners slow --layout $(CHAN)/$(FLAT_STAGE).def $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
+	python3 scripts/flat_compare.py --modes func_aged --corners slow --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
 	exit $$status
 
 # MEASURED FIGURES

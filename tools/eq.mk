@@ -14,16 +14,16 @@ EQ_SRAM_YAML := $(subst $(eq_space),$(eq_comma)$(eq_space),$(patsubst %,'in/%',$
 
 .PHONY: eq-chan eq-chan-bad eq-chan-final
 
-# $(call eq_inputs,FOLDER,LEVEL[,STAGE])
+# $(call eq_inputs,FOLDER,LEVEL[,STAGE[,LAYOUT_FOLDER[,RTL_FILES]]])
 # The netlist and the reference are written in one recipe, from the database
 # and the RTL as they stand, so that no input of another build can slip in.
 define eq_inputs
 rm -rf $(1) && mkdir -p $(1)/in
-LEVEL=$(2) OUT=build/$(2) THREADS=$(THREADS) STAGE=$(or $(3),$(EQ_STAGE)) NETLIST=$(1)/in/net.v \
+LEVEL=$(2) OUT=$(or $(4),build/$(2)) THREADS=$(THREADS) STAGE=$(or $(3),$(EQ_STAGE)) NETLIST=$(1)/in/net.v \
   laypnr -exit flow/eq_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
 cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIBS) $(1)/in/
 gatesyn ref --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) $(addprefix --lib $(1)/in/,$(notdir $(EQ_SRAM_LIBS))) \
-  -I rtl --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1 \
+  -I rtl --remove-port scan_out --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(or $(5),$(RTL)) > $(1)/ref.log 2>&1 \
   || { tail -20 $(1)/ref.log; exit 1; }
 endef
 
