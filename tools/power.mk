@@ -49,3 +49,13 @@ LEVEL=$(1) OUT=build/$(1) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) STAGE=$(2)
 ! grep -E '$(UNMATCHED)' $(3)/$(POWER_TIMER)/report.log
 grep '^activity:\|^power:' $(3)/$(POWER_TIMER)/report.log
 endef
+
+# $(call sram_session,POWER_FOLDER,OUT)
+# Sign-off's power session of a level, rerun in OpenROAD on one thread as
+# sign-off runs it, with the arcs and pin activity of each SRAM macro.
+define sram_session
+mkdir -p $(2)
+SIGNOFF_POWER=$(1) OUT=$(2) openroad -no_splash -no_init -threads 1 -exit scripts/sram_power.tcl \
+  > $(2)/session.log 2>&1 || { tail -n 30 $(2)/session.log; exit 1; }
+grep '^SRAM SESSION' $(2)/session.log
+endef
