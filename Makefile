@@ -551,6 +551,40 @@ $(POWER_TOP)/$(POWER_TIMER).breakdown.txt: $(POWER_TOP)/$(POWER_TIMER)/instances
 	$(call power_breakdown,$(POWER_TOP),imc_top,$@,--clock clk --clock bus_clk \
 	  --partition imc_chan=$(POWER_SIGNOFF)/imc_chan $(call power_files,$(POWER_TOP)))
 
+# SRAM POWER
+# Sign-off's power of the partition's SRAM macros by pin and arc, rerun from
+# its own power script and inputs (SRAM_SIGNOFF, the partition's sign-off
+# folder), recomputed from the kit's typical views, and set against each
+# cycle's enable states of the workload on the current RTL and on release
+# 4.0's (SRAM_RELEASE).
+SRAM_POWER := build/sram_power
+SRAM_SIGNOFF ?= $(POWER_SIGNOFF)/imc_chan
+SRAM_RELEASE := fc3ff16
+SRAM_LIBERTY := $(patsubst %,$(SRAM_VIEWS)/lib/%_typ_1p20V_25C.lib,$(SRAM_CELLS))
+SRAM_REPORT = python3 scripts/sram_power.py --signoff-power $(SRAM_SIGNOFF)/power $(addprefix --liberty ,$(SRAM_LIBERTY)) \
+  --dump 5.0 $(SRAM_POWER)/current/sram_pins.vcd $(SRAM_POWER)/current/status.txt \
+  --dump 4.0 $(SRAM_POWER)/release/sram_pins.vcd $(SRAM_POWER)/release/status.txt
+
+.PHONY: sram-power sram-power-bad
+sram-power: bench-cases
+	$(call sram_session,$(SRAM_SIGNOFF)/power,$(SRAM_POWER)/session)
+	rm -rf $(SRAM_POWER)/release_src
+	mkdir -p $(SRAM_POWER)/release_src
+	git archive $(SRAM_RELEASE) rtl | tar -x -C $(SRAM_POWER)/release_src
+	$(call sram_dump,$(SRAM_POWER)/current,rtl,)
+	$(call sram_dump,$(SRAM_POWER)/release,$(SRAM_POWER)/release_src/rtl,+define+SRAM_DUMP_TWO_PORT)
+	$(SRAM_REPORT) --session $(SRAM_POWER)/session --out $(SRAM_POWER)/report.txt
+
+# Failing case: the session's arcs without the section of u_mem_ana.
+sram-power-bad: sram-power
+	rm -rf $(SRAM_POWER)/bad
+	mkdir -p $(SRAM_POWER)/bad
+	cp $(SRAM_POWER)/session/macros.tsv $(SRAM_POWER)/session/pins.tsv $(SRAM_POWER)/bad
+	awk '/^power: find power / { keep = ($$4 != "u_mem_ana.u_sram") } keep' \
+	  $(SRAM_POWER)/session/arcs.txt > $(SRAM_POWER)/bad/arcs.txt
+	! cmp -s $(SRAM_POWER)/session/arcs.txt $(SRAM_POWER)/bad/arcs.txt
+	$(SRAM_REPORT) --session $(SRAM_POWER)/bad --out $(SRAM_POWER)/bad/report.txt
+
 # LEAKAGE
 # Leakage of each level's final database at the slow corner (1.08 V, 125 C),
 # the top with each partition at the figure of its own database.
