@@ -739,7 +739,7 @@ def build_report(arguments):
         for memory in memories:
             cell = kit[memory["cell"]]
             name = instance_of(memory)
-            totals = dict(timer=cell["leakage"], access=cell["leakage"])
+            totals = dict(timer=cell["leakage"], access=cell["leakage"], timer_clock=0.0, access_clock=0.0)
             for port in memory["ports"]:
                 key_port = (memory["memory"], port)
                 duties = {f"{port}_{pin}": simulation["duty"][(*key_port, pin)] / simulation["cycles"]
@@ -763,6 +763,9 @@ def build_report(arguments):
                                         simulation["states"][key_port], seconds)
                     totals["timer"] += timer
                     totals["access"] += access
+                    if pin == "CLK":
+                        totals["timer_clock"] += timer
+                        totals["access_clock"] += access
                     rows.append([label, name, port_pin, uw(timer), uw(access)])
             rows.append([label, name, "leakage", uw(cell["leakage"]), uw(cell["leakage"])])
             figures[(label, memory["memory"])] = totals
@@ -797,12 +800,18 @@ def build_report(arguments):
     rows = []
     sums = defaultdict(float)
     for (label, memory), totals in figures.items():
-        rows.append([label, memory, mw(totals["timer"]), mw(totals["access"])])
-        sums[(label, "timer")] += totals["timer"]
-        sums[(label, "access")] += totals["access"]
+        rows.append([label, memory, mw(totals["timer_clock"]), mw(totals["timer"] - totals["timer_clock"]),
+                     mw(totals["timer"]), mw(totals["access_clock"]), mw(totals["access"] - totals["access_clock"]),
+                     mw(totals["access"])])
+        for key, value in totals.items():
+            sums[(label, key)] += value
     for label in results:
-        rows.append([label, "four macros", mw(sums[(label, "timer")]), mw(sums[(label, "access")])])
-    out.append(table(["release", "memory", "timer", "access"], rows))
+        rows.append([label, "four macros", mw(sums[(label, "timer_clock")]),
+                     mw(sums[(label, "timer")] - sums[(label, "timer_clock")]), mw(sums[(label, "timer")]),
+                     mw(sums[(label, "access_clock")]), mw(sums[(label, "access")] - sums[(label, "access_clock")]),
+                     mw(sums[(label, "access")])])
+    out.append(table(["release", "memory", "timer clock", "other", "timer", "access clock", "other", "access"],
+                     rows))
     switching = sum(m["switching"] for m in session.values())
     session_internal = sum(m["internal"] + m["leakage"] for m in session.values())
     out.append(f"session, release {session_release}: {mw(session_internal)} mW internal and leakage, "
