@@ -354,3 +354,278 @@ against 1,100 in release 4.0: the run ends in phase 45 of its last frame, so
 the held samples of that frame's slots 0 to 3, due in phases 50 to 86, fall
 after the window. All 1,100 samples were accepted, and every earlier frame
 writes its eight. ``u_mem_syn`` is unchanged.
+
+SRAM power of the single-port derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads 5.70 mW for the four SRAMs of a partition in release 5.0
+(run 46) against 4.32 mW in release 4.0 (run 39), although the single-port
+schedule makes fewer accesses. The rise comes from the way sign-off's timer
+weighs the clock-pin energies of the macros, not from the design. Charged
+with the energy that the kit's typical views give for each cycle's access,
+the four SRAMs draw 11.13 mW in release 5.0 and 11.29 mW in release 4.0,
+so release 5.0 saves 0.16 mW per partition.
+
+``make sram-power`` (``SRAM_SIGNOFF``, the partition's sign-off folder)
+gives every figure below. It does three things:
+
+- It reruns sign-off's own power session of the partition with the same
+  Liberty copies, database, typical parasitics, port loads and activity,
+  and keeps the timer's lines for every pin and condition of the four
+  macros and the activity of each macro pin. The session gives sign-off's
+  instance figures exactly.
+- It recomputes each macro's internal power from the kit's typical views,
+  reading every condition the way the timer does. The result equals the
+  session's to 0.001%, and sign-off's Liberty copies carry the same power
+  tables as the kit's views.
+- It runs the workload in the simulator on the current RTL and on release
+  4.0's (fc3ff16) with a dump of partition 0's SRAM wrappers, and counts
+  the enable state of every cycle and every address and data transition
+  (13,409 cycles from the reset release). On release 5.0 the simulated pins
+  must carry sign-off's annotated activity within 1% of their transitions
+  and 0.002 of their duties, which they do, so release 4.0's activity is
+  taken from its RTL in the same way. Release 4.0's layout was not powered
+  again.
+
+Sign-off's reading of release 5.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - internal (mW)
+     - switching (mW)
+     - leakage (uW)
+     - total (mW)
+   * - ``u_mem_ana.u_sram`` (single-port)
+     - 1.343
+     - 0.009
+     - 0.1
+     - 1.352
+   * - ``one_lane.u_mem_ref.u_sram`` (single-port)
+     - 1.376
+     - 0.015
+     - 0.1
+     - 1.391
+   * - ``one_lane.u_mem_tap.u_sram`` (single-port)
+     - 1.347
+     - 0.008
+     - 0.1
+     - 1.355
+   * - ``u_mem_syn.u_sram`` (two-port)
+     - 1.594
+     - 0.011
+     - 0.2
+     - 1.605
+   * - four macros
+     - 5.660
+     - 0.043
+     - 0.5
+     - 5.703
+
+The session's internal power of one single-port and the two-port macro, by
+pin and condition (uW, duty as the timer weighs the condition, three digits
+as the timer prints them). Each clock pin carries the access energy: 26.006
+pJ for a read, 33.450 pJ for a write and 37.728 pJ for both at once when
+MEN is set, and 0.302 to 1.136 pJ when WEN or REN is set without MEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin and condition
+     - ``u_mem_ana`` A
+     - ``u_mem_syn`` A
+     - ``u_mem_syn`` B
+   * - CLK, read (MEN, REN, not WEN)
+     - 1010 (0.26)
+     - 80.7 (0.02)
+     - 949 (0.24)
+   * - CLK, write (MEN, WEN, not REN)
+     - 142 (0.03)
+     - 405 (0.08)
+     - 16.6 (0.00)
+   * - CLK, read and write (MEN, WEN, REN)
+     - 153 (0.03)
+     - 40.8 (0.01)
+     - 18.0 (0.00)
+   * - CLK, WEN or REN without MEN
+     - 13.2
+     - 16.0
+     - 11.6
+   * - MEN, WEN and REN pins
+     - 0.8
+     - 3.7
+     - 0.1
+   * - ADDR (8 pins)
+     - 1.7
+     - 1.7
+     - 1.9
+   * - DIN (32 pins)
+     - 20.2
+     - 49.1
+     - 0.0
+   * - BM, DLY and BIST pins, DOUT
+     - 0.0
+     - 0.0
+     - 0.0
+
+The workload gives these pins the following activity in sign-off's
+annotation (transitions a cycle, duty; address and data summed over their
+pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - ``u_mem_ana`` A
+     - ``u_mem_syn`` A
+     - ``u_mem_syn`` B
+   * - MEN
+     - 0.1022, 0.5848
+     - 0.4707, 0.3402
+     - 0.0206, 0.5031
+   * - WEN
+     - 0.0818, 0.0946
+     - 0.3886, 0.2582
+     - 0.0001, 0.0129
+   * - REN
+     - 0.0204, 0.4902
+     - 0.1640, 0.0820
+     - 0.0205, 0.4902
+   * - ADDR
+     - 1.3965
+     - 1.2475
+     - 1.5233
+   * - DIN
+     - 1.6131
+     - 3.9326
+     - 0
+
+The design makes no access that the timer could be charging. In both
+releases every cycle of every port is a read (MEN and REN), a write (MEN
+and WEN) or idle with all three low, so no enable is set without a real
+access. The address and data pins of a single-port macro move in some idle
+cycles, because the wrapper's select passes requester A's address and data
+between accesses. At the views' energies for a transition with MEN low
+this costs 0.011 mW per partition. The BIST pins, ``A_DLY`` and ``A_BM``
+are tied and draw nothing.
+
+Cause
+^^^^^
+
+The timer weighs each condition of the clock pin with the product of its
+pins' duties, as if MEN, WEN and REN switched independently. On the
+workload they are tied together: REN or WEN is set only with MEN. For
+``u_mem_ana`` of release 5.0 the annotation and the session read:
+
+.. code-block:: text
+
+   set "::so::activity(u_mem_ana.u_sram.A_MEN)" {1.53256e+07 0.584787}
+   set "::so::activity(u_mem_ana.u_sram.A_WEN)" {1.22628e+07 0.0946258}
+   set "::so::activity(u_mem_ana.u_sram.A_REN)" {3.06289e+06 0.490161}
+
+   power: internal input u_mem_ana.u_sram/A_CLK cap 0.000
+   power:  A_CLK (A_MEN*!A_WEN)*A_REN  0.30  0.26  1.30e-11  1.01e-03 no pg_pin
+   power:  A_CLK (A_MEN*A_WEN)*!A_REN  0.30  0.03  1.67e-11  1.42e-04 no pg_pin
+   power:  A_CLK (A_MEN*A_WEN)*A_REN  0.30  0.03  1.89e-11  1.53e-04 no pg_pin
+
+The read condition gets 0.585 x (1 - 0.095) x 0.490 = 0.26, where the macro
+reads in 49.0% of cycles. Writes get 0.03 where it writes in 9.4%, and a
+read with a write, which never occurs, gets 0.03 at 37.7 pJ. The clock pin
+is charged 1.32 mW against 2.39 mW for its 6,576 reads and 1,263 writes.
+The Liberty itself is sound: its eight conditions hold one at a time, and
+counted cycle by cycle they give the per-access figures below.
+
+How far the timer reads low depends on how often the port's MEN is set
+beyond the access being weighed. A two-port write port sets MEN only to
+write, so its writes are weighed with the square of their duty: port A of
+release 4.0's ``u_mem_ana`` writes in 9.4% of cycles and is charged
+0.051 mW for it against 0.474 mW. The single port sets MEN for reads and
+writes, so each access is weighed with the whole enable duty, which is
+nearer the truth. Release 5.0 therefore reads higher although it makes
+fewer accesses.
+
+.. list-table:: SRAM power per partition (mW), each release on its own simulated activity. Timer: the conditions weighed as sign-off does. Per access: each cycle's state.
+   :header-rows: 1
+
+   * - memory, pins
+     - timer, 4.0
+     - timer, 5.0
+     - per access, 4.0
+     - per access, 5.0
+   * - ``u_mem_ana``, clock
+     - 1.046
+     - 1.320
+     - 2.449
+     - 2.385
+   * - ``u_mem_ana``, other pins and leakage
+     - 0.020
+     - 0.023
+     - 0.020
+     - 0.023
+   * - ``u_mem_ref``, clock
+     - 0.760
+     - 1.332
+     - 2.545
+     - 2.482
+   * - ``u_mem_ref``, other pins and leakage
+     - 0.037
+     - 0.043
+     - 0.037
+     - 0.043
+   * - ``u_mem_tap``, clock
+     - 0.763
+     - 1.277
+     - 2.541
+     - 2.479
+   * - ``u_mem_tap``, other pins and leakage
+     - 0.050
+     - 0.069
+     - 0.050
+     - 0.069
+   * - ``u_mem_syn``, clock
+     - 1.536
+     - 1.536
+     - 3.589
+     - 3.589
+   * - ``u_mem_syn``, other pins and leakage
+     - 0.057
+     - 0.057
+     - 0.056
+     - 0.056
+   * - four macros
+     - 4.269
+     - 5.656
+     - 11.287
+     - 11.126
+
+The timer column of release 5.0 is the session's figure (5.661 mW with
+leakage) to 0.1%. That of release 4.0 leaves 0.053 mW of run 39's 4.322 mW
+for the outputs' switching, which release 5.0's session puts at 0.043 mW.
+Per access, release 5.0 saves 0.189 mW at the clock pins, which is the
+specification's estimate for the 167 clear writes that each single-port
+memory no longer makes twice, and spends 0.028 mW more on its data pins,
+which follow requester A's bus between accesses.
+
+Consequences
+^^^^^^^^^^^^
+
+- No RTL change is proposed. The enables are set only on real accesses,
+  and holding the single-port address and data pins between accesses would
+  save 0.011 mW per partition and 0.044 mW for the block.
+- Sign-off's SRAM figure is about half of the per-access one in both
+  releases. Charged per access, the partition would read about 41.1 mW
+  (35.68 - 5.70 + 11.17) against its goal of 39.0 mW, and the block about
+  168.9 mW against 165.8 mW. These are estimates from typical-only views at
+  cycle level, without glitches. The goals in the limits are set on
+  sign-off's figure, which both releases meet.
+- The timer weighs every condition of every cell this way. The scan flops
+  and clock gates carry conditions too, and we have not examined how much
+  their figures move.
+- The release 4.0 figures rest on its RTL activity and the two-port wrapper
+  of fc3ff16, not on a session of its layout. Four transitions to or from
+  an unknown value on release 4.0's ``u_mem_ref`` data pins are not
+  counted.
+- ``make sram-power-bad`` gives the analysis a session whose arcs lack the
+  section of ``u_mem_ana`` and must fail, as it does.

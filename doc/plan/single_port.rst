@@ -321,10 +321,13 @@ once per use on a gated clock.
 Sign-off's power of the release 5.0 partition (run 45) reads 1.35 to
 1.39 mW for each single-port macro and 1.61 mW for ``u_mem_syn``, 5.70 mW
 for the four against 4.32 mW in release 4.0 (run 39). That is 1.38 mW more
-than release 4.0 where the views predict 0.19 mW less. The figure rests on
-sign-off's own treatment of the macros' conditional energies, and we have
-not traced where the difference comes from. The partition stays inside its
-goal of 39 mW with it.
+than release 4.0 where the views predict 0.19 mW less. The power section
+traces the difference under "SRAM power of the single-port derivative":
+sign-off's timer weighs the clock-pin conditions of each macro as if MEN,
+WEN and REN were independent, which reads a shared port nearer its real
+power than a two-port one. Counted per access, release 5.0 draws 0.16 mW
+less, as the views predict. The partition stays inside its goal of 39 mW on
+sign-off's figure.
 
 Checks
 ~~~~~~
