@@ -34,6 +34,15 @@ CHAN_START_FINGERPRINT := eco/release_5_0_chan.fingerprint
 START_FINGERPRINT := eco/release_5_0_top.fingerprint
 ECO_LAYERS := Metal2-Metal3
 ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
+HANDOFF_TOP := build/imc_top_eco
+HANDOFF_TOP_STAGE := 10_spare
+HANDOFF_TOP_SIGNOFF := build/signoff/imc_top_eco/report.json
+HANDOFF_CHAN := build/imc_chan_eco
+HANDOFF_CHAN_STAGE := 10_spare
+HANDOFF_CHAN_SIGNOFF := build/signoff/imc_chan_eco/report.json
+HANDOFF_CHAN_VIEWS := build/imc_chan_eco/views
+HANDOFF_CHECKS := build/checks/eco
+HANDOFF_MASK_CHANGES := 1
 
 include tools/flow.mk
 include tools/checks.mk

@@ -116,7 +116,7 @@ signoff-eco-top:
 # The project checks read from the ECO levels' folders and stages, with the
 # patched RTL for the four-state reset simulation, and the ECO's own checks.
 ECO_CHECKS := CHECK_TOP=$(ECO) CHECK_TOP_STAGE=$(ECO_STAGE) CHECKS=build/checks/eco \
-  XCHECK_DIR=build/checks/eco/reset_xcheck XCHECK_DESIGN="$(ECO_RTL)" CHAN_VIEWS=$(ECO_TOP_VIEWS) \
+  XCHECK_DIR=build/checks/eco/reset_xcheck XCHECK_DESIGN="$(ECO_RTL)" CHECK_VIEWS=$(ECO_TOP_VIEWS) \
   $(if $(strip $(ECO_CHAN_MAP)),CHECK_CHAN=$(ECO_CHAN) CHECK_CHAN_STAGE=$(ECO_STAGE) FLAT_SIGNOFF=build/signoff/imc_chan_eco/report.json)
 project-checks-eco:
 	$(MAKE) -k $(ECO_CHECKS) scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check \
@@ -282,6 +282,7 @@ $(ECO_CHAN)/reports/$(ECO_STAGE)_%.log: $(ECO_CHAN)/$(ECO_STAGE).odb eco/report.
 # register. The unused spare flops are only links of their scan chains and
 # have no partner, so they are bypassed in the compared copy.
 EQ_ECO := build/checks/eq_eco
+eq-eco eq-eco-bad: CHECK_VIEWS := $(ECO_TOP_VIEWS)
 eq-eco: $(ECO)/$(ECO_STAGE).odb $(ECO)/synth.v flow/eq_netlist.tcl eco/eq_golden.tcl eco/eq_spares.py
 	$(call eq_eco_inputs,$(EQ_ECO),$(ECO),$(ECO_STAGE),$(ECO)/synth.v)
 	python3 eco/eq_spares.py $(EQ_ECO)/in/net.v $(EQ_ECO)/in/net.v

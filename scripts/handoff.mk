@@ -19,14 +19,21 @@ HANDOFF_TOP ?= $(TOP)
 HANDOFF_TOP_STAGE ?= 9_final
 HANDOFF_TOP_SIGNOFF ?= build/signoff/imc_top/report.json
 HANDOFF_CHECKS ?= build/checks
-handoff_dir = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP),build/$(1))
-handoff_stage = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP_STAGE),9_final)
+# The same for the partition, with the views that the top is timed with.
+HANDOFF_CHAN ?= $(CHAN)
+HANDOFF_CHAN_STAGE ?= 9_final
+HANDOFF_CHAN_SIGNOFF ?= build/signoff/imc_chan/report.json
+HANDOFF_CHAN_VIEWS ?= $(CHAN_VIEWS)
+HANDOFF_VIEW_FILES = $(HANDOFF_CHAN_VIEWS)/imc_chan.lef $(HANDOFF_CHAN_VIEWS)/imc_chan_slow.lib $(HANDOFF_CHAN_VIEWS)/imc_chan_fast.lib
+handoff_dir = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_CHAN))
+handoff_stage = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP_STAGE),$(HANDOFF_CHAN_STAGE))
 handoff_layout = $(call handoff_dir,$(1))/$(call handoff_stage,$(1)).odb
-handoff_signoff = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP_SIGNOFF),build/signoff/$(1)/report.json)
+handoff_signoff = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_CHAN_SIGNOFF))
 # The sessions' own OUT comes after the one that the layout and timing
 # functions set, so the later assignment names the hand-off's folder.
-handoff_env = OUT=$(call handoff_dir,$(1)) STAGE=$(call handoff_stage,$(1))
-HANDOFF_CHECK_VARS := CHECK_TOP=$(HANDOFF_TOP) CHECK_TOP_STAGE=$(HANDOFF_TOP_STAGE) CHECKS=$(HANDOFF_CHECKS)
+handoff_env = OUT=$(call handoff_dir,$(1)) STAGE=$(call handoff_stage,$(1)) CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS)
+HANDOFF_CHECK_VARS := CHECK_TOP=$(HANDOFF_TOP) CHECK_TOP_STAGE=$(HANDOFF_TOP_STAGE) CHECKS=$(HANDOFF_CHECKS) \
+  CHECK_CHAN=$(HANDOFF_CHAN) CHECK_CHAN_STAGE=$(HANDOFF_CHAN_STAGE) CHECK_VIEWS=$(HANDOFF_CHAN_VIEWS) FLAT_SIGNOFF=$(HANDOFF_CHAN_SIGNOFF)
 HANDOFF_FLAT := $(HANDOFF_CHECKS)/flat
 
 # The RC corner that sign-off extracts for each timing corner. The hand-off's
@@ -48,7 +55,11 @@ HANDOFF_READBACK := $(subst :,_,$(HANDOFF_VIEWS))
 HANDOFF_LIB := $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/lib/$(level)_$(subst :,_,$(view)).lib))
 HANDOFF_SPEF := $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(HANDOFF)/spef/$(level)_$(call corner_rc,$(role)).spef))
 HANDOFF_PATHS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_AGED_ROLES:%=$(HANDOFF_WORK)/paths/$(level)_func_aged_%.txt))
-HANDOFF_REPORTS := $(HANDOFF)/reports/aged_timing.txt $(HANDOFF_LEVELS:%=$(HANDOFF)/reports/trunk_%.txt)
+# A hand-off of ECO layouts (HANDOFF_MASK_CHANGES = 1) lists the masks that
+# differ from the release layouts of each level.
+HANDOFF_MASK_CHANGES ?=
+HANDOFF_REPORTS := $(HANDOFF)/reports/aged_timing.txt $(HANDOFF_LEVELS:%=$(HANDOFF)/reports/trunk_%.txt) \
+  $(if $(HANDOFF_MASK_CHANGES),$(HANDOFF_LEVELS:%=$(HANDOFF)/reports/mask_changes_%.txt))
 HANDOFF_FILES := $(HANDOFF_GDS) $(HANDOFF_NETLISTS) $(HANDOFF_SDC) $(HANDOFF_LEF) $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_REPORTS)
 
 .PHONY: handoff handoff-gds handoff-netlists handoff-sdc handoff-views handoff-spef handoff-reports handoff-reference handoff-reference-bad handoff-readback handoff-readback-bad
@@ -68,7 +79,7 @@ $(HANDOFF_SIGNOFF):
 	@echo "$@ is missing: the hand-off needs the sign-off run of that level"; exit 1
 
 # GDS
-$(HANDOFF)/gds/imc_chan.gds: $(CHAN)/final.gds
+$(HANDOFF)/gds/imc_chan.gds: $(HANDOFF_CHAN)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 $(HANDOFF)/gds/imc_top.gds: $(HANDOFF_TOP)/final.gds
@@ -88,7 +99,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlist,$(level))))
 # CONSTRAINTS
 # $(call handoff_sdc,LEVEL,MODE,ROLE)
 define handoff_sdc
-$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: $(call handoff_layout,$(1)) constraints/$(1).sdc $(call handoff_parasitics,$(1),$(3)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+$(HANDOFF)/sdc/$(1)_$(2)_$(3).sdc: $(call handoff_layout,$(1)) constraints/$(1).sdc $(call handoff_parasitics,$(1),$(3)) scripts/handoff_sdc.tcl $(if $(filter imc_top,$(1)),$(HANDOFF_VIEW_FILES))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/raw
 	$$(call layout,$(1),scripts/handoff_sdc.tcl,$(HANDOFF_WORK)/logs/sdc_$(1)_$(2)_$(3).log,$(call handoff_env,$(1)) MODE=$(2) CORNER=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(3)) RAW=$(HANDOFF_WORK)/raw/$(1)_$(2)_$(3).sdc SDC=$$@)
 endef
@@ -100,7 +111,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach role
 # $(call handoff_view,LEVEL,MODE,ROLE)
 define handoff_view
 $(HANDOFF)/lib/$(1)_$(2)_$(3).lib $(if $(filter func_slow,$(2)_$(3)),$(HANDOFF)/lef/$(1).lef) &: $(call handoff_layout,$(1)) constraints/$(1).sdc \
-  $(call handoff_parasitics,$(1),$(3)) scripts/handoff_views.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+  $(call handoff_parasitics,$(1),$(3)) scripts/handoff_views.tcl $(if $(filter imc_top,$(1)),$(HANDOFF_VIEW_FILES))
 	@mkdir -p $(HANDOFF)/lib $(HANDOFF)/lef $(HANDOFF_WORK)/logs
 	$$(call layout,$(1),scripts/handoff_views.tcl,$(HANDOFF_WORK)/logs/view_$(1)_$(2)_$(3).log,$(call handoff_env,$(1)) MODE=$(2) CORNER=$(3) PARASITICS=$(call handoff_parasitics,$(1),$(3)) VIEWS_OUT=$(HANDOFF)/lib $(if $(filter func_slow,$(2)_$(3)),LEF=$(HANDOFF)/lef/$(1).lef))
 endef
@@ -112,6 +123,8 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach view,$(HANDOFF_VIEWS),$(eval $(call 
 # $(call handoff_spef,LEVEL,ROLE)
 define handoff_spef
 $(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef: CHECK_TOP = $(HANDOFF_TOP)
+$(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef: CHECK_CHAN = $(HANDOFF_CHAN)
+$(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef: CHECK_VIEWS = $(HANDOFF_CHAN_VIEWS)
 $(HANDOFF)/spef/$(1)_$(call corner_rc,$(2)).spef: $(call handoff_layout,$(1)) scripts/level_parasitics.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs $(HANDOFF_WORK)/extracted
 	$$(call level_parasitics,$(1),$(call handoff_stage,$(1)),1,$(call corner_rc,$(2)),$$@,$(HANDOFF_WORK)/extracted/$(1)_$(2).v,$(HANDOFF_WORK)/logs/spef_$(1)_$(2).log)
@@ -123,15 +136,29 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach role,$(HANDOFF_ROLES),$(eval $(call 
 # the hand-off's top, when a layout is newer. Flat timing and the trunk report
 # fail while they find a miss, and that outcome is what the hand-off carries,
 # so only a log without its figures or its verdict stops here.
-$(HANDOFF_FLAT)/figures.txt $(HANDOFF_FLAT)/compare.txt &: $(CHAN)/9_final.odb $(call handoff_layout,imc_top) scripts/flat_timing.tcl \
-  scripts/level_parasitics.tcl scripts/flat_compare.py build/signoff/imc_chan/report.json
+$(HANDOFF_FLAT)/figures.txt $(HANDOFF_FLAT)/compare.txt &: $(call handoff_layout,imc_chan) $(call handoff_layout,imc_top) scripts/flat_timing.tcl \
+  scripts/level_parasitics.tcl scripts/flat_compare.py $(HANDOFF_CHAN_SIGNOFF)
 	$(MAKE) $(HANDOFF_CHECK_VARS) flat-timing || true
 	grep -q '^figure flat ' $(HANDOFF_FLAT)/figures.txt
 	grep -q '^PASS: \|^FAIL: ' $(HANDOFF_FLAT)/compare.txt
-$(HANDOFF_CHECKS)/trunk/imc_chan.log: $(CHAN)/9_final.odb scripts/trunk_report.tcl
+$(HANDOFF_CHECKS)/trunk/imc_chan.log: $(call handoff_layout,imc_chan) scripts/trunk_report.tcl
 	$(MAKE) $(HANDOFF_CHECK_VARS) trunk-report-chan || true
 $(HANDOFF_CHECKS)/trunk/imc_top.log: $(call handoff_layout,imc_top) scripts/trunk_report.tcl
 	$(MAKE) $(HANDOFF_CHECK_VARS) trunk-report-top || true
+
+# The masks that differ between each released level and the hand-off's, from
+# the layer-by-layer comparison of their GDS files after the release GDS has
+# matched its fingerprint.
+$(HANDOFF)/reports/mask_changes_imc_chan.txt: $(CHAN)/final.gds $(HANDOFF_CHAN)/final.gds scripts/mask_diff.py
+	@mkdir -p $(@D)
+	$(MAKE) start-check-chan
+	$(MASK_PYTHON) scripts/mask_diff.py $(CHAN)/final.gds $(HANDOFF_CHAN)/final.gds $(LAYER_PROPERTIES) $@.new $(ECO_MASKS)
+	mv $@.new $@
+$(HANDOFF)/reports/mask_changes_imc_top.txt: $(TOP)/final.gds $(HANDOFF_TOP)/final.gds scripts/mask_diff.py
+	@mkdir -p $(@D)
+	$(MAKE) start-check
+	$(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(HANDOFF_TOP)/final.gds $(LAYER_PROPERTIES) $@.new $(ECO_MASKS)
+	mv $@.new $@
 
 $(HANDOFF)/reports/trunk_%.txt: $(HANDOFF_CHECKS)/trunk/%.log
 	@mkdir -p $(@D)
@@ -143,7 +170,7 @@ $(HANDOFF)/reports/trunk_%.txt: $(HANDOFF_CHECKS)/trunk/%.log
 # differs from by 13 ps on the partition's worst SRAM read.
 # $(call handoff_paths,LEVEL,ROLE)
 define handoff_paths
-$(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: $(call handoff_layout,$(1)) constraints/$(1).sdc $(call handoff_parasitics,$(1),$(2)) scripts/handoff_paths.tcl $(if $(filter imc_top,$(1)),$(VIEW_FILES))
+$(HANDOFF_WORK)/paths/$(1)_func_aged_$(2).txt: $(call handoff_layout,$(1)) constraints/$(1).sdc $(call handoff_parasitics,$(1),$(2)) scripts/handoff_paths.tcl $(if $(filter imc_top,$(1)),$(HANDOFF_VIEW_FILES))
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	$$(call reference_timing,$(1),scripts/handoff_paths.tcl,$(HANDOFF_WORK)/logs/paths_$(1)_$(2).log,$(call handoff_env,$(1)) MODE=func_aged CORNER=$(2) PARASITICS=$(call handoff_parasitics,$(1),$(2)) PATHS=$$@)
 endef
@@ -188,7 +215,7 @@ $(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_readback,$(call view_mode,
 # agrees with every figure that the report does name.
 # $(call handoff_reference,MODE,ROLE)
 define handoff_reference
-$(HANDOFF_WORK)/reference/$(1)_$(2).log: $(call handoff_layout,imc_top) constraints/imc_top.sdc $(call handoff_parasitics,imc_top,$(2)) scripts/handoff_reference.tcl $(VIEW_FILES)
+$(HANDOFF_WORK)/reference/$(1)_$(2).log: $(call handoff_layout,imc_top) constraints/imc_top.sdc $(call handoff_parasitics,imc_top,$(2)) scripts/handoff_reference.tcl $(HANDOFF_VIEW_FILES)
 	$$(call reference_timing,imc_top,scripts/handoff_reference.tcl,$$@.new,$(call handoff_env,imc_top) MODE=$(1) CORNER=$(2) PARASITICS=$(call handoff_parasitics,imc_top,$(2)))
 	grep -q '^reference ' $$@.new
 	mv $$@.new $$@
