@@ -4,6 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 CHAN ?= build/imc_chan
 TOP ?= build/imc_top
 CHAN_VIEWS ?= $(CHAN)/views
+# The partition views that the checks time the top with.
+CHECK_VIEWS ?= $(CHAN_VIEWS)
 CHECKS ?= build/checks
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -30,7 +32,7 @@ level_stage = $(if $(filter imc_top,$(1)),$(CHECK_TOP_STAGE),$(CHECK_CHAN_STAGE)
 # $(call check_layout,LEVEL,SCRIPT,LOG,EXTRA_ENV)
 define check_layout
 mkdir -p $(dir $(3))
-LEVEL=$(1) OUT=$(call level_dir,$(1)) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
+LEVEL=$(1) OUT=$(call level_dir,$(1)) THREADS=$(THREADS) CHAN_VIEWS=$(CHECK_VIEWS) $(4) \
   laypnr -exit $(2) > $(3) 2>&1; code=$$?; grep -v '^read \|^\[INFO\|^wrote ' $(3) | tail -n 40; exit $$code
 endef
 
@@ -129,7 +131,7 @@ flat_netlist = $(FLAT)/$(1)_$(call level_stage,$(1))_$(2).v
 # $(call level_parasitics,LEVEL,STAGE,ROUTED,RC,SPEF,NETLIST,LOG)
 define level_parasitics
 mkdir -p $(dir $(5)) $(dir $(7))
-LEVEL=$(1) OUT=$(call level_dir,$(1)) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) STAGE=$(2) ROUTED=$(3) RC=$(4) SPEF=$(5) NETLIST=$(6) \
+LEVEL=$(1) OUT=$(call level_dir,$(1)) THREADS=$(THREADS) CHAN_VIEWS=$(CHECK_VIEWS) STAGE=$(2) ROUTED=$(3) RC=$(4) SPEF=$(5) NETLIST=$(6) \
   openroad -no_splash -exit scripts/level_parasitics.tcl > $(7) 2>&1 || { tail -20 $(7); exit 1; }
 endef
 
@@ -141,7 +143,7 @@ endef
 # $(call reference_timing,LEVEL,SCRIPT,LOG,EXTRA_ENV)
 define reference_timing
 mkdir -p $(dir $(3))
-LEVEL=$(1) OUT=$(call level_dir,$(1)) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) $(4) \
+LEVEL=$(1) OUT=$(call level_dir,$(1)) THREADS=$(THREADS) CHAN_VIEWS=$(CHECK_VIEWS) $(4) \
   openroad -no_splash -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 ! grep -E '$(UNMATCHED)' $(3)
 endef
@@ -181,7 +183,7 @@ flat-timing: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare.py
 	rm -f $(FLAT)/flat_*.log* $(FLAT)/views_*.log*
 	@status=0; \
 	$(foreach modes,func:func_aged shift:shift_aged,$(foreach mode,$(subst :, ,$(modes)),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,flat,$(mode),$(corner)) \
-	  $(call flat_session,views,$(mode),$(corner),VIEWS=$(CHAN_VIEWS)))) wait;) \
+	  $(call flat_session,views,$(mode),$(corner),VIEWS=$(CHECK_VIEWS)))) wait;) \
 	$(call flat_status,$(FLAT_LOGS)) \
 	cat $(FLAT_LOGS) | grep '^figure\|^path' > $(FLAT)/figures.txt; \
 	python3 scripts/flat_compare.py --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(FLAT)/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/compare.txt || status=1; \
@@ -193,7 +195,7 @@ flat-timing-bad: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare
 	mkdir -p $(FLAT)/wrong_rc
 	@status=0; \
 	$(call flat_session,wrong_rc,func_aged,slow,REPORT_DIR=$(FLAT)/wrong_rc CHAN_SPEF=$(call flat_spef,imc_chan,min)) \
-	$(call flat_session,wrong_rc_views,func_aged,slow,REPORT_DIR=$(FLAT)/wrong_rc VIEWS=$(CHAN_VIEWS)) wait; \
+	$(call flat_session,wrong_rc_views,func_aged,slow,REPORT_DIR=$(FLAT)/wrong_rc VIEWS=$(CHECK_VIEWS)) wait; \
 	$(call flat_status,$(FLAT)/wrong_rc_func_aged_slow.log $(FLAT)/wrong_rc_views_func_aged_slow.log) \
 	cat $(FLAT)/wrong_rc_func_aged_slow.log $(FLAT)/wrong_rc_views_func_aged_slow.log | grep '^figure\|^path' > $(FLAT)/wrong_rc_figures.txt; \
 	python3 scripts/flat_compare.py --modes func_aged --corners slow --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
@@ -204,7 +206,7 @@ measure: $(CHECK_LAYOUTS) scripts/measure.tcl
 	@mkdir -p $(CHECKS)/measure
 	@status=0; \
 	$(foreach level,imc_chan imc_top,$(foreach corner,slow fast, \
-	  LEVEL=$(level) OUT=$(call level_dir,$(level)) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=$(call level_stage,$(level)) ROUTED=$(CHECK_ROUTED) CORNER=$(corner) \
+	  LEVEL=$(level) OUT=$(call level_dir,$(level)) CHAN_VIEWS=$(CHECK_VIEWS) THREADS=$(THREADS) STAGE=$(call level_stage,$(level)) ROUTED=$(CHECK_ROUTED) CORNER=$(corner) \
 	  laypnr -exit scripts/measure.tcl > $(CHECKS)/measure/$(level)_$(corner).log 2>&1 || { tail -n 3 $(CHECKS)/measure/$(level)_$(corner).log; status=1; }; \
 	  sed -n '/^figure  /,$$p' $(CHECKS)/measure/$(level)_$(corner).log;)) \
 	exit $$status
@@ -214,6 +216,6 @@ measure: $(CHECK_LAYOUTS) scripts/measure.tcl
 measure-bad: $(TOP)/9_final.odb scripts/measure.tcl
 	mkdir -p $(CHECKS)/measure
 	awk '$$2 == "u_chan1" && $$3 == "imc_chan" { $$8 = $$8 - 25 * 1000 } { print }' $(TOP)/final.def > $(CHECKS)/measure/imc_top_moved.def
-	LEVEL=imc_top OUT=$(TOP) CHAN_VIEWS=$(CHAN_VIEWS) THREADS=$(THREADS) STAGE=9_final ROUTED=1 CORNER=slow LAYOUT=$(CHECKS)/measure/imc_top_moved.def \
+	LEVEL=imc_top OUT=$(TOP) CHAN_VIEWS=$(CHECK_VIEWS) THREADS=$(THREADS) STAGE=9_final ROUTED=1 CORNER=slow LAYOUT=$(CHECKS)/measure/imc_top_moved.def \
 	  laypnr -exit scripts/measure.tcl > $(CHECKS)/measure/imc_top_moved.log 2>&1; code=$$?; \
 	  grep 'channel\|Error' $(CHECKS)/measure/imc_top_moved.log; exit $$code

@@ -110,11 +110,11 @@ endef
 # the golden the patched synthesis, both without the scan outputs.
 define eq_eco_inputs
 rm -rf $(1) && mkdir -p $(1)/in
-LEVEL=imc_top OUT=$(2) THREADS=$(THREADS) CHAN_VIEWS=$(CHAN_VIEWS) STAGE=$(3) NETLIST=$(1)/in/net.v \
+LEVEL=imc_top OUT=$(2) THREADS=$(THREADS) CHAN_VIEWS=$(CHECK_VIEWS) STAGE=$(3) NETLIST=$(1)/in/net.v \
   laypnr -exit flow/eq_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
-CHAN_VIEWS=$(CHAN_VIEWS) SYNTH=$(4) NETLIST=$(1)/in/golden.v \
+CHAN_VIEWS=$(CHECK_VIEWS) SYNTH=$(4) NETLIST=$(1)/in/golden.v \
   laypnr -exit eco/eq_golden.tcl > $(1)/golden.log 2>&1 || { tail -20 $(1)/golden.log; exit 1; }
-cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIBS) $(CHAN_VIEWS)/imc_chan_slow.lib $(1)/in/
+cp $(EQ_STDCELL_LIB) $(EQ_SRAM_LIBS) $(CHECK_VIEWS)/imc_chan_slow.lib $(1)/in/
 endef
 
 # $(call eq_eco_run,FOLDER): register by register, with the partitions
