@@ -704,19 +704,21 @@ function-chan: bench-cases
 function-top: bench-cases
 	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
 
-# The FFT schedule check, the unit testbenches and the single-port
-# wrapper's bad run, the decision window testbench, the testbench with its
-# RTL probes and their bad run, the bad runs of the partition's protocol
-# checks, the trace of the pins against release 4.0 where the checkout holds
-# that commit, the sign-off function checks of both levels, the flow through
-# global placement of the partition, its equivalence with the RTL, the
-# register names, the floorplan check and early sign-off of both levels.
+# The FFT schedule check, the unit testbenches of the RTL and of the ECO's
+# patched copy, the single-port wrapper's bad runs, the decision window
+# testbench, the testbench with its RTL probes on the patched copy, the bad
+# runs of the probes and of the partition's protocol checks, the trace of the
+# pins against release 5.0 where the checkout holds that commit, the sign-off
+# function checks of both ECO levels, the flow through global placement of
+# the partition, its equivalence with the RTL, the register names, the
+# floorplan check, the partition's cone comparison with the patched RTL and
+# early sign-off of both release levels.
 ci:
-	$(MAKE) fft-schedule unit memory-turns-bad memory-stale-bad bench-window bench-probes bench-probes-bad bench-protocol-bad
+	$(MAKE) fft-schedule unit unit-eco memory-turns-bad memory-stale-bad bench-window bench-eco bench-probes-bad bench-protocol-bad
 	@if git cat-file -e $(TRACE_RELEASE)^{commit} 2>/dev/null; then $(MAKE) trace-release; \
 	else echo "CI: trace-release skipped, release commit $(TRACE_RELEASE) is not in this checkout (make signoff runs it)"; fi
-	$(MAKE) -j2 function-chan function-top
-	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
+	$(MAKE) -j2 function-eco-chan function-eco
+	$(MAKE) gplace-chan eq-chan register-names floorplan-check eco-cones-chan early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)

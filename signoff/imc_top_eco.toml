@@ -87,11 +87,12 @@ inc = ["rtl"]
 plusargs = ["+boundary=bus", "+boundary=between"]
 
 # A metal-only change of release 5.0: the same cells in the same places, fill
-# included, with wires and vias changed on Metal1 to Metal3 only.
+# included, with wires and vias changed on Metal1 to Metal3 only, so every
+# layer above is held.
 [frozen]
 start = "build/imc_top/final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 5.1 is built from release 5.0's spare cells by changing Metal1 to Metal3 and the vias between them"
 
 # Metal only: no cell may be added, removed, resized or moved.

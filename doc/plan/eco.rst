@@ -176,18 +176,22 @@ saturation.
      - end of cycle 17 (cycle 5 of slot k + 1)
      - end of cycle 17
 
-- Slot 7's round stage runs in phases 94, 95, 0 and 1 and its writes land
-  in phases 1 to 4 of the next frame. Its flag was loaded in phase 89 and
-  holds until the end of phase 5, so the skip reaches every one of them.
+- Slot 7's round stage runs in phases 94, 95, 0 and 1, and its writes land
+  in phases 1 to 4 of the next frame with one lane (95, 0, 1 and 2 with
+  two). Its flag was loaded at the end of phase 89 and holds until the end
+  of phase 5, so the skip reaches every one of them.
 - Every update of a slot follows that slot's own ``acc_done``: ops are
   decoded from the phase, the filter of a slot runs in cycles 0 to 3 and
   its update in cycles 8 to 11. After a clear or a reset the phase restarts
-  at 0 from ``frm_start``. A relock in mid-slot moves the phase, so the
-  update of the slot that was cut off is never issued, and the new slot
-  loads its own flag before its update.
+  at 0 from ``frm_start``. A relock in mid-slot moves the phase to 1. Update
+  ops that the cut slot had already issued drain through the round stage
+  within two cycles, with that slot's own flag, and the rest are never
+  issued. The new slot loads its flag in its cycle 5, before its own
+  update.
 - In a frame with ``frm_tap_clr``, with ``frm_en`` low, or in a slot whose
   delay-line set is not yet filled, the filter adds no product and the
-  error is the desired sample exactly, which cannot saturate. Such a slot
+  error is the 16-bit desired sample exactly, which the 16-bit error holds
+  without saturation. Such a slot
   is never skipped, and the tap clear still writes zeros.
 - In a frame that does not adapt ``mul_upd_en`` is low, so the flag changes
   nothing.
@@ -234,13 +238,23 @@ of one group beside it:
 
 The next-state nets are used because the flops' outputs of ``e_valid`` and
 ``sat`` reach Metal4 and Metal5, and a branch on such a net would reroute
-it whole. The spare flop hangs on the same clock leaf and reset net as
-``e_valid``, and it keeps its place in its scan chain, so the chains keep
-their lengths and every flop stays scannable. The partition uses 7 of its
+it whole. ``e_valid`` is high for one cycle in each slot, so ev is too. The
+spare flop was placed on the same clock leaf and reset net as ``e_valid``
+and stitched into its scan chain when release 5.0 was built, so no clock,
+reset or scan net is touched, the chains keep their lengths and every flop
+stays scannable. The added branch loads the next-state net of ``sat``, the
+end of the error path, so its setup is reported before and after the
+change. ``read_hold[0]`` loads only on ``read_step1``'s gated clock, when
+``read_addr`` holds the address of the read being answered, since
+``read_addr`` loads only on an accepted read and ``s_axi_arready`` stays low
+until the response has gone. The ID decode travels about 880 um on Metal2
+and Metal3 from the ``buf_2`` of group 2, within the top's logic column. The partition uses 7 of its
 368 spare cells and the top 3 of its 80.
 
-The stage ``10_spare`` connects the spares on release 5.0's ``9_final``
-database, removes the wires of the touched nets and routes them on Metal2
+The release 5.0 layouts that make rebuilds must match the fingerprints of
+the released GDS of both levels (``make start-check-chan``, ``make
+start-check``) before any ECO GDS is written. The stage ``10_spare``
+connects the spares on release 5.0's ``9_final`` database, removes the wires of the touched nets and routes them on Metal2
 and Metal3 (pin access on Metal1). Every other signal net is made special
 for the route, so the router treats its wires as fixed, and it checks
 afterwards that no other net's wire changed and that every shape that came
@@ -260,6 +274,9 @@ Checks
   level with release 5.0's and fail on any other mask.
 - ``make eq-eco-chan`` proves the ECO partition equal to the patched RTL,
   and ``make eq-eco`` the ECO top to the patched synthesis.
+- The locked testbench compares every output of every run with the patched
+  model's cases, so the skipped slots are checked bit by bit. The unit
+  testbench of the canceller covers the skip at one and two lanes.
 - ``make trace-release`` compares the pins and bus-readable registers of
   every testbench run against release 5.0 and allows only the differences
   listed above.
