@@ -167,6 +167,35 @@ $(POWER_DIR)/workload.vcd: $(POWER_DUMP_SOURCES) $(wildcard tests/cases/*.hex) |
 	@test -s $(POWER_DIR)/workload.end || { echo "no end time in $(POWER_DIR)/status.txt"; exit 1; }
 	@mv $@.part $@
 
+# RANDOM START STATE
+# $(call unreset_runs,FOLDER,START_BENCH,RUNS,SEEDS): every run in RUNS once
+# for each seed, with the second top that draws the start values of the flops
+# without reset. A run passes when the simulator exits 0, the draw is logged
+# and the testbench ends with BENCH PASS.
+define unreset_runs
+@mkdir -p $(1)
+@printf '%s\n' +define+FUNCTIONAL +incdir+rtl $(SIM_SOURCES) $(2) > $(1)/files.f
+@passed=0; failed=0; misses=""; \
+for run in $(3); do \
+  for seed in $(4); do \
+    log=$(1)/$$run-$$seed.log; \
+    poppy sim -f $(1)/files.f --top imc_tb --top unreset_start --seed $(SIM_SEED) --threads 1 --build-threads 2 \
+      --cache $(1)/cache +test=$$run +period_ns=$(PERIOD_NS) +unreset_seed=$$seed > $$log 2>&1; \
+    code=$$?; \
+    last=$$(grep -v "^- " $$log | tail -n 1); \
+    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && grep -q "^unreset start: .* flops drawn" $$log; then \
+      passed=$$((passed + 1)); verdict=pass; \
+    else \
+      failed=$$((failed + 1)); verdict=MISS; misses="$$misses $$run/$$seed"; \
+    fi; \
+    printf '%-10s seed %-2s %-4s exit %s  %s  %s\n' $$run $$seed $$verdict $$code "$$(grep -h ' outputs checked' $$log)" "$$last"; \
+  done; \
+done; \
+[ -z "$$misses" ] || echo "unreset start misses:$$misses"; \
+echo "unreset start: $$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
 # RELEASE TRACE
 # $(call trace_sim,FOLDER,RTL_FOLDER): every run in RUN with the trace top
 # beside the testbench, on the RTL in RTL_FOLDER. Each run leaves its trace
