@@ -623,6 +623,34 @@ bench-probes-bad: bench-cases
 	grep -m 3 -h "tap_clr .* at the partitions" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
 	! grep -q "BENCH PASS" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
 
+# RANDOM START STATE
+# Every flop of both synthesized netlists without a reset starts from a drawn
+# value, and each partition draws its own again when its reset falls. The
+# workload and both runs with a clk reset in mid-frame run with five seeds.
+UNRESET := build/verif/unreset
+UNRESET_RUNS := workload reset_clk reset_both
+UNRESET_SEEDS := 1 2 3 4 5
+UNRESET_START = python3 scripts/unreset_start.py --partition $(CHAN)/synth.v --top $(TOP)/synth.v
+
+.PHONY: unreset-start unreset-start-bad unreset-start-forced
+unreset-start: $(CHAN)/synth.v $(TOP)/synth.v scripts/unreset_start.py bench-cases
+	@mkdir -p $(UNRESET)
+	$(UNRESET_START) --list $(UNRESET)/registers.txt --bench $(UNRESET)/unreset_start.sv
+	$(call unreset_runs,$(UNRESET),$(UNRESET)/unreset_start.sv,$(UNRESET_RUNS),$(UNRESET_SEEDS))
+
+# Failing case: the first held sample of partition 0 forced to a constant,
+# which the analysis reads back and the pins show. The run must miss on the
+# testbench's data comparison.
+unreset-start-bad:
+	! $(MAKE) --no-print-directory unreset-start-forced
+	grep -m 1 " data mismatches" $(UNRESET)/forced/workload-1.log
+
+unreset-start-forced: $(CHAN)/synth.v $(TOP)/synth.v scripts/unreset_start.py bench-cases
+	@mkdir -p $(UNRESET)/forced
+	$(UNRESET_START) --list $(UNRESET)/forced/registers.txt --bench $(UNRESET)/forced/unreset_start.sv \
+	  --force "u_chan0.u_seq.g_held[0].data=32'h5a5a5a5a"
+	$(call unreset_runs,$(UNRESET)/forced,$(UNRESET)/forced/unreset_start.sv,workload,1)
+
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function: function-chan function-top

@@ -401,6 +401,152 @@ single-port wrapper's check (two operations in one cycle), and the
 partition's stream runs do not build, because their file list does not name
 the single-port wrapper.
 
+Random start state
+~~~~~~~~~~~~~~~~~~
+
+Flops without a reset power up at any value. The testbench starts them at
+unknown, and a four-state ``if`` takes an unknown condition as false, so a
+run from unknown can pass where a real start value would not. ``make
+unreset-start`` therefore runs the testbench with a second top that gives
+every flop without a reset a drawn value at time 0. Each partition draws its
+own flops again whenever its synchronized reset falls, so the resets in
+mid-frame start from drawn values too. The reset synchronizer stages are drawn
+at time 0 only, because a stage drawn high inside a reset would end that
+reset early.
+
+The flops are read from both synthesized netlists: every flop whose
+``RESET_B`` is tied high (``scripts/unreset_start.py``, which also writes the
+second top). The list therefore follows the RTL, and a register that loses its
+reset joins it at the next run. On the release 5.0 RTL the list holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 10 32
+
+   * - unit
+     - registers
+     - flops
+     - reset
+   * - ``u_seq``
+     - ``g_held[0..3].addr``, ``g_held[0..3].data``, the held samples of
+       ``u_mem_ana``
+     - 160
+     - none
+   * - ``u_afb``
+     - ``sample_q``
+     - 32
+     - none
+   * - ``u_sfb``
+     - ``sample_q``
+     - 32
+     - none
+   * - ``u_fft16``
+     - working set ``g_work[*].fwd_re_q``, ``fwd_im_q``, ``inv_re_q``,
+       ``inv_im_q`` (1,280); ``sum_*``, ``diff_*``, ``sum2_*``, ``trivial_*``,
+       ``drain_*`` (210); ``g_error_buffer[*].error_i_q``, ``error_q_q``
+       (128); ``spectrum_d_*``, ``spectrum_r_*`` (64); ``s2_quarter``,
+       ``s2_trivial``, ``s3_trivial``
+     - 1,685
+     - none
+   * - ``u_hbrot``
+     - ``prod_re``, ``prod_im``, ``prod_sum``
+     - 114
+     - none
+   * - ``u_nrg``
+     - ``tap_re``, ``tap_im``, ``square_re``, ``square_im``
+     - 96
+     - none
+   * - ``u_rst_sync``
+     - ``stage``
+     - 2
+     - none
+   * - partition
+     -
+     - 2,121 of 4,288
+     -
+   * - ``u_coef_bank``
+     - ``g_coef[*].g_byte[*].value``
+     - 768
+     - synchronous, ``bus_rst_n``
+   * - ``u_axil_regs``
+     - ``ctrl_run_q``, ``canc_en``, ``chirp_clr``, ``adapt_mode``, ``mu``,
+       ``ch_mask``, ``g_delta[*].value``, ``g_thr[*].value_on``,
+       ``value_off``, ``event_clear_toggle``, ``event_clear_mask``,
+       ``bus_live``
+     - 99
+     - synchronous, ``bus_rst_n``
+   * - ``u_frame_ctrl``
+     - ``drop_count``, ``empty_count``, ``chirp_count``, ``relock_count``,
+       ``events``, ``clearing``, ``locked``, ``ready``, ``clk_live``
+     - 64
+     - synchronous, ``rst_n``
+   * - ``u_ifd``
+     - ``adapt``
+     - 1
+     - synchronous, ``rst_n``
+   * - ``u_rst_sync_clk``, ``u_rst_sync_bus``
+     - ``stage``
+     - 4
+     - none
+   * - top
+     -
+     - 936 of 2,082
+     -
+
+Synthesis maps the inverse working set, the spectrum registers and
+``u_nrg``'s tap registers with a synchronous clear, which is the zero that
+their data inputs take outside a load. No reset reaches them. The
+canceller's holding registers of ``u_mem_ref`` and ``u_mem_tap`` reset on
+their asynchronous pins and are not in the list.
+
+Three runs of the testbench are repeated with five seeds each: the sustained
+workload and the two runs that assert ``rst_n`` in the middle of a frame and
+then run the stream again. In ``reset_clk`` the four resets in traffic fall
+in phases 71 to 74 of partition 0's frame and the ``test_mode`` reset in
+phase 80, and in ``reset_both`` in phases 73 and 75. Each of them therefore
+comes while ``g_held[3]`` holds a sample that is due in phase 85. The pins are
+compared with the model as in every run of the testbench. On the release 5.0
+RTL (commit e8ad8fd) every run passes, and the 15 runs take 44 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seeds
+     - result in each
+   * - ``workload``
+     - 1 to 5
+     - ``BENCH PASS``, 1,015 outputs checked
+   * - ``reset_clk``
+     - 1 to 5
+     - ``BENCH PASS``, 129 outputs checked
+   * - ``reset_both``
+     - 1 to 5
+     - ``BENCH PASS``, 77 outputs checked
+
+In the failing case (``unreset-start-bad``) ``u_chan0.u_seq.g_held[0].data``
+is forced to 0x5A5A5A5A for the whole ``workload`` run with seed 1. The
+analysis reads the forced word back from ``u_mem_ana``, and the run ends
+with ``BENCH FAIL``:
+
+.. code-block:: text
+
+   ERROR edge 1239: channel 0 of segment 0 slot 0 (rx edge 216, due 1240): expected f7e1 01a6, got 28cd 2cc9
+   4040 errors: 4040 data mismatches, 0 outputs off the latency
+
+Six of the twelve errors that the testbench prints name channels 1 to 3,
+off by one or two LSB. We take these to come through the adapt flag, since
+the interference detector sums the energy of all four channels. The target
+passes only when the run misses with data mismatches.
+
+Not covered:
+
+- The SRAM arrays start as the kit's models leave them. The wrapper's
+  written-since-clear check covers every read of a word that the clear left.
+- The top's flops are drawn at time 0 only, not again at later resets.
+- Only these three runs were repeated, on the RTL alone. The draws are
+  random, not every value.
+
 Equivalence
 ~~~~~~~~~~~
 

@@ -339,5 +339,8 @@ Checks
   4.0 (fc3ff16) at every edge of the twelve testbench runs, with no allowed
   difference. ``make trace-release-bad`` shows it failing.
 - The locked testbench and the four-state reset check, unchanged.
+- ``make unreset-start``: the workload and both runs with a reset in
+  mid-frame, from drawn start values of every flop without a reset, the held
+  samples of ``u_mem_ana`` included (the checks section, Random start state).
 - The equivalence proof of the partition's final netlist against its RTL, the
   floorplan checks and sign-off's goals on ``die_area_um2``.
