@@ -67,6 +67,43 @@ eq-chan-bad: build/imc_chan/$(EQ_STAGE).odb $(RTL) $(INCLUDES) flow/eq_netlist.t
 	sed -i '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(EQ_BAD)/in/net.v
 	$(call eq_run,$(EQ_BAD),imc_chan)
 
+# MUTANT AGAINST THE RTL
+# $(call eq_mutant,FOLDER,TOP,PATCH,FILES,CONSTANTS): the unit TOP of FILES as
+# the reference, and a copy of FILES with PATCH applied, synthesized, as the
+# netlist. They are compared from reset with every input free but CONSTANTS.
+# FOLDER/verdict reads equal, different or undecided, and only equal passes.
+define eq_mutant
+rm -rf $(1) && mkdir -p $(1)/in $(1)/mutant
+cp --parents $(4) $(1)/mutant/
+patch -s -p1 -d $(1)/mutant < $(3)
+cp $(EQ_STDCELL_LIB) $(1)/in/
+gatesyn ref --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) -I rtl --findings $(1)/in/findings.txt \
+  -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+gatesyn --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) --threads $(THREADS) --same-polarity -I $(1)/mutant/rtl \
+  -o $(1)/in/net.v $(addprefix $(1)/mutant/,$(4)) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: ['in/$(notdir $(EQ_STDCELL_LIB))']" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk']" \
+  "constants: {$(5)}" \
+  "reset: {rst_n: 0}" \
+  "reset_cycles: 2" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQ_BUDGET)" \
+  "report_json: report.json" > $(1)/job.yaml
+cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+  code=$$?; grep -h 'Verdict\|Found difference' eqcheck.log | cut -c1-240; \
+  case $$code in 0) verdict=equal ;; 1) verdict=different ;; *) verdict="undecided (exit $$code)" ;; esac; \
+  echo "$$verdict" > verdict; echo "mutant $(notdir $(3)) against the RTL: $$verdict"; test $$code -eq 0
+endef
+
 # FINAL NETLIST
 # The partition's final netlist against the RTL, with every compare point
 # proven. Sign-off's own comparison leaves some of the FFT's sums to random
