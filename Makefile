@@ -651,6 +651,39 @@ unreset-start-forced: $(CHAN)/synth.v $(TOP)/synth.v scripts/unreset_start.py be
 	  --force "u_chan0.u_seq.g_held[0].data=32'h5a5a5a5a"
 	$(call unreset_runs,$(UNRESET)/forced,$(UNRESET)/forced/unreset_start.sv,workload,1)
 
+# MUTANT PROOFS
+# The two mutants of release 5.0 that no run catches, each applied to a copy
+# of the RTL of the smallest unit that holds it and proved equal to it from
+# reset. Mutant 101 needs the partition's reset synchronizer and sequencer,
+# whose clear follows every reset, so it is proved in afb_reset_env.
+MUTANTS := build/checks/mutants
+MUTANT_FFT := rtl/fft16.v rtl/cg.v
+MUTANT_AFB := tests/mutants/afb_reset_env.v rtl/rst_sync.v rtl/rst_mux.v rtl/chan_seq.v rtl/afb.v rtl/cg.v
+
+.PHONY: eq-mutants eq-mutant-99 eq-mutant-101 eq-mutant-bad eq-mutant-position-1 eq-mutant-afb-alone
+eq-mutants: eq-mutant-99 eq-mutant-101
+
+eq-mutant-99: tests/mutants/fft16_bottom_position_0.patch $(MUTANT_FFT)
+	$(call eq_mutant,$(MUTANTS)/99,fft16,$<,$(MUTANT_FFT),scan_en: 0)
+
+eq-mutant-101: tests/mutants/afb_read_branch_no_reset.patch $(MUTANT_AFB)
+	$(call eq_mutant,$(MUTANTS)/101,afb_reset_env,$<,$(MUTANT_AFB),scan_en: 0$(comma) test_mode: 0)
+
+# Failing cases: mutant 99's change on position 1, which the forward pass
+# writes as a bottom result, and mutant 101 in afb alone, where the clear is
+# a free input. Both must end with a difference.
+eq-mutant-bad:
+	! $(MAKE) --no-print-directory eq-mutant-position-1
+	grep -qx different $(MUTANTS)/position_1/verdict
+	! $(MAKE) --no-print-directory eq-mutant-afb-alone
+	grep -qx different $(MUTANTS)/afb_alone/verdict
+
+eq-mutant-position-1: tests/mutants/fft16_bottom_position_1.patch $(MUTANT_FFT)
+	$(call eq_mutant,$(MUTANTS)/position_1,fft16,$<,$(MUTANT_FFT),scan_en: 0)
+
+eq-mutant-afb-alone: tests/mutants/afb_read_branch_no_reset.patch
+	$(call eq_mutant,$(MUTANTS)/afb_alone,afb,$<,rtl/afb.v rtl/cg.v,scan_en: 0)
+
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function: function-chan function-top

@@ -1376,8 +1376,9 @@ None of these six changes a port of the top:
   enable loads nothing, and the next read loads it again in its own step 1.
 
 Two survivors change no unit output, port or register, so no test can catch
-them. The argument below is the cycle-level one. We did not run a proof.
-Applied by hand, both leave every partition unit run passing.
+them. Both are proved equal to the RTL (``make eq-mutants``, below), and the
+table gives the cycle-level reason. Applied by hand, both leave every
+partition unit run passing.
 
 .. list-table::
    :header-rows: 1
@@ -1394,14 +1395,66 @@ Applied by hand, both leave every partition unit run passing.
        ``s1_valid`` is high. The stage 2 and stage 3 tags load only with
        their valid bits, so ``fwd_bottom`` of position 0 is never true in
        the RTL either. Run 34 drew the same change and proved it
-       equivalent. The stage 3 tags on the stage gate without their clear
-       probably keep the proof from ending within its minute.
+       equivalent. Sign-off's own proof of release 5.0 stopped at its limit
+       of eight frames without an answer.
    * - ``imc_top`` (101)
      - ``afb.v`` line 86, ``u_chan0``: ``read_branch`` without its reset
      - ``hold`` is high in reset and for the 128 edges of the clear that
        follows every release. It opens the read gate and loads 0 at the
        first edge after the release. Until then ``reading`` and ``rd_addr``
        are held by the reset, and no read can start before the lock.
+
+Each mutant's change is kept as a patch in ``tests/mutants/``, written from
+the change that sign-off's mutant list gives for it. ``make eq-mutant-99``
+and ``make eq-mutant-101`` apply it to a copy of the RTL, synthesize the
+copy, and prove the netlist equal to the unchanged RTL from a two-cycle
+reset. Every input is free but ``scan_en`` and ``test_mode``, which are held
+at 0, and every start value of the netlist's registers without reset must
+act as some start value of the RTL's. Synthesis proves its own steps from
+the copy that it read to the netlist, so the result holds for the mutated
+RTL.
+
+On the whole partition both proofs ran out of their 600 s with no answer,
+because the search found no relation between the registers. So each is
+proved on the smallest design that holds its reason:
+
+- Mutant 99 on ``fft16`` alone. The reason lies inside the unit, so the
+  proof holds whatever the unit's inputs do.
+- Mutant 101 on ``afb_reset_env`` (``tests/mutants/afb_reset_env.v``), which
+  connects the partition's reset synchronizer, ``chan_seq`` and ``afb`` as
+  ``imc_chan`` does and leaves every other input free. ``afb`` alone is not
+  equal, since its ``clear`` input is free there and a reset may end with
+  no clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design, change
+     - result on the release 5.0 RTL
+   * - ``eq-mutant-99``
+     - ``fft16``, ``fft16_bottom_position_0.patch``
+     - equal, 90 s, 325 compare points, 1,746 registers in the netlist
+   * - ``eq-mutant-101``
+     - ``afb_reset_env``, ``afb_read_branch_no_reset.patch``
+     - equal, below 1 s, 93 compare points
+   * - ``eq-mutant-bad``
+     - ``fft16`` with the same change on position 1
+     - different, first at ``mul_im[0]``
+   * - ``eq-mutant-bad``
+     - ``afb`` alone with mutant 101's change
+     - different, first at ``rd_addr[0]``
+
+The targets print one line for each proof, such as::
+
+   mutant fft16_bottom_position_0.patch against the RTL: equal
+   mutant afb_read_branch_no_reset.patch against the RTL: equal
+
+Only an answer of equal passes. An answer that is not reached within the
+budget fails the target as undecided. ``eq-mutant-bad`` passes only when both
+of its cases end with a difference. The proofs are not part of ``make ci``.
+Sign-off's mutant check still counts both mutants as survivors, since it
+judges mutants by its testbench runs alone.
 
 Against release 4.0 the list has changed as follows:
 
