@@ -571,14 +571,19 @@ leakage:
 	$(call leakage,imc_chan,$(LEAKAGE_BUILD),$(LEAKAGE)/imc_chan.rpt)
 	$(call leakage,imc_top,$(LEAKAGE_BUILD),$(LEAKAGE)/imc_top.rpt,PARTITION_REPORT=$(LEAKAGE)/imc_chan.rpt)
 
-# Failing cases: a build folder without databases, and the top with the
-# partition's report cut before its total. The target passes only when both
-# runs stop with their own message.
+# Failing cases: a build folder without databases, the top with the
+# partition's report cut before its total, a kit folder without the SRAM
+# Liberty, and classes that miss cells which the timer counts. The target
+# passes only when every run stops with its own message.
 leakage-bad: leakage
 	! $(MAKE) --no-print-directory leakage-missing
 	grep 'no database' $(LEAKAGE)/bad/missing.log
 	! $(MAKE) --no-print-directory leakage-cut
 	grep 'no total' $(LEAKAGE)/bad/imc_top.log
+	! $(MAKE) --no-print-directory leakage-no-liberty
+	grep 'no Liberty' $(LEAKAGE)/bad/no_liberty.log
+	! $(MAKE) --no-print-directory leakage-no-class
+	grep 'classes add to' $(LEAKAGE)/bad/no_class.log
 
 leakage-missing:
 	$(call leakage,imc_chan,$(LEAKAGE)/bad/empty,$(LEAKAGE)/bad/missing.rpt)
@@ -587,6 +592,16 @@ leakage-cut:
 	@mkdir -p $(LEAKAGE)/bad
 	grep -v '^leakage total:' $(LEAKAGE)/imc_chan.rpt > $(LEAKAGE)/bad/cut.rpt
 	$(call leakage,imc_top,$(LEAKAGE_BUILD),$(LEAKAGE)/bad/imc_top.rpt,PARTITION_REPORT=$(LEAKAGE)/bad/cut.rpt)
+
+# The partition with PDK_ROOT on an empty folder, so that its SRAMs find no
+# Liberty, and with the scan flop named as the partition master, so that the
+# timer counts the flops and no class holds them.
+.PHONY: leakage-no-liberty leakage-no-class
+leakage-no-liberty:
+	$(call leakage,imc_chan,$(LEAKAGE_BUILD),$(LEAKAGE)/bad/no_liberty.rpt,PDK_ROOT=$(LEAKAGE)/bad/no_kit)
+
+leakage-no-class:
+	$(call leakage,imc_chan,$(LEAKAGE_BUILD),$(LEAKAGE)/bad/no_class.rpt,PARTITION_MASTER=sg13g2_sdfrbpq_1)
 
 # CASES OF THE TESTBENCH
 # The testbench reads its cases from the folder where the release 2.1 copy

@@ -1,7 +1,8 @@
 source flow/common.tcl
 set database $::env(DATABASE)
 set report_file $::env(REPORT)
-set partition_master imc_chan
+# A hardened partition's master, whose instances count at its own report.
+set partition_master [expr {[info exists ::env(PARTITION_MASTER)] ? $::env(PARTITION_MASTER) : "imc_chan"}]
 
 # DATABASE
 if {![file exists $database]} { error "no database $database" }

@@ -965,9 +965,37 @@ state, and the timer weighs the states with its default probabilities, so
 the figure holds no activity of the workload. The script stops on a missing
 database or Liberty file, on a cell without a Liberty cell, when the classes
 do not add up to the timer's own total within 0.1%, and when the partition's
-report has no total line. ``make leakage-bad`` runs it after a good run on an
-empty build folder and on a partition report cut before its total, and
-passes only when both runs stop with their own message. On run 40's databases both levels take 1.5 s together.
+report has no total line. ``make leakage-bad`` runs it after a good run in
+four failing cases and passes only when each run stops with its own
+message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - message
+   * - ``leakage-missing``
+     - an empty build folder
+     - ``no database build/leakage/bad/empty/imc_chan/9_final.odb``
+   * - ``leakage-cut``
+     - the top with the partition's report cut before its total
+     - ``no total in build/leakage/bad/cut.rpt``
+   * - ``leakage-no-liberty``
+     - the partition with ``PDK_ROOT`` on an empty folder, so that the SRAM
+       Liberty files are missing
+     - ``no Liberty build/leakage/bad/no_kit/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib``
+   * - ``leakage-no-class``
+     - the partition with ``PARTITION_MASTER`` set to the scan flop
+       ``sg13g2_sdfrbpq_1``, so that the flops fall in no class while the
+       timer still counts them
+     - ``classes add to 26.050 uW, the level reports 38.516 uW``
+
+All four stopped as listed on the release 5.0 layouts of run 46, read
+through ``LEAKAGE_BUILD``, where the good run reads 38.516 uW for the
+partition and 167.304 uW for the block. ``PARTITION_MASTER`` names the
+master that the top counts at its own report, ``imc_chan`` unless set. On
+run 40's databases both levels take 1.5 s together.
 OpenROAD, reading the partition's final DEF with the same Liberty, gave
 36.670 uW against the layout tool's 36.386 uW. The SRAMs read the same in
 both, so the 0.8% lies in the states that each timer assumes for the
