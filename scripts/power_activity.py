@@ -201,6 +201,8 @@ def port_label(port):
 # NETLIST
 INSTANCE = re.compile(r"^  ([A-Za-z_]\w*) +(\\\S+|[A-Za-z_]\w*) *\((.*?)\);", re.M | re.S)
 CELL_LINE = re.compile(r"^  (sg13g2_\w+|RM_\w+) ", re.M)
+SINGLE_PORT = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+TWO_PORT = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]*)\s*\)")
 
 
@@ -216,6 +218,7 @@ def read_netlist(level, path):
     cells = 0
     flops = []
     gates = {}
+    srams = {}
     for match in INSTANCE.finditer(text):
         cell, name, body = match.groups()
         if not (cell.startswith("sg13g2_") or cell.startswith("RM_")):
@@ -223,7 +226,9 @@ def read_netlist(level, path):
         cells += 1
         pins = {pin: net.strip().lstrip("\\") for pin, net in PIN.findall(body)}
         name = name.lstrip("\\")
-        if "lgcp" in cell:
+        if cell.startswith("RM_"):
+            srams[name] = cell
+        elif "lgcp" in cell:
             if not name.endswith(".u_gate"):
                 raise InputError(f"{path}: clock gate {name} is not inside the cg wrapper")
             if "GCLK" not in pins or "CLK" not in pins:
@@ -253,7 +258,21 @@ def read_netlist(level, path):
         else:
             raise InputError(f"{path}: register {flop['name']} is clocked by {flop['net']}, "
                              "neither a clock port nor a clock gate")
-    return flops, list(gates.values())
+    return flops, list(gates.values()), srams
+
+
+# The SRAM rows are written for one MAC lane. Two lanes keep the two-port
+# macros under other names and need the two-port rows of release 4.0, which
+# these tables no longer have.
+def check_one_lane(path, srams):
+    expected = {}
+    for port in memory_ports():
+        expected[f"{port['memory']}.u_sram"] = SINGLE_PORT if port.get("requesters") else TWO_PORT
+    wrong = [f"{name} ({srams.get(name, 'missing')})" for name in sorted(expected) if srams.get(name) != expected[name]]
+    wrong += [f"{name} ({srams[name]})" for name in sorted(srams) if name not in expected]
+    if wrong:
+        raise InputError(f"{path}: the SRAMs are not those of one MAC lane: {', '.join(wrong)}. "
+                         "The tables cover NLMS_LANES = 1 only")
 
 
 # VCD
@@ -516,7 +535,9 @@ def build_report(arguments):
     flops = []
     gates = []
     for level, path in (("imc_chan", arguments.partition), ("imc_top", arguments.top)):
-        level_flops, level_gates = read_netlist(level, path)
+        level_flops, level_gates, srams = read_netlist(level, path)
+        if level == "imc_chan":
+            check_one_lane(path, srams)
         flops += level_flops
         gates += level_gates
 

@@ -694,7 +694,25 @@ edges at which its enable was high, and on a single-port macro whose
 ``MEN``, writes or reads differ in any cycle from those that the wrapper's
 select gives from its requesters' and the clear's inputs. In its failing case
 (``power-activity-bad``) the dump is cut after half of its lines, and the
-script stops at the end check. The single-port select check has no failing
+script stops at the end check.
+
+The SRAM rows and the canceller's landing conditions are those of one MAC
+lane. With ``NLMS_LANES`` = 2 the partition keeps two-port macros for the
+delay lines and taps, under ``two_lanes`` instead of ``one_lane``, and the
+script does not cover it. Before it reads the dump, the script therefore
+requires the partition netlist's SRAMs to be the four of one lane
+(single-port for ``u_mem_ana``,
+``one_lane.u_mem_ref`` and ``one_lane.u_mem_tap``, two-port for
+``u_mem_syn``). ``power-activity-lanes-bad`` synthesizes a copy of the RTL
+with ``NLMS_LANES`` = 2 (48,134 cells, 4,960 registers, 20 s with the
+synthesis) and passes only when the script stops on it with::
+
+   the SRAMs are not those of one MAC lane: one_lane.u_mem_ref.u_sram
+   (missing), one_lane.u_mem_tap.u_sram (missing), two_lanes.u_mem_ref.u_sram
+   (RM_IHPSG13_2P_256x32_c2_bm_bist), two_lanes.u_mem_tap.u_sram
+   (RM_IHPSG13_2P_256x32_c2_bm_bist). The tables cover NLMS_LANES = 1 only
+
+On the release 5.0 RTL ``make power-activity`` still passes with the check. The single-port select check has no failing
 case of its own in the Makefile; a one-off run of the script with
 ``one_lane.u_mem_ref``'s requesters read from ``one_lane.u_mem_tap``'s wrapper
 stopped on it (``MEN`` differing in 8,863 cycles).
