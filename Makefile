@@ -331,6 +331,23 @@ power-activity-bad: $(POWER_DIR)/workload.vcd $(CHAN)/synth.v $(TOP)/synth.v
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > build/checks/power/workload_cut.vcd
 	$(POWER_ACTIVITY) --vcd build/checks/power/workload_cut.vcd --out build/checks/power/activity_cut.txt
 
+# Failing case: the partition synthesized from a copy of the RTL with two MAC
+# lanes, whose canceller memories stay two-port. The script must stop on its
+# lane check, before it reads the dump.
+POWER_LANES := build/checks/power/two_lanes
+
+.PHONY: power-activity-lanes-bad
+power-activity-lanes-bad: $(POWER_DIR)/workload.vcd $(TOP)/synth.v scripts/power_activity.py
+	rm -rf $(POWER_LANES) && mkdir -p $(POWER_LANES)/rtl
+	cp $(RTL) $(INCLUDES) $(POWER_LANES)/rtl/
+	sed -i 's/^\(  parameter NLMS_LANES = \)1$$/\12/' $(POWER_LANES)/rtl/imc_chan.v
+	grep -q '^  parameter NLMS_LANES = 2$$' $(POWER_LANES)/rtl/imc_chan.v
+	$(call synthesize_into,imc_chan,,$(POWER_LANES)/synth,$(addprefix $(POWER_LANES)/,$(RTL)))
+	! python3 scripts/power_activity.py --partition $(POWER_LANES)/synth/synth.v --top $(TOP)/synth.v \
+	  --period-ns $(PERIOD_NS) --end-ps $$(cat $(POWER_DIR)/workload.end) --vcd $< \
+	  --out $(POWER_LANES)/activity.txt 2> $(POWER_LANES)/activity.log
+	grep "not those of one MAC lane" $(POWER_LANES)/activity.log
+
 # RELEASE TRACE
 # Every testbench run on the release's RTL and on the current one, each with
 # the trace top beside the testbench, compared at every clk and bus_clk edge
@@ -641,14 +658,19 @@ leakage:
 	$(call leakage,imc_chan,$(LEAKAGE_BUILD),$(LEAKAGE)/imc_chan.rpt)
 	$(call leakage,imc_top,$(LEAKAGE_BUILD),$(LEAKAGE)/imc_top.rpt,PARTITION_REPORT=$(LEAKAGE)/imc_chan.rpt)
 
-# Failing cases: a build folder without databases, and the top with the
-# partition's report cut before its total. The target passes only when both
-# runs stop with their own message.
+# Failing cases: a build folder without databases, the top with the
+# partition's report cut before its total, a kit folder without the SRAM
+# Liberty, and classes that miss cells which the timer counts. The target
+# passes only when every run stops with its own message.
 leakage-bad: leakage
 	! $(MAKE) --no-print-directory leakage-missing
 	grep 'no database' $(LEAKAGE)/bad/missing.log
 	! $(MAKE) --no-print-directory leakage-cut
 	grep 'no total' $(LEAKAGE)/bad/imc_top.log
+	! $(MAKE) --no-print-directory leakage-no-liberty
+	grep 'no Liberty' $(LEAKAGE)/bad/no_liberty.log
+	! $(MAKE) --no-print-directory leakage-no-class
+	grep 'classes add to' $(LEAKAGE)/bad/no_class.log
 
 leakage-missing:
 	$(call leakage,imc_chan,$(LEAKAGE)/bad/empty,$(LEAKAGE)/bad/missing.rpt)
@@ -657,6 +679,16 @@ leakage-cut:
 	@mkdir -p $(LEAKAGE)/bad
 	grep -v '^leakage total:' $(LEAKAGE)/imc_chan.rpt > $(LEAKAGE)/bad/cut.rpt
 	$(call leakage,imc_top,$(LEAKAGE_BUILD),$(LEAKAGE)/bad/imc_top.rpt,PARTITION_REPORT=$(LEAKAGE)/bad/cut.rpt)
+
+# The partition with PDK_ROOT on an empty folder, so that its SRAMs find no
+# Liberty, and with the scan flop named as the partition master, so that the
+# timer counts the flops and no class holds them.
+.PHONY: leakage-no-liberty leakage-no-class
+leakage-no-liberty:
+	$(call leakage,imc_chan,$(LEAKAGE_BUILD),$(LEAKAGE)/bad/no_liberty.rpt,PDK_ROOT=$(LEAKAGE)/bad/no_kit)
+
+leakage-no-class:
+	$(call leakage,imc_chan,$(LEAKAGE_BUILD),$(LEAKAGE)/bad/no_class.rpt,PARTITION_MASTER=sg13g2_sdfrbpq_1)
 
 # CASES OF THE TESTBENCH
 # The testbench reads its cases from the folder where the release 2.1 copy
@@ -695,6 +727,67 @@ bench-probes-bad: bench-cases
 	  SIM_RTL="$(filter-out rtl/imc_top.v,$(RTL)) $(PROBES_BAD)/imc_top.v"
 	grep -m 3 -h "tap_clr .* at the partitions" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
 	! grep -q "BENCH PASS" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
+
+# RANDOM START STATE
+# Every flop of both synthesized netlists without a reset starts from a drawn
+# value, and each partition draws its own again when its reset falls. The
+# workload and both runs with a clk reset in mid-frame run with five seeds.
+UNRESET := build/verif/unreset
+UNRESET_RUNS := workload reset_clk reset_both
+UNRESET_SEEDS := 1 2 3 4 5
+UNRESET_START = python3 scripts/unreset_start.py --partition $(CHAN)/synth.v --top $(TOP)/synth.v
+
+.PHONY: unreset-start unreset-start-bad unreset-start-forced
+unreset-start: $(CHAN)/synth.v $(TOP)/synth.v scripts/unreset_start.py bench-cases
+	@mkdir -p $(UNRESET)
+	$(UNRESET_START) --list $(UNRESET)/registers.txt --bench $(UNRESET)/unreset_start.sv
+	$(call unreset_runs,$(UNRESET),$(UNRESET)/unreset_start.sv,$(UNRESET_RUNS),$(UNRESET_SEEDS))
+
+# Failing case: the first held sample of partition 0 forced to a constant,
+# which the analysis reads back and the pins show. The run must miss on the
+# testbench's data comparison.
+unreset-start-bad:
+	! $(MAKE) --no-print-directory unreset-start-forced
+	grep -m 1 " data mismatches" $(UNRESET)/forced/workload-1.log
+
+unreset-start-forced: $(CHAN)/synth.v $(TOP)/synth.v scripts/unreset_start.py bench-cases
+	@mkdir -p $(UNRESET)/forced
+	$(UNRESET_START) --list $(UNRESET)/forced/registers.txt --bench $(UNRESET)/forced/unreset_start.sv \
+	  --force "u_chan0.u_seq.g_held[0].data=32'h5a5a5a5a"
+	$(call unreset_runs,$(UNRESET)/forced,$(UNRESET)/forced/unreset_start.sv,workload,1)
+
+# MUTANT PROOFS
+# The two mutants of release 5.0 that no run catches, each applied to a copy
+# of the RTL of the smallest unit that holds it and proved equal to it from
+# reset. Mutant 101 needs the partition's reset synchronizer and sequencer,
+# whose clear follows every reset, so it is proved in afb_reset_env.
+MUTANTS := build/checks/mutants
+MUTANT_FFT := rtl/fft16.v rtl/cg.v
+MUTANT_AFB := tests/mutants/afb_reset_env.v rtl/rst_sync.v rtl/rst_mux.v rtl/chan_seq.v rtl/afb.v rtl/cg.v
+
+.PHONY: eq-mutants eq-mutant-99 eq-mutant-101 eq-mutant-bad eq-mutant-position-1 eq-mutant-afb-alone
+eq-mutants: eq-mutant-99 eq-mutant-101
+
+eq-mutant-99: tests/mutants/fft16_bottom_position_0.patch $(MUTANT_FFT)
+	$(call eq_mutant,$(MUTANTS)/99,fft16,$<,$(MUTANT_FFT),scan_en: 0)
+
+eq-mutant-101: tests/mutants/afb_read_branch_no_reset.patch $(MUTANT_AFB)
+	$(call eq_mutant,$(MUTANTS)/101,afb_reset_env,$<,$(MUTANT_AFB),scan_en: 0$(comma) test_mode: 0)
+
+# Failing cases: mutant 99's change on position 1, which the forward pass
+# writes as a bottom result, and mutant 101 in afb alone, where the clear is
+# a free input. Both must end with a difference.
+eq-mutant-bad:
+	! $(MAKE) --no-print-directory eq-mutant-position-1
+	grep -qx different $(MUTANTS)/position_1/verdict
+	! $(MAKE) --no-print-directory eq-mutant-afb-alone
+	grep -qx different $(MUTANTS)/afb_alone/verdict
+
+eq-mutant-position-1: tests/mutants/fft16_bottom_position_1.patch $(MUTANT_FFT)
+	$(call eq_mutant,$(MUTANTS)/position_1,fft16,$<,$(MUTANT_FFT),scan_en: 0)
+
+eq-mutant-afb-alone: tests/mutants/afb_read_branch_no_reset.patch
+	$(call eq_mutant,$(MUTANTS)/afb_alone,afb,$<,rtl/afb.v rtl/cg.v,scan_en: 0)
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants

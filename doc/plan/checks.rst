@@ -401,6 +401,152 @@ single-port wrapper's check (two operations in one cycle), and the
 partition's stream runs do not build, because their file list does not name
 the single-port wrapper.
 
+Random start state
+~~~~~~~~~~~~~~~~~~
+
+Flops without a reset power up at any value. The testbench starts them at
+unknown, and a four-state ``if`` takes an unknown condition as false, so a
+run from unknown can pass where a real start value would not. ``make
+unreset-start`` therefore runs the testbench with a second top that gives
+every flop without a reset a drawn value at time 0. Each partition draws its
+own flops again whenever its synchronized reset falls, so the resets in
+mid-frame start from drawn values too. The reset synchronizer stages are drawn
+at time 0 only, because a stage drawn high inside a reset would end that
+reset early.
+
+The flops are read from both synthesized netlists: every flop whose
+``RESET_B`` is tied high (``scripts/unreset_start.py``, which also writes the
+second top). The list therefore follows the RTL, and a register that loses its
+reset joins it at the next run. On the release 5.0 RTL the list holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 10 32
+
+   * - unit
+     - registers
+     - flops
+     - reset
+   * - ``u_seq``
+     - ``g_held[0..3].addr``, ``g_held[0..3].data``, the held samples of
+       ``u_mem_ana``
+     - 160
+     - none
+   * - ``u_afb``
+     - ``sample_q``
+     - 32
+     - none
+   * - ``u_sfb``
+     - ``sample_q``
+     - 32
+     - none
+   * - ``u_fft16``
+     - working set ``g_work[*].fwd_re_q``, ``fwd_im_q``, ``inv_re_q``,
+       ``inv_im_q`` (1,280); ``sum_*``, ``diff_*``, ``sum2_*``, ``trivial_*``,
+       ``drain_*`` (210); ``g_error_buffer[*].error_i_q``, ``error_q_q``
+       (128); ``spectrum_d_*``, ``spectrum_r_*`` (64); ``s2_quarter``,
+       ``s2_trivial``, ``s3_trivial``
+     - 1,685
+     - none
+   * - ``u_hbrot``
+     - ``prod_re``, ``prod_im``, ``prod_sum``
+     - 114
+     - none
+   * - ``u_nrg``
+     - ``tap_re``, ``tap_im``, ``square_re``, ``square_im``
+     - 96
+     - none
+   * - ``u_rst_sync``
+     - ``stage``
+     - 2
+     - none
+   * - partition
+     -
+     - 2,121 of 4,288
+     -
+   * - ``u_coef_bank``
+     - ``g_coef[*].g_byte[*].value``
+     - 768
+     - synchronous, ``bus_rst_n``
+   * - ``u_axil_regs``
+     - ``ctrl_run_q``, ``canc_en``, ``chirp_clr``, ``adapt_mode``, ``mu``,
+       ``ch_mask``, ``g_delta[*].value``, ``g_thr[*].value_on``,
+       ``value_off``, ``event_clear_toggle``, ``event_clear_mask``,
+       ``bus_live``
+     - 99
+     - synchronous, ``bus_rst_n``
+   * - ``u_frame_ctrl``
+     - ``drop_count``, ``empty_count``, ``chirp_count``, ``relock_count``,
+       ``events``, ``clearing``, ``locked``, ``ready``, ``clk_live``
+     - 64
+     - synchronous, ``rst_n``
+   * - ``u_ifd``
+     - ``adapt``
+     - 1
+     - synchronous, ``rst_n``
+   * - ``u_rst_sync_clk``, ``u_rst_sync_bus``
+     - ``stage``
+     - 4
+     - none
+   * - top
+     -
+     - 936 of 2,082
+     -
+
+Synthesis maps the inverse working set, the spectrum registers and
+``u_nrg``'s tap registers with a synchronous clear, which is the zero that
+their data inputs take outside a load. No reset reaches them. The
+canceller's holding registers of ``u_mem_ref`` and ``u_mem_tap`` reset on
+their asynchronous pins and are not in the list.
+
+Three runs of the testbench are repeated with five seeds each: the sustained
+workload and the two runs that assert ``rst_n`` in the middle of a frame and
+then run the stream again. In ``reset_clk`` the four resets in traffic fall
+in phases 71 to 74 of partition 0's frame and the ``test_mode`` reset in
+phase 80, and in ``reset_both`` in phases 73 and 75. Each of them therefore
+comes while ``g_held[3]`` holds a sample that is due in phase 85. The pins are
+compared with the model as in every run of the testbench. On the release 5.0
+RTL (commit e8ad8fd) every run passes, and the 15 runs take 44 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - seeds
+     - result in each
+   * - ``workload``
+     - 1 to 5
+     - ``BENCH PASS``, 1,015 outputs checked
+   * - ``reset_clk``
+     - 1 to 5
+     - ``BENCH PASS``, 129 outputs checked
+   * - ``reset_both``
+     - 1 to 5
+     - ``BENCH PASS``, 77 outputs checked
+
+In the failing case (``unreset-start-bad``) ``u_chan0.u_seq.g_held[0].data``
+is forced to 0x5A5A5A5A for the whole ``workload`` run with seed 1. The
+analysis reads the forced word back from ``u_mem_ana``, and the run ends
+with ``BENCH FAIL``:
+
+.. code-block:: text
+
+   ERROR edge 1239: channel 0 of segment 0 slot 0 (rx edge 216, due 1240): expected f7e1 01a6, got 28cd 2cc9
+   4040 errors: 4040 data mismatches, 0 outputs off the latency
+
+Six of the twelve errors that the testbench prints name channels 1 to 3,
+off by one or two LSB. We take these to come through the adapt flag, since
+the interference detector sums the energy of all four channels. The target
+passes only when the run misses with data mismatches.
+
+Not covered:
+
+- The SRAM arrays start as the kit's models leave them. The wrapper's
+  written-since-clear check covers every read of a word that the clear left.
+- The top's flops are drawn at time 0 only, not again at later resets.
+- Only these three runs were repeated, on the RTL alone. The draws are
+  random, not every value.
+
 Equivalence
 ~~~~~~~~~~~
 
@@ -548,7 +694,25 @@ edges at which its enable was high, and on a single-port macro whose
 ``MEN``, writes or reads differ in any cycle from those that the wrapper's
 select gives from its requesters' and the clear's inputs. In its failing case
 (``power-activity-bad``) the dump is cut after half of its lines, and the
-script stops at the end check. The single-port select check has no failing
+script stops at the end check.
+
+The SRAM rows and the canceller's landing conditions are those of one MAC
+lane. With ``NLMS_LANES`` = 2 the partition keeps two-port macros for the
+delay lines and taps, under ``two_lanes`` instead of ``one_lane``, and the
+script does not cover it. Before it reads the dump, the script therefore
+requires the partition netlist's SRAMs to be the four of one lane
+(single-port for ``u_mem_ana``,
+``one_lane.u_mem_ref`` and ``one_lane.u_mem_tap``, two-port for
+``u_mem_syn``). ``power-activity-lanes-bad`` synthesizes a copy of the RTL
+with ``NLMS_LANES`` = 2 (48,134 cells, 4,960 registers, 20 s with the
+synthesis) and passes only when the script stops on it with::
+
+   the SRAMs are not those of one MAC lane: one_lane.u_mem_ref.u_sram
+   (missing), one_lane.u_mem_tap.u_sram (missing), two_lanes.u_mem_ref.u_sram
+   (RM_IHPSG13_2P_256x32_c2_bm_bist), two_lanes.u_mem_tap.u_sram
+   (RM_IHPSG13_2P_256x32_c2_bm_bist). The tables cover NLMS_LANES = 1 only
+
+On the release 5.0 RTL ``make power-activity`` still passes with the check. The single-port select check has no failing
 case of its own in the Makefile; a one-off run of the script with
 ``one_lane.u_mem_ref``'s requesters read from ``one_lane.u_mem_tap``'s wrapper
 stopped on it (``MEN`` differing in 8,863 cycles).
@@ -819,9 +983,37 @@ state, and the timer weighs the states with its default probabilities, so
 the figure holds no activity of the workload. The script stops on a missing
 database or Liberty file, on a cell without a Liberty cell, when the classes
 do not add up to the timer's own total within 0.1%, and when the partition's
-report has no total line. ``make leakage-bad`` runs it after a good run on an
-empty build folder and on a partition report cut before its total, and
-passes only when both runs stop with their own message. On run 40's databases both levels take 1.5 s together.
+report has no total line. ``make leakage-bad`` runs it after a good run in
+four failing cases and passes only when each run stops with its own
+message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - message
+   * - ``leakage-missing``
+     - an empty build folder
+     - ``no database build/leakage/bad/empty/imc_chan/9_final.odb``
+   * - ``leakage-cut``
+     - the top with the partition's report cut before its total
+     - ``no total in build/leakage/bad/cut.rpt``
+   * - ``leakage-no-liberty``
+     - the partition with ``PDK_ROOT`` on an empty folder, so that the SRAM
+       Liberty files are missing
+     - ``no Liberty build/leakage/bad/no_kit/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib``
+   * - ``leakage-no-class``
+     - the partition with ``PARTITION_MASTER`` set to the scan flop
+       ``sg13g2_sdfrbpq_1``, so that the flops fall in no class while the
+       timer still counts them
+     - ``classes add to 26.050 uW, the level reports 38.516 uW``
+
+All four stopped as listed on the release 5.0 layouts of run 46, read
+through ``LEAKAGE_BUILD``, where the good run reads 38.516 uW for the
+partition and 167.304 uW for the block. ``PARTITION_MASTER`` names the
+master that the top counts at its own report, ``imc_chan`` unless set. On
+run 40's databases both levels take 1.5 s together.
 OpenROAD, reading the partition's final DEF with the same Liberty, gave
 36.670 uW against the layout tool's 36.386 uW. The SRAMs read the same in
 both, so the 0.8% lies in the states that each timer assumes for the
@@ -1230,8 +1422,9 @@ None of these six changes a port of the top:
   enable loads nothing, and the next read loads it again in its own step 1.
 
 Two survivors change no unit output, port or register, so no test can catch
-them. The argument below is the cycle-level one. We did not run a proof.
-Applied by hand, both leave every partition unit run passing.
+them. Both are proved equal to the RTL (``make eq-mutants``, below), and the
+table gives the cycle-level reason. Applied by hand, both leave every
+partition unit run passing.
 
 .. list-table::
    :header-rows: 1
@@ -1248,14 +1441,66 @@ Applied by hand, both leave every partition unit run passing.
        ``s1_valid`` is high. The stage 2 and stage 3 tags load only with
        their valid bits, so ``fwd_bottom`` of position 0 is never true in
        the RTL either. Run 34 drew the same change and proved it
-       equivalent. The stage 3 tags on the stage gate without their clear
-       probably keep the proof from ending within its minute.
+       equivalent. Sign-off's own proof of release 5.0 stopped at its limit
+       of eight frames without an answer.
    * - ``imc_top`` (101)
      - ``afb.v`` line 86, ``u_chan0``: ``read_branch`` without its reset
      - ``hold`` is high in reset and for the 128 edges of the clear that
        follows every release. It opens the read gate and loads 0 at the
        first edge after the release. Until then ``reading`` and ``rd_addr``
        are held by the reset, and no read can start before the lock.
+
+Each mutant's change is kept as a patch in ``tests/mutants/``, written from
+the change that sign-off's mutant list gives for it. ``make eq-mutant-99``
+and ``make eq-mutant-101`` apply it to a copy of the RTL, synthesize the
+copy, and prove the netlist equal to the unchanged RTL from a two-cycle
+reset. Every input is free but ``scan_en`` and ``test_mode``, which are held
+at 0, and every start value of the netlist's registers without reset must
+act as some start value of the RTL's. Synthesis proves its own steps from
+the copy that it read to the netlist, so the result holds for the mutated
+RTL.
+
+On the whole partition both proofs ran out of their 600 s with no answer,
+because the search found no relation between the registers. So each is
+proved on the smallest design that holds its reason:
+
+- Mutant 99 on ``fft16`` alone. The reason lies inside the unit, so the
+  proof holds whatever the unit's inputs do.
+- Mutant 101 on ``afb_reset_env`` (``tests/mutants/afb_reset_env.v``), which
+  connects the partition's reset synchronizer, ``chan_seq`` and ``afb`` as
+  ``imc_chan`` does and leaves every other input free. ``afb`` alone is not
+  equal, since its ``clear`` input is free there and a reset may end with
+  no clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - design, change
+     - result on the release 5.0 RTL
+   * - ``eq-mutant-99``
+     - ``fft16``, ``fft16_bottom_position_0.patch``
+     - equal, 90 s, 325 compare points, 1,746 registers in the netlist
+   * - ``eq-mutant-101``
+     - ``afb_reset_env``, ``afb_read_branch_no_reset.patch``
+     - equal, below 1 s, 93 compare points
+   * - ``eq-mutant-bad``
+     - ``fft16`` with the same change on position 1
+     - different, first at ``mul_im[0]``
+   * - ``eq-mutant-bad``
+     - ``afb`` alone with mutant 101's change
+     - different, first at ``rd_addr[0]``
+
+The targets print one line for each proof, such as::
+
+   mutant fft16_bottom_position_0.patch against the RTL: equal
+   mutant afb_read_branch_no_reset.patch against the RTL: equal
+
+Only an answer of equal passes. An answer that is not reached within the
+budget fails the target as undecided. ``eq-mutant-bad`` passes only when both
+of its cases end with a difference. The proofs are not part of ``make ci``.
+Sign-off's mutant check still counts both mutants as survivors, since it
+judges mutants by its testbench runs alone.
 
 Against release 4.0 the list has changed as follows:
 
