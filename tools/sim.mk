@@ -168,16 +168,16 @@ $(POWER_DIR)/workload.vcd: $(POWER_DUMP_SOURCES) $(wildcard tests/cases/*.hex) |
 	@mv $@.part $@
 
 # RELEASE TRACE
-# $(call trace_sim,FOLDER,RTL_FOLDER): every run in RUN with the trace top
-# beside the testbench, on the RTL in RTL_FOLDER. Each run leaves its trace
-# (RUN.txt), its log and RUN.end, which holds the exit code and the last line
-# of the testbench.
+# $(call trace_sim,FOLDER,RTL_FOLDER,BENCH): every run in RUN with the trace
+# top beside the testbench (BENCH, default SIM_BENCH), on the RTL in
+# RTL_FOLDER. Each run leaves its trace (RUN.txt), its log and RUN.end, which
+# holds the exit code and the last line of the testbench.
 TRACE_TOP := tests/trace/release_trace.sv
 
 define trace_sim
 rm -rf $(1); \
 mkdir -p $(1); \
-printf '%s\n' +define+FUNCTIONAL +incdir+$(2) $(SIM_MODELS) $$(ls $(2)/*.v) $(SIM_BENCH) $(TRACE_TOP) > $(1)/files.f; \
+printf '%s\n' +define+FUNCTIONAL +incdir+$(2) $(SIM_MODELS) $$(ls $(2)/*.v) $(or $(3),$(SIM_BENCH)) $(TRACE_TOP) > $(1)/files.f; \
 for run in $(RUN); do \
   poppy sim -f $(1)/files.f --top imc_tb --top release_trace --seed $(SIM_SEED) --threads 1 --build-threads 1 \
     --cache $(1)/cache +test=$$run +period_ns=$(PERIOD_NS) +trace=$(1)/$$run.txt > $(1)/$$run.log 2>&1; \
