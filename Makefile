@@ -301,9 +301,24 @@ power-activity-bad: $(POWER_DIR)/workload.vcd $(CHAN)/synth.v $(TOP)/synth.v
 # the trace top beside the testbench, compared at every clk and bus_clk edge
 # from the release of both resets to the end of the run.
 TRACE := build/trace
+TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" --allow $(TRACE_ALLOWED)
+
+# An open ECO is traced against release 5.0, which it changes: the patched
+# copy's RTL with the copy's testbench, on the copy's cases. Without one the
+# current RTL is traced against release 4.0 on the committed cases.
+ifeq ($(strip $(ECO_PATCH)),)
 TRACE_RELEASE := fc3ff16
 TRACE_ALLOWED := tests/trace/allowed_differences.txt
-TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" --allow $(TRACE_ALLOWED)
+TRACE_RTL := rtl
+TRACE_BENCH := $(SIM_BENCH)
+TRACE_CASES := bench-cases
+else
+TRACE_RELEASE := e8ad8fd
+TRACE_ALLOWED := tests/trace/release_5_1_allowed.txt
+TRACE_RTL := $(ECO_SRC)/rtl
+TRACE_BENCH := $(ECO_SRC)/tb/imc_tb.sv
+TRACE_CASES := $(ECO_SRC)/applied
+endif
 
 $(TRACE)/release_src/rtl: FORCE
 	rm -rf $(TRACE)/release_src
@@ -311,23 +326,23 @@ $(TRACE)/release_src/rtl: FORCE
 	git archive $(TRACE_RELEASE) rtl | tar -x -C $(TRACE)/release_src
 
 # Both RTLs are simulated side by side, and the comparison judges their runs.
-trace-release: bench-cases $(TRACE)/release_src/rtl
+trace-release: $(TRACE_CASES) $(TRACE)/release_src/rtl
 	@($(call trace_sim,$(TRACE)/release,$(TRACE)/release_src/rtl)) & \
-	($(call trace_sim,$(TRACE)/current,rtl)) & \
+	($(call trace_sim,$(TRACE)/current,$(TRACE_RTL),$(TRACE_BENCH))) & \
 	wait
 	$(call TRACE_COMPARE,$(TRACE)/current)
 
 # Failing case: channel 0's first valid stage set instead of cleared while the
 # grid is off, which puts one extra pulse on out0_valid after each lock.
-trace-release-bad: bench-cases $(TRACE)/release_src/rtl
+trace-release-bad: $(TRACE_CASES) $(TRACE)/release_src/rtl
 	rm -rf $(TRACE)/bad_src
 	mkdir -p $(TRACE)/bad_src
-	cp rtl/*.v rtl/*.vh $(TRACE)/bad_src
+	cp $(TRACE_RTL)/*.v $(TRACE_RTL)/*.vh $(TRACE)/bad_src
 	sed -i "s/valid_stage\[0\] <= grid_on ? in_valid : 4'd0;/valid_stage[0] <= grid_on ? in_valid : 4'd1;/" \
 	  $(TRACE)/bad_src/out_align.v
-	! cmp -s rtl/out_align.v $(TRACE)/bad_src/out_align.v
+	! cmp -s $(TRACE_RTL)/out_align.v $(TRACE)/bad_src/out_align.v
 	@($(call trace_sim,$(TRACE)/release,$(TRACE)/release_src/rtl)) & \
-	($(call trace_sim,$(TRACE)/bad,$(TRACE)/bad_src)) & \
+	($(call trace_sim,$(TRACE)/bad,$(TRACE)/bad_src,$(TRACE_BENCH))) & \
 	wait
 	$(call TRACE_COMPARE,$(TRACE)/bad)
 

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 from collections import Counter
 
 UNKNOWN = set("xXzZ")
+ERROR_COUNTS = re.compile(r"(\d+) errors: (\d+) data mismatches, (\d+) outputs off the latency")
 
 
 class TraceError(Exception):
@@ -14,8 +16,11 @@ class TraceError(Exception):
 # ALLOWED DIFFERENCES
 # One entry a line: the signal, the condition under which it may differ
 # ("always", or NAME=VALUE pairs joined by commas, read from the release
-# line of the same edge and kind), and the reason. Blank lines and lines
-# starting with # are skipped.
+# line of the same edge and kind), and the reason. Two names of a condition
+# are not signals: run=RUN limits the entry to one testbench run, and
+# from=EDGE to the lines of that edge and later. The signal "bench" with a
+# run lets the release RTL fail the testbench in that run, and its trace is
+# compared all the same. Blank lines and lines starting with # are skipped.
 def read_allowed(path):
     entries = []
     if not path:
@@ -28,22 +33,42 @@ def read_allowed(path):
         if len(fields) < 3:
             raise TraceError(f"{path}:{number}: an entry needs a signal, a condition and a reason")
         signal, condition, reason = fields
-        terms = []
+        entry = {"signal": signal, "terms": [], "run": None, "from": None, "reason": reason, "used": 0,
+                 "condition": condition}
         if condition != "always":
             for term in condition.split(","):
                 if "=" not in term:
                     raise TraceError(f"{path}:{number}: condition term {term!r} is not NAME=VALUE")
                 name, value = term.split("=", 1)
-                terms.append((name, value))
-        entries.append({"signal": signal, "terms": terms, "reason": reason, "used": 0})
+                if name == "run":
+                    entry["run"] = value
+                elif name == "from":
+                    if not value.isdigit():
+                        raise TraceError(f"{path}:{number}: from={value} is not an edge number")
+                    entry["from"] = int(value)
+                else:
+                    entry["terms"].append((name, value))
+        if signal == "bench" and (entry["run"] is None or entry["terms"] or entry["from"] is not None):
+            raise TraceError(f"{path}:{number}: a bench entry takes run=RUN alone")
+        entries.append(entry)
     return entries
 
 
-def allowed(entries, signal, names, values):
+def allowed(entries, signal, names, values, run, edge):
     for entry in entries:
-        if entry["signal"] != signal:
+        if entry["signal"] != signal or entry["run"] not in (None, run):
+            continue
+        if entry["from"] is not None and edge < entry["from"]:
             continue
         if all(name in names and values[names[name]] == value for name, value in entry["terms"]):
+            entry["used"] += 1
+            return True
+    return False
+
+
+def bench_allowed(entries, run):
+    for entry in entries:
+        if entry["signal"] == "bench" and entry["run"] == run:
             entry["used"] += 1
             return True
     return False
@@ -107,22 +132,43 @@ def describe(release, current):
     return ""
 
 
+# The testbench's count of its errors, as "N errors: M data mismatches, K
+# outputs off the latency". None when the log has no such line.
+def error_counts(folder, run):
+    path = os.path.join(folder, run + ".log")
+    if not os.path.isfile(path):
+        return None
+    found = None
+    for line in open(path):
+        match = ERROR_COUNTS.search(line)
+        if match:
+            found = tuple(int(value) for value in match.groups())
+    return found
+
+
 def compare_run(run, release_folder, current_folder, entries, show):
-    """Problems and differences of one run, and a summary line."""
+    """Problems, notes and differences of one run, and a summary line."""
     problems = []
+    notes = []
     for label, folder in (("release", release_folder), ("current", current_folder)):
         ok, reason = read_end(folder, run)
-        if not ok:
+        if ok:
+            continue
+        # An allowed failure of the release RTL may only be wrong output data.
+        counts = error_counts(folder, run) if label == "release" else None
+        if counts and counts[0] == counts[1] and counts[2] == 0 and bench_allowed(entries, run):
+            notes.append(f"{run}: release RTL fails the testbench as allowed, on {counts[1]} data mismatches")
+        else:
             problems.append(f"{run}: {label} RTL did not pass the testbench ({reason})")
     try:
         release_headers, release_lines, release_end = read_trace(os.path.join(release_folder, run + ".txt"))
         current_headers, current_lines, current_end = read_trace(os.path.join(current_folder, run + ".txt"))
     except TraceError as error:
         problems.append(f"{run}: {error}")
-        return problems, [], Counter(), f"{run:<12} not compared"
+        return problems, notes, [], Counter(), f"{run:<12} not compared"
     if release_headers != current_headers:
         problems.append(f"{run}: the traces name different signals")
-        return problems, [], Counter(), f"{run:<12} not compared"
+        return problems, notes, [], Counter(), f"{run:<12} not compared"
 
     indexes = {kind: {name: n for n, name in enumerate(names)} for kind, names in release_headers.items()}
     differences = []
@@ -140,7 +186,7 @@ def compare_run(run, release_folder, current_folder, entries, show):
         for n, (release_value, current_value) in enumerate(zip(release_values, current_values)):
             if release_value == current_value:
                 continue
-            if allowed(entries, names[n], indexes[release_kind], release_values):
+            if allowed(entries, names[n], indexes[release_kind], release_values, run, release_edge):
                 waived += 1
                 continue
             by_signal[names[n]] += 1
@@ -155,7 +201,7 @@ def compare_run(run, release_folder, current_folder, entries, show):
     first = release_lines[0][1] if release_lines else 0
     summary = (f"{run:<12} edges {first} to {release_end}: {edges['clk']} clk, {edges['bus']} bus_clk, "
                f"{sum(by_signal.values())} differences, {waived} allowed")
-    return problems, differences, by_signal, summary
+    return problems, notes, differences, by_signal, summary
 
 
 def main():
@@ -180,9 +226,10 @@ def main():
     failed = False
     totals = Counter()
     for run in runs:
-        problems, differences, by_signal, summary = compare_run(run, args.release, args.current, entries, args.show)
+        problems, notes, differences, by_signal, summary = compare_run(run, args.release, args.current, entries,
+                                                                       args.show)
         print(summary)
-        for line in problems:
+        for line in notes + problems:
             print("  " + line)
         for line in differences:
             print("  " + line)
@@ -192,13 +239,20 @@ def main():
         totals.update(by_signal)
         failed = failed or bool(problems) or bool(by_signal)
 
+    # An entry of a compared run that allowed nothing is stale and fails, so
+    # that the list stays as narrow as the differences.
+    stale = 0
     for entry in entries:
-        condition = ",".join(f"{name}={value}" for name, value in entry["terms"]) or "always"
-        print(f"allowed: {entry['signal']} when {condition}, {entry['used']} edges ({entry['reason']})")
-    if failed:
-        print(f"TRACE FAIL: {sum(totals.values())} differences in {len(totals)} signals")
+        unit = "runs" if entry["signal"] == "bench" else "edges"
+        print(f"allowed: {entry['signal']} when {entry['condition']}, {entry['used']} {unit} ({entry['reason']})")
+        if entry["run"] in runs and entry["used"] == 0:
+            print(f"  stale entry: {entry['signal']} in run {entry['run']} allowed nothing")
+            stale += 1
+    if failed or stale:
+        print(f"TRACE FAIL: {sum(totals.values())} differences in {len(totals)} signals, {stale} stale entries")
         return 1
-    print(f"TRACE PASS: {len(runs)} runs equal at every edge")
+    waived = " but for the allowed differences" if any(entry["used"] for entry in entries) else ""
+    print(f"TRACE PASS: {len(runs)} runs equal at every edge{waived}")
     return 0
 
 
