@@ -43,13 +43,13 @@
       "rtl/ifd.v",
       "rtl/out_align.v",
       "rtl/imc_top.v",
-      "tb/imc_tb.sv"
+      "build/eco/src/tb/imc_tb.sv"
     ],
     "inc": [
       "rtl"
     ],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

@@ -54,13 +54,13 @@
   "bench": {
     "top": "imc_tb",
     "files": [
-      "tb/imc_tb.sv"
+      "build/eco/src/tb/imc_tb.sv"
     ],
     "inc": [
       "rtl"
     ],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
