@@ -110,6 +110,59 @@ the patched synthesis. The project adds:
 A change that is opened adds its top and these targets to ``make signoff``
 and ``make ci``, as release 2.1 did.
 
+Release 5.1 function
+~~~~~~~~~~~~~~~~~~~~
+
+Release 5.1 is release 5.0 with one change of the canceller (ECO 3,
+``eco/release_5_1.patch``). In the model's terms, a slot of an adapting
+frame whose error saturates (``SAT_E``) skips its update, so the subband
+keeps its taps as in a frame that does not adapt. The error, ``e_*`` and the
+error's ``sat`` pulse are unchanged, and a skipped slot raises no tap
+saturation. This holds for one and two lanes.
+
+In ``nlms`` the register ``upd_skip`` takes ``sat`` at the end of cycle 6,
+when ``e_valid`` is high, and holds until cycle 6 of the next slot. In
+cycle 6 ``sat`` can only come from the error, because the tap pulses fall in
+cycles 11 to 14. The shift stage loads ``sft_upd_en`` with the flag folded
+in at the ends of cycles 9 to 12, so the round stage adds no term in cycles
+10 to 13 and writes back sat16((2w + 1) / 2) = w. The write itself stays:
+one lane writes in cycles 13 to 16 through the holding stages, two lanes in
+cycles 11 to 14. Slot 7 rounds its last tap in phase 1 of the next frame and
+writes it in phase 4 (one lane) or 2 (two lanes), while its flag holds until
+phase 6, so those writes follow the frame in which slot 7 ran. We checked
+the other cases against the RTL and found none in which a skipped slot's
+taps change:
+
+- With ``frm_tap_clr`` or ``frm_en`` clear, or a sample set not yet filled,
+  e is d (or zero) and cannot saturate, so no slot of such a frame skips.
+- ``clr`` leaves ``upd_skip`` as it is and drops the writes in flight as
+  before. Every slot loads the flag in cycle 6, ahead of its own update.
+- A reset in mid-slot clears ``upd_skip`` with the pipeline, and the memory
+  clear that follows zeros the taps.
+
+At the pins, the output stream of a channel differs from the frame after its
+first skipped slot. ``sts_sat`` loses the tap pulses of skipped slots and
+follows the changed taps after them, so ``EVENTS.SAT`` can be set in other
+frames than in release 5.0. The block has no interrupt. ``ID`` reads
+0x494D4303. Of the 12 testbench runs only fullscale has saturating errors in
+adapting frames: segment 2 skips 2 updates of channel 0 and 1 of channel 1,
+the first in frame 15 slot 1 (``build/eco/src/cases.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the patched copy
+     - result
+   * - ``make unit-eco``
+     - 21 runs pass. The canceller bench adds a skip segment and sees 39 and
+       25 skipped slots at one and two lanes, slot 7 and tap clears among them
+   * - ``make bench-eco``, ``make trace-release``
+     - 12 runs pass, equal to release 5.0 but for ID and, in fullscale from
+       edge 12630, ``sts_sat`` and the outputs of channels 0 and 1
+   * - sign-off function checks, ``imc_chan_eco`` and ``imc_top_eco``
+     - bench, coverage and mutants pass. The 4 and 2 survivors lie in
+       unchanged modules and also survive at release 5.0
+
 Earlier changes
 ~~~~~~~~~~~~~~~
 
