@@ -24,6 +24,26 @@ $(1): $(2) FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
+# RELEASE 5.1
+# ECO 3 of the release 5.0 layouts at both levels, from their spare cells,
+# with only Metal1 to Metal3 and their vias changed.
+ECO_PATCH := eco/release_5_1.patch
+ECO_CHAN_MAP := eco/release_5_1_chan.map
+ECO_MAP := eco/release_5_1_top.map
+CHAN_START_FINGERPRINT := eco/release_5_0_chan.fingerprint
+START_FINGERPRINT := eco/release_5_0_top.fingerprint
+ECO_LAYERS := Metal2-Metal3
+ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
+HANDOFF_TOP := build/imc_top_eco
+HANDOFF_TOP_STAGE := 10_spare
+HANDOFF_TOP_SIGNOFF := build/signoff/imc_top_eco/report.json
+HANDOFF_CHAN := build/imc_chan_eco
+HANDOFF_CHAN_STAGE := 10_spare
+HANDOFF_CHAN_SIGNOFF := build/signoff/imc_chan_eco/report.json
+HANDOFF_CHAN_VIEWS := build/imc_chan_eco/views
+HANDOFF_CHECKS := build/checks/eco
+HANDOFF_MASK_CHANGES := 1
+
 include tools/flow.mk
 include tools/checks.mk
 include tools/sim.mk
@@ -205,6 +225,21 @@ doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
 	$(call picture,imc_chan,$@,900,final,$(ROUTE_LAYERS))
 doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
+
+# The ECO levels whole, and the rerouted nets of each framed around them.
+ECO_PICTURES := doc/img/imc_chan_eco_final.png doc/img/imc_top_eco_final.png doc/img/imc_chan_eco_nets.png doc/img/imc_top_eco_nets.png
+ECO_NET_LAYERS := Metal1 Metal2 Metal3
+pictures: $(ECO_PICTURES)
+doc/img/imc_chan_eco_final.png: $(ECO_CHAN)/10_spare.odb flow/image.tcl
+	$(call picture_in,imc_chan,$(ECO_CHAN),$@,900,final,$(ROUTE_LAYERS))
+doc/img/imc_top_eco_final.png: $(ECO)/10_spare.odb flow/image.tcl
+	$(call picture_in,imc_top,$(ECO),$@,600,final,$(ROUTE_LAYERS))
+doc/img/imc_chan_eco_nets.png: $(ECO_CHAN)/10_spare.odb eco/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=imc_chan OUT=$(ECO_CHAN) IMAGE=$@ IMAGE_WIDTH=900 STAGE=final IMAGE_LAYERS="$(ECO_NET_LAYERS)" \
+	  openroad -no_splash -exit eco/image.tcl > $(ECO_CHAN)/nets_image.log 2>&1 || { tail -20 $(ECO_CHAN)/nets_image.log; exit 1; }
+doc/img/imc_top_eco_nets.png: $(ECO)/10_spare.odb eco/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=imc_top OUT=$(ECO) CHAN_VIEWS=$(ECO_TOP_VIEWS) IMAGE=$@ IMAGE_WIDTH=900 STAGE=final IMAGE_LAYERS="$(ECO_NET_LAYERS)" \
+	  openroad -no_splash -exit eco/image.tcl > $(ECO)/nets_image.log 2>&1 || { tail -20 $(ECO)/nets_image.log; exit 1; }
 
 # CHECKS
 
@@ -476,13 +511,14 @@ bench-protocol-bad:
 	[ -z "$$silent" ] || { echo "not caught as expected:$$silent"; exit 1; }
 
 # SIGN-OFF
-# Both levels from a clean tree to GDS, signed off partition first, and the
-# project's own checks on the top. Every step runs, one at a time, and the
+# Release 5.0's layouts of both levels from a clean tree, the ECO of each on
+# them, and sign-off of the ECO levels, partition first, with the project's
+# own checks on the ECO layouts. Every step runs, one at a time, and the
 # target fails if any of them did.
 signoff:
-	rm -rf $(CHAN) $(TOP)
-	$(MAKE) final-chan views-chan final-top pictures bench-cases
-	$(MAKE) -k -j1 signoff-chan signoff-top project-checks
+	rm -rf $(CHAN) $(TOP) $(ECO_CHAN) $(ECO) build/eco
+	$(MAKE) final-chan views-chan final-top eco-src eco-chan eco-views-chan eco-top pictures
+	$(MAKE) -k -j1 signoff-eco-chan signoff-eco-top project-checks-eco floorplan-check floorplan-check-top
 
 signoff-chan:
 	signoff run signoff/imc_chan.toml --out build/signoff/imc_chan
@@ -566,6 +602,40 @@ $(POWER_TOP)/$(POWER_TIMER).breakdown.txt: $(POWER_TOP)/$(POWER_TIMER)/instances
 	$(call power_breakdown,$(POWER_TOP),imc_top,$@,--clock clk --clock bus_clk \
 	  --partition imc_chan=$(POWER_SIGNOFF)/imc_chan $(call power_files,$(POWER_TOP)))
 
+# SRAM POWER
+# Sign-off's power of the partition's SRAM macros by pin and arc, rerun from
+# its own power script and inputs (SRAM_SIGNOFF, the partition's sign-off
+# folder), recomputed from the kit's typical views, and set against each
+# cycle's enable states of the workload on the current RTL and on release
+# 4.0's (SRAM_RELEASE).
+SRAM_POWER := build/sram_power
+SRAM_SIGNOFF ?= $(POWER_SIGNOFF)/imc_chan
+SRAM_RELEASE := fc3ff16
+SRAM_LIBERTY := $(patsubst %,$(SRAM_VIEWS)/lib/%_typ_1p20V_25C.lib,$(SRAM_CELLS))
+SRAM_REPORT = python3 scripts/sram_power.py --signoff-power $(SRAM_SIGNOFF)/power $(addprefix --liberty ,$(SRAM_LIBERTY)) \
+  --dump 5.0 $(SRAM_POWER)/current/sram_pins.vcd $(SRAM_POWER)/current/status.txt \
+  --dump 4.0 $(SRAM_POWER)/release/sram_pins.vcd $(SRAM_POWER)/release/status.txt
+
+.PHONY: sram-power sram-power-bad
+sram-power: bench-cases
+	$(call sram_session,$(SRAM_SIGNOFF)/power,$(SRAM_POWER)/session)
+	rm -rf $(SRAM_POWER)/release_src
+	mkdir -p $(SRAM_POWER)/release_src
+	git archive $(SRAM_RELEASE) rtl | tar -x -C $(SRAM_POWER)/release_src
+	$(call sram_dump,$(SRAM_POWER)/current,rtl,)
+	$(call sram_dump,$(SRAM_POWER)/release,$(SRAM_POWER)/release_src/rtl,+define+SRAM_DUMP_TWO_PORT)
+	$(SRAM_REPORT) --session $(SRAM_POWER)/session --out $(SRAM_POWER)/report.txt
+
+# Failing case: the session's arcs without the section of u_mem_ana.
+sram-power-bad: sram-power
+	rm -rf $(SRAM_POWER)/bad
+	mkdir -p $(SRAM_POWER)/bad
+	cp $(SRAM_POWER)/session/macros.tsv $(SRAM_POWER)/session/pins.tsv $(SRAM_POWER)/bad
+	awk '/^power: find power / { keep = ($$4 != "u_mem_ana.u_sram") } keep' \
+	  $(SRAM_POWER)/session/arcs.txt > $(SRAM_POWER)/bad/arcs.txt
+	! cmp -s $(SRAM_POWER)/session/arcs.txt $(SRAM_POWER)/bad/arcs.txt
+	$(SRAM_REPORT) --session $(SRAM_POWER)/bad --out $(SRAM_POWER)/bad/report.txt
+
 # LEAKAGE
 # Leakage of each level's final database at the slow corner (1.08 V, 125 C),
 # the top with each partition at the figure of its own database.
@@ -605,16 +675,19 @@ leakage-cut:
 
 # CASES OF THE TESTBENCH
 # The testbench reads its cases from the folder where the release 2.1 copy
-# wrote them, and it is locked, so the committed cases are copied there for
-# every run of it. An ECO's patched copy writes its own cases into the same
-# folder.
+# wrote them, and it is locked. While an ECO is open its patched copy writes
+# them there, else the committed cases are copied there for every run.
 BENCH_CASE_DIR := build/eco/src/tests/cases
-BENCH_CASES := $(patsubst tests/cases/%,$(BENCH_CASE_DIR)/%,$(wildcard tests/cases/*.hex))
 .PHONY: bench-cases
+ifeq ($(strip $(ECO_PATCH)),)
+BENCH_CASES := $(patsubst tests/cases/%,$(BENCH_CASE_DIR)/%,$(wildcard tests/cases/*.hex))
 bench-cases: $(BENCH_CASES)
 $(BENCH_CASE_DIR)/%.hex: tests/cases/%.hex
 	@mkdir -p $(@D)
 	@cp $< $@
+else
+bench-cases: $(ECO_SRC)/applied
+endif
 bench bench-verilator: bench-cases
 
 # RTL PROBES
