@@ -114,59 +114,6 @@ the patched synthesis. The project adds:
 A change that is opened adds its top and these targets to ``make signoff``
 and ``make ci``, as release 2.1 did.
 
-Release 5.1 function
-~~~~~~~~~~~~~~~~~~~~
-
-Release 5.1 is release 5.0 with one change of the canceller (ECO 3,
-``eco/release_5_1.patch``). In the model's terms, a slot of an adapting
-frame whose error saturates (``SAT_E``) skips its update, so the subband
-keeps its taps as in a frame that does not adapt. The error, ``e_*`` and the
-error's ``sat`` pulse are unchanged, and a skipped slot raises no tap
-saturation. This holds for one and two lanes.
-
-In ``nlms`` the register ``upd_skip`` takes ``sat`` at the end of cycle 6,
-when ``e_valid`` is high, and holds until cycle 6 of the next slot. In
-cycle 6 ``sat`` can only come from the error, because the tap pulses fall in
-cycles 11 to 14. The shift stage loads ``sft_upd_en`` with the flag folded
-in at the ends of cycles 9 to 12, so the round stage adds no term in cycles
-10 to 13 and writes back sat16((2w + 1) / 2) = w. The write itself stays:
-one lane writes in cycles 13 to 16 through the holding stages, two lanes in
-cycles 11 to 14. Slot 7 rounds its last tap in phase 1 of the next frame and
-writes it in phase 4 (one lane) or 2 (two lanes), while its flag holds until
-phase 6, so those writes follow the frame in which slot 7 ran. We checked
-the other cases against the RTL and found none in which a skipped slot's
-taps change:
-
-- With ``frm_tap_clr`` or ``frm_en`` clear, or a sample set not yet filled,
-  e is d (or zero) and cannot saturate, so no slot of such a frame skips.
-- ``clr`` leaves ``upd_skip`` as it is and drops the writes in flight as
-  before. Every slot loads the flag in cycle 6, ahead of its own update.
-- A reset in mid-slot clears ``upd_skip`` with the pipeline, and the memory
-  clear that follows zeros the taps.
-
-At the pins, the output stream of a channel differs from the frame after its
-first skipped slot. ``sts_sat`` loses the tap pulses of skipped slots and
-follows the changed taps after them, so ``EVENTS.SAT`` can be set in other
-frames than in release 5.0. The block has no interrupt. ``ID`` reads
-0x494D4303. Of the 12 testbench runs only fullscale has saturating errors in
-adapting frames: segment 2 skips 2 updates of channel 0 and 1 of channel 1,
-the first in frame 15 slot 1 (``build/eco/src/cases.log``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - check on the patched copy
-     - result
-   * - ``make unit-eco``
-     - 21 runs pass. The canceller bench adds a skip segment and sees 39 and
-       25 skipped slots at one and two lanes, slot 7 and tap clears among them
-   * - ``make bench-eco``, ``make trace-release``
-     - 12 runs pass, equal to release 5.0 but for ID and, in fullscale from
-       edge 12630, ``sts_sat`` and the outputs of channels 0 and 1
-   * - sign-off function checks, ``imc_chan_eco`` and ``imc_top_eco``
-     - bench, coverage and mutants pass. The 4 and 2 survivors lie in
-       unchanged modules and also survive at release 5.0
-
 Earlier changes
 ~~~~~~~~~~~~~~~
 
@@ -187,25 +134,24 @@ layer above Metal3 stays as released. Release 5.0 is rebuilt from its own
 commit (e8ad8fd) by the locked scripts, and the change is applied to that
 rebuild.
 
-Function
-^^^^^^^^
+Release 5.1 function
+^^^^^^^^^^^^^^^^^^^^
 
-In the model's terms (``nlms_slot``), a slot whose error saturates
-(``SAT_E``, the ``sat`` pulse of cycle 6) no longer updates its taps: the
-subband's taps keep their values exactly, as in a frame that does not adapt.
-A saturated error carries the wrong magnitude into the normalized update,
-and a burst beyond full scale would otherwise pull every tap of the
-subband at once. The error, ``e_valid``, ``e_k``, ``e_i``, ``e_q`` and the
-error's ``sat`` pulse are unchanged. The change holds for ``NLMS_LANES`` = 2.
+In the model's terms (``nlms_slot``), a slot of an adapting frame whose
+error saturates (``SAT_E``) skips its update, so the subband keeps its taps
+exactly, as in a frame that does not adapt. A saturated error carries the
+wrong magnitude into the normalized update, and a burst beyond full scale
+would otherwise pull every tap of the subband at once. The error, ``e_*``
+and the error's ``sat`` pulse are unchanged, and a skipped slot raises no
+tap saturation. This holds for one and two lanes.
 
 The canceller gains one register, ``upd_skip``. It is loaded at the end of
-cycle 5 of each slot, the cycle of ``acc_done``, with the value that ``sat``
-takes in cycle 6, and holds until cycle 5 of the next slot. A clear
-(``clr``) neither loads nor clears it, and the partition's reset clears it.
-The round stage's enable becomes ``sft_upd_en <= mul_upd_en && !upd_skip``.
-With the enable low the update term is zero, so the round stage writes back
-``sat((2 w + 1) / 2)``, which is ``w`` exactly, and raises no tap
-saturation.
+cycle 5, the cycle of ``acc_done``, with the value that ``sat`` takes in
+cycle 6, and holds until cycle 5 of the next slot. In cycle 6 ``sat`` can
+only come from the error, because the tap pulses fall in cycles 11 to 14.
+The shift stage loads ``sft_upd_en <= mul_upd_en && !upd_skip`` at the ends
+of cycles 9 to 12, so the round stage adds no term and writes back
+sat16((2 w + 1) / 2), which is w exactly. The write itself stays.
 
 .. list-table::
    :header-rows: 1
@@ -213,48 +159,60 @@ saturation.
    * - event
      - one lane
      - two lanes
-   * - error and ``sat`` of slot k
-     - cycle 6
-     - cycle 6
    * - ``upd_skip`` loaded
      - end of cycle 5
      - end of cycle 5
-   * - round stage (``sft_upd_en`` loaded at the end of cycles 9 to 12)
+   * - round stage with ``sft_upd_en`` low
      - cycles 10 to 13
      - cycles 10 to 13
    * - tap writes at the memory pins
      - cycles 13 to 16
      - cycles 11 to 14
-   * - ``upd_skip`` replaced
-     - end of cycle 17 (cycle 5 of slot k + 1)
+   * - ``upd_skip`` loaded for slot k + 1
+     - end of cycle 17
      - end of cycle 17
 
-- Slot 7's round stage runs in phases 94, 95, 0 and 1 and its writes land
-  in phases 1 to 4 of the next frame. Its flag was loaded in phase 89 and
-  holds until the end of phase 5, so the skip reaches every one of them.
-- Every update of a slot follows that slot's own ``acc_done``: ops are
-  decoded from the phase, the filter of a slot runs in cycles 0 to 3 and
-  its update in cycles 8 to 11. After a clear or a reset the phase restarts
-  at 0 from ``frm_start``. A relock in mid-slot moves the phase, so the
-  update of the slot that was cut off is never issued, and the new slot
-  loads its own flag before its update.
-- In a frame with ``frm_tap_clr``, with ``frm_en`` low, or in a slot whose
-  delay-line set is not yet filled, the filter adds no product and the
-  error is the desired sample exactly, which cannot saturate. Such a slot
-  is never skipped, and the tap clear still writes zeros.
-- In a frame that does not adapt ``mul_upd_en`` is low, so the flag changes
+We checked the other cases against the RTL and found none in which a
+skipped slot's taps change:
+
+- Slot 7 rounds in phases 94, 95, 0 and 1, and its writes land in phases 1
+  to 4 (one lane) or 95 to 2 (two lanes). Its flag, loaded in phase 89,
+  holds to the end of phase 5, and the holding stages carry the word.
+- With ``frm_tap_clr`` or ``frm_en`` clear, or a sample set not yet filled,
+  e is d (or zero) and cannot saturate, so no such slot skips, and a tap
+  clear still writes zeros. In a frame that does not adapt the flag changes
   nothing.
+- ``clr`` neither loads nor clears the flag and drops the writes in flight
+  as before. After it the phase restarts at 0, and every slot loads its
+  own flag before its update.
+- A reset in mid-slot clears the flag with the pipeline, and the memory
+  clear that follows zeros the taps.
 
-What changes at the pins and registers
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+At the pins and registers ``ID`` reads 0x494D4303 (release 5.0:
+0x494D4302). ``sts_sat`` loses the tap pulses of skipped slots and follows
+the changed taps after them, so ``EVENTS.SAT`` can be set in other frames
+than in release 5.0. The block has no interrupt. A channel's outputs differ
+from the frame after its first skipped slot. No other register, address,
+port or timing changes.
 
-- ``ID`` reads 0x494D4303 (release 5.0: 0x494D4302).
-- ``EVENTS.SAT`` and ``sts_sat`` no longer count a tap saturation of a
-  skipped slot. In runs whose errors saturate in adapting frames the counts
-  can differ from release 5.0's.
-- From the first skipped slot of a channel on, that channel's taps, and so
-  its outputs, differ from release 5.0's.
-- No other register, address, port, pin or timing view port changes.
+Of the 12 testbench runs only fullscale has saturating errors in adapting
+frames. Its segment 2 skips 2 updates of channel 0 and 1 of channel 1, the
+first in frame 15 slot 1 (``build/eco/src/cases.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check on the patched copy
+     - result
+   * - ``make unit-eco``
+     - 21 runs pass. The canceller bench adds a skip segment and sees 39 and
+       25 skipped slots at one and two lanes, slot 7 and tap clears among them
+   * - ``make bench-eco``, ``make trace-release``
+     - 12 runs pass, equal to release 5.0 but for ID and, in fullscale from
+       edge 12630, ``sts_sat`` and the outputs of channels 0 and 1
+   * - sign-off function checks, ``imc_chan_eco`` and ``imc_top_eco``
+     - bench, coverage and mutants pass. The 4 and 2 survivors lie in
+       unchanged modules and also survive at release 5.0
 
 Layout change
 ^^^^^^^^^^^^^
