@@ -29,11 +29,17 @@ def take_out(match):
 
 
 text = flop.sub(take_out, text)
+# The chain may pass a hold buffer or delay cell on its way to the next
+# scan input, which then takes the spare's scan input in its place.
+link = re.compile(r"^ (sg13g2_(?:buf|dlygate\w*)_\d+) \S+ \([^;]*?\.A\(")
 for q_net, scan_net in bypassed.items():
-    loads = re.findall(r"\.\w+\(" + re.escape(q_net) + r"\s*\)", text)
-    if len(loads) != 1 or not loads[0].startswith(".SCD("):
-        sys.exit(f"eq spares: {q_net} does not drive exactly one scan input: {loads}")
-    text = text.replace(loads[0], f".SCD({scan_net})")
+    loads = list(re.finditer(r"\.(\w+)\(" + re.escape(q_net) + r"\s*\)", text))
+    ok = len(loads) == 1 and (loads[0].group(1) == "SCD" or loads[0].group(1) == "A" and
+                              link.match(text[text.rindex("\n ", 0, loads[0].start()) + 1:loads[0].end()]))
+    if not ok:
+        sys.exit(f"eq spares: {q_net} does not drive exactly one scan input or chain buffer: {[m.group(0) for m in loads]}")
+    pin = loads[0].group(1)
+    text = text[:loads[0].start()] + f".{pin}({scan_net})" + text[loads[0].end():]
     text = re.sub(r"^ wire " + re.escape(q_net) + r";\n", "", text, flags=re.M)
 if not bypassed:
     sys.exit("eq spares: no unused spare flop found")
