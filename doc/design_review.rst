@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began,
 again after the first specification, for the channel mask of release 1.1,
 for the area recovery of release 2.0, for the metal-only ECO of release
 2.1, for the 150 MHz timing plan of release 3.0, for the power plan of
-release 4.0 and for the single-port memories of release 5.0. Each finding below is a case that fails on the plan as it then
+release 4.0, for the single-port memories of release 5.0 and for ECO 3 of
+release 5.1. Each finding below is a case that fails on the plan as it then
 stood. The fix is the one now in the specification.
 The last column names the testbench run (``+test=NAME``), the assertion, the
 project check (a make target) or the layout run that shows the case.
@@ -736,3 +737,67 @@ below failed on that specification, and each fix is now in it.
        checks.
      - ``make unit``, ``make memory-stale-bad``, ``make trace-release``
        against release 4.0.
+   * - DR-75
+     - ECO 3 loads ``upd_skip`` from the next-state net of ``sat``, the end of
+       the error path. The new branch and two gates could take setup from
+       ``sat`` and leave too little for the spare flop at the aged slow
+       corner.
+     - serious
+     - The branch stays on the next-state net, because the registers'
+       outputs reach Metal4 and Metal5 and a branch there would reroute them
+       whole. The slack of both endpoints is reported before and after the
+       change.
+     - Sign-off timing of ``imc_chan_eco`` in every mode, and the endpoint
+       slacks of ``u_nlms.sat``, ``u_nlms.upd_skip`` (the spare flop) and
+       ``u_nlms.sft_upd_en`` in the ECO run record.
+   * - DR-76
+     - The used spare flop might need a new clock, reset or scan connection,
+       which would touch the clock tree, a reset net with wire above Metal3,
+       or a scan chain.
+     - serious
+     - The spare flop was placed on ``e_valid``'s clock leaf and reset net
+       and stitched into its chain when release 5.0 was built. The section
+       says so, and the stage fails on any touched net with wire above
+       Metal3.
+     - The ``[frozen]`` clock tree and placement items of ``imc_chan_eco``,
+       ``make scan-shift`` on the ECO layouts and ``eco_changes.tsv`` of
+       stage ``10_spare``.
+   * - DR-77
+     - ``read_hold[0]`` takes an OR with the ID decode that is not gated by
+       the read load. If ``read_addr`` moved under a read in flight, a read
+       of another register could return bit 0 set.
+     - serious
+     - No change. ``read_hold`` loads only on ``read_step1``'s gated clock,
+       and ``read_addr`` loads only on an accepted read, while
+       ``s_axi_arready`` stays low until the response has gone. The section
+       states this.
+     - ``make eq-eco``, which proves the ECO top equal to the patched
+       synthesis register by register, and the ``axi`` run, which reads
+       ``ID`` among the other registers.
+   * - DR-78
+     - The section said that a relock in mid-slot never issues the cut
+       slot's update. Update ops issued before the relock still pass the
+       round stage.
+     - lesser
+     - Those ops drain within two cycles with their own slot's flag, and the
+       new slot loads its flag in its cycle 5, before its update. The
+       section says so.
+     - ``relock`` on the patched cases, ``make trace-release`` against
+       release 5.0.
+   * - DR-79
+     - The trace allows every output difference of a channel after its first
+       skipped slot, so it cannot show a skip in the wrong slot, and no test
+       had to saturate an error.
+     - serious
+     - The locked testbench compares every output of every run with the
+       patched model's cases, and ``fullscale`` skips three updates. The
+       canceller's unit testbench adds a skip segment at one and two lanes,
+       with slot 7 and tap clears.
+     - ``make bench-eco``, ``make unit-eco`` and the sign-off function
+       checks of ``imc_chan_eco`` and ``imc_top_eco``.
+   * - DR-80
+     - With two lanes slot 7's writes land in phases 95, 0, 1 and 2, not 1
+       to 4 as the section said.
+     - lesser
+     - The section gives both lane counts.
+     - ``make unit-eco`` (the two-lane canceller run).

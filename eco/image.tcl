@@ -29,7 +29,6 @@ foreach name $nets {
     if {$net eq "NULL"} { error "no net $name" }
     foreach iterm [$net getITerms] {
         set inst_box [[$iterm getInst] getBBox]
-        foreach value [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]] { lappend coords $value }
         if {![llength $box]} {
             set box [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
         } else {
@@ -42,10 +41,15 @@ set margin [expr {10.0 * $dbu}]
 set area [lmap value $box sign {-1 -1 1 1} { expr {($value + $sign * $margin) / double($dbu)} }]
 puts "eco picture: [llength $nets] nets in [join [lmap value $area { format %.1f $value }] { }] um"
 
-# The rerouted nets are highlighted over the layers that the change may use.
+# Only the rerouted nets keep their wires in this session, over the cells
+# and on the layers that the change may use.
+foreach net [$block getNets] {
+    if {[$net getName] ni $nets && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 gui::set_display_controls "Layers/*" visible false
 foreach layer $::env(IMAGE_LAYERS) {
     gui::set_display_controls "Layers/$layer" visible true
 }
-foreach name $nets { select -type Net -name $name -highlight 0 }
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
 save_image -area $area -width $::env(IMAGE_WIDTH) $::env(IMAGE)
