@@ -211,7 +211,7 @@ first in frame 15 slot 1 (``build/eco/src/cases.log``).
      - 12 runs pass, equal to release 5.0 but for ID and, in fullscale from
        edge 12630, ``sts_sat`` and the outputs of channels 0 and 1
    * - sign-off function checks, ``imc_chan_eco`` and ``imc_top_eco``
-     - bench, coverage and mutants pass. The 4 and 2 survivors lie in
+     - bench, coverage and mutants pass. The 4 and 3 survivors lie in
        unchanged modules and also survive at release 5.0
 
 Layout change
