@@ -13,6 +13,20 @@ imc_chan,setup_slack_ns,0.417909
 imc_chan,synth_cells,36668
 imc_chan,timed_endpoints,44234
 imc_chan,wire_length_um,2.19908e+06
+imc_chan_eco,bench_latency_cycles,1024
+imc_chan_eco,bench_sample_interval_cycles,12
+imc_chan_eco,cell_area_um2,659554
+imc_chan_eco,core_area_um2,1.36384e+06
+imc_chan_eco,die_area_um2,1.3866e+06
+imc_chan_eco,excepted_endpoints,0
+imc_chan_eco,exceptions,2
+imc_chan_eco,hold_slack_ns,0.081112
+imc_chan_eco,period_ns,6.667
+imc_chan_eco,power_mw,35.6822
+imc_chan_eco,setup_slack_ns,0.417909
+imc_chan_eco,synth_cells,36759
+imc_chan_eco,timed_endpoints,44238
+imc_chan_eco,wire_length_um,2.19942e+06
 imc_top,bench_latency_cycles,1024
 imc_top,bench_sample_interval_cycles,12
 imc_top,cell_area_um2,228553
@@ -30,16 +44,16 @@ imc_top,timed_endpoints,24168
 imc_top,wire_length_um,1.01287e+06
 imc_top_eco,bench_latency_cycles,1024
 imc_top_eco,bench_sample_interval_cycles,12
-imc_top_eco,cell_area_um2,226297
-imc_top_eco,core_area_um2,6.64367e+06
-imc_top_eco,die_area_um2,6.75722e+06
+imc_top_eco,cell_area_um2,228553
+imc_top_eco,core_area_um2,6.22687e+06
+imc_top_eco,die_area_um2,6.33703e+06
 imc_top_eco,excepted_endpoints,16
 imc_top_eco,exceptions,4
-imc_top_eco,hold_slack_ns,0.131712
+imc_top_eco,hold_slack_ns,0.118129
 imc_top_eco,max_delays_ns,5
-imc_top_eco,period_ns,7.35
-imc_top_eco,power_mw,165.88
-imc_top_eco,setup_slack_ns,0.679369
-imc_top_eco,synth_cells,6890
-imc_top_eco,timed_endpoints,23980
-imc_top_eco,wire_length_um,1.02834e+06
+imc_top_eco,period_ns,6.667
+imc_top_eco,power_mw,147.036
+imc_top_eco,setup_slack_ns,0.511351
+imc_top_eco,synth_cells,6563
+imc_top_eco,timed_endpoints,24168
+imc_top_eco,wire_length_um,1.01428e+06
