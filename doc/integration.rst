@@ -10,7 +10,10 @@ the register bank is an AXI4-Lite slave on ``bus_clk``. The ports and registers
 are specified in the interface document, and the behaviour behind them in the
 specification.
 
-Figures marked "run 46" come from the sign-off run of release 5.0: the
+Figures marked "run 49" come from the sign-off run of release 5.1: the ECO
+layouts of both levels with the sign-off of both, the project's checks and
+the hand-off on the same layouts. Figures marked "run 46" come from the
+sign-off run of release 5.0: the
 layouts of both levels with the sign-off of both levels, the project's
 checks and the hand-off on the same layouts. Figures marked "run 39" come from the sign-off run of release 4.0: the
 layouts of both levels with the sign-off of both levels and the project's
@@ -108,6 +111,61 @@ For the SoC:
   ``bus_clk`` to ``clk`` margins shrink, because the mask bits now also feed
   ``sat_q``: setup 0.789 ns (0.878 in release 2.0) and hold 0.263 ns
   (0.284), on the paths from ``CH_MASK`` to the detector and to ``sat_q``.
+
+Release 5.1
+-----------
+
+Release 5.1 is release 5.0 with one change of function, made from the spare
+cells of release 5.0's routed partition and top. Only Metal1, Via1, Metal2,
+Via2 and Metal3 differ from release 5.0, at each level, as listed in
+``reports/mask_changes_imc_chan.txt`` and ``reports/mask_changes_imc_top.txt``
+of the hand-off. The base layers, every cell and its place, and every layer
+from Via3 up are release 5.0's. Release 5.0 is rebuilt from its own commit
+(e8ad8fd).
+
+For the driver:
+
+- ``ID`` reads 0x494D4303, so software tells release 5.1 from 5.0
+  (0x494D4302) by its low byte.
+- In an adapting frame, a subband slot whose error saturates no longer
+  updates its taps. The taps keep their values, as in a frame that does not
+  adapt, and the error outputs are unchanged. A burst beyond full scale
+  therefore no longer pulls every tap of the subband at once.
+- ``EVENTS.SAT`` and ``sts_sat`` lose the tap saturations of skipped slots,
+  and after a channel's first skipped slot its taps and outputs follow the
+  new behaviour. No other register, address or behaviour changes.
+
+For the SoC:
+
+- Ports, pins and their order, outline, supply straps, feed points, scan
+  chains and the ports of the timing views are those of release 5.0. The
+  partition's abstract is release 5.0's byte for byte. Test patterns made
+  for release 5.0 fit, but their expected responses change where they pass
+  through the new logic (7 spare cells in each partition and 3 in the top,
+  the spare flop included in its chain as before).
+- Timing, power and IR drop are release 5.0's within these figures of run
+  49:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - release 5.0 (run 46)
+       - release 5.1 (run 49)
+     * - power at the workload, partition / block
+       - 35.68 / 147.03 mW
+       - 35.68 / 147.04 mW
+     * - setup, ``func_aged``, slow corner, partition / top
+       - +0.418 / +0.514 ns
+       - +0.418 / +0.511 ns
+     * - hold, ``func_aged``, fast corner, partition / top
+       - +0.081 / +0.118 ns
+       - +0.081 / +0.118 ns
+     * - IR drop, partition / top
+       - 0.052% / 0.162%
+       - 0.052% / 0.162%
+
+- GDS, netlists, views and SPEF of both levels come from the ECO layouts.
 
 Release 5.0
 -----------

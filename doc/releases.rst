@@ -61,6 +61,122 @@ Every figure below names the run that made it, and the run records in
      - run 46
      - run 47
      - single-port SRAMs, partition and die about 5% smaller
+   * - 5.1
+     - (this commit)
+     - run 49
+     - run 49
+     - run 50
+     - a saturated error skips its slot's tap update, metal-only ECO of both
+       levels on Metal1 to Metal3
+
+Release 5.1
+-----------
+
+Release 5.1 is release 5.0 with one change of function, made from the spare
+cells of release 5.0's routed partition and top (ECO 3, the specification's
+section "Release 5.1: ECO 3"). In an adapting frame a subband slot whose
+error saturates skips its tap update, so the subband keeps its taps exactly,
+and ``ID`` reads 0x494D4303. Only Metal1, Via1, Metal2, Via2 and Metal3
+differ from release 5.0 at either level. Release 5.0 stays the product that
+it is and is rebuilt from e8ad8fd by the locked scripts.
+
+Release 5.1 is the commit that adds this section. ``make signoff`` rebuilds release
+5.0's layouts, checks their GDS against the fingerprints of the released
+ones, applies both ECOs (stage ``10_spare`` of each level) and signs off
+``imc_chan_eco`` and ``imc_top_eco`` with their ``[frozen]`` tables against
+release 5.0. Run 48 (``runs/48-eco3-spares.rst``) records how the spare
+change was built, and run 49 (``runs/49-release.rst``) its sign-off with
+``--record`` and ``--release``, the project checks and the hand-off. Run
+50 is a clean ``make THREADS=8 signoff`` in a fresh clone of the release
+commit.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures are those of ``signoff run --record`` in run 49. The other
+rows come from the project's own checks of the same layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - ``imc_chan_eco``
+     - ``imc_top_eco``
+   * - sign-off verdict
+     - SIGNOFF PASS with the ``[frozen]`` checks
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - cells added, removed, resized, moved
+     - 0
+     - 0, 0, 0, 0 (15 nets rerouted)
+     - 0, 0, 0, 0 (8 nets rerouted)
+   * - masks that differ from release 5.0
+     - at most Metal1, Via1, Metal2, Via2, Metal3
+     - those five (``make mask-diff-chan``)
+     - those five (``make mask-diff``)
+   * - spare cells used and left
+     -
+     - 7 and 361 of 368
+     - 3 and 77 of 80
+   * - die
+     - at most 1.39e6 and 6.45e6 um2
+     - 1.387e6 um2 (release 5.0's)
+     - 6.337e6 um2 (release 5.0's)
+   * - power at the workload, 150 MHz, typical corner
+     - at most 39.0 and 165.8 mW
+     - 35.68 mW (5.0: 35.68)
+     - 147.04 mW (5.0: 147.03)
+   * - worst setup, ``func`` / ``func_aged``, slow corner
+     - at least 0
+     - +0.660 / +0.418 ns (5.0: the same)
+     - +0.753 / +0.511 ns (5.0: +0.756 / +0.514)
+   * - worst hold, ``func`` / ``func_aged``, fast corner
+     - at least 0
+     - +0.084 / +0.081 ns (5.0: the same)
+     - +0.128 / +0.118 ns (5.0: the same)
+   * - IR drop, sign-off of each level
+     - 2.0% and 1.0% shares
+     - 0.052%
+     - 0.162%
+   * - pins and bus-readable registers against release 5.0
+     - equal but for the listed differences
+     -
+     - ``make trace-release``: 12 runs equal at every edge but for ``ID``
+       and, in ``fullscale`` from edge 12630, ``sts_sat`` and the outputs of
+       channels 0 and 1
+   * - equivalence with the patched RTL
+     - proven
+     - ``make eq-eco-chan``: EQUIVALENT
+     - ``make eq-eco``: EQUIVALENT, register by register
+
+The worst paths of both levels lie away from the change. The changed
+endpoints keep at least 0.875 ns of setup and 0.248 ns of hold in the
+layout flow's timer (run 48).
+
+Known limits of release 5.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only one testbench run (``fullscale``) has errors saturating in adapting
+  frames, with three skipped slots. The canceller's unit testbench carries
+  most of the skip's coverage (39 skipped slots at one lane, 25 at two).
+- The locked testbench expects ``ID`` 0x494D4302, so sign-off and the
+  project run the patched copy's testbench, which differs from it in that
+  one value.
+- The trace allowance's first edge in ``fullscale`` (12630) was derived
+  from the trace and must be derived again if the cases change.
+- The open items of release 5.0 stand: the area target of release 2.0 and
+  the hand-off read-back (``signoff/pending``). The SRAM power rise of
+  release 5.0 is traced to sign-off's reading of the macros' clock-pin
+  conditions (the power section); charged per access the partition would
+  read about 41.1 mW against its 39.0 mW goal, in releases 4.0 and 5.0
+  alike.
+- The findings of the review of release 5.0 were closed on release 5.0's
+  RTL: the unreset registers from random start values (15 runs pass),
+  mutants 99 and 101 proven equivalent on the smallest design that holds
+  their reason (the whole partition gave no answer in 600 s), the leakage
+  script's failure paths and the power activity script's refusal of a
+  two-lane netlist.
 
 Release 5.0
 -----------

@@ -117,7 +117,8 @@ signoff-eco-top:
 # patched RTL for the four-state reset simulation, and the ECO's own checks.
 ECO_CHECKS := CHECK_TOP=$(ECO) CHECK_TOP_STAGE=$(ECO_STAGE) CHECKS=build/checks/eco \
   XCHECK_DIR=build/checks/eco/reset_xcheck XCHECK_DESIGN="$(ECO_RTL)" CHECK_VIEWS=$(ECO_TOP_VIEWS) \
-  $(if $(strip $(ECO_CHAN_MAP)),CHECK_CHAN=$(ECO_CHAN) CHECK_CHAN_STAGE=$(ECO_STAGE) FLAT_SIGNOFF=build/signoff/imc_chan_eco/report.json)
+  $(if $(strip $(ECO_CHAN_MAP)),CHECK_CHAN=$(ECO_CHAN) CHECK_CHAN_STAGE=$(ECO_STAGE) FLAT_SIGNOFF=build/signoff/imc_chan_eco/report.json \
+  FLAT_START=$(CHAN)/final.def)
 project-checks-eco:
 	$(MAKE) -k $(ECO_CHECKS) scan-shift trunk-report reset-crossing flat-timing measure reset-xcheck power-feed-check \
 	  $(if $(strip $(ECO_CHAN_MAP)),eq-eco-chan mask-diff-chan,eq-chan-final) eq-eco mask-diff trace-release

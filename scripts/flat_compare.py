@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument('figures')
 parser.add_argument('partition_report')
 parser.add_argument('--layout', required=True, help='the partition DEF that flat timing extracted')
+parser.add_argument('--start', help='the frozen start DEF of an ECO partition, which its report also reads')
 parser.add_argument('--modes', default='func func_aged shift shift_aged')
 parser.add_argument('--corners', default='slow fast')
 arguments = parser.parse_args()
@@ -70,6 +71,11 @@ try:
     signoff_items = {item['name']: item['text'] for item in report['checks']['slack']['items']}
     signoff_layouts = [digest for name, digest in report['inputs'].items() if name.endswith('.def')]
     layout = hashlib.sha256(open(arguments.layout, 'rb').read()).hexdigest()
+    if arguments.start:
+        start = hashlib.sha256(open(arguments.start, 'rb').read()).hexdigest()
+        if start not in signoff_layouts:
+            fail(f'the partition sign-off report does not read the start layout {arguments.start}')
+        signoff_layouts.remove(start)
 except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
     fail(f'partition sign-off report {arguments.partition_report} or layout {arguments.layout} unread ({error})')
 if signoff_layouts != [layout]:

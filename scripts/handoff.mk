@@ -33,7 +33,8 @@ handoff_signoff = $(if $(filter imc_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_C
 # functions set, so the later assignment names the hand-off's folder.
 handoff_env = OUT=$(call handoff_dir,$(1)) STAGE=$(call handoff_stage,$(1)) CHAN_VIEWS=$(HANDOFF_CHAN_VIEWS)
 HANDOFF_CHECK_VARS := CHECK_TOP=$(HANDOFF_TOP) CHECK_TOP_STAGE=$(HANDOFF_TOP_STAGE) CHECKS=$(HANDOFF_CHECKS) \
-  CHECK_CHAN=$(HANDOFF_CHAN) CHECK_CHAN_STAGE=$(HANDOFF_CHAN_STAGE) CHECK_VIEWS=$(HANDOFF_CHAN_VIEWS) FLAT_SIGNOFF=$(HANDOFF_CHAN_SIGNOFF)
+  CHECK_CHAN=$(HANDOFF_CHAN) CHECK_CHAN_STAGE=$(HANDOFF_CHAN_STAGE) CHECK_VIEWS=$(HANDOFF_CHAN_VIEWS) FLAT_SIGNOFF=$(HANDOFF_CHAN_SIGNOFF) \
+  $(if $(filter-out $(CHAN),$(HANDOFF_CHAN)),FLAT_START=$(CHAN)/final.def)
 HANDOFF_FLAT := $(HANDOFF_CHECKS)/flat
 
 # The RC corner that sign-off extracts for each timing corner. The hand-off's
