@@ -120,6 +120,8 @@ FLAT_STAGE := $(CHECK_STAGE)
 FLAT_MODES := func func_aged shift shift_aged
 FLAT_CORNERS := slow fast
 FLAT_SIGNOFF ?= build/signoff/imc_chan/report.json
+# The release partition that an ECO partition's sign-off reads as its start.
+FLAT_START ?=
 flat_rc = $(if $(filter slow,$(1)),max,min)
 flat_spef = $(FLAT)/$(1)_$(call level_stage,$(1))_$(2).spef
 flat_netlist = $(FLAT)/$(1)_$(call level_stage,$(1))_$(2).v
@@ -186,7 +188,7 @@ flat-timing: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare.py
 	  $(call flat_session,views,$(mode),$(corner),VIEWS=$(CHECK_VIEWS)))) wait;) \
 	$(call flat_status,$(FLAT_LOGS)) \
 	cat $(FLAT_LOGS) | grep '^figure\|^path' > $(FLAT)/figures.txt; \
-	python3 scripts/flat_compare.py --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(FLAT)/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/compare.txt || status=1; \
+	python3 scripts/flat_compare.py --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(if $(FLAT_START),--start $(FLAT_START)) $(FLAT)/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/compare.txt || status=1; \
 	cat $(FLAT)/compare.txt; exit $$status
 
 # Failing case: the slow corner is timed with the partitions' min-RC
@@ -198,7 +200,7 @@ flat-timing-bad: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare
 	$(call flat_session,wrong_rc_views,func_aged,slow,REPORT_DIR=$(FLAT)/wrong_rc VIEWS=$(CHECK_VIEWS)) wait; \
 	$(call flat_status,$(FLAT)/wrong_rc_func_aged_slow.log $(FLAT)/wrong_rc_views_func_aged_slow.log) \
 	cat $(FLAT)/wrong_rc_func_aged_slow.log $(FLAT)/wrong_rc_views_func_aged_slow.log | grep '^figure\|^path' > $(FLAT)/wrong_rc_figures.txt; \
-	python3 scripts/flat_compare.py --modes func_aged --corners slow --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
+	python3 scripts/flat_compare.py --modes func_aged --corners slow --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(if $(FLAT_START),--start $(FLAT_START)) $(FLAT)/wrong_rc_figures.txt $(FLAT_SIGNOFF) || status=1; \
 	exit $$status
 
 # MEASURED FIGURES
