@@ -9,9 +9,8 @@ own sign-off run. It never reruns a layout stage. A missing layout or
 sign-off report stops the target. Nothing in the folder is committed, and a
 clean checkout rebuilds it.
 
-The top can be another layout, chosen by the variables below. The partition
-always comes from ``build/imc_chan`` at ``9_final`` with
-``build/signoff/imc_chan/report.json``.
+Either level can be another layout, chosen by the variables below, such as
+the ECO levels of release 5.1, which the Makefile names.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +31,17 @@ always comes from ``build/imc_chan`` at ``9_final`` with
      - ``build/checks``
      - project checks of that top, whose flat timing and trunk logs are
        reused while they are newer than both layouts
+   * - ``HANDOFF_CHAN``, ``HANDOFF_CHAN_STAGE``, ``HANDOFF_CHAN_SIGNOFF``
+     - ``build/imc_chan``, ``9_final``, ``build/signoff/imc_chan/report.json``
+     - the same for the partition
+   * - ``HANDOFF_CHAN_VIEWS``
+     - ``build/imc_chan/views``
+     - the partition views that the top is timed with
+   * - ``HANDOFF_MASK_CHANGES``
+     - empty
+     - with 1, ``reports/mask_changes_imc_chan.txt`` and
+       ``reports/mask_changes_imc_top.txt`` list the masks that differ from
+       the release layouts of each level
 
 Releases 1.1 and 2.1 handed off an ECO top with the release partition below
 it: ``HANDOFF_TOP=build/imc_top_eco``, ``HANDOFF_TOP_STAGE=12_eco_final``
@@ -41,7 +51,9 @@ it: ``HANDOFF_TOP=build/imc_top_eco``, ``HANDOFF_TOP_STAGE=12_eco_final``
 Release 2.1's hand-off also held ``reports/mask_changes.txt``, the
 layer-by-layer comparison of the release 2.0 top's GDS with the ECO top's,
 and its mask set was made of the release 2.0 masks with only the changed
-layers replaced.
+layers replaced. Release 5.1 hands off both ECO levels
+(``build/imc_chan_eco`` and ``build/imc_top_eco`` at ``10_spare``), with the
+mask list of each against release 5.0.
 
 Contents
 --------
@@ -527,3 +539,13 @@ Open points
 -----------
 
 - The GDS files are copies and are not opened again here.
+
+Results on the ECO layouts (release 5.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the ECO layouts of run 49 ``make handoff`` builds 63 files and the file
+list (326 MB), the two mask lists among them. Each level differs from
+release 5.0 in Metal1, Via1, Metal2, Via2 and Metal3 only. The read-back
+passes 88 of 91 comparisons and misses the same three as release 5.0:
+output setup of ``out0_valid`` in ``func_aged`` by 30.7 ps (fast) and
+13.6 ps (slow), and of ``scan_out[0]`` in ``shift_aged`` by 13.1 ps (slow).

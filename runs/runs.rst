@@ -928,6 +928,50 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,226,872
      - 6,539
+   * - 48
+     - 895cc5d
+     - imc_chan_eco
+     - ECO 3 from spares, Metal1 to Metal3 (flow's timer)
+     - +0.572
+     - 0.000
+     - +0.109
+     - 0
+     - 0
+     - 1,363,845
+     - 36,759
+   * - 48
+     - 895cc5d
+     - imc_top_eco
+     - ECO 3 from spares, Metal1 to Metal3 (flow's timer)
+     - +0.634
+     - 0.000
+     - +0.120
+     - 0
+     - 0
+     - 6,226,872
+     - 6,563
+   * - 49
+     - 895cc5d
+     - imc_chan_eco
+     - release layouts: sign-off PASS (35.68 mW), --release PASS
+     - +0.418
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 1,363,845
+     - 36,759
+   * - 49
+     - 895cc5d
+     - imc_top_eco
+     - sign-off PASS (147.04 mW), --release PASS, project checks PASS
+     - +0.511
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 6,226,872
+     - 6,563
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs
