@@ -238,7 +238,7 @@ doc/img/imc_chan_eco_nets.png: $(ECO_CHAN)/10_spare.odb eco/image.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=imc_chan OUT=$(ECO_CHAN) IMAGE=$@ IMAGE_WIDTH=900 STAGE=final IMAGE_LAYERS="$(ECO_NET_LAYERS)" \
 	  openroad -no_splash -exit eco/image.tcl > $(ECO_CHAN)/nets_image.log 2>&1 || { tail -20 $(ECO_CHAN)/nets_image.log; exit 1; }
 doc/img/imc_top_eco_nets.png: $(ECO)/10_spare.odb eco/image.tcl
-	QT_QPA_PLATFORM=offscreen LEVEL=imc_top OUT=$(ECO) CHAN_VIEWS=$(ECO_TOP_VIEWS) IMAGE=$@ IMAGE_WIDTH=900 STAGE=final IMAGE_LAYERS="$(ECO_NET_LAYERS)" \
+	QT_QPA_PLATFORM=offscreen LEVEL=imc_top OUT=$(ECO) CHAN_VIEWS=$(ECO_TOP_VIEWS) IMAGE=$@ IMAGE_WIDTH=250 STAGE=final IMAGE_LAYERS="$(ECO_NET_LAYERS)" \
 	  openroad -no_splash -exit eco/image.tcl > $(ECO)/nets_image.log 2>&1 || { tail -20 $(ECO)/nets_image.log; exit 1; }
 
 # CHECKS

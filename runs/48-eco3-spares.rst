@@ -131,11 +131,11 @@ Other findings
 The rerouted nets of the partition (Metal2 red, Metal3 green) around group
 18, with every other wire left out of the picture:
 
-.. image:: img/48-imc_chan_eco_nets.png
+.. image:: ../doc/img/imc_chan_eco_nets.png
    :width: 100%
 
 and of the top, from the decode beside group 2 down to ``read_hold[0]``
 beside group 1:
 
-.. image:: img/48-imc_top_eco_nets.png
+.. image:: ../doc/img/imc_top_eco_nets.png
    :width: 40%
