@@ -154,6 +154,11 @@ The worst paths of both levels lie away from the change. The changed
 endpoints keep at least 0.875 ns of setup and 0.248 ns of hold in the
 layout flow's timer (run 48).
 
+``make handoff`` builds every view of both ECO levels (63 files and the
+file list, 326 MB, run 49), with the mask list of each level against
+release 5.0. The read-back misses sign-off by more than 10 ps in the same 3
+of 91 comparisons as release 5.0.
+
 Known limits of release 5.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
