@@ -62,7 +62,7 @@ Every figure below names the run that made it, and the run records in
      - run 47
      - single-port SRAMs, partition and die about 5% smaller
    * - 5.1
-     - (this commit)
+     - b08cbdc
      - run 49
      - run 49
      - run 50
@@ -80,7 +80,7 @@ and ``ID`` reads 0x494D4303. Only Metal1, Via1, Metal2, Via2 and Metal3
 differ from release 5.0 at either level. Release 5.0 stays the product that
 it is and is rebuilt from e8ad8fd by the locked scripts.
 
-Release 5.1 is the commit that adds this section. ``make signoff`` rebuilds release
+Release 5.1 is commit b08cbdc. ``make signoff`` rebuilds release
 5.0's layouts, checks their GDS against the fingerprints of the released
 ones, applies both ECOs (stage ``10_spare`` of each level) and signs off
 ``imc_chan_eco`` and ``imc_top_eco`` with their ``[frozen]`` tables against
@@ -88,7 +88,8 @@ release 5.0. Run 48 (``runs/48-eco3-spares.rst``) records how the spare
 change was built, and run 49 (``runs/49-release.rst``) its sign-off with
 ``--record`` and ``--release``, the project checks and the hand-off. Run
 50 is a clean ``make THREADS=8 signoff`` in a fresh clone of the release
-commit.
+commit, which rebuilt run 49's GDS of both levels byte for byte and gave
+the same figures in 57 minutes.
 
 Targets and results
 ~~~~~~~~~~~~~~~~~~~

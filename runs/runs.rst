@@ -972,6 +972,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,226,872
      - 6,563
+   * - 50
+     - b08cbdc
+     - imc_chan_eco
+     - clean make signoff: sign-off PASS (35.68 mW)
+     - +0.418
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 1,363,845
+     - 36,759
+   * - 50
+     - b08cbdc
+     - imc_top_eco
+     - clean make signoff: sign-off PASS (147.04 mW), project checks PASS
+     - +0.511
+     - 0.000
+     - +0.118
+     - 0
+     - 0
+     - 6,226,872
+     - 6,563
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

@@ -19,8 +19,8 @@ whose error saturates skips its tap update, and `ID` reads 0x494D4303. The
 change is made from spare cells on release 5.0's routed partition and top,
 and only Metal1 to Metal3 and their vias differ from release 5.0. The
 figures are those of sign-off and the project's checks on the ECO layouts
-of run 49 (built at 895cc5d); run 50 is a clean `make signoff` of the
-release commit. The full tables are in
+of run 49 (built at 895cc5d); run 50, a clean `make signoff` of the
+release commit b08cbdc, rebuilt them byte for byte in 57 minutes. The full tables are in
 `doc/releases.rst`.
 
 | target | specification | `imc_chan_eco` | `imc_top_eco` |
@@ -80,7 +80,7 @@ names each tool with its version and the steps it runs. A level is signed off on
 | 3.0 | 1d64ee8 | run 33 | run 34 | released |
 | 4.0 | fc3ff16 | run 39 | run 40 | released |
 | 5.0 | e8ad8fd | run 46 | run 47 | released |
-| 5.1 | this commit | run 49 | run 50 | released |
+| 5.1 | b08cbdc | run 49 | run 50 | released |
 
 ## Documents
 
