@@ -309,8 +309,10 @@ def nlms_slot(d, line, taps, en=1, adapt=0, mu=RESET["mu"], delta=RESET["delta"]
     ne = (e_re * r, e_im * r)
     shift = m + 8 + mu - frac
 
+    # From release 5.1 a slot whose error saturates keeps its taps.
+    skip = bool(en and adapt and flags & SAT_E)
     new = read
-    if en and adapt:
+    if en and adapt and not skip:
         new = []
         for (w_re, w_im), (s_re, s_im) in zip(read, line):
             # ne * conj(c) = ne * s
@@ -323,7 +325,7 @@ def nlms_slot(d, line, taps, en=1, adapt=0, mu=RESET["mu"], delta=RESET["delta"]
             new.append((t_re, t_im))
 
     return {"e": (e_re, e_im), "taps": new, "p": power, "q": q, "r": r, "m": m,
-            "ne": ne, "shift": shift, "y": (y_re, y_im), "sat": flags}
+            "ne": ne, "shift": shift, "y": (y_re, y_im), "sat": flags, "skip": skip}
 
 
 # SYNTHESIS

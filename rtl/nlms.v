@@ -815,6 +815,7 @@ module nlms #(
   reg              sft_set;
   reg  [2:0]       sft_slot;
   reg              sft_upd_en;
+  reg              upd_skip;        // the slot's error saturated
   reg              sft_wzero;
   reg              sft_wr;
   reg  [T_W*LANES-1:0] term_re;
@@ -851,7 +852,7 @@ module nlms #(
       sft_tap <= mul_tap;
       sft_set <= mul_set;
       sft_slot <= mul_slot;
-      sft_upd_en <= mul_upd_en;
+      sft_upd_en <= mul_upd_en && !upd_skip;
       sft_wzero <= mul_wzero;
       sft_wr <= mul_wr;
     end
@@ -1160,13 +1161,25 @@ module nlms #(
   end
 
   // SATURATION
+  wire sat_next = (acc_done && err_sat) || (sft_valid && sft_upd_en && (new_sat != 0));
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       sat <= 1'b0;
     else if (clr)
       sat <= 1'b0;
     else
-      sat <= (acc_done && err_sat) || (sft_valid && sft_upd_en && (new_sat != 0));
+      sat <= sat_next;
+  end
+
+  // A slot whose error saturates skips its tap update. The flag is loaded
+  // with the error's sat pulse and holds until the next slot's error, so it
+  // covers the update stage of cycles 10 to 13.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      upd_skip <= 1'b0;
+    else if (acc_done && !clr)
+      upd_skip <= sat_next;
   end
 
   // CHECKS

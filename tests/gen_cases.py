@@ -92,7 +92,7 @@ def radar_channels(rng, slots, tone_level, burst_level, on_frames=3, period_fram
 
 
 # MODEL
-def model_segment(segment):
+def model_segment(segment, trace=None):
     filled = segment["filled"]
     samples = segment["samples"]
     slots = []
@@ -110,6 +110,7 @@ def model_segment(segment):
         lanes=1,
         resume_clear=RELEASE == "2.1",
         en_before=segment["en"],
+        trace=trace,
     )
 
 
@@ -184,6 +185,18 @@ def first_sat_frame(result):
     return first
 
 
+# Updates skipped because the slot's error saturated (release 5.1), per
+# channel: the count and the frame and slot of the first.
+def skipped_updates(trace):
+    found = {}
+    for record in trace:
+        for slot, result in enumerate(record["slots"]):
+            if result["skip"]:
+                count, first = found.get(record["channel"], (0, (record["block"] + 2, slot)))
+                found[record["channel"]] = (count + 1, first)
+    return found
+
+
 # FILES
 def hex_word(value, digits):
     return format(int(value) & ((1 << (4 * digits)) - 1), "0{}x".format(digits))
@@ -201,8 +214,13 @@ def write_case(name, segments):
     controls = []
     header[0] = MAGIC
     header[HDR_SEGMENTS] = len(segments)
+    skips = []
     for index, segment in enumerate(segments):
-        result = model_segment(segment)
+        trace = []
+        result = model_segment(segment, trace)
+        for channel, (count, (frame, slot)) in sorted(skipped_updates(trace).items()):
+            skips.append(f"  segment {index} channel {channel}: skipped updates {count}, the first in frame {frame} "
+                         f"slot {slot}")
         out = result["out"]
         sat_frame = first_sat_frame(result)
         slots = segment["samples"].shape[1]
@@ -258,6 +276,7 @@ def write_case(name, segments):
         with open(os.path.join(CASES, "{}.{}.hex".format(name, suffix)), "w") as handle:
             handle.write(STAMP)
             handle.write("\n".join(lines) + "\n")
+    return skips
 
 
 # CASES
@@ -593,6 +612,12 @@ if __name__ == "__main__":
     cases["fullscale"].append(fullscale_saturating(np.random.default_rng(26), desired=9000, reference=7000))
     if RELEASE == "2.1":
         release_2_1_cases(cases)
+    skipping = []
     for name, segments in cases.items():
-        write_case(name, segments)
+        skips = write_case(name, segments)
         print(name, sum(segment["samples"].shape[1] for segment in segments), "slots")
+        for line in skips:
+            print(line)
+        if skips:
+            skipping.append(name)
+    print("runs with skipped updates:", " ".join(skipping) or "none")

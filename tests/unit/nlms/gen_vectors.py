@@ -87,6 +87,57 @@ def build_segment(rng, frames, lanes, style):
     return Segment(flags, spectra)
 
 
+# Frames of the skip segment whose listed slots get a desired sample that
+# drives the error past full scale, and the flags of each frame.
+SKIP_SATURATE = {6: (2, 7), 9: (0, 4), 10: (5, 6, 7), 11: (7,), 12: (7,)}
+SKIP_FLAGS = {7: {"tap_clr": 1}, 9: {"adapt": 0}, 11: {"en": 0}, 13: {"tap_clr": 1, "adapt": 0}}
+
+
+def saturating(unit, spectrum, k, flag):
+    """A desired sample whose error saturates against the slot's filter sum."""
+    line = [spectrum[15 - k]] + unit.lines[k][:-1]
+    probe = imc_model.nlms_slot((0, 0), line, unit.taps[k], tap_clr=flag["tap_clr"])
+    y_re, y_im = probe["y"]
+    if max(abs(y_re), abs(y_im)) < 1 << 14:
+        raise ValueError(f"slot {k}: filter sum {probe['y']} too small to saturate the error")
+    return (32767 if y_re < 0 else -32768, 32767 if y_im < 0 else -32768)
+
+
+# Normal frames that adapt, with errors saturated in chosen slots of adapting,
+# non-adapting, disabled and tap-clear neighbours. The model runs along, so
+# that each saturating desired sample is set against the current taps.
+def build_skip_segment(rng, frames, lanes):
+    taps = 4 * lanes
+    coupling = [[(rng.uniform(-0.6, 0.6), rng.uniform(-0.6, 0.6)) for _ in range(taps)]
+                for _ in range(8)]
+    history = [[] for _ in range(8)]
+    unit = imc_model.Channel(taps, imc_model.TAP_BITS[lanes])
+    spectra = [ZERO, ZERO]
+    flags = []
+    for frame in range(frames):
+        flag = {"en": 1, "adapt": 1, "tap_clr": 0, "mu": 3, "delta": 64}
+        flag.update(SKIP_FLAGS.get(frame, {}))
+        flags.append(flag)
+        spectrum = [(0, 0)] * 16
+        for k in range(8):
+            amplitude = rng.choice((3000, 12000))
+            ref = (clip(rng.randint(-amplitude, amplitude)), clip(rng.randint(-amplitude, amplitude)))
+            history[k] = [ref] + history[k]
+            spectrum[15 - k] = ref
+            spectrum[k] = desired_from_history(history[k], coupling, k, 50, rng)
+        spectra.append(spectrum)
+        current = spectra[frame]
+        for k in SKIP_SATURATE.get(frame, ()):
+            current[k] = saturating(unit, current, k, flag)
+        record = {}
+        unit.cancel(current, {"en": flag["en"], "mu": flag["mu"], "delta": flag["delta"]}, flag["adapt"],
+                    flag["tap_clr"], record)
+        saturated = [k for k, slot in enumerate(record["slots"]) if slot["sat"] & imc_model.SAT_E]
+        if flag["en"] and sorted(saturated) != sorted(SKIP_SATURATE.get(frame, ())):
+            raise ValueError(f"frame {frame}: errors of slots {saturated} saturate")
+    return Segment(flags, spectra)
+
+
 def word(value):
     return value & 0xFFFFFFFF
 
@@ -132,7 +183,8 @@ def main():
         rng = random.Random(args.seed + lanes)
         segments = [build_segment(rng, 20, lanes, "normal"),
                     build_segment(rng, 14, lanes, "stress"),
-                    build_segment(rng, 8, lanes, "normal")]
+                    build_segment(rng, 8, lanes, "normal"),
+                    build_skip_segment(rng, 16, lanes)]
         records = []
         for segment in segments:
             records += run_segment(segment, lanes, True)

@@ -223,11 +223,23 @@ module nlms_tb;
   integer checks = 0;
   integer errors = 0;
 
+  // The vectors are read from the folder of this file, so that a patched
+  // copy of the bench reads its own.
+  function automatic string bench_folder();
+    string path;
+    integer last;
+    begin
+      path = `__FILE__;
+      last = -1;
+      for (integer index = 0; index < path.len(); index = index + 1)
+        if (path[index] == "/")
+          last = index;
+      return path.substr(0, last);
+    end
+  endfunction
+
   initial begin
-    if (NLMS_LANES == 1)
-      $readmemh("tests/unit/nlms/vectors_l1.hex", vectors);
-    else
-      $readmemh("tests/unit/nlms/vectors_l2.hex", vectors);
+    $readmemh($sformatf("%svectors_l%0d.hex", bench_folder(), NLMS_LANES), vectors);
     frames = vectors[0];
     if (vectors[1] != RECORD) begin
       $display("nlms_tb: record of %0d words, expected %0d", vectors[1], RECORD);
@@ -327,6 +339,86 @@ module nlms_tb;
     end
   end
 
+  // SKIPPED UPDATES
+  // A slot of an adapting frame whose error saturated leaves its subband's
+  // taps as the frame before left them. The counts must show each case at
+  // least once: the skip itself, the next slot adapting again, slot 7 whose
+  // writes fall into the next frame, and a tap clear after a frame with a
+  // skip.
+  integer skipped = 0;
+  integer resumed = 0;
+  integer skipped_last = 0;
+  integer cleared_after = 0;
+  reg     skip_before = 1'b0;      // the frame checked before had a skip
+
+  function automatic adapting(input integer frame);
+    reg [31:0] header;
+    begin
+      header = field(frame, 0);
+      adapting = header[24] && header[23];
+    end
+  endfunction
+
+  function automatic error_saturated(input integer frame, input integer band);
+    reg [31:0] flags;
+    begin
+      flags = field(frame, 25);
+      error_saturated = flags[2 * band];
+    end
+  endfunction
+
+  function automatic taps_moved(input integer frame, input integer band);
+    integer tap;
+    integer offset;
+    begin
+      taps_moved = 1'b0;
+      for (tap = 0; tap < TAPS; tap = tap + 1) begin
+        offset = 26 + 2 * (band * TAPS + tap);
+        if (field(frame, offset) != field(frame - 1, offset) || field(frame, offset + 1) != field(frame - 1, offset + 1))
+          taps_moved = 1'b1;
+      end
+    end
+  endfunction
+
+  task automatic check_skips(input integer frame);
+    integer    band;
+    integer    tap;
+    integer    offset;
+    reg        any;
+    reg        first;
+    reg [31:0] header;
+    reg [31:0] got_re;
+    reg [31:0] got_im;
+    begin
+      any = 1'b0;
+      header = field(frame, 0);
+      first = header[31];
+      if (!first && header[22] && skip_before)
+        cleared_after = cleared_after + 1;
+      for (band = 0; band < 8; band = band + 1) begin
+        if (adapting(frame) && error_saturated(frame, band)) begin
+          any = 1'b1;
+          skipped = skipped + 1;
+          if (band == 7)
+            skipped_last = skipped_last + 1;
+          if (band < 7 && !error_saturated(frame, band + 1) && !first && taps_moved(frame, band + 1))
+            resumed = resumed + 1;
+          for (tap = 0; tap < TAPS && !first; tap = tap + 1) begin
+            offset = 26 + 2 * (band * TAPS + tap);
+            got_re = {{16{tap_word(band * 8 + tap)[15]}}, tap_word(band * 8 + tap)[15:0]};
+            got_im = {{16{tap_word(band * 8 + tap)[31]}}, tap_word(band * 8 + tap)[31:16]};
+            checks = checks + 1;
+            if (got_re != field(frame - 1, offset) || got_im != field(frame - 1, offset + 1)) begin
+              fail("skipped slot's tap re", frame, band, got_re, field(frame - 1, offset));
+              fail("skipped slot's tap im", frame, band, got_im, field(frame - 1, offset + 1));
+            end
+          end
+        end
+      end
+      skip_before = any;
+    end
+  endtask
+
   task automatic check_frame(input integer done);
     begin
       checks = checks + 2;
@@ -335,6 +427,7 @@ module nlms_tb;
       if ({16'd0, sat_seen[done]} != field(done, 25))
         fail("saturation", done, 0, {16'd0, sat_seen[done]}, field(done, 25));
       check_taps(done);
+      check_skips(done);
     end
   endtask
 
@@ -420,6 +513,12 @@ module nlms_tb;
     end
     play(-1, frames - 1);
     repeat (4) @(posedge clk);
+    $display("nlms_tb: skipped updates %0d, next slot adapting %0d, in slot 7 %0d, tap clear after a skip %0d",
+             skipped, resumed, skipped_last, cleared_after);
+    if (skipped == 0 || resumed == 0 || skipped_last == 0 || cleared_after == 0) begin
+      errors = errors + 1;
+      $display("nlms_tb: the vectors miss a case of the skipped update");
+    end
     $display("nlms_tb: lanes %0d, %0d frames, %0d checks, %0d failed", NLMS_LANES, frames, checks, errors);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
