@@ -29,7 +29,22 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {$cell_area / $target_utilization + $keepout_area}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+
+# The top's TopMetal2 straps must cross every partition alike, so the
+# partition with one channel repeats at a whole number of half strap pitches.
+# The core takes the row count nearest the planned aspect that does.
+set planned_rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_rows ""
+for {set offset 0} {$offset <= 10 && $core_rows eq ""} {incr offset} {
+    foreach rows [list [expr {$planned_rows - $offset}] [expr {$planned_rows + $offset}]] {
+        set repeat [expr {($rows + 2 * $core_margin_rows + $channel_rows) * $row_height / $strap_step}]
+        if {$core_rows eq "" && abs($repeat - round($repeat)) < 1e-6} { set core_rows $rows }
+    }
+}
+if {$core_rows eq ""} { error "no row count near $planned_rows repeats on the strap grid" }
+set core_height [expr {$row_height * $core_rows}]
+puts [format "core of %d rows (%d planned), repeat %.2f um" $core_rows $planned_rows \
+    [expr {($core_rows + 2 * $core_margin_rows + $channel_rows) * $row_height}]]
 set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
 puts [format "cell area %.0f um2, keep-outs %.0f um2, core %.2f x %.2f um, utilization %.3f" $cell_area $keepout_area \
     $core_width $core_height [expr {$cell_area / ($core_width * $core_height - $keepout_area)}]]

@@ -133,4 +133,34 @@ foreach clock {clk bus_clk} {
 create_blockage -region [list [expr {$x1 - $clock_pin_keepout}] [expr {$middle - $clock_pin_keepout}] \
     $x1 [expr {$middle + $clock_pin_keepout}]]
 
+# BANK REGISTERS
+# The bank's registers that clk logic reads (thresholds, mask, control, step)
+# would gather under the bus pins at the north end, 1.5 mm from ifd and
+# frame_ctrl. A fence at mid-height of the column, west of the clock pins'
+# keep-out, holds them beside those units. They are the bus_clk registers
+# of the bank with a timed path into clk.
+set bank_registers {}
+set bank_area 0.0
+foreach inst [$block getInsts] {
+    if {![string match u_axil_regs.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {![llength [find_timing_paths -from [get_cells [$inst getName]] -to [get_clocks clk] -path_delay max]]} continue
+    lappend bank_registers $inst
+    set master [$inst getMaster]
+    set bank_area [expr {$bank_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+if {![llength $bank_registers]} { error "no register of the bank reaches clk" }
+set fence_x1 [expr {$x1 - $clock_pin_keepout}]
+set fence_height [expr {$row_height * ceil($bank_area / $bank_density / ($fence_x1 - $logic_x) / $row_height)}]
+set fence_y0 [expr {$y0 + $row_height * round(($middle - $fence_height / 2 - $y0) / $row_height)}]
+set region [odb::dbRegion_create $block bank_registers]
+odb::dbBox_create $region [expr {round($logic_x * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+    [expr {round($fence_x1 * $dbu)}] [expr {round(($fence_y0 + $fence_height) * $dbu)}]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region bank_registers]
+foreach inst $bank_registers {
+    $group addInst $inst
+}
+puts [format "bank registers read by clk: %d, %.0f um2, fenced in %.1f x %.1f um at %.1f um" \
+    [llength $bank_registers] $bank_area [expr {$fence_x1 - $logic_x}] $fence_height $fence_y0]
+
 save_stage 2_floorplan

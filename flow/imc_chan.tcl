@@ -3,7 +3,9 @@ set rc_corners {slow 1.12 fast 0.88}    ;# wire capacitance of sign-off's max an
 
 # FLOORPLAN
 set target_utilization 0.53
-set core_aspect 5.6                     ;# width over height, from the die plan
+set core_aspect 2.6                     ;# width over height, from the die plan of the portrait outline
+set strap_step 37.8                     ;# half the top's TopMetal2 strap pitch
+set channel_rows 7                      ;# of the top, between partitions
 set core_margin_sites 4                  ;# pin access on the west and east edges
 set core_margin_rows 1
 set macro_halo 10.0
