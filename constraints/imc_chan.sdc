@@ -57,16 +57,19 @@ set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set east_outputs [get_ports {out_i[*] out_q[*] out_valid nrg_data[*] nrg_valid sts_*}]
 set scan_outputs [get_ports {scan_out[*]}]
 if {$sdc_shift} {
-    set_input_delay {*}$outside -max 12.0 [concat $sample_inputs [get_ports rx_valid] $east_inputs $scan_inputs]
+    # Shift budgets allow for 3 mm of wire from the top's south pins to the
+    # highest east pin of partition 0.
+    set_input_delay {*}$outside -max 13.0 [concat $sample_inputs [get_ports rx_valid] $east_inputs $scan_inputs]
     set_input_delay {*}$outside -min 0.1 [concat $sample_inputs [get_ports rx_valid] $east_inputs $scan_inputs]
-    set_output_delay {*}$outside -max 12.0 [concat $east_outputs $scan_outputs]
+    set_output_delay {*}$outside -max 13.0 [concat $east_outputs $scan_outputs]
     set_output_delay {*}$outside -min 0.0 [concat $east_outputs $scan_outputs]
 } else {
-    # The strobe is shared by four partitions and the frame counter, so its
-    # wire in the top takes longer than that of the samples.
+    # The strobe is shared by four partitions and the frame counter, and runs
+    # 1.4 mm from its pin at mid-height to partitions 0 and 3, so its wire in
+    # the top takes longer than that of the samples.
     set_input_delay {*}$outside -max 3.3 $sample_inputs
     set_input_delay {*}$outside -min 0.1 $sample_inputs
-    set_input_delay {*}$outside -max 3.8 [get_ports rx_valid]
+    set_input_delay {*}$outside -max 4.3 [get_ports rx_valid]
     set_input_delay {*}$outside -min 0.1 [get_ports rx_valid]
     set_input_delay {*}$outside -max 2.2 [concat $east_inputs $scan_inputs]
     set_input_delay {*}$outside -min 0.1 [concat $east_inputs $scan_inputs]

@@ -69,22 +69,24 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # MACROS
 # The analysis history sits in the north-west corner, where the samples enter,
 # and the synthesis history in the north-east corner, where the output leaves.
-# Both face their pins south. The reference and tap memories stand side by
-# side in the middle of the south edge, below the canceller, mirrored so that
-# their pins face north.
+# Both face their pins south. The reference and tap memories are read only by
+# the canceller, which the placer puts in the east half of the band, so they
+# stand side by side in the south-east corner, mirrored so that their pins
+# face north.
 proc macro_size {name} {
     set master [[[ord::get_db_block] findInst [find_macro $name]] getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
-set middle [expr {$site_width * round(($x0 + $x1) / 2 / $site_width)}]
 lassign [macro_size u_mem_ana] width height
 place_macro -macro_name [find_macro u_mem_ana] -location [list $x0 [expr {$y1 - $height}]] -orientation R0 -exact
 lassign [macro_size u_mem_syn] width height
 place_macro -macro_name [find_macro u_mem_syn] -location [list [expr {$x1 - $width}] [expr {$y1 - $height}]] -orientation R0 -exact
+lassign [macro_size u_mem_tap] width height
+place_macro -macro_name [find_macro u_mem_tap] -location [list [expr {$x1 - $width}] $y0] -orientation MX -exact
 lassign [macro_size u_mem_ref] width height
-place_macro -macro_name [find_macro u_mem_ref] -location [list [expr {$middle - $width}] $y0] -orientation MX -exact
-place_macro -macro_name [find_macro u_mem_tap] -location [list $middle $y0] -orientation MX -exact
+place_macro -macro_name [find_macro u_mem_ref] -location [list [expr {$x1 - [lindex [macro_size u_mem_tap] 0] - $width}] $y0] \
+    -orientation MX -exact
 require_legal_macros
 
 # KEEP-OUTS
@@ -100,9 +102,11 @@ foreach name {u_mem_ana u_mem_syn u_mem_ref u_mem_tap} {
 
 # PINS
 # The sample enters on the west edge below the analysis history; everything
-# else faces the top logic on the east edge, below the synthesis history.
+# else faces the top logic on the east edge, between the synthesis history
+# and the tap memory.
 set west_top [expr {$y1 - [lindex [macro_size u_mem_ana] 1] - $macro_halo}]
 set east_top [expr {$y1 - [lindex [macro_size u_mem_syn] 1] - $macro_halo}]
+set east_bottom [expr {$y0 + [lindex [macro_size u_mem_tap] 1] + $macro_halo}]
 set east_ports {}
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -114,7 +118,7 @@ foreach bterm [$block getBTerms] {
     if {!$west} { lappend east_ports $name }
 }
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$y0-$west_top
-set_io_pin_constraint -pin_names $east_ports -region right:$y0-$east_top
+set_io_pin_constraint -pin_names $east_ports -region right:$east_bottom-$east_top
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # The clock pin sits on Metal5 at mid-height, where the trunk starts its run

@@ -52,7 +52,7 @@ set spare_trunk_clearance 10.0          ;# um from the trunk's path
 set clock_layers Metal4-Metal5          ;# trunk nets, every level above the leaves
 set trunk_cell sg13g2_buf_16
 set trunk_padding 2                     ;# sites kept free beside each trunk cell
-set trunk_repeaters 2                   ;# between the pin and the middle of the band
+set trunk_repeaters 1                   ;# between the pin and the middle of the band
 set cluster_size 8                      ;# the library's fanout limit
 set leaf_slew 0.20                      ;# ns at the registers, slow corner with max RC
 set max_skew 0.15
