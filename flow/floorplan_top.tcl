@@ -133,34 +133,65 @@ foreach clock {clk bus_clk} {
 create_blockage -region [list [expr {$x1 - $clock_pin_keepout}] [expr {$middle - $clock_pin_keepout}] \
     $x1 [expr {$middle + $clock_pin_keepout}]]
 
-# BANK REGISTERS
-# The bank's registers that clk logic reads (thresholds, mask, control, step)
-# would gather under the bus pins at the north end, 1.5 mm from ifd and
-# frame_ctrl. A fence at mid-height of the column, west of the clock pins'
-# keep-out, holds them beside those units. They are the bus_clk registers
-# of the bank with a timed path into clk.
-set bank_registers {}
-set bank_area 0.0
+# MID-HEIGHT FENCE
+# Every partition input leaves a register of frame_ctrl, ifd or coef_bank,
+# and the bank's registers that clk logic reads feed ifd and frame_ctrl. Left
+# to the placer, these gathered near the south and north ends of the column,
+# up to 2 mm from the far partition. A fence at mid-height, west of the clock
+# pins' keep-out, holds them during global placement: ifd and frame_ctrl
+# whole, the registers that launch into partition inputs, and the bus_clk
+# registers of the bank with a timed path into clk.
+proc fence_member {inst} {
+    global fence_members fence_area dbu
+    if {[dict exists $fence_members [$inst getName]]} return
+    set master [$inst getMaster]
+    dict set fence_members [$inst getName] $inst
+    set fence_area [expr {$fence_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set fence_members {}
+set fence_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match u_ifd.* [$inst getName]] || [string match u_frame_ctrl.* [$inst getName]]} { fence_member $inst }
+}
+
+set partition_inputs {}
+foreach name $partitions {
+    foreach pin [get_pins $name/*] {
+        if {[get_property $pin direction] ne "input"} continue
+        set port [get_property $pin lib_pin_name]
+        if {$port in {clk rst_n scan_en test_mode} || [string match scan_in* $port]} continue
+        lappend partition_inputs $pin
+    }
+}
+set launch 0
+foreach pin [get_fanin -to $partition_inputs -startpoints_only -flat] {
+    set cell [get_full_name [get_cells -quiet -of_objects $pin]]
+    if {$cell eq ""} continue
+    fence_member [$block findInst $cell]
+    incr launch
+}
+
+set bank 0
 foreach inst [$block getInsts] {
     if {![string match u_axil_regs.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
     if {![llength [find_timing_paths -from [get_cells [$inst getName]] -to [get_clocks clk] -path_delay max]]} continue
-    lappend bank_registers $inst
-    set master [$inst getMaster]
-    set bank_area [expr {$bank_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    fence_member $inst
+    incr bank
 }
-if {![llength $bank_registers]} { error "no register of the bank reaches clk" }
+if {!$launch || !$bank} { error "fence found $launch launching and $bank bank registers" }
+
 set fence_x1 [expr {$x1 - $clock_pin_keepout}]
-set fence_height [expr {$row_height * ceil($bank_area / $bank_density / ($fence_x1 - $logic_x) / $row_height)}]
+set fence_height [expr {$row_height * ceil($fence_area / $fence_density / ($fence_x1 - $logic_x) / $row_height)}]
 set fence_y0 [expr {$y0 + $row_height * round(($middle - $fence_height / 2 - $y0) / $row_height)}]
-set region [odb::dbRegion_create $block bank_registers]
+set region [odb::dbRegion_create $block mid_height]
 odb::dbBox_create $region [expr {round($logic_x * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
     [expr {round($fence_x1 * $dbu)}] [expr {round(($fence_y0 + $fence_height) * $dbu)}]
 $region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region bank_registers]
-foreach inst $bank_registers {
+set group [odb::dbGroup_create $region mid_height]
+dict for {name inst} $fence_members {
     $group addInst $inst
 }
-puts [format "bank registers read by clk: %d, %.0f um2, fenced in %.1f x %.1f um at %.1f um" \
-    [llength $bank_registers] $bank_area [expr {$fence_x1 - $logic_x}] $fence_height $fence_y0]
+puts [format "mid-height fence: %d cells (%d launching, %d bank registers), %.0f um2, %.1f x %.1f um from %.1f um" \
+    [dict size $fence_members] $launch $bank $fence_area [expr {$fence_x1 - $logic_x}] $fence_height $fence_y0]
 
 save_stage 2_floorplan

@@ -11,7 +11,7 @@ set pin_layer_h Metal3
 set pin_layer_v Metal4
 set clock_pin_layer Metal5
 set clock_pin_keepout 25.0              ;# um around the clock pins, free of cells
-set bank_density 0.5                     ;# of the region that holds the bank registers read by clk
+set fence_density 0.45                   ;# of the mid-height fence during global placement
 set port_buffer_cell sg13g2_buf_1       ;# as placement's port buffers
 set tie_cell sg13g2_tielo
 

@@ -38,5 +38,17 @@ source flow/scan_stitch.tcl
 # SECOND PLACEMENT
 global_placement -incremental -routability_driven -density $place_density
 
+# FENCES
+# A fence holds its cells only through global placement. Repair and tree
+# buffers join no group, so they would be legalized outside it, away from
+# the cells they serve.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 require_constrained
 save_stage 4_gplace
