@@ -398,6 +398,18 @@ trace-release-bad: $(TRACE_CASES) $(TRACE)/release_src/rtl
 	wait
 	$(call TRACE_COMPARE,$(TRACE)/bad)
 
+# Failing case: flat timing's bus_clk to clk setup margin in func_aged at the
+# slow corner lowered to 0.200 ns, below the 0.270 ns that a late bus_clk may
+# take. The comparison must name that margin.
+.PHONY: flat-crossing-bad
+flat-crossing-bad:
+	@mkdir -p $(FLAT)/crossing
+	sed 's/^\(figure flat func_aged slow bus_clk_to_clk setup\) .*/\1 0.2000/' $(FLAT)/figures.txt > $(FLAT)/crossing/figures.txt
+	! cmp -s $(FLAT)/figures.txt $(FLAT)/crossing/figures.txt
+	! python3 scripts/flat_compare.py --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(if $(FLAT_START),--start $(FLAT_START)) \
+	  $(FLAT)/crossing/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/crossing/compare.txt
+	grep 'func_aged slow bus_clk_to_clk setup: +0.2000 ns, at least 0.270' $(FLAT)/crossing/compare.txt
+
 # SUPPLY FEED
 # Sign-off feeds the top at both ends of each TopMetal2 strap on the block's
 # edge. The committed list is compared with one written from the final layout.

@@ -9,6 +9,17 @@ TOLERANCE = 0.010
 PARTITIONS = ['u_chan0', 'u_chan1', 'u_chan2', 'u_chan3']
 EDGE_GROUPS = ['broadcast', 'configuration', 'reset_and_scan', 'out_of_partitions']
 CROSSING_GROUPS = ['bus_clk_to_clk', 'clk_to_bus_clk']
+
+# The skew that the integration notes allow between the clk and bus_clk pins
+# comes off these margins: a late bus_clk (at most 0.270 ns) off bus_clk to
+# clk setup and clk to bus_clk hold, an early one (at most 0.234 ns) off the
+# other two.
+CROSSING_ALLOWANCE = {
+    ('bus_clk_to_clk', 'setup'): 0.270,
+    ('clk_to_bus_clk', 'hold'): 0.270,
+    ('clk_to_bus_clk', 'setup'): 0.234,
+    ('bus_clk_to_clk', 'hold'): 0.234,
+}
 SIDES = {'setup': ['setup', 'output_setup', 'recovery'], 'hold': ['hold', 'output_hold', 'removal']}
 
 parser = argparse.ArgumentParser()
@@ -188,14 +199,19 @@ for mode in modes:
                 start, end = paths.get(('flat', mode, corner, group, check), ['', '', ''])[1:]
                 route = f'{start} -> {end}' if start else ''
                 print(f'{mode:<11}{corner:<7}{group:<19}{check:<6}{text(flat):>8}{text(view):>8}{spread:>11}  {route}')
-                if flat != 'none' and flat < 0:
-                    failures.append(f'{mode} {corner} {group} {check}: {flat:+.4f} ns ({route})')
+                least = CROSSING_ALLOWANCE.get((group, check), 0.0)
+                if group in CROSSING_GROUPS and flat == 'none':
+                    fail(f'no path between the clocks for {group} {check} in {mode} at the {corner} corner')
+                if flat != 'none' and flat < least:
+                    failures.append(f'{mode} {corner} {group} {check}: {flat:+.4f} ns, at least {least:.3f} ({route})')
 print()
 
 if failures:
-    print('FAIL: negative slack between registers across the edge or between the clocks:')
+    print('FAIL: slack between registers across the edge below 0, or between the clocks below the skew '
+          'that the SoC is allowed:')
     for failure in failures:
         print(f'  {failure}')
     sys.exit(1)
 print(f'PASS: inside the partitions flat timing agrees with the partition sign-off within {TOLERANCE * 1000:.0f} ps, '
-      'and every path across the edge and between the clocks has slack >= 0 in every mode and corner.')
+      'every path across the edge has slack >= 0, and every path between the clocks keeps the SoC\'s skew '
+      'allowance (0.270 ns late, 0.234 ns early) in every mode and corner.')
