@@ -103,7 +103,9 @@ foreach upper [lrange $bands 0 end-1] lower [lrange $bands 1 end] {
 # PINS
 # Sample pins face their partition on the west edge and output pins level with
 # it on the east edge. Bus, chirp and bus reset are on the north edge over the
-# top column, reset and test on the south edge, the clocks mid-height on the east.
+# top column and the gap, which the column alone could hold only at 93% of its
+# pin places. Reset and test are on the south edge, the clocks mid-height on
+# the east.
 set middle [expr {($y0 + $y1) / 2}]
 set index 0
 foreach band $bands {
@@ -114,7 +116,7 @@ foreach band $bands {
 }
 set_io_pin_constraint -pin_names [get_ports rx_valid] -region left:[expr {$middle - 20}]-[expr {$middle + 20}]
 set_io_pin_constraint -pin_names [get_ports {clk bus_clk}] -region right:[expr {$middle - 10}]-[expr {$middle + 10}]
-set_io_pin_constraint -pin_names [get_ports {s_axi_* chirp_start bus_rst_n}] -region top:$logic_x-$x1
+set_io_pin_constraint -pin_names [get_ports {s_axi_* chirp_start bus_rst_n}] -region top:$partition_right-$x1
 set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_en scan_in* scan_out*}] -region bottom:$logic_x-$x1
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 
@@ -137,10 +139,11 @@ create_blockage -region [list [expr {$x1 - $clock_pin_keepout}] [expr {$middle -
 # Every partition input leaves a register of frame_ctrl, ifd or coef_bank,
 # and the bank's registers that clk logic reads feed ifd and frame_ctrl. Left
 # to the placer, these gathered near the south and north ends of the column,
-# up to 2 mm from the far partition. A fence at mid-height, west of the clock
-# pins' keep-out, holds them during global placement: ifd and frame_ctrl
-# whole, the registers that launch into partition inputs, and the bus_clk
-# registers of the bank with a timed path into clk.
+# up to 2 mm from the far partition, and so did the reset synchronizers,
+# whose outputs reach every partition. A fence at mid-height, west of the
+# clock pins' keep-out, holds them during global placement: ifd, frame_ctrl
+# and both synchronizers whole, the registers that launch into partition
+# inputs, and the bus_clk registers of the bank with a timed path into clk.
 proc fence_member {inst} {
     global fence_members fence_area dbu
     if {[dict exists $fence_members [$inst getName]]} return
@@ -151,7 +154,9 @@ proc fence_member {inst} {
 set fence_members {}
 set fence_area 0.0
 foreach inst [$block getInsts] {
-    if {[string match u_ifd.* [$inst getName]] || [string match u_frame_ctrl.* [$inst getName]]} { fence_member $inst }
+    foreach unit {u_ifd u_frame_ctrl u_rst_sync_clk u_rst_sync_bus} {
+        if {[string match $unit.* [$inst getName]]} { fence_member $inst }
+    }
 }
 
 set partition_inputs {}

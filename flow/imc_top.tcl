@@ -29,7 +29,7 @@ set scan_domains {clk 16 bus_clk 17}
 set scan_side south
 
 # PLACEMENT
-set place_density 0.66
+set place_density 0.58                   ;# the column's utilization at the first placement, for the vertical tracks
 set signal_layers Metal2-TopMetal1
 set tie_separation 1.0
 
