@@ -202,6 +202,8 @@ is:
 
 .. include:: plan/eco.rst
 
+.. include:: plan/portrait.rst
+
 .. include:: plan/area.rst
 
 .. include:: plan/checks.rst
