@@ -363,16 +363,25 @@ flops, 48,800 um2), ``u_out_align`` 37,458 um2, ``u_ifd`` 27,904 um2,
   and read data (``s_axi_rdata``, ``read_hold``) stand at the north end
   under the AXI pins. Their paths have a whole ``bus_clk`` period.
 - ``frame_ctrl``, ``ifd`` and ``coef_bank`` stand at mid-height. Every
-  partition input leaves one of them, and the placer centres a register that
-  drives all four partitions between partitions 1 and 2.
+  partition input leaves one of them, so they belong between partitions 1
+  and 2, equally far from partitions 0 and 3.
 - The bank's registers that ``clk`` logic reads stand at mid-height beside
-  ``ifd`` and ``frame_ctrl``, in a placement region of their own.
+  ``ifd`` and ``frame_ctrl``. Only the AXI handshake and read data stay at
+  the north end.
 - ``out_align`` stands level with each partition's output pins, and the
   reset synchronizers stand near the middle of the column.
 
-The registers of the region are the ``bus_clk`` registers of
-``u_axil_regs`` with a timed path into ``clk``, 99 registers of 6,287 um2 as
-scan flops on the release 6.0 RTL:
+Left to the placer, release 5.1's ``u_frame_ctrl`` gathered south of the
+middle (80% box y = 191 to 924 um) and ``u_axil_regs`` spread over 1.6 mm
+of the column (y = 524 to 2,092 um). The layout therefore holds these cells
+at mid-height with a placement region through global placement. The region spans the column west
+of the clock pins' 25 um keep-out (86.84 um) and is centred on the die's
+mid-height. Its members are found by query: ``ifd`` and ``frame_ctrl`` by
+name, the registers that launch into partition inputs by the fan-in of the
+partition pins, and the bank registers by their timed path into ``clk``.
+The bank registers are the ``bus_clk`` registers of ``u_axil_regs`` with such
+a path, 99 registers of 6,287 um2 as scan flops on the release 6.0 RTL.
+Alone at 50% they would take 39 rows (147.42 um) of the region's width.
 
 .. list-table:: Bank registers read by ``clk`` logic
    :header-rows: 1
@@ -388,13 +397,10 @@ scan flops on the release 6.0 RTL:
    * - ``u_axil_regs.g_thr[*].value_on[*]``, ``u_axil_regs.g_thr[*].value_off[*]``
      - 32, 32
 
-The region spans the column west of the clock pins' 25 um keep-out
-(86.84 um) and is sized for the registers at 50% of its rows, 39 rows
-(147.42 um) centred on the die's mid-height. The floorplan at 83c40ec builds
-it this way, finding the registers by their timed paths. The coefficient
-store stays in ``coef_bank`` around its prefetch registers and is not in the
-region: its worst path into ``clk`` had +3.457 ns in release 5.1 over
-226 um.
+The coefficient store stays in ``coef_bank`` around its prefetch registers
+and is not held in the region. Its worst path into ``clk`` had +3.457 ns in
+release 5.1 over 226 um, so its taller spread in the narrow column does
+not bind.
 
 Top pins
 ^^^^^^^^
