@@ -24,47 +24,15 @@ proc microns {box} {
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / $::dbu} }
 }
 
+proc finish {} {
+    if {$::failures} { error "$::failures floorplan rules failed" }
+    puts "floorplan check passed"
+    exit
+}
+
 set die [microns [$block getDieArea]]
 set core [microns [$block getCoreArea]]
-
-# UTILIZATION
-# Standard-cell area over the rows, which are the core less the macros and
-# their keep-outs. Rows under a placement blockage do not count, nor do the
-# cells in them: at the top these are the channels and strips that are kept
-# for repeaters. Spare cells are left out too, since the outline is sized
-# before they go in.
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set spans {}
-    foreach blockage [$block getBlockages] {
-        set blocked [$blockage getBBox]
-        if {[$blocked yMax] <= [$box yMin] || [$blocked yMin] >= [$box yMax]} continue
-        set from [expr {max([$blocked xMin], [$box xMin])}]
-        set to [expr {min([$blocked xMax], [$box xMax])}]
-        if {$from < $to} { lappend spans [list $from $to] }
-    }
-    set free [$box getDX]
-    set end [$box xMin]
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span from to
-        if {$to <= $end} continue
-        set free [expr {$free - ($to - max($from, $end))}]
-        set end $to
-    }
-    set row_area [expr {$row_area + $free * double([$box getDY]) / $dbu / $dbu}]
-}
-set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
-proc blocked {inst} {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach blocked $::blockages {
-        if {$x > [$blocked xMin] && $x < [$blocked xMax] && $y > [$blocked yMin] && $y < [$blocked yMax]} { return 1 }
-    }
-    return 0
-}
-set cell_area 0.0
+set blockage_boxes [lmap blockage [$block getBlockages] { microns [$blockage getBBox] }]
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -72,15 +40,9 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {![$master isFiller]} {
-        if {![blocked $inst] && ![string match spare_* [$inst getName]]} {
-            set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-        }
         lappend cells $inst
     }
 }
-set utilization [expr {$cell_area / $row_area}]
-rule [expr {$utilization >= $target_utilization - 0.03 && $utilization <= $target_utilization + 0.07}] \
-    [format "utilization %.3f against %.2f (-0.03 to +0.07 for repair buffers)" $utilization $target_utilization]
 
 # KEEP-OUTS
 # No row may reach into a keep-out, and no cell centre may lie in one.
@@ -195,20 +157,191 @@ if {$level eq "imc_chan"} {
     }
     rule [expr {[llength $wrong] == 0}] "SRAM delay pins tied high and BIST enables tied low ([llength $wrong] not: [lrange $wrong 0 5])"
 } else {
-    set previous ""
-    set gaps {}
-    foreach name $partitions {
-        lassign [macro_box $name] orient x0 y0 x1 y1
+    # The partitions are the macros of the top, taken north to south.
+    set boxes [lsort -real -decreasing -index 2 [lmap macro $macros { list [$macro getName] {*}[microns [$macro getBBox]] }]]
+    set found [lmap box $boxes { lindex $box 0 }]
+    rule [expr {$found eq $partitions}] "partitions north to south: $found"
+    foreach name $found {
+        set orient [[$block findInst $name] getOrient]
         rule [expr {$orient eq "R0"}] "$name in R0 ($orient)"
-        if {$previous ne ""} {
-            rule [expr {$y1 < [lindex $previous 0]}] "$name south of the one before"
-            lappend gaps [expr {[lindex $previous 0] - $y1}]
-        }
-        set previous [list $y0 $y1]
     }
-    rule [expr {[tcl::mathfunc::max {*}$gaps] <= 60.0}] "channels between partitions at most 60 um ([join [lmap gap $gaps { format %.1f $gap }] {, }])"
-    set aspect [expr {([lindex $die 2] - [lindex $die 0]) / ([lindex $die 3] - [lindex $die 1])}]
-    rule [expr {$aspect >= 1.3 && $aspect <= 1.5}] [format "die aspect %.2f:1 (1.3 to 1.5)" $aspect]
+}
+
+# OUTLINE
+# The partition repeats down the top's column at its height plus one
+# channel. The top's TopMetal2 straps alternate supplies every half pitch, so
+# they cross every partition alike only if that repeat is a whole number of
+# half pitches. The partition takes the channel and the pitch from the top's
+# own settings.
+proc half_pitches {length pitch} {
+    set count [expr {$length / ($pitch / 2)}]
+    list [expr {abs($count - round($count)) < 1e-4}] $count
+}
+
+set channel_limit 60.0
+if {$level eq "imc_chan"} {
+    set top_flow [interp create]
+    $top_flow eval [list source flow/imc_top.tcl]
+    set channel [$top_flow eval {set channel}]
+    set strap_pitch [$top_flow eval {set strap_tm2_pitch}]
+    interp delete $top_flow
+    set height [expr {[lindex $die 3] - [lindex $die 1]}]
+    set repeat [expr {$height + $channel}]
+    lassign [half_pitches $repeat $strap_pitch] whole count
+    rule $whole [format "partition repeat %.2f um (die %.2f + channel %.2f) is %.3f half pitches of the top's %.1f um straps" \
+        $repeat $height $channel $count $strap_pitch]
+} else {
+    set width [expr {[lindex $die 2] - [lindex $die 0]}]
+    set height [expr {[lindex $die 3] - [lindex $die 1]}]
+    set aspect [expr {$height / $width}]
+    rule [expr {$aspect >= 1.35 && $aspect <= 1.45}] \
+        [format "die height over width %.3f (%.2f x %.2f um, 1.35 to 1.45)" $aspect $width $height]
+
+    # The pitch is measured between the VDD straps on TopMetal2 once the grid
+    # is drawn, as the most common spacing, since the channels carry extra
+    # straps. Before that the grid's setting stands.
+    set centres {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "POWER"} continue
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                set layer [$sbox getTechLayer]
+                if {$layer eq "NULL" || [$layer getName] ne "TopMetal2" || [$sbox getDX] < [$sbox getDY]} continue
+                lappend centres [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            }
+        }
+    }
+    set spacings {}
+    set centres [lsort -integer -unique $centres]
+    foreach lower [lrange $centres 0 end-1] upper [lrange $centres 1 end] {
+        dict incr spacings [expr {$upper - $lower}]
+    }
+    if {[dict size $spacings]} {
+        set strap_pitch [expr {[lindex [lsort -stride 2 -index 1 -integer -decreasing $spacings] 0] / $dbu}]
+        set pitch_source "measured over [llength $centres] straps"
+    } else {
+        set strap_pitch $strap_tm2_pitch
+        set pitch_source "the grid's setting, no straps yet"
+    }
+
+    set repeats {}
+    set channels {}
+    set on_grid 1
+    foreach upper [lrange $boxes 0 end-1] lower [lrange $boxes 1 end] {
+        set repeat [expr {[lindex $upper 2] - [lindex $lower 2]}]
+        lassign [half_pitches $repeat $strap_pitch] whole count
+        if {!$whole} { set on_grid 0 }
+        lappend repeats [format "%.2f um (%.3f)" $repeat $count]
+        lappend channels [expr {[lindex $upper 2] - [lindex $lower 4]}]
+    }
+    rule [expr {[llength $repeats] && $on_grid}] \
+        [format "partitions repeat at whole half pitches of %.2f um (%s): %s" $strap_pitch $pitch_source [join $repeats {, }]]
+    rule [expr {[llength $channels] && [tcl::mathfunc::min {*}$channels] > 0 && [tcl::mathfunc::max {*}$channels] <= $channel_limit}] \
+        "channels between partitions at most $channel_limit um ([join [lmap channel $channels { format %.2f $channel }] {, }])"
+
+    # The top column starts where the rows east of the partitions first leave
+    # every placement blockage.
+    set partition_east [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+    set column_west ""
+    foreach row [$block getRows] {
+        lassign [microns [$row getBBox]] rx0 ry0 rx1 ry1
+        set x [expr {max($rx0, $partition_east)}]
+        set moved 1
+        while {$moved && $x < $rx1} {
+            set moved 0
+            foreach blocked $blockage_boxes {
+                lassign $blocked bx0 by0 bx1 by1
+                if {$by1 > $ry0 && $by0 < $ry1 && $bx0 <= $x && $bx1 > $x} {
+                    set x $bx1
+                    set moved 1
+                }
+            }
+        }
+        if {$x < $rx1 && ($column_west eq "" || $x < $column_west)} { set column_west $x }
+    }
+    if {$column_west eq ""} {
+        rule 0 "gap between the partitions and the top column: no free row east of the partitions"
+    } else {
+        rule [expr {$column_west - $partition_east <= $channel_limit}] \
+            [format "gap between the partitions and the top column %.2f um, at most %.1f (column %.2f um wide)" \
+            [expr {$column_west - $partition_east}] $channel_limit [expr {[lindex $core 2] - $column_west}]]
+    }
+}
+
+# A floorplan has no placed cells, chains, spares or grid yet.
+if {[info exists ::env(RULES)] && $::env(RULES) eq "floorplan"} {
+    puts "not held at the floorplan stage: utilization, scan chains, spare cells, routing layers"
+    finish
+}
+
+# UTILIZATION
+# Standard-cell area over the rows, which are the core less the macros and
+# their keep-outs. Rows under a placement blockage do not count, nor do the
+# cells in them: at the top these are the channels and strips that are kept
+# for repeaters. Spare cells are left out too, since the outline is sized
+# before they go in. A region is no blockage: the bank registers fenced at
+# the top are top logic, and the rows under their fence count with them.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans {}
+    foreach blockage [$block getBlockages] {
+        set blocked [$blockage getBBox]
+        if {[$blocked yMax] <= [$box yMin] || [$blocked yMin] >= [$box yMax]} continue
+        set from [expr {max([$blocked xMin], [$box xMin])}]
+        set to [expr {min([$blocked xMax], [$box xMax])}]
+        if {$from < $to} { lappend spans [list $from $to] }
+    }
+    set free [$box getDX]
+    set end [$box xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span from to
+        if {$to <= $end} continue
+        set free [expr {$free - ($to - max($from, $end))}]
+        set end $to
+    }
+    set row_area [expr {$row_area + $free * double([$box getDY]) / $dbu / $dbu}]
+}
+set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+proc blocked {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach blocked $::blockages {
+        if {$x > [$blocked xMin] && $x < [$blocked xMax] && $y > [$blocked yMin] && $y < [$blocked yMax]} { return 1 }
+    }
+    return 0
+}
+set cell_area 0.0
+foreach inst $cells {
+    if {[blocked $inst] || [string match spare_* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+set utilization [expr {$cell_area / $row_area}]
+rule [expr {$utilization >= $target_utilization - 0.03 && $utilization <= $target_utilization + 0.07}] \
+    [format "utilization %.3f against %.2f (-0.03 to +0.07 for repair buffers)" $utilization $target_utilization]
+
+foreach region [$block getRegions] {
+    set members 0
+    set member_area 0.0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            set master [$inst getMaster]
+            incr members
+            set member_area [expr {$member_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        }
+    }
+    set region_rows 0.0
+    foreach boundary [$region getBoundaries] {
+        lassign [microns $boundary] fx0 fy0 fx1 fy1
+        foreach row [$block getRows] {
+            lassign [microns [$row getBBox]] rx0 ry0 rx1 ry1
+            set region_rows [expr {$region_rows + max(0.0, min($fx1, $rx1) - max($fx0, $rx0)) * max(0.0, min($fy1, $ry1) - max($fy0, $ry0))}]
+        }
+    }
+    puts [format "region %s: %d cells, %.0f um2 on %.0f um2 of rows, counted in the utilization" \
+        [$region getName] $members $member_area $region_rows]
 }
 
 # SCAN CHAINS
@@ -369,5 +502,4 @@ foreach bterm [$block getBTerms] {
 }
 rule [expr {[tcl::mathfunc::max {*}$pin_levels] <= $top_supply_level}] "no pin above $top_supply"
 
-if {$failures} { error "$failures floorplan rules failed" }
-puts "floorplan check passed"
+finish
