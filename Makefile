@@ -55,7 +55,8 @@ include eco/eco.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad floorplan-check-ties-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
+        register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad floorplan-check-ties-bad \
+        floorplan-plan early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         power-activity power-activity-bad trace-release trace-release-bad \
         unit-bad memory-turns-bad memory-stale-bad power-breakdown power-breakdown-bad power-breakdown-cut power-breakdown-changed \
         power-place power-place-top leakage leakage-bad leakage-missing leakage-cut \
@@ -266,12 +267,12 @@ register-names-clash: $(CHAN)/synth.v scripts/register_names.py
 
 floorplan-check: $(CHAN)/5_place.odb
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=5_place)
-	@grep '^spare\|^FAIL\|spare' $(CHAN)/floorplan_check.log; tail -1 $(CHAN)/floorplan_check.log
+	@grep '^spare\|^FAIL\|spare\|^pass: partition repeat' $(CHAN)/floorplan_check.log; tail -1 $(CHAN)/floorplan_check.log
 
 # The top needs the routed partition, so it is not part of make ci.
 floorplan-check-top: $(TOP)/5_place.odb
 	$(call layout,imc_top,scripts/floorplan_check.tcl,$(TOP)/floorplan_check.log,STAGE=5_place)
-	@grep '^spare\|^FAIL\|spare' $(TOP)/floorplan_check.log; tail -1 $(TOP)/floorplan_check.log
+	@grep '^spare\|^FAIL\|spare\|^region\|^pass: die\|^pass: partitions repeat\|^pass: channels\|^pass: gap' $(TOP)/floorplan_check.log; tail -1 $(TOP)/floorplan_check.log
 
 # Failing case: one input of the first spare NAND gate loses its tie net.
 floorplan-check-bad: $(CHAN)/5_place.odb
@@ -285,6 +286,27 @@ floorplan-check-ties-bad: $(CHAN)/5_place.odb
 	sed 's/ ( u_mem_ana\.u_sram A_DLY )//' $(CHAN)/5_place.def > build/checks/floorplan/imc_chan_untied_delay.def
 	! cmp -s $(CHAN)/5_place.def build/checks/floorplan/imc_chan_untied_delay.def
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,build/checks/floorplan/imc_chan_untied_delay.log,LAYOUT=build/checks/floorplan/imc_chan_untied_delay.def)
+
+# PLANNED TOP
+# The top's outline is a top figure, but the top is placed only on the routed
+# partition. CI therefore builds the top's floorplan stage alone, on an
+# abstract and timing views of the placed partition, and holds it to the
+# rules that apply at the floorplan.
+PLAN := build/checks/plan
+PLAN_VIEWS := $(PLAN)/views
+PLAN_INPUTS := $(CHAN)/5_place.odb $(TOP)/synth.v scripts/plan_views.tcl $(FLOW_COMMON) flow/imc_chan.tcl flow/imc_top.tcl \
+  flow/floorplan_top.tcl flow/scan_swap.tcl constraints/imc_chan.sdc constraints/imc_top.sdc
+
+$(PLAN)/2_floorplan.def: $(PLAN_INPUTS)
+	@mkdir -p $(PLAN_VIEWS)
+	$(call layout,imc_chan,scripts/plan_views.tcl,$(PLAN_VIEWS)/slow.log,STAGE=5_place CORNER=slow PLAN_VIEWS=$(PLAN_VIEWS))
+	$(call layout,imc_chan,scripts/plan_views.tcl,$(PLAN_VIEWS)/fast.log,STAGE=5_place CORNER=fast PLAN_VIEWS=$(PLAN_VIEWS))
+	cp $(TOP)/synth.v $(PLAN)/synth.v
+	$(call layout,imc_top,flow/floorplan_top.tcl,$(PLAN)/2_floorplan.log,OUT=$(PLAN) CHAN_VIEWS=$(PLAN_VIEWS))
+
+floorplan-plan: $(PLAN)/2_floorplan.def
+	$(call layout,imc_top,scripts/floorplan_check.tcl,$(PLAN)/floorplan_check.log,OUT=$(PLAN) CHAN_VIEWS=$(PLAN_VIEWS) STAGE=2_floorplan RULES=floorplan)
+	@grep '^FAIL\|^pass: die\|^pass: partitions repeat\|^pass: channels\|^pass: gap' $(PLAN)/floorplan_check.log; tail -1 $(PLAN)/floorplan_check.log
 
 early: early-chan early-top
 early-chan: $(CHAN)/4_gplace.odb
@@ -838,7 +860,7 @@ ci:
 	@if git cat-file -e $(TRACE_RELEASE)^{commit} 2>/dev/null; then $(MAKE) trace-release; \
 	else echo "CI: trace-release skipped, release commit $(TRACE_RELEASE) is not in this checkout (make signoff runs it)"; fi
 	$(MAKE) -j2 function-eco-chan function-eco
-	$(MAKE) gplace-chan eq-chan register-names floorplan-check eco-cones-chan early
+	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan eco-cones-chan early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)
