@@ -56,7 +56,7 @@ include eco/eco.mk
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
         register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad floorplan-check-ties-bad \
-        floorplan-plan early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
+        floorplan-plan floorplan-outline-bad floorplan-aspect-bad floorplan-repeat-bad floorplan-channel-bad floorplan-gap-bad floorplan-repeat-chan-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         power-activity power-activity-bad trace-release trace-release-bad \
         unit-bad memory-turns-bad memory-stale-bad power-breakdown power-breakdown-bad power-breakdown-cut power-breakdown-changed \
         power-place power-place-top leakage leakage-bad leakage-missing leakage-cut \
@@ -307,6 +307,61 @@ $(PLAN)/2_floorplan.def: $(PLAN_INPUTS)
 floorplan-plan: $(PLAN)/2_floorplan.def
 	$(call layout,imc_top,scripts/floorplan_check.tcl,$(PLAN)/floorplan_check.log,OUT=$(PLAN) CHAN_VIEWS=$(PLAN_VIEWS) STAGE=2_floorplan RULES=floorplan)
 	@grep '^FAIL\|^pass: die\|^pass: partitions repeat\|^pass: channels\|^pass: gap' $(PLAN)/floorplan_check.log; tail -1 $(PLAN)/floorplan_check.log
+
+# OUTLINE FAILING CASES
+# One broken copy for each outline rule. floorplan-outline-bad passes only if
+# every case fails, and on its own rule.
+OUTLINE_BAD := aspect repeat channel gap repeat-chan
+outline_rule.aspect := die height over width
+outline_rule.repeat := partitions repeat at whole half pitches
+outline_rule.channel := channels between partitions
+outline_rule.gap := gap between the partitions and the top column
+outline_rule.repeat-chan := partition repeat
+
+# $(call outline_case,CASE,LEVEL,DEF,EDITS,EXTRA_ENV)
+define outline_case
+@mkdir -p $(PLAN)/bad
+tclsh scripts/def_edit.tcl $(3) $(PLAN)/bad/$(1).def $(4)
+$(call layout,$(2),scripts/floorplan_check.tcl,$(PLAN)/bad/$(1).log,LAYOUT=$(PLAN)/bad/$(1).def $(5))
+endef
+
+# Failing case: the die grown 200 um east, with its east pins, to 1.31.
+floorplan-aspect-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
+	$(call outline_case,aspect,imc_top,$<,-grow 0 200,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+
+# Failing case: the southern partition moved one row south, so that it
+# repeats at 20.1 half pitches below the one before.
+floorplan-repeat-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
+	$(call outline_case,repeat,imc_top,$<,-move u_chan3 0 -3.78,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+
+# Failing case: the northern partition moved ten rows north, which keeps its
+# repeat on the strap grid and makes its channel 64.26 um. The die grows with
+# it, and 30 um east to keep its height over width in the band.
+floorplan-channel-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
+	$(call outline_case,channel,imc_top,$<,-move u_chan0 0 37.8 -grow 37.8 30,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+
+# Failing case: the blockage between the partitions and the top column
+# widened by 10 um.
+floorplan-gap-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
+	$(call outline_case,gap,imc_top,$<,-widen 10,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+
+# Failing case: the partition's die grown one row north, a repeat of 759.78 um.
+floorplan-repeat-chan-bad: $(CHAN)/5_place.odb scripts/def_edit.tcl
+	$(call outline_case,repeat-chan,imc_chan,$(CHAN)/5_place.def,-grow 3.78 0,)
+
+floorplan-outline-bad:
+	@mkdir -p $(PLAN)/bad
+	@caught=0; missed=""; \
+	$(foreach case,$(OUTLINE_BAD),rm -f $(PLAN)/bad/$(case).log; \
+	  if $(MAKE) --no-print-directory floorplan-$(case)-bad > $(PLAN)/bad/$(case).make.log 2>&1; then \
+	    missed="$$missed $(case)"; echo "$(case): passed"; \
+	  elif grep -q '^FAIL: $(outline_rule.$(case))' $(PLAN)/bad/$(case).log 2>/dev/null; then \
+	    caught=$$((caught + 1)); echo "$(case):"; grep '^FAIL' $(PLAN)/bad/$(case).log; \
+	  else \
+	    missed="$$missed $(case)"; echo "$(case): not on its own rule"; tail -n 5 $(PLAN)/bad/$(case).make.log; \
+	  fi;) \
+	echo "outline cases: $$caught of $(words $(OUTLINE_BAD)) failed on their own rule"; \
+	[ -z "$$missed" ] || { echo "not failed as expected:$$missed"; exit 1; }
 
 early: early-chan early-top
 early-chan: $(CHAN)/4_gplace.odb
@@ -860,7 +915,7 @@ ci:
 	@if git cat-file -e $(TRACE_RELEASE)^{commit} 2>/dev/null; then $(MAKE) trace-release; \
 	else echo "CI: trace-release skipped, release commit $(TRACE_RELEASE) is not in this checkout (make signoff runs it)"; fi
 	$(MAKE) -j2 function-eco-chan function-eco
-	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan eco-cones-chan early
+	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan floorplan-outline-bad eco-cones-chan early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)
