@@ -1,14 +1,10 @@
-# A copy of a DEF with its outline changed, for the failing cases of the
-# floorplan check. Edits, in microns:
-#   -move NAME DX DY   moves a component
-#   -grow NORTH EAST   moves the die's north and east edges, and the pins on them
-#   -widen DX          moves the east edge of the soft blockage that reaches furthest east
 lassign $argv source target
 set edits [lrange $argv 2 end]
 set file [open $source]
 set lines [split [read $file] "\n"]
 close $file
 
+# EDITS
 set moves {}
 set north 0.0
 set east 0.0
@@ -16,14 +12,17 @@ set widen ""
 for {set index 0} {$index < [llength $edits]} {} {
     switch -- [lindex $edits $index] {
         -move {
+            # NAME DX DY, in microns
             dict set moves [lindex $edits $index+1] [lrange $edits $index+2 $index+3]
             incr index 4
         }
         -grow {
+            # NORTH EAST: the die's edges move, and the pins on them
             lassign [lrange $edits $index+1 $index+2] north east
             incr index 3
         }
         -widen {
+            # DX: the soft blockage that reaches furthest east
             set widen [lindex $edits $index+1]
             incr index 2
         }
@@ -48,7 +47,7 @@ lassign $die die_x0 die_y0 die_x1 die_y1
 set grow_north [expr {round($north * $dbu)}]
 set grow_east [expr {round($east * $dbu)}]
 
-# EDIT
+# COPY
 set section ""
 set moved {}
 set pins_moved 0
