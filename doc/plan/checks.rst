@@ -27,11 +27,12 @@ that runs it on a broken copy of its input, where it must fail.
        declared under a register's name (``register-names-clash``)
    * - ``floorplan-check``
      - the placed partition against the floorplan, scan and spare-cell rules
-       (``floorplan-check-top`` for the top)
-     - every rule of the floorplan section, and every SRAM's delay pins on a
-       tie-high and its BIST enables on a tie-low
-     - one spare input taken off its tie net (``floorplan-check-bad``), the
-       delay pin of ``u_mem_ana``'s SRAM taken off its tie-high
+       (``floorplan-check-top`` for the placed top, ``floorplan-plan`` for
+       the top's floorplan stage in CI)
+     - every rule of the floorplan check below
+     - one broken copy for each outline rule (``floorplan-outline-bad``), one
+       spare input taken off its tie net (``floorplan-check-bad``), the delay
+       pin of ``u_mem_ana``'s SRAM taken off its tie-high
        (``floorplan-check-ties-bad``)
    * - ``scan-shift``
      - a pattern shifted through every chain of both levels and unloaded
@@ -590,6 +591,215 @@ its partitions as boxes differs at ``out0_i`` for the same reason, since its
 output stages load only when the partitions can change their outputs. The
 trace against release 3.0 (below) stands in for a proof on the twelve
 testbench runs.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/floorplan_check.tcl`` reads one stage of a level and holds it, with
+the flow's settings, to the floorplan section. Partitions, SRAMs, rows,
+blockages, pins and supply wires are found in the database, so an object is
+measured where it stands. Every rule prints one ``pass:`` or ``FAIL:`` line,
+and the script ends in an error when any rule fails. ``make floorplan-check``
+runs it on the placed partition in CI. ``make floorplan-check-top`` runs it on
+the placed top in ``make signoff`` and ``make project-checks``, because the
+top is placed only on the routed partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 48 26
+
+   * - rule
+     - level
+     - holds
+     - failing case
+   * - keep-outs
+     - both
+     - no row and no cell centre within the keep-out of a macro, 10 um
+       around an SRAM and 1 um around a partition
+     - none
+   * - pin edges
+     - both
+     - every signal pin on its edge: in the partition ``rx_*`` on the west
+       and every other pin on the east, at the top the edges of the table of
+       top pins
+     - none
+   * - SRAM places
+     - partition
+     - ``u_mem_ana`` in R0 at the north-west corner of the core,
+       ``u_mem_syn`` in R0 at the north-east corner, ``u_mem_ref`` and
+       ``u_mem_tap`` in MX side by side on the south edge at the middle, and
+       every signal pin of an SRAM on the long edge that faces the logic
+     - none
+   * - SRAM ties
+     - partition
+     - delay pins on a tie-high, BIST enables on a tie-low
+     - ``floorplan-check-ties-bad``
+   * - partition repeat
+     - partition
+     - die height plus the top's ``channel`` is a whole number of half
+       TopMetal2 strap pitches (the top's ``strap_tm2_pitch``)
+     - ``floorplan-repeat-chan-bad``
+   * - partitions
+     - top
+     - the top's macros, north to south, are the flow's ``partitions`` in
+       their order, each in R0
+     - none
+   * - height over width
+     - top
+     - die height over die width from 1.35 to 1.45
+     - ``floorplan-aspect-bad``
+   * - repeat
+     - top
+     - the distance between the bottoms of neighbouring partitions is a
+       whole number of half strap pitches. The pitch is the most common
+       spacing of the TopMetal2 VDD straps, or the grid's setting before the
+       grid is drawn
+     - ``floorplan-repeat-bad``
+   * - channels
+     - top
+     - every channel between neighbouring partitions above 0 and at most
+       60 um
+     - ``floorplan-channel-bad``
+   * - gap
+     - top
+     - at most 60 um from the partitions' east edge to the top column, which
+       starts where the rows east of the partitions first leave every
+       placement blockage
+     - ``floorplan-gap-bad``
+   * - utilization
+     - both
+     - standard-cell area over row area, 0.03 below to 0.07 above the flow's
+       target, without the rows and cells under placement blockages and
+       without the spare cells
+     - none
+   * - scan chains
+     - both
+     - every chain from its ``scan_in`` to its ``scan_out`` pin, every scan
+       flop on a chain and on ``scan_en``, and the partition's four chains
+       within one flop of each other
+     - none
+   * - spare cells
+     - both
+     - whole groups of the mix, at least 0.8% of the other cells, every input
+       tied
+     - ``floorplan-check-bad``
+   * - routing layers
+     - both
+     - signal layers end at or below TopMetal1, the supply grid tops out on
+       TopMetal1 in the partition and on TopMetal2 at the top, and no pin lies
+       above that layer
+     - none
+
+The partition takes the channel and the strap pitch from the top's settings
+(``flow/imc_top.tcl``), not from its own ``strap_step`` and
+``channel_rows``. A change on either side that takes the partition off the
+top's strap grid therefore fails the partition's check as well.
+
+We read the older rules again for the tall die:
+
+- The pin edges do not depend on the outline. The top's table names, edge
+  for edge, the ports that ``flow/floorplan_top.tcl`` constrains: ``rx*``
+  west, ``out*``, ``clk`` and ``bus_clk`` east, ``s_axi_*``,
+  ``chirp_start`` and ``bus_rst_n`` north, ``rst_n``, ``test_mode`` and
+  ``scan_*`` south. The check keeps its own table and does not read the
+  script's constraints, so a change of either must be made in both.
+- The SRAM pin rule tells north from south macros by the core's mid-height,
+  which still parts them in a core 722 um high.
+- The fence of the bank registers (region ``bank_registers``) is no
+  placement blockage, so its cells and the rows under it count as top logic
+  in the utilization. The check prints the region's own fill. On the planned
+  top it holds 99 registers, 6,287 um2 on 12,802 um2 of rows, close to the
+  fence's density of 0.5.
+
+Planned top
+^^^^^^^^^^^
+
+CI does not route the partition, so it cannot place the top. ``make
+floorplan-plan`` writes an abstract and slow and fast timing views of the
+placed partition (``scripts/plan_views.tcl``) into
+``build/checks/plan/views``, builds the top's floorplan stage from them in
+``build/checks/plan`` with the flow's own script, and runs the check with
+``RULES=floorplan``. That holds the keep-outs, pin edges, partitions and the
+outline rules, and lists utilization, scan chains, spare cells and routing
+layers as not held, since a floorplan has no placed cells, chains, spares or
+grid. The views have ideal clocks and no wires. The outline rests only on the
+partition's size and the top's netlist, so the die is the one that the routed
+views give. The fence can differ, because it takes the bank registers with a
+timed path into ``clk``.
+
+Outline failing cases
+^^^^^^^^^^^^^^^^^^^^^
+
+Each outline rule has a broken copy of a layout, written by
+``scripts/def_edit.tcl``: the planned top's DEF for the top's rules and the
+placed partition's DEF for the partition's. ``make floorplan-outline-bad``,
+part of ``make ci``, passes only if every copy fails the check on its own
+rule's ``FAIL:`` line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - target
+     - change
+     - the check reads
+   * - ``floorplan-aspect-bad``
+     - die 200 um wider, the east pins moved with its edge
+     - height over width 1.309
+   * - ``floorplan-repeat-bad``
+     - ``u_chan3`` one row (3.78 um) south
+     - repeat 759.78 um below ``u_chan2``, 20.1 half pitches
+   * - ``floorplan-channel-bad``
+     - ``u_chan0`` ten rows (37.8 um) north, the die 37.8 um taller and 30 um
+       wider with its pins
+     - channel of 64.26 um below ``u_chan0``
+   * - ``floorplan-gap-bad``
+     - the blockage between the partitions and the top column 10 um wider
+     - gap of 70.00 um
+   * - ``floorplan-repeat-chan-bad``
+     - the partition's die one row taller
+     - repeat 759.78 um, 20.1 half pitches
+
+In every case the rule named is the only one that fails. The channel case
+keeps its repeat on the grid (793.80 um, 21 half pitches) and its height over
+width at 1.431.
+
+Results on the portrait outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These come from the partition placed at commit 83c40ec and the planned top
+built from it. The placed top of the portrait outline did not exist yet, so
+``floorplan-check-top`` was not run on it. Release 5.1's placed top was
+checked by hand as a landscape case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - run
+     - result
+     - time
+   * - ``floorplan-check``
+     - every rule passes, repeat 756.00 um (20 half pitches), utilization
+       0.579
+     - 0.3 s
+   * - ``floorplan-plan``
+     - every floorplan rule passes: height over width 1.433 (2,107.68 x
+       3,020.22 um), repeats 756.00 um, channels 26.46 um, gap 60.00 um,
+       top column 111.84 um wide
+     - 3 s with its views
+   * - ``floorplan-outline-bad``
+     - 5 of 5 cases fail on their own rule
+     - 5 s
+   * - release 5.1's placed top
+     - fails on height over width alone (0.705, 2,999.04 x 2,113.02 um).
+       Repeat 529.20 um (14 half pitches of the pitch measured over 27
+       straps), channels 26.46 um, gap 40.00 um
+     -
+
+The three targets add about 8 s to CI, measured from an empty
+``build/checks/plan`` with the placed partition and the top's netlist
+already built, since CI builds both for other steps.
 
 Scan shift
 ~~~~~~~~~~
