@@ -56,7 +56,7 @@ include eco/eco.mk
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
         register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad floorplan-check-ties-bad \
-        floorplan-plan floorplan-outline-bad floorplan-aspect-bad floorplan-repeat-bad floorplan-channel-bad floorplan-gap-bad floorplan-repeat-chan-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
+        floorplan-plan floorplan-outline-bad floorplan-aspect-bad floorplan-repeat-bad floorplan-channel-bad floorplan-gap-bad floorplan-repeat-chan-bad floorplan-sram-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         power-activity power-activity-bad trace-release trace-release-bad \
         unit-bad memory-turns-bad memory-stale-bad power-breakdown power-breakdown-bad power-breakdown-cut power-breakdown-changed \
         power-place power-place-top leakage leakage-bad leakage-missing leakage-cut \
@@ -309,14 +309,15 @@ floorplan-plan: $(PLAN)/2_floorplan.def
 	@grep '^FAIL\|^pass: die\|^pass: partitions repeat\|^pass: channels\|^pass: gap' $(PLAN)/floorplan_check.log; tail -1 $(PLAN)/floorplan_check.log
 
 # OUTLINE FAILING CASES
-# One broken copy for each outline rule. floorplan-outline-bad passes only if
-# every case fails, and on its own rule.
-OUTLINE_BAD := aspect repeat channel gap repeat-chan
+# One broken copy for each outline rule and for the SRAM pair's corner.
+# floorplan-outline-bad passes only if every case fails, and on its own rule.
+OUTLINE_BAD := aspect repeat channel gap repeat-chan sram
 outline_rule.aspect := die height over width
 outline_rule.repeat := partitions repeat at whole half pitches
 outline_rule.channel := channels between partitions
 outline_rule.gap := gap between the partitions and the top column
 outline_rule.repeat-chan := partition repeat
+outline_rule.sram := u_mem_ref and u_mem_tap side by side in a south corner
 
 # $(call outline_case,CASE,LEVEL,DEF,EDITS,EXTRA_ENV)
 define outline_case
@@ -348,6 +349,11 @@ floorplan-gap-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
 # Failing case: the partition's die grown one row north, a repeat of 759.78 um.
 floorplan-repeat-chan-bad: $(CHAN)/5_place.odb scripts/def_edit.tcl
 	$(call outline_case,repeat-chan,imc_chan,$(CHAN)/5_place.def,-grow 3.78 0,)
+
+# Failing case: the SRAM pair back in the middle of the south edge, where
+# release 5.1 had it.
+floorplan-sram-bad: $(CHAN)/5_place.odb scripts/def_edit.tcl
+	$(call outline_case,sram,imc_chan,$(CHAN)/5_place.def,-move one_lane.u_mem_ref.u_sram -528.96 0 -move one_lane.u_mem_tap.u_sram -528.96 0,)
 
 floorplan-outline-bad:
 	@mkdir -p $(PLAN)/bad

@@ -118,10 +118,16 @@ if {$level eq "imc_chan"} {
     rule [expr {$orient eq "R0" && abs($x1 - [lindex $core 2]) < 0.01 && abs($y1 - [lindex $core 3]) < 0.01}] "u_mem_syn R0 at the north-east corner ($orient)"
     lassign [macro_box [find_macro u_mem_ref]] orient rx0 ry0 rx1 ry1
     lassign [macro_box [find_macro u_mem_tap]] orient_tap tx0 ty0 tx1 ty1
-    set middle [expr {([lindex $core 0] + [lindex $core 2]) / 2}]
     rule [expr {$orient eq "MX" && $orient_tap eq "MX" && abs($ry0 - [lindex $core 1]) < 0.01 && abs($ty0 - [lindex $core 1]) < 0.01}] \
         "u_mem_ref and u_mem_tap MX on the south edge ($orient, $orient_tap)"
-    rule [expr {abs($rx1 - $tx0) < 0.01 && abs($rx1 - $middle) < 1.0}] "u_mem_ref and u_mem_tap side by side in the middle"
+
+    # The pair stands under the canceller, which reads both: in the south-east
+    # corner, or the south-west one if the canceller is placed west, with
+    # u_mem_tap outermost.
+    set corner none
+    if {abs($tx1 - [lindex $core 2]) < 0.01 && abs($rx1 - $tx0) < 0.01} { set corner south-east }
+    if {abs($tx0 - [lindex $core 0]) < 0.01 && abs($tx1 - $rx0) < 0.01} { set corner south-west }
+    rule [expr {$corner ne "none"}] "u_mem_ref and u_mem_tap side by side in a south corner, u_mem_tap outermost ($corner)"
 
     # Every signal pin of an SRAM lies on the long edge that faces the logic
     # band, the south edge of a north macro and the north edge of a south one.
