@@ -627,9 +627,12 @@ top is placed only on the routed partition.
      - partition
      - ``u_mem_ana`` in R0 at the north-west corner of the core,
        ``u_mem_syn`` in R0 at the north-east corner, ``u_mem_ref`` and
-       ``u_mem_tap`` in MX side by side on the south edge at the middle, and
-       every signal pin of an SRAM on the long edge that faces the logic
-     - none
+       ``u_mem_tap`` in MX side by side in the south-east corner (or the
+       south-west one, if the canceller is placed west) with ``u_mem_tap``
+       outermost, and every signal pin of an SRAM on the long edge that faces
+       the logic
+     - the pair moved back to the middle of the south edge
+       (``floorplan-sram-bad``)
    * - SRAM ties
      - partition
      - delay pins on a tie-high, BIST enables on a tie-low
@@ -705,11 +708,12 @@ We read the older rules again for the tall die:
   script's constraints, so a change of either must be made in both.
 - The SRAM pin rule tells north from south macros by the core's mid-height,
   which still parts them in a core 722 um high.
-- The fence of the bank registers (region ``bank_registers``) is no
-  placement blockage, so its cells and the rows under it count as top logic
-  in the utilization. The check prints the region's own fill. On the planned
-  top it holds 99 registers, 6,287 um2 on 12,802 um2 of rows, close to the
-  fence's density of 0.5.
+- The mid-height fence of the top (region ``mid_height``) is no placement
+  blockage, so its cells and the rows under it count as top logic in the
+  utilization. The check prints the region's own fill wherever the region
+  stands. The flow removes it after global placement, so the placed top has
+  none and its utilization is the column's as before. On the planned top the
+  fence holds 504 cells, as on the flow's own floorplan.
 
 Planned top
 ^^^^^^^^^^^
@@ -724,17 +728,19 @@ outline rules, and lists utilization, scan chains, spare cells and routing
 layers as not held, since a floorplan has no placed cells, chains, spares or
 grid. The views have ideal clocks and no wires. The outline rests only on the
 partition's size and the top's netlist, so the die is the one that the routed
-views give. The fence can differ, because it takes the bank registers with a
-timed path into ``clk``.
+views give. The fence could differ, because it takes the registers with a
+timed path into a partition input or into ``clk``, but on the databases below
+it holds the same 504 cells (59 launching, 99 bank registers) as the flow's
+own floorplan of the top.
 
 Outline failing cases
 ^^^^^^^^^^^^^^^^^^^^^
 
-Each outline rule has a broken copy of a layout, written by
-``scripts/def_edit.tcl``: the planned top's DEF for the top's rules and the
-placed partition's DEF for the partition's. ``make floorplan-outline-bad``,
-part of ``make ci``, passes only if every copy fails the check on its own
-rule's ``FAIL:`` line.
+Each outline rule, and the corner of the SRAM pair, has a broken copy of a
+layout, written by ``scripts/def_edit.tcl``: the planned top's DEF for the
+top's rules and the placed partition's DEF for the partition's. ``make
+floorplan-outline-bad``, part of ``make ci``, passes only if every copy fails
+the check on its own rule's ``FAIL:`` line.
 
 .. list-table::
    :header-rows: 1
@@ -759,18 +765,25 @@ rule's ``FAIL:`` line.
    * - ``floorplan-repeat-chan-bad``
      - the partition's die one row taller
      - repeat 759.78 um, 20.1 half pitches
+   * - ``floorplan-sram-bad``
+     - ``u_mem_ref`` and ``u_mem_tap`` 528.96 um west, back in the middle of
+       the south edge
+     - pair in no south corner
 
-In every case the rule named is the only one that fails. The channel case
-keeps its repeat on the grid (793.80 um, 21 half pitches) and its height over
-width at 1.431.
+In the five outline cases the rule named is the only one that fails. The
+channel case keeps its repeat on the grid (793.80 um, 21 half pitches) and
+its height over width at 1.431. The SRAM case also fails both keep-out rules,
+since the rows under the pair's new place are not cut. The four top cases,
+applied by hand to the placed top, fail on the same lines, and the gap case
+there also fails the utilization (0.639), because the 10 um it takes from the
+column held fewer cells than the rest.
 
 Results on the portrait outline
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-These come from the partition placed at commit 83c40ec and the planned top
-built from it. The placed top of the portrait outline did not exist yet, so
-``floorplan-check-top`` was not run on it. Release 5.1's placed top was
-checked by hand as a landscape case.
+These come from the partition and the top placed at commit 6214adc, and the
+planned top built from that partition. Release 5.1's placed top was checked
+by hand as a landscape case.
 
 .. list-table::
    :header-rows: 1
@@ -781,23 +794,28 @@ checked by hand as a landscape case.
      - time
    * - ``floorplan-check``
      - every rule passes, repeat 756.00 um (20 half pitches), utilization
-       0.579
+       0.579, SRAM pair in the south-east corner
      - 0.3 s
    * - ``floorplan-plan``
      - every floorplan rule passes: height over width 1.433 (2,107.68 x
        3,020.22 um), repeats 756.00 um, channels 26.46 um, gap 60.00 um,
        top column 111.84 um wide
      - 3 s with its views
+   * - ``floorplan-check-top``
+     - every rule passes: height over width 1.433, repeats 756.00 um with the
+       pitch measured over 39 straps, channels 26.46 um, gap 60.00 um,
+       utilization 0.613, chains 16 and 17 of 1,066 and 1,021 flops
+     - 0.3 s
    * - ``floorplan-outline-bad``
-     - 5 of 5 cases fail on their own rule
-     - 5 s
+     - 6 of 6 cases fail on their own rule
+     - 6 s
    * - release 5.1's placed top
      - fails on height over width alone (0.705, 2,999.04 x 2,113.02 um).
        Repeat 529.20 um (14 half pitches of the pitch measured over 27
        straps), channels 26.46 um, gap 40.00 um
      -
 
-The three targets add about 8 s to CI, measured from an empty
+The three CI targets take about 9 s, measured from an empty
 ``build/checks/plan`` with the placed partition and the top's netlist
 already built, since CI builds both for other steps.
 
