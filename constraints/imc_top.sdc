@@ -22,6 +22,17 @@ create_clock -name bus_clk -period $bus_period -waveform [list 0 [expr {$bus_per
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The layout flow (no mode) repairs the paths between the clocks to the skew
+# that the integration notes allow between the SoC's clk and bus_clk pins,
+# 0.270 ns late and 0.234 ns early, on top of the uncertainty, so that flat
+# timing keeps that allowance. Sign-off's modes read the plain uncertainty.
+if {$sdc_mode eq ""} {
+    set_clock_uncertainty -setup [expr {0.22 + 0.270}] -from [get_clocks bus_clk] -to [get_clocks clk]
+    set_clock_uncertainty -setup [expr {0.22 + 0.234}] -from [get_clocks clk] -to [get_clocks bus_clk]
+    set_clock_uncertainty -hold [expr {0.05 + 0.234}] -from [get_clocks bus_clk] -to [get_clocks clk]
+    set_clock_uncertainty -hold [expr {0.05 + 0.270}] -from [get_clocks clk] -to [get_clocks bus_clk]
+}
 set_max_transition 0.4 -clock_path [all_clocks]
 set_max_transition 0.8 [current_design]
 

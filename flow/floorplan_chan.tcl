@@ -117,13 +117,17 @@ foreach bterm [$block getBTerms] {
     }
     if {!$west} { lappend east_ports $name }
 }
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$y0-$west_top
+# The shared strobe stands at mid-height, where its wires from the top's pin
+# to partitions 0 and 3 are equal and shortest.
+set middle [expr {($y0 + $y1) / 2}]
+set_io_pin_constraint -pin_names [get_ports rx_valid] -region left:[expr {$middle - 20}]-[expr {$middle + 20}]
+set_io_pin_constraint -pin_names [get_ports [lsearch -all -inline -not $west_ports rx_valid]] -region left:$y0-$west_top
 set_io_pin_constraint -pin_names $east_ports -region right:$east_bottom-$east_top
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # The clock pin sits on Metal5 at mid-height, where the trunk starts its run
 # west along the middle of the logic band.
 set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $die_right [expr {($y0 + $y1) / 2}]] -pin_size {1.0 0.4} -force_to_die_boundary
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $die_right $middle] -pin_size {1.0 0.4} -force_to_die_boundary
 
 save_stage 2_floorplan
