@@ -11,17 +11,27 @@ utilizations, the channel limit, the IR shares and the die and power goals
 are those of release 5.1.
 
 The outline is the derivative's own. The requirements fix a die about 1.4:1
-wide, and release 5.1 (commit b08cbdc) stays the product at that outline.
-Release 6.0 keeps every other target of release 5.1, and only its outline
-departs from the requirements.
+wide, and release 6.0's die is 0.698:1 wide (1.433 times as tall as wide),
+so release 6.0 misses that target. The miss is listed in ``signoff/pending``
+under the key ``outline``, and release 5.1 (commit b08cbdc) stays the product
+at the requirements' outline. The floorplan check holds the derivative to its
+own band, height over width 1.35 to 1.45. That band is this plan's rule and
+not the requirement, so a pass of the check does not meet the outline target.
+Release 6.0 keeps every other target of release 5.1.
 
-Every portrait figure below is a plan. It is derived from release 5.1's
-measured figures, from synthesis of the release 6.0 RTL (7999715, every flop
-counted as the scan flop ``sg13g2_sdfrbpq_1``, as the floorplan counts it),
-from the partition placed by the flow at 83c40ec, and from two measurement
-scripts, ``scripts/unit_density.tcl`` and ``scripts/wire_delay.tcl``. No
-portrait layout had been routed, timed at sign-off or powered when these
-figures were made, so they are estimates until a run record replaces them.
+The portrait figures below are a plan unless a run is named. They are
+derived from release 5.1's measured figures, from synthesis of the release
+6.0 RTL (7999715, every flop counted as the scan flop ``sg13g2_sdfrbpq_1``,
+as the floorplan counts it), from partitions placed by the flow (at 83c40ec
+with the first candidate's macros, and at 157a0c1 with the chosen ones), and
+from two measurement scripts, ``scripts/unit_density.tcl`` and
+``scripts/wire_delay.tcl``. The members of the top's mid-height region and
+the top's placement density were changed after the flow's first routed
+portrait tops, whose figures are quoted below from the flow's own logs and
+reports. Those layouts were not signed off and have no run record yet.
+Crossing margins, clock insertion, power and IR drop of the portrait
+layouts are given in the release 6.0 section of the release document once
+the release run has measured them.
 
 Outline
 ~~~~~~~
@@ -58,11 +68,12 @@ of ten. Near the wanted 2.6:1 partition that leaves 181, 191 and 201 rows.
      - 1.579
 
 181 and 201 rows fall outside the band of 1.35 to 1.45. With 191 rows and
-release 5.1's 40 um gap the die is 1.446:1, which top logic 2% smaller would
-push out of the band. The gap between the partitions and the top column is
-therefore widened to 60 um, the channel limit, and neither utilization
-moves. The floorplan at 83c40ec takes the row count nearest a 2.6:1 aspect
-that repeats on the strap grid, which is 191 rows.
+release 5.1's 40 um gap the die is 2,088.00 um wide and 1.446:1. Top logic
+2% smaller would give 1.448, and only about 4.5% smaller would push it out
+of the band. The gap between the partitions and the top column is widened to
+60 um, the channel limit, to keep clear of that edge, and neither
+utilization moves. The floorplan at 83c40ec takes the row count nearest a
+2.6:1 aspect that repeats on the strap grid, which is 191 rows.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -88,9 +99,9 @@ that repeats on the strap grid, which is 191 rows.
    * - width over height
      - 5.49
      - 2.60
-   * - logic band beside ``u_mem_syn``
-     - 355.8 um
-     - 582.6 um
+   * - logic band beside ``u_mem_syn``: core height less the SRAM and its keep-out
+     - 348.2 um
+     - 575.0 um
 
 The partition die stays 0.51% under its goal of 1.39e6 um2. That leaves
 7,142 um2 of die, a width of 9.8 um, which is about 3,700 um2 more cells at
@@ -246,41 +257,80 @@ The density therefore supports one move and keeps the rest:
   ``u_nlms``, the south-east corner with the placement at 83c40ec, still
   side by side in MX with their pins north. ``u_mem_tap`` is outermost at
   x = 1,476.96 to 1,893.60 um and ``u_mem_ref`` abuts it on the west at
-  1,060.32 to 1,476.96 um, on the side of the FFT that writes it. Both lie
-  inside the 80% box of ``u_nlms`` (x = 1,113 to 1,856 um), where in the
-  first candidate ``u_mem_ref`` stood 165 um west of it with its read data
-  766 um from its registers on average.
+  1,060.32 to 1,476.96 um, on the side of the FFT that writes it. The pair's
+  centre, where the two meet, lies inside the 80% box of ``u_nlms``
+  (x = 1,113 to 1,856 um). In the first candidate ``u_mem_ref`` stood 165 um
+  west of that box with its read data 766 um from its registers on average.
 - The south-west corner is left to ``u_hbrot`` and the west half of the FFT,
-  which have no SRAM, and the south band east of the pair's keep-out is
+  which have no SRAM, and the south band west of the pair's keep-out is
   free of the middle obstruction that split it in two.
 - ``u_mem_ana`` stays in the north-west corner, where the samples enter, and
-  ``u_mem_syn`` in the north-east corner, where the outputs leave. The
-  synthesis reads land within 93 um on average. The analysis reads land
-  634 um away on average, against 65 um in release 5.1, because the
-  landing registers of ``u_afb`` follow the MAC to the middle of the north
+  ``u_mem_syn`` in the north-east corner, where the outputs leave. In the
+  first candidate the synthesis reads landed within 93 um on average, and
+  the analysis reads 634 um away against 65 um in release 5.1, because the
+  landing registers of ``u_afb`` followed the MAC to the middle of the north
   edge. The analysis read had +0.279 ns before the clock advance in run 45
-  with short wires, so this is the one read to watch at the first
-  placement.
+  with short wires, so it is the one read to watch.
 
 Each SRAM still stands on an edge of the core with its keep-out on one long
 and one short side, so the keep-out area of the outline (269,593 um2) holds.
-After the move, ``scripts/unit_density.tcl`` is run again on the placed
-partition. The 80% box of ``u_nlms`` must cover both SRAMs of the pair in x.
-If the placer puts ``u_nlms`` west instead, the pair goes to the south-west
-corner, mirrored, with ``u_mem_tap`` at the west edge.
+
+The pair is 833.28 um wide and the 80% box of ``u_nlms`` about 743 um, so
+the box cannot cover both SRAMs. ``u_nlms`` also needs about 395,000 um2 of
+core at 53%, more than the 371,500 um2 of band above the pair, so it always
+spreads west of the pair. The rule for the placed partition is therefore
+that the pair's centre (x = 1,476.96 um) lies inside the 80% box of
+``u_nlms`` in x, as ``scripts/unit_density.tcl`` reports it. If the
+centroid of ``u_nlms`` lies west of the core's middle (x = 947.76 um), the
+pair goes to the south-west corner instead, mirrored, with ``u_mem_tap`` at
+the west edge.
+
+The partition placed by the flow at 157a0c1, with the pair in the
+south-east corner, meets the rule, and its reads are all shorter than in
+the first candidate:
+
+.. list-table:: Placed partition at 157a0c1 (``make place-chan``, stage ``5_place``)
+   :header-rows: 1
+
+   * - figure
+     - first candidate, 83c40ec
+     - chosen places, 157a0c1
+   * - ``u_nlms`` centroid, x
+     - 1,433.5 um
+     - 1,424.7 um
+   * - ``u_nlms`` 80% box, x
+     - 1,112.9 to 1,856.2 um
+     - 1,097.3 to 1,802.2 um
+   * - ``u_mem_ref`` read data to its registers, mean and longest
+     - 766 and 1,016 um
+     - 391 and 700 um
+   * - ``u_mem_tap`` read data, mean and longest
+     - 240 and 540 um
+     - 107 and 283 um
+   * - ``u_mem_ana`` read data, mean and longest
+     - 634 and 909 um
+     - 114 and 508 um
+   * - ``u_mem_syn`` read data, mean and longest
+     - 93 and 387 um
+     - 52 and 123 um
+
+These are Manhattan distances on the placed database, before the clock
+tree. The read slacks after the clock advance are measured on the routed
+partition in the release run and set beside run 45's.
 
 Pins
 ^^^^
 
 ``rx_i``, ``rx_q`` and ``rx_valid`` (33 pins) stay on the west edge below
-the keep-out of ``u_mem_ana`` (y = 3.78 to 596.98 um), with ``rx_valid``
-within 20 um of mid-height, where it is nearest the top's ``rx_valid`` pin
-for partitions 0 and 3 alike. Every other signal pin (138) stays on the
-east edge between the keep-outs of the pair and of
-``u_mem_syn``, y = 132.56 to 578.79 um. Signal pins are on Metal3 at a
-minimum distance of two 0.42 um tracks, so the 138 pins need 116 um of the
-446 um. ``clk`` stays on Metal5 at mid-height of the east edge,
-y = 364.77 um.
+the keep-out of ``u_mem_ana`` (y = 3.78 to 596.98 um). ``rx_valid`` has a
+pin constraint of its own, y = 344.77 to 384.77 um, within 20 um of the
+partition's mid-height, where it is nearest the top's ``rx_valid`` pin for
+partitions 0 and 3 alike. The partition placed at 157a0c1 has it at
+y = 384.72 um. Every other signal pin (138) stays on the east edge between
+the keep-outs of the pair and of ``u_mem_syn``, y = 132.56 to 578.79 um.
+Signal pins are on Metal3 at a minimum distance of two 0.42 um tracks, so
+the 138 pins need 116 um of the 446 um. ``clk`` stays on Metal5 at
+mid-height of the east edge, y = 364.77 um.
 
 Clock trunk
 ^^^^^^^^^^^
@@ -368,20 +418,31 @@ flops, 48,800 um2), ``u_out_align`` 37,458 um2, ``u_ifd`` 27,904 um2,
 - The bank's registers that ``clk`` logic reads stand at mid-height beside
   ``ifd`` and ``frame_ctrl``. Only the AXI handshake and read data stay at
   the north end.
-- ``out_align`` stands level with each partition's output pins, and the
-  reset synchronizers stand near the middle of the column.
+- ``out_align`` stands level with each partition's output pins.
+- Both reset synchronizers stand at mid-height, since the ``clk`` reset
+  reaches every partition's ``rst_n`` through the same 2.2 ns budget as
+  the broadcasts.
 
 Left to the placer, release 5.1's ``u_frame_ctrl`` gathered south of the
 middle (80% box y = 191 to 924 um) and ``u_axil_regs`` spread over 1.6 mm
 of the column (y = 524 to 2,092 um). The layout therefore holds these cells
-at mid-height with a placement region through global placement. The region spans the column west
-of the clock pins' 25 um keep-out (86.84 um) and is centred on the die's
-mid-height. Its members are found by query: ``ifd`` and ``frame_ctrl`` by
-name, the registers that launch into partition inputs by the fan-in of the
-partition pins, and the bank registers by their timed path into ``clk``.
-The bank registers are the ``bus_clk`` registers of ``u_axil_regs`` with such
-a path, 99 registers of 6,287 um2 as scan flops on the release 6.0 RTL.
-Alone at 50% they would take 39 rows (147.42 um) of the region's width.
+at mid-height in an exclusive placement region, ``mid_height``, through
+global placement only. The flow then removes the region, so that repair and
+tree buffers are legalized beside the cells they serve.
+
+The region spans the column from its west edge (x = 1,985.76 um) to the
+clock pins' 25 um keep-out (x = 2,072.60 um), 86.84 um, and is centred on
+the die's mid-height in whole rows. Its members are found by query:
+
+- Every cell whose name begins with ``u_ifd``, ``u_frame_ctrl``,
+  ``u_rst_sync_clk`` or ``u_rst_sync_bus``. In the flat netlist these are
+  the units' registers, clock gates and instantiated kit cells (the reset
+  multiplexers), since synthesized logic carries no unit prefix.
+- The registers that launch into partition inputs, found by the fan-in of
+  every partition input pin but ``clk``, ``rst_n``, ``scan_en``,
+  ``test_mode`` and ``scan_in``.
+- The ``bus_clk`` registers of ``u_axil_regs`` with a timed path into
+  ``clk``, 99 registers of 6,287 um2 as scan flops on the release 6.0 RTL.
 
 .. list-table:: Bank registers read by ``clk`` logic
    :header-rows: 1
@@ -402,6 +463,24 @@ and is not held in the region. Its worst path into ``clk`` had +3.457 ns in
 release 5.1 over 226 um, so its taller spread in the narrow column does
 not bind.
 
+The region is sized for its members at a density of 0.45 (``fence_density``
+in ``flow/imc_top.tcl``). The top's floorplan at 6214adc gives 504 cells
+(59 launching registers, 99 bank registers) of 31,491 um2, and the planned
+top of the floorplan check finds the same cells. At 0.45 they need
+31,491 / 0.45 / 86.84 = 805.9 um, which is 214 rows (808.92 um), from
+y = 1,107.54 to 1,916.46 um. A launching register may therefore stand up to
+406 um from mid-height. The bank registers alone would take 43 rows
+(162.54 um) of it.
+
+The top's first placement aims at a density of 0.58 (``place_density``),
+close to the column's own utilization, where release 5.1 used 0.66. On the
+flow's first portrait tops, global routing overflowed the column's vertical
+tracks at mid-height with 0.66, and also with the region sized at 0.6 or
+0.75. The reset synchronizers joined the region after the ``clk``
+reset, launched from the south end of the column, missed partition 0's
+``rst_n`` by 12 ps at the slow corner in ``func_aged`` (the flow's report of
+that top's final stage).
+
 Top pins
 ^^^^^^^^
 
@@ -411,14 +490,15 @@ at mid-height on the west edge, ``clk`` and ``bus_clk`` side by side at
 mid-height on the east edge, reset and test pins on the south edge, and the
 AXI pins, ``chirp_start`` and ``bus_rst_n`` on the north edge.
 
-The north edge holds 108 pins (105 ``s_axi_*`` bits, ``chirp_start`` and
+The north edge holds 108 pins (106 ``s_axi_*`` bits, ``chirp_start`` and
 ``bus_rst_n``) on Metal4, whose tracks are 0.48 um apart, at a minimum
 distance of two tracks. Over the column (x = 1,985.76 to 2,097.60 um) there
-are 117 such places, so the pins fit with 9 to spare, against 168 over
-release 5.1's column. To keep room for a narrower column, the north pins
-take the gap and the column together (x = 1,925.76 to 2,097.60 um, 180
-places). Nothing is placed in the gap but repeaters, so the AXI slave stays
-within 60 um of every pin. The south edge holds 39 pins, which fit either way.
+are 117 such places, which the pins would fill to 92%, against 168 places
+over release 5.1's column. The north pins therefore take the gap and the
+column together, from the partitions' east edge to the core's east edge
+(x = 1,925.76 to 2,097.60 um, 180 places). Nothing is placed in the gap
+but repeaters, so the AXI slave stays within 60 um of every pin. The south
+edge holds 39 pins, which fit either way.
 
 H-tree
 ^^^^^^
@@ -428,7 +508,8 @@ mid-height, (2,005.76, 1,510.11) um. Its branches end level with the
 channels between partitions 0 and 1 and between 2 and 3, at y = 2,266.11 and
 754.11 um, 756.0 um above and below the root. Each branch drives two leaf
 buffers 30 um east of its partitions' ``clk`` pins, 428 um away (378 um in y
-and 50 um in x). The ``clk`` pin is about 102 um east of the root.
+and 50 um in x). The ``clk`` pin is 101.9 um east of the root, timed below
+as 100 um.
 
 .. list-table:: H-tree stages, ``sg13g2_buf_16`` on Metal4 at double width, aged slow corner, max RC, estimate
    :header-rows: 1
@@ -438,7 +519,7 @@ and 50 um in x). The ``clk`` pin is about 102 um east of the root.
      - release 6.0 outline
    * - pin to root
      - 150 um
-     - 102 um
+     - 100 um
    * - root to branch, slew at the branch
      - 529 um, 0.067 ns
      - 756 um, 0.088 ns
@@ -472,6 +553,13 @@ partition's repeat of 756.0 um is built on it and every VDD strap lands on
 the partitions' TopMetal1 pins. The three straps in the channels are fed at
 the west edge only, as before.
 
+The portrait die has 39 ``VDD`` straps, at y = 83.44 um plus multiples of
+75.6 um. Sign-off takes the feed points from ``signoff/imc_top.feed.toml``,
+which ``make power-feed`` writes from the top's final DEF. The committed
+file still holds release 5.x's 27 ``VDD`` straps, fed at x = 11.08 and
+2,987.96 um, 880 um east of the portrait die. It is therefore written
+again from the release 6.0 top and committed before the top is signed off.
+
 .. list-table:: Static IR drop, VDD
    :header-rows: 1
 
@@ -498,13 +586,19 @@ Every partition input but ``clk``, the RX pins, ``rst_n`` and the scan ports
 leaves a register of ``frame_ctrl``, ``ifd`` or ``coef_bank`` and lands in a
 register at the partition's pin. No register stage may be added on these
 paths, because a stage would shift the edge at which a broadcast takes
-effect at the pins. From mid-height, the partition's east pins
-(y = 132.56 to 578.79 um in the partition) lie 1.02 to 1.48 mm away
-(Manhattan) for partitions 0 and 3, the farthest being the lowest pin of
-partition 3. With the first candidate's pair in the middle, the east pins
-would reach down to y = 3.78 um and 1.61 mm. Release 5.1's farthest
-broadcast ran 1.77 mm (``clr`` to ``u_chan0``), because ``frame_ctrl`` sat
-south of the middle.
+effect at the pins. ``rst_n`` leaves the second stage of
+``u_rst_sync_clk`` through its multiplexer (``u_rst_mux``, a
+``sg13g2_mux2_1``) and takes the same 2.2 ns budget.
+
+The sources stand anywhere in the mid-height region, x = 1,985.76 to
+2,072.60 um and y = 1,107.54 to 1,916.46 um. The partition's east pins lie
+at y = 132.56 to 578.79 um in the partition, and the partitions' east edge
+at x = 1,925.76 um. The longest run (Manhattan) is from the region's
+north-east corner to the lowest east pin of partition 3 (y = 143.90 um in
+the die), 1,772.6 + 146.8 = 1.92 mm. The mirror case, from the south-east
+corner to partition 0's highest east pin, is 1.90 mm. From mid-height alone
+these runs would be 1.51 mm. Release 5.1's farthest broadcast ran 1.77 mm
+(``clr`` to ``u_chan0``), because ``frame_ctrl`` sat south of the middle.
 
 ``scripts/wire_delay.tcl`` places a ``sg13g2_dfrbpq_1`` and a chain of
 repeaters in a row and times the register's clock to the far end at the aged
@@ -543,15 +637,19 @@ the platform's signal wire estimate at max RC (2.07 ohm/um, 0.194 fF/um).
      - 3.241 ns
      - 0.398 ns
 
-The estimate is pessimistic. On the routed release 5.1 top (run 49's top
-netlist and max-RC parasitics, partitions as their timing views), the
-fastest broadcast, ``u_frame_ctrl.smp_acc`` to ``u_chan0/smp_acc``, took
-1.331 ns from the register's clock over 1.558 mm, where the table gives
-about 1.55 ns.
+The one routed comparison is release 5.1's fastest broadcast,
+``u_frame_ctrl.smp_acc`` to ``u_chan0/smp_acc``, which took 1.331 ns from
+the register's clock over 1.558 mm on the routed top (run 49's top netlist
+and max-RC parasitics, partitions as their timing views), where the table
+gives about 1.55 ns. A fastest path cannot show that the table bounds the
+others, so the table is used as an estimate only.
 
-Each broadcast class is planned with ``sg13g2_buf_8`` repeaters every 300 um
-or closer, and one branch point on each side of mid-height for the two
-partitions there:
+The reset multiplexer adds about 0.22 ns between the register and the first
+repeater (kit's slow view with the 1.092 derate, see Measurements). Each
+class is planned with ``sg13g2_buf_8`` repeaters every 300 um or closer, and
+one branch point on each side of mid-height for the two partitions there.
+The top side at 1.92 mm is interpolated between the table's 1.5 and 2.0 mm
+rows.
 
 .. list-table:: Broadcast classes at the aged slow corner, plan
    :header-rows: 1
@@ -564,46 +662,67 @@ partitions there:
      - partition budget
    * - ``smp_acc``, ``smp_zero``, ``frm_start``, ``clr``, ``tap_clr``, ``cfg_*``
      - ``frame_ctrl``
-     - 1.48 mm
-     - 1.53 ns
-     - 1.83 ns
+     - 1.92 mm
+     - 1.81 ns
+     - 2.11 ns
      - 2.2 ns
    * - ``adapt``
      - ``ifd``
-     - 1.48 mm
-     - 1.53 ns
-     - 1.83 ns
+     - 1.92 mm
+     - 1.81 ns
+     - 2.11 ns
      - 2.2 ns
    * - ``coef_ana``, ``coef_syn``
      - ``coef_bank``
-     - 1.48 mm
-     - 1.53 ns
-     - 1.83 ns
+     - 1.92 mm
+     - 1.81 ns
+     - 2.11 ns
+     - 2.2 ns
+   * - ``rst_n``
+     - ``u_rst_sync_clk`` and ``u_rst_mux``
+     - 1.92 mm
+     - 2.03 ns
+     - 2.33 ns
      - 2.2 ns
    * - ``nrg_*``, ``sts_*`` into ``ifd`` and ``frame_ctrl`` (outputs)
      - partitions
-     - 1.48 mm
-     - 1.53 ns
-     - 1.83 ns
+     - 1.92 mm
+     - 1.81 ns
+     - 2.11 ns
      - 2.2 ns
 
-Every class keeps at least 0.37 ns of its budget, so the east budget of
-2.2 ns stands. On release 5.1's partition, the inputs of these classes had
-+1.886 ns (``smp_acc``) or more at the partition's own ports in
-``func_aged``, so flat timing has room beyond the budget as well.
+At the far corner of the region the broadcasts keep 0.09 ns of the 2.2 ns
+budget, and ``rst_n`` exceeds it by 0.13 ns. We accept the smaller margin
+for the broadcasts. A shorter region would hold the same cells at a higher
+density, and the column's vertical tracks at mid-height overflowed with the
+region sized at 0.6. The partition budget bounds only the partition's own
+sign-off. The block's timing is decided by flat timing, in which the
+partition side adds whatever slack its paths keep beyond the budget. On
+release 5.1's partition, the inputs of the broadcast
+classes had +1.886 ns (``smp_acc``) or more at the partition's own ports in
+``func_aged``. Flat timing's broadcast and reset classes at the slow corner
+in ``func_aged`` are therefore the check, with the worst path of each class
+set beside its distance in the release run. ``rst_n`` is the class to
+watch, and if it fails, ``u_rst_sync_clk`` gets a region of its own at
+mid-height, where its longest run is 1.51 mm (about 2.06 ns with the skew).
 
 Partition port budgets
 ^^^^^^^^^^^^^^^^^^^^^^
 
-``rx_valid`` is one pin at mid-height of the west edge. It feeds the four
-partitions' west pins through the 20.16 um strip and ``frame_ctrl`` through
-the channel between partitions 1 and 2. Its partition budget assumed 0.91 mm
-in release 5.1. With the partition's ``rx_valid`` pin at its mid-height, the
-pins of partitions 0 and 3 lie 1.16 mm away. The top side is then the SoC's
-2.9 ns, the port buffer (0.1 ns), 1.0 ns of repeated wire (1.347 ns for
-1.2 mm less the register's 0.351 ns) and 0.1 ns for the tree's branch loads,
-4.1 ns in all. A pin anywhere on the west edge is up to 1.53 mm away, which
-gives 4.3 ns, and we budget 4.3 ns. The path into ``frame_ctrl`` runs about
+``rx_valid`` is one pin of the top, within 20 um of mid-height on the west
+edge. It feeds the four partitions' west pins through the 20.16 um strip and
+``frame_ctrl`` through the channel between partitions 1 and 2. Its
+partition budget assumed 0.91 mm in release 5.1. The partition's own
+``rx_valid`` pin is held within 20 um of its mid-height (Pins above), so the
+pins of partitions 0 and 3 lie 1.16 mm from the top's pin, and at most
+1.20 mm when both pins stand at the far ends of their ranges. The top side
+is then the SoC's 2.9 ns, the port buffer (0.1 ns), 1.0 ns of repeated wire
+(1.347 ns for 1.2 mm less the register's 0.351 ns) and 0.1 ns for the
+tree's branch loads, 4.1 ns in all. We budget 4.3 ns, which keeps 0.2 ns.
+Unlike the east budget, this one has no separate skew term, so the 0.2 ns
+is also all that covers the skew between the top's clock and the
+partition's. A pin anywhere on the west edge could be up to 1.53 mm away,
+which would take the whole 4.3 ns. The path into ``frame_ctrl`` runs about
 2.05 mm and takes about 1.6 ns of the 3.547 ns that the block keeps after
 the SoC's 2.9 ns, where release 5.1's ran 2.9 mm.
 
@@ -659,17 +778,40 @@ The integration notes allow the SoC a ``bus_clk`` at most 0.270 ns late and
 at most 0.234 ns early against ``clk``, and this allowance must not shrink.
 A late ``bus_clk`` comes off the setup of ``bus_clk`` to ``clk`` paths and
 the hold of ``clk`` to ``bus_clk`` paths, an early one off the other two.
-Flat timing of the portrait block must therefore show at least 0.270 ns in
-the first two classes and 0.234 ns in the other two, in every mode and
-corner. The flat timing check must judge these four figures against the
-allowance, where release 5.1's judged them against zero.
+Flat timing (``scripts/flat_compare.py``) therefore fails unless the first
+two classes keep at least 0.270 ns and the other two at least 0.234 ns, in
+every mode and corner, and it also fails when a class has no path. Its
+failing case, ``flat-crossing-bad``, lowers the ``bus_clk`` to ``clk``
+setup margin in ``func_aged`` at the slow corner to 0.200 ns.
+
+The layout flow aims its repair at the same allowance. In the flow's reading
+of ``constraints/imc_top.sdc`` (no mode) the uncertainty between the two
+clocks is the plain uncertainty plus the allowance of each class. Sign-off's
+modes read the plain 0.22 and 0.05 ns, so sign-off's slacks stay
+comparable with release 5.1's and flat timing judges the allowance.
+
+.. list-table:: Inter-clock uncertainty in the layout flow only
+   :header-rows: 1
+
+   * - from, to
+     - setup
+     - hold
+   * - ``bus_clk`` to ``clk``
+     - 0.22 + 0.270 = 0.490 ns
+     - 0.05 + 0.234 = 0.284 ns
+   * - ``clk`` to ``bus_clk``
+     - 0.22 + 0.234 = 0.454 ns
+     - 0.05 + 0.270 = 0.320 ns
+
+The flow's repair adds its own margins on top of these (``setup_margin``
+and ``hold_margin`` in ``flow/imc_top.tcl``).
 
 .. list-table:: Crossing margins, worst over ``func`` and ``func_aged``
    :header-rows: 1
 
    * - class
      - release 5.1 (run 49, flat timing)
-     - release 6.0, expected
+     - release 6.0, plan
      - must be at least
    * - ``bus_clk`` to ``clk``, setup, slow corner
      - 0.659 ns
@@ -677,7 +819,7 @@ allowance, where release 5.1's judged them against zero.
      - 0.270 ns
    * - ``clk`` to ``bus_clk``, hold, fast corner
      - 0.301 ns
-     - 0.30 ns or more
+     - not estimated
      - 0.270 ns
    * - ``clk`` to ``bus_clk``, setup, slow corner
      - 2.346 ns
@@ -685,34 +827,39 @@ allowance, where release 5.1's judged them against zero.
      - 0.234 ns
    * - ``bus_clk`` to ``clk``, hold, fast corner
      - 0.302 ns
-     - about 0.30 ns
+     - not estimated
      - 0.234 ns
+
+The measured release 6.0 margins are given in the release 6.0 section of
+the release document.
 
 The worst ``bus_clk`` to ``clk`` setup path of release 5.1 runs from
 ``u_axil_regs.ch_mask[2]`` into ``u_ifd.pair_sum[1][31]`` over 73 um, so it
 is set by the mask and the pair adder and not by the wire. The longest path
 of the class, ``g_thr[0].value_on[1]`` to ``u_ifd.reach_on`` over 1,290 um,
-had +0.853 ns. With the bank registers at mid-height beside ``ifd`` and
-``frame_ctrl``, these wires stay short in the portrait column. Reads of
-``clk`` registers by the bus (``STATUS``, ``EVENTS``, the counters) now run
-from mid-height to ``read_hold`` at the north end, about 1.5 mm, which costs
-at most about 1.1 ns of the 2.346 ns and adds to the hold of that class.
+had +0.853 ns. With the bank registers in the mid-height region beside
+``ifd`` and ``frame_ctrl``, these wires stay short in the portrait column.
+Reads of ``clk`` registers by the bus (``STATUS``, ``EVENTS``, the
+counters) now run from mid-height to ``read_hold`` at the north end, about
+1.5 mm, which costs at most about 1.1 ns of the 2.346 ns.
 
-The two hold margins stand only 0.031 and 0.068 ns above the allowance,
-while the flow repairs hold to 0.1 ns. Moving the bank registers nearer
-their readers shortens the fastest paths, so the top's hold repair treats
-the crossing paths as a class with the allowance as its margin, 0.270 ns
-for ``clk`` to ``bus_clk`` and 0.234 ns for ``bus_clk`` to ``clk``, on top
-of the 0.05 ns of hold uncertainty. The ``bus_clk`` balance of 0.12 ns at the
-slow corner is unchanged.
+Release 5.1's two hold margins stand only 0.031 and 0.068 ns above the
+allowance. Moving the bank registers nearer their readers shortens the
+fastest ``bus_clk`` to ``clk`` paths, and no figure of a placed portrait
+top predicts the fastest path of either class, so neither hold margin is
+estimated here. The flow repairs both classes to the allowance, and flat
+timing measures them. The ``bus_clk`` balance of 0.12 ns at the slow corner
+is unchanged.
 
 Power
 ~~~~~
 
 Function, activity and cells are release 5.1's, so power changes only with
-the wires. The placed portrait partition at 83c40ec has 1.763 m of signal
-wire (half-perimeter) against 1.945 m for release 5.1's placed partition, 9.4%
-less, with 1,577 nets longer than 200 um against 2,050. Of the partition's
+the wires. The portrait partition placed at 83c40ec with the first
+candidate's macros (the pair in the middle of the south edge) has 1.763 m
+of signal wire (half-perimeter) against 1.945 m for release 5.1's placed
+partition, 9.4% less, with 1,577 nets longer than 200 um against 2,050. The
+chosen places were not measured for wire. Of the partition's
 35.68 mW in run 49, the signal nets switch 11.26 mW (logic 10.28, register
 outputs 0.98). Taking half of that as wire, the shorter wires save about
 0.53 mW. The spine loses 431 um of trunk wire, about 0.02 mW.
@@ -781,6 +928,30 @@ top (6,563 against 6,539).
      - 167.304
      - 167.7 to 167.9
 
+For the SoC
+~~~~~~~~~~~
+
+The SoC works from the integration notes, which describe release 5.1. These
+figures change in release 6.0 and are published with it, each with the run
+that measured it:
+
+- The die, 2,107.68 x 3,020.22 um (6.366 mm2) against 2,999.04 x
+  2,113.02 um.
+- Every pin position. Edges and layers stay, and the positions are taken
+  from the release 6.0 LEF of ``imc_top``.
+- The north pins (``s_axi_*``, ``chirp_start``, ``bus_rst_n``) stand over
+  the gap and the column, x = 1,925.76 to 2,097.60 um, where release 5.1
+  had them over the column alone.
+- The TopMetal2 straps, 39 ``VDD`` straps at the pitch of 75.6 um, and
+  their feed points, from the regenerated ``signoff/imc_top.feed.toml``.
+- Clock insertion of ``clk`` and ``bus_clk`` per corner. The plan expects
+  about 0.05 ns more in the H-tree and about 0.11 ns less in the partition
+  trunk, and the figures are measured in the release run.
+- The four crossing margins against the allowance, measured in the release
+  run. The allowance itself (0.270 ns late, 0.234 ns early) stays.
+- The scan chain lengths after stitching on the new placement, measured in
+  the release run.
+
 Measurements
 ~~~~~~~~~~~~
 
@@ -801,6 +972,14 @@ copy of the stage at 83c40ec for the portrait.
      spine_landscape {459 459 459 248} band_361 {361} band_248 {248}" \
      openroad -no_splash -exit scripts/wire_delay.tcl
 
+The partition at 157a0c1 was placed with ``make THREADS=4 place-chan`` and
+read with the same density script, without ``SCALE_CORE`` and with
+``MAP_SIZE="16 6"``. The reset multiplexer was timed in an OpenSTA session
+on the kit's slow Liberty view with a late cell derate of 1.092 and 5 fF of
+wire on each net. A ``sg13g2_dfrbpq_1`` reaches the input of a
+``sg13g2_buf_8`` in 0.398 ns directly and in 0.615 ns through a
+``sg13g2_mux2_1``.
+
 The sizes of the top's units come from the same density script on run 49's
 top (stage ``5_place``, with the partition's LEF view added to ``KIT_LEFS``).
 The signal wire of the two placed partitions is the sum of the half
@@ -813,15 +992,20 @@ release 5.1 were read in OpenROAD sessions on run 49's netlists and max-RC
 parasitics with each level's SDC in ``func_aged`` or ``shift_aged`` at the
 slow corner, the top with the partitions as their timing views.
 
-What this plan leaves to the first layouts
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+What this plan leaves to the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The macro move is chosen from one portrait placement. Its check is the
-  80% box of ``u_nlms`` over the pair, and the analysis read's slack before
-  the clock advance.
-- The wire figures are estimates on the platform's average wire, about 15%
-  slower than release 5.1's routed broadcasts. The partition budgets keep at
-  least 0.37 ns over them.
-- Clock insertion, the crossing margins, power and IR drop are expected
-  values. Each is measured on the first routed portrait layouts and set
-  beside release 5.1's in their run record.
+- The macro places meet their rule on one placement (157a0c1). The reads'
+  slack after the clock advance is measured on the routed partition.
+- The wire figures are estimates on the platform's average wire, compared
+  only with release 5.1's fastest routed broadcast. At the far corner of the
+  mid-height region the broadcasts keep 0.09 ns of the 2.2 ns budget and
+  ``rst_n`` misses it by 0.13 ns, so flat timing's broadcast and reset
+  classes decide.
+- Clock insertion, the crossing margins, power and IR drop are plan values
+  here. The release run measures them on the routed portrait layouts, and
+  the release document's release 6.0 section sets them beside release
+  5.1's.
+- The overflow and the reset path behind the mid-height region's members
+  and the placement density of 0.58 come from the flow's own logs, and no
+  run record holds them yet.
