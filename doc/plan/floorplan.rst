@@ -5,6 +5,10 @@ The die holds the four partitions in a column on the west side, partition 0
 at the north, and the top logic in a column on the east side. Data enters on
 the west edge, runs west to east through each partition and leaves on the east
 edge, so every partition pin except the sample inputs faces the top column.
+This section gives the landscape floorplan of releases 5.0 and 5.1. Release
+6.0 keeps its structure on a tall die, and the section "Release 6.0: the
+portrait derivative" gives its outline, macro and pin places, mid-height
+region, H-tree and budgets where they differ from the figures here.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
