@@ -65,7 +65,7 @@ if {$sdc_shift} {
     set_output_delay {*}$outside -min 0.0 [concat $east_outputs $scan_outputs]
 } else {
     # The strobe is shared by four partitions and the frame counter, and runs
-    # 1.4 mm from its pin at mid-height to partitions 0 and 3, so its wire in
+    # 1.2 mm from its pin at mid-height to partitions 0 and 3, so its wire in
     # the top takes longer than that of the samples.
     set_input_delay {*}$outside -max 3.3 $sample_inputs
     set_input_delay {*}$outside -min 0.1 $sample_inputs
