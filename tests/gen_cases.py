@@ -28,6 +28,7 @@ HDR_SEGMENTS = 1
 HDR_SLOTS = 2
 HDR_EVENTS = 3
 HDR_WRITES = 4
+HDR_SKIPS = 8                  # skipped updates of channels 0 to 3 over the case
 HDR_SEGMENT_BASE = 16
 HDR_SEGMENT_WORDS = 16
 SEG_FIELDS = ["first", "slots", "en", "mu", "delta", "thr_on", "thr_off", "chirp_clr",
@@ -221,6 +222,7 @@ def write_case(name, segments):
         for channel, (count, (frame, slot)) in sorted(skipped_updates(trace).items()):
             skips.append(f"  segment {index} channel {channel}: skipped updates {count}, the first in frame {frame} "
                          f"slot {slot}")
+            header[HDR_SKIPS + channel] += count
         out = result["out"]
         sat_frame = first_sat_frame(result)
         slots = segment["samples"].shape[1]
@@ -579,6 +581,43 @@ def resume_case(rng):
     return segments
 
 
+# RELEASE 5.1
+# Each channel carries one tone at the centre of a positive subband, with a
+# weaker tone in the mirrored negative subband, and adapts in every frame.
+# Once the taps have learned the pair, the positive tone changes sign, so the
+# error is about twice the desired sample and saturates, and each such slot
+# keeps its taps. The sign comes back 16 frames before the end, because the
+# bench stops checking outputs when the last slot is driven, so the outputs
+# of the last 1,024 cycles of a segment go unchecked.
+SKIP_SUBBANDS = (0, 3, 5, 7)   # one per channel, slots 0 and 7 among them
+SKIP_FRAMES = (16, 10, 16)     # learning, sign changed, sign restored
+SKIP_LEVELS = (36000, 6000)    # positive and negative tone, clipped to full scale
+UNCHECKED_SLOTS = 86           # ceil(1024 / 12)
+
+
+def skip_case(rng):
+    slots = 8 * sum(SKIP_FRAMES)
+    n = np.arange(slots)
+    changed = (n >= 8 * SKIP_FRAMES[0]) & (n < 8 * (SKIP_FRAMES[0] + SKIP_FRAMES[1]))
+    sign = np.where(changed, -1, 1)
+    channels = []
+    for subband in SKIP_SUBBANDS:
+        centre = (subband + 0.5) / 16
+        positive = SKIP_LEVELS[0] * np.exp(1j * (2 * np.pi * centre * n + rng.uniform(0, 2 * np.pi)))
+        negative = SKIP_LEVELS[1] * np.exp(1j * (-2 * np.pi * centre * n + rng.uniform(0, 2 * np.pi)))
+        channels.append(quantize(sign * positive + negative))
+    segment = make_segment(np.array(channels), adapt_mode=1, mu=2)
+    trace = []
+    model_segment(segment, trace)
+    # A skip in block t first changes the outputs of block t + 1, which are
+    # out[n] for n from 8 (t + 1) - DELAY on.
+    last_checked = slots - 1 - UNCHECKED_SLOTS
+    for record in trace:
+        if any(result["skip"] for result in record["slots"]) and 8 * (record["block"] + 1) - imc_model.DELAY > last_checked:
+            raise ValueError(f"skip case: updates skipped in block {record['block']}, whose effect is not checked")
+    return [segment]
+
+
 def release_2_1_cases(cases):
     cases["sat_mask"] = sat_mask_case(np.random.default_rng(21))
     cases["resume"] = resume_case(np.random.default_rng(22))
@@ -606,6 +645,7 @@ if __name__ == "__main__":
         "coef": coef_case(rng),
         "adapt": adapt_case(rng),
         "mask": mask_case(np.random.default_rng(3)),
+        "skip": skip_case(np.random.default_rng(5)),
     }
     cases["fullscale"].append(fullscale_saturating(np.random.default_rng(2)))
     # Louder group A references drive the errors past both limits of each part.
