@@ -706,21 +706,44 @@ leakage-no-class:
 	$(call leakage,imc_chan,$(LEAKAGE_BUILD),$(LEAKAGE)/bad/no_class.rpt,PARTITION_MASTER=sg13g2_sdfrbpq_1)
 
 # CASES OF THE TESTBENCH
-# The testbench reads its cases from the folder where the release 2.1 copy
-# wrote them, and it is locked. While an ECO is open its patched copy writes
-# them there, else the committed cases are copied there for every run.
-BENCH_CASE_DIR := build/eco/src/tests/cases
-.PHONY: bench-cases
-ifeq ($(strip $(ECO_PATCH)),)
-BENCH_CASES := $(patsubst tests/cases/%,$(BENCH_CASE_DIR)/%,$(wildcard tests/cases/*.hex))
-bench-cases: $(BENCH_CASES)
-$(BENCH_CASE_DIR)/%.hex: tests/cases/%.hex
-	@mkdir -p $(@D)
-	@cp $< $@
-else
-bench-cases: $(ECO_SRC)/applied
-endif
+# The testbench reads the committed cases in tests/cases. Before a run they
+# are compared with what the generator writes from the current model, so a
+# model change without new cases stops here (make cases writes them).
+CASES_CHECK := build/checks/cases
+
+# $(call cases_compare,FOLDER): FOLDER against the generator's fresh cases.
+define cases_compare
+diff -r -q $(1) $(CASES_CHECK)/generated > $(CASES_CHECK)/$(notdir $(1)).diff \
+  || { cat $(CASES_CHECK)/$(notdir $(1)).diff; echo "cases: $(1) differs from what tests/gen_cases.py writes"; exit 1; }
+endef
+
+.PHONY: bench-cases bench-cases-bad
+bench-cases:
+	@rm -rf $(CASES_CHECK) && mkdir -p $(CASES_CHECK)
+	@python3 tests/gen_cases.py --out $(CASES_CHECK)/generated > $(CASES_CHECK)/generated.log
+	@$(call cases_compare,tests/cases)
 bench bench-verilator: bench-cases
+
+# Failing case: the committed cases with one expected output word of the
+# skip run changed. The comparison must fail.
+bench-cases-bad: bench-cases
+	cp -r tests/cases $(CASES_CHECK)/changed
+	sed -i '100{s/0$$/x/;s/[1-9a-f]$$/0/;s/x$$/1/}' $(CASES_CHECK)/changed/skip.out.hex
+	! cmp -s tests/cases/skip.out.hex $(CASES_CHECK)/changed/skip.out.hex
+	$(call cases_compare,$(CASES_CHECK)/changed)
+
+# SKIPPED UPDATES
+# Failing case: the canceller without the skip, so that a slot whose error
+# saturates still updates its taps. The skip run must fail on its outputs.
+SKIP_BAD := build/tb_skip_bad
+.PHONY: bench-skip-bad
+bench-skip-bad: bench-cases
+	@mkdir -p $(SKIP_BAD)
+	sed 's/^\(      sft_upd_en <= mul_upd_en\) && !upd_skip;/\1;/' rtl/nlms.v > $(SKIP_BAD)/nlms.v
+	! cmp -s rtl/nlms.v $(SKIP_BAD)/nlms.v
+	$(MAKE) --no-print-directory bench SIM_DIR=$(SKIP_BAD) RUN=skip \
+	  SIM_RTL="$(filter-out rtl/nlms.v,$(RTL)) $(SKIP_BAD)/nlms.v" \
+	  || { grep -m 8 "^ERROR\|errors:\|^skipped" $(SKIP_BAD)/$(BENCH_LOG_PREFIX)-skip.log; exit 1; }
 
 # RTL PROBES
 # The testbench checks cfg_en and tap_clr on the top's own nets only when

@@ -67,7 +67,7 @@
       "+test=workload",
       "+test=chirp",
       "+test=offgrid",
-      "+test=fullscale",
+      "+test=fullscale+skip",
       "+test=relock",
       "+test=reset_clk",
       "+test=reset_bus",

@@ -159,6 +159,7 @@ module imc_tb;
   localparam int HDR_SEGMENTS = 1;
   localparam int HDR_SLOTS = 2;
   localparam int HDR_EVENTS = 3;
+  localparam int HDR_SKIPS = 8;           // the model's skipped updates of channels 0 to 3
   localparam int HDR_SEGMENT_BASE = 16;
   localparam int HDR_SEGMENT_WORDS = 16;
   localparam int SEG_FIRST = 0;
@@ -190,9 +191,8 @@ module imc_tb;
   logic [3:0]   sat_channels [MAX_FRAMES];  // channels whose partition saturates, indexed as adapt_flags
   logic [3:0]   frame_controls [MAX_FRAMES];   // {cfg_en, tap_clr}, indexed as adapt_flags
 
-  // The release 2.1 cases come from the model with the release 2.1 option
-  // on, generated into the patched copy.
-  localparam string CASE_DIR = "build/eco/src/tests/cases/";
+  // A patched copy of the bench names its own cases with +cases=FOLDER/.
+  string case_dir = "tests/cases/";
 
   // Checks of tap_clr and cfg_en at the partition ports
   bit controls_check_on = 1'b0;
@@ -205,7 +205,7 @@ module imc_tb;
 
   task automatic load_case(string name);
     string base;
-    base = {CASE_DIR, name};
+    base = {case_dir, name};
     $readmemh({base, ".hdr.hex"}, header);
     $readmemh({base, ".in.hex"}, stimulus);
     $readmemh({base, ".out.hex"}, expected);
@@ -1422,7 +1422,7 @@ module imc_tb;
   endtask
 
   task automatic load_writes(string name);
-    $readmemh({CASE_DIR, name, ".wr.hex"}, writes);
+    $readmemh({case_dir, name, ".wr.hex"}, writes);
     write_count = int'(header[HDR_WRITES]);
     if (write_count == 0 || write_count > MAX_WRITES)
       fail($sformatf("case %s has %0d register writes", name, write_count));
@@ -2137,12 +2137,77 @@ module imc_tb;
       fail($sformatf("%0d of %0d register writes performed", next_write, write_count));
   endtask
 
+  // SKIPPED UPDATES
+  // Every channel's error saturates in adapting frames, and each such slot
+  // keeps its taps. The outputs show the skips, since the taps of a slot that
+  // adapted would differ from the model's from the next frame on. The model's
+  // counts stand in the case's header, and the run needs at least one skip
+  // on every channel and 20 in all. Sign-off runs it after fullscale, as
+  // fullscale+skip, since it takes at most twelve runs of a bench.
+  localparam int SKIPS_PER_CHANNEL = 1;
+  localparam int SKIPS_IN_ALL = 20;
+
+  bit skip_count_on = 1'b0;
+
+`ifdef RTL_PROBES
+  // A slot skips its update when upd_skip loads 1 at acc_done while op_upd_en
+  // loads the frame's adapt decision.
+  wire [3:0] skip_loads = {
+    dut.u_chan3.u_nlms.acc_done && !dut.u_chan3.u_nlms.clr && dut.u_chan3.u_nlms.sat_next && dut.u_chan3.u_nlms.adapt_now,
+    dut.u_chan2.u_nlms.acc_done && !dut.u_chan2.u_nlms.clr && dut.u_chan2.u_nlms.sat_next && dut.u_chan2.u_nlms.adapt_now,
+    dut.u_chan1.u_nlms.acc_done && !dut.u_chan1.u_nlms.clr && dut.u_chan1.u_nlms.sat_next && dut.u_chan1.u_nlms.adapt_now,
+    dut.u_chan0.u_nlms.acc_done && !dut.u_chan0.u_nlms.clr && dut.u_chan0.u_nlms.sat_next && dut.u_chan0.u_nlms.adapt_now};
+  int skips_seen [4] = '{default: 0};
+
+  always @(posedge clk)
+    if (skip_count_on)
+      for (int n = 0; n < 4; n++)
+        if (skip_loads[n] === 1'b1)
+          skips_seen[n]++;
+`endif
+
+  task automatic check_skips();
+    int total = 0;
+    int skips [4];
+    for (int n = 0; n < 4; n++) begin
+      skips[n] = int'(header[HDR_SKIPS + n]);
+      total += skips[n];
+      if (skips[n] < SKIPS_PER_CHANNEL)
+        fail($sformatf("channel %0d: %0d skipped updates in the case, at least %0d needed", n, skips[n],
+                       SKIPS_PER_CHANNEL));
+    end
+    $display("skipped updates by channel: %0d %0d %0d %0d, %0d in all (model)", skips[0], skips[1], skips[2],
+             skips[3], total);
+    if (total < SKIPS_IN_ALL)
+      fail($sformatf("%0d skipped updates in the case, at least %0d needed", total, SKIPS_IN_ALL));
+`ifdef RTL_PROBES
+    $display("skipped updates by channel: %0d %0d %0d %0d (RTL)", skips_seen[0], skips_seen[1], skips_seen[2],
+             skips_seen[3]);
+    for (int n = 0; n < 4; n++)
+      if (skips_seen[n] != skips[n])
+        fail($sformatf("channel %0d skips %0d updates, the model %0d", n, skips_seen[n], skips[n]));
+`endif
+  endtask
+
+  task automatic run_skip();
+    load_case("skip");
+    power_on();
+    configure(0);
+    skip_count_on = 1'b1;
+    start_run(0, segment_slots(0));
+    check_sat_frame(0);
+    end_checks_at_segment_end();
+    skip_count_on = 1'b0;
+    check_skips();
+  endtask
+
   task automatic no_test();
     fail({"no run named ", test_name});
   endtask
 
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     case (test_name)
@@ -2154,6 +2219,11 @@ module imc_tb;
       end
       "offgrid": run_offgrid();
       "fullscale": run_fullscale();
+      "fullscale+skip": begin
+        run_fullscale();
+        next_run();
+        run_skip();
+      end
       "relock": run_relock();
       "reset_clk": run_reset_clk();
       "reset_bus": run_reset_bus_or_both(1'b0);
@@ -2168,6 +2238,7 @@ module imc_tb;
       end
       "sat_mask": run_sat_mask();
       "resume": run_resume();
+      "skip": run_skip();
       default: no_test();
     endcase
     finish_run();
