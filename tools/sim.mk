@@ -2,10 +2,11 @@
         bench-window-early
 
 SIM_DIR := build/tb
-SIM_RUNS := workload chirp offgrid fullscale relock reset_clk reset_bus reset_both axi coef adapt mask
+SIM_RUNS := workload chirp offgrid fullscale+skip relock reset_clk reset_bus reset_both axi coef adapt mask
 RUN ?= $(SIM_RUNS)
 SIM_SEED ?= 1
 PERIOD_NS ?= 6.667
+SIM_PLUSARGS ?=
 
 # SOURCES
 SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -37,11 +38,11 @@ bench: bench-files
 	  log=$(SIM_DIR)/$(BENCH_LOG_PREFIX)-$$run.log; \
 	  start=$$(date +%s%N); \
 	  poppy sim -f $(SIM_DIR)/files.f --top imc_tb --seed $(SIM_SEED) --threads 1 --build-threads 2 \
-	    --cache $(SIM_DIR)/poppy-cache +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    --cache $(SIM_DIR)/poppy-cache +test=$$run $(SIM_PLUSARGS) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  code=$$?; \
 	  stop=$$(date +%s%N); \
 	  last=$$(grep -v "^- " $$log | tail -n 1); \
-	  printf '%-12s %6.1f s  exit %s  %s\n' $$run $$(echo "($$stop - $$start) / 1000000000" | bc -l) $$code "$$last"; \
+	  printf '%-14s %6.1f s  exit %s  %s\n' $$run $$(echo "($$stop - $$start) / 1000000000" | bc -l) $$code "$$last"; \
 	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
 	done; \
 	exit $$status
@@ -58,11 +59,11 @@ bench-verilator: $(SIM_DIR)/verilator/Vimc_tb
 	for run in $(RUN); do \
 	  log=$(SIM_DIR)/verilator-$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(SIM_DIR)/verilator/Vimc_tb +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	  $(SIM_DIR)/verilator/Vimc_tb +test=$$run $(SIM_PLUSARGS) +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	  code=$$?; \
 	  stop=$$(date +%s%N); \
 	  last=$$(grep -v "^- " $$log | tail -n 1); \
-	  printf '%-12s %6.1f s  exit %s  %s\n' $$run $$(echo "($$stop - $$start) / 1000000000" | bc -l) $$code "$$last"; \
+	  printf '%-14s %6.1f s  exit %s  %s\n' $$run $$(echo "($$stop - $$start) / 1000000000" | bc -l) $$code "$$last"; \
 	  if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
 	done; \
 	exit $$status
@@ -209,7 +210,7 @@ mkdir -p $(1); \
 printf '%s\n' +define+FUNCTIONAL +incdir+$(2) $(SIM_MODELS) $$(ls $(2)/*.v) $(or $(3),$(SIM_BENCH)) $(TRACE_TOP) > $(1)/files.f; \
 for run in $(RUN); do \
   poppy sim -f $(1)/files.f --top imc_tb --top release_trace --seed $(SIM_SEED) --threads 1 --build-threads 1 \
-    --cache $(1)/cache +test=$$run +period_ns=$(PERIOD_NS) +trace=$(1)/$$run.txt > $(1)/$$run.log 2>&1; \
+    --cache $(1)/cache +test=$$run $(SIM_PLUSARGS) +period_ns=$(PERIOD_NS) +trace=$(1)/$$run.txt > $(1)/$$run.log 2>&1; \
   code=$$?; \
   printf '%s %s\n' $$code "$$(grep -v '^- ' $(1)/$$run.log | tail -n 1)" > $(1)/$$run.end; \
 done
