@@ -24,25 +24,12 @@ $(1): $(2) FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-# RELEASE 5.1
-# ECO 3 of the release 5.0 layouts at both levels, from their spare cells,
-# with only Metal1 to Metal3 and their vias changed.
-ECO_PATCH := eco/release_5_1.patch
-ECO_CHAN_MAP := eco/release_5_1_chan.map
-ECO_MAP := eco/release_5_1_top.map
-CHAN_START_FINGERPRINT := eco/release_5_0_chan.fingerprint
-START_FINGERPRINT := eco/release_5_0_top.fingerprint
-ECO_LAYERS := Metal2-Metal3
-ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
-HANDOFF_TOP := build/imc_top_eco
-HANDOFF_TOP_STAGE := 10_spare
-HANDOFF_TOP_SIGNOFF := build/signoff/imc_top_eco/report.json
-HANDOFF_CHAN := build/imc_chan_eco
-HANDOFF_CHAN_STAGE := 10_spare
-HANDOFF_CHAN_SIGNOFF := build/signoff/imc_chan_eco/report.json
-HANDOFF_CHAN_VIEWS := build/imc_chan_eco/views
-HANDOFF_CHECKS := build/checks/eco
-HANDOFF_MASK_CHANGES := 1
+# CHANGES
+# No change of a released design is open, so ECO_PATCH is empty. ECO 3
+# (release 5.1) is written into the RTL, and its patch, maps and start
+# fingerprints stay in eco/ as the record of that release, which is rebuilt
+# from its own commit (b08cbdc).
+ECO_PATCH :=
 
 include tools/flow.mk
 include tools/checks.mk
@@ -226,10 +213,13 @@ doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
 doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
 
-# The ECO levels whole, and the rerouted nets of each framed around them.
+# The ECO levels whole, and the rerouted nets of each framed around them,
+# while a change is open.
 ECO_PICTURES := doc/img/imc_chan_eco_final.png doc/img/imc_top_eco_final.png doc/img/imc_chan_eco_nets.png doc/img/imc_top_eco_nets.png
 ECO_NET_LAYERS := Metal1 Metal2 Metal3
+ifneq ($(strip $(ECO_PATCH)),)
 pictures: $(ECO_PICTURES)
+endif
 doc/img/imc_chan_eco_final.png: $(ECO_CHAN)/10_spare.odb flow/image.tcl
 	$(call picture_in,imc_chan,$(ECO_CHAN),$@,900,final,$(ROUTE_LAYERS))
 doc/img/imc_top_eco_final.png: $(ECO)/10_spare.odb flow/image.tcl
@@ -528,14 +518,14 @@ bench-protocol-bad:
 	[ -z "$$silent" ] || { echo "not caught as expected:$$silent"; exit 1; }
 
 # SIGN-OFF
-# Release 5.0's layouts of both levels from a clean tree, the ECO of each on
-# them, and sign-off of the ECO levels, partition first, with the project's
-# own checks on the ECO layouts. Every step runs, one at a time, and the
-# target fails if any of them did.
+# Both levels from a clean tree to GDS, signed off partition first, and the
+# project's own checks on the final layouts. Every step runs, one at a time,
+# and the target fails if any of them did. An open change adds its ECO
+# levels and their checks (eco/eco.mk).
 signoff:
-	rm -rf $(CHAN) $(TOP) $(ECO_CHAN) $(ECO) build/eco
-	$(MAKE) final-chan views-chan final-top eco-src eco-chan eco-views-chan eco-top pictures
-	$(MAKE) -k -j1 signoff-eco-chan signoff-eco-top project-checks-eco floorplan-check floorplan-check-top
+	rm -rf $(CHAN) $(TOP)
+	$(MAKE) final-chan views-chan final-top pictures
+	$(MAKE) -k -j1 signoff-chan signoff-top project-checks
 
 signoff-chan:
 	signoff run signoff/imc_chan.toml --out build/signoff/imc_chan
@@ -831,25 +821,24 @@ eq-mutant-afb-alone: tests/mutants/afb_read_branch_no_reset.patch
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function: function-chan function-top
 function-chan: bench-cases
-	signoff run signoff/imc_chan.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan.function
+	signoff run signoff/imc_chan.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan.function
 function-top: bench-cases
-	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
+	signoff run signoff/imc_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
 
-# The FFT schedule check, the unit testbenches of the RTL and of the ECO's
-# patched copy, the single-port wrapper's bad runs, the decision window
-# testbench, the testbench with its RTL probes on the patched copy, the bad
-# runs of the probes and of the partition's protocol checks, the trace of the
-# pins against release 5.0 where the checkout holds that commit, the sign-off
-# function checks of both ECO levels, the flow through global placement of
-# the partition, its equivalence with the RTL, the register names, the
-# floorplan check, the partition's cone comparison with the patched RTL and
-# early sign-off of both release levels.
+# The committed cases against the generator, the FFT schedule check, the
+# unit testbenches, the single-port wrapper's bad runs, the decision window
+# testbench, the testbench with its RTL probes, the bad runs of the probes
+# and of the partition's protocol checks, the trace of the pins and
+# registers against release 5.1, the sign-off function checks of both
+# levels, the flow through global placement of the partition, its
+# equivalence with the RTL, the register names, the floorplan check and
+# early sign-off of both levels. The trace needs the release commit, so a
+# checkout without it fails there.
 ci:
-	$(MAKE) fft-schedule unit unit-eco memory-turns-bad memory-stale-bad bench-window bench-eco bench-probes-bad bench-protocol-bad
-	@if git cat-file -e $(TRACE_RELEASE)^{commit} 2>/dev/null; then $(MAKE) trace-release; \
-	else echo "CI: trace-release skipped, release commit $(TRACE_RELEASE) is not in this checkout (make signoff runs it)"; fi
-	$(MAKE) -j2 function-eco-chan function-eco
-	$(MAKE) gplace-chan eq-chan register-names floorplan-check eco-cones-chan early
+	$(MAKE) bench-cases fft-schedule unit memory-turns-bad memory-stale-bad bench-window bench-probes bench-probes-bad bench-protocol-bad
+	$(MAKE) trace-release
+	$(MAKE) -j2 function-chan function-top
+	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)

@@ -42,7 +42,7 @@ ifeq ($(strip $(ECO_PATCH)),)
 # Every ECO target stops here rather than build or check a change that does
 # not exist.
 $(ECO_TARGETS):
-	@echo "ECO: no ECO is defined (ECO_PATCH is empty), so $@ has nothing to build or check"; exit 1
+	@echo "ECO: no patch is open (ECO_PATCH is empty), so $@ has nothing to build or check"; exit 1
 
 else
 
@@ -82,10 +82,11 @@ $(ECO)/synth.v: $(ECO)/synth.sha
 
 # TESTBENCHES OF THE COPY
 # RTL_PROBES adds the checks on the top's own nets, which only the RTL has.
+# The copy's testbench reads the cases that the copy's generator wrote.
 ECO_RUNS ?= $(SIM_RUNS)
 bench-eco: $(ECO_SRC)/applied
 	$(MAKE) -f tools/sim.mk bench SIM_DIR=build/tb_eco SIM_RTL="$(ECO_RTL)" \
-	  SIM_BENCH="+define+RTL_PROBES $(ECO_SRC)/tb/imc_tb.sv" RUN="$(ECO_RUNS)"
+	  SIM_BENCH="+define+RTL_PROBES $(ECO_SRC)/tb/imc_tb.sv" RUN="$(ECO_RUNS)" SIM_PLUSARGS="+cases=$(ECO_SRC)/tests/cases/"
 
 # The unit testbenches with their file lists moved into the copy. Misses are
 # listed as for make unit.
