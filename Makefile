@@ -340,32 +340,43 @@ power-activity-lanes-bad: $(POWER_DIR)/workload.vcd $(TOP)/synth.v scripts/power
 
 # RELEASE TRACE
 # Every testbench run on the release's RTL and on the current one, each with
-# the trace top beside the testbench, compared at every clk and bus_clk edge
-# from the release of both resets to the end of the run.
+# the trace top beside the same testbench and cases, compared at every clk
+# and bus_clk edge from the release of both resets to the end of the run.
+# The release is taken from its commit (TRACE_RELEASE), with the RTL part of
+# the patch that the release applied there (TRACE_RELEASE_PATCH), if any.
+# Release 5.1 is release 5.0's RTL with ECO 3's patch, and the current RTL
+# must equal it at every pin and bus-readable register, with no allowed
+# difference (TRACE_ALLOWED empty).
 TRACE := build/trace
-TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" --allow $(TRACE_ALLOWED)
+TRACE_RELEASE := b08cbdc
+TRACE_RELEASE_PATCH := eco/release_5_1.patch
+TRACE_ALLOWED :=
+TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" $(if $(TRACE_ALLOWED),--allow $(TRACE_ALLOWED))
 
-# An open ECO is traced against release 5.0, which it changes: the patched
-# copy's RTL with the copy's testbench, on the copy's cases. Without one the
-# current RTL is traced against release 4.0 on the committed cases.
+# An open change is traced on its patched copy, whose testbench reads the
+# copy's cases on both sides. The change names the release it patches and
+# its allowed differences in the variables above.
 ifeq ($(strip $(ECO_PATCH)),)
-TRACE_RELEASE := fc3ff16
-TRACE_ALLOWED := tests/trace/allowed_differences.txt
 TRACE_RTL := rtl
 TRACE_BENCH := $(SIM_BENCH)
 TRACE_CASES := bench-cases
 else
-TRACE_RELEASE := e8ad8fd
-TRACE_ALLOWED := tests/trace/release_5_1_allowed.txt
 TRACE_RTL := $(ECO_SRC)/rtl
 TRACE_BENCH := $(ECO_SRC)/tb/imc_tb.sv
 TRACE_CASES := $(ECO_SRC)/applied
+SIM_PLUSARGS += +cases=$(ECO_SRC)/tests/cases/
 endif
 
+# A patch whose RTL part does not apply exactly stops here.
 $(TRACE)/release_src/rtl: FORCE
 	rm -rf $(TRACE)/release_src
 	mkdir -p $(TRACE)/release_src
-	git archive $(TRACE_RELEASE) rtl | tar -x -C $(TRACE)/release_src
+	git archive $(TRACE_RELEASE) rtl $(TRACE_RELEASE_PATCH) | tar -x -C $(TRACE)/release_src
+	$(if $(TRACE_RELEASE_PATCH),awk '/^diff --git / { keep = ($$3 ~ /^a\/rtl\//) } keep' \
+	  $(TRACE)/release_src/$(TRACE_RELEASE_PATCH) > $(TRACE)/release_src/rtl.patch)
+	$(if $(TRACE_RELEASE_PATCH),grep -q '^+++ b/rtl/' $(TRACE)/release_src/rtl.patch)
+	$(if $(TRACE_RELEASE_PATCH),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(TRACE)/release_src \
+	  < $(TRACE)/release_src/rtl.patch)
 
 # Both RTLs are simulated side by side, and the comparison judges their runs.
 trace-release: $(TRACE_CASES) $(TRACE)/release_src/rtl
