@@ -945,6 +945,7 @@ module imc_tb;
     longint decision;
     longint wait_end;
     longint lock_edge;
+    logic [1:0] response;
     load_case("relock");
     power_on();
     configure(0);
@@ -970,6 +971,11 @@ module imc_tb;
     restart_gaps();
 
     wait_slot(segment_slots(2) - 30);
+    read_expect(REG_EVENTS, 32'd1 << EVENT_RELOCK, 32'd1 << EVENT_RELOCK, OKAY);
+    // A clear whose strobe leaves out byte 0 is answered and clears nothing.
+    axi_write(REG_EVENTS, 32'd1 << EVENT_RELOCK, 4'hE, response);
+    if (response !== OKAY)
+      fail("EVENTS write without the strobe of byte 0 refused");
     read_expect(REG_EVENTS, 32'd1 << EVENT_RELOCK, 32'd1 << EVENT_RELOCK, OKAY);
     read_expect(REG_RELOCK_CNT, 2, 32'hFF, OKAY);
     check_counter(REG_EMPTY_CNT, "EMPTY_CNT", empty_edges);
