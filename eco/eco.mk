@@ -23,6 +23,25 @@ ECO_MASKS ?=
 ECO_SIGNOFF ?= signoff/imc_top_eco.toml
 ECO_CHAN_SIGNOFF ?= signoff/imc_chan_eco.toml
 
+# TEST CHANGE
+# While no patch is open, ECO_TEST=1 opens a test change, so that the
+# failing cases below can be run: an inverter from the spare cells in front
+# of one register's D pin at each level, u_nlms.e_valid in the partition and
+# u_axil_regs.read_hold[0] in the top (eco/test). It is never released. Its
+# start fingerprints are written from the rebuilt release GDS, so that the
+# start check passes and only its failing case fails.
+ECO_TEST ?=
+ECO_TEST_DIR := build/eco_test
+ifeq ($(ECO_TEST)$(strip $(ECO_PATCH)),1)
+ECO_PATCH := eco/test/invert.patch
+ECO_CHAN_MAP := eco/test/invert_chan.map
+ECO_MAP := eco/test/invert_top.map
+CHAN_START_FINGERPRINT := $(ECO_TEST_DIR)/imc_chan.fingerprint
+START_FINGERPRINT := $(ECO_TEST_DIR)/imc_top.fingerprint
+ECO_LAYERS := Metal2-Metal3
+ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
+endif
+
 ECO := build/imc_top_eco
 ECO_CHAN := build/imc_chan_eco
 ECO_CHAN_VIEWS := $(ECO_CHAN)/views
@@ -210,6 +229,15 @@ start-check-bad: $(TOP)/final.gds $(START_FINGERPRINT) scripts/gds_fingerprint.p
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "imc_top" && $$2 == "8/0" { $$3 = $$3 + 1 } { print }' $(START_FINGERPRINT) > $(MASK_DIFF)/start_bad.fingerprint
 	! cmp -s $(MASK_DIFF)/start_bad.fingerprint $(START_FINGERPRINT)
 	! $(MASK_PYTHON) scripts/gds_fingerprint.py $(TOP)/final.gds $(LAYER_PROPERTIES) --check $(MASK_DIFF)/start_bad.fingerprint
+
+ifeq ($(ECO_TEST),1)
+$(CHAN_START_FINGERPRINT): $(CHAN)/final.gds scripts/gds_fingerprint.py
+	@mkdir -p $(@D)
+	$(MASK_PYTHON) scripts/gds_fingerprint.py $(CHAN)/final.gds $(LAYER_PROPERTIES) $@
+$(START_FINGERPRINT): $(TOP)/final.gds scripts/gds_fingerprint.py
+	@mkdir -p $(@D)
+	$(MASK_PYTHON) scripts/gds_fingerprint.py $(TOP)/final.gds $(LAYER_PROPERTIES) $@
+endif
 
 $(eval $(call stamp,$(ECO_CHAN)/gds.sha,$(ECO_CHAN)/10_spare.odb flow/merge_gds.py))
 $(ECO_CHAN)/final.gds: $(ECO_CHAN)/gds.sha
