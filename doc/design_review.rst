@@ -794,7 +794,10 @@ below failed on that specification, and each fix is now in it.
        canceller's unit testbench adds a skip segment at one and two lanes,
        with slot 7 and tap clears.
      - ``make bench-eco``, ``make unit-eco`` and the sign-off function
-       checks of ``imc_chan_eco`` and ``imc_top_eco``.
+       checks of ``imc_chan_eco`` and ``imc_top_eco``. From release 6.0 the
+       ``skip`` run saturates the error on all four channels (35 skipped
+       updates), in ``make bench`` and the function checks of ``imc_chan``
+       and ``imc_top``.
    * - DR-80
      - With two lanes slot 7's writes land in phases 95, 0, 1 and 2, not 1
        to 4 as the section said.

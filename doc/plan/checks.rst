@@ -81,11 +81,12 @@ two tops, the equivalence of the ECO netlist with the patched synthesis, and
 the ECO stage's check of the map against the cone endpoints. Its patched
 copy also ran the unit testbenches, the testbench with the RTL probes, the
 sign-off function checks and early sign-off in ``make ci``. These targets
-stay in the ECO include for the next change and fail while none is defined
-(the specification's ECO section).
+stay in the ECO include for the next change and fail while no patch is open
+(the specification's ECO section). ``make ECO_TEST=1`` opens a test change
+for them, so that their failing cases can still be run.
 
-Three more targets run testbenches in the simulator, outside the sign-off
-command, and all are part of ``make ci``:
+Four more targets run testbenches in the simulator or check their cases,
+outside the sign-off command, and all are part of ``make ci``:
 
 .. list-table::
    :header-rows: 1
@@ -108,9 +109,16 @@ command, and all are part of ``make ci``:
    * - ``bench-probes``
      - the twelve testbench runs with ``RTL_PROBES``, which adds the checks
        of ``cfg_en`` and ``tap_clr`` on the top's own nets at the partition
-       ports (199 frames in the ``chirp`` run)
+       ports (199 frames in the ``chirp`` run) and counts the canceller's
+       skipped updates in the ``skip`` run
      - every run ends with ``BENCH PASS`` and the probes report frames
      - ``tap_clr`` of ``frame_ctrl`` left open (``bench-probes-bad``)
+   * - ``bench-cases``
+     - the committed cases in ``tests/cases`` against those that
+       ``tests/gen_cases.py`` writes from the current model
+     - equal, file by file
+     - one expected output of the ``skip`` case changed
+       (``bench-cases-bad``)
 
 The protocol checks of the partition (below) run inside every simulation
 that contains ``imc_chan``, so they have no target of their own. Their
@@ -744,17 +752,72 @@ equal to Q (61.4%). The top's own logic is the same in both, 2,082 registers
 and 145 clock gates. The SRAM port rows of both releases stand in the power
 section.
 
+Skipped updates
+~~~~~~~~~~~~~~~
+
+The ``skip`` run drives the one case in which the error of every channel
+saturates in adapting frames. Each channel carries a tone at the centre of
+one positive subband (0, 3, 5 and 7, so that slots 0 and 7 are among them)
+at 36,000, clipped to full scale, and a tone of 6,000 in the mirrored
+negative subband. ``ADAPT_MODE`` forces adaptation and ``MU`` is 2. The taps
+learn the pair for 16 frames, and then the positive tone changes sign for
+10 frames, so the error is about twice the desired sample and saturates. A
+slot that saturates keeps its taps, so the error stays saturated until the
+sign comes back. The last 16 frames run with the sign restored, because the
+testbench checks no output of the last 1,024 cycles of a segment, and the
+generator stops when a skip falls where its effect would go unchecked.
+
+The model counts the skipped slots of each channel, and the generator
+writes the counts into the case's header. The testbench compares every
+output with the model's, prints the counts and fails when a channel has
+none or the case fewer than 20. With ``RTL_PROBES`` it also counts the
+slots in which each canceller loads ``upd_skip`` at ``acc_done`` of an
+adapting frame, and these must equal the model's counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - subband
+     - skipped updates, model and RTL
+     - first skip
+   * - 0
+     - 0
+     - 8
+     - frame 21, slot 0
+   * - 1
+     - 3
+     - 9
+     - frame 21, slot 3
+   * - 2
+     - 5
+     - 9
+     - frame 21, slot 5
+   * - 3
+     - 7
+     - 9
+     - frame 21, slot 7
+
+Sign-off takes at most twelve runs of a bench, so it runs ``skip`` after
+``fullscale`` as one run, ``fullscale+skip``, which took 0.64 s in Verilator
+against the bench's 40 s. In the failing case (``bench-skip-bad``) the shift
+stage loads ``sft_upd_en`` without the skip term, and the run fails on the
+outputs of all four channels from slot 120 on.
+
 Release trace
 ~~~~~~~~~~~~~
 
-Release 4.0 changes how registers are clocked, not what the block does.
-``make trace-release`` checks that the RTL behaves exactly as the RTL of the
-signed-off release 3.0 (``TRACE_RELEASE``, commit 1d64ee8, taken from the
-repository with ``git archive``) at the pins and at every register that the
-bus can read. Each of the testbench's 12 runs is simulated on both RTLs at
-6.667 ns with the unchanged testbench and a second top
-(``tests/trace/release_trace.sv``), which writes one line of text at every
-``clk`` edge and one at every ``bus_clk`` edge. A line is taken a quarter
+Release 6.0 changes the outline, not what the block does. ``make
+trace-release`` checks that the RTL behaves exactly as the RTL of release
+5.1 at the pins and at every register that the bus can read. Release 5.1 is
+release 5.0's RTL with the ``rtl/`` part of ECO 3's patch, and both are
+taken from the release commit with ``git archive`` (``TRACE_RELEASE``,
+b08cbdc, and ``TRACE_RELEASE_PATCH``, ``eco/release_5_1.patch``). A patch
+that does not apply exactly stops the target, and so does a checkout
+without the commit. Each of the testbench's 12 runs is simulated on both
+RTLs at 6.667 ns with the same testbench and committed cases and a second
+top (``tests/trace/release_trace.sv``), which writes one line of text at
+every ``clk`` edge and one at every ``bus_clk`` edge. A line is taken a quarter
 period after its edge and holds these values in hexadecimal, with ``x`` for
 a wholly unknown digit and ``X`` for a partly unknown one:
 
@@ -788,19 +851,20 @@ Registers of the read and write pipelines (``read_hold``, ``write_data``,
 through ``s_axi_rdata`` and ``s_axi_rresp``, and release 4.0 loads several of
 them only in the cycle that uses them, so their values between accesses
 differ by design. A difference that is expected at the traced signals goes in
-``tests/trace/allowed_differences.txt``, one line each: the signal, the
+a list that ``TRACE_ALLOWED`` names, one line each: the signal, the
 condition (``always`` or ``NAME=VALUE`` pairs read from the release's line of
-the same edge) and the reason. The list is empty.
+the same edge) and the reason. Release 6.0 names no list, so every
+difference fails.
 
 In the failing case (``trace-release-bad``) channel 0's first valid stage in
 ``out_align`` is set instead of cleared while the grid is off. This puts one
 extra pulse on ``out0_valid`` after each lock. The check reports
-41 differences, all on ``out0_valid`` (the first at edge 219 of ``workload``),
+42 differences, all on ``out0_valid`` (the first at edge 219 of ``workload``),
 and every run also ends with ``BENCH FAIL``.
 
-On the RTL of main at commit 80034cc, with the new clock gates of
-``out_align``, ``ifd``, ``coef_bank``, ``frame_ctrl`` and ``axil_regs``,
-every run is equal at every edge, and the target takes 23 s:
+On the RTL of commit 6a9d6e3 every run is equal at every edge, and the
+target takes 53 s. The RTL equals release 5.1's line for line, so the trace
+guards the derivative's later changes:
 
 .. list-table::
    :header-rows: 1
@@ -821,9 +885,9 @@ every run is equal at every edge, and the target takes 23 s:
      - 7,397
      - 3,698
      - 0
-   * - ``fullscale``
-     - 14,997
-     - 7,498
+   * - ``fullscale+skip``
+     - 19,245
+     - 9,622
      - 0
    * - ``relock``
      - 4,912

@@ -28,9 +28,16 @@ both levels (below). A change names its inputs in these make variables:
      - the sign-off configurations of the ECO levels
        (``signoff/imc_top_eco.toml``, ``signoff/imc_chan_eco.toml``)
 
-While ``ECO_PATCH`` is empty, every ECO target stops with "no ECO is
-defined" and fails. A stage that needs the map or the fingerprint fails in
+While ``ECO_PATCH`` is empty, every ECO target stops with "no patch is
+open" and fails. A stage that needs the map or the fingerprint fails in
 the same way when that variable is empty.
+
+The failing cases of the ECO targets need a change to work on. While no
+patch is open, ``make ECO_TEST=1`` opens a test change from ``eco/test``
+that is never released: a spare inverter in front of the D pin of
+``u_nlms.e_valid`` in the partition and of ``u_axil_regs.read_hold[0]`` in
+the top. Its start fingerprints are written from the rebuilt release GDS,
+so that only the failing case of the start check fails.
 
 The flow
 ~~~~~~~~
@@ -127,6 +134,13 @@ that release is rebuilt.
 
 Release 5.1: ECO 3
 ~~~~~~~~~~~~~~~~~~
+
+From release 6.0 on, ECO 3 is written into the RTL, model, case
+generator, cases, unit tests and testbench, and the ECO configurations
+``imc_chan_eco`` and ``imc_top_eco`` are retired. The patch, both maps and
+both start fingerprints stay in ``eco/`` as the record of release 5.1,
+which is rebuilt from its own commit (b08cbdc). The rest of this section
+describes that release.
 
 Release 5.1 is release 5.0 with one change of function, made from the spare
 cells of release 5.0's routed partition and top. Every base layer and every

@@ -61,11 +61,12 @@ names each tool with its version and the steps it runs. A level is signed off on
 | command | what it does |
 |---|---|
 | `make ci` | the checks that CI runs (`.ci/run`), from the unit testbenches to early sign-off of both levels |
-| `make signoff` | release 5.0's layouts from a clean checkout, both ECOs on them, `signoff run` on each ECO level, and the project's own checks on the ECO layouts (`make project-checks-eco`) |
+| `make signoff` | both levels from a clean checkout, `signoff run` on each, and the project's own checks on the final layouts (`make project-checks`) |
 | `make handoff` | the hand-off folder `build/handoff/` (see `doc/handoff.rst`) |
-| `make bench` | the twelve testbench runs in the simulator |
-| `make trace-release` | every pin and bus-readable register against release 5.0's RTL, with the patched copy while an ECO is open |
-| `make eco-chan`, `make eco-top` | the spare-cell change of each level on release 5.0's routed database (`eco/`) |
+| `make bench` | the twelve testbench runs in the simulator, on the committed cases in `tests/cases` |
+| `make function` | sign-off's function checks of both levels (design, bench, coverage, mutants) |
+| `make trace-release` | every pin and bus-readable register against release 5.1's RTL at every edge, with no allowed difference |
+| `make eco-chan`, `make eco-top` | the spare-cell change of each level on the routed databases, while a patch is open (`eco/`) |
 | `make power-breakdown` | sign-off's power of both levels by unit and class |
 | `make leakage` | each level's leakage at the slow corner from its final database (`LEAKAGE_BUILD`, default `build`) |
 
