@@ -994,6 +994,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,226,872
      - 6,563
+   * - 51
+     - 6a9d6e3
+     - imc_chan
+     - RTL only: sign-off function checks PASS (mutants 27 of 30, 19 of 20)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 51
+     - 6a9d6e3
+     - imc_top
+     - RTL only: sign-off function checks PASS (mutants 30 of 30, 18 of 20), trace against release 5.1 PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

@@ -799,10 +799,11 @@ adapting frame, and these must equal the model's counts.
      - frame 21, slot 7
 
 Sign-off takes at most twelve runs of a bench, so it runs ``skip`` after
-``fullscale`` as one run, ``fullscale+skip``, which took 0.64 s in Verilator
-against the bench's 40 s. In the failing case (``bench-skip-bad``) the shift
-stage loads ``sft_upd_en`` without the skip term, and the run fails on the
-outputs of all four channels from slot 120 on.
+``fullscale`` as one run, ``fullscale+skip``, which took 0.77 s in Verilator
+against the bench's 40 s (run 51). In the failing case
+(``bench-skip-bad``) the shift stage loads ``sft_upd_en`` without the skip
+term, and the run fails on the outputs of all four channels from slot 120
+on.
 
 Release trace
 ~~~~~~~~~~~~~
