@@ -42,7 +42,8 @@ include eco/eco.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad floorplan-check-ties-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
+        register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad floorplan-check-ties-bad \
+        floorplan-plan floorplan-outline-bad floorplan-aspect-bad floorplan-repeat-bad floorplan-channel-bad floorplan-gap-bad floorplan-repeat-chan-bad floorplan-sram-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         power-activity power-activity-bad trace-release trace-release-bad \
         unit-bad memory-turns-bad memory-stale-bad power-breakdown power-breakdown-bad power-breakdown-cut power-breakdown-changed \
         power-place power-place-top leakage leakage-bad leakage-missing leakage-cut \
@@ -256,12 +257,12 @@ register-names-clash: $(CHAN)/synth.v scripts/register_names.py
 
 floorplan-check: $(CHAN)/5_place.odb
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=5_place)
-	@grep '^spare\|^FAIL\|spare' $(CHAN)/floorplan_check.log; tail -1 $(CHAN)/floorplan_check.log
+	@grep '^spare\|^FAIL\|spare\|^pass: partition repeat' $(CHAN)/floorplan_check.log; tail -1 $(CHAN)/floorplan_check.log
 
 # The top needs the routed partition, so it is not part of make ci.
 floorplan-check-top: $(TOP)/5_place.odb
 	$(call layout,imc_top,scripts/floorplan_check.tcl,$(TOP)/floorplan_check.log,STAGE=5_place)
-	@grep '^spare\|^FAIL\|spare' $(TOP)/floorplan_check.log; tail -1 $(TOP)/floorplan_check.log
+	@grep '^spare\|^FAIL\|spare\|^region\|^pass: die\|^pass: partitions repeat\|^pass: channels\|^pass: gap' $(TOP)/floorplan_check.log; tail -1 $(TOP)/floorplan_check.log
 
 # Failing case: one input of the first spare NAND gate loses its tie net.
 floorplan-check-bad: $(CHAN)/5_place.odb
@@ -275,6 +276,88 @@ floorplan-check-ties-bad: $(CHAN)/5_place.odb
 	sed 's/ ( u_mem_ana\.u_sram A_DLY )//' $(CHAN)/5_place.def > build/checks/floorplan/imc_chan_untied_delay.def
 	! cmp -s $(CHAN)/5_place.def build/checks/floorplan/imc_chan_untied_delay.def
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,build/checks/floorplan/imc_chan_untied_delay.log,LAYOUT=build/checks/floorplan/imc_chan_untied_delay.def)
+
+# PLANNED TOP
+# The top's outline is a top figure, but the top is placed only on the routed
+# partition. CI therefore builds the top's floorplan stage alone, on an
+# abstract and timing views of the placed partition, and holds it to the
+# rules that apply at the floorplan.
+PLAN := build/checks/plan
+PLAN_VIEWS := $(PLAN)/views
+PLAN_INPUTS := $(CHAN)/5_place.odb $(TOP)/synth.v scripts/plan_views.tcl $(FLOW_COMMON) flow/imc_chan.tcl flow/imc_top.tcl \
+  flow/floorplan_top.tcl flow/scan_swap.tcl constraints/imc_chan.sdc constraints/imc_top.sdc
+
+$(PLAN)/2_floorplan.def: $(PLAN_INPUTS)
+	@mkdir -p $(PLAN_VIEWS)
+	$(call layout,imc_chan,scripts/plan_views.tcl,$(PLAN_VIEWS)/slow.log,STAGE=5_place CORNER=slow PLAN_VIEWS=$(PLAN_VIEWS))
+	$(call layout,imc_chan,scripts/plan_views.tcl,$(PLAN_VIEWS)/fast.log,STAGE=5_place CORNER=fast PLAN_VIEWS=$(PLAN_VIEWS))
+	cp $(TOP)/synth.v $(PLAN)/synth.v
+	$(call layout,imc_top,flow/floorplan_top.tcl,$(PLAN)/2_floorplan.log,OUT=$(PLAN) CHAN_VIEWS=$(PLAN_VIEWS))
+
+floorplan-plan: $(PLAN)/2_floorplan.def
+	$(call layout,imc_top,scripts/floorplan_check.tcl,$(PLAN)/floorplan_check.log,OUT=$(PLAN) CHAN_VIEWS=$(PLAN_VIEWS) STAGE=2_floorplan RULES=floorplan)
+	@grep '^FAIL\|^pass: die\|^pass: partitions repeat\|^pass: channels\|^pass: gap' $(PLAN)/floorplan_check.log; tail -1 $(PLAN)/floorplan_check.log
+
+# OUTLINE FAILING CASES
+# One broken copy for each outline rule and for the SRAM pair's corner.
+# floorplan-outline-bad passes only if every case fails, and on its own rule.
+OUTLINE_BAD := aspect repeat channel gap repeat-chan sram
+outline_rule.aspect := die height over width
+outline_rule.repeat := partitions repeat at whole half pitches
+outline_rule.channel := channels between partitions
+outline_rule.gap := gap between the partitions and the top column
+outline_rule.repeat-chan := partition repeat
+outline_rule.sram := u_mem_ref and u_mem_tap side by side in a south corner
+
+# $(call outline_case,CASE,LEVEL,DEF,EDITS,EXTRA_ENV)
+define outline_case
+@mkdir -p $(PLAN)/bad
+tclsh scripts/def_edit.tcl $(3) $(PLAN)/bad/$(1).def $(4)
+$(call layout,$(2),scripts/floorplan_check.tcl,$(PLAN)/bad/$(1).log,LAYOUT=$(PLAN)/bad/$(1).def $(5))
+endef
+
+# Failing case: the die grown 200 um east, with its east pins, to 1.31.
+floorplan-aspect-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
+	$(call outline_case,aspect,imc_top,$<,-grow 0 200,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+
+# Failing case: the southern partition moved one row south, so that it
+# repeats at 20.1 half pitches below the one before.
+floorplan-repeat-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
+	$(call outline_case,repeat,imc_top,$<,-move u_chan3 0 -3.78,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+
+# Failing case: the northern partition moved ten rows north, which keeps its
+# repeat on the strap grid and makes its channel 64.26 um. The die grows with
+# it, and 30 um east to keep its height over width in the band.
+floorplan-channel-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
+	$(call outline_case,channel,imc_top,$<,-move u_chan0 0 37.8 -grow 37.8 30,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+
+# Failing case: the blockage between the partitions and the top column
+# widened by 10 um.
+floorplan-gap-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
+	$(call outline_case,gap,imc_top,$<,-widen 10,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+
+# Failing case: the partition's die grown one row north, a repeat of 759.78 um.
+floorplan-repeat-chan-bad: $(CHAN)/5_place.odb scripts/def_edit.tcl
+	$(call outline_case,repeat-chan,imc_chan,$(CHAN)/5_place.def,-grow 3.78 0,)
+
+# Failing case: the SRAM pair back in the middle of the south edge, where
+# release 5.1 had it.
+floorplan-sram-bad: $(CHAN)/5_place.odb scripts/def_edit.tcl
+	$(call outline_case,sram,imc_chan,$(CHAN)/5_place.def,-move one_lane.u_mem_ref.u_sram -528.96 0 -move one_lane.u_mem_tap.u_sram -528.96 0,)
+
+floorplan-outline-bad:
+	@mkdir -p $(PLAN)/bad
+	@caught=0; missed=""; \
+	$(foreach case,$(OUTLINE_BAD),rm -f $(PLAN)/bad/$(case).log; \
+	  if $(MAKE) --no-print-directory floorplan-$(case)-bad > $(PLAN)/bad/$(case).make.log 2>&1; then \
+	    missed="$$missed $(case)"; echo "$(case): passed"; \
+	  elif grep -q '^FAIL: $(outline_rule.$(case))' $(PLAN)/bad/$(case).log 2>/dev/null; then \
+	    caught=$$((caught + 1)); echo "$(case):"; grep '^FAIL' $(PLAN)/bad/$(case).log; \
+	  else \
+	    missed="$$missed $(case)"; echo "$(case): not on its own rule"; tail -n 5 $(PLAN)/bad/$(case).make.log; \
+	  fi;) \
+	echo "outline cases: $$caught of $(words $(OUTLINE_BAD)) failed on their own rule"; \
+	[ -z "$$missed" ] || { echo "not failed as expected:$$missed"; exit 1; }
 
 early: early-chan early-top
 early-chan: $(CHAN)/4_gplace.odb
@@ -398,6 +481,18 @@ trace-release-bad: $(TRACE_CASES) $(TRACE)/release_src/rtl
 	($(call trace_sim,$(TRACE)/bad,$(TRACE)/bad_src,$(TRACE_BENCH))) & \
 	wait
 	$(call TRACE_COMPARE,$(TRACE)/bad)
+
+# Failing case: flat timing's bus_clk to clk setup margin in func_aged at the
+# slow corner lowered to 0.200 ns, below the 0.270 ns that a late bus_clk may
+# take. The comparison must name that margin.
+.PHONY: flat-crossing-bad
+flat-crossing-bad:
+	@mkdir -p $(FLAT)/crossing
+	sed 's/^\(figure flat func_aged slow bus_clk_to_clk setup\) .*/\1 0.2000/' $(FLAT)/figures.txt > $(FLAT)/crossing/figures.txt
+	! cmp -s $(FLAT)/figures.txt $(FLAT)/crossing/figures.txt
+	! python3 scripts/flat_compare.py --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def $(if $(FLAT_START),--start $(FLAT_START)) \
+	  $(FLAT)/crossing/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/crossing/compare.txt
+	grep 'func_aged slow bus_clk_to_clk setup: +0.2000 ns, at least 0.270' $(FLAT)/crossing/compare.txt
 
 # SUPPLY FEED
 # Sign-off feeds the top at both ends of each TopMetal2 strap on the block's
@@ -842,14 +937,15 @@ function-top: bench-cases
 # and of the partition's protocol checks, the trace of the pins and
 # registers against release 5.1, the sign-off function checks of both
 # levels, the flow through global placement of the partition, its
-# equivalence with the RTL, the register names, the floorplan check and
-# early sign-off of both levels. The trace needs the release commit, so a
-# checkout without it fails there.
+# equivalence with the RTL, the register names, the floorplan check, the
+# planned top's floorplan with its outline failing cases and early sign-off
+# of both levels. The trace needs the release commit, so a checkout without
+# it fails there.
 ci:
 	$(MAKE) bench-cases fft-schedule unit memory-turns-bad memory-stale-bad bench-window bench-probes bench-probes-bad bench-protocol-bad
 	$(MAKE) trace-release
 	$(MAKE) -j2 function-chan function-top
-	$(MAKE) gplace-chan eq-chan register-names floorplan-check early
+	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan floorplan-outline-bad early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)

@@ -29,7 +29,22 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {$cell_area / $target_utilization + $keepout_area}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+
+# The top's TopMetal2 straps must cross every partition alike, so the
+# partition with one channel repeats at a whole number of half strap pitches.
+# The core takes the row count nearest the planned aspect that does.
+set planned_rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_rows ""
+for {set offset 0} {$offset <= 10 && $core_rows eq ""} {incr offset} {
+    foreach rows [list [expr {$planned_rows - $offset}] [expr {$planned_rows + $offset}]] {
+        set repeat [expr {($rows + 2 * $core_margin_rows + $channel_rows) * $row_height / $strap_step}]
+        if {$core_rows eq "" && abs($repeat - round($repeat)) < 1e-6} { set core_rows $rows }
+    }
+}
+if {$core_rows eq ""} { error "no row count near $planned_rows repeats on the strap grid" }
+set core_height [expr {$row_height * $core_rows}]
+puts [format "core of %d rows (%d planned), repeat %.2f um" $core_rows $planned_rows \
+    [expr {($core_rows + 2 * $core_margin_rows + $channel_rows) * $row_height}]]
 set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
 puts [format "cell area %.0f um2, keep-outs %.0f um2, core %.2f x %.2f um, utilization %.3f" $cell_area $keepout_area \
     $core_width $core_height [expr {$cell_area / ($core_width * $core_height - $keepout_area)}]]
@@ -54,22 +69,24 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # MACROS
 # The analysis history sits in the north-west corner, where the samples enter,
 # and the synthesis history in the north-east corner, where the output leaves.
-# Both face their pins south. The reference and tap memories stand side by
-# side in the middle of the south edge, below the canceller, mirrored so that
-# their pins face north.
+# Both face their pins south. The reference and tap memories are read only by
+# the canceller, which the placer puts in the east half of the band, so they
+# stand side by side in the south-east corner, mirrored so that their pins
+# face north.
 proc macro_size {name} {
     set master [[[ord::get_db_block] findInst [find_macro $name]] getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
-set middle [expr {$site_width * round(($x0 + $x1) / 2 / $site_width)}]
 lassign [macro_size u_mem_ana] width height
 place_macro -macro_name [find_macro u_mem_ana] -location [list $x0 [expr {$y1 - $height}]] -orientation R0 -exact
 lassign [macro_size u_mem_syn] width height
 place_macro -macro_name [find_macro u_mem_syn] -location [list [expr {$x1 - $width}] [expr {$y1 - $height}]] -orientation R0 -exact
+lassign [macro_size u_mem_tap] width height
+place_macro -macro_name [find_macro u_mem_tap] -location [list [expr {$x1 - $width}] $y0] -orientation MX -exact
 lassign [macro_size u_mem_ref] width height
-place_macro -macro_name [find_macro u_mem_ref] -location [list [expr {$middle - $width}] $y0] -orientation MX -exact
-place_macro -macro_name [find_macro u_mem_tap] -location [list $middle $y0] -orientation MX -exact
+place_macro -macro_name [find_macro u_mem_ref] -location [list [expr {$x1 - [lindex [macro_size u_mem_tap] 0] - $width}] $y0] \
+    -orientation MX -exact
 require_legal_macros
 
 # KEEP-OUTS
@@ -85,9 +102,11 @@ foreach name {u_mem_ana u_mem_syn u_mem_ref u_mem_tap} {
 
 # PINS
 # The sample enters on the west edge below the analysis history; everything
-# else faces the top logic on the east edge, below the synthesis history.
+# else faces the top logic on the east edge, between the synthesis history
+# and the tap memory.
 set west_top [expr {$y1 - [lindex [macro_size u_mem_ana] 1] - $macro_halo}]
 set east_top [expr {$y1 - [lindex [macro_size u_mem_syn] 1] - $macro_halo}]
+set east_bottom [expr {$y0 + [lindex [macro_size u_mem_tap] 1] + $macro_halo}]
 set east_ports {}
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -98,13 +117,17 @@ foreach bterm [$block getBTerms] {
     }
     if {!$west} { lappend east_ports $name }
 }
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$y0-$west_top
-set_io_pin_constraint -pin_names $east_ports -region right:$y0-$east_top
+# The shared strobe stands at mid-height, where its wires from the top's pin
+# to partitions 0 and 3 are equal and shortest.
+set middle [expr {($y0 + $y1) / 2}]
+set_io_pin_constraint -pin_names [get_ports rx_valid] -region left:[expr {$middle - 20}]-[expr {$middle + 20}]
+set_io_pin_constraint -pin_names [get_ports [lsearch -all -inline -not $west_ports rx_valid]] -region left:$y0-$west_top
+set_io_pin_constraint -pin_names $east_ports -region right:$east_bottom-$east_top
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # The clock pin sits on Metal5 at mid-height, where the trunk starts its run
 # west along the middle of the logic band.
 set die_right [expr {[[$block getDieArea] xMax] / double($dbu)}]
-place_pin -pin_name clk -layer $clock_pin_layer -location [list $die_right [expr {($y0 + $y1) / 2}]] -pin_size {1.0 0.4} -force_to_die_boundary
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $die_right $middle] -pin_size {1.0 0.4} -force_to_die_boundary
 
 save_stage 2_floorplan

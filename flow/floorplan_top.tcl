@@ -103,7 +103,9 @@ foreach upper [lrange $bands 0 end-1] lower [lrange $bands 1 end] {
 # PINS
 # Sample pins face their partition on the west edge and output pins level with
 # it on the east edge. Bus, chirp and bus reset are on the north edge over the
-# top column, reset and test on the south edge, the clocks mid-height on the east.
+# top column and the gap, which the column alone could hold only at 93% of its
+# pin places. Reset and test are on the south edge, the clocks mid-height on
+# the east.
 set middle [expr {($y0 + $y1) / 2}]
 set index 0
 foreach band $bands {
@@ -114,7 +116,7 @@ foreach band $bands {
 }
 set_io_pin_constraint -pin_names [get_ports rx_valid] -region left:[expr {$middle - 20}]-[expr {$middle + 20}]
 set_io_pin_constraint -pin_names [get_ports {clk bus_clk}] -region right:[expr {$middle - 10}]-[expr {$middle + 10}]
-set_io_pin_constraint -pin_names [get_ports {s_axi_* chirp_start bus_rst_n}] -region top:$logic_x-$x1
+set_io_pin_constraint -pin_names [get_ports {s_axi_* chirp_start bus_rst_n}] -region top:$partition_right-$x1
 set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_en scan_in* scan_out*}] -region bottom:$logic_x-$x1
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 
@@ -132,5 +134,69 @@ foreach clock {clk bus_clk} {
 # them off, so that the root nets can rise to the trunk layers at the pin.
 create_blockage -region [list [expr {$x1 - $clock_pin_keepout}] [expr {$middle - $clock_pin_keepout}] \
     $x1 [expr {$middle + $clock_pin_keepout}]]
+
+# MID-HEIGHT FENCE
+# Every partition input leaves a register of frame_ctrl, ifd or coef_bank,
+# and the bank's registers that clk logic reads feed ifd and frame_ctrl. Left
+# to the placer, these gathered near the south and north ends of the column,
+# up to 2 mm from the far partition, and so did the reset synchronizers,
+# whose outputs reach every partition. A fence at mid-height, west of the
+# clock pins' keep-out, holds them during global placement: ifd, frame_ctrl
+# and both synchronizers whole, the registers that launch into partition
+# inputs, and the bus_clk registers of the bank with a timed path into clk.
+proc fence_member {inst} {
+    global fence_members fence_area dbu
+    if {[dict exists $fence_members [$inst getName]]} return
+    set master [$inst getMaster]
+    dict set fence_members [$inst getName] $inst
+    set fence_area [expr {$fence_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set fence_members {}
+set fence_area 0.0
+foreach inst [$block getInsts] {
+    foreach unit {u_ifd u_frame_ctrl u_rst_sync_clk u_rst_sync_bus} {
+        if {[string match $unit.* [$inst getName]]} { fence_member $inst }
+    }
+}
+
+set partition_inputs {}
+foreach name $partitions {
+    foreach pin [get_pins $name/*] {
+        if {[get_property $pin direction] ne "input"} continue
+        set port [get_property $pin lib_pin_name]
+        if {$port in {clk rst_n scan_en test_mode} || [string match scan_in* $port]} continue
+        lappend partition_inputs $pin
+    }
+}
+set launch 0
+foreach pin [get_fanin -to $partition_inputs -startpoints_only -flat] {
+    set cell [get_full_name [get_cells -quiet -of_objects $pin]]
+    if {$cell eq ""} continue
+    fence_member [$block findInst $cell]
+    incr launch
+}
+
+set bank 0
+foreach inst [$block getInsts] {
+    if {![string match u_axil_regs.* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {![llength [find_timing_paths -from [get_cells [$inst getName]] -to [get_clocks clk] -path_delay max]]} continue
+    fence_member $inst
+    incr bank
+}
+if {!$launch || !$bank} { error "fence found $launch launching and $bank bank registers" }
+
+set fence_x1 [expr {$x1 - $clock_pin_keepout}]
+set fence_height [expr {$row_height * ceil($fence_area / $fence_density / ($fence_x1 - $logic_x) / $row_height)}]
+set fence_y0 [expr {$y0 + $row_height * round(($middle - $fence_height / 2 - $y0) / $row_height)}]
+set region [odb::dbRegion_create $block mid_height]
+odb::dbBox_create $region [expr {round($logic_x * $dbu)}] [expr {round($fence_y0 * $dbu)}] \
+    [expr {round($fence_x1 * $dbu)}] [expr {round(($fence_y0 + $fence_height) * $dbu)}]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region mid_height]
+dict for {name inst} $fence_members {
+    $group addInst $inst
+}
+puts [format "mid-height fence: %d cells (%d launching, %d bank registers), %.0f um2, %.1f x %.1f um from %.1f um" \
+    [dict size $fence_members] $launch $bank $fence_area [expr {$fence_x1 - $logic_x}] $fence_height $fence_y0]
 
 save_stage 2_floorplan

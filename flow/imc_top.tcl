@@ -2,7 +2,7 @@
 set target_utilization 0.56
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}   ;# north to south
 set channel 26.46                       ;# seven rows, so that partitions repeat at 14 half strap pitches
-set column_gap 40.0                     ;# between the partitions and the top column
+set column_gap 60.0                     ;# between the partitions and the top column, the channel limit
 set repeater_strip 20.16
 set macro_clearance 1.0
 set core_margin_sites 21
@@ -11,6 +11,7 @@ set pin_layer_h Metal3
 set pin_layer_v Metal4
 set clock_pin_layer Metal5
 set clock_pin_keepout 25.0              ;# um around the clock pins, free of cells
+set fence_density 0.45                   ;# of the mid-height fence during global placement
 set port_buffer_cell sg13g2_buf_1       ;# as placement's port buffers
 set tie_cell sg13g2_tielo
 
@@ -28,7 +29,7 @@ set scan_domains {clk 16 bus_clk 17}
 set scan_side south
 
 # PLACEMENT
-set place_density 0.66
+set place_density 0.58                   ;# the column's utilization at the first placement, for the vertical tracks
 set signal_layers Metal2-TopMetal1
 set tie_separation 1.0
 
