@@ -45,8 +45,9 @@ The flow
 - ``make eco-src`` applies the patch to a copy of the RTL, testbench, unit
   tests, case generator and model (``build/eco/src``), and a patch that does
   not apply exactly stops there. The copy's generator writes its cases into
-  ``build/eco/src/tests/cases``, which is also the folder that the locked
-  testbench reads.
+  ``build/eco/src/tests/cases``, and the copy's testbench runs read them
+  from there (``+cases=``), while the release's testbench reads the
+  committed cases in ``tests/cases``.
 - ``make eco-cones`` synthesizes the copy and compares it with the release
   synthesis cone by cone. Both netlists are cut at every register, clock
   gate, block and port, and each register, block and output input is
