@@ -447,7 +447,7 @@ else
 TRACE_RTL := $(ECO_SRC)/rtl
 TRACE_BENCH := $(ECO_SRC)/tb/imc_tb.sv
 TRACE_CASES := $(ECO_SRC)/applied
-SIM_PLUSARGS += +cases=$(ECO_SRC)/tests/cases/
+trace-release trace-release-bad: SIM_PLUSARGS += +cases=$(ECO_SRC)/tests/cases/
 endif
 
 # A patch whose RTL part does not apply exactly stops here.
