@@ -41,7 +41,7 @@ folder beside it. The limits files are those of main, unchanged.
      - 27 of 30, 19 of 20
    * - ``imc_top`` mutants, all and control
      - 30 of 30, 17 of 20
-     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20 (17 of 20 in ``make ci``)
    * - ``imc_top`` branches
      - 810 of 811
      - 811 of 811
@@ -63,11 +63,20 @@ The two mutants drawn in ECO 3's logic are caught by ``fullscale+skip``,
 and each of its two parts catches them alone: 30, ``mul_upd_en &&
 !upd_skip`` stuck at 1 in ``sft_upd_en``, and 94, ``acc_done`` stuck at 0
 in the load of ``upd_skip``. The top's mutant 101 (``afb.v`` line 86,
-``read_branch`` without reset) is now set aside by the check's rule.
+``read_branch`` without reset) was set aside by the check's rule in both
+runs of ``make function``, but not in ``make ci`` (below), where the
+analysis that sets it aside did not finish and it counted as a survivor.
 ``make eq-mutants`` at 6a9d6e3 still proves it and the partition's mutant
 99 of release 5.0 equal to the RTL (``mutant afb_read_branch_no_reset.patch
 against the RTL: equal``, and the same for ``fft16_bottom_position_0.patch``,
 87 s for both).
+
+``make ci`` (``.ci/run``) ran once on the branch after the merge of main,
+at 0a53929. It passed from the cases check to early sign-off of both levels
+in about 13.5 minutes, with the planned top's floorplan and its outline
+failing cases, and the two function checks ran side by side at 4 cores
+each, 8 in all for about 10 minutes. Its function figures equal those above
+but for the top's control draw, 17 of 20 with 101 as the third survivor.
 
 Survivors
 ~~~~~~~~~
@@ -185,6 +194,5 @@ release 6.0 layouts allow, which do not exist yet:
   ``ECO cannot be applied: endpoint u_nlms.e_valid/D has no spare cell in
   its cone`` and the same for ``u_axil_regs.read_hold[0]/D``.
 
-Not run: ``eq-eco-bad``, ``mask-diff-bad`` and ``start-check-bad`` need the
-release 6.0 layouts, and ``make ci``'s layout part, gatesim and early
-sign-off were left to the layout work.
+Not run: ``eq-eco-bad``, ``mask-diff-bad`` and ``start-check-bad``, which
+need the release 6.0 layouts, and gatesim, which needs the final netlists.
