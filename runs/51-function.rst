@@ -6,8 +6,10 @@ at 7999715. This run closed the function side of the derivative on branch
 commits 5100c92 to 6a9d6e3: the cases regenerated with ECO 3's model, the
 testbench reading them from ``tests/cases``, a run that saturates the error
 on every channel, the ECO configurations retired and the trace taken
-against release 5.1. Every figure below was made with 3 or 4 threads in the
-working folder of the branch. No layout was built.
+against release 5.1. Every figure below was made in the working folder of
+the branch, with 3 or 4 threads but for ``make ci``. No layout was built
+beyond the partition's global placement and the planned top's floorplan of
+``make ci``.
 
 Sign-off function checks
 ------------------------
