@@ -24,25 +24,12 @@ $(1): $(2) FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-# RELEASE 5.1
-# ECO 3 of the release 5.0 layouts at both levels, from their spare cells,
-# with only Metal1 to Metal3 and their vias changed.
-ECO_PATCH := eco/release_5_1.patch
-ECO_CHAN_MAP := eco/release_5_1_chan.map
-ECO_MAP := eco/release_5_1_top.map
-CHAN_START_FINGERPRINT := eco/release_5_0_chan.fingerprint
-START_FINGERPRINT := eco/release_5_0_top.fingerprint
-ECO_LAYERS := Metal2-Metal3
-ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
-HANDOFF_TOP := build/imc_top_eco
-HANDOFF_TOP_STAGE := 10_spare
-HANDOFF_TOP_SIGNOFF := build/signoff/imc_top_eco/report.json
-HANDOFF_CHAN := build/imc_chan_eco
-HANDOFF_CHAN_STAGE := 10_spare
-HANDOFF_CHAN_SIGNOFF := build/signoff/imc_chan_eco/report.json
-HANDOFF_CHAN_VIEWS := build/imc_chan_eco/views
-HANDOFF_CHECKS := build/checks/eco
-HANDOFF_MASK_CHANGES := 1
+# CHANGES
+# No change of a released design is open, so ECO_PATCH is empty. ECO 3
+# (release 5.1) is written into the RTL, and its patch, maps and start
+# fingerprints stay in eco/ as the record of that release, which is rebuilt
+# from its own commit (b08cbdc).
+ECO_PATCH :=
 
 include tools/flow.mk
 include tools/checks.mk
@@ -227,10 +214,13 @@ doc/img/imc_chan_final.png: $(CHAN)/9_final.odb flow/image.tcl
 doc/img/imc_top_final.png: $(TOP)/9_final.odb flow/image.tcl
 	$(call picture,imc_top,$@,600,final,$(ROUTE_LAYERS))
 
-# The ECO levels whole, and the rerouted nets of each framed around them.
+# The ECO levels whole, and the rerouted nets of each framed around them,
+# while a change is open.
 ECO_PICTURES := doc/img/imc_chan_eco_final.png doc/img/imc_top_eco_final.png doc/img/imc_chan_eco_nets.png doc/img/imc_top_eco_nets.png
 ECO_NET_LAYERS := Metal1 Metal2 Metal3
+ifneq ($(strip $(ECO_PATCH)),)
 pictures: $(ECO_PICTURES)
+endif
 doc/img/imc_chan_eco_final.png: $(ECO_CHAN)/10_spare.odb flow/image.tcl
 	$(call picture_in,imc_chan,$(ECO_CHAN),$@,900,final,$(ROUTE_LAYERS))
 doc/img/imc_top_eco_final.png: $(ECO)/10_spare.odb flow/image.tcl
@@ -433,32 +423,43 @@ power-activity-lanes-bad: $(POWER_DIR)/workload.vcd $(TOP)/synth.v scripts/power
 
 # RELEASE TRACE
 # Every testbench run on the release's RTL and on the current one, each with
-# the trace top beside the testbench, compared at every clk and bus_clk edge
-# from the release of both resets to the end of the run.
+# the trace top beside the same testbench and cases, compared at every clk
+# and bus_clk edge from the release of both resets to the end of the run.
+# The release is taken from its commit (TRACE_RELEASE), with the RTL part of
+# the patch that the release applied there (TRACE_RELEASE_PATCH), if any.
+# Release 5.1 is release 5.0's RTL with ECO 3's patch, and the current RTL
+# must equal it at every pin and bus-readable register, with no allowed
+# difference (TRACE_ALLOWED empty).
 TRACE := build/trace
-TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" --allow $(TRACE_ALLOWED)
+TRACE_RELEASE := b08cbdc
+TRACE_RELEASE_PATCH := eco/release_5_1.patch
+TRACE_ALLOWED :=
+TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" $(if $(TRACE_ALLOWED),--allow $(TRACE_ALLOWED))
 
-# An open ECO is traced against release 5.0, which it changes: the patched
-# copy's RTL with the copy's testbench, on the copy's cases. Without one the
-# current RTL is traced against release 4.0 on the committed cases.
+# An open change is traced on its patched copy, whose testbench reads the
+# copy's cases on both sides. The change names the release it patches and
+# its allowed differences in the variables above.
 ifeq ($(strip $(ECO_PATCH)),)
-TRACE_RELEASE := fc3ff16
-TRACE_ALLOWED := tests/trace/allowed_differences.txt
 TRACE_RTL := rtl
 TRACE_BENCH := $(SIM_BENCH)
 TRACE_CASES := bench-cases
 else
-TRACE_RELEASE := e8ad8fd
-TRACE_ALLOWED := tests/trace/release_5_1_allowed.txt
 TRACE_RTL := $(ECO_SRC)/rtl
 TRACE_BENCH := $(ECO_SRC)/tb/imc_tb.sv
 TRACE_CASES := $(ECO_SRC)/applied
+trace-release trace-release-bad: SIM_PLUSARGS += +cases=$(ECO_SRC)/tests/cases/
 endif
 
+# A patch whose RTL part does not apply exactly stops here.
 $(TRACE)/release_src/rtl: FORCE
 	rm -rf $(TRACE)/release_src
 	mkdir -p $(TRACE)/release_src
-	git archive $(TRACE_RELEASE) rtl | tar -x -C $(TRACE)/release_src
+	git archive $(TRACE_RELEASE) rtl $(TRACE_RELEASE_PATCH) | tar -x -C $(TRACE)/release_src
+	$(if $(TRACE_RELEASE_PATCH),awk '/^diff --git / { keep = ($$3 ~ /^a\/rtl\//) } keep' \
+	  $(TRACE)/release_src/$(TRACE_RELEASE_PATCH) > $(TRACE)/release_src/rtl.patch)
+	$(if $(TRACE_RELEASE_PATCH),grep -q '^+++ b/rtl/' $(TRACE)/release_src/rtl.patch)
+	$(if $(TRACE_RELEASE_PATCH),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(TRACE)/release_src \
+	  < $(TRACE)/release_src/rtl.patch)
 
 # Both RTLs are simulated side by side, and the comparison judges their runs.
 trace-release: $(TRACE_CASES) $(TRACE)/release_src/rtl
@@ -623,14 +624,14 @@ bench-protocol-bad:
 	[ -z "$$silent" ] || { echo "not caught as expected:$$silent"; exit 1; }
 
 # SIGN-OFF
-# Release 5.0's layouts of both levels from a clean tree, the ECO of each on
-# them, and sign-off of the ECO levels, partition first, with the project's
-# own checks on the ECO layouts. Every step runs, one at a time, and the
-# target fails if any of them did.
+# Both levels from a clean tree to GDS, signed off partition first, and the
+# project's own checks on the final layouts. Every step runs, one at a time,
+# and the target fails if any of them did. An open change adds its ECO
+# levels and their checks (eco/eco.mk).
 signoff:
-	rm -rf $(CHAN) $(TOP) $(ECO_CHAN) $(ECO) build/eco
-	$(MAKE) final-chan views-chan final-top eco-src eco-chan eco-views-chan eco-top pictures
-	$(MAKE) -k -j1 signoff-eco-chan signoff-eco-top project-checks-eco floorplan-check floorplan-check-top
+	rm -rf $(CHAN) $(TOP)
+	$(MAKE) final-chan views-chan final-top pictures
+	$(MAKE) -k -j1 signoff-chan signoff-top project-checks
 
 signoff-chan:
 	signoff run signoff/imc_chan.toml --out build/signoff/imc_chan
@@ -801,21 +802,44 @@ leakage-no-class:
 	$(call leakage,imc_chan,$(LEAKAGE_BUILD),$(LEAKAGE)/bad/no_class.rpt,PARTITION_MASTER=sg13g2_sdfrbpq_1)
 
 # CASES OF THE TESTBENCH
-# The testbench reads its cases from the folder where the release 2.1 copy
-# wrote them, and it is locked. While an ECO is open its patched copy writes
-# them there, else the committed cases are copied there for every run.
-BENCH_CASE_DIR := build/eco/src/tests/cases
-.PHONY: bench-cases
-ifeq ($(strip $(ECO_PATCH)),)
-BENCH_CASES := $(patsubst tests/cases/%,$(BENCH_CASE_DIR)/%,$(wildcard tests/cases/*.hex))
-bench-cases: $(BENCH_CASES)
-$(BENCH_CASE_DIR)/%.hex: tests/cases/%.hex
-	@mkdir -p $(@D)
-	@cp $< $@
-else
-bench-cases: $(ECO_SRC)/applied
-endif
+# The testbench reads the committed cases in tests/cases. Before a run they
+# are compared with what the generator writes from the current model, so a
+# model change without new cases stops here (make cases writes them).
+CASES_CHECK := build/checks/cases
+
+# $(call cases_compare,FOLDER): FOLDER against the generator's fresh cases.
+define cases_compare
+diff -r -q $(1) $(CASES_CHECK)/generated > $(CASES_CHECK)/$(notdir $(1)).diff \
+  || { cat $(CASES_CHECK)/$(notdir $(1)).diff; echo "cases: $(1) differs from what tests/gen_cases.py writes"; exit 1; }
+endef
+
+.PHONY: bench-cases bench-cases-bad
+bench-cases:
+	@rm -rf $(CASES_CHECK) && mkdir -p $(CASES_CHECK)
+	@python3 tests/gen_cases.py --out $(CASES_CHECK)/generated > $(CASES_CHECK)/generated.log
+	@$(call cases_compare,tests/cases)
 bench bench-verilator: bench-cases
+
+# Failing case: the committed cases with one expected output word of the
+# skip run changed. The comparison must fail.
+bench-cases-bad: bench-cases
+	cp -r tests/cases $(CASES_CHECK)/changed
+	sed -i '100{s/0$$/x/;s/[1-9a-f]$$/0/;s/x$$/1/}' $(CASES_CHECK)/changed/skip.out.hex
+	! cmp -s tests/cases/skip.out.hex $(CASES_CHECK)/changed/skip.out.hex
+	$(call cases_compare,$(CASES_CHECK)/changed)
+
+# SKIPPED UPDATES
+# Failing case: the canceller without the skip, so that a slot whose error
+# saturates still updates its taps. The skip run must fail on its outputs.
+SKIP_BAD := build/tb_skip_bad
+.PHONY: bench-skip-bad
+bench-skip-bad: bench-cases
+	@mkdir -p $(SKIP_BAD)
+	sed 's/^\(      sft_upd_en <= mul_upd_en\) && !upd_skip;/\1;/' rtl/nlms.v > $(SKIP_BAD)/nlms.v
+	! cmp -s rtl/nlms.v $(SKIP_BAD)/nlms.v
+	$(MAKE) --no-print-directory bench SIM_DIR=$(SKIP_BAD) RUN=skip \
+	  SIM_RTL="$(filter-out rtl/nlms.v,$(RTL)) $(SKIP_BAD)/nlms.v" \
+	  || { grep -m 8 "^ERROR\|errors:\|^skipped" $(SKIP_BAD)/$(BENCH_LOG_PREFIX)-skip.log; exit 1; }
 
 # RTL PROBES
 # The testbench checks cfg_en and tap_clr on the top's own nets only when
@@ -903,25 +927,25 @@ eq-mutant-afb-alone: tests/mutants/afb_read_branch_no_reset.patch
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 function: function-chan function-top
 function-chan: bench-cases
-	signoff run signoff/imc_chan.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan.function
+	signoff run signoff/imc_chan.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/imc_chan.function
 function-top: bench-cases
-	signoff run signoff/imc_top.toml --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
+	signoff run signoff/imc_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/imc_top.function
 
-# The FFT schedule check, the unit testbenches of the RTL and of the ECO's
-# patched copy, the single-port wrapper's bad runs, the decision window
-# testbench, the testbench with its RTL probes on the patched copy, the bad
-# runs of the probes and of the partition's protocol checks, the trace of the
-# pins against release 5.0 where the checkout holds that commit, the sign-off
-# function checks of both ECO levels, the flow through global placement of
-# the partition, its equivalence with the RTL, the register names, the
-# floorplan check, the partition's cone comparison with the patched RTL and
-# early sign-off of both release levels.
+# The committed cases against the generator, the FFT schedule check, the
+# unit testbenches, the single-port wrapper's bad runs, the decision window
+# testbench, the testbench with its RTL probes, the bad runs of the probes
+# and of the partition's protocol checks, the trace of the pins and
+# registers against release 5.1, the sign-off function checks of both
+# levels, the flow through global placement of the partition, its
+# equivalence with the RTL, the register names, the floorplan check, the
+# planned top's floorplan with its outline failing cases and early sign-off
+# of both levels. The trace needs the release commit, so a checkout without
+# it fails there.
 ci:
-	$(MAKE) fft-schedule unit unit-eco memory-turns-bad memory-stale-bad bench-window bench-eco bench-probes-bad bench-protocol-bad
-	@if git cat-file -e $(TRACE_RELEASE)^{commit} 2>/dev/null; then $(MAKE) trace-release; \
-	else echo "CI: trace-release skipped, release commit $(TRACE_RELEASE) is not in this checkout (make signoff runs it)"; fi
-	$(MAKE) -j2 function-eco-chan function-eco
-	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan floorplan-outline-bad eco-cones-chan early
+	$(MAKE) bench-cases fft-schedule unit memory-turns-bad memory-stale-bad bench-window bench-probes bench-probes-bad bench-protocol-bad
+	$(MAKE) trace-release
+	$(MAKE) -j2 function-chan function-top
+	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan floorplan-outline-bad early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)

@@ -23,6 +23,25 @@ ECO_MASKS ?=
 ECO_SIGNOFF ?= signoff/imc_top_eco.toml
 ECO_CHAN_SIGNOFF ?= signoff/imc_chan_eco.toml
 
+# TEST CHANGE
+# While no patch is open, ECO_TEST=1 opens a test change, so that the
+# failing cases below can be run: an inverter from the spare cells in front
+# of one register's D pin at each level, u_nlms.e_valid in the partition and
+# u_axil_regs.read_hold[0] in the top (eco/test). It is never released. Its
+# start fingerprints are written from the rebuilt release GDS, so that the
+# start check passes and only its failing case fails.
+ECO_TEST ?=
+ECO_TEST_DIR := build/eco_test
+ifeq ($(ECO_TEST)$(strip $(ECO_PATCH)),1)
+ECO_PATCH := eco/test/invert.patch
+ECO_CHAN_MAP := eco/test/invert_chan.map
+ECO_MAP := eco/test/invert_top.map
+CHAN_START_FINGERPRINT := $(ECO_TEST_DIR)/imc_chan.fingerprint
+START_FINGERPRINT := $(ECO_TEST_DIR)/imc_top.fingerprint
+ECO_LAYERS := Metal2-Metal3
+ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
+endif
+
 ECO := build/imc_top_eco
 ECO_CHAN := build/imc_chan_eco
 ECO_CHAN_VIEWS := $(ECO_CHAN)/views
@@ -42,7 +61,7 @@ ifeq ($(strip $(ECO_PATCH)),)
 # Every ECO target stops here rather than build or check a change that does
 # not exist.
 $(ECO_TARGETS):
-	@echo "ECO: no ECO is defined (ECO_PATCH is empty), so $@ has nothing to build or check"; exit 1
+	@echo "ECO: no patch is open (ECO_PATCH is empty), so $@ has nothing to build or check"; exit 1
 
 else
 
@@ -82,10 +101,11 @@ $(ECO)/synth.v: $(ECO)/synth.sha
 
 # TESTBENCHES OF THE COPY
 # RTL_PROBES adds the checks on the top's own nets, which only the RTL has.
+# The copy's testbench reads the cases that the copy's generator wrote.
 ECO_RUNS ?= $(SIM_RUNS)
 bench-eco: $(ECO_SRC)/applied
 	$(MAKE) -f tools/sim.mk bench SIM_DIR=build/tb_eco SIM_RTL="$(ECO_RTL)" \
-	  SIM_BENCH="+define+RTL_PROBES $(ECO_SRC)/tb/imc_tb.sv" RUN="$(ECO_RUNS)"
+	  SIM_BENCH="+define+RTL_PROBES $(ECO_SRC)/tb/imc_tb.sv" RUN="$(ECO_RUNS)" SIM_PLUSARGS="+cases=$(ECO_SRC)/tests/cases/"
 
 # The unit testbenches with their file lists moved into the copy. Misses are
 # listed as for make unit.
@@ -209,6 +229,15 @@ start-check-bad: $(TOP)/final.gds $(START_FINGERPRINT) scripts/gds_fingerprint.p
 	awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "imc_top" && $$2 == "8/0" { $$3 = $$3 + 1 } { print }' $(START_FINGERPRINT) > $(MASK_DIFF)/start_bad.fingerprint
 	! cmp -s $(MASK_DIFF)/start_bad.fingerprint $(START_FINGERPRINT)
 	! $(MASK_PYTHON) scripts/gds_fingerprint.py $(TOP)/final.gds $(LAYER_PROPERTIES) --check $(MASK_DIFF)/start_bad.fingerprint
+
+ifeq ($(ECO_TEST),1)
+$(CHAN_START_FINGERPRINT): $(CHAN)/final.gds scripts/gds_fingerprint.py
+	@mkdir -p $(@D)
+	$(MASK_PYTHON) scripts/gds_fingerprint.py $(CHAN)/final.gds $(LAYER_PROPERTIES) $@
+$(START_FINGERPRINT): $(TOP)/final.gds scripts/gds_fingerprint.py
+	@mkdir -p $(@D)
+	$(MASK_PYTHON) scripts/gds_fingerprint.py $(TOP)/final.gds $(LAYER_PROPERTIES) $@
+endif
 
 $(eval $(call stamp,$(ECO_CHAN)/gds.sha,$(ECO_CHAN)/10_spare.odb flow/merge_gds.py))
 $(ECO_CHAN)/final.gds: $(ECO_CHAN)/gds.sha
