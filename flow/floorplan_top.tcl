@@ -121,10 +121,13 @@ set_io_pin_constraint -pin_names [get_ports {rst_n test_mode scan_en scan_in* sc
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 
 # The clock pins move to Metal5, the trunk's own layer, so that the root nets
-# leave them at the trunk rule without a climb from the pin layer.
+# leave them at the trunk rule without a climb from the pin layer. Each stands
+# midway between two rails, since the rails' vias up to the TopMetal1 strap
+# nearest the edge fill Metal5 on the rails' own heights.
 foreach clock {clk bus_clk} {
     lassign [[$block findBTerm $clock] getFirstPinLocation] placed pin_x pin_y
-    place_pin -pin_name $clock -layer $clock_pin_layer -location [list $die_width [expr {double($pin_y) / $dbu}]] \
+    set pin_y [expr {$y0 + $row_height * (floor((double($pin_y) / $dbu - $y0) / $row_height) + 0.5)}]
+    place_pin -pin_name $clock -layer $clock_pin_layer -location [list $die_width $pin_y] \
         -pin_size {1.0 0.4} -force_to_die_boundary
 }
 

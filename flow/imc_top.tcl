@@ -1,3 +1,11 @@
+# RC CORNERS
+# The gated clocks of the coefficient store spread over hundreds of microns of
+# the long column, and their routed leaves skewed a byte by 0.42 ns, which a
+# repair on nominal wires alone left as a hold miss of 0.113 ns at the fast
+# corner. The routed repair runs at sign-off's max and min RC, as in the
+# partition.
+set rc_corners {slow 1.12 fast 0.88}    ;# wire capacitance of sign-off's max and min RC
+
 # FLOORPLAN
 set target_utilization 0.56
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}   ;# north to south
@@ -60,6 +68,7 @@ set late_net_derate 1.12                 ;# 1.05 and 6%
 set design_margin 15                     ;# percent inside the slew and capacitance limits; max RC adds 12%
 set repair_slew_limit 0.68               ;# the SDC's 0.8 ns less the design margin
 set setup_margin 0.1
+set routed_setup_margin 0.1
 set hold_margin 0.1
 
 # ROUTING
