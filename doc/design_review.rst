@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before design work began,
 again after the first specification, for the channel mask of release 1.1,
 for the area recovery of release 2.0, for the metal-only ECO of release
 2.1, for the 150 MHz timing plan of release 3.0, for the power plan of
-release 4.0, for the single-port memories of release 5.0 and for ECO 3 of
-release 5.1. Each finding below is a case that fails on the plan as it then
+release 4.0, for the single-port memories of release 5.0, for ECO 3 of
+release 5.1 and for the portrait outline of release 6.0. Each finding below is a case that fails on the plan as it then
 stood. The fix is the one now in the specification.
 The last column names the testbench run (``+test=NAME``), the assertion, the
 project check (a make target) or the layout run that shows the case.
@@ -804,3 +804,113 @@ below failed on that specification, and each fix is now in it.
      - lesser
      - The section gives both lane counts.
      - ``make unit-eco`` (the two-lane canceller run).
+   * - DR-81
+     - The plan's 2.6:1 partition rounds to 192 rows, 733.32 um tall,
+       repeating every 759.78 um, 20.1 half pitches of the top's 75.6 um
+       TopMetal2 straps, so the top's grid script stops. Only 181, 191 and
+       201 rows repeat on that grid, and only 191 lands in the band of 1.35
+       to 1.45 tall. At 56% the top column is about 112 um wide, not 140 um,
+       and with the 40 um gap the die is 1.446 tall, which top logic about
+       4.5% smaller pushes out of the band.
+     - serious
+     - The partition core takes the row count nearest 2.6:1 whose repeat
+       lies on the strap grid: 191 rows, repeat 756.0 um, 20 half pitches.
+       The gap widens to 60 um, the channel limit, for a die of 2,107.68 x
+       3,020.22 um (1.433 tall), neither utilization moved.
+     - ``make floorplan-check`` (partition repeat) and ``make floorplan-plan``
+       in CI, ``make floorplan-check-top`` (height over width, repeat,
+       channels, gap), each with its failing case in
+       ``make floorplan-outline-bad``; sign-off's ``die_area_um2`` goals
+       (run 53).
+   * - DR-82
+     - The ``bus_clk`` to ``clk`` crossing from the bank's threshold
+       registers at the north end into ``ifd`` grows to about 1,500 um and
+       loses about 0.3 ns, leaving about +0.19 ns, less than the 0.270 ns
+       late ``bus_clk`` that the integration notes allow the SoC. The plan
+       also named a configuration path to partition 3 that does not exist.
+     - serious
+     - A fence at mid-height of the column holds, through global placement,
+       the bank registers with a timed path into ``clk`` (found by query),
+       ``ifd``, ``frame_ctrl``, the registers that launch into partition
+       inputs and both reset synchronizers. The wrong path is struck.
+     - ``make flat-timing``: the four crossing classes in every mode and
+       corner against the allowance, failing case ``make
+       flat-crossing-bad`` (run 53).
+   * - DR-83
+     - With the four instances in R0 the pins of partitions 0 and 3 lie
+       1.13 mm or more from the top column's middle. ``rx_valid``'s 3.8 ns
+       partition budget assumed 0.91 mm, and the shift budget of 12 ns
+       assumed 1.94 mm from the south edge to partition 0, now 2.86 mm.
+     - lesser
+     - Budgets derived again: ``rx_valid`` 4.3 ns and shift 13.0 ns in the
+       partition's SDC, with ``rx_valid``'s pin at mid-height of the
+       partition's west edge.
+     - Partition sign-off with the derived budgets; the top's sign-off and
+       flat timing of the ``rx_valid`` and shift paths (run 53).
+   * - DR-84
+     - The requirements fix a die about 1.4:1 wide, and the derivative is
+       about 0.7:1.
+     - lesser
+     - The outline is stated as the derivative's own in the specification,
+       the README and the release document. Release 5.1 stays the product
+       at the requirements' outline.
+     - The README's targets table, the release document and the pending
+       row ``outline``.
+   * - DR-85
+     - The Makefile still applied ECO 3's patch to an RTL that held it, so
+       ``make ci`` stopped at the patch and ``make signoff`` signed off the
+       ECO levels of release 5.0, not the portrait layouts.
+     - serious
+     - The ECO configurations retire, no patch is open, ``make signoff``
+       builds and signs off ``imc_chan`` and ``imc_top``, and the trace
+       runs against release 5.1 with no allowed difference.
+     - ``make ci``, ``make trace-release`` and a clean ``make signoff`` of
+       the release commit (run 54).
+   * - DR-86
+     - The plan asked the top's hold repair to aim the clock crossings at
+       the SoC's allowance, but the flow repaired every path to 0.1 ns, and
+       release 5.1's hold margins stood only 0.031 and 0.068 ns above the
+       allowance.
+     - serious
+     - In the layout flow's reading of the top's SDC only, the paths between
+       the clocks carry 0.270 ns (late ``bus_clk``) or 0.234 ns (early) of
+       uncertainty on top of the plain figure, so that setup and hold repair
+       aim at the allowance. Flat timing fails any crossing below it.
+     - ``make flat-timing`` and ``make flat-crossing-bad`` (run 53).
+   * - DR-87
+     - The floorplan check holds the derivative to its own band, so a clean
+       sign-off would pass a die that departs from the requirements' outline
+       with nothing to say so.
+     - serious
+     - The departure stands as the row ``outline`` in ``signoff/pending``,
+       and the README and release document say that release 5.1 is the
+       product at the requirements' outline.
+     - ``signoff/pending`` and ``make floorplan-check-top`` (run 53).
+   * - DR-88
+     - The broadcast margins assumed sources at mid-height, but the fence
+       is 809 um tall, so a launching register can sit 400 um off the middle
+       (1.92 mm to partition 3's lowest pin), and ``rst_n`` was left out of
+       the classes.
+     - lesser
+     - The section takes the distances from the fence's ends, accepts the
+       smaller margin in writing and adds an ``rst_n`` row.
+     - Flat timing's ``broadcast`` and ``reset_and_scan`` groups and the
+       top's sign-off (run 53).
+   * - DR-89
+     - The plan's acceptance rule for the south-east SRAM pair (both
+       macros inside the canceller's 80% box) cannot pass, since the pair
+       is wider than the box.
+     - lesser
+     - The pair's centre must lie inside ``u_nlms``'s 80% box in x, and the
+       fallback to the south-west corner applies if the canceller's
+       centroid lies west of the core's middle.
+     - ``scripts/unit_density.tcl`` on the placed partition (the
+       specification's release 6.0 section).
+   * - DR-90
+     - The committed supply feed still listed release 5.1's points, 880 um
+       outside the portrait die, and the integration notes gave 5.1's pins,
+       clock insertion and outline.
+     - lesser
+     - The feed is written again from the final DEF, and the integration
+       notes gain a release 6.0 section.
+     - ``make power-feed-check`` and the hand-off (run 53).
