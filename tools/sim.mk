@@ -217,10 +217,11 @@ done
 endef
 
 # SRAM PIN DUMP
-# $(call sram_dump,FOLDER,RTL_FOLDER,DEFINES): the workload with a second top
-# that dumps the SRAM wrappers of partition 0, on the RTL in RTL_FOLDER. The
-# run's end time stays in FOLDER/status.txt, against which the analysis
-# checks that the dump is whole.
+# $(call sram_dump,FOLDER,RTL_FOLDER,DEFINES,PERIOD): the workload with a
+# second top that dumps the SRAM wrappers of partition 0, on the RTL in
+# RTL_FOLDER, at the clock period PERIOD (ns, default PERIOD_NS). The run's
+# end time stays in FOLDER/status.txt, against which the analysis checks
+# that the dump is whole.
 SRAM_DUMP_TOP := tests/power/sram_pins_dump.sv
 
 define sram_dump
@@ -228,10 +229,10 @@ rm -rf $(1)/sram_pins.vcd $(1)/status.txt
 mkdir -p $(1)
 printf '%s\n' +define+FUNCTIONAL $(3) +incdir+$(2) $(SIM_MODELS) $$(ls $(2)/*.v) $(SIM_BENCH) $(SRAM_DUMP_TOP) > $(1)/files.f
 poppy sim -f $(1)/files.f --top imc_tb --top sram_pins_dump --seed $(SIM_SEED) --threads 1 --build-threads 2 \
-  --cache $(1)/cache --status $(1)/status.txt --status-ended +test=workload +period_ns=$(PERIOD_NS) \
+  --cache $(1)/cache --status $(1)/status.txt --status-ended +test=workload +period_ns=$(or $(4),$(PERIOD_NS)) \
   +sram_vcd=$(1)/sram_pins.vcd > $(1)/sim.log 2>&1; \
 code=$$?; \
 last=$$(grep -v '^- ' $(1)/sim.log | tail -n 1); \
-printf 'SRAM pins, %s: exit %s  %s\n' $(2) $$code "$$last"; \
+printf 'SRAM pins, %s at %s ns: exit %s  %s\n' $(2) $(or $(4),$(PERIOD_NS)) $$code "$$last"; \
 [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { tail -n 20 $(1)/sim.log; exit 1; }
 endef
