@@ -719,24 +719,59 @@ $(POWER_TOP)/$(POWER_TIMER).breakdown.txt: $(POWER_TOP)/$(POWER_TIMER)/instances
 # Sign-off's power of the partition's SRAM macros by pin and arc, rerun from
 # its own power script and inputs (SRAM_SIGNOFF, the partition's sign-off
 # folder), recomputed from the kit's typical views, and set against each
-# cycle's enable states of the workload on the current RTL and on release
-# 4.0's (SRAM_RELEASE).
+# cycle's enable states of the workload on the current RTL and on each
+# earlier release in SRAM_RELEASES. The partition and block figures follow
+# with the macros charged per access, against those of release 2.1, whose
+# sign-off figures are the power goals.
 SRAM_POWER := build/sram_power
 SRAM_SIGNOFF ?= $(POWER_SIGNOFF)/imc_chan
-SRAM_RELEASE := fc3ff16
+SRAM_SIGNOFF_TOP ?= $(POWER_SIGNOFF)/imc_top
+SRAM_CURRENT := 6.0
+SRAM_RELEASES := 4.0 2.1
 SRAM_LIBERTY := $(patsubst %,$(SRAM_VIEWS)/lib/%_typ_1p20V_25C.lib,$(SRAM_CELLS))
-SRAM_REPORT = python3 scripts/sram_power.py --signoff-power $(SRAM_SIGNOFF)/power $(addprefix --liberty ,$(SRAM_LIBERTY)) \
-  --dump 5.0 $(SRAM_POWER)/current/sram_pins.vcd $(SRAM_POWER)/current/status.txt \
-  --dump 4.0 $(SRAM_POWER)/release/sram_pins.vcd $(SRAM_POWER)/release/status.txt
 
-.PHONY: sram-power sram-power-bad
+# Each earlier release: its commit, the patch that its RTL takes, its clock
+# period, the level of its block in the commit's record of sign-off figures,
+# and the dump's define for two-port wrappers.
+sram_commit.4.0 := fc3ff16
+sram_period.4.0 := 6.667
+sram_block.4.0 := imc_top
+sram_define.4.0 := +define+SRAM_DUMP_TWO_PORT
+sram_commit.2.1 := 13910e9
+sram_patch.2.1 := eco/release_2_1.patch
+sram_period.2.1 := 7.35
+sram_block.2.1 := imc_top_eco
+sram_define.2.1 := +define+SRAM_DUMP_TWO_PORT
+
+# $(call sram_release,RELEASE): the release's RTL with its patch, its record
+# of sign-off figures and its workload dump. The blank line keeps the
+# commands of two releases apart in a foreach.
+define sram_release
+rm -rf $(SRAM_POWER)/$(1)
+mkdir -p $(SRAM_POWER)/$(1)/src
+git archive $(sram_commit.$(1)) rtl runs/signoff.csv $(sram_patch.$(1)) | tar -x -C $(SRAM_POWER)/$(1)/src
+$(if $(sram_patch.$(1)),awk '/^diff / { keep = ($$3 ~ /^a\/rtl\//) } keep' \
+  $(SRAM_POWER)/$(1)/src/$(sram_patch.$(1)) > $(SRAM_POWER)/$(1)/src/rtl.patch)
+$(if $(sram_patch.$(1)),grep -q '^+++ b/rtl/' $(SRAM_POWER)/$(1)/src/rtl.patch)
+$(if $(sram_patch.$(1)),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(SRAM_POWER)/$(1)/src \
+  < $(SRAM_POWER)/$(1)/src/rtl.patch)
+$(call sram_dump,$(SRAM_POWER)/$(1)/dump,$(SRAM_POWER)/$(1)/src/rtl,$(sram_define.$(1)),$(sram_period.$(1)))
+
+endef
+
+SRAM_RECORD = $(SRAM_POWER)/$(1)/src/runs/signoff.csv
+SRAM_REPORT = python3 scripts/sram_power.py --signoff-power $(SRAM_SIGNOFF)/power $(addprefix --liberty ,$(SRAM_LIBERTY)) \
+  --dump $(SRAM_CURRENT) $(SRAM_POWER)/current/sram_pins.vcd $(SRAM_POWER)/current/status.txt \
+  --level-power $(SRAM_CURRENT) $(SRAM_SIGNOFF)/report.json $(SRAM_SIGNOFF_TOP)/report.json \
+  $(foreach release,$(SRAM_RELEASES),--dump $(release) $(SRAM_POWER)/$(release)/dump/sram_pins.vcd \
+    $(SRAM_POWER)/$(release)/dump/status.txt --level-power $(release) \
+    $(call SRAM_RECORD,$(release)):imc_chan $(call SRAM_RECORD,$(release)):$(sram_block.$(release)))
+
+.PHONY: sram-power sram-power-bad sram-power-period-bad
 sram-power: bench-cases
 	$(call sram_session,$(SRAM_SIGNOFF)/power,$(SRAM_POWER)/session)
-	rm -rf $(SRAM_POWER)/release_src
-	mkdir -p $(SRAM_POWER)/release_src
-	git archive $(SRAM_RELEASE) rtl | tar -x -C $(SRAM_POWER)/release_src
 	$(call sram_dump,$(SRAM_POWER)/current,rtl,)
-	$(call sram_dump,$(SRAM_POWER)/release,$(SRAM_POWER)/release_src/rtl,+define+SRAM_DUMP_TWO_PORT)
+	$(foreach release,$(SRAM_RELEASES),$(call sram_release,$(release)))
 	$(SRAM_REPORT) --session $(SRAM_POWER)/session --out $(SRAM_POWER)/report.txt
 
 # Failing case: the session's arcs without the section of u_mem_ana.
@@ -748,6 +783,14 @@ sram-power-bad: sram-power
 	  $(SRAM_POWER)/session/arcs.txt > $(SRAM_POWER)/bad/arcs.txt
 	! cmp -s $(SRAM_POWER)/session/arcs.txt $(SRAM_POWER)/bad/arcs.txt
 	$(SRAM_REPORT) --session $(SRAM_POWER)/bad --out $(SRAM_POWER)/bad/report.txt
+
+# Failing case: release 2.1's record with the partition's period at 150 MHz,
+# so that its figures no longer belong to the 136 MHz dump.
+sram-power-period-bad: sram-power
+	sed '/^imc_chan,period_ns,/s/,[0-9.]*$$/,6.667/' $(call SRAM_RECORD,2.1) > $(SRAM_POWER)/2.1/period.csv
+	! cmp -s $(call SRAM_RECORD,2.1) $(SRAM_POWER)/2.1/period.csv
+	$(subst $(call SRAM_RECORD,2.1):imc_chan,$(SRAM_POWER)/2.1/period.csv:imc_chan,$(SRAM_REPORT)) \
+	  --session $(SRAM_POWER)/session --out $(SRAM_POWER)/2.1/period_report.txt
 
 # LEAKAGE
 # Leakage of each level's final database at the slow corner (1.08 V, 125 C),

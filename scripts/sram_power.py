@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import sys
@@ -33,11 +34,13 @@ def two_port(memory):
     return dict(memory=memory, cell=DUAL, ports={"A": f"{memory}.port_a_", "B": f"{memory}.port_b_"})
 
 
-RELEASES = {
-    "5.0": [single_port("u_mem_ana"), single_port("one_lane.u_mem_ref"), single_port("one_lane.u_mem_tap"),
-            two_port("u_mem_syn")],
-    "4.0": [two_port("u_mem_ana"), two_port("u_mem_ref"), two_port("u_mem_tap"), two_port("u_mem_syn")],
-}
+SINGLE_PORT_RELEASE = [single_port("u_mem_ana"), single_port("one_lane.u_mem_ref"),
+                       single_port("one_lane.u_mem_tap"), two_port("u_mem_syn")]
+TWO_PORT_RELEASE = [two_port("u_mem_ana"), two_port("u_mem_ref"), two_port("u_mem_tap"), two_port("u_mem_syn")]
+RELEASES = {"2.1": TWO_PORT_RELEASE, "4.0": TWO_PORT_RELEASE, "5.0": SINGLE_PORT_RELEASE,
+            "5.1": SINGLE_PORT_RELEASE, "6.0": SINGLE_PORT_RELEASE}
+GOAL_RELEASE = "2.1"           # the power goals are its sign-off figures
+PERIOD_TOLERANCE = 0.001       # recorded clock period against the simulated one
 DRIVEN = {"MEN": "men", "WEN": "wen", "REN": "ren", "ADDR": "addr", "DIN": "din"}
 STATE_PINS = ("MEN", "WEN", "REN")
 
@@ -350,17 +353,27 @@ def read_session(folder):
 
 
 # SIGN-OFF'S POWER SCRIPT
+# The script names its inputs under the folder in which sign-off wrote it.
+# Inputs under that folder are read from the folder given, which may be a
+# copy, so that a later sign-off run in the old place changes nothing here.
 def signoff_inputs(folder):
     path = os.path.join(folder, "power.tcl")
     try:
         text = open(path).read()
     except OSError as error:
         fail(f"{path}: {error.strerror}")
+    here = re.search(r'^set ::so::here "([^"]+)"$', text, re.M)
     annotation = re.search(r'^set ::so::annotate "([^"]+)"$', text, re.M)
     libraries = re.search(r'^set ::so::libs \[list (.*)\]$', text, re.M)
-    if not annotation or not libraries:
-        fail(f"{path}: no annotation or Liberty list")
-    return annotation.group(1), re.findall(r'"([^"]+)"', libraries.group(1))
+    if not here or not annotation or not libraries:
+        fail(f"{path}: no folder, annotation or Liberty list")
+    written = os.path.dirname(here.group(1).rstrip("/")) + "/"
+    given = os.path.dirname(os.path.abspath(folder)) + "/"
+
+    def local(name):
+        return given + name[len(written):] if name.startswith(written) else name
+
+    return local(annotation.group(1)), [local(name) for name in re.findall(r'"([^"]+)"', libraries.group(1))]
 
 
 # ANNOTATION
@@ -562,12 +575,16 @@ def build_report(arguments):
     annotation_path, signoff_libraries = signoff_inputs(arguments.signoff_power)
     annotation = read_annotation(annotation_path, session)
 
-    # The session's layout decides its release.
+    # The session belongs to the one simulated release with its memories.
+    for label, vcd, status in arguments.dump:
+        if label not in RELEASES:
+            fail(f"--dump {label}: no such release ({', '.join(RELEASES)})")
     names = set(session)
-    release = [key for key, memories in RELEASES.items()
-               if {instance_of(memory) for memory in memories} == names]
+    release = [label for label, vcd, status in arguments.dump
+               if {instance_of(memory) for memory in RELEASES[label]} == names]
     if len(release) != 1:
-        fail(f"the session's macros ({', '.join(sorted(names))}) match no release's memories")
+        fail(f"the session's macros ({', '.join(sorted(names))}) match {len(release)} of the simulated "
+             "releases, one expected")
     session_release = release[0]
 
     # Both macros' typical views; sign-off's copies must carry the same power.
@@ -684,13 +701,11 @@ def build_report(arguments):
     # SIMULATED RELEASES
     results = {}
     for label, vcd, status in arguments.dump:
-        if label not in RELEASES:
-            fail(f"--dump {label}: no such release ({', '.join(RELEASES)})")
+        if label in results:
+            fail(f"--dump {label} is given twice")
         memories = RELEASES[label]
         simulation = simulate_pins(vcd, read_status_end(status), memories)
         results[label] = (memories, simulation)
-    if session_release not in results:
-        fail(f"no dump of release {session_release}, against which the session's activity is checked")
 
     out.append("ENABLE STATES AT THE CLOCK EDGE (simulator, partition 0, cycles from the reset release)")
     rows = []
@@ -819,7 +834,93 @@ def build_report(arguments):
     for label in results:
         out.append(f"sram {label}: timer {mw(sums[(label, 'timer')])} mW, access {mw(sums[(label, 'access')])} mW "
                    f"per partition; access for the block {mw(PARTITIONS * sums[(label, 'access')])} mW")
+    out.append("")
+
+    # PARTITION AND BLOCK
+    # Only the macros' internal power and leakage are charged again. Their
+    # outputs' switching and every other cell keep sign-off's figure.
+    levels = {}
+    for label, partition_source, block_source in arguments.level_power:
+        if label not in results:
+            fail(f"--level-power {label}: no dump of that release")
+        if label in levels:
+            fail(f"--level-power {label} is given twice")
+        partition, partition_period = signoff_figure(partition_source)
+        block, block_period = signoff_figure(block_source)
+        simulated_period = results[label][1]["period"] * 1e9
+        for source, period in ((partition_source, partition_period), (block_source, block_period)):
+            if abs(period / simulated_period - 1) > PERIOD_TOLERANCE:
+                fail(f"{source}: period {period} ns, release {label} was simulated at {simulated_period:.3f} ns")
+        top = block - PARTITIONS * partition
+        if top <= 0:
+            fail(f"{block_source}: the block's {block} mW is not above four partitions of {partition} mW")
+        if label == session_release:
+            sram_signoff, basis = session_internal, "session"
+        else:
+            sram_signoff, basis = sums[(label, "timer")], "timer on the RTL's activity"
+        sram_access = sums[(label, "access")]
+        levels[label] = dict(period=simulated_period, partition=partition, block=block, top=top,
+                             sram_signoff=sram_signoff, basis=basis, sram_access=sram_access,
+                             partition_access=partition * 1e-3 - sram_signoff + sram_access,
+                             block_access=block * 1e-3 + PARTITIONS * (sram_access - sram_signoff))
+    if levels:
+        if GOAL_RELEASE not in levels:
+            fail(f"no --level-power of release {GOAL_RELEASE}, whose sign-off figures are the power goals")
+        out.append("PARTITION AND BLOCK (mW; SRAMs: the macros' internal power and leakage, per partition)")
+        rows = []
+        for label, level in levels.items():
+            rows.append([label, f"{1e3 / level['period']:.1f}", f"{level['partition']:.3f}",
+                         mw(level["sram_signoff"]), mw(level["sram_access"]), mw(level["partition_access"]),
+                         f"{level['top']:.3f}", f"{level['block']:.3f}", mw(level["block_access"]), level["basis"]])
+        out.append(table(["release", "MHz", "partition", "SRAMs", "SRAMs per access", "partition per access",
+                          "top's own", "block", "block per access", "SRAMs at sign-off from"], rows))
+        for label, partition_source, block_source in arguments.level_power:
+            out.append(f"release {label}: sign-off's figures from {partition_source} and {block_source}")
+        goal = levels[GOAL_RELEASE]
+        out.append(f"per-access budget, release {GOAL_RELEASE}'s own figures: partition {mw(goal['partition_access'])} "
+                   f"mW, block {mw(goal['block_access'])} mW")
+        for label, level in levels.items():
+            if label == GOAL_RELEASE:
+                continue
+            for name in ("partition", "block"):
+                figure = level[f"{name}_access"]
+                budget = goal[f"{name}_access"]
+                verdict = "within" if figure <= budget else "over"
+                out.append(f"release {label} per access: {name} {mw(figure)} mW, {verdict} the budget of "
+                           f"{mw(budget)} mW by {mw(abs(budget - figure))} mW")
     return "\n".join(out) + "\n"
+
+
+# SIGN-OFF'S FIGURES
+# A sign-off report (report.json) or a level's rows in a record of sign-off
+# figures (FILE:LEVEL, rows of level, figure, value).
+def signoff_figure(source):
+    path, level = (source, "") if source.endswith(".json") else source.rpartition(":")[::2]
+    if not path or (not level and not path.endswith(".json")):
+        fail(f"{source}: neither a report.json nor a record named as FILE:LEVEL")
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"{path}: {error.strerror}")
+    if not level:
+        try:
+            figures = json.loads(text)["figures"]
+            return float(figures["power_mw"]), float(figures["period_ns"])
+        except (ValueError, KeyError, TypeError) as error:
+            fail(f"{path}: no power_mw and period_ns figures ({error})")
+    values = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        fields = line.split(",")
+        if len(fields) != 3:
+            fail(f"{path}:{number}: {len(fields)} fields, 3 expected")
+        if fields[0] == level and fields[1] in ("power_mw", "period_ns"):
+            try:
+                values[fields[1]] = float(fields[2])
+            except ValueError:
+                fail(f"{path}:{number}: unparsed value {fields[2]}")
+    if set(values) != {"power_mw", "period_ns"}:
+        fail(f"{path}: no power_mw and period_ns of {level}")
+    return values["power_mw"], values["period_ns"]
 
 
 def main():
@@ -828,6 +929,9 @@ def main():
     parser.add_argument("--signoff-power", required=True, help="sign-off's power folder of the level")
     parser.add_argument("--liberty", action="append", required=True, help="the kit's typical view of a macro")
     parser.add_argument("--dump", nargs=3, action="append", required=True, metavar=("RELEASE", "VCD", "STATUS"))
+    parser.add_argument("--level-power", nargs=3, action="append", default=[],
+                        metavar=("RELEASE", "PARTITION", "BLOCK"),
+                        help="sign-off's figures of a release: report.json, or a record of figures as FILE:LEVEL")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:

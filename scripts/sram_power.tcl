@@ -11,12 +11,21 @@ if {![file exists $script]} { error "no power script $script" }
 namespace eval ::so {}
 set handle [open $script]
 foreach line [split [read $handle] \n] {
-    if {[regexp {^set ::so::(libs|odb|spef|annotate) } $line]} { eval $line }
+    if {[regexp {^set ::so::(here|libs|odb|spef|annotate) } $line]} { eval $line }
 }
 close $handle
-foreach name {libs odb spef annotate} {
+foreach name {here libs odb spef annotate} {
     if {![info exists ::so::$name]} { error "$script names no $name" }
 }
+
+# Inputs under the folder that sign-off wrote the script in are read from
+# the folder given, which may be a copy of it.
+set written [file dirname $::so::here]/
+set given [file dirname [file normalize $power_dir]]/
+foreach name {libs odb spef annotate} {
+    set ::so::$name [string map [list $written $given] [set ::so::$name]]
+}
+puts "SRAM SESSION inputs: $::so::odb $::so::spef $::so::annotate"
 
 foreach lib $::so::libs { read_liberty $lib }
 read_db $::so::odb
