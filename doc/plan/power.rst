@@ -378,8 +378,9 @@ gives every figure below. It does three things:
   reading every condition the way the timer does. The result equals the
   session's to 0.001%, and sign-off's Liberty copies carry the same power
   tables as the kit's views.
-- It runs the workload in the simulator on the current RTL and on release
-  4.0's (fc3ff16) with a dump of partition 0's SRAM wrappers, and counts
+- It runs the workload in the simulator on the current RTL and on each
+  earlier release in ``SRAM_RELEASES`` (4.0 at fc3ff16, 2.1 at 13910e9)
+  with a dump of partition 0's SRAM wrappers, and counts
   the enable state of every cycle and every address and data transition
   (13,409 cycles from the reset release). On release 5.0 the simulated pins
   must carry sign-off's annotated activity within 1% of their transitions
@@ -629,3 +630,127 @@ Consequences
   counted.
 - ``make sram-power-bad`` gives the analysis a session whose arcs lack the
   section of ``u_mem_ana`` and must fail, as it does.
+
+Release 6.0 with the SRAMs charged per access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power goals of 39.0 and 165.8 mW are release 2.1's sign-off figures at
+136 MHz (39.08 and 165.88 mW), and sign-off's timer reads the SRAM macros at
+about half of what their accesses cost. Beside sign-off's figure we
+therefore give each release's figure with the four macros of every
+partition charged per access, and hold release 6.0 to release 2.1 counted
+the same way. These figures are estimates from the kit's typical views at
+cycle level, without glitches. The goals in the limits stay on sign-off's
+figure, which release 6.0 meets.
+
+``make sram-power`` gives every figure below, with ``SRAM_SIGNOFF`` and
+``SRAM_SIGNOFF_TOP`` naming the sign-off folders of the release 6.0
+partition and top. Only the macros' internal power and leakage are charged
+again. Their outputs' switching and every other cell keep sign-off's
+figure, so that
+
+- partition per access = sign-off's partition - SRAMs at sign-off + SRAMs
+  per access
+- block per access = sign-off's block + 4 x (SRAMs per access - SRAMs at
+  sign-off)
+
+The figures come from these sources:
+
+- Release 6.0: sign-off's reports of both levels, and the rerun power
+  session of the partition for the SRAMs at sign-off. The session reads
+  its inputs from the folder that it is given, so a copy of sign-off's
+  folder can still be analysed after sign-off has run again in the old
+  place.
+- Releases 4.0 and 2.1: partition and block power from the record of
+  sign-off figures in the release's own commit (for release 2.1, the ECO
+  top ``imc_top_eco``). Their layouts were not powered again, so their
+  SRAMs at sign-off are the timer's reading recomputed from the RTL's
+  activity and the kit's views. For release 4.0 that reading is 4.269 mW
+  against 4.322 mW in run 39, whose figure includes 0.053 mW of the
+  outputs' switching.
+- Release 2.1's RTL is commit 13910e9 with the RTL part of its ECO patch
+  (``eco/release_2_1.patch``), simulated with the current testbench and
+  cases at 7.35 ns. The workload passes, and every SRAM port makes as many
+  reads and writes as in release 4.0. The same RTL without the patch, on
+  which release 2.1's partition was signed off, gave the same macro figures.
+
+.. list-table:: Power per partition and block (mW), sign-off's figure and with the SRAMs charged per access. SRAMs: internal power and leakage of the four macros of one partition.
+   :header-rows: 1
+
+   * - release
+     - clock
+     - partition, sign-off
+     - SRAMs at sign-off
+     - SRAMs per access
+     - partition per access
+     - block, sign-off
+     - block per access
+   * - 2.1
+     - 136 MHz
+     - 39.078
+     - 3.925 (recomputed)
+     - 10.292
+     - 45.445
+     - 165.880
+     - 191.347
+   * - 4.0
+     - 150 MHz
+     - 34.138
+     - 4.269 (recomputed)
+     - 11.287
+     - 41.155
+     - 141.263
+     - 169.332
+   * - 6.0
+     - 150 MHz
+     - 35.911
+     - 5.661 (session)
+     - 11.126
+     - 41.377
+     - 149.781
+     - 171.645
+
+In release 2.1 and in release 6.0 the partition and block figures at
+sign-off, and the top's own 9.566 and 6.137 mW, are sign-off's. The two
+SRAM columns of release 2.1 and its two per-access figures are recomputed.
+Release 2.1's SRAMs cost less per access than release 4.0's because its
+clock is 136 MHz. The only pins that cost it more are the data pins of
+``u_mem_tap``'s read port B (0.042 mW), which follow the tap writes on port
+A in release 2.1 and are held at zero in release 4.0.
+
+Taken per access, release 2.1 sets budgets of 45.445 mW for the partition
+and 191.347 mW for the block (45.4 and 191.3 mW when rounded down to 0.1 mW,
+as the locked goals are):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget per access (release 2.1)
+     - release 6.0 per access
+     - margin
+     - met
+   * - ``imc_chan``, each partition
+     - 45.445 mW
+     - 41.377 mW
+     - 4.068 mW (9.0%)
+     - yes
+   * - ``imc_top``, the whole block
+     - 191.347 mW
+     - 171.645 mW
+     - 19.702 mW (10.3%)
+     - yes
+
+Release 6.0 meets both budgets when release 2.1 is counted the same way.
+Its per-access figures lie above the locked goals of 39.0 and 165.8 mW,
+but those goals rest on sign-off's reading of release 2.1, which charged
+its macros 6.37 mW less per partition than their accesses cost. No miss is
+therefore open on this basis.
+
+- The release 2.1 figures rest on its recorded sign-off figures and its RTL
+  activity, not on a session of its layout, and assume that its gate-level
+  SRAM pins carried the RTL's activity, as the release 6.0 pins do within
+  1% of their transitions.
+- ``make sram-power-period-bad`` gives release 2.1's partition a recorded
+  period of 6.667 ns, so that its figures no longer belong to the 7.35 ns
+  dump. The analysis must stop on the period, as it does.
