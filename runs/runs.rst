@@ -1016,6 +1016,50 @@ views, so they are estimates for paths that cross a partition's edge.
      -
      -
      -
+   * - 52
+     - 29cb827
+     - imc_chan
+     - portrait outline, SRAM pair south-east: sign-off PASS but record (34.83 mW)
+     - +0.531 (flow)
+     - 0.000
+     - +0.205 (flow)
+     - 0
+     - 0
+     - 1,365,755
+     - 36,759
+   * - 52
+     - 0c88404 to d46ca1d
+     - imc_top
+     - mid-height fence and density trials at global route; reset synchronizers fenced; routed repair at two RC corners; clock pins between rails
+     - +0.297 (flow)
+     - 0.000
+     - +0.122 (flow)
+     - 0
+     - 0
+     - 6,257,425
+     - 6,560
+   * - 53
+     - 157a0c1
+     - imc_chan
+     - release layouts: sign-off PASS (35.91 mW), --release PASS
+     - +0.531
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 1,365,755
+     - 36,759
+   * - 53
+     - d46ca1d
+     - imc_top
+     - sign-off PASS (149.78 mW), --release PASS, project checks PASS
+     - +0.379
+     - 0.000
+     - +0.119
+     - 0
+     - 0
+     - 6,257,425
+     - 6,560
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

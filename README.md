@@ -10,45 +10,51 @@ placed four times in the top, `imc_top`, which adds the AXI4-Lite register
 bank, the broadcast prototype coefficients, the frame timing, the
 interference detector and the output alignment.
 
-<img src="doc/img/imc_top_eco_final.png" alt="imc_top, final layout of release 5.1" width="360">
+<img src="doc/img/imc_top_final.png" alt="imc_top, final layout of release 6.0" width="300">
 
 ## Targets and results
 
-Release 5.1 is release 5.0 with ECO 3: in an adapting frame, a subband slot
-whose error saturates skips its tap update, and `ID` reads 0x494D4303. The
-change is made from spare cells on release 5.0's routed partition and top,
-and only Metal1 to Metal3 and their vias differ from release 5.0. The
-figures are those of sign-off and the project's checks on the ECO layouts
-of run 49 (built at 895cc5d); run 50, a clean `make signoff` of the
-release commit b08cbdc, rebuilt them byte for byte in 57 minutes. The full tables are in
-`doc/releases.rst`.
+Release 6.0 is the portrait derivative of release 5.1, for SoCs whose slot
+for the canceller is tall: the die is 1.433 times as tall as it is wide,
+with the four partitions in a column and the top logic in a column beside
+them. Its function is release 5.1's, with ECO 3 written into the RTL, and
+`ID` reads 0x494D4303. The outline is the derivative's own. The
+requirements fix a die about 1.4:1 wide, and release 5.1 (b08cbdc) stays
+the product at that outline; the departure stands as the row `outline` in
+`signoff/pending`. Every other target of release 5.1 stands. The figures
+are those of sign-off and the project's checks on the layouts of run 53
+(partition at 157a0c1, top at d46ca1d); `doc/releases.rst` has the full
+tables beside release 5.1.
 
-| target | specification | `imc_chan_eco` | `imc_top_eco` |
+| target | specification | `imc_chan` | `imc_top` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, with the `[frozen]` checks | SIGNOFF PASS | SIGNOFF PASS |
-| masks changed against release 5.0 | at most Metal1, Via1, Metal2, Via2, Metal3 | those five | those five |
-| cells added, removed, resized, moved | 0 | 0 (7 of 368 spares used) | 0 (3 of 80 spares used) |
-| die | <= 1.39e6 and 6.45e6 um2 | 1.387e6 um2 | 6.337e6 um2 |
-| power at the workload, 150 MHz, typical corner | <= 39.0 and 165.8 mW | 35.68 mW | 147.04 mW |
-| worst setup / hold, `func_aged` | >= 0 | +0.418 / +0.081 ns | +0.511 / +0.118 ns |
-| pins and registers against release 5.0 | equal but for the listed changes | | equal at every edge of 12 runs but for `ID` and `fullscale`'s skipped slots |
-| equivalence with the patched RTL | proven | EQUIVALENT | EQUIVALENT |
+| sign-off verdict | SIGNOFF PASS, also with `--release` | SIGNOFF PASS | SIGNOFF PASS |
+| die | <= 1.39e6 and 6.45e6 um2 | 1,895.52 x 729.54 um, 1.3829e6 um2 | 2,107.68 x 3,020.22 um, 6.3657e6 um2 |
+| height over width (derivative's own band) | 1.35 to 1.45 at the top | 0.385 | 1.433 |
+| partition repeat on the top's TopMetal2 grid | whole half pitches of 37.8 um | 756.00 um, 20 half pitches | |
+| channels, gap to the top column | <= 60 um | | 26.46 um, 60.00 um |
+| power at the workload, 150 MHz, typical corner | <= 39.0 and 165.8 mW | 35.91 mW | 149.78 mW |
+| worst setup / hold, `func_aged` | >= 0 | +0.531 / +0.081 ns | +0.379 / +0.119 ns |
+| `clk` and `bus_clk` crossing margins, flat timing | >= 0.270 ns late, >= 0.234 ns early | | setup +0.892 / +1.476 ns, hold +0.478 / +0.483 ns |
+| pins and registers against release 5.1 | equal at every edge, no allowed difference | | equal in all 12 runs |
 | clock trunk segments off the trunk rule | 0 | 0 | 0 |
-| IR drop of each level | <= 2.0% and 1.0% | 0.052% | 0.162% |
+| IR drop of each level | <= 2.0% and 1.0% | 0.075% | 0.135% |
 
 ## Status
 
-Both ECO levels of release 5.1 give SIGNOFF PASS, also with `signoff run
+Both levels of release 6.0 give SIGNOFF PASS, also with `signoff run
 --release`, and every project check passes on the same layouts. Closed in
-this release: the ECO itself at both levels within five masks, and the
-findings of the review of release 5.0 (the SRAM power rise traced to
-sign-off's reading of the macros' clock-pin conditions, random start
-values of the unreset registers, mutants 99 and 101 proven equivalent, the
-leakage script's failure paths, the power activity script on two lanes).
-The release as a whole is not signed off, because two items stay open in
-`signoff/pending`: the partition's area target of release 2.0 (7.1% below
-release 1.1 against 20%) and the read-back of the top's timing abstract.
-`doc/releases.rst` lists these and the other known limits.
+this release: the portrait outline at both levels (191-row partition on the
+strap grid, 60 um gap), the bank registers that `clk` logic reads held at
+mid-height with `ifd` and `frame_ctrl`, the port budgets derived again for
+the longer top wires, the crossing margins held to the SoC's allowance, ECO 3
+written into the RTL with a saturation run on every channel, the trace
+against release 5.1 with no allowed difference, and the retired ECO
+configurations. The release as a whole is not signed off, because three
+items stay open in `signoff/pending`: the outline against the requirements'
+rectangle, the partition's area target of release 2.0, and the read-back of
+the top's timing abstract. `doc/releases.rst` lists these and the other
+known limits.
 
 ## Building and testing
 
@@ -82,6 +88,7 @@ names each tool with its version and the steps it runs. A level is signed off on
 | 4.0 | fc3ff16 | run 39 | run 40 | released |
 | 5.0 | e8ad8fd | run 46 | run 47 | released |
 | 5.1 | b08cbdc | run 49 | run 50 | released |
+| 6.0 | RELEASE_COMMIT | run 53 | run 54 | released |
 
 ## Documents
 
