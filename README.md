@@ -56,6 +56,13 @@ rectangle, the partition's area target of release 2.0, and the read-back of
 the top's timing abstract. `doc/releases.rst` lists these and the other
 known limits.
 
+Charged per access instead of by sign-off's reading of the SRAMs' clock
+pins, the partition draws about 41.4 mW and the block 171.6 mW; release 2.1,
+whose sign-off figures are the power goals, counted the same way draws
+45.4 and 191.3 mW, so release 6.0 meets the budgets on either basis (the
+specification's power section, `make sram-power`). The locked goals stay
+sign-off's figure.
+
 ## Building and testing
 
 The project needs the IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`), Python 3 with
@@ -74,6 +81,7 @@ names each tool with its version and the steps it runs. A level is signed off on
 | `make trace-release` | every pin and bus-readable register against release 5.1's RTL at every edge, with no allowed difference |
 | `make eco-chan`, `make eco-top` | the spare-cell change of each level on the routed databases, while a patch is open (`eco/`) |
 | `make power-breakdown` | sign-off's power of both levels by unit and class |
+| `make sram-power` | the partition's SRAM power by sign-off's reading and charged per access, beside releases 4.0 and 2.1 |
 | `make leakage` | each level's leakage at the slow corner from its final database (`LEAKAGE_BUILD`, default `build`) |
 
 ## Releases
