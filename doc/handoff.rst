@@ -10,7 +10,8 @@ sign-off report stops the target. Nothing in the folder is committed, and a
 clean checkout rebuilds it.
 
 Either level can be another layout, chosen by the variables below, such as
-the ECO levels of release 5.1, which the Makefile names.
+the ECO levels of release 5.1, which its Makefile named. Release 6.0 hands
+off the release layouts of both levels with the defaults.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +54,8 @@ layer-by-layer comparison of the release 2.0 top's GDS with the ECO top's,
 and its mask set was made of the release 2.0 masks with only the changed
 layers replaced. Release 5.1 hands off both ECO levels
 (``build/imc_chan_eco`` and ``build/imc_top_eco`` at ``10_spare``), with the
-mask list of each against release 5.0.
+mask list of each against release 5.0. Release 6.0 is a new layout at both
+levels and writes no mask list (61 files and the file list, run 53).
 
 Contents
 --------
