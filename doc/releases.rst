@@ -68,6 +68,340 @@ Every figure below names the run that made it, and the run records in
      - run 50
      - a saturated error skips its slot's tap update, metal-only ECO of both
        levels on Metal1 to Metal3
+   * - 6.0
+     - RELEASE_COMMIT
+     - run 53
+     - run 53
+     - run 54
+     - portrait outline, 1.433 times as tall as wide, ECO 3 in the RTL
+
+Release 6.0
+-----------
+
+Release 6.0 is the portrait derivative of release 5.1, for SoCs whose slot
+for the canceller is tall rather than wide. The four partitions still stand
+in a column with the top logic in a column beside them, but the die is 1.433
+times as tall as it is wide. The function is release 5.1's with ECO 3
+written into the RTL, and ``ID`` reads 0x494D4303. Ports and pin edges,
+registers, the 150 MHz grade, the latency, the port budgets at the block's
+pins, the starting utilizations and the die and power goals are those of
+release 5.1. The specification's section "Release 6.0: the portrait derivative"
+derives the outline, and the design review holds its findings (DR-81 to
+DR-90).
+
+The outline is the derivative's own. The requirements ask for a die about
+1.4:1 wide, which release 6.0 does not meet, so release 5.1 (commit
+b08cbdc) stays the product at that outline and is rebuilt from its own
+commit.
+
+Release 6.0 is commit RELEASE_COMMIT. Its layouts are those of run 53
+(``runs/53-release.rst``): the partition built at 157a0c1 and the top at
+d46ca1d with ``make THREADS=8 final-chan views-chan final-top``. Both levels
+were signed off with ``signoff run --record`` and then with ``--release``,
+and ``make project-checks``, ``make power-breakdown``, ``make leakage`` and
+``make handoff`` ran on the same layouts. Run 51 (``runs/51-function.rst``)
+holds the function checks of the release 6.0 RTL and run 52
+(``runs/52-portrait-floorplan.rst``) the floorplan's attempts at both
+levels. Run 54 is a clean ``make signoff`` of the release commit in a fresh
+clone.
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Run 53
+   :header-rows: 1
+
+   * - check
+     - ``imc_chan``
+     - ``imc_top``
+   * - ``signoff run --record``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - mutants, all and control
+     - 27 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+   * - coverage, lines and branches
+     - 100% (1,229) and 100% (587)
+     - 100% (1,661) and 100% (811)
+   * - scan shift through every chain
+     - PASS
+     - PASS
+   * - clock trunk segments off the trunk rule
+     - 0
+     - 0
+   * - final netlist against the RTL (``make eq-chan-final``)
+     - EQUIVALENT
+     -
+   * - floorplan check
+     - PASS, repeat 756.00 um, 20 half strap pitches
+     - PASS
+   * - pins and bus-readable registers against release 5.1
+       (``make trace-release``)
+     -
+     - TRACE PASS, 12 runs equal at every edge, no allowed difference
+   * - flat timing
+     -
+     - PASS, within 10 ps of the partition's sign-off inside the
+       partitions, every crossing above the SoC's allowance
+   * - reset crossings, four-state simulation after reset
+     -
+     - 0 reaching the other clock, XCHECK PASS
+   * - supply feed (``make power-feed``)
+     -
+     - 78 ``VDD`` and 86 ``VSS`` points, equal to the committed feed
+
+``make handoff`` built every view of both levels on the same layouts (61
+files and the file list, 343 MB). Release 6.0 is not a metal-only change,
+so the hand-off holds no mask lists. The target stops on the read-back's
+misses, as in every release.
+
+Against release 5.1
+~~~~~~~~~~~~~~~~~~~
+
+Release 5.1's figures are those of run 49 and its project checks, and its
+leakage that of release 5.0 (run 46), whose cells release 5.1 keeps. Sizes
+and clock insertion come from ``make measure``, the crossing and broadcast
+margins from ``make flat-timing`` (worst over ``func`` and ``func_aged``),
+and the rest from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 5.1 (run 49)
+     - release 6.0 (run 53)
+   * - partition die
+     - at most 1.39e6 um2
+     - 2,758.08 x 502.74 um = 1.3866e6 um2
+     - 1,895.52 x 729.54 um = 1.3829e6 um2
+   * - partition core
+     -
+     - 1,363,845 um2, 131 rows (run 46)
+     - 1,891.68 x 721.98 um = 1.3658e6 um2, 191 rows
+   * - block die
+     - at most 6.45e6 um2
+     - 2,999.04 x 2,113.02 um = 6.337e6 um2
+     - 2,107.68 x 3,020.22 um = 6.3657e6 um2
+   * - height over width, block
+     - about 0.71 (1.4:1 wide), the derivative's own band 1.35 to 1.45
+     - 0.705
+     - 1.433
+   * - height over width, partition
+     -
+     - 0.182
+     - 0.385
+   * - channels between partitions
+     - at most 60 um
+     - 26.46 um
+     - 26.46 um
+   * - gap between partitions and top column
+     - at most 60 um
+     - 40.0 um
+     - 60.00 um
+   * - top column
+     -
+     - 160.3 um
+     - 111.84 um
+   * - rows filled, final layout, partition / top logic
+     - start at 53% and 56%
+     - 0.605 / 0.656
+     - 0.612 / 0.731
+   * - SRAM share, of the partition die / of the block die
+     -
+     - 17.65% / 15.4%
+     - 17.7% / 15.4%
+   * - ``clk`` pin to the four partition clock pins, slow corner, range
+       and skew
+     -
+     - 0.653 to 0.655 ns, 0.002 ns
+     - 0.887 to 0.899 ns, 0.012 ns
+   * - the same, fast corner
+     -
+     - not recorded
+     - 0.416 to 0.426 ns, 0.010 ns
+   * - worst broadcast setup into a partition, ``func_aged``, slow corner
+     - at least 0
+     - +2.330 ns (``smp_acc`` to ``u_chan0``)
+     - +2.643 ns (``u_coef_bank.coef_ana[7]`` to
+       ``u_chan0/u_afb.coef_q[7]``)
+   * - worst setup / hold, ``func_aged``, partition
+     - at least 0
+     - +0.418 / +0.081 ns
+     - +0.531 / +0.081 ns
+   * - worst setup / hold, ``func_aged``, top
+     - at least 0
+     - +0.511 / +0.118 ns
+     - +0.379 / +0.119 ns
+   * - power at the workload, 150 MHz, typical corner, partition / block
+     - at most 39.0 / 165.8 mW
+     - 35.68 / 147.04 mW
+     - 35.911 / 149.78 mW
+   * - leakage at the slow corner, partition / top's own cells / block
+     -
+     - 38.516 / 13.240 / 167.304 uW
+     - 39.157 / 16.898 / 173.526 uW
+   * - static IR drop, partition, VDD / VSS
+     - at most 2.0%
+     - 0.052% (worse rail)
+     - 0.075% / 0.048%
+   * - static IR drop, top grid, VDD / VSS
+     - at most 1.0%
+     - 0.162% (worse rail)
+     - 0.135% / 0.115%
+
+The broadcast's hold is +0.261 ns at the fast corner, and the synchronized
+reset keeps +3.039 ns of setup to partition 0 (``u_rst_sync_clk.stage[1]``).
+The partition's cell area is 668,766 um2 (659,554 um2 in release 5.1).
+
+The four ``clk`` and ``bus_clk`` crossings are set against the skew that the
+integration notes allow the SoC, ``bus_clk`` at most 0.270 ns late and at
+most 0.234 ns early. Every margin stays above it, so the allowance does not
+shrink.
+
+.. list-table:: Crossing margins of the top, flat timing, worst over ``func`` and ``func_aged``
+   :header-rows: 1
+
+   * - paths
+     - must be at least
+     - release 5.1 (run 49)
+     - release 6.0 (run 53)
+     - worst path of release 6.0
+   * - ``bus_clk`` to ``clk``, setup, slow corner
+     - 0.270 ns
+     - +0.659 ns
+     - +0.892 ns
+     - ``u_axil_regs.g_thr[0].value_off[0]`` to ``u_ifd.reach_off``
+   * - ``clk`` to ``bus_clk``, hold, fast corner
+     - 0.270 ns
+     - +0.301 ns
+     - +0.483 ns
+     - ``u_frame_ctrl.empty_count[4]`` to ``u_axil_regs.read_hold[4]``
+   * - ``clk`` to ``bus_clk``, setup, slow corner
+     - 0.234 ns
+     - +2.346 ns
+     - +1.476 ns
+     - ``u_frame_ctrl.clk_live`` to ``u_axil_regs.event_clear_mask[2]``
+   * - ``bus_clk`` to ``clk``, hold, fast corner
+     - 0.234 ns
+     - +0.302 ns
+     - +0.478 ns
+     - ``u_coef_bank.g_coef[26].g_byte[0].value[7]`` to
+       ``u_coef_bank.ana_prefetch[1][7]``
+
+Power by class comes from ``make power-breakdown`` on sign-off's figures.
+Release 5.1's tables group the classes as clock tree and gates, registers
+(flop clock and data), logic (repair and other) and SRAMs, and the grouped
+rows of release 6.0 are the sums of its classes.
+
+.. list-table:: Power at the workload, 150 MHz, typical corner (mW)
+   :header-rows: 1
+
+   * - class
+     - partition, 5.1 (run 49)
+     - partition, 6.0 (run 53)
+     - top's own cells, 5.1 (run 49)
+     - top's own cells, 6.0 (run 53)
+   * - clock tree and gates
+     - 3.85
+     - 4.020 (tree 3.619, gates 0.401)
+     - 1.80
+     - 2.600 (tree 2.362, gates 0.238)
+   * - registers
+     - 11.44
+     - 11.454 (clock 6.558, data 4.896)
+     - 1.58
+     - 1.626 (clock 1.154, data 0.472)
+   * - logic
+     - 14.69
+     - 14.730 (repair 3.684, other 11.046)
+     - 0.93
+     - 1.912 (repair 1.611, other 0.301)
+   * - SRAMs
+     - 5.70
+     - 5.707
+     -
+     -
+   * - total
+     - 35.68
+     - 35.911
+     - about 4.3
+     - 6.136
+
+The block's 149.781 mW is the four partitions' 143.645 mW and the top's own
+6.136 mW. With the four SRAMs of every partition charged per access rather
+than as sign-off's timer weighs them, the partition reads 41.377 mW and the
+block 171.645 mW (``make sram-power`` on run 53's sign-off). The goals are
+release 2.1's sign-off figures, and counted the same way release 2.1 reads
+45.445 and 191.347 mW, so release 6.0 stays under them on either basis (the
+specification's power section). These are estimates from the kit's typical
+views at cycle level.
+
+Open in release 6.0
+~~~~~~~~~~~~~~~~~~~
+
+Three items stay in ``signoff/pending``, so release 6.0 as a whole is not
+signed off:
+
+- ``outline``: the die is 0.70:1 wide against the requirements' rectangle
+  about 1.4:1 wide. The floorplan check holds the derivative to its own band
+  of 1.35 to 1.45 tall, which is the specification's rule and not the
+  requirement.
+- ``area_recovery``: the area target of release 2.0 stays missed as in
+  release 5.1 (7.1% below release 1.1 against 20%), and ECO 3 in the RTL
+  takes the partition from release 5.0's 36,668 to 36,759 cells after
+  synthesis.
+- ``handoff_readback``: the read-back of the top's abstract misses
+  sign-off by more than 10 ps in 3 of 91 comparisons (run 53), as in
+  release 5.1 but on other ports. They are ``out1_i[14]`` in ``func_aged``, with
+  28.9 ps more slack in the abstract at the fast corner and 21.3 ps less at
+  the slow corner, and ``scan_out[4]`` in ``shift_aged`` at the slow corner,
+  with 17.3 ps less.
+
+Known limits of release 6.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's mid-height fence (density 0.45) and its first placement density
+  (0.58) were found by trial at global route (run 52). The same fence at
+  the earlier density of 0.66, and denser fences at either density,
+  overflowed the column's vertical tracks at mid-height. No model of that
+  capacity backs the chosen pair, so a change in the top's logic may need
+  the trials again.
+- The top's own cells draw about 1.8 mW more than in release 5.1, most of
+  it in the clock tree and repair buffers of the 3 mm column. The
+  specification's release 6.0 section had expected 0.1 to 0.25 mW more.
+  The block stays 16 mW under its goal.
+- The broadcast margin rests on the fence's extent. The fence holds
+  ``ifd``, ``frame_ctrl``, the reset synchronizers, the registers that
+  launch into partition inputs and the bank registers that ``clk`` logic
+  reads at mid-height through global placement only.
+  Without it the placer put ``ifd`` and ``frame_ctrl`` near the north end
+  of the column, and with the ``clk`` reset synchronizer outside it, at the
+  south end, the reset missed partition 0's budget by 12 ps (run 52). A
+  change to the fence's size or density must be judged again by flat
+  timing's broadcast class.
+- Sign-off takes at most twelve runs of a bench, so the saturation run is
+  chained after ``fullscale`` in sign-off's run list as one run,
+  ``fullscale+skip``. A failure of either part is reported under that one
+  name.
+- The six mutant survivors of run 51 (four in the partition, two at the
+  top) change no port of the top. Each fails a unit run when applied by
+  hand, but sign-off's mutant check counts only the top-level testbench, so
+  they still count as survivors there.
+- The routed repair now runs at sign-off's max and min RC at both levels.
+  On nominal wires alone the top kept a hold miss of 0.113 ns on a
+  coefficient byte whose flops sat on a gated clock leaf skewed by 0.42 ns
+  (run 52). The placer gives no weight to gated clock nets, so such leaves
+  still spread, and the repair's buffers close the hold.
+- The limits of release 5.0 on the held sample writes of ``u_mem_ana``, on
+  the protocol assertions without a proof with free inputs, on the top's
+  DRC without the kit's extra rules or the density check, and on the block
+  delivered without metal fill still apply. So do those of release 4.0 on
+  the power corners, adaptation, ``CANC_EN``, the ``clk`` to ``bus_clk``
+  skew and the ``rtl`` check's random points.
 
 Release 5.1
 -----------
