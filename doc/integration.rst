@@ -10,7 +10,11 @@ the register bank is an AXI4-Lite slave on ``bus_clk``. The ports and registers
 are specified in the interface document, and the behaviour behind them in the
 specification.
 
-Figures marked "run 49" come from the sign-off run of release 5.1: the ECO
+Figures marked "run 53" come from the sign-off run of release 6.0: the
+layouts of both levels on the portrait outline (the partition built at
+157a0c1, the top at d46ca1d) with the sign-off of both levels, the project's
+checks and the hand-off on the same layouts. Figures marked "run 49" come
+from the sign-off run of release 5.1: the ECO
 layouts of both levels with the sign-off of both, the project's checks and
 the hand-off on the same layouts. Figures marked "run 46" come from the
 sign-off run of release 5.0: the
@@ -111,6 +115,219 @@ For the SoC:
   ``bus_clk`` to ``clk`` margins shrink, because the mask bits now also feed
   ``sat_q``: setup 0.789 ns (0.878 in release 2.0) and hold 0.263 ns
   (0.284), on the paths from ``CH_MASK`` to the detector and to ``sat_q``.
+
+Release 6.0
+-----------
+
+Release 6.0 is release 5.1 in a portrait die, 1.433 times as tall as it is
+wide, for SoCs whose slot for the canceller is tall. The four partitions
+still stand in a column (``u_chan0`` at the north) with the top logic in a
+column on the east side. ECO 3 is written into the RTL, and both levels
+were synthesized and laid out again. Release 5.1 stays the product at the
+landscape outline and is rebuilt from its own commit (b08cbdc).
+
+For the driver:
+
+- Nothing changes against release 5.1. ``ID`` reads 0x494D4303, so
+  software cannot tell the two releases apart, and every register, address
+  and behaviour is release 5.1's. The project's trace check compares every
+  pin and every register that the bus reads with release 5.1's RTL at every
+  edge of the twelve testbench runs, and finds no difference with none
+  allowed (run 53).
+
+For the SoC:
+
+.. list-table:: Outline of release 6.0 against release 5.1
+   :header-rows: 1
+
+   * - figure
+     - release 5.1 (run 49)
+     - release 6.0 (run 53)
+   * - ``imc_top`` die
+     - 2,999.04 x 2,113.02 um (6.337 mm2, height over width 0.705)
+     - 2,107.68 x 3,020.22 um (6.366 mm2, height over width 1.433)
+   * - ``imc_chan`` die
+     - 2,758.08 x 502.74 um
+     - 1,895.52 x 729.54 um
+   * - channels between partitions
+     - 26.46 um
+     - 26.46 um
+   * - gap between the partitions and the top column
+     - 40.0 um
+     - 60.00 um
+   * - top column
+     - 160.3 um
+     - 111.84 um
+   * - partition repeat, die and one channel
+     - 529.20 um, seven TopMetal2 strap pitches
+     - 756.00 um, ten TopMetal2 strap pitches
+
+.. list-table:: Pins of release 6.0
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+   * - ``rxN_i``, ``rxN_q``
+     - west, level with partition N
+     - Metal3
+   * - ``rx_valid``
+     - west, mid-height
+     - Metal3
+   * - ``outN_i``, ``outN_q``, ``outN_valid``
+     - east, level with partition N
+     - Metal3
+   * - ``clk``, ``bus_clk``
+     - east, mid-height, side by side, each midway between two
+       standard-cell rails
+     - Metal5
+   * - ``s_axi_*``, ``chirp_start``, ``bus_rst_n``
+     - north, over the gap and the top column, x = 1,925.76 to 2,097.60 um
+     - Metal4
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - Metal4
+
+- Every pin keeps its edge and layer, but every position moves with the
+  outline, so take the positions from the release 6.0 LEF. The north pins
+  spread over the gap as well as the column, because over the narrower
+  column alone they would fill nearly every Metal4 place.
+- The supply is 39 ``VDD`` and 43 ``VSS`` straps on TopMetal2, 6.0 um wide,
+  running east-west across the die. ``VDD`` stands at y = 83.44 um plus
+  multiples of 75.6 um, and ``VSS`` at y = 45.64 um plus multiples of
+  75.6 um and once in each channel (y = 744.94, 1,500.94 and 2,256.94 um).
+  Every strap, the three in the channels included, is fed at both ends, at
+  x = 11.08 and 2,096.60 um, which gives 78 ``VDD`` and 86 ``VSS`` feed
+  points (``signoff/imc_top.feed.toml``).
+- The partition's abstract is new, 1,895.52 x 729.54 um. Its signal pins
+  keep their edges and Metal3, with ``rx_valid`` now within 20 um of the
+  partition's mid-height on the west edge, and ``clk`` stays on Metal5 at
+  mid-height of the east edge. Its supply pins are still vertical TopMetal1
+  straps, 4.0 um wide at 75.6 um pitch.
+- Every hand-off view of both levels is new.
+
+The H-tree to the partitions is longer, and each partition's own tree
+shorter. The top's registers stay balanced to the partitions' insertion.
+The port budgets still count from the mean clock arrival at the block's
+registers, so the SoC must balance its interface registers to the new
+insertion. The figures below are the project's
+measurement (``make measure``), with the tree propagated and no derates, on
+the layout tool's nominal extraction. Sign-off's mean arrivals with the
+SDC's derates were not tabulated in run 53.
+
+.. list-table:: Clock insertion of release 6.0 against release 5.1, range and skew
+   :header-rows: 1
+
+   * - path
+     - release 5.1 (run 49)
+     - release 6.0 (run 53)
+   * - ``clk`` pin to the four partition clock pins, slow corner
+     - 0.653 to 0.655 ns, 0.002 ns
+     - 0.887 to 0.899 ns, 0.012 ns
+   * - ``clk`` pin to the four partition clock pins, fast corner
+     - not recorded
+     - 0.416 to 0.426 ns, 0.010 ns
+   * - ``clk`` pin to the top's registers, slow corner
+     - 2.375 to 2.508 ns
+     - 2.284 to 2.424 ns, 0.140 ns
+   * - ``bus_clk`` pin to the top's registers, slow corner
+     - 2.337 to 2.437 ns
+     - 2.314 to 2.467 ns, 0.153 ns
+   * - partition clock pin to its registers, slow corner
+     - 1.542 to 1.834 ns, 0.292 ns
+     - 1.453 to 1.636 ns, 0.184 ns
+   * - partition clock pin to its SRAM clock pins, slow corner
+     - 1.100 to 1.311 ns
+     - 0.923 to 0.956 ns
+
+The skew allowance between the ``clk`` and ``bus_clk`` pins does not change.
+``bus_clk`` may arrive at most 0.270 ns after ``clk`` and at most 0.234 ns
+before it. The crossing margins that set it come from flat timing of the
+whole block, worst over ``func`` and ``func_aged``, and the two hold margins
+that bind it grew:
+
+.. list-table:: Crossing margins of the top, release 6.0 against release 5.1
+   :header-rows: 1
+
+   * - paths
+     - allowance taken from it
+     - release 5.1 (run 49)
+     - release 6.0 (run 53)
+   * - ``bus_clk`` to ``clk``, setup, slow corner
+     - late, 0.270 ns
+     - 0.659 ns
+     - 0.892 ns
+   * - ``clk`` to ``bus_clk``, hold, fast corner
+     - late, 0.270 ns
+     - 0.301 ns
+     - 0.483 ns
+   * - ``clk`` to ``bus_clk``, setup, slow corner
+     - early, 0.234 ns
+     - 2.346 ns
+     - 1.476 ns
+   * - ``bus_clk`` to ``clk``, hold, fast corner
+     - early, 0.234 ns
+     - 0.302 ns
+     - 0.478 ns
+
+The ``clk`` to ``bus_clk`` setup margin shrank, but it stays far above the
+early allowance.
+
+The power figures are sign-off's, at the sustained workload at 150 MHz and
+the typical corner.
+
+.. list-table:: Power, leakage and IR drop of release 6.0 against release 5.1
+   :header-rows: 1
+
+   * - figure
+     - release 5.1 (run 49)
+     - release 6.0 (run 53)
+   * - whole block
+     - 147.04 mW
+     - 149.78 mW
+   * - each partition
+     - 35.68 mW
+     - 35.911 mW
+   * - partition: clock tree and gates, registers, logic, SRAMs
+     - 3.85, 11.44, 14.69, 5.70 mW
+     - 4.020, 11.454, 14.730, 5.707 mW
+   * - top's own cells: clock tree and gates, registers, logic
+     - 1.80, 1.58, 0.93 mW
+     - 2.600, 1.626, 1.912 mW
+   * - leakage at the slow corner (1.08 V, 125 C), block / partition / top's
+       own cells
+     - 167.304 / 38.516 / 13.240 uW (release 5.0, run 46)
+     - 173.526 / 39.157 / 16.898 uW
+   * - static IR drop, top grid, VDD / VSS
+     - 0.162% (worse rail)
+     - 0.135% / 0.115%
+   * - static IR drop, partition grid, VDD / VSS
+     - 0.052% (worse rail)
+     - 0.075% / 0.048%
+   * - both levels added, VDD / VSS
+     - 0.211% / 0.189% (run 46)
+     - about 0.21% / 0.16%, against 3%
+
+The top's own cells draw about 1.8 mW more, in the clock tree and repair
+buffers of the 3 mm column, and each partition 0.23 mW more. Both levels
+stay inside the power budgets of 39.0 and 165.8 mW, and inside their IR
+shares of 2.0% and 1.0%.
+
+For timing, the worst setup in ``func_aged`` at the slow corner is +0.531 ns
+in the partition and +0.379 ns at the top, and the worst hold +0.081 ns and
++0.119 ns (run 53).
+
+What does not change against release 5.1:
+
+- Function, ``ID`` and registers, as given for the driver.
+- The clocks, their phase and the timing modes (``func``, ``func_aged``,
+  ``shift``, ``shift_aged``) at the three corners with their derates.
+- The port budgets at the block's pins and the 1,024-cycle latency of every
+  channel.
+- The resets and their lengths, and the spare-cell scheme.
+- The scan structure: 18 chains, each on one clock as in release 5.1. Both
+  levels were placed and stitched again, so the order of the flops is new,
+  and test patterns must be made from the release 6.0 netlists.
 
 Release 5.1
 -----------
