@@ -1018,8 +1018,10 @@ supply pins are the top's TopMetal2 straps, which run east-west across the
 whole die.
 
 Integration feeds both ends of every TopMetal2 strap at the block's west
-and east edges. The three straps that run in the channels end at the top
-column and are fed at the west edge only. The specification allows a static
+and east edges. In releases 5.x the three straps that run in the channels
+ended at the top column and were fed at the west edge only. In release 6.0
+they reach the east edge too (y = 744.94, 1,500.94 and 2,256.94 um) and are
+fed at both ends, as ``signoff/imc_top.feed.toml`` lists. The specification allows a static
 IR drop of 3% per rail, split between the levels because their drops add:
 1.0% for the top's grid (12 mV at 1.2 V), from the feed points to the
 partitions' TopMetal1 pins, and 2.0% for each partition's grid (24 mV), fed
