@@ -28,7 +28,7 @@ from two measurement scripts, ``scripts/unit_density.tcl`` and
 ``scripts/wire_delay.tcl``. The members of the top's mid-height region and
 the top's placement density were changed after the flow's first routed
 portrait tops, whose figures are quoted below from the flow's own logs and
-reports. Those layouts were not signed off and have no run record yet.
+reports; run 52 records those layouts, and run 53 the release layouts.
 Crossing margins, clock insertion, power and IR drop of the portrait
 layouts are given in the release 6.0 section of the release document once
 the release run has measured them.
@@ -488,7 +488,10 @@ The pins keep their edges: outputs on the east edge level with their
 partition, RX pins on the west edge level with their partition, ``rx_valid``
 at mid-height on the west edge, ``clk`` and ``bus_clk`` side by side at
 mid-height on the east edge, reset and test pins on the south edge, and the
-AXI pins, ``chirp_start`` and ``bus_rst_n`` on the north edge.
+AXI pins, ``chirp_start`` and ``bus_rst_n`` on the north edge. Each clock pin
+stands midway between two Metal1 rails. On a rail's own height, the rail's
+via stack to the TopMetal1 strap nearest the edge (x = 2,089.08 um) fills
+Metal5, and the root wire then left the pin at default width (run 52).
 
 The north edge holds 108 pins (106 ``s_axi_*`` bits, ``chirp_start`` and
 ``bus_rst_n``) on Metal4, whose tracks are 0.48 um apart, at a minimum
@@ -783,6 +786,11 @@ two classes keep at least 0.270 ns and the other two at least 0.234 ns, in
 every mode and corner, and it also fails when a class has no path. Its
 failing case, ``flat-crossing-bad``, lowers the ``bus_clk`` to ``clk``
 setup margin in ``func_aged`` at the slow corner to 0.200 ns.
+
+The top's routed repair runs at sign-off's max and min RC, as the
+partition's does. On nominal wires alone it missed a 0.113 ns hold miss at the
+fast corner, inside the bus domain, where one coefficient byte's gated clock
+reached its flops over 950 um of leaf wire (run 52).
 
 The layout flow aims its repair at the same allowance. In the flow's reading
 of ``constraints/imc_top.sdc`` (no mode) the uncertainty between the two
