@@ -69,7 +69,7 @@ Every figure below names the run that made it, and the run records in
      - a saturated error skips its slot's tap update, metal-only ECO of both
        levels on Metal1 to Metal3
    * - 6.0
-     - RELEASE_COMMIT
+     - the commit that adds this row
      - run 53
      - run 53
      - run 54
@@ -94,7 +94,7 @@ The outline is the derivative's own. The requirements ask for a die about
 b08cbdc) stays the product at that outline and is rebuilt from its own
 commit.
 
-Release 6.0 is commit RELEASE_COMMIT. Its layouts are those of run 53
+Release 6.0 is the commit that adds this section. Its layouts are those of run 53
 (``runs/53-release.rst``): the partition built at 157a0c1 and the top at
 d46ca1d with ``make THREADS=8 final-chan views-chan final-top``. Both levels
 were signed off with ``signoff run --record`` and then with ``--release``,

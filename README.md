@@ -96,7 +96,7 @@ names each tool with its version and the steps it runs. A level is signed off on
 | 4.0 | fc3ff16 | run 39 | run 40 | released |
 | 5.0 | e8ad8fd | run 46 | run 47 | released |
 | 5.1 | b08cbdc | run 49 | run 50 | released |
-| 6.0 | RELEASE_COMMIT | run 53 | run 54 | released |
+| 6.0 | the commit that adds this row | run 53 | run 54 | released |
 
 ## Documents
 
