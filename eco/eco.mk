@@ -262,16 +262,18 @@ mask-diff-chan: $(CHAN)/final.gds $(ECO_CHAN)/final.gds scripts/mask_diff.py sta
 
 # Failing cases: one poly rectangle added at the centre of the ECO top's own
 # cell, and one Metal4 rectangle, which only a change beyond ECO_MASKS makes.
+# The rectangle's script stands in a variable because the commas of its code
+# would split the arguments of $(if).
+# $(MASK_ADD_BOX) GDS OUT_GDS LAYER WIDTH
+MASK_ADD_BOX = $(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+  centre = top.bbox().center(); top.shapes(layout.layer(int(sys.argv[3]), 0)).insert(db.Box(centre.x, centre.y, centre.x + int(sys.argv[4]), centre.y + 2000)); \
+  layout.write(sys.argv[2])'
 mask-diff-bad: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py
 	@mkdir -p $(MASK_DIFF)
-	$(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
-	  centre = top.bbox().center(); top.shapes(layout.layer(int(sys.argv[3]), 0)).insert(db.Box(centre.x, centre.y, centre.x + 130, centre.y + 2000)); \
-	  layout.write(sys.argv[2])' $(ECO)/final.gds $(MASK_DIFF)/poly_added.gds 5
+	$(MASK_ADD_BOX) $(ECO)/final.gds $(MASK_DIFF)/poly_added.gds 5 130
 	! $(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(MASK_DIFF)/poly_added.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/bad.tsv $(ECO_MASKS)
 	grep -q '^fault.*GatPoly' $(MASK_DIFF)/bad.tsv
-	$(if $(strip $(ECO_MASKS)),$(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
-	  centre = top.bbox().center(); top.shapes(layout.layer(int(sys.argv[3]), 0)).insert(db.Box(centre.x, centre.y, centre.x + 200, centre.y + 2000)); \
-	  layout.write(sys.argv[2])' $(ECO)/final.gds $(MASK_DIFF)/metal4_added.gds 50)
+	$(if $(strip $(ECO_MASKS)),$(MASK_ADD_BOX) $(ECO)/final.gds $(MASK_DIFF)/metal4_added.gds 50 200)
 	$(if $(strip $(ECO_MASKS)),! $(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(MASK_DIFF)/metal4_added.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/bad_metal4.tsv $(ECO_MASKS))
 	$(if $(strip $(ECO_MASKS)),grep -q '^fault.*Metal4' $(MASK_DIFF)/bad_metal4.tsv)
 
@@ -287,7 +289,8 @@ awk -F'\t' 'NR == FNR { instance = $$1; pin = $$2; next } !($$1 == instance && $
 ! $(call layout,$(1),eco/spare_eco.tcl,$(2)/stage.log,OUT=$(2) START=$(5) MAP=$(2)/bad.map ENDPOINTS=$(4) CHAN_VIEWS=$(ECO_TOP_VIEWS))
 grep -qF "ECO cannot be applied: endpoint $$(tr '\t' / < $(2)/endpoint.txt)" $(2)/stage.log
 endef
-eco-map-bad: $(ECO_CONES)/endpoints.txt $(TOP)/9_final.odb
+# The top's stage reads the views of the partition that the ECO top holds.
+eco-map-bad: $(ECO_CONES)/endpoints.txt $(TOP)/9_final.odb $(ECO_TOP_VIEWS)/imc_chan.lef
 	$(call eco_need,ECO_MAP,$(ECO_MAP))
 	$(call eco_map_bad,imc_top,$(ECO_MAP_BAD)/imc_top,$(ECO_MAP),$(ECO_CONES)/endpoints.txt,$(TOP)/9_final.odb)
 eco-map-bad-chan: $(ECO_CHAN_CONES)/endpoints.txt $(CHAN)/9_final.odb
