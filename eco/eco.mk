@@ -42,6 +42,32 @@ ECO_LAYERS := Metal2-Metal3
 ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
 endif
 
+# TEST CHANGE MAPS
+# Written from the release layouts' routed databases. In each scope the
+# register is taken whose D net (one driver, one load) and whose spare's tie
+# net have no wire above Metal3, with the least new wire to a free spare. The
+# top's scope is the read data register, which loads a plain D on its gated
+# clock, so that one XOR in the RTL inverts a bit. The patch is written by
+# hand for the registers chosen. Failing case: u_nlms.e_valid, the earlier
+# endpoint, whose D net runs on Metal4 in release 6.0.
+ECO_TEST_CHAN_SCOPE := u_nlms.*
+ECO_TEST_TOP_SCOPE := u_axil_regs.read_hold*
+ECO_TEST_REACH := 100
+eco_test_pick = $(call layout,$(1),eco/test/pick_endpoint.tcl,$(2),START=build/$(1)/9_final.odb SPARE=$(3) SCOPE='$(4)' \
+  REACH=$(ECO_TEST_REACH) NET=eco_test_inverted MAP=$(5))
+eco-test-maps: $(CHAN)/9_final.odb $(TOP)/9_final.odb eco/test/pick_endpoint.tcl
+	@mkdir -p $(ECO_TEST_DIR)
+	$(call eco_test_pick,imc_chan,$(ECO_TEST_DIR)/pick_chan.log,sg13g2_inv_1,$(ECO_TEST_CHAN_SCOPE),eco/test/invert_chan.map)
+	grep '^pick:' $(ECO_TEST_DIR)/pick_chan.log
+	$(call eco_test_pick,imc_top,$(ECO_TEST_DIR)/pick_top.log,sg13g2_nor2_1,$(ECO_TEST_TOP_SCOPE),eco/test/invert_top.map)
+	grep '^pick:' $(ECO_TEST_DIR)/pick_top.log
+eco-test-maps-bad: $(CHAN)/9_final.odb eco/test/pick_endpoint.tcl
+	@mkdir -p $(ECO_TEST_DIR)
+	! $(call eco_test_pick,imc_chan,$(ECO_TEST_DIR)/pick_bad.log,sg13g2_inv_1,u_nlms.e_valid,$(ECO_TEST_DIR)/bad.map)
+	grep -E '^pick: u_nlms.e_valid rejected, D net \S+ has wire on Metal4' $(ECO_TEST_DIR)/pick_bad.log
+	grep -F 'pick: no register of u_nlms.e_valid can take a spare' $(ECO_TEST_DIR)/pick_bad.log
+.PHONY: eco-test-maps eco-test-maps-bad
+
 ECO := build/imc_top_eco
 ECO_CHAN := build/imc_chan_eco
 ECO_CHAN_VIEWS := $(ECO_CHAN)/views
