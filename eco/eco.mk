@@ -26,8 +26,8 @@ ECO_CHAN_SIGNOFF ?= signoff/imc_chan_eco.toml
 # TEST CHANGE
 # While no patch is open, ECO_TEST=1 opens a test change, so that the
 # failing cases below can be run: an inverter from the spare cells in front
-# of one register's D pin at each level, u_nlms.e_valid in the partition and
-# u_axil_regs.read_hold[0] in the top (eco/test). It is never released. Its
+# of one register's D pin at each level, u_nlms.power[30] in the partition
+# and u_axil_regs.read_hold[8] in the top (eco/test). It is never released. Its
 # start fingerprints are written from the rebuilt release GDS, so that the
 # start check passes and only its failing case fails.
 ECO_TEST ?=

@@ -5,21 +5,21 @@
        read_error <= 1'b0;
      end else begin
 -      read_hold <= read_ok ? read_word : 32'd0;
-+      read_hold <= (read_ok ? read_word : 32'd0) ^ 32'd1;
++      read_hold <= (read_ok ? read_word : 32'd0) ^ 32'h100;
        read_is_coef <= read_coef_range;
        read_error <= ~read_ok;
      end
 --- a/rtl/nlms.v
 +++ b/rtl/nlms.v
-@@ -799,10 +799,8 @@
-   always @(posedge clk or negedge rst_n) begin
+@@ -1141,10 +1141,8 @@
+   always @(posedge power_clk or negedge rst_n) begin
      if (!rst_n)
-       e_valid <= 1'b0;
+       power <= {P_W{1'b0}};
 -    else if (clr)
--      e_valid <= 1'b0;
+-      power <= {P_W{1'b0}};
      else
--      e_valid <= acc_done;
-+      e_valid <= !(acc_done && !clr);
+-      power <= (sq_first ? {P_W{1'b0}} : power) + square_sum;
++      power <= (clr ? {P_W{1'b0}} : (sq_first ? {P_W{1'b0}} : power) + square_sum) ^ (35'd1 << 30);
    end
  
-   // TAP UPDATE
+   always @(posedge clk or negedge rst_n) begin

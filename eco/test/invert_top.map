@@ -1,7 +1,9 @@
-# INVERTED D (GROUP 0)
-# A spare NOR whose second input stays on its tie-low net inverts the old D
-# net of read_hold[0] into its pin, so bit 0 of every read is inverted. The
-# failing case of the equivalence check turns it into a NAND.
-spare_0_nor2_1_0	A	pin	u_axil_regs.read_hold[0]	D
-spare_0_nor2_1_0	Y	new	eco_test_bit
-u_axil_regs.read_hold[0]	D	new	eco_test_bit
+# INVERTED D (GROUP 3)
+# Written by eco/test/pick_endpoint.tcl (make eco-test-maps) from the
+# release imc_top routed database: the register of u_axil_regs.read_hold*
+# whose D takes a free sg13g2_nor2_1 with the least new wire.
+# The second input stays on its tie-low net, so the cell inverts. The
+# failing case of the equivalence check turns it into the other gate.
+spare_3_nor2_1_1	A	pin	u_axil_regs.read_hold[8]	D
+spare_3_nor2_1_1	Y	new	eco_test_inverted
+u_axil_regs.read_hold[8]	D	new	eco_test_inverted
