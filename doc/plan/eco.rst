@@ -34,10 +34,7 @@ the same way when that variable is empty.
 
 The failing cases of the ECO targets need a change to work on. While no
 patch is open, ``make ECO_TEST=1`` opens a test change from ``eco/test``
-that is never released: a spare inverter in front of the D pin of
-``u_nlms.e_valid`` in the partition and of ``u_axil_regs.read_hold[0]`` in
-the top. Its start fingerprints are written from the rebuilt release GDS,
-so that only the failing case of the start check fails.
+that is never released (see Test change below).
 
 The flow
 ~~~~~~~~
@@ -121,6 +118,91 @@ the patched synthesis. The project adds:
 
 A change that is opened adds its top and these targets to ``make signoff``
 and ``make ci``, as release 2.1 did.
+
+Test change
+~~~~~~~~~~~
+
+The test change puts one spare cell as an inverter in front of the D pin
+of one register at each level, and ``eco/test/invert.patch`` inverts the
+same D in the RTL. In the top the spare is a ``nor2_1`` whose second input
+stays on its tie-low net, so that ``eq-eco-bad`` has a NOR to turn into a
+NAND. Its start fingerprints are written from the rebuilt release GDS, so
+that only the failing case of the start check fails.
+
+The two maps are written by ``make eco-test-maps``
+(``eco/test/pick_endpoint.tcl``) from the release layouts' routed
+databases. Within its scope it takes a register whose D net has one driver,
+the D pin as its only load and no wire above Metal3, and a free spare whose
+tie net also stays on Metal1 to Metal3, and it chooses the pair with the
+least new wire (driver to spare plus spare to D, at most 100 um). The
+partition's scope is the canceller (``u_nlms.*``). The top's is the read
+data register (``u_axil_regs.read_hold*``), which loads a plain D on its
+gated clock, so that one XOR in the RTL inverts a bit. The patch is written
+by hand for the registers chosen, and the cone comparison must give
+exactly those D pins.
+
+The test change was first made on release 5.0's routing with
+``u_nlms.e_valid`` and ``u_axil_regs.read_hold[0]``. In release 6.0 the D
+net of ``e_valid`` runs on Metal4, so the partition's stage stopped with
+"net4319 lost a pin and has wire on Metal4, Via3", and the checks behind it
+never ran. ``make eco-test-maps-bad`` offers the picker that register alone
+and must see it refused for its Metal4 wire. On run 53's release layouts
+the picker chose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - register
+     - spare
+     - new wire by the picker
+     - nets rerouted by the stage on Metal2 and Metal3
+     - wire of those nets against the release
+   * - ``imc_chan``
+     - ``u_nlms.power[30]``
+     - ``spare_15_inv_1_0``
+     - 14.8 um
+     - 3, 50.2 um
+     - -3.6 um
+   * - ``imc_top``
+     - ``u_axil_regs.read_hold[8]``
+     - ``spare_3_nor2_1_1``
+     - 73.2 um
+     - 3, 92.3 um
+     - +29.6 um
+
+Both stages moved no cell and no held wire, and both routing and final DRC
+reports are empty. With ``THREADS=4`` the failing cases then fail on their
+own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - exit
+     - the check that fails
+   * - ``start-check-bad``
+     - 0
+     - the Metal1 shape count (8/0) of the altered fingerprint differs
+   * - ``eco-map-bad-chan``
+     - 0
+     - "endpoint u_nlms.power[30]/D has no spare cell in its cone"
+   * - ``eco-map-bad``
+     - 0
+     - "endpoint u_axil_regs.read_hold[8]/D has no spare cell in its cone"
+   * - ``mask-diff-bad``
+     - 0
+     - GatPoly (5/0) and Metal4 (50/0) differ outside ``ECO_MASKS``
+   * - ``eq-eco-bad``
+     - 2
+     - NOT-EQUIVALENT at ``u_axil_regs.read_hold[8]``, the only target of
+       the five without ``!``, so its failure is the expected result
+
+``make mask-diff``, ``make mask-diff-chan`` and ``make eq-eco`` pass on the
+same change, so only Metal1 to Metal3 and Via1 and Via2 differ and the
+failures above come from the faults that the failing cases add. The test
+change's timing, testbench and sign-off runs (``report-eco``, ``bench-eco``,
+``unit-eco``, ``function-eco``) were not run, since it is never released.
 
 Earlier changes
 ~~~~~~~~~~~~~~~
