@@ -26,8 +26,8 @@ ECO_CHAN_SIGNOFF ?= signoff/imc_chan_eco.toml
 # TEST CHANGE
 # While no patch is open, ECO_TEST=1 opens a test change, so that the
 # failing cases below can be run: an inverter from the spare cells in front
-# of one register's D pin at each level, u_nlms.e_valid in the partition and
-# u_axil_regs.read_hold[0] in the top (eco/test). It is never released. Its
+# of one register's D pin at each level, u_nlms.power[30] in the partition
+# and u_axil_regs.read_hold[8] in the top (eco/test). It is never released. Its
 # start fingerprints are written from the rebuilt release GDS, so that the
 # start check passes and only its failing case fails.
 ECO_TEST ?=
@@ -41,6 +41,32 @@ START_FINGERPRINT := $(ECO_TEST_DIR)/imc_top.fingerprint
 ECO_LAYERS := Metal2-Metal3
 ECO_MASKS := Metal1 Via1 Metal2 Via2 Metal3
 endif
+
+# TEST CHANGE MAPS
+# Written from the release layouts' routed databases. In each scope the
+# register is taken whose D net (one driver, one load) and whose spare's tie
+# net have no wire above Metal3, with the least new wire to a free spare. The
+# top's scope is the read data register, which loads a plain D on its gated
+# clock, so that one XOR in the RTL inverts a bit. The patch is written by
+# hand for the registers chosen. Failing case: u_nlms.e_valid, the earlier
+# endpoint, whose D net runs on Metal4 in release 6.0.
+ECO_TEST_CHAN_SCOPE := u_nlms.*
+ECO_TEST_TOP_SCOPE := u_axil_regs.read_hold*
+ECO_TEST_REACH := 100
+eco_test_pick = $(call layout,$(1),eco/test/pick_endpoint.tcl,$(2),START=build/$(1)/9_final.odb SPARE=$(3) SCOPE='$(4)' \
+  REACH=$(ECO_TEST_REACH) NET=eco_test_inverted MAP=$(5))
+eco-test-maps: $(CHAN)/9_final.odb $(TOP)/9_final.odb eco/test/pick_endpoint.tcl
+	@mkdir -p $(ECO_TEST_DIR)
+	$(call eco_test_pick,imc_chan,$(ECO_TEST_DIR)/pick_chan.log,sg13g2_inv_1,$(ECO_TEST_CHAN_SCOPE),eco/test/invert_chan.map)
+	grep '^pick:' $(ECO_TEST_DIR)/pick_chan.log
+	$(call eco_test_pick,imc_top,$(ECO_TEST_DIR)/pick_top.log,sg13g2_nor2_1,$(ECO_TEST_TOP_SCOPE),eco/test/invert_top.map)
+	grep '^pick:' $(ECO_TEST_DIR)/pick_top.log
+eco-test-maps-bad: $(CHAN)/9_final.odb eco/test/pick_endpoint.tcl
+	@mkdir -p $(ECO_TEST_DIR)
+	! $(call eco_test_pick,imc_chan,$(ECO_TEST_DIR)/pick_bad.log,sg13g2_inv_1,u_nlms.e_valid,$(ECO_TEST_DIR)/bad.map)
+	grep -E '^pick: u_nlms.e_valid rejected, D net \S+ has wire on Metal4' $(ECO_TEST_DIR)/pick_bad.log
+	grep -F 'pick: no register of u_nlms.e_valid can take a spare' $(ECO_TEST_DIR)/pick_bad.log
+.PHONY: eco-test-maps eco-test-maps-bad
 
 ECO := build/imc_top_eco
 ECO_CHAN := build/imc_chan_eco
@@ -262,16 +288,18 @@ mask-diff-chan: $(CHAN)/final.gds $(ECO_CHAN)/final.gds scripts/mask_diff.py sta
 
 # Failing cases: one poly rectangle added at the centre of the ECO top's own
 # cell, and one Metal4 rectangle, which only a change beyond ECO_MASKS makes.
+# The rectangle's script stands in a variable because the commas of its code
+# would split the arguments of $(if).
+# $(MASK_ADD_BOX) GDS OUT_GDS LAYER WIDTH
+MASK_ADD_BOX = $(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+  centre = top.bbox().center(); top.shapes(layout.layer(int(sys.argv[3]), 0)).insert(db.Box(centre.x, centre.y, centre.x + int(sys.argv[4]), centre.y + 2000)); \
+  layout.write(sys.argv[2])'
 mask-diff-bad: $(TOP)/final.gds $(ECO)/final.gds scripts/mask_diff.py
 	@mkdir -p $(MASK_DIFF)
-	$(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
-	  centre = top.bbox().center(); top.shapes(layout.layer(int(sys.argv[3]), 0)).insert(db.Box(centre.x, centre.y, centre.x + 130, centre.y + 2000)); \
-	  layout.write(sys.argv[2])' $(ECO)/final.gds $(MASK_DIFF)/poly_added.gds 5
+	$(MASK_ADD_BOX) $(ECO)/final.gds $(MASK_DIFF)/poly_added.gds 5 130
 	! $(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(MASK_DIFF)/poly_added.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/bad.tsv $(ECO_MASKS)
 	grep -q '^fault.*GatPoly' $(MASK_DIFF)/bad.tsv
-	$(if $(strip $(ECO_MASKS)),$(MASK_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
-	  centre = top.bbox().center(); top.shapes(layout.layer(int(sys.argv[3]), 0)).insert(db.Box(centre.x, centre.y, centre.x + 200, centre.y + 2000)); \
-	  layout.write(sys.argv[2])' $(ECO)/final.gds $(MASK_DIFF)/metal4_added.gds 50)
+	$(if $(strip $(ECO_MASKS)),$(MASK_ADD_BOX) $(ECO)/final.gds $(MASK_DIFF)/metal4_added.gds 50 200)
 	$(if $(strip $(ECO_MASKS)),! $(MASK_PYTHON) scripts/mask_diff.py $(TOP)/final.gds $(MASK_DIFF)/metal4_added.gds $(LAYER_PROPERTIES) $(MASK_DIFF)/bad_metal4.tsv $(ECO_MASKS))
 	$(if $(strip $(ECO_MASKS)),grep -q '^fault.*Metal4' $(MASK_DIFF)/bad_metal4.tsv)
 
@@ -287,7 +315,8 @@ awk -F'\t' 'NR == FNR { instance = $$1; pin = $$2; next } !($$1 == instance && $
 ! $(call layout,$(1),eco/spare_eco.tcl,$(2)/stage.log,OUT=$(2) START=$(5) MAP=$(2)/bad.map ENDPOINTS=$(4) CHAN_VIEWS=$(ECO_TOP_VIEWS))
 grep -qF "ECO cannot be applied: endpoint $$(tr '\t' / < $(2)/endpoint.txt)" $(2)/stage.log
 endef
-eco-map-bad: $(ECO_CONES)/endpoints.txt $(TOP)/9_final.odb
+# The top's stage reads the views of the partition that the ECO top holds.
+eco-map-bad: $(ECO_CONES)/endpoints.txt $(TOP)/9_final.odb $(ECO_TOP_VIEWS)/imc_chan.lef
 	$(call eco_need,ECO_MAP,$(ECO_MAP))
 	$(call eco_map_bad,imc_top,$(ECO_MAP_BAD)/imc_top,$(ECO_MAP),$(ECO_CONES)/endpoints.txt,$(TOP)/9_final.odb)
 eco-map-bad-chan: $(ECO_CHAN_CONES)/endpoints.txt $(CHAN)/9_final.odb
