@@ -396,6 +396,20 @@ Known limits of release 6.0
   coefficient byte whose flops sat on a gated clock leaf skewed by 0.42 ns
   (run 52). The placer gives no weight to gated clock nets, so such leaves
   still spread, and the repair's buffers close the hold.
+- The ECO include's test change (``make ECO_TEST=1``) was made on release
+  5.0's routing, and on release 6.0's partition its register's D net runs
+  on Metal4, so three of its failing cases stopped before their own checks.
+  After the release commit it was moved to ``u_nlms.power[30]`` and
+  ``u_axil_regs.read_hold[8]`` (``make eco-test-maps`` picks them from the
+  routed databases), and every failing case of ``eco/`` now fails on its own
+  check on run 53's layouts (the specification's ECO section). Its patch is
+  still written by hand.
+- Some older rules of the floorplan check (keep-outs, pin sides, partition
+  order and orientation, utilization bands, scan chains, routing layers)
+  have no failing case of their own; only the outline rules of release 6.0
+  and the spare and tie rules do.
+- The top's layout was not checked with the strict antenna deck of the
+  kit's notes.
 - The limits of release 5.0 on the held sample writes of ``u_mem_ana``, on
   the protocol assertions without a proof with free inputs, on the top's
   DRC without the kit's extra rules or the density check, and on the block
