@@ -69,7 +69,7 @@ Every figure below names the run that made it, and the run records in
      - a saturated error skips its slot's tap update, metal-only ECO of both
        levels on Metal1 to Metal3
    * - 6.0
-     - the commit that adds this row
+     - 1f5d0b1
      - run 53
      - run 53
      - run 54
@@ -94,7 +94,7 @@ The outline is the derivative's own. The requirements ask for a die about
 b08cbdc) stays the product at that outline and is rebuilt from its own
 commit.
 
-Release 6.0 is the commit that adds this section. Its layouts are those of run 53
+Release 6.0 is commit 1f5d0b1. Its layouts are those of run 53
 (``runs/53-release.rst``): the partition built at 157a0c1 and the top at
 d46ca1d with ``make THREADS=8 final-chan views-chan final-top``. Both levels
 were signed off with ``signoff run --record`` and then with ``--release``,
@@ -102,8 +102,9 @@ and ``make project-checks``, ``make power-breakdown``, ``make leakage`` and
 ``make handoff`` ran on the same layouts. Run 51 (``runs/51-function.rst``)
 holds the function checks of the release 6.0 RTL and run 52
 (``runs/52-portrait-floorplan.rst``) the floorplan's attempts at both
-levels. Run 54 is a clean ``make signoff`` of the release commit in a fresh
-clone.
+levels. Run 54 (``runs/54-clean-signoff.rst``), a clean ``make signoff`` of
+the release commit in a fresh clone, rebuilt both levels byte for byte and
+passed sign-off and every project check in 51 minutes.
 
 Sign-off and checks
 ~~~~~~~~~~~~~~~~~~~

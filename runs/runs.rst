@@ -1060,6 +1060,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,257,425
      - 6,560
+   * - 54
+     - 1f5d0b1
+     - imc_chan
+     - clean make signoff: sign-off PASS (35.91 mW)
+     - +0.531
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 1,365,755
+     - 36,759
+   * - 54
+     - 1f5d0b1
+     - imc_top
+     - clean make signoff: sign-off PASS (149.78 mW), project checks PASS
+     - +0.379
+     - 0.000
+     - +0.119
+     - 0
+     - 0
+     - 6,257,425
+     - 6,560
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

@@ -23,8 +23,9 @@ requirements fix a die about 1.4:1 wide, and release 5.1 (b08cbdc) stays
 the product at that outline; the departure stands as the row `outline` in
 `signoff/pending`. Every other target of release 5.1 stands. The figures
 are those of sign-off and the project's checks on the layouts of run 53
-(partition at 157a0c1, top at d46ca1d); `doc/releases.rst` has the full
-tables beside release 5.1.
+(partition at 157a0c1, top at d46ca1d); run 54, a clean `make signoff` of
+the release commit 1f5d0b1, rebuilt them byte for byte in 51 minutes.
+`doc/releases.rst` has the full tables beside release 5.1.
 
 | target | specification | `imc_chan` | `imc_top` |
 |---|---|---|---|
@@ -96,7 +97,7 @@ names each tool with its version and the steps it runs. A level is signed off on
 | 4.0 | fc3ff16 | run 39 | run 40 | released |
 | 5.0 | e8ad8fd | run 46 | run 47 | released |
 | 5.1 | b08cbdc | run 49 | run 50 | released |
-| 6.0 | the commit that adds this row | run 53 | run 54 | released |
+| 6.0 | 1f5d0b1 | run 53 | run 54 | released |
 
 ## Documents
 
