@@ -75,7 +75,7 @@ module axil_regs (
   localparam [9:0] ADDR_RELOCK_CNT = 10'h00A;
   localparam [9:0] ADDR_CH_MASK    = 10'h00B;
 
-  localparam [31:0] ID_VALUE = 32'h494D_4303;
+  localparam [31:0] ID_VALUE = 32'h494D_4304;
 
   localparam [1:0] RESP_OKAY   = 2'b00;
   localparam [1:0] RESP_SLVERR = 2'b10;

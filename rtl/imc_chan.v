@@ -1,6 +1,6 @@
 // One receive channel of the canceller: analysis, FFT, canceller, synthesis and output delay.
 module imc_chan #(
-  parameter NLMS_LANES = 1
+  parameter NLMS_LANES = 2
 ) (
   input         clk,
   input         rst_n,

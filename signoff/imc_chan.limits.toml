@@ -5,9 +5,12 @@
 # Release 4.0 keeps that grade within release 2.1's power at 136 MHz.
 # Release 5.0 is release 4.0 with three of the four SRAMs single-port, about 5% smaller.
 # Release 5.1 is release 5.0 with ECO 3, a metal-only change at both levels, under these limits.
+# Release 6.0 is the portrait derivative of release 5.1, under these limits.
+# Release 7.0 is the two-lane derivative (NLMS_LANES = 2) on the requirements' outline.
+# Its die goal joins these limits once the first synthesis at two lanes sets the outline.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 40000                   # twice the estimate of 20,000
+cells = 40000                   # twice the estimate of 20,000; size allows 1.5 times this
 
 [limits]
 ir_drop_pct = 2.0               # the partition's share of the 3% per rail; the top's grid takes 1.0%
@@ -30,10 +33,6 @@ name = "clk"
 modes = ["shift", "shift_aged"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
-
-[[goal]]
-figure = "die_area_um2"                 # about 5% below release 4.0's 2,844.00 x 514.08 um
-max = 1.39e6
 
 [[goal]]
 figure = "power_mw"                     # sustained workload at 150 MHz, typical corner; 39.08 mW at 136 MHz in release 2.1

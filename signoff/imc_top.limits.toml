@@ -4,6 +4,9 @@
 # Release 4.0 keeps that grade within release 2.1's power at 136 MHz.
 # Release 5.0 is release 4.0 with three of the four SRAMs single-port, about 5% smaller.
 # Release 5.1 is release 5.0 with ECO 3, a metal-only change at both levels, under these limits.
+# Release 6.0 is the portrait derivative of release 5.1, under these limits.
+# Release 7.0 is the two-lane derivative (NLMS_LANES = 2) on the requirements' outline.
+# Its die goal joins these limits once the first synthesis at two lanes sets the outline.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 24000                   # top logic alone; twice the estimate of 12,000
@@ -76,10 +79,6 @@ max = 1024
 [[goal]]
 figure = "bench_sample_interval_cycles" # FIGURE sample_interval_cycles, longest gap between output samples
 max = 12
-
-[[goal]]
-figure = "die_area_um2"                 # about 5% below release 4.0's 3,078.24 x 2,199.96 um
-max = 6.45e6
 
 [[goal]]
 figure = "power_mw"                     # whole block with its four partitions, sustained workload at 150 MHz, typical corner; 165.88 mW at 136 MHz in release 2.1

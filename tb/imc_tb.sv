@@ -653,7 +653,7 @@ module imc_tb;
 
   localparam int STATUS_ADAPT = 2;
 
-  localparam logic [31:0] ID_VALUE = 32'h494D_4303;
+  localparam logic [31:0] ID_VALUE = 32'h494D_4304;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0403;
   localparam logic [31:0] DELTA_RESET = 32'd4096;
   localparam logic [31:0] THR_ON_RESET = 32'd65536;

@@ -21,7 +21,7 @@ module axil_regs_tb;
   localparam logic [11:0] CH_MASK = 12'h02C;
   localparam logic [11:0] COEF = 12'h100;
 
-  localparam logic [31:0] ID_VALUE = 32'h494D_4303;
+  localparam logic [31:0] ID_VALUE = 32'h494D_4304;
 
   // Reset values of the arithmetic settings
   localparam logic [31:0] CTRL_RESET = 32'h0000_0403;
