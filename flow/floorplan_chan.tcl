@@ -70,9 +70,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # The analysis history sits in the north-west corner, where the samples enter,
 # and the synthesis history in the north-east corner, where the output leaves.
 # Both face their pins south. The reference and tap memories are read only by
-# the canceller, which the placer puts in the east half of the band, so they
-# stand side by side in the south-east corner, mirrored so that their pins
-# face north.
+# the canceller, so they stand side by side on the south edge, mirrored so
+# that their pins face north, centred under the canceller's cells as the
+# first placement put them.
 proc macro_size {name} {
     set master [[[ord::get_db_block] findInst [find_macro $name]] getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -82,11 +82,12 @@ lassign [macro_size u_mem_ana] width height
 place_macro -macro_name [find_macro u_mem_ana] -location [list $x0 [expr {$y1 - $height}]] -orientation R0 -exact
 lassign [macro_size u_mem_syn] width height
 place_macro -macro_name [find_macro u_mem_syn] -location [list [expr {$x1 - $width}] [expr {$y1 - $height}]] -orientation R0 -exact
-lassign [macro_size u_mem_tap] width height
-place_macro -macro_name [find_macro u_mem_tap] -location [list [expr {$x1 - $width}] $y0] -orientation MX -exact
-lassign [macro_size u_mem_ref] width height
-place_macro -macro_name [find_macro u_mem_ref] -location [list [expr {$x1 - [lindex [macro_size u_mem_tap] 0] - $width}] $y0] \
-    -orientation MX -exact
+set ref_width [lindex [macro_size u_mem_ref] 0]
+set tap_width [lindex [macro_size u_mem_tap] 0]
+set pair_x0 [expr {$x0 + $core_width * $sram_pair_centre - ($ref_width + $tap_width) / 2}]
+set pair_x0 [expr {$site_width * round(min($pair_x0, $x1 - $ref_width - $tap_width) / $site_width)}]
+place_macro -macro_name [find_macro u_mem_ref] -location [list $pair_x0 $y0] -orientation MX -exact
+place_macro -macro_name [find_macro u_mem_tap] -location [list [expr {$pair_x0 + $ref_width}] $y0] -orientation MX -exact
 require_legal_macros
 
 # KEEP-OUTS
@@ -102,11 +103,9 @@ foreach name {u_mem_ana u_mem_syn u_mem_ref u_mem_tap} {
 
 # PINS
 # The sample enters on the west edge below the analysis history; everything
-# else faces the top logic on the east edge, between the synthesis history
-# and the tap memory.
+# else faces the top logic on the east edge, below the synthesis history.
 set west_top [expr {$y1 - [lindex [macro_size u_mem_ana] 1] - $macro_halo}]
 set east_top [expr {$y1 - [lindex [macro_size u_mem_syn] 1] - $macro_halo}]
-set east_bottom [expr {$y0 + [lindex [macro_size u_mem_tap] 1] + $macro_halo}]
 set east_ports {}
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -122,7 +121,7 @@ foreach bterm [$block getBTerms] {
 set middle [expr {($y0 + $y1) / 2}]
 set_io_pin_constraint -pin_names [get_ports rx_valid] -region left:[expr {$middle - 20}]-[expr {$middle + 20}]
 set_io_pin_constraint -pin_names [get_ports [lsearch -all -inline -not $west_ports rx_valid]] -region left:$y0-$west_top
-set_io_pin_constraint -pin_names $east_ports -region right:$east_bottom-$east_top
+set_io_pin_constraint -pin_names $east_ports -region right:$y0-$east_top
 place_pins -hor_layers $pin_layer -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # The clock pin sits on Metal5 at mid-height, where the trunk starts its run

@@ -3,12 +3,13 @@ set rc_corners {slow 1.12 fast 0.88}    ;# wire capacitance of sign-off's max an
 
 # FLOORPLAN
 set target_utilization 0.53
-set core_aspect 2.6                     ;# width over height, from the die plan of the portrait outline
+set core_aspect 5.65                    ;# width over height, from the die plan of the landscape outline at two lanes
 set strap_step 37.8                     ;# half the top's TopMetal2 strap pitch
-set channel_rows 7                      ;# of the top, between partitions
+set channel_rows 11                     ;# of the top, between partitions
 set core_margin_sites 4                  ;# pin access on the west and east edges
 set core_margin_rows 1
 set macro_halo 10.0
+set sram_pair_centre 0.66                ;# of the core width, the canceller's centroid in the first placement
 set west_ports {rx_i* rx_q* rx_valid}
 set pin_layer Metal3
 set clock_pin_layer Metal5
@@ -52,7 +53,7 @@ set spare_trunk_clearance 10.0          ;# um from the trunk's path
 set clock_layers Metal4-Metal5          ;# trunk nets, every level above the leaves
 set trunk_cell sg13g2_buf_16
 set trunk_padding 2                     ;# sites kept free beside each trunk cell
-set trunk_repeaters 1                   ;# between the pin and the middle of the band
+set trunk_repeaters 2                   ;# between the pin and the middle of the band
 set cluster_size 8                      ;# the library's fanout limit
 set leaf_slew 0.20                      ;# ns at the registers, slow corner with max RC
 set max_skew 0.15

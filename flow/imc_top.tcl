@@ -9,8 +9,8 @@ set rc_corners {slow 1.12 fast 0.88}    ;# wire capacitance of sign-off's max an
 # FLOORPLAN
 set target_utilization 0.56
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}   ;# north to south
-set channel 26.46                       ;# seven rows, so that partitions repeat at 14 half strap pitches
-set column_gap 60.0                     ;# between the partitions and the top column, the channel limit
+set channel 41.58                       ;# eleven rows, so that partitions repeat at 16 half strap pitches
+set column_gap 40.0                    ;# between the partitions and the top column
 set repeater_strip 20.16
 set macro_clearance 1.0
 set core_margin_sites 21
