@@ -159,7 +159,7 @@ $(eval $(call stamp,$(TOP)/3_grid.sha,$(TOP)/2_floorplan.odb $(FLOW_COMMON) flow
 $(TOP)/3_grid.odb: $(TOP)/3_grid.sha
 	$(call layout,imc_top,flow/grid_top.tcl,$(TOP)/3_grid.log)
 
-$(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_global.tcl flow/spare_cells.tcl flow/scan_stitch.tcl constraints/imc_top.sdc))
+$(eval $(call stamp,$(TOP)/4_gplace.sha,$(TOP)/3_grid.odb $(VIEW_FILES) $(FLOW_COMMON) flow/imc_top.tcl flow/place_global.tcl flow/gated_groups.tcl flow/spare_cells.tcl flow/scan_stitch.tcl constraints/imc_top.sdc))
 $(TOP)/4_gplace.odb: $(TOP)/4_gplace.sha
 	$(call layout,imc_top,flow/place_global.tcl,$(TOP)/4_gplace.log)
 

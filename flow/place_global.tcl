@@ -35,6 +35,14 @@ global_placement -timing_driven -routability_driven -density $place_density {*}$
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# GATED GROUPS
+# The placer does not pull on clock nets, so the registers behind one clock
+# gate spread with their data loads, and the gate lands among them by chance.
+# Where the level names gated units, each gate and its registers get a fence
+# of their own for the second placement, centred on where the first one put
+# the registers. Fences that would overlap are joined into one.
+if {[info exists gated_units]} { source flow/gated_groups.tcl }
+
 # SECOND PLACEMENT
 global_placement -incremental -routability_driven -density $place_density
 
