@@ -11,11 +11,12 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 
-proc rule {ok text} {
+# Every line names its rule first, which the failing cases look for.
+proc rule {name ok text} {
     if {$ok} {
-        puts "pass: $text"
+        puts "pass: $name: $text"
     } else {
-        puts "FAIL: $text"
+        puts "FAIL: $name: $text"
         incr ::failures
     }
 }
@@ -62,7 +63,7 @@ set rows_in 0
 foreach row [$block getRows] {
     if {[in_keepout {*}[microns [$row getBBox]]]} { incr rows_in }
 }
-rule [expr {$rows_in == 0}] "no row within $keepout um of a macro ($rows_in found)"
+rule keep-outs [expr {$rows_in == 0}] "no row within $keepout um of a macro ($rows_in found)"
 set intruders 0
 foreach inst $cells {
     lassign [microns [$inst getBBox]] cx0 cy0 cx1 cy1
@@ -70,7 +71,7 @@ foreach inst $cells {
     set y [expr {($cy0 + $cy1) / 2}]
     if {[in_keepout $x $y $x $y]} { incr intruders }
 }
-rule [expr {$intruders == 0}] "no cell centre within $keepout um of a macro ($intruders found)"
+rule keep-outs [expr {$intruders == 0}] "no cell centre within $keepout um of a macro ($intruders found)"
 
 # PIN SIDES
 proc pin_side {bterm} {
@@ -103,7 +104,28 @@ foreach bterm [$block getBTerms] {
     set side [pin_side $bterm]
     if {$side ne [wanted_side [$bterm getName]]} { lappend misplaced "[$bterm getName]:$side" }
 }
-rule [expr {[llength $misplaced] == 0}] "every pin on its edge ([llength $misplaced] off: [lrange $misplaced 0 5])"
+rule "pin edges" [expr {[llength $misplaced] == 0}] "every pin on its edge ([llength $misplaced] off: [lrange $misplaced 0 5])"
+
+# CLOCK PINS
+# Each clock enters on the trunk's layer near mid-height of the east edge,
+# where the trunk starts.
+set clock_ports [dict get {imc_chan {clk} imc_top {clk bus_clk}} $level]
+set clock_pin_reach 20.0
+set middle [expr {([lindex $die 1] + [lindex $die 3]) / 2}]
+foreach name $clock_ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        rule "clock pins" 0 "$name has no pin"
+        continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    set offset [expr {([$box yMin] + [$box yMax]) / 2 / $dbu - $middle}]
+    set side [pin_side $bterm]
+    rule "clock pins" [expr {$layer eq $clock_pin_layer && $side eq "east" && abs($offset) <= $clock_pin_reach}] \
+        [format "%s on %s at the %s edge, %+.2f um from mid-height (%s, east, within %.0f um)" \
+        $name $layer $side $offset $clock_pin_layer $clock_pin_reach]
+}
 
 # MACROS
 proc macro_box {name} {
@@ -112,26 +134,28 @@ proc macro_box {name} {
 }
 
 if {$level eq "imc_chan"} {
+    lassign $core core_x0 core_y0 core_x1 core_y1
     lassign [macro_box [find_macro u_mem_ana]] orient x0 y0 x1 y1
-    rule [expr {$orient eq "R0" && abs($x0 - [lindex $core 0]) < 0.01 && abs($y1 - [lindex $core 3]) < 0.01}] "u_mem_ana R0 at the north-west corner ($orient)"
+    rule "sram places" [expr {$orient eq "R0" && abs($x0 - $core_x0) < 0.01 && abs($y1 - $core_y1) < 0.01}] \
+        "u_mem_ana R0 in the north-west corner of the core ($orient)"
     lassign [macro_box [find_macro u_mem_syn]] orient x0 y0 x1 y1
-    rule [expr {$orient eq "R0" && abs($x1 - [lindex $core 2]) < 0.01 && abs($y1 - [lindex $core 3]) < 0.01}] "u_mem_syn R0 at the north-east corner ($orient)"
-    lassign [macro_box [find_macro u_mem_ref]] orient rx0 ry0 rx1 ry1
-    lassign [macro_box [find_macro u_mem_tap]] orient_tap tx0 ty0 tx1 ty1
-    rule [expr {$orient eq "MX" && $orient_tap eq "MX" && abs($ry0 - [lindex $core 1]) < 0.01 && abs($ty0 - [lindex $core 1]) < 0.01}] \
-        "u_mem_ref and u_mem_tap MX on the south edge ($orient, $orient_tap)"
+    rule "sram places" [expr {$orient eq "R0" && abs($x1 - $core_x1) < 0.01 && abs($y1 - $core_y1) < 0.01}] \
+        "u_mem_syn R0 in the north-east corner of the core ($orient)"
 
-    # The pair stands under the canceller, which reads both: in the south-east
-    # corner, or the south-west one if the canceller is placed west, with
-    # u_mem_tap outermost.
-    set corner none
-    if {abs($tx1 - [lindex $core 2]) < 0.01 && abs($rx1 - $tx0) < 0.01} { set corner south-east }
-    if {abs($tx0 - [lindex $core 0]) < 0.01 && abs($tx1 - $rx0) < 0.01} { set corner south-west }
-    rule [expr {$corner ne "none"}] "u_mem_ref and u_mem_tap side by side in a south corner, u_mem_tap outermost ($corner)"
+    # The pair stands under the canceller, which reads both. Where along the
+    # south edge follows the placed density, so only the pair's form is held.
+    lassign [macro_box [find_macro u_mem_ref]] orient_ref rx0 ry0 rx1 ry1
+    lassign [macro_box [find_macro u_mem_tap]] orient_tap tx0 ty0 tx1 ty1
+    rule "sram places" [expr {$orient_ref eq "MX" && $orient_tap eq "MX" && abs($ry0 - $core_y0) < 0.01 && abs($ty0 - $core_y0) < 0.01}] \
+        [format "u_mem_ref and u_mem_tap MX on the south edge of the core (%s at y = %.2f, %s at y = %.2f um)" \
+        $orient_ref $ry0 $orient_tap $ty0]
+    set abutting [expr {abs($rx1 - $tx0) < 0.01 || abs($tx1 - $rx0) < 0.01}]
+    rule "sram places" [expr {$abutting && abs($ry0 - $ty0) < 0.01}] \
+        [format "u_mem_ref and u_mem_tap side by side (x = %.2f to %.2f and %.2f to %.2f um)" $rx0 $rx1 $tx0 $tx1]
 
     # Every signal pin of an SRAM lies on the long edge that faces the logic
     # band, the south edge of a north macro and the north edge of a south one.
-    set centre [expr {([lindex $core 1] + [lindex $core 3]) / 2}]
+    set centre [expr {($core_y0 + $core_y1) / 2}]
     foreach macro $macros {
         lassign [microns [$macro getBBox]] mx0 my0 mx1 my1
         set facing [expr {$my0 > $centre ? $my0 : $my1}]
@@ -141,7 +165,7 @@ if {$level eq "imc_chan"} {
             lassign [microns [$iterm getBBox]] px0 py0 px1 py1
             if {$py0 > $facing + 1.0 || $py1 < $facing - 1.0} { incr away }
         }
-        rule [expr {$away == 0}] "[$macro getName] pins on the edge facing the logic ($away away)"
+        rule "sram places" [expr {$away == 0}] "[$macro getName] pins on the edge facing the logic ($away away)"
     }
 
     # The kit wants A_DLY and B_DLY high and the BIST off, each pin on a tie
@@ -161,15 +185,15 @@ if {$level eq "imc_chan"} {
             }
         }
     }
-    rule [expr {[llength $wrong] == 0}] "SRAM delay pins tied high and BIST enables tied low ([llength $wrong] not: [lrange $wrong 0 5])"
+    rule "sram ties" [expr {[llength $wrong] == 0}] "delay pins tied high and BIST enables tied low ([llength $wrong] not: [lrange $wrong 0 5])"
 } else {
     # The partitions are the macros of the top, taken north to south.
     set boxes [lsort -real -decreasing -index 2 [lmap macro $macros { list [$macro getName] {*}[microns [$macro getBBox]] }]]
     set found [lmap box $boxes { lindex $box 0 }]
-    rule [expr {$found eq $partitions}] "partitions north to south: $found"
+    rule "partition order" [expr {$found eq $partitions}] "north to south: $found"
     foreach name $found {
         set orient [[$block findInst $name] getOrient]
-        rule [expr {$orient eq "R0"}] "$name in R0 ($orient)"
+        rule "partition orientation" [expr {$orient eq "R0"}] "$name in R0 ($orient)"
     }
 }
 
@@ -194,14 +218,14 @@ if {$level eq "imc_chan"} {
     set height [expr {[lindex $die 3] - [lindex $die 1]}]
     set repeat [expr {$height + $channel}]
     lassign [half_pitches $repeat $strap_pitch] whole count
-    rule $whole [format "partition repeat %.2f um (die %.2f + channel %.2f) is %.3f half pitches of the top's %.1f um straps" \
+    rule "partition repeat" $whole [format "%.2f um (die %.2f + channel %.2f) is %.3f half pitches of the top's %.1f um straps" \
         $repeat $height $channel $count $strap_pitch]
 } else {
     set width [expr {[lindex $die 2] - [lindex $die 0]}]
     set height [expr {[lindex $die 3] - [lindex $die 1]}]
-    set aspect [expr {$height / $width}]
-    rule [expr {$aspect >= 1.35 && $aspect <= 1.45}] \
-        [format "die height over width %.3f (%.2f x %.2f um, 1.35 to 1.45)" $aspect $width $height]
+    set aspect [expr {$width / $height}]
+    rule aspect [expr {$aspect >= 1.35 && $aspect <= 1.45}] \
+        [format "die width over height %.3f (%.2f x %.2f um, 1.35 to 1.45)" $aspect $width $height]
 
     # The pitch is measured between the VDD straps on TopMetal2 once the grid
     # is drawn, as the most common spacing, since the channels carry extra
@@ -240,10 +264,10 @@ if {$level eq "imc_chan"} {
         lappend repeats [format "%.2f um (%.3f)" $repeat $count]
         lappend channels [expr {[lindex $upper 2] - [lindex $lower 4]}]
     }
-    rule [expr {[llength $repeats] && $on_grid}] \
+    rule repeat [expr {[llength $repeats] && $on_grid}] \
         [format "partitions repeat at whole half pitches of %.2f um (%s): %s" $strap_pitch $pitch_source [join $repeats {, }]]
-    rule [expr {[llength $channels] && [tcl::mathfunc::min {*}$channels] > 0 && [tcl::mathfunc::max {*}$channels] <= $channel_limit}] \
-        "channels between partitions at most $channel_limit um ([join [lmap channel $channels { format %.2f $channel }] {, }])"
+    rule channels [expr {[llength $channels] && [tcl::mathfunc::min {*}$channels] > 0 && [tcl::mathfunc::max {*}$channels] <= $channel_limit}] \
+        "between partitions at most $channel_limit um ([join [lmap channel $channels { format %.2f $channel }] {, }])"
 
     # The top column starts where the rows east of the partitions first leave
     # every placement blockage.
@@ -266,10 +290,10 @@ if {$level eq "imc_chan"} {
         if {$x < $rx1 && ($column_west eq "" || $x < $column_west)} { set column_west $x }
     }
     if {$column_west eq ""} {
-        rule 0 "gap between the partitions and the top column: no free row east of the partitions"
+        rule gap 0 "no free row east of the partitions"
     } else {
-        rule [expr {$column_west - $partition_east <= $channel_limit}] \
-            [format "gap between the partitions and the top column %.2f um, at most %.1f (column %.2f um wide)" \
+        rule gap [expr {$column_west - $partition_east <= $channel_limit}] \
+            [format "between the partitions and the top column %.2f um, at most %.1f (column %.2f um wide)" \
             [expr {$column_west - $partition_east}] $channel_limit [expr {[lindex $core 2] - $column_west}]]
     }
 }
@@ -325,8 +349,8 @@ foreach inst $cells {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
 set utilization [expr {$cell_area / $row_area}]
-rule [expr {$utilization >= $target_utilization - 0.03 && $utilization <= $target_utilization + 0.07}] \
-    [format "utilization %.3f against %.2f (-0.03 to +0.07 for repair buffers)" $utilization $target_utilization]
+rule utilization [expr {$utilization >= $target_utilization - 0.03 && $utilization <= $target_utilization + 0.07}] \
+    [format "%.3f against %.2f (-0.03 to +0.07 for repair buffers)" $utilization $target_utilization]
 
 foreach region [$block getRegions] {
     set members 0
@@ -406,14 +430,14 @@ foreach index $chain_ports {
         incr length
         set net [[$inst findITerm Q] getNet]
     }
-    rule [expr {$end eq "scan_out\[$index\]" && $length > 0}] "chain $index: $length flops, ends at '$end'"
+    rule "scan chains" [expr {$end eq "scan_out\[$index\]" && $length > 0}] "chain $index: $length flops, ends at '$end'"
     lappend lengths $length
 }
 set orphans [llength [lsearch -all [dict values $flops] 0]]
-rule [expr {$orphans == 0}] "every scan flop on a chain ($orphans left out)"
+rule "scan chains" [expr {$orphans == 0}] "every scan flop on a chain ($orphans left out)"
 if {$level eq "imc_chan"} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-    rule [expr {$spread <= 1}] "chains balanced within one flop ($lengths)"
+    rule "scan chains" [expr {$spread <= 1}] "chains balanced within one flop ($lengths)"
 }
 set unenabled 0
 set enabled {}
@@ -423,7 +447,7 @@ foreach load [through_buffers [[$block findBTerm scan_en] getNet]] {
 foreach name [dict keys $flops] {
     if {![dict exists $enabled $name]} { incr unenabled }
 }
-rule [expr {$unenabled == 0}] "every scan flop enabled by scan_en ($unenabled not)"
+rule "scan chains" [expr {$unenabled == 0}] "every scan flop enabled by scan_en ($unenabled not)"
 
 # SPARE CELLS
 # Spare cells bear the prefix spare_, and their tie cells are counted apart.
@@ -474,12 +498,12 @@ foreach {cell count} $spare_mix {
     if {$found != $groups * $count} { lappend short $cell }
 }
 set share [expr {double($spares) / max($others, 1)}]
-puts "spare cells: [join $counts {, }]; $spare_ties tie cells"
-rule [expr {$groups > 0 && [llength $short] == 0 && [dict size $kinds] == [llength $spare_mix] / 2}] \
+puts "spares by kind: [join $counts {, }]; $spare_ties tie cells"
+rule "spare cells" [expr {$groups > 0 && [llength $short] == 0 && [dict size $kinds] == [llength $spare_mix] / 2}] \
     "$groups whole spare groups ([llength $short] kinds off the mix: $short)"
-rule [expr {$share >= $least_spare_share}] \
-    [format "spare cells %d, %.2f%% of %d cells (at least %.1f%%)" $spares [expr {100 * $share}] $others [expr {100 * $least_spare_share}]]
-rule [expr {[llength $untied] == 0}] "every spare input tied ([llength $untied] not: [lrange $untied 0 5])"
+rule "spare cells" [expr {$share >= $least_spare_share}] \
+    [format "%d spares, %.2f%% of %d cells (at least %.1f%%)" $spares [expr {100 * $share}] $others [expr {100 * $least_spare_share}]]
+rule "spare cells" [expr {[llength $untied] == 0}] "every spare input tied ([llength $untied] not: [lrange $untied 0 5])"
 
 # ROUTING LAYERS
 set limits [dict create imc_chan {TopMetal1 TopMetal1} imc_top {TopMetal1 TopMetal2}]
@@ -488,7 +512,7 @@ set tech [$block getTech]
 set top_signal_level [[$tech findLayer $top_signal] getRoutingLevel]
 set top_supply_level [[$tech findLayer $top_supply] getRoutingLevel]
 lassign [split $signal_layers -] low high
-rule [expr {[[$tech findLayer $high] getRoutingLevel] <= $top_signal_level}] "signal layers $signal_layers end at or below $top_signal"
+rule "routing layers" [expr {[[$tech findLayer $high] getRoutingLevel] <= $top_signal_level}] "signal layers $signal_layers end at or below $top_signal"
 set high_supply 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
@@ -499,13 +523,13 @@ foreach net [$block getNets] {
         }
     }
 }
-rule [expr {$high_supply == $top_supply_level}] "supply grid tops out on $top_supply (level $high_supply)"
+rule "routing layers" [expr {$high_supply == $top_supply_level}] "supply grid tops out on $top_supply (level $high_supply)"
 set pin_levels {}
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] { lappend pin_levels [[$box getTechLayer] getRoutingLevel] }
     }
 }
-rule [expr {[tcl::mathfunc::max {*}$pin_levels] <= $top_supply_level}] "no pin above $top_supply"
+rule "routing layers" [expr {[tcl::mathfunc::max {*}$pin_levels] <= $top_supply_level}] "no pin above $top_supply"
 
 finish
