@@ -42,8 +42,8 @@ include eco/eco.mk
         views-chan report-chan report-chan-final \
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
-        register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-check-bad floorplan-check-ties-bad \
-        floorplan-plan floorplan-outline-bad floorplan-aspect-bad floorplan-repeat-bad floorplan-channel-bad floorplan-gap-bad floorplan-repeat-chan-bad floorplan-sram-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
+        register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-plan floorplan-bad \
+        early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         power-activity power-activity-bad trace-release trace-release-bad \
         unit-bad memory-turns-bad memory-stale-bad power-breakdown power-breakdown-bad power-breakdown-cut power-breakdown-changed \
         power-place power-place-top leakage leakage-bad leakage-missing leakage-cut \
@@ -257,25 +257,12 @@ register-names-clash: $(CHAN)/synth.v scripts/register_names.py
 
 floorplan-check: $(CHAN)/5_place.odb
 	$(call layout,imc_chan,scripts/floorplan_check.tcl,$(CHAN)/floorplan_check.log,STAGE=5_place)
-	@grep '^spare\|^FAIL\|spare\|^pass: partition repeat' $(CHAN)/floorplan_check.log; tail -1 $(CHAN)/floorplan_check.log
+	@grep '^FAIL\|^spares\|^pass: clock pins\|^pass: sram places: u_mem_ref\|^pass: partition repeat\|^pass: utilization' $(CHAN)/floorplan_check.log; tail -1 $(CHAN)/floorplan_check.log
 
 # The top needs the routed partition, so it is not part of make ci.
 floorplan-check-top: $(TOP)/5_place.odb
 	$(call layout,imc_top,scripts/floorplan_check.tcl,$(TOP)/floorplan_check.log,STAGE=5_place)
-	@grep '^spare\|^FAIL\|spare\|^region\|^pass: die\|^pass: partitions repeat\|^pass: channels\|^pass: gap' $(TOP)/floorplan_check.log; tail -1 $(TOP)/floorplan_check.log
-
-# Failing case: one input of the first spare NAND gate loses its tie net.
-floorplan-check-bad: $(CHAN)/5_place.odb
-	@mkdir -p build/checks/floorplan
-	sed '0,/ ( spare_0_nand2_1_0 A )/s///' $(CHAN)/5_place.def > build/checks/floorplan/imc_chan_untied.def
-	$(call layout,imc_chan,scripts/floorplan_check.tcl,build/checks/floorplan/imc_chan_untied.log,LAYOUT=build/checks/floorplan/imc_chan_untied.def)
-
-# Failing case: the delay pin of u_mem_ana's SRAM loses its tie-high.
-floorplan-check-ties-bad: $(CHAN)/5_place.odb
-	@mkdir -p build/checks/floorplan
-	sed 's/ ( u_mem_ana\.u_sram A_DLY )//' $(CHAN)/5_place.def > build/checks/floorplan/imc_chan_untied_delay.def
-	! cmp -s $(CHAN)/5_place.def build/checks/floorplan/imc_chan_untied_delay.def
-	$(call layout,imc_chan,scripts/floorplan_check.tcl,build/checks/floorplan/imc_chan_untied_delay.log,LAYOUT=build/checks/floorplan/imc_chan_untied_delay.def)
+	@grep '^FAIL\|^spares\|^region\|^pass: clock pins\|^pass: aspect\|^pass: repeat\|^pass: channels\|^pass: gap\|^pass: utilization' $(TOP)/floorplan_check.log; tail -1 $(TOP)/floorplan_check.log
 
 # PLANNED TOP
 # The top's outline is a top figure, but the top is placed only on the routed
@@ -296,67 +283,137 @@ $(PLAN)/2_floorplan.def: $(PLAN_INPUTS)
 
 floorplan-plan: $(PLAN)/2_floorplan.def
 	$(call layout,imc_top,scripts/floorplan_check.tcl,$(PLAN)/floorplan_check.log,OUT=$(PLAN) CHAN_VIEWS=$(PLAN_VIEWS) STAGE=2_floorplan RULES=floorplan)
-	@grep '^FAIL\|^pass: die\|^pass: partitions repeat\|^pass: channels\|^pass: gap' $(PLAN)/floorplan_check.log; tail -1 $(PLAN)/floorplan_check.log
+	@grep '^FAIL\|^pass: clock pins\|^pass: partition order\|^pass: aspect\|^pass: repeat\|^pass: channels\|^pass: gap' $(PLAN)/floorplan_check.log; tail -1 $(PLAN)/floorplan_check.log
 
-# OUTLINE FAILING CASES
-# One broken copy for each outline rule and for the SRAM pair's corner.
-# floorplan-outline-bad passes only if every case fails, and on its own rule.
-OUTLINE_BAD := aspect repeat channel gap repeat-chan sram
-outline_rule.aspect := die height over width
-outline_rule.repeat := partitions repeat at whole half pitches
-outline_rule.channel := channels between partitions
-outline_rule.gap := gap between the partitions and the top column
-outline_rule.repeat-chan := partition repeat
-outline_rule.sram := u_mem_ref and u_mem_tap side by side in a south corner
+# FLOORPLAN FAILING CASES
+# One broken copy of a layout for each rule of the floorplan check, written
+# by scripts/def_edit.tcl from the placed partition's DEF or the planned top's
+# floorplan DEF. floorplan-bad passes only if every case fails, and on the
+# FAIL line of its own rule. Component patterns are quoted so that the shell
+# leaves them to the script.
+FLOORPLAN_CASES := build/checks/floorplan
+FLOORPLAN_BAD := keepout pin clock sram sram-orient check-ties repeat-chan utilization scan layers check \
+  order orientation aspect repeat channel gap
+floorplan_rule.keepout := keep-outs: no cell centre
+floorplan_rule.pin := pin edges:
+floorplan_rule.clock := clock pins: clk
+floorplan_rule.sram := sram places: u_mem_ref and u_mem_tap side by side
+floorplan_rule.sram-orient := sram places: u_mem_ana R0
+floorplan_rule.check-ties := sram ties:
+floorplan_rule.repeat-chan := partition repeat:
+floorplan_rule.utilization := utilization:
+floorplan_rule.scan := scan chains:
+floorplan_rule.layers := routing layers: no pin above
+floorplan_rule.check := spare cells: every spare input tied
+floorplan_rule.order := partition order:
+floorplan_rule.orientation := partition orientation: u_chan3
+floorplan_rule.aspect := aspect:
+floorplan_rule.repeat := repeat:
+floorplan_rule.channel := channels:
+floorplan_rule.gap := gap:
+.PHONY: $(patsubst %,floorplan-%-bad,$(FLOORPLAN_BAD))
 
-# $(call outline_case,CASE,LEVEL,DEF,EDITS,EXTRA_ENV)
-define outline_case
-@mkdir -p $(PLAN)/bad
-tclsh scripts/def_edit.tcl $(3) $(PLAN)/bad/$(1).def $(4)
-$(call layout,$(2),scripts/floorplan_check.tcl,$(PLAN)/bad/$(1).log,LAYOUT=$(PLAN)/bad/$(1).def $(5))
+# $(call floorplan_case,CASE,LEVEL,DEF,EDITS,EXTRA_ENV)
+define floorplan_case
+@mkdir -p $(FLOORPLAN_CASES)
+tclsh scripts/def_edit.tcl $(3) $(FLOORPLAN_CASES)/$(1).def $(4)
+$(call layout,$(2),scripts/floorplan_check.tcl,$(FLOORPLAN_CASES)/$(1).log,LAYOUT=$(FLOORPLAN_CASES)/$(1).def $(5))
 endef
+chan_case = $(call floorplan_case,$(1),imc_chan,$(CHAN)/5_place.def,$(2))
+plan_case = $(call floorplan_case,$(1),imc_top,$(PLAN)/2_floorplan.def,$(2),CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+CHAN_CASE_INPUTS := $(CHAN)/5_place.odb scripts/def_edit.tcl scripts/floorplan_check.tcl
+PLAN_CASE_INPUTS := $(PLAN)/2_floorplan.def scripts/def_edit.tcl scripts/floorplan_check.tcl
 
-# Failing case: the die grown 200 um east, with its east pins, to 1.31.
-floorplan-aspect-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
-	$(call outline_case,aspect,imc_top,$<,-grow 0 200,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+# Failing case: the first spare inverter moved 5 um below u_mem_ana, into
+# its keep-out.
+floorplan-keepout-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,keepout,-move-to spare_0_inv_1_0 '*u_mem_ana.u_sram' 100 -5)
 
-# Failing case: the southern partition moved one row south, so that it
-# repeats at 20.1 half pitches below the one before.
-floorplan-repeat-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
-	$(call outline_case,repeat,imc_top,$<,-move u_chan3 0 -3.78,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+# Failing case: rx_valid 5 um inside the west edge.
+floorplan-pin-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,pin,-pin rx_valid 5 0)
+
+# Failing case: clk 40 um north of mid-height, still on the east edge.
+floorplan-clock-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,clock,-pin clk 0 40)
+
+# Failing case: u_mem_ref one row north, off the south edge and out of line
+# with u_mem_tap.
+floorplan-sram-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,sram,-move '*u_mem_ref.u_sram' 0 3.78)
+
+# Failing case: u_mem_ana mirrored about its vertical axis (MY), with its
+# pins still facing south.
+floorplan-sram-orient-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,sram-orient,-orient '*u_mem_ana.u_sram' FN)
+
+# Failing case: the delay pin of u_mem_ana's SRAM off its tie-high.
+floorplan-check-ties-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,check-ties,-disconnect '*u_mem_ana.u_sram' A_DLY)
+
+# Failing case: the partition's die one row taller.
+floorplan-repeat-chan-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,repeat-chan,-grow 3.78 0)
+
+# Failing case: every third row taken out, as if the core were a third
+# smaller.
+floorplan-utilization-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,utilization,-drop-rows 3)
+
+# Failing case: the scan input of the first flop in the nets' order taken off
+# its net, which cuts its chain there.
+floorplan-scan-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,scan,-disconnect 'u_*' SCD)
+
+# Failing case: rx_valid on TopMetal2, above the partition's layers.
+floorplan-layers-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,layers,-pin-layer rx_valid TopMetal2)
+
+# Failing case: one input of the first spare NAND gate off its tie net.
+floorplan-check-bad: $(CHAN_CASE_INPUTS)
+	$(call chan_case,check,-disconnect spare_0_nand2_1_0 A)
+
+# Failing case: u_chan1 and u_chan2 exchanged.
+floorplan-order-bad: $(PLAN_CASE_INPUTS)
+	$(call plan_case,order,-swap u_chan1 u_chan2)
+
+# Failing case: u_chan3 mirrored about its horizontal axis (MX).
+floorplan-orientation-bad: $(PLAN_CASE_INPUTS)
+	$(call plan_case,orientation,-orient u_chan3 FS)
+
+# Failing case: the die grown 200 um east, with its east pins.
+floorplan-aspect-bad: $(PLAN_CASE_INPUTS)
+	$(call plan_case,aspect,-grow 0 200)
+
+# Failing case: the southern partition moved one row south, off the strap
+# grid below the one before.
+floorplan-repeat-bad: $(PLAN_CASE_INPUTS)
+	$(call plan_case,repeat,-move u_chan3 0 -3.78)
 
 # Failing case: the northern partition moved ten rows north, which keeps its
-# repeat on the strap grid and makes its channel 64.26 um. The die grows with
-# it, and 30 um east to keep its height over width in the band.
-floorplan-channel-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
-	$(call outline_case,channel,imc_top,$<,-move u_chan0 0 37.8 -grow 37.8 30,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+# repeat on the strap grid and widens its channel past 60 um. The die grows
+# with it, east to keep its width over height in the band, and the clock pins
+# keep to its mid-height.
+floorplan-channel-bad: $(PLAN_CASE_INPUTS)
+	$(call plan_case,channel,-move u_chan0 0 37.8 -grow 37.8 30 -pin clk 0 18.9 -pin bus_clk 0 18.9)
 
 # Failing case: the blockage between the partitions and the top column
 # widened by 10 um.
-floorplan-gap-bad: $(PLAN)/2_floorplan.def scripts/def_edit.tcl
-	$(call outline_case,gap,imc_top,$<,-widen 10,CHAN_VIEWS=$(PLAN_VIEWS) RULES=floorplan)
+floorplan-gap-bad: $(PLAN_CASE_INPUTS)
+	$(call plan_case,gap,-widen 10)
 
-# Failing case: the partition's die grown one row north, a repeat of 759.78 um.
-floorplan-repeat-chan-bad: $(CHAN)/5_place.odb scripts/def_edit.tcl
-	$(call outline_case,repeat-chan,imc_chan,$(CHAN)/5_place.def,-grow 3.78 0,)
-
-# Failing case: the SRAM pair back in the middle of the south edge, where
-# release 5.1 had it.
-floorplan-sram-bad: $(CHAN)/5_place.odb scripts/def_edit.tcl
-	$(call outline_case,sram,imc_chan,$(CHAN)/5_place.def,-move one_lane.u_mem_ref.u_sram -528.96 0 -move one_lane.u_mem_tap.u_sram -528.96 0,)
-
-floorplan-outline-bad:
-	@mkdir -p $(PLAN)/bad
+floorplan-bad:
+	@mkdir -p $(FLOORPLAN_CASES)
 	@caught=0; missed=""; \
-	$(foreach case,$(OUTLINE_BAD),rm -f $(PLAN)/bad/$(case).log; \
-	  if $(MAKE) --no-print-directory floorplan-$(case)-bad > $(PLAN)/bad/$(case).make.log 2>&1; then \
+	$(foreach case,$(FLOORPLAN_BAD),rm -f $(FLOORPLAN_CASES)/$(case).log; \
+	  if $(MAKE) --no-print-directory floorplan-$(case)-bad > $(FLOORPLAN_CASES)/$(case).make.log 2>&1; then \
 	    missed="$$missed $(case)"; echo "$(case): passed"; \
-	  elif grep -q '^FAIL: $(outline_rule.$(case))' $(PLAN)/bad/$(case).log 2>/dev/null; then \
-	    caught=$$((caught + 1)); echo "$(case):"; grep '^FAIL' $(PLAN)/bad/$(case).log; \
+	  elif grep -q '^FAIL: $(floorplan_rule.$(case))' $(FLOORPLAN_CASES)/$(case).log 2>/dev/null; then \
+	    caught=$$((caught + 1)); echo "$(case):"; grep '^FAIL' $(FLOORPLAN_CASES)/$(case).log; \
 	  else \
-	    missed="$$missed $(case)"; echo "$(case): not on its own rule"; tail -n 5 $(PLAN)/bad/$(case).make.log; \
+	    missed="$$missed $(case)"; echo "$(case): not on its own rule"; tail -n 5 $(FLOORPLAN_CASES)/$(case).make.log; \
 	  fi;) \
-	echo "outline cases: $$caught of $(words $(OUTLINE_BAD)) failed on their own rule"; \
+	echo "floorplan cases: $$caught of $(words $(FLOORPLAN_BAD)) failed on their own rule"; \
 	[ -z "$$missed" ] || { echo "not failed as expected:$$missed"; exit 1; }
 
 early: early-chan early-top
@@ -988,7 +1045,7 @@ ci:
 	$(MAKE) bench-cases fft-schedule unit memory-turns-bad memory-stale-bad bench-window bench-probes bench-probes-bad bench-protocol-bad
 	$(MAKE) trace-release
 	$(MAKE) -j2 function-chan function-top
-	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan floorplan-outline-bad early
+	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan floorplan-bad early
 
 clean-flow:
 	rm -rf $(CHAN) $(TOP)
