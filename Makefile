@@ -43,7 +43,7 @@ include eco/eco.mk
         synth-top floorplan-top grid-top gplace-top place-top cts-top groute-top route-top final-top \
         report-top report-top-final \
         register-names register-names-tag register-names-clash floorplan-check floorplan-check-top floorplan-plan floorplan-bad \
-        early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
+        gated-clocks gated-clocks-bad early early-chan early-top pictures breakdown clean-flow power-feed power-feed-check power-feed-check-bad fft-schedule fft-schedule-bad handoff \
         power-activity power-activity-bad trace-release trace-release-bad \
         unit-bad memory-turns-bad memory-stale-bad power-breakdown power-breakdown-bad power-breakdown-cut power-breakdown-changed \
         power-place power-place-top leakage leakage-bad leakage-missing leakage-cut \
@@ -414,6 +414,38 @@ floorplan-bad:
 	    missed="$$missed $(case)"; echo "$(case): not on its own rule"; tail -n 5 $(FLOORPLAN_CASES)/$(case).make.log; \
 	  fi;) \
 	echo "floorplan cases: $$caught of $(words $(FLOORPLAN_BAD)) failed on their own rule"; \
+	[ -z "$$missed" ] || { echo "not failed as expected:$$missed"; exit 1; }
+
+# GATED CLOCKS
+# Leaf wire, extent and skew of each clock gate's group in the top's
+# coefficient store, read from one stage of the top from the clock tree on.
+GATED_TOP ?= $(TOP)
+GATED_VIEWS ?= $(CHAN_VIEWS)
+GATED_STAGE ?= 9_final
+GATED_SCOPE ?= u_coef_bank
+GATED := build/checks/gated
+
+gated-clocks: scripts/gated_clocks.tcl
+	@mkdir -p $(GATED)
+	$(call layout,imc_top,scripts/gated_clocks.tcl,$(GATED)/$(GATED_SCOPE)_$(GATED_STAGE).log,OUT=$(GATED_TOP) CHAN_VIEWS=$(GATED_VIEWS) STAGE=$(GATED_STAGE) SCOPE=$(GATED_SCOPE))
+	@sed -n '/^gate /,$$p' $(GATED)/$(GATED_SCOPE)_$(GATED_STAGE).log
+
+# Failing cases: a stage that was never written, and the clk reset
+# synchronizer, which holds registers but no clock gate. Each must stop on its
+# own error.
+gated-clocks-bad: scripts/gated_clocks.tcl
+	@mkdir -p $(GATED)
+	@missed=""; \
+	for case in "9_missing $(GATED_SCOPE) no database" "$(GATED_STAGE) u_rst_sync_clk no clock gate under"; do \
+	  set -- $$case; stage=$$1; scope=$$2; shift 2; \
+	  if $(MAKE) --no-print-directory gated-clocks GATED_STAGE=$$stage GATED_SCOPE=$$scope > $(GATED)/bad_$$scope.make.log 2>&1; then \
+	    missed="$$missed $$scope/$$stage"; echo "$$scope at $$stage: passed"; \
+	  elif grep -q "^Error: .*$$*" $(GATED)/$${scope}_$$stage.log; then \
+	    echo "$$scope at $$stage:"; grep '^Error' $(GATED)/$${scope}_$$stage.log; \
+	  else \
+	    missed="$$missed $$scope/$$stage"; echo "$$scope at $$stage: not on its own error"; tail -n 5 $(GATED)/bad_$$scope.make.log; \
+	  fi; \
+	done; \
 	[ -z "$$missed" ] || { echo "not failed as expected:$$missed"; exit 1; }
 
 early: early-chan early-top
