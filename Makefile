@@ -392,15 +392,14 @@ floorplan-repeat-bad: $(PLAN_CASE_INPUTS)
 
 # Failing case: the northern partition moved ten rows north, which keeps its
 # repeat on the strap grid and widens its channel past 60 um. The die grows
-# with it, east to keep its width over height in the band, and the clock pins
-# keep to its mid-height.
+# north with it, and the clock pins keep to its mid-height.
 floorplan-channel-bad: $(PLAN_CASE_INPUTS)
-	$(call plan_case,channel,-move u_chan0 0 37.8 -grow 37.8 30 -pin clk 0 18.9 -pin bus_clk 0 18.9)
+	$(call plan_case,channel,-move u_chan0 0 37.8 -grow 37.8 0 -pin clk 0 18.9 -pin bus_clk 0 18.9)
 
 # Failing case: the blockage between the partitions and the top column
-# widened by 10 um.
+# widened by 25 um.
 floorplan-gap-bad: $(PLAN_CASE_INPUTS)
-	$(call plan_case,gap,-widen 10)
+	$(call plan_case,gap,-widen 25)
 
 floorplan-bad:
 	@mkdir -p $(FLOORPLAN_CASES)
