@@ -820,7 +820,7 @@ below failed on that specification, and each fix is now in it.
      - ``make floorplan-check`` (partition repeat) and ``make floorplan-plan``
        in CI, ``make floorplan-check-top`` (height over width, repeat,
        channels, gap), each with its failing case in
-       ``make floorplan-outline-bad``; sign-off's ``die_area_um2`` goals
+       ``make floorplan-bad``; sign-off's ``die_area_um2`` goals
        (run 53).
    * - DR-82
      - The ``bus_clk`` to ``clk`` crossing from the bank's threshold

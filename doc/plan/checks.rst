@@ -30,10 +30,8 @@ that runs it on a broken copy of its input, where it must fail.
        (``floorplan-check-top`` for the placed top, ``floorplan-plan`` for
        the top's floorplan stage in CI)
      - every rule of the floorplan check below
-     - one broken copy for each outline rule (``floorplan-outline-bad``), one
-       spare input taken off its tie net (``floorplan-check-bad``), the delay
-       pin of ``u_mem_ana``'s SRAM taken off its tie-high
-       (``floorplan-check-ties-bad``)
+     - one broken copy of a layout for each rule, all run by
+       ``floorplan-bad``
    * - ``scan-shift``
      - a pattern shifted through every chain of both levels and unloaded
      - every unloaded bit as loaded, no X
@@ -56,6 +54,13 @@ that runs it on a broken copy of its input, where it must fail.
        negative slack between registers across the partition edge
      - the slow corner timed with the partitions' min-RC parasitics
        (``flat-timing-bad``)
+   * - ``gated-clocks``
+     - leaf wire, extent and clock skew of each clock gate's group in the
+       top's coefficient store, at the slow and fast corners
+     - a measurement, with no limit. It fails when the stage cannot be read
+       or no gate clocks a register
+     - a stage never written, and a unit without clock gates
+       (``gated-clocks-bad``)
    * - ``measure``
      - outline, utilization, channel widths, clock insertion and skew
      - channels at most 60 um
@@ -606,122 +611,120 @@ Floorplan check
 ``scripts/floorplan_check.tcl`` reads one stage of a level and holds it, with
 the flow's settings, to the floorplan section. Partitions, SRAMs, rows,
 blockages, pins and supply wires are found in the database, so an object is
-measured where it stands. Every rule prints one ``pass:`` or ``FAIL:`` line,
-and the script ends in an error when any rule fails. ``make floorplan-check``
-runs it on the placed partition in CI. ``make floorplan-check-top`` runs it on
-the placed top in ``make signoff`` and ``make project-checks``, because the
-top is placed only on the routed partition.
+measured where it stands. The SRAMs are found by query (``find_macro`` of the
+flow), so ``u_mem_ref`` is ``one_lane.u_mem_ref.u_sram`` at one lane and
+``two_lanes.u_mem_ref.u_sram`` at two without a change to the check. Every
+line names its rule first (``pass: clock pins: ...`` or ``FAIL: clock pins:
+...``), and the script ends in an error when any rule fails. ``make
+floorplan-check`` runs it on the placed partition in CI. ``make
+floorplan-check-top`` runs it on the placed top in ``make signoff`` and ``make
+project-checks``, because the top is placed only on the routed partition.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 48 26
+   :widths: 18 10 72
 
    * - rule
      - level
      - holds
-     - failing case
-   * - keep-outs
+   * - ``keep-outs``
      - both
      - no row and no cell centre within the keep-out of a macro, 10 um
        around an SRAM and 1 um around a partition
-     - none
-   * - pin edges
+   * - ``pin edges``
      - both
      - every signal pin on its edge: in the partition ``rx_*`` on the west
        and every other pin on the east, at the top the edges of the table of
        top pins
-     - none
-   * - SRAM places
+   * - ``clock pins``
+     - both
+     - ``clk`` (and ``bus_clk`` at the top) on the flow's
+       ``clock_pin_layer`` (Metal5) at the east edge, within 20 um of the
+       die's mid-height
+   * - ``sram places``
      - partition
      - ``u_mem_ana`` in R0 at the north-west corner of the core,
        ``u_mem_syn`` in R0 at the north-east corner, ``u_mem_ref`` and
-       ``u_mem_tap`` in MX side by side in the south-east corner (or the
-       south-west one, if the canceller is placed west) with ``u_mem_tap``
-       outermost, and every signal pin of an SRAM on the long edge that faces
-       the logic
-     - the pair moved back to the middle of the south edge
-       (``floorplan-sram-bad``)
-   * - SRAM ties
+       ``u_mem_tap`` in MX on the core's south edge and abutting each other,
+       and every signal pin of an SRAM on the long edge that faces the logic
+   * - ``sram ties``
      - partition
      - delay pins on a tie-high, BIST enables on a tie-low
-     - ``floorplan-check-ties-bad``
-   * - partition repeat
+   * - ``partition repeat``
      - partition
      - die height plus the top's ``channel`` is a whole number of half
        TopMetal2 strap pitches (the top's ``strap_tm2_pitch``)
-     - ``floorplan-repeat-chan-bad``
-   * - partitions
+   * - ``partition order``
      - top
      - the top's macros, north to south, are the flow's ``partitions`` in
-       their order, each in R0
-     - none
-   * - height over width
+       their order
+   * - ``partition orientation``
      - top
-     - die height over die width from 1.35 to 1.45
-     - ``floorplan-aspect-bad``
-   * - repeat
+     - every partition in R0
+   * - ``aspect``
+     - top
+     - die width over die height from 1.35 to 1.45
+   * - ``repeat``
      - top
      - the distance between the bottoms of neighbouring partitions is a
        whole number of half strap pitches. The pitch is the most common
        spacing of the TopMetal2 VDD straps, or the grid's setting before the
        grid is drawn
-     - ``floorplan-repeat-bad``
-   * - channels
+   * - ``channels``
      - top
      - every channel between neighbouring partitions above 0 and at most
        60 um
-     - ``floorplan-channel-bad``
-   * - gap
+   * - ``gap``
      - top
      - at most 60 um from the partitions' east edge to the top column, which
        starts where the rows east of the partitions first leave every
        placement blockage
-     - ``floorplan-gap-bad``
-   * - utilization
+   * - ``utilization``
      - both
      - standard-cell area over row area, 0.03 below to 0.07 above the flow's
        target, without the rows and cells under placement blockages and
        without the spare cells
-     - none
-   * - scan chains
+   * - ``scan chains``
      - both
      - every chain from its ``scan_in`` to its ``scan_out`` pin, every scan
        flop on a chain and on ``scan_en``, and the partition's four chains
        within one flop of each other
-     - none
-   * - spare cells
+   * - ``spare cells``
      - both
      - whole groups of the mix, at least 0.8% of the other cells, every input
        tied
-     - ``floorplan-check-bad``
-   * - routing layers
+   * - ``routing layers``
      - both
      - signal layers end at or below TopMetal1, the supply grid tops out on
        TopMetal1 in the partition and on TopMetal2 at the top, and no pin lies
        above that layer
-     - none
 
 The partition takes the channel and the strap pitch from the top's settings
 (``flow/imc_top.tcl``), not from its own ``strap_step`` and
 ``channel_rows``. A change on either side that takes the partition off the
 top's strap grid therefore fails the partition's check as well.
 
-We read the older rules again for the tall die:
+Release 7.0 changed three rules for the landscape outline at two lanes:
 
-- The pin edges do not depend on the outline. The top's table names, edge
-  for edge, the ports that ``flow/floorplan_top.tcl`` constrains: ``rx*``
-  west, ``out*``, ``clk`` and ``bus_clk`` east, ``s_axi_*``,
-  ``chirp_start`` and ``bus_rst_n`` north, ``rst_n``, ``test_mode`` and
-  ``scan_*`` south. The check keeps its own table and does not read the
-  script's constraints, so a change of either must be made in both.
-- The SRAM pin rule tells north from south macros by the core's mid-height,
-  which still parts them in a core 722 um high.
-- The mid-height fence of the top (region ``mid_height``) is no placement
-  blockage, so its cells and the rows under it count as top logic in the
-  utilization. The check prints the region's own fill wherever the region
-  stands. The flow removes it after global placement, so the placed top has
-  none and its utilization is the column's as before. On the planned top the
-  fence holds 504 cells, as on the flow's own floorplan.
+- ``aspect`` holds width over height again, as the requirements' rectangle
+  asks. Release 6.0 held its portrait die to height over width.
+- ``sram places`` no longer names a corner for the reference and tap SRAMs.
+  Their place along the south edge follows the canceller's placed density
+  (centred under it from 8df785d on), so the check holds only that both
+  stand in MX on the south edge and abut. With the pair moved together into
+  the south-east corner by hand, both of its lines still pass.
+- ``clock pins`` is new. It holds the pin where the trunk starts, which the
+  pin edges rule alone let move anywhere along the east edge.
+
+The pin edges do not depend on the outline. The top's table names, edge
+for edge, the ports that ``flow/floorplan_top.tcl`` constrains: ``rx*``
+west, ``out*``, ``clk`` and ``bus_clk`` east, ``s_axi_*``, ``chirp_start``
+and ``bus_rst_n`` north, ``rst_n``, ``test_mode`` and ``scan_*`` south. The
+check keeps its own table and does not read the script's constraints, so a
+change of either must be made in both. The mid-height fence of the top
+(region ``mid_height``) is no placement blockage, so its cells and the rows
+under it count as top logic in the utilization, and the check prints the
+region's own fill.
 
 Planned top
 ^^^^^^^^^^^
@@ -731,67 +734,118 @@ floorplan-plan`` writes an abstract and slow and fast timing views of the
 placed partition (``scripts/plan_views.tcl``) into
 ``build/checks/plan/views``, builds the top's floorplan stage from them in
 ``build/checks/plan`` with the flow's own script, and runs the check with
-``RULES=floorplan``. That holds the keep-outs, pin edges, partitions and the
-outline rules, and lists utilization, scan chains, spare cells and routing
-layers as not held, since a floorplan has no placed cells, chains, spares or
-grid. The views have ideal clocks and no wires. The outline rests only on the
-partition's size and the top's netlist, so the die is the one that the routed
-views give. The fence could differ, because it takes the registers with a
-timed path into a partition input or into ``clk``, but on the databases below
-it holds the same 504 cells (59 launching, 99 bank registers) as the flow's
-own floorplan of the top.
+``RULES=floorplan``. That holds the keep-outs, pin edges, clock pins,
+partitions and the outline rules, and lists utilization, scan chains, spare
+cells and routing layers as not held, since a floorplan has no placed cells,
+chains, spares or grid. The outline rests only on the partition's size and
+the top's netlist, so the die is the one that the routed views give.
 
-Outline failing cases
-^^^^^^^^^^^^^^^^^^^^^
+Failing cases
+^^^^^^^^^^^^^
 
-Each outline rule, and the corner of the SRAM pair, has a broken copy of a
-layout, written by ``scripts/def_edit.tcl``: the planned top's DEF for the
-top's rules and the placed partition's DEF for the partition's. ``make
-floorplan-outline-bad``, part of ``make ci``, passes only if every copy fails
-the check on its own rule's ``FAIL:`` line.
+Every rule has a broken copy of a layout of its own, written by
+``scripts/def_edit.tcl`` from the placed partition's DEF or the planned
+top's floorplan DEF into ``build/checks/floorplan``. The script names
+components by glob pattern (``'*u_mem_ref.u_sram'``), so no case depends on
+the lane branch. ``make floorplan-bad``, part of ``make ci``, runs every case
+and passes only if each one fails the check with a ``FAIL:`` line of its own
+rule. A case that passes, fails only on another rule, or cannot be written
+fails the target.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 22 14 30 34
 
    * - target
-     - change
+     - rule
+     - what breaks
      - the check reads
-   * - ``floorplan-aspect-bad``
-     - die 200 um wider, the east pins moved with its edge
-     - height over width 1.309
-   * - ``floorplan-repeat-bad``
-     - ``u_chan3`` one row (3.78 um) south
-     - repeat 759.78 um below ``u_chan2``, 20.1 half pitches
-   * - ``floorplan-channel-bad``
-     - ``u_chan0`` ten rows (37.8 um) north, the die 37.8 um taller and 30 um
-       wider with its pins
-     - channel of 64.26 um below ``u_chan0``
-   * - ``floorplan-gap-bad``
-     - the blockage between the partitions and the top column 10 um wider
-     - gap of 70.00 um
-   * - ``floorplan-repeat-chan-bad``
-     - the partition's die one row taller
-     - repeat 759.78 um, 20.1 half pitches
+   * - ``floorplan-keepout-bad``
+     - ``keep-outs``
+     - the spare inverter ``spare_0_inv_1_0`` put 5 um below ``u_mem_ana``
+     - no cell centre within 10.0 um of a macro (1 found)
+   * - ``floorplan-pin-bad``
+     - ``pin edges``
+     - ``rx_valid`` 5 um inside the west edge
+     - every pin on its edge (1 off: rx_valid:inside)
+   * - ``floorplan-clock-bad``
+     - ``clock pins``
+     - ``clk`` 40 um north, still on the east edge
+     - clk on Metal5 at the east edge, +40.21 um from mid-height
    * - ``floorplan-sram-bad``
-     - ``u_mem_ref`` and ``u_mem_tap`` 528.96 um west, back in the middle of
-       the south edge
-     - pair in no south corner
+     - ``sram places``
+     - ``u_mem_ref`` one row (3.78 um) north
+     - u_mem_ref and u_mem_tap MX on the south edge of the core (MX at
+       y = 7.56), and side by side
+   * - ``floorplan-sram-orient-bad``
+     - ``sram places``
+     - ``u_mem_ana`` mirrored about its vertical axis (MY), pins still south
+     - u_mem_ana R0 in the north-west corner of the core (MY)
+   * - ``floorplan-check-ties-bad``
+     - ``sram ties``
+     - ``A_DLY`` of ``u_mem_ana`` taken off its tie-high
+     - delay pins tied high and BIST enables tied low (1 not)
+   * - ``floorplan-repeat-chan-bad``
+     - ``partition repeat``
+     - the partition's die one row taller
+     - 608.58 um, 16.100 half pitches
+   * - ``floorplan-utilization-bad``
+     - ``utilization``
+     - every third row taken out, the outermost rows kept
+     - 0.875 against 0.53
+   * - ``floorplan-scan-bad``
+     - ``scan chains``
+     - the scan input of the first flop in the nets' order taken off its net
+     - chain 1: 295 flops, ends at '', 953 flops left out, chains not
+       balanced
+   * - ``floorplan-layers-bad``
+     - ``routing layers``
+     - ``rx_valid`` on TopMetal2
+     - no pin above TopMetal1
+   * - ``floorplan-check-bad``
+     - ``spare cells``
+     - input ``A`` of ``spare_0_nand2_1_0`` taken off its tie net
+     - every spare input tied (1 not)
+   * - ``floorplan-order-bad``
+     - ``partition order``
+     - ``u_chan1`` and ``u_chan2`` exchanged
+     - north to south: u_chan0 u_chan2 u_chan1 u_chan3
+   * - ``floorplan-orientation-bad``
+     - ``partition orientation``
+     - ``u_chan3`` mirrored about its horizontal axis (MX)
+     - u_chan3 in R0 (MX)
+   * - ``floorplan-aspect-bad``
+     - ``aspect``
+     - die 200 um wider, the east pins moved with its edge
+     - die width over height 1.477
+   * - ``floorplan-repeat-bad``
+     - ``repeat``
+     - ``u_chan3`` one row south
+     - 608.58 um below ``u_chan2``, 16.100 half pitches
+   * - ``floorplan-channel-bad``
+     - ``channels``
+     - ``u_chan0`` ten rows (37.8 um) north, the die 37.8 um taller, the
+       clock pins kept at its mid-height
+     - 79.38 um below ``u_chan0``
+   * - ``floorplan-gap-bad``
+     - ``gap``
+     - the blockage between the partitions and the top column 25 um wider
+     - 65.00 um
 
-In the five outline cases the rule named is the only one that fails. The
-channel case keeps its repeat on the grid (793.80 um, 21 half pitches) and
-its height over width at 1.431. The SRAM case also fails both keep-out rules,
-since the rows under the pair's new place are not cut. The four top cases,
-applied by hand to the placed top, fail on the same lines, and the gap case
-there also fails the utilization (0.639), because the 10 um it takes from the
-column held fewer cells than the rest.
+The first eleven cases edit the placed partition, the last six the planned
+top. In 16 cases the rule named is the only one that fails. The SRAM case
+also fails both keep-out lines, because the rows under the moved macro are
+not cut. The channel case keeps its repeat on the grid (642.60 um, 17 half
+pitches) and its width over height at 1.372. Release 6.0 had failing cases only for the outline
+rules, the SRAM corner, the ties and the spares.
 
-Results on the portrait outline
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Results on the landscape outline
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-These come from the partition and the top placed at commit 6214adc, and the
-planned top built from that partition. Release 5.1's placed top was checked
-by hand as a landscape case.
+These come from the partition placed with the flow of 8df785d (147-row core,
+11-row channels) and the planned top built from it. The top of release 7.0 is
+not yet placed, so ``floorplan-check-top`` ran only on release 6.0's placed
+top (the build of run 54).
 
 .. list-table::
    :header-rows: 1
@@ -801,31 +855,91 @@ by hand as a landscape case.
      - result
      - time
    * - ``floorplan-check``
-     - every rule passes, repeat 756.00 um (20 half pitches), utilization
-       0.579, SRAM pair in the south-east corner
-     - 0.3 s
+     - every rule passes: repeat 604.80 um (16 half pitches), utilization
+       0.587, the SRAM pair abutting at x = 1,358.40 to 2,764.06 um, four
+       chains of 1,248 flops, 31 spare groups (0.92%)
+     - 0.5 s
    * - ``floorplan-plan``
-     - every floorplan rule passes: height over width 1.433 (2,107.68 x
-       3,020.22 um), repeats 756.00 um, channels 26.46 um, gap 60.00 um,
-       top column 111.84 um wide
-     - 3 s with its views
-   * - ``floorplan-check-top``
-     - every rule passes: height over width 1.433, repeats 756.00 um with the
-       pitch measured over 39 straps, channels 26.46 um, gap 60.00 um,
-       utilization 0.613, chains 16 and 17 of 1,066 and 1,021 flops
-     - 0.3 s
-   * - ``floorplan-outline-bad``
-     - 6 of 6 cases fail on their own rule
-     - 6 s
-   * - release 5.1's placed top
-     - fails on height over width alone (0.705, 2,999.04 x 2,113.02 um).
-       Repeat 529.20 um (14 half pitches of the pitch measured over 27
-       straps), channels 26.46 um, gap 40.00 um
-     -
+     - every floorplan rule passes: width over height 1.394 (3,345.60 x
+       2,400.30 um), repeats 604.80 um, channels 41.58 um, gap 40.00 um, top
+       column 140.96 um wide, clock pins 11.13 um below and 11.55 um above
+       mid-height
+     - 4 s with its views
+   * - ``floorplan-bad``
+     - 17 of 17 cases fail on their own rule
+     - 21 s
+   * - ``floorplan-check-top``, release 6.0
+     - fails on ``aspect`` alone (0.698, the portrait die), every other rule
+       passes
+     - 0.2 s
 
-The three CI targets take about 9 s, measured from an empty
-``build/checks/plan`` with the placed partition and the top's netlist
-already built, since CI builds both for other steps.
+The three CI targets take 25 s, measured from empty ``build/checks/plan``
+and ``build/checks/floorplan`` folders with the placed partition and the
+top's netlist already built, since CI builds both for other steps. Most of
+it goes into writing the 17 broken copies, about a second each.
+
+Gated clocks
+~~~~~~~~~~~~
+
+In release 6.0 one coefficient byte's gated clock reached its flops over a
+950 um leaf, two neighbouring flops were clocked 0.42 ns apart, and only the
+hold repair closed it (run 52). ``make gated-clocks`` measures each clock
+gate's group in the top's coefficient store, so that the placement of the
+gates with their registers can be judged on every top.
+
+``scripts/gated_clocks.tcl`` takes every instance under ``u_coef_bank``
+whose Liberty cell is a clock-gating cell, which finds the ``u_gate`` of each
+``cg`` wrapper by its cell and not by its name. It follows the gate's output
+through the buffers and inverters that the tree builder put below it to the
+clock pins of registers. For each gate it reports:
+
+- the registers and the leaf nets that reach them;
+- the longest leaf wire, routed length from the database on a routed stage
+  and the net's half-perimeter before routing;
+- the reach, the wire from the gate to its farthest leaf with every net of
+  the tree on the way counted whole;
+- the box that holds the gate and its registers;
+- the spread of the rising clock's late arrival over the registers, at the
+  slow and at the fast corner, with the derates taken off.
+
+A routed stage is extracted with the kit's nominal rules for both corners,
+and an earlier one is estimated from the placement with each corner's wire
+capacitance factor, so the skews are estimates and not sign-off's. The table
+lists the longest leaf first, and a summary line gives the longest leaf
+wire and the worst skew with their gates. ``GATED_STAGE`` picks the stage
+(``9_final`` by default, any stage from ``6_cts`` on), ``GATED_TOP`` and
+``GATED_VIEWS`` another top folder and its partition views, and
+``GATED_SCOPE`` another unit. The target fails when the stage's database is
+missing, when the stage comes before the clock tree, and when no gate
+under the unit clocks a register. ``make gated-clocks-bad`` asks for a stage
+that was never written and for ``u_rst_sync_clk``, which holds registers but
+no gate, and passes only if each stops on its own error.
+
+.. list-table:: Release 6.0's top, the build of run 54
+   :header-rows: 1
+   :widths: 16 26 24 34
+
+   * - stage
+     - longest leaf wire
+     - worst skew in a group
+     - groups
+   * - ``9_final``
+     - 543.6 um routed (``u_cg_read``)
+     - 0.058 ns at the slow corner (``u_cg_syn_prefetch``)
+     - 101 groups of 960 registers
+   * - ``6_cts``
+     - 480.8 um half-perimeter (``u_cg_read``)
+     - 0.039 ns at the fast corner (``g_coef[10].g_byte[1]``)
+     - 101 groups of 960 registers
+
+At the final stage 80 of the 96 coefficient bytes have their eight
+registers on one leaf. The high bytes of coefficients 0 to 15 are spread
+over about 1.2 mm of the column and take two to five leaves, with a reach of
+up to 1,440.7 um but a skew of at most 0.037 ns. The read, analysis and
+synthesis gates clock 16 to 96 registers, and the two prefetch groups span
+2.1 and 2.3 mm, since their registers feed all four partitions. The 950 um and 0.42 ns of release 6.0 were read on the trial top
+of 157a0c1, which is not kept, so the script has not measured that layout.
+The release 7.0 top is not built yet and has not been measured.
 
 Scan shift
 ~~~~~~~~~~
