@@ -87,7 +87,7 @@ set dbu ""
 set die ""
 set widest ""
 set origins {}
-set row_heights {}
+set row_bottoms {}
 set section ""
 foreach line $lines {
     if {[regexp {^([A-Z]+) } $line -> word]} {
@@ -96,7 +96,7 @@ foreach line $lines {
             DIEAREA {
                 if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x0 y0 x1 y1]} { set die [list $x0 $y0 $x1 $y1] }
             }
-            ROW { lappend row_heights [lindex $line 4] }
+            ROW { lappend row_bottoms [lindex $line 4] }
             END { set section "" }
             default { set section $word }
         }
@@ -118,8 +118,8 @@ set grow_east [expr {round($east * $dbu)}]
 
 # The southmost and northmost rows stay, since they bound the core.
 set row_bounds {}
-if {[llength $row_heights]} {
-    set row_bounds [list [tcl::mathfunc::min {*}$row_heights] [tcl::mathfunc::max {*}$row_heights]]
+if {[llength $row_bottoms]} {
+    set row_bounds [list [tcl::mathfunc::min {*}$row_bottoms] [tcl::mathfunc::max {*}$row_bottoms]]
 }
 
 proc component {pattern} {
