@@ -37,6 +37,9 @@ if {[info exists ::env(KEEP_UNITS)]} {
 }
 
 set rtl_options [list -top $top -include rtl]
+if {[info exists ::env(PARAMETERS)]} {
+    foreach parameter $::env(PARAMETERS) { lappend rtl_options -parameter $parameter }
+}
 foreach box $blackboxes { lappend rtl_options -blackbox $box }
 read_rtl {*}$rtl_options {*}$::env(RTL)
 read_sdc -read_dir /opt/signoff constraints/$top.sdc
@@ -49,4 +52,6 @@ if {[info exists ::env(KEEP_UNITS)]} {
     report_cell_usage > $out/units.rpt
 }
 report_checks -path_count 20 > $out/paths.rpt
+report_checks -path_count 5000 -format end > $out/ends.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
 write_netlist $out/synth_raw.v
