@@ -376,6 +376,25 @@ breakdown:
 	python3 scripts/area_breakdown.py $(BREAKDOWN)/units.rpt $(CHECK_STDCELL_LIB) \
 	  $(if $(wildcard $(CHAN)/final.def),--def $(CHAN)/final.def) | tee $(BREAKDOWN)/breakdown.txt
 
+# CANCELLER TIMING
+# The canceller synthesized alone under its own constraints
+# (constraints/nlms.sdc), at two lanes and 6.667 ns unless NLMS_TIMING_LANES
+# and NLMS_TIMING_PERIOD say otherwise. summary.txt lists the worst slack of
+# each endpoint group with its path. A shorter period compares the logic
+# depth of two versions, since synthesis then cannot buy the time back with
+# larger cells.
+NLMS_TIMING_LANES ?= 2
+NLMS_TIMING_PERIOD ?= 6.667
+NLMS_TIMING := build/nlms_timing/lanes_$(NLMS_TIMING_LANES)_$(NLMS_TIMING_PERIOD)
+NLMS_RTL := rtl/cg.v rtl/nlms.v rtl/nlms_recip.v
+
+.PHONY: nlms-timing
+nlms-timing: export PARAMETERS := NLMS_LANES=$(NLMS_TIMING_LANES)
+nlms-timing: export UNIT_PERIOD := $(NLMS_TIMING_PERIOD)
+nlms-timing:
+	$(call synthesize_units,nlms,$(NLMS_TIMING),$(NLMS_RTL))
+	python3 scripts/unit_timing.py $(NLMS_TIMING)/ends.rpt | tee $(NLMS_TIMING)/summary.txt
+
 # FFT SCHEDULE
 # The butterfly order in the FFT engine against the frame schedule: operands,
 # drain and spectrum read, the shared multiplier and the energy unit's bins.
