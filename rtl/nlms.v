@@ -66,6 +66,7 @@ module nlms #(
   localparam [3:0] GROUPS = 4'd4;             // prefetch loads per sample set
   localparam TAP_SETS = (LANES == 1) ? 1 : 2;
   localparam [3:0] D_LATE = (LANES == 1) ? 4'd9 : 4'd8;
+  localparam NE_SWAP = LANES == 2;  // normalized error with swapped operands
 
   localparam [1:0] OP_NONE = 2'd0;
   localparam [1:0] OP_FIL = 2'd1;
@@ -110,6 +111,81 @@ module nlms #(
   wire rd_n = cyc_n >= 4'd4 && cyc_n < 4'd4 + GROUPS;
   wire fft_wr_n = phase_next[6:3] == 4'b1010;
   wire [1:0] j_n = cyc_n[1:0];
+
+  // OPERAND PICK
+  // With two lanes the operand select chooses among 16 taps and samples a
+  // lane, too wide to follow the phase decode in the same cycle. Its set,
+  // tap and kind are decoded a cycle ahead from phase_next instead. That
+  // relies on the sequencer's rule that phase counts up by one while run is
+  // set and is 0 after a clear or an unlocked cycle. An assertion below holds
+  // the pick to the direct decode.
+  wire       pick_set_n;
+  wire [1:0] pick_j_n;
+  wire       pick_fil_n;
+  wire       pick_ne_n;
+
+  function [6:0] slot_cycle;       // {slot, cycle} of a phase
+    input [6:0] at;
+    reg   [2:0] slot;
+    reg   [6:0] base;
+    begin
+      if (at >= 7'd84)
+        slot = 3'd7;
+      else if (at >= 7'd72)
+        slot = 3'd6;
+      else if (at >= 7'd60)
+        slot = 3'd5;
+      else if (at >= 7'd48)
+        slot = 3'd4;
+      else if (at >= 7'd36)
+        slot = 3'd3;
+      else if (at >= 7'd24)
+        slot = 3'd2;
+      else if (at >= 7'd12)
+        slot = 3'd1;
+      else
+        slot = 3'd0;
+      base = {1'b0, slot, 3'b000} + {2'b00, slot, 2'b00};
+      slot_cycle = {slot, 4'd0} | {3'd0, at[3:0] - base[3:0]};
+    end
+  endfunction
+
+  generate
+    if (LANES == 1) begin : g_pick_direct
+      assign pick_set_n = slot_n[0];
+      assign pick_j_n = j_n;
+      assign pick_fil_n = fil_n;
+      assign pick_ne_n = cyc_n == 4'd8;
+    end else begin : g_pick_ahead
+      wire [6:0] phase_now = clr ? 7'd0 : phase_next;
+      wire [6:0] phase_after = (phase_now == 7'd95) ? 7'd0 : phase_now + 7'd1;
+      wire [6:0] after = slot_cycle(phase_after);
+      reg        pick_set;
+      reg  [1:0] pick_j;
+      reg        pick_fil;
+      reg        pick_ne;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pick_set <= 1'b0;
+          pick_j <= 2'd0;
+          pick_fil <= 1'b0;
+          pick_ne <= 1'b0;
+        end else begin
+          pick_set <= after[4];
+          pick_j <= after[1:0];
+          pick_fil <= after[3:0] < 4'd4;
+          pick_ne <= after[3:0] == 4'd8;
+        end
+      end
+
+      // Before lock the next cycle is phase 0.
+      assign pick_set_n = run && pick_set;
+      assign pick_j_n = run ? pick_j : 2'd0;
+      assign pick_fil_n = !run || pick_fil;
+      assign pick_ne_n = run && pick_ne;
+    end
+  endgenerate
 
   // The desired sample of slot 0 arrives after slot 6 has prefetched, so its
   // read moves from cycle 3 to cycle 8 of slot 7 (phase 92). With one lane X_0
@@ -525,8 +601,8 @@ module nlms #(
 
   // error of the finished sum
   wire [ACC_W-1:0] half = {{(ACC_W-FRAC){1'b0}}, 1'b1, {(FRAC-1){1'b0}}};
-  wire [ACC_W-1:0] round_re = acc_re + half;
-  wire [ACC_W-1:0] round_im = acc_im + half;
+  wire [ACC_W-1:0] round_re;
+  wire [ACC_W-1:0] round_im;
   wire [ACC_W-FRAC-1:0] wide_re = round_re[ACC_W-1:FRAC];
   wire [ACC_W-FRAC-1:0] wide_im = round_im[ACC_W-1:FRAC];
   wire high_re = !wide_re[ACC_W-FRAC-1] && (wide_re[ACC_W-FRAC-2:15] != 0);
@@ -586,8 +662,8 @@ module nlms #(
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_op
-      wire [31:0] sel = TAPS * slot_n[0] + 4 * lane + {30'd0, j_n};
-      wire [31:0] tap_sel = (TAP_SETS == 1) ? 4 * lane + {30'd0, j_n} : sel;
+      wire [31:0] sel = TAPS * pick_set_n + 4 * lane + {30'd0, pick_j_n};
+      wire [31:0] tap_sel = (TAP_SETS == 1) ? 4 * lane + {30'd0, pick_j_n} : sel;
       wire [TAP_W-1:0] w_re = tap_re_all[TAP_W*tap_sel +: TAP_W];
       wire [TAP_W-1:0] w_im = tap_im_all[TAP_W*tap_sel +: TAP_W];
       wire [15:0]      s_re = smp_re_all[16*sel +: 16];
@@ -601,11 +677,22 @@ module nlms #(
       wire [A_W:0] ne_re = {lane_re[PROD_W*lane+A_W-1], lane_re[PROD_W*lane +: A_W]};
       wire [A_W:0] ne_im = {lane_im[PROD_W*lane+A_W-1], lane_im[PROD_W*lane +: A_W]};
 
-      wire         a_load = acc_done || fil_n || cyc_n == 4'd8;
-      wire [A_W:0] a_re = acc_done ? {{(A_W-7){1'b0}}, recip_r} : fil_n ? fil_re : ne_re;
-      wire [A_W:0] a_im = acc_done ? {(A_W+1){1'b0}} : fil_n ? fil_im : ne_im;
-      wire [15:0]  b_re = acc_done ? err_re : s_re;
-      wire [15:0]  b_im = acc_done ? err_im : s_im;
+      // With two lanes the error stage resolves the carry-save sum, which
+      // leaves no time for the saturation select and the pre-add of e. The
+      // lane then takes a = -r and b = e_im + j e_re with b_sum = 0, so that
+      // k1 = 0, k2 = -r e_re and k3 = r e_im give the same r e. e enters
+      // unsaturated, because a slot whose error saturates skips its update
+      // and its ne is never read.
+      wire [A_W:0] r_wide = {{(A_W-7){1'b0}}, recip_r};
+      wire [15:0]  ne_b_re = NE_SWAP ? wide_im[15:0] : err_re;
+      wire [15:0]  ne_b_im = NE_SWAP ? wide_re[15:0] : err_im;
+
+      wire         a_load = acc_done || pick_fil_n || pick_ne_n;
+      wire [A_W:0] a_re = acc_done ? (NE_SWAP ? {(A_W+1){1'b0}} - r_wide : r_wide) : pick_fil_n ? fil_re : ne_re;
+      wire [A_W:0] a_im = acc_done ? {(A_W+1){1'b0}} : pick_fil_n ? fil_im : ne_im;
+      wire [15:0]  b_re = acc_done ? ne_b_re : s_re;
+      wire [15:0]  b_im = acc_done ? ne_b_im : s_im;
+      wire [16:0]  b_sum = (NE_SWAP && acc_done) ? 17'd0 : {b_re[15], b_re} + {b_im[15], b_im};
 
       always @(posedge operand_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -630,7 +717,7 @@ module nlms #(
           end
           op_b_re[16*lane +: 16] <= b_re;
           op_b_im[16*lane +: 16] <= b_im;
-          op_b_sum[17*lane +: 17] <= {b_re[15], b_re} + {b_im[15], b_im};
+          op_b_sum[17*lane +: 17] <= b_sum;
         end
       end
     end
@@ -719,46 +806,124 @@ module nlms #(
   // product a cycle. The lane gives conj(w) s, whose imaginary part is that
   // of w conj(s) negated, so it is added. A cleared or disabled frame, or a
   // set not yet filled, adds no products, so e is d exactly.
-  reg [ACC_W-1:0] prod_re;
-  reg [ACC_W-1:0] prod_im;
-  integer sum_lane;
-
-  always @* begin
-    prod_re = {ACC_W{1'b0}};
-    prod_im = {ACC_W{1'b0}};
-    for (sum_lane = 0; sum_lane < LANES; sum_lane = sum_lane + 1) begin
-      prod_re = prod_re + lane_re[PROD_W*sum_lane +: ACC_W];
-      prod_im = prod_im + lane_im[PROD_W*sum_lane +: ACC_W];
-    end
-  end
-
   wire        filled = set_ok[mul_set];
   wire        skip = frm_tap_clr || !frm_en || !filled;
   wire [31:0] d_word = filled ? desired : 32'd0;
   wire [ACC_W-1:0] d_re = {{(ACC_W-16-FRAC){d_word[15]}}, d_word[15:0], {FRAC{1'b0}}};
   wire [ACC_W-1:0] d_im = {{(ACC_W-16-FRAC){d_word[31]}}, d_word[31:16], {FRAC{1'b0}}};
-  wire [ACC_W-1:0] base_re = (mul_tap == 2'd0) ? d_re : acc_re;
-  wire [ACC_W-1:0] base_im = (mul_tap == 2'd0) ? d_im : acc_im;
 
   wire acc_clk;
 
   cg u_cg_acc (.clk(clk), .en(clr || mul_kind == OP_FIL), .te(scan_en), .gclk(acc_clk));
 
-  always @(posedge acc_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_re <= {ACC_W{1'b0}};
-      acc_im <= {ACC_W{1'b0}};
-      acc_slot <= 3'd0;
-    end else if (clr) begin
-      acc_re <= {ACC_W{1'b0}};
-      acc_im <= {ACC_W{1'b0}};
-      acc_slot <= 3'd0;
-    end else begin
-      acc_re <= skip ? base_re : base_re - prod_re;
-      acc_im <= skip ? base_im : base_im + prod_im;
-      acc_slot <= mul_slot;
+  // {carry, sum} of three words, with carry_in in bit 0 of the carry word
+  function [2*ACC_W-1:0] carry_save;
+    input [ACC_W-1:0] x;
+    input [ACC_W-1:0] y;
+    input [ACC_W-1:0] z;
+    input             carry_in;
+    reg   [ACC_W-1:0] majority;
+    begin
+      majority = (x & y) | (x & z) | (y & z);
+      carry_save = {majority[ACC_W-2:0], carry_in, x ^ y ^ z};
     end
-  end
+  endfunction
+
+  generate
+    if (LANES == 1) begin : g_sum_direct
+      reg [ACC_W-1:0] prod_re;
+      reg [ACC_W-1:0] prod_im;
+      integer sum_lane;
+
+      always @* begin
+        prod_re = {ACC_W{1'b0}};
+        prod_im = {ACC_W{1'b0}};
+        for (sum_lane = 0; sum_lane < LANES; sum_lane = sum_lane + 1) begin
+          prod_re = prod_re + lane_re[PROD_W*sum_lane +: ACC_W];
+          prod_im = prod_im + lane_im[PROD_W*sum_lane +: ACC_W];
+        end
+      end
+
+      wire [ACC_W-1:0] base_re = (mul_tap == 2'd0) ? d_re : acc_re;
+      wire [ACC_W-1:0] base_im = (mul_tap == 2'd0) ? d_im : acc_im;
+
+      always @(posedge acc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          acc_re <= {ACC_W{1'b0}};
+          acc_im <= {ACC_W{1'b0}};
+          acc_slot <= 3'd0;
+        end else if (clr) begin
+          acc_re <= {ACC_W{1'b0}};
+          acc_im <= {ACC_W{1'b0}};
+          acc_slot <= 3'd0;
+        end else begin
+          acc_re <= skip ? base_re : base_re - prod_re;
+          acc_im <= skip ? base_im : base_im + prod_im;
+          acc_slot <= mul_slot;
+        end
+      end
+
+      assign round_re = acc_re + half;
+      assign round_im = acc_im + half;
+    end else begin : g_sum_carry_save
+      // With two lanes the sum takes five words a cycle, which one adder
+      // cannot resolve in time. It is kept as a sum word (acc_re, acc_im)
+      // and a carry word, and the error stage adds the two. The rounding
+      // half goes into the start value, so that add is the only one there.
+      // Each product of the real part is taken off as its complement plus
+      // one, and the two ones enter in the free low bits of the first carry
+      // words.
+      reg  [ACC_W-1:0] carry_re;
+      reg  [ACC_W-1:0] carry_im;
+      wire [ACC_W-1:0] k1_low = mul_k1[0 +: ACC_W];
+      wire [ACC_W-1:0] k2_low = mul_k2[0 +: ACC_W];
+      wire [ACC_W-1:0] k3_low = mul_k3[0 +: ACC_W];
+      wire [ACC_W-1:0] k1_high = mul_k1[PROD_W +: ACC_W];
+      wire [ACC_W-1:0] k2_high = mul_k2[PROD_W +: ACC_W];
+      wire [ACC_W-1:0] k3_high = mul_k3[PROD_W +: ACC_W];
+      wire [ACC_W-1:0] base_re = (mul_tap == 2'd0) ? (d_re | half) : acc_re;
+      wire [ACC_W-1:0] base_im = (mul_tap == 2'd0) ? (d_im | half) : acc_im;
+      wire [ACC_W-1:0] base_carry_re = (mul_tap == 2'd0) ? {ACC_W{1'b0}} : carry_re;
+      wire [ACC_W-1:0] base_carry_im = (mul_tap == 2'd0) ? {ACC_W{1'b0}} : carry_im;
+
+      // re: base - (k1 - k2) of each lane
+      wire [2*ACC_W-1:0] re_first = carry_save(base_re, base_carry_re, ~k1_low, 1'b1);
+      wire [2*ACC_W-1:0] re_second = carry_save(k2_low, ~k1_high, k2_high, 1'b1);
+      wire [2*ACC_W-1:0] re_third = carry_save(re_first[ACC_W-1:0], re_first[2*ACC_W-1:ACC_W], re_second[ACC_W-1:0], 1'b0);
+      wire [2*ACC_W-1:0] re_last = carry_save(re_third[ACC_W-1:0], re_third[2*ACC_W-1:ACC_W], re_second[2*ACC_W-1:ACC_W], 1'b0);
+
+      // im: base + (k1 + k3) of each lane
+      wire [2*ACC_W-1:0] im_first = carry_save(base_im, base_carry_im, k1_low, 1'b0);
+      wire [2*ACC_W-1:0] im_second = carry_save(k3_low, k1_high, k3_high, 1'b0);
+      wire [2*ACC_W-1:0] im_third = carry_save(im_first[ACC_W-1:0], im_first[2*ACC_W-1:ACC_W], im_second[ACC_W-1:0], 1'b0);
+      wire [2*ACC_W-1:0] im_last = carry_save(im_third[ACC_W-1:0], im_third[2*ACC_W-1:ACC_W], im_second[2*ACC_W-1:ACC_W], 1'b0);
+
+      always @(posedge acc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          acc_re <= {ACC_W{1'b0}};
+          acc_im <= {ACC_W{1'b0}};
+          carry_re <= {ACC_W{1'b0}};
+          carry_im <= {ACC_W{1'b0}};
+          acc_slot <= 3'd0;
+        end else if (clr) begin
+          acc_re <= {ACC_W{1'b0}};
+          acc_im <= {ACC_W{1'b0}};
+          carry_re <= {ACC_W{1'b0}};
+          carry_im <= {ACC_W{1'b0}};
+          acc_slot <= 3'd0;
+        end else begin
+          acc_re <= skip ? base_re : re_last[ACC_W-1:0];
+          acc_im <= skip ? base_im : im_last[ACC_W-1:0];
+          carry_re <= skip ? base_carry_re : re_last[2*ACC_W-1:ACC_W];
+          carry_im <= skip ? base_carry_im : im_last[2*ACC_W-1:ACC_W];
+          acc_slot <= mul_slot;
+        end
+      end
+
+      assign round_re = acc_re + carry_re;
+      assign round_im = acc_im + carry_im;
+    end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -1106,22 +1271,84 @@ module nlms #(
 
   cg u_cg_sq (.clk(clk), .en(sq_load), .te(scan_en), .gclk(sq_clk));
 
-  generate
-    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_sq
-      wire [31:0] sel = TAPS * sq_set + 4 * lane + {30'd0, sq_index};
-      wire signed [15:0] s_re = smp_re_all[16*sel +: 16];
-      wire signed [15:0] s_im = smp_im_all[16*sel +: 16];
-      wire signed [31:0] sq_re = s_re * s_re;
-      wire signed [31:0] sq_im = s_im * s_im;
+  wire power_go;                   // a square is in square
+  wire power_first;                // and it is the first of the slot
 
-      always @(posedge sq_clk or negedge rst_n) begin
-        if (!rst_n)
-          square[32*lane +: 32] <= 32'd0;
-        else if (clr)
-          square[32*lane +: 32] <= 32'd0;
-        else
-          square[32*lane +: 32] <= sq_re + sq_im;
+  generate
+    if (LANES == 1) begin : g_sq_direct
+      for (lane = 0; lane < LANES; lane = lane + 1) begin : g_sq
+        wire [31:0] sel = TAPS * sq_set + 4 * lane + {30'd0, sq_index};
+        wire signed [15:0] s_re = smp_re_all[16*sel +: 16];
+        wire signed [15:0] s_im = smp_im_all[16*sel +: 16];
+        wire signed [31:0] sq_re = s_re * s_re;
+        wire signed [31:0] sq_im = s_im * s_im;
+
+        always @(posedge sq_clk or negedge rst_n) begin
+          if (!rst_n)
+            square[32*lane +: 32] <= 32'd0;
+          else if (clr)
+            square[32*lane +: 32] <= 32'd0;
+          else
+            square[32*lane +: 32] <= sq_re + sq_im;
+        end
       end
+
+      assign power_go = sq_valid;
+      assign power_first = sq_first;
+    end else begin : g_sq_held
+      // With two lanes the select takes one of eight samples, so each
+      // squarer reads a register loaded with its sample a cycle earlier.
+      // The squares come in cycles 7 to 10 and P is complete at the end of
+      // cycle 11, still ahead of the reciprocal in cycle 0.
+      reg  sum_valid;
+      reg  sum_first;
+      wire square_clk;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          sum_valid <= 1'b0;
+          sum_first <= 1'b0;
+        end else if (clr) begin
+          sum_valid <= 1'b0;
+          sum_first <= 1'b0;
+        end else begin
+          sum_valid <= sq_valid;
+          sum_first <= sq_first;
+        end
+      end
+
+      cg u_cg_square (.clk(clk), .en(clr || sq_valid), .te(scan_en), .gclk(square_clk));
+
+      for (lane = 0; lane < LANES; lane = lane + 1) begin : g_sq
+        wire [31:0] sel = TAPS * sq_set + 4 * lane + {30'd0, sq_index};
+        reg  [31:0] sample;        // {im, re}
+
+        always @(posedge sq_clk or negedge rst_n) begin
+          if (!rst_n)
+            sample <= 32'd0;
+          else if (clr)
+            sample <= 32'd0;
+          else
+            sample <= {smp_im_all[16*sel +: 16], smp_re_all[16*sel +: 16]};
+        end
+
+        wire signed [15:0] s_re = sample[15:0];
+        wire signed [15:0] s_im = sample[31:16];
+        wire signed [31:0] sq_re = s_re * s_re;
+        wire signed [31:0] sq_im = s_im * s_im;
+
+        always @(posedge square_clk or negedge rst_n) begin
+          if (!rst_n)
+            square[32*lane +: 32] <= 32'd0;
+          else if (clr)
+            square[32*lane +: 32] <= 32'd0;
+          else
+            square[32*lane +: 32] <= sq_re + sq_im;
+        end
+      end
+
+      assign power_go = sum_valid;
+      assign power_first = sum_first;
     end
   endgenerate
 
@@ -1136,7 +1363,7 @@ module nlms #(
 
   wire power_clk;
 
-  cg u_cg_power (.clk(clk), .en(clr || sq_valid), .te(scan_en), .gclk(power_clk));
+  cg u_cg_power (.clk(clk), .en(clr || power_go), .te(scan_en), .gclk(power_clk));
 
   always @(posedge power_clk or negedge rst_n) begin
     if (!rst_n)
@@ -1144,7 +1371,7 @@ module nlms #(
     else if (clr)
       power <= {P_W{1'b0}};
     else
-      power <= (sq_first ? {P_W{1'b0}} : power) + square_sum;
+      power <= (power_first ? {P_W{1'b0}} : power) + square_sum;
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -1174,12 +1401,14 @@ module nlms #(
 
   // A slot whose error saturates skips its tap update. The flag is loaded
   // with the error's sat pulse and holds until the next slot's error, so it
-  // covers the update stage of cycles 10 to 13.
+  // covers the update stage of cycles 10 to 13. No tap rounds in the error's
+  // cycle, so with two lanes the flag takes err_sat alone, which keeps the
+  // round stage's 16-way tap select off its path.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       upd_skip <= 1'b0;
     else if (acc_done && !clr)
-      upd_skip <= sat_next;
+      upd_skip <= (LANES == 1) ? sat_next : err_sat;
   end
 
   // CHECKS
@@ -1213,6 +1442,7 @@ module nlms #(
     if (reset_seen && run && !clr) begin
       if (ne_wait != 3'd0)
         assert (mul_kind == OP_NE || ne_wait < E_BUDGET) else $error("nlms: normalized error not ready %0d cycles after the last filter product", E_BUDGET);
+      assert (pick_set_n == slot_n[0] && pick_j_n == j_n && pick_fil_n == fil_n && pick_ne_n == (cyc_n == 4'd8)) else $error("nlms: operand pick differs from the phase decode");
       assert (fft_valid == (phase[6:3] == 4'b1010)) else $error("nlms: FFT result outside phases 80 to 87");
       if (fft_valid)
         assert (fft_k == phase[2:0]) else $error("nlms: FFT pair %0d in phase %0d", fft_k, phase);
