@@ -603,6 +603,16 @@ memory-turns-bad:
 	! $(MAKE) --no-print-directory unit UNIT_RUNS=memory_1p_turns
 	grep -m 1 "two operations in one cycle" $(UNIT)/memory_1p_turns.log
 
+# Failing case: the canceller's two-lane run with the update shift of -6
+# dropped from its counts, as if the near-zero stretch had never reached it.
+# The run must miss on the shift check.
+$(eval $(call unit_bench,nlms_shift_masked,tests/unit/nlms/nlms.f,nlms_tb,+mask_shift=-6,NLMS_LANES=2))
+
+.PHONY: nlms-shift-bad
+nlms-shift-bad:
+	! $(MAKE) --no-print-directory unit UNIT_RUNS=nlms_shift_masked
+	grep -m 1 "update shifts of a lane never taken" $(UNIT)/nlms_shift_masked.log
+
 # Failing case: a read of a word that neither the clear nor a write has set
 # since the clear, which the single-port wrapper rejects.
 memory-stale-bad:

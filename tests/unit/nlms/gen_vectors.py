@@ -138,6 +138,71 @@ def build_skip_segment(rng, frames, lanes):
     return Segment(flags, spectra)
 
 
+# Near-zero and rising delay lines with DELTA = 0 and MU alternating 0 and
+# 15, so that each lane's shifter takes every step exponent. Frames 2 to 9
+# put one sample of power 2^k into subband k and zeros behind it, so the
+# shift runs from -6 (one sample of 1 LSB) up while it ages through both
+# lanes. From frame 12 each subband takes a sample of twice the power every
+# frame, from 2^RAMP_START[k], up to full scale. Those frames clear the taps,
+# so that the filter sum stays small and no error saturates.
+RAMP_START = (4, 5, 11, 12, 18, 19, 24, 25)
+RAMP_FRAMES = 14
+
+
+def power_sample(bits, rng):
+    """A sample of power 2^bits, or full scale on both parts past 2^30."""
+    if bits >= 31:
+        return (-32768, -32768)
+    if bits == 30:
+        return (-32768, 0)
+    size = 1 << (bits // 2)
+    if bits % 2 == 0:
+        return (rng.choice((-1, 1)) * size, 0)
+    return (rng.choice((-1, 1)) * size, rng.choice((-1, 1)) * size)
+
+
+def build_shift_segment(rng, lanes):
+    taps = 4 * lanes
+    unit = imc_model.Channel(taps, imc_model.TAP_BITS[lanes])
+    ramp_from = 2 + taps + 2
+    spectra = [list(ZERO), list(ZERO)]
+    flags = []
+    seen = set()
+    for frame in range(ramp_from + RAMP_FRAMES):
+        ramp = frame >= ramp_from
+        flag = {"en": 1, "adapt": 1, "tap_clr": int(ramp), "mu": 0 if frame % 2 == 0 else 15, "delta": 0}
+        flags.append(flag)
+        spectra.append(list(ZERO))
+        current = spectra[frame]
+        for k in range(8 if frame > 0 else 0):
+            if frame == 2:
+                current[15 - k] = power_sample(k, rng)
+            elif ramp:
+                current[15 - k] = power_sample(RAMP_START[k] + frame - ramp_from, rng)
+            # a desired sample a little off the filter sum, so that e is small and not zero
+            line = [current[15 - k]] + unit.lines[k][:-1]
+            y_re, y_im = imc_model.nlms_slot((0, 0), line, unit.taps[k], tap_clr=flag["tap_clr"])["y"]
+            offset = [rng.choice((-1, 1)) * rng.randint(20, 300) for _ in range(2)]
+            current[k] = (clip((y_re >> 14) + offset[0]), clip((y_im >> 14) + offset[1]))
+        record = {}
+        unit.cancel(current, {"en": 1, "mu": flag["mu"], "delta": 0}, 1, flag["tap_clr"], record)
+        for k, slot in enumerate(record["slots"]):
+            if slot["skip"] or slot["ne"] == (0, 0):
+                continue
+            for lane in range(lanes):
+                if any(sample != (0, 0) for sample in unit.lines[k][4 * lane:4 * lane + 4]):
+                    seen.add((lane, slot["shift"]))
+    missed = [(lane, shift) for lane in range(lanes) for shift in range(-6, SHIFT_MAX[lanes] + 1)
+              if (lane, shift) not in seen]
+    if missed:
+        raise ValueError(f"shift stretch at {lanes} lanes misses (lane, shift) {missed}")
+    return Segment(flags, spectra)
+
+
+# One lane sums four samples into P, so m stops at 33 and the shift at 42.
+SHIFT_MAX = {1: 42, 2: 43}
+
+
 def word(value):
     return value & 0xFFFFFFFF
 
@@ -184,7 +249,8 @@ def main():
         segments = [build_segment(rng, 20, lanes, "normal"),
                     build_segment(rng, 14, lanes, "stress"),
                     build_segment(rng, 8, lanes, "normal"),
-                    build_skip_segment(rng, 16, lanes)]
+                    build_skip_segment(rng, 16, lanes),
+                    build_shift_segment(rng, lanes)]
         records = []
         for segment in segments:
             records += run_segment(segment, lanes, True)

@@ -6,7 +6,7 @@ module nlms_tb;
 
   localparam TAPS = 4 * NLMS_LANES;
   localparam RECORD = 26 + 16 * TAPS;
-  localparam MAX_WORDS = 2 + 64 * RECORD;
+  localparam MAX_WORDS = 2 + 128 * RECORD;
 
   // CLOCK AND RESET
   reg clk = 1'b0;
@@ -431,6 +431,56 @@ module nlms_tb;
     end
   endtask
 
+  // UPDATE SHIFT COVERAGE
+  // Each lane must pass an update product that is not zero through its
+  // shifter at every step exponent from -6 up, in a slot whose update is
+  // kept. shift holds m + mu, which is the exponent plus 6. With one lane P
+  // sums four samples, so m stops at 33 and the exponent at 42.
+  // +mask_shift=N drops exponent N from the counts, to show that the check
+  // fails.
+  localparam SHIFT_MAX = (NLMS_LANES == 1) ? 42 : 43;
+  integer shift_count [0:NLMS_LANES-1][-6:SHIFT_MAX];
+  integer mask_shift = 99;
+  integer shift_lane;
+  integer exponent;
+
+  initial begin
+    void'($value$plusargs("mask_shift=%d", mask_shift));
+    for (shift_lane = 0; shift_lane < NLMS_LANES; shift_lane = shift_lane + 1)
+      for (exponent = -6; exponent <= SHIFT_MAX; exponent = exponent + 1)
+        shift_count[shift_lane][exponent] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (dut.mul_kind == 2'd3 && dut.mul_upd_en && !dut.upd_skip && $signed({1'b0, dut.shift}) - 6 != mask_shift)
+      for (integer lane = 0; lane < NLMS_LANES; lane = lane + 1)
+        if (dut.lane_re[40 * lane +: 40] != 0 || dut.lane_im[40 * lane +: 40] != 0)
+          shift_count[lane][$signed({1'b0, dut.shift}) - 6] = shift_count[lane][$signed({1'b0, dut.shift}) - 6] + 1;
+  end
+
+  task automatic check_shifts;
+    string row;
+    integer missed;
+    begin
+      missed = 0;
+      $display("nlms_tb: update shift  %s", (NLMS_LANES == 1) ? "lane 0" : "lane 0  lane 1");
+      for (integer value = -6; value <= SHIFT_MAX; value = value + 1) begin
+        row = $sformatf("nlms_tb: %12d", value);
+        for (integer lane = 0; lane < NLMS_LANES; lane = lane + 1) begin
+          row = {row, $sformatf("  %6d", shift_count[lane][value])};
+          if (shift_count[lane][value] == 0)
+            missed = missed + 1;
+        end
+        $display("%s", row);
+      end
+      checks = checks + 1;
+      if (missed != 0) begin
+        errors = errors + 1;
+        $display("nlms_tb: %0d update shifts of a lane never taken", missed);
+      end
+    end
+  endtask
+
   // FRAME SEQUENCE
   // Stimulus changes 1 ns after the edge, clear of the gated registers' clocks.
   // The FFT pair holds from its phase until the next pair, as the FFT's
@@ -519,6 +569,7 @@ module nlms_tb;
       errors = errors + 1;
       $display("nlms_tb: the vectors miss a case of the skipped update");
     end
+    check_shifts;
     $display("nlms_tb: lanes %0d, %0d frames, %0d checks, %0d failed", NLMS_LANES, frames, checks, errors);
     if (errors == 0 && checks > 0)
       $display("BENCH PASS");
