@@ -613,6 +613,31 @@ nlms-shift-bad:
 	! $(MAKE) --no-print-directory unit UNIT_RUNS=nlms_shift_masked
 	grep -m 1 "update shifts of a lane never taken" $(UNIT)/nlms_shift_masked.log
 
+# LANE 1 MUTANTS
+# Hand-made mutants of the second lane's datapath and shifter. Each patch is
+# applied to a copy of the canceller, and its two-lane unit run must miss.
+# The target fails if any mutant passes the unit test.
+NLMS_MUTANTS := nlms_lane1_product_sign nlms_carry_save_bit nlms_lane1_left_shift nlms_lane1_tap_word
+NLMS_MUTANT_DIR := build/nlms_mutants
+$(foreach mutant,$(NLMS_MUTANTS),$(eval $(call unit_bench,mutant_$(mutant),$(NLMS_MUTANT_DIR)/$(mutant)/nlms.f,nlms_tb,,NLMS_LANES=2)))
+
+.PHONY: nlms-mutants
+nlms-mutants:
+	@survived=""; \
+	for mutant in $(NLMS_MUTANTS); do \
+	  folder=$(NLMS_MUTANT_DIR)/$$mutant; \
+	  rm -rf $$folder && mkdir -p $$folder/rtl && cp rtl/nlms.v $$folder/rtl/ || exit 1; \
+	  patch -s -p1 -d $$folder < tests/mutants/$$mutant.patch || exit 1; \
+	  sed "s#^rtl/nlms.v#$$folder/rtl/nlms.v#" tests/unit/nlms/nlms.f > $$folder/nlms.f; \
+	  grep -q "^$$folder/rtl/nlms.v" $$folder/nlms.f || exit 1; \
+	  if $(MAKE) --no-print-directory unit UNIT_RUNS=mutant_$$mutant > $$folder/unit.log 2>&1; then \
+	    survived="$$survived $$mutant"; echo "$$mutant survived"; \
+	  else \
+	    echo "$$mutant caught: $$(grep -m 1 '^nlms_tb: \|^ERROR' $(UNIT)/mutant_$$mutant.log)"; \
+	  fi; \
+	done; \
+	[ -z "$$survived" ] || { echo "surviving mutants:$$survived"; exit 1; }
+
 # Failing case: a read of a word that neither the clear nor a write has set
 # since the clear, which the single-port wrapper rejects.
 memory-stale-bad:
