@@ -236,6 +236,66 @@ The eight samples and taps are read in cycles 4 to 7 into two sets, each tap
 is written in cycle 11 + i, and each lane squares its own four samples in
 cycles 6 to 9.
 
+Two lanes
+~~~~~~~~~
+
+With ``NLMS_LANES`` = 2 lane 0 takes taps 0 to 3 and lane 1 taps 4 to 7 in
+the same cycles, so both lanes form their filter products in cycles 0 to 3,
+ne in cycle 6 and their updates in cycles 8 to 11. The filter sum then
+takes five words a cycle (the start value and two products of each lane),
+which one adder does not resolve in a cycle at 6.667 ns. The two-lane RTL
+therefore differs from the one-lane schedule in these registers only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - width
+     - content
+   * - ``acc_re``, ``acc_im`` and ``carry_re``, ``carry_im``
+     - 36 each
+     - the filter sum as a sum word and a carry word, three carry-save
+       levels a cycle; the error stage adds the two words
+   * - ``pick_set``, ``pick_j``, ``pick_fil``, ``pick_ne``
+     - 1, 2, 1, 1
+     - the operand select of the next cycle, decoded a cycle ahead from
+       ``phase_next``
+   * - ``sample`` of each lane
+     - 32
+     - the sample that the lane's squarers take in the next cycle
+   * - ``sum_valid``, ``sum_first``
+     - 1 each
+     - ``sq_valid`` and ``sq_first`` a cycle later, for the power sum
+
+Notes on these changes:
+
+- The rounding half is part of the sum's start value, so the error stage
+  has a single add. The real part takes each product off as its complement
+  plus one, and the two ones enter in the free low bits of the first carry
+  words.
+- The normalized error loads a = -r and b = e_im + j e_re with
+  ``op_b_sum`` = 0, which gives the same r e with k1 = 0. e enters without
+  its saturation, since a slot whose error saturates skips its update and
+  its ne is never read. ``e_i``, ``e_q`` and ``sat`` still take the
+  saturated error.
+- The operand pick relies on the sequencer's rule that ``phase`` counts up
+  by one while ``run`` is set and is 0 after a clear or an unlocked cycle.
+  An assertion compares it with the direct decode in every simulation.
+- The squares come in cycles 7 to 10 and P is complete at the end of cycle
+  11, one cycle later than with one lane and still before the reciprocal
+  reads it in cycle 0.
+- ``upd_skip`` is loaded from ``err_sat`` alone, since no tap rounds in the
+  error's cycle.
+
+The error budget holds at two lanes as at one: the last filter product is
+computed in cycle 3, the sum resolves in the error stage of cycle 5, and ne
+is in the product registers in cycle 7. Every port and memory access is the
+same in every cycle as before the change (run 55).
+
+Both lanes take the same step exponent, sh = m + mu - 6. P sums eight
+samples with two lanes, so m reaches 34 and sh runs from -6 to 43. With one
+lane P sums four samples, m stops at 33 and sh at 42.
+
 Prefetch registers
 ~~~~~~~~~~~~~~~~~~
 
@@ -506,11 +566,23 @@ Unit test
 
 ``tests/unit/nlms/nlms_tb.sv`` drives ``nlms`` with two memory wrappers,
 ``mem_1p256x32`` with one lane as in the partition and ``mem_2p256x32`` with
-two, through 42 frames in three locks, each started by a memory clear.
-The first and last locks carry correlated reference and desired samples with
+two, through 84 frames in five locks with two lanes (80 with one), each
+started by a memory clear.
+The first and third locks carry correlated reference and desired samples with
 changes of mu, delta, adapt, tap clear and enable. The second uses full-scale
 and near-zero samples, mu of 0 and 15 and delta of 0 and 65,535, so errors
-and taps saturate and the update shift goes negative. ``gen_vectors.py``
+and taps saturate and the update shift goes negative. The fourth saturates
+chosen errors to test the skipped update.
+
+The last lock is the shift stretch, with delta 0 and mu alternating 0 and
+15. Each subband first holds one sample of power 2^k (k = 0 to 7, from one
+LSB) and zeros, which ages through both lanes, and then takes a sample of
+twice the power every frame up to full scale on eight ages, with the taps
+cleared so that no error saturates. The bench counts, per lane and shift,
+the updates that are kept and whose lane product is not zero, prints the
+table and fails unless every shift from -6 to 43 (42 with one lane) is
+counted for every lane. ``make nlms-shift-bad`` masks shift -6 and must see
+the check miss. ``gen_vectors.py``
 writes the expected errors, saturation flags and taps from the model's
 ``Channel.cancel``. The bench checks every error and its cycle, every
 saturation pulse, and every tap word in ``u_mem_tap`` in phase 5 of the next
@@ -527,15 +599,19 @@ with an error.
      - simulator
      - Verilator 5.046
    * - 1
-     - 1,764
+     - 3,517
      - pass
-     - pass
+     - not run
    * - 2
-     - 3,108
+     - 6,417
      - pass
-     - pass
+     - not run
 
 Run from the repository root with ``NLMS_LANES`` given as a top parameter,
-for example through the simulator's file list ``tests/unit/nlms/nlms.f``. The
-two-lane vectors never reach a negative update shift, because eight samples
-keep Q above 2^6.
+for example through the simulator's file list ``tests/unit/nlms/nlms.f``.
+
+``make nlms-mutants`` applies four hand-made mutants of the second lane to a
+copy of the canceller and fails unless the two-lane run catches each:
+lane 1's product sign in the carry-save sum, a carry bit of the sum, lane
+1's left shift path and lane 1's tap write word. The left shift mutant
+passes the vectors without the shift stretch and is caught in it.
