@@ -464,6 +464,25 @@ breakdown:
 	python3 scripts/area_breakdown.py $(BREAKDOWN)/units.rpt $(CHECK_STDCELL_LIB) \
 	  $(if $(wildcard $(CHAN)/final.def),--def $(CHAN)/final.def) | tee $(BREAKDOWN)/breakdown.txt
 
+# CANCELLER TIMING
+# The canceller synthesized alone under its own constraints
+# (constraints/nlms.sdc), at two lanes and 6.667 ns unless NLMS_TIMING_LANES
+# and NLMS_TIMING_PERIOD say otherwise. summary.txt lists the worst slack of
+# each endpoint group with its path. A shorter period compares the logic
+# depth of two versions, since synthesis then cannot buy the time back with
+# larger cells.
+NLMS_TIMING_LANES ?= 2
+NLMS_TIMING_PERIOD ?= 6.667
+NLMS_TIMING := build/nlms_timing/lanes_$(NLMS_TIMING_LANES)_$(NLMS_TIMING_PERIOD)
+NLMS_RTL := rtl/cg.v rtl/nlms.v rtl/nlms_recip.v
+
+.PHONY: nlms-timing
+nlms-timing: export PARAMETERS := NLMS_LANES=$(NLMS_TIMING_LANES)
+nlms-timing: export UNIT_PERIOD := $(NLMS_TIMING_PERIOD)
+nlms-timing:
+	$(call synthesize_units,nlms,$(NLMS_TIMING),$(NLMS_RTL))
+	python3 scripts/unit_timing.py $(NLMS_TIMING)/ends.rpt | tee $(NLMS_TIMING)/summary.txt
+
 # FFT SCHEDULE
 # The butterfly order in the FFT engine against the frame schedule: operands,
 # drain and spectrum read, the shared multiplier and the energy unit's bins.
@@ -671,6 +690,41 @@ unit-bad: $(UNIT)/vectors/wrong_output/out.hex
 memory-turns-bad:
 	! $(MAKE) --no-print-directory unit UNIT_RUNS=memory_1p_turns
 	grep -m 1 "two operations in one cycle" $(UNIT)/memory_1p_turns.log
+
+# Failing case: the canceller's two-lane run with the update shift of -6
+# dropped from its counts, as if the near-zero stretch had never reached it.
+# The run must miss on the shift check.
+$(eval $(call unit_bench,nlms_shift_masked,tests/unit/nlms/nlms.f,nlms_tb,+mask_shift=-6,NLMS_LANES=2))
+
+.PHONY: nlms-shift-bad
+nlms-shift-bad:
+	! $(MAKE) --no-print-directory unit UNIT_RUNS=nlms_shift_masked
+	grep -m 1 "update shifts of a lane never taken" $(UNIT)/nlms_shift_masked.log
+
+# LANE 1 MUTANTS
+# Hand-made mutants of the second lane's datapath and shifter. Each patch is
+# applied to a copy of the canceller, and its two-lane unit run must miss.
+# The target fails if any mutant passes the unit test.
+NLMS_MUTANTS := nlms_lane1_product_sign nlms_carry_save_bit nlms_lane1_left_shift nlms_lane1_tap_word
+NLMS_MUTANT_DIR := build/nlms_mutants
+$(foreach mutant,$(NLMS_MUTANTS),$(eval $(call unit_bench,mutant_$(mutant),$(NLMS_MUTANT_DIR)/$(mutant)/nlms.f,nlms_tb,,NLMS_LANES=2)))
+
+.PHONY: nlms-mutants
+nlms-mutants:
+	@survived=""; \
+	for mutant in $(NLMS_MUTANTS); do \
+	  folder=$(NLMS_MUTANT_DIR)/$$mutant; \
+	  rm -rf $$folder && mkdir -p $$folder/rtl && cp rtl/nlms.v $$folder/rtl/ || exit 1; \
+	  patch -s -p1 -d $$folder < tests/mutants/$$mutant.patch || exit 1; \
+	  sed "s#^rtl/nlms.v#$$folder/rtl/nlms.v#" tests/unit/nlms/nlms.f > $$folder/nlms.f; \
+	  grep -q "^$$folder/rtl/nlms.v" $$folder/nlms.f || exit 1; \
+	  if $(MAKE) --no-print-directory unit UNIT_RUNS=mutant_$$mutant > $$folder/unit.log 2>&1; then \
+	    survived="$$survived $$mutant"; echo "$$mutant survived"; \
+	  else \
+	    echo "$$mutant caught: $$(grep -m 1 '^nlms_tb: \|^ERROR' $(UNIT)/mutant_$$mutant.log)"; \
+	  fi; \
+	done; \
+	[ -z "$$survived" ] || { echo "surviving mutants:$$survived"; exit 1; }
 
 # Failing case: a read of a word that neither the clear nor a write has set
 # since the clear, which the single-port wrapper rejects.
