@@ -20,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder for the vector files")
     parser.add_argument("--frames", type=int, default=20)
+    parser.add_argument("--lanes", type=int, default=2, help="MAC lanes of the partition")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--branch-sum", type=int, default=0,
                         help="instead of the prototype, equal coefficients with this sum of magnitudes per "
@@ -70,7 +71,7 @@ def main():
         if frame in (9, 17):
             tap_clr.append(frame)
     result = imc_model.run_segment(samples, coefs=coefs, cfg_per_frame=cfg, tap_clr_frames=tap_clr,
-                                   channels=1)
+                                   lanes=args.lanes, channels=1)
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "samples.hex"), "w") as handle:
