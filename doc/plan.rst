@@ -204,6 +204,8 @@ is:
 
 .. include:: plan/portrait.rst
 
+.. include:: plan/lanes.rst
+
 .. include:: plan/area.rst
 
 .. include:: plan/checks.rst

@@ -1,0 +1,1031 @@
+Release 7.0: the two-lane derivative
+------------------------------------
+
+Release 7.0 is a derivative for SoCs that ask for eight taps per subband.
+The partition takes ``NLMS_LANES`` = 2, the upper end of the lane count
+that the requirements accept, so a second complex MAC lane takes taps 4 to
+7 in the same cycles as the first lane takes taps 0 to 3. The normalization
+power P sums eight delay-line samples, and the accumulators are one bit
+wider. ``u_mem_ref`` and ``u_mem_tap`` go back to the two-port macro (the
+``two_lanes`` branch of ``imc_chan``), because a slot's tap and delay-line
+traffic at two lanes does not fit one port. ``u_mem_ana`` stays single-port
+and ``u_mem_syn`` two-port, so each partition holds one single-port and
+three two-port macros, and the block 16 SRAMs (4 single-port, 12 two-port).
+``ID`` reads 0x494D4304, so that software can tell the two-lane part from
+every earlier release.
+
+Everything else is release 6.0's, with ECO 3 in the RTL: 150 MHz (6.667 ns)
+with the aged and fresh corners, ports and pin edges, the register map but
+``ID``, the 1,024-cycle latency, the 12-cycle sample interval, the 4-cycle
+error budget, full scan, clock gating, the trunk rule, the IR shares (2.0%
+partition, 1.0% top), spare cells of about 1% at both levels, the crossing
+allowance given to the SoC (``bus_clk`` at most 0.270 ns late and 0.234 ns
+early), the power goals (39.0 mW per partition and 165.8 mW for the block)
+and the level, instance, clock, mode and port names. The SoC's power
+envelope for the canceller does not grow with the lane count, so the second
+lane must be paid for inside it.
+
+The die goes back to the requirements' rectangle about 1.4:1 wide, with the
+partitions in a column, the top column on the east, 53% and 56% starting
+utilization and channels of 60 um at most. Release 6.0's pending row
+``outline`` therefore closes with this release once its layouts measure the
+outline. Releases 5.1 and 6.0 stay the one-lane products, rebuilt from their
+own commits.
+
+The figures below are a plan unless a run is named. They come from
+synthesis of the release 7.0 RTL at 96a6cbe (``make breakdown`` and the
+floorplan's own count), from release 6.0's breakdown at 1f5d0b1, from the
+partition floorplanned and placed by the flow at 8df785d, from synthesis of
+the canceller's timing change at 07ab9ab (run 55), and from
+``scripts/unit_density.tcl`` and ``scripts/wire_delay.tcl``. The commands
+are listed under Measurements.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+``make breakdown`` synthesizes the partition with its units kept apart.
+Release 6.0 was run again at 1f5d0b1 in a checkout of its own, and release
+7.0 at 96a6cbe. Areas with scan flops count every flop as
+``sg13g2_sdfrbpq_1``.
+
+.. list-table:: Partition by unit, ``make breakdown`` (um2)
+   :header-rows: 1
+
+   * - unit
+     - cells, 6.0
+     - cells, 7.0
+     - flops, 6.0
+     - flops, 7.0
+     - logic, 6.0
+     - logic, 7.0
+     - with scan flops, 6.0
+     - with scan flops, 7.0
+     - change
+   * - ``nlms``
+     - 13,069
+     - 24,441
+     - 1,326
+     - 1,998
+     - 111,561
+     - 213,157
+     - 195,767
+     - 340,038
+     - +144,271
+   * - ``fft16``
+     - 10,185
+     - 10,223
+     - 1,748
+     - 1,748
+     - 79,752
+     - 79,809
+     - 190,757
+     - 190,814
+     - +57
+   * - ``hbrot``
+     - 6,425
+     - 6,199
+     - 177
+     - 177
+     - 59,841
+     - 58,113
+     - 71,082
+     - 69,353
+     - -1,729
+   * - ``pfb_mac``
+     - 3,676
+     - 3,458
+     - 144
+     - 144
+     - 34,464
+     - 31,718
+     - 43,609
+     - 40,862
+     - -2,747
+   * - ``nrg``
+     - 1,657
+     - 1,667
+     - 170
+     - 170
+     - 14,444
+     - 14,503
+     - 25,240
+     - 25,299
+     - +59
+   * - ``chan_seq``, ``sfb``, ``chan_odly``, ``nlms_recip``, ``afb``, glue
+     - 2,433
+     - 2,464
+     - 728
+     - 728
+     - 15,894
+     - 16,247
+     - 62,123
+     - 62,478
+     - +355
+   * - total
+     - 37,445
+     - 48,452
+     - 4,293
+     - 4,965
+     - 315,955
+     - 413,546
+     - 588,578
+     - 728,843
+     - +140,265
+
+The flat synthesis of the flow gives 36,759 cells in release 6.0 and 47,949
+cells with 4,961 registers at 96a6cbe. The floorplan counts 580,965 and
+723,243 um2 of standard cells with scan flops, 24.5% more.
+
+The canceller takes the whole growth. The other units move by -4,006 um2
+together, within the spread of synthesis between runs. Against the
+outline estimate of the design review (DR-91), 675,000 to 695,000 um2, the
+floorplan's 723,243 um2 is 28,000 to 48,000 um2 over, and the two parts of
+the canceller's growth miss in opposite directions:
+
+- Flops: the estimate added 953 scan flops (59,600 um2). The canceller has
+  672 more (42,700 um2 with scan), because the single-port holding
+  registers that leave (``g_ref_held``, ``g_tap_held``) offset part of the
+  second lane's sample, tap and lane registers.
+- Logic: the estimate added three multipliers (about 40,000 um2), a squarer
+  pair (9,200 um2) and adders. The canceller's logic grows by 101,600 um2,
+  twice that. By cell type, the largest increases are ``sg13g2_a22oi_1``
+  (+16,200 um2), ``sg13g2_o21ai_1`` (+12,400 um2) and the XOR and XNOR cells
+  (+17,000 um2). The AND-OR cells point to the selection of each lane's
+  operands from sample and tap sets that hold 1,024 bits against 384, and
+  the estimate counted neither that selection nor the lane's own update
+  shifter and rounding. The breakdown does not separate these parts, so
+  this split is our reading and not a measurement.
+
+The canceller's timing change (07ab9ab, run 55) adds 143 registers (the two
+carry words, the squarers' samples and the operand pick) and brings the
+flat synthesis to 48,844 cells with 5,104 registers. Summed from its cell
+report with every flop as ``sg13g2_sdfrbpq_1``, and with the 241 um2 that
+the floorplan counts beyond that sum at 96a6cbe, this is about 741,360 um2
+of cells. The floorplan was not run on 07ab9ab.
+
+Outline
+~~~~~~~
+
+Partition rows and channels
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The SRAMs and their keep-outs are counted as ``flow/floorplan_chan.tcl``
+counts them. Each macro stands on an edge of the core, so its 10 um
+keep-out counts on one long and one short side:
+
+- single-port ``u_mem_ana``: (416.64 + 10) x (118.78 + 10) = 54,943 um2
+- two-port ``u_mem_ref``, ``u_mem_tap``, ``u_mem_syn``: 3 x (702.83 + 10)
+  x (136.97 + 10) = 314,294 um2
+- together 369,237 um2, against 269,593 um2 in release 6.0
+
+At 53% the core at 96a6cbe is 723,243 / 0.53 + 369,237 = 1,733,846 um2.
+
+The top's TopMetal2 straps alternate VDD and VSS every 37.8 um and must
+cross all four partitions alike, so the repeat (the partition die with one
+row of margin above and below the core, plus one channel) must be a whole
+number of 10 rows of 3.78 um. With the 7-row channels of earlier releases
+the core rows must end in 1, and no such pair lands the top in the middle
+of the band of width over height 1.35 to 1.45. Die rows and channel rows
+are therefore chosen together. The table takes each pair whose repeat is
+604.8 um (16 half strap pitches) and works the top out by the flow's own
+formulas:
+
+- partition core width: core area over core height, in whole sites of
+  0.48 um
+- partition die: the core with 4 sites (1.92 um) on each side and 1 row
+  (3.78 um) above and below
+- top core height: 4 partition dies and 3 channels, in whole rows
+- top column: 187,674 um2 of top logic (release 6.0's, with its 404 port
+  buffers and 939 tie cells) / 0.56 / top core height
+- top core width: the 20.16 um repeater strip, the partition die, the
+  40 um gap and the column, in whole sites
+- top die: 21 sites (10.08 um) of margin on each side and 3 rows
+  (11.34 um) above and below
+
+.. list-table:: Row pairs at 96a6cbe (723,243 um2 of cells), repeat 604.8 um
+   :header-rows: 1
+
+   * - core rows
+     - channel rows
+     - channel
+     - partition die
+     - top die
+     - top width over height
+   * - 151
+     - 7
+     - 26.46 um
+     - 3,041.76 x 578.34 um
+     - 3,262.56 x 2,415.42 um
+     - 1.351
+   * - 150
+     - 8
+     - 30.24 um
+     - 3,061.92 x 574.56 um
+     - 3,282.72 x 2,411.64 um
+     - 1.361
+   * - 149
+     - 9
+     - 34.02 um
+     - 3,082.56 x 570.78 um
+     - 3,303.84 x 2,407.86 um
+     - 1.372
+   * - 148
+     - 10
+     - 37.80 um
+     - 3,103.20 x 567.00 um
+     - 3,324.48 x 2,404.08 um
+     - 1.383
+   * - 147
+     - 11
+     - 41.58 um
+     - 3,124.32 x 563.22 um
+     - 3,345.60 x 2,400.30 um
+     - 1.394
+   * - 146
+     - 12
+     - 45.36 um
+     - 3,145.92 x 559.44 um
+     - 3,367.68 x 2,396.52 um
+     - 1.405
+   * - 145
+     - 13
+     - 49.14 um
+     - 3,167.52 x 555.66 um
+     - 3,389.28 x 2,392.74 um
+     - 1.416
+   * - 144
+     - 14
+     - 52.92 um
+     - 3,189.60 x 551.88 um
+     - 3,411.84 x 2,388.96 um
+     - 1.428
+   * - 143
+     - 15
+     - 56.70 um
+     - 3,211.68 x 548.10 um
+     - 3,433.92 x 2,385.18 um
+     - 1.440
+
+Fewer channel rows (5 and 6) give 1.33 and 1.34, outside the band. A repeat
+of 567.0 um (15 half pitches) gives 1.52 or more, and 642.6 um gives 1.27
+or less. With 7-row channels the top is 1.351, on the edge of the band. The
+example of the design review (a 145-row die with 15-row channels) now
+lands at 1.440, 0.01 inside the upper edge, because the cells came out
+larger than estimated.
+
+The flow takes 147 core rows and 11-row channels (``core_aspect`` 5.65 and
+``channel_rows`` 11 in ``flow/imc_chan.tcl``, ``channel`` 41.58 um in
+``flow/imc_top.tcl``). The floorplan rounds sqrt(1,733,846 / 5.65) / 3.78 =
+146.6 to 147 rows, which repeats on the grid. 11 and 12 channel rows both
+land within 0.006 of 1.40, and 11 rows gives the smaller die (40,000 um2
+less) and the shorter channel. The floorplan at 8df785d reports:
+
+.. code-block:: text
+
+   core of 147 rows (147 planned), repeat 604.80 um
+   cell area 723243 um2, keep-outs 369237 um2, core 3120.48 x 555.66 um, utilization 0.530
+
+A 1,000 um2 change in cells moves the partition die by about 1,910 um2
+(3.4 um of width) and the top die by about 8,150 um2, and a 10% change in
+the top's logic moves its column by 14 um. Neither moves the aspect by
+more than 0.01.
+
+Partition and top outlines
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - figure
+     - release 6.0
+     - release 7.0, 96a6cbe (floorplan at 8df785d)
+     - release 7.0, 07ab9ab (computed)
+   * - cells after synthesis
+     - 36,759
+     - 47,949
+     - 48,844
+   * - standard-cell area with scan flops
+     - 580,965 um2
+     - 723,243 um2
+     - about 741,360 um2
+   * - core at 53%: cells / 0.53 + keep-outs
+     - 1,365,753 um2
+     - 1,733,846 um2
+     - 1,768,029 um2
+   * - core
+     - 1,891.68 x 721.98 um (191 rows)
+     - 3,120.48 x 555.66 um (147 rows)
+     - 3,181.92 x 555.66 um (147 rows)
+   * - die
+     - 1,895.52 x 729.54 um = 1.3829e6 um2
+     - 3,124.32 x 563.22 um = 1.7597e6 um2
+     - 3,185.76 x 563.22 um = 1.7943e6 um2
+   * - die width over height
+     - 2.60
+     - 5.55
+     - 5.66
+   * - logic band between the north macros and the south pair, with keep-outs
+     - 575.0 um beside ``u_mem_syn``
+     - 261.7 um
+     - 261.7 um
+
+At 07ab9ab the floorplan plans 148 rows (sqrt(1,768,029 / 5.65) / 3.78 =
+147.99), which does not repeat on the grid with 11-row channels, so it
+takes 147 rows again and the die widens by 61.4 um.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - figure
+     - release 6.0
+     - release 7.0, 96a6cbe
+     - release 7.0, 07ab9ab
+   * - core height: 4 partitions and 3 channels
+     - 2,997.54 um (793 rows)
+     - 4 x 563.22 + 3 x 41.58 = 2,377.62 um (629 rows)
+     - the same
+   * - top column at 56%: 187,674 / 0.56 / core height
+     - 111.80 um
+     - 140.95 um
+     - 140.95 um
+   * - core width: strip, partition, gap, column, in whole sites
+     - 2,087.52 um (gap 60 um)
+     - 3,325.44 um (gap 40 um)
+     - 3,386.88 um (gap 40 um)
+   * - die
+     - 2,107.68 x 3,020.22 um = 6.366e6 um2
+     - 3,345.60 x 2,400.30 um = 8.030e6 um2
+     - 3,407.04 x 2,400.30 um = 8.178e6 um2
+   * - width over height
+     - 0.698
+     - 1.394
+     - 1.419
+
+With release 6.0's 60 um gap the top at 96a6cbe would be 3,365.60 um wide
+(1.402:1). The flow keeps release 5.1's 40 um gap, since the landscape
+aspect is in the middle of the band and the narrower gap keeps the AXI
+slave and the broadcasts nearer the partitions.
+
+Die goals
+^^^^^^^^^
+
+The goals are set on the RTL that the release will carry, 07ab9ab with its
+143 added registers, not on 96a6cbe. Goals on 96a6cbe's outline (about
+1.76e6 and 8.08e6 um2) would be missed by 07ab9ab's outline by 34,300 and
+97,900 um2. As in releases 5.0 to 6.0, each goal keeps a small allowance
+above the outline derived from the measured cells:
+
+- ``imc_chan``: at most 1.80e6 um2, 0.32% above 1.7943e6 um2. The 5,716 um2
+  allow 10.1 um more width, about 3,000 um2 of cells at 53%. Release 5.0
+  kept 0.25% for the same purpose.
+- ``imc_top``: at most 8.21e6 um2, 0.39% above 8.178e6 um2. The partition at
+  its own goal makes the top 3,417.19 x 2,400.30 um = 8.202e6 um2, and the
+  rest allows about 4,000 um2 more top logic (2%), whose RTL changes only in
+  ``ID``.
+
+The partition's floorplan must be measured on 07ab9ab, or on whatever RTL
+is merged, before these goals join the limits.
+
+Against releases 5.1 and 6.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The release 7.0 column holds the floorplan at 8df785d for 96a6cbe, with the
+outline of 07ab9ab in brackets where it differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 5.1 (run 49)
+     - release 6.0 (run 53)
+     - release 7.0, plan
+   * - partition die
+     - 2,758.08 x 502.74 um = 1.3866e6 um2
+     - 1,895.52 x 729.54 um = 1.3829e6 um2
+     - 3,124.32 x 563.22 um = 1.7597e6 um2 (3,185.76 um wide, 1.7943e6 um2)
+   * - partition core
+     - 2,754.24 x 495.18 um, 131 rows
+     - 1,891.68 x 721.98 um, 191 rows
+     - 3,120.48 x 555.66 um, 147 rows (3,181.92 um wide)
+   * - block die
+     - 2,999.04 x 2,113.02 um = 6.337e6 um2
+     - 2,107.68 x 3,020.22 um = 6.366e6 um2
+     - 3,345.60 x 2,400.30 um = 8.030e6 um2 (3,407.04 um wide, 8.178e6 um2)
+   * - block width over height
+     - 1.419
+     - 0.698
+     - 1.394 (1.419)
+   * - die goals, partition and block
+     - 1.39e6 and 6.45e6 um2
+     - 1.39e6 and 6.45e6 um2
+     - 1.80e6 and 8.21e6 um2, proposed
+   * - repeat on the strap grid
+     - 529.2 um, 14 half pitches
+     - 756.0 um, 20 half pitches
+     - 604.8 um, 16 half pitches
+   * - channels, gap to the top column
+     - 26.46 um, 40 um
+     - 26.46 um, 60 um
+     - 41.58 um, 40 um
+   * - top column
+     - 160.3 um
+     - 111.8 um
+     - 141.0 um
+   * - utilization at the floorplan, partition and top logic
+     - 53% and 56%
+     - 53% and 56%
+     - 53% and 56%
+   * - SRAMs in a partition
+     - 3 single-port, 1 two-port
+     - 3 single-port, 1 two-port
+     - 1 single-port, 3 two-port
+   * - SRAM share of the partition die and of the block die
+     - 17.65% and 15.4%
+     - 17.7% and 15.4%
+     - 19.2% and 16.9% (18.9% and 16.5%)
+
+The SRAM share takes 49,489 um2 for the single-port macro and 96,267 um2
+for the two-port one, 338,288 um2 a partition.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+Macros
+^^^^^^
+
+The arrangement stays that of releases 5.1 and 6.0: ``u_mem_ana`` in the
+north-west corner, where the samples enter, ``u_mem_syn`` in the north-east
+corner, where the outputs leave, both R0 with their pins south, and
+``u_mem_ref`` and ``u_mem_tap`` side by side on the south edge, MX with
+their pins north. The pair is now 1,405.66 um wide, 45% of the core. Both
+south macros are read only by the canceller, and at two lanes each feeds
+it 64 read data pins, into 544 (``u_mem_ref``) and 512 (``u_mem_tap``)
+registers, against 32 pins into 288 and 128 at one lane.
+
+The first placement at two lanes kept release 6.0's rule and put the pair
+in the south-east corner (``u_mem_tap`` outermost). The density by unit of
+that placement (``scripts/unit_density.tcl`` on stage ``5_place``):
+
+.. code-block:: text
+
+   macro two_lanes.u_mem_tap.u_sram RM_IHPSG13_2P_256x32_c2_bm_bist    (2419.57, 3.78) to (3122.40, 140.75) MX
+   (u_mem_ref at (1716.74, 3.78) to (2419.57, 140.75) MX, abutting u_mem_tap on the west)
+   unit                 cells    area um2  share          centroid               box of 80% of the cells
+   u_nlms               27147      370272  45.8% ( 2062.5,  314.6) ( 1396.3,  107.7) to ( 2926.3,  516.0)
+   u_fft16              13702      217639  26.9% (  733.8,  246.1) (  389.5,   43.5) to ( 1057.4,  481.9)
+   u_hbrot               6143       67859   8.4% (  251.0,  212.8) (  102.2,   35.9) to (  359.8,  402.6)
+   map of 24 x 6 bins of 130.0 x 92.6 um, north at the top: a u_nlms, b u_fft16, c u_hbrot, d u_mac, e u_seq, f u_nrg, g u_odly
+     ###bBBDDDDaAaAAAAAa#####
+     eccBBBBBDDAAAAAAAAaaaaag
+     ECCBBBBBBJAAAAAAAAAAAaAA
+     ECcBBBBBBBAAAAAAAAAAAAAa
+     ECCBBBBBFFAAAaaaaaaaaaaa
+     eCCBBBBBFFfAa###########
+
+The canceller now holds 46% of the cells and spreads over half the core
+(x = 1,396 to 2,926 um), east of the FFT engine. Its centroid lies at
+0.66 of the core width. The pair's centre (x = 2,419.57 um) lies inside
+its 80% box, so release 6.0's rule passes, but ``u_mem_tap`` reaches the
+east edge, 360 to 1,060 um east of the centroid. Its reads were the
+longest of the partition (mean 797 um, longest 1,445 um), and the flow's
+placement timing at the aged slow corner ended its worst paths there
+(``two_lanes.u_mem_tap.u_sram`` to ``u_nlms.g_set[*].g_group[*].g_pair.tap_high[30]``).
+
+The floorplan at 8df785d therefore centres the pair on the canceller's
+centroid of the first placement (``sram_pair_centre`` 0.66 of the core
+width in ``flow/imc_chan.tcl``): ``u_mem_ref`` at x = 1,358.40 to
+2,061.23 um and ``u_mem_tap`` at 2,061.23 to 2,764.06 um, both MX, with
+``u_mem_ref`` still on the side of the FFT that writes it. The south-east
+corner (358 um) is left to the canceller's logic and the east pins.
+
+.. list-table:: The two placements at two lanes (flow at 8df785d, stage ``5_place``)
+   :header-rows: 1
+
+   * - figure
+     - pair in the south-east corner
+     - pair centred under the canceller
+   * - ``u_nlms`` centroid, x
+     - 2,062.5 um
+     - 2,186.5 um
+   * - ``u_nlms`` 80% box, x
+     - 1,396.3 to 2,926.3 um
+     - 1,431.8 to 3,005.5 um
+   * - pair centre, x
+     - 2,419.57 um
+     - 2,061.23 um
+   * - ``u_mem_ref`` read data to 544 registers, mean and longest
+     - 516 and 1,025 um
+     - 689 and 1,241 um
+   * - ``u_mem_tap`` read data to 512 registers, mean and longest
+     - 797 and 1,445 um
+     - 397 and 932 um
+   * - both south macros, summed read wire (mean x registers)
+     - 688,800 um
+     - 578,100 um
+   * - ``u_mem_ana`` read data, mean and longest
+     - 657 and 970 um
+     - 615 and 771 um
+   * - ``u_mem_syn`` read data, mean and longest
+     - 432 and 1,055 um
+     - 255 and 1,246 um
+   * - worst setup and total, ``func_aged`` slow corner, flow's placement
+     - -0.225 ns, -35.6 ns
+     - -0.157 ns, -19.9 ns
+   * - worst paths
+     - ``u_mem_tap`` into ``tap_high``
+     - ``u_mem_ref`` into ``smp_low``
+
+These are Manhattan distances on the placed database before the clock tree,
+on the RTL of 96a6cbe. Centring takes 16% off the summed read wire of the
+pair and 204 um off its longest read, and halves the total negative slack
+of the placement. The read of ``u_mem_ref`` grows, since its west end now
+stands under the FFT, and it carries the worst paths. The canceller's
+centroid moved 124 um east after the pair moved, so the pair's centre now
+lies 125 um west of it. A second placement with the pair at 0.70 of the
+width was not run.
+
+The rule for the placed partition stays release 6.0's: the pair's centre
+lies inside the canceller's 80% box in x. Both placements meet it.
+
+Pins
+^^^^
+
+``rx_i``, ``rx_q`` and ``rx_valid`` (33 pins) stay on the west edge below the
+keep-out of ``u_mem_ana`` (y = 3.78 to 430.66 um), and ``rx_valid`` within
+20 um of the partition's mid-height (y = 261.61 to 301.61 um). Every other
+signal pin (138) stays on the east edge below the keep-out of ``u_mem_syn``.
+The pair no longer reaches the east edge, so the east pins may now use the
+whole edge down to the core's south edge (y = 3.78 to 412.47 um). At two
+tracks of 0.42 um on Metal3 the 138 pins need 116 um of the 409 um.
+``clk`` stays on Metal5 at mid-height of the east edge (y = 281.61 um),
+where the trunk starts.
+
+Clock trunk
+^^^^^^^^^^^
+
+The trunk still runs west from ``clk`` along the middle of the band to the
+core's centre (x = 1,562.16 um), where the tree builder's balanced tree
+begins. The run is 1,560 um (1,591 um at 07ab9ab), against 946 um in
+release 6.0 and 1,377 um in release 5.1. From the centre the band's west
+and east ends also lie 1,560 um away and its north and south ends 278 um,
+so the farthest sink is 1,838 um from the centre, against 1,307 um in
+release 6.0 and 1,625 um in release 5.1.
+
+We timed a ``sg13g2_buf_16`` driving each length of trunk wire on Metal4 at
+double width, at the aged slow corner with max RC (``scripts/wire_delay.tcl``
+with ``TRUNK_CASES``). The last two rows model the path to the farthest
+sink as trunk stages all the way, the spine and then the balanced tree's
+branch in equal segments:
+
+.. list-table:: Partition trunk stages, estimate
+   :header-rows: 1
+
+   * - stage
+     - delay
+     - worst slew
+   * - spine with two repeaters, 3 x 520 um and 278 um on
+     - 0.677 ns
+     - 0.067 ns
+   * - spine with one repeater, 2 x 780 um and 278 um on
+     - 0.578 ns
+     - 0.091 ns
+   * - spine with three repeaters, 4 x 390 um and 278 um on
+     - 0.783 ns
+     - 0.057 ns
+   * - 278 um, to the north or south end of the band
+     - 0.172 ns
+     - 0.049 ns
+   * - farthest sink, release 7.0: 6 x 520 um and 278 um
+     - 1.182 ns
+     - 0.067 ns
+   * - farthest sink, release 6.0: 4 x 473 um and 361 um
+     - 0.829 ns
+     - 0.063 ns
+   * - farthest sink, release 5.1: 6 x 459 um and 248 um
+     - 1.135 ns
+     - 0.062 ns
+
+The flow uses two repeaters (``trunk_repeaters`` 2), which keeps each
+segment at 520 um and the slew at 0.067 ns, near release 5.1's 0.062 ns.
+One repeater would take 0.10 ns out of the insertion at a slew of 0.091 ns,
+still far below the leaves' 0.20 ns, and is the option if the partition's
+insertion must come down.
+
+Release 5.1 measured 1.542 to 1.834 ns from the partition's ``clk`` pin to
+its registers and release 6.0 1.453 to 1.636 ns (``make measure``, slow
+corner, nominal RC, no derates). Their latest sinks lie 0.70 and 0.81 ns
+beyond the farthest-sink rows above. Adding the same to 1.182 ns, we expect
+release 7.0's latest register at about 1.88 to 1.99 ns, 0.05 to 0.16 ns
+later than release 5.1's. This is an estimate that mixes the aged slow
+corner with max RC and the measured nominal figures, and the release run
+measures it.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is release 5.1's landscape form on the larger die. The positions
+below are those of 96a6cbe's outline. At 07ab9ab every x east of the
+partitions moves 61.44 um east.
+
+.. list-table:: Positions in the top (um, origin at the die's south-west corner)
+   :header-rows: 1
+
+   * - object
+     - x
+     - y
+   * - partitions, all R0
+     - 30.24 to 3,154.56
+     - ``u_chan0`` 1,825.74, ``u_chan1`` 1,220.94, ``u_chan2`` 616.14, ``u_chan3`` 11.34
+   * - partition ``clk`` pins
+     - 3,154.56
+     - 2,107.35, 1,502.55, 897.75, 292.95
+   * - channels, 41.58 um
+     - 30.24 to 3,154.56
+     - from 1,784.16, 1,179.36 and 574.56
+   * - gap
+     - 3,154.56 to 3,194.56
+     -
+   * - top column
+     - 3,194.56 to 3,335.52
+     -
+   * - die mid-height
+     -
+     - 1,200.15, inside the channel between partitions 1 and 2
+
+Top pins
+^^^^^^^^
+
+The pins keep the edges of release 5.1, as ``flow/floorplan_top.tcl``
+places them:
+
+- ``rxN_i`` and ``rxN_q`` on the west edge level with partition N, and
+  ``rx_valid`` within 20 um of mid-height on the west edge.
+- ``outN_*`` on the east edge level with partition N.
+- ``clk`` and ``bus_clk`` side by side on the east edge within 10 um of
+  mid-height, on Metal5, each midway between two rails.
+- ``s_axi_*``, ``chirp_start`` and ``bus_rst_n`` (108 pins) on the north edge
+  over the gap and the column (x = 3,154.56 to 3,335.52 um), 188 places at
+  two Metal4 tracks, 57% full.
+- ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in*`` and ``scan_out*`` (39
+  pins) on the south edge over the column.
+
+H-tree
+^^^^^^
+
+The root stands 20 um inside the column at mid-height, (3,214.56,
+1,200.15) um, 131 um west of the ``clk`` pin. Its branches end level with
+the channels between partitions 0 and 1 and between 2 and 3, 604.8 um above
+and below the root. Each drives two leaf buffers 30 um east of its
+partitions' ``clk`` pins, 332.4 um away (302.4 um in y and 30 um in x).
+
+.. list-table:: H-tree stages, ``sg13g2_buf_16`` on Metal4 at double width, aged slow corner, max RC, estimate
+   :header-rows: 1
+
+   * - stage
+     - release 5.1
+     - release 6.0
+     - release 7.0
+   * - pin to root
+     - 150 um
+     - 100 um
+     - 131 um
+   * - root to branch, slew at the branch
+     - 529 um, 0.067 ns
+     - 756 um, 0.088 ns
+     - 605 um, 0.073 ns
+   * - branch to leaf, slew at the leaf
+     - 305 um, 0.050 ns
+     - 428 um, 0.059 ns
+     - 332 um, 0.052 ns
+   * - root input to partition pin
+     - 0.595 ns
+     - 0.634 ns
+     - 0.606 ns
+   * - measured at the partition ``clk`` pins (``make measure``, slow corner, nominal RC)
+     - 0.653 to 0.655 ns (run 49)
+     - 0.887 to 0.899 ns (run 53)
+     -
+
+The estimate sits between releases 5.1 and 6.0. Release 5.1's layout came
+in 10% over its estimate and release 6.0's 40 to 42% over, for reasons that the
+estimate does not model. We therefore expect 0.67 to 0.86 ns at the
+partition pins, and the release run measures it. The top's registers are
+balanced to that plus the partition's insertion, as before.
+
+Column routing
+^^^^^^^^^^^^^^
+
+In release 6.0 the mid-height fence (density 0.45) and the first placement
+density (0.58) were found by trial at global route, and no model of the
+column's capacity backed them. For release 7.0 both are chosen from a count
+of the nets that cross the column against its vertical tracks.
+
+Across any height of the top, the partitions block every routing layer, so
+a net with pins north and south of a horizontal cut crosses it in the
+20.16 um strip on the west, or in the gap and the column on the east. The
+count is taken on the top's first global placement: for each row, the nets
+with pins on both sides of it and at least one pin east of the partitions
+(x > 3,154.56 um). The supply at the cut is the vertical tracks of the
+column, and of the gap beside it, after the global router's layer
+adjustments in ``flow/imc_top.tcl`` (``Metal2 0.65``, ``Metal4-TopMetal1
+0.15``, the share of each layer's tracks that the router withholds):
+
+.. list-table:: Vertical tracks across a horizontal cut, 96a6cbe's outline
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - share left to the router
+     - column, 140.96 um
+     - gap and column, 180.96 um
+   * - Metal2
+     - 0.48 um
+     - 0.35
+     - 293 tracks, 102
+     - 377 tracks, 131
+   * - Metal4
+     - 0.48 um
+     - 0.85
+     - 293 tracks, 249
+     - 377 tracks, 320
+   * - Metal2 and Metal4
+     -
+     -
+     - 351
+     - 451
+   * - TopMetal1
+     - 2.28 um
+     - 0.85
+     - 61 tracks, 51 (less two power straps)
+     - 79 tracks, 67 (less two power straps)
+
+The count is a lower bound on the vertical demand at the cut, since every
+crossing net takes at least one track there and the column's own local
+nets take more. The fence and the density are chosen so that the highest
+count at any row of the column stays at or below 70% of the Metal2 and
+Metal4 supply of the column alone (246 nets), which leaves the rest for the
+local nets and the two clock trunks, each about three Metal4 tracks at
+double width and spacing. If a row exceeds it, the fence is made taller at
+a lower density, which keeps more of the nets between its members inside
+it. Where the peak lies outside the fence, the first placement density is
+lowered instead.
+
+The fence's members are found as in release 6.0. With release 6.0's 504
+members (31,491 um2) at 0.45 in the column west of the clock pins' keep-out
+(115.96 um), the fence is 160 rows (604.8 um) tall, y = 899.64 to
+1,504.44 um.
+
+The count on release 7.0's first top placement was not available when this
+section was written, so the fence density stays 0.45 and the placement
+density 0.58 until it is measured.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's budgets (``constraints/imc_chan.sdc``, PORT BUDGETS) are
+derived again from the landscape top's distances, with
+``scripts/wire_delay.tcl`` as in release 6.0 (``sg13g2_buf_8`` every
+300 um at the aged slow corner with max RC, and the register's own
+0.351 ns taken off).
+
+``rx_valid`` runs from the top's pin at mid-height of the west edge
+(y = 1,180.15 to 1,220.15 um) to the west pins of partitions 0 and 3,
+867 to 947 um in y and 30 um in x, 0.90 to 0.98 mm. The top side is the
+SoC's 2.9 ns, the port buffer (0.1 ns), 0.885 ns of repeated wire (1.236 ns
+for 1.0 mm less the register) and 0.1 ns for the branch loads, 3.99 ns in
+all. The budget stays 4.3 ns, which keeps 0.31 ns for the skew between the
+top's clock and the partition's (0.2 ns in release 6.0). The path inside
+the partition, through its port buffer to ``u_seq.u_cg_sample0``, does not
+change with the lanes. The top's own path from the same pin to
+``frame_ctrl`` in the fence now runs 3.2 to 3.3 mm, against 2.05 mm in
+release 6.0 and 2.9 mm in release 5.1, and takes about 2.6 to 2.7 ns of the
+3.547 ns that the block keeps after the SoC's 2.9 ns (extrapolated from
+2.426 ns at 2.9 mm). Flat timing checks it.
+
+In the shift modes the scan pins stand on the south edge over the column
+and partition 0's highest east pin at (3,154.56, 2,238.21) um, 2.28 to
+2.42 mm away. Between the table's 2.0 and 2.9 mm rows, 2.42 mm takes about
+2.13 ns, so the top side is 10 ns, the port buffer and 1.77 ns of wire,
+about 11.9 ns. The budget stays 13.0 ns and keeps 1.1 ns. Release 5.1's
+12.0 ns would keep 0.1 ns.
+
+.. list-table:: Partition port budgets of release 7.0
+   :header-rows: 1
+
+   * - ports
+     - modes
+     - longest top wire
+     - top side, estimate
+     - budget (max)
+     - release 6.0
+   * - ``rx_valid``
+     - ``func``, ``func_aged``
+     - 0.98 mm
+     - 3.99 ns
+     - 4.3 ns
+     - 4.3 ns (1.20 mm)
+   * - every port
+     - ``shift``, ``shift_aged``
+     - 2.42 mm
+     - 11.9 ns
+     - 13.0 ns
+     - 13.0 ns (3.03 mm)
+
+The other budgets stay as release 6.0 has them. The broadcasts leave the
+fence, and with the fence 605 um tall their longest run, from its
+north-east corner to partition 3's lowest east pin, is about 1.65 mm
+against 1.92 mm in release 6.0.
+
+Power
+~~~~~
+
+Release 6.0 reads 35.91 mW per partition and 149.78 mW for the block (run
+53), 3.09 and 16.02 mW under the goals. ``make power-breakdown`` on run 53's
+sign-off gives the canceller 9.914 mW of the partition: flop clock 2.346,
+flop data 1.838, clock gates 0.136, clock tree 1.089, repair 0.709 and other
+logic 3.797 mW.
+
+The second lane adds to these, in the workload:
+
+- SRAMs: about 4,400 more reads of each south macro and 3,040 more tap
+  writes. Charged per access at the single-port views' 26.006 pJ a read and
+  33.450 pJ a write over the workload's 13,409 cycles, that is
+  (8,800 x 26.006 + 3,040 x 33.450) pJ / 89.40 us = 3.70 mW. Sign-off's
+  timer weighs a two-port macro's read and write ports by the square of
+  their enable duty and reads about 1.5 to 1.8 mW of it.
+- The canceller's logic and registers, estimated two ways. Counting the
+  added parts (three multipliers, a squarer pair and about 313 lane
+  registers) gives about 3 mW. Scaling the canceller's flop and clock
+  classes by its flop count (+672, 51%) and its repair and logic classes by
+  its logic area (+101,600 um2, 91%) gives 6.85 mW: flop clock 1.19, flop
+  data 0.93, clock gates and tree 0.62, repair 0.65 and other logic
+  3.46 mW.
+- The 143 registers of 07ab9ab, at most 0.45 mW if they cost what the
+  canceller's registers cost on average.
+
+.. list-table:: Power at the workload, 150 MHz, typical corner (mW), estimate before layout
+   :header-rows: 1
+
+   * - figure
+     - release 6.0 (run 53)
+     - added by the second lane
+     - release 7.0, estimate
+     - goal
+   * - partition: clock tree and gates
+     - 4.020
+     - 0.37 to 0.62
+     - 4.4 to 4.6
+     -
+   * - partition: registers
+     - 11.454
+     - 1.27 to 2.57
+     - 12.7 to 14.0
+     -
+   * - partition: logic
+     - 14.730
+     - 1.36 to 4.11
+     - 16.1 to 18.8
+     -
+   * - partition: SRAMs
+     - 5.707
+     - 1.5 to 1.8
+     - 7.2 to 7.5
+     -
+   * - partition, each
+     - 35.911
+     - 4.5 to 9.1
+     - 40.4 to 45.0
+     - 39.0
+   * - top's own cells
+     - 6.136
+     - none
+     - 4.3 to 6.1
+     -
+   * - whole block
+     - 149.781
+     -
+     - 165.9 to 186.2
+     - 165.8
+   * - partition with the SRAMs charged per access
+     - 41.377
+     - 6.7 to 11.0
+     - 48.1 to 52.4
+     - 45.4 (release 2.1 counted the same way)
+   * - block with the SRAMs charged per access
+     - 171.645
+     -
+     - 197 to 216
+     - 191.3
+
+The low end splits the 3 mW of the first estimate as 0.37 mW of clock,
+1.27 mW of registers and 1.36 mW of logic, in the proportions of the
+canceller's classes in run 53. The block takes four partitions and the top's own
+cells, 4.3 mW in the low case (release 5.1's landscape top) and 6.1 mW in
+the high one.
+
+At either end the partition is over its goal, by 1.4 to 6.0 mW, and so is
+the block, by 0.1 mW at the low end with the smaller top. The two
+measures in the canceller that the review proposed are already in the RTL
+of 96a6cbe, so the figures above include them:
+
+- The second lane's sample and tap sets (``smp_high``, ``tap_low``,
+  ``tap_high``) load on their group's landing gate (``u_cg_land``), so
+  they are clocked only in the cycles that load them.
+- Both lanes' operands load on one gate (``u_cg_operand``) only for
+  products that are used, every filter product and the error and update
+  products of a frame that adapts, and hold otherwise.
+
+What is left to pay for the lane is planned as follows. Each figure is an
+estimate and none has been measured at two lanes.
+
+- The landscape top: its own cells drew about 4.3 mW in release 5.1
+  against 6.14 mW in the portrait release 6.0, most of the difference in the
+  clock tree and repair of the 3 mm column. This helps the block only.
+- The canceller's D pins: the sets' 1,024 flops take their D from the SRAM
+  read buses and follow every read, and a D toggle costs about 0.041 pJ
+  even with the clock gated. These registers are fed straight from the
+  macros, whose reads are the tightest paths of the partition, so no hold
+  select is added in front of them.
+- The first partition placed at two lanes is powered with ``make
+  power-place`` before it is routed, with the workload of the two-lane
+  cases. If it reads over 39.0 mW, the power goal stays missed and listed
+  in ``signoff/pending`` with its figure, since the goal is not relaxed.
+
+Sign-off's figures are held to 39.0 and 165.8 mW, and the per-access
+figures of ``make sram-power`` to release 2.1's budgets of 45.4 and
+191.3 mW. Note that ``scripts/power_activity.py`` stops on a two-lane
+partition (its failing case ``power-activity-lanes-bad``), so ``make
+power-activity`` must learn the two-port canceller memories before it can
+give the per-port access counts at two lanes.
+
+Canceller at two lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The filter sum takes five operands a cycle at two lanes against three.
+Run 55 synthesized the canceller alone (``make nlms-timing``) and the
+partition before and after the timing change of 07ab9ab. At 5.5 ns, where
+synthesis can no longer buy the time with larger cells, the filter sum went
+from -0.58 ns to +0.26 ns and the error turn from -0.53 to -0.07 ns, and the
+lane multipliers are now the unit's deepest paths, as at one lane. At
+6.667 ns the partition's synthesis keeps +0.12 ns by its own estimate of
+the layout, with its latest path no longer in the canceller. The change
+keeps the 4-cycle error budget (ne is in the product registers in cycle
+7), and the unit test's error-budget assertion held at both lane counts.
+The partition was not repaired or routed on it.
+
+``make depth-taps`` (a272f99) writes the model's depth at four and eight
+taps into ``doc/plan/depth_taps.rst``. Eight taps are 1.9 and 2.0 dB
+shallower than four on the convergence study's input, with and without
+beats, and 0.4 to 0.9 dB shallower on the four channels of the workload
+case drawn without its bursts, so no gain is claimed. The canceller's unit
+test with the near-zero stretch that drives each lane's shifter from -6 to
+43 was not available when this section was written.
+
+The testbench runs at two lanes on cases written by the model with eight
+taps a subband (09f59fc, all 12 runs pass). The case generator stops unless the workload writes
+nonzero words to taps 4 to 7 on every channel (763 to 767 per channel in
+the workload), and the workload run counts the nonzero writes on port B of
+each partition's ``u_mem_tap`` (731 to 759 a tap, 55c173d).
+
+Measurements
+~~~~~~~~~~~~
+
+The figures above that come from neither a run record nor the arithmetic
+were made with these commands, with ``KIT_LEFS`` set to the Makefile's list
+of the kit's LEF files:
+
+.. code-block:: text
+
+   make THREADS=4 breakdown                      # at 96a6cbe, and in a checkout of 1f5d0b1
+   make THREADS=4 synth-chan                     # at 96a6cbe, and in a checkout of 07ab9ab
+   PLACED_DEF=build/imc_chan/5_place.def MAP_SIZE="24 6" \
+     openroad -no_splash -exit scripts/unit_density.tcl
+   OUT=build/wire openroad -no_splash -exit scripts/wire_delay.tcl
+   OUT=build/wire_trunk TRUNK_CASES="htree_landscape_70 {131 604.8 332.4 30} \
+     htree_portrait {100 756 428 30} htree_landscape {150 529.2 305 30} \
+     spine_two_repeaters_70 {520 520 520 278} spine_one_repeater_70 {780 780 278} \
+     spine_three_repeaters_70 {390 390 390 390 278} \
+     far_sink_70 {520 520 520 520 520 520 278} far_sink_60 {473 473 473 473 361} \
+     far_sink_51 {459 459 459 459 459 459 248} band_278 {278} band_361 {361}" \
+     openroad -no_splash -exit scripts/wire_delay.tcl
+
+The density runs read the partition placed by the flow at 8df785d on the
+RTL of 96a6cbe, once with the pair in the south-east corner and once
+centred. The cell type figures of the canceller compare the ``nlms``
+sections of the two breakdowns' ``units.rpt``. The outline rows were worked
+out from the floorplan scripts' formulas and the cell areas above, and only
+the row of 147 core rows and 11-row channels was floorplanned by the flow.
+
+What this plan leaves to the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline and the die goals rest on 07ab9ab's cell area, computed from
+  its synthesis. The floorplan must be run on the merged RTL before the
+  goals join the limits.
+- The column's net count at the top's first placement, and the fence and
+  density that follow from it, were not measured.
+- The partition's power at two lanes is over its goal on this estimate. It
+  is measured at placement first and at sign-off on the release layouts.
+- Clock insertion at both levels, the port budgets' margins and the read
+  wires after the clock advance are estimates here. The release run
+  measures them and sets them beside release 6.0's.
