@@ -6,7 +6,8 @@ again after the first specification, for the channel mask of release 1.1,
 for the area recovery of release 2.0, for the metal-only ECO of release
 2.1, for the 150 MHz timing plan of release 3.0, for the power plan of
 release 4.0, for the single-port memories of release 5.0, for ECO 3 of
-release 5.1 and for the portrait outline of release 6.0. Each finding below is a case that fails on the plan as it then
+release 5.1, for the portrait outline of release 6.0 and for the two-lane
+derivative of release 7.0. Each finding below is a case that fails on the plan as it then
 stood. The fix is the one now in the specification.
 The last column names the testbench run (``+test=NAME``), the assertion, the
 project check (a make target) or the layout run that shows the case.
@@ -914,3 +915,80 @@ below failed on that specification, and each fix is now in it.
      - The feed is written again from the final DEF, and the integration
        notes gain a release 6.0 section.
      - ``make power-feed-check`` and the hand-off (run 53).
+   * - DR-91
+     - The plan counted the second lane as 256 flops. Two lanes hold 1,024
+       sample and tap bits against 384 and repeat the lane's operand,
+       product, term and square registers, about 953 flops, so the cells
+       come to 675,000 to 695,000 um2 and the core to 1.64e6 to 1.68e6 um2.
+       The plan also took the die height for the 141-row core and a 180 um
+       top column for about 150 um. A 143-row partition with 7-row channels
+       then gives a top 1.46 to 1.49:1 wide, outside the band, and no
+       partition height on the strap grid with 7-row channels lands in it.
+     - serious
+     - Die rows and channel rows are chosen together, with a repeat of a
+       whole number of 10 rows, from the first synthesis at two lanes:
+       147 core rows and 11-row channels (repeat 604.8 um), the top
+       1.394:1 at 96a6cbe and 1.419:1 with the canceller's timing change.
+     - The floorplan check (aspect band, repeat, channels) with
+       ``make floorplan-aspect-bad``, ``floorplan-repeat-bad`` and
+       ``floorplan-channel-bad``; sign-off's die goals once they join the
+       limits.
+   * - DR-92
+     - Release 6.0 is 3.09 mW under the partition goal. The second lane adds
+       about 4,400 reads of each south macro and 3,040 tap writes in the
+       workload (1.5 to 1.8 mW as sign-off reads the SRAMs) and about 3 mW
+       of logic, so the partition reads about 40.5 mW and the block 166 to
+       168 mW, over 39.0 and 165.8 mW. A budget derived after layout would
+       relax a locked goal.
+     - serious
+     - The goals stand, since the SoC's envelope does not grow with the
+       lane count. Power is estimated by class before layout (40.4 to
+       45.0 mW per partition), the measures already in the RTL are named,
+       and the partition is powered at placement before routing. A miss
+       stays listed with its figure.
+     - Sign-off's power goals at both levels; ``make power-breakdown`` and
+       ``make power-place``.
+   * - DR-93
+     - The filter sum ``acc <= base - sum of products`` takes five operands
+       a cycle at two lanes against three. With one lane it needed about
+       0.18 ns of repair at 6.667 ns, and two more carry-save levels cost
+       about 0.8 ns at the aged slow corner, about 1 ns short, with no room
+       for a register inside the 4-cycle error budget.
+     - serious
+     - The canceller is synthesized alone at two lanes before layout, and
+       the sum is kept in carry-save form and resolved in the error stage
+       (07ab9ab, run 55).
+     - ``make nlms-timing``, placed timing at the aged slow corner, and the
+       canceller's unit test with its error-budget assertion (run 55).
+   * - DR-94
+     - The update shift goes negative (a left shift of 1 to 6) only for a
+       near-zero delay line with small ``DELTA`` and ``MU``: eight samples
+       of +-1 with ``DELTA`` = 0 and ``MU`` = 0 give -2, one 1-LSB sample
+       -6. The top-level cases carry 40 LSB of noise, so the shift is at
+       least 8, each lane's shifter is never driven left, and mutants there
+       survive.
+     - serious
+     - The canceller's unit test gains a near-zero stretch (at least nine
+       frames, ``DELTA`` = 0, ``MU`` = 0 and 15) and checks that each lane
+       sees every shift from -6 to 43.
+     - The canceller's unit test at two lanes; mutants.
+   * - DR-95
+     - The plan held the per-access power figures to 39.0 and 165.8 mW,
+       which release 6.0 already misses (41.4 and 171.6 mW) because the
+       basis differs.
+     - lesser
+     - Sign-off's figures are held to 39.0 and 165.8 mW, and the per-access
+       figures to release 2.1's per-access budgets of 45.4 and 191.3 mW.
+     - ``make sram-power``.
+   * - DR-96
+     - The plan proposed a slower chirp or a second path to show a gain
+       from eight taps. For real-valued interference the mirrored subbands
+       are exact conjugates, so either case needs only tap 0 and shows no
+       gain.
+     - lesser
+     - No gain is claimed, and the model's depth at four and eight taps is
+       reported as it comes out. The present bursts already drive taps 4 to
+       7 (the previous burst at ages 5 to 7), and the case generator shows
+       them nonzero on every channel.
+     - ``make depth-taps``; the case generator and the top-level testbench
+       at two lanes (``bench-taps-bad``).
