@@ -722,53 +722,79 @@ of the nets that cross the column against its vertical tracks.
 
 Across any height of the top, the partitions block every routing layer, so
 a net with pins north and south of a horizontal cut crosses it in the
-20.16 um strip on the west, or in the gap and the column on the east. The
-count is taken on the top's first global placement: for each row, the nets
-with pins on both sides of it and at least one pin east of the partitions
-(x > 3,154.56 um). The supply at the cut is the vertical tracks of the
-column, and of the gap beside it, after the global router's layer
-adjustments in ``flow/imc_top.tcl`` (``Metal2 0.65``, ``Metal4-TopMetal1
-0.15``, the share of each layer's tracks that the router withholds):
+20.16 um strip on the west, or in the gap and the column on the east.
+``scripts/column_crossings.tcl`` counts, on a placed DEF, the nets that
+cross each cut east of the partitions. A net's span runs between the
+lowest and highest of its cells in the gap and column and of the partition
+pins it reaches. The supply at the cut is the vertical tracks of the gap
+and column on Metal2 and Metal4, after the global router's layer
+adjustments in ``flow/imc_top.tcl`` (``Metal2 0.65`` and
+``Metal4-TopMetal1 0.15``, the share of each layer's tracks that the
+router withholds):
 
-.. list-table:: Vertical tracks across a horizontal cut, 96a6cbe's outline
+.. list-table:: Vertical tracks across a horizontal cut in the gap and the column
    :header-rows: 1
 
    * - layer
      - pitch
      - share left to the router
-     - column, 140.96 um
-     - gap and column, 180.96 um
+     - release 6.0, 171.84 um
+     - release 7.0, 180.96 um
    * - Metal2
      - 0.48 um
      - 0.35
-     - 293 tracks, 102
-     - 377 tracks, 131
+     - 125
+     - 132
    * - Metal4
      - 0.48 um
      - 0.85
-     - 293 tracks, 249
-     - 377 tracks, 320
+     - 303
+     - 320
    * - Metal2 and Metal4
      -
      -
-     - 351
-     - 451
-   * - TopMetal1
-     - 2.28 um
-     - 0.85
-     - 61 tracks, 51 (less two power straps)
-     - 79 tracks, 67 (less two power straps)
+     - 428
+     - 452
 
-The count is a lower bound on the vertical demand at the cut, since every
-crossing net takes at least one track there and the column's own local
-nets take more. The fence and the density are chosen so that the highest
-count at any row of the column stays at or below 70% of the Metal2 and
-Metal4 supply of the column alone (246 nets), which leaves the rest for the
-local nets and the two clock trunks, each about three Metal4 tracks at
-double width and spacing. If a row exceeds it, the fence is made taller at
-a lower density, which keeps more of the nets between its members inside
-it. Where the peak lies outside the fence, the first placement density is
-lowered instead.
+TopMetal1 adds about 63 and 67 tracks on the same basis, less its power
+straps, and the script leaves it out.
+
+Release 6.0's top (stage ``4_gplace`` of run 54's clean build, whose
+layouts are run 53's) gives the scale. In rows of 3.78 um its count peaks
+at the ends of the mid-height fence, 593 nets at y = 1,918.3 um, just
+above the fence's north end (1,916.46 um), and 562 at y = 1,109.4 um, just
+above its south end (1,107.54 um), against 412 to 434 around mid-height.
+About 100 um beyond either end it is below 500 again. In rows of 75.6 um:
+
+.. code-block:: text
+
+   column and gap 171.84 um wide from x = 1925.76; upright tracks 428 (Metal2 125, Metal4 303)
+        y um   nets  share of tracks
+      1031.9    414  0.966
+      1107.5    562  1.312
+      1183.1    491  1.146
+      1485.5    430  1.004
+      1863.5    535  1.249
+      1939.1    574  1.340
+      2014.7    467  1.090
+   peak 593 nets at y = 1918.3 um, 1.384 of the upright tracks
+
+The peak is 1.38 times the adjusted supply, and that top routed and signed
+off. The count is therefore no bound on the router's demand at the cut,
+since crossings also take TopMetal1, the die's margins and the share of
+Metal2 that the adjustment withholds from global routing only. It does
+show where the column is tight: at the fence's ends, where the nets between
+the fence's members and the rest of the column leave it.
+
+The rule for release 7.0 takes release 6.0 as the measure. On the top's
+first placement the highest share at any row must stay at or below 1.38
+of the upright tracks, about 625 nets on release 7.0's 452. If a row at
+the fence's ends exceeds it, the fence is made taller at a lower density,
+which spreads the same nets over more rows. Where the peak lies outside
+the fence, the first placement density is lowered instead. The rule
+carries release 6.0's experience only as far as its one routed placement
+goes, since the placements that overflowed were not kept and were not
+counted.
 
 The fence's members are found as in release 6.0. With release 6.0's 504
 members (31,491 um2) at 0.45 in the column west of the clock pins' keep-out
@@ -777,7 +803,7 @@ members (31,491 um2) at 0.45 in the column west of the clock pins' keep-out
 
 The count on release 7.0's first top placement was not available when this
 section was written, so the fence density stays 0.45 and the placement
-density 0.58 until it is measured.
+density 0.58 until it is measured against the rule.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1008,6 +1034,16 @@ of the kit's LEF files:
      far_sink_70 {520 520 520 520 520 520 278} far_sink_60 {473 473 473 473 361} \
      far_sink_51 {459 459 459 459 459 459 248} band_278 {278} band_361 {361}" \
      openroad -no_splash -exit scripts/wire_delay.tcl
+
+The column's crossing count of release 6.0 was read from run 54's build
+of 1f5d0b1, with the release 6.0 partition's LEF view added to
+``KIT_LEFS``:
+
+.. code-block:: text
+
+   PLACED_DEF=build/imc_top/4_gplace.def UPRIGHT_LAYERS="Metal2 0.48 0.65 Metal4 0.48 0.15" \
+     openroad -no_splash -exit scripts/column_crossings.tcl               # rows of 75.6 um
+   CUT_STEP=3.78 PLACED_DEF=... openroad -no_splash -exit scripts/column_crossings.tcl
 
 The density runs read the partition placed by the flow at 8df785d on the
 RTL of 96a6cbe, once with the pair in the south-east corner and once
