@@ -1004,8 +1004,13 @@ taps into ``doc/plan/depth_taps.rst``. Eight taps are 1.9 and 2.0 dB
 shallower than four on the convergence study's input, with and without
 beats, and 0.4 to 0.9 dB shallower on the four channels of the workload
 case drawn without its bursts, so no gain is claimed. The canceller's unit
-test with the near-zero stretch that drives each lane's shifter from -6 to
-43 was not available when this section was written.
+test (772ee25) gains a near-zero and rising stretch of 26 frames at two
+lanes and checks that each lane passes an update product through its
+shifter at every shift from -6 to 43. Its failing case ``make
+nlms-shift-bad`` masks shift -6. Four hand-made lane 1 mutants (4d7e50b,
+``make nlms-mutants``) are all caught, the left shift only by the
+stretch. The canceller section of this specification describes the
+carry-save sum, the operand pick and the error budget at two lanes.
 
 The testbench runs at two lanes on cases written by the model with eight
 taps a subband (09f59fc, all 12 runs pass). The case generator stops unless the workload writes
