@@ -971,7 +971,8 @@ below failed on that specification, and each fix is now in it.
      - The canceller's unit test gains a near-zero stretch (at least nine
        frames, ``DELTA`` = 0, ``MU`` = 0 and 15) and checks that each lane
        sees every shift from -6 to 43.
-     - The canceller's unit test at two lanes; mutants.
+     - The canceller's unit test at two lanes with its shift check, ``make
+       nlms-shift-bad`` and the lane 1 mutants of ``make nlms-mutants``.
    * - DR-95
      - The plan held the per-access power figures to 39.0 and 165.8 mW,
        which release 6.0 already misses (41.4 and 171.6 mW) because the
