@@ -805,6 +805,12 @@ The count on release 7.0's first top placement was not available when this
 section was written, so the fence density stays 0.45 and the placement
 density 0.58 until it is measured against the rule.
 
+Each clock gate of the coefficient store is held with its registers in a
+fence of its own for the second global placement (``flow/gated_groups.tcl``),
+around where the first placement put them, because in release 6.0 a gated
+leaf ran 950 um and skewed two neighbouring flops by 0.42 ns, which only
+the hold repair closed.
+
 Port budgets
 ~~~~~~~~~~~~
 
