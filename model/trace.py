@@ -77,7 +77,7 @@ def main():
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--slots", type=int, default=800)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--lanes", type=int, default=1, choices=(1, 2))
+    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2))
     parser.add_argument("--adapt-mode", type=int, default=1, choices=range(4))
     parser.add_argument("--mu", type=int, default=model.RESET["mu"])
     parser.add_argument("--delta", type=int, default=model.RESET["delta"])
