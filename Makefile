@@ -871,6 +871,15 @@ bench-cases-bad: bench-cases
 	! cmp -s tests/cases/skip.out.hex $(CASES_CHECK)/changed/skip.out.hex
 	$(call cases_compare,$(CASES_CHECK)/changed)
 
+# Failing case: the cases written with the model at one lane, which leaves
+# taps 4 to 7 of the workload at zero. The generator must stop on them.
+.PHONY: bench-cases-lanes-bad
+bench-cases-lanes-bad:
+	@rm -rf $(CASES_CHECK)/one_lane && mkdir -p $(CASES_CHECK)/one_lane
+	! python3 tests/gen_cases.py --lanes 1 --out $(CASES_CHECK)/one_lane/cases > $(CASES_CHECK)/one_lane/generated.log \
+	  2> $(CASES_CHECK)/one_lane/error.log
+	grep "^workload: taps 4 to 7 are not written nonzero on every channel" $(CASES_CHECK)/one_lane/error.log
+
 # SKIPPED UPDATES
 # Failing case: the canceller without the skip, so that a slot whose error
 # saturates still updates its taps. The skip run must fail on its outputs.
@@ -904,6 +913,23 @@ bench-probes-bad: bench-cases
 	  SIM_RTL="$(filter-out rtl/imc_top.v,$(RTL)) $(PROBES_BAD)/imc_top.v"
 	grep -m 3 -h "tap_clr .* at the partitions" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
 	! grep -q "BENCH PASS" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
+
+# SECOND LANE TAPS
+# Failing case: port B of each partition's u_mem_tap, which takes the second
+# lane's writes, given a zero word. The workload run with RTL_PROBES must
+# fail on the tap writes of every channel.
+TAPS_BAD := build/tb_taps_bad
+.PHONY: bench-taps-bad
+bench-taps-bad: bench-cases
+	@mkdir -p $(TAPS_BAD)
+	rm -f $(TAPS_BAD)/$(BENCH_LOG_PREFIX)-workload.log
+	sed "/^  end else begin : two_lanes$$/,/^  end$$/s/^\(      \.b_din  *\)(tap_b_din),/\1(32'd0),/" rtl/imc_chan.v \
+	  > $(TAPS_BAD)/imc_chan.v
+	test "$$(diff rtl/imc_chan.v $(TAPS_BAD)/imc_chan.v | grep -c '^>')" = 1
+	-$(MAKE) --no-print-directory bench SIM_DIR=$(TAPS_BAD) RUN=workload SIM_BENCH="+define+RTL_PROBES tb/imc_tb.sv" \
+	  SIM_RTL="$(filter-out rtl/imc_chan.v,$(RTL)) $(TAPS_BAD)/imc_chan.v"
+	test "$$(grep -c 'ERROR .*: channel [0-3] writes tap [4-7] only as zero' $(TAPS_BAD)/$(BENCH_LOG_PREFIX)-workload.log)" = 16
+	! grep -q "BENCH PASS" $(TAPS_BAD)/$(BENCH_LOG_PREFIX)-workload.log
 
 # RANDOM START STATE
 # Every flop of both synthesized netlists without a reset starts from a drawn

@@ -160,6 +160,7 @@ module imc_tb;
   localparam int HDR_SLOTS = 2;
   localparam int HDR_EVENTS = 3;
   localparam int HDR_SKIPS = 8;           // the model's skipped updates of channels 0 to 3
+  localparam int HDR_TAPS_HIGH = 12;      // the model's fewest nonzero writes of one of taps 4 to 7, by channel
   localparam int HDR_SEGMENT_BASE = 16;
   localparam int HDR_SEGMENT_WORDS = 16;
   localparam int SEG_FIRST = 0;
@@ -198,6 +199,8 @@ module imc_tb;
   bit controls_check_on = 1'b0;
   int controls_checked = 0;
   int tap_clr_seen = 0;
+
+  bit taps_count_on = 1'b0;        // count the second lane's tap writes
 
   function automatic logic [31:0] seg_word(int seg, int field);
     return header[HDR_SEGMENT_BASE + HDR_SEGMENT_WORDS * seg + field];
@@ -852,6 +855,7 @@ module imc_tb;
     load_case("workload");
     power_on();
     configure(0);
+    taps_count_on = 1'b1;
     start_run(0, segment_slots(0));
     wait_slot(segment_slots(0) - 30);
     check_counter(REG_DROP_CNT, "DROP_CNT", drop_edges);
@@ -859,6 +863,8 @@ module imc_tb;
     read_expect(REG_STATUS, 32'h3, 32'hB, OKAY);
     check_sat(0);
     end_checks_at_segment_end();
+    taps_count_on = 1'b0;
+    check_upper_taps();
   endtask
 
   task automatic run_chirp();
@@ -2205,6 +2211,50 @@ module imc_tb;
     end_checks_at_segment_end();
     skip_count_on = 1'b0;
     check_skips();
+  endtask
+
+  // SECOND LANE
+  // The second lane writes taps 4 to 7 of a subband on port B of u_mem_tap,
+  // at addresses 8k + 4 to 8k + 7. In the workload the model writes each of
+  // them nonzero on every channel, and the case's header holds the fewest
+  // such writes of one tap. With RTL_PROBES the bench counts the nonzero
+  // words at each partition's tap memory too. The counts are not compared,
+  // since the model runs a few frames past the last slot.
+`ifdef RTL_PROBES
+  int upper_writes [4][4] = '{default: 0};   // channel, tap 4 to 7
+
+  task automatic count_upper_taps(int channel, logic men, logic wen, logic [7:0] address, logic [31:0] word);
+    if (taps_count_on && men === 1'b1 && wen === 1'b1 && address[2] === 1'b1 && word != 32'd0)
+      upper_writes[channel][address[1:0]]++;
+  endtask
+
+  always @(posedge clk) begin
+    count_upper_taps(0, dut.u_chan0.two_lanes.u_mem_tap.b_men, dut.u_chan0.two_lanes.u_mem_tap.b_wen,
+                     dut.u_chan0.two_lanes.u_mem_tap.b_addr, dut.u_chan0.two_lanes.u_mem_tap.b_din);
+    count_upper_taps(1, dut.u_chan1.two_lanes.u_mem_tap.b_men, dut.u_chan1.two_lanes.u_mem_tap.b_wen,
+                     dut.u_chan1.two_lanes.u_mem_tap.b_addr, dut.u_chan1.two_lanes.u_mem_tap.b_din);
+    count_upper_taps(2, dut.u_chan2.two_lanes.u_mem_tap.b_men, dut.u_chan2.two_lanes.u_mem_tap.b_wen,
+                     dut.u_chan2.two_lanes.u_mem_tap.b_addr, dut.u_chan2.two_lanes.u_mem_tap.b_din);
+    count_upper_taps(3, dut.u_chan3.two_lanes.u_mem_tap.b_men, dut.u_chan3.two_lanes.u_mem_tap.b_wen,
+                     dut.u_chan3.two_lanes.u_mem_tap.b_addr, dut.u_chan3.two_lanes.u_mem_tap.b_din);
+  end
+`endif
+
+  task automatic check_upper_taps();
+    for (int n = 0; n < 4; n++)
+      if (header[HDR_TAPS_HIGH + n] == 0)
+        fail($sformatf("channel %0d: the case writes one of taps 4 to 7 only as zero", n));
+    $display("taps 4 to 7, fewest nonzero writes by channel: %0d %0d %0d %0d (model)", header[HDR_TAPS_HIGH],
+             header[HDR_TAPS_HIGH + 1], header[HDR_TAPS_HIGH + 2], header[HDR_TAPS_HIGH + 3]);
+`ifdef RTL_PROBES
+    for (int n = 0; n < 4; n++) begin
+      $display("channel %0d, taps 4 to 7: %0d %0d %0d %0d nonzero writes (RTL)", n, upper_writes[n][0],
+               upper_writes[n][1], upper_writes[n][2], upper_writes[n][3]);
+      for (int tap = 0; tap < 4; tap++)
+        if (upper_writes[n][tap] == 0)
+          fail($sformatf("channel %0d writes tap %0d only as zero", n, 4 + tap));
+    end
+`endif
   endtask
 
   task automatic no_test();

@@ -30,6 +30,7 @@ HDR_SLOTS = 2
 HDR_EVENTS = 3
 HDR_WRITES = 4
 HDR_SKIPS = 8                  # skipped updates of channels 0 to 3 over the case
+HDR_TAPS_HIGH = 12             # fewest nonzero writes of one of taps 4 to 7, channels 0 to 3
 HDR_SEGMENT_BASE = 16
 HDR_SEGMENT_WORDS = 16
 SEG_FIELDS = ["first", "slots", "en", "mu", "delta", "thr_on", "thr_off", "chirp_clr",
@@ -199,6 +200,25 @@ def skipped_updates(trace):
     return found
 
 
+# Tap words that the canceller writes back in each frame that adapts or
+# clears, counted per channel and tap where nonzero.
+def nonzero_tap_writes(trace, taps):
+    counts = [[0] * taps for _ in range(4)]
+    for record in trace:
+        if not (record["cfg"]["en"] and record["adapt"] or record["tap_clr"]):
+            continue
+        for result in record["slots"]:
+            for tap, word in enumerate(result["taps"]):
+                if word != (0, 0):
+                    counts[record["channel"]][tap] += 1
+    return counts
+
+
+def upper_taps_low(counts):
+    """Fewest nonzero writes of one of taps 4 to 7 on each channel; 0 with one lane."""
+    return [min(channel[4:8]) if len(channel) == 8 else 0 for channel in counts]
+
+
 # FILES
 def hex_word(value, digits):
     return format(int(value) & ((1 << (4 * digits)) - 1), "0{}x".format(digits))
@@ -217,9 +237,12 @@ def write_case(name, segments):
     header[0] = MAGIC
     header[HDR_SEGMENTS] = len(segments)
     skips = []
+    tap_counts = [[0] * 4 * LANES for _ in range(4)]
     for index, segment in enumerate(segments):
         trace = []
         result = model_segment(segment, trace)
+        for channel, counts in enumerate(nonzero_tap_writes(trace, 4 * LANES)):
+            tap_counts[channel] = [old + new for old, new in zip(tap_counts[channel], counts)]
         for channel, (count, (frame, slot)) in sorted(skipped_updates(trace).items()):
             skips.append(f"  segment {index} channel {channel}: skipped updates {count}, the first in frame {frame} "
                          f"slot {slot}")
@@ -257,6 +280,8 @@ def write_case(name, segments):
         adapt.extend(result["adapt"])
         saturating.extend(imc_model.sat_frames(result)[:result["frames"]])
         controls.extend(en << 1 | clear for en, clear in zip(result["en"], result["tap_clr"]))
+    for channel, count in enumerate(upper_taps_low(tap_counts)):
+        header[HDR_TAPS_HIGH + channel] = count
     header[HDR_SLOTS] = len(stimulus)
     header[HDR_EVENTS] = len(events)
     header[HDR_WRITES] = len(writes)
@@ -279,7 +304,7 @@ def write_case(name, segments):
         with open(os.path.join(CASES, "{}.{}.hex".format(name, suffix)), "w") as handle:
             handle.write(STAMP)
             handle.write("\n".join(lines) + "\n")
-    return skips
+    return skips, upper_taps_low(tap_counts)
 
 
 # CASES
@@ -594,6 +619,7 @@ SKIP_SUBBANDS = (0, 3, 5, 7)   # one per channel, slots 0 and 7 among them
 SKIP_FRAMES = (16, 10, 16)     # learning, sign changed, sign restored
 SKIP_LEVELS = (36000, 6000)    # positive and negative tone, clipped to full scale
 UNCHECKED_SLOTS = 86           # ceil(1024 / 12)
+TAPS_RUN = "workload"
 
 
 def skip_case(rng):
@@ -628,8 +654,10 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", choices=("2.0", "2.1"), default="2.1")
     parser.add_argument("--out", default=CASES)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), default=LANES)
     options = parser.parse_args()
     RELEASE = options.release
+    LANES = options.lanes
     CASES = options.out
     os.makedirs(CASES, exist_ok=True)
     rng = np.random.default_rng(20261222)
@@ -654,11 +682,20 @@ if __name__ == "__main__":
     if RELEASE == "2.1":
         release_2_1_cases(cases)
     skipping = []
+    upper_taps = []
     for name, segments in cases.items():
-        skips = write_case(name, segments)
+        skips, taps_low = write_case(name, segments)
         print(name, sum(segment["samples"].shape[1] for segment in segments), "slots")
         for line in skips:
             print(line)
         if skips:
             skipping.append(name)
+        print("  taps 4 to 7, fewest nonzero writes by channel:", " ".join(str(count) for count in taps_low))
+        if min(taps_low) > 0:
+            upper_taps.append(name)
     print("runs with skipped updates:", " ".join(skipping) or "none")
+    print("runs with taps 4 to 7 nonzero on every channel:", " ".join(upper_taps) or "none")
+
+    # The testbench checks the second lane's tap writes in this run.
+    if TAPS_RUN not in upper_taps:
+        sys.exit(f"{TAPS_RUN}: taps 4 to 7 are not written nonzero on every channel")
