@@ -914,6 +914,13 @@ bench-probes-bad: bench-cases
 	grep -m 3 -h "tap_clr .* at the partitions" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
 	! grep -q "BENCH PASS" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
 
+# MODEL DEPTH
+# The model's depth at four and eight taps on the convergence study's input
+# and on the workload case, written as the table of the specification.
+.PHONY: depth-taps
+depth-taps:
+	python3 model/depth_taps.py --out doc/plan/depth_taps.rst
+
 # SECOND LANE TAPS
 # Failing case: port B of each partition's u_mem_tap, which takes the second
 # lane's writes, given a zero word. The workload run with RTL_PROBES must
