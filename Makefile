@@ -427,14 +427,17 @@ power-activity-lanes-bad: $(POWER_DIR)/workload.vcd $(TOP)/synth.v scripts/power
 # and bus_clk edge from the release of both resets to the end of the run.
 # The release is taken from its commit (TRACE_RELEASE), with the RTL part of
 # the patch that the release applied there (TRACE_RELEASE_PATCH), if any.
-# Release 5.1 is release 5.0's RTL with ECO 3's patch, and the current RTL
-# must equal it at every pin and bus-readable register, with no allowed
-# difference (TRACE_ALLOWED empty).
+# Release 6.0 has one lane, so its runs on the two-lane cases must finish
+# but their verdict is not judged (TRACE_RELEASE_VERDICT). The differences
+# that eight taps make after the first adapting frame, and ID, stand in
+# TRACE_ALLOWED with a reason for each signal and run.
 TRACE := build/trace
-TRACE_RELEASE := b08cbdc
-TRACE_RELEASE_PATCH := eco/release_5_1.patch
-TRACE_ALLOWED :=
-TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" $(if $(TRACE_ALLOWED),--allow $(TRACE_ALLOWED))
+TRACE_RELEASE := 1f5d0b1
+TRACE_RELEASE_PATCH :=
+TRACE_RELEASE_VERDICT := ignore
+TRACE_ALLOWED := tests/trace/release_6_0_allowed.txt
+TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" \
+  --release-verdict $(TRACE_RELEASE_VERDICT) $(if $(TRACE_ALLOWED),--allow $(TRACE_ALLOWED))
 
 # An open change is traced on its patched copy, whose testbench reads the
 # copy's cases on both sides. The change names the release it patches and

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -16,11 +17,14 @@ class TraceError(Exception):
 # ALLOWED DIFFERENCES
 # One entry a line: the signal, the condition under which it may differ
 # ("always", or NAME=VALUE pairs joined by commas, read from the release
-# line of the same edge and kind), and the reason. Two names of a condition
-# are not signals: run=RUN limits the entry to one testbench run, and
-# from=EDGE to the lines of that edge and later. The signal "bench" with a
-# run lets the release RTL fail the testbench in that run, and its trace is
-# compared all the same. Blank lines and lines starting with # are skipped.
+# line of the same edge and kind), and the reason. Three names of a
+# condition are not signals: run=RUN limits the entry to one testbench run,
+# from=EDGE to the lines of that edge and later, and since=NAME=VALUE to the
+# lines from the first release line on which NAME reads VALUE. The signal
+# may be a pattern (fnmatch), and in a run that the entry names every signal
+# that it matches must differ. The signal "bench" with a run lets the
+# release RTL fail the testbench in that run, and its trace is compared all
+# the same. Blank lines and lines starting with # are skipped.
 def read_allowed(path):
     entries = []
     if not path:
@@ -33,8 +37,8 @@ def read_allowed(path):
         if len(fields) < 3:
             raise TraceError(f"{path}:{number}: an entry needs a signal, a condition and a reason")
         signal, condition, reason = fields
-        entry = {"signal": signal, "terms": [], "run": None, "from": None, "reason": reason, "used": 0,
-                 "condition": condition}
+        entry = {"signal": signal, "terms": [], "run": None, "from": None, "since": None, "reason": reason,
+                 "used": 0, "condition": condition, "signals": Counter(), "matched": set()}
         if condition != "always":
             for term in condition.split(","):
                 if "=" not in term:
@@ -46,24 +50,52 @@ def read_allowed(path):
                     if not value.isdigit():
                         raise TraceError(f"{path}:{number}: from={value} is not an edge number")
                     entry["from"] = int(value)
+                elif name == "since":
+                    if "=" not in value:
+                        raise TraceError(f"{path}:{number}: since={value} is not since=NAME=VALUE")
+                    entry["since"] = tuple(value.split("=", 1))
                 else:
                     entry["terms"].append((name, value))
-        if signal == "bench" and (entry["run"] is None or entry["terms"] or entry["from"] is not None):
+        if signal == "bench" and (entry["run"] is None or entry["terms"] or entry["from"] is not None
+                                  or entry["since"] is not None):
             raise TraceError(f"{path}:{number}: a bench entry takes run=RUN alone")
         entries.append(entry)
     return entries
 
 
-def allowed(entries, signal, names, values, run, edge):
-    for entry in entries:
-        if entry["signal"] != signal or entry["run"] not in (None, run):
+def allowed(entries, signal, names, values, run, edge, since):
+    for number, entry in enumerate(entries):
+        if entry["signal"] == "bench" or not fnmatch.fnmatchcase(signal, entry["signal"]):
+            continue
+        if entry["run"] not in (None, run):
             continue
         if entry["from"] is not None and edge < entry["from"]:
             continue
+        if entry["since"] is not None and (since[number] is None or edge < since[number]):
+            continue
         if all(name in names and values[names[name]] == value for name, value in entry["terms"]):
             entry["used"] += 1
+            entry["signals"][signal] += 1
             return True
     return False
+
+
+# First edge of the release trace at which each since= condition holds, or
+# None where it never does.
+def since_edges(entries, headers, lines):
+    edges = {}
+    for number, entry in enumerate(entries):
+        if entry["since"] is None:
+            continue
+        name, value = entry["since"]
+        if not any(name in names for names in headers.values()):
+            raise TraceError(f"since={name}={value}: {name} is not traced")
+        edges[number] = None
+        for kind, edge, values in lines:
+            if name in headers[kind] and values[headers[kind].index(name)] == value:
+                edges[number] = edge
+                break
+    return edges
 
 
 def bench_allowed(entries, run):
@@ -75,7 +107,9 @@ def bench_allowed(entries, run):
 
 
 # TRACES
-def read_end(folder, run):
+# With verdicts=("BENCH PASS", "BENCH FAIL") a run passes when the
+# testbench finished, whatever its verdict.
+def read_end(folder, run, verdicts=("BENCH PASS",)):
     path = os.path.join(folder, run + ".end")
     if not os.path.isfile(path):
         return None, f"no end record {path}"
@@ -84,7 +118,7 @@ def read_end(folder, run):
         return None, f"empty end record {path}"
     code = fields[0]
     last = fields[1] if len(fields) > 1 else ""
-    if code != "0" or last != "BENCH PASS":
+    if code != "0" or last not in verdicts:
         return None, f"exit {code}, last line '{last}'"
     return True, None
 
@@ -146,12 +180,19 @@ def error_counts(folder, run):
     return found
 
 
-def compare_run(run, release_folder, current_folder, entries, show):
+def compare_run(run, release_folder, current_folder, entries, show, release_verdict="pass"):
     """Problems, notes and differences of one run, and a summary line."""
     problems = []
     notes = []
     for label, folder in (("release", release_folder), ("current", current_folder)):
-        ok, reason = read_end(folder, run)
+        if label == "release" and release_verdict == "ignore":
+            ok, reason = read_end(folder, run, ("BENCH PASS", "BENCH FAIL"))
+            counts = error_counts(folder, run)
+            if ok and counts:
+                notes.append(f"{run}: release RTL's verdict not judged; it ends with {counts[0]} errors, "
+                             f"{counts[1]} of them data mismatches")
+        else:
+            ok, reason = read_end(folder, run)
         if ok:
             continue
         # An allowed failure of the release RTL may only be wrong output data.
@@ -171,6 +212,15 @@ def compare_run(run, release_folder, current_folder, entries, show):
         return problems, notes, [], Counter(), f"{run:<12} not compared"
 
     indexes = {kind: {name: n for n, name in enumerate(names)} for kind, names in release_headers.items()}
+    try:
+        since = since_edges(entries, release_headers, release_lines)
+    except TraceError as error:
+        problems.append(f"{run}: {error}")
+        return problems, notes, [], Counter(), f"{run:<12} not compared"
+    for entry in entries:
+        if entry["run"] == run and entry["signal"] != "bench":
+            entry["matched"] |= {name for names in release_headers.values() for name in names
+                                 if fnmatch.fnmatchcase(name, entry["signal"])}
     differences = []
     by_signal = Counter()
     waived = 0
@@ -186,7 +236,7 @@ def compare_run(run, release_folder, current_folder, entries, show):
         for n, (release_value, current_value) in enumerate(zip(release_values, current_values)):
             if release_value == current_value:
                 continue
-            if allowed(entries, names[n], indexes[release_kind], release_values, run, release_edge):
+            if allowed(entries, names[n], indexes[release_kind], release_values, run, release_edge, since):
                 waived += 1
                 continue
             by_signal[names[n]] += 1
@@ -211,6 +261,8 @@ def main():
     parser.add_argument("--runs", required=True, help="testbench runs, separated by spaces")
     parser.add_argument("--allow", help="list of allowed differences")
     parser.add_argument("--show", type=int, default=10, help="differences printed for each run")
+    parser.add_argument("--release-verdict", choices=("pass", "ignore"), default="pass",
+                        help="ignore: the release RTL's runs must finish, with either verdict")
     args = parser.parse_args()
 
     try:
@@ -227,7 +279,7 @@ def main():
     totals = Counter()
     for run in runs:
         problems, notes, differences, by_signal, summary = compare_run(run, args.release, args.current, entries,
-                                                                       args.show)
+                                                                       args.show, args.release_verdict)
         print(summary)
         for line in notes + problems:
             print("  " + line)
@@ -247,6 +299,10 @@ def main():
         print(f"allowed: {entry['signal']} when {entry['condition']}, {entry['used']} {unit} ({entry['reason']})")
         if entry["run"] in runs and entry["used"] == 0:
             print(f"  stale entry: {entry['signal']} in run {entry['run']} allowed nothing")
+            stale += 1
+        elif entry["run"] in runs and entry["matched"] - set(entry["signals"]):
+            unused = " ".join(sorted(entry["matched"] - set(entry["signals"])))
+            print(f"  stale entry: {entry['signal']} in run {entry['run']} matches {unused}, which never differ")
             stale += 1
     if failed or stale:
         print(f"TRACE FAIL: {sum(totals.values())} differences in {len(totals)} signals, {stale} stale entries")
