@@ -390,8 +390,11 @@ fft-schedule-bad: scripts/fft_schedule.py
 # POWER ACTIVITY
 # Where the workload's activity goes in RTL: clock gates, register edges,
 # shared arithmetic and SRAM ports of partition 0 and the top's own logic.
+# The tables are written for the lane count of ACTIVITY_LANES, and the
+# partition netlist's SRAMs must show it.
+ACTIVITY_LANES := 2
 POWER_ACTIVITY = python3 scripts/power_activity.py --partition $(CHAN)/synth.v --top $(TOP)/synth.v \
-  --period-ns $(PERIOD_NS) --end-ps $$(cat $(POWER_DIR)/workload.end)
+  --period-ns $(PERIOD_NS) --end-ps $$(cat $(POWER_DIR)/workload.end) --lanes $(ACTIVITY_LANES)
 
 power-activity: $(POWER_DIR)/activity.txt
 $(POWER_DIR)/activity.txt: $(POWER_DIR)/workload.vcd $(CHAN)/synth.v $(TOP)/synth.v scripts/power_activity.py
@@ -404,22 +407,22 @@ power-activity-bad: $(POWER_DIR)/workload.vcd $(CHAN)/synth.v $(TOP)/synth.v
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > build/checks/power/workload_cut.vcd
 	$(POWER_ACTIVITY) --vcd build/checks/power/workload_cut.vcd --out build/checks/power/activity_cut.txt
 
-# Failing case: the partition synthesized from a copy of the RTL with two MAC
-# lanes, whose canceller memories stay two-port. The script must stop on its
-# lane check, before it reads the dump.
-POWER_LANES := build/checks/power/two_lanes
+# Failing case: the partition synthesized from a copy of the RTL with one MAC
+# lane, whose canceller memories are single-port under one_lane, given to the
+# two-lane tables. The script must stop on its lane check, before it reads
+# the dump.
+POWER_LANES := build/checks/power/one_lane
 
 .PHONY: power-activity-lanes-bad
 power-activity-lanes-bad: $(POWER_DIR)/workload.vcd $(TOP)/synth.v scripts/power_activity.py
 	rm -rf $(POWER_LANES) && mkdir -p $(POWER_LANES)/rtl
 	cp $(RTL) $(INCLUDES) $(POWER_LANES)/rtl/
-	sed -i 's/^\(  parameter NLMS_LANES = \)1$$/\12/' $(POWER_LANES)/rtl/imc_chan.v
-	grep -q '^  parameter NLMS_LANES = 2$$' $(POWER_LANES)/rtl/imc_chan.v
+	sed -i 's/^\(  parameter NLMS_LANES = \)2$$/\11/' $(POWER_LANES)/rtl/imc_chan.v
+	grep -q '^  parameter NLMS_LANES = 1$$' $(POWER_LANES)/rtl/imc_chan.v
 	$(call synthesize_into,imc_chan,,$(POWER_LANES)/synth,$(addprefix $(POWER_LANES)/,$(RTL)))
-	! python3 scripts/power_activity.py --partition $(POWER_LANES)/synth/synth.v --top $(TOP)/synth.v \
-	  --period-ns $(PERIOD_NS) --end-ps $$(cat $(POWER_DIR)/workload.end) --vcd $< \
+	! $(subst $(CHAN)/synth.v,$(POWER_LANES)/synth/synth.v,$(POWER_ACTIVITY)) --vcd $< \
 	  --out $(POWER_LANES)/activity.txt 2> $(POWER_LANES)/activity.log
-	grep "not those of one MAC lane" $(POWER_LANES)/activity.log
+	grep "not those of two MAC lanes" $(POWER_LANES)/activity.log
 
 # RELEASE TRACE
 # Every testbench run on the release's RTL and on the current one, each with

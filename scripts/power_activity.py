@@ -24,12 +24,12 @@ class InputError(Exception):
 # in which its result register loads (every cycle where none is given), and
 # where the design drops some loaded results, the loads whose value is kept. Signal names are relative to the
 # partition; at(name, 1) reads the cycle after.
-def arithmetic_units():
+def arithmetic_units(lanes):
     no_op = 0
     filter_op = 1
     error_op = 2
     update_op = 3
-    return [
+    units = [
         dict(unit="u_mac", name="MAC multipliers (sample x coefficient)",
              operands=["u_mac.sample", "u_mac.coef"],
              loads=lambda at: at("u_mac.take") & at("u_mac.take_data"),
@@ -90,27 +90,6 @@ def arithmetic_units():
              operands=["u_nrg.square_re", "u_nrg.square_im", "u_nrg.total"],
              loads=lambda at: at("u_nrg.square_valid"),
              load_text="total loads (square_valid)"),
-        dict(unit="u_nlms", name="NLMS lane multipliers (k1, k2, k3)",
-             operands=["u_nlms.op_a_re", "u_nlms.op_a_sum", "u_nlms.op_a_dif",
-                       "u_nlms.op_b_re", "u_nlms.op_b_im", "u_nlms.op_b_sum"],
-             loads=lambda at: at("u_nlms.op_kind") != no_op,
-             load_text="mul_k* load (op_kind not OP_NONE)",
-             keeps=lambda at: ((at("u_nlms.op_kind") == filter_op) & ~at("u_nlms.skip", 1))
-             | (((at("u_nlms.op_kind") == error_op) | (at("u_nlms.op_kind") == update_op)) & at("u_nlms.op_upd_en")),
-             discard_text="filter products of a skipped sum, and normalized-error and update products "
-                       "of a frame that does not adapt (op_upd_en low), are discarded"),
-        dict(unit="u_nlms", name="NLMS operand pre-adders, a side",
-             operands=["u_nlms.g_op[0].a_re", "u_nlms.g_op[0].a_im"],
-             loads=lambda at: at("u_nlms.u_cg_op.en") & at("u_nlms.g_op[0].a_load"),
-             load_text="op_a_* load (op_load and a_load)",
-             keeps=lambda at: at("u_nlms.op_kind", 1) != no_op,
-             discard_text="the multipliers do not take the operands in the next cycle (op_kind OP_NONE)"),
-        dict(unit="u_nlms", name="NLMS operand pre-adders, b side",
-             operands=["u_nlms.g_op[0].b_re", "u_nlms.g_op[0].b_im"],
-             loads=lambda at: at("u_nlms.u_cg_op.en"),
-             load_text="op_b_* load (op_load)",
-             keeps=lambda at: at("u_nlms.op_kind", 1) != no_op,
-             discard_text="the multipliers do not take the operands in the next cycle (op_kind OP_NONE)"),
         dict(unit="u_nlms", name="NLMS filter accumulator",
              operands=["u_nlms.base_re", "u_nlms.base_im", "u_nlms.prod_re", "u_nlms.prod_im"],
              loads=lambda at: at("u_nlms.mul_kind") == filter_op,
@@ -121,21 +100,6 @@ def arithmetic_units():
              operands=["u_nlms.acc_re", "u_nlms.acc_im"],
              loads=lambda at: at("u_nlms.acc_done"),
              load_text="e_i and e_q load (acc_done)"),
-        dict(unit="u_nlms", name="NLMS update shifter",
-             operands=["u_nlms.lane_re", "u_nlms.lane_im", "u_nlms.shift"],
-             loads=lambda at: at("u_nlms.mul_kind") == update_op,
-             load_text="term_* load (mul_kind OP_UPD)",
-             keeps=lambda at: at("u_nlms.mul_upd_en"),
-             discard_text="the term is replaced by zero when the frame does not adapt (mul_upd_en low)"),
-        dict(unit="u_nlms", name="NLMS tap rounding",
-             operands=["u_nlms.g_rnd[0].w_re", "u_nlms.g_rnd[0].w_im",
-                       "u_nlms.g_rnd[0].t_re", "u_nlms.g_rnd[0].t_im"],
-             loads=lambda at: at("u_nlms.wr_go"),
-             load_text="a tap is written (wr_go)"),
-        dict(unit="u_nlms", name="NLMS reference squares",
-             operands=["u_nlms.g_sq[0].s_re", "u_nlms.g_sq[0].s_im"],
-             loads=lambda at: at("u_nlms.sq_go"),
-             load_text="square loads (sq_go)"),
         dict(unit="u_nlms", name="NLMS power accumulator",
              operands=["u_nlms.square_sum", "u_nlms.power"],
              loads=lambda at: at("u_nlms.sq_valid"),
@@ -150,17 +114,90 @@ def arithmetic_units():
              load_text="index_q and lead_q load (q_valid)"),
     ]
 
+    # Each MAC lane has its own multipliers, pre-adders, shifter, rounding
+    # and squares, and its result part of lane_re and lane_im is PROD_W
+    # (40) bits wide.
+    for lane in range(lanes):
+        named = f", lane {lane}" if lanes > 1 else ""
+        result = f"[{40 * lane + 39}:{40 * lane}]"
+        units += [
+            dict(unit="u_nlms", name=f"NLMS lane multipliers (k1, k2, k3){named}",
+                 operands=[f"u_nlms.g_mul[{lane}].{name}" for name in ("a_re", "a_sum", "a_dif", "b_re", "b_im", "b_sum")],
+                 loads=lambda at: at("u_nlms.op_kind") != no_op,
+                 load_text="mul_k* load (op_kind not OP_NONE)",
+                 keeps=lambda at: ((at("u_nlms.op_kind") == filter_op) & ~at("u_nlms.skip", 1))
+                 | (((at("u_nlms.op_kind") == error_op) | (at("u_nlms.op_kind") == update_op)) & at("u_nlms.op_upd_en")),
+                 discard_text="filter products of a skipped sum, and normalized-error and update products "
+                           "of a frame that does not adapt (op_upd_en low), are discarded"),
+            dict(unit="u_nlms", name=f"NLMS operand pre-adders, a side{named}",
+                 operands=[f"u_nlms.g_op[{lane}].a_re", f"u_nlms.g_op[{lane}].a_im"],
+                 loads=lambda at, lane=lane: at("u_nlms.u_cg_op.en") & at(f"u_nlms.g_op[{lane}].a_load"),
+                 load_text="op_a_* load (op_load and a_load)",
+                 keeps=lambda at: at("u_nlms.op_kind", 1) != no_op,
+                 discard_text="the multipliers do not take the operands in the next cycle (op_kind OP_NONE)"),
+            dict(unit="u_nlms", name=f"NLMS operand pre-adders, b side{named}",
+                 operands=[f"u_nlms.g_op[{lane}].b_re", f"u_nlms.g_op[{lane}].b_im"],
+                 loads=lambda at: at("u_nlms.u_cg_op.en"),
+                 load_text="op_b_* load (op_load)",
+                 keeps=lambda at: at("u_nlms.op_kind", 1) != no_op,
+                 discard_text="the multipliers do not take the operands in the next cycle (op_kind OP_NONE)"),
+            dict(unit="u_nlms", name=f"NLMS update shifter{named}",
+                 operands=[f"u_nlms.lane_re{result}", f"u_nlms.lane_im{result}", "u_nlms.shift"],
+                 loads=lambda at: at("u_nlms.mul_kind") == update_op,
+                 load_text="term_* load (mul_kind OP_UPD)",
+                 keeps=lambda at: at("u_nlms.mul_upd_en"),
+                 discard_text="the term is replaced by zero when the frame does not adapt (mul_upd_en low)"),
+            dict(unit="u_nlms", name=f"NLMS tap rounding{named}",
+                 operands=[f"u_nlms.g_rnd[{lane}].{name}" for name in ("w_re", "w_im", "t_re", "t_im")],
+                 loads=lambda at: at("u_nlms.wr_go"),
+                 load_text="a tap is written (wr_go)"),
+            dict(unit="u_nlms", name=f"NLMS reference squares{named}",
+                 operands=[f"u_nlms.g_sq[{lane}].s_re", f"u_nlms.g_sq[{lane}].s_im"],
+                 loads=lambda at: at("u_nlms.sq_go"),
+                 load_text="square loads (sq_go)"),
+        ]
+    return units
+
 
 # SRAM PORTS
-# One entry per macro port. The single-port macros (release 5.0: u_mem_ana and,
-# with one lane, one_lane.u_mem_ref and one_lane.u_mem_tap) have one port, A at
-# the macro's pins, which the wrapper mem_1p256x32 gives to requester B when
+# One entry per macro port. The single-port macros (u_mem_ana and, with one
+# lane, one_lane.u_mem_ref and one_lane.u_mem_tap) have one port, A at the
+# macro's pins, which the wrapper mem_1p256x32 gives to requester B when
 # b_men is set, to requester A otherwise and to the clear while it runs; their
-# entries name both requesters and have requesters=True. u_mem_syn keeps the
-# two-port macro. A read on the pins in cycle n lands at the end of cycle
-# n + 1. A landed read is used when the landing register's value goes on as
-# stated.
-def memory_ports():
+# entries name both requesters and have requesters=True. u_mem_syn and, with
+# two lanes, two_lanes.u_mem_ref and two_lanes.u_mem_tap have the two-port
+# macro. A read on the pins in cycle n lands at the end of cycle n + 1. A
+# landed read is used when the landing register's value goes on as stated.
+def memory_ports(lanes):
+    if lanes == 2:
+        return [analysis_port()] + two_lane_ports() + synthesis_ports()
+    return [analysis_port()] + one_lane_ports() + synthesis_ports()
+
+
+def analysis_port():
+    return dict(memory="u_mem_ana", port="A", requesters=True,
+                user="single port; requester A: sequencer, sample writes of slots 4 to 7 in phase 12s + 1 "
+                     "and of the held samples of slots 0 to 3 in phase 12s + 50; requester B: analysis term "
+                     "reads in phases 94, 95 and 0 to 45",
+                landed=lambda at: at("u_afb.data_pending", 1),
+                used=lambda at: at("u_mac.take", 2) & at("u_mac.take_data", 2) & ~at("u_mac.syn_en", 2),
+                use_text="the term enters the MAC as an analysis product")
+
+
+def synthesis_ports():
+    return [
+        dict(memory="u_mem_syn", port="A", user="output delay, inverse and delay writes, delay reads",
+             landed=lambda at: at("u_odly.read_data", 1),
+             used=lambda at: at("u_odly.live_data", 1),
+             use_text="the landed word is a live output (live_data)"),
+        dict(memory="u_mem_syn", port="B", user="synthesis terms",
+             landed=lambda at: at("u_sfb.data_pending", 1),
+             used=lambda at: at("u_mac.take", 2) & at("u_mac.take_data", 2) & at("u_mac.syn_en", 2),
+             use_text="the term enters the MAC as a synthesis product"),
+    ]
+
+
+def one_lane_ports():
     return [
         dict(memory="u_mem_ana", port="A", requesters=True,
              user="single port; requester A: sequencer, sample writes of slots 4 to 7 in phase 12s + 1 "
@@ -182,14 +219,31 @@ def memory_ports():
                   "to 12k + 12",
              landed=lambda at: at("u_nlms.land_tap", 1) != 0,
              use_text="landed in tap_word"),
-        dict(memory="u_mem_syn", port="A", user="output delay, inverse and delay writes, delay reads",
-             landed=lambda at: at("u_odly.read_data", 1),
-             used=lambda at: at("u_odly.live_data", 1),
-             use_text="the landed word is a live output (live_data)"),
-        dict(memory="u_mem_syn", port="B", user="synthesis terms",
-             landed=lambda at: at("u_sfb.data_pending", 1),
-             used=lambda at: at("u_mac.take", 2) & at("u_mac.take_data", 2) & at("u_mac.syn_en", 2),
-             use_text="the term enters the MAC as a synthesis product"),
+    ]
+
+
+# With two lanes both ports of both canceller memories read in phases
+# 12k + 4 to 12k + 7, and every read lands in a prefetch group.
+def two_lane_ports():
+    group = lambda at: at("u_nlms.land_group", 1) != 0
+    return [
+        dict(memory="two_lanes.u_mem_ref", port="A",
+             user="desired sample of slot k + 1 in phase 12k + 3 (slot 0 in phase 92), line k + 1 ages 0 "
+                  "to 3 in phases 12k + 4 to 12k + 7; writes of X_j in phases 80 to 87",
+             landed=lambda at: group(at) | at("u_nlms.land_d", 1),
+             use_text="landed in smp_low or desired"),
+        dict(memory="two_lanes.u_mem_ref", port="B",
+             user="line k + 1 ages 4 to 7 in phases 12k + 4 to 12k + 7; line writes of X_(15-j) in phases "
+                  "80 to 87",
+             landed=group, use_text="landed in smp_high"),
+        dict(memory="two_lanes.u_mem_tap", port="A",
+             user="taps 0 to 3 of subband k + 1 in phases 12k + 4 to 12k + 7; writes of taps 0 to 3 of "
+                  "subband k in phases 12k + 11 to 12k + 14",
+             landed=group, use_text="landed in tap_low"),
+        dict(memory="two_lanes.u_mem_tap", port="B",
+             user="taps 4 to 7 of subband k + 1 in phases 12k + 4 to 12k + 7; writes of taps 4 to 7 of "
+                  "subband k in phases 12k + 11 to 12k + 14",
+             landed=group, use_text="landed in tap_high"),
     ]
 
 
@@ -204,6 +258,7 @@ CELL_LINE = re.compile(r"^  (sg13g2_\w+|RM_\w+) ", re.M)
 SINGLE_PORT = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 TWO_PORT = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+ |[^()\s]*)\s*\)")
+SLICE = re.compile(r"\[(\d+):(\d+)\]$")
 
 
 def read_netlist(level, path):
@@ -261,18 +316,19 @@ def read_netlist(level, path):
     return flops, list(gates.values()), srams
 
 
-# The SRAM rows are written for one MAC lane. Two lanes keep the two-port
-# macros under other names and need the two-port rows of release 4.0, which
-# these tables no longer have.
-def check_one_lane(path, srams):
+# The SRAM rows and the per-lane units are written for the lane count given.
+# The partition's macros tell the netlist's own, since two lanes put the
+# canceller memories on the two-port macro under two_lanes.
+def check_lanes(path, srams, lanes):
     expected = {}
-    for port in memory_ports():
+    for port in memory_ports(lanes):
         expected[f"{port['memory']}.u_sram"] = SINGLE_PORT if port.get("requesters") else TWO_PORT
     wrong = [f"{name} ({srams.get(name, 'missing')})" for name in sorted(expected) if srams.get(name) != expected[name]]
     wrong += [f"{name} ({srams[name]})" for name in sorted(srams) if name not in expected]
     if wrong:
-        raise InputError(f"{path}: the SRAMs are not those of one MAC lane: {', '.join(wrong)}. "
-                         "The tables cover NLMS_LANES = 1 only")
+        count = "one MAC lane" if lanes == 1 else "two MAC lanes"
+        raise InputError(f"{path}: the SRAMs are not those of {count}: {', '.join(wrong)}. "
+                         f"The tables cover NLMS_LANES = {lanes} only")
 
 
 # VCD
@@ -472,9 +528,11 @@ def simulate_counts(dump, registers, gates, watched, end):
         first_time, first_id = stray[0]
         raise InputError(f"{dump.path}: {len(stray)} register or clock gate changes away from a clk edge, "
                          f"first {names.get(first_id, first_id)} at {first_time}")
+    # Signals wider than 64 bits keep Python integers, for their slices.
     arrays = {}
     for code, (value, unknown) in samples.items():
-        arrays[code] = (np.array(value, dtype=np.uint64), np.array(unknown, dtype=np.uint64))
+        kind = np.uint64 if widths[code] <= 64 else object
+        arrays[code] = (np.array(value, dtype=kind), np.array(unknown, dtype=kind))
     return dict(start=state["start"], end=state["time"], cycles=state["cycles"],
                 bus_edges=np.array(bus_edges, dtype=bool), changes=changes, pulses=pulses, samples=arrays)
 
@@ -516,6 +574,8 @@ def main():
     parser.add_argument("--partition", required=True, help="synthesized netlist of imc_chan")
     parser.add_argument("--top", required=True, help="synthesized netlist of imc_top")
     parser.add_argument("--period-ns", type=float, default=6.667)
+    parser.add_argument("--lanes", type=int, choices=(1, 2), required=True,
+                        help="MAC lanes of the partition, which its SRAMs must show")
     parser.add_argument("--groups", type=int, default=24)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -537,7 +597,7 @@ def build_report(arguments):
     for level, path in (("imc_chan", arguments.partition), ("imc_top", arguments.top)):
         level_flops, level_gates, srams = read_netlist(level, path)
         if level == "imc_chan":
-            check_one_lane(path, srams)
+            check_lanes(path, srams, arguments.lanes)
         flops += level_flops
         gates += level_gates
 
@@ -551,11 +611,11 @@ def build_report(arguments):
         gate["te"] = dump.find(scope + ".te")["id"]
         gate["gclk"] = dump.find(scope + ".gclk")["id"]
 
-    arithmetic = arithmetic_units()
-    ports = memory_ports()
+    arithmetic = arithmetic_units(arguments.lanes)
+    ports = memory_ports(arguments.lanes)
     names = set()
     for entry in arithmetic:
-        names.update(entry["operands"])
+        names.update(SLICE.sub("", name) for name in entry["operands"])
     for port in ports:
         for pin in ("MEN", "WEN", "REN"):
             names.add(f"{port['memory']}.u_sram.{port['port']}_{pin}")
@@ -581,8 +641,8 @@ def build_report(arguments):
     watched = {}
     for name in sorted(names):
         variable = dump.find(PARTITION + "." + name)
-        if variable["width"] > 64:
-            raise InputError(f"{name} is {variable['width']} bits wide, more than a watched signal may be")
+        if variable["width"] > 64 and name in condition_names:
+            raise InputError(f"{name} is {variable['width']} bits wide, more than a condition may read")
         watched[name] = variable
     for gate in gates:
         watched.setdefault(("gate", gate["en"]), dict(id=gate["en"], width=1))
@@ -597,6 +657,22 @@ def build_report(arguments):
 
     def value(name):
         return samples[watched[name]["id"]][0]
+
+    # An operand is a whole signal of at most 64 bits or a slice [msb:lsb] of one.
+    def operand(name):
+        match = SLICE.search(name)
+        base = SLICE.sub("", name)
+        data, unknown = samples[watched[base]["id"]]
+        if not match:
+            if watched[base]["width"] > 64:
+                raise InputError(f"{name} is {watched[base]['width']} bits wide, more than an operand may be")
+            return data, unknown, watched[base]["width"]
+        msb, lsb = int(match.group(1)), int(match.group(2))
+        if not lsb <= msb < watched[base]["width"] or msb - lsb >= 64:
+            raise InputError(f"{name}: the slice does not fit {base} ({watched[base]['width']} bits)")
+        mask = (1 << (msb - lsb + 1)) - 1
+        part = [np.array([(int(item) >> lsb) & mask for item in array], dtype=np.uint64) for array in (data, unknown)]
+        return part[0], part[1], msb - lsb + 1
 
     def signal(name, ahead=0):
         data = value(name).astype(np.int64)
@@ -613,7 +689,8 @@ def build_report(arguments):
     out("")
     out(f"Testbench run +test=workload +period_ns={arguments.period_ns:g}, window from the release of rst_n "
         f"({counts['start'] / 1000:.3f} ns) to the end of the run ({counts['end'] / 1000:.3f} ns): "
-        f"{cycles} clk cycles, {bus_cycles} bus_clk cycles. Partition figures are those of u_chan0; the "
+        f"{cycles} clk cycles, {bus_cycles} bus_clk cycles. The partition has {arguments.lanes} MAC "
+        f"lane{'s' if arguments.lanes > 1 else ''}, and its figures are those of u_chan0; the "
         "other three partitions run the same schedule. Registers and clock gates are those of the "
         "synthesized netlists, matched by name to the RTL. Rates are per clk cycle.")
     out("")
@@ -748,10 +825,10 @@ def build_report(arguments):
         toggles = np.zeros(cycles, dtype=np.int64)
         bits = 0
         for name in entry["operands"]:
-            data, unknown = samples[watched[name]["id"]]
+            data, unknown, width = operand(name)
             flips = (data[1:] ^ data[:-1]) | (unknown[1:] ^ unknown[:-1])
             toggles[1:] += np.bitwise_count(flips).astype(np.int64)
-            bits += watched[name]["width"]
+            bits += width
         if "loads" in entry:
             loads = np.asarray(entry["loads"](signal), dtype=bool)
         else:
