@@ -217,12 +217,15 @@ done
 endef
 
 # SRAM PIN DUMP
-# $(call sram_dump,FOLDER,RTL_FOLDER,DEFINES,PERIOD): the workload with a
-# second top that dumps the SRAM wrappers of partition 0, on the RTL in
-# RTL_FOLDER, at the clock period PERIOD (ns, default PERIOD_NS). The run's
-# end time stays in FOLDER/status.txt, against which the analysis checks
-# that the dump is whole.
+# $(call sram_dump,FOLDER,RTL_FOLDER,DEFINES,PERIOD,DATA_ONLY): the workload
+# with a second top that dumps the SRAM wrappers of partition 0, on the RTL
+# in RTL_FOLDER, at the clock period PERIOD (ns, default PERIOD_NS). The
+# run's end time stays in FOLDER/status.txt, against which the analysis
+# checks that the dump is whole. With DATA_ONLY set the run may also end
+# with BENCH FAIL on data mismatches alone, as an RTL of another lane count
+# than the cases does.
 SRAM_DUMP_TOP := tests/power/sram_pins_dump.sv
+SRAM_DATA_ONLY := ^([0-9]+) errors: \1 data mismatches, 0 outputs off the latency$$
 
 define sram_dump
 rm -rf $(1)/sram_pins.vcd $(1)/status.txt
@@ -234,5 +237,6 @@ poppy sim -f $(1)/files.f --top imc_tb --top sram_pins_dump --seed $(SIM_SEED) -
 code=$$?; \
 last=$$(grep -v '^- ' $(1)/sim.log | tail -n 1); \
 printf 'SRAM pins, %s at %s ns: exit %s  %s\n' $(2) $(or $(4),$(PERIOD_NS)) $$code "$$last"; \
-[ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] || { tail -n 20 $(1)/sim.log; exit 1; }
+[ $$code -eq 0 ] && { [ "$$last" = "BENCH PASS" ] || { [ -n "$(5)" ] && [ "$$last" = "BENCH FAIL" ] \
+  && grep -Eq '$(SRAM_DATA_ONLY)' $(1)/sim.log; }; } || { tail -n 20 $(1)/sim.log; exit 1; }
 endef
