@@ -732,22 +732,28 @@ $(POWER_TOP)/$(POWER_TIMER).breakdown.txt: $(POWER_TOP)/$(POWER_TIMER)/instances
 SRAM_POWER := build/sram_power
 SRAM_SIGNOFF ?= $(POWER_SIGNOFF)/imc_chan
 SRAM_SIGNOFF_TOP ?= $(POWER_SIGNOFF)/imc_top
-SRAM_CURRENT := 6.0
+SRAM_CURRENT := 7.0
+SRAM_CURRENT_DEFINE := +define+SRAM_DUMP_TWO_LANES
 SRAM_RELEASES := 4.0 2.1
 SRAM_LIBERTY := $(patsubst %,$(SRAM_VIEWS)/lib/%_typ_1p20V_25C.lib,$(SRAM_CELLS))
 
 # Each earlier release: its commit, the patch that its RTL takes, its clock
 # period, the level of its block in the commit's record of sign-off figures,
-# and the dump's define for two-port wrappers.
+# and the dump's define for two-port wrappers. Both have one lane, so their
+# workload misses the outputs of the two-lane cases and may fail on data
+# mismatches alone (sram_data_only). The stimulus and the testbench's bus
+# traffic are the same as on the current RTL.
 sram_commit.4.0 := fc3ff16
 sram_period.4.0 := 6.667
 sram_block.4.0 := imc_top
 sram_define.4.0 := +define+SRAM_DUMP_TWO_PORT
+sram_data_only.4.0 := yes
 sram_commit.2.1 := 13910e9
 sram_patch.2.1 := eco/release_2_1.patch
 sram_period.2.1 := 7.35
 sram_block.2.1 := imc_top_eco
 sram_define.2.1 := +define+SRAM_DUMP_TWO_PORT
+sram_data_only.2.1 := yes
 
 # $(call sram_release,RELEASE): the release's RTL with its patch, its record
 # of sign-off figures and its workload dump. The blank line keeps the
@@ -761,7 +767,7 @@ $(if $(sram_patch.$(1)),awk '/^diff / { keep = ($$3 ~ /^a\/rtl\//) } keep' \
 $(if $(sram_patch.$(1)),grep -q '^+++ b/rtl/' $(SRAM_POWER)/$(1)/src/rtl.patch)
 $(if $(sram_patch.$(1)),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(SRAM_POWER)/$(1)/src \
   < $(SRAM_POWER)/$(1)/src/rtl.patch)
-$(call sram_dump,$(SRAM_POWER)/$(1)/dump,$(SRAM_POWER)/$(1)/src/rtl,$(sram_define.$(1)),$(sram_period.$(1)))
+$(call sram_dump,$(SRAM_POWER)/$(1)/dump,$(SRAM_POWER)/$(1)/src/rtl,$(sram_define.$(1)),$(sram_period.$(1)),$(sram_data_only.$(1)))
 
 endef
 
@@ -776,7 +782,7 @@ SRAM_REPORT = python3 scripts/sram_power.py --signoff-power $(SRAM_SIGNOFF)/powe
 .PHONY: sram-power sram-power-bad sram-power-period-bad
 sram-power: bench-cases
 	$(call sram_session,$(SRAM_SIGNOFF)/power,$(SRAM_POWER)/session)
-	$(call sram_dump,$(SRAM_POWER)/current,rtl,)
+	$(call sram_dump,$(SRAM_POWER)/current,rtl,$(SRAM_CURRENT_DEFINE))
 	$(foreach release,$(SRAM_RELEASES),$(call sram_release,$(release)))
 	$(SRAM_REPORT) --session $(SRAM_POWER)/session --out $(SRAM_POWER)/report.txt
 

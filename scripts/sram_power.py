@@ -37,8 +37,10 @@ def two_port(memory):
 SINGLE_PORT_RELEASE = [single_port("u_mem_ana"), single_port("one_lane.u_mem_ref"),
                        single_port("one_lane.u_mem_tap"), two_port("u_mem_syn")]
 TWO_PORT_RELEASE = [two_port("u_mem_ana"), two_port("u_mem_ref"), two_port("u_mem_tap"), two_port("u_mem_syn")]
+TWO_LANE_RELEASE = [single_port("u_mem_ana"), two_port("two_lanes.u_mem_ref"), two_port("two_lanes.u_mem_tap"),
+                    two_port("u_mem_syn")]
 RELEASES = {"2.1": TWO_PORT_RELEASE, "4.0": TWO_PORT_RELEASE, "5.0": SINGLE_PORT_RELEASE,
-            "5.1": SINGLE_PORT_RELEASE, "6.0": SINGLE_PORT_RELEASE}
+            "5.1": SINGLE_PORT_RELEASE, "6.0": SINGLE_PORT_RELEASE, "7.0": TWO_LANE_RELEASE}
 GOAL_RELEASE = "2.1"           # the power goals are its sign-off figures
 PERIOD_TOLERANCE = 0.001       # recorded clock period against the simulated one
 DRIVEN = {"MEN": "men", "WEN": "wen", "REN": "ren", "ADDR": "addr", "DIN": "din"}

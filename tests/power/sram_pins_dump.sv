@@ -17,6 +17,10 @@ module sram_pins_dump;
     $dumpvars(1, imc_tb.dut.u_chan0.u_mem_ana);
     $dumpvars(1, imc_tb.dut.u_chan0.u_mem_ref);
     $dumpvars(1, imc_tb.dut.u_chan0.u_mem_tap);
+`elsif SRAM_DUMP_TWO_LANES
+    $dumpvars(1, imc_tb.dut.u_chan0.u_mem_ana);
+    $dumpvars(1, imc_tb.dut.u_chan0.two_lanes.u_mem_ref);
+    $dumpvars(1, imc_tb.dut.u_chan0.two_lanes.u_mem_tap);
 `else
     $dumpvars(1, imc_tb.dut.u_chan0.u_mem_ana);
     $dumpvars(1, imc_tb.dut.u_chan0.one_lane.u_mem_ref);
