@@ -110,20 +110,60 @@ outside the sign-off command, and all are part of ``make ci``:
    * - ``bench-probes``
      - the twelve testbench runs with ``RTL_PROBES``, which adds the checks
        of ``cfg_en`` and ``tap_clr`` on the top's own nets at the partition
-       ports (199 frames in the ``chirp`` run) and counts the canceller's
-       skipped updates in the ``skip`` run
+       ports (199 frames in the ``chirp`` run), counts the canceller's
+       skipped updates in the ``skip`` run and the nonzero writes of taps 4
+       to 7 in the ``workload`` run
      - every run ends with ``BENCH PASS`` and the probes report frames
-     - ``tap_clr`` of ``frame_ctrl`` left open (``bench-probes-bad``)
+     - ``tap_clr`` of ``frame_ctrl`` left open (``bench-probes-bad``), port
+       B's write word of ``u_mem_tap`` tied to zero (``bench-taps-bad``)
    * - ``bench-cases``
      - the committed cases in ``tests/cases`` against those that
        ``tests/gen_cases.py`` writes from the current model
-     - equal, file by file
+     - equal, file by file, and taps 4 to 7 written nonzero on every
+       channel of the ``workload`` case
      - one expected output of the ``skip`` case changed
-       (``bench-cases-bad``)
+       (``bench-cases-bad``), the model at one lane
+       (``bench-cases-lanes-bad``)
 
 The protocol checks of the partition (below) run inside every simulation
 that contains ``imc_chan``, so they have no target of their own. Their
 failing case, ``bench-protocol-bad``, is part of ``make ci`` as well.
+
+The cases are written with the model at two lanes. For every case the
+generator counts the tap words that the model writes back in frames that
+adapt or clear, and prints the fewest nonzero writes of one of taps 4 to 7
+on each channel. These counts go into header words 12 to 15. The generator
+stops unless the ``workload`` case has them on every channel, and the
+``workload`` run fails on a zero count. With ``RTL_PROBES`` the run also
+counts the nonzero words on port B of each partition's ``u_mem_tap`` at
+addresses 8k + 4 to 8k + 7 and fails on a tap that is never written
+nonzero. The two counts are printed side by side but not compared, because
+the model runs five blocks past the last slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - fewest nonzero writes of taps 4 to 7, model
+     - nonzero writes of taps 4, 5, 6 and 7, RTL
+   * - 0
+     - 763
+     - 757, 749, 736, 731
+   * - 1
+     - 767
+     - 758, 750, 743, 735
+   * - 2
+     - 766
+     - 759, 751, 744, 734
+   * - 3
+     - 766
+     - 755, 749, 740, 734
+
+Every case has them on every channel, since the noise of the cases alone
+moves the taps. With the model at one lane (``bench-cases-lanes-bad``) the
+generator stops on the ``workload`` case, and with port B's write word tied
+to zero (``bench-taps-bad``) the ``workload`` run reports all 16 taps of the
+four channels.
 
 Unit testbenches
 ~~~~~~~~~~~~~~~~
@@ -911,11 +951,10 @@ The tables give:
   the share of them in cycles whose result the result register does not
   load, or loads and later drops (each row states its definition)
 - for each SRAM port, the cycles with ``MEN`` high against writes and reads
-  whose data lands in its register in the next cycle and is used. From
-  release 5.0 ``u_mem_ana``, ``one_lane.u_mem_ref`` and
-  ``one_lane.u_mem_tap`` have one row each for the single-port macro's one
-  port, and a second table splits their accesses between requester A,
-  requester B and the clear
+  whose data lands in its register in the next cycle and is used. A
+  single-port macro (``u_mem_ana``, and with one lane ``one_lane.u_mem_ref``
+  and ``one_lane.u_mem_tap``) has one row for its one port, and a second
+  table splits its accesses between requester A, requester B and the clear
 
 In the RTL an edge at which D equals Q is one that leaves the register as
 it was. Operand toggles are counted between the settled values of
@@ -932,26 +971,60 @@ select gives from its requesters' and the clear's inputs. In its failing case
 (``power-activity-bad``) the dump is cut after half of its lines, and the
 script stops at the end check.
 
-The SRAM rows and the canceller's landing conditions are those of one MAC
-lane. With ``NLMS_LANES`` = 2 the partition keeps two-port macros for the
-delay lines and taps, under ``two_lanes`` instead of ``one_lane``, and the
-script does not cover it. Before it reads the dump, the script therefore
-requires the partition netlist's SRAMs to be the four of one lane
-(single-port for ``u_mem_ana``,
-``one_lane.u_mem_ref`` and ``one_lane.u_mem_tap``, two-port for
-``u_mem_syn``). ``power-activity-lanes-bad`` synthesizes a copy of the RTL
-with ``NLMS_LANES`` = 2 (48,134 cells, 4,960 registers, 20 s with the
-synthesis) and passes only when the script stops on it with::
+The SRAM rows and the canceller's per-lane rows follow the lane count that
+``ACTIVITY_LANES`` gives the script (``--lanes``, 2 from release 7.0).
+With two lanes both ports of ``two_lanes.u_mem_ref`` and
+``two_lanes.u_mem_tap`` have a row, and the lane multipliers, operand
+pre-adders, update shifter, tap rounding and reference squares have one row
+per lane. Before it reads the dump, the script requires the partition
+netlist's SRAMs to be those of that lane count. In
+``power-activity-lanes-bad`` a copy of the RTL with ``NLMS_LANES`` = 1
+(36,763 cells, 4,289 registers) is given to the two-lane tables, and the
+target passes only when the script stops with::
 
-   the SRAMs are not those of one MAC lane: one_lane.u_mem_ref.u_sram
-   (missing), one_lane.u_mem_tap.u_sram (missing), two_lanes.u_mem_ref.u_sram
-   (RM_IHPSG13_2P_256x32_c2_bm_bist), two_lanes.u_mem_tap.u_sram
-   (RM_IHPSG13_2P_256x32_c2_bm_bist). The tables cover NLMS_LANES = 1 only
+   the SRAMs are not those of two MAC lanes: two_lanes.u_mem_ref.u_sram
+   (missing), two_lanes.u_mem_tap.u_sram (missing), one_lane.u_mem_ref.u_sram
+   (RM_IHPSG13_1P_256x32_c2_bm_bist), one_lane.u_mem_tap.u_sram
+   (RM_IHPSG13_1P_256x32_c2_bm_bist). The tables cover NLMS_LANES = 2 only
 
-On the release 5.0 RTL ``make power-activity`` still passes with the check. The single-port select check has no failing
-case of its own in the Makefile; a one-off run of the script with
-``one_lane.u_mem_ref``'s requesters read from ``one_lane.u_mem_tap``'s wrapper
-stopped on it (``MEN`` differing in 8,863 cycles).
+The single-port select check has no failing case of its own in the
+Makefile. A one-off run of the script with ``one_lane.u_mem_ref``'s
+requesters read from ``one_lane.u_mem_tap``'s wrapper stopped on it
+(``MEN`` differing in 8,863 cycles).
+
+On the two-lane RTL of 96a6cbe (``make power-activity``, 29 s with both
+syntheses) ``u_chan0`` has 4,961 registers and 103 clock gates and takes
+284.0 free-running and 916.6 gated register edges a cycle, 61.6% of them
+with D equal to Q. The canceller's memories show the second lane's traffic
+in the same 13,409 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - enabled cycles
+     - writes
+     - reads, all landed and used
+   * - ``two_lanes.u_mem_ref`` A
+     - 6,763
+     - 1,263
+     - 5,500
+   * - ``two_lanes.u_mem_ref`` B
+     - 5,663
+     - 1,263
+     - 4,400
+   * - ``two_lanes.u_mem_tap`` A and B, each
+     - 7,607
+     - 3,207
+     - 4,400
+
+The writes include the 167 of the clear. ``make sram-power`` labels the
+current RTL 7.0 and dumps its wrappers under ``two_lanes``. Releases 4.0
+and 2.1 have one lane, so their workload misses the expected outputs of the
+two-lane cases. Their dumps may therefore end with ``BENCH FAIL`` when every
+error is a data mismatch, while the stimulus and the bus traffic stay those
+of the current RTL. The three dumps ran, but the report was not made,
+because it needs sign-off's power of a two-lane layout.
 
 On the RTL of release 3.0 the window holds 13,409 ``clk`` cycles, and the
 target takes 25 s from an empty build folder, both syntheses included:
@@ -1000,7 +1073,9 @@ writes the counts into the case's header. The testbench compares every
 output with the model's, prints the counts and fails when a channel has
 none or the case fewer than 20. With ``RTL_PROBES`` it also counts the
 slots in which each canceller loads ``upd_skip`` at ``acc_done`` of an
-adapting frame, and these must equal the model's counts.
+adapting frame, and these must equal the model's counts. At two lanes the
+case keeps 34 skipped updates (35 at one lane), and the RTL probes count the
+same:
 
 .. list-table::
    :header-rows: 1
@@ -1011,8 +1086,8 @@ adapting frame, and these must equal the model's counts.
      - first skip
    * - 0
      - 0
-     - 8
-     - frame 21, slot 0
+     - 7
+     - frame 23, slot 0
    * - 1
      - 3
      - 9
@@ -1027,26 +1102,26 @@ adapting frame, and these must equal the model's counts.
      - frame 21, slot 7
 
 Sign-off takes at most twelve runs of a bench, so it runs ``skip`` after
-``fullscale`` as one run, ``fullscale+skip``, which took 0.77 s in Verilator
-against the bench's 40 s (run 51). In the failing case
-(``bench-skip-bad``) the shift stage loads ``sft_upd_en`` without the skip
-term, and the run fails on the outputs of all four channels from slot 120
-on.
+``fullscale`` as one run, ``fullscale+skip``, which took 0.99 s in Verilator
+at two lanes against the bench's 40 s (all 12 runs: 5.6 s of simulation in
+``signoff run --only lock,design,bench`` of ``imc_top``, 5.0 s of
+``imc_chan``). In the failing case (``bench-skip-bad``) the shift stage
+loads ``sft_upd_en`` without the skip term, and the run fails on the
+outputs from slot 120 on (491 data mismatches at two lanes).
 
 Release trace
 ~~~~~~~~~~~~~
 
-Release 6.0 changes the outline, not what the block does. ``make
-trace-release`` checks that the RTL behaves exactly as the RTL of release
-5.1 at the pins and at every register that the bus can read. Release 5.1 is
-release 5.0's RTL with the ``rtl/`` part of ECO 3's patch, and both are
-taken from the release commit with ``git archive`` (``TRACE_RELEASE``,
-b08cbdc, and ``TRACE_RELEASE_PATCH``, ``eco/release_5_1.patch``). A patch
-that does not apply exactly stops the target, and so does a checkout
-without the commit. Each of the testbench's 12 runs is simulated on both
-RTLs at 6.667 ns with the same testbench and committed cases and a second
-top (``tests/trace/release_trace.sv``), which writes one line of text at
-every ``clk`` edge and one at every ``bus_clk`` edge. A line is taken a quarter
+Release 7.0 changes the canceller from four taps to eight and the value of
+``ID``, and ``make trace-release`` shows that nothing else changes at the
+pins and bus-readable registers. It compares the RTL with that of release
+6.0, taken from its release commit with ``git archive``
+(``TRACE_RELEASE``, 1f5d0b1, one lane, no patch, ``TRACE_RELEASE_PATCH``
+empty). A checkout without the commit stops the target. Each of the
+testbench's 12 runs is simulated on both RTLs at 6.667 ns with the same
+testbench and committed cases and a second top
+(``tests/trace/release_trace.sv``), which writes one line of text at every
+``clk`` edge and one at every ``bus_clk`` edge. A line is taken a quarter
 period after its edge and holds these values in hexadecimal, with ``x`` for
 a wholly unknown digit and ``X`` for a partly unknown one:
 
@@ -1071,8 +1146,9 @@ released and goes on through later resets to the end of the run, which the
 last line records. ``scripts/trace_compare.py`` then compares the two traces
 line by line. The check fails on any differing value, an unknown in one RTL
 against a value in the other included, on a trace that is missing, cut short
-or of another length, and on a run of either RTL that does not end with
-``BENCH PASS``. It prints the first ten differences of each run with the
+or of another length, and on a run of the current RTL that does not end
+with ``BENCH PASS`` (of the release's RTL too, unless its verdict is not
+judged, as below). It prints the first ten differences of each run with the
 edge and the signal.
 
 Registers of the read and write pipelines (``read_hold``, ``write_data``,
@@ -1082,18 +1158,45 @@ them only in the cycle that uses them, so their values between accesses
 differ by design. A difference that is expected at the traced signals goes in
 a list that ``TRACE_ALLOWED`` names, one line each: the signal, the
 condition (``always`` or ``NAME=VALUE`` pairs read from the release's line of
-the same edge) and the reason. Release 6.0 names no list, so every
-difference fails.
+the same edge) and the reason.
 
-In the failing case (``trace-release-bad``) channel 0's first valid stage in
-``out_align`` is set instead of cleared while the grid is off. This puts one
-extra pulse on ``out0_valid`` after each lock. The check reports
-42 differences, all on ``out0_valid`` (the first at edge 219 of ``workload``),
-and every run also ends with ``BENCH FAIL``.
+Both sides run the same cases, so that they get the same stimulus and the
+same bus traffic from the testbench. These are the two-lane cases, whose
+expected outputs a one-lane RTL cannot meet after its first adapting frame,
+and whose ``ID`` it does not return. We therefore do not judge the release's
+verdict (``TRACE_RELEASE_VERDICT`` is ``ignore``, ``--release-verdict
+ignore``): its runs must still finish with ``BENCH PASS`` or ``BENCH FAIL``
+and leave a whole trace, and the current RTL must pass. We did not run the
+release on cases written at one lane instead. The two sides would then read
+two sets of cases that must agree in every input and in every value by
+which the testbench places its bus accesses (the first saturating frame,
+the saturating channels), and the release would still fail the read of
+``ID`` and the check of taps 4 to 7. The release's failures are data
+mismatches alone, but for the read of ``ID`` in ``axi``, ``chirp`` (its
+``resume`` part) and ``mask``.
 
-On the RTL of commit 6a9d6e3 every run is equal at every edge, and the
-target takes 53 s. The RTL equals release 5.1's line for line, so the trace
-guards the derivative's later changes:
+Up to the first frame that adapts, both RTLs compute the same function,
+because taps that were never updated are zero. Every one of the 12 runs
+adapts, so the list (``tests/trace/release_6_0_allowed.txt``) names for
+each run the signals that its taps reach, from the first edge at which
+``u_chan0.adapt`` is high (``since=u_chan0.adapt=1``). A signal may be a
+pattern, and an entry of a run is stale, and fails, when it allows nothing
+or when one signal that it matches never differs in that run:
+
+- ``ID`` in every run, and ``s_axi_rdata`` where the release reads
+  0x494D4303 from ``ID``
+- the output data of all four partitions and their pins in every run
+- ``sts_sat`` of the channels whose saturation follows the taps differently:
+  all four in ``fullscale+skip``, 1 and 3 in ``reset_clk``, 0 in
+  ``reset_bus`` and 1 in ``reset_both``
+- ``EVENTS`` in ``reset_clk``, whose ``SAT`` bit only release 6.0 sets
+
+On the RTL of 96a6cbe every run passes with these differences alone, and
+the target takes 56 s. ``out_valid``, ``nrg_data``, ``sts_ready``, the
+other partition ports, ``STATUS``, the counters, the bus pins other than
+read data of ``ID`` and every configuration register are equal at every
+edge of every run. The first difference other than ``ID`` comes at least
+587 edges after the adapt flag first rises:
 
 .. list-table::
    :header-rows: 1
@@ -1101,55 +1204,87 @@ guards the derivative's later changes:
    * - run
      - ``clk`` edges
      - ``bus_clk`` edges
-     - differences
+     - first edge with the adapt flag high
+     - first difference but ID
+     - allowed differences
    * - ``workload``
      - 13,409
      - 6,704
-     - 0
+     - 792
+     - 1,379
+     - 194,626
    * - ``chirp``
      - 20,210
      - 10,105
-     - 0
+     - 20
+     - 1,379
+     - 180,672
    * - ``offgrid``
      - 7,397
      - 3,698
-     - 0
+     - 780
+     - 1,475
+     - 94,298
    * - ``fullscale+skip``
      - 19,245
      - 9,622
-     - 0
+     - 20
+     - 1,295
+     - 204,360
    * - ``relock``
      - 4,912
      - 2,456
-     - 0
+     - 600
+     - 1,343
+     - 24,936
    * - ``reset_clk``
      - 7,734
      - 3,867
-     - 0
+     - 20
+     - 1,276
+     - 14,773
    * - ``reset_bus``
      - 4,547
      - 2,273
-     - 0
+     - 20
+     - 1,259
+     - 4,913
    * - ``reset_both``
      - 4,547
      - 2,273
-     - 0
+     - 20
+     - 1,295
+     - 4,885
    * - ``axi``
      - 6,816
      - 3,408
-     - 0
+     - 28
+     - 1,375
+     - 58,139
    * - ``coef``
      - 5,047
      - 2,523
-     - 0
+     - 20
+     - 1,391
+     - 17,511
    * - ``adapt``
      - 6,209
      - 3,104
-     - 0
+     - 408
+     - 1,391
+     - 77,240
    * - ``mask``
      - 40,503
      - 20,251
-     - 0
+     - 786
+     - 1,673
+     - 175,173
+
+In the failing case (``trace-release-bad``) channel 0's first valid stage in
+``out_align`` is set instead of cleared while the grid is off. This puts one
+extra pulse on ``out0_valid`` after each lock. The check reports
+42 differences, all on ``out0_valid`` (the first at edge 219 of ``workload``),
+and every run of the current side also ends with ``BENCH FAIL``.
 
 Reset crossings
 ~~~~~~~~~~~~~~~
