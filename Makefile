@@ -497,8 +497,11 @@ fft-schedule-bad: scripts/fft_schedule.py
 # POWER ACTIVITY
 # Where the workload's activity goes in RTL: clock gates, register edges,
 # shared arithmetic and SRAM ports of partition 0 and the top's own logic.
+# The tables are written for the lane count of ACTIVITY_LANES, and the
+# partition netlist's SRAMs must show it.
+ACTIVITY_LANES := 2
 POWER_ACTIVITY = python3 scripts/power_activity.py --partition $(CHAN)/synth.v --top $(TOP)/synth.v \
-  --period-ns $(PERIOD_NS) --end-ps $$(cat $(POWER_DIR)/workload.end)
+  --period-ns $(PERIOD_NS) --end-ps $$(cat $(POWER_DIR)/workload.end) --lanes $(ACTIVITY_LANES)
 
 power-activity: $(POWER_DIR)/activity.txt
 $(POWER_DIR)/activity.txt: $(POWER_DIR)/workload.vcd $(CHAN)/synth.v $(TOP)/synth.v scripts/power_activity.py
@@ -511,22 +514,22 @@ power-activity-bad: $(POWER_DIR)/workload.vcd $(CHAN)/synth.v $(TOP)/synth.v
 	head -n $$(( $$(wc -l < $<) / 2 )) $< > build/checks/power/workload_cut.vcd
 	$(POWER_ACTIVITY) --vcd build/checks/power/workload_cut.vcd --out build/checks/power/activity_cut.txt
 
-# Failing case: the partition synthesized from a copy of the RTL with two MAC
-# lanes, whose canceller memories stay two-port. The script must stop on its
-# lane check, before it reads the dump.
-POWER_LANES := build/checks/power/two_lanes
+# Failing case: the partition synthesized from a copy of the RTL with one MAC
+# lane, whose canceller memories are single-port under one_lane, given to the
+# two-lane tables. The script must stop on its lane check, before it reads
+# the dump.
+POWER_LANES := build/checks/power/one_lane
 
 .PHONY: power-activity-lanes-bad
 power-activity-lanes-bad: $(POWER_DIR)/workload.vcd $(TOP)/synth.v scripts/power_activity.py
 	rm -rf $(POWER_LANES) && mkdir -p $(POWER_LANES)/rtl
 	cp $(RTL) $(INCLUDES) $(POWER_LANES)/rtl/
-	sed -i 's/^\(  parameter NLMS_LANES = \)1$$/\12/' $(POWER_LANES)/rtl/imc_chan.v
-	grep -q '^  parameter NLMS_LANES = 2$$' $(POWER_LANES)/rtl/imc_chan.v
+	sed -i 's/^\(  parameter NLMS_LANES = \)2$$/\11/' $(POWER_LANES)/rtl/imc_chan.v
+	grep -q '^  parameter NLMS_LANES = 1$$' $(POWER_LANES)/rtl/imc_chan.v
 	$(call synthesize_into,imc_chan,,$(POWER_LANES)/synth,$(addprefix $(POWER_LANES)/,$(RTL)))
-	! python3 scripts/power_activity.py --partition $(POWER_LANES)/synth/synth.v --top $(TOP)/synth.v \
-	  --period-ns $(PERIOD_NS) --end-ps $$(cat $(POWER_DIR)/workload.end) --vcd $< \
+	! $(subst $(CHAN)/synth.v,$(POWER_LANES)/synth/synth.v,$(POWER_ACTIVITY)) --vcd $< \
 	  --out $(POWER_LANES)/activity.txt 2> $(POWER_LANES)/activity.log
-	grep "not those of one MAC lane" $(POWER_LANES)/activity.log
+	grep "not those of two MAC lanes" $(POWER_LANES)/activity.log
 
 # RELEASE TRACE
 # Every testbench run on the release's RTL and on the current one, each with
@@ -534,14 +537,17 @@ power-activity-lanes-bad: $(POWER_DIR)/workload.vcd $(TOP)/synth.v scripts/power
 # and bus_clk edge from the release of both resets to the end of the run.
 # The release is taken from its commit (TRACE_RELEASE), with the RTL part of
 # the patch that the release applied there (TRACE_RELEASE_PATCH), if any.
-# Release 5.1 is release 5.0's RTL with ECO 3's patch, and the current RTL
-# must equal it at every pin and bus-readable register, with no allowed
-# difference (TRACE_ALLOWED empty).
+# Release 6.0 has one lane, so its runs on the two-lane cases must finish
+# but their verdict is not judged (TRACE_RELEASE_VERDICT). The differences
+# that eight taps make after the first adapting frame, and ID, stand in
+# TRACE_ALLOWED with a reason for each signal and run.
 TRACE := build/trace
-TRACE_RELEASE := b08cbdc
-TRACE_RELEASE_PATCH := eco/release_5_1.patch
-TRACE_ALLOWED :=
-TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" $(if $(TRACE_ALLOWED),--allow $(TRACE_ALLOWED))
+TRACE_RELEASE := 1f5d0b1
+TRACE_RELEASE_PATCH :=
+TRACE_RELEASE_VERDICT := ignore
+TRACE_ALLOWED := tests/trace/release_6_0_allowed.txt
+TRACE_COMPARE = python3 scripts/trace_compare.py $(TRACE)/release $(1) --runs "$(RUN)" \
+  --release-verdict $(TRACE_RELEASE_VERDICT) $(if $(TRACE_ALLOWED),--allow $(TRACE_ALLOWED))
 
 # An open change is traced on its patched copy, whose testbench reads the
 # copy's cases on both sides. The change names the release it patches and
@@ -868,22 +874,28 @@ $(POWER_TOP)/$(POWER_TIMER).breakdown.txt: $(POWER_TOP)/$(POWER_TIMER)/instances
 SRAM_POWER := build/sram_power
 SRAM_SIGNOFF ?= $(POWER_SIGNOFF)/imc_chan
 SRAM_SIGNOFF_TOP ?= $(POWER_SIGNOFF)/imc_top
-SRAM_CURRENT := 6.0
+SRAM_CURRENT := 7.0
+SRAM_CURRENT_DEFINE := +define+SRAM_DUMP_TWO_LANES
 SRAM_RELEASES := 4.0 2.1
 SRAM_LIBERTY := $(patsubst %,$(SRAM_VIEWS)/lib/%_typ_1p20V_25C.lib,$(SRAM_CELLS))
 
 # Each earlier release: its commit, the patch that its RTL takes, its clock
 # period, the level of its block in the commit's record of sign-off figures,
-# and the dump's define for two-port wrappers.
+# and the dump's define for two-port wrappers. Both have one lane, so their
+# workload misses the outputs of the two-lane cases and may fail on data
+# mismatches alone (sram_data_only). The stimulus and the testbench's bus
+# traffic are the same as on the current RTL.
 sram_commit.4.0 := fc3ff16
 sram_period.4.0 := 6.667
 sram_block.4.0 := imc_top
 sram_define.4.0 := +define+SRAM_DUMP_TWO_PORT
+sram_data_only.4.0 := yes
 sram_commit.2.1 := 13910e9
 sram_patch.2.1 := eco/release_2_1.patch
 sram_period.2.1 := 7.35
 sram_block.2.1 := imc_top_eco
 sram_define.2.1 := +define+SRAM_DUMP_TWO_PORT
+sram_data_only.2.1 := yes
 
 # $(call sram_release,RELEASE): the release's RTL with its patch, its record
 # of sign-off figures and its workload dump. The blank line keeps the
@@ -897,7 +909,7 @@ $(if $(sram_patch.$(1)),awk '/^diff / { keep = ($$3 ~ /^a\/rtl\//) } keep' \
 $(if $(sram_patch.$(1)),grep -q '^+++ b/rtl/' $(SRAM_POWER)/$(1)/src/rtl.patch)
 $(if $(sram_patch.$(1)),patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(SRAM_POWER)/$(1)/src \
   < $(SRAM_POWER)/$(1)/src/rtl.patch)
-$(call sram_dump,$(SRAM_POWER)/$(1)/dump,$(SRAM_POWER)/$(1)/src/rtl,$(sram_define.$(1)),$(sram_period.$(1)))
+$(call sram_dump,$(SRAM_POWER)/$(1)/dump,$(SRAM_POWER)/$(1)/src/rtl,$(sram_define.$(1)),$(sram_period.$(1)),$(sram_data_only.$(1)))
 
 endef
 
@@ -912,7 +924,7 @@ SRAM_REPORT = python3 scripts/sram_power.py --signoff-power $(SRAM_SIGNOFF)/powe
 .PHONY: sram-power sram-power-bad sram-power-period-bad
 sram-power: bench-cases
 	$(call sram_session,$(SRAM_SIGNOFF)/power,$(SRAM_POWER)/session)
-	$(call sram_dump,$(SRAM_POWER)/current,rtl,)
+	$(call sram_dump,$(SRAM_POWER)/current,rtl,$(SRAM_CURRENT_DEFINE))
 	$(foreach release,$(SRAM_RELEASES),$(call sram_release,$(release)))
 	$(SRAM_REPORT) --session $(SRAM_POWER)/session --out $(SRAM_POWER)/report.txt
 
@@ -1013,6 +1025,15 @@ bench-cases-bad: bench-cases
 	! cmp -s tests/cases/skip.out.hex $(CASES_CHECK)/changed/skip.out.hex
 	$(call cases_compare,$(CASES_CHECK)/changed)
 
+# Failing case: the cases written with the model at one lane, which leaves
+# taps 4 to 7 of the workload at zero. The generator must stop on them.
+.PHONY: bench-cases-lanes-bad
+bench-cases-lanes-bad:
+	@rm -rf $(CASES_CHECK)/one_lane && mkdir -p $(CASES_CHECK)/one_lane
+	! python3 tests/gen_cases.py --lanes 1 --out $(CASES_CHECK)/one_lane/cases > $(CASES_CHECK)/one_lane/generated.log \
+	  2> $(CASES_CHECK)/one_lane/error.log
+	grep "^workload: taps 4 to 7 are not written nonzero on every channel" $(CASES_CHECK)/one_lane/error.log
+
 # SKIPPED UPDATES
 # Failing case: the canceller without the skip, so that a slot whose error
 # saturates still updates its taps. The skip run must fail on its outputs.
@@ -1046,6 +1067,30 @@ bench-probes-bad: bench-cases
 	  SIM_RTL="$(filter-out rtl/imc_top.v,$(RTL)) $(PROBES_BAD)/imc_top.v"
 	grep -m 3 -h "tap_clr .* at the partitions" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
 	! grep -q "BENCH PASS" $(PROBES_BAD)/$(BENCH_LOG_PREFIX)-chirp.log
+
+# MODEL DEPTH
+# The model's depth at four and eight taps on the convergence study's input
+# and on the workload case, written as the table of the specification.
+.PHONY: depth-taps
+depth-taps:
+	python3 model/depth_taps.py --out doc/plan/depth_taps.rst
+
+# SECOND LANE TAPS
+# Failing case: port B of each partition's u_mem_tap, which takes the second
+# lane's writes, given a zero word. The workload run with RTL_PROBES must
+# fail on the tap writes of every channel.
+TAPS_BAD := build/tb_taps_bad
+.PHONY: bench-taps-bad
+bench-taps-bad: bench-cases
+	@mkdir -p $(TAPS_BAD)
+	rm -f $(TAPS_BAD)/$(BENCH_LOG_PREFIX)-workload.log
+	sed "/^  end else begin : two_lanes$$/,/^  end$$/s/^\(      \.b_din  *\)(tap_b_din),/\1(32'd0),/" rtl/imc_chan.v \
+	  > $(TAPS_BAD)/imc_chan.v
+	test "$$(diff rtl/imc_chan.v $(TAPS_BAD)/imc_chan.v | grep -c '^>')" = 1
+	-$(MAKE) --no-print-directory bench SIM_DIR=$(TAPS_BAD) RUN=workload SIM_BENCH="+define+RTL_PROBES tb/imc_tb.sv" \
+	  SIM_RTL="$(filter-out rtl/imc_chan.v,$(RTL)) $(TAPS_BAD)/imc_chan.v"
+	test "$$(grep -c 'ERROR .*: channel [0-3] writes tap [4-7] only as zero' $(TAPS_BAD)/$(BENCH_LOG_PREFIX)-workload.log)" = 16
+	! grep -q "BENCH PASS" $(TAPS_BAD)/$(BENCH_LOG_PREFIX)-workload.log
 
 # RANDOM START STATE
 # Every flop of both synthesized netlists without a reset starts from a drawn
