@@ -38,10 +38,25 @@ if {![llength $groups]} { error "no clock gate with registers in $gated_units" }
 
 # Fence boxes
 # Each box holds its group at the fence density, as near square as whole rows
-# allow, around the registers' centroid, inside the core and clear of other
-# regions that the floorplan made.
+# and the top column's width allow, around the registers' centroid, inside
+# the column and clear of other regions that the floorplan made.
+set column_x0 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set column_x0 [expr {max($column_x0, [[$inst getBBox] xMax] / double($dbu) + $column_gap)}]
+    }
+}
+
+set other_fences {}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend other_fences [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+
 proc group_box {members} {
-    global dbu gated_density row_height core
+    global dbu gated_density row_height core column_x0 other_fences
     set area 0.0
     set sum_x 0.0
     set sum_y 0.0
@@ -56,10 +71,10 @@ proc group_box {members} {
             incr count
         }
     }
-    set side [expr {sqrt($area / $gated_density)}]
-    set height [expr {$row_height * max(1, ceil($side / $row_height))}]
+    set core_x0 [expr {max([$core xMin] / double($dbu), $column_x0)}]
+    set side [expr {min(sqrt($area / $gated_density), [$core xMax] / double($dbu) - $core_x0)}]
+    set height [expr {$row_height * max(1, ceil($area / $gated_density / $side / $row_height))}]
     set width [expr {0.48 * ceil($area / $gated_density / $height / 0.48)}]
-    set core_x0 [expr {[$core xMin] / double($dbu)}]
     set core_y0 [expr {[$core yMin] / double($dbu)}]
     set core_x1 [expr {[$core xMax] / double($dbu)}]
     set core_y1 [expr {[$core yMax] / double($dbu)}]
@@ -67,19 +82,22 @@ proc group_box {members} {
     set y0 [expr {$core_y0 + $row_height * round(($sum_y / $count - $height / 2 - $core_y0) / $row_height)}]
     set y0 [expr {min(max($y0, $core_y0), $core_y1 - $height)}]
     set x0 [expr {0.48 * round($x0 / 0.48)}]
+
+    # A box on a floorplan fence moves off it to the nearer end.
+    foreach fence $other_fences {
+        lassign $fence fx0 fy0 fx1 fy1
+        if {!($x0 < $fx1 && $fx0 < $x0 + $width && $y0 < $fy1 && $fy0 < $y0 + $height)} continue
+        if {$y0 + $height / 2 > ($fy0 + $fy1) / 2} {
+            set y0 $fy1
+        } else {
+            set y0 [expr {$fy0 - $height}]
+        }
+    }
     list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}] $area
 }
 
 proc overlap {a b} {
     expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] && [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
-}
-
-set other_fences {}
-foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-        lappend other_fences [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-    }
 }
 
 # Joining
@@ -100,22 +118,11 @@ while {$joined} {
     }
 }
 
-# Boxes that fall on a floorplan fence move off it to the nearer side.
+# Fences
 set fenced 0
 set longest 0.0
 foreach members $groups box $boxes {
     lassign $box x0 y0 x1 y1 area
-    foreach fence $other_fences {
-        if {![overlap $box $fence]} continue
-        lassign $fence fx0 fy0 fx1 fy1
-        set height [expr {$y1 - $y0}]
-        if {($y0 + $y1) / 2 > ($fy0 + $fy1) / 2} {
-            set y0 $fy1
-        } else {
-            set y0 [expr {$fy0 - $height}]
-        }
-        set y1 [expr {$y0 + $height}]
-    }
     set region [odb::dbRegion_create $block gated_$fenced]
     odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]

@@ -10,7 +10,7 @@ set rc_corners {slow 1.12 fast 0.88}    ;# wire capacitance of sign-off's max an
 set target_utilization 0.56
 set partitions {u_chan0 u_chan1 u_chan2 u_chan3}   ;# north to south
 set channel 41.58                       ;# eleven rows, so that partitions repeat at 16 half strap pitches
-set column_gap 40.0                    ;# between the partitions and the top column
+set column_gap 60.0                    ;# between the partitions and the top column, the channel limit, for upright tracks
 set repeater_strip 20.16
 set macro_clearance 1.0
 set core_margin_sites 21
@@ -19,7 +19,7 @@ set pin_layer_h Metal3
 set pin_layer_v Metal4
 set clock_pin_layer Metal5
 set clock_pin_keepout 25.0              ;# um around the clock pins, free of cells
-set fence_density 0.45                   ;# of the mid-height fence during global placement
+set fence_density 0.30                   ;# of the mid-height fence during global placement, from the column crossing count
 set port_buffer_cell sg13g2_buf_1       ;# as placement's port buffers
 set tie_cell sg13g2_tielo
 
