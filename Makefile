@@ -732,6 +732,14 @@ nlms-mutants:
 	done; \
 	[ -z "$$survived" ] || { echo "surviving mutants:$$survived"; exit 1; }
 
+# Failing case: a patch that changes only a comment, which no test can catch.
+# The target must report it as a survivor.
+.PHONY: nlms-mutants-bad
+nlms-mutants-bad:
+	@mkdir -p $(NLMS_MUTANT_DIR)
+	! $(MAKE) --no-print-directory nlms-mutants NLMS_MUTANTS=nlms_comment_only > $(NLMS_MUTANT_DIR)/bad.log 2>&1
+	grep "^surviving mutants: nlms_comment_only$$" $(NLMS_MUTANT_DIR)/bad.log
+
 # Failing case: a read of a word that neither the clear nor a write has set
 # since the clear, which the single-port wrapper rejects.
 memory-stale-bad:
@@ -1173,6 +1181,7 @@ function-top: bench-cases
 # it fails there.
 ci:
 	$(MAKE) bench-cases fft-schedule unit memory-turns-bad memory-stale-bad bench-window bench-probes bench-probes-bad bench-protocol-bad
+	$(MAKE) nlms-shift-bad nlms-mutants nlms-mutants-bad bench-cases-lanes-bad bench-taps-bad
 	$(MAKE) trace-release
 	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan floorplan-bad early

@@ -40,7 +40,7 @@ set scan_side south
 set place_density 0.58                   ;# the column's utilization at the first placement, for the vertical tracks
 set gated_units {u_coef_bank}            ;# each clock gate fenced with its registers for the second placement
 set gate_cell sg13g2_slgcp_1
-set gated_density 0.5
+set gated_density 0.75                  ;# the column holds the mid-height fence and these beside the rest of the top logic
 set signal_layers Metal2-TopMetal1
 set tie_separation 1.0
 
