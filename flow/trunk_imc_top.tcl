@@ -29,7 +29,11 @@ foreach {upper lower} $leaves {
         -location [list $column_x $y] -buffer_name clk_htree_branch -net_name clk_htree_branch]
     lappend branches [list [get_full_name $branch] $y]
 }
-set y [expr {([lindex $branches 0 1] + [lindex $branches 1 1]) / 2}]
+# The root stands level with the clock pin rather than midway between the
+# branch points, so that the root wire leaves the pin straight west on the
+# trunk layer. A pin 15 um off the root's row took a narrow jog that the
+# trunk rule refuses. The branches then differ by a few microns.
+set y [expr {[lindex [[$block findBTerm clk] getFirstPinLocation] 2] / double($dbu)}]
 set root [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [list [lindex $branches 0 0]/A [lindex $branches 1 0]/A]] \
     -location [list $column_x $y] -buffer_name clk_htree_root -net_name clk_htree_root]
 
