@@ -36,9 +36,11 @@ The figures below are a plan unless a run is named. They come from
 synthesis of the release 7.0 RTL at 96a6cbe (``make breakdown`` and the
 floorplan's own count), from release 6.0's breakdown at 1f5d0b1, from the
 partition floorplanned and placed by the flow at 8df785d, from synthesis of
-the canceller's timing change at 07ab9ab (run 55), and from
-``scripts/unit_density.tcl`` and ``scripts/wire_delay.tcl``. The commands
-are listed under Measurements.
+the canceller's timing change at 07ab9ab (run 55), from the top's first
+placements and global routes on the partition laid out at 71b8896 (which
+carries 07ab9ab's canceller), and from ``scripts/unit_density.tcl``,
+``scripts/wire_delay.tcl`` and ``scripts/column_crossings.tcl``. The
+commands are listed under Measurements.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -197,8 +199,9 @@ formulas:
 - top core height: 4 partition dies and 3 channels, in whole rows
 - top column: 187,674 um2 of top logic (release 6.0's, with its 404 port
   buffers and 939 tie cells) / 0.56 / top core height
-- top core width: the 20.16 um repeater strip, the partition die, the
-  40 um gap and the column, in whole sites
+- top core width: the 20.16 um repeater strip, the partition die, the gap
+  (40 um in the first plan, 60 um in the flow, see Column routing) and the
+  column, in whole sites
 - top die: 21 sites (10.08 um) of margin on each side and 3 rows
   (11.34 um) above and below
 
@@ -209,76 +212,89 @@ formulas:
      - channel rows
      - channel
      - partition die
-     - top die
-     - top width over height
+     - top die, 40 um gap
+     - top width over height, 40 um gap
+     - top width over height, 60 um gap
    * - 151
      - 7
      - 26.46 um
      - 3,041.76 x 578.34 um
      - 3,262.56 x 2,415.42 um
      - 1.351
+     - 1.359
    * - 150
      - 8
      - 30.24 um
      - 3,061.92 x 574.56 um
      - 3,282.72 x 2,411.64 um
      - 1.361
+     - 1.370
    * - 149
      - 9
      - 34.02 um
      - 3,082.56 x 570.78 um
      - 3,303.84 x 2,407.86 um
      - 1.372
+     - 1.380
    * - 148
      - 10
      - 37.80 um
      - 3,103.20 x 567.00 um
      - 3,324.48 x 2,404.08 um
      - 1.383
+     - 1.391
    * - 147
      - 11
      - 41.58 um
      - 3,124.32 x 563.22 um
      - 3,345.60 x 2,400.30 um
      - 1.394
+     - 1.402
    * - 146
      - 12
      - 45.36 um
      - 3,145.92 x 559.44 um
      - 3,367.68 x 2,396.52 um
      - 1.405
+     - 1.414
    * - 145
      - 13
      - 49.14 um
      - 3,167.52 x 555.66 um
      - 3,389.28 x 2,392.74 um
      - 1.416
+     - 1.425
    * - 144
      - 14
      - 52.92 um
      - 3,189.60 x 551.88 um
      - 3,411.84 x 2,388.96 um
      - 1.428
+     - 1.437
    * - 143
      - 15
      - 56.70 um
      - 3,211.68 x 548.10 um
      - 3,433.92 x 2,385.18 um
      - 1.440
+     - 1.448
 
-Fewer channel rows (5 and 6) give 1.33 and 1.34, outside the band. A repeat
-of 567.0 um (15 half pitches) gives 1.52 or more, and 642.6 um gives 1.27
-or less. With 7-row channels the top is 1.351, on the edge of the band. The
-example of the design review (a 145-row die with 15-row channels) now
-lands at 1.440, 0.01 inside the upper edge, because the cells came out
-larger than estimated.
+The 60 um gap adds 20.16 um to every top and about 0.008 to its aspect.
+Fewer channel rows (5 and 6) give 1.33 and 1.34 with the 40 um gap, outside
+the band. A repeat of 567.0 um (15 half pitches) gives 1.52 or more, and
+642.6 um gives 1.27 or less. With 7-row channels the top is 1.351, on the
+edge of the band. The example of the design review (a 145-row die with
+15-row channels) lands at 1.440, and at 1.448 with the 60 um gap, because
+the cells came out larger than estimated.
 
 The flow takes 147 core rows and 11-row channels (``core_aspect`` 5.65 and
 ``channel_rows`` 11 in ``flow/imc_chan.tcl``, ``channel`` 41.58 um in
 ``flow/imc_top.tcl``). The floorplan rounds sqrt(1,733,846 / 5.65) / 3.78 =
-146.6 to 147 rows, which repeats on the grid. 11 and 12 channel rows both
-land within 0.006 of 1.40, and 11 rows gives the smaller die (40,000 um2
-less) and the shorter channel. The floorplan at 8df785d reports:
+146.6 to 147 rows, which repeats on the grid. With the first plan's 40 um
+gap, 11 and 12 channel rows both land within 0.006 of 1.40, and 11 rows
+gives the smaller die (40,000 um2 less) and the shorter channel. The
+choice stands with the 60 um gap (1.402 against 1.414 at 96a6cbe). The
+floorplan at 8df785d reports:
 
 .. code-block:: text
 
@@ -333,38 +349,54 @@ At 07ab9ab the floorplan plans 148 rows (sqrt(1,768,029 / 5.65) / 3.78 =
 147.99), which does not repeat on the grid with 11-row channels, so it
 takes 147 rows again and the die widens by 61.4 um.
 
-.. list-table:: Top outline
+.. list-table:: Top outline, by the formulas of ``flow/floorplan_top.tcl``
    :header-rows: 1
 
    * - figure
      - release 6.0
-     - release 7.0, 96a6cbe
-     - release 7.0, 07ab9ab
+     - release 7.0, 96a6cbe, 40 um gap (first plan)
+     - release 7.0, 07ab9ab, 40 um gap
+     - release 7.0, 07ab9ab, 60 um gap (the flow)
    * - core height: 4 partitions and 3 channels
      - 2,997.54 um (793 rows)
      - 4 x 563.22 + 3 x 41.58 = 2,377.62 um (629 rows)
+     - the same
      - the same
    * - top column at 56%: 187,674 / 0.56 / core height
      - 111.80 um
      - 140.95 um
      - 140.95 um
-   * - core width: strip, partition, gap, column, in whole sites
+     - 140.95 um
+   * - core width: 20.16 + partition + gap + column, in whole sites
      - 2,087.52 um (gap 60 um)
-     - 3,325.44 um (gap 40 um)
-     - 3,386.88 um (gap 40 um)
-   * - die
+     - 3,325.44 um
+     - 3,386.88 um
+     - 20.16 + 3,185.76 + 60 + 140.95 = 3,406.87, so 3,407.04 um
+   * - die: core and 10.08 um each side, 11.34 um above and below
      - 2,107.68 x 3,020.22 um = 6.366e6 um2
      - 3,345.60 x 2,400.30 um = 8.030e6 um2
      - 3,407.04 x 2,400.30 um = 8.178e6 um2
+     - 3,427.20 x 2,400.30 um = 8.226e6 um2
    * - width over height
      - 0.698
      - 1.394
      - 1.419
+     - 1.428
 
-With release 6.0's 60 um gap the top at 96a6cbe would be 3,365.60 um wide
-(1.402:1). The flow keeps release 5.1's 40 um gap, since the landscape
-aspect is in the middle of the band and the narrower gap keeps the AXI
-slave and the broadcasts nearer the partitions.
+The flow's floorplan of the top on the partition laid out at 71b8896
+(07ab9ab's canceller) reports the last column:
+
+.. code-block:: text
+
+   top logic 187683 um2 in a column 141.0 um wide; die 3427.2 x 2400.3 um (1.43:1)
+
+The first plan kept release 5.1's 40 um gap, which keeps the AXI slave and
+the broadcasts nearer the partitions. The top's first placements then
+failed global routing at the column (Column routing, below), and the flow
+now takes release 6.0's 60 um gap, the largest channel that the
+requirements allow, for 50 more upright tracks. The top is 1.428:1 wide,
+0.022 inside the upper edge of the band. At 96a6cbe the same gap gives
+3,365.76 um (1.402:1).
 
 Die goals
 ^^^^^^^^^
@@ -389,8 +421,9 @@ is merged, before these goals join the limits.
 Against releases 5.1 and 6.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The release 7.0 column holds the floorplan at 8df785d for 96a6cbe, with the
-outline of 07ab9ab in brackets where it differs.
+The release 7.0 column holds the partition floorplanned at 8df785d for
+96a6cbe, with the outline of 07ab9ab in brackets where it differs, and the
+top of 07ab9ab with the 60 um gap.
 
 .. list-table::
    :header-rows: 1
@@ -410,15 +443,15 @@ outline of 07ab9ab in brackets where it differs.
    * - block die
      - 2,999.04 x 2,113.02 um = 6.337e6 um2
      - 2,107.68 x 3,020.22 um = 6.366e6 um2
-     - 3,345.60 x 2,400.30 um = 8.030e6 um2 (3,407.04 um wide, 8.178e6 um2)
+     - 3,427.20 x 2,400.30 um = 8.226e6 um2
    * - block width over height
      - 1.419
      - 0.698
-     - 1.394 (1.419)
+     - 1.428
    * - die goals, partition and block
      - 1.39e6 and 6.45e6 um2
      - 1.39e6 and 6.45e6 um2
-     - 1.80e6 and 8.21e6 um2, proposed
+     - 1.81e6 and 8.30e6 um2, proposed
    * - repeat on the strap grid
      - 529.2 um, 14 half pitches
      - 756.0 um, 20 half pitches
@@ -426,11 +459,11 @@ outline of 07ab9ab in brackets where it differs.
    * - channels, gap to the top column
      - 26.46 um, 40 um
      - 26.46 um, 60 um
-     - 41.58 um, 40 um
+     - 41.58 um, 60 um
    * - top column
      - 160.3 um
      - 111.8 um
-     - 141.0 um
+     - 141.1 um
    * - utilization at the floorplan, partition and top logic
      - 53% and 56%
      - 53% and 56%
@@ -442,7 +475,7 @@ outline of 07ab9ab in brackets where it differs.
    * - SRAM share of the partition die and of the block die
      - 17.65% and 15.4%
      - 17.7% and 15.4%
-     - 19.2% and 16.9% (18.9% and 16.5%)
+     - 19.2% (18.9%) and 16.4%
 
 The SRAM share takes 49,489 um2 for the single-port macro and 96,267 um2
 for the two-port one, 338,288 um2 a partition.
@@ -624,8 +657,8 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 The top is release 5.1's landscape form on the larger die. The positions
-below are those of 96a6cbe's outline. At 07ab9ab every x east of the
-partitions moves 61.44 um east.
+below are those of 07ab9ab's partition with the 60 um gap, as the flow
+places them.
 
 .. list-table:: Positions in the top (um, origin at the die's south-west corner)
    :header-rows: 1
@@ -634,20 +667,23 @@ partitions moves 61.44 um east.
      - x
      - y
    * - partitions, all R0
-     - 30.24 to 3,154.56
+     - 30.24 to 3,216.00
      - ``u_chan0`` 1,825.74, ``u_chan1`` 1,220.94, ``u_chan2`` 616.14, ``u_chan3`` 11.34
    * - partition ``clk`` pins
-     - 3,154.56
+     - 3,216.00
      - 2,107.35, 1,502.55, 897.75, 292.95
    * - channels, 41.58 um
-     - 30.24 to 3,154.56
+     - 30.24 to 3,216.00
      - from 1,784.16, 1,179.36 and 574.56
    * - gap
-     - 3,154.56 to 3,194.56
+     - 3,216.00 to 3,276.00
      -
    * - top column
-     - 3,194.56 to 3,335.52
+     - 3,276.00 to 3,417.12
      -
+   * - mid-height fence at density 0.30
+     - 3,276.00 to 3,392.12
+     - 748.44 to 1,655.64
    * - die mid-height
      -
      - 1,200.15, inside the channel between partitions 1 and 2
@@ -664,19 +700,25 @@ places them:
 - ``clk`` and ``bus_clk`` side by side on the east edge within 10 um of
   mid-height, on Metal5, each midway between two rails.
 - ``s_axi_*``, ``chirp_start`` and ``bus_rst_n`` (108 pins) on the north edge
-  over the gap and the column (x = 3,154.56 to 3,335.52 um), 188 places at
-  two Metal4 tracks, 57% full.
+  over the gap and the column (x = 3,216.00 to 3,417.12 um), 209 places at
+  two Metal4 tracks, 52% full.
 - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in*`` and ``scan_out*`` (39
   pins) on the south edge over the column.
 
 H-tree
 ^^^^^^
 
-The root stands 20 um inside the column at mid-height, (3,214.56,
-1,200.15) um, 131 um west of the ``clk`` pin. Its branches end level with
-the channels between partitions 0 and 1 and between 2 and 3, 604.8 um above
-and below the root. Each drives two leaf buffers 30 um east of its
-partitions' ``clk`` pins, 332.4 um away (302.4 um in y and 30 um in x).
+``flow/trunk_imc_top.tcl`` places the root 20 um inside the column
+(``trunk_inset``) at mid-height, (3,296.00, 1,200.15) um, 131.2 um west of
+the ``clk`` pin. The two branches stand at the same x, level with the
+channels between partitions 0 and 1 and between 2 and 3, 604.8 um above
+and below the root. Each branch drives two leaf buffers, which stand in the
+middle of the gap, half the gap (30 um) east of their partitions' ``clk``
+pins at x = 3,246.00 um. A leaf is 352.4 um from its branch (302.4 um in y
+and 50 um in x). With the first plan's 40 um gap the script would have put
+the leaves 20 um east of the pins and 342.4 um from the branches, not the
+30 and 332.4 um that this section first gave. The total wire past a branch
+is then the same, so the delay was not affected.
 
 .. list-table:: H-tree stages, ``sg13g2_buf_16`` on Metal4 at double width, aged slow corner, max RC, estimate
    :header-rows: 1
@@ -696,11 +738,15 @@ partitions' ``clk`` pins, 332.4 um away (302.4 um in y and 30 um in x).
    * - branch to leaf, slew at the leaf
      - 305 um, 0.050 ns
      - 428 um, 0.059 ns
-     - 332 um, 0.052 ns
+     - 352 um, 0.053 ns
+   * - leaf to partition pin
+     - 30 um
+     - 30 um
+     - 30 um
    * - root input to partition pin
      - 0.595 ns
      - 0.634 ns
-     - 0.606 ns
+     - 0.608 ns
    * - measured at the partition ``clk`` pins (``make measure``, slow corner, nominal RC)
      - 0.653 to 0.655 ns (run 49)
      - 0.887 to 0.899 ns (run 53)
@@ -708,8 +754,9 @@ partitions' ``clk`` pins, 332.4 um away (302.4 um in y and 30 um in x).
 
 The estimate sits between releases 5.1 and 6.0. Release 5.1's layout came
 in 10% over its estimate and release 6.0's 40 to 42% over, for reasons that the
-estimate does not model. We therefore expect 0.67 to 0.86 ns at the
-partition pins, and the release run measures it. The top's registers are
+estimate does not model. We therefore expect 0.608 x 1.10 to
+0.608 x 1.42, about 0.67 to 0.86 ns, at the partition pins, and the
+release run measures it. The top's registers are
 balanced to that plus the partition's insertion, as before.
 
 Column routing
@@ -717,8 +764,9 @@ Column routing
 
 In release 6.0 the mid-height fence (density 0.45) and the first placement
 density (0.58) were found by trial at global route, and no model of the
-column's capacity backed them. For release 7.0 both are chosen from a count
-of the nets that cross the column against its vertical tracks.
+column's capacity backed them. For release 7.0 the fence density and the gap
+are chosen from a count of the nets that cross the column against its
+vertical tracks.
 
 Across any height of the top, the partitions block every routing layer, so
 a net with pins north and south of a horizontal cut crosses it in the
@@ -726,11 +774,12 @@ a net with pins north and south of a horizontal cut crosses it in the
 ``scripts/column_crossings.tcl`` counts, on a placed DEF, the nets that
 cross each cut east of the partitions. A net's span runs between the
 lowest and highest of its cells in the gap and column and of the partition
-pins it reaches. The supply at the cut is the vertical tracks of the gap
-and column on Metal2 and Metal4, after the global router's layer
-adjustments in ``flow/imc_top.tcl`` (``Metal2 0.65`` and
-``Metal4-TopMetal1 0.15``, the share of each layer's tracks that the
-router withholds):
+pins it reaches. Nets to the partitions' west pins (``rx_valid``) are
+counted too, a few more than cross the column. The supply at the cut is the
+vertical tracks of the gap and column on Metal2 and Metal4, after the global
+router's layer adjustments in ``flow/imc_top.tcl`` (``Metal2 0.65`` and
+``Metal4-TopMetal1 0.15``, the share of each layer's tracks that the router
+withholds):
 
 .. list-table:: Vertical tracks across a horizontal cut in the gap and the column
    :header-rows: 1
@@ -739,24 +788,28 @@ router withholds):
      - pitch
      - share left to the router
      - release 6.0, 171.84 um
-     - release 7.0, 180.96 um
+     - release 7.0, 40 um gap, 180.96 um
+     - release 7.0, 60 um gap, 201.12 um
    * - Metal2
      - 0.48 um
      - 0.35
      - 125
      - 132
+     - 146
    * - Metal4
      - 0.48 um
      - 0.85
      - 303
      - 320
+     - 356
    * - Metal2 and Metal4
      -
      -
      - 428
      - 452
+     - 502
 
-TopMetal1 adds about 63 and 67 tracks on the same basis, less its power
+TopMetal1 adds about 63 to 75 tracks on the same basis, less its power
 straps, and the script leaves it out.
 
 Release 6.0's top (stage ``4_gplace`` of run 54's clean build, whose
@@ -786,30 +839,114 @@ Metal2 that the adjustment withholds from global routing only. It does
 show where the column is tight: at the fence's ends, where the nets between
 the fence's members and the rest of the column leave it.
 
-The rule for release 7.0 takes release 6.0 as the measure. On the top's
-first placement the highest share at any row must stay at or below 1.38
-of the upright tracks, about 625 nets on release 7.0's 452. If a row at
+The rule takes release 6.0 as the measure. On the top's first placement the
+highest share at any row of 3.78 um must stay at or below 1.38 of the
+upright tracks, 693 nets on the 502 tracks of the 60 um gap. If a row at
 the fence's ends exceeds it, the fence is made taller at a lower density,
-which spreads the same nets over more rows. Where the peak lies outside
-the fence, the first placement density is lowered instead. The rule
-carries release 6.0's experience only as far as its one routed placement
-goes, since the placements that overflowed were not kept and were not
-counted.
+which spreads the same nets over more rows. Where the peak lies outside the
+fence, the first placement density is lowered instead.
 
-The fence's members are found as in release 6.0. With release 6.0's 504
-members (31,491 um2) at 0.45 in the column west of the clock pins' keep-out
-(115.96 um), the fence is 160 rows (604.8 um) tall, y = 899.64 to
-1,504.44 um.
+We counted the top's first placement on the partition laid out at 71b8896,
+with 11-row channels, and ran each variant to global routing
+(``flow/route_global.tcl``) in a folder of its own, with the flow's scripts
+and one setting changed:
 
-The count on release 7.0's first top placement was not available when this
-section was written, so the fence density stays 0.45 and the placement
-density 0.58 until it is measured against the rule.
+.. list-table:: Top's first placement (``4_gplace``), busiest row of 3.78 um, and global route
+   :header-rows: 1
 
-Each clock gate of the coefficient store is held with its registers in a
-fence of its own for the second global placement (``flow/gated_groups.tcl``),
-around where the first placement put them, because in release 6.0 a gated
-leaf ran 950 um and skewed two neighbouring flops by 0.42 ns, which only
-the hold repair closed.
+   * - variant
+     - gap
+     - fence density and box
+     - peak nets (share of tracks)
+     - global route
+   * - first plan
+     - 40 um
+     - 0.45, 116.0 x 604.8 um from y = 899.6 um
+     - 1,372 at y = 901.5 um (3.03 of 452)
+     - failed: 1,541 nets must cross y = 619 to 1,037 um on 944 tracks
+   * - lower fence density
+     - 40 um
+     - 0.35, 116.0 x 778.7 um from y = 812.7 um
+     - 1,347 at y = 383.7 um (2.98 of 452)
+     - failed: 1,579 nets across y = 432 to 1,166 um on 1,052 tracks
+   * - wider gap
+     - 60 um
+     - 0.35, 116.1 x 774.9 um from y = 812.7 um
+     - 1,178 at y = 814.6 um (2.35 of 502)
+     - failed: 1,561 nets across y = 432 to 1,037 um on 1,138 tracks
+   * - wider gap, lower density (chosen)
+     - 60 um
+     - 0.30, 116.1 x 907.2 um from y = 748.4 um
+     - 645 at y = 1,657.5 um (1.29 of 502)
+     - routed: 7,803 gcell edges over the adjusted capacity by 14,659
+       tracks, all with free tracks left
+
+The failures are the global router's GRT-0116, and the routed variant's
+overflow is its GRT-9010 summary. Release 6.0's clean top gives 10,193
+edges and 21,784 tracks in the same summary.
+
+Earlier trials on the first floorplan's narrower partition (96a6cbe, 40 um
+gap) routed globally with peaks of 1.65 (fence 0.35) and 1.79 (fence 0.45),
+but neither was detailed-routed. A fence at 0.28 put the peak south of the
+fence at 2.73, and a first placement density of 0.50 or 0.66 gave 2.45 and
+2.85. At y = 805 um in that placement, 253 of the 807 crossing nets were
+repair buffers of the timing-driven placement, 117 were driven by
+``u_coef_bank`` and 98 by ``u_ifd``.
+
+The peak always lies at or just beyond one end of the mid-height fence,
+and it moves by a factor of two between placements that differ in one
+setting. Every placement above about 2.3 of the tracks failed global
+routing, and the chosen one lies at 1.29, inside the rule. The flow
+therefore takes the 60 um gap and the fence at 0.30 (``column_gap`` and
+``fence_density`` in ``flow/imc_top.tcl``). The first placement density
+stays 0.58. Shares between 1.38 and 2.3 are not known to route in detail,
+so the rule stays at release 6.0's 1.38, and the release run counts the
+crossings again on its own first placement.
+
+The fence's members are found as in release 6.0, 504 cells of 31,491 um2.
+At 0.30 in the 116.12 um of the column west of the clock pins' keep-out,
+they need 904.0 um, so the fence takes 240 rows (907.2 um), y = 748.44 to
+1,655.64 um. The flow reports:
+
+.. code-block:: text
+
+   mid-height fence: 504 cells (59 launching, 99 bank registers), 31491 um2, 116.1 x 907.2 um from 748.4 um
+
+Gated fences
+^^^^^^^^^^^^
+
+In release 6.0 a gated leaf of the coefficient store ran 950 um and skewed
+two neighbouring flops by 0.42 ns, which only the hold repair closed. Each
+clock gate of ``u_coef_bank`` is therefore held with its registers in a
+fence of its own for the second global placement (``flow/gated_groups.tcl``,
+``gated_density`` 0.5):
+
+- A gate whose registers the floorplan already fenced joins that fence.
+- Each other gate's box holds the cell area of the gate and its registers
+  at 0.5. Its widest side is the column's width (x = 3,276.00 to
+  3,417.12 um, the partitions' east edge plus ``column_gap`` to the core's
+  east edge), and its height is the whole rows that the area needs at that
+  width. A smaller group gets a box as near square as whole rows allow.
+- The box is centred on its registers' centroid from the first placement,
+  then held inside the column in x and inside the core in y.
+- A box that overlaps a fence of the floorplan (the mid-height fence) moves
+  off it to the nearer end, north of 1,655.64 um or south of 748.44 um.
+- Boxes that then overlap are joined into one group and boxed again, until
+  none overlap. The joining sees the moved boxes, so two fences cannot
+  overlap after a move.
+
+The top's second global placement at c176de0 reports:
+
+.. code-block:: text
+
+   gated groups: 6 fences for the registers of u_coef_bank, longest side 166.3 um; 2 gates joined a floorplan fence
+
+The script does not check a box against the 25 um hard blockage at the
+clock pins, does not check a moved box against the core's north and south
+edges again, and does not stop when a group cannot fit in the column. The
+box's width rounds up to whole sites, so it can pass the column's west
+edge by less than one site. The floorplan check does not yet test that
+every gated region lies inside the column.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -829,15 +966,17 @@ all. The budget stays 4.3 ns, which keeps 0.31 ns for the skew between the
 top's clock and the partition's (0.2 ns in release 6.0). The path inside
 the partition, through its port buffer to ``u_seq.u_cg_sample0``, does not
 change with the lanes. The top's own path from the same pin to
-``frame_ctrl`` in the fence now runs 3.2 to 3.3 mm, against 2.05 mm in
-release 6.0 and 2.9 mm in release 5.1, and takes about 2.6 to 2.7 ns of the
-3.547 ns that the block keeps after the SoC's 2.9 ns (extrapolated from
-2.426 ns at 2.9 mm). Flat timing checks it.
+``frame_ctrl`` in the fence runs 3.28 mm to the fence's west edge and up to
+3.85 mm to its far corners (x = 3,392.12 um, 455 um off mid-height),
+against 2.05 mm in release 6.0 and 2.9 mm in release 5.1. Extrapolated
+from 2.426 ns at 2.9 mm at 0.628 ns a mm (the slope between the 2.0 and
+2.9 mm rows), it takes about 2.67 to 3.02 ns of the 3.547 ns that the
+block keeps after the SoC's 2.9 ns. Flat timing checks it.
 
 In the shift modes the scan pins stand on the south edge over the column
-and partition 0's highest east pin at (3,154.56, 2,238.21) um, 2.28 to
-2.42 mm away. Between the table's 2.0 and 2.9 mm rows, 2.42 mm takes about
-2.13 ns, so the top side is 10 ns, the port buffer and 1.77 ns of wire,
+and partition 0's highest east pin at (3,216.00, 2,238.21) um, 2.30 to
+2.44 mm away. Between the table's 2.0 and 2.9 mm rows, 2.44 mm takes about
+2.14 ns, so the top side is 10 ns, the port buffer and 1.79 ns of wire,
 about 11.9 ns. The budget stays 13.0 ns and keeps 1.1 ns. Release 5.1's
 12.0 ns would keep 0.1 ns.
 
@@ -858,14 +997,14 @@ about 11.9 ns. The budget stays 13.0 ns and keeps 1.1 ns. Release 5.1's
      - 4.3 ns (1.20 mm)
    * - every port
      - ``shift``, ``shift_aged``
-     - 2.42 mm
+     - 2.44 mm
      - 11.9 ns
      - 13.0 ns
      - 13.0 ns (3.03 mm)
 
 The other budgets stay as release 6.0 has them. The broadcasts leave the
-fence, and with the fence 605 um tall their longest run, from its
-north-east corner to partition 3's lowest east pin, is about 1.65 mm
+fence, and with the fence 907 um tall their longest run, from its
+north-east corner to partition 3's lowest east pin, is about 1.82 mm
 against 1.92 mm in release 6.0.
 
 Power
@@ -1038,7 +1177,8 @@ of the kit's LEF files:
    PLACED_DEF=build/imc_chan/5_place.def MAP_SIZE="24 6" \
      openroad -no_splash -exit scripts/unit_density.tcl
    OUT=build/wire openroad -no_splash -exit scripts/wire_delay.tcl
-   OUT=build/wire_trunk TRUNK_CASES="htree_landscape_70 {131 604.8 332.4 30} \
+   OUT=build/wire_trunk TRUNK_CASES="htree_landscape_70 {131.2 604.8 352.4 30} \
+     htree_landscape_70_gap40 {131 604.8 342.4 20} \
      htree_portrait {100 756 428 30} htree_landscape {150 529.2 305 30} \
      spine_two_repeaters_70 {520 520 520 278} spine_one_repeater_70 {780 780 278} \
      spine_three_repeaters_70 {390 390 390 390 278} \
@@ -1055,6 +1195,10 @@ of 1f5d0b1, with the release 6.0 partition's LEF view added to
    PLACED_DEF=build/imc_top/4_gplace.def UPRIGHT_LAYERS="Metal2 0.48 0.65 Metal4 0.48 0.15" \
      openroad -no_splash -exit scripts/column_crossings.tcl               # rows of 75.6 um
    CUT_STEP=3.78 PLACED_DEF=... openroad -no_splash -exit scripts/column_crossings.tcl
+
+Release 7.0's tops were counted the same way at stage ``4_gplace``, with
+the release 7.0 partition's LEF view in ``KIT_LEFS`` and ``CUT_STEP=3.78``,
+and each variant was then run through ``flow/route_global.tcl``.
 
 The density runs read the partition placed by the flow at 8df785d on the
 RTL of 96a6cbe, once with the pair in the south-east corner and once
