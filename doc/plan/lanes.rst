@@ -401,22 +401,36 @@ requirements allow, for 50 more upright tracks. The top is 1.428:1 wide,
 Die goals
 ^^^^^^^^^
 
-The goals are set on the RTL that the release will carry, 07ab9ab with its
-143 added registers, not on 96a6cbe. Goals on 96a6cbe's outline (about
-1.76e6 and 8.08e6 um2) would be missed by 07ab9ab's outline by 34,300 and
-97,900 um2. As in releases 5.0 to 6.0, each goal keeps a small allowance
-above the outline derived from the measured cells:
+The goals are set on the RTL that the release will carry, not on 96a6cbe.
+Goals on 96a6cbe's outline (about 1.76e6 and 8.08e6 um2) would be missed by
+07ab9ab's outline by 34,300 and 97,900 um2. Each goal keeps an allowance
+above the outline, which must cover a synthesis of the same RTL coming out
+larger. The units whose RTL did not change moved by -4,006 um2 of cells
+between the two breakdowns above, so we take that as the measured spread
+and allow about twice it, 8,000 um2 of cells. A 1,000 um2 change in cells
+moves the partition die by about 1,910 um2 and the top die by about
+8,150 um2.
 
-- ``imc_chan``: at most 1.80e6 um2, 0.32% above 1.7943e6 um2. The 5,716 um2
-  allow 10.1 um more width, about 3,000 um2 of cells at 53%. Release 5.0
-  kept 0.25% for the same purpose.
-- ``imc_top``: at most 8.21e6 um2, 0.39% above 8.178e6 um2. The partition at
-  its own goal makes the top 3,417.19 x 2,400.30 um = 8.202e6 um2, and the
-  rest allows about 4,000 um2 more top logic (2%), whose RTL changes only in
-  ``ID``.
+- ``imc_chan``: at most 1.81e6 um2. 07ab9ab's outline is 1.7943e6 um2, and
+  8,000 um2 of cells take it to about 1.8097e6 um2. The allowance is
+  15,700 um2 of die (0.87%), 27.9 um of width.
+- ``imc_top``: at most 8.30e6 um2. 07ab9ab's outline with the 60 um gap is
+  8.2263e6 um2. With the partition at its own goal (3,213.60 um wide) the
+  top is 3,455.04 x 2,400.30 um = 8.2931e6 um2 and 1.439:1, still inside
+  the band, and the rest allows about 3,800 um2 more top logic (2%), whose
+  RTL changes only in ``ID``.
 
-The partition's floorplan must be measured on 07ab9ab, or on whatever RTL
-is merged, before these goals join the limits.
+The previous proposal (1.80e6 and 8.21e6 um2, on the 40 um gap) kept about
+3,000 um2 of cells, less than the spread itself.
+
+The goals join the limits at RTL freeze, on the floorplan of the RTL that is
+released, after the power attempts below. The data isolation of the
+canceller's read data adds about 9,300 um2 of cells. With it the outline
+becomes about 1.8121e6 and 8.3024e6 um2 (1.441:1), above both proposed
+goals, so the goals are then proposed again from that floorplan. An
+allowance of twice the spread on that outline would take the top to 1.452:1,
+outside the band, so it is then held to one spread (about 4,000 um2 of
+cells, 1.447:1).
 
 Against releases 5.1 and 6.0
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
