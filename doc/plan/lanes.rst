@@ -1109,9 +1109,15 @@ cells, 4.3 mW in the low case (release 5.1's landscape top) and 6.1 mW in
 the high one.
 
 At either end the partition is over its goal, by 1.4 to 6.0 mW, and so is
-the block, by 0.1 mW at the low end with the smaller top. The two
-measures in the canceller that the review proposed are already in the RTL
-of 96a6cbe, so the figures above include them:
+the block, by 0.1 mW at the low end with the smaller top. Charged per
+access, the estimate also misses release 2.1's per-access budgets: the
+partition's 48.1 to 52.4 mW is 2.7 to 7.0 mW over 45.4 mW, and the block's
+197 to 216 mW is 5.7 to 24.7 mW over 191.3 mW. This miss is larger than
+the one on sign-off's figure, because the added SRAM accesses cost 3.70 mW
+per access and only 1.5 to 1.8 mW as sign-off reads them.
+
+The two measures in the canceller that the review proposed are already in
+the RTL of 96a6cbe, so the figures above include them:
 
 - The second lane's sample and tap sets (``smp_high``, ``tap_low``,
   ``tap_high``) load on their group's landing gate (``u_cg_land``), so
@@ -1119,63 +1125,161 @@ of 96a6cbe, so the figures above include them:
 - Both lanes' operands load on one gate (``u_cg_operand``) only for
   products that are used, every filter product and the error and update
   products of a frame that adapts, and hold otherwise.
+- The landscape top helps the block only. Its own cells drew about 4.3 mW in
+  release 5.1 against 6.14 mW in the portrait release 6.0, most of the
+  difference in the clock tree and repair of the 3 mm column.
 
-What is left to pay for the lane is planned as follows. Each figure is an
-estimate and none has been measured at two lanes.
+Power closure
+^^^^^^^^^^^^^
 
-- The landscape top: its own cells drew about 4.3 mW in release 5.1
-  against 6.14 mW in the portrait release 6.0, most of the difference in the
-  clock tree and repair of the 3 mm column. This helps the block only.
-- The canceller's D pins: the sets' 1,024 flops take their D from the SRAM
-  read buses and follow every read, and a D toggle costs about 0.041 pJ
-  even with the clock gated. These registers are fed straight from the
-  macros, whose reads are the tightest paths of the partition, so no hold
-  select is added in front of them.
-- The first partition placed at two lanes is powered with ``make
-  power-place`` before it is routed, with the workload of the two-lane
-  cases. If it reads over 39.0 mW, the power goal stays missed and listed
-  in ``signoff/pending`` with its figure, since the goal is not relaxed.
+The first full pass of this release (both levels laid out and signed off)
+measures the power on the layout, and sign-off's figure is the one held to
+39.0 and 165.8 mW. ``make sram-power`` then gives the per-access figures
+from the same sign-off folders, since ``scripts/power_activity.py`` and
+``scripts/sram_power.py`` now handle two lanes (the checks section). The
+three attempts below belong to the closure that follows that pass. None has
+been made, and every saving is an estimate:
 
-Sign-off's figures are held to 39.0 and 165.8 mW, and the per-access
-figures of ``make sram-power`` to release 2.1's budgets of 45.4 and
-191.3 mW. Note that ``scripts/power_activity.py`` stops on a two-lane
-partition (its failing case ``power-activity-lanes-bad``), so ``make
-power-activity`` must learn the two-port canceller memories before it can
-give the per-port access counts at two lanes.
+.. list-table:: Attempts at the partition's power, in the order they are made
+   :header-rows: 1
+
+   * - attempt
+     - estimated saving, partition
+     - basis
+     - cost
+   * - 1. The flow's repair aim ``AIM=power`` (REPAIR AIM in
+       ``flow/imc_chan.tcl``)
+     - 0.73 mW
+     - runs 43 and 44, measured at sign-off on release 4.0's RTL
+     - 0.33 ns of ``func_aged`` setup slack in those runs
+   * - 2. Read data kept off the D pins of the prefetch registers that do
+       not load
+     - 0.8 to 1.0 mW
+     - 0.041 pJ a D toggle (the power section), 18,700 reads of the four
+       south ports in the workload
+     - about 1,024 AND gates (9,300 um2) and one gate on the SRAM read path
+   * - 3. Clock gates for the canceller's free-running registers that
+       mostly hold, first ``tap_b_word``
+     - 0.19 to 0.41 mW
+     - ``make power-activity`` on 96a6cbe's RTL: 28.4 and 62.5 unchanged
+       edges a cycle at 0.044 pJ
+     - one gate cell a word
+
+Attempt 1 gives back the margin that release 3.0's aim keeps for the SRAM
+and MAC paths. The placed partition at 96a6cbe was at -0.157 ns, so it is
+made only if the routed partition of the first pass keeps more than
+0.33 ns in ``func_aged``.
+
+Attempt 2 changes the RTL. Each south port's read data reaches the D pins
+of all eight landing groups (two sets of four), and ``u_mem_ref`` port A
+also ``desired``, while only one group loads. A toggle costs 0.041 pJ at
+every D pin even with the clock gated, so 134 reads a frame with 16 bits
+changing and 8 or 9 pins a bit give about 18,000 toggles, 740 pJ in a
+640 ns frame, 1.16 mW. An AND gate per read data bit and group, enabled by
+that group's landing enable (``land_group[group]`` and ``land_set``, both
+registers), keeps the bus off the other seven groups. The Liberty gives the
+AND gate's inputs no internal power, so the bus now costs the gate's pin
+charge alone. The saving is less than 1.16 mW, because the loading group's
+D pins now go from zero to the word and back at each read, and the gates'
+own outputs switch. The function at the ports and of every register is
+unchanged, since a register whose clock is gated ignores its D pin and the
+loading register takes the same word in the same cycle. The testbench and
+``make trace-release`` cover it. The gate lies on the SRAM read path, the
+tightest path of the partition, so the attempt is made only if the read
+paths keep at least one AND gate's delay of margin after the clock advance
+in the first pass. Isolating per set instead of per group takes 256 gates
+and saves about half.
+
+Attempt 3 gates registers that load through a hold mux on the free-running
+clock. ``tap_b_word``, port B's write word, takes 32 edges a cycle, and
+88.8% of them leave it as it was. A gate on ``wr_go`` saves 28.4 edges a
+cycle at 0.044 pJ, about 0.19 mW. The canceller's 71 free-running flops
+hold at 62.5 edges a cycle in all, so gating the others too saves at most
+0.41 mW.
+
+The three together save about 1.7 to 2.1 mW on these estimates. That covers
+the low end of the sign-off miss (1.4 mW) but not the high end, and not the
+low end of the per-access miss (2.7 mW). Each attempt is powered with
+``make power-place`` on the placed partition before it is routed, and each
+gets a run record with the figure before and after. Only when all three
+have missed does a goal go to ``signoff/pending``, with its best figure and
+cause. The per-access figures of ``make sram-power`` are listed there under
+a key of their own while they miss 45.4 and 191.3 mW.
+
+One trunk repeater instead of two is not counted as an attempt. It removes
+one ``sg13g2_buf_16``, about 0.08 pJ of internal energy a transition and
+17 fF of input at the typical corner, 0.03 mW at 150 MHz. It stays the
+option for the partition's insertion delay (Clock trunk, above).
+
+Note that ``make power-activity`` on the merged RTL (07ab9ab's canceller)
+stops, because ``scripts/power_activity.py`` looks for
+``u_nlms.base_im``, which now lies inside the two-lane branch. Attempts 2
+and 3 need its counts, so the script must follow the new name first.
 
 Canceller at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The filter sum takes five operands a cycle at two lanes against three.
 Run 55 synthesized the canceller alone (``make nlms-timing``) and the
-partition before and after the timing change of 07ab9ab. At 5.5 ns, where
-synthesis can no longer buy the time with larger cells, the filter sum went
-from -0.58 ns to +0.26 ns and the error turn from -0.53 to -0.07 ns, and the
-lane multipliers are now the unit's deepest paths, as at one lane. At
-6.667 ns the partition's synthesis keeps +0.12 ns by its own estimate of
-the layout, with its latest path no longer in the canceller. The change
-keeps the 4-cycle error budget (ne is in the product registers in cycle
-7), and the unit test's error-budget assertion held at both lane counts.
-The partition was not repaired or routed on it.
+partition before and after the timing change of 07ab9ab. At 6.667 ns the
+lone unit meets the period by synthesis's estimate of the layout in both
+states (0.04 and 0.06 ns to spare), because synthesis buys the time with
+larger cells. At 5.5 ns, where it can no longer do so, the filter sum went
+from -0.58 to +0.26 ns and the error turn from -0.53 to -0.07 ns. The lane
+multipliers (-0.67 to -0.70 ns) and the squares (-0.73 ns) are now the
+unit's deepest paths, and neither was restructured. At 6.667 ns the
+partition's synthesis keeps +0.12 ns by its own estimate, with its latest
+path no longer in the canceller but in the rotator. The change keeps the
+4-cycle error budget (ne is in the product registers in cycle 7), and the
+unit test's error-budget assertion held at both lane counts. At global
+placement before repair the canceller's worst path went from -0.863 to
+-0.813 ns, but unbuffered nets of high fanout decide these figures, so
+they do not rank the paths. The partition was not repaired or routed on
+07ab9ab.
 
-``make depth-taps`` (a272f99) writes the model's depth at four and eight
-taps into ``doc/plan/depth_taps.rst``. Eight taps are 1.9 and 2.0 dB
-shallower than four on the convergence study's input, with and without
-beats, and 0.4 to 0.9 dB shallower on the four channels of the workload
-case drawn without its bursts, so no gain is claimed. The canceller's unit
-test (772ee25) gains a near-zero and rising stretch of 26 frames at two
-lanes and checks that each lane passes an update product through its
-shifter at every shift from -6 to 43. Its failing case ``make
-nlms-shift-bad`` masks shift -6. Four hand-made lane 1 mutants (4d7e50b,
-``make nlms-mutants``) are all caught, the left shift only by the
+The canceller's unit test (772ee25) gains a near-zero and rising stretch
+of 26 frames at two lanes and checks that each lane passes an update
+product through its shifter at every shift from -6 to 43. Its failing case
+``make nlms-shift-bad`` masks shift -6. Four hand-made lane 1 mutants
+(4d7e50b, ``make nlms-mutants``) are all caught, the left shift only by the
 stretch. The canceller section of this specification describes the
 carry-save sum, the operand pick and the error budget at two lanes.
 
 The testbench runs at two lanes on cases written by the model with eight
-taps a subband (09f59fc, all 12 runs pass). The case generator stops unless the workload writes
-nonzero words to taps 4 to 7 on every channel (763 to 767 per channel in
-the workload), and the workload run counts the nonzero writes on port B of
-each partition's ``u_mem_tap`` (731 to 759 a tap, 55c173d).
+taps a subband (09f59fc, all 12 runs pass). The case generator stops unless
+the workload writes nonzero words to taps 4 to 7 on every channel (763 to
+767 per channel in the workload), and the workload run counts the nonzero
+writes on port B of each partition's ``u_mem_tap`` (731 to 759 a tap,
+55c173d).
+
+Depth at four and eight taps
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make depth-taps`` writes the model's depth (dB, lower is deeper) at four
+and eight taps into the table below, on the convergence study's input and
+on the four channels of the workload case drawn again without its bursts.
+Eight taps are shallower everywhere, so no gain is claimed.
+
+.. include:: depth_taps.rst
+
+Against release 6.0
+^^^^^^^^^^^^^^^^^^^
+
+``make trace-release`` runs the testbench's 12 runs on the release 7.0 RTL
+and on release 6.0's (1f5d0b1, one lane), both on the two-lane cases, and
+compares every pin and bus-readable register at every edge. Up to the first
+frame that adapts both compute the same function, because taps that were
+never updated are zero. The allowed differences
+(``tests/trace/release_6_0_allowed.txt``) are ``ID`` and its read data in
+every run, and from the first edge with the adapt flag high the partition
+outputs and output pins of every run, ``sts_sat`` of the channels whose
+saturation follows the taps differently, and ``EVENTS`` in ``reset_clk``,
+whose ``SAT`` bit only release 6.0 sets. The release side's verdict is not
+judged, since a one-lane RTL cannot meet the eight-tap outputs or the new
+``ID``. All 12 runs pass on the RTL of 96a6cbe, and every other signal is
+equal at every edge. The first difference other than ``ID`` comes at least
+587 edges after the adapt flag first rises. The checks section gives the
+method and the failing case.
 
 Measurements
 ~~~~~~~~~~~~
@@ -1221,16 +1325,44 @@ sections of the two breakdowns' ``units.rpt``. The outline rows were worked
 out from the floorplan scripts' formulas and the cell areas above, and only
 the row of 147 core rows and 11-row channels was floorplanned by the flow.
 
+Integration notes
+~~~~~~~~~~~~~~~~~
+
+The integration notes end at release 6.0, and an SoC team that kept release
+6.0's figures would balance its interface registers to the wrong clock
+insertion. The release writes a release 7.0 section of
+``doc/integration.rst`` with the closure's figures, measured on the
+released layouts, which lists for the SoC what changes against release 6.0:
+
+- the outline, landscape again, and every pin position
+- clock insertion from the ``clk`` pin to the top's registers and to the
+  partitions' registers (``make measure``). Release 6.0 gives 2.284 to
+  2.424 ns, and this plan expects 2.55 to 2.85 ns (0.67 to 0.86 ns to the
+  partition pins and 1.88 to 1.99 ns inside), 0.27 to 0.43 ns later.
+- the margins against the crossing allowance of 0.270 ns late and 0.234 ns
+  early, from flat timing
+- power of both levels on sign-off's figure and per access, with any goal
+  that stays missed and its cause
+- the supply feed points of the new straps (``make power-feed``, a new
+  ``signoff/imc_top.feed.toml``)
+- the scan chain lengths, since a partition holds 5,104 registers against
+  4,293, so release 6.0's patterns do not fit
+- ``ID`` 0x494D4304
+
 What this plan leaves to the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The outline and the die goals rest on 07ab9ab's cell area, computed from
-  its synthesis. The floorplan must be run on the merged RTL before the
-  goals join the limits.
-- The column's net count at the top's first placement, and the fence and
-  density that follow from it, were not measured.
-- The partition's power at two lanes is over its goal on this estimate. It
-  is measured at placement first and at sign-off on the release layouts.
+  its synthesis and floorplanned by the flow at 71b8896. The goals join the
+  limits at RTL freeze, on the floorplan of the released RTL.
+- The column's crossing count on the release run's own first placement,
+  against the rule of 1.38 of the upright tracks. The chosen fence and gap
+  were routed globally only, not in detail.
+- The partition's power at two lanes is over its goal on this estimate.
+  The first full pass measures it at sign-off on the layouts, and the three
+  attempts of Power closure follow. ``make sram-power`` gives the
+  per-access figures from the same sign-off folders.
 - Clock insertion at both levels, the port budgets' margins and the read
   wires after the clock advance are estimates here. The release run
   measures them and sets them beside release 6.0's.
+- The release 7.0 section of the integration notes.
