@@ -1201,10 +1201,12 @@ The three together save about 1.7 to 2.1 mW on these estimates. That covers
 the low end of the sign-off miss (1.4 mW) but not the high end, and not the
 low end of the per-access miss (2.7 mW). Each attempt is powered with
 ``make power-place`` on the placed partition before it is routed, and each
-gets a run record with the figure before and after. Only when all three
-have missed does a goal go to ``signoff/pending``, with its best figure and
-cause. The per-access figures of ``make sram-power`` are listed there under
-a key of their own while they miss 45.4 and 191.3 mW.
+gets a run record with the figure before and after. A goal that the first
+pass misses stands in ``signoff/pending`` with its figure, and so do the
+per-access figures of ``make sram-power`` under a key of their own while
+they miss 45.4 and 191.3 mW. The release goes on with a miss only after
+all three attempts have missed it, and the row then gives the best figure
+and its cause.
 
 One trunk repeater instead of two is not counted as an attempt. It removes
 one ``sg13g2_buf_16``, about 0.08 pJ of internal energy a transition and
