@@ -6,8 +6,9 @@ again after the first specification, for the channel mask of release 1.1,
 for the area recovery of release 2.0, for the metal-only ECO of release
 2.1, for the 150 MHz timing plan of release 3.0, for the power plan of
 release 4.0, for the single-port memories of release 5.0, for ECO 3 of
-release 5.1, for the portrait outline of release 6.0 and for the two-lane
-derivative of release 7.0. Each finding below is a case that fails on the plan as it then
+release 5.1, for the portrait outline of release 6.0 and twice for the
+two-lane derivative of release 7.0, before and after its first synthesis
+and placements. Each finding below is a case that fails on the plan as it then
 stood. The fix is the one now in the specification.
 The last column names the testbench run (``+test=NAME``), the assertion, the
 project check (a make target) or the layout run that shows the case.
@@ -943,9 +944,9 @@ below failed on that specification, and each fix is now in it.
      - serious
      - The goals stand, since the SoC's envelope does not grow with the
        lane count. Power is estimated by class before layout (40.4 to
-       45.0 mW per partition), the measures already in the RTL are named,
-       and the partition is powered at placement before routing. A miss
-       stays listed with its figure.
+       45.0 mW per partition) and the measures already in the RTL are
+       named. After the first full pass three attempts follow (DR-97), and
+       the release goes on with a miss only when all three have missed.
      - Sign-off's power goals at both levels; ``make power-breakdown`` and
        ``make power-place``.
    * - DR-93
@@ -993,3 +994,78 @@ below failed on that specification, and each fix is now in it.
        them nonzero on every channel.
      - ``make depth-taps``; the case generator and the top-level testbench
        at two lanes (``bench-taps-bad``).
+   * - DR-97
+     - On its own estimate (40.4 to 45.0 mW against 39.0 mW) the plan
+       listed the partition's power goal as missed after one placement
+       measurement, with no attempt at it. The repair aim ``AIM=power``
+       (0.73 mW in runs 43 and 44) and the D-pin toggles of the prefetch
+       registers (about 1.16 mW) went unused.
+     - serious
+     - The specification names three attempts with their estimated savings:
+       the repair aim (0.73 mW), the read data kept off the D pins of the
+       prefetch registers that do not load (0.8 to 1.0 mW, an AND gate per
+       bit and landing group), and clock gates on the canceller's
+       free-running words (0.19 to 0.41 mW). They follow the first full
+       pass, which measures power at sign-off. One trunk repeater less
+       saves 0.03 mW and is not counted.
+     - ``make power-place`` after each attempt, each with a run record;
+       sign-off's power goals at both levels.
+   * - DR-98
+     - The coefficient store's gated fences were boxed near square and held
+       only to the top's core, so a group 230.6 um on a side reached 49.7 um
+       over the partitions and the gap and sat at 0.82 in the column, not
+       0.5. A box moved off the mid-height fence was not checked again
+       against the other gated boxes.
+     - lesser
+     - ``flow/gated_groups.tcl`` takes the column's width as a box's widest
+       side, holds the box inside the column, and moves a box off the
+       mid-height fence before the joining, so moved boxes are joined too.
+       A check against the clock pins' blockage, a stop when a group
+       cannot fit and a floorplan check of the regions are still open.
+     - The script's line per run (6 fences, longest side 166.3 um at
+       c176de0).
+   * - DR-99
+     - The plan listed nothing for the SoC at release 7.0. An SoC team
+       balancing its interface registers to release 6.0's published
+       insertion (2.284 to 2.424 ns) would be 0.27 to 0.43 ns early against
+       the plan's 2.55 to 2.85 ns, as much as the 0.270 ns crossing
+       allowance. Outline, pins, feeds, chains, power and ``ID`` change too.
+     - lesser
+     - The release writes a release 7.0 section of the integration notes
+       from the released layouts: outline and pins, insertion, crossing
+       margins, power, feed points, scan chain lengths and ``ID``.
+     - ``make measure``, ``make power-feed-check`` and the hand-off of the
+       release run.
+   * - DR-100
+     - The proposed die goals (1.80e6 and 8.21e6 um2) kept about 3,000 um2
+       of cells above 07ab9ab's outline, less than the 4,006 um2 by which
+       units with unchanged RTL moved between two syntheses. A later RTL
+       change of that size would fail a locked goal.
+     - lesser
+     - The allowance is twice the measured spread, 8,000 um2 of cells: at
+       most 1.81e6 and 8.30e6 um2 with the 60 um gap (1.439:1 at the
+       partition's goal). The goals join the limits at RTL freeze on the
+       released RTL's floorplan, after the power attempts.
+     - ``make floorplan-plan`` on the released RTL; sign-off's die goals.
+   * - DR-101
+     - The estimate charged per access (48.1 to 52.4 mW and 197 to
+       216 mW) misses release 2.1's per-access budgets of 45.4 and
+       191.3 mW by 2.7 to 7.0 and 5.7 to 24.7 mW, and the plan did not
+       say so.
+     - lesser
+     - The misses are stated. ``make sram-power`` gives the figures from
+       the first full pass's sign-off, and they are listed as pending with
+       their figure while they miss. The three attempts of DR-97 lower
+       them by the same amounts.
+     - ``make sram-power``, ``sram-power-bad`` and
+       ``power-activity-lanes-bad``.
+   * - DR-102
+     - The plan put the H-tree's leaves 30 um east of the partition pins
+       and 332.4 um from their branches. The trunk script puts them at
+       half the gap east of the pins, which was 20 um and 342.4 um with the
+       40 um gap.
+     - lesser
+     - The positions follow the script. With the 60 um gap the leaves are
+       30 um east of the pins and 352.4 um from the branches, 0.608 ns
+       from the root's input by the wire delay script.
+     - ``make measure`` at the partition pins in the release run.
