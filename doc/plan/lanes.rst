@@ -731,7 +731,7 @@ middle of the gap, half the gap (30 um) east of their partitions' ``clk``
 pins at x = 3,246.00 um. A leaf is 352.4 um from its branch (302.4 um in y
 and 50 um in x). With the first plan's 40 um gap the script would have put
 the leaves 20 um east of the pins and 342.4 um from the branches, not the
-30 and 332.4 um that this section first gave. The total wire past a branch
+30 and 332.4 um of the first plan. The total wire past a branch
 is then the same, so the delay was not affected.
 
 .. list-table:: H-tree stages, ``sg13g2_buf_16`` on Metal4 at double width, aged slow corner, max RC, estimate
