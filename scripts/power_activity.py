@@ -24,6 +24,24 @@ class InputError(Exception):
 # in which its result register loads (every cycle where none is given), and
 # where the design drops some loaded results, the loads whose value is kept. Signal names are relative to the
 # partition; at(name, 1) reads the cycle after.
+# The filter sum is one adder with one lane (g_sum_direct) and a tree of
+# carry-save rows with two (g_sum_carry_save), whose carry word the error
+# stage adds.
+def accumulator(lanes, filter_op):
+    if lanes == 1:
+        operands = ["u_nlms.g_sum_direct.base_re", "u_nlms.g_sum_direct.base_im",
+                    "u_nlms.g_sum_direct.prod_re", "u_nlms.g_sum_direct.prod_im"]
+    else:
+        operands = [f"u_nlms.g_sum_carry_save.{name}" for name in
+                    ("base_re", "base_im", "base_carry_re", "base_carry_im",
+                     "k1_low", "k2_low", "k3_low", "k1_high", "k2_high", "k3_high")]
+    return dict(unit="u_nlms", name="NLMS filter accumulator", operands=operands,
+                loads=lambda at: at("u_nlms.mul_kind") == filter_op,
+                load_text="acc_* load (mul_kind OP_FIL)",
+                keeps=lambda at: ~at("u_nlms.skip"),
+                discard_text="a skipped sum loads the base and drops the difference")
+
+
 def arithmetic_units(lanes):
     no_op = 0
     filter_op = 1
@@ -90,14 +108,10 @@ def arithmetic_units(lanes):
              operands=["u_nrg.square_re", "u_nrg.square_im", "u_nrg.total"],
              loads=lambda at: at("u_nrg.square_valid"),
              load_text="total loads (square_valid)"),
-        dict(unit="u_nlms", name="NLMS filter accumulator",
-             operands=["u_nlms.base_re", "u_nlms.base_im", "u_nlms.prod_re", "u_nlms.prod_im"],
-             loads=lambda at: at("u_nlms.mul_kind") == filter_op,
-             load_text="acc_* load (mul_kind OP_FIL)",
-             keeps=lambda at: ~at("u_nlms.skip"),
-             discard_text="a skipped sum loads the base and drops the difference"),
+        accumulator(lanes, filter_op),
         dict(unit="u_nlms", name="NLMS error rounding and saturation",
-             operands=["u_nlms.acc_re", "u_nlms.acc_im"],
+             operands=["u_nlms.acc_re", "u_nlms.acc_im"] + ([] if lanes == 1 else
+                       ["u_nlms.g_sum_carry_save.carry_re", "u_nlms.g_sum_carry_save.carry_im"]),
              loads=lambda at: at("u_nlms.acc_done"),
              load_text="e_i and e_q load (acc_done)"),
         dict(unit="u_nlms", name="NLMS power accumulator",
@@ -113,6 +127,17 @@ def arithmetic_units(lanes):
              loads=lambda at: at("u_nlms.u_recip.q_valid"),
              load_text="index_q and lead_q load (q_valid)"),
     ]
+
+    # With two lanes each squarer takes its sample from a register loaded a
+    # cycle earlier (g_sq_held), and its square loads a cycle after sq_go.
+    if lanes == 1:
+        squares = "g_sq_direct"
+        square_loads = lambda at: at("u_nlms.sq_go")
+        square_text = "square loads (sq_go)"
+    else:
+        squares = "g_sq_held"
+        square_loads = lambda at: at("u_nlms.sq_valid")
+        square_text = "square loads (sq_valid)"
 
     # Each MAC lane has its own multipliers, pre-adders, shifter, rounding
     # and squares, and its result part of lane_re and lane_im is PROD_W
@@ -152,9 +177,9 @@ def arithmetic_units(lanes):
                  loads=lambda at: at("u_nlms.wr_go"),
                  load_text="a tap is written (wr_go)"),
             dict(unit="u_nlms", name=f"NLMS reference squares{named}",
-                 operands=[f"u_nlms.g_sq[{lane}].s_re", f"u_nlms.g_sq[{lane}].s_im"],
-                 loads=lambda at: at("u_nlms.sq_go"),
-                 load_text="square loads (sq_go)"),
+                 operands=[f"u_nlms.{squares}.g_sq[{lane}].s_re", f"u_nlms.{squares}.g_sq[{lane}].s_im"],
+                 loads=square_loads,
+                 load_text=square_text),
         ]
     return units
 
