@@ -1082,6 +1082,39 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,257,425
      - 6,560
+   * - 55
+     - 07ab9ab
+     - ``nlms`` alone
+     - synthesis at two lanes, the layout estimate of the synthesis
+     - +0.06
+     -
+     -
+     -
+     -
+     -
+     - 24,623
+   * - 56
+     - 71b8896
+     - imc_chan
+     - final, sign-off FAIL on power (47.37 mW against 39.0)
+     - +0.339
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - 1,768,066
+     - 48,840
+   * - 56
+     - 0a4ddb0
+     - imc_top
+     - final, sign-off FAIL on power (194.95 mW against 165.8) and the partition's verdict, project checks PASS
+     - +0.360
+     - 0.000
+     - +0.120
+     - 0
+     - 0
+     - 8,100,646
+     - 6,572
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

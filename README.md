@@ -4,15 +4,19 @@ Springer-IMC is the interference canceller of a four-channel 77 GHz FMCW
 radar receiver, built for IHP SG13G2 at 150 MHz. Each receive channel runs
 in a partition, `imc_chan`, that splits the complex stream (one sample every
 12 cycles) into 16 subbands, cancels the interference in the eight positive
-subbands with a 4-tap complex NLMS filter fed by the mirrored negative
-subband, and rebuilds the positive half. The partition is hardened once and
+subbands with a complex NLMS filter fed by the mirrored negative subband
+(four taps in the releases so far, eight in release 7.0, which is in
+progress), and rebuilds the positive half. The partition is hardened once and
 placed four times in the top, `imc_top`, which adds the AXI4-Lite register
 bank, the broadcast prototype coefficients, the frame timing, the
 interference detector and the output alignment.
 
-<img src="doc/img/imc_top_final.png" alt="imc_top, final layout of release 6.0" width="300">
+<img src="runs/img/53-imc_top_final.png" alt="imc_top, final layout of release 6.0" width="300">
 
 ## Targets and results
+
+The last release is 6.0. Release 7.0, the two-lane derivative, is in
+progress and not signed off (see below).
 
 Release 6.0 is the portrait derivative of release 5.1, for SoCs whose slot
 for the canceller is tall: the die is 1.433 times as tall as it is wide,
@@ -20,8 +24,8 @@ with the four partitions in a column and the top logic in a column beside
 them. Its function is release 5.1's, with ECO 3 written into the RTL, and
 `ID` reads 0x494D4303. The outline is the derivative's own. The
 requirements fix a die about 1.4:1 wide, and release 5.1 (b08cbdc) stays
-the product at that outline; the departure stands as the row `outline` in
-`signoff/pending`. Every other target of release 5.1 stands. The figures
+the product at that outline; the departure stood as the row `outline` in
+`signoff/pending` until release 7.0 went back to the landscape outline. Every other target of release 5.1 stands. The figures
 are those of sign-off and the project's checks on the layouts of run 53
 (partition at 157a0c1, top at d46ca1d); run 54, a clean `make signoff` of
 the release commit 1f5d0b1, rebuilt them byte for byte in 51 minutes.
@@ -52,9 +56,9 @@ the longer top wires, the crossing margins held to the SoC's allowance, ECO 3
 written into the RTL with a saturation run on every channel, the trace
 against release 5.1 with no allowed difference, and the retired ECO
 configurations. The release as a whole is not signed off, because three
-items stay open in `signoff/pending`: the outline against the requirements'
-rectangle, the partition's area target of release 2.0, and the read-back of
-the top's timing abstract. `doc/releases.rst` lists these and the other
+items stayed open in `signoff/pending` at its commit: the outline against
+the requirements' rectangle, the partition's area target of release 2.0,
+and the read-back of the top's timing abstract. `doc/releases.rst` lists these and the other
 known limits.
 
 Charged per access instead of by sign-off's reading of the SRAMs' clock
@@ -63,6 +67,50 @@ whose sign-off figures are the power goals, counted the same way draws
 45.4 and 191.3 mW, so release 6.0 meets the budgets on either basis (the
 specification's power section, `make sram-power`). The locked goals stay
 sign-off's figure.
+
+## Release 7.0, in progress
+
+<img src="doc/img/imc_top_final.png" alt="imc_top, final layout of release 7.0's first pass (run 56)" width="300">
+
+Release 7.0 sets `NLMS_LANES` = 2, so each positive subband runs an
+8-tap canceller with a second complex MAC lane, on release 6.0's function
+with `ID` reading 0x494D4304. The reference and tap memories are two-port
+again, and both levels stand on the requirements' outline about 1.4:1 wide.
+The release is not signed off. The figures below are those of run 56, the
+first full pass: the partition laid out at 71b8896 and the top at 0a4ddb0,
+both signed off and checked on the same layouts (`runs/56-two-lanes-first-pass.rst`).
+The specification's section "Release 7.0" derives the outline and the
+proposed die goals, which are not in the limits yet.
+
+| target | specification | `imc_chan` | `imc_top` |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | FAIL on power | FAIL on power and the partition's verdict |
+| die, proposed goals | <= 1.81e6 and 8.30e6 um2 | 3,185.76 x 563.22 um, 1.7943e6 um2 | 3,427.20 x 2,400.30 um, 8.2263e6 um2 |
+| width over height | 1.35 to 1.45 at the top | | 1.428 |
+| partition repeat on the top's TopMetal2 grid | whole half pitches of 37.8 um | 604.80 um, 16 half pitches | |
+| channels, gap to the top column | <= 60 um | | 41.58 um, 60.00 um |
+| power at the workload, 150 MHz, typical corner | <= 39.0 and 165.8 mW | 47.37 mW | 194.95 mW |
+| worst setup / hold, `func_aged` | >= 0 | +0.339 / +0.091 ns | +0.360 / +0.120 ns |
+| `clk` and `bus_clk` crossing margins, flat timing | >= 0.270 ns late, >= 0.234 ns early | | setup +0.889 / +2.054 ns, hold +0.436 / +0.533 ns |
+| pins and registers against release 6.0 | equal but `ID` while the canceller never adapts | | equal in all 12 runs but the listed differences |
+| clock trunk segments off the trunk rule | 0 | 0 | 0 |
+| IR drop of each level | <= 2.0% and 1.0% | 0.051% | 0.190% |
+
+Closed in this pass: the canceller at two lanes with its filter sum in
+carry-save form (run 55), the model, cases and testbench at eight taps with
+taps 4 to 7 written on every channel, the near-zero stretch of the
+canceller's unit test and the second lane's own mutants, the trace against
+release 6.0, the landscape outline at both levels with the coefficient
+store's clock gates fenced with their registers, and a failing case for
+every rule of the floorplan check. Every check of sign-off but power passes
+at both levels, DRC and LVS included, and every project check passes.
+
+Open: power is far over both goals (the partition's second lane costs 9.35
+mW in the canceller and 1.70 mW in the two-port memories), and per access
+the SRAMs put both levels over release 2.1's budgets. Both stand in
+`signoff/pending` with their figures, as does the partition's area target
+of release 2.0. Nine mutants survive sign-off's draw (run 57), the
+hand-off was not built, and no clean `make signoff` has been run.
 
 ## Building and testing
 
@@ -79,7 +127,9 @@ names each tool with its version and the steps it runs. A level is signed off on
 | `make handoff` | the hand-off folder `build/handoff/` (see `doc/handoff.rst`) |
 | `make bench` | the twelve testbench runs in the simulator, on the committed cases in `tests/cases` |
 | `make function` | sign-off's function checks of both levels (design, bench, coverage, mutants) |
-| `make trace-release` | every pin and bus-readable register against release 5.1's RTL at every edge, with no allowed difference |
+| `make trace-release` | every pin and bus-readable register against release 6.0's RTL at every edge, with the differences that eight taps bring listed in `tests/trace/release_6_0_allowed.txt` |
+| `make nlms-timing` | the canceller synthesized alone at two lanes, with its worst paths by register group |
+| `make gated-clocks` | leaf wires and skew of each clock gate's group in the top's coefficient store |
 | `make eco-chan`, `make eco-top` | the spare-cell change of each level on the routed databases, while a patch is open (`eco/`) |
 | `make power-breakdown` | sign-off's power of both levels by unit and class |
 | `make sram-power` | the partition's SRAM power by sign-off's reading and charged per access, beside releases 4.0 and 2.1 |
