@@ -1213,10 +1213,19 @@ one ``sg13g2_buf_16``, about 0.08 pJ of internal energy a transition and
 17 fF of input at the typical corner, 0.03 mW at 150 MHz. It stays the
 option for the partition's insertion delay (Clock trunk, above).
 
-Note that ``make power-activity`` on the merged RTL (07ab9ab's canceller)
-stops, because ``scripts/power_activity.py`` looks for
-``u_nlms.base_im``, which now lies inside the two-lane branch. Attempts 2
-and 3 need its counts, so the script must follow the new name first.
+``make power-activity`` follows the restructured canceller since ea1154a
+(the filter sum's carry-save rows and the held squares), so attempts 2 and
+3 can take its counts.
+
+The first full pass (run 56) measured far more than the estimate: 47.37 mW
+for the partition and 194.95 mW for the block on sign-off's figure, 8.37
+and 29.15 mW over the goals. The canceller draws 19.27 mW against 9.91 mW
+in release 6.0, more in every class (flop clock 3.93, flop data 3.64, clock
+tree 1.89, repair 2.36, other logic 7.34 mW), and the reference and tap
+memories 4.45 against 2.75 mW. The three attempts above cannot close that,
+so the closure must look first at where the canceller's 9.35 mW went,
+beginning with its repair buffers, which grew 3.3 times, and its other
+logic, 1.9 times, against 1.7 times for its flops' clock power.
 
 Canceller at two lanes
 ~~~~~~~~~~~~~~~~~~~~~~
