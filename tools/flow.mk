@@ -6,8 +6,8 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT FLOW_HOME
 PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
-# Single-port for the analysis history, reference lines and taps; two-port
-# for the synthesis history.
+# Single-port for the analysis history; two-port for the reference lines and
+# taps at two MAC lanes, and for the synthesis history.
 SRAM_MASTERS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_SLOW_LIBS := $(patsubst %,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/%_slow_1p08V_125C.lib,$(SRAM_MASTERS))
 
