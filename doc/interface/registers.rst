@@ -19,9 +19,8 @@ processing domain and are read through timed paths.
      - ``ID``
      - RO
      - ``bus_clk``
-     - 0x494D4302
-     - identification; the low byte is the revision, 0x02 from release
-       2.1 (0x01 before)
+     - 0x494D4304
+     - identification; the low byte is the revision (table below)
    * - 0x004
      - ``CTRL``
      - RW
@@ -112,6 +111,28 @@ things at the registers: ``EVENTS.SAT`` counts only the channels that
 first frame that runs with it, and ``ID`` reads 0x494D4302. Software tells
 the releases apart by the low byte of ``ID``. No port, partition, address or
 other register changes.
+
+.. list-table:: ``ID`` by release
+   :header-rows: 1
+
+   * - ``ID``
+     - releases
+     - canceller
+   * - 0x494D4301
+     - 1.0 to 2.0
+     - one MAC lane, four taps a subband
+   * - 0x494D4302
+     - 2.1, 3.0, 4.0, 5.0
+     - one MAC lane, four taps a subband
+   * - 0x494D4303
+     - 5.1 (ECO 3), 6.0
+     - one MAC lane, four taps a subband
+   * - 0x494D4304
+     - 7.0
+     - two MAC lanes, eight taps a subband
+
+Software tells the two-lane part from every earlier release by the low byte
+0x04.
 
 .. list-table:: ``CTRL`` fields
    :header-rows: 1
