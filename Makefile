@@ -711,7 +711,7 @@ nlms-shift-bad:
 # Hand-made mutants of the second lane's datapath and shifter. Each patch is
 # applied to a copy of the canceller, and its two-lane unit run must miss.
 # The target fails if any mutant passes the unit test.
-NLMS_MUTANTS := nlms_lane1_product_sign nlms_carry_save_bit nlms_lane1_left_shift nlms_lane1_tap_word
+NLMS_MUTANTS := nlms_lane1_product_sign nlms_carry_save_bit nlms_lane1_left_shift nlms_lane1_tap_word nlms_lane1_over_im
 NLMS_MUTANT_DIR := build/nlms_mutants
 $(foreach mutant,$(NLMS_MUTANTS),$(eval $(call unit_bench,mutant_$(mutant),$(NLMS_MUTANT_DIR)/$(mutant)/nlms.f,nlms_tb,,NLMS_LANES=2)))
 
@@ -1034,13 +1034,15 @@ bench-cases-bad: bench-cases
 	$(call cases_compare,$(CASES_CHECK)/changed)
 
 # Failing case: the cases written with the model at one lane, which leaves
-# taps 4 to 7 of the workload at zero. The generator must stop on them.
+# taps 4 to 7 of the workload at zero and has no lane 1 term to clamp. The
+# generator must stop on both.
 .PHONY: bench-cases-lanes-bad
 bench-cases-lanes-bad:
 	@rm -rf $(CASES_CHECK)/one_lane && mkdir -p $(CASES_CHECK)/one_lane
 	! python3 tests/gen_cases.py --lanes 1 --out $(CASES_CHECK)/one_lane/cases > $(CASES_CHECK)/one_lane/generated.log \
 	  2> $(CASES_CHECK)/one_lane/error.log
 	grep "^workload: taps 4 to 7 are not written nonzero on every channel" $(CASES_CHECK)/one_lane/error.log
+	grep "^fullscale: no imaginary update term of lane 1 lies above the clamp" $(CASES_CHECK)/one_lane/error.log
 
 # SKIPPED UPDATES
 # Failing case: the canceller without the skip, so that a slot whose error
@@ -1054,6 +1056,20 @@ bench-skip-bad: bench-cases
 	$(MAKE) --no-print-directory bench SIM_DIR=$(SKIP_BAD) RUN=skip \
 	  SIM_RTL="$(filter-out rtl/nlms.v,$(RTL)) $(SKIP_BAD)/nlms.v" \
 	  || { grep -m 8 "^ERROR\|errors:\|^skipped" $(SKIP_BAD)/$(BENCH_LOG_PREFIX)-skip.log; exit 1; }
+
+# LANE 1 CLAMP
+# Failing case: the canceller without the positive clamp of lane 1's
+# imaginary update term, sign-off's mutant 18 of imc_chan at release 7.0. The
+# fullscale run must fail on its outputs.
+CLAMP_BAD := build/tb_clamp_bad
+.PHONY: bench-clamp-bad
+bench-clamp-bad: bench-cases
+	@rm -rf $(CLAMP_BAD)/rtl && mkdir -p $(CLAMP_BAD)/rtl
+	cp rtl/nlms.v $(CLAMP_BAD)/rtl/
+	patch -s -p1 -d $(CLAMP_BAD) < tests/mutants/nlms_lane1_over_im.patch
+	! $(MAKE) --no-print-directory bench SIM_DIR=$(CLAMP_BAD) RUN=fullscale \
+	  SIM_RTL="$(filter-out rtl/nlms.v,$(RTL)) $(CLAMP_BAD)/rtl/nlms.v"
+	grep -m 4 "^ERROR" $(CLAMP_BAD)/$(BENCH_LOG_PREFIX)-fullscale.log
 
 # RTL PROBES
 # The testbench checks cfg_en and tap_clr on the top's own nets only when
@@ -1181,7 +1197,7 @@ function-top: bench-cases
 # it fails there.
 ci:
 	$(MAKE) bench-cases fft-schedule unit memory-turns-bad memory-stale-bad bench-window bench-probes bench-probes-bad bench-protocol-bad
-	$(MAKE) nlms-shift-bad nlms-mutants nlms-mutants-bad bench-cases-lanes-bad bench-taps-bad
+	$(MAKE) nlms-shift-bad nlms-mutants nlms-mutants-bad bench-cases-lanes-bad bench-taps-bad bench-clamp-bad
 	$(MAKE) trace-release
 	$(MAKE) -j2 function-chan function-top
 	$(MAKE) gplace-chan eq-chan register-names floorplan-check floorplan-plan floorplan-bad early

@@ -312,12 +312,14 @@ def nlms_slot(d, line, taps, en=1, adapt=0, mu=RESET["mu"], delta=RESET["delta"]
     # From release 5.1 a slot whose error saturates keeps its taps.
     skip = bool(en and adapt and flags & SAT_E)
     new = read
+    terms = []
     if en and adapt and not skip:
         new = []
         for (w_re, w_im), (s_re, s_im) in zip(read, line):
             # ne * conj(c) = ne * s
             u_re = shift_round(ne[0] * s_re - ne[1] * s_im, shift)
             u_im = shift_round(ne[0] * s_im + ne[1] * s_re, shift)
+            terms.append((u_re, u_im))
             t_re, hit_re = sat(w_re + u_re, tap_bits)
             t_im, hit_im = sat(w_im + u_im, tap_bits)
             if hit_re or hit_im:
@@ -325,7 +327,7 @@ def nlms_slot(d, line, taps, en=1, adapt=0, mu=RESET["mu"], delta=RESET["delta"]
             new.append((t_re, t_im))
 
     return {"e": (e_re, e_im), "taps": new, "p": power, "q": q, "r": r, "m": m,
-            "ne": ne, "shift": shift, "y": (y_re, y_im), "sat": flags, "skip": skip}
+            "ne": ne, "shift": shift, "y": (y_re, y_im), "sat": flags, "skip": skip, "terms": terms}
 
 
 # SYNTHESIS

@@ -898,7 +898,8 @@ module imc_tb;
   // Full-scale samples saturate the synthesis. After a stop in mid-frame the
   // second segment saturates taps, errors and the inverse rotation, with the
   // detector turning adaptation on and off. The third drives every part of
-  // the error to both of its limits.
+  // the error to both of its limits. The fourth has references of a few LSB,
+  // so the update terms of both lanes pass the shifter's clamp.
   task automatic run_fullscale();
     load_case("fullscale");
     power_on();
@@ -920,6 +921,12 @@ module imc_tb;
     configure(2);
     start_run(2, segment_slots(2));
     check_sat_frame(2);
+    wait_segment_end();
+    stop_run();
+    write_expect(REG_EVENTS, 32'd1 << EVENT_SAT, OKAY);
+    configure(3);
+    start_run(3, segment_slots(3));
+    check_sat_frame(3);
     end_checks_at_segment_end();
     if (adapt_reads < 20)
       fail($sformatf("only %0d STATUS.ADAPT reads", adapt_reads));

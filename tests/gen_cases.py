@@ -219,6 +219,20 @@ def upper_taps_low(counts):
     return [min(channel[4:8]) if len(channel) == 8 else 0 for channel in counts]
 
 
+# Update terms of taps 4 to 7 whose imaginary part lies above the clamp of
+# the canceller's shifter. The RTL clamps the term at 2^18 in half LSB, and a
+# term above 2^17 LSB after rounding is always past it.
+TERM_CLAMP = 1 << 17
+
+
+def lane1_terms_clamped(trace):
+    count = 0
+    for record in trace:
+        for result in record["slots"]:
+            count += sum(1 for _, part in result["terms"][4:8] if part > TERM_CLAMP)
+    return count
+
+
 # FILES
 def hex_word(value, digits):
     return format(int(value) & ((1 << (4 * digits)) - 1), "0{}x".format(digits))
@@ -238,9 +252,11 @@ def write_case(name, segments):
     header[HDR_SEGMENTS] = len(segments)
     skips = []
     tap_counts = [[0] * 4 * LANES for _ in range(4)]
+    clamped = 0
     for index, segment in enumerate(segments):
         trace = []
         result = model_segment(segment, trace)
+        clamped += lane1_terms_clamped(trace)
         for channel, counts in enumerate(nonzero_tap_writes(trace, 4 * LANES)):
             tap_counts[channel] = [old + new for old, new in zip(tap_counts[channel], counts)]
         for channel, (count, (frame, slot)) in sorted(skipped_updates(trace).items()):
@@ -304,7 +320,7 @@ def write_case(name, segments):
         with open(os.path.join(CASES, "{}.{}.hex".format(name, suffix)), "w") as handle:
             handle.write(STAMP)
             handle.write("\n".join(lines) + "\n")
-    return skips, upper_taps_low(tap_counts)
+    return skips, upper_taps_low(tap_counts), clamped
 
 
 # CASES
@@ -620,6 +636,7 @@ SKIP_FRAMES = (16, 10, 16)     # learning, sign changed, sign restored
 SKIP_LEVELS = (36000, 6000)    # positive and negative tone, clipped to full scale
 UNCHECKED_SLOTS = 86           # ceil(1024 / 12)
 TAPS_RUN = "workload"
+CLAMP_RUN = "fullscale"
 
 
 def skip_case(rng):
@@ -643,6 +660,28 @@ def skip_case(rng):
         if any(result["skip"] for result in record["slots"]) and 8 * (record["block"] + 1) - imc_model.DELAY > last_checked:
             raise ValueError(f"skip case: updates skipped in block {record['block']}, whose effect is not checked")
     return [segment]
+
+
+# RELEASE 7.0
+# Every positive subband carries a tone at its centre, and the mirrored
+# subbands carry only what the analysis bank leaks into them, which is small
+# once its window has filled after the lock. With MU and DELTA at 0 the
+# update terms of every tap run far past the shifter's clamp in both signs,
+# lane 1's included, and the taps saturate. The cases with noise never take
+# lane 1 past the clamp.
+CLAMP_SLOTS = 160
+CLAMP_LEVEL = 3000
+
+
+def quiet_reference_segment(rng):
+    n = np.arange(CLAMP_SLOTS)
+    channels = []
+    for channel in range(4):
+        x = np.zeros(CLAMP_SLOTS, complex)
+        for subband in range(8):
+            x += CLAMP_LEVEL * np.exp(2j * np.pi * ((subband + 0.5) / 16 * n + rng.uniform()))
+        channels.append(quantize(x))
+    return make_segment(np.array(channels), adapt_mode=1, mu=0, delta=0)
 
 
 def release_2_1_cases(cases):
@@ -679,12 +718,14 @@ if __name__ == "__main__":
     cases["fullscale"].append(fullscale_saturating(np.random.default_rng(2)))
     # Louder group A references drive the errors past both limits of each part.
     cases["fullscale"].append(fullscale_saturating(np.random.default_rng(26), desired=9000, reference=7000))
+    cases["fullscale"].append(quiet_reference_segment(np.random.default_rng(9)))
     if RELEASE == "2.1":
         release_2_1_cases(cases)
     skipping = []
     upper_taps = []
+    clamped_runs = []
     for name, segments in cases.items():
-        skips, taps_low = write_case(name, segments)
+        skips, taps_low, clamped = write_case(name, segments)
         print(name, sum(segment["samples"].shape[1] for segment in segments), "slots")
         for line in skips:
             print(line)
@@ -693,9 +734,21 @@ if __name__ == "__main__":
         print("  taps 4 to 7, fewest nonzero writes by channel:", " ".join(str(count) for count in taps_low))
         if min(taps_low) > 0:
             upper_taps.append(name)
+        print("  lane 1 imaginary update terms above the clamp:", clamped)
+        if clamped:
+            clamped_runs.append(name)
     print("runs with skipped updates:", " ".join(skipping) or "none")
     print("runs with taps 4 to 7 nonzero on every channel:", " ".join(upper_taps) or "none")
+    print("runs with lane 1 imaginary update terms above the clamp:", " ".join(clamped_runs) or "none")
 
-    # The testbench checks the second lane's tap writes in this run.
+    # The testbench checks the second lane's tap writes in this run, and its
+    # positive clamp of the imaginary term in the other.
+    missing = []
     if TAPS_RUN not in upper_taps:
-        sys.exit(f"{TAPS_RUN}: taps 4 to 7 are not written nonzero on every channel")
+        missing.append(f"{TAPS_RUN}: taps 4 to 7 are not written nonzero on every channel")
+    if CLAMP_RUN not in clamped_runs:
+        missing.append(f"{CLAMP_RUN}: no imaginary update term of lane 1 lies above the clamp")
+    for line in missing:
+        print(line, file=sys.stderr)
+    if missing:
+        sys.exit(1)
