@@ -68,18 +68,25 @@ eq-chan-bad: build/imc_chan/$(EQ_STAGE).odb $(RTL) $(INCLUDES) flow/eq_netlist.t
 	$(call eq_run,$(EQ_BAD),imc_chan)
 
 # MUTANT AGAINST THE RTL
-# $(call eq_mutant,FOLDER,TOP,PATCH,FILES,CONSTANTS): the unit TOP of FILES as
-# the reference, and a copy of FILES with PATCH applied, synthesized, as the
-# netlist. They are compared from reset with every input free but CONSTANTS.
-# FOLDER/verdict reads equal, different or undecided, and only equal passes.
+# $(call eq_mutant,FOLDER,TOP,PATCH,FILES,CONSTANTS[,LIBS]): the unit TOP of
+# FILES as the reference, and a copy of FILES with PATCH applied, synthesized,
+# as the netlist. They are compared from reset with every input free but
+# CONSTANTS. FOLDER/verdict reads equal, different or undecided, and only
+# equal passes.
+# LIBS are the Liberty files of the SRAMs that the unit holds, which stay
+# boxes compared at their pins. With them control_rule is off, because an SRAM
+# samples its pins only at the clock edge, and on the two-port wrapper the
+# rule alone left the proof undecided (A_ADDR may pulse where the golden's
+# cannot), since the netlist's port multiplexer differs in shape.
 define eq_mutant
 rm -rf $(1) && mkdir -p $(1)/in $(1)/mutant
 cp --parents $(4) $(1)/mutant/
 patch -s -p1 -d $(1)/mutant < $(3)
-cp $(EQ_STDCELL_LIB) $(1)/in/
-gatesyn ref --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) -I rtl --findings $(1)/in/findings.txt \
-  -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-gatesyn --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) --threads $(THREADS) --same-polarity -I $(1)/mutant/rtl \
+cp $(EQ_STDCELL_LIB) $(6) $(1)/in/
+gatesyn ref --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) $(addprefix --lib $(1)/in/,$(notdir $(6))) \
+  -I rtl --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+gatesyn --top $(2) --lib $(1)/in/$(notdir $(EQ_STDCELL_LIB)) $(addprefix --lib $(1)/in/,$(notdir $(6))) \
+  --threads $(THREADS) --same-polarity -I $(1)/mutant/rtl \
   -o $(1)/in/net.v $(addprefix $(1)/mutant/,$(4)) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 printf '%s\n' \
   "input_paths:" \
@@ -87,7 +94,7 @@ printf '%s\n' \
   "  - ['in/net.v', 'in/ref.v.boxes']" \
   "verilog_design1_top: '$(2)'" \
   "verilog_design2_top: '$(2)'" \
-  "liberty_files: ['in/$(notdir $(EQ_STDCELL_LIB))']" \
+  "liberty_files: ['in/$(notdir $(EQ_STDCELL_LIB))'$(foreach lib,$(notdir $(6)),$(eq_comma) 'in/$(lib)')]" \
   "mode: replace" \
   "golden_x: free" \
   "coarse_cells: true" \
@@ -95,6 +102,7 @@ printf '%s\n' \
   "constants: {$(5)}" \
   "reset: {rst_n: 0}" \
   "reset_cycles: 2" \
+  "$(if $(6),control_rule: off)" \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQ_BUDGET)" \
   "report_json: report.json" > $(1)/job.yaml
