@@ -1145,16 +1145,21 @@ unreset-start-forced: $(CHAN)/synth.v $(TOP)/synth.v scripts/unreset_start.py be
 	$(call unreset_runs,$(UNRESET)/forced,$(UNRESET)/forced/unreset_start.sv,workload,1)
 
 # MUTANT PROOFS
-# The two mutants of release 5.0 that no run catches, each applied to a copy
-# of the RTL of the smallest unit that holds it and proved equal to it from
-# reset. Mutant 101 needs the partition's reset synchronizer and sequencer,
-# whose clear follows every reset, so it is proved in afb_reset_env.
+# The mutants that no run can catch, each applied to a copy of the RTL of the
+# smallest unit that holds it and proved equal to it from reset. Mutants 99
+# and 101 are named by the release 5.0 draw. Mutant 101 and the drain count
+# need the partition's reset synchronizer and sequencer, whose clear follows
+# every reset, so they are proved with them. The SRAM wrapper's test hold is
+# proved with test_mode held at 0.
 MUTANTS := build/checks/mutants
 MUTANT_FFT := rtl/fft16.v rtl/cg.v
 MUTANT_AFB := tests/mutants/afb_reset_env.v rtl/rst_sync.v rtl/rst_mux.v rtl/chan_seq.v rtl/afb.v rtl/cg.v
+MUTANT_DRAIN := tests/mutants/fft16_reset_env.v rtl/rst_sync.v rtl/rst_mux.v rtl/chan_seq.v rtl/fft16.v rtl/cg.v
+MUTANT_SRAM_LIB := $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eq-mutants eq-mutant-99 eq-mutant-101 eq-mutant-bad eq-mutant-position-1 eq-mutant-afb-alone
-eq-mutants: eq-mutant-99 eq-mutant-101
+.PHONY: eq-mutants eq-mutant-99 eq-mutant-101 eq-mutant-drain eq-mutant-test-hold eq-mutant-bad \
+        eq-mutant-position-1 eq-mutant-afb-alone eq-mutant-drain-alone eq-mutant-test-hold-free
+eq-mutants: eq-mutant-99 eq-mutant-101 eq-mutant-drain eq-mutant-test-hold
 
 eq-mutant-99: tests/mutants/fft16_bottom_position_0.patch $(MUTANT_FFT)
 	$(call eq_mutant,$(MUTANTS)/99,fft16,$<,$(MUTANT_FFT),scan_en: 0)
@@ -1162,20 +1167,37 @@ eq-mutant-99: tests/mutants/fft16_bottom_position_0.patch $(MUTANT_FFT)
 eq-mutant-101: tests/mutants/afb_read_branch_no_reset.patch $(MUTANT_AFB)
 	$(call eq_mutant,$(MUTANTS)/101,afb_reset_env,$<,$(MUTANT_AFB),scan_en: 0$(comma) test_mode: 0)
 
+eq-mutant-drain: tests/mutants/fft16_drain_count_no_reset.patch $(MUTANT_DRAIN)
+	$(call eq_mutant,$(MUTANTS)/drain,fft16_reset_env,$<,$(MUTANT_DRAIN),scan_en: 0$(comma) test_mode: 0)
+
+eq-mutant-test-hold: tests/mutants/mem_2p256x32_test_hold_a.patch rtl/mem_2p256x32.v
+	$(call eq_mutant,$(MUTANTS)/test_hold,mem_2p256x32,$<,rtl/mem_2p256x32.v,test_mode: 0,$(MUTANT_SRAM_LIB))
+
 # Failing cases: mutant 99's change on position 1, which the forward pass
-# writes as a bottom result, and mutant 101 in afb alone, where the clear is
-# a free input. Both must end with a difference.
+# writes as a bottom result, mutant 101 in afb alone and the drain count in
+# fft16 alone, where the clear and run are free inputs, and the test hold
+# with test_mode free. Each must end with a difference.
 eq-mutant-bad:
 	! $(MAKE) --no-print-directory eq-mutant-position-1
 	grep -qx different $(MUTANTS)/position_1/verdict
 	! $(MAKE) --no-print-directory eq-mutant-afb-alone
 	grep -qx different $(MUTANTS)/afb_alone/verdict
+	! $(MAKE) --no-print-directory eq-mutant-drain-alone
+	grep -qx different $(MUTANTS)/drain_alone/verdict
+	! $(MAKE) --no-print-directory eq-mutant-test-hold-free
+	grep -qx different $(MUTANTS)/test_hold_free/verdict
 
 eq-mutant-position-1: tests/mutants/fft16_bottom_position_1.patch $(MUTANT_FFT)
 	$(call eq_mutant,$(MUTANTS)/position_1,fft16,$<,$(MUTANT_FFT),scan_en: 0)
 
 eq-mutant-afb-alone: tests/mutants/afb_read_branch_no_reset.patch
 	$(call eq_mutant,$(MUTANTS)/afb_alone,afb,$<,rtl/afb.v rtl/cg.v,scan_en: 0)
+
+eq-mutant-drain-alone: tests/mutants/fft16_drain_count_no_reset.patch $(MUTANT_FFT)
+	$(call eq_mutant,$(MUTANTS)/drain_alone,fft16,$<,$(MUTANT_FFT),scan_en: 0)
+
+eq-mutant-test-hold-free: tests/mutants/mem_2p256x32_test_hold_a.patch rtl/mem_2p256x32.v
+	$(call eq_mutant,$(MUTANTS)/test_hold_free,mem_2p256x32,$<,rtl/mem_2p256x32.v,,$(MUTANT_SRAM_LIB))
 
 # SIGN-OFF FUNCTION CHECKS
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
