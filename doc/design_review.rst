@@ -974,6 +974,8 @@ below failed on that specification, and each fix is now in it.
        sees every shift from -6 to 43.
      - The canceller's unit test at two lanes with its shift check, ``make
        nlms-shift-bad`` and the lane 1 mutants of ``make nlms-mutants``.
+       The fourth ``fullscale`` segment, without noise, takes lane 1's terms
+       past the clamp and its shift to -3 at the top (run 57).
    * - DR-95
      - The plan held the per-access power figures to 39.0 and 165.8 mW,
        which release 6.0 already misses (41.4 and 171.6 mW) because the

@@ -1340,11 +1340,11 @@ edge of every run. The first difference other than ``ID`` comes at least
      - 1,475
      - 94,298
    * - ``fullscale+skip``
-     - 19,245
-     - 9,622
+     - 21,379
+     - 10,689
      - 20
      - 1,295
-     - 204,360
+     - 219,699
    * - ``relock``
      - 4,912
      - 2,456
@@ -1393,6 +1393,9 @@ edge of every run. The first difference other than ``ID`` comes at least
      - 786
      - 1,673
      - 175,173
+
+The ``fullscale+skip`` row is that of the run with its fourth segment
+(below), for which the target passed again in 52 s.
 
 In the failing case (``trace-release-bad``) channel 0's first valid stage in
 ``out_align`` is set instead of cleared while the grid is off. This puts one
@@ -2112,3 +2115,96 @@ test pin, the ``run`` term of the reference address gate and the clear term
 of the energy result's gate. The decision window testbench catches no
 further mutant, since the survivors of the top lie outside the boundary
 decision.
+
+Survivors at two lanes
+^^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off's draws on the release 7.0 RTL left nine survivors, five in
+``imc_chan`` and four in ``imc_top``. Six are release 6.0's changes under
+new numbers, in modules that release 7.0 did not touch. Three are new: the
+second lane's shifter, the FFT's drain count and the test hold of the
+two-port wrapper that now holds the reference delay lines.
+
+The shifter clamps the update term of each lane and part at 2^18 in half
+LSB, that is 8.0 in tap units. A term passes the clamp only when
+``MU * e * s_i / (P + DELTA)`` is above 8, and the 40 LSB of noise in the
+cases keep ``P`` too large for that. Before this change no case took lane
+1's terms past the clamp (the largest imaginary term was 181,533 in half
+LSB, in the third ``fullscale`` segment), while lane 0's imaginary term
+passed it four times there. The ``fullscale`` case therefore has a fourth segment of 160 slots,
+with a tone at the centre of every positive subband, no noise, and only the
+analysis bank's leakage in the mirrored subbands, with ``MU`` and ``DELTA``
+at 0 and adaptation forced on. Its update terms pass the clamp in both
+signs on both lanes (451 imaginary terms of lane 1 above it), and its shift
+reaches -3 on lane 1 with a nonzero term. The generator stops unless
+``fullscale`` takes a lane 1 imaginary term above 2^17 LSB, which is past
+the clamp after rounding, and ``bench-cases-lanes-bad`` sees that stop at
+one lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 48
+
+   * - drawn in
+     - place and change
+     - kind
+     - what catches it, or why nothing can
+   * - ``imc_chan`` (18)
+     - ``nlms.v`` line 1036, lane 1's positive clamp of the imaginary term
+       removed (``over_im`` of ``g_sft[1]`` stuck at 0)
+     - caught
+     - ``fullscale+skip``, from slot 8 of the fourth segment
+       (``bench-clamp-bad``), and the canceller's unit test (``make
+       nlms-mutants``, ``nlms_lane1_over_im.patch``)
+   * - ``imc_chan`` (13)
+     - ``imc_chan.v`` line 532, ``u_mem_syn`` read enable high in writes
+     - unit run
+     - every partition run, on the wrapper's check of a read and a write
+       on port A in one cycle. No port shows it (release 5.0's mutant 13).
+   * - ``imc_chan`` (22)
+     - ``chan_odly.v`` line 151, ``out_valid`` without reset
+     - unit run
+     - ``chan_reset`` (``out_valid 1 after edge 14197, expected 0``). The
+       top's reset holds ``out_align`` (release 5.0's mutant 22).
+   * - ``imc_chan`` (97)
+     - ``sfb.v`` line 99, ``read_i`` cleared to 4
+     - unit run
+     - ``sfb_seed_1`` (``rd_addr: got 11, expected 51``). The first frame
+       reads blocks that the clear left at zero (release 5.0's mutant 95).
+   * - ``imc_chan`` (100)
+     - ``fft16.v`` line 449, position 0 never takes a bottom result
+     - equivalent
+     - ``eq-mutant-99``: a spectrum read never has bottom position 0
+   * - ``imc_top`` (111)
+     - ``sfb.v`` line 68, ``read_last`` never true
+     - unit run
+     - ``sfb_seed_1`` (``rd_en: got 1, expected 0``). The extra reads meet
+       no write (release 5.0's mutant 108).
+   * - ``imc_top`` (104)
+     - ``afb.v`` line 86, ``read_branch`` without reset
+     - equivalent
+     - ``eq-mutant-101``: the clear after every reset loads it first
+   * - ``imc_top`` (27)
+     - ``fft16.v`` line 561, ``drain_m`` without reset
+     - equivalent
+     - ``eq-mutant-drain``: ``run`` is low in every reset and clear, and
+       the count loads 0 while ``run`` is low, before any drain read uses it
+   * - ``imc_top`` (98)
+     - ``mem_2p256x32.v`` line 39, port A's ``MEN`` not held low under
+       ``test_mode`` (``two_lanes.u_mem_ref``)
+     - equivalent in function
+     - ``eq-mutant-test-hold`` with ``test_mode`` at 0. Under
+       ``test_mode`` the block does not cancel, and leaving it clears every
+       memory, so no supported sequence shows the extra accesses.
+
+``eq-mutant-drain`` proves the patch in ``fft16_reset_env``
+(``tests/mutants/fft16_reset_env.v``), which connects the reset
+synchronizer, ``chan_seq`` and ``fft16`` as ``imc_chan`` does. In
+``fft16`` alone, with ``run`` and ``clear`` free, it differs at
+``drain_index[0]``, which is the failing case. ``eq-mutant-test-hold``
+proves ``mem_2p256x32`` with the SRAM as a box compared at its pins, and
+with ``test_mode`` free it differs, which is the other new failing case.
+The rule against pulses on the SRAM's inputs between clock edges is dropped
+for that proof, because the SRAM samples them only at the edge and the rule
+alone left it undecided. Sign-off still counts the eight remaining
+survivors, since it judges mutants by the top-level testbench alone.

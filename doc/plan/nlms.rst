@@ -610,8 +610,10 @@ with an error.
 Run from the repository root with ``NLMS_LANES`` given as a top parameter,
 for example through the simulator's file list ``tests/unit/nlms/nlms.f``.
 
-``make nlms-mutants`` applies four hand-made mutants of the second lane to a
+``make nlms-mutants`` applies five hand-made mutants of the second lane to a
 copy of the canceller and fails unless the two-lane run catches each:
 lane 1's product sign in the carry-save sum, a carry bit of the sum, lane
-1's left shift path and lane 1's tap write word. The left shift mutant
-passes the vectors without the shift stretch and is caught in it.
+1's left shift path, lane 1's tap write word and lane 1's positive clamp of
+the imaginary update term. The left shift mutant passes the vectors without
+the shift stretch and is caught in it. The clamp mutant is also caught by
+the top-level testbench (``make bench-clamp-bad``).
