@@ -1082,6 +1082,28 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 6,257,425
      - 6,560
+   * - 57
+     - 2fe98dc
+     - imc_chan
+     - RTL only: sign-off function checks PASS (mutants 28 of 30, 18 of 20)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 57
+     - 2fe98dc
+     - imc_top
+     - RTL only: sign-off function checks PASS (mutants 29 of 30, 17 of 20), trace against release 6.0 PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs
