@@ -109,8 +109,10 @@ Open: power is far over both goals (the partition's second lane costs 9.35
 mW in the canceller and 1.70 mW in the two-port memories), and per access
 the SRAMs put both levels over release 2.1's budgets. Both stand in
 `signoff/pending` with their figures, as does the partition's area target
-of release 2.0. Nine mutants survive sign-off's draw (run 57), the
-hand-off was not built, and no clean `make signoff` has been run.
+of release 2.0. Of the nine mutants that survived sign-off's draw in run
+56, the second lane's clamp is now caught by the testbench, and the other
+eight, which show at no port, fail a unit run or are proved equal to the
+RTL (run 57). The hand-off was not built.
 
 ## Building and testing
 
