@@ -292,8 +292,8 @@ Not done or not checked
 
 - The hand-off (``make handoff`` and its read-back) was not built on these
   layouts.
-- A clean ``make signoff`` from a fresh checkout was not run, so the
-  layouts have not been shown to rebuild byte for byte.
+- A clean ``make signoff`` was not part of this run. Run 58 made one
+  later and rebuilt these layouts byte for byte.
 - The power attempts of the specification's power closure were not made.
 - The die goals are proposed in the specification and are not in the
   limits, so sign-off judged no die area.

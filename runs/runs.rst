@@ -1137,6 +1137,28 @@ views, so they are estimates for paths that cross a partition's edge.
      -
      -
      -
+   * - 58
+     - 5eb80f0
+     - imc_chan
+     - clean make signoff: sign-off OPEN on power (47.37 mW), layouts equal to run 56
+     - +0.339
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - 1,768,066
+     - 48,840
+   * - 58
+     - 5eb80f0
+     - imc_top
+     - clean make signoff: sign-off OPEN on power (194.95 mW), project checks PASS
+     - +0.360
+     - 0.000
+     - +0.120
+     - 0
+     - 0
+     - 8,100,646
+     - 6,572
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

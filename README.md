@@ -84,7 +84,7 @@ proposed die goals, which are not in the limits yet.
 
 | target | specification | `imc_chan` | `imc_top` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL on power | FAIL on power and the partition's verdict |
+| sign-off verdict | SIGNOFF PASS | OPEN, power in `signoff/pending` | OPEN, power and the partition's verdict in `signoff/pending` |
 | die, proposed goals | <= 1.81e6 and 8.30e6 um2 | 3,185.76 x 563.22 um, 1.7943e6 um2 | 3,427.20 x 2,400.30 um, 8.2263e6 um2 |
 | width over height | 1.35 to 1.45 at the top | | 1.428 |
 | partition repeat on the top's TopMetal2 grid | whole half pitches of 37.8 um | 604.80 um, 16 half pitches | |
@@ -112,7 +112,9 @@ the SRAMs put both levels over release 2.1's budgets. Both stand in
 of release 2.0. Of the nine mutants that survived sign-off's draw in run
 56, the second lane's clamp is now caught by the testbench, and the other
 eight, which show at no port, fail a unit run or are proved equal to the
-RTL (run 57). The hand-off was not built.
+RTL (run 57). Run 58, a clean `make signoff` of 5eb80f0 in a fresh clone,
+rebuilt both layouts byte for byte in 63 minutes and gave SIGNOFF OPEN at
+both levels with every project check passing. The hand-off was not built.
 
 ## Building and testing
 
