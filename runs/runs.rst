@@ -1159,6 +1159,17 @@ views, so they are estimates for paths that cross a partition's edge.
      - 0
      - 8,100,646
      - 6,572
+   * - 59
+     - e9599d3
+     - model
+     - reference model only: bypass level of 1,201 negative tones, -57.5 dB at worst
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

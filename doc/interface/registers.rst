@@ -132,7 +132,9 @@ other register changes.
      - two MAC lanes, eight taps a subband
 
 Software tells the two-lane part from every earlier release by the low byte
-0x04.
+0x04. The value does not follow ``NLMS_LANES``: the release 7.0 RTL built
+with ``NLMS_LANES`` = 1 also reads 0x494D4304. The one-lane products are
+releases 5.1 and 6.0.
 
 .. list-table:: ``CTRL`` fields
    :header-rows: 1
@@ -213,7 +215,8 @@ Timing of an access
 The slave accepts the write address and the write data independently, and
 holds each until the other has arrived. A write is performed at the first
 ``bus_clk`` edge at which both are held and no write response is waiting,
-and its response is valid from that edge. The next write address or data is
+and its response is valid from that edge. A response counts as waiting up to
+and including the edge that takes it. The next write address or data is
 accepted once the held one has been used. A read is decided at the ``bus_clk``
 edge after its address is accepted, and its data is valid from the edge
 after that. Only one read is outstanding at a time.
@@ -365,7 +368,9 @@ Requests that meet
    * - a ``clk`` register accessed while ``rst_n`` is being applied
      - Decided by the liveness flag at the deciding edge. The flag is low
        from the second ``clk`` edge after the pin is first sampled low until
-       the first edge at which the synchronized reset is high.
+       the first edge at which the synchronized reset is high. A decision at
+       an edge at which the flag changes takes its value from before that
+       edge.
    * - any access while ``bus_rst_n`` is being applied
      - No ready is high, so nothing is accepted. A transfer already accepted
        is dropped without a response, so the master must be reset with the

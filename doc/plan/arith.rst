@@ -585,10 +585,13 @@ and exits with 1 on any miss. Its last run gave:
    * - check
      - limit
      - result
-   * - positive tones from fs/16 to 7 fs/16, 8,000 LSB, bypass
+   * - positive tones of 8,000 LSB at 0.0625, 0.09375, 0.1, 0.17, 0.25,
+       0.3125, 0.38 and 0.4375 fs, bypass: worst error of a part over slots
+       100 to 499
      - 32 LSB per part
      - 26 LSB
-   * - negative tones from -7 fs/16 to -fs/16, bypass
+   * - negative tones of 8,000 LSB at -0.0625, -0.17, -0.3125 and -0.4375
+       fs, bypass: output power over input power, slots 100 to 499
      - -60 dB
      - -64.9 dB
    * - full-scale tone at every subband centre, full-scale real chirp
@@ -603,6 +606,11 @@ and exits with 1 on any miss. Its last run gave:
    * - 2,000 slots of four channels
      - 60 s
      - 0.2 s
+
+These four negative tones do not bound the band. Over -7 fs/16 to -fs/16 the
+same measure reaches -57.5 dB near -0.098 fs and -0.40 fs, where the
+prototype's alias terms (-53.2 dB at worst, table above) pass part of the
+tone to the output (run 59).
 
 The tone check fails as it should when the output alignment is wrong: with
 ``--delay 39`` the worst error is 15,691 LSB and the run ends in

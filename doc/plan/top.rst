@@ -46,7 +46,10 @@ A clear starts at edge s. We take s as follows:
   which is two edges after the first edge that samples the pin high;
 - after ``CTRL.RUN`` goes from 0 to 1: the ``clk`` edge after the
   ``bus_clk`` edge at which the write is performed;
-- after a relock: the edge after the eighth empty slot (below).
+- after a relock: the edge after the eighth empty slot (below);
+- after ``bus_rst_n`` alone: the ``clk`` edge after the first ``bus_clk``
+  edge after the synchronizer output rises, five ``clk`` edges after the
+  first ``bus_clk`` edge that samples the pin high.
 
 ``clr`` is loaded at every edge that follows a clear decision, so it is high
 after edge s for a relock or a start of RUN, and stays high from the edge
@@ -66,7 +69,10 @@ as slot 0 of frame 0.
 
 Drops and empty slots. Every ``rx_valid`` sampled high that is not taken as a
 filled slot is dropped: off the grid, before lock, during the clear and its
-wait, and at a slot edge at which RUN is seen low. Each empty slot while
+wait, and at a slot edge at which RUN is seen low. A strobe sampled at the edge
+that performs a RUN = 0 write is dropped, since its slot gets ``clr`` instead
+of ``smp_acc``. Strobes sampled before edge s after ``rst_n``, while the
+``clk`` domain is in reset, are not counted. Each empty slot while
 locked is counted, including the one that causes a relock. A sample at edge X
 reaches ``DROP_CNT``, ``EMPTY_CNT`` and ``EVENTS`` at X + 1.
 
@@ -111,11 +117,21 @@ Saturation event. ``sat_q`` samples ``|(sts_sat & ch_mask)`` at every edge,
 with the ``bus_clk`` register ``CH_MASK`` as it stands before that edge, and
 sets ``EVENTS.SAT`` one edge later (release 2.1; before it the mask was not
 applied). The path from ``CH_MASK`` is a ``bus_clk`` to ``clk`` transfer of
-one ``clk`` period, like the detector's.
+one ``clk`` period, like the detector's. A saturated word of block t sets
+``SAT`` within the frame f that computes it (X of block t in frame t + 1, e
+and the taps in frame t + 2, v and z in frame t + 3) or at the latest at edge
+c0 + 96(f + 1) + 7, which the last tap updates and synthesis outputs of a
+frame reach; the edge within that span is not specified.
 
 Status. ``CLEARING`` is high after edges s to s + 159. ``READY`` shows the
 four ``sts_ready`` sampled at the previous edge, and ``ADAPT`` the flag of the
-current frame.
+current frame. ``LOCKED`` clears at the edge that decides a clear. While RUN
+is 0, ``CLEARING`` reads 1, and ``READY`` reads 0 from edge W + 4 on, where W
+is the edge that performs the RUN = 0 write. ``READY`` is 1 from edge s + 132
+after a relock or a RUN start, and from s + 131 after ``rst_n``, whose
+release starts the partitions' clear one edge earlier than a captured
+``clr``. The edge at which ``ADAPT`` first shows the decision on the zero
+total is not specified.
 
 Coefficient broadcast
 ~~~~~~~~~~~~~~~~~~~~~
@@ -297,11 +313,16 @@ the ports, not its timing.
      - Every ready is low as soon as the synchronizer output falls, one
        ``bus_clk`` edge after the pin is first sampled low. Transfers in
        flight are dropped without a response. Configuration and coefficients
-       return to their reset values one ``bus_clk`` edge later, and the
-       ``clk`` domain sees RUN as 0, so the partitions are held in clear.
+       return to their reset values one ``bus_clk`` edge later, two
+       ``bus_clk`` edges after the pin is first sampled low. The ``clk``
+       domain sees RUN as written 0 at that edge, so the grid is off from the
+       next ``clk`` edge and the partitions are held in clear.
      - The first transfer is accepted at the second ``bus_clk`` edge after
-       the synchronizer output rises. RUN is seen rising, so a clear starts
-       and the grid locks again. Counters and events keep their values.
+       the synchronizer output rises. The ``clk`` domain sees RUN as written
+       1 at the first ``bus_clk`` edge after that rise, so a clear starts at
+       s, the next ``clk`` edge, five ``clk`` edges after the first
+       ``bus_clk`` edge that samples the pin high, and the grid locks again.
+       Counters and events keep their values.
 
 A pending ``EVENTS`` clear is carried by a toggle, so a reset of either
 domain alone can at most repeat the last clear once, on registers that the
