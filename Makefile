@@ -607,6 +607,33 @@ flat-crossing-bad:
 	  $(FLAT)/crossing/figures.txt $(FLAT_SIGNOFF) > $(FLAT)/crossing/compare.txt
 	grep 'func_aged slow bus_clk_to_clk setup: +0.2000 ns, at least 0.270' $(FLAT)/crossing/compare.txt
 
+# Failing case: the top's constraints with the cell that drives the enable of
+# the coefficient store's analysis clock gate derated to eight times its late
+# delay. Only paths into that gate's GATE pin lose slack, and its bus_clk to
+# clk setup margin falls below the 0.270 ns that a late bus_clk may take. The
+# comparison must name that pin, and nothing else may fail.
+FLAT_GATE := u_coef_bank.u_cg_ana.u_gate
+FLAT_GATE_BAD := $(FLAT)/gate_bad
+.PHONY: flat-gate-bad
+flat-gate-bad: $(FLAT_PARASITICS) scripts/flat_timing.tcl scripts/flat_compare.py
+	@mkdir -p $(FLAT_GATE_BAD)
+	{ cat constraints/imc_top.sdc; \
+	  echo 'set gate_net [get_nets -of_objects [get_pins $(FLAT_GATE)/GATE]]'; \
+	  echo 'if {[llength [get_pins -of_objects $$gate_net -filter "direction == input"]] != 1} { error "$(FLAT_GATE)/GATE shares its net" }'; \
+	  echo 'set_timing_derate -late -cell_delay 8.0 [get_cells -of_objects [get_pins -of_objects $$gate_net -filter "direction == output"]]'; \
+	} > $(FLAT_GATE_BAD)/imc_top.sdc
+	@status=0; \
+	$(call flat_session,gate_bad,func_aged,slow,REPORT_DIR=$(FLAT_GATE_BAD) SDC=$(FLAT_GATE_BAD)/imc_top.sdc) \
+	$(call flat_session,gate_bad_views,func_aged,slow,REPORT_DIR=$(FLAT_GATE_BAD) SDC=$(FLAT_GATE_BAD)/imc_top.sdc VIEWS=$(CHECK_VIEWS)) wait; \
+	$(call flat_status,$(FLAT)/gate_bad_func_aged_slow.log $(FLAT)/gate_bad_views_func_aged_slow.log) \
+	exit $$status
+	cat $(FLAT)/gate_bad_func_aged_slow.log $(FLAT)/gate_bad_views_func_aged_slow.log | grep '^figure\|^path' > $(FLAT_GATE_BAD)/figures.txt
+	! python3 scripts/flat_compare.py --modes func_aged --corners slow --layout $(CHECK_CHAN)/$(CHECK_CHAN_STAGE).def \
+	  $(if $(FLAT_START),--start $(FLAT_START)) $(FLAT_GATE_BAD)/figures.txt $(FLAT_SIGNOFF) > $(FLAT_GATE_BAD)/compare.txt
+	sed -n '/^FAIL/,$$p' $(FLAT_GATE_BAD)/compare.txt
+	grep -q '^  func_aged slow bus_clk_to_clk setup: .*, at least 0.270 (.* -> $(FLAT_GATE)/GATE)$$' $(FLAT_GATE_BAD)/compare.txt
+	test $$(sed -n '/^FAIL/,$$p' $(FLAT_GATE_BAD)/compare.txt | grep -c '^  ') -eq 1
+
 # SUPPLY FEED
 # Sign-off feeds the top at both ends of each TopMetal2 strap on the block's
 # edge. The committed list is compared with one written from the final layout.

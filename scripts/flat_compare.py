@@ -176,7 +176,7 @@ for mode, corner, check, inside, signoff, difference, agreement, same in rows:
 print()
 print(f'Inside: worst of {", ".join(PARTITIONS)}, start and end in one partition, no port. A row agrees within '
       f'{TOLERANCE * 1000:.0f} ps, or is a bound where the partition\'s worst path is a port path.')
-print(f'Edge: worst of {", ".join(EDGE_GROUPS)}, between registers.')
+print(f'Edge: worst of {", ".join(EDGE_GROUPS)}, from a register to any timing check, clock-gate enables included.')
 print()
 
 if misses:
@@ -207,7 +207,7 @@ for mode in modes:
 print()
 
 if failures:
-    print('FAIL: slack between registers across the edge below 0, or between the clocks below the skew '
+    print('FAIL: slack across the edge below 0, or between the clocks below the skew '
           'that the SoC is allowed:')
     for failure in failures:
         print(f'  {failure}')

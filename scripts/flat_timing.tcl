@@ -53,7 +53,8 @@ set ::SIGNOFF_ROLE $corner
 if {$::env(ROUTED)} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/imc_top.sdc
+# SDC names another copy of the top's constraints, for a failing case.
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/imc_top.sdc"}]
 if {$::env(ROUTED)} {
     set_propagated_clock [all_clocks]
 }
@@ -62,9 +63,13 @@ if {$::env(ROUTED)} {
 read_spef $::env(TOP_SPEF)
 
 # PATHS
-# Paths start at a register and end at one, so that no port budget enters.
+# Paths start at a register and end at a timing check inside the chip, so
+# that no port budget enters. The ends are the timer's own list of checked
+# pins without the top-level ports: the data and asynchronous pins of
+# registers and SRAMs, the enables of the integrated clock gates, which
+# all_registers does not list, and with views the partitions' inputs.
 # With views a partition is a timing model that all_registers does not list,
-# so its clock pin starts paths and its inputs end them.
+# so its clock pin starts paths.
 set inputs {}
 set outputs {}
 foreach partition $partitions {
@@ -78,20 +83,84 @@ foreach partition $partitions {
     }
 }
 set starts [all_registers -clock_pins]
-set ends [concat [all_registers -data_pins] [all_registers -async_pins]]
+set ends {}
+foreach pin [sta::endpoints] {
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+        lappend ends $pin
+    }
+}
 if {$views} {
     lappend starts {*}[get_pins u_chan*/clk]
     lappend ends {*}$inputs
 }
 
+# The ends by kind, so that a run shows which checks it reached.
+set register_ends [dict create]
+foreach pin [concat [all_registers -data_pins] [all_registers -async_pins]] {
+    dict set register_ends [get_full_name $pin] 1
+}
+# Each end that is no register's is given the clocks that reach its cell's
+# inputs: a clock gate's CLK, a partition model's clk.
+set kinds [dict create]
+set other_ends [dict create]
+foreach pin $ends {
+    if {[dict exists $register_ends [get_full_name $pin]]} {
+        dict incr kinds register
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    dict incr kinds "[get_property $cell ref_name]/[get_property $pin lib_pin_name]"
+    set name [get_full_name $cell]
+    if {![info exists cell_clocks($name)]} {
+        set cell_clocks($name) {}
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            foreach clock [get_property $input clocks] {
+                lappend cell_clocks($name) [get_name $clock]
+            }
+        }
+        set cell_clocks($name) [lsort -unique $cell_clocks($name)]
+    }
+    foreach clock $cell_clocks($name) {
+        dict lappend other_ends $clock $pin
+    }
+}
+foreach end_kind [lsort [dict keys $kinds]] {
+    puts "ends $end_kind [dict get $kinds $end_kind]"
+}
+
+# The starts and ends of each clock crossing: every check that the capturing
+# clock times, clock-gate enables included. With views the partitions' clock
+# pins start clk paths too.
+foreach clock {clk bus_clk} {
+    set captured($clock) [concat [all_registers -clock $clock -data_pins] [all_registers -clock $clock -async_pins]]
+    if {[dict exists $other_ends $clock]} {
+        lappend captured($clock) {*}[dict get $other_ends $clock]
+    }
+}
+set clk_starts [all_registers -clock clk -clock_pins]
+if {$views} {
+    lappend clk_starts {*}[get_pins u_chan*/clk]
+}
+set bus_clk_starts [all_registers -clock bus_clk -clock_pins]
+
 # Each path group gives its worst path. Setup stands for every late check
 # (recovery too) and hold for every early one, as in sign-off's figures.
+# With -capture CLOCK the worst path must be one that CLOCK captures.
 proc worst {group check args} {
     global kind mode corner
     set delay [dict get {setup max hold min} $check]
+    set capture ""
+    if {[lindex $args 0] eq "-capture"} {
+        set capture [lindex $args 1]
+        set args [lrange $args 2 end]
+    }
     set found ""
     foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
         set role [$path check_role]
+        set clock [$path target_clk]
+        if {$capture ne "" && ($clock eq "NULL" || [get_name $clock] ne $capture)} {
+            error "$group $check: a path to [get_full_name [get_property $path endpoint]] is not captured by $capture"
+        }
         set slack [get_property $path slack]
         if {$found eq "" || $slack < [lindex $found 0]} {
             set found [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $role]
@@ -140,9 +209,10 @@ foreach check {setup hold} {
 }
 
 # CLOCK CROSSINGS
+# Every check that the other clock captures, clock-gate enables included.
 foreach check {setup hold} {
-    worst bus_clk_to_clk $check -from [all_registers -clock bus_clk -clock_pins] -to [all_registers -clock clk -data_pins]
-    worst clk_to_bus_clk $check -from [all_registers -clock clk -clock_pins] -to [all_registers -clock bus_clk -data_pins]
+    worst bus_clk_to_clk $check -capture clk -from $bus_clk_starts -to $captured(clk)
+    worst clk_to_bus_clk $check -capture bus_clk -from $clk_starts -to $captured(bus_clk)
 }
 
 # REPORTS

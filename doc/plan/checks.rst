@@ -51,9 +51,13 @@ that runs it on a broken copy of its input, where it must fail.
      - setup and hold of the whole chip, both netlists with their parasitics
        at sign-off's RC corners, in every mode at the slow and fast corners
      - inside a partition within 10 ps of the partition's sign-off, then no
-       negative slack between registers across the partition edge
+       negative slack from a register to any timing check across the
+       partition edge, and the crossing margins at least the SoC's skew
+       allowance (0.270 ns late, 0.234 ns early), clock-gate enables included
      - the slow corner timed with the partitions' min-RC parasitics
-       (``flat-timing-bad``)
+       (``flat-timing-bad``), a crossing margin lowered to 0.200 ns
+       (``flat-crossing-bad``), and a clock gate's enable path slowed in a
+       copy of the constraints (``flat-gate-bad``)
    * - ``gated-clocks``
      - leaf wire, extent and clock skew of each clock gate's group in the
        top's coefficient store, at the slow and fast corners
@@ -1588,11 +1592,23 @@ The check has two steps, and the second runs only when the first passes:
   within 10 ps in every mode and corner. Where the partition's worst path
   starts or ends at a port, its figure only bounds the inner paths from
   below, and flat timing must not read more than 10 ps under it.
-- Across the edge. Paths between registers through a partition pin are
+- Across the edge. Paths from a register through a partition pin are
   grouped as the broadcast with the per-frame controls, the static
   configuration (``cfg_*``), reset and scan, and the results out of the
   partitions. Every group must have slack >= 0 in every mode and corner, the
   aged modes included, and so must the paths between ``clk`` and ``bus_clk``.
+
+A path ends at any timing check inside the chip: a data or asynchronous
+pin of a register or an SRAM, or the enable (``GATE``) of an integrated clock
+gate. The ends are the timer's own list of checked pins without the
+top-level ports, since the timer's ``all_registers`` lists the SRAMs but
+leaves out the clock gates, whose Liberty model is a state table. A crossing group ends at every
+check that its capturing clock times, clock-gate enables included, and its
+worst path must be captured by that clock. The log counts the ends by kind
+(``ends`` lines). ``make flat-gate-bad`` derates the cell that drives the
+enable of the coefficient store's analysis clock gate eight times over in a
+copy of the top's constraints, and the comparison must fail on that gate's
+``bus_clk`` to ``clk`` setup alone.
 
 Setup stands for every late check, recovery included, and hold for every
 early one, as in sign-off's figures. The port budgets count from the mean
