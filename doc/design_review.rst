@@ -1071,3 +1071,17 @@ below failed on that specification, and each fix is now in it.
        30 um east of the pins and 352.4 um from the branches, 0.608 ns
        from the root's input by the wire delay script.
      - ``make measure`` at the partition pins in the release run.
+   * - DR-103
+     - Flat timing ended its crossing and partition-edge groups at the
+       registers' data and asynchronous pins only. The timer's register list
+       leaves out the integrated clock gates, so the 13 ``clk`` gates whose
+       enables come from ``ctrl_run_q`` and ``bus_live`` were in no crossing
+       margin handed to the SoC, although they capture earlier than the
+       registers they feed.
+     - serious
+     - Every group ends at every check inside the chip, clock-gate enables
+       included, and a crossing group's worst path must be captured by its
+       clock. Release 7.0's margins are unchanged (registers bind); the gate
+       paths keep 1.570 ns setup and 0.607 ns hold. Release 6.0's published
+       margins were taken at register ends only and were not measured again.
+     - ``make flat-timing`` and ``make flat-gate-bad`` (run 60).

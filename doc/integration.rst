@@ -761,27 +761,34 @@ of the crossing paths. A late ``bus_clk`` eats into the setup of ``bus_clk``
 to ``clk`` paths and the hold of ``clk`` to ``bus_clk`` paths, and an early
 one into the other two.
 
-.. list-table:: Crossing margins of the top, run 33, worst over ``func`` and ``func_aged``
+.. list-table:: Crossing margins of the top, worst over ``func`` and ``func_aged``
    :header-rows: 1
 
    * - paths
      - setup, slow corner
      - hold, fast corner
-   * - ``bus_clk`` to ``clk``
-     - 0.470 ns
-     - 0.234 ns
-   * - ``clk`` to ``bus_clk``
-     - 2.579 ns
-     - 0.270 ns
+   * - ``bus_clk`` to ``clk``, release 7.0 in progress (run 60)
+     - 0.889 ns
+     - 0.436 ns
+   * - ``clk`` to ``bus_clk``, release 7.0 in progress (run 60)
+     - 2.054 ns
+     - 0.533 ns
 
 These come from flat timing of the whole block (``make flat-timing``), which
-times each mode and corner on sign-off's RC corners in sign-off's timer.
-The margins already include the clock uncertainty, and every one of them is
-set in ``func_aged``. The SoC must keep the skew between its ``clk`` and
-``bus_clk`` pins below these margins: ``bus_clk`` may arrive at most
-0.270 ns after ``clk`` (hold of ``clk`` to ``bus_clk``) and at most 0.234 ns
-before it (hold of ``bus_clk`` to ``clk``). At 136 MHz the setup margins grow
-by 0.683 ns and the hold margins stay, so the same limits apply.
+times each mode and corner on sign-off's RC corners in sign-off's timer, from
+every register of the launching clock to every check that the capturing
+clock times: register and SRAM pins and the enables of the clock gates. The
+clock gates' own paths keep more (``bus_clk`` to ``clk`` 1.570 ns setup and
+0.607 ns hold, run 60), though they sit higher in the ``clk`` tree than the
+registers they feed. Release 6.0's figures above and every earlier
+release's were taken at register pins only, so they leave out the clock
+gates' enables. The margins already include the clock uncertainty, and
+every one of them is set in ``func_aged``. The SoC must keep the skew
+between its ``clk`` and ``bus_clk`` pins within the allowance, which these
+margins keep: ``bus_clk`` may arrive at most 0.270 ns after ``clk`` (setup
+of ``bus_clk`` to ``clk``, hold of ``clk`` to ``bus_clk``) and at most
+0.234 ns before it (the other two). At 136 MHz the setup margins grow by
+0.683 ns and the hold margins stay, so the same limits apply.
 
 In the shift modes both clocks run at 40 ns (25 MHz) with their rising edges
 together, so ``bus_clk`` is not divided during scan shift.

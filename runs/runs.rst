@@ -1170,6 +1170,17 @@ views, so they are estimates for paths that cross a partition's edge.
      -
      -
      -
+   * - 60
+     - f205b3a
+     - imc_top
+     - run 56's layouts rebuilt: flat timing with clock-gate enables PASS, crossing margins +0.889 / +2.054 / +0.436 / +0.533 ns, flat-gate-bad fails as it must
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Cells are counted after synthesis, without the partitions at the top. The
 core area is the placer's figure up to run 08 and sign-off's after it. Runs

@@ -40,7 +40,7 @@ the release commit 1f5d0b1, rebuilt them byte for byte in 51 minutes.
 | channels, gap to the top column | <= 60 um | | 26.46 um, 60.00 um |
 | power at the workload, 150 MHz, typical corner | <= 39.0 and 165.8 mW | 35.91 mW | 149.78 mW |
 | worst setup / hold, `func_aged` | >= 0 | +0.531 / +0.081 ns | +0.379 / +0.119 ns |
-| `clk` and `bus_clk` crossing margins, flat timing | >= 0.270 ns late, >= 0.234 ns early | | setup +0.892 / +1.476 ns, hold +0.478 / +0.483 ns |
+| `clk` and `bus_clk` crossing margins, flat timing | >= 0.270 ns late, >= 0.234 ns early | | setup +0.892 / +1.476 ns, hold +0.478 / +0.483 ns, at register ends only (run 53; clock-gate enables not timed) |
 | pins and registers against release 5.1 | equal at every edge, no allowed difference | | equal in all 12 runs |
 | clock trunk segments off the trunk rule | 0 | 0 | 0 |
 | IR drop of each level | <= 2.0% and 1.0% | 0.075% | 0.135% |
@@ -79,6 +79,8 @@ again, and both levels stand on the requirements' outline about 1.4:1 wide.
 The release is not signed off. The figures below are those of run 56, the
 first full pass: the partition laid out at 71b8896 and the top at 0a4ddb0,
 both signed off and checked on the same layouts (`runs/56-two-lanes-first-pass.rst`).
+The crossing margins are run 60's, on the same layouts rebuilt, with flat
+timing ending its paths at clock-gate enables too (`runs/60-flat-timing-gates.rst`).
 The specification's section "Release 7.0" derives the outline and the
 proposed die goals, which are not in the limits yet.
 
@@ -91,7 +93,7 @@ proposed die goals, which are not in the limits yet.
 | channels, gap to the top column | <= 60 um | | 41.58 um, 60.00 um |
 | power at the workload, 150 MHz, typical corner | <= 39.0 and 165.8 mW | 47.37 mW | 194.95 mW |
 | worst setup / hold, `func_aged` | >= 0 | +0.339 / +0.091 ns | +0.360 / +0.120 ns |
-| `clk` and `bus_clk` crossing margins, flat timing | >= 0.270 ns late, >= 0.234 ns early | | setup +0.889 / +2.054 ns, hold +0.436 / +0.533 ns |
+| `clk` and `bus_clk` crossing margins, flat timing | >= 0.270 ns late, >= 0.234 ns early | | setup +0.889 / +2.054 ns, hold +0.436 / +0.533 ns, at every check, clock-gate enables included (run 60) |
 | pins and registers against release 6.0 | equal but `ID` while the canceller never adapts | | equal in all 12 runs but the listed differences |
 | clock trunk segments off the trunk rule | 0 | 0 | 0 |
 | IR drop of each level | <= 2.0% and 1.0% | 0.051% | 0.190% |
