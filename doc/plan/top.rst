@@ -126,11 +126,12 @@ frame reach; the edge within that span is not specified.
 Status. ``CLEARING`` is high after edges s to s + 159. ``READY`` shows the
 four ``sts_ready`` sampled at the previous edge, and ``ADAPT`` the flag of the
 current frame. ``LOCKED`` clears at the edge that decides a clear. While RUN
-is 0, ``CLEARING`` reads 1, and ``READY`` reads 0 from edge W + 4 on, where W
-is the edge that performs the RUN = 0 write. ``READY`` is 1 from edge s + 132
-after a relock or a RUN start, and from s + 131 after ``rst_n``, whose
-release starts the partitions' clear one edge earlier than a captured
-``clr``. The edge at which ``ADAPT`` first shows the decision on the zero
+is 0, ``CLEARING`` reads 1, and ``READY`` is low after edge W + 4 on, where W
+is the edge that performs the RUN = 0 write. ``READY`` is high after edge
+s + 132 on after a relock or a RUN start, and after s + 131 on after
+``rst_n``, whose release starts the partitions' clear one edge earlier than
+a captured ``clr``. A read decided at an edge takes these bits as they stood
+before it. The edge at which ``ADAPT`` first shows the decision on the zero
 total is not specified.
 
 Coefficient broadcast
