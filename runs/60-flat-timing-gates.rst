@@ -87,3 +87,10 @@ so no path that ends at a register passes through it, and the earlier ends
 would have left the crossing figure at 0.889 ns. That earlier script was not
 run on this input. ``make flat-crossing-bad`` also failed as it must.
 No layout, ECO or sign-off of the top was needed.
+
+A clean ``make THREADS=8 signoff`` of 5ae1243 in a fresh clone, with an
+empty environment apart from ``PATH``, ``HOME`` (an empty folder) and
+``PDK_ROOT``, took 71 minutes. It rebuilt both GDS and the partition's DEF
+with the digests above, gave SIGNOFF OPEN at both levels with power the only
+open goal (28 checks passed at each level), and every project check passed;
+its flat timing figures equal this run's line for line.
